@@ -341,8 +341,10 @@ Ground plane and proposals
 ``ground_plane`` keeps two histograms of 9-bit counts that saturate at 511:
 the v-disparity ``V[b][d]`` with ``b = y >> 1`` (``NB = H / 4`` bins of two
 half-scale rows) and the u-disparity ``U[c][d]`` with ``c = x >> 2`` (``NC =
-W / 8`` bins of four half-scale columns). Every valid disparity ``d`` at
-``(x, y)`` increments ``V[y >> 1][d]``. It also increments ``U[x >> 2][d]``
+W / 8`` bins of four half-scale columns). A valid disparity ``d`` at
+``(x, y)`` increments ``V[y >> 1][d]`` when ``x`` is a multiple of 4, so that
+a bin of the road, which collects 480 pixels at most, stays below
+saturation. Every valid disparity increments ``U[x >> 2][d]``
 when the pixel stands above the road of the plane in force, that is when
 ``d >= road(y >> 1) + U_MARGIN``, where::
 
@@ -354,7 +356,7 @@ a pair is the one fitted from the previous pair, or the default plane
 reset, after an empty pair and after an aborted pair.
 
 After the last disparity row of the pair, the unit fits a new plane. For
-every bin ``b`` from ``FIT_FIRST_BIN`` to ``NB - 1``, ``m(b)`` is the largest
+every bin ``b`` from ``FIT_FIRST_BIN`` to ``min(FIT_LAST_BIN, NB - 1)``, ``m(b)`` is the largest
 ``V[b][d]`` for ``d`` from 1 to ``ND - 1`` and ``dm(b)`` the smallest ``d``
 that reaches it. The bin is a fit point when ``m(b) >= FIT_MIN_COUNT``. Over
 the ``N`` fit points::
@@ -403,8 +405,26 @@ where ``road`` is the plane in force after the fit. The ROI is dropped when
 rectangle ``X0 .. X0 + span_x`` by ``Y0 .. Y0 + span_y``, inclusive. The
 ROI goes to the first lane, from 0 to 3, that holds fewer than 32 ROIs and
 none whose footprint intersects its own, into the next free slot of that
-lane. An ROI that fits no lane is dropped. Drops are counted by reason (no
-scale, too large, no lane, over the cap of 128).
+lane. An ROI with the same ``X0``, ``Y0`` and ``k`` as one already placed is
+dropped as a duplicate before the lanes are tried, because two neighbouring
+columns clamped at the image border give the same ROI. An ROI that fits no
+lane is dropped.
+
+.. list-table:: Proposal drop reasons
+   :header-rows: 1
+
+   * - Code
+     - Reason
+   * - 1
+     - no scale (``SCALE_OF_D`` is 31)
+   * - 2
+     - too large for the image
+   * - 3
+     - no lane
+   * - 4
+     - over the cap of 128
+   * - 5
+     - duplicate of a placed ROI
 
 .. list-table:: Pyramid steps ``STEP[k]``
    :header-rows: 1
@@ -724,6 +744,11 @@ gives their addresses.
      - 9
      - 135
      - first v-disparity bin of the fit
+   * - ``FIT_LAST_BIN``
+     - 9
+     - 259
+     - last v-disparity bin of the fit, where the road still lies inside
+       the disparity range
    * - ``FIT_MIN_COUNT``
      - 9
      - 20
@@ -926,4 +951,111 @@ without rounding or saturation, and the floating-point weights of ``data/classif
 ``tools/agreement.py`` compares ``windows_N.txt`` with
 ``windows_float_N.txt`` and reports the share of windows whose decisions
 agree, listing every window that differs with both scores.
+
+Scene model
+-----------
+
+The synthetic scenes use two rectified pinhole cameras with a focal length
+of 2,000 pixels at full resolution, the principal point at (960, 540), a
+baseline of 0.30 m and a height of 1.20 m above a flat road. A road point at
+row ``y`` below the horizon lies at depth ``Z = 2400 / (y - 540)`` metres, and
+its half-scale disparity is ``300 / Z``. In v-disparity bins this is
+``road(b) = b / 2 - 67.5``, the default plane of section `Configuration`_. A
+figure of height ``h`` at depth ``Z`` is ``2000 * h / Z`` pixels tall, so a
+1.8 m figure at half-scale disparity ``d`` is ``12 d`` pixels tall, and the
+window of scale ``SCALE_OF_D[d]``, ``64 * 2^(k/6)`` or about ``16 d`` pixels
+high, holds it at three quarters of its height.
+
+Short test frames are windows of the full camera image, so the geometry stays
+that of the full camera. A 160-row window holds ROIs up to scale 6, which
+are figures at 37.5 m or more (disparity 8 or less), because an ROI at scale
+``k`` spans ``((73 * STEP[k]) >> 12) + 2`` rows with the default height of 18
+cells.
+
+Sizes and margins
+-----------------
+
+Bandwidth
+~~~~~~~~~
+
+A view is 1,920 by 1,080 pixels of 2 bytes, 4.15 MB. The bridge writes and
+reads two views of every second pair, 15 pairs a second, which is 124.4 MB/s
+each way and 248.8 MB/s together, plus under 2 MB/s of trace. The
+requirements' 356 MB/s is this total at 70% efficiency, against 500 MB/s
+available from 32 bits at 125 MHz.
+
+The average hides the peak. While a taken frame is written, both views
+deliver 7,680 bytes per sensor line of 29.63 us (2,200 clocks at 74.25 MHz),
+259.2 MB/s, and the replay reads 7,680 bytes per core line of 58.8 us,
+130.6 MB/s. Together they need 389.8 MB/s, or 78% of the peak, so the
+controller must reach at least 85% efficiency on this traffic to leave room
+for refresh and the trace.
+
+SDRAM map
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Byte addresses
+     - Contents
+   * - pair buffer 0, 1, 2
+     - ``p * 10 MiB`` to ``p * 10 MiB + 10 MiB - 1``
+     - left view at offset 0, right view at 5 MiB, line ``y`` at ``y * 4096``
+   * - trace ring
+     - 30 MiB to 64 MiB - 1
+     - 4,456,448 entries of 8 bytes
+
+A line takes 3,840 of its 4,096 bytes. The controller maps byte address ``A``
+to bank ``A[11:10]``, column ``{A[12], A[9:2]}`` and row ``A[25:13]``, so the
+four 1 KiB bursts of a line fall in four banks of one row, and activation
+hides behind the previous burst.
+
+FIFO depths
+~~~~~~~~~~~
+
+The sensor FIFO holds 2,048 pixels, 27.6 us at 74.25 Mpixel/s. The longest
+gap in which the controller serves one view's FIFO is about 11 us (the other
+view's burst, a replay burst of each view, a trace burst and a refresh), so
+the FIFO never fills. A replay FIFO holds 2,048 entries, enough for a line of
+1,920 pixels and its marker, so ``core_input`` can require a whole line
+before it starts one.
+
+Core time
+~~~~~~~~~
+
+A pair lasts 66.67 ms, 3.33 million core clocks. The core timeline takes
+1,125 line periods of 2,940 clocks, 66.15 ms, and 2.07 million of these
+clocks carry pixels. A replayed line takes 58.8 us against 29.63 us for a
+written line. Replay starts one sensor line after the write, so the read never
+overtakes the write. The 45 blanking line periods after the last active line
+give 132,300 clocks for flushing the units and for the ground-plane fit, the
+proposals and the packing.
+
+Pairs are taken every two frame periods of the frame sync, which the SDRAM
+clock times. The core clock comes from the same oscillator, so the pair
+period and the core timeline never drift against each other, and the replay
+ends 0.5 ms before the next taken pair can start.
+
+Classifier
+~~~~~~~~~~
+
+With 128 ROIs of 9 windows, a pair holds 1,152 windows of 105 blocks, which
+is 120,960 (block, window) pairs, or 60,480 clocks for each of the two
+engines. The worst block row is 128 scale-0 ROIs side by side, 64 per engine:
+each ROI row of blocks meets 9 windows of 7 blocks, 63 pairs, so an engine
+needs 4,032 clocks, and the fetch of each block adds at most one clock per
+block, against 11,760 clocks (four line periods) for which the block row stays
+in the band.
+
+Recovery after a clock returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a PLL lock time assumed at 15 ms, the next frame sync comes at most one
+frame period (33.3 ms) later, and replay starts one line (29.6 us) after the
+start of frame, so the first pair reaches the core at most 48.4 ms after the
+clock returns, inside the requirements' limit of two frames (66.7 ms). The
+requirement counts from the clock's return and the 1 us activity filter of
+section `Clocks and resets`_ adds to it.
 

@@ -1,0 +1,149 @@
+Design Review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan and the requirements. Each finding below was worked through
+on the plan, fixed there or in this design, and is covered by the test or run
+named in the last column. Findings D1 to D12 are those of the first review,
+S1 to S5 the later cases, and W1 onwards were found while the specification
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The right start of frame comes two lines after the left and must still
+       pair, but the left view delivers 3,840 pixels meanwhile into a FIFO of
+       2,048, which overflows after 1.07 lines.
+     - high
+     - The bridge picks the pair buffer at the first start of frame and writes
+       each view from its own start of frame. A failed pairing releases the
+       buffer.
+     - testbench case ``skew_two_lines``, Murphi model ``bridge_ownership``
+   * - D2
+     - After a lost clock, replaying only complete pairs presents the first
+       pair 80.4 ms (or 113.7 ms) after the clock returns, against 66.7 ms.
+     - high
+     - Replay one line behind the write, take the first pairable frame after
+       recovery whatever the phase, realign both sensors by frame sync. The
+       first pair arrives after at most 48.4 ms.
+     - testbench case ``clock_loss``, specification section Sizes and margins
+   * - D3
+     - While one clock is stopped no pair is formed, so no end-of-frame record
+       carries the stereo-lost flag.
+     - high
+     - The bridge passes an empty pair for every second surviving frame, with
+       the flag latched when the pair is formed.
+     - testbench case ``clock_loss``
+   * - D4
+     - Two-phase register toggles misfire when one side alone is reset: a
+       pending read completes as good with reset data, or the core repeats a
+       write.
+     - high
+     - Four-phase request and acknowledge, both ends cleared while either
+       domain is in reset, a pending access completes with status 1.
+     - testbench case ``register_reset``, unit test ``reg_bus``
+   * - D5
+     - An asynchronous FIFO pointer jumps when one side alone is reset, so the
+       other side sees 3,072 entries and pops stale pixels.
+     - high
+     - Both pointers are cleared only after both sides have seen the reset
+       (see S4).
+     - unit test ``async_fifo``, testbench case ``domain_resets``
+   * - D6
+     - With one complete cell row per slot, 128 scale-0 ROIs on one row need
+       4,032 engine clocks per block row against 2,940.
+     - high
+     - Each slot keeps two complete cell rows and one accumulating row, so a
+       block row stays for 11,760 clocks.
+     - unit test ``window_clf`` worst row, testbench case ``worst_row``
+   * - D7
+     - Two engines updating one open-window RAM lose a partial when both add
+       into one window in the same clock.
+     - high
+     - Engine 0 serves lanes 0 and 1 and engine 1 lanes 2 and 3, each with its
+       own open-window bank.
+     - Murphi model ``window_rmw``, unit test ``window_clf``
+   * - D8
+     - Two engines reading 32 weights of 12 bits need at least 22 EBRs,
+       against 16 for the whole unit.
+     - medium
+     - Each engine has its own weight copy, and the agreement run sets the
+       weight width.
+     - synthesis report of ``window_clf``, agreement run
+   * - D9
+     - Full-resolution v- and u-disparity histograms take 47 to 53 EBRs,
+       against 24.
+     - high
+     - Bins of two half-scale rows and four half-scale columns, 9-bit
+       saturating counts, 17 EBRs.
+     - unit test ``ground_plane``, synthesis report
+   * - D10
+     - The first pair after start has no plane, so it proposes nothing and
+       the first scored pair is the third.
+     - medium
+     - A host-loaded default plane serves the first pair after start or
+       recovery.
+     - testbench case ``first_scored_pair``
+   * - D11
+     - Skew measured through the pixel FIFO carries up to 0.93 line of
+       occupancy, right at the two-line limit.
+     - medium
+     - Start-of-frame events cross in their own pulse synchronizers.
+     - testbench cases ``skew_two_lines`` and ``skew_over_limit``
+   * - D12
+     - The activity flag of a lost sensor sits in its own domain, which is
+       held in reset, so the return of the clock is never seen.
+     - medium
+     - The activity divider is never reset (see S1 for its clock).
+     - testbench case ``clock_loss``
+   * - S1
+     - The left forwarded clock stops in mid-frame. A divider on the PLL
+       output keeps toggling because the PLL oscillator runs on without a
+       reference, and LOCK holds high, so the loss is never seen. A
+       behavioural PLL model hides this.
+     - high
+     - The activity divider is clocked by the forwarded clock pin ahead of
+       the PLL. On loss the SDRAM domain holds the sensor PLL in reset and
+       releases it once the pin clock has toggled for 1 us.
+     - testbench case ``clock_loss`` with a PLL model that keeps running
+   * - S2
+     - A reset of one domain alone turns a buffer-release toggle back to 0,
+       which the far side takes as a release that was never sent, or hides
+       a real one. Three such resets use up all buffers.
+     - high
+     - Both ends of every toggle and pulse synchronizer are cleared while
+       either domain is in reset, edges are ignored until both are out, and
+       the bridge reclaims the core's buffer on a core reset.
+     - Murphi model ``bridge_ownership``, testbench case ``domain_resets``
+       at both parities
+   * - S3
+     - A gray-coded pointer can step every 8 ns, but the delay limit used
+       the destination period of 20 ns, so the core can sample a pointer
+       that is neither the old nor the new value.
+     - high
+     - Every gray bus is bounded below the shorter of the source and
+       destination periods, read from the routed design.
+     - routed-delay check of the full flow
+   * - S4
+     - A core soft reset clears the FIFO write pointer in the running SDRAM
+       domain asynchronously, inside a setup window of live bridge logic.
+     - high
+     - The surviving domain synchronizes both edges of the other domain's
+       reset, blocks its port first and clears its own pointer
+       synchronously after that.
+     - unit test ``async_fifo``, testbench case ``domain_resets``
+   * - S5
+     - SDRAM read data captured on the shifted clock and used on the
+       controller clock is a 32-bit crossing without a mechanism or a timing
+       check.
+     - high
+     - The crossing is listed and handled as the SDRAM section states.
+     - SDRAM I/O timing budget, routed-delay check

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Planted-fault checks"""
+
+import argparse
+import csv
+import hashlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutants" / "table.csv"
+FIELDS = ["id", "file", "line", "operator", "original", "check", "status"]
+
+# Skip "<=" because in Verilog it is usually a non-blocking assignment.
+RELATIONAL = [(r"==", "!="), (r"!=", "=="), (r">=", "<"), (r"(?<![<>=!])<(?![<=])", ">="),
+              (r"(?<![<>=-])>(?![>=])", "<=")]
+
+
+def relational_flip(text):
+    for pattern, new in RELATIONAL:
+        match = re.search(pattern, text)
+        if match:
+            return text[:match.start()] + new + text[match.end():]
+    return None
+
+
+def constant_increment(text):
+    match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", text)
+    if not match:
+        return None
+    value = int(match.group(1))
+    return text[:match.start()] + str(value + 1) + text[match.end():]
+
+
+def logic_swap(text):
+    for old, new in (("&&", "||"), ("||", "&&")):
+        if old in text:
+            return text.replace(old, new, 1)
+    return None
+
+
+def invert_condition(text):
+    match = re.search(r"\bif\s*\((.*)\)\s*(begin)?\s*$", text)
+    if not match:
+        return None
+    return text[:match.start(1)] + "!(" + match.group(1) + ")" + text[match.end(1):]
+
+
+def frequency_halve(text):
+    match = re.search(r"(FREQUENCY\s+(?:PORT|NET)\s+\"[^\"]+\"\s+)([\d.]+)", text)
+    if not match:
+        return None
+    value = float(match.group(2)) / 2
+    return text[:match.start(2)] + f"{value:g}" + text[match.end(2):]
+
+
+def iotype_swap(text):
+    for old, new in (("LVDS", "LVCMOS25"), ("LVCMOS33", "LVCMOS25"), ("LVCMOS25", "LVCMOS33")):
+        if f"IO_TYPE={old}" in text:
+            return text.replace(f"IO_TYPE={old}", f"IO_TYPE={new}", 1)
+    return None
+
+
+def site_shift(text):
+    match = re.search(r"(LOCATE\s+COMP\s+\"[^\"]+\"\s+SITE\s+\")([A-Z]+)(\d+)(\")", text)
+    if not match:
+        return None
+    return text[:match.start(3)] + str(int(match.group(3)) + 1) + text[match.end(3):]
+
+
+OPERATORS = {
+    "relational_flip": relational_flip,
+    "constant_increment": constant_increment,
+    "logic_swap": logic_swap,
+    "invert_condition": invert_condition,
+    "frequency_halve": frequency_halve,
+    "iotype_swap": iotype_swap,
+    "site_shift": site_shift,
+}
+
+GROUPS = {
+    "rtl": {"files": ["rtl/core/*.v", "rtl/bridge/*.v", "rtl/host/*.v", "rtl/sensor/*.v", "rtl/common/*.v"],
+            "operators": ["relational_flip", "constant_increment", "logic_swap", "invert_condition"],
+            "check": "mutant-check-rtl"},
+    "constraints": {"files": ["constraints/*.lpf"],
+                    "operators": ["frequency_halve", "iotype_swap", "site_shift"],
+                    "check": "mutant-check-constraints"},
+}
+
+
+def is_code(text, suffix):
+    stripped = text.strip()
+    if not stripped:
+        return False
+    if suffix == ".v":
+        return not stripped.startswith("//") and not stripped.startswith("`")
+    return not stripped.startswith("#")
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with TABLE.open() as handle:
+        return list(csv.DictReader(handle))
+
+
+def write_table(rows):
+    with TABLE.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def draw(group, count, seed):
+    rows = read_table()
+    spec = GROUPS[group]
+    files = sorted({path for pattern in spec["files"] for path in ROOT.glob(pattern)})
+    if not files:
+        sys.exit(f"mutate: no files for group {group}")
+    generator = random.Random(seed)
+    added = 0
+    attempts = 0
+    while added < count:
+        attempts += 1
+        if attempts > 10000:
+            sys.exit("mutate: could not draw enough mutants")
+        path = generator.choice(files)
+        lines = path.read_text().splitlines()
+        number = generator.randrange(len(lines))
+        operator = generator.choice(spec["operators"])
+        text = lines[number]
+        if not is_code(text, path.suffix):
+            continue
+        mutated = OPERATORS[operator](text)
+        if mutated is None or mutated == text:
+            continue
+        relative = str(path.relative_to(ROOT))
+        if any(row["file"] == relative and int(row["line"]) == number + 1 for row in rows):
+            continue
+        identifier = f"M{len(rows) + 1:03d}"
+        rows.append({"id": identifier, "file": relative, "line": number + 1, "operator": operator,
+                     "original": text.strip(), "check": spec["check"], "status": "active"})
+        print(f"mutate: drew {identifier} {relative}:{number + 1} {operator}")
+        added += 1
+    write_table(rows)
+
+
+def run(selected):
+    rows = read_table()
+    if not rows:
+        sys.exit("mutate: the mutant table is empty")
+    failures = 0
+    caught = 0
+    ran = 0
+    for row in rows:
+        if row["status"] != "active" or (selected and row["id"] not in selected):
+            continue
+        path = ROOT / row["file"]
+        if not path.exists():
+            print(f"mutate: {row['id']} FAIL file {row['file']} is gone (mark the row removed and draw another)")
+            failures += 1
+            continue
+        lines = path.read_text().splitlines(keepends=True)
+        number = int(row["line"]) - 1
+        if number >= len(lines) or lines[number].strip() != row["original"]:
+            print(f"mutate: {row['id']} FAIL line {row['file']}:{row['line']} changed (mark the row removed and draw another)")
+            failures += 1
+            continue
+        mutated = OPERATORS[row["operator"]](lines[number].rstrip("\n"))
+        if mutated is None:
+            print(f"mutate: {row['id']} FAIL operator {row['operator']} no longer applies")
+            failures += 1
+            continue
+        with tempfile.TemporaryDirectory(prefix="mutant_", dir="/tmp") as scratch:
+            copy = Path(scratch) / "tree"
+            shutil.copytree(ROOT, copy, symlinks=True,
+                            ignore=shutil.ignore_patterns(".git", "build"))
+            (copy / "build").mkdir()
+            copy_lines = list(lines)
+            copy_lines[number] = mutated + "\n"
+            (copy / row["file"]).write_text("".join(copy_lines))
+            print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running make {row['check']}", flush=True)
+            result = subprocess.run(["make", "-C", str(copy), row["check"], f"MUTANT_ID={row['id']}"],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            ran += 1
+            digest = hashlib.sha256(result.stdout.encode()).hexdigest()[:12]
+            if result.returncode == 0:
+                print(f"mutate: {row['id']} FAIL not caught (check passed on the mutant, log {digest})")
+                print(result.stdout[-3000:])
+                failures += 1
+            else:
+                print(f"mutate: {row['id']} caught")
+                caught += 1
+    print(f"mutants: {caught} passed, {failures} failed")
+    if ran == 0:
+        sys.exit("mutate: no mutant ran")
+    sys.exit(1 if failures else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("group", choices=sorted(GROUPS))
+    draw_parser.add_argument("count", type=int)
+    draw_parser.add_argument("--seed", type=int, required=True)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("ids", nargs="*")
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments.group, arguments.count, arguments.seed)
+    else:
+        run(arguments.ids)
+
+
+if __name__ == "__main__":
+    main()
