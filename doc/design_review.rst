@@ -147,3 +147,53 @@ was written.
      - high
      - The crossing is listed and handled as the SDRAM section states.
      - SDRAM I/O timing budget, routed-delay check
+   * - W1
+     - The plan's worst row of 128 scale-0 ROIs cannot occur at 1,920
+       pixels. A proposal is a local maximum of the u-disparity, so two
+       neighbouring bins are never both proposed, and 240 bins give at most
+       120 proposals.
+     - low
+     - None needed. The cap stays, and the worst row is tested with 128 ROIs
+       injected at the classifier and with 120 proposals at the top level.
+     - unit tests ``window_clf`` and ``ground_plane``
+   * - W2
+     - After an aborted pair the ground plane clears both histograms, which
+       takes 34,560 core clocks at full size, but the first disparity row of
+       the next pair can arrive 23,520 clocks after its start and is lost.
+     - medium
+     - ``core_input`` holds the start of the next pair until the ground
+       plane is idle.
+     - testbench case ``clock_loss`` (abort during replay)
+   * - W3
+     - The proposal trace entry gave the disparity 6 bits, which cannot hold
+       70 levels.
+     - low
+     - The field is 7 bits wide.
+     - unit test ``ground_plane``
+   * - W4
+     - The stereo matcher and the ground plane sample on the divided clock,
+       so a one-clock timeline pulse is missed half the time.
+     - high
+     - ``core_top`` stretches every pulse into a half-rate unit to two core
+       clocks and takes every half-rate strobe once, on the divided edge.
+     - testbench, every case
+   * - W5
+     - The road's v-disparity bins below row 1,044 lie beyond 63 levels and
+       gave false fit points at a wrong disparity, and every road bin
+       saturated at 511, so ties picked the smallest disparity.
+     - medium
+     - The fit stops at ``FIT_LAST_BIN``, and the v-disparity counts every
+       fourth column.
+     - model runs on the full-size scenes
+   * - W6
+     - Neighbouring proposals clamped at the image border give identical
+       ROIs, which take two lanes for one set of windows.
+     - low
+     - A duplicate ROI is dropped with its own reason.
+     - model unit test ``roi placement``, unit test ``ground_plane``
+   * - W7
+     - A full-width test crop of 112 rows holds no ROI of a figure nearer
+       than 55 m, so it scores nothing.
+     - low
+     - The full-width test crop is 160 rows high, which holds scales up to 6.
+     - testbench case on ``ci_06_wide_1920x160``

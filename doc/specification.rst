@@ -624,8 +624,8 @@ entry reaches the trace writer, and bits [31:0] the payload.
      - zero
    * - 5
      - proposal
-     - [7:0] column bin, [13:8] disparity, [18:14] scale, [20:19] lane,
-       [25:21] slot, [28:26] drop reason (0 when placed)
+     - [7:0] column bin, [14:8] disparity, [19:15] scale, [21:20] lane,
+       [26:22] slot, [29:27] drop reason (0 when placed)
    * - 6
      - detection
      - [31:27] scale, [26:15] x, [14:3] y
