@@ -1,0 +1,147 @@
+# FPGA flow
+
+# Inputs
+TOP           ?= detector_top
+FPGA_TOP      ?= detector_fpga
+FPGA_TOP_FILE ?= rtl/lib/ecp5/detector_fpga.v
+RTL_LIST      ?= rtl/rtl.f
+LIB_ASIC      := rtl/lib/asic.f
+LIB_ECP5      := rtl/lib/ecp5.f
+LIB_ECP5_SIM  := rtl/lib/ecp5_sim.f
+LPF           ?= constraints/detector.lpf
+FLOW_DIR      ?= build/flow
+
+# Committed placement seed
+SEED ?= 1
+
+LIB_ECP5_FILES = $(shell cat $(LIB_ECP5))
+RTL_FILES      = $(shell cat $(RTL_LIST))
+DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
+LINT_FLAGS     = --lint-only -Wall --timing --timescale 1ns/1ps
+SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
+
+.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack ooc
+
+# Lint the design with both library lists
+lint:
+	@test -f $(RTL_LIST) || { echo "lint: no file list $(RTL_LIST)"; exit 1; }
+	verilator $(LINT_FLAGS) -f $(LIB_ASIC) -f $(RTL_LIST) --top-module $(TOP)
+	verilator $(LINT_FLAGS) -f $(LIB_ECP5) -f $(LIB_ECP5_SIM) -f $(RTL_LIST) --top-module $(TOP)
+
+# Lint the library cells alone
+lint-lib:
+	verilator $(LINT_FLAGS) -f $(LIB_ASIC) tests/unit/lib/lib_lint_top.v --top-module lib_lint_top
+	verilator $(LINT_FLAGS) -f $(LIB_ECP5) -f $(LIB_ECP5_SIM) tests/unit/lib/lib_lint_top.v --top-module lib_lint_top
+
+# Library testbenches and the RAM mapping check
+test-lib: lint-lib
+	python3 tests/unit/lib/run_lib_tests.py --jobs 3
+	python3 tests/unit/lib/ram_map_check.py
+
+# Regenerate the pin plan and the LPF
+pinplan:
+	python3 flow/pinplan.py
+
+# Synthesis, skipped when no input changed
+# The hierarchical run only feeds the utilisation report, so it goes in
+# parallel with the flat run that produces the netlist.
+synth:
+	@mkdir -p $(FLOW_DIR)
+	@test -f $(RTL_LIST) || { echo "synth: no file list $(RTL_LIST)"; exit 1; }
+	@if python3 flow/stamp.py check $(FLOW_DIR)/synth.stamp --key "$(FPGA_TOP) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(FLOW_DIR)/detector.json \
+	    $(FPGA_TOP_FILE) flow/ram_init.py flow/utilisation.py; then \
+	  echo "synth: up to date"; \
+	else \
+	  echo "synth: $(FPGA_TOP)"; \
+	  yosys -q -l $(FLOW_DIR)/synth_hier.log \
+	    -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
+	    -p "synth_ecp5 -nowidelut -noflatten $(SYNTH_OPTS) -top $(FPGA_TOP) -json $(FLOW_DIR)/detector_hier.json" & \
+	  hier=$$!; \
+	  yosys -q -l $(FLOW_DIR)/synth.log \
+	    -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
+	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(FPGA_TOP) -json $(FLOW_DIR)/detector_raw.json" \
+	    -p "tee -q -o $(FLOW_DIR)/utilisation_flat.txt stat" || exit 1; \
+	  wait $$hier || exit 1; \
+	  python3 flow/ram_init.py $(FLOW_DIR)/detector_raw.json $(FLOW_DIR)/detector.json --root . || exit 1; \
+	  python3 flow/utilisation.py $(FLOW_DIR)/detector_hier.json --top $(FPGA_TOP) > $(FLOW_DIR)/utilisation.txt || exit 1; \
+	  cat $(FLOW_DIR)/utilisation.txt; \
+	  python3 flow/stamp.py write $(FLOW_DIR)/synth.stamp --key "$(FPGA_TOP) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) $(FPGA_TOP_FILE) flow/ram_init.py flow/utilisation.py; \
+	fi
+
+# Place and route on one seed
+# nextpnr exits non-zero on a missed clock, and the report is still read so
+# the miss shows per clock.
+pnr: synth
+	@mkdir -p $(SEED_DIR)
+	@if python3 flow/stamp.py check $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" \
+	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF); then \
+	  echo "pnr: seed $(SEED) up to date"; \
+	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; \
+	else \
+	  echo "pnr: seed $(SEED)"; \
+	  rm -f $(SEED_DIR)/pnr.stamp $(SEED_DIR)/report.json; \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) \
+	    --placer static --seed $(SEED) $(PNR_OPTS) \
+	    --textcfg $(SEED_DIR)/detector.config --write $(SEED_DIR)/routed.json \
+	    --report $(SEED_DIR)/report.json --log $(SEED_DIR)/pnr.log > /dev/null 2>&1; \
+	  status=$$?; \
+	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) " || status=1; \
+	  test $$status -eq 0 || { echo "pnr: seed $(SEED) failed, see $(SEED_DIR)/pnr.log"; exit 1; }; \
+	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png || exit 1; \
+	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF); \
+	fi
+
+# Run the committed seed and three others, at most three at once
+PNR_SEEDS ?= 1 2 3 4
+pnr-seeds: synth
+	@echo $(PNR_SEEDS) | tr ' ' '\n' | \
+	  xargs -P 3 -I{} $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED={} \
+	  > $(FLOW_DIR)/seeds.log 2>&1; \
+	grep -h "^seed .*: " $(FLOW_DIR)/seeds.log; \
+	for seed in $(PNR_SEEDS); do test -f $(FLOW_DIR)/seed$$seed/pnr.stamp || failed=1; done; \
+	test -z "$$failed"
+
+# Bitstream
+pack: pnr
+	@if python3 flow/stamp.py check $(SEED_DIR)/pack.stamp --output $(SEED_DIR)/detector.bit \
+	    $(SEED_DIR)/detector.config; then \
+	  echo "pack: seed $(SEED) up to date"; \
+	else \
+	  ecppack --compress $(SEED_DIR)/detector.config $(SEED_DIR)/detector.bit && \
+	  python3 flow/stamp.py write $(SEED_DIR)/pack.stamp $(SEED_DIR)/detector.config && \
+	  ls -l $(SEED_DIR)/detector.bit; \
+	fi
+
+# Out-of-context timing of one unit, seeds side by side
+# The default target is a third above the 50 MHz core clock.
+UNIT     ?=
+OOC_FREQ ?= 66.7
+SEEDS    ?= 1 2 3
+OOC_DIR   = $(FLOW_DIR)/ooc/$(UNIT)
+ooc:
+	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
+	@mkdir -p $(OOC_DIR)
+	@if python3 flow/stamp.py check $(OOC_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(OOC_DIR)/unit.json flow/ram_init.py; then \
+	  echo "ooc: $(UNIT) netlist up to date"; \
+	else \
+	  yosys -q -l $(OOC_DIR)/synth.log -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES)" \
+	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(UNIT) -json $(OOC_DIR)/unit_raw.json" \
+	    -p "tee -q -o $(OOC_DIR)/utilisation.txt stat" || exit 1; \
+	  python3 flow/ram_init.py $(OOC_DIR)/unit_raw.json $(OOC_DIR)/unit.json --root . || exit 1; \
+	  python3 flow/stamp.py write $(OOC_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) flow/ram_init.py; \
+	fi
+	@echo "ooc: $(UNIT) at $(OOC_FREQ) MHz, seeds $(SEEDS)"
+	@for seed in $(SEEDS); do \
+	  rm -f $(OOC_DIR)/report$$seed.json; \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(OOC_DIR)/unit.json --freq $(OOC_FREQ) \
+	    --placer static --seed $$seed $(PNR_OPTS) --report $(OOC_DIR)/report$$seed.json \
+	    --log $(OOC_DIR)/pnr$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(SEEDS); do \
+	  python3 flow/timing_report.py $(OOC_DIR)/report$$seed.json --label "$(UNIT) seed $$seed " > $(OOC_DIR)/timing$$seed.txt 2>&1 || status=1; \
+	  tail -n 1 $(OOC_DIR)/timing$$seed.txt; \
+	done; exit $$status

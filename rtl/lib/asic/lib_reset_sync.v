@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module lib_reset_sync (
+    input  wire clk,
+    input  wire rst_n_in,
+    output wire rst_n_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    // Assert at once, release after two clock edges
+    always @(posedge clk or negedge rst_n_in)
+        if (!rst_n_in) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+
+    assign rst_n_out = stage2;
+
+endmodule

@@ -1,0 +1,19 @@
+// DDR output register
+
+module lib_ddr_out (
+    input  wire clk,
+    input  wire rst,
+    input  wire d_rise,
+    input  wire d_fall,
+    output wire pad
+);
+
+    ODDRX1F u_oddr (
+        .SCLK (clk),
+        .RST  (rst),
+        .D0   (d_rise),
+        .D1   (d_fall),
+        .Q    (pad)
+    );
+
+endmodule
