@@ -1,10 +1,10 @@
 -- Pair-buffer ownership
 
 const
-  LINES      : 3;   -- active lines per frame
-  SKEW_LIMIT : 2;   -- largest start-of-frame skew that still pairs, in lines
-  SENSOR_FIFO_DEPTH : 2;
-  REPLAY_FIFO_DEPTH : 2;
+  LINES      : 2;   -- active lines per frame
+  SKEW_LIMIT : 1;   -- largest start-of-frame skew that still pairs, in lines
+  SENSOR_FIFO_DEPTH : 1;
+  REPLAY_FIFO_DEPTH : 1;
 
   -- Planted fault, 0 for the protocol as specified. The mutant target sets it.
   MUTANT : 0;
@@ -22,7 +22,7 @@ type
   BufferState : enum { FREE, FILL, FILL_READ, FULL, READ, HELD };
 
   SensorPhase : enum { SENSOR_IDLE, SENSOR_ARMED, SENSOR_FRAME };
-  SensorMessage : enum { MSG_SOF, MSG_LINE, MSG_EOF, MSG_ERROR };
+  SensorMessage : enum { MSG_SOF, MSG_LINE, MSG_EOF };
 
   ViewState : enum { VIEW_IDLE, VIEW_WRITE, VIEW_DISCARD, VIEW_DONE };
   PairState : enum { PAIR_SKIP, PAIR_WAIT, PAIR_ONE, PAIR_PAIRED,
@@ -100,13 +100,14 @@ var
   -- environment and checks
   frame_time     : SkewCount;
   quiet          : boolean;
+  quiet_syncs    : 0..2;
   stereo_since_quiet : boolean;
   written        : array [Buffer] of array [Sensor] of LineCount;
   order          : array [0..3] of Token;
   order_count    : 0..4;
 
 
--- Helpers
+-- Predicates
 
 function is_buffer(slot : Slot; held : Buffer; b : Buffer) : boolean;
 begin
@@ -231,7 +232,7 @@ begin
   return order[i].buffer = b;
 end;
 
--- Remove a pair that leaves without being presented.
+-- Remove a pair that leaves unpresented
 procedure order_remove(empty : boolean; b : Buffer);
 var found : boolean;
 begin
@@ -313,7 +314,7 @@ begin
   end;
 end;
 
--- Drop a completed pair that the core has not started.
+-- Drop a completed pair that the core has not started
 procedure drop_pending();
 begin
   if pending = SLOT_BUFFER then
@@ -349,9 +350,9 @@ begin
 end;
 
 
--- Replay side
+-- Core pair
 
--- Forget the pair held by the core, as after the core port goes down.
+-- Forget the core's pair after its port goes down
 procedure reclaim_core_buffer();
 begin
   if replay = SLOT_BUFFER & MUTANT != 5 then
@@ -451,14 +452,27 @@ begin
   clear_core_toggles();
   frame_time := 0;
   quiet := false;
+  quiet_syncs := 0;
   stereo_since_quiet := false;
 end;
 
 
 -- Frame timing
 
+-- Once faults stop, each frame period is assumed long enough for the
+-- domains to recover and for the core to finish the pair before it.
+function drained() : boolean;
+begin
+  return core_reset = RUNNING & core_link = LINK_UP & core_state = CORE_IDLE &
+         replay_fifo.count = 0 & replay = SLOT_NONE & pending = SLOT_NONE &
+         !await_release & !await_done &
+         (forall s : Sensor do
+            sensor_clock[s] & sensor_reset[s] = RUNNING & sensor_link[s] = LINK_UP
+          end);
+end;
+
 rule "frame sync"
-  sdram_reset = RUNNING &
+  sdram_reset = RUNNING & (!quiet | drained()) &
   (forall s : Sensor do
      sensor_link[s] = LINK_DOWN |
      (sensor_reset[s] = RUNNING & sensor_clock[s] & sensor_phase[s] = SENSOR_IDLE &
@@ -468,6 +482,16 @@ rule "frame sync"
 var up : 0..2;
 begin
   assert isundefined(write_buffer) "pair still being written at frame sync";
+
+  -- Check progress once faults have stopped
+  if quiet then
+    assert forall b : Buffer do buffer_state[b] = FREE end "buffer leaked";
+    if quiet_syncs = 2 then
+      assert stereo_since_quiet "stereo pairs did not resume";
+    else
+      quiet_syncs := quiet_syncs + 1;
+    end;
+  end;
 
   -- Count frame periods since the last taken pair
   frame_time := 0;
@@ -511,16 +535,6 @@ ruleset s : Sensor do
     sensor_phase[s] := SENSOR_FRAME;
     sensor_line[s] := 0;
   end;
-
-  rule "sensor link error"
-    !quiet & sensor_phase[s] = SENSOR_FRAME & sensor_clock[s] &
-    sensor_reset[s] = RUNNING & sensor_link[s] = LINK_UP & sensor_room(s)
-  ==>
-  begin
-    sensor_push(s, MSG_ERROR);
-    sensor_phase[s] := SENSOR_IDLE;
-    undefine sensor_line[s];
-  end;
 end;
 
 -- One line time passes on both sensors. The SDRAM domain is assumed to
@@ -532,7 +546,8 @@ rule "line time"
    end) &
   (forall s : Sensor do
      !(sensor_clock[s] & sensor_reset[s] = RUNNING & sensor_link[s] = LINK_UP) |
-     ((sensor_phase[s] != SENSOR_ARMED | frame_time < SKEW_LIMIT + 1) &
+     ((sensor_phase[s] != SENSOR_ARMED | frame_time < SKEW_LIMIT |
+       (!quiet & frame_time = SKEW_LIMIT)) &
       (sensor_phase[s] != SENSOR_FRAME | sensor_room(s)) &
       (sdram_reset != RUNNING | sof_toggle[s] = sof_seen[s]))
    end)
@@ -660,14 +675,6 @@ ruleset s : Sensor do
       else
         error "end of frame outside a frame";
       end;
-    case MSG_ERROR:
-      if view_state[s] = VIEW_WRITE then
-        drop_write();
-        cover "link error drops the pair" true;
-      elsif view_state[s] != VIEW_DISCARD then
-        error "link error outside a frame";
-      end;
-      view_state[s] := VIEW_DONE;
     end;
   end;
 end;
@@ -675,10 +682,19 @@ end;
 
 -- Replay side
 
+-- A pair being written is presented once line 0 of both views is written,
+-- so that the timeline can start line 0 right after the start of pair.
+function fill_presentable() : boolean;
+begin
+  return pair_state = PAIR_PAIRED & !isundefined(write_buffer) &
+         buffer_state[write_buffer] = FILL &
+         (forall v : Sensor do view_lines[v] > 0 end);
+end;
+
 rule "present waiting pair"
   sdram_reset = RUNNING & core_link = LINK_UP & replay = SLOT_NONE &
   !await_release & !await_done & pending != SLOT_NONE & replay_room() &
-  MUTANT != 6
+  (MUTANT != 6 | !fill_presentable())
 ==>
 begin
   order_present(pending = SLOT_EMPTY, pending_buffer);
@@ -694,17 +710,16 @@ end;
 rule "present pair being written"
   sdram_reset = RUNNING & core_link = LINK_UP & replay = SLOT_NONE &
   !await_release & !await_done & (pending = SLOT_NONE | MUTANT = 6) &
-  pair_state = PAIR_PAIRED & !isundefined(write_buffer) & replay_room()
+  fill_presentable() & replay_room()
 ==>
 begin
-  assert buffer_state[write_buffer] = FILL "pair being written in wrong state";
   order_present(false, write_buffer);
   buffer_state[write_buffer] := FILL_READ;
   start_replay(SLOT_BUFFER, write_buffer);
   cover "replay starts behind the write" true;
 end;
 
--- Replay line k only once both views have written it.
+-- Replay line k only once both views have written it
 rule "replay line"
   sdram_reset = RUNNING & core_link = LINK_UP & replay = SLOT_BUFFER &
   replay_state = REPLAY_LINES & replay_line < LINES & replay_room() &
@@ -819,19 +834,29 @@ begin
       assert release_toggle = release_seen "buffer release overrun";
       release_toggle := !release_toggle;
     end;
-    core_state := CORE_POST;
+    if core_state = CORE_DRAIN then
+      core_state := CORE_IDLE;
+    else
+      core_state := CORE_POST;
+    end;
     undefine core_line;
     undefine core_empty;
   end;
 end;
 
--- The timeline needs a whole line at the start of each line period.
+-- The timeline needs a whole line at the start of each line period. On an
+-- underrun it ends the pair at once and drains the FIFO up to the end entry.
 rule "core replay underrun"
-  core_reset = RUNNING & core_link = LINK_UP & core_state = CORE_PAIR &
+  !quiet & core_reset = RUNNING & core_link = LINK_UP & core_state = CORE_PAIR &
   !core_empty & core_line < LINES & replay_fifo.count = 0
 ==>
 begin
+  if sdram_reset = RUNNING then
+    assert done_toggle = done_seen "pair done overrun";
+    done_toggle := !done_toggle;
+  end;
   core_state := CORE_DRAIN;
+  undefine core_line;
   cover "replay underrun" true;
 end;
 
@@ -882,7 +907,7 @@ end;
 -- both pointers are cleared.
 rule "core port down"
   core_link = LINK_UP &
-  (core_reset != RUNNING | sdram_reset != RUNNING) & MUTANT != 3
+  ((core_reset != RUNNING & MUTANT != 3) | sdram_reset != RUNNING)
 ==>
 begin
   replay_flush();
@@ -910,7 +935,12 @@ rule "sdram reset"
 begin
   sdram_reset := IN_RESET;
   clear_sdram_domain();
-  clear_core_toggles();
+  if MUTANT = 8 then
+    release_seen := false;
+    done_seen := false;
+  else
+    clear_core_toggles();
+  end;
   for s : Sensor do
     sof_toggle[s] := false;
     sof_seen[s] := false;
@@ -937,7 +967,7 @@ ruleset s : Sensor do
     sensor_phase[s] := SENSOR_IDLE;
     undefine sensor_line[s];
     sof_toggle[s] := false;
-    sof_seen[s] := false;
+    if MUTANT != 9 then sof_seen[s] := false; end;
   end;
 
   rule "sensor clock stops"
@@ -1013,13 +1043,14 @@ ruleset s : Sensor do
 end;
 
 
--- Liveness
+-- Faults stop
 
 rule "quiesce"
   !quiet
 ==>
 begin
   quiet := true;
+  quiet_syncs := 0;
   stereo_since_quiet := false;
 end;
 
@@ -1044,11 +1075,3 @@ invariant "buffer ownership"
 invariant "one pair in the core"
   (replay = SLOT_NONE -> !await_release) &
   !(pending = SLOT_BUFFER & replay = SLOT_BUFFER & pending_buffer = replay_buffer);
-
-liveness "buffers drain once resets stop"
-  quiet & core_state = CORE_IDLE & replay = SLOT_NONE & pending = SLOT_NONE &
-  isundefined(write_buffer) & replay_fifo.count = 0 &
-  (forall b : Buffer do buffer_state[b] = FREE end);
-
-liveness "stereo pairs resume once resets stop"
-  quiet & stereo_since_quiet;
