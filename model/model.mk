@@ -8,8 +8,8 @@ MODEL_SOURCES := $(filter-out model/src/main.cpp,$(wildcard model/src/*.cpp))
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/obj/%.o,$(MODEL_SOURCES))
 MODEL_HEADERS := $(wildcard model/include/*.h)
 
-.PHONY: model model-test model-check
-model: $(MODEL_BUILD)/detector_model
+.PHONY: cmodel cmodel-test cmodel-check
+cmodel: $(MODEL_BUILD)/detector_model
 
 $(MODEL_BUILD)/obj/%.o: model/src/%.cpp $(MODEL_HEADERS)
 	@mkdir -p $(dir $@)
@@ -21,11 +21,11 @@ $(MODEL_BUILD)/detector_model: $(MODEL_BUILD)/obj/main.o $(MODEL_OBJECTS)
 $(MODEL_BUILD)/model_tests: model/tests/model_tests.cpp $(MODEL_OBJECTS) $(MODEL_HEADERS)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) model/tests/model_tests.cpp $(MODEL_OBJECTS) -o $@
 
-model-test: $(MODEL_BUILD)/model_tests $(MODEL_BUILD)/detector_model
+cmodel-test: $(MODEL_BUILD)/model_tests $(MODEL_BUILD)/detector_model
 	$(MODEL_BUILD)/model_tests $(MODEL_BUILD)/test_work
 
 # Compare a short sequence with the numpy implementation
-model-check: $(MODEL_BUILD)/detector_model
+cmodel-check: $(MODEL_BUILD)/detector_model
 	python3 model/tests/make_scene.py $(MODEL_BUILD)/check_scene
 	$(MODEL_BUILD)/detector_model --settings $(MODEL_BUILD)/check_scene/settings.txt \
 		--pairs $(MODEL_BUILD)/check_scene/sequence.txt --out $(MODEL_BUILD)/check_scene/run --float

@@ -5,8 +5,8 @@ The bit-exact model, the floating-point reference and the feature extractor
 for training are one program, ``build/model/detector_model``. You build it and
 its unit tests from the repository root::
 
-    make -f model/model.mk model
-    make -f model/model.mk model-test
+    make cmodel
+    make cmodel-test
 
 The unit tests print one line per test and end with ``N passed, N failed``.
 A full-size pair takes about 1.5 s, with or without the floating-point

@@ -1,0 +1,51 @@
+# Stereo pedestrian detector
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include model/model.mk
+include model/murphi/model.mk
+include tb/tb.mk
+include tools/figures.mk
+
+UNIT_JOBS ?= 4
+
+.PHONY: help test unit mutants mutant-check-rtl mutant-check-constraints full figures pack-check
+
+help:
+	@echo "make test       CI: lint, unit tests, model tests, testbench on short frames, synthesis, packing, planted faults"
+	@echo "make full       release runs: full-size testbench, place and route on four seeds, agreement and detection figures"
+	@echo "make model      Murphi models of the bridge protocol and the open-window pipeline (outside CI)"
+
+# Unit testbenches of every block
+unit:
+	python3 tests/run_unit.py --jobs $(UNIT_JOBS)
+
+# Planted faults from the committed table
+mutants:
+	python3 tools/mutate.py run
+
+# Checks that a planted fault must fail
+mutant-check-rtl: cmodel
+	python3 tests/run_tb.py --ci --lib asic --jobs 3 normal_stream
+
+mutant-check-constraints:
+	python3 flow/check_constraints.py constraints/detector.lpf
+
+# Everything that CI runs
+test: lint test-lib cmodel-test unit tb-ci synth pack-check mutants
+	@echo "test: every CI stage passed"
+
+# Release runs outside CI
+full: cmodel pnr-seeds figures
+	python3 tests/run_tb.py --full --jobs 3
+
+# Pack the synthesized design for the device, without placement
+pack-check: synth
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) --pack-only \
+	  --log $(FLOW_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/pack.log; exit 1; }
+	@grep -A30 "Device utilisation" $(FLOW_DIR)/pack.log | head -30
+	@echo "pack-check: packed for the LFE5U-85F CABGA554"
