@@ -87,8 +87,11 @@ Engine sizes
    * - record FIFO of engine 1
      - 16 entries of 45 bits
      - ``lib_ram_1r1w``, LUT RAM
-   * - slot state, per engine
-     - 64 slots of two 5-bit row numbers
+   * - job queues, two per engine
+     - 64 entries of 10 bits (slot, block row)
+     - ``lib_ram_1r1w``, LUT RAM
+   * - last ``cellrow_start`` of each slot, per engine
+     - 64 slots of 6 bits
      - registers
    * - block and feature buffers, per engine
      - two of each, 32 x 12 and 32 x 8 bits
@@ -111,30 +114,16 @@ products of a pair and, in one extra clock per block, the 32 products ``a[k]
 Block scheduling
 ~~~~~~~~~~~~~~~~
 
-Every slot of an engine keeps two row numbers, both cleared at
-``pair_start``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row number
-     - Set by
-     - Meaning
-   * - ``ready``
-     - ``cellrow_done`` with index ``c`` sets it to ``c``
-     - block rows below ``ready`` are fetchable
-   * - ``next``
-     - the scheduler adds one when it takes a row, and ``cellrow_start``
-       with index ``c >= 3`` raises it to ``c - 2``
-     - first block row not yet taken
-
-A slot has a pending job when ``next < ready``. The scheduler serves pending
-slots round robin over the 64 slots, starting after the slot it served last,
-and runs one job at a time. A job is block row ``by = next`` of one slot.
-Jobs are taken only between ``pair_start`` and ``pair_end`` or
-``pair_abort``. Events for a slot at or above its lane's count are ignored. A
-lane must not pulse ``cellrow_done[n]`` and ``cellrow_start[n]`` in the same
-clock, because both use the same fields.
+A ``cellrow_done`` with index ``c >= 1`` queues block row ``c - 1`` of its
+slot as a job in the 64-entry job queue of its lane. Each slot also keeps
+the index of its last ``cellrow_start``, tagged with the pair, so that
+``pair_start`` retires every slot at once. The engine takes the oldest job
+of one lane, then of the other when both queues hold jobs, and runs one job
+at a time. Jobs are taken only between ``pair_start`` and ``pair_end`` or
+``pair_abort``, and both events empty the queues. Events for a slot at or
+above its lane's count, and ``cellrow_done`` indexes at or above ``RH``, are
+ignored. A lane must not pulse ``cellrow_done[n]`` and ``cellrow_start[n]``
+in the same clock, because both use the same fields.
 
 A job fetches the blocks ``bx = 0`` to ``RW - 2`` of its row in that order,
 one fetch per block and never twice. Every block of a row belongs to at
@@ -151,11 +140,13 @@ A fetch is decided one clock before it is presented, and a
 in the clock of the ``cellrow_start`` pulse that ends its block row must
 therefore still be answered from that row by the lane.
 
-When ``cellrow_start`` with index ``c`` ends the fetch window of block row
-``c - 3`` while that row has not been taken (``next <= c - 3``), or while it
-is the running job, the engine adds one to ``CLF_OVERRUNS``. The row is
-skipped, or the job is abandoned. The windows that needed the row never
-reach 105 blocks and are counted in ``CLF_UNFINISHED`` at ``pair_end``.
+Block row ``by`` leaves the band at the ``cellrow_start`` with index ``by +
+3``. The engine adds one to ``CLF_OVERRUNS`` when it takes a job whose row
+has already left, when the row of the running job leaves before its last
+fetch, and when a job arrives at a full queue. The rest of such a row is not
+fetched, and the windows that needed it never reach 105 blocks and are
+counted in ``CLF_UNFINISHED`` at ``pair_end``. A job still queued at
+``pair_end`` is dropped without counting.
 
 Features
 ~~~~~~~~
@@ -243,15 +234,15 @@ score, so only the bias addition can wrap.
 
 Stalls. Issue waits while any of these holds:
 
-1. no FEAT is ready and no block has its features ready and pairs left;
-2. a pair of a block would issue less than 3 clocks after its FEAT;
-3. a FEAT would overwrite a feature buffer whose block still has pairs to
-   issue;
-4. a weight write is in progress (three clocks, both engines);
-5. the bank is being cleared;
-6. the engine is outside a pair, from ``pair_end`` or ``pair_abort`` to the
-   next ``pair_start``;
-7. the record FIFO of engine 1 holds more than 2 records (engine 1 only).
+1. No FEAT is ready, and no block has its features ready and pairs left.
+2. A pair of a block would issue less than 3 clocks after its FEAT.
+3. A FEAT would overwrite a feature buffer whose block still has pairs to
+   issue.
+4. A weight write is in progress (three clocks, both engines).
+5. The bank is being cleared.
+6. The engine is outside a pair, from ``pair_end`` or ``pair_abort`` to the
+   next ``pair_start``.
+7. The record FIFO of engine 1 holds more than 2 records (engine 1 only).
 
 FEAT has priority over a pair in the same clock. Pairs of a block issue in
 block order, after every pair of the block before.
@@ -279,7 +270,8 @@ periods of a pair.
 Weight writes. The classifier reads word ``q`` from the weight RAM of
 engine 0, replaces weight ``k`` and writes the word into both copies, which
 takes three clocks and stalls issue in both engines. Writes must be at least
-four clocks apart, and a write that comes sooner is ignored.
+four clocks apart. A write that comes sooner is ignored, and so is a write
+with an index of 3,360 or more.
 
 Output stage and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,8 +315,12 @@ In the worst row, 128 scale-0 ROIs of 10 by 18 cells side by side, a middle
 block row gives each engine 64 x 63 = 4,032 pairs and 64 x 9 = 576 FEATs,
 so 4,608 issue clocks. The blocks themselves arrive more slowly, because the
 serial divider takes 10 clocks per block and each block buffer is held for
-about 22 clocks from fetch to FEAT. A block row of 576 blocks therefore
+more than 20 clocks from fetch to FEAT. A block row of 576 blocks therefore
 takes about 6,300 clocks, against the 11,760 clocks for which it stays
-fetchable. The unit testbench measures 6,326 clocks from the first
-``cellrow_done`` of a block row to its last fetch, with at least 6,735
+fetchable. The unit testbench measures 6,325 clocks from the first
+``cellrow_done`` of a block row to its last fetch, with at least 6,736
 clocks left before the ``cellrow_start`` that ends it, and no overrun.
+
+An engine fetches at most two blocks in consecutive clocks, both of one
+row, and then waits for a block buffer, which takes more than ten clocks.
+The fetch port rules of the lanes therefore hold.
