@@ -1,0 +1,356 @@
+Sensor receiver
+~~~~~~~~~~~~~~~
+
+Each view has its own ``sensor_rx``. It contains the sensor PLL, four lane
+aligners on ``clk_cap``, the 4-entry capture FIFO, the frame logic on
+``clk_sen`` and the 2,048-entry sensor FIFO, whose read side runs on
+``clk_sdram``. An activity divider on the forwarded clock pin sits beside the
+PLL. The LVDS input buffers and the reset synchronizers of the capture and
+sensor domains belong to the top level.
+
+Boundary
+^^^^^^^^
+
+.. list-table:: ``sensor_rx`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``link_clk``, ``link_data[3:0]``
+     - in
+     - forwarded clock and lanes after ``lib_lvds_in``
+   * - ``pll_reset``
+     - in
+     - holds the sensor PLL in reset (the bridge's ``sen_*_hold``)
+   * - ``pll_locked``, ``activity``
+     - out
+     - PLL lock and activity divider output, not synchronized
+   * - ``clk_cap``, ``clk_sen``
+     - out
+     - 111.375 MHz capture clock and 74.25 MHz sensor clock
+   * - ``rst_cap_n``, ``rst_sen_n``
+     - in
+     - synchronized resets of the capture and sensor domains
+   * - ``cfg_width``, ``cfg_height``
+     - in
+     - ``W`` and ``H`` for the geometry check, on ``clk_sen``
+   * - ``sof``
+     - out
+     - one ``clk_sen`` pulse with the start-of-frame entry
+   * - ``lane_locked[3:0]``, ``frame_count[15:0]``, ``frame_lines[10:0]``,
+       ``frame_pixels[10:0]``, ``geometry_errors[15:0]``,
+       ``alignment_losses[15:0]``
+     - out
+     - status on ``clk_sen``, see `Receiver status`_
+   * - ``clk_sdram``, ``rst_sdram_n``
+     - in
+     - read side of the sensor FIFO
+   * - ``entry[13:0]``, ``entry_valid``, ``entry_pop``
+     - out, out, in
+     - sensor FIFO head, as ``rd_data``, ``rd_valid`` and ``rd_en``
+
+The bridge synchronizes ``sof``, ``activity`` and ``pll_locked`` itself, so
+you connect them directly. Both domain resets must be asserted by the reset
+pin, by a low ``pll_locked`` and by ``pll_reset``, and the sensor domain also
+by the sensor soft reset. ``cfg_width`` and ``cfg_height`` must be stable
+while a frame is received, because they are compared without a
+synchronizer.
+
+Word alignment
+^^^^^^^^^^^^^^
+
+A ``lib_ddr_in`` cell per lane delivers two bits per ``clk_cap``, and the
+aligner shifts them into a 37-bit history with the rising-edge bit first. In
+every clock it compares the 36-bit sync pattern at both bit positions. A sync
+ends on a word boundary, so a match gives the bit offset directly: the
+position (even or odd) and the clock within a six-clock word. A match at
+the stored offset locks the lane. A match at any other offset unlocks it and
+stores the new offset, and the next sync at that offset locks it again. A
+locked lane delivers one 12-bit word every six clocks and marks the word that
+follows a sync as a code word.
+
+The pattern can only match at the real boundary, because 24 zeros always
+contain a whole word of zeros, which pixel data never holds.
+
+Because a lane locks on its second sync, a frame is lost whenever alignment
+has to be found again in the vertical blanking. The SOF sync is then the
+first sync, and the frame is only picked up from its next start of frame.
+
+Gearbox and capture FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane skewed by one bit delivers its word up to one clock after the others.
+The receiver therefore keeps an early word for one clock and closes the group
+when the last lane has delivered. Lanes may be skewed by at most two bits,
+because a word is never held longer.
+
+A group with every word marked as a code is decoded as SOF, SOL, EOL or EOF,
+and the four words must agree. Groups after SOF or SOL are pixels until the
+first group that contains ``0xFFF``. A pixel group leaves as two pairs in
+consecutive clocks, pixels ``4m`` and ``4m + 1`` first. A lane that loses lock
+queues an alignment-lost entry behind the pairs already queued.
+
+.. list-table:: Capture FIFO entry (26 bits)
+   :header-rows: 1
+
+   * - Bits [25:24]
+     - Bits [23:0]
+     - Meaning
+   * - ``00``
+     - first pixel in [23:12], second in [11:0]
+     - pixel pair
+   * - ``01``
+     - code in [1:0]: 0 SOF, 1 SOL, 2 EOL, 3 EOF
+     - sync code
+   * - ``10``
+     - zero
+     - a lane lost alignment
+   * - ``11``
+     - zero
+     - the capture FIFO refused an entry
+
+A line brings four pixels every six ``clk_cap`` periods, which are four
+``clk_sen`` periods, and the sensor domain writes one pixel per clock. The
+rates are equal and come from one PLL. The code entry uses one clock in the
+group period before the first pixels, so it adds no backlog, and in the
+testbench the FIFO never held more than two entries.
+
+Sensor FIFO entries
+^^^^^^^^^^^^^^^^^^^
+
+The frame logic writes the entries of section `Sensor to SDRAM domain`_. A
+start of frame is written only when the FIFO has room and no error entry is
+waiting, and ``sof`` is pulsed with it. Line ``k`` is numbered by counting SOL
+codes. Pixels beyond ``W`` are written as received.
+
+When something goes wrong between a start of frame and its end of frame, the
+frame logic writes one error entry and ignores everything up to the next
+start of frame.
+
+.. list-table:: Error codes
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - a lane lost alignment inside the frame, in a line or between lines
+   * - 2
+     - the sensor FIFO was full, so a pixel or marker was lost
+   * - 3
+     - the capture FIFO refused an entry
+
+Code 2 is what the bridge counts as ``DROP_OVERFLOW``, and the others count as
+``DROP_LINK``. The error entry after an overflow waits until the FIFO has
+room. When the FIFO refuses a write because its port is closed by a reset of
+either side, no error entry is written, because the far side drops the frame
+itself.
+
+Clock loss detection
+^^^^^^^^^^^^^^^^^^^^
+
+The activity divider is a 4-bit counter clocked by ``link_clk`` ahead of the
+PLL, and ``activity`` is its top bit, which changes every 8 pin clocks
+(71.8 ns). It has no reset, so it keeps running while the PLL and both
+domains are held. Every start state is valid in hardware. A simulator starts
+it at X and clears it at the first edge, because the wrap is written as the
+else branch of an unknown compare.
+
+The loss decision is taken by the bridge. It declares the sensor lost when
+``activity`` shows no edge for 500 SDRAM clocks (4 us) or ``pll_locked``
+drops, drives ``pll_reset`` and releases it after 125 SDRAM clocks (1 us) of
+edges without a gap. Note that the lock alone cannot detect a stopped pin
+clock, because the ECP5 PLL keeps its oscillator and its lock flag when the
+reference stops.
+
+Receiver status
+^^^^^^^^^^^^^^^
+
+All status is held on ``clk_sen`` and cleared by the sensor reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``lane_locked``
+     - lock of each lane, through a synchronizer
+   * - ``frame_count``
+     - frames received up to their end of frame, saturating
+   * - ``frame_lines``, ``frame_pixels``
+     - lines and pixels of the last line of the last such frame
+   * - ``geometry_errors``
+     - frames received whose line count differed from ``H`` or in which a
+       line differed from ``W``, saturating
+   * - ``alignment_losses``
+     - times any lane lost lock, saturating
+
+Sensor control
+^^^^^^^^^^^^^^
+
+``sensor_control`` drives the control pins of one sensor.
+
+.. list-table:: ``sensor_control`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk_usb``, ``rst_usb_n``
+     - in
+     - register domain
+   * - ``scl_drive``, ``sda_drive``, ``reset_drive``
+     - in
+     - register bits of ``SENSOR_*_CONTROL``
+   * - ``scl_level``, ``sda_level``
+     - out
+     - pin levels through ``lib_sync``, for ``SENSOR_*_PINS``
+   * - ``clk_sdram``, ``rst_sdram_n``, ``fsync_request``
+     - in
+     - frame sync from the bridge
+   * - ``scl``, ``sda``
+     - inout
+     - open drain, pulled low while the bit is set, else released
+   * - ``reset_n``, ``fsync``
+     - out
+     - sensor reset (low while ``reset_drive`` is set) and frame sync
+
+``fsync`` rises one SDRAM clock after a rising ``fsync_request`` and stays high
+for at least ``FSYNC_CLOCKS`` (128, 1.024 us) and for as long as the request.
+
+Capture timing budget
+^^^^^^^^^^^^^^^^^^^^^
+
+A bit lasts 4.489 ns at 222.75 Mb/s. The sensor places the clock edges in the
+middle of the eyes, so the receiver samples at the pin clock edges and sets
+``CAPTURE_PHASE`` to 0 degrees (the library default of 90 degrees would sample
+on the bit transitions). The budget below is taken on each side of the
+sampling point. Every figure except the bit time is assumed and must be
+replaced by datasheet and board values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Each side
+   * - half a bit
+     - 2.245 ns
+   * - sensor clock-to-data skew (assumed)
+     - 0.45 ns
+   * - board skew between data and clock after length matching (assumed)
+     - 0.05 ns
+   * - input buffer mismatch between the clock and data pads (assumed)
+     - 0.10 ns
+   * - static phase error of ``clk_cap`` against the pin clock (assumed)
+     - 0.30 ns
+   * - PLL output jitter, peak (assumed)
+     - 0.10 ns
+   * - skew of ``clk_cap`` between the four IDDRX1F cells (assumed)
+     - 0.10 ns
+   * - IDDRX1F setup, and the same for hold (assumed)
+     - 0.50 ns
+   * - margin
+     - 0.645 ns
+
+All lanes are sampled with one phase, so a fractional skew between lanes uses
+up this margin. The per-lane alignment adds whole bits of tolerance only on
+top of a fractional skew within about 0.6 ns. The budget assumes that the
+PLL feedback compensates the delay of the ``clk_cap`` network. If a board
+measurement shows a residual offset, you move the sampling point with
+``CAPTURE_PHASE`` in steps of 7.5 degrees (0.187 ns, an eighth of a VCO
+period).
+
+Resources and timing
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Resources of one receiver (``synth_ecp5 -nowidelut``)
+   :header-rows: 1
+
+   * - LUT4
+     - CCU2C
+     - FF
+     - DP16KD
+     - DPR16X4
+     - IDDRX1F
+     - EHXPLLL
+   * - 592
+     - 52
+     - 752
+     - 2
+     - 7
+     - 4
+     - 1
+
+``sensor_control`` takes 16 LUT4, 4 CCU2C and 17 FF. The sensor FIFO takes
+two DP16KD because 2,048 entries of 14 bits exceed one
+18-kbit block. The two receivers therefore take 4 EBRs against 2 in the
+architecture's estimate, and about 1,400 LUTs against 1,600.
+
+nextpnr cannot place IDDRX1F out of context, because its input must be a
+top-level pad. ``tests/unit/sensor_rx/timing.sh`` therefore places the
+receiver on the left sensor pins of the constraint file and gives the other
+ports free pads. The pin clock is set to 148.5 MHz, which the PLL carries to
+``clk_cap`` at 148.5 MHz and ``clk_sen`` at 99 MHz, and ``clk_sdram`` to
+166.7 MHz, all a third above their rates.
+
+.. list-table:: Fmax in MHz, three seeds
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``clk_cap``
+     - 148.5
+     - 177.5
+     - 169.2
+     - 175.6
+   * - ``clk_sen``
+     - 99.0
+     - 138.9
+     - 127.8
+     - 123.0
+   * - ``clk_sdram``
+     - 166.7
+     - 191.6
+     - 179.0
+     - 184.4
+
+The longest routed crossing between the domains is 1.32 ns, against 6.0 ns
+for the shortest destination period. At these targets nextpnr reports a VCO of
+891 MHz, outside its range, which does not apply at the real 668.25 MHz.
+
+Verification
+^^^^^^^^^^^^
+
+``tests/unit/sensor_rx/run.sh`` lints both modules with both library lists,
+runs the receiver and control testbenches with both lists and then checks
+that each planted fault fails the bench. The receiver testbench has its own
+serializer with lanes skewed by 0, 1 bit plus 0.6 ns, 0.3 ns and 1 bit plus
+1.2 ns. It sends 19 frames of 64 by 8 pixels, pops the sensor FIFO at random
+on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
+2 us with ``LIB_PLL_LOCK_TIME_NS``.
+
+.. list-table:: Cases of the receiver testbench
+   :header-rows: 1
+
+   * - Case
+     - Expected result
+   * - start-up
+     - first frame may be lost, every later frame exact
+   * - ``cfg_width`` at 56 for two frames, one short line in another frame
+     - three geometry errors, entries exact
+   * - lane 2 slips a bit inside line 3
+     - error entry 1, the next frame exact
+   * - lane 1 slips a bit in the vertical blanking
+     - one frame lost, the next frame exact
+   * - SDRAM side stops popping for 80 us
+     - error entry 2 in the frame that overflows, later frames exact
+   * - pin clock stops for 8 us inside a line
+     - ``activity`` stops, ``pll_reset`` 4 us after the last edge, released
+       1 us after the clock returns, later frames exact
+
+The bridge's loss rule is modelled in the testbench without the PLL lock, so
+the activity divider alone has to catch the stop. The simulation PLL drops
+its lock when the reference stops, unlike the ECP5 PLL.
