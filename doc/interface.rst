@@ -1,0 +1,1330 @@
+Detector Interface
+==================
+
+The detector is one LFE5U-85F-8BG554 between two mono sensors, one 32-bit
+SDR SDRAM and a host that talks to it through an FT245-style synchronous USB
+FIFO. The device drives the frame sync of both sensors, receives their LVDS
+links, buffers every second pair in the SDRAM and sends one 64-bit record per
+detection and one end-of-frame record per processed pair to the host. The
+host reaches every setting, counter and table through 32-bit registers, and
+it runs the sensors' I2C buses itself by writing and reading register bits.
+
+This guide covers what you can see at the ports and registers of
+``detector_top``. The formats of the sensor line, the records and the trace
+entries, and the algorithm behind the settings, are those of the
+specification. Where this guide cites a section without naming a document,
+it means the specification.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Ports
+-----
+
+The ports below are those of ``detector_top``. On the FPGA the board top
+``detector_fpga`` exposes only the P side of each LVDS pair, and nextpnr
+places the N side on the pin given in the table. Every LVCMOS pin is
+placed by the pin plan, which also gives the drive, slew and pull-up
+settings. An output whose behaviour depends on the part of the design that
+is not yet built is marked open in the last column.
+
+Sensors
+~~~~~~~
+
+The right sensor has the same ports with the prefix ``sen_r_``, on pins W25
+(clock), V24, V26, P25, T24 (data), U26 (SCL), T26 (SDA), T25 (``reset_n``)
+and R26 (``fsync``) in bank 3. Their N sides are on W24, W26, U25, P26 and
+U24.
+
+.. list-table:: Left sensor (bank 6, 2.5 V)
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Direction
+     - I/O standard
+     - Clock
+     - Meaning
+   * - ``sen_l_clk_p``, ``sen_l_clk_n``
+     - W2, W3
+     - in
+     - LVDS
+     - itself
+     - forwarded DDR clock, 111.375 MHz, on the PLL input of the
+       lower-left PLL
+   * - ``sen_l_data_p[3:0]``, ``sen_l_data_n[3:0]``
+     - V3, V1, P2, T3 and W1, U2, P1, U3
+     - in
+     - LVDS
+     - ``sen_l_clk_p``, both edges
+     - four data lanes, lane 0 first in the pin list
+   * - ``sen_l_scl``
+     - U1
+     - inout
+     - LVCMOS25, open drain
+     - ``clk_usb``
+     - I2C clock, driven low or released
+   * - ``sen_l_sda``
+     - T1
+     - inout
+     - LVCMOS25, open drain
+     - ``clk_usb``
+     - I2C data, driven low or released
+   * - ``sen_l_reset_n``
+     - T2
+     - out
+     - LVCMOS25
+     - ``clk_usb``
+     - sensor reset, low while ``SENSOR_LEFT_CONTROL[2]`` is set
+   * - ``sen_l_fsync``
+     - R1
+     - out
+     - LVCMOS25
+     - ``clk_sdram``
+     - frame sync pulse to the sensor
+
+SDRAM
+~~~~~
+
+Every SDRAM output leaves from an I/O register on ``clk_sdram``, and
+``sdram_clk`` is forwarded from an output DDR cell, so it rises at the
+falling edge of ``clk_sdram``. Read data are captured on ``clk_sdram_io``.
+
+.. list-table:: SDRAM (banks 0 and 1, 3.3 V)
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Direction
+     - I/O standard
+     - Meaning
+   * - ``sdram_clk``
+     - A3
+     - out
+     - LVCMOS33
+     - SDRAM clock, 125 MHz
+   * - ``sdram_cke``
+     - B4
+     - out
+     - LVCMOS33
+     - clock enable, low while the SDRAM domain is in reset
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - A4, D5, C5, E6
+     - out
+     - LVCMOS33
+     - command
+   * - ``sdram_ba[1:0]``
+     - D6, C6
+     - out
+     - LVCMOS33
+     - bank address
+   * - ``sdram_addr[12:0]``
+     - B6, A5, A6, A8, A9, B8, C8, E8, D8, D9, C9, E10, D10
+     - out
+     - LVCMOS33
+     - row and column address, bit 0 first
+   * - ``sdram_dqm[3:0]``
+     - C10, B10, A10, A11
+     - out
+     - LVCMOS33
+     - byte masks, high until the SDRAM is initialized, low afterwards
+   * - ``sdram_dq[31:0]``
+     - C11 to B19 in bit order, bits 6 to 31 in bank 1
+     - inout
+     - LVCMOS33
+     - data
+
+Host FIFO
+~~~~~~~~~
+
+.. list-table:: Host FIFO (bank 4, and bank 8 for the last two, 3.3 V)
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Direction
+     - I/O standard
+     - Meaning
+   * - ``usb_clkout``
+     - AA22
+     - in
+     - LVCMOS33
+     - 60 MHz clock from the host bridge, ``clk_usb``
+   * - ``usb_data[7:0]``
+     - AA23, AB24, AA24, AB25, AA25, AE25, AD25, AF25
+     - inout
+     - LVCMOS33
+     - data, driven by the device only while it writes
+   * - ``usb_rxf_n``
+     - AE26
+     - in
+     - LVCMOS33
+     - the bridge holds a byte for the device
+   * - ``usb_txe_n``
+     - AD26
+     - in
+     - LVCMOS33
+     - the bridge can take a byte from the device
+   * - ``usb_rd_n``
+     - AC26
+     - out
+     - LVCMOS33
+     - read strobe
+   * - ``usb_wr_n``
+     - AB26
+     - out
+     - LVCMOS33
+     - write strobe
+   * - ``usb_oe_n``
+     - AA26
+     - out
+     - LVCMOS33
+     - asks the bridge to drive ``usb_data``
+   * - ``usb_siwu_n``
+     - AA1
+     - out
+     - LVCMOS33
+     - send immediate, held high
+   * - ``usb_reset_n``
+     - AB1
+     - in
+     - LVCMOS33
+     - resets the USB domain while low
+
+Clock, reset and LEDs
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Board signals (banks 0 and 1, 3.3 V)
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Direction
+     - I/O standard
+     - Meaning
+   * - ``osc_25m``
+     - A2
+     - in
+     - LVCMOS33
+     - 25 MHz reference of the core PLL, which makes ``clk_sdram``,
+       ``clk_sdram_io`` and ``clk_core``
+   * - ``button_reset_n``
+     - A18
+     - in
+     - LVCMOS33, pull-up
+     - asynchronous reset of every domain while low
+   * - ``led[3:0]``
+     - A19, A21, A22, B21
+     - out
+     - LVCMOS33
+     - open, see `Reset and LEDs`_
+
+Sensor link
+-----------
+
+Each sensor sends its frames in the line format of the specification,
+section Sensor link. The device drives three things towards a sensor: the
+frame sync, the reset pin and the I2C pins.
+
+Frame sync
+~~~~~~~~~~
+
+The SDRAM domain drives the same pulse on ``sen_l_fsync`` and
+``sen_r_fsync``. A pulse starts every ``FSYNC_PERIOD`` SDRAM clocks, the
+first one in the first clock after the SDRAM domain leaves reset, and both
+pins stay low while the domain is in reset. The bridge makes the pulse 64
+SDRAM clocks (512 ns) long, and the pin driver ``sensor_control`` stretches
+a pulse to at least 128 clocks. Which of the two reaches the pin depends on
+``detector_top``, so the width is open, and the sensor must trigger on the
+rising edge only. The sensor must start its frame between 2 and 3 line
+times after the rising edge, as the specification's section Frame sync
+states, because the pairing measures the skew between the two start-of-frame
+events and drops a pair whose skew exceeds ``SKEW_LIMIT``.
+
+A write to ``FSYNC_PERIOD`` takes effect at once. The period counter wraps
+when it reaches the new period less one, so a shorter period ends the
+current period in the next clock, and a longer one stretches it.
+
+Reset and I2C pins
+~~~~~~~~~~~~~~~~~~
+
+The register ``SENSOR_LEFT_CONTROL`` (or ``SENSOR_RIGHT_CONTROL``) drives
+the pins directly from the USB domain, two USB clocks after the register
+is written:
+
+* bit 0 set drives ``scl`` low, bit 0 clear releases it,
+* bit 1 set drives ``sda`` low, bit 1 clear releases it,
+* bit 2 set drives ``reset_n`` low, bit 2 clear drives it high.
+
+A released I2C pin is pulled high by the board and by the pad's pull-up.
+``SENSOR_LEFT_PINS`` returns the levels on both pins through a two-flop
+synchronizer, so a level is read two USB clocks after it appears at the pin.
+You run the I2C protocol by writing the drive bits and reading the pins back
+between writes. The device adds no timing of its own, so the bit rate is set
+by the rate of your register accesses, and clock stretching by the sensor is
+seen as ``scl`` reading low while you have released it.
+
+After a USB-domain reset the three bits are clear, which releases both I2C
+pins and drives ``reset_n`` high. A sensor that you hold in reset through
+``reset_n`` is therefore released by a USB reset.
+
+SDRAM
+-----
+
+The device is the only SDRAM master. It uses the commands ``ACTIVE``,
+``READ`` and ``WRITE`` with auto precharge, ``PRECHARGE`` (all banks, during
+initialization only), ``AUTO REFRESH``, ``LOAD MODE REGISTER`` and ``NOP``.
+The mode word is ``0x033``: burst length 8, sequential, CAS latency 3 and
+burst writes. Every burst is a chain of 8-word column commands in one row of
+one bank, the last with auto precharge, so every bank is idle between bursts.
+A burst is 1 KiB at most.
+
+.. list-table:: SDRAM timing used by the controller (clocks of 8 ns)
+   :header-rows: 1
+
+   * - Parameter
+     - Clocks
+     - Note
+   * - ``tRCD``, ``tRP``, ``tRRD``, ``tMRD``, ``tWR``
+     - 2 each
+     - assumed figures of a -7 part
+   * - ``tRAS``, ``tRC``, ``tRFC``
+     - 6, 8, 9
+     - assumed
+   * - CAS latency, burst length
+     - 3, 8
+     - mode word
+   * - refresh interval
+     - 975 (7.8 us)
+     - assumed, refresh owed is issued between bursts
+   * - power-up wait ``INIT_WAIT``
+     - 12,500 (100 us)
+     - assumed, 200 in simulation
+   * - read to write on the bus
+     - 13 at least
+     - so that the SDRAM has released ``sdram_dq``
+
+After the SDRAM domain leaves reset, the controller raises ``sdram_cke``,
+waits ``INIT_WAIT`` clocks, precharges all banks, issues two refreshes and
+loads the mode register. ``BRIDGE_STATUS[7]`` is then set and ``sdram_dqm``
+goes low. A reset of the SDRAM domain drops ``sdram_cke`` without a
+self-refresh command, so you must treat the SDRAM contents as lost, which the
+bridge does (section `Soft reset of one domain`_).
+
+The regions (three pair buffers and the trace ring) and the mapping of a
+byte address to bank, row and column are given in the specification's
+section SDRAM map. A pixel is
+stored as a 16-bit half word, two per 32-bit word with the even pixel in
+bits [11:0] and the odd one in bits [27:16], and the unused bits are zero.
+
+Read data are captured on ``clk_sdram_io``, which must lag ``clk_sdram`` by
+90 degrees (2 ns) for the I/O budget of the controller. In simulation with
+the behavioral SDRAM, reads are correct for a total output delay (clock to
+pad plus board flight) from 4.0 to 8.0 ns.
+
+Host FIFO
+---------
+
+Bus cycle
+~~~~~~~~~
+
+The port follows the FT245 synchronous FIFO protocol on the rising edge of
+``usb_clkout``:
+
+* A byte moves from the host bridge to the device at every rising edge with
+  ``usb_rd_n`` and ``usb_rxf_n`` both low. The device asserts ``usb_oe_n``
+  one clock before it first asserts ``usb_rd_n``.
+* A byte moves from the device to the host bridge at every rising edge with
+  ``usb_wr_n`` and ``usb_txe_n`` both low. While ``usb_txe_n`` is high the
+  device holds the byte on ``usb_data`` and ``usb_wr_n`` low.
+* The device drives ``usb_data`` only while it writes. It releases
+  ``usb_oe_n`` and ``usb_rd_n`` at least one clock before it drives the bus.
+
+The device reads while it has room for command bytes, and it stops a read
+burst after 16 bytes when a packet is waiting to be sent. After a read burst
+it gives the next turn to writing, so neither direction is starved. A packet
+is written as one burst and a read never splits it.
+
+Commands and packets
+~~~~~~~~~~~~~~~~~~~~
+
+Every multi-byte field is sent most significant byte first.
+
+.. list-table:: Host to device
+   :header-rows: 1
+
+   * - Command
+     - Bytes
+   * - register write
+     - ``0x57``, address [15:8], address [7:0], data [31:24] .. [7:0]
+   * - register read
+     - ``0x52``, address [15:8], address [7:0]
+
+.. list-table:: Device to host
+   :header-rows: 1
+
+   * - Packet
+     - Bytes
+   * - register response, one for every command
+     - ``0xA5``, status, data [31:24] .. [7:0]
+   * - record
+     - ``0xD1``, record [63:56] .. [7:0]
+   * - trace entry
+     - ``0x7E``, entry [63:56] .. [7:0]
+
+The record and trace entry formats are given in the specification's section
+Records and trace. The data of a write response is zero.
+
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - not done: the register's domain was in reset, went into reset during
+       the access, or did not answer within the time-out
+   * - 2
+     - unmapped address, nothing done
+
+A byte that starts no command is skipped and counted in
+``COMMAND_ERRORS``. The device executes one command at a time, in the order
+received, and the response of a command is queued before the next command is
+parsed, so responses come back in command order. A command whose bytes stop
+arriving stays incomplete, with no time-out, until the rest arrives or the
+USB domain is reset.
+
+Priorities
+~~~~~~~~~~
+
+Packets never interleave. When a packet has been sent, the next one is
+chosen in this order:
+
+1. a register response,
+2. a record,
+3. a trace entry, only while ``TRACE_READ_ENABLE`` is set.
+
+Clearing ``TRACE_READ_ENABLE`` stops trace packets at the next packet
+boundary, and the entry being sent is completed.
+
+Register bus
+~~~~~~~~~~~~
+
+The response to a command for the USB domain's own registers is ready two
+USB clocks after the command's last byte has been parsed. A command for another domain is handed
+to that domain's target through a four-phase request and acknowledge. The
+target performs the access in its own clock, latches the read data with its
+acknowledge and holds it until the USB side has taken it, so a read value is
+a snapshot taken in one clock of the register's own domain. The USB side
+waits at most 4,096 USB clocks (68.3 us) for the target's port to open and
+as long again for the answer. When either wait runs out while the target is
+out of reset, the command completes with status 1 and counts in
+``BUS_TIMEOUTS``.
+
+Reset and LEDs
+--------------
+
+``button_reset_n`` resets every domain. Each domain's reset is asserted
+asynchronously and released through its own synchronizer once its clock
+runs and its PLL is locked, so the domains leave reset at different times.
+``usb_reset_n`` resets the USB domain alone. The soft-reset registers of the
+USB domain hold the core, SDRAM and sensor domains in reset, and the
+hardware holds a sensor's domains in reset while its clock is lost. Poll
+``DOMAIN_STATUS`` to see when a domain's register port is open.
+
+A domain's registers take their reset values whenever the domain is reset,
+so after a reset of the core or the SDRAM domain you must load its settings
+again. The usual bring-up order is:
+
+1. wait until ``DOMAIN_STATUS`` reads ``0xF`` and ``BRIDGE_STATUS[7]`` is set,
+2. configure the sensors over I2C,
+3. write the SDRAM-domain and core settings, the remap grids, the scale
+   table and, if they differ from the built-in file, the weights,
+4. set ``CAPTURE_ENABLE``.
+
+The LEDs are not defined by the built RTL. ``detector_top``, which drives
+them, has not been written yet, so their meaning is open.
+
+Register map
+------------
+
+Every register is 32 bits wide and has a 16-bit word address. A value
+narrower than 32 bits sits in the low bits, unused bits read as zero and are
+ignored on writes, and a signed setting is written as its 32-bit two's
+complement. Each register lives in one clock domain and is read and written
+there. A write to a read-only register does nothing and completes with
+status 0, and a read of a write-only table returns zero. An address outside
+the ranges below, or a free address inside one, completes with status 2
+while its domain runs. The same map, one line per register or table, is
+kept for scripts in ``rtl/host/regmap.csv``, where a table appears once as
+``NAME[COUNT]``.
+
+.. list-table:: Address ranges
+   :header-rows: 1
+
+   * - Addresses
+     - Domain
+     - Contents
+   * - ``0x0000`` to ``0x00FF``
+     - USB
+     - identification, soft resets, trace read-back, sensor pins
+   * - ``0x0100`` to ``0x01FF``
+     - left sensor
+     - receiver status
+   * - ``0x0200`` to ``0x02FF``
+     - right sensor
+     - receiver status
+   * - ``0x1000`` to ``0x10FF``
+     - SDRAM
+     - frame sync, pairing, drop counters, trace ring
+   * - ``0x2000`` to ``0x3FFF``
+     - core
+     - settings, tables and counters
+
+Every counter is cleared by the reset of its own domain and saturates at
+its largest value.
+
+USB domain
+~~~~~~~~~~
+
+These registers answer while every other domain is in reset. A soft-reset
+register holds its domain in reset for as long as it reads 1, and writing 0
+releases the domain. The sensor soft resets hold the sensor pixel domain
+only, not the capture domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset
+     - Meaning
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - 32
+     - ``0x50444554``
+     - device identifier
+   * - ``0x0001``
+     - ``VERSION``
+     - RO
+     - 32
+     - ``0x01000C40``
+     - [31:24] major and [23:16] minor release, [15:8] weight width,
+       [7:0] ``ND``
+   * - ``0x0002``
+     - ``SCRATCH``
+     - RW
+     - 32
+     - 0
+     - free for the host
+   * - ``0x0003``
+     - ``DOMAIN_STATUS``
+     - RO
+     - 4
+     - 0
+     - register port open: [0] core, [1] SDRAM, [2] left sensor, [3] right
+       sensor
+   * - ``0x0004``
+     - ``CORE_RESET``
+     - RW
+     - 1
+     - 0
+     - holds the core domain in reset
+   * - ``0x0005``
+     - ``SDRAM_RESET``
+     - RW
+     - 1
+     - 0
+     - holds the SDRAM domain in reset
+   * - ``0x0006``
+     - ``SENSOR_LEFT_RESET``
+     - RW
+     - 1
+     - 0
+     - holds the left sensor domain in reset
+   * - ``0x0007``
+     - ``SENSOR_RIGHT_RESET``
+     - RW
+     - 1
+     - 0
+     - holds the right sensor domain in reset
+   * - ``0x0008``
+     - ``TRACE_READ_ENABLE``
+     - RW
+     - 1
+     - 0
+     - trace entries are sent to the host while set
+   * - ``0x0009``
+     - ``SENSOR_LEFT_CONTROL``
+     - RW
+     - 3
+     - 0
+     - left sensor pins: [0] drive SCL low, [1] drive SDA low, [2] drive
+       ``reset_n`` low
+   * - ``0x000A``
+     - ``SENSOR_RIGHT_CONTROL``
+     - RW
+     - 3
+     - 0
+     - right sensor pins, bits as ``SENSOR_LEFT_CONTROL``
+   * - ``0x000B``
+     - ``SENSOR_LEFT_PINS``
+     - RO
+     - 2
+     - none
+     - levels on the left I2C pins: [0] SCL, [1] SDA
+   * - ``0x000C``
+     - ``SENSOR_RIGHT_PINS``
+     - RO
+     - 2
+     - none
+     - levels on the right I2C pins: [0] SCL, [1] SDA
+   * - ``0x0010``
+     - ``RECORDS_SENT``
+     - RO
+     - 32
+     - 0
+     - record packets sent to the host
+   * - ``0x0011``
+     - ``TRACE_SENT``
+     - RO
+     - 32
+     - 0
+     - trace packets sent to the host
+   * - ``0x0012``
+     - ``BUS_TIMEOUTS``
+     - RO
+     - 16
+     - 0
+     - accesses that ended with status 1 because a running target did not
+       answer
+   * - ``0x0013``
+     - ``COMMAND_ERRORS``
+     - RO
+     - 16
+     - 0
+     - bytes skipped because they start no command
+
+Sensor domains
+~~~~~~~~~~~~~~
+
+Both sensors have the same registers. The right sensor's addresses are those
+below plus ``0x0100``, and its names have ``RIGHT`` in place of ``LEFT``.
+While a sensor is lost its domain is held in reset, and these registers
+answer with status 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset
+     - Meaning
+   * - ``0x0100``
+     - ``SENSOR_LEFT_STATUS``
+     - RO
+     - 4
+     - 0
+     - [3:0] lane locked, one bit per lane
+   * - ``0x0101``
+     - ``SENSOR_LEFT_LINES``
+     - RO
+     - 11
+     - 0
+     - lines of the last complete frame
+   * - ``0x0102``
+     - ``SENSOR_LEFT_PIXELS``
+     - RO
+     - 11
+     - 0
+     - pixels per line of the last complete frame
+   * - ``0x0103``
+     - ``SENSOR_LEFT_GEOMETRY_ERRORS``
+     - RO
+     - 16
+     - 0
+     - frames whose geometry differed from ``FRAME_WIDTH`` by
+       ``FRAME_HEIGHT``
+
+SDRAM domain
+~~~~~~~~~~~~
+
+The bridge writes frames of ``FRAME_WIDTH`` by ``FRAME_HEIGHT`` pixels, and
+you must set them to the core's ``WIDTH`` and ``HEIGHT``. They are separate
+registers because each domain keeps its own settings through a reset of the
+other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset
+     - Meaning
+   * - ``0x1000``
+     - ``CAPTURE_ENABLE``
+     - RW
+     - 1
+     - 0
+     - frame sync runs and pairs are taken while set (open, see below)
+   * - ``0x1001``
+     - ``FSYNC_PERIOD``
+     - RW
+     - 23
+     - 4,166,667
+     - SDRAM clocks between frame sync pulses
+   * - ``0x1002``
+     - ``SKEW_LIMIT``
+     - RW
+     - 16
+     - 7,407
+     - largest start-of-frame skew that is paired, in SDRAM clocks
+   * - ``0x1003``
+     - ``FRAME_WIDTH``
+     - RW
+     - 11
+     - 1,920
+     - active width ``W`` of the sensor frames
+   * - ``0x1004``
+     - ``FRAME_HEIGHT``
+     - RW
+     - 11
+     - 1,080
+     - active height ``H`` of the sensor frames
+   * - ``0x1008``
+     - ``BRIDGE_STATUS``
+     - RO
+     - 8
+     - 0
+     - [0] left sensor up, [1] right sensor up, [2] left PLL locked, [3]
+       right PLL locked, [4] left clock active, [5] right clock active,
+       [6] stereo lost, [7] SDRAM initialized
+   * - ``0x1010``
+     - ``DROP_SKEW``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 1
+   * - ``0x1011``
+     - ``DROP_MISSING``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 2
+   * - ``0x1012``
+     - ``DROP_NO_BUFFER``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 3
+   * - ``0x1013``
+     - ``DROP_CORE_BUSY``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 4
+   * - ``0x1014``
+     - ``DROP_OVERFLOW``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 5
+   * - ``0x1015``
+     - ``DROP_LINK``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 6
+   * - ``0x1016``
+     - ``DROP_ABORT``
+     - RO
+     - 16
+     - 0
+     - pairs dropped for drop reason 7
+   * - ``0x1017``
+     - ``PAIRS_TAKEN``
+     - RO
+     - 32
+     - 0
+     - pairs taken into a pair buffer
+   * - ``0x1018``
+     - ``PROTOCOL_ERRORS``
+     - RO
+     - 16
+     - 0
+     - events that the bridge did not expect in its state
+   * - ``0x1020``
+     - ``TRACE_WRITE_POINTER``
+     - RO
+     - 16
+     - 0
+     - 1 KiB block of the trace ring that the writer fills next
+   * - ``0x1021``
+     - ``TRACE_READ_POINTER``
+     - RO
+     - 16
+     - 0
+     - 1 KiB block of the trace ring that is read back next
+   * - ``0x1022``
+     - ``TRACE_FILL``
+     - RO
+     - 16
+     - 0
+     - blocks written and not yet read back
+   * - ``0x1023``
+     - ``TRACE_LOST``
+     - RO
+     - 16
+     - 0
+     - trace entries lost because the ring or a FIFO was full
+
+The drop reasons are those of the specification's section Drop reasons.
+The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
+from block 30,720 to block 65,535. Note that the bridge in the built RTL has
+no input for ``CAPTURE_ENABLE``. The frame sync runs and pairs are taken
+from the release of the SDRAM reset whatever the register holds, so this is
+open.
+
+Core domain
+~~~~~~~~~~~
+
+The settings drive the ``cfg_<name>`` ports of the core units, and their
+meaning is given in the specification's section Configuration. You must
+write them only while the core is idle between pairs or before capture
+starts (section `Tables and settings`_). The reset values of
+``CLF_BIAS`` and ``CLF_THRESHOLD`` are the 12-bit values of the classifier
+file, which the build passes to the register file as parameters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset
+     - Meaning
+   * - ``0x2000``
+     - ``WIDTH``
+     - RW
+     - 11
+     - 1,920
+     - active width ``W``
+   * - ``0x2001``
+     - ``HEIGHT``
+     - RW
+     - 11
+     - 1,080
+     - active height ``H``
+   * - ``0x2002``
+     - ``LINE_PERIOD``
+     - RW
+     - 12
+     - 2,940
+     - core clocks per replayed line
+   * - ``0x2003``
+     - ``PAIR_LINES``
+     - RW
+     - 11
+     - 1,125
+     - line periods per pair
+   * - ``0x2004``
+     - ``U_MARGIN``
+     - RW
+     - 6
+     - 2
+     - disparity margin above the road
+   * - ``0x2005``
+     - ``FIT_FIRST_BIN``
+     - RW
+     - 9
+     - 135
+     - first v-disparity bin of the fit
+   * - ``0x2006``
+     - ``FIT_LAST_BIN``
+     - RW
+     - 9
+     - 259
+     - last v-disparity bin of the fit
+   * - ``0x2007``
+     - ``FIT_MIN_COUNT``
+     - RW
+     - 9
+     - 20
+     - least count of a fit point
+   * - ``0x2008``
+     - ``FIT_MIN_POINTS``
+     - RW
+     - 9
+     - 8
+     - least number of fit points
+   * - ``0x2009``
+     - ``DEFAULT_PLANE_A``
+     - RW
+     - 32
+     - 32,768
+     - default plane slope, signed
+   * - ``0x200A``
+     - ``DEFAULT_PLANE_B``
+     - RW
+     - 32
+     - -4,423,680
+     - default plane offset, signed
+   * - ``0x200B``
+     - ``PROP_MIN_DISPARITY``
+     - RW
+     - 6
+     - 4
+     - least disparity of a proposal
+   * - ``0x200C``
+     - ``PROP_MIN_COUNT``
+     - RW
+     - 9
+     - 24
+     - least u-disparity count of a proposal
+   * - ``0x200D``
+     - ``ROI_WIDTH``
+     - RW
+     - 4
+     - 10
+     - ROI width in cells
+   * - ``0x200E``
+     - ``ROI_HEIGHT``
+     - RW
+     - 5
+     - 18
+     - ROI height in cells
+   * - ``0x200F``
+     - ``CLF_BIAS``
+     - RW
+     - 32
+     - -1,305,744
+     - classifier bias, signed
+   * - ``0x2010``
+     - ``CLF_THRESHOLD``
+     - RW
+     - 32
+     - 0
+     - detection threshold, signed
+   * - ``0x2040``
+     - ``PAIRS_PROCESSED``
+     - RO
+     - 32
+     - 0
+     - end-of-frame records sent, empty and aborted pairs included
+   * - ``0x2041``
+     - ``WINDOWS_SCORED``
+     - RO
+     - 32
+     - 0
+     - closed windows reported by the classifier
+   * - ``0x2042``
+     - ``DETECTIONS``
+     - RO
+     - 32
+     - 0
+     - closed windows at or above the threshold, before the merge
+   * - ``0x2043``
+     - ``DETECTIONS_SENT``
+     - RO
+     - 32
+     - 0
+     - detection records sent after the merge
+   * - ``0x2044``
+     - ``ROIS_PLACED``
+     - RO
+     - 32
+     - 0
+     - ROIs committed for the next pair
+   * - ``0x2045``
+     - ``PROPOSALS_DROPPED``
+     - RO
+     - 32
+     - 0
+     - proposals dropped at ROI placement, all reasons
+   * - ``0x2046``
+     - ``PROP_DROP_NO_SCALE``
+     - RO
+     - 16
+     - 0
+     - proposals dropped for proposal drop reason 1
+   * - ``0x2047``
+     - ``PROP_DROP_TOO_LARGE``
+     - RO
+     - 16
+     - 0
+     - proposals dropped for proposal drop reason 2
+   * - ``0x2048``
+     - ``PROP_DROP_NO_LANE``
+     - RO
+     - 16
+     - 0
+     - proposals dropped for proposal drop reason 3
+   * - ``0x2049``
+     - ``PROP_DROP_OVER_CAP``
+     - RO
+     - 16
+     - 0
+     - proposals dropped for proposal drop reason 4, always zero
+   * - ``0x204A``
+     - ``PROP_DROP_DUPLICATE``
+     - RO
+     - 16
+     - 0
+     - proposals dropped for proposal drop reason 5
+   * - ``0x204B``
+     - ``FIT_FAILURES``
+     - RO
+     - 16
+     - 0
+     - plane fits that failed
+   * - ``0x204C``
+     - ``CLF_OVERRUNS``
+     - RO
+     - 16
+     - 0
+     - block rows whose fetch window ended early
+   * - ``0x204D``
+     - ``CLF_UNFINISHED``
+     - RO
+     - 16
+     - 0
+     - windows still open at ``pair_end``
+   * - ``0x204E``
+     - ``REPLAY_UNDERRUNS``
+     - RO
+     - 16
+     - 0
+     - pairs aborted by ``core_input`` for a replay underrun
+   * - ``0x204F``
+     - ``DETECTION_OVERFLOWS``
+     - RO
+     - 16
+     - 0
+     - pairs with more than 256 detections
+   * - ``0x2050``
+     - ``PLANE_A``
+     - RO
+     - 32
+     - 0
+     - slope of the plane in force, signed
+   * - ``0x2051``
+     - ``PLANE_B``
+     - RO
+     - 32
+     - 0
+     - offset of the plane in force, signed
+   * - ``0x2052``
+     - ``PAIRS_SKIPPED``
+     - RO
+     - 16
+     - 0
+     - pairs that found both merge banks busy and left no records
+   * - ``0x2100``
+     - ``SCALE_OF_D``
+     - RW
+     - 5
+     - default table
+     - ``ND`` entries, entry ``d`` at ``0x2100 + d``
+   * - ``0x2400``
+     - ``REMAP_LEFT``
+     - WO
+     - 32
+     - none
+     - 576 grid words of the left view, node ``gy * 32 + gx`` at
+       ``0x2400 + gy * 32 + gx``
+   * - ``0x2800``
+     - ``REMAP_RIGHT``
+     - WO
+     - 32
+     - none
+     - 576 grid words of the right view, at ``0x2800 + gy * 32 + gx``
+   * - ``0x3000``
+     - ``WEIGHTS``
+     - WO
+     - 12
+     - weight file
+     - 3,360 weights, ``WEIGHT[q][k]`` at ``0x3000 + 32 * q + k``, written
+       into both engine copies
+
+The proposal drop reasons are those of the specification's section ROI
+placement and lane packing. A proposal can never be dropped over the cap
+(section Ground plane unit), so ``PROP_DROP_OVER_CAP`` reads zero. The weight
+address follows the order of the weight file, so the file can be written line
+by line from ``0x3000``. ``SCALE_OF_D`` is kept in the register file and in
+the ground-plane unit, so it reads back, and a core reset restores the
+default table of the specification's section ROI placement and lane packing
+in both places. The remap grids and the weights are not reset. A core reset
+leaves the grids as they were, and the weights as last written or as loaded
+with the bitstream.
+
+Note that ``core_top`` in the built RTL does not bring out the plane in
+force, the ROI counts or the skipped pairs, so ``PLANE_A``, ``PLANE_B``,
+``ROIS_PLACED``, ``PROPOSALS_DROPPED`` and ``PAIRS_SKIPPED`` have no source
+yet. Their values are open.
+
+Access in each domain state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the register's domain
+     - Outcome
+   * - running, port open
+     - the access is done in the domain's clock, status 0, or status 2 for
+       an unmapped address
+   * - in reset, as seen through the USB domain's synchronizer
+     - status 1 at once, nothing done, ``BUS_TIMEOUTS`` unchanged
+   * - out of reset, port not yet open
+     - the access waits until the port opens and is then done, or ends
+       with status 1 after the wait of section `Register bus`_ and counts in
+       ``BUS_TIMEOUTS``
+   * - enters reset during the access
+     - status 1, ``BUS_TIMEOUTS`` unchanged. A write may or may not have been
+       done, and the register holds its reset value after the reset either
+       way.
+   * - clock stopped (sensor lost or PLL unlocked)
+     - the domain is held in reset, so status 1
+   * - USB domain in reset
+     - no response, and the command bytes received so far are discarded
+
+A domain's reset reaches the USB side through a two-flop synchronizer, and
+its port opens only after the reset handshake of both sides. An access in
+the first clocks after a reset ends therefore completes either with status 1
+(the release has not yet passed the synchronizer) or with status 0 once the
+port has opened. Which of the two you get is free, and an access is never
+done in part. You should retry an access that returns status 1 until
+``DOMAIN_STATUS`` shows the port open.
+
+Requests that meet
+------------------
+
+This section gives, for every case in which two requests can meet on one
+address or resource, the outcome that you can see at the ports and
+registers, or states that the order is free. An outcome marked open is not
+defined by the built RTL.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+Register access and domain reset
+   As given in section `Access in each domain state`_. The outcome is
+   defined for an access to a domain in reset and in the first cycle after
+   the reset ends.
+
+Two commands
+   The host port holds one command at a time, so two register accesses
+   never overlap. A read that follows a write to the same register returns
+   the written value.
+
+Counter read while it counts
+   The value returned is the counter as it stood at the start of the
+   domain clock in which the access is done. An event in that same clock
+   shows in the next read. No counter crosses a clock domain, so a value is
+   never torn. Two counters are read in two accesses and can differ by the
+   events between them.
+
+Sensor pins
+   ``SENSOR_LEFT_PINS`` returns the pin levels two USB clocks old, so a read
+   right after a write of ``SENSOR_LEFT_CONTROL`` can return the level before
+   the write. You should read a pin after a further access, which takes
+   longer than the synchronizer.
+
+Tables and settings
+~~~~~~~~~~~~~~~~~~~
+
+Settings written during a pair
+   The core settings drive the units directly and are not taken over at
+   ``pair_start``. A write while a pair is processed changes the setting at
+   once in the middle of the pair, and the outcome is open. A change of
+   ``WIDTH``, ``HEIGHT``, ``LINE_PERIOD`` or ``PAIR_LINES`` during a pair can
+   break the core timeline. ``CLF_BIAS`` and ``CLF_THRESHOLD`` are used when
+   a window closes, so the windows that close after such a write use the new
+   value and the order within the pair is free. To avoid mixed pairs, write
+   settings only while the core is idle between pairs, which you can only
+   ensure in the built RTL with capture stopped or the core held in reset.
+
+SDRAM-domain settings during a frame
+   ``FSYNC_PERIOD`` acts as given in section `Frame sync`_, and
+   ``SKEW_LIMIT`` applies to the pairing window that is open. A write of
+   ``FRAME_WIDTH`` or ``FRAME_HEIGHT`` while a frame is written or replayed
+   is open.
+
+Weight write during a pair
+   A weight write is a read-modify-write of one 32-weight word that is
+   written into both engine copies and stalls both engines for three core
+   clocks, so it is never lost or torn. Windows whose pairs with that word
+   issue after the write use the new weight, and the others the old one. The
+   order is free, so the scores of the pair being processed can mix both
+   weights. Register writes arrive far more than four core clocks apart, so
+   the classifier's minimum spacing of writes always holds.
+
+Remap grid write during a pair
+   The rectify unit reads the grid RAM during every line. A write of the
+   node being read in the same clock gives an unknown value in the ASIC RAM
+   model and the old or an unknown value on the FPGA. The RTL does not hold
+   the write back, so the outcome is open. Write the grids only while the
+   core is idle.
+
+SCALE_OF_D write during the placement
+   The ground-plane unit reads the scale of each proposal when it places it.
+   A write during the placement changes the scale of the proposals placed
+   after it, and the order is free. The write never corrupts the table, and
+   the read-back copy always holds the value last written.
+
+Pair buffers and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Buffer hand-over between the bridge and the core
+   The bridge alone owns the three pair buffers, as the specification's
+   section Pair-buffer protocol states. The core returns a pair with the
+   pair-done and buffer-release toggles, which the bridge accepts in either
+   order. The next pair is presented only after both have been seen, so a
+   buffer is never read by the core and written by the bridge at once. The
+   Murphi model of that section checks this.
+
+Pair dropped while it is replayed
+   The bridge stops writing, pushes an abort entry after the lines already
+   replayed, counts ``DROP_ABORT`` and raises trace type 2 with reason 7.
+   The core ends the pair with ``pair_abort``, discards its plane and
+   proposals, and sends one end-of-frame record with the aborted flag and
+   zero counts. A detection record of the aborted pair is never sent. The
+   next pair uses the default plane.
+
+Pair completed while another waits
+   A pair or empty pair that completes while an older complete pair waits
+   for the core replaces it, and the older pair is counted in
+   ``DROP_CORE_BUSY``. Pairs that reach the core do so in capture order.
+
+Two classifier engines
+   Engine 0 serves lanes 0 and 1 and engine 1 lanes 2 and 3, each with its
+   own open-window bank, so the engines never share a window or an entry.
+   Their closed windows meet in a fixed-priority merge with a FIFO, which
+   loses none. The order in which windows of the two engines reach the
+   merge is free, and the records do not depend on it, because the
+   detections are sorted before they are sent. The one exception is a pair
+   with more than 256 detections, in which the arrival order decides which
+   256 are kept. Only the overflow flag and the pair sequence of such a
+   pair are defined.
+
+Trace
+~~~~~
+
+Trace sources
+   Core events from ``core_input``, the ground-plane unit and ``det_merge``
+   are taken in turn and pass one FIFO into the SDRAM domain, where bridge
+   events take precedence over core events in the same clock. The timestamp
+   is taken when an entry is staged, so the entries in the ring are in
+   timestamp order. The order of two events raised in the same clock is
+   free.
+
+Trace read-back while the ring is written
+   The ring is written and read in whole blocks of 128 entries. A block is
+   read back only after its write has been accepted by the controller, which
+   runs bursts in the order it accepts them, so a read-back always returns
+   the written entries. The host receives entries in the order they were
+   staged. A block that is only partly filled is padded with entries of type
+   0 after 1 ms without events and then written. Padding is never sent to the
+   host.
+
+Trace ring full
+   The writer stops while the ring holds 34,816 blocks (4,456,448 entries),
+   so no entry is overwritten before it has been read back. Events then
+   wait in the staging RAM and the 512-entry event FIFO, and those that find
+   no room are lost and counted in ``TRACE_LOST``. As soon as there is room
+   the count is sent in-band as an entry of type 9. Trace blocks are read
+   from the ring into the 256-entry read-back FIFO even while
+   ``TRACE_READ_ENABLE`` is clear, so the ring fills only when you leave the
+   enable clear or read too slowly.
+
+Records and the host
+~~~~~~~~~~~~~~~~~~~~
+
+Records while the host stalls
+   The core never waits for the host. ``det_merge`` holds its next record
+   until the record FIFO takes it, and while it waits it collects the next
+   pair in its second bank. A pair that starts while both banks are still
+   busy collects nothing, sends no record at all, not even its end-of-frame
+   record, and counts in ``PAIRS_SKIPPED``. You can see a skipped pair as a
+   gap in the pair sequence of the end-of-frame records. The depth of the
+   record FIFO between the core and the USB domain is set in
+   ``detector_top`` and is open.
+
+Packets and commands
+   A register response is always sent before a waiting record, and a record
+   before a trace entry, as section `Priorities`_ states. Command bytes are
+   read in the gaps between packets, so a steady stream of records never
+   blocks a command.
+
+Soft reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The effect on the pair-buffer protocol is given in the specification's
+section Reset of one domain. At the ports and registers you see the
+following. Every FIFO between two domains is flushed when either side is
+reset, so entries in it are lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain in reset
+     - Outcome
+   * - core
+     - The presented pair is dropped and counted in ``DROP_ABORT``, unless it
+       was already aborted, and its buffer is freed. The pair being written
+       and a waiting pair are kept. The core counters and settings return to
+       their reset values, and the records in the record FIFO and the trace
+       events in the core event FIFO are lost without a count. The next pair
+       after the reset starts with the default plane and no ROIs.
+   * - SDRAM
+     - Both frame sync pins stay low. Every pair buffer is freed and every
+       pair dropped, and the drop counters, ``PAIRS_TAKEN`` and the trace ring
+       are cleared, so the trace entries not yet read back are lost without a
+       count. The core ends a pair in progress with ``pair_abort`` and sends
+       its end-of-frame record with the aborted flag. After the reset the
+       SDRAM is initialized again, and the first frame sync starts both
+       sensors together.
+   * - one sensor
+     - The pair of the current frame period is dropped (reason 2, or 7 when
+       it was already replayed). While the sensor is down, every second
+       frame period gives an empty pair with the stereo-lost flag, and
+       ``BRIDGE_STATUS[6]`` is set. The other sensor keeps capturing. The
+       sensor's registers answer with status 1.
+   * - USB
+     - The command in progress gets no response, and the soft-reset and
+       control registers return to 0, which releases every domain held by a
+       soft reset and releases the sensors' ``reset_n`` and I2C pins. The
+       record FIFO and the trace read-back FIFO are flushed, so up to their
+       depth in records and trace entries are lost without a count. While the
+       record FIFO is closed, ``det_merge`` waits, and pairs can be skipped.
+       The other domains keep running.
+
+Sensor clock lost mid-line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver first loses alignment on the lanes or stops delivering pixels.
+After 4 us without an edge of the activity divider, or at once when the
+sensor PLL drops lock, the bridge declares the sensor lost, holds its PLL and
+domains in reset and raises trace type 3. The pair being written is dropped
+as in the table above. Which drop reason counts first is free: ``DROP_LINK``
+when the receiver's error entry reaches the bridge before the loss is
+declared, ``DROP_MISSING`` or ``DROP_ABORT`` otherwise. Exactly one drop is
+counted for the pair. Empty pairs with the stereo-lost flag follow at every
+second frame period.
+
+When the clock has toggled for 1 us, the hold is released, the PLL relocks
+and the sensor domain leaves reset. The bridge raises trace type 4 when
+both sensors are up again and takes the first pairable frame whatever the
+phase of the every-second rule. The first pair reaches the core within the
+recovery time of the specification's section Recovery after a clock
+returns.
