@@ -13,6 +13,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "unit")
 SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)
+# Closing lines of suites that report one verdict instead of counts
+VERDICT = re.compile(r"^(ALL PASS|PASS: all cases|PASS \w+( unit)?)\s*$", re.MULTILINE)
 
 # The library cells have their own target (make test-lib)
 SKIPPED = {"lib"}
@@ -46,7 +48,9 @@ def run_suite(name, script, timeout):
     counts = SUMMARY.findall(text)
     elapsed = time.time() - started
     if not counts:
-        return name, 0, 1, f"no 'N passed, N failed' line (exit {code})", elapsed
+        if code == 0 and VERDICT.search(text):
+            return name, 1, 0, "one verdict", elapsed
+        return name, 0, 1, f"no 'N passed, N failed' or pass line (exit {code})", elapsed
     passed, failed = (int(value) for value in counts[-1])
     if code != 0 and failed == 0:
         return name, passed, 1, f"exit {code} with no failure counted", elapsed

@@ -1,0 +1,457 @@
+Bridge and SDRAM RTL
+--------------------
+
+The SDRAM domain is built as ``bridge_top``, which holds the speed bridge
+with its frame pairing, the SDRAM controller, the trace store and both replay
+FIFOs. The sensor FIFOs stay with the receivers, and ``core_input`` sits in
+the core. ``bridge_top`` takes each receiver's start-of-frame pulse in the
+sensor clock and synchronizes it itself. All units are plain Verilog-2005 and use only the library cells and
+the crossing cells of ``rtl/common``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``async_fifo``, ``event_sync``, ``gray_counter_sync``
+     - two domains
+     - FIFO, pulse and counter crossings, each with its own ``domain_link``
+       reset handshake (``link_side`` on each side)
+   * - ``frame_pair``
+     - SDRAM
+     - start-of-frame synchronizers, pairing window, drop counters
+   * - ``speed_bridge``
+     - SDRAM
+     - sensor supervision, frame sync, buffer table, write side, replay side,
+       core toggles, bridge trace events
+   * - ``sdram_ctrl``
+     - SDRAM and ``clk_sdram_io``
+     - five request ports, arbiter, bank look-ahead, refresh, I/O cells
+   * - ``trace_store``
+     - core, SDRAM, USB
+     - trace event FIFO, staging, ring in SDRAM, read-back FIFO
+   * - ``core_input``
+     - core
+     - replay FIFO reader and core timeline
+
+Crossing cells
+~~~~~~~~~~~~~~
+
+Every crossing cell closes its ports with the same handshake, so that a reset
+of one domain never changes a value that the other domain is still using.
+Each side drives three levels into the other side's synchronizers and runs
+the states below. A side's own reset puts it in ``RESET``.
+
+.. list-table:: Link states of one side
+   :header-rows: 1
+
+   * - State
+     - ``busy``, ``alive``
+     - Left when
+   * - ``RESET``
+     - 1, 0
+     - the far acknowledge is low
+   * - ``REQUEST``
+     - 1, 1
+     - the far acknowledge is high, and the side clears its pointers
+   * - ``CLEAR``
+     - 1, 1
+     - one clock later
+   * - ``RELEASE``
+     - 0, 1
+     - the far acknowledge is low again
+   * - ``RUN``
+     - 0, 1
+     - only by the side's own reset
+
+A side acknowledges when it has seen the far ``busy`` and ``alive`` high for
+two clocks. It clears its own pointers in every clock in which it sees the
+far ``busy``, and until its acknowledge has dropped again. Its port is open
+only in ``RUN``, while the far ``busy`` is low and its own acknowledge is low.
+The registers that cross (gray pointers, toggles, published counters) have no
+asynchronous reset. They keep their value through a reset of their own
+domain, even with the clock stopped, and are cleared synchronously only while
+the far port is known to be closed. Because of this, the far reset is never
+asserted asynchronously into a running domain, and a reset too short to be
+sampled is still seen, since ``busy`` stays high until it is acknowledged.
+Note that entries in a FIFO when either side is reset are flushed.
+
+``async_fifo`` has the ports of section `Streams between domains`_. Its read
+side uses the RAM output register as the head entry, so ``rd_level`` can
+reach ``2^ADDR_WIDTH + 1``. ``event_sync`` carries one toggle and also gives
+``src_ready`` and ``dst_ready``, the open state of each side. Pulses must be
+at least three destination clocks apart. A pulse sent while the link is down
+is dropped, and one sent after the source has opened but before the
+destination has is held and delivered when the destination opens.
+``gray_counter_sync`` publishes a source count by steps of one, so its gray
+code never changes by more than one bit, and reads zero while the link is
+down.
+
+The flow finds the crossing nets by name. Every register that launches into a
+synchronizer ends in ``_sync0``, gray buses end in ``_gray_sync0``, and the
+read data of the SDRAM ends in ``_phase_cross``. The routed delay of a gray
+bus must stay below the shorter of its two clock periods (8 ns for every bus
+that touches the SDRAM domain).
+
+.. list-table:: Crossings of the SDRAM domain
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Mechanism
+   * - sensor, SDRAM
+     - sensor entries
+     - ``async_fifo`` of 14 bits by 2,048 (receiver's instance)
+   * - sensor, SDRAM
+     - start of frame
+     - ``event_sync`` in ``frame_pair``
+   * - sensor pin, SDRAM
+     - activity divider, PLL lock
+     - ``lib_sync``
+   * - SDRAM, sensor
+     - ``sen_*_hold``
+     - level into the sensor PLL reset and the domain's ``lib_reset_sync``
+   * - SDRAM, core
+     - replay entries
+     - two ``async_fifo`` of 16 bits by 2,048
+   * - core, SDRAM
+     - pair done, buffer release
+     - ``event_sync``, link state used as core and bridge up
+   * - core, SDRAM
+     - trace events
+     - ``async_fifo`` of 36 bits by 512
+   * - SDRAM, USB
+     - trace entries
+     - ``async_fifo`` of 64 bits by 256
+   * - ``clk_sdram_io``, ``clk_sdram``
+     - SDRAM read data
+     - related clocks, bounded by the phase budget below
+   * - SDRAM, USB
+     - counters and status
+     - ``gray_counter_sync`` or ``lib_sync`` in the register block
+
+Resets at crossings
+~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain can neither create nor lose a buffer release, because
+both ends of every toggle are cleared by the handshake and edges are ignored
+until both sides are open. When the core port goes down, the bridge reclaims
+the buffer of the presented pair itself and treats the core as ready.
+
+A soft reset of the core no longer clears the replay FIFO's write pointer in
+the running SDRAM domain. The SDRAM side sees the core's ``busy`` through its
+synchronizer, blocks its port first, and only then clears its own pointers.
+Every pointer flop is changed only by its own domain.
+
+The SDRAM read data are captured on ``clk_sdram_io`` and taken into
+``clk_sdram`` at the next rising edge. This is a crossing between related
+clocks, and its margin is given in the I/O budget below rather than handled
+by a FIFO.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+Each port requests one burst with ``*_req``, ``*_block`` (byte address bits
+[25:10]) and ``*_len`` (commands of eight words, 0 for 32), held until
+``*_ack``. Bursts run in the order they are acknowledged, so a read taken
+after a write sees its data. A write port receives ``*_pull`` for every word
+and must present the word one clock later. Read data leave on ``rd_word``
+with ``replay_valid`` or ``trace_rd_valid``. The byte address is mapped with
+bank ``A[11:10]``, column ``{A[12], A[9:2]}`` and row ``A[25:13]``.
+
+Views come first, taken in turn, then replay, trace writes and trace reads.
+A request whose bank differs from the running burst is preferred, so that
+its activate is issued between the running burst's column commands. Every
+burst is a chain of 8-word column commands, the last with auto precharge, so
+all banks are idle between bursts. Refresh is owed every 975 clocks and
+issued between bursts. A write follows a read by at least 13 clocks so that
+the bus is released first.
+
+.. list-table:: SDRAM timing (assumed figures of a -7 part at 8 ns)
+   :header-rows: 1
+
+   * - Parameter
+     - Clocks
+   * - ``tRCD``, ``tRP``, ``tRRD``, ``tMRD``, ``tWR``
+     - 2, 2, 2, 2, 2 (assumed)
+   * - ``tRAS``, ``tRC``, ``tRFC``
+     - 6, 8, 9 (assumed)
+   * - CAS latency, burst length
+     - 3, 8
+   * - refresh interval
+     - 975 (7.8 us, assumed)
+   * - power-up wait
+     - ``INIT_WAIT`` = 12,500 (100 us, assumed), 200 in simulation
+
+The controller drives the pins through ``lib_ddr_out`` cells with both data
+inputs equal, which places every command, address, mask and data register in
+the I/O cell. The forwarded clock is a ``lib_ddr_out`` with data 0 and 1, so
+``sdram_clk`` rises at the falling edge of ``clk_sdram``. The controller gives
+``sdram_dq_out``, ``sdram_dq_oe`` and takes ``sdram_dq_in``, and the top level
+holds the tristate buffer. Read data are captured by ``lib_ddr_in`` on
+``clk_sdram_io``, whose PLL phase must be 90 degrees (2 ns late), and reach
+``rd_word`` ``READ_LATENCY`` = 10 clocks after the command is decided.
+
+.. list-table:: I/O timing budget (ns)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clock to pad of an I/O register, any SDRAM pin
+     - 4.5 (assumed)
+   * - skew between SDRAM pins, board included
+     - 0.5 (assumed)
+   * - board flight each way
+     - 0.5 (assumed)
+   * - SDRAM ``tIS``, ``tIH``
+     - 1.5, 0.8 (assumed)
+   * - SDRAM ``tAC``, ``tOH``
+     - 5.4, 2.5 (assumed)
+   * - input register setup, hold at the pad
+     - 0.5, 0.5 (assumed)
+   * - command setup, hold at the SDRAM (half period less skew)
+     - 3.5, 3.5, margins 2.0 and 2.7
+   * - read data window at the pad, after the launching clock edge
+     - 30.9 to 36.0
+   * - capture edge of ``clk_sdram_io``
+     - 34.0, margins 2.6 (setup) and 1.5 (hold)
+   * - ``clk_sdram_io`` to ``clk_sdram`` transfer, time available
+     - 6.0, of which 4.0 for routing after 1.0 clock to out, 0.5 setup and
+       0.5 skew (assumed)
+
+The command path does not depend on the clock-to-pad delay, because the
+clock leaves through the same kind of cell. The read path does. In simulation
+with the behavioral SDRAM, reads are correct for a total output delay (clock
+to pad plus flight) from 4.0 to 8.0 ns and fail at 3.0 ns. On the board you
+adjust the phase of ``clk_sdram_io`` if the measured delay falls outside this
+range. The flow must bound the routed delay of ``dq_capture_phase_cross``
+to 4.0 ns.
+
+.. list-table:: Controller efficiency (``tests/unit/sdram_ctrl/run.sh``)
+   :header-rows: 1
+
+   * - Traffic
+     - Data clocks of busy clocks
+     - Bus use
+   * - bridge, two views written and read at 130.6 MB/s, one frame of 1,080
+       lines
+     - 97.3 %
+     - 78.0 %
+   * - the same with both views in phase
+     - 96.5 %
+     - 77.9 %
+   * - saturated, views and replay in a ratio of 1 to 1 to 1
+     - 97.3 %
+     - 97.3 %
+   * - random bursts of 8 to 256 words on all five ports
+     - 97.5 to 97.9 %
+     - 97.5 to 97.9 %
+
+The bar is 85 %. In the frame run, at most 448 words (896 pixels) of a view
+waited to be written, against the 2,048 entries of the sensor FIFO.
+
+Speed bridge
+~~~~~~~~~~~~
+
+The bridge follows section `Pair-buffer protocol`_. Where that section
+leaves a choice, the RTL decides as follows.
+
+The skew limit is counted in SDRAM clocks (``SKEW_LIMIT``). Two lines at full
+size are 7,407 clocks, and the default adds 5 clocks for the synchronizers.
+A pairing window is armed at the frame sync of a take period. A pulse of the
+other view that comes after the limit but in the same frame period drops the
+pair as ``DROP_SKEW``, and no pulse at all as ``DROP_MISSING`` at the next
+frame sync. A start-of-frame entry is taken from a sensor FIFO three clocks
+after its pulse, when the pairing has acted on it. An entry that waits 4,096
+clocks without a pulse is discarded with its frame.
+
+A formed pair whose view has not started writing by the next frame sync is
+dropped as ``DROP_MISSING``, so that it never takes the frame of a later
+period. A view that goes down during the write drops the pair as
+``DROP_MISSING``.
+An error entry drops it as ``DROP_OVERFLOW`` when its code is 2 and as
+``DROP_LINK`` otherwise, so the receiver must use code 2 for an overflow of
+its FIFO. A new start of frame inside a frame being written counts as a link
+error. A presented pair that a core reset takes away is counted as
+``DROP_ABORT`` unless it was already aborted.
+
+A sensor is down while its start-of-frame link is closed or it is lost. It is
+lost after 500 clocks (4 us) without an edge of its activity divider, or when
+its lock drops while it is up. The hold on its PLL and domains is released
+after two edges and 125 clocks (1 us) without a gap, and the sensor is up
+again once its lock is high and its link is open. The frame sync is a pulse
+of 64 clocks every ``FSYNC_PERIOD`` clocks. The pair sequence is given when a
+pair is presented.
+
+Each view stages one burst (512 pixels) in its half of one RAM, two pixels
+per word with the even pixel in bits [11:0] and the odd one in bits [27:16].
+A line of ``W`` pixels is written as bursts at ``+y * 4096 + b * 1024``, the
+last one rounded up to 8 words. The replay reads the same bursts into a
+second RAM and pushes them into the two replay FIFOs, one pixel per clock
+each.
+
+.. list-table:: Bridge trace events
+   :header-rows: 1
+
+   * - Type
+     - When
+     - Payload
+   * - 1
+     - start of pair pushed
+     - [11:0] sequence, [13:12] buffer (3 for an empty pair), [14] stereo lost
+   * - 2
+     - every drop
+     - [2:0] reason
+   * - 3
+     - a sensor goes down
+     - [0] left down, [1] right down
+   * - 4
+     - both sensors up again
+     - zero
+
+Core input
+~~~~~~~~~~
+
+``core_input`` asserts ``pair_start`` only when line 0 and its marker are
+complete in both FIFOs, because line 0 begins one clock later, and never
+while its ``hold`` input is high. On an abort
+entry or a replay underrun at a line start it asserts ``pair_abort`` at once
+and ends the timeline. It pulses ``pair_done`` with ``pair_end`` or
+``pair_abort`` and ``buffer_release`` when the end-of-pair entry has left both
+FIFOs, draining the rest of an underrun pair first. While ``link_up`` (both
+toggle links open) is low, it starts no pair and ends a running one with
+``pair_abort`` and no toggles. It raises trace event 8 on an underrun.
+
+Trace store
+~~~~~~~~~~~
+
+Entries are staged in two halves of one block (128 entries) and written to
+the ring from block 30,720 (30 MiB) to block 65,535 in order. An entry takes
+two words, bits [31:0] first. A half that has waited ``FLUSH_IDLE`` = 131,072
+clocks (1 ms) is padded with entries of type 0 and written, and padding is
+never sent to the host. Writes stop while the ring is full, so no entry is
+overwritten unread, and events that cannot be staged are counted and
+reported in-band as type 9. Complete blocks are read back into the USB FIFO
+whenever it has room for a block.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: SDRAM domain settings (ports ``cfg_<name>``)
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Default
+     - Meaning
+   * - ``SKEW_LIMIT``
+     - 16
+     - 7412
+     - largest start-of-frame skew that pairs, in SDRAM clocks
+   * - ``FSYNC_PERIOD``
+     - 23
+     - 4166667
+     - SDRAM clocks per frame sync
+   * - ``WIDTH``, ``HEIGHT``
+     - 11, 11
+     - 1920, 1080
+     - SDRAM domain copies of the core settings
+
+.. list-table:: Counters and status
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Domain
+     - Meaning
+   * - ``DROP_SKEW`` to ``DROP_ABORT``
+     - 16 each
+     - SDRAM
+     - drops by reason, saturating
+   * - ``BRIDGE_PROTOCOL_ERRORS``
+     - 16
+     - SDRAM
+     - toggles that the bridge did not expect
+   * - ``TRACE_RING_BLOCKS``, ``TRACE_LOST``
+     - 16, 16
+     - SDRAM
+     - blocks in the ring, trace entries lost (saturating)
+   * - ``SENSOR_UP``, ``SDRAM_READY``
+     - 2, 1
+     - SDRAM
+     - sensors up, SDRAM initialized
+   * - ``REPLAY_UNDERRUNS``
+     - 16
+     - core
+     - pairs aborted by an underrun, saturating
+
+The counters live in the SDRAM and core domains and are cleared by their
+domain's reset, so frames dropped while the SDRAM domain is in reset are not
+counted.
+
+.. list-table:: Buffers against service gaps
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Longest need
+   * - sensor FIFO
+     - 2,048 pixels
+     - 896 pixels waited in the frame run, 11 us of service gap is 723
+       pixels plus a staged burst of 512
+   * - replay FIFO
+     - 2,048 entries
+     - start marker, line marker and 1,920 pixels before ``pair_start``
+   * - write staging
+     - 256 words per view
+     - one burst
+   * - trace event FIFO
+     - 512 events
+     - events of one pair while the ring is written
+   * - trace read-back FIFO
+     - 256 entries
+     - one block of 128 entries
+
+Synthesis with ``synth_ecp5 -nowidelut`` gives ``bridge_top`` 2,372 LUT4,
+494 CCU2C, 2,000 flip-flops and 11 DP16KD. ``speed_bridge`` alone takes 2
+DP16KD, ``trace_store`` 5 and the two replay FIFOs 4. With the two sensor
+FIFOs (4 DP16KD) the SDRAM domain needs 10 EBRs against the 8 of the
+architecture's estimate.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Contents
+   * - ``tests/unit/async_fifo/run.sh``
+     - FIFO depths 4, 8 and 2,048, the pulse synchronizer and the counter
+       crossing, six clock pairs,
+       random pushes and pops, over 300 resets of either side per run (some
+       shorter than a clock, some inside the handshake of the one before),
+       with the library synchronizer and with one that takes a changing bit a
+       clock late at random. Checks order, no loss or duplication between
+       resets, no entry accepted in a reset, and an access in the first clock
+       after each reset and in the first ready clock
+   * - ``tests/unit/sdram_ctrl/run.sh``
+     - traffic of the table above against a behavioral SDRAM with timing,
+       state, refresh and bus contention checks, and a sweep of the board
+       output delay
+   * - ``tests/unit/bridge/run.sh``
+     - ``frame_pair`` and ``core_input`` alone, then ``bridge_top`` with two
+       sensor stand-ins, the SDRAM model and ``core_input`` in the cases
+       ``normal`` (one pulse trailing its entry), ``skew`` (1.9 and 2.3
+       lines), ``loss`` (a clock stopped inside a frame for five periods),
+       ``core_reset``, ``sdram_reset`` and ``slow_core`` (a pair lasting
+       longer than two frame periods), checking every pixel of every pair,
+       the order and spacing of the frames and the return of every buffer
+
+Every script also plants faults in copies of the RTL and fails unless each is
+caught. Two faults of the crossing cells are listed as equivalent and not
+run. A write pointer reset by its own domain jumps at most one clock ahead of
+``busy`` on the far side, and the fetched head is blocked before it can be
+popped. A stale acknowledge can only be seen before the far port has opened,
+so no pointer has moved since the last clear.

@@ -1,0 +1,1164 @@
+// Speed bridge
+
+module speed_bridge #(
+    parameter LOSS_CLOCKS   = 500,
+    parameter RETURN_CLOCKS = 125,
+    parameter FSYNC_WIDTH   = 64
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire [10:0] cfg_width,
+    input  wire [10:0] cfg_height,
+    input  wire [15:0] cfg_skew_limit,
+    input  wire [22:0] cfg_fsync_period,
+
+    // sensor control
+    input  wire        clk_sen_l,
+    input  wire        rst_sen_l_n,
+    input  wire        sen_l_sof,
+    input  wire        sen_l_activity,
+    input  wire        sen_l_locked,
+    output reg         sen_l_fsync,
+    output wire        sen_l_hold,
+    input  wire        clk_sen_r,
+    input  wire        rst_sen_r_n,
+    input  wire        sen_r_sof,
+    input  wire        sen_r_activity,
+    input  wire        sen_r_locked,
+    output reg         sen_r_fsync,
+    output wire        sen_r_hold,
+
+    // sensor FIFOs, read side
+    input  wire [13:0] left_entry,
+    input  wire        left_entry_valid,
+    output wire        left_entry_pop,
+    input  wire [13:0] right_entry,
+    input  wire        right_entry_valid,
+    output wire        right_entry_pop,
+
+    // SDRAM controller ports
+    output wire        view0_req,
+    output wire [15:0] view0_block,
+    output wire [4:0]  view0_len,
+    input  wire        view0_ack,
+    input  wire        view0_pull,
+    output wire [31:0] view0_word,
+    output wire        view1_req,
+    output wire [15:0] view1_block,
+    output wire [4:0]  view1_len,
+    input  wire        view1_ack,
+    input  wire        view1_pull,
+    output wire [31:0] view1_word,
+    output wire        replay_req,
+    output wire [15:0] replay_block,
+    output wire [4:0]  replay_len,
+    input  wire        replay_ack,
+    input  wire        replay_valid,
+    input  wire [31:0] rd_word,
+
+    // replay FIFOs, write side
+    output reg  [15:0] replay_left_data,
+    output reg         replay_left_push,
+    input  wire        replay_left_ready,
+    output reg  [15:0] replay_right_data,
+    output reg         replay_right_push,
+    input  wire        replay_right_ready,
+
+    // core events
+    input  wire        clk_core,
+    input  wire        rst_core_n,
+    input  wire        core_pair_done,
+    input  wire        core_buffer_release,
+    output wire        core_link_up,
+
+    // status
+    output wire [1:0]  sensor_up,
+    output wire [15:0] drop_skew_count,
+    output wire [15:0] drop_missing_count,
+    output wire [15:0] drop_no_buffer_count,
+    output wire [15:0] drop_core_busy_count,
+    output wire [15:0] drop_overflow_count,
+    output wire [15:0] drop_link_count,
+    output wire [15:0] drop_abort_count,
+    output reg  [15:0] protocol_errors,
+
+    // trace events
+    output wire        trace_valid,
+    output wire [3:0]  trace_type,
+    output wire [31:0] trace_payload,
+    input  wire        trace_ready,
+    output reg         trace_lost
+);
+
+    localparam [2:0] REASON_MISSING   = 3'd2;
+    localparam [2:0] REASON_NO_BUFFER = 3'd3;
+    localparam [2:0] REASON_CORE_BUSY = 3'd4;
+    localparam [2:0] REASON_OVERFLOW  = 3'd5;
+    localparam [2:0] REASON_LINK      = 3'd6;
+    localparam [2:0] REASON_ABORT     = 3'd7;
+
+    localparam [1:0] KIND_PIXEL = 2'b00;
+    localparam [1:0] KIND_LINE  = 2'b01;
+    localparam [1:0] KIND_EOF   = 2'b10;
+
+    localparam [11:0] ERROR_OVERFLOW = 12'd2;
+
+    // Buffer states
+    localparam [2:0] B_FREE      = 3'd0;
+    localparam [2:0] B_FILL      = 3'd1;
+    localparam [2:0] B_FILL_READ = 3'd2;
+    localparam [2:0] B_FULL      = 3'd3;
+    localparam [2:0] B_READ      = 3'd4;
+    localparam [2:0] B_HELD      = 3'd5;
+
+    // Sensor supervision
+
+    localparam [1:0] S_WAIT = 2'd0;
+    localparam [1:0] S_UP   = 2'd1;
+    localparam [1:0] S_LOST = 2'd2;
+
+    wire [1:0] activity_s;
+    wire [1:0] locked_s;
+    wire [1:0] link_up;
+    reg  [1:0] activity_q;
+    reg  [1:0] sensor_state [0:1];
+    reg  [9:0] quiet_clocks [0:1];
+    reg  [9:0] return_clocks [0:1];
+    reg  [1:0] return_edges [0:1];
+    reg  [1:0] came_up;
+    reg  [1:0] went_down;
+    integer    v;
+
+    lib_sync #(.WIDTH(2), .RESET_VALUE(0)) activity_sync (
+        .clk(clk), .rst_n(rst_n), .d({sen_r_activity, sen_l_activity}), .q(activity_s));
+    lib_sync #(.WIDTH(2), .RESET_VALUE(0)) locked_sync (
+        .clk(clk), .rst_n(rst_n), .d({sen_r_locked, sen_l_locked}), .q(locked_s));
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            activity_q <= 2'b00;
+            came_up    <= 2'b00;
+            went_down  <= 2'b00;
+            for (v = 0; v < 2; v = v + 1) begin
+                sensor_state[v]  <= S_WAIT;
+                quiet_clocks[v]  <= 10'd0;
+                return_clocks[v] <= 10'd0;
+                return_edges[v]  <= 2'd0;
+            end
+        end else begin
+            activity_q <= activity_s;
+            came_up    <= 2'b00;
+            went_down  <= 2'b00;
+            for (v = 0; v < 2; v = v + 1) begin
+                // Time since the last divider edge
+                if (activity_s[v] != activity_q[v])
+                    quiet_clocks[v] <= 10'd0;
+                else if (quiet_clocks[v] != LOSS_CLOCKS[9:0])
+                    quiet_clocks[v] <= quiet_clocks[v] + 1'b1;
+
+                case (sensor_state[v])
+                    S_WAIT:
+                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0]) begin
+                            sensor_state[v]  <= S_LOST;
+                            return_clocks[v] <= 10'd0;
+                            return_edges[v]  <= 2'd0;
+                        end else if (locked_s[v] && link_up[v]) begin
+                            sensor_state[v] <= S_UP;
+                            came_up[v]      <= 1'b1;
+                        end
+
+                    S_UP:
+                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0] || !locked_s[v]) begin
+                            sensor_state[v]  <= S_LOST;
+                            return_clocks[v] <= 10'd0;
+                            return_edges[v]  <= 2'd0;
+                            went_down[v]     <= 1'b1;
+                        end else if (!link_up[v]) begin
+                            sensor_state[v] <= S_WAIT;
+                            went_down[v]    <= 1'b1;
+                        end
+
+                    default: begin
+                        // Release the hold after 1 us of toggling without a gap
+                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0]) begin
+                            return_clocks[v] <= 10'd0;
+                            return_edges[v]  <= 2'd0;
+                        end else begin
+                            if (activity_s[v] != activity_q[v] && return_edges[v] != 2'd3)
+                                return_edges[v] <= return_edges[v] + 1'b1;
+                            if (return_edges[v] != 2'd0 && return_clocks[v] != RETURN_CLOCKS[9:0])
+                                return_clocks[v] <= return_clocks[v] + 1'b1;
+                        end
+                        if (return_clocks[v] == RETURN_CLOCKS[9:0] && return_edges[v] >= 2'd2)
+                            sensor_state[v] <= S_WAIT;
+                    end
+                endcase
+            end
+        end
+
+    assign sensor_up  = {sensor_state[1] == S_UP, sensor_state[0] == S_UP};
+    assign sen_l_hold = sensor_state[0] == S_LOST;
+    assign sen_r_hold = sensor_state[1] == S_LOST;
+
+    wire both_up = &sensor_up;
+    wire one_up  = ^sensor_up;
+
+    // Frame sync and frame periods
+
+    reg  [22:0] fsync_count;
+    reg  [1:0]  periods;
+    wire        frame_tick = fsync_count == 23'd0;
+    wire [1:0]  periods_next = (periods == 2'd2) ? 2'd2 : periods + 1'b1;
+    wire        take_tick  = frame_tick && periods_next == 2'd2 && both_up;
+    wire        empty_tick = frame_tick && periods_next == 2'd2 && one_up;
+    wire        pair_formed;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fsync_count <= 23'd0;
+            sen_l_fsync <= 1'b0;
+            sen_r_fsync <= 1'b0;
+            periods     <= 2'd2;
+        end else begin
+            fsync_count <= (fsync_count >= cfg_fsync_period - 1'b1) ? 23'd0 : fsync_count + 1'b1;
+            sen_l_fsync <= fsync_count < FSYNC_WIDTH;
+            sen_r_fsync <= fsync_count < FSYNC_WIDTH;
+
+            if (came_up != 2'b00)
+                periods <= 2'd2;
+            else if (pair_formed || empty_tick)
+                periods <= 2'd0;
+            else if (frame_tick)
+                periods <= periods_next;
+        end
+
+    // Pairing
+
+    wire        sof_left;
+    wire        sof_right;
+    wire        pair_open;
+    wire        pair_open_view;
+    wire [15:0] unused_pair_skew;
+    wire        pair_failed;
+    reg         pair_cancel;
+    reg         bridge_drop;
+    reg  [2:0]  bridge_drop_reason;
+    wire        drop_valid;
+    wire [2:0]  drop_reason;
+
+    frame_pair pairing (
+        .clk_sen_l(clk_sen_l), .rst_sen_l_n(rst_sen_l_n), .sen_l_sof(sen_l_sof),
+        .clk_sen_r(clk_sen_r), .rst_sen_r_n(rst_sen_r_n), .sen_r_sof(sen_r_sof),
+        .clk(clk), .rst_n(rst_n), .cfg_skew_limit(cfg_skew_limit),
+        .frame_tick(frame_tick), .arm(take_tick), .cancel(pair_cancel),
+        .sof_left(sof_left), .sof_right(sof_right),
+        .left_link_up(link_up[0]), .right_link_up(link_up[1]),
+        .pair_open(pair_open), .pair_open_view(pair_open_view), .pair_formed(pair_formed),
+        .pair_skew(unused_pair_skew), .pair_failed(pair_failed),
+        .bridge_drop(bridge_drop), .bridge_drop_reason(bridge_drop_reason),
+        .drop_valid(drop_valid), .drop_reason(drop_reason),
+        .drop_skew_count(drop_skew_count), .drop_missing_count(drop_missing_count),
+        .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
+        .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
+        .drop_abort_count(drop_abort_count));
+
+    // Core events
+
+    wire       done_pulse;
+    wire       release_pulse;
+    wire       done_link_up;
+    wire       release_link_up;
+    wire       core_done_ready;
+    wire       core_release_ready;
+
+    event_sync done_sync (
+        .src_clk(clk_core), .src_rst_n(rst_core_n), .src_pulse(core_pair_done), .src_ready(core_done_ready),
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(done_pulse), .dst_ready(done_link_up));
+
+    event_sync release_sync (
+        .src_clk(clk_core), .src_rst_n(rst_core_n), .src_pulse(core_buffer_release), .src_ready(core_release_ready),
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(release_pulse), .dst_ready(release_link_up));
+
+    assign core_link_up = core_done_ready && core_release_ready;
+    wire   core_up = done_link_up && release_link_up;
+
+    // Buffer table and pair state
+
+    localparam [1:0] P_NONE   = 2'd0;
+    localparam [1:0] P_OPEN   = 2'd1;
+    localparam [1:0] P_PAIRED = 2'd2;
+
+    localparam [1:0] SLOT_NONE   = 2'd0;
+    localparam [1:0] SLOT_BUFFER = 2'd1;
+    localparam [1:0] SLOT_EMPTY  = 2'd2;
+
+    localparam [1:0] V_IDLE  = 2'd0;
+    localparam [1:0] V_WRITE = 2'd1;
+    localparam [1:0] V_DONE  = 2'd2;
+
+    reg  [2:0]  buffer_state [0:2];
+    reg  [1:0]  pair_phase;
+    reg  [1:0]  write_buffer;
+    reg  [1:0]  view_take;
+    reg  [1:0]  view_state [0:1];
+    reg  [1:0]  pending;
+    reg  [1:0]  pending_buffer;
+    reg  [1:0]  replay_slot;
+    reg  [1:0]  replay_buffer;
+    reg         replay_lost;
+    reg         replay_abort;
+    reg         held_valid;
+    reg  [1:0]  held_buffer;
+    reg         done_seen;
+    reg         release_seen;
+    reg  [11:0] pair_sequence;
+
+    wire [1:0] free_buffer = (buffer_state[0] == B_FREE) ? 2'd0 :
+                             (buffer_state[1] == B_FREE) ? 2'd1 : 2'd2;
+    wire       free_exists = buffer_state[0] == B_FREE || buffer_state[1] == B_FREE ||
+                             buffer_state[2] == B_FREE;
+
+    // Drop requests collected for frame_pair, one reason per clock
+    reg  [7:3] drop_flags;
+    reg  [7:3] drop_set;
+
+    // Write side per view
+
+    reg  [1:0]  write_error;
+    reg  [1:0]  write_overflow;
+    reg  [10:0] lines_written [0:1];
+
+    // Replay engine
+    localparam [2:0] R_IDLE  = 3'd0;
+    localparam [2:0] R_START = 3'd1;
+    localparam [2:0] R_WAIT  = 3'd2;
+    localparam [2:0] R_MARK  = 3'd3;
+    localparam [2:0] R_DATA  = 3'd4;
+    localparam [2:0] R_END   = 3'd5;
+
+    reg  [2:0]  replay_state;
+    reg  [10:0] replay_line;
+    wire        markers_ready = replay_left_ready && replay_right_ready;
+    wire        line_pushed;
+    wire        reads_idle;
+
+    // Present the waiting pair first, so pairs reach the core in order
+    wire can_present = replay_state == R_IDLE && replay_slot == SLOT_NONE && core_up &&
+                       done_seen && release_seen && reads_idle;
+    wire present_pending = can_present && pending != SLOT_NONE;
+    wire present_writing = can_present && pending == SLOT_NONE && pair_phase == P_PAIRED &&
+                           buffer_state[write_buffer] == B_FILL;
+
+    wire pair_complete = pair_phase == P_PAIRED && view_state[0] == V_DONE && view_state[1] == V_DONE;
+    wire view_lost     = pair_phase != P_NONE && (went_down != 2'b00);
+    wire view_error    = pair_phase != P_NONE && (write_error != 2'b00);
+
+    // A formed pair whose view has not started by the next frame sync is
+    // dropped, so that it never takes the frame of a later period
+    wire view_stale    = frame_tick && pair_phase == P_PAIRED &&
+                         (view_state[0] == V_IDLE || view_state[1] == V_IDLE);
+    wire drop_pair     = pair_failed || view_lost || view_error || view_stale;
+    wire core_lost     = !core_up && (replay_slot != SLOT_NONE || held_valid || !done_seen || !release_seen);
+    wire sequence_push = replay_state == R_START && markers_ready;
+    wire end_push      = replay_state == R_END && markers_ready;
+
+    integer b;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (b = 0; b < 3; b = b + 1)
+                buffer_state[b] <= B_FREE;
+            pair_phase      <= P_NONE;
+            write_buffer    <= 2'd0;
+            view_take       <= 2'b00;
+            pending         <= SLOT_NONE;
+            pending_buffer  <= 2'd0;
+            replay_slot     <= SLOT_NONE;
+            replay_buffer   <= 2'd0;
+            replay_lost     <= 1'b0;
+            replay_abort    <= 1'b0;
+            held_valid      <= 1'b0;
+            held_buffer     <= 2'd0;
+            done_seen       <= 1'b1;
+            release_seen    <= 1'b1;
+            pair_sequence   <= 12'd0;
+            pair_cancel     <= 1'b0;
+            protocol_errors <= 16'd0;
+            drop_set        <= 5'd0;
+        end else begin
+            pair_cancel <= 1'b0;
+            drop_set    <= 5'd0;
+
+            // Open a pair at the first start of frame of a take period
+            if (pair_open) begin
+                if (free_exists) begin
+                    buffer_state[free_buffer] <= B_FILL;
+                    write_buffer              <= free_buffer;
+                    pair_phase                <= pair_formed ? P_PAIRED : P_OPEN;
+                    view_take                 <= pair_formed ? 2'b11 : (pair_open_view ? 2'b10 : 2'b01);
+                end else begin
+                    drop_set[REASON_NO_BUFFER] <= 1'b1;
+                    pair_cancel                <= 1'b1;
+                end
+            end else if (pair_formed && pair_phase == P_OPEN) begin
+                pair_phase <= P_PAIRED;
+                view_take  <= 2'b11;
+            end
+
+            // Drop the pair being written
+            if (drop_pair && !pair_open) begin
+                pair_phase <= P_NONE;
+                view_take  <= 2'b00;
+                if (!pair_failed)
+                    pair_cancel <= 1'b1;
+                if (buffer_state[write_buffer] == B_FILL) begin
+                    buffer_state[write_buffer] <= B_FREE;
+                    if ((view_lost || view_stale) && !pair_failed)
+                        drop_set[REASON_MISSING] <= 1'b1;
+                    else if (view_error && !pair_failed)
+                        drop_set[write_overflow != 2'b00 ? REASON_OVERFLOW : REASON_LINK] <= 1'b1;
+                end else if (buffer_state[write_buffer] == B_FILL_READ) begin
+                    buffer_state[write_buffer] <= B_READ;
+                    replay_abort               <= 1'b1;
+                    drop_set[REASON_ABORT]     <= 1'b1;
+                end
+            end else if (pair_complete) begin
+                // A completed pair replaces an older waiting one
+                pair_phase <= P_NONE;
+                view_take  <= 2'b00;
+                if (buffer_state[write_buffer] == B_FILL_READ) begin
+                    buffer_state[write_buffer] <= B_READ;
+                end else begin
+                    buffer_state[write_buffer] <= B_FULL;
+                    pending                    <= SLOT_BUFFER;
+                    pending_buffer             <= write_buffer;
+                    if (pending == SLOT_BUFFER)
+                        buffer_state[pending_buffer] <= B_FREE;
+                    if (pending != SLOT_NONE)
+                        drop_set[REASON_CORE_BUSY] <= 1'b1;
+                end
+            end
+
+            // Empty pairs while one sensor is up
+            if (empty_tick) begin
+                if (pending == SLOT_BUFFER)
+                    buffer_state[pending_buffer] <= B_FREE;
+                if (pending != SLOT_NONE)
+                    drop_set[REASON_CORE_BUSY] <= 1'b1;
+                pending <= SLOT_EMPTY;
+            end
+
+            // Present a pair
+            if (present_pending) begin
+                replay_slot   <= pending;
+                replay_buffer <= pending_buffer;
+                replay_lost   <= pending == SLOT_EMPTY;
+                replay_abort  <= 1'b0;
+                pending       <= SLOT_NONE;
+                if (pending == SLOT_BUFFER)
+                    buffer_state[pending_buffer] <= B_READ;
+            end else if (present_writing) begin
+                replay_slot                <= SLOT_BUFFER;
+                replay_buffer              <= write_buffer;
+                replay_lost                <= 1'b0;
+                replay_abort               <= 1'b0;
+                buffer_state[write_buffer] <= B_FILL_READ;
+            end
+
+            if (sequence_push) begin
+                done_seen     <= 1'b0;
+                release_seen  <= 1'b0;
+                pair_sequence <= pair_sequence + 1'b1;
+            end
+
+            // End of the presented pair
+            if (end_push) begin
+                replay_slot <= SLOT_NONE;
+                if (replay_slot == SLOT_BUFFER) begin
+                    buffer_state[replay_buffer] <= B_HELD;
+                    held_valid                  <= 1'b1;
+                    held_buffer                 <= replay_buffer;
+                end
+            end
+
+            // Toggles from the core, in either order
+            if (done_pulse) begin
+                if (done_seen)
+                    protocol_errors <= protocol_errors + 1'b1;
+                done_seen <= 1'b1;
+            end
+            if (release_pulse) begin
+                if (release_seen)
+                    protocol_errors <= protocol_errors + 1'b1;
+                release_seen <= 1'b1;
+                if (held_valid) begin
+                    buffer_state[held_buffer] <= B_FREE;
+                    held_valid                <= 1'b0;
+                end
+            end
+
+            // Reclaim the core's pair when the core port goes down
+            if (core_lost) begin
+                done_seen    <= 1'b1;
+                release_seen <= 1'b1;
+                replay_slot  <= SLOT_NONE;
+                held_valid   <= 1'b0;
+                if (held_valid)
+                    buffer_state[held_buffer] <= B_FREE;
+                if (replay_slot == SLOT_BUFFER) begin
+                    buffer_state[replay_buffer] <= B_FREE;
+                    if (!replay_abort)
+                        drop_set[REASON_ABORT] <= 1'b1;
+                    if (buffer_state[replay_buffer] == B_FILL_READ) begin
+                        pair_phase <= P_NONE;
+                        view_take  <= 2'b00;
+                    end
+                end
+            end
+        end
+
+    // Hand drop reasons to frame_pair one at a time
+    wire [7:3] drop_waiting = drop_flags | drop_set;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            drop_flags         <= 5'd0;
+            bridge_drop        <= 1'b0;
+            bridge_drop_reason <= 3'd0;
+        end else begin
+            bridge_drop <= drop_waiting != 5'd0;
+            if (drop_waiting[3]) begin
+                bridge_drop_reason <= 3'd3;
+                drop_flags         <= drop_waiting & 5'b11110;
+            end else if (drop_waiting[4]) begin
+                bridge_drop_reason <= 3'd4;
+                drop_flags         <= drop_waiting & 5'b11101;
+            end else if (drop_waiting[5]) begin
+                bridge_drop_reason <= 3'd5;
+                drop_flags         <= drop_waiting & 5'b11011;
+            end else if (drop_waiting[6]) begin
+                bridge_drop_reason <= 3'd6;
+                drop_flags         <= drop_waiting & 5'b10111;
+            end else begin
+                bridge_drop_reason <= 3'd7;
+                drop_flags         <= 5'd0;
+            end
+        end
+
+    // Write side
+
+    // Each view stages one burst in its own half of a shared RAM. A view
+    // writes a packed word only in its own clock parity, so the two views
+    // never meet on the write port.
+    reg         slot;
+    reg  [13:0] head [0:1];
+    reg  [1:0]  head_valid;
+    reg  [1:0]  pop;
+    reg  [1:0]  sof_pending;
+    reg  [10:0] write_line [0:1];
+    reg  [10:0] write_x [0:1];
+    reg  [1:0]  write_burst [0:1];
+    reg  [8:0]  staged_words [0:1];
+    reg  [11:0] low_pixel [0:1];
+    reg  [1:0]  eof_seen;
+    reg  [1:0]  stage_busy;
+    reg  [11:0] sof_wait [0:1];
+    reg  [1:0]  request_valid;
+    reg  [15:0] request_block [0:1];
+    reg  [4:0]  request_len [0:1];
+    reg  [10:0] request_line [0:1];
+    reg  [1:0]  request_last;
+    reg  [8:0]  pull_count [0:1];
+    reg  [8:0]  pull_total [0:1];
+    reg  [1:0]  ram_write;
+    reg  [8:0]  ram_write_addr;
+    reg  [31:0] ram_write_data;
+
+    wire [1:0]  acks  = {view1_ack, view0_ack};
+    wire [1:0]  pulls = {view1_pull, view0_pull};
+    wire [1:0]  entry_valid = {right_entry_valid, left_entry_valid};
+
+    always @(*) begin
+        head[0] = left_entry;
+        head[1] = right_entry;
+        head_valid = entry_valid;
+    end
+
+    // Decide what each view takes from its FIFO this clock
+    reg [1:0] take_sof;
+    reg [1:0] take_pixel;
+    reg [1:0] take_line;
+    reg [1:0] take_eof;
+    reg [1:0] take_error;
+    reg [1:0] discard;
+    reg [1:0] word_done;
+    reg [1:0] marker_flush;
+
+    always @(*) begin
+        for (v = 0; v < 2; v = v + 1) begin
+            take_sof[v]   = 1'b0;
+            take_pixel[v] = 1'b0;
+            take_line[v]  = 1'b0;
+            take_eof[v]   = 1'b0;
+            take_error[v] = 1'b0;
+            discard[v]    = 1'b0;
+            word_done[v]  = 1'b0;
+            marker_flush[v] = 1'b0;
+            if (head_valid[v]) begin
+                if (head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0) begin
+                    // A start of frame waits for its pulse, or is discarded
+                    // when none comes within two lines
+                    take_sof[v] = (sof_pending[v] || sof_wait[v] == 12'hfff) &&
+                                  (view_state[v] != V_WRITE || (!stage_busy[v] && !request_valid[v]));
+                end else if (view_state[v] == V_WRITE) begin
+                    case (head[v][13:12])
+                        KIND_PIXEL:
+                            if (!stage_busy[v] && write_x[v] < cfg_width) begin
+                                take_pixel[v] = !write_x[v][0] || slot == v[0];
+                                word_done[v]  = write_x[v][0] && slot == v[0];
+                            end else if (write_x[v] >= cfg_width) begin
+                                discard[v] = 1'b1;
+                            end
+                        KIND_LINE: begin
+                            take_line[v]    = !stage_busy[v] && staged_words[v] == 9'd0;
+                            marker_flush[v] = !stage_busy[v] && staged_words[v] != 9'd0;
+                        end
+                        KIND_EOF: begin
+                            take_eof[v]     = !stage_busy[v] && staged_words[v] == 9'd0;
+                            marker_flush[v] = !stage_busy[v] && staged_words[v] != 9'd0;
+                        end
+                        default:
+                            take_error[v] = 1'b1;
+                    endcase
+                end else begin
+                    discard[v] = 1'b1;
+                end
+            end
+            pop[v] = take_sof[v] || take_pixel[v] || take_line[v] || take_eof[v] || take_error[v] || discard[v];
+        end
+    end
+
+    assign left_entry_pop  = pop[0];
+    assign right_entry_pop = pop[1];
+
+    // Commands of eight words for the staged words, counting the word
+    // written in this clock
+    reg [5:0] burst_commands [0:1];
+    reg [8:0] words_after;
+
+    always @(*)
+        for (v = 0; v < 2; v = v + 1) begin
+            words_after       = staged_words[v] + (word_done[v] ? 9'd1 : 9'd0);
+            burst_commands[v] = words_after[8:3] + (words_after[2:0] != 3'd0 ? 6'd1 : 6'd0);
+        end
+
+    always @(*) begin
+        ram_write      = word_done;
+        ram_write_addr = word_done[1] ? {1'b1, staged_words[1][7:0]} : {1'b0, staged_words[0][7:0]};
+        ram_write_data = word_done[1] ? {4'd0, head[1][11:0], 4'd0, low_pixel[1]}
+                                      : {4'd0, head[0][11:0], 4'd0, low_pixel[0]};
+    end
+
+    wire [31:0] stage_word;
+    wire [8:0]  pull_address = pulls[1] ? {1'b1, pull_count[1][7:0]} : {1'b0, pull_count[0][7:0]};
+
+    lib_ram_1r1w #(.WIDTH(32), .DEPTH(512), .ADDR_WIDTH(9)) write_stage (
+        .wr_clk(clk), .wr_en(ram_write != 2'b00), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
+        .rd_clk(clk), .rd_en(pulls != 2'b00), .rd_addr(pull_address), .rd_data(stage_word));
+
+    assign view0_word = stage_word;
+    assign view1_word = stage_word;
+
+    function [15:0] view_block;
+        input [1:0]  buffer;
+        input        view;
+        input [10:0] line;
+        input [1:0]  burst;
+        view_block = buffer * 16'd10240 + (view ? 16'd5120 : 16'd0) + {3'd0, line, burst};
+    endfunction
+
+    // A pulse counts as seen only after the pairing has acted on it, three
+    // clocks later, so the start-of-frame entry is never taken first
+    reg  [1:0] sof_delay_1;
+    reg  [1:0] sof_delay_2;
+    reg  [1:0] sof_delayed;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            sof_delay_1 <= 2'b00;
+            sof_delay_2 <= 2'b00;
+            sof_delayed <= 2'b00;
+        end else begin
+            sof_delay_1 <= {sof_right, sof_left};
+            sof_delay_2 <= sof_delay_1;
+            sof_delayed <= sof_delay_2;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            slot           <= 1'b0;
+            sof_pending    <= 2'b00;
+            eof_seen       <= 2'b00;
+            write_error    <= 2'b00;
+            write_overflow <= 2'b00;
+            stage_busy     <= 2'b00;
+            request_valid  <= 2'b00;
+            request_last   <= 2'b00;
+            for (v = 0; v < 2; v = v + 1) begin
+                view_state[v]    <= V_IDLE;
+                sof_wait[v]      <= 12'd0;
+                lines_written[v] <= 11'd0;
+                write_line[v]    <= 11'd0;
+                write_x[v]       <= 11'd0;
+                write_burst[v]   <= 2'd0;
+                staged_words[v]  <= 9'd0;
+                low_pixel[v]     <= 12'd0;
+                request_block[v] <= 16'd0;
+                request_len[v]   <= 5'd0;
+                request_line[v]  <= 11'd0;
+                pull_count[v]    <= 9'd0;
+                pull_total[v]    <= 9'd0;
+            end
+        end else begin
+            slot        <= ~slot;
+            write_error <= 2'b00;
+
+            for (v = 0; v < 2; v = v + 1) begin
+                // Pulses and frames
+                if (sof_delayed[v])
+                    sof_pending[v] <= 1'b1;
+                else if (take_sof[v] || !link_up[v])
+                    sof_pending[v] <= 1'b0;
+
+                if (head_valid[v] && head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0 &&
+                    !sof_pending[v] && sof_wait[v] != 12'hfff)
+                    sof_wait[v] <= sof_wait[v] + 1'b1;
+                else if (!(head_valid[v] && head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0))
+                    sof_wait[v] <= 12'd0;
+
+                // A new frame inside a frame being written is a link error
+                if (take_sof[v] && view_state[v] == V_WRITE)
+                    write_error[v] <= 1'b1;
+
+                if (take_sof[v]) begin
+                    write_line[v]   <= 11'd0;
+                    write_x[v]      <= 11'd0;
+                    write_burst[v]  <= 2'd0;
+                    staged_words[v] <= 9'd0;
+                    eof_seen[v]     <= 1'b0;
+                    if (view_take[v] && pair_phase != P_NONE && view_state[v] == V_IDLE && sof_pending[v]) begin
+                        view_state[v] <= V_WRITE;
+                    end else begin
+                        view_state[v] <= V_IDLE;
+                    end
+                end
+
+                // Pack pixels
+                if (take_pixel[v]) begin
+                    write_x[v] <= write_x[v] + 1'b1;
+                    if (!write_x[v][0])
+                        low_pixel[v] <= head[v][11:0];
+                end
+                if (word_done[v])
+                    staged_words[v] <= staged_words[v] + 1'b1;
+
+                // Line and frame markers
+                if (take_line[v]) begin
+                    write_line[v]  <= head[v][10:0];
+                    write_x[v]     <= 11'd0;
+                    write_burst[v] <= 2'd0;
+                end
+                if (take_eof[v])
+                    eof_seen[v] <= 1'b1;
+                if (take_error[v]) begin
+                    write_error[v]    <= 1'b1;
+                    write_overflow[v] <= head[v][11:0] == ERROR_OVERFLOW;
+                end
+
+                // Request a burst when it is full, the line is complete or a
+                // marker ends a short line
+                if (view_state[v] == V_WRITE && !stage_busy[v] &&
+                    ((word_done[v] && (staged_words[v] == 9'd255 || write_x[v] + 1'b1 == cfg_width)) ||
+                     marker_flush[v])) begin
+                    stage_busy[v]    <= 1'b1;
+                    request_valid[v] <= 1'b1;
+                    request_block[v] <= view_block(write_buffer, v[0], write_line[v], write_burst[v]);
+                    request_line[v]  <= write_line[v];
+                    request_last[v]  <= marker_flush[v] || write_x[v] + 1'b1 == cfg_width;
+                    write_burst[v]   <= write_burst[v] + 1'b1;
+                    request_len[v]   <= burst_commands[v][4:0];
+                    pull_total[v]    <= {burst_commands[v], 3'b000};
+                end
+
+                // Burst taken by the controller, lines counted from the pair's opening
+                if (acks[v]) begin
+                    request_valid[v] <= 1'b0;
+                    pull_count[v]    <= 9'd0;
+                end
+                if (pair_open)
+                    lines_written[v] <= 11'd0;
+                else if (acks[v] && request_last[v] && view_state[v] == V_WRITE)
+                    lines_written[v] <= request_line[v] + 1'b1;
+                if (pulls[v]) begin
+                    pull_count[v] <= pull_count[v] + 1'b1;
+                    if (pull_count[v] + 1'b1 == pull_total[v]) begin
+                        stage_busy[v]   <= 1'b0;
+                        staged_words[v] <= 9'd0;
+                    end
+                end
+
+                // Frame written
+                if (view_state[v] == V_WRITE && eof_seen[v] && !stage_busy[v] && !request_valid[v])
+                    view_state[v] <= V_DONE;
+
+                // Leave a dropped or finished pair
+                if ((drop_pair || pair_complete || (core_lost && buffer_state[replay_buffer] == B_FILL_READ &&
+                     replay_slot == SLOT_BUFFER)) && view_state[v] != V_IDLE) begin
+                    view_state[v] <= V_IDLE;
+                    if (!acks[v] && request_valid[v]) begin
+                        request_valid[v] <= 1'b0;
+                        stage_busy[v]    <= 1'b0;
+                        staged_words[v]  <= 9'd0;
+                    end
+                end
+            end
+        end
+
+    assign view0_req   = request_valid[0];
+    assign view1_req   = request_valid[1];
+    assign view0_block = request_block[0];
+    assign view1_block = request_block[1];
+    assign view0_len   = request_len[0];
+    assign view1_len   = request_len[1];
+
+    // Replay side
+
+    // Read bursts land in the view's half of a second RAM, and each view's
+    // pusher moves two pixels per word into its replay FIFO. The read port
+    // alternates between the views by clock parity.
+    reg  [2:0]  burst_next [0:1];
+    reg  [1:0]  stage_full;
+    reg  [1:0]  stage_reading;
+    reg  [1:0]  view_line_done;
+    reg         request_on;
+    reg         request_view;
+    reg  [15:0] read_block;
+    reg  [4:0]  read_len;
+    reg  [1:0]  queue_count;
+    reg         queue_view [0:1];
+    reg  [8:0]  queue_words [0:1];
+    reg  [8:0]  arrive_count;
+    reg  [9:0]  push_total [0:1];
+
+    wire [2:0]  bursts_in_line = {1'b0, cfg_width[10:9]} + (cfg_width[8:0] != 9'd0 ? 3'd1 : 3'd0) - 1'b1;
+
+    function [9:0] burst_pixels;
+        input [10:0] width;
+        input [2:0]  burst;
+        reg   [12:0] remaining;
+        begin
+            remaining = {2'b00, width} - {1'b0, burst, 9'd0};
+            burst_pixels = (remaining >= 13'd512) ? 10'd512 : remaining[9:0];
+        end
+    endfunction
+
+    assign reads_idle = queue_count == 2'd0 && !request_on;
+
+    // Choose the next read: a view whose half is free and has bursts left
+    wire [1:0] wants_read;
+    assign wants_read[0] = replay_state == R_DATA && !view_line_done[0] && !stage_full[0] && !stage_reading[0] &&
+                           burst_next[0] <= bursts_in_line;
+    assign wants_read[1] = replay_state == R_DATA && !view_line_done[1] && !stage_full[1] && !stage_reading[1] &&
+                           burst_next[1] <= bursts_in_line;
+    wire       pick_view = wants_read[0] ? (wants_read[1] ? burst_next[1] < burst_next[0] : 1'b0) : 1'b1;
+    wire [9:0] pick_pixels = burst_pixels(cfg_width, burst_next[pick_view]);
+
+    assign replay_req   = request_on;
+    assign replay_block = read_block;
+    assign replay_len   = read_len;
+
+    // Pushers
+    reg  [1:0]  have_word;
+    reg  [31:0] word [0:1];
+    reg  [1:0]  high_half;
+    reg  [9:0]  pushed [0:1];
+    reg  [8:0]  fetch_index [0:1];
+    reg  [1:0]  fetching;
+    reg  [1:0]  next_valid;
+    reg  [31:0] next_word [0:1];
+    wire [31:0] replay_stage_word;
+    wire [1:0]  fifo_ready = {replay_right_ready, replay_left_ready};
+    reg  [1:0]  push_pixel;
+    reg  [1:0]  word_used;
+    reg  [1:0]  fetch;
+
+    always @(*) begin
+        for (v = 0; v < 2; v = v + 1) begin
+            push_pixel[v] = replay_state == R_DATA && stage_full[v] && have_word[v] && fifo_ready[v] &&
+                            pushed[v] != push_total[v];
+            word_used[v]  = push_pixel[v] && (high_half[v] || pushed[v] + 1'b1 == push_total[v]);
+            fetch[v]      = replay_state == R_DATA && stage_full[v] && slot == v[0] && !fetching[v] &&
+                            {fetch_index[v], 1'b0} < push_total[v] &&
+                            ({1'b0, have_word[v]} + {1'b0, next_valid[v]} + {1'b0, fetching[v]} -
+                             {1'b0, word_used[v]}) < 2'd2;
+        end
+    end
+
+    lib_ram_1r1w #(.WIDTH(32), .DEPTH(512), .ADDR_WIDTH(9)) replay_stage (
+        .wr_clk(clk), .wr_en(replay_valid), .wr_addr({queue_view[0], arrive_count[7:0]}), .wr_data(rd_word),
+        .rd_clk(clk), .rd_en(fetch != 2'b00), .rd_addr(fetch[1] ? {1'b1, fetch_index[1][7:0]} : {1'b0, fetch_index[0][7:0]}),
+        .rd_data(replay_stage_word));
+
+    wire line_ready = replay_slot == SLOT_BUFFER &&
+                      (buffer_state[replay_buffer] == B_READ ||
+                       (lines_written[0] > replay_line && lines_written[1] > replay_line &&
+                        pair_phase == P_PAIRED && write_buffer == replay_buffer));
+    wire write_finished = buffer_state[replay_buffer] == B_READ;
+    assign line_pushed = view_line_done == 2'b11;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            replay_state      <= R_IDLE;
+            replay_line       <= 11'd0;
+            replay_left_data  <= 16'd0;
+            replay_left_push  <= 1'b0;
+            replay_right_data <= 16'd0;
+            replay_right_push <= 1'b0;
+            request_on        <= 1'b0;
+            request_view      <= 1'b0;
+            read_block        <= 16'd0;
+            read_len          <= 5'd0;
+            queue_count       <= 2'd0;
+            arrive_count      <= 9'd0;
+            stage_full        <= 2'b00;
+            stage_reading     <= 2'b00;
+            view_line_done    <= 2'b00;
+            have_word         <= 2'b00;
+            high_half         <= 2'b00;
+            fetching          <= 2'b00;
+            next_valid        <= 2'b00;
+            for (v = 0; v < 2; v = v + 1) begin
+                burst_next[v]  <= 3'd0;
+                queue_view[v]  <= 1'b0;
+                queue_words[v] <= 9'd0;
+                push_total[v]  <= 10'd0;
+                word[v]        <= 32'd0;
+                next_word[v]   <= 32'd0;
+                pushed[v]      <= 10'd0;
+                fetch_index[v] <= 9'd0;
+            end
+        end else begin
+            replay_left_push  <= 1'b0;
+            replay_right_push <= 1'b0;
+
+            case (replay_state)
+                R_IDLE:
+                    if (present_pending || present_writing)
+                        replay_state <= R_START;
+
+                R_START:
+                    if (markers_ready) begin
+                        replay_left_push  <= 1'b1;
+                        replay_right_push <= 1'b1;
+                        replay_left_data  <= {2'b10, replay_lost, replay_slot == SLOT_EMPTY, pair_sequence};
+                        replay_right_data <= {2'b10, replay_lost, replay_slot == SLOT_EMPTY, pair_sequence};
+                        replay_line       <= 11'd0;
+                        replay_state      <= (replay_slot == SLOT_EMPTY) ? R_END : R_WAIT;
+                    end
+
+                R_WAIT:
+                    if (replay_abort || (replay_line == cfg_height && write_finished))
+                        replay_state <= R_END;
+                    else if (replay_line != cfg_height && line_ready)
+                        replay_state <= R_MARK;
+
+                R_MARK:
+                    if (markers_ready) begin
+                        replay_left_push  <= 1'b1;
+                        replay_right_push <= 1'b1;
+                        replay_left_data  <= {5'b01000, replay_line};
+                        replay_right_data <= {5'b01000, replay_line};
+                        view_line_done    <= 2'b00;
+                        burst_next[0]     <= 3'd0;
+                        burst_next[1]     <= 3'd0;
+                        replay_state      <= R_DATA;
+                    end
+
+                R_DATA:
+                    if (line_pushed) begin
+                        replay_line  <= replay_line + 1'b1;
+                        replay_state <= R_WAIT;
+                    end
+
+                default:
+                    if (markers_ready) begin
+                        replay_left_push  <= 1'b1;
+                        replay_right_push <= 1'b1;
+                        replay_left_data  <= {2'b11, 13'd0, replay_abort};
+                        replay_right_data <= {2'b11, 13'd0, replay_abort};
+                        replay_state      <= R_IDLE;
+                    end
+            endcase
+
+            // Read requests, one at a time
+            if (!request_on && wants_read != 2'b00 && queue_count != 2'd2) begin
+                request_on   <= 1'b1;
+                request_view <= pick_view;
+                read_block   <= view_block(replay_buffer, pick_view, replay_line, burst_next[pick_view][1:0]);
+                read_len     <= pick_pixels == 10'd512 ? 5'd0 :
+                                pick_pixels[8:4] + (pick_pixels[3:0] != 4'd0 ? 5'd1 : 5'd0);
+                stage_reading[pick_view] <= 1'b1;
+                push_total[pick_view]    <= pick_pixels;
+                burst_next[pick_view]    <= burst_next[pick_view] + 1'b1;
+            end
+            if (replay_ack) begin
+                request_on <= 1'b0;
+                queue_view[queue_count == 2'd0 ? 0 : 1]  <= request_view;
+                queue_words[queue_count == 2'd0 ? 0 : 1] <= (read_len == 5'd0) ? 9'd256 : {1'b0, read_len, 3'b000};
+            end
+
+            // Read data arriving in request order
+            if (replay_valid) begin
+                arrive_count <= arrive_count + 1'b1;
+                if (arrive_count + 1'b1 == queue_words[0]) begin
+                    arrive_count <= 9'd0;
+                    queue_view[0]  <= queue_view[1];
+                    queue_words[0] <= queue_words[1];
+                    stage_reading[queue_view[0]] <= 1'b0;
+                    if (replay_state == R_DATA) begin
+                        stage_full[queue_view[0]]    <= 1'b1;
+                        pushed[queue_view[0]]        <= 10'd0;
+                        fetch_index[queue_view[0]]   <= 9'd0;
+                        high_half[queue_view[0]]     <= 1'b0;
+                    end
+                end
+            end
+            if (replay_ack && !(replay_valid && arrive_count + 1'b1 == queue_words[0]))
+                queue_count <= queue_count + 1'b1;
+            else if (!replay_ack && replay_valid && arrive_count + 1'b1 == queue_words[0])
+                queue_count <= queue_count - 1'b1;
+            if (replay_ack && replay_valid && arrive_count + 1'b1 == queue_words[0] && queue_count == 2'd1) begin
+                queue_view[0]  <= request_view;
+                queue_words[0] <= (read_len == 5'd0) ? 9'd256 : {1'b0, read_len, 3'b000};
+            end
+
+            // Pushers
+            for (v = 0; v < 2; v = v + 1) begin
+                if (fetch[v]) begin
+                    fetching[v]    <= 1'b1;
+                    fetch_index[v] <= fetch_index[v] + 1'b1;
+                end else begin
+                    fetching[v] <= 1'b0;
+                end
+
+                // Words move in order: current, then the one fetched ahead
+                if (word_used[v] || !have_word[v]) begin
+                    if (next_valid[v]) begin
+                        word[v]       <= next_word[v];
+                        have_word[v]  <= 1'b1;
+                        next_valid[v] <= fetching[v];
+                        next_word[v]  <= replay_stage_word;
+                    end else if (fetching[v]) begin
+                        word[v]      <= replay_stage_word;
+                        have_word[v] <= 1'b1;
+                    end else begin
+                        have_word[v] <= 1'b0;
+                    end
+                end else if (fetching[v]) begin
+                    next_valid[v] <= 1'b1;
+                    next_word[v]  <= replay_stage_word;
+                end
+
+                if (push_pixel[v]) begin
+                    pushed[v]    <= pushed[v] + 1'b1;
+                    high_half[v] <= ~high_half[v];
+                    if (v == 0) begin
+                        replay_left_push <= 1'b1;
+                        replay_left_data <= {4'b0000, high_half[0] ? word[0][27:16] : word[0][11:0]};
+                    end else begin
+                        replay_right_push <= 1'b1;
+                        replay_right_data <= {4'b0000, high_half[1] ? word[1][27:16] : word[1][11:0]};
+                    end
+                    if (pushed[v] + 1'b1 == push_total[v]) begin
+                        stage_full[v] <= 1'b0;
+                        have_word[v]  <= 1'b0;
+                        next_valid[v] <= 1'b0;
+                        if (burst_next[v] > bursts_in_line)
+                            view_line_done[v] <= 1'b1;
+                    end
+                end
+            end
+
+            // Drop the presented pair when the core port goes down
+            if (core_lost) begin
+                replay_state   <= R_IDLE;
+                stage_full     <= 2'b00;
+                have_word      <= 2'b00;
+                next_valid     <= 2'b00;
+                view_line_done <= 2'b00;
+                if (request_on && !replay_ack) begin
+                    request_on                  <= 1'b0;
+                    stage_reading[request_view] <= 1'b0;
+                end
+            end
+        end
+
+    // Trace events
+
+    // Each source keeps one event until the output takes it. A second event
+    // of the same source in that time is lost and counted.
+    reg  [3:0]  event_pending;
+    reg  [31:0] event_payload [0:3];
+    reg         stereo_was_lost;
+
+    wire [3:0]  event_new;
+    wire [31:0] new_payload [0:3];
+    wire [1:0]  down_now = ~sensor_up;
+
+    assign event_new[0]   = sequence_push;
+    assign new_payload[0] = {17'd0, replay_lost, replay_slot == SLOT_EMPTY ? 2'd3 : replay_buffer, pair_sequence};
+    assign event_new[1]   = drop_valid;
+    assign new_payload[1] = {29'd0, drop_reason};
+    assign event_new[2]   = went_down != 2'b00;
+    assign new_payload[2] = {30'd0, down_now};
+    assign event_new[3]   = stereo_was_lost && both_up;
+    assign new_payload[3] = 32'd0;
+
+    wire [1:0] event_pick = event_pending[0] ? 2'd0 : event_pending[1] ? 2'd1 :
+                            event_pending[2] ? 2'd2 : 2'd3;
+    wire       event_out  = event_pending != 4'd0 && trace_ready;
+
+    assign trace_valid   = event_pending != 4'd0;
+    assign trace_type    = {2'b00, event_pick} + 4'd1;
+    assign trace_payload = event_payload[event_pick];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            event_pending   <= 4'd0;
+            trace_lost      <= 1'b0;
+            stereo_was_lost <= 1'b0;
+            for (v = 0; v < 4; v = v + 1)
+                event_payload[v] <= 32'd0;
+        end else begin
+            trace_lost <= 1'b0;
+            if (went_down != 2'b00)
+                stereo_was_lost <= 1'b1;
+            else if (both_up)
+                stereo_was_lost <= 1'b0;
+
+            for (v = 0; v < 4; v = v + 1) begin
+                if (event_new[v]) begin
+                    if (event_pending[v] && !(event_out && event_pick == v[1:0]))
+                        trace_lost <= 1'b1;
+                    event_pending[v] <= 1'b1;
+                    event_payload[v] <= new_payload[v];
+                end else if (event_out && event_pick == v[1:0]) begin
+                    event_pending[v] <= 1'b0;
+                end
+            end
+        end
+
+    wire unused_pair_skew_bits = ^unused_pair_skew;
+
+endmodule

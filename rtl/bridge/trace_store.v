@@ -1,0 +1,301 @@
+// Trace writer and reader
+
+module trace_store #(
+    parameter FLUSH_IDLE = 131072
+) (
+    // core domain events
+    input  wire        clk_core,
+    input  wire        rst_core_n,
+    input  wire        core_trace_valid,
+    input  wire [3:0]  core_trace_type,
+    input  wire [31:0] core_trace_payload,
+
+    // SDRAM domain
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        bridge_trace_valid,
+    input  wire [3:0]  bridge_trace_type,
+    input  wire [31:0] bridge_trace_payload,
+    output wire        bridge_trace_ready,
+    input  wire        bridge_trace_lost,
+
+    output reg         sdram_wr_req,
+    output wire [15:0] sdram_wr_block,
+    output wire [4:0]  sdram_wr_len,
+    input  wire        sdram_wr_ack,
+    input  wire        sdram_wr_pull,
+    output wire [31:0] sdram_wr_word,
+
+    output reg         sdram_rd_req,
+    output wire [15:0] sdram_rd_block,
+    output wire [4:0]  sdram_rd_len,
+    input  wire        sdram_rd_ack,
+    input  wire        sdram_rd_valid,
+    input  wire [31:0] sdram_rd_word,
+
+    output reg  [15:0] ring_blocks,
+    output reg  [15:0] lost_count,
+
+    // USB domain read-back
+    input  wire        clk_usb,
+    input  wire        rst_usb_n,
+    output wire [63:0] usb_entry,
+    output wire        usb_entry_valid,
+    input  wire        usb_entry_pop
+);
+
+    localparam [15:0] RING_FIRST  = 16'd30720;
+    localparam [15:0] RING_LAST   = 16'd65535;
+    localparam [15:0] RING_BLOCKS = 16'd34816;
+    localparam [3:0]  TYPE_LOST   = 4'd9;
+
+    // Core events with loss count
+
+    // A full FIFO drops the event and counts it. The count goes in-band as
+    // a lost-entries event as soon as there is room again.
+    wire        core_fifo_ready;
+    reg  [15:0] core_lost;
+    wire        core_send_lost = core_lost != 16'd0 && !core_trace_valid;
+    wire        core_push = core_fifo_ready && (core_trace_valid || core_send_lost);
+    wire [35:0] core_event = core_trace_valid ? {core_trace_type, core_trace_payload}
+                                              : {TYPE_LOST, 16'd0, core_lost};
+
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n)
+            core_lost <= 16'd0;
+        else if (core_trace_valid && !core_fifo_ready)
+            core_lost <= (core_lost == 16'hffff) ? core_lost : core_lost + 1'b1;
+        else if (core_push && !core_trace_valid)
+            core_lost <= 16'd0;
+
+    wire [35:0] event_data;
+    wire        event_valid;
+    wire        event_pop;
+    wire [9:0]  unused_event_level_w;
+    wire [9:0]  unused_event_level_r;
+
+    async_fifo #(.WIDTH(36), .ADDR_WIDTH(9)) core_events (
+        .wr_clk(clk_core), .wr_rst_n(rst_core_n), .wr_en(core_push), .wr_data(core_event),
+        .wr_ready(core_fifo_ready), .wr_level(unused_event_level_w),
+        .rd_clk(clk), .rd_rst_n(rst_n), .rd_en(event_pop), .rd_data(event_data),
+        .rd_valid(event_valid), .rd_level(unused_event_level_r));
+
+    // Time stamp in units of 16 clocks
+    reg [31:0] clock_count;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            clock_count <= 32'd0;
+        else
+            clock_count <= clock_count + 1'b1;
+
+    // Staging in two halves of one block each
+
+    reg  [1:0]  half_full;
+    reg         fill_half;
+    reg  [6:0]  fill_index;
+    reg         drain_half;
+    reg  [16:0] idle_clocks;
+    reg         bridge_held;
+    reg  [35:0] bridge_event;
+    reg  [15:0] bridge_lost;
+
+    wire stage_room = !half_full[fill_half];
+    wire take_bridge = stage_room && bridge_held;
+    wire take_lost   = stage_room && !bridge_held && bridge_lost != 16'd0;
+    wire take_core   = stage_room && !bridge_held && bridge_lost == 16'd0 && event_valid;
+    wire stage_write = take_bridge || take_lost || take_core;
+    wire flush       = stage_room && fill_index != 7'd0 && idle_clocks == FLUSH_IDLE[16:0] && !stage_write;
+    wire stage_pad   = flush;
+
+    wire [35:0] stage_event = take_bridge ? bridge_event :
+                              take_lost   ? {TYPE_LOST, 16'd0, bridge_lost} : event_data;
+    wire [63:0] stage_entry = stage_pad ? 64'd0 : {stage_event[35:32], clock_count[31:4], stage_event[31:0]};
+
+    assign event_pop = take_core;
+
+    // Bridge events wait in one register, and the bridge counts its own losses
+    assign bridge_trace_ready = !bridge_held;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            bridge_held  <= 1'b0;
+            bridge_event <= 36'd0;
+            bridge_lost  <= 16'd0;
+        end else begin
+            if (bridge_trace_valid && !bridge_held) begin
+                bridge_held  <= 1'b1;
+                bridge_event <= {bridge_trace_type, bridge_trace_payload};
+            end else if (take_bridge) begin
+                bridge_held <= 1'b0;
+            end
+
+            if (bridge_trace_lost)
+                bridge_lost <= (bridge_lost == 16'hffff) ? bridge_lost : bridge_lost + 1'b1;
+            else if (take_lost)
+                bridge_lost <= 16'd0;
+        end
+
+    // Fill, padding a part-filled half after a quiet spell
+    reg  wrote_half;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fill_half   <= 1'b0;
+            fill_index  <= 7'd0;
+            idle_clocks <= 17'd0;
+            wrote_half  <= 1'b0;
+        end else begin
+            wrote_half <= 1'b0;
+            if (stage_write || stage_pad) begin
+                fill_index <= fill_index + 1'b1;
+                if (fill_index == 7'd127) begin
+                    fill_half  <= ~fill_half;
+                    wrote_half <= 1'b1;
+                end
+            end
+            if (stage_write || fill_index == 7'd0)
+                idle_clocks <= 17'd0;
+            else if (idle_clocks != FLUSH_IDLE[16:0])
+                idle_clocks <= idle_clocks + 1'b1;
+        end
+
+    reg  [7:0]  pull_index;
+    reg         pull_high;
+    wire [63:0] stage_read;
+
+    lib_ram_1r1w #(.WIDTH(64), .DEPTH(256), .ADDR_WIDTH(8)) stage (
+        .wr_clk(clk), .wr_en(stage_write || stage_pad), .wr_addr({fill_half, fill_index}),
+        .wr_data(stage_entry),
+        .rd_clk(clk), .rd_en(sdram_wr_pull && !pull_index[0]), .rd_addr({drain_half, pull_index[7:1]}),
+        .rd_data(stage_read));
+
+    assign sdram_wr_word = pull_high ? stage_read[63:32] : stage_read[31:0];
+
+    // Ring
+
+    // Writes stop while the ring is full, so an entry is never overwritten
+    // before it has been read back. What cannot be staged is counted as lost.
+    reg  [15:0] write_block;
+    reg  [15:0] read_block;
+    reg         write_busy;
+    reg  [8:0]  words_pulled;
+
+    wire ring_full = ring_blocks == RING_BLOCKS;
+
+    assign sdram_wr_block = write_block;
+    assign sdram_wr_len   = 5'd0;
+    assign sdram_rd_block = read_block;
+    assign sdram_rd_len   = 5'd0;
+
+    function [15:0] next_block;
+        input [15:0] block;
+        next_block = (block == RING_LAST) ? RING_FIRST : block + 1'b1;
+    endfunction
+
+    wire        usb_fifo_ready;
+    wire [8:0]  usb_fifo_level;
+    reg         read_busy;
+    reg  [8:0]  words_read;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            half_full    <= 2'b00;
+            drain_half   <= 1'b0;
+            write_block  <= RING_FIRST;
+            read_block   <= RING_FIRST;
+            ring_blocks  <= 16'd0;
+            sdram_wr_req <= 1'b0;
+            sdram_rd_req <= 1'b0;
+            write_busy   <= 1'b0;
+            read_busy    <= 1'b0;
+            words_pulled <= 9'd0;
+            words_read   <= 9'd0;
+            pull_index   <= 8'd0;
+            pull_high    <= 1'b0;
+        end else begin
+            // Mark a filled half
+            if (wrote_half)
+                half_full[~fill_half] <= 1'b1;
+
+            // Write a full half to the ring
+            if (!write_busy && !sdram_wr_req && half_full[drain_half] && !ring_full)
+                sdram_wr_req <= 1'b1;
+            if (sdram_wr_ack) begin
+                sdram_wr_req <= 1'b0;
+                write_busy   <= 1'b1;
+                words_pulled <= 9'd0;
+                pull_index   <= 8'd0;
+            end
+            pull_high <= pull_index[0];
+            if (sdram_wr_pull) begin
+                pull_index   <= pull_index + 1'b1;
+                words_pulled <= words_pulled + 1'b1;
+                if (words_pulled == 9'd255) begin
+                    write_busy             <= 1'b0;
+                    half_full[drain_half]  <= 1'b0;
+                    drain_half             <= ~drain_half;
+                end
+            end
+
+            // Read back complete blocks while the USB FIFO has room for one
+            if (!read_busy && !sdram_rd_req && ring_blocks != 16'd0 && usb_fifo_level <= 9'd128 &&
+                usb_fifo_ready)
+                sdram_rd_req <= 1'b1;
+            if (sdram_rd_ack) begin
+                sdram_rd_req <= 1'b0;
+                read_busy    <= 1'b1;
+                words_read   <= 9'd0;
+            end
+            if (sdram_rd_valid && read_busy) begin
+                words_read <= words_read + 1'b1;
+                if (words_read == 9'd255) begin
+                    read_busy  <= 1'b0;
+                    read_block <= next_block(read_block);
+                end
+            end
+
+            // Count blocks once their write is taken
+            if (sdram_wr_ack && !(sdram_rd_ack))
+                ring_blocks <= ring_blocks + 1'b1;
+            else if (sdram_rd_ack && !sdram_wr_ack)
+                ring_blocks <= ring_blocks - 1'b1;
+            if (sdram_wr_ack)
+                write_block <= next_block(write_block);
+        end
+
+    // Lost entries, from bridge events and from the core's in-band counts
+    wire [16:0] lost_core_sum = {1'b0, lost_count} + {1'b0, event_data[15:0]};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            lost_count <= 16'd0;
+        else if (take_core && event_data[35:32] == TYPE_LOST)
+            lost_count <= lost_core_sum[16] ? 16'hffff : lost_core_sum[15:0];
+        else if (bridge_trace_lost && lost_count != 16'hffff)
+            lost_count <= lost_count + 1'b1;
+
+    // Read-back into the USB domain, padding dropped
+    reg  [31:0] low_word;
+    reg         have_low;
+    wire [63:0] read_entry = {sdram_rd_word, low_word};
+    wire        usb_push = sdram_rd_valid && read_busy && have_low && read_entry[63:60] != 4'd0;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            low_word <= 32'd0;
+            have_low <= 1'b0;
+        end else if (sdram_rd_valid && read_busy) begin
+            low_word <= sdram_rd_word;
+            have_low <= !have_low;
+        end
+
+    wire [8:0] unused_usb_level;
+
+    async_fifo #(.WIDTH(64), .ADDR_WIDTH(8)) usb_entries (
+        .wr_clk(clk), .wr_rst_n(rst_n), .wr_en(usb_push), .wr_data(read_entry),
+        .wr_ready(usb_fifo_ready), .wr_level(usb_fifo_level),
+        .rd_clk(clk_usb), .rd_rst_n(rst_usb_n), .rd_en(usb_entry_pop), .rd_data(usb_entry),
+        .rd_valid(usb_entry_valid), .rd_level(unused_usb_level));
+
+endmodule

@@ -1,0 +1,125 @@
+// Asynchronous FIFO
+
+module async_fifo #(
+    parameter WIDTH      = 16,
+    parameter ADDR_WIDTH = 11
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst_n,
+    input  wire                  wr_en,
+    input  wire [WIDTH-1:0]      wr_data,
+    output wire                  wr_ready,
+    output wire [ADDR_WIDTH:0]   wr_level,
+
+    input  wire                  rd_clk,
+    input  wire                  rd_rst_n,
+    input  wire                  rd_en,
+    output wire [WIDTH-1:0]      rd_data,
+    output wire                  rd_valid,
+    output wire [ADDR_WIDTH:0]   rd_level
+);
+
+    localparam DEPTH = 1 << ADDR_WIDTH;
+
+    function [ADDR_WIDTH:0] to_gray;
+        input [ADDR_WIDTH:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [ADDR_WIDTH:0] from_gray;
+        input [ADDR_WIDTH:0] value;
+        integer i;
+        begin
+            from_gray[ADDR_WIDTH] = value[ADDR_WIDTH];
+            for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i + 1] ^ value[i];
+        end
+    endfunction
+
+    wire wr_open;
+    wire wr_clear;
+    wire rd_open;
+    wire rd_clear;
+
+    domain_link link (
+        .a_clk(wr_clk), .a_rst_n(wr_rst_n), .a_open(wr_open), .a_clear(wr_clear),
+        .b_clk(rd_clk), .b_rst_n(rd_rst_n), .b_open(rd_open), .b_clear(rd_clear));
+
+    wire                rd_fetch;
+    reg  [ADDR_WIDTH:0] rd_ptr;
+    reg  [ADDR_WIDTH:0] rd_ptr_gray_sync0;
+
+    // Write side
+
+    // The pointers that cross have no asynchronous reset. They keep their
+    // value through a reset of their own domain and are cleared only after
+    // the far side has acknowledged that its port is blocked.
+    reg  [ADDR_WIDTH:0] wr_ptr;
+    reg  [ADDR_WIDTH:0] wr_ptr_gray_sync0;
+    wire [ADDR_WIDTH:0] rd_ptr_gray_w;
+    wire [ADDR_WIDTH:0] wr_ptr_next = wr_ptr + 1'b1;
+    wire                wr_full;
+    wire                wr_push;
+
+    assign wr_full  = wr_ptr_gray_sync0 ==
+                      {~rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1], rd_ptr_gray_w[ADDR_WIDTH-2:0]};
+    assign wr_ready = wr_open && !wr_full;
+    assign wr_push  = wr_en && wr_ready;
+    assign wr_level = wr_open ? wr_ptr - from_gray(rd_ptr_gray_w) : {(ADDR_WIDTH + 1){1'b0}};
+
+    always @(posedge wr_clk)
+        if (wr_clear) begin
+            wr_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
+            wr_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
+        end else if (wr_push) begin
+            wr_ptr            <= wr_ptr_next;
+            wr_ptr_gray_sync0 <= to_gray(wr_ptr_next);
+        end
+
+    lib_sync #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(0)) rd_ptr_gray_sync (
+        .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ptr_gray_sync0), .q(rd_ptr_gray_w));
+
+    // Storage
+
+    lib_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH), .ADDR_WIDTH(ADDR_WIDTH)) ram (
+        .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_ptr[ADDR_WIDTH-1:0]), .wr_data(wr_data),
+        .rd_clk(rd_clk), .rd_en(rd_fetch), .rd_addr(rd_ptr[ADDR_WIDTH-1:0]), .rd_data(rd_data));
+
+    // Read side
+
+    // The RAM output register is the head entry. Its slot counts as free to
+    // the writer once fetched, because the register holds while rd_en is low.
+    reg                 head_valid;
+    wire [ADDR_WIDTH:0] wr_ptr_gray_r;
+    wire [ADDR_WIDTH:0] rd_ptr_next = rd_ptr + 1'b1;
+    wire                rd_pop;
+
+    assign rd_valid = rd_open && head_valid;
+    assign rd_pop   = rd_en && rd_valid;
+    assign rd_fetch = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!head_valid || rd_pop);
+    assign rd_level = rd_open ? from_gray(wr_ptr_gray_r) - rd_ptr + {{ADDR_WIDTH{1'b0}}, head_valid}
+                              : {(ADDR_WIDTH + 1){1'b0}};
+
+    lib_sync #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(0)) wr_ptr_gray_sync (
+        .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_ptr_gray_sync0), .q(wr_ptr_gray_r));
+
+    always @(posedge rd_clk)
+        if (rd_clear) begin
+            rd_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
+            rd_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
+        end else if (rd_fetch) begin
+            rd_ptr            <= rd_ptr_next;
+            rd_ptr_gray_sync0 <= to_gray(rd_ptr_next);
+        end
+
+    always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+            head_valid <= 1'b0;
+        else if (rd_clear)
+            head_valid <= 1'b0;
+        else if (rd_fetch)
+            head_valid <= 1'b1;
+        else if (rd_pop)
+            head_valid <= 1'b0;
+
+endmodule

@@ -1,0 +1,586 @@
+// SDR SDRAM controller
+
+module sdram_ctrl #(
+    parameter INIT_WAIT        = 12500,
+    parameter REFRESH_INTERVAL = 975,
+    parameter READ_LATENCY     = 10
+) (
+    input  wire        clk,
+    input  wire        clk_io,
+    input  wire        rst_n,
+    output reg         init_done,
+
+    // view 0 writes
+    input  wire        view0_req,
+    input  wire [15:0] view0_block,
+    input  wire [4:0]  view0_len,
+    output wire        view0_ack,
+    output wire        view0_pull,
+    input  wire [31:0] view0_word,
+
+    // view 1 writes
+    input  wire        view1_req,
+    input  wire [15:0] view1_block,
+    input  wire [4:0]  view1_len,
+    output wire        view1_ack,
+    output wire        view1_pull,
+    input  wire [31:0] view1_word,
+
+    // replay reads
+    input  wire        replay_req,
+    input  wire [15:0] replay_block,
+    input  wire [4:0]  replay_len,
+    output wire        replay_ack,
+    output wire        replay_valid,
+
+    // trace writes
+    input  wire        trace_wr_req,
+    input  wire [15:0] trace_wr_block,
+    input  wire [4:0]  trace_wr_len,
+    output wire        trace_wr_ack,
+    output wire        trace_wr_pull,
+    input  wire [31:0] trace_wr_word,
+
+    // trace reads
+    input  wire        trace_rd_req,
+    input  wire [15:0] trace_rd_block,
+    input  wire [4:0]  trace_rd_len,
+    output wire        trace_rd_ack,
+    output wire        trace_rd_valid,
+
+    output reg  [31:0] rd_word,
+
+    // SDRAM pins
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_addr,
+    output wire [3:0]  sdram_dqm,
+    output wire [31:0] sdram_dq_out,
+    output reg         sdram_dq_oe,
+    input  wire [31:0] sdram_dq_in
+);
+
+    // Timing in clocks of 8 ns
+    localparam T_RCD = 2;
+    localparam T_RRD = 2;
+    localparam T_RFC = 9;
+    localparam T_RP  = 2;
+    localparam T_MRD = 2;
+    localparam BURST = 8;
+
+    // Last column command with auto precharge to the next activate
+    localparam WRITE_RECOVERY = 12;
+    localparam READ_RECOVERY  = 11;
+
+    // Read to write turnaround so the bus is released first
+    localparam READ_TO_WRITE = 13;
+
+    // Mode: burst of 8, sequential, CAS latency 3
+    localparam [12:0] MODE_WORD = 13'b000_0_00_011_0_011;
+
+    // {cs_n, ras_n, cas_n, we_n}
+    localparam [3:0] CMD_NOP       = 4'b0111;
+    localparam [3:0] CMD_ACTIVE    = 4'b0011;
+    localparam [3:0] CMD_READ      = 4'b0101;
+    localparam [3:0] CMD_WRITE     = 4'b0100;
+    localparam [3:0] CMD_PRECHARGE = 4'b0010;
+    localparam [3:0] CMD_REFRESH   = 4'b0001;
+    localparam [3:0] CMD_MODE      = 4'b0000;
+
+    localparam [2:0] PORT_VIEW0    = 3'd0;
+    localparam [2:0] PORT_VIEW1    = 3'd1;
+    localparam [2:0] PORT_REPLAY   = 3'd2;
+    localparam [2:0] PORT_TRACE_WR = 3'd3;
+    localparam [2:0] PORT_TRACE_RD = 3'd4;
+
+    // Initialization
+
+    localparam [2:0] INIT_WAITING   = 3'd0;
+    localparam [2:0] INIT_PRECHARGE = 3'd1;
+    localparam [2:0] INIT_REFRESH_1 = 3'd2;
+    localparam [2:0] INIT_REFRESH_2 = 3'd3;
+    localparam [2:0] INIT_MODE      = 3'd4;
+    localparam [2:0] INIT_SETTLE    = 3'd5;
+    localparam [2:0] INIT_DONE      = 3'd6;
+
+    reg [2:0]  init_state;
+    reg [13:0] init_timer;
+    reg        init_issue;
+    reg [3:0]  init_cmd;
+    reg [12:0] init_addr;
+    reg        cke;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            init_state <= INIT_WAITING;
+            init_timer <= INIT_WAIT[13:0];
+            init_done  <= 1'b0;
+            cke        <= 1'b0;
+        end else begin
+            cke <= 1'b1;
+            if (init_timer != 14'd0)
+                init_timer <= init_timer - 1'b1;
+            else
+                case (init_state)
+                    INIT_WAITING: begin
+                        init_state <= INIT_PRECHARGE;
+                    end
+                    INIT_PRECHARGE: begin
+                        init_state <= INIT_REFRESH_1;
+                        init_timer <= T_RP;
+                    end
+                    INIT_REFRESH_1: begin
+                        init_state <= INIT_REFRESH_2;
+                        init_timer <= T_RFC;
+                    end
+                    INIT_REFRESH_2: begin
+                        init_state <= INIT_MODE;
+                        init_timer <= T_RFC;
+                    end
+                    INIT_MODE: begin
+                        init_state <= INIT_SETTLE;
+                        init_timer <= T_MRD;
+                    end
+                    INIT_SETTLE: begin
+                        init_state <= INIT_DONE;
+                        init_done  <= 1'b1;
+                    end
+                    default: ;
+                endcase
+        end
+
+    always @(*) begin
+        init_issue = 1'b0;
+        init_cmd   = CMD_NOP;
+        init_addr  = 13'd0;
+        if (init_timer == 14'd0)
+            case (init_state)
+                INIT_PRECHARGE: begin
+                    init_issue = 1'b1;
+                    init_cmd   = CMD_PRECHARGE;
+                    init_addr  = 13'h0400;
+                end
+                INIT_REFRESH_1, INIT_REFRESH_2: begin
+                    init_issue = 1'b1;
+                    init_cmd   = CMD_REFRESH;
+                end
+                INIT_MODE: begin
+                    init_issue = 1'b1;
+                    init_cmd   = CMD_MODE;
+                    init_addr  = MODE_WORD;
+                end
+                default: ;
+            endcase
+    end
+
+    // Refresh debt
+
+    reg [9:0] refresh_timer;
+    reg [3:0] refresh_debt;
+    reg [3:0] rfc_timer;
+    wire      issue_refresh;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            refresh_timer <= 10'd0;
+            refresh_debt  <= 4'd0;
+        end else begin
+            if (!init_done || refresh_timer == REFRESH_INTERVAL - 1)
+                refresh_timer <= 10'd0;
+            else
+                refresh_timer <= refresh_timer + 1'b1;
+
+            if (init_done && refresh_timer == REFRESH_INTERVAL - 1 && !issue_refresh)
+                refresh_debt <= refresh_debt + 1'b1;
+            else if (issue_refresh && !(refresh_timer == REFRESH_INTERVAL - 1))
+                refresh_debt <= refresh_debt - 1'b1;
+        end
+
+    // Request selection
+
+    wire [4:0]  port_req   = {trace_rd_req, trace_wr_req, replay_req, view1_req, view0_req};
+    wire [15:0] port_block [0:4];
+    wire [4:0]  port_len   [0:4];
+
+    assign port_block[0] = view0_block;
+    assign port_block[1] = view1_block;
+    assign port_block[2] = replay_block;
+    assign port_block[3] = trace_wr_block;
+    assign port_block[4] = trace_rd_block;
+    assign port_len[0]   = view0_len;
+    assign port_len[1]   = view1_len;
+    assign port_len[2]   = replay_len;
+    assign port_len[3]   = trace_wr_len;
+    assign port_len[4]   = trace_rd_len;
+
+    reg         cur_valid;
+    reg  [2:0]  cur_port;
+    reg         cur_write;
+    reg  [1:0]  cur_bank;
+    reg  [12:0] cur_row;
+    reg  [8:0]  cur_col;
+    reg  [5:0]  cur_left;
+    reg         cur_active;
+    reg  [1:0]  cur_rcd;
+
+    reg         next_valid;
+    reg  [2:0]  next_port;
+    reg         next_write;
+    reg  [1:0]  next_bank;
+    reg  [12:0] next_row;
+    reg  [8:0]  next_col;
+    reg  [5:0]  next_left;
+    reg         next_active;
+    reg  [1:0]  next_rcd;
+
+    reg         view1_first;
+    reg  [4:0]  conflict_free;
+    reg  [4:0]  order_mask;
+    reg  [2:0]  pick;
+    reg         pick_valid;
+    integer     p;
+
+    // Rank ports, views first, then replay, trace writes and trace reads.
+    // A request whose bank differs from the running burst goes first, so its
+    // activate can hide behind that burst.
+    function [2:0] rank;
+        input integer position;
+        input         swap;
+        begin
+            if (position == 0)
+                rank = swap ? PORT_VIEW1 : PORT_VIEW0;
+            else if (position == 1)
+                rank = swap ? PORT_VIEW0 : PORT_VIEW1;
+            else
+                rank = position[2:0];
+        end
+    endfunction
+
+    always @(*) begin
+        for (p = 0; p < 5; p = p + 1)
+            conflict_free[p] = !cur_valid || port_block[p][1:0] != cur_bank;
+        pick       = 3'd0;
+        pick_valid = 1'b0;
+        order_mask = port_req & conflict_free;
+        if (order_mask == 5'd0)
+            order_mask = port_req;
+        for (p = 4; p >= 0; p = p - 1)
+            if (order_mask[rank(p, view1_first)]) begin
+                pick       = rank(p, view1_first);
+                pick_valid = 1'b1;
+            end
+    end
+
+    wire take_request = pick_valid && !next_valid && init_done && refresh_debt == 4'd0;
+
+    assign view0_ack    = take_request && pick == PORT_VIEW0;
+    assign view1_ack    = take_request && pick == PORT_VIEW1;
+    assign replay_ack   = take_request && pick == PORT_REPLAY;
+    assign trace_wr_ack = take_request && pick == PORT_TRACE_WR;
+    assign trace_rd_ack = take_request && pick == PORT_TRACE_RD;
+
+    // Command decision
+
+    reg  [3:0] bank_timer [0:3];
+    reg  [1:0] rrd_timer;
+    reg  [3:0] since_column;
+    reg        last_column_write;
+
+    wire cur_gap_ok = since_column >= ((cur_write && !last_column_write) ? READ_TO_WRITE : BURST);
+    wire issue_column = init_done && cur_valid && cur_active && cur_rcd == 2'd0 && cur_gap_ok;
+    wire last_column  = cur_left == 6'd1;
+
+    wire activate_cur  = cur_valid && !cur_active;
+    wire activate_next = !activate_cur && next_valid && !next_active &&
+                         (!cur_valid || next_bank != cur_bank);
+    wire [1:0] activate_bank = activate_cur ? cur_bank : next_bank;
+    wire issue_activate = init_done && !issue_column && (activate_cur || activate_next) &&
+                          bank_timer[activate_bank] == 4'd0 && rrd_timer == 2'd0 &&
+                          rfc_timer == 4'd0;
+
+    wire all_banks_idle = bank_timer[0] == 4'd0 && bank_timer[1] == 4'd0 &&
+                          bank_timer[2] == 4'd0 && bank_timer[3] == 4'd0;
+    assign issue_refresh = init_done && refresh_debt != 4'd0 && !cur_valid && !next_valid &&
+                           all_banks_idle && rfc_timer == 4'd0 && since_column >= BURST;
+
+    reg [3:0]  decide_cmd;
+    reg [1:0]  decide_bank;
+    reg [12:0] decide_addr;
+
+    always @(*) begin
+        decide_cmd  = CMD_NOP;
+        decide_bank = 2'd0;
+        decide_addr = 13'd0;
+        if (init_issue) begin
+            decide_cmd  = init_cmd;
+            decide_addr = init_addr;
+        end else if (issue_column) begin
+            decide_cmd  = cur_write ? CMD_WRITE : CMD_READ;
+            decide_bank = cur_bank;
+            decide_addr = {2'b00, last_column, 1'b0, cur_col};
+        end else if (issue_activate) begin
+            decide_cmd  = CMD_ACTIVE;
+            decide_bank = activate_bank;
+            decide_addr = activate_cur ? cur_row : next_row;
+        end else if (issue_refresh) begin
+            decide_cmd  = CMD_REFRESH;
+        end
+    end
+
+    // Burst bookkeeping
+
+    wire promote = next_valid && (!cur_valid || (issue_column && last_column));
+    integer b;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            cur_valid         <= 1'b0;
+            cur_port          <= 3'd0;
+            cur_write         <= 1'b0;
+            cur_bank          <= 2'd0;
+            cur_row           <= 13'd0;
+            cur_col           <= 9'd0;
+            cur_left          <= 6'd0;
+            cur_active        <= 1'b0;
+            cur_rcd           <= 2'd0;
+            next_valid        <= 1'b0;
+            next_port         <= 3'd0;
+            next_write        <= 1'b0;
+            next_bank         <= 2'd0;
+            next_row          <= 13'd0;
+            next_col          <= 9'd0;
+            next_left         <= 6'd0;
+            next_active       <= 1'b0;
+            next_rcd          <= 2'd0;
+            view1_first       <= 1'b0;
+            rrd_timer         <= 2'd0;
+            rfc_timer         <= 4'd0;
+            since_column      <= 4'd15;
+            last_column_write <= 1'b0;
+            for (b = 0; b < 4; b = b + 1)
+                bank_timer[b] <= 4'd0;
+        end else begin
+            // Count down timers
+            for (b = 0; b < 4; b = b + 1)
+                if (bank_timer[b] != 4'd0)
+                    bank_timer[b] <= bank_timer[b] - 1'b1;
+            if (rrd_timer != 2'd0)
+                rrd_timer <= rrd_timer - 1'b1;
+            if (rfc_timer != 4'd0)
+                rfc_timer <= rfc_timer - 1'b1;
+            if (cur_rcd != 2'd0)
+                cur_rcd <= cur_rcd - 1'b1;
+            if (next_rcd != 2'd0)
+                next_rcd <= next_rcd - 1'b1;
+            if (since_column != 4'd15)
+                since_column <= since_column + 1'b1;
+
+            // Activate
+            if (issue_activate) begin
+                rrd_timer <= T_RRD - 1;
+                if (activate_cur) begin
+                    cur_active <= 1'b1;
+                    cur_rcd    <= T_RCD - 1;
+                end else begin
+                    next_active <= 1'b1;
+                    next_rcd    <= T_RCD - 1;
+                end
+            end
+
+            // Column command
+            if (issue_column) begin
+                since_column      <= 4'd1;
+                last_column_write <= cur_write;
+                cur_col           <= cur_col + BURST;
+                cur_left          <= cur_left - 1'b1;
+                if (last_column) begin
+                    cur_valid <= 1'b0;
+                    bank_timer[cur_bank] <= cur_write ? WRITE_RECOVERY : READ_RECOVERY;
+                end
+            end
+
+            if (issue_refresh)
+                rfc_timer <= T_RFC;
+
+            // Move the waiting burst up
+            if (promote) begin
+                cur_valid  <= 1'b1;
+                cur_port   <= next_port;
+                cur_write  <= next_write;
+                cur_bank   <= next_bank;
+                cur_row    <= next_row;
+                cur_col    <= next_col;
+                cur_left   <= next_left;
+                cur_active <= next_active || (issue_activate && activate_next);
+                cur_rcd    <= (issue_activate && activate_next) ? T_RCD - 1 :
+                              (next_rcd != 2'd0) ? next_rcd - 1'b1 : 2'd0;
+                next_valid <= 1'b0;
+            end
+
+            // Accept a request
+            if (take_request) begin
+                next_valid  <= 1'b1;
+                next_port   <= pick;
+                next_write  <= pick == PORT_VIEW0 || pick == PORT_VIEW1 || pick == PORT_TRACE_WR;
+                next_bank   <= port_block[pick][1:0];
+                next_row    <= port_block[pick][15:3];
+                next_col    <= {port_block[pick][2], 8'd0};
+                next_left   <= (port_len[pick] == 5'd0) ? 6'd32 : {1'b0, port_len[pick]};
+                next_active <= 1'b0;
+                if (pick == PORT_VIEW0)
+                    view1_first <= 1'b1;
+                else if (pick == PORT_VIEW1)
+                    view1_first <= 1'b0;
+            end
+        end
+
+    // Command pipeline
+
+    // Three register stages give the write client one clock from pull to
+    // word and the word its own register ahead of the I/O cell.
+    reg [3:0]  cmd_stage   [0:2];
+    reg [1:0]  bank_stage  [0:2];
+    reg [12:0] addr_stage  [0:2];
+    integer s;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            for (s = 0; s < 3; s = s + 1) begin
+                cmd_stage[s]  <= CMD_NOP;
+                bank_stage[s] <= 2'd0;
+                addr_stage[s] <= 13'd0;
+            end
+        end else begin
+            cmd_stage[0]  <= decide_cmd;
+            bank_stage[0] <= decide_bank;
+            addr_stage[0] <= decide_addr;
+            for (s = 1; s < 3; s = s + 1) begin
+                cmd_stage[s]  <= cmd_stage[s-1];
+                bank_stage[s] <= bank_stage[s-1];
+                addr_stage[s] <= addr_stage[s-1];
+            end
+        end
+
+    // Write data
+
+    reg [3:0]  pull_left;
+    reg [2:0]  pull_port;
+    reg        word_due;
+    reg [2:0]  word_port;
+    reg        word_loaded;
+    reg [31:0] word_out;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            pull_left   <= 4'd0;
+            pull_port   <= 3'd0;
+            word_due    <= 1'b0;
+            word_port   <= 3'd0;
+            word_loaded <= 1'b0;
+            word_out    <= 32'd0;
+            sdram_dq_oe <= 1'b0;
+        end else begin
+            if (issue_column && cur_write) begin
+                pull_left <= BURST;
+                pull_port <= cur_port;
+            end else if (pull_left != 4'd0) begin
+                pull_left <= pull_left - 1'b1;
+            end
+
+            word_due  <= pull_left != 4'd0;
+            word_port <= pull_port;
+
+            word_loaded <= word_due;
+            if (word_due)
+                case (word_port)
+                    PORT_VIEW0: word_out <= view0_word;
+                    PORT_VIEW1: word_out <= view1_word;
+                    default:    word_out <= trace_wr_word;
+                endcase
+
+            sdram_dq_oe <= word_loaded;
+        end
+
+    assign view0_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW0;
+    assign view1_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW1;
+    assign trace_wr_pull = pull_left != 4'd0 && pull_port == PORT_TRACE_WR;
+
+    // Read data
+
+    // Captured on the shifted clock and taken into this domain at the next
+    // rising edge. The path is bounded by the phase budget, not synchronized.
+    wire [31:0] dq_capture_phase_cross;
+    wire [31:0] dq_fall_io;
+    reg  [31:0] dq_in;
+
+    reg  [READ_LATENCY-1:0] read_start;
+    reg  [READ_LATENCY-1:0] read_trace;
+    reg  [3:0]              read_left;
+    reg                     read_to_trace;
+    reg                     read_valid;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            dq_in             <= 32'd0;
+            rd_word           <= 32'd0;
+            read_start        <= {READ_LATENCY{1'b0}};
+            read_trace        <= {READ_LATENCY{1'b0}};
+            read_left         <= 4'd0;
+            read_to_trace     <= 1'b0;
+            read_valid        <= 1'b0;
+        end else begin
+            dq_in             <= dq_capture_phase_cross;
+            rd_word           <= dq_in;
+
+            read_start <= {read_start[READ_LATENCY-2:0], issue_column && !cur_write};
+            read_trace <= {read_trace[READ_LATENCY-2:0], cur_port == PORT_TRACE_RD};
+
+            if (read_start[READ_LATENCY-1]) begin
+                read_left     <= BURST - 1;
+                read_to_trace <= read_trace[READ_LATENCY-1];
+                read_valid    <= 1'b1;
+            end else if (read_left != 4'd0) begin
+                read_left <= read_left - 1'b1;
+            end else begin
+                read_valid <= 1'b0;
+            end
+        end
+
+    assign replay_valid   = read_valid && !read_to_trace;
+    assign trace_rd_valid = read_valid && read_to_trace;
+
+    // I/O cells
+
+    lib_ddr_out clock_out (
+        .clk(clk), .rst(1'b0), .d_rise(1'b0), .d_fall(1'b1), .pad(sdram_clk));
+
+    lib_ddr_out cke_out (
+        .clk(clk), .rst(1'b0), .d_rise(cke), .d_fall(cke), .pad(sdram_cke));
+
+    lib_ddr_out command_out [3:0] (
+        .clk(clk), .rst(1'b0), .d_rise(cmd_stage[2]), .d_fall(cmd_stage[2]),
+        .pad({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n}));
+
+    lib_ddr_out bank_out [1:0] (
+        .clk(clk), .rst(1'b0), .d_rise(bank_stage[2]), .d_fall(bank_stage[2]), .pad(sdram_ba));
+
+    lib_ddr_out address_out [12:0] (
+        .clk(clk), .rst(1'b0), .d_rise(addr_stage[2]), .d_fall(addr_stage[2]), .pad(sdram_addr));
+
+    lib_ddr_out mask_out [3:0] (
+        .clk(clk), .rst(1'b0), .d_rise({4{!init_done}}), .d_fall({4{!init_done}}), .pad(sdram_dqm));
+
+    lib_ddr_out data_out [31:0] (
+        .clk(clk), .rst(1'b0), .d_rise(word_out), .d_fall(word_out), .pad(sdram_dq_out));
+
+    lib_ddr_in data_in [31:0] (
+        .clk(clk_io), .rst(1'b0), .pad(sdram_dq_in), .q_rise(dq_capture_phase_cross), .q_fall(dq_fall_io));
+
+    wire unused_fall = ^dq_fall_io;
+
+endmodule

@@ -1,0 +1,94 @@
+#!/bin/bash
+# Bridge unit tests: frame pairing and the core timeline on their own, then
+# the SDRAM-domain subsystem with two sensors, the SDRAM model and the core
+# timeline in each case, then planted faults that must be caught.
+
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/bridge/unit
+mkdir -p "$out/mutants"
+failures=0
+
+icarus() {
+    local top=$1 unit=$2
+    shift 2
+    iverilog -g2012 -o "$out/$top.vvp" -s "$top" -f rtl/lib/asic.f rtl/common/*.v "$@" \
+        tests/unit/bridge/"$top".v > "$out/$top.build.log" 2>&1 || return 1
+    timeout 300 vvp -n "$out/$top.vvp" > "$out/$top.log" 2>&1
+    grep -q '^PASS' "$out/$top.log"
+}
+
+echo "== units"
+for top in frame_pair_tb core_input_tb; do
+    unit=${top%_tb}
+    if icarus "$top" "$unit" rtl/bridge/"$unit".v; then
+        echo "  pass  $top"
+    else
+        echo "  FAIL  $top (see $out/$top.log)"
+        failures=$((failures + 1))
+    fi
+done
+
+build() {
+    local name=$1 dir=$2
+    rm -rf "${out:?}/$name"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module bridge_tb \
+        -f rtl/lib/asic.f rtl/common/*.v rtl/sdram/sdram_ctrl.v "$dir"/*.v \
+        tests/unit/sdram_ctrl/sdram_model.sv tests/unit/bridge/test_sensor.sv tests/unit/bridge/bridge_tb.sv \
+        -Mdir "$out/$name" -o tb > "$out/$name.build.log" 2>&1
+}
+
+cases="normal skew loss core_reset sdram_reset slow_core"
+
+echo "== subsystem"
+build bridge rtl/bridge || { echo "FAIL build, see $out/bridge.build.log"; exit 1; }
+for c in $cases; do
+    if timeout 600 "$out/bridge/tb" +case=$c > "$out/bridge_$c.log" 2>&1 && grep -q '^PASS' "$out/bridge_$c.log"; then
+        result=pass
+    else
+        result=FAIL
+        failures=$((failures + 1))
+    fi
+    echo "  $result  $c: $(grep -h ' pairs (' "$out/bridge_$c.log" | cut -d: -f2)"
+done
+
+echo "== planted faults (each must fail)"
+mutate() {
+    local name=$1 file=$2 from=$3 to=$4 run_cases=$5
+    rm -rf "$out/mutants/$name"
+    cp -r rtl/bridge "$out/mutants/$name"
+    python3 - "$out/mutants/$name/$file" "$from" "$to" <<'PY' || { echo "  site missing: $name"; failures=$((failures + 1)); return; }
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if old not in text:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new, 1))
+PY
+    build "mut_$name" "$out/mutants/$name" || { echo "  build failed: $name"; failures=$((failures + 1)); return; }
+    for c in $run_cases; do
+        if ! (timeout 600 "$out/mut_$name/tb" +case=$c > "$out/mut_${name}_$c.log" 2>&1 &&
+              grep -q '^PASS' "$out/mut_${name}_$c.log"); then
+            echo "  caught  $name in $c: $(grep -m1 -E 'ERROR|FAIL' "$out/mut_${name}_$c.log")"
+            return
+        fi
+    done
+    echo "  MISSED  $name"
+    failures=$((failures + 1))
+}
+
+mutate failed_pair_keeps_buffer speed_bridge.v "                if (buffer_state[write_buffer] == B_FILL) begin
+                    buffer_state[write_buffer] <= B_FREE;" "                if (buffer_state[write_buffer] == B_FILL) begin" "skew"
+mutate replay_one_view speed_bridge.v "(lines_written[0] > replay_line && lines_written[1] > replay_line &&" "(lines_written[0] > replay_line &&" "skew normal"
+mutate no_reclaim speed_bridge.v "    wire core_lost     = !core_up &&" "    wire core_lost     = 1'b0 && !core_up &&" "core_reset"
+mutate entry_before_pulse speed_bridge.v "                if (sof_delayed[v])" "                if ((v == 0 ? sof_left : sof_right))" "normal"
+mutate writing_pair_first speed_bridge.v "    wire present_pending = can_present && pending != SLOT_NONE;
+    wire present_writing = can_present && pending == SLOT_NONE && pair_phase == P_PAIRED &&" "    wire present_pending = can_present && pending != SLOT_NONE &&
+                           !(pair_phase == P_PAIRED && buffer_state[write_buffer] == B_FILL);
+    wire present_writing = can_present && pair_phase == P_PAIRED &&" "slow_core"
+
+if [ $failures -ne 0 ]; then
+    echo "FAIL bridge: $failures failures"
+    exit 1
+fi
+echo "PASS bridge"
