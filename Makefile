@@ -13,7 +13,7 @@ include tools/figures.mk
 
 UNIT_JOBS ?= 4
 
-.PHONY: help test unit mutants mutant-check-rtl mutant-check-constraints full figures pack-check
+.PHONY: help test unit mutants full figures pack-check
 
 help:
 	@echo "make test       CI: lint, unit tests, model tests, testbench on short frames, synthesis, packing, planted faults"
@@ -27,13 +27,6 @@ unit:
 # Planted faults from the committed table
 mutants:
 	python3 tools/mutate.py run
-
-# Checks that a planted fault must fail
-mutant-check-rtl: cmodel
-	python3 tests/run_tb.py --ci --lib asic --jobs 3 normal_stream
-
-mutant-check-constraints:
-	python3 flow/check_constraints.py constraints/detector.lpf
 
 # Everything that CI runs
 test: lint test-lib cmodel-test unit tb-ci synth pack-check mutants
@@ -49,3 +42,6 @@ pack-check: synth
 	  --log $(FLOW_DIR)/pack.log > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/pack.log; exit 1; }
 	@grep -A30 "Device utilisation" $(FLOW_DIR)/pack.log | head -30
 	@echo "pack-check: packed for the LFE5U-85F CABGA554"
+
+# The testbench compares against the bit-exact model
+tb-ci tb: cmodel

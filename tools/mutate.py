@@ -84,13 +84,37 @@ OPERATORS = {
 }
 
 GROUPS = {
-    "rtl": {"files": ["rtl/core/*.v", "rtl/bridge/*.v", "rtl/host/*.v", "rtl/sensor/*.v", "rtl/common/*.v"],
-            "operators": ["relational_flip", "constant_increment", "logic_swap", "invert_condition"],
-            "check": "mutant-check-rtl"},
+    "rtl": {"files": ["rtl/core/*.v", "rtl/bridge/*.v", "rtl/host/*.v", "rtl/sensor/*.v", "rtl/common/*.v",
+                      "rtl/sdram/*.v"],
+            "operators": ["relational_flip", "constant_increment", "logic_swap", "invert_condition"]},
     "constraints": {"files": ["constraints/*.lpf"],
-                    "operators": ["frequency_halve", "iotype_swap", "site_shift"],
-                    "check": "mutant-check-constraints"},
+                    "operators": ["frequency_halve", "iotype_swap", "site_shift"]},
 }
+
+# Unit suite that exercises each RTL file
+SUITES = [
+    ("rtl/core/stereo_", "stereo_match"), ("rtl/core/rectify", "rectify"), ("rtl/core/ground_", "ground_plane"),
+    ("rtl/core/pyramid", "pyramid"), ("rtl/core/clf_", "window_clf"), ("rtl/core/window_clf", "window_clf"),
+    ("rtl/core/det_merge", "host"), ("rtl/host/", "host"), ("rtl/common/", "async_fifo"),
+    ("rtl/bridge/", "bridge"), ("rtl/sdram/", "sdram_ctrl"), ("rtl/sensor/", "sensor_rx"),
+]
+
+
+def check_for(relative):
+    if relative.startswith("constraints/"):
+        return "constraints"
+    for prefix, suite in SUITES:
+        if relative.startswith(prefix):
+            return "unit:" + suite
+    return None
+
+
+def check_command(check):
+    if check == "constraints":
+        return ["python3", "flow/check_constraints.py", "constraints/detector.lpf"]
+    if check.startswith("unit:"):
+        return ["python3", "tests/run_unit.py", check.split(":", 1)[1]]
+    raise ValueError("unknown check " + check)
 
 
 def is_code(text, suffix):
@@ -140,17 +164,34 @@ def draw(group, count, seed):
         if mutated is None or mutated == text:
             continue
         relative = str(path.relative_to(ROOT))
+        check = check_for(relative)
+        if check is None:
+            continue
         if any(row["file"] == relative and int(row["line"]) == number + 1 for row in rows):
             continue
         identifier = f"M{len(rows) + 1:03d}"
         rows.append({"id": identifier, "file": relative, "line": number + 1, "operator": operator,
-                     "original": text.strip(), "check": spec["check"], "status": "active"})
+                     "original": text.strip(), "check": check, "status": "active"})
         print(f"mutate: drew {identifier} {relative}:{number + 1} {operator}")
         added += 1
     write_table(rows)
 
 
+def run_check(check, relative, number, mutated):
+    with tempfile.TemporaryDirectory(prefix="mutant_", dir="/tmp") as scratch:
+        copy = Path(scratch) / "tree"
+        shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
+        (copy / "build").mkdir()
+        if relative is not None:
+            lines = (ROOT / relative).read_text().splitlines(keepends=True)
+            lines[number] = mutated + "\n"
+            (copy / relative).write_text("".join(lines))
+        return subprocess.run(check_command(check), cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                              text=True)
+
+
 def run(selected):
+    baselines = {}
     rows = read_table()
     if not rows:
         sys.exit("mutate: the mutant table is empty")
@@ -176,26 +217,26 @@ def run(selected):
             print(f"mutate: {row['id']} FAIL operator {row['operator']} no longer applies")
             failures += 1
             continue
-        with tempfile.TemporaryDirectory(prefix="mutant_", dir="/tmp") as scratch:
-            copy = Path(scratch) / "tree"
-            shutil.copytree(ROOT, copy, symlinks=True,
-                            ignore=shutil.ignore_patterns(".git", "build"))
-            (copy / "build").mkdir()
-            copy_lines = list(lines)
-            copy_lines[number] = mutated + "\n"
-            (copy / row["file"]).write_text("".join(copy_lines))
-            print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running make {row['check']}", flush=True)
-            result = subprocess.run(["make", "-C", str(copy), row["check"], f"MUTANT_ID={row['id']}"],
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            ran += 1
-            digest = hashlib.sha256(result.stdout.encode()).hexdigest()[:12]
-            if result.returncode == 0:
-                print(f"mutate: {row['id']} FAIL not caught (check passed on the mutant, log {digest})")
-                print(result.stdout[-3000:])
-                failures += 1
-            else:
-                print(f"mutate: {row['id']} caught")
-                caught += 1
+        # Judge a mutant only against a check that passes on the design as it is
+        if row["check"] not in baselines:
+            baselines[row["check"]] = run_check(row["check"], None, None, None)
+            state = "passes" if baselines[row["check"]].returncode == 0 else "FAILS"
+            print(f"mutate: baseline of {row['check']} {state}", flush=True)
+        if baselines[row["check"]].returncode != 0:
+            print(f"mutate: {row['id']} FAIL the check {row['check']} fails on the unchanged design")
+            failures += 1
+            continue
+        print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}", flush=True)
+        result = run_check(row["check"], row["file"], number, mutated)
+        ran += 1
+        digest = hashlib.sha256(result.stdout.encode()).hexdigest()[:12]
+        if result.returncode == 0:
+            print(f"mutate: {row['id']} FAIL not caught (check passed on the mutant, log {digest})")
+            print(result.stdout[-3000:])
+            failures += 1
+        else:
+            print(f"mutate: {row['id']} caught")
+            caught += 1
     print(f"mutants: {caught} passed, {failures} failed")
     if ran == 0:
         sys.exit("mutate: no mutant ran")

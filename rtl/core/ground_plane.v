@@ -63,7 +63,8 @@ module ground_plane #(
     output reg  [15:0]               drop_too_large,
     output reg  [15:0]               drop_no_lane,
     output reg  [15:0]               drop_duplicate,
-    output reg                       overrun
+    output reg                       overrun,
+    output wire                      busy
 );
 
     localparam integer V_DEPTH      = MAX_BINS * ND;
@@ -111,6 +112,10 @@ module ground_plane #(
     wire [8:0] last_fit_bin     = cfg_fit_last_bin < bin_total - 9'd1 ? cfg_fit_last_bin : bin_total - 9'd1;
 
     reg  [2:0] state;
+
+    // Hold off the next pair while the histograms are read or cleared
+    assign busy = state == STATE_CLEAR || state == STATE_PASS || state == STATE_FIT ||
+                  state == STATE_PLACE;
     wire       accept = state == STATE_IDLE;
 
     // Plane in force

@@ -111,7 +111,10 @@ module DP16KD (
     always @(posedge CLKA)
         if (CEA) begin
             if (MODE == 5 || WEA) begin
+                // The 36-bit operand is only selected in the 36-bit mode
+                /* verilator lint_off SELRANGE */
                 memory[word_a]  <= merge(memory[word_a], (MODE == 5) ? data_ab[WIDTH-1:0] : data_a[WIDTH-1:0], addr_a[3:0]);
+                /* verilator lint_on SELRANGE */
                 write_time      <= $realtime;
                 write_word_seen <= word_a;
                 if (write_time == read_time && write_word_seen == read_word_seen)
