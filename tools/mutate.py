@@ -29,7 +29,13 @@ def relational_flip(text):
     return None
 
 
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire|reg|integer|localparam|parameter)\b")
+
+
 def constant_increment(text):
+    # Widths in declarations mostly give equivalent faults, so they are skipped
+    if DECLARATION.match(text):
+        return None
     match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", text)
     if not match:
         return None
