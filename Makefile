@@ -3,6 +3,9 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
+# Net delays for the crossing check
+PNR_OPTS := --detailed-timing-report
+
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
@@ -13,7 +16,7 @@ include tools/figures.mk
 
 UNIT_JOBS ?= 4
 
-.PHONY: help test unit mutants full figures pack-check
+.PHONY: help test unit mutants full figures pack-check crossings
 
 help:
 	@echo "make test       CI: lint, unit tests, model tests, testbench on short frames, synthesis, packing, planted faults"
@@ -33,7 +36,7 @@ test: lint test-lib cmodel-test unit tb-ci synth pack-check mutants
 	@echo "test: every CI stage passed"
 
 # Release runs outside CI
-full: cmodel pnr-seeds figures
+full: cmodel pnr-seeds crossings figures
 	python3 tests/run_tb.py --full --jobs 3
 
 # Pack the synthesized design for the device, without placement
@@ -45,3 +48,8 @@ pack-check: synth
 
 # The testbench compares against the bit-exact model
 tb-ci tb: cmodel
+
+# Clock crossings of the routed design on the committed seed
+crossings: pnr
+	python3 flow/crossing_check.py $(SEED_DIR)/report.json --list $(SEED_DIR)/crossings.txt \
+	  --static 'cfg_frame_(width|height)'

@@ -320,8 +320,8 @@ module speed_bridge #(
                              buffer_state[2] == B_FREE;
 
     // Drop requests collected for frame_pair, one reason per clock
-    reg  [7:3] drop_flags;
-    reg  [7:3] drop_set;
+    reg  [7:2] drop_flags;
+    reg  [7:2] drop_set;
 
     // Write side per view
 
@@ -385,10 +385,10 @@ module speed_bridge #(
             pair_sequence   <= 12'd0;
             pair_cancel     <= 1'b0;
             protocol_errors <= 16'd0;
-            drop_set        <= 5'd0;
+            drop_set        <= 6'd0;
         end else begin
             pair_cancel <= 1'b0;
-            drop_set    <= 5'd0;
+            drop_set    <= 6'd0;
 
             // Open a pair at the first start of frame of a take period
             if (pair_open) begin
@@ -519,30 +519,33 @@ module speed_bridge #(
         end
 
     // Hand drop reasons to frame_pair one at a time
-    wire [7:3] drop_waiting = drop_flags | drop_set;
+    wire [7:2] drop_waiting = drop_flags | drop_set;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            drop_flags         <= 5'd0;
+            drop_flags         <= 6'd0;
             bridge_drop        <= 1'b0;
             bridge_drop_reason <= 3'd0;
         end else begin
-            bridge_drop <= drop_waiting != 5'd0;
-            if (drop_waiting[3]) begin
+            bridge_drop <= drop_waiting != 6'd0;
+            if (drop_waiting[2]) begin
+                bridge_drop_reason <= 3'd2;
+                drop_flags         <= drop_waiting & 6'b111110;
+            end else if (drop_waiting[3]) begin
                 bridge_drop_reason <= 3'd3;
-                drop_flags         <= drop_waiting & 5'b11110;
+                drop_flags         <= drop_waiting & 6'b111101;
             end else if (drop_waiting[4]) begin
                 bridge_drop_reason <= 3'd4;
-                drop_flags         <= drop_waiting & 5'b11101;
+                drop_flags         <= drop_waiting & 6'b111011;
             end else if (drop_waiting[5]) begin
                 bridge_drop_reason <= 3'd5;
-                drop_flags         <= drop_waiting & 5'b11011;
+                drop_flags         <= drop_waiting & 6'b110111;
             end else if (drop_waiting[6]) begin
                 bridge_drop_reason <= 3'd6;
-                drop_flags         <= drop_waiting & 5'b10111;
+                drop_flags         <= drop_waiting & 6'b101111;
             end else begin
                 bridge_drop_reason <= 3'd7;
-                drop_flags         <= 5'd0;
+                drop_flags         <= 6'd0;
             end
         end
 

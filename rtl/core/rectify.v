@@ -79,6 +79,7 @@ module rectify (
     reg [10:0] tag_x [1:7];
     reg [10:0] tag_y [1:7];
     integer    stage;
+    integer    fraction_stage;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -144,10 +145,10 @@ module rectify (
         bottom_slot[3] <= bottom_slot[2];
         odd_column[3]  <= odd_column[2];
         last_column[3] <= last_column[2];
-        for (stage = 3; stage <= 4; stage = stage + 1)
-            fraction_x[stage] <= fraction_x[stage - 1];
-        for (stage = 3; stage <= 6; stage = stage + 1)
-            fraction_y[stage] <= fraction_y[stage - 1];
+        for (fraction_stage = 3; fraction_stage <= 4; fraction_stage = fraction_stage + 1)
+            fraction_x[fraction_stage] <= fraction_x[fraction_stage - 1];
+        for (fraction_stage = 3; fraction_stage <= 6; fraction_stage = fraction_stage + 1)
+            fraction_y[fraction_stage] <= fraction_y[fraction_stage - 1];
     end
 
     // Six source rows in two banks each

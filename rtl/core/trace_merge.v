@@ -23,6 +23,7 @@ module trace_merge #(
     reg [$clog2(SOURCES+1)-1:0] last;
 
     integer source;
+    integer scan;
     /* verilator lint_off UNUSEDSIGNAL */
     integer index;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -35,8 +36,8 @@ module trace_merge #(
         found = 1'b0;
         pick = last;
         candidate = last;
-        for (source = 0; source < SOURCES; source = source + 1) begin
-            index = ({{(32-$clog2(SOURCES+1)){1'b0}}, last} + 1 + source) % SOURCES;
+        for (scan = 0; scan < SOURCES; scan = scan + 1) begin
+            index = ({{(32-$clog2(SOURCES+1)){1'b0}}, last} + 1 + scan) % SOURCES;
             candidate = index[$clog2(SOURCES+1)-1:0];
             if (!found && held[candidate]) begin
                 found = 1'b1;

@@ -1,0 +1,246 @@
+Host port timing and register bus
+---------------------------------
+
+The host side is built from ``host_port``, which speaks the FT245-style
+synchronous FIFO protocol on ``clk_usb``, and ``reg_bus``, which carries one
+register access at a time from the USB domain to the register file of the
+domain that owns the address. ``det_merge`` in the core domain fills the
+record FIFO that ``host_port`` empties.
+
+Host port
+~~~~~~~~~
+
+The port drives the bus through ``usb_data_out`` and ``usb_data_oe`` and
+reads it on ``usb_data_in``. The top holds the tristate buffer, so
+``usb_data`` is ``usb_data_out`` while ``usb_data_oe`` is high and released
+otherwise. Every pin output of the port comes from a flop.
+
+.. list-table:: Host port signals
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``usb_data_in[7:0]``, ``usb_data_out[7:0]``, ``usb_data_oe``
+     - in, out, out
+     - bidirectional data bus, split for the top's tristate buffer
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - in
+     - host has data, host has room
+   * - ``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n``
+     - out
+     - bus turned to the host, read strobe, write strobe
+   * - ``usb_siwu_n``
+     - out
+     - held high, the host's latency timer flushes its buffer
+   * - ``cmd_*``, ``rsp_*``
+     - out, in
+     - one register access to ``reg_bus`` and its response
+   * - ``record_data[63:0]``, ``record_valid``, ``record_pop``
+     - in, in, out
+     - read side of the record FIFO (``async_fifo``, 64-bit entries)
+   * - ``trace_data[63:0]``, ``trace_valid``, ``trace_pop``
+     - in, in, out
+     - USB side of the trace reader of ``trace_store``
+   * - ``trace_read_enable``
+     - in
+     - ``TRACE_READ_ENABLE`` from the USB-domain registers
+
+To read, the port pulls ``OE#`` low for one clock and then holds ``RD#`` low.
+A byte moves on every rising edge with ``OE#``, ``RD#`` and ``RXF#`` low.
+The port takes the data and ``RXF#`` into plain input flops and counts a byte
+one clock later, so it stops reading three bytes ahead of its 8-byte command
+FIFO. A read burst also ends when ``RXF#`` rises, and after 16 bytes when a
+packet waits to be sent.
+
+To write, the port drives a byte with ``WR#`` low, and the host takes it on a
+rising edge with ``TXE#`` low. The port chooses the next byte on that same
+edge from the ``TXE#`` pin, because a byte offered while ``TXE#`` was high is
+lost and cannot be repeated in order. This is the only path from a pin
+through logic to a flop, and the host interface budget must cover it. When
+the direction changes, one clock passes with neither side driving the bus.
+
+The parser skips a byte that starts no command and counts it in
+``COMMAND_ERRORS``. It issues one access at a time and the next one only
+after the response of the previous one has been loaded for sending. Packets
+are sent whole. Between two packets the port reads waiting command bytes
+first and then loads the next packet: a response if one waits, otherwise a
+record, otherwise a trace entry while ``TRACE_READ_ENABLE`` is set. A record
+packet takes 9 clocks and two more pass before the next one, so the port
+sends up to 5.4 million records a second. A USB reset drops a packet that
+was being sent.
+
+Register bus
+~~~~~~~~~~~~
+
+The master in the USB domain decodes the address range of section
+`Registers`_. It answers the USB-domain registers itself in the next clock,
+unmapped ranges with status 2, and passes every other access to the target
+of the core, SDRAM, left sensor or right sensor domain.
+
+.. list-table:: Master to target
+   :header-rows: 1
+
+   * - Signal
+     - Driven by
+     - Crossing
+   * - request
+     - master, a level
+     - ``lib_sync`` in the target domain
+   * - write, address[15:0], data[31:0]
+     - master
+     - held from one clock before the request rises until the acknowledge
+       is seen
+   * - acknowledge
+     - target, a level
+     - ``lib_sync`` in the USB domain
+   * - answer data[31:0], answer error
+     - target
+     - held from one clock before the acknowledge rises until the request
+       falls
+   * - target in reset
+     - target reset
+     - ``lib_sync`` in the USB domain
+   * - link open, link clear
+     - ``domain_link``
+     - the reset exchange of the asynchronous FIFOs
+
+An access takes four phases. The master raises the request. The target
+sees it, makes one access on its local bus, latches the answer and raises
+the acknowledge. The master takes the answer, lowers the request and sends
+the response. The target sees the request low and lowers the acknowledge.
+The master starts the next access to that target only when it sees the
+acknowledge low again.
+
+Each pair of master and target has its own ``domain_link``, so both ends are
+cleared while either domain is in reset and the target ignores the request
+until the link has opened again. The master answers with status 1 in three
+cases:
+
+1. the target domain is in reset when the access starts,
+2. the link closes while the access waits, because the target entered reset,
+3. no acknowledge has come after 4,095 USB clocks (68 us), which is counted
+   in ``BUS_TIMEOUTS``.
+
+After a reset of the USB domain alone, the links need a few clocks to open
+although the targets run. An access in that time waits for the link and
+completes with status 0. A target drops a request that it sees while its
+link is closed, and the master lowers every request when a link closes, so
+a request from before a reset is never served after it. The answer register
+of a target has no reset. An acknowledge raised just before a reset of the
+target still reaches the master, which then returns the answer of the access
+that completed and not a cleared register.
+
+.. list-table:: Local bus of a register file
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``access``, ``write``
+     - to the file
+     - one-clock strobe of an access and its kind
+   * - ``address[15:0]``, ``wr_data[31:0]``
+     - to the file
+     - held until the next access
+   * - ``done``
+     - from the file
+     - the access is complete, in the clock of ``access`` or later
+   * - ``rd_data[31:0]``, ``error``
+     - from the file
+     - read value and unmapped address, valid with ``done``
+
+The register files answer in the clock after ``access``. ``regs_core``
+holds the ``SCALE_OF_D`` write strobe for two clocks, because the
+ground-plane unit takes it only in a clock where its phase is high. Two
+accesses to the core are at least eight core clocks apart, which covers the
+four clocks that ``window_clf`` needs for one weight write.
+
+Detection merge
+~~~~~~~~~~~~~~~
+
+``det_merge`` keeps two banks of 256 detections in one ``lib_ram_1r1w`` of
+512 by 85 bits (scale, ``x``, ``y``, width, height and score), 3 EBRs. It
+collects a pair into one bank while it merges and sends the pair before it
+from the other.
+
+While a pair runs, every closed window is counted and every detection is
+stored in arrival order. The 257th and later ones set the overflow flag. The
+pair attributes are taken at ``pair_end`` or ``pair_abort``. The rising edge
+of ``roi_commit`` belongs to the pair being collected, or to the pair that
+has ended and still waits for its commit. That wait ends at the commit, at
+the next ``pair_start``, or after 65,535 clocks, and the ROI fields are zero
+when no commit came.
+
+The merge runs in passes over the stored detections. A pass removes every
+detection that overlaps the one kept in the pass before and finds the best
+remaining one by descending score and then ascending ``k``, ``y`` and ``x``.
+The best one is sent and kept. A detection is removed exactly when it
+overlaps a kept detection that ranks above it, so the passes keep the same
+set, in the same order, as the greedy rule of section `Merge`_. With ``N``
+stored and ``K`` kept detections the merge takes about ``(K + 1) * (N + 4)``
+clocks, at most about 66,800 clocks or 1.34 ms at 50 MHz.
+
+The kept detections and then the end-of-frame record are pushed into the
+record FIFO, each when ``wr_ready`` is high, and each accepted record raises
+its trace event (type 6 or 7) in the next clock. An empty or aborted pair
+sends only its end-of-frame record, with zero counts and the overflow flag
+clear. A pair that starts while both banks are busy is not collected and
+sends no record. It is counted in ``PAIRS_SKIPPED``, which can only happen
+when the host has not read records for a whole pair period.
+
+Verification
+~~~~~~~~~~~~
+
+You run the unit tests with ``tests/unit/host/run.sh`` and the
+out-of-context place and route with ``tests/unit/host/ooc.sh``.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+
+   * - Bench
+     - What it checks
+   * - ``det_merge_tb``
+     - 408 pairs of random detections with ties and overlaps against the
+       merge rule written out directly, including pairs above 256
+       detections, empty and aborted pairs, commits before, at and after
+       ``pair_end`` or never, record stalls and a pair that finds both banks
+       busy. Every record, trace event and counter is compared.
+   * - ``reg_bus_tb``
+     - every register file behind the bus with random accesses while single
+       domains are reset at random, a target reset at every USB clock of a
+       pending access, an access at every USB clock after each reset ends, a
+       USB reset during an access followed by an access in its first clock,
+       torn counter reads and a time-out on a stopped clock. Runs with the
+       plain and a late-resolving synchronizer at three clock sets.
+   * - ``host_port_tb``
+     - an FT245 host with command gaps and ``TXE#`` stalls, checking the
+       strobe rules, bus contention, packet framing, response order and data,
+       record and trace order, and the priority of responses, records and
+       trace entries.
+
+Each bench must also catch the planted faults listed in ``run.sh``, and a
+fault that is not caught fails the run. Fault 7 (the target serves a request
+before its link is open) is not caught and is listed as equivalent, because
+the link clear covers every state in which the master could raise a request
+before the target opens.
+
+.. list-table:: Out-of-context place and route, seeds 1 to 3
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - Worst routed figure
+     - Size
+   * - ``host_port``, ``reg_bus``, ``regs_usb``
+     - 80 MHz on every clock
+     - 148.96 MHz on ``usb_clk``
+     - 928 LUT4, 1,018 FF
+   * - ``det_merge``
+     - 66.7 MHz
+     - 105.17 MHz
+     - 1,888 LUT4, 1,079 FF, 3 DP16KD
+
+With seed 1 the held paths from the master to a target measure at most
+1.4 ns, and the answer paths back to the USB domain at most 4.8 ns, far
+below the two destination clocks that the handshake allows them.

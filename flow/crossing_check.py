@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Clock crossings in the routed design"""
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+# Allowance for clock-to-out and setup at the two ends of a crossing (assumed)
+END_ALLOWANCE_NS = 1.0
+
+# Endpoint cells that are the first stage of a synchronizer or a quasi-static capture
+SYNCHRONIZED = [r"sync", r"_gray_sync0", r"capture_phase_cross", r"stage0", r"meta"]
+
+
+def clock_of(event):
+    match = re.match(r"(posedge|negedge)\s+(.+)", event or "")
+    return match.group(2) if match else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--static", action="append", default=[],
+                        help="regular expression of nets that carry settings held stable across domains")
+    parser.add_argument("--list", help="write every crossing net to this file")
+    arguments = parser.parse_args()
+
+    try:
+        report = json.load(open(arguments.report))
+    except (OSError, ValueError) as error:
+        print("crossing_check: FAIL cannot read %s: %s" % (arguments.report, error))
+        return 1
+    if "detailed_net_timings" not in report or "fmax" not in report:
+        print("crossing_check: FAIL the report has no detailed_net_timings or fmax section")
+        return 1
+
+    periods = {}
+    for clock, figures in report["fmax"].items():
+        periods[clock] = 1000.0 / float(figures["constraint"])
+
+    crossings = defaultdict(list)
+    unknown = set()
+    for net in report["detailed_net_timings"]:
+        source = clock_of(net.get("event"))
+        if source is None:
+            continue
+        for endpoint in net.get("endpoints", []):
+            destination = clock_of(endpoint.get("event"))
+            if destination is None or destination == source:
+                continue
+            delay = max(endpoint["delay"])
+            crossings[(source, destination)].append((delay, net["net"], endpoint["cell"]))
+            for clock in (source, destination):
+                if clock not in periods:
+                    unknown.add(clock)
+
+    failures = []
+    rows = []
+    static = [re.compile(pattern) for pattern in arguments.static]
+    for (source, destination), items in sorted(crossings.items()):
+        if source in unknown or destination in unknown:
+            failures.append("%s to %s: clock without a constraint" % (source, destination))
+            continue
+        bound = min(periods[source], periods[destination]) - END_ALLOWANCE_NS
+        worst = max(items)
+        unsynchronized = [item for item in items
+                          if not any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)
+                          and not any(pattern.search(item[1]) for pattern in static)]
+        over = [item for item in items if item[0] > bound]
+        state = "ok" if not over and not unsynchronized else "FAIL"
+        rows.append("%-28s %-28s %5d nets  worst %6.3f ns  bound %6.3f ns  %s" % (
+            source, destination, len(items), worst[0], bound, state))
+        for delay, net, cell in over:
+            failures.append("%s to %s: net %s to %s takes %.3f ns, bound %.3f ns" % (
+                source, destination, net, cell, delay, bound))
+        for delay, net, cell in unsynchronized[:20]:
+            failures.append("%s to %s: net %s ends at %s, which is not a synchronizer" % (
+                source, destination, net, cell))
+
+    print("crossing_check: %d clock pairs" % len(rows))
+    for row in rows:
+        print("  " + row)
+    if arguments.list:
+        with open(arguments.list, "w") as handle:
+            for (source, destination), items in sorted(crossings.items()):
+                for delay, net, cell in sorted(items, reverse=True):
+                    handle.write("%s\t%s\t%.3f\t%s\t%s\n" % (source, destination, delay, net, cell))
+    if failures:
+        print("crossing_check: FAILED")
+        for failure in failures[:60]:
+            print("  " + failure)
+        if len(failures) > 60:
+            print("  ... %d more" % (len(failures) - 60))
+        return 1
+    print("crossing_check: every crossing ends in a synchronizer and meets its bound")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,51 @@
+// Sensor-domain registers
+
+module regs_sensor (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // register bus target
+    input  wire        access,
+    input  wire        write,
+    input  wire [15:0] address,
+    input  wire [31:0] wr_data,
+    output reg         done,
+    output reg  [31:0] rd_data,
+    output reg         error,
+
+    // receiver status
+    input  wire [3:0]  lane_locked,
+    input  wire [10:0] frame_lines,
+    input  wire [10:0] line_pixels,
+    input  wire [15:0] geometry_errors
+);
+
+    // Both sensors decode only the low byte, the bus has chosen the domain
+    wire mapped = address[7:0] <= 8'h03;
+
+    wire unused_write = write;
+    wire [39:0] unused_bits = {address[15:8], wr_data};
+
+    reg [31:0] read_value;
+
+    always @(*)
+        case (address[7:0])
+            8'h00:   read_value = {28'd0, lane_locked};
+            8'h01:   read_value = {21'd0, frame_lines};
+            8'h02:   read_value = {21'd0, line_pixels};
+            8'h03:   read_value = {16'd0, geometry_errors};
+            default: read_value = 32'd0;
+        endcase
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            done    <= 1'b0;
+            rd_data <= 32'd0;
+            error   <= 1'b0;
+        end else begin
+            done    <= access;
+            rd_data <= read_value;
+            error   <= access && !mapped;
+        end
+
+endmodule

@@ -1,0 +1,137 @@
+// USB-domain registers
+
+module regs_usb #(
+    parameter ND          = 64,
+    parameter WEIGHT_BITS = 12
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // local access from the bus master, answered in the same clock
+    input  wire        access,
+    input  wire        write,
+    input  wire [7:0]  address,
+    input  wire [31:0] wr_data,
+    output reg  [31:0] rd_data,
+    output wire        error,
+
+    // soft resets and controls
+    output reg         core_soft_reset,
+    output reg         sdram_soft_reset,
+    output reg         sensor_left_soft_reset,
+    output reg         sensor_right_soft_reset,
+    output reg         trace_read_enable,
+    output wire        sen_l_scl_drive_low,
+    output wire        sen_l_sda_drive_low,
+    output wire        sen_l_reset_drive_low,
+    output wire        sen_r_scl_drive_low,
+    output wire        sen_r_sda_drive_low,
+    output wire        sen_r_reset_drive_low,
+
+    // pins and status
+    input  wire        sen_l_scl,
+    input  wire        sen_l_sda,
+    input  wire        sen_r_scl,
+    input  wire        sen_r_sda,
+    input  wire [3:0]  domain_open,
+    input  wire        record_sent,
+    input  wire        trace_sent,
+    input  wire        timeout_event,
+    input  wire        command_error
+);
+
+    localparam [31:0] DEVICE_ID = 32'h50444554;
+    localparam [7:0]  MAJOR     = 8'd1;
+    localparam [7:0]  MINOR     = 8'd0;
+    localparam [7:0]  ND_BYTE   = ND;
+    localparam [7:0]  WEIGHT_BYTE = WEIGHT_BITS;
+
+    reg [31:0] scratch;
+    reg [2:0]  sensor_left_control;
+    reg [2:0]  sensor_right_control;
+    reg [31:0] records_sent;
+    reg [31:0] traces_sent;
+    reg [15:0] bus_timeouts;
+    reg [15:0] command_errors;
+
+    assign sen_l_scl_drive_low   = sensor_left_control[0];
+    assign sen_l_sda_drive_low   = sensor_left_control[1];
+    assign sen_l_reset_drive_low = sensor_left_control[2];
+    assign sen_r_scl_drive_low   = sensor_right_control[0];
+    assign sen_r_sda_drive_low   = sensor_right_control[1];
+    assign sen_r_reset_drive_low = sensor_right_control[2];
+
+    // Synchronize the I2C pins
+    wire [3:0] pins_s;
+
+    lib_sync #(.WIDTH(4), .RESET_VALUE(4'hf)) pin_sync (
+        .clk(clk), .rst_n(rst_n), .d({sen_r_sda, sen_r_scl, sen_l_sda, sen_l_scl}), .q(pins_s));
+
+    // Read multiplexer
+    assign error = !((address <= 8'h0c) || (address >= 8'h10 && address <= 8'h13));
+
+    always @(*)
+        case (address)
+            8'h00:   rd_data = DEVICE_ID;
+            8'h01:   rd_data = {MAJOR, MINOR, WEIGHT_BYTE, ND_BYTE};
+            8'h02:   rd_data = scratch;
+            8'h03:   rd_data = {28'd0, domain_open};
+            8'h04:   rd_data = {31'd0, core_soft_reset};
+            8'h05:   rd_data = {31'd0, sdram_soft_reset};
+            8'h06:   rd_data = {31'd0, sensor_left_soft_reset};
+            8'h07:   rd_data = {31'd0, sensor_right_soft_reset};
+            8'h08:   rd_data = {31'd0, trace_read_enable};
+            8'h09:   rd_data = {29'd0, sensor_left_control};
+            8'h0a:   rd_data = {29'd0, sensor_right_control};
+            8'h0b:   rd_data = {30'd0, pins_s[1:0]};
+            8'h0c:   rd_data = {30'd0, pins_s[3:2]};
+            8'h10:   rd_data = records_sent;
+            8'h11:   rd_data = traces_sent;
+            8'h12:   rd_data = {16'd0, bus_timeouts};
+            8'h13:   rd_data = {16'd0, command_errors};
+            default: rd_data = 32'd0;
+        endcase
+
+    // Writable registers
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            scratch                 <= 32'd0;
+            core_soft_reset         <= 1'b0;
+            sdram_soft_reset        <= 1'b0;
+            sensor_left_soft_reset  <= 1'b0;
+            sensor_right_soft_reset <= 1'b0;
+            trace_read_enable       <= 1'b0;
+            sensor_left_control     <= 3'd0;
+            sensor_right_control    <= 3'd0;
+        end else if (access && write)
+            case (address)
+                8'h02: scratch                 <= wr_data;
+                8'h04: core_soft_reset         <= wr_data[0];
+                8'h05: sdram_soft_reset        <= wr_data[0];
+                8'h06: sensor_left_soft_reset  <= wr_data[0];
+                8'h07: sensor_right_soft_reset <= wr_data[0];
+                8'h08: trace_read_enable       <= wr_data[0];
+                8'h09: sensor_left_control     <= wr_data[2:0];
+                8'h0a: sensor_right_control    <= wr_data[2:0];
+                default: ;
+            endcase
+
+    // Event counters
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            records_sent   <= 32'd0;
+            traces_sent    <= 32'd0;
+            bus_timeouts   <= 16'd0;
+            command_errors <= 16'd0;
+        end else begin
+            if (record_sent && records_sent != 32'hffffffff)
+                records_sent <= records_sent + 1'b1;
+            if (trace_sent && traces_sent != 32'hffffffff)
+                traces_sent <= traces_sent + 1'b1;
+            if (timeout_event && bus_timeouts != 16'hffff)
+                bus_timeouts <= bus_timeouts + 1'b1;
+            if (command_error && command_errors != 16'hffff)
+                command_errors <= command_errors + 1'b1;
+        end
+
+endmodule

@@ -1,0 +1,190 @@
+#!/bin/bash
+# Host port, register bus and detection merge unit tests, then the same
+# benches against planted faults, each of which must be caught.
+
+set -u
+cd "$(dirname "$0")/../../.."
+root=$(pwd)
+out=build/host/unit
+mkdir -p "$out/mutants"
+failures=0
+lint_flags="--lint-only -Wall --timing --timescale 1ns/1ps"
+sim_flags="--binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
+host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
+
+for tool in verilator iverilog vvp; do
+    command -v $tool > /dev/null || { echo "FAIL $tool is not installed"; exit 1; }
+done
+
+result() {
+    if [ "$1" = 0 ]; then
+        echo "  pass  $2"
+    else
+        echo "  FAIL  $2"
+        failures=$((failures + 1))
+    fi
+}
+
+# Lint every unit with both library lists
+echo "== lint"
+for top in host_port reg_bus regs_usb regs_core regs_sdram regs_sensor det_merge; do
+    verilator $lint_flags -f rtl/lib/asic.f $host_rtl rtl/core/det_merge.v --top-module $top \
+        > "$out/lint_${top}_asic.log" 2>&1
+    result $? "$top, ASIC library"
+    # The ECP5 block RAM models warn on their own code, so only warnings in
+    # the detector sources count there.
+    verilator $lint_flags -f rtl/lib/ecp5.f -f rtl/lib/ecp5_sim.f $host_rtl rtl/core/det_merge.v \
+        --top-module $top > "$out/lint_${top}_ecp5.log" 2>&1
+    ! grep '^%' "$out/lint_${top}_ecp5.log" | grep -v 'ecp5/sim/ecp5_models.v' | grep -v '^%Error: Exiting' | grep -q .
+    result $? "$top, ECP5 library"
+done
+
+# Build a bench, $1 name, $2 library list, then sources
+build_verilator() {
+    local name=$1 list=$2
+    shift 2
+    local files
+    files=$(sed "s|^|$root/|" "$list")
+    (cd "$out" && verilator $sim_flags --top-module "${name%%__*}" -Mdir "obj_$name" $files "$@" \
+        > "build_$name.log" 2>&1)
+}
+
+run_verilator() {
+    local name=$1
+    timeout 900 "$out/obj_$name/V${name%%__*}" > "$out/$name.log" 2>&1
+    grep -q '^PASS' "$out/$name.log"
+}
+
+build_icarus() {
+    local name=$1 list=$2
+    shift 2
+    iverilog -g2012 -o "$out/$name.vvp" -s reg_bus_tb -f "$list" "$@" > "$out/build_$name.log" 2>&1
+}
+
+run_icarus() {
+    local name=$1
+    shift
+    timeout 900 vvp -n "$out/$name.vvp" "$@" > "$out/$name.log" 2>&1
+    grep -q '^PASS' "$out/$name.log"
+}
+
+echo "== det_merge against the merge rule"
+for library in asic ecp5; do
+    list=rtl/lib/$library.f
+    extra=""
+    if [ $library = ecp5 ]; then
+        extra=$(sed "s|^|$root/|" rtl/lib/ecp5_sim.f)
+    fi
+    name=det_merge_tb__$library
+    build_verilator $name $list $extra "$root/rtl/core/det_merge.v" "$root/tests/unit/host/det_merge_tb.sv" &&
+        run_verilator $name
+    result $? "det_merge, $library library: $(grep -h 'detections kept' "$out/$name.log" | cut -d: -f2)"
+done
+
+echo "== reg_bus with resets of every domain"
+grep -v 'lib_sync.v' rtl/lib/asic.f | sed "s|^|$root/|" > "$out/asic_jitter.f"
+sed "s|^|$root/|" rtl/lib/asic.f > "$out/asic.f"
+build_icarus reg_bus_plain "$out/asic.f" $host_rtl tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build"
+build_icarus reg_bus_jitter "$out/asic_jitter.f" tests/unit/async_fifo/lib_sync_jitter.v $host_rtl \
+    tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build with the jitter synchronizer"
+seed=1
+for clocks in "8.333 10.0 4.0 6.734 6.741" "8.4 8.3 4.0 6.9 6.6" "8.333 20.0 4.0 13.4 6.741"; do
+    set -- $clocks
+    for sync in plain jitter; do
+        run_icarus reg_bus_$sync +seed=$seed +usb_half=$1 +core_half=$2 +sdram_half=$3 +left_half=$4 +right_half=$5
+        result $? "reg_bus, $sync synchronizer, half periods $clocks ns, seed $seed: $(grep -h 'responses with' "$out/reg_bus_$sync.log" | cut -d: -f2-)"
+        cp "$out/reg_bus_$sync.log" "$out/reg_bus_${sync}_seed$seed.log"
+        seed=$((seed + 1))
+    done
+done
+
+echo "== host_port with an FT245 host"
+build_verilator host_port_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" \
+    "$root/tests/unit/host/host_port_tb.sv" && run_verilator host_port_tb__plain
+result $? "host_port: $(grep -h 'responses,' "$out/host_port_tb__plain.log" | cut -d: -f2)"
+
+# Planted faults: file, sed expression, bench, what it breaks
+echo "== planted faults"
+mutant() {
+    local index=$1 file=$2 expression=$3 bench=$4 text=$5 known=${6:-}
+    local folder="$out/mutants/m$index"
+    mkdir -p "$folder"
+    cp "$file" "$folder/$(basename "$file")"
+    sed -i "$expression" "$folder/$(basename "$file")"
+    if cmp -s "$file" "$folder/$(basename "$file")"; then
+        result 1 "fault $index does not apply: $text"
+        return
+    fi
+    local sources="" source
+    for source in $host_rtl rtl/core/det_merge.v; do
+        if [ "$source" = "$file" ]; then
+            sources="$sources $root/$folder/$(basename "$file")"
+        else
+            sources="$sources $root/$source"
+        fi
+    done
+    local caught=1
+    case $bench in
+        det_merge)
+            local name=det_merge_tb__m$index
+            build_verilator $name rtl/lib/asic.f $(echo $sources | tr ' ' '\n' | grep det_merge) \
+                "$root/tests/unit/host/det_merge_tb.sv" && run_verilator $name && caught=0 ;;
+        host_port)
+            local name=host_port_tb__m$index
+            build_verilator $name rtl/lib/asic.f $(echo $sources | tr ' ' '\n' | grep host_port) \
+                "$root/tests/unit/host/host_port_tb.sv" && run_verilator $name && caught=0 ;;
+        reg_bus)
+            local name=reg_bus_m$index
+            iverilog -g2012 -o "$out/$name.vvp" -s reg_bus_tb -f "$out/asic_jitter.f" \
+                tests/unit/async_fifo/lib_sync_jitter.v $(echo $sources | tr ' ' '\n' | grep -v det_merge) \
+                tests/unit/host/reg_bus_tb.v > "$out/build_$name.log" 2>&1 &&
+                run_icarus $name +seed=7 && caught=0 ;;
+    esac
+    if [ $caught = 1 ]; then
+        echo "  pass  fault $index caught: $text"
+    elif [ "$known" = equivalent ]; then
+        echo "  note  fault $index not caught, known to be equivalent: $text"
+    else
+        echo "  FAIL  fault $index not caught: $text"
+        failures=$((failures + 1))
+    fi
+}
+
+mutant 1 rtl/core/det_merge.v 's/{~entry_score\[31\], entry_score\[30:0\], ~entry_scale, ~entry_y, ~entry_x}/{~entry_score[31], entry_score[30:0], ~entry_scale, ~entry_x, ~entry_y}/' \
+    det_merge "x breaks ties before y"
+mutant 2 rtl/core/det_merge.v 's/offset_x < limit_x \&\& -offset_x < limit_x/offset_x <= limit_x \&\& -offset_x <= limit_x/' \
+    det_merge "touching windows count as overlapping"
+mutant 3 rtl/core/det_merge.v 's/if (stage_valid \&\& stage_alive \&\& overlap)/if (1'"'"'b0)/' \
+    det_merge "suppressed detections come back in later passes"
+mutant 4 rtl/core/det_merge.v 's/plain_pair ? bank_rois\[merge_bank\] : 8'"'"'d0/bank_rois[merge_bank]/' \
+    det_merge "aborted pairs report their ROI count"
+mutant 5 rtl/core/det_merge.v 's/if (bank_state\[collect_bank\] == BANK_COMMIT)$/if (1'"'"'b0)/' \
+    det_merge "a missing commit holds the record until the time limit"
+mutant 6 rtl/host/reg_target.v 's/    always @(posedge clk)$/    always @(posedge clk or negedge rst_n) if (!rst_n) answer_data <= 32'"'"'d0; else/' \
+    reg_bus "answer cleared by a reset of the target"
+# The clear of the link covers every state before the target opens in which
+# the USB side can raise a request, so fault 7 cannot change a response.
+mutant 7 rtl/host/reg_target.v 's/if (open \&\& request_s) begin/if (request_s) begin/' \
+    reg_bus "target serves a request before its link is open" equivalent
+mutant 8 rtl/host/reg_bus.v 's/if (!open\[target\] || timer_end) begin/if (timer_end) begin/' \
+    reg_bus "pending access waits for the time-out when its target resets"
+mutant 9 rtl/host/reg_bus.v 's/end else if (open\[target\] \&\& !acknowledge\[target\]) begin/end else if (open[target]) begin/' \
+    reg_bus "new request before the last acknowledge dropped"
+mutant 14 rtl/host/reg_target.v 's/if (!request_s) begin/if (1'"'"'b1) begin/' \
+    reg_bus "acknowledge dropped before the request falls"
+mutant 10 rtl/host/host_port.v 's/usb_rd_n  <= !room;/usb_rd_n  <= 1'"'"'b1;/; s/BUS_READ_OE;$/BUS_READ;/; s/usb_oe_n  <= 1'"'"'b0;/usb_oe_n <= 1'"'"'b0; usb_rd_n <= 1'"'"'b0;/' \
+    host_port "RD# together with OE#"
+mutant 11 rtl/host/host_port.v 's/wire        room = fifo_count <= 4'"'"'d5;/wire        room = fifo_count <= 4'"'"'d7;/' \
+    host_port "command FIFO room counted without the bytes in flight"
+mutant 12 rtl/host/host_port.v 's/assign record_pop    = packet_free \&\& !response_pending \&\& record_valid;/assign record_pop    = packet_free \&\& record_valid;/' \
+    host_port "records ahead of responses"
+mutant 13 rtl/host/host_port.v 's/assign packet_taken = bus_state == BUS_WRITE \&\& !usb_wr_n \&\& !usb_txe_n;/assign packet_taken = bus_state == BUS_WRITE \&\& !usb_wr_n;/' \
+    host_port "next byte chosen without TXE#"
+
+echo
+if [ $failures = 0 ]; then
+    echo "PASS host unit tests"
+else
+    echo "FAIL host unit tests: $failures failures"
+    exit 1
+fi
