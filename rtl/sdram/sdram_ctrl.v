@@ -6,7 +6,10 @@ module sdram_ctrl #(
     parameter READ_LATENCY     = 10
 ) (
     input  wire        clk,
+    // Kept for a shifted capture clock, unused since read data is captured on clk
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        clk_io,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        rst_n,
     output reg         init_done,
 
@@ -512,10 +515,15 @@ module sdram_ctrl #(
 
     // Read data
 
-    // Captured on the shifted clock and taken into this domain at the next
-    // rising edge. The path is bounded by the phase budget, not synchronized.
-    wire [31:0] dq_capture_phase_cross;
-    wire [31:0] dq_fall_io;
+    // Capture read data on the rising edge of the controller clock
+    // The forwarded SDRAM clock rises half a period later, and with an
+    // assumed output delay of 5 ns, tAC of 5.4 ns and tOH of 3 ns a word is
+    // valid from 1.6 ns before the second rising edge after its clock edge
+    // until 4 ns after it. The input and output registers of a pin share one
+    // clock in the ECP5 I/O logic, so no shifted clock is used and read data
+    // does not cross clocks.
+    wire [31:0] dq_rise_sample;
+    wire [31:0] dq_fall_sample;
     reg  [31:0] dq_in;
 
     reg  [READ_LATENCY-1:0] read_start;
@@ -534,7 +542,7 @@ module sdram_ctrl #(
             read_to_trace     <= 1'b0;
             read_valid        <= 1'b0;
         end else begin
-            dq_in             <= dq_capture_phase_cross;
+            dq_in             <= dq_rise_sample;
             rd_word           <= dq_in;
 
             read_start <= {read_start[READ_LATENCY-2:0], issue_column && !cur_write};
@@ -579,8 +587,10 @@ module sdram_ctrl #(
         .clk(clk), .rst(1'b0), .d_rise(word_out), .d_fall(word_out), .pad(sdram_dq_out));
 
     lib_ddr_in data_in [31:0] (
-        .clk(clk_io), .rst(1'b0), .pad(sdram_dq_in), .q_rise(dq_capture_phase_cross), .q_fall(dq_fall_io));
+        .clk(clk), .rst(1'b0), .pad(sdram_dq_in), .q_rise(dq_rise_sample), .q_fall(dq_fall_sample));
 
-    wire unused_fall = ^dq_fall_io;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_fall = ^dq_fall_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
