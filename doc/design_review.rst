@@ -129,9 +129,10 @@ was written.
        the destination period of 20 ns, so the core can sample a pointer
        that is neither the old nor the new value.
      - high
-     - Every gray bus is bounded below the shorter of the source and
-       destination periods, read from the routed design.
-     - routed-delay check of the full flow
+     - Every net that crosses clocks must end in a synchronizer and is
+       bounded by the shorter of the two periods less 1 ns, read from the
+       routed design.
+     - ``make crossings`` (``flow/crossing_check.py``)
    * - S4
      - A core soft reset clears the FIFO write pointer in the running SDRAM
        domain asynchronously, inside a setup window of live bridge logic.
@@ -145,8 +146,11 @@ was written.
        controller clock is a 32-bit crossing without a mechanism or a timing
        check.
      - high
-     - The crossing is listed and handled as the SDRAM section states.
-     - SDRAM I/O timing budget, routed-delay check
+     - Read data is captured in the pin's input register on the controller
+       clock, so no shifted clock and no crossing remain. The full design's
+       packing also required this, because a pin's input and output
+       registers share one clock.
+     - run record ``pnr-01-pack-iologic``, unit test ``sdram_ctrl``
    * - W1
      - The plan's worst row of 128 scale-0 ROIs cannot occur at 1,920
        pixels. A proposal is a local maximum of the u-disparity, so two
@@ -197,3 +201,11 @@ was written.
      - low
      - The full-width test crop is 160 rows high, which holds scales up to 6.
      - testbench case on ``ci_06_wide_1920x160``
+   * - W8
+     - The pyramid band cannot take a fetch in every clock in every pattern,
+       against the rule of one fetch per clock.
+     - medium
+     - The specification states the narrower rule (a fetch right after
+       another must be the next block of its row, and two fetches in a row
+       are followed by two idle clocks), which the classifier keeps.
+     - unit tests ``pyramid`` and ``window_clf``
