@@ -103,6 +103,11 @@ build_verilator host_port_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" 
     "$root/tests/unit/host/host_port_tb.sv" && run_verilator host_port_tb__plain
 result $? "host_port: $(grep -h 'responses,' "$out/host_port_tb__plain.log" | cut -d: -f2)"
 
+echo "== regs_usb read-back"
+build_verilator regs_usb_tb__plain rtl/lib/asic.f "$root/rtl/host/regs_usb.v" \
+    "$root/tests/unit/host/regs_usb_tb.sv" && run_verilator regs_usb_tb__plain
+result $? "regs_usb: $(grep -h 'writes read back' "$out/regs_usb_tb__plain.log" | cut -d: -f2)"
+
 # Planted faults: file, sed expression, bench, what it breaks
 echo "== planted faults"
 mutant() {
