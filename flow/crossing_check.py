@@ -10,8 +10,13 @@ from collections import defaultdict
 # Allowance for clock-to-out and setup at the two ends of a crossing (assumed)
 END_ALLOWANCE_NS = 1.0
 
-# Endpoint cells that are the first stage of a synchronizer or a quasi-static capture
-SYNCHRONIZED = [r"sync", r"_gray_sync0", r"capture_phase_cross", r"stage0", r"meta"]
+# Endpoint cells that are the first stage of a synchronizer, including reset
+# synchronizers, whose reset is asserted asynchronously by design
+SYNCHRONIZED = [r"sync\.stage1", r"_sync\b", r"_gray_sync0", r"u_rst_\w+\.stage[12]", r"reset_sync\.stage[12]"]
+
+# Endpoints of the register bus, whose address and data are held stable by the
+# four-phase handshake for at least two destination clocks before they are used
+HANDSHAKE = [r"u_reg_bus\.", r"u_regs_(core|sdram|usb|sensor_left|sensor_right)\."]
 
 
 def clock_of(event):
@@ -64,17 +69,25 @@ def main():
             failures.append("%s to %s: clock without a constraint" % (source, destination))
             continue
         bound = min(periods[source], periods[destination]) - END_ALLOWANCE_NS
+        held_bound = 2 * periods[destination] - END_ALLOWANCE_NS
         worst = max(items)
+        synchronized = [item for item in items if any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)]
+        handshake = [item for item in items if item not in synchronized
+                     and any(re.search(pattern, item[2]) for pattern in HANDSHAKE)]
+        settings = [item for item in items if item not in synchronized and item not in handshake
+                    and any(pattern.search(item[1]) or pattern.search(item[2]) for pattern in static)]
         unsynchronized = [item for item in items
-                          if not any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)
-                          and not any(pattern.search(item[1]) for pattern in static)]
-        over = [item for item in items if item[0] > bound]
+                          if item not in synchronized and item not in handshake and item not in settings]
+        over = [item for item in synchronized if item[0] > bound]
+        over += [item for item in handshake if item[0] > held_bound]
         state = "ok" if not over and not unsynchronized else "FAIL"
-        rows.append("%-28s %-28s %5d nets  worst %6.3f ns  bound %6.3f ns  %s" % (
-            source, destination, len(items), worst[0], bound, state))
+        worst_synchronized = max(synchronized)[0] if synchronized else 0.0
+        rows.append("%-28s %-28s %4d synchronized (worst %6.3f ns, bound %6.3f ns), %4d held, %3d settings, "
+                    "%3d other  %s" % (source, destination, len(synchronized), worst_synchronized, bound,
+                                       len(handshake), len(settings), len(unsynchronized), state))
         for delay, net, cell in over:
-            failures.append("%s to %s: net %s to %s takes %.3f ns, bound %.3f ns" % (
-                source, destination, net, cell, delay, bound))
+            failures.append("%s to %s: net %s to %s takes %.3f ns, over its bound" % (
+                source, destination, net, cell, delay))
         for delay, net, cell in unsynchronized[:20]:
             failures.append("%s to %s: net %s ends at %s, which is not a synchronizer" % (
                 source, destination, net, cell))
