@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOGS = os.path.join(ROOT, "build", "unit")
 SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)
 # Closing lines of suites that report one verdict instead of counts
-VERDICT = re.compile(r"^(ALL PASS|PASS: all cases|PASS \w+( unit( tests)?)?)\s*$", re.MULTILINE)
+VERDICT = re.compile(r"^(ALL PASS|PASS: all cases|PASS \w+( unit( tests)?| cells)?)\s*$", re.MULTILINE)
 
 # The library cells have their own target (make test-lib)
 SKIPPED = {"lib"}
