@@ -2115,6 +2115,12 @@ An engine fetches at most two blocks in consecutive clocks, both of one
 row, and then waits for a block buffer, which takes more than ten clocks.
 The fetch port rules of the lanes therefore hold.
 
+.. include:: spec_parts/sensor_rx.rst
+
+.. include:: spec_parts/bridge_rtl.rst
+
+.. include:: spec_parts/host.rst
+
 Clocks and resets
 -----------------
 
@@ -2616,6 +2622,8 @@ take the same one or the testbench will report a difference.
    * - Rectify and half scale
      - What do grid words for ``gx = 31`` mean?
      - Nothing. They are read and ignored.
+
+.. include:: spec_parts/testbench.rst
 
 Model checking
 --------------

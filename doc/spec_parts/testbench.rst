@@ -1,0 +1,389 @@
+Top-level testbench
+-------------------
+
+The testbench ``tb_top`` places ``detector_top`` between behavioral models of
+both sensors, the SDRAM and the host. Each sensor runs on its own drifting
+clock, the board oscillator and the host clock have their own offsets, and
+every record that reaches the host is compared with the records of the
+bit-exact model for the same frames. A case file says which scene is shown,
+how the models misbehave and what the host does, and the runner renders the
+scene, runs the model and the simulation with both library file lists, and
+checks the outcome.
+
+Running the cases
+~~~~~~~~~~~~~~~~~
+
+You run every case, or only the ones marked for CI, from the repository
+root::
+
+    tests/run_tb.py
+    tests/run_tb.py --ci
+    tests/run_tb.py --full
+    tests/run_tb.py skew_two_lines reset_core --lib asic
+
+``--full`` adds the cases at the full frame size, which take hours. The
+make targets ``tb-ci``, ``tb`` and ``tb-full`` run the same, and ``tb-ci``
+runs the model self-tests first.
+
+The runner needs ``build/model/detector_model``, ``tools/scenegen.py``, the
+classifier files in ``data/classifier`` and the RTL. It builds the testbench
+once per file list (``rtl/lib/asic.f`` and ``rtl/lib/ecp5.f``) under
+``build/tb/bin``, runs up to three simulations side by side (``--jobs``) and
+prints one line per case and file list, then ``N passed, N failed``. A case
+passes only when it passes with both file lists and both give identical
+records. A missing tool, file, register address or model output fails the
+case with the reason.
+
+The testbench is built with a PLL lock time of 0.5 ms instead of 15 ms
+(``LIB_PLL_LOCK_TIME_NS``). That is at most the share of a short frame
+period that 15 ms is of a full one, so the recovery after a lost clock is
+judged against two short frame periods. Registers without a reset start
+from random values (``--initial`` changes this), so a missing reset shows up
+as a difference from the model.
+
+Every run leaves its files in ``build/tb/<case>/<lib>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sim.log``
+     - simulation log, ending with ``PASS <case>`` or ``FAIL <case>``
+   * - ``command.txt``
+     - the simulation command, to repeat the run by hand
+   * - ``records.hex``, ``records.hex.time``
+     - received records, and the same with their arrival time in ns
+   * - ``trace.txt``
+     - received trace entries with their arrival time
+   * - ``host.log``
+     - every register response: time, script line, access, status, data
+   * - ``disparity_sN.txt``, ``windows_sN.txt``
+     - probed disparity map and closed windows of pair sequence ``N``
+
+The model run of the case is in ``build/tb/<case>/model/`` and the expected
+records with their masks are in ``build/tb/<case>/expected.hex`` and
+``expected_mask.hex``.
+
+You check the models on their own with ``tests/run_tb.py --selftest``. Each
+model is run against a small loopback bench, first with legal traffic and
+then with one fault at a time, and every fault must be caught.
+
+Sensor model
+~~~~~~~~~~~~
+
+``lvds_sensor`` sends frames as section `Sensor link`_ describes, with the
+clock edges in the middle of the bit cells. It starts a frame 2.5 line times
+after each rising edge of ``fsync`` and ignores a pulse that comes while a
+frame is being sent. Its settings are plusargs with the prefix ``sen_l_`` or
+``sen_r_``. The geometry plusargs ``width``, ``height``, ``line_total`` and
+``frame_lines`` apply to both sensors unless a prefixed one is given.
+
+.. list-table:: Sensor plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Effect
+   * - ``pgm``
+     - none
+     - 12-bit PGM image sent in every frame, clipped to 1 to 4094
+   * - ``pattern``
+     - 0
+     - pattern number used when no image is given
+   * - ``ppm``, ``drift``, ``ppm_limit``
+     - 0, 0, 200
+     - clock offset in ppm, its ramp in ppm per ms, and the bound of the ramp
+   * - ``phase``
+     - 0
+     - start of the first bit cell in ns
+   * - ``skew0`` to ``skew3``
+     - 0
+     - delay of a lane in ps, up to three bit times
+   * - ``latency``
+     - 2.5
+     - line times from ``fsync`` to the start of frame
+   * - ``sof_delay``, ``sof_delay_list``
+     - 0, none
+     - extra start-of-frame delay in line times, for every frame or as
+       ``frame:lines`` pairs for single frames
+   * - ``stop_at``, ``stop_frame``, ``stop_line``, ``stop_word``, ``stop_for``
+     - none
+     - stop the clock and hold every lane at a time in ns or at a word of a
+       frame, for ``stop_for`` ns
+   * - ``resume``
+     - 0
+     - continue the cut frame after the clock returns instead of waiting
+       for the next ``fsync``
+   * - ``biterr0`` to ``biterr3``
+     - none
+     - invert one bit, given as ``frame,line,word,lane,bit`` with word 0 the
+       first word of the start sync sequence
+   * - ``free_run``
+     - 0
+     - send a frame every ``frame_lines`` lines without ``fsync``
+
+The sensor holds its state and sends only blanking while ``reset_n`` is low.
+A stopped clock ends the frame in flight, and the sensor waits for the next
+``fsync`` after the clock returns.
+
+SDRAM model
+~~~~~~~~~~~
+
+``sdram_model`` is a 32-bit SDR SDRAM of 4 banks by 8,192 rows by 512
+columns with a sparse memory. It decodes every command on the rising edge of
+``sdram_clk``, supports every burst length, burst terminate, auto precharge,
+byte masks and the read mask latency of two clocks, and drives read data
+``tAC`` after the edge that precedes the one where it is valid. Every
+violation below is an error that fails the case. Reads of never-written
+words are counted and listed, and ``+sdram_unwritten_fatal`` makes them
+errors.
+
+.. list-table:: SDRAM checks (assumed figures of a typical -7 part)
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``tRCD``, ``tRP``, ``tRAS``, ``tRC``, ``tRRD``, ``tRFC``
+     - 15, 15, 42 (at most 120,000), 60, 15, 66 ns
+   * - ``tWR``, ``tMRD``
+     - 2 clocks
+   * - ``refresh``
+     - at most 8 refreshes overdue against 8,192 per 64 ms, with at most 8
+       credited ahead. A lapse drops the contents, and an activate before a
+       new initialization is an error
+   * - ``CL``
+     - the mode register must set a CAS latency of 3
+   * - ``state``
+     - activate to an active bank, read or write to an idle bank, refresh or
+       mode register set with a bank active
+   * - ``init``
+     - commands during the power-up wait (``+sdram_powerup_ns``, 100 us),
+       and activates before a precharge of all banks, two refreshes and a
+       mode register set
+   * - ``setup``, ``hold``
+     - 1.5 ns and 0.8 ns for commands, addresses, masks and write data
+       (``+sdram_no_io_timing`` turns the check off)
+   * - ``contention``
+     - write data in a clock where the model drives read data
+
+Read data are driven 5.4 ns after a clock edge and held 3.0 ns after the
+next one. The model also counts the clocks that carry data, which gives the
+controller efficiency of a run.
+
+Host model
+~~~~~~~~~~
+
+``host_fifo`` is the FT245-style synchronous FIFO of the host port. It drives
+``usb_clkout`` at 60 MHz with an offset of ``+host_ppm``, changes ``RXF#``,
+``TXE#`` and the data 7.15 ns after the rising edge (``+host_tco``) and
+drives the bus 7.15 ns after ``OE#`` falls. For its first 8 cycles
+(``+host_startup``) it keeps both flags high and does not check the bus,
+while the device leaves its power-up state. A byte is taken from the device
+on a rising edge with ``WR#`` and ``TXE#`` low, and a byte is given on an
+edge with ``OE#``, ``RD#`` and ``RXF#`` low. ``RD#`` without ``OE#`` low one
+cycle before, ``WR#`` together with ``OE#``, an unknown packet header, a
+response with no access outstanding and an access without a response within
+200 us are errors. ``+host_stall`` and ``+host_gap`` give the chance in
+1,000 per cycle of a stretch of ``TXE#`` high (up to ``+host_stall_max``
+cycles) or of a pause in the command bytes (up to ``+host_gap_max``).
+
+The host runs a script of one command per line. Numbers are decimal or
+``0x`` hex, and ``#`` starts a comment.
+
+.. list-table:: Host script commands
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``w ADDR DATA``
+     - register write, expecting status 0
+   * - ``r ADDR EXPECT MASK [STATUS]``
+     - register read, expecting ``STATUS`` (0 when absent, ``*`` for any) and
+       the masked data when the status is 0
+   * - ``poll ADDR EXPECT MASK NS``
+     - read until the masked data match, failing after ``NS``
+   * - ``wait NS``, ``at NS``
+     - pause for a time, or until an absolute time
+   * - ``wait_records N``
+     - pause until ``N`` records have arrived
+   * - ``sync``
+     - pause until every access has its response
+   * - ``usb_reset NS``
+     - hold ``usb_reset_n`` low for a time after every response has arrived
+   * - ``say TEXT``
+     - print a progress line
+
+Accesses are sent without waiting for earlier responses, which are checked
+in order.
+
+Case files
+~~~~~~~~~~
+
+A case file in ``tests/cases/tb`` starts with comment lines, one of which
+begins with ``# Design review`` and names the finding that the case covers.
+Directives follow, and the host script comes after the line ``script``.
+
+.. list-table:: Case directives
+   :header-rows: 1
+
+   * - Directive
+     - Meaning
+   * - ``ci [asic] [ecp5]``
+     - the case runs in CI with the file lists named, both when none is
+   * - ``full``
+     - the case runs only with ``--full`` or when it is named
+   * - ``scene NAME``
+     - scene ``tests/cases/scenes/NAME.json``, or ``pattern:W:H`` for a
+       textured wall with two blocks in front of it, 8 and 12 half-scale
+       disparities nearer, and an identity remap grid
+   * - ``timing LINE_TOTAL FRAME_LINES LINE_PERIOD PAIR_LINES``
+     - sensor and core line timing, ``W + 280``, ``H + 45``,
+       ``min(W + 380, 1.3 * LINE_TOTAL)`` and ``H + 45`` by default, so that
+       a replayed line is slower than a sensor line and a pair fits in two
+       frame periods
+   * - ``set NAME VALUE``
+     - a setting for the model and the registers, with ``{expression}``
+       over ``line_ns``, ``frame_ns`` and ``sdram_ns``
+   * - ``sensor left|right|both``, ``host``, ``sdram`` options
+     - name and value pairs given to that model as plusargs
+   * - ``pairs N`` or ``pairs P ...``
+     - the model's pair list, ``pair`` or ``empty`` with ``:lost`` or
+       ``:abort`` appended
+   * - ``expect model``
+     - every record must equal the model's, in order (the default)
+   * - ``expect resync T``
+     - the pairs that start after ``T`` must equal the model's pairs from
+       one of them on, the last model pair repeating, with the pair
+       sequence masked. ``T`` is in ms, ``frames:F`` in frame periods, or
+       ``return_l`` or ``return_r`` for the return of a clock. Flagged
+       empty pairs before the first of them are skipped
+   * - ``expect none``
+     - records are only collected
+   * - ``run_ms``, ``run_frames``, ``timeout_ms``, ``min_records``
+     - fixed run time in ms or frame periods, time-out, and records to
+       wait for
+   * - ``inject_rois row Y0``
+     - replace the ROI list of every pair with 128 scale-0 ROIs on row
+       ``Y0``, 14 pixels apart and spread over the four lanes
+   * - ``check ...``
+     - a check of table `Case checks`_
+
+.. _Case checks:
+
+.. list-table:: Case checks
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``register NAME OP VALUE``
+     - the last successful read of ``NAME`` compares with ``VALUE``
+   * - ``status NAME REGEX``
+     - the statuses of the reads of ``NAME``, as a string of digits, match
+   * - ``trace TYPE OP COUNT [reason=R]``
+     - the number of trace entries of a type (and drop reason) compares
+   * - ``eof N FIELD OP VALUE``
+     - field ``FIELD`` of end-of-frame record ``N`` compares
+   * - ``records OP N``
+     - the number of records compares
+   * - ``first_access core|sdram|sensor_left OP N``
+     - the fewest domain clocks between the end of a reset and the next
+       register access, from the probes, compares (the runner prints it)
+   * - ``stereo_lost l|r``
+     - end-of-frame records with stereo lost arrive every two frame
+       periods while the clock is stopped
+   * - ``recovery l|r FRAMES``
+     - the first unflagged pair reaches the core within ``FRAMES`` frame
+       periods of the clock's return
+
+In the script, ``configure`` writes every setting of the case, the
+``SCALE_OF_D`` table and the remap grid nodes that the frame needs.
+``repeat N`` and ``end`` repeat the lines between them with ``{i}`` counting
+from 0, and ``{records}``, ``{pairs}``, ``{frame_ns}``, ``{line_ns}`` and
+``{pair_ns}`` can be used in any line. Register names are taken from
+``tb/regmap.txt``, which holds the addresses of section `Registers`_.
+
+Short frames are windows of the full camera image, so the runner moves the
+default plane and the first fit bin into the rows of the window. For a
+window that starts at row ``y0``, ``DEFAULT_PLANE_B`` is ``8192 * y0 -
+4423680`` and ``FIT_FIRST_BIN`` is ``ceil(135 - y0 / 4)``, at least 0.
+
+Probes
+~~~~~~
+
+The testbench is built with the probes of ``tb/probes.vh``, which dump the
+disparity stream and the closed windows of every pair. For a case that
+expects the model's records in order, the runner compares the dumps of the
+``N``-th pair with ``disparity_N.txt`` and ``windows_N.txt`` of the model
+and reports the first difference. A probe whose signal does not exist stops
+the build. ``--no-probes`` builds without them and the run says so, and
+``+probes_off`` turns them off in a built testbench.
+
+Cases
+~~~~~
+
+Most cases show the 320 by 96 pattern, which keeps a frame period at
+1.14 ms. The CI column names the file lists that ``--ci`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Finding
+     - CI
+   * - ``stream_short``
+     - three pairs with drifting clocks and lane skew equal the model, the
+       second pair is the first scored, and nothing is dropped or overrun
+     - 7, 8, 9, 10
+     - both
+   * - ``normal_stream``, ``first_scored_pair``
+     - the same with a scene of two figures at 36 and 39 m, with detections
+     - 7, 8, 9, 10
+     -
+   * - ``wide_1920``
+     - a full 1,920-pixel line with the full-size line timing and scale-0
+       ROIs
+     - 9
+     - ASIC
+   * - ``skew_two_lines``, ``skew_left_late``
+     - a skew of exactly two lines is paired, and frames 0.05 line over it
+       are dropped and counted as skew, without a FIFO overflow
+     - 1, 11
+     - ASIC, first case only
+   * - ``clock_lost_right``
+     - the right clock stops inside a line for four frame periods.
+       Stereo-lost records arrive every two frame periods, the first pair
+       reaches the core within two frames of the return, and later pairs
+       equal the model
+     - 2, 3, 12
+     - ECP5
+   * - ``bit_error``
+     - a broken sync sequence drops the frame as a link error and the
+       records still equal the model
+     - 5
+     -
+   * - ``host_stalls``
+     - long host stalls and command gaps while records stream
+     - 4
+     -
+   * - ``reset_core``, ``reset_sdram``, ``reset_sensor_left``,
+       ``reset_capture_left``, ``reset_usb``
+     - a reset of one domain in mid-traffic, accesses in reset and right
+       after it, and normal operation afterwards
+     - 4, 5, 12
+     - ECP5, ``reset_core`` only
+   * - ``reset_access``
+     - accesses to each domain in reset (status 1) and in 7 ns steps after
+       the reset ends (status 1, then 0)
+     - 4
+     - ASIC
+   * - ``rois_128_row``
+     - 128 scale-0 ROIs on one row without classifier overruns or
+       unfinished windows
+     - 6
+     -
+   * - ``full_size``
+     - two pairs of 1,920 by 1,080 at the product timing equal the model
+     - 9
+     -
