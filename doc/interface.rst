@@ -218,7 +218,7 @@ Clock, reset and LEDs
      - A19, A21, A22, B21
      - out
      - LVCMOS33
-     - open, see `Reset and LEDs`_
+     - board state, see `Reset and LEDs`_
 
 Sensor link
 -----------
@@ -444,8 +444,21 @@ again. The usual bring-up order is:
    table and, if they differ from the built-in file, the weights,
 4. set ``CAPTURE_ENABLE``.
 
-The LEDs are not defined by the built RTL. ``detector_top``, which drives
-them, has not been written yet, so their meaning is open.
+The LEDs show the board state and are lit when high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LED
+     - Meaning
+   * - ``led[0]``
+     - the core PLL is locked
+   * - ``led[1]``
+     - both sensors are up (the bridge's sensor-up flags)
+   * - ``led[2]``
+     - heartbeat, toggling every 2^24 core clocks (about 0.34 s)
+   * - ``led[3]``
+     - the SDRAM is initialized
 
 Register map
 ------------
