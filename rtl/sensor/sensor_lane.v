@@ -17,8 +17,11 @@ module sensor_lane (
     wire bit_first;
     wire bit_second;
 
+    // Leave the capture registers without reset
+    // A reset would have to reach the I/O cell of every lane within one
+    // capture period, and the word alignment discards what they hold anyway.
     lib_ddr_in ddr (
-        .clk(clk), .rst(~rst_n), .pad(pad), .q_rise(bit_first), .q_fall(bit_second));
+        .clk(clk), .rst(1'b0), .pad(pad), .q_rise(bit_first), .q_fall(bit_second));
 
     // Keep the newest bit at position 0
     reg [36:0] history;

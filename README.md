@@ -69,9 +69,9 @@ measured and meets its target; everything else is in the known-issues list.
 | Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
 | Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 56,733 of 83,640 LUTs, 153 of 208 EBRs, 99 of 156 multipliers, `runs/pnr-02-full-design` |
-| Core clock 50 MHz in the full design | met on seeds 1 and 2 | 60.4 and 65.4 MHz, `runs/pnr-02-full-design` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met on seeds 1 and 2 | worst 123.8, 128.4 and 122.2 MHz |
-| SDRAM clock 125 MHz | not met | 73.0 and 74.1 MHz |
+| Core clock 50 MHz in the full design | met on seeds 1, 2 and 3 | 60.4, 65.4 and 64.4 MHz, `runs/pnr-02-full-design` |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met on seeds 1 and 2, capture missed on seed 3 | left capture 123.8, 128.4 and 109.1 MHz |
+| SDRAM clock 125 MHz | not met | 73.0, 74.1 and 68.6 MHz |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.3%, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
 | Murphi models pass within five minutes | met | 125 s and 11 s, `make model` |
@@ -84,7 +84,7 @@ is listed here with its reason.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 73.0 and 74.1 MHz against 125 MHz (seeds 1 and 2) | the sensor FIFO's unregistered first-word-fall-through read side feeds the bridge's pull logic in one path of 13.5 ns; fix described in `runs/pnr-02-full-design` |
+| 1 | `clk_sdram` reaches 73.0, 74.1 and 68.6 MHz against 125 MHz (seeds 1 to 3), and seed 3 misses the left capture clock by 2% | the sensor FIFO's unregistered first-word-fall-through read side feeds the bridge's pull logic in one path of 13.5 ns; the capture miss was a reset path into the DDR input registers, removed after the run but not yet placed and routed; both in `runs/pnr-02-full-design`; seed 4 did not finish routing in 100 minutes |
 | 2 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1; `make pnr` stops on a missed clock, and `ecppack` has only run during flow bring-up |
 | 3 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
 | 4 | `make crossings` fails on one clock pair (SDRAM to left sensor, two nets into a flop enable in the receiver's frame logic) | most likely the quasi-static `FRAME_WIDTH` and `FRAME_HEIGHT`, which synthesis renamed so the check cannot recognise them |

@@ -2,9 +2,9 @@
 
 `make pnr` was run on the whole design for seeds 1 to 4 side by side, from
 the netlist of commit `3e0e0e5` (`synth_ecp5 -nowidelut`, `--placer static`,
-no allow-fail option). The RTL and constraints are unchanged up to the commit
-that adds this record. Seeds 1 and 2 finished routing in about 60 minutes
-each. Seeds 3 and 4 are in the table below when they finished.
+no allow-fail option). Seeds 1 and 2 finished routing in about 60 minutes,
+seed 3 in about 95 minutes, and seed 4 had not finished routing after 100
+minutes, with about 84,000 arcs left in congestion.
 
 ```
 Info:           TRELLIS_FF:   37364/  83640    44%
@@ -15,15 +15,15 @@ ERROR: Max frequency for clock '$glbnet$u_detector.clk_sdram': 74.06 MHz (FAIL a
 Info: Max frequency for clock  '$glbnet$u_detector.clk_core': 65.36 MHz (PASS at 50.00 MHz)
 ```
 
-| Clock | Required MHz | Seed 1 | Seed 2 |
-| --- | ---: | ---: | ---: |
-| `clk_core` | 50.0 | 60.4 | 65.4 |
-| `clk_sdram` | 125.0 | 73.0 (fail) | 74.1 (fail) |
-| `clk_cap_l` | 111.4 | 123.8 | 128.4 |
-| `clk_cap_r` | 111.4 | 162.5 | 177.0 |
-| `clk_sen_l` | 74.3 | 141.1 | 138.2 |
-| `clk_sen_r` | 74.3 | 130.5 | 128.4 |
-| `clk_usb` | 60.0 | 122.2 | 128.4 |
+| Clock | Required MHz | Seed 1 | Seed 2 | Seed 3 |
+| --- | ---: | ---: | ---: | ---: |
+| `clk_core` | 50.0 | 60.4 | 65.4 | 64.4 |
+| `clk_sdram` | 125.0 | 73.0 (fail) | 74.1 (fail) | 68.6 (fail) |
+| `clk_cap_l` | 111.4 | 123.8 | 128.4 | 109.1 (fail) |
+| `clk_cap_r` | 111.4 | 162.5 | 177.0 | 168.6 |
+| `clk_sen_l` | 74.3 | 141.1 | 138.2 | 133.3 |
+| `clk_sen_r` | 74.3 | 130.5 | 128.4 | 123.9 |
+| `clk_usb` | 60.0 | 122.2 | 128.4 | 120.4 |
 
 ## Cause
 
@@ -35,7 +35,16 @@ the FIFO's read enable. None of the SDRAM-domain units was timed out of
 context before integration, because their I/O cells cannot be placed out of
 context.
 
-## Fix, not yet applied
+On seed 3 the left capture clock also misses by 2%. Its path (9.17 ns) is
+the capture domain's reset, from the reset synchronizer through 5.67 ns of
+routing into the reset of a lane's DDR input register in the I/O cell.
+
+## Fixes
+
+The capture registers no longer take a reset (`rtl/sensor/sensor_lane.v`),
+because the word alignment discards whatever they hold, which removes the
+seed 3 path. This was applied after these runs and has not been placed and
+routed yet. For the SDRAM clock, not yet applied:
 
 Register the read side of `async_fifo` with a small prefetch buffer, so that
 neither the block RAM output nor the consumer's pop decision sits on one
