@@ -34,6 +34,10 @@ passes only when it passes with both file lists and both give identical
 records. A missing tool, file, register address or model output fails the
 case with the reason.
 
+A simulation stops at the first record that differs from the model or the
+first error of a model, so a failing case ends early. ``--plusarg
++keep_going`` lets it run to the end for a closer look.
+
 The testbench is built with a PLL lock time of 0.5 ms instead of 15 ms
 (``LIB_PLL_LOCK_TIME_NS``). That is at most the share of a short frame
 period that 15 ms is of a full one, so the recovery after a lost clock is
@@ -123,18 +127,20 @@ frame is being sent. Its settings are plusargs with the prefix ``sen_l_`` or
      - 0
      - send a frame every ``frame_lines`` lines without ``fsync``
 
-The sensor holds its state and sends only blanking while ``reset_n`` is low.
-A stopped clock ends the frame in flight, and the sensor waits for the next
-``fsync`` after the clock returns.
+The sensor drops the frame in flight and sends only blanking while
+``reset_n`` is low. A stopped clock ends the frame in flight, and the sensor
+waits for the next ``fsync`` after the clock returns. Every frame shows the
+same image, so scenes with a sequence of frames cannot be used yet.
 
 SDRAM model
 ~~~~~~~~~~~
 
 ``sdram_model`` is a 32-bit SDR SDRAM of 4 banks by 8,192 rows by 512
 columns with a sparse memory. It decodes every command on the rising edge of
-``sdram_clk``, supports every burst length, burst terminate, auto precharge,
-byte masks and the read mask latency of two clocks, and drives read data
-``tAC`` after the edge that precedes the one where it is valid. Every
+``sdram_clk``, supports sequential bursts of every length, burst terminate,
+auto precharge, byte masks and the read mask latency of two clocks, and
+drives read data ``tAC`` after the edge that precedes the one where it is
+valid. Every
 violation below is an error that fails the case. Reads of never-written
 words are counted and listed, and ``+sdram_unwritten_fatal`` makes them
 errors.
@@ -189,7 +195,8 @@ response with no access outstanding and an access without a response within
 cycles) or of a pause in the command bytes (up to ``+host_gap_max``).
 
 The host runs a script of one command per line. Numbers are decimal or
-``0x`` hex, and ``#`` starts a comment.
+``0x`` hex, and ``#`` starts a comment. The runner writes this script from
+the case, with register names replaced by their addresses.
 
 .. list-table:: Host script commands
    :header-rows: 1
@@ -296,17 +303,24 @@ Directives follow, and the host script comes after the line ``script``.
      - the first unflagged pair reaches the core within ``FRAMES`` frame
        periods of the clock's return
 
-In the script, ``configure`` writes every setting of the case, the
+In the script, ``configure`` waits until the core and SDRAM register ports
+are open (``DOMAIN_STATUS``), then writes every setting of the case, the
 ``SCALE_OF_D`` table and the remap grid nodes that the frame needs.
 ``repeat N`` and ``end`` repeat the lines between them with ``{i}`` counting
 from 0, and ``{records}``, ``{pairs}``, ``{frame_ns}``, ``{line_ns}`` and
-``{pair_ns}`` can be used in any line. Register names are taken from
-``tb/regmap.txt``, which holds the addresses of section `Registers`_.
+``{pair_ns}`` can be used in any line. Register names and addresses are
+read from ``rtl/host/regmap.csv``, the map of section `Registers`_.
+
+The settings are written as the case gives them, and ``FRAME_WIDTH``,
+``FRAME_HEIGHT``, ``FSYNC_PERIOD`` (one frame of ``FRAME_LINES`` lines) and
+``SKEW_LIMIT`` (two sensor lines) follow from the timing unless the case sets
+them.
 
 Short frames are windows of the full camera image, so the runner moves the
-default plane and the first fit bin into the rows of the window. For a
+default plane and the fit bins into the rows of the window. For a
 window that starts at row ``y0``, ``DEFAULT_PLANE_B`` is ``8192 * y0 -
-4423680`` and ``FIT_FIRST_BIN`` is ``ceil(135 - y0 / 4)``, at least 0.
+4423680``, ``FIT_FIRST_BIN`` is ``ceil(135 - y0 / 4)`` and ``FIT_LAST_BIN``
+is ``floor(259 - y0 / 4)``, both at least 0.
 
 Probes
 ~~~~~~

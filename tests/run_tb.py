@@ -1,0 +1,1182 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner"""
+
+import argparse
+import concurrent.futures
+import csv
+import glob
+import hashlib
+import json
+import math
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "tb")
+CASES = os.path.join(ROOT, "tests", "cases", "tb")
+SCENES = os.path.join(ROOT, "tests", "cases", "scenes")
+TB = os.path.join(ROOT, "tb")
+MODEL = os.path.join(ROOT, "build", "model", "detector_model")
+SCENEGEN = os.path.join(ROOT, "tools", "scenegen.py")
+WEIGHTS = os.path.join(ROOT, "data", "classifier", "weights_q12.hex")
+CLASSIFIER = os.path.join(ROOT, "data", "classifier", "classifier.json")
+WEIGHT_WORDS = os.path.join(ROOT, "data", "classifier", "weights_q12_words.hex")
+LIBRARIES = {"asic": "rtl/lib/asic.f", "ecp5": "rtl/lib/ecp5.f"}
+RTL_LIST = None
+EXTRA_PLUSARGS = []
+
+# Start every register without a reset from a random value (0 zeros, 1 ones)
+INITIAL_STATE = 2
+
+# Wall-clock limit of one simulation in seconds, at least 30 s per simulated ms
+WALL_LIMIT = 1800
+
+SENSOR_PIXEL_HZ = 74.25e6
+
+# Scale the 15 ms PLL lock time to short frames, at most 0.45 of a frame period
+PLL_LOCK_NS = 500000
+SDRAM_PERIOD_NS = 8.0
+CORE_PERIOD_NS = 20.0
+
+# Core settings of the specification with their defaults
+CORE_DEFAULTS = {
+    "WIDTH": 1920, "HEIGHT": 1080, "LINE_PERIOD": 2940, "PAIR_LINES": 1125,
+    "U_MARGIN": 2, "FIT_FIRST_BIN": 135, "FIT_LAST_BIN": 259, "FIT_MIN_COUNT": 20, "FIT_MIN_POINTS": 8,
+    "DEFAULT_PLANE_A": 32768, "DEFAULT_PLANE_B": -4423680,
+    "PROP_MIN_DISPARITY": 4, "PROP_MIN_COUNT": 24, "ROI_WIDTH": 10, "ROI_HEIGHT": 18,
+}
+
+TRACE_NAMES = {1: "pair taken", 2: "pair dropped", 3: "stereo lost", 4: "stereo regained",
+               5: "proposal", 6: "detection", 7: "end of pair", 8: "replay underrun",
+               9: "trace entries lost"}
+
+
+def log(text):
+    print(text, flush=True)
+
+
+class CaseError(Exception):
+    """A case that cannot be prepared or run"""
+
+
+def default_scale_of_d():
+    table = []
+    for d in range(64):
+        table.append(31 if d < 4 else min(23, int(math.floor(6 * math.log2(d / 4) + 0.5))))
+    return table
+
+
+# Register map
+
+def load_regmap(path):
+    """Read the register map of the host port, one register or table a line"""
+    registers = {}
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0][:3] != ["address", "domain", "name"]:
+        raise CaseError(f"{path}: the first line must name the columns address, domain, name")
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        match = re.fullmatch(r"([A-Z][A-Z0-9_]*)(?:\[(\d+)\])?", row[2])
+        if len(row) < 3 or not match:
+            raise CaseError(f"{path}:{number}: cannot read '{','.join(row)}'")
+        registers[match.group(1)] = {"address": int(row[0], 0), "domain": row[1],
+                                     "count": int(match.group(2) or 1), "stride": 1}
+    return registers
+
+
+def register_address(registers, token):
+    match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)(?:\[(\d+)\])?", token)
+    if not match:
+        return int(token, 0)
+    name, index = match.group(1), int(match.group(2) or 0)
+    if name not in registers:
+        raise CaseError(f"register {name} is not in the register map")
+    entry = registers[name]
+    if index >= entry["count"]:
+        raise CaseError(f"register {name}[{index}] is beyond its {entry['count']} entries")
+    return entry["address"] + index * entry["stride"]
+
+
+# Case files
+
+class Case:
+    def __init__(self, path):
+        self.path = path
+        self.name = os.path.splitext(os.path.basename(path))[0]
+        self.review = []
+        self.ci = False
+        self.full = False
+        self.ci_libraries = []
+        self.scene = None
+        self.timing = None
+        self.settings = {}
+        self.plusargs = []
+        self.pairs = ["pair"] * 3
+        self.expect = "model"
+        self.masks = []
+        self.checks = []
+        self.script = []
+        self.timeout_ms = None
+        self.run_ms = None
+        self.min_records = None
+        self.inject = None
+        self.resync_ms = None
+        self.run_frames = None
+        self.parse()
+        if self.expect == "resync" and self.run_ms is None and self.run_frames is None:
+            raise CaseError(f"{self.path}: expect resync needs run_ms or run_frames")
+
+    def parse(self):
+        in_script = False
+        with open(self.path) as handle:
+            for number, line in enumerate(handle, 1):
+                if in_script:
+                    self.script.append((number, line.rstrip("\n")))
+                    continue
+                text = line.strip()
+                if text.startswith("# Design review"):
+                    self.review.append(text[2:])
+                words = text.split("#", 1)[0].split()
+                if not words:
+                    continue
+                key, args = words[0], words[1:]
+                where = f"{self.path}:{number}"
+                if key == "ci":
+                    self.ci = True
+                    self.ci_libraries = args or ["asic", "ecp5"]
+                    if any(name not in ("asic", "ecp5") for name in self.ci_libraries):
+                        raise CaseError(f"{where}: ci takes asic, ecp5 or both")
+                elif key == "full":
+                    self.full = True
+                elif key == "scene":
+                    self.scene = args[0]
+                elif key == "timing":
+                    self.timing = [int(value) for value in args]
+                    if len(self.timing) != 4:
+                        raise CaseError(f"{where}: timing LINE_TOTAL FRAME_LINES LINE_PERIOD PAIR_LINES")
+                elif key == "set":
+                    self.settings[args[0]] = args[1] if len(args) == 2 else " ".join(args[1:])
+                elif key in ("sensor", "host", "sdram"):
+                    prefixes = {"sensor": None, "host": ["host"], "sdram": ["sdram"]}[key]
+                    if key == "sensor":
+                        side, args = args[0], args[1:]
+                        prefixes = {"left": ["sen_l"], "right": ["sen_r"], "both": ["sen_l", "sen_r"]}[side]
+                    if len(args) % 2:
+                        raise CaseError(f"{where}: {key} options come as name value pairs")
+                    for prefix in prefixes:
+                        for index in range(0, len(args), 2):
+                            self.plusargs.append(f"+{prefix}_{args[index]}={args[index + 1]}")
+                elif key == "plusarg":
+                    self.plusargs.extend(args)
+                elif key == "pairs":
+                    if len(args) == 1 and args[0].isdigit():
+                        self.pairs = ["pair"] * int(args[0])
+                    else:
+                        self.pairs = args
+                elif key == "expect":
+                    self.expect = args[0]
+                    if self.expect not in ("model", "resync", "none"):
+                        raise CaseError(f"{where}: expect model, resync MS or none")
+                    if self.expect == "resync":
+                        self.resync_ms = args[1]
+                elif key == "mask":
+                    self.masks.extend(args)
+                elif key == "check":
+                    self.checks.append((where, args))
+                elif key == "timeout_ms":
+                    self.timeout_ms = float(args[0])
+                elif key == "run_ms":
+                    self.run_ms = float(args[0])
+                elif key == "run_frames":
+                    self.run_frames = float(args[0])
+                elif key == "min_records":
+                    self.min_records = int(args[0])
+                elif key == "inject_rois":
+                    self.inject = args
+                elif key == "script":
+                    in_script = True
+                else:
+                    raise CaseError(f"{where}: unknown directive '{key}'")
+        if not self.review:
+            raise CaseError(f"{self.path}: no '# Design review' line names the finding covered")
+        if self.scene is None:
+            raise CaseError(f"{self.path}: no scene")
+
+
+# Scenes
+
+def scene_geometry(case):
+    if case.scene.startswith("pattern"):
+        words = case.scene.split(":")
+        width, height = (int(words[1]), int(words[2])) if len(words) == 3 else (640, 160)
+        return width, height, 0
+    path = os.path.join(SCENES, case.scene + ".json")
+    with open(path) as handle:
+        scene = json.load(handle)
+    crop = scene.get("crop", [0, 0, 1920, 1080])
+    return crop[2], crop[3], crop[1]
+
+
+def write_pgm(path, image):
+    height, width = len(image), len(image[0])
+    with open(path, "wb") as handle:
+        handle.write(f"P5\n{width} {height}\n4095\n".encode())
+        data = bytearray()
+        for row in image:
+            for value in row:
+                data += bytes((value >> 8, value & 255))
+        handle.write(data)
+
+
+def pattern_pair(width, height):
+    """A textured wall 2 pixels apart in the views and two blocks 16 and 24 pixels apart in front of it"""
+    import numpy
+    generator = numpy.random.default_rng(5)
+    coarse = generator.integers(600, 3400, size=(height // 4 + 2, (width + 64) // 4 + 2))
+    texture = numpy.kron(coarse, numpy.ones((4, 4)))[:height, :width + 64]
+    texture = texture + generator.integers(-300, 300, size=texture.shape)
+    left = texture[:, :width]
+    right = texture[:, 2:width + 2].copy()
+    for first, last, shift in ((width // 4, width // 2, 16), (2 * width // 3, 5 * width // 6, 24)):
+        for x in range(first, last):
+            right[:, x - shift] = left[:, x]
+    return numpy.clip(left, 1, 4094).astype(int), numpy.clip(right, 1, 4094).astype(int)
+
+
+def prepare_scene(case):
+    """Render the scene once and return its folder"""
+    if case.scene.startswith("pattern"):
+        width, height, _ = scene_geometry(case)
+        folder = os.path.join(BUILD, "scenes", f"pattern_{width}x{height}")
+        os.makedirs(folder, exist_ok=True)
+        if not os.path.exists(os.path.join(folder, "right.pgm")):
+            left, right = pattern_pair(width, height)
+            write_pgm(os.path.join(folder, "left.pgm"), left.tolist())
+            write_pgm(os.path.join(folder, "right.pgm"), right.tolist())
+            for side in ("left", "right"):
+                with open(os.path.join(folder, f"remap_{side}.hex"), "w") as handle:
+                    handle.write("00000000\n" * 576)
+        return folder
+
+    source = os.path.join(SCENES, case.scene + ".json")
+    if not os.path.exists(source):
+        raise CaseError(f"scene {source} does not exist")
+    if not os.path.exists(SCENEGEN):
+        raise CaseError("tools/scenegen.py does not exist")
+    digest = hashlib.sha256(open(source, "rb").read() + open(SCENEGEN, "rb").read()).hexdigest()
+    folder = os.path.join(BUILD, "scenes", case.scene)
+    stamp = os.path.join(folder, "stamp")
+    if os.path.exists(stamp) and open(stamp).read() == digest:
+        return folder
+    log(f"  render {case.scene}")
+    shutil.rmtree(folder, ignore_errors=True)
+    result = subprocess.run([sys.executable, SCENEGEN, source, folder], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CaseError(f"scenegen failed on {case.scene}: {result.stderr.strip()[-400:]}")
+    for name in ("left.pgm", "right.pgm", "remap_left.hex", "remap_right.hex"):
+        if not os.path.exists(os.path.join(folder, name)):
+            raise CaseError(f"scenegen wrote no {name} for {case.scene}")
+    with open(stamp, "w") as handle:
+        handle.write(digest)
+    return folder
+
+
+def read_remap(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//", 1)[0].strip()
+            if text and not text.startswith("@"):
+                words.append(int(text, 16))
+    return words
+
+
+# Settings shared by the model and the register script
+
+def case_settings(case):
+    width, height, crop_y = scene_geometry(case)
+    if case.timing:
+        line_total, frame_lines, line_period, pair_lines = case.timing
+    else:
+        # Keep the replayed line slower than the sensor line and the pair within two frames
+        line_total = width + 280
+        frame_lines = height + 45
+        line_period = min(width + 380, int(1.3 * line_total))
+        pair_lines = height + 45
+    fsync_period = math.ceil(frame_lines * line_total / SENSOR_PIXEL_HZ * 1e9 / SDRAM_PERIOD_NS)
+
+    settings = dict(CORE_DEFAULTS)
+    settings.update({"WIDTH": width, "HEIGHT": height, "LINE_PERIOD": line_period, "PAIR_LINES": pair_lines})
+
+    # Move the default plane and the fit bins into the crop's rows
+    settings["DEFAULT_PLANE_B"] = crop_y * 8192 - 4423680
+    settings["FIT_FIRST_BIN"] = max(0, math.ceil(135 - crop_y / 4))
+    settings["FIT_LAST_BIN"] = max(0, math.floor(259 - crop_y / 4))
+
+    if not os.path.exists(CLASSIFIER):
+        raise CaseError("data/classifier/classifier.json does not exist")
+    with open(CLASSIFIER) as handle:
+        classifier = json.load(handle)
+    try:
+        settings["CLF_BIAS"] = int(classifier["q12"]["bias"])
+        settings["CLF_THRESHOLD"] = int(classifier["q12"]["threshold"])
+    except (KeyError, TypeError, ValueError):
+        raise CaseError("data/classifier/classifier.json has no q12 bias and threshold")
+
+    line_ns = line_total / SENSOR_PIXEL_HZ * 1e9
+    design = {"FRAME_WIDTH": width, "FRAME_HEIGHT": height, "FSYNC_PERIOD": fsync_period,
+              "SKEW_LIMIT": int(round(2 * line_ns / SDRAM_PERIOD_NS))}
+    scale_of_d = default_scale_of_d()
+    names = {"line_ns": line_ns, "frame_ns": fsync_period * SDRAM_PERIOD_NS,
+             "sdram_ns": SDRAM_PERIOD_NS}
+    for name, value in case.settings.items():
+        if value.startswith("{") and value.endswith("}"):
+            expression = value[1:-1]
+            if not re.fullmatch(r"[0-9a-z_+\-*/(). ]+", expression):
+                raise CaseError(f"{case.path}: cannot evaluate {value}")
+            value = str(int(round(eval(expression, {"__builtins__": {}}, names))))
+        if name == "SCALE_OF_D":
+            # Accept value*count runs, for example 31*4 0*60
+            values = []
+            for word in value.split():
+                entry, _, count = word.partition("*")
+                values += [int(entry, 0)] * int(count or 1)
+            if len(values) != 64:
+                raise CaseError(f"{case.path}: SCALE_OF_D needs 64 values, got {len(values)}")
+            scale_of_d = values
+        elif name in settings:
+            settings[name] = int(value, 0)
+        else:
+            design[name] = int(value, 0)
+    geometry = {"width": width, "height": height, "line_total": line_total, "frame_lines": frame_lines}
+    return settings, design, scale_of_d, geometry
+
+
+# Register script
+
+def expand_script(case, registers, settings, design, scale_of_d, scene_folder, geometry, variables):
+    """Expand macros, names and {expressions} into the numeric script of the host model"""
+    lines = []
+
+    def emit(text, origin):
+        lines.append((text, origin))
+
+    def expand(source):
+        index = 0
+        while index < len(source):
+            number, text = source[index]
+            words = text.split("#", 1)[0].split()
+            if not words:
+                index += 1
+                continue
+            if words[0] == "repeat":
+                depth, end = 1, index + 1
+                while end < len(source):
+                    inner = source[end][1].split()
+                    if inner and inner[0] == "repeat":
+                        depth += 1
+                    elif inner and inner[0] == "end":
+                        depth -= 1
+                        if depth == 0:
+                            break
+                    end += 1
+                if end == len(source):
+                    raise CaseError(f"{case.path}:{number}: repeat without end")
+                body = source[index + 1:end]
+                for count in range(int(words[1])):
+                    expand([(line_number, substitute(body_text, count, line_number))
+                            for line_number, body_text in body])
+                index = end + 1
+                continue
+            if "{" in text:
+                text = substitute(text, 0, number)
+                words = text.split("#", 1)[0].split()
+            if words[0] == "configure":
+                configure(number)
+            elif words[0] in ("w", "r", "poll"):
+                fields = [words[0], f"0x{register_address(registers, words[1]):04x}"]
+                for word in words[2:]:
+                    fields.append(word if word == "*" else f"0x{value_of(word, number) & 0xFFFFFFFF:08x}")
+                if words[0] == "poll":
+                    fields[-1] = str(value_of(words[-1], number))
+                emit(" ".join(fields), (number, words[1], words[0]))
+            elif words[0] == "say":
+                emit(text.strip(), (number, None, "say"))
+            else:
+                emit(" ".join(words), (number, None, words[0]))
+            index += 1
+
+    def substitute(text, count, number):
+        names = dict(variables, i=count)
+
+        def evaluate(match):
+            expression = match.group(1)
+            if not re.fullmatch(r"[0-9a-z_+\-*/(). ]+", expression):
+                raise CaseError(f"{case.path}:{number}: cannot evaluate {{{expression}}}")
+            try:
+                return str(int(eval(expression, {"__builtins__": {}}, names)))
+            except (NameError, SyntaxError, ZeroDivisionError) as error:
+                raise CaseError(f"{case.path}:{number}: cannot evaluate {{{expression}}}: {error}")
+        return re.sub(r"\{([^}]*)\}", evaluate, text)
+
+    def value_of(word, number):
+        if word in settings:
+            return settings[word]
+        if word in design:
+            return design[word]
+        try:
+            return int(word, 0)
+        except ValueError:
+            raise CaseError(f"{case.path}:{number}: cannot read value '{word}'")
+
+    def configure(number):
+        # Wait until the core and SDRAM register ports are open
+        emit(f"poll 0x{register_address(registers, 'DOMAIN_STATUS'):04x} 0x00000003 0x00000003 5000000",
+             (number, "DOMAIN_STATUS", "poll"))
+        for name, value in settings.items():
+            emit(f"w 0x{register_address(registers, name):04x} 0x{value & 0xFFFFFFFF:08x}", (number, name, "w"))
+        for name, value in design.items():
+            emit(f"w 0x{register_address(registers, name):04x} 0x{value & 0xFFFFFFFF:08x}", (number, name, "w"))
+        for index, value in enumerate(scale_of_d):
+            emit(f"w 0x{register_address(registers, f'SCALE_OF_D[{index}]'):04x} 0x{value:08x}",
+                 (number, "SCALE_OF_D", "w"))
+
+        # Load only the grid nodes that the frame reads
+        columns = min(30, (geometry["width"] - 1) // 64 + 1)
+        rows = min(17, (geometry["height"] - 1) // 64 + 1)
+        for side, name in (("left", "REMAP_LEFT"), ("right", "REMAP_RIGHT")):
+            grid = read_remap(os.path.join(scene_folder, f"remap_{side}.hex"))
+            for gy in range(rows + 1):
+                for gx in range(columns + 1):
+                    node = gy * 32 + gx
+                    emit(f"w 0x{register_address(registers, f'{name}[{node}]'):04x} 0x{grid[node]:08x}",
+                         (number, name, "w"))
+
+    expand(case.script)
+    return lines
+
+
+# Model
+
+def run_model(case, folder, settings, scale_of_d, scene_folder):
+    if not os.path.exists(MODEL):
+        raise CaseError("build/model/detector_model does not exist")
+    if not os.path.exists(WEIGHTS):
+        raise CaseError("data/classifier/weights_q12.hex does not exist")
+    model_folder = os.path.join(folder, "model")
+    os.makedirs(model_folder, exist_ok=True)
+    settings_path = os.path.join(model_folder, "settings.txt")
+    with open(settings_path, "w") as handle:
+        for name, value in settings.items():
+            handle.write(f"{name} {value}\n")
+        handle.write("scale_of_d " + " ".join(str(value) for value in scale_of_d) + "\n")
+        handle.write(f"remap_left {os.path.join(scene_folder, 'remap_left.hex')}\n")
+        handle.write(f"remap_right {os.path.join(scene_folder, 'remap_right.hex')}\n")
+        handle.write(f"weights {WEIGHTS}\n")
+    pairs_path = os.path.join(model_folder, "pairs.txt")
+    with open(pairs_path, "w") as handle:
+        for pair in case.pairs:
+            words = pair.split(":")
+            head = "empty" if words[0] == "empty" else \
+                f"{os.path.join(scene_folder, 'left.pgm')} {os.path.join(scene_folder, 'right.pgm')}"
+            handle.write(" ".join([head] + words[1:]) + "\n")
+    result = subprocess.run([MODEL, "--settings", settings_path, "--pairs", pairs_path, "--out", model_folder,
+                             "--quiet"], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CaseError(f"model failed: {(result.stdout + result.stderr).strip()[-400:]}")
+    return read_records(os.path.join(model_folder, "records.hex"))
+
+
+def read_records(path):
+    records = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if not re.fullmatch(r"[0-9a-fA-F]{16}", text):
+                raise CaseError(f"{path}:{number}: cannot read record '{text}'")
+            records.append(int(text, 16))
+    return records
+
+
+def record_mask(record, masks):
+    mask = (1 << 64) - 1
+    if record >> 62 == 2 and "sequence" in masks:
+        mask &= ~(0xFFF << 46)
+    return mask
+
+
+def describe(record):
+    if record >> 62 == 2:
+        return (f"end of frame lost {record >> 61 & 1} empty {record >> 60 & 1} aborted {record >> 59 & 1} "
+                f"overflow {record >> 58 & 1} sequence {record >> 46 & 0xFFF} detections {record >> 37 & 0x1FF} "
+                f"rois {record >> 29 & 0xFF} dropped {record >> 21 & 0xFF} windows {record & 0x1FFFFF}")
+    if record >> 62 == 0:
+        score = record & 0xFFFFFFFF
+        score -= (1 << 32) if score >> 31 else 0
+        return f"detection scale {record >> 57 & 31} x {record >> 45 & 0xFFF} y {record >> 33 & 0xFFF} score {score}"
+    return "undefined record type"
+
+
+# Verilator build
+
+def rtl_sources():
+    listed = RTL_LIST or os.path.join(ROOT, "rtl", "rtl.f")
+    if RTL_LIST and not os.path.exists(listed):
+        raise CaseError(f"{listed} does not exist")
+    if os.path.exists(listed):
+        return [os.path.join(ROOT, line.strip()) for line in open(listed)
+                if line.strip() and not line.startswith(("#", "//"))]
+    sources = []
+    for folder in sorted(glob.glob(os.path.join(ROOT, "rtl", "*"))):
+        if os.path.basename(folder) != "lib" and os.path.isdir(folder):
+            sources += sorted(glob.glob(os.path.join(folder, "**", "*.v"), recursive=True))
+    return sources
+
+
+def library_sources(library):
+    path = os.path.join(ROOT, LIBRARIES[library])
+    if not os.path.exists(path):
+        raise CaseError(f"{LIBRARIES[library]} does not exist")
+    sources = []
+    for line in open(path):
+        text = line.split("//", 1)[0].split("#", 1)[0].strip()
+        if text:
+            sources.append(os.path.join(ROOT, text))
+    simulation = os.path.join(ROOT, "rtl", "lib", "ecp5_sim.f")
+    if library == "ecp5" and LIBRARIES["ecp5"] == "rtl/lib/ecp5.f" and os.path.exists(simulation):
+        for line in open(simulation):
+            text = line.split("//", 1)[0].strip()
+            if text and os.path.join(ROOT, text) not in sources:
+                sources.append(os.path.join(ROOT, text))
+    return sources
+
+
+def build_testbench(library, probes, jobs):
+    sources = library_sources(library) + rtl_sources()
+    if not any("module detector_top" in open(path, errors="replace").read() for path in sources):
+        raise CaseError("no RTL source defines detector_top")
+    folder = os.path.join(BUILD, "bin", library + ("_probes" if probes else ""))
+    binary = os.path.join(folder, "tb_top")
+    models = sorted(glob.glob(os.path.join(TB, "models", "*.v"))) + [os.path.join(TB, "access_probe.v")]
+    command = ["verilator", "--binary", "--timing", "-O3", "--top-module", "tb_top", "-Mdir", folder,
+               "-o", "tb_top", "--build-jobs", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",
+               "--x-initial", "unique", "--output-split", "20000", "--output-split-cfuncs", "2000",
+               "-CFLAGS", "-O2",
+               f"+define+LIB_PLL_LOCK_TIME_NS={PLL_LOCK_NS}",
+               f'+define+TB_WEIGHT_FILE="{WEIGHT_WORDS}"',
+               "-I" + TB] + (["+define+TB_PROBES"] if probes else []) + models + \
+              [os.path.join(TB, "tb_top.v")] + sources
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + sources:
+        digest.update(open(path, "rb").read())
+    stamp = os.path.join(folder, "stamp")
+    if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
+        return binary
+    os.makedirs(folder, exist_ok=True)
+    log(f"build testbench with {LIBRARIES[library]}{' and probes' if probes else ''}")
+    started = time.time()
+    result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
+    with open(os.path.join(folder, "build.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.exists(binary):
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+        raise CaseError(f"Verilator build with {LIBRARIES[library]} failed: " + " | ".join(errors[:4]))
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest())
+    log(f"build with {LIBRARIES[library]} took {time.time() - started:.0f} s")
+    return binary
+
+
+# Checks after a run
+
+def read_log(path):
+    entries = []
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if len(words) == 5:
+                entries.append({"time": float(words[0]), "line": int(words[1]), "kind": words[2],
+                                "status": int(words[3]), "data": int(words[4], 16)})
+    return entries
+
+
+def read_timed(path):
+    entries = []
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if len(words) == 2:
+                entries.append((float(words[0]), int(words[1], 16)))
+    return entries
+
+
+def compare(value, operator, wanted):
+    return {"==": value == wanted, "!=": value != wanted, ">=": value >= wanted,
+            "<=": value <= wanted, ">": value > wanted, "<": value < wanted}[operator]
+
+
+def run_checks(case, run_folder, line_map, settings, design):
+    """Return a list of failures of the case's own checks"""
+    failures = []
+    responses = read_log(os.path.join(run_folder, "host.log"))
+    records = read_timed(os.path.join(run_folder, "records.hex.time"))
+    trace = read_timed(os.path.join(run_folder, "trace.txt"))
+    frame_ns = design["FSYNC_PERIOD"] * SDRAM_PERIOD_NS
+    pair_ns = settings["PAIR_LINES"] * settings["LINE_PERIOD"] * CORE_PERIOD_NS
+
+    for where, args in case.checks:
+        kind = args[0]
+        if kind == "register":
+            name, operator, wanted = args[1], args[2], int(args[3], 0)
+            reads = [entry for entry in responses if entry["kind"] == "r" and entry["status"] == 0 and
+                     line_map.get(entry["line"], (None, None))[1] == name]
+            if not reads:
+                failures.append(f"{where}: no successful read of {name}")
+            elif not compare(reads[-1]["data"], operator, wanted):
+                failures.append(f"{where}: {name} read {reads[-1]['data']}, wanted {operator} {wanted}")
+            else:
+                log(f"  check {name} = {reads[-1]['data']} ({operator} {wanted})")
+        elif kind == "status":
+            name, pattern = args[1], args[2]
+            statuses = "".join(str(entry["status"]) for entry in responses
+                               if entry["kind"] == "r" and line_map.get(entry["line"], (None, None))[1] == name)
+            if not re.fullmatch(pattern, statuses):
+                failures.append(f"{where}: statuses of {name} are '{statuses}', wanted {pattern}")
+            else:
+                log(f"  check statuses of {name}: {statuses}")
+        elif kind == "trace":
+            entry_type, operator, wanted = int(args[1]), args[2], int(args[3])
+            fields = dict(word.split("=") for word in args[4:])
+            count = 0
+            for _, entry in trace:
+                if entry >> 60 != entry_type:
+                    continue
+                payload = entry & 0xFFFFFFFF
+                if "reason" in fields and (payload & 15) != int(fields["reason"]):
+                    continue
+                count += 1
+            if not compare(count, operator, wanted):
+                failures.append(f"{where}: {count} trace entries '{TRACE_NAMES.get(entry_type)}' "
+                                f"{fields or ''}, wanted {operator} {wanted}")
+            else:
+                log(f"  check {count} trace entries '{TRACE_NAMES.get(entry_type)}' {fields or ''}")
+        elif kind == "eof":
+            index, field, operator, wanted = int(args[1]), args[2], args[3], int(args[4])
+            ends = [record for _, record in records if record >> 62 == 2]
+            if index >= len(ends):
+                failures.append(f"{where}: no end-of-frame record {index}")
+            else:
+                value = eof_field(ends[index], field)
+                if not compare(value, operator, wanted):
+                    failures.append(f"{where}: end-of-frame record {index} has {field} {value}, wanted {operator} {wanted}")
+                else:
+                    log(f"  check end-of-frame record {index}: {field} {value}")
+        elif kind == "first_access":
+            # Fewest domain clocks between the end of a reset and the next access, from the probes
+            domain, operator, wanted = args[1], args[2], int(args[3])
+            counts = [int(match.group(1)) for match in re.finditer(
+                rf"tb: {domain} access (\d+) clocks after its reset ended",
+                open(os.path.join(run_folder, "sim.log"), errors="replace").read())]
+            if not counts:
+                failures.append(f"{where}: no {domain} access after a reset was probed")
+            elif not compare(min(counts), operator, wanted):
+                failures.append(f"{where}: the earliest {domain} access came {min(counts)} clocks after its "
+                                f"reset ended, wanted {operator} {wanted}")
+            else:
+                log(f"  check earliest {domain} access {min(counts)} clocks after its reset ended")
+        elif kind == "records":
+            operator, wanted = args[1], int(args[2])
+            if not compare(len(records), operator, wanted):
+                failures.append(f"{where}: {len(records)} records, wanted {operator} {wanted}")
+        elif kind == "stereo_lost":
+            # Lost end-of-frame records every two frame periods while the clock is away
+            stop_at, returned = clock_stop(run_folder, args[1])
+            stop_for = returned - stop_at
+            lost = [time_ns for time_ns, record in records if record >> 62 == 2 and record >> 61 & 1]
+            during = [time_ns for time_ns in lost if stop_at + 2 * frame_ns < time_ns < stop_at + stop_for]
+            expected = int((stop_for - 2 * frame_ns) / (2 * frame_ns)) - 1
+            gaps = [later - earlier for earlier, later in zip(during, during[1:])]
+            if len(during) < max(1, expected):
+                failures.append(f"{where}: {len(during)} lost end-of-frame records while the clock was away, "
+                                f"wanted at least {max(1, expected)}")
+            elif any(abs(gap - 2 * frame_ns) > 0.1 * frame_ns for gap in gaps):
+                failures.append(f"{where}: lost records {', '.join(f'{gap / 1e6:.3f}' for gap in gaps)} ms apart, "
+                                f"wanted {2 * frame_ns / 1e6:.3f}")
+            else:
+                log(f"  check {len(during)} lost end-of-frame records while the clock was away")
+        elif kind == "recovery":
+            frames = float(args[2])
+            returned = clock_stop(run_folder, args[1])[1]
+            good = [time_ns for time_ns, record in records
+                    if time_ns > returned and record >> 62 == 2 and not record >> 59 & 7 and not record >> 61 & 1]
+            if not good:
+                failures.append(f"{where}: no unflagged pair after the clock returned")
+            else:
+                reached = good[0] - pair_ns - returned
+                limit = frames * frame_ns
+                if reached > limit:
+                    failures.append(f"{where}: first pair reached the core {reached / 1e6:.3f} ms after the "
+                                    f"clock returned, limit {limit / 1e6:.3f} ms")
+                else:
+                    log(f"  check first pair reached the core {reached / 1e6:.3f} ms after the clock returned "
+                        f"(limit {limit / 1e6:.3f} ms)")
+        else:
+            failures.append(f"{where}: unknown check '{kind}'")
+    return failures
+
+
+EOF_FIELDS = {"lost": (61, 1), "empty": (60, 1), "aborted": (59, 1), "overflow": (58, 1), "sequence": (46, 0xFFF),
+              "detections": (37, 0x1FF), "rois": (29, 0xFF), "dropped": (21, 0xFF), "windows": (0, 0x1FFFFF)}
+
+
+def eof_field(record, field):
+    shift, mask = EOF_FIELDS[field]
+    return record >> shift & mask
+
+
+def clock_stop(run_folder, side):
+    """Return the stop and return times of a sensor clock from the simulation log"""
+    pattern = re.compile(rf"sen_{side}: clock stopped at ([0-9.]+) ns until ([0-9.]+) ns")
+    for line in open(os.path.join(run_folder, "sim.log"), errors="replace"):
+        match = pattern.search(line)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    raise CaseError(f"the {side} sensor clock never stopped")
+
+
+def resync_time(case, run_folder, frame_ns):
+    if case.resync_ms.startswith("return_"):
+        return clock_stop(run_folder, case.resync_ms[-1])[1]
+    if case.resync_ms.startswith("frames:"):
+        return float(case.resync_ms[7:]) * frame_ns
+    return float(case.resync_ms) * 1e6
+
+
+def group_pairs(records):
+    """Split records into pairs, each ending with its end-of-frame record"""
+    pairs, current = [], []
+    for item in records:
+        current.append(item)
+        record = item[1] if isinstance(item, tuple) else item
+        if record >> 62 == 2:
+            pairs.append(current)
+            current = []
+    return pairs, current
+
+
+def compare_resync(received, expected, resync_ns, pair_ns):
+    """Compare the pairs that started after a resynchronization with the model's pairs"""
+    sequence_mask = ~(0xFFF << 46) & ((1 << 64) - 1)
+    model_pairs, _ = group_pairs(expected)
+    got_pairs, _ = group_pairs(received)
+    after = [pair for pair in got_pairs if pair[-1][0] - pair_ns >= resync_ns]
+    while after and len(after[0]) == 1 and (after[0][0][1] >> 60 & 1 or after[0][0][1] >> 61 & 1):
+        after.pop(0)
+    if len(after) < 2:
+        return f"{len(after)} pairs after the resynchronization at {resync_ns / 1e6:.3f} ms, at least 2 needed"
+    masked = [[record & sequence_mask for record in pair] for pair in model_pairs]
+    steady = len(masked) >= 2 and masked[-1] == masked[-2]
+    first_problem = None
+    for start in range(len(masked)):
+        problem = None
+        for index, pair in enumerate(after):
+            model_index = start + index
+            if model_index >= len(masked):
+                if not steady:
+                    break
+                model_index = len(masked) - 1
+            got = [record & sequence_mask for _, record in pair]
+            if got != masked[model_index]:
+                position = next((k for k, (a, b) in enumerate(zip(got, masked[model_index])) if a != b),
+                                min(len(got), len(masked[model_index])))
+                wanted = model_pairs[model_index][position] if position < len(model_pairs[model_index]) else None
+                problem = (f"pair {index} after the resynchronization (model pair {model_index}), record "
+                           f"{position}: received {pair[position][1] if position < len(pair) else 0:016x} "
+                           f"({describe(pair[position][1]) if position < len(pair) else 'none'}), expected "
+                           f"{wanted if wanted is not None else 0:016x} ({describe(wanted) if wanted is not None else 'none'})")
+                break
+        if problem is None:
+            log(f"  {len(after)} pairs after {resync_ns / 1e6:.3f} ms match the model from its pair {start}")
+            return None
+        first_problem = first_problem or problem
+    return first_problem
+
+
+def compare_probes(run_folder, model_folder, expected_pairs):
+    """Compare the probed disparity and window dumps with the model dumps"""
+    failures = []
+    dumps = sorted(glob.glob(os.path.join(run_folder, "disparity_s*.txt")),
+                   key=lambda path: int(re.search(r"_s(\d+)", path).group(1)))
+    if not dumps:
+        return ["probes wrote no disparity dump"]
+    for path in dumps[:expected_pairs]:
+        sequence = int(re.search(r"_s(\d+)", path).group(1))
+        pair = dumps.index(path)
+        wanted_path = os.path.join(model_folder, f"disparity_{pair}.txt")
+        if not os.path.exists(wanted_path):
+            continue
+        got = [line.split() for line in open(path)]
+        wanted = [line.split() for line in open(wanted_path)]
+        if len(got) != len(wanted):
+            failures.append(f"disparity of sequence {sequence}: {len(got)} rows, model {len(wanted)}")
+            continue
+        for y, (row, wanted_row) in enumerate(zip(got, wanted)):
+            if row != wanted_row:
+                x = next((x for x, (a, b) in enumerate(zip(row, wanted_row)) if a != b), min(len(row), len(wanted_row)))
+                failures.append(f"disparity of sequence {sequence} first differs at ({x}, {y}): "
+                                f"{row[x] if x < len(row) else 'none'}, model {wanted_row[x] if x < len(wanted_row) else 'none'}")
+                break
+        windows_path = os.path.join(run_folder, f"windows_s{sequence}.txt")
+        wanted_path = os.path.join(model_folder, f"windows_{pair}.txt")
+        if os.path.exists(windows_path) and os.path.exists(wanted_path):
+            def key(line):
+                values = [int(word) for word in line.split()]
+                return (values[0], values[2], values[1], values[3])
+            got = sorted((line.strip() for line in open(windows_path) if line.strip()), key=key)
+            wanted = sorted((line.strip() for line in open(wanted_path) if line.strip()), key=key)
+            if got != wanted:
+                first = next((index for index, (a, b) in enumerate(zip(got, wanted)) if a != b), min(len(got), len(wanted)))
+                failures.append(f"windows of sequence {sequence}: {len(got)} against {len(wanted)} in the model, "
+                                f"first difference at {first}: "
+                                f"{got[first] if first < len(got) else 'none'} / {wanted[first] if first < len(wanted) else 'none'}")
+    return failures
+
+
+# One case
+
+def prepare_case(case, registers):
+    folder = os.path.join(BUILD, case.name)
+    os.makedirs(folder, exist_ok=True)
+    scene_folder = prepare_scene(case)
+    settings, design, scale_of_d, geometry = case_settings(case)
+    expected = run_model(case, folder, settings, scale_of_d, scene_folder) if case.expect != "none" else []
+    variables = {"records": len(expected), "pairs": len(case.pairs),
+                 "frame_ns": design["FSYNC_PERIOD"] * SDRAM_PERIOD_NS,
+                 "line_ns": geometry["line_total"] / SENSOR_PIXEL_HZ * 1e9,
+                 "pair_ns": settings["PAIR_LINES"] * settings["LINE_PERIOD"] * CORE_PERIOD_NS}
+    script = expand_script(case, registers, settings, design, scale_of_d, scene_folder, geometry, variables)
+    script_path = os.path.join(folder, "script.txt")
+    line_map = {}
+    with open(script_path, "w") as handle:
+        for number, (text, origin) in enumerate(script, 1):
+            handle.write(text + "\n")
+            line_map[number] = (origin[0], origin[1])
+    expect_path = os.path.join(folder, "expected.hex")
+    mask_path = os.path.join(folder, "expected_mask.hex")
+    with open(expect_path, "w") as handle:
+        handle.writelines(f"{record:016x}\n" for record in expected)
+    with open(mask_path, "w") as handle:
+        handle.writelines(f"{record_mask(record, case.masks):016x}\n" for record in expected)
+    inject_path = None
+    if case.inject:
+        # Place 128 scale-0 ROIs side by side, lane by lane, on one row
+        if case.inject[0] != "row" or len(case.inject) != 2:
+            raise CaseError(f"{case.path}: inject_rois row Y0")
+        inject_path = os.path.join(folder, "inject_rois.txt")
+        with open(inject_path, "w") as handle:
+            for index in range(128):
+                handle.write(f"{index % 4} {index // 4} {14 * index} {int(case.inject[1])} 0\n")
+    return {"folder": folder, "scene": scene_folder, "inject": inject_path, "settings": settings, "design": design,
+            "geometry": geometry, "expected": expected, "script": script_path, "line_map": line_map,
+            "expect_path": expect_path, "mask_path": mask_path}
+
+
+def simulate(case, prepared, library, binary):
+    folder = os.path.join(prepared["folder"], library)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    geometry, design, settings = prepared["geometry"], prepared["design"], prepared["settings"]
+    frame_ns = design["FSYNC_PERIOD"] * SDRAM_PERIOD_NS
+    run_ns = case.run_ms * 1e6 if case.run_ms else (case.run_frames or 0) * frame_ns
+    timeout_ms = case.timeout_ms or (max(2 * frame_ns * (len(case.pairs) + 4), run_ns) + 2e6) / 1e6
+    arguments = [f"+case={case.name}", f"+out_dir={folder}", f"+timeout_ns={timeout_ms * 1e6:.0f}",
+                 f"+verilator+rand+reset+{INITIAL_STATE}", "+verilator+seed+7",
+                 f"+width={geometry['width']}", f"+height={geometry['height']}",
+                 f"+line_total={geometry['line_total']}", f"+frame_lines={geometry['frame_lines']}",
+                 f"+sen_l_pgm={os.path.join(prepared['scene'], 'left.pgm')}",
+                 f"+sen_r_pgm={os.path.join(prepared['scene'], 'right.pgm')}",
+                 "+sen_r_phase=1.7",
+                 f"+host_script={prepared['script']}", f"+host_records={os.path.join(folder, 'records.hex')}",
+                 f"+host_trace={os.path.join(folder, 'trace.txt')}", f"+host_log={os.path.join(folder, 'host.log')}"]
+    if case.expect == "model":
+        arguments += [f"+expect={prepared['expect_path']}", f"+expect_mask={prepared['mask_path']}"]
+    if prepared["inject"]:
+        arguments.append(f"+inject_rois={prepared['inject']}")
+    if case.min_records:
+        arguments.append(f"+min_records={case.min_records}")
+    if case.run_ms:
+        arguments.append(f"+run_ns={case.run_ms * 1e6:.0f}")
+    if case.run_frames:
+        arguments.append(f"+run_ns={case.run_frames * frame_ns:.0f}")
+    arguments += case.plusargs + EXTRA_PLUSARGS
+    with open(os.path.join(folder, "command.txt"), "w") as handle:
+        handle.write(" ".join(shlex.quote(word) for word in [binary] + arguments) + "\n")
+    started = time.time()
+    with open(os.path.join(folder, "sim.log"), "w") as output:
+        result = subprocess.run([binary] + arguments, stdout=output, stderr=subprocess.STDOUT, cwd=folder,
+                                timeout=max(WALL_LIMIT, 30 * timeout_ms))
+    elapsed = time.time() - started
+    text = open(os.path.join(folder, "sim.log"), errors="replace").read()
+    failures = []
+    if result.returncode != 0:
+        failures.append(f"simulation exited with status {result.returncode}")
+    if f"PASS {case.name}" not in text:
+        reasons = [line for line in text.splitlines()
+                   if line.startswith(("tb: MISMATCH", "tb:   ", "tb: time-out", "tb: host", "tb: SDRAM"))
+                   or "probe mismatches" in line
+                   or "ERROR" in line or "FATAL" in line or "%Error" in line]
+        failures.append("testbench: " + (" | ".join(reasons[:6]) if reasons else "no PASS line"))
+    return folder, elapsed, failures
+
+
+def run_case(case, registers, libraries, binaries, probes, ci):
+    """Run one case with every library and return (passed, lines)"""
+    lines = []
+    if ci:
+        libraries = [name for name in libraries if name in case.ci_libraries]
+    try:
+        prepared = prepare_case(case, registers)
+    except CaseError as error:
+        return False, [f"FAIL {case.name}: {error}"]
+    records_by_library = {}
+    passed = True
+    for library in libraries:
+        if isinstance(binaries.get(library), CaseError):
+            lines.append(f"FAIL {case.name} [{library}]: {binaries[library]}")
+            passed = False
+            continue
+        try:
+            folder, elapsed, failures = simulate(case, prepared, library, binaries[library])
+            received = read_records(os.path.join(folder, "records.hex")) if \
+                os.path.exists(os.path.join(folder, "records.hex")) else []
+            records_by_library[library] = received
+            if case.expect == "resync":
+                problem = compare_resync(read_timed(os.path.join(folder, "records.hex.time")), prepared["expected"],
+                                         resync_time(case, folder, prepared["design"]["FSYNC_PERIOD"] * SDRAM_PERIOD_NS),
+                                         prepared["settings"]["PAIR_LINES"] *
+                                         prepared["settings"]["LINE_PERIOD"] * CORE_PERIOD_NS)
+                if problem:
+                    failures.append(problem)
+            failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"])
+            if probes and case.expect == "model":
+                failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), len(case.pairs))
+        except subprocess.TimeoutExpired as error:
+            failures, elapsed = [f"simulation stopped after {error.timeout:.0f} s of wall-clock time"], error.timeout
+        except (CaseError, OSError) as error:
+            failures, elapsed = [str(error)], 0.0
+        if failures:
+            passed = False
+            lines.append(f"FAIL {case.name} [{library}] ({elapsed:.0f} s): " + "; ".join(failures))
+        else:
+            lines.append(f"PASS {case.name} [{library}] ({elapsed:.0f} s, {len(records_by_library[library])} records)")
+    if len(records_by_library) == 2 and len(set(tuple(value) for value in records_by_library.values())) != 1:
+        passed = False
+        lines.append(f"FAIL {case.name}: the two library file lists give different records")
+    return passed, lines
+
+
+# Model self-tests
+
+SELFTESTS = {
+    "sensor": ("sensor_selftest", ["lvds_sensor.v"], [
+        ("plain frames", [], True),
+        ("offset, drift and skew", ["+sen_ppm=-150", "+sen_drift=30", "+sen_ppm_limit=200",
+                                    "+expect_ppm_end=-33.0", "+sen_skew1=1500", "+sen_skew2=4000",
+                                    "+sen_skew3=6000", "+expect_skew1=1.5", "+expect_skew2=4.0",
+                                    "+expect_skew3=6.0"], True),
+        ("image with clipping", ["+sen_pgm={pgm}", "+expect_hex={hex}"], True),
+        ("bit error where announced", ["+sen_pgm={pgm}", "+expect_hex={hex}", "+sen_biterr0=1,7,10,2,11",
+                                       "+expect_biterr=1,7,10,2,11"], True),
+        ("clock stop and restart", ["+frames=3", "+sen_stop_at=2500000", "+sen_stop_for=300000",
+                                    "+expect_frames=3", "+expect_ignored=2"], True),
+        ("bad input: unannounced bit error", ["+sen_pgm={pgm}", "+expect_hex={hex}",
+                                              "+sen_biterr0=1,7,10,2,11"], False),
+        ("bad input: wrong frequency", ["+sen_ppm=40", "+expect_ppm=0"], False),
+        ("bad input: wrong skew", ["+sen_skew2=2000", "+expect_skew2=1.0"], False),
+    ]),
+    "sdram": ("sdram_selftest", ["sdram_model.v"], [
+        ("legal traffic", [], True),
+    ] + [(f"bad input: {name}", [f"+scenario={name}"] + extra, True) for name, extra in [
+        ("tRCD", []), ("tRP", []), ("tRAS", []), ("tRC", ["+period=3"]), ("tWR", []), ("tRRD", []),
+        ("tRFC", []), ("tMRD", []), ("refresh", []), ("CL", []), ("state", []),
+        ("active", ["+expect=state"]), ("init", []), ("unwritten", ["+sdram_unwritten_fatal"]),
+        ("setup", []), ("hold", []), ("contention", [])]] + [
+        ("bad input: violation the test does not announce", ["+scenario=tRCD", "+expect=tRP"], False),
+    ]),
+    "host": ("host_selftest", ["host_fifo.v"], [
+        ("loopback", ["+host_script={scripts}/host_loopback.txt"], True),
+        ("stalls, gaps and clock offset", ["+host_script={scripts}/host_loopback.txt", "+host_stall=100",
+                                           "+host_stall_max=40", "+host_gap=100", "+host_ppm=-300",
+                                           "+host_tco=1.0"], True),
+        ("bad input: corrupted read data", ["+host_script={scripts}/host_loopback.txt", "+fault=corrupt"], False),
+        ("bad input: RD# without OE#", ["+host_script={scripts}/host_loopback.txt", "+fault=oe"], False),
+        ("bad input: unknown packet", ["+host_script={scripts}/host_loopback.txt", "+fault=header"], False),
+        ("bad input: bus contention", ["+host_script={scripts}/host_loopback.txt", "+fault=contention"], False),
+        ("bad input: wrong expectation", ["+host_script={scripts}/host_wrong_expect.txt"], False),
+    ]),
+}
+
+
+def run_selftests():
+    folder = os.path.join(BUILD, "selftest")
+    os.makedirs(folder, exist_ok=True)
+
+    # Make a small image with out-of-range pixels and its clipped values
+    width, height = 64, 12
+    image = [[(x * 67 + y * 1009) % 4096 for x in range(width)] for y in range(height)]
+    image[0][0], image[1][5], image[2][9] = 0, 4095, 4095
+    pgm = os.path.join(folder, "pattern.pgm")
+    write_pgm(pgm, image)
+    hex_path = os.path.join(folder, "pattern.hex")
+    with open(hex_path, "w") as handle:
+        for row in image:
+            for value in row:
+                handle.write(f"{min(4094, max(1, value)):03x}\n")
+    image_args = {"pgm": pgm, "hex": hex_path, "scripts": os.path.join(TB, "selftest", "scripts")}
+
+    passed = failed = 0
+    for model, (top, sources, runs) in SELFTESTS.items():
+        binary = os.path.join(folder, f"obj_{model}", top)
+        command = ["verilator", "--binary", "--timing", "--top-module", top, "-Mdir",
+                   os.path.join(folder, f"obj_{model}"), "-o", top, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-ZERODLY"] + [os.path.join(TB, "models", name) for name in sources] + \
+                  [os.path.join(TB, "selftest", top + ".v")]
+        log(f"build {top}")
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(binary):
+            log(f"FAIL {top}: build failed")
+            log((result.stdout + result.stderr)[-2000:])
+            failed += len(runs)
+            continue
+        for title, arguments, should_pass in runs:
+            geometry = ["+width=64", "+height=12", "+line_total=96", "+fsync_period=24000"] \
+                if model == "sensor" and "{pgm}" in " ".join(arguments) else []
+            arguments = [argument.format(**image_args) for argument in arguments]
+            result = subprocess.run([binary] + geometry + arguments, capture_output=True, text=True, cwd=folder)
+            output = result.stdout + result.stderr
+            saw_pass = re.search(r"^PASS ", output, re.M) is not None and result.returncode == 0
+            if saw_pass == should_pass:
+                passed += 1
+                log(f"PASS {model}: {title}")
+            else:
+                failed += 1
+                log(f"FAIL {model}: {title}")
+                log("\n".join(line for line in output.splitlines() if "FAIL" in line or "ERROR" in line)[:2000])
+    return passed, failed
+
+
+# Main
+
+def main():
+    global RTL_LIST, EXTRA_PLUSARGS, INITIAL_STATE
+    parser = argparse.ArgumentParser(description="Run the top-level testbench cases")
+    parser.add_argument("cases", nargs="*", help="case names or files (default: every case)")
+    parser.add_argument("--ci", action="store_true", help="run only the cases marked ci")
+    parser.add_argument("--full", action="store_true", help="also run the full-size cases")
+    parser.add_argument("--lib", choices=["asic", "ecp5", "both"], default="both")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations side by side (default 3)")
+    parser.add_argument("--no-probes", action="store_true", help="build without the stream probes")
+    parser.add_argument("--selftest", action="store_true", help="run the model self-tests only")
+    parser.add_argument("--list", action="store_true", help="list the cases and the findings they cover")
+    parser.add_argument("--regmap", default=os.path.join(ROOT, "rtl", "host", "regmap.csv"),
+                        help="register map of the host port")
+    parser.add_argument("--rtl", help="file list of the design sources instead of rtl/rtl.f")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra simulation plusarg")
+    parser.add_argument("--initial", choices=["random", "zero", "ones"], default="random",
+                        help="initial value of registers without a reset (default random)")
+    parser.add_argument("--library-list", action="append", default=[], metavar="LIB=PATH",
+                        help="build with another file list for a library")
+    options = parser.parse_args()
+
+    if options.selftest:
+        passed, failed = run_selftests()
+        log(f"{passed} passed, {failed} failed")
+        return 1 if failed else 0
+
+    paths = sorted(glob.glob(os.path.join(CASES, "*.case")))
+    if options.cases:
+        paths = [path for path in paths if os.path.splitext(os.path.basename(path))[0] in options.cases] + \
+                [path for path in options.cases if path.endswith(".case") and os.path.exists(path)]
+    cases, failed_lines = [], []
+    for path in paths:
+        try:
+            case = Case(path)
+        except (CaseError, ValueError, IndexError, KeyError) as error:
+            failed_lines.append(f"FAIL {os.path.basename(path)}: {error}")
+            continue
+        if (options.ci and not case.ci) or (case.full and not options.full and not options.cases):
+            continue
+        cases.append(case)
+    if options.list:
+        for case in cases:
+            log(f"{case.name:22s} {'+'.join(case.ci_libraries) if case.ci else '-':9s} {'; '.join(case.review)}")
+        return 0
+    if not cases and not failed_lines:
+        log("no cases selected")
+        log("0 passed, 1 failed")
+        return 1
+
+    RTL_LIST, EXTRA_PLUSARGS = options.rtl, options.plusarg
+    INITIAL_STATE = {"zero": 0, "ones": 1, "random": 2}[options.initial]
+    try:
+        registers = load_regmap(options.regmap)
+    except (CaseError, OSError, ValueError) as error:
+        log(f"FAIL register map: {error}")
+        log(f"0 passed, {len(cases)} failed")
+        return 1
+
+    for item in options.library_list:
+        name, _, path = item.partition("=")
+        if name not in LIBRARIES or not path:
+            log(f"FAIL --library-list {item}: give asic=PATH or ecp5=PATH")
+            return 1
+        LIBRARIES[name] = os.path.relpath(os.path.abspath(path), ROOT)
+        log(f"library {name} from {LIBRARIES[name]}")
+    libraries = ["asic", "ecp5"] if options.lib == "both" else [options.lib]
+    if options.ci:
+        libraries = [name for name in libraries if any(name in case.ci_libraries for case in cases)]
+    probes = not options.no_probes
+    binaries = {}
+    for library in libraries:
+        try:
+            binaries[library] = build_testbench(library, probes, max(1, min(4, options.jobs)))
+        except CaseError as error:
+            log(f"FAIL build [{library}]: {error}")
+            binaries[library] = error
+    if not probes:
+        log("probes off: intermediate streams are not compared")
+
+    passed = failed = 0
+    for line in failed_lines:
+        log(line)
+        failed += 1
+    log(f"running {len(cases)} cases with {', '.join(LIBRARIES[name] for name in libraries)}")
+    started = time.time()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        futures = {pool.submit(run_case, case, registers, libraries, binaries, probes, options.ci): case
+                   for case in cases}
+        for future in concurrent.futures.as_completed(futures):
+            case_passed, lines = future.result()
+            for line in lines:
+                log(line)
+            if case_passed:
+                passed += 1
+            else:
+                failed += 1
+    log(f"cases took {time.time() - started:.0f} s")
+    log(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
