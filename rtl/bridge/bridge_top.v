@@ -119,7 +119,13 @@ module bridge_top #(
     wire [15:0] push_left_data, push_right_data;
     wire        push_left, push_right;
     wire        left_ready, right_ready;
-    wire [11:0] unused_left_level, unused_right_level;
+    wire [11:0] left_level, right_level;
+
+    // Keep one entry of headroom in each replay FIFO
+    // The bridge registers its push a clock after it sees the port ready, so
+    // a push decided with one entry left would land on a full FIFO and be lost.
+    wire        left_room  = left_ready && left_level < 12'd2047;
+    wire        right_room = right_ready && right_level < 12'd2047;
 
     // Bridge trace events
     wire        bridge_trace_valid;
@@ -146,8 +152,8 @@ module bridge_top #(
         .view1_ack(view1_ack), .view1_pull(view1_pull), .view1_word(view1_word),
         .replay_req(replay_req), .replay_block(replay_block), .replay_len(replay_len),
         .replay_ack(replay_ack), .replay_valid(replay_valid), .rd_word(rd_word),
-        .replay_left_data(push_left_data), .replay_left_push(push_left), .replay_left_ready(left_ready),
-        .replay_right_data(push_right_data), .replay_right_push(push_right), .replay_right_ready(right_ready),
+        .replay_left_data(push_left_data), .replay_left_push(push_left), .replay_left_ready(left_room),
+        .replay_right_data(push_right_data), .replay_right_push(push_right), .replay_right_ready(right_room),
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .core_pair_done(core_pair_done), .core_buffer_release(core_buffer_release),
         .core_link_up(core_link_up),
@@ -162,13 +168,13 @@ module bridge_top #(
 
     async_fifo #(.WIDTH(16), .ADDR_WIDTH(11)) replay_left (
         .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_en(push_left), .wr_data(push_left_data),
-        .wr_ready(left_ready), .wr_level(unused_left_level),
+        .wr_ready(left_ready), .wr_level(left_level),
         .rd_clk(clk_core), .rd_rst_n(rst_core_n), .rd_en(replay_left_pop), .rd_data(replay_left_data),
         .rd_valid(replay_left_valid), .rd_level(replay_left_level));
 
     async_fifo #(.WIDTH(16), .ADDR_WIDTH(11)) replay_right (
         .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_en(push_right), .wr_data(push_right_data),
-        .wr_ready(right_ready), .wr_level(unused_right_level),
+        .wr_ready(right_ready), .wr_level(right_level),
         .rd_clk(clk_core), .rd_rst_n(rst_core_n), .rd_en(replay_right_pop), .rd_data(replay_right_data),
         .rd_valid(replay_right_valid), .rd_level(replay_right_level));
 

@@ -36,14 +36,39 @@ module async_fifo #(
         end
     endfunction
 
-    wire wr_open;
+    wire wr_link_open;
     wire wr_clear;
-    wire rd_open;
+    wire rd_link_open;
     wire rd_clear;
 
     domain_link link (
-        .a_clk(wr_clk), .a_rst_n(wr_rst_n), .a_open(wr_open), .a_clear(wr_clear),
-        .b_clk(rd_clk), .b_rst_n(rd_rst_n), .b_open(rd_open), .b_clear(rd_clear));
+        .a_clk(wr_clk), .a_rst_n(wr_rst_n), .a_open(wr_link_open), .a_clear(wr_clear),
+        .b_clk(rd_clk), .b_rst_n(rd_rst_n), .b_open(rd_link_open), .b_clear(rd_clear));
+
+    // Open each port three of its own clocks after the link
+    // A domain whose clock comes from a PLL has no clock edges during its
+    // reset, so its pointer is cleared only when the link comes up, and the
+    // far side's synchronizer needs two clocks to pass the cleared value on.
+    reg [1:0] wr_settle;
+    reg [1:0] rd_settle;
+    wire      wr_open = wr_link_open && wr_settle == 2'd3;
+    wire      rd_open = rd_link_open && rd_settle == 2'd3;
+
+    always @(posedge wr_clk or negedge wr_rst_n)
+        if (!wr_rst_n)
+            wr_settle <= 2'd0;
+        else if (!wr_link_open)
+            wr_settle <= 2'd0;
+        else if (wr_settle != 2'd3)
+            wr_settle <= wr_settle + 2'd1;
+
+    always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+            rd_settle <= 2'd0;
+        else if (!rd_link_open)
+            rd_settle <= 2'd0;
+        else if (rd_settle != 2'd3)
+            rd_settle <= rd_settle + 2'd1;
 
     wire                rd_fetch;
     reg  [ADDR_WIDTH:0] rd_ptr;

@@ -9,6 +9,13 @@ module lib_reset_sync (
     (* keep = 1, async_reg = 1 *) reg stage1;
     (* keep = 1, async_reg = 1 *) reg stage2;
 
+    // Start in reset, as the global set and reset leaves every flop after
+    // configuration
+    initial begin
+        stage1 = 1'b0;
+        stage2 = 1'b0;
+    end
+
     // Assert at once, release after two clock edges
     always @(posedge clk or negedge rst_n_in)
         if (!rst_n_in) begin
