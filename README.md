@@ -60,9 +60,12 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit `3e0e0e5` for the RTL and place and route, and
-from the run records named with each figure. "Met" means the figure was
-measured and meets its target; everything else is in the known-issues list.
+The place-and-route figures come from the netlist of commit `3e0e0e5`. The
+RTL has changed since in the sensor capture reset, the FIFO port opening, the
+replay FIFO headroom and the reset synchronizers, and has not been placed and
+routed again. The other figures come from the run records named with each.
+"Met" means the figure was measured and meets its target, and everything else
+is in the known-issues list.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
@@ -75,31 +78,38 @@ measured and meets its target; everything else is in the known-issues list.
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.3%, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
 | Murphi models pass within five minutes | met | 125 s and 11 s, `make model` |
+| Unit testbenches | pass | 10 suites, each against its own reference, with planted faults caught, `make unit` |
+| Top-level testbench against the bit-exact model | not met | 0 of 6 CI cases pass, `tests/known_misses.txt` |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` |
 | Unit timing alone a third above 50 MHz (66.7 MHz) | met for the core units | classifier 88.4, matcher 132.4, ground plane 74.0, pyramid 72.8, rectify 95.3, merge 105.2 MHz (worst seed) |
 
 ## Known issues
 
 Every missed target, failing test, unchecked sign-off item and unbuilt part
-is listed here with its reason.
+is listed here with its reason. The failing testbench cases are also in
+`tests/known_misses.txt`, which CI reads.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 73.0, 74.1 and 68.6 MHz against 125 MHz (seeds 1 to 3), and seed 3 misses the left capture clock by 2% | the sensor FIFO's unregistered first-word-fall-through read side feeds the bridge's pull logic in one path of 13.5 ns; the capture miss was a reset path into the DDR input registers, removed after the run but not yet placed and routed; both in `runs/pnr-02-full-design`; seed 4 did not finish routing in 100 minutes |
-| 2 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1; `make pnr` stops on a missed clock, and `ecppack` has only run during flow bring-up |
-| 3 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
-| 4 | `make crossings` fails on one clock pair (SDRAM to left sensor, two nets into a flop enable in the receiver's frame logic) | most likely the quasi-static `FRAME_WIDTH` and `FRAME_HEIGHT`, which synthesis renamed so the check cannot recognise them |
-| 5 | unit figures above the requirements' estimates: classifier 10,249 LUT4 and 33 EBRs (8,000 and 16), pyramid 10,759 LUT4 plus 1,639 carry cells and 46 EBRs (12,000 and 32, plan 38), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8), ground plane 4,802 LUTs after packing (4,000) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 6 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
-| 7 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection`; the first matching rule (window against the full figure box) cannot be met and a second rule is reported beside it |
-| 8 | `PAIRS_TAKEN` and the trace pointer registers read 0, `CAPTURE_ENABLE` has no effect, `PROP_DROP_OVER_CAP` reads 0 | the bridge does not bring these values out; the cap of 128 cannot be reached at 1,920 pixels (design review W1) |
-| 9 | host, SDRAM and sensor I/O budgets rest on assumed figures; the feedback of the sensor PLL's capture clock tree is unverified | no board or datasheet figures are available here |
-| 10 | the bridge Murphi model runs at 2 lines per frame and a 1-line skew limit, without receiver error entries and with one domain reset at a time | the larger model ran past five minutes |
-| 11 | line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the top level and full-length Verilator runs are not done | not yet built |
-| 12 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
-| 13 | a USB reset flushes the record and trace read-back FIFOs, a core reset flushes pending records and core trace events, an SDRAM reset empties the trace ring, and these losses are not counted | found while writing the interface guide |
-| 14 | a partly received host command waits without a time-out, and a USB reset releases a sensor held in reset through its `reset_n` | found while writing the interface guide |
-| 15 | settings, remap-grid and weight writes act at once and are not shadowed; a remap-grid write during a pair can collide with a read | the interface guide states that the host writes them only between pairs |
-| 16 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 17 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
-| 18 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
-| 19 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
+| 1 | no top-level testbench case gives the model's records: the disparity map differs from the model from the first valid pixel (mostly 0 against 8), as if both views reached the matcher identical, and cases after a core reset or a lost clock carry no ROIs | the cause of the disparity fault is not found yet; the testbench found and the design now fixes three other faults (reset synchronizers that never saw a reset in simulation, replay FIFO pushes lost at the last entry, FIFO ports opening before the far pointer had crossed) |
+| 2 | under Verilator the PLL simulation model gives no capture-clock edges in the full testbench, so with the committed model no case leaves reset | the model schedules a dense train of delayed assignments per reference edge; a variant that schedules only output edges lets `reset_access` pass but breaks the receiver's unit test, so it is not committed |
+| 3 | `CAPTURE_ENABLE` does not gate capture, and the sensor soft reset also resets the capture domain while the register map says the pixel domain | found by the testbench; the bridge has no enable input yet |
+| 4 | `clk_sdram` reaches 73.0, 74.1 and 68.6 MHz against 125 MHz (seeds 1 to 3), and seed 3 misses the left capture clock by 2% | the sensor FIFO's unregistered first-word-fall-through read side feeds the bridge's pull logic in one path of 13.5 ns; the capture miss was a reset path into the DDR input registers, removed after the run but not yet placed and routed; both in `runs/pnr-02-full-design`; seed 4 did not finish routing in 100 minutes |
+| 5 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1; `make pnr` stops on a missed clock, and `ecppack` has only run during flow bring-up |
+| 6 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
+| 7 | `make crossings` fails on one clock pair (SDRAM to left sensor, two nets into a flop enable in the receiver's frame logic) | most likely the quasi-static `FRAME_WIDTH` and `FRAME_HEIGHT`, which synthesis renamed so the check cannot recognise them |
+| 8 | unit figures above the requirements' estimates: classifier 10,249 LUT4 and 33 EBRs (8,000 and 16), pyramid 10,759 LUT4 plus 1,639 carry cells and 46 EBRs (12,000 and 32, plan 38), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8), ground plane 4,802 LUTs after packing (4,000) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
+| 9 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
+| 10 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection`; the first matching rule (window against the full figure box) cannot be met and a second rule is reported beside it |
+| 11 | `PAIRS_TAKEN` and the trace pointer registers read 0, `PROP_DROP_OVER_CAP` reads 0 | the bridge does not bring these values out; the cap of 128 cannot be reached at 1,920 pixels (design review W1) |
+| 12 | host, SDRAM and sensor I/O budgets rest on assumed figures; the feedback of the sensor PLL's capture clock tree is unverified | no board or datasheet figures are available here |
+| 13 | the bridge Murphi model runs at 2 lines per frame and a 1-line skew limit, without receiver error entries and with one domain reset at a time | the larger model ran past five minutes |
+| 14 | line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the top level and full-length Verilator runs are not done | not yet built |
+| 15 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
+| 16 | a USB reset flushes the record and trace read-back FIFOs, a core reset flushes pending records and core trace events, an SDRAM reset empties the trace ring, and these losses are not counted | found while writing the interface guide |
+| 17 | a partly received host command waits without a time-out, and a USB reset releases a sensor held in reset through its `reset_n` | found while writing the interface guide |
+| 18 | settings, remap-grid and weight writes act at once and are not shadowed; a remap-grid write during a pair can collide with a read | the interface guide states that the host writes them only between pairs |
+| 19 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
+| 20 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
+| 21 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
+| 22 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
