@@ -7,7 +7,10 @@ reading the plan and the requirements. Each finding below was worked through
 on the plan, fixed there or in this design, and is covered by the test or run
 named in the last column. Findings D1 to D12 are those of the first review,
 S1 to S5 the later cases, and W1 onwards were found while the specification
-was written.
+was written. The top-level testbench cases named here are written but do not
+pass yet, so for those findings only the unit tests, the Murphi models and
+the runs named beside them have been run to a pass. The known issues of the
+README give the state of each case.
 
 .. list-table::
    :header-rows: 1
