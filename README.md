@@ -46,8 +46,10 @@ The test command is:
 It lints both library file lists with `verilator -Wall`, runs the library,
 unit and model tests, the top-level testbench on short frames, synthesis of
 the whole design and `nextpnr-ecp5 --pack-only` for the device, and the
-planted-fault checks. `.ci/run` calls the same stages and runs synthesis
-beside the simulations.
+planted-fault checks. `.ci/run` calls the same stages and runs synthesis and
+the planted faults beside the simulations. From a fresh clone with an empty
+home folder it took 28 minutes on this machine and passed, with the six
+testbench cases counted as listed known misses.
 
 The release runs are outside CI:
 
@@ -113,3 +115,4 @@ is listed here with its reason. The failing testbench cases are also in
 | 20 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
 | 21 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
 | 22 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
+| 23 | CI takes 28 minutes against the aim of 20 | the unit suites of the crossing cells, bridge and host take 5 to 9 minutes each, and each planted fault in the host RTL reruns the host suite |
