@@ -63,6 +63,25 @@
         end
     end
 
+    // Record both views of the core timeline, one line of the file a pixel
+    integer timeline_fd;
+    initial timeline_fd = 0;
+    always @(posedge `PROBE_TIMELINE.clk) begin
+        if (probes_on != 0 && `PROBE_TIMELINE.pair_start) begin
+            if (timeline_fd != 0)
+                $fclose(timeline_fd);
+            timeline_fd = $fopen($sformatf("%s/timeline_s%0d.txt", probe_dir,
+                                           `PROBE_TIMELINE.pair_sequence), "w");
+        end
+        if (timeline_fd != 0 && `PROBE_TIMELINE.pix_valid)
+            $fdisplay(timeline_fd, "%0d %0d %0d %0d", `PROBE_TIMELINE.pix_y, `PROBE_TIMELINE.pix_x,
+                      `PROBE_TIMELINE.pix_left, `PROBE_TIMELINE.pix_right);
+        if (timeline_fd != 0 && (`PROBE_TIMELINE.pair_end || `PROBE_TIMELINE.pair_abort)) begin
+            $fclose(timeline_fd);
+            timeline_fd = 0;
+        end
+    end
+
     // Record every closed window
     always @(posedge `PROBE_CLF.clk) begin
         if (probes_on != 0 && `PROBE_CLF.win_valid && windows_fd != 0)

@@ -84,24 +84,56 @@ module tb_top;
     );
 
     // SDRAM
+    // FPGA pins
     wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
     wire [1:0]  sdram_ba;
     wire [12:0] sdram_addr;
     wire [3:0]  sdram_dqm;
     wire [31:0] sdram_dq;
+    // SDRAM pins, behind the board delays
+    wire        mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
+    wire [1:0]  mem_ba;
+    wire [12:0] mem_addr;
+    wire [3:0]  mem_dqm;
+    wire [31:0] mem_dq;
     integer     sdram_errors, sdram_unwritten, sdram_data_cycles, sdram_cycles;
 
+    sdram_board board (
+        .fpga_clk     (sdram_clk),
+        .fpga_cke     (sdram_cke),
+        .fpga_cs_n    (sdram_cs_n),
+        .fpga_ras_n   (sdram_ras_n),
+        .fpga_cas_n   (sdram_cas_n),
+        .fpga_we_n    (sdram_we_n),
+        .fpga_ba      (sdram_ba),
+        .fpga_addr    (sdram_addr),
+        .fpga_dqm     (sdram_dqm),
+        .fpga_dq      (sdram_dq),
+        .fpga_dq_oe   (dut.sdram_dq_oe),
+        .mem_clk      (mem_clk),
+        .mem_cke      (mem_cke),
+        .mem_cs_n     (mem_cs_n),
+        .mem_ras_n    (mem_ras_n),
+        .mem_cas_n    (mem_cas_n),
+        .mem_we_n     (mem_we_n),
+        .mem_ba       (mem_ba),
+        .mem_addr     (mem_addr),
+        .mem_dqm      (mem_dqm),
+        .mem_dq       (mem_dq),
+        .mem_dq_drive (sdram.dq_drive)
+    );
+
     sdram_model #(.PREFIX("sdram")) sdram (
-        .clk             (sdram_clk),
-        .cke             (sdram_cke),
-        .cs_n            (sdram_cs_n),
-        .ras_n           (sdram_ras_n),
-        .cas_n           (sdram_cas_n),
-        .we_n            (sdram_we_n),
-        .ba              (sdram_ba),
-        .addr            (sdram_addr),
-        .dqm             (sdram_dqm),
-        .dq              (sdram_dq),
+        .clk             (mem_clk),
+        .cke             (mem_cke),
+        .cs_n            (mem_cs_n),
+        .ras_n           (mem_ras_n),
+        .cas_n           (mem_cas_n),
+        .we_n            (mem_we_n),
+        .ba              (mem_ba),
+        .addr            (mem_addr),
+        .dqm             (mem_dqm),
+        .dq              (mem_dq),
         .errors          (sdram_errors),
         .unwritten_reads (sdram_unwritten),
         .data_cycles     (sdram_data_cycles),

@@ -1,4 +1,11 @@
 // Behavioral PLL core
+//
+// The reference period is measured on every rising edge. Each output then
+// emits, in a process of its own, the edges that fall inside the next
+// reference period, timed from the reference edge, so that the outputs stay
+// phase-locked to the reference whatever its drift. Only plain blocking delays
+// and one named event are used, which Icarus Verilog and Verilator --timing
+// schedule alike.
 
 `timescale 1ns / 1ps
 
@@ -43,6 +50,8 @@ module lib_pll_vco #(
     realtime period;
     realtime lock_start;
     integer  ref_count;
+    integer  first_step;
+    event    ref_tick;
 
     initial begin
         raw0         = 1'b0;
@@ -54,8 +63,10 @@ module lib_pll_vco #(
         period       = 0.0;
         lock_start   = 0.0;
         ref_count    = 0;
+        first_step   = 0;
     end
 
+    // Output level at a step of the wrapped VCO time base
     function output_level;
         input integer level_step;
         input integer level_divider;
@@ -69,10 +80,21 @@ module lib_pll_vco #(
         end
     endfunction
 
-    // Measure the reference and schedule one reference period of outputs
-    integer  step;
-    integer  global_step;
-    realtime step_time;
+    // First step at or after a start step where an output changes level
+    function integer first_edge;
+        input integer edge_start;
+        input integer edge_divider;
+        input integer edge_phase;
+        integer edge_offset;
+        begin
+            edge_offset = (edge_phase - edge_start) % (4 * edge_divider);
+            if (edge_offset < 0)
+                edge_offset = edge_offset + 4 * edge_divider;
+            first_edge = edge_start + edge_offset;
+        end
+    endfunction
+
+    // Measure the reference, then start the outputs' edges for this period
     always @(posedge ref_clk)
         if (!rst) begin
             if (ref_count > 0) begin
@@ -88,15 +110,64 @@ module lib_pll_vco #(
                 running = 1'b1;
 
             if (period_valid) begin
-                step_time = period / STEPS_PER_REF;
-                for (step = 0; step < STEPS_PER_REF; step = step + 1) begin
-                    global_step = (ref_count % WRAP_REFS) * STEPS_PER_REF + step;
-                    raw0 <= #(step * step_time) output_level(global_step, DIV0, PHASE0);
-                    raw1 <= #(step * step_time) output_level(global_step, DIV1, PHASE1);
-                    raw2 <= #(step * step_time) output_level(global_step, DIV2, PHASE2);
-                end
+                first_step = (ref_count % WRAP_REFS) * STEPS_PER_REF;
+                -> ref_tick;
             end
         end
+
+    // One process per output. Edges are timed from the reference edge, so the
+    // step time is a whole number of picoseconds only on average; the error
+    // never accumulates beyond one reference period.
+    realtime wait0, done0, step_time0;
+    integer  edge0, start0;
+    initial forever begin
+        @(ref_tick);
+        start0     = first_step;
+        step_time0 = period / STEPS_PER_REF;
+        done0      = 0.0;
+        for (edge0 = first_edge(start0, DIV0, PHASE0); edge0 < start0 + STEPS_PER_REF;
+             edge0 = edge0 + 4 * DIV0) begin
+            wait0 = (edge0 - start0) * step_time0 - done0;
+            if (wait0 > 0.0)
+                #(wait0);
+            done0 = (edge0 - start0) * step_time0;
+            raw0  = output_level(edge0, DIV0, PHASE0);
+        end
+    end
+
+    realtime wait1, done1, step_time1;
+    integer  edge1, start1;
+    initial forever begin
+        @(ref_tick);
+        start1     = first_step;
+        step_time1 = period / STEPS_PER_REF;
+        done1      = 0.0;
+        for (edge1 = first_edge(start1, DIV1, PHASE1); edge1 < start1 + STEPS_PER_REF;
+             edge1 = edge1 + 4 * DIV1) begin
+            wait1 = (edge1 - start1) * step_time1 - done1;
+            if (wait1 > 0.0)
+                #(wait1);
+            done1 = (edge1 - start1) * step_time1;
+            raw1  = output_level(edge1, DIV1, PHASE1);
+        end
+    end
+
+    realtime wait2, done2, step_time2;
+    integer  edge2, start2;
+    initial forever begin
+        @(ref_tick);
+        start2     = first_step;
+        step_time2 = period / STEPS_PER_REF;
+        done2      = 0.0;
+        for (edge2 = first_edge(start2, DIV2, PHASE2); edge2 < start2 + STEPS_PER_REF;
+             edge2 = edge2 + 4 * DIV2) begin
+            wait2 = (edge2 - start2) * step_time2 - done2;
+            if (wait2 > 0.0)
+                #(wait2);
+            done2 = (edge2 - start2) * step_time2;
+            raw2  = output_level(edge2, DIV2, PHASE2);
+        end
+    end
 
     // Drop lock on reset or when the reference stops
     initial forever begin
