@@ -699,7 +699,7 @@ other.
      - ``SKEW_LIMIT``
      - RW
      - 16
-     - 7,407
+     - 7,412
      - largest start-of-frame skew that is paired, in SDRAM clocks
    * - ``0x1003``
      - ``FRAME_WIDTH``

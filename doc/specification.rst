@@ -2254,10 +2254,14 @@ start before the pairing knows the view.
 The second pulse pairs the two frames when the skew timer is at most
 ``SKEW_LIMIT``, and the count of frame periods is then cleared.
 ``SKEW_LIMIT`` is an SDRAM-domain setting. Two sensor lines of 29.63 us
-are 7,407.4 SDRAM clocks, and the built register file resets the setting to
-7,407, which this section follows. Whether a skew of exactly two lines pairs
-at this value, after the latency of the start-of-frame synchronizers, has
-not been shown. When the timer passes ``SKEW_LIMIT`` before the second pulse, the pair
+are 7,407.4 SDRAM clocks. Each start-of-frame synchronizer adds two or three
+clocks, so the measured skew differs from the true one by up to one clock,
+and the frequency offsets of the sensors and the oscillator (up to 100 ppm
+together) add less than one more. The limit is therefore two lines rounded up
+plus 4 clocks, 7,412, and a skew of exactly two lines always pairs. A skew is
+always dropped from two lines plus 60 ns, a small fraction of one row of the
+half-scale image. The testbench sets the limit by the same rule for its short
+frames. When the timer passes ``SKEW_LIMIT`` before the second pulse, the pair
 is dropped, its buffer returns to ``FREE`` at once and the rest of both
 frames is discarded. The drop is counted as ``DROP_SKEW`` when the other
 view's pulse comes later in the same frame period, and as ``DROP_MISSING``

@@ -6,6 +6,7 @@ import concurrent.futures
 import csv
 import glob
 import hashlib
+import inspect
 import json
 import math
 import os
@@ -14,6 +15,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -250,19 +252,33 @@ def pattern_pair(width, height):
     return numpy.clip(left, 1, 4094).astype(int), numpy.clip(right, 1, 4094).astype(int)
 
 
+SCENE_LOCK = threading.Lock()
+
+
 def prepare_scene(case):
     """Render the scene once and return its folder"""
+    # Cases are prepared in parallel threads, and several share a scene
+    with SCENE_LOCK:
+        return render_scene(case)
+
+
+def render_scene(case):
     if case.scene.startswith("pattern"):
         width, height, _ = scene_geometry(case)
         folder = os.path.join(BUILD, "scenes", f"pattern_{width}x{height}")
         os.makedirs(folder, exist_ok=True)
-        if not os.path.exists(os.path.join(folder, "right.pgm")):
+        # Render again when the generator's code changes
+        digest = hashlib.sha256(inspect.getsource(pattern_pair).encode()).hexdigest()
+        stamp = os.path.join(folder, "stamp")
+        if not os.path.exists(stamp) or open(stamp).read() != digest:
             left, right = pattern_pair(width, height)
             write_pgm(os.path.join(folder, "left.pgm"), left.tolist())
             write_pgm(os.path.join(folder, "right.pgm"), right.tolist())
             for side in ("left", "right"):
                 with open(os.path.join(folder, f"remap_{side}.hex"), "w") as handle:
                     handle.write("00000000\n" * 576)
+            with open(stamp, "w") as handle:
+                handle.write(digest)
         return folder
 
     source = os.path.join(SCENES, case.scene + ".json")
@@ -332,7 +348,7 @@ def case_settings(case):
 
     line_ns = line_total / SENSOR_PIXEL_HZ * 1e9
     design = {"FRAME_WIDTH": width, "FRAME_HEIGHT": height, "FSYNC_PERIOD": fsync_period,
-              "SKEW_LIMIT": int(round(2 * line_ns / SDRAM_PERIOD_NS))}
+              "SKEW_LIMIT": math.ceil(2 * line_ns / SDRAM_PERIOD_NS) + 4}
     scale_of_d = default_scale_of_d()
     names = {"line_ns": line_ns, "frame_ns": fsync_period * SDRAM_PERIOD_NS,
              "sdram_ns": SDRAM_PERIOD_NS}

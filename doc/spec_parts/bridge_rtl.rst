@@ -258,7 +258,8 @@ The bridge follows section `Pair-buffer protocol`_. Where that section
 leaves a choice, the RTL decides as follows.
 
 The skew limit is counted in SDRAM clocks (``SKEW_LIMIT``). Two lines at full
-size are 7,407 clocks, and the default adds 5 clocks for the synchronizers.
+size are 7,407.4 clocks, and the default of 7,412 rounds them up and adds 4
+clocks for the synchronizers and the clock offsets.
 A pairing window is armed at the frame sync of a take period. A pulse of the
 other view that comes after the limit but in the same frame period drops the
 pair as ``DROP_SKEW``, and no pulse at all as ``DROP_MISSING`` at the next

@@ -86,7 +86,11 @@ when the last lane has delivered. Lanes may be skewed by at most two bits,
 because a word is never held longer.
 
 A group with every word marked as a code is decoded as SOF, SOL, EOL or EOF,
-and the four words must agree. Groups after SOF or SOL are pixels until the
+and the four words must agree. A code group whose words disagree or are not
+valid codes, and a group in which only some words are marked as codes, are
+queued as a corrupt code. The second case is a single bit error in one lane's
+sync, which leaves that lane locked at its offset but misses its code, so the
+line would otherwise be lost without a trace. Groups after SOF or SOL are pixels until the
 first group that contains ``0xFFF``. A pixel group leaves as two pairs in
 consecutive clocks, pixels ``4m`` and ``4m + 1`` first. A lane that loses lock
 queues an alignment-lost entry behind the pairs already queued.
@@ -101,7 +105,8 @@ queues an alignment-lost entry behind the pairs already queued.
      - first pixel in [23:12], second in [11:0]
      - pixel pair
    * - ``01``
-     - code in [1:0]: 0 SOF, 1 SOL, 2 EOL, 3 EOF
+     - code in [1:0]: 0 SOF, 1 SOL, 2 EOL, 3 EOF, and [2] set for a corrupt
+       code
      - sync code
    * - ``10``
      - zero
@@ -134,7 +139,8 @@ start of frame.
    * - Code
      - Cause
    * - 1
-     - a lane lost alignment inside the frame, in a line or between lines
+     - a lane lost alignment or a code group was corrupt inside the frame, in
+       a line or between lines
    * - 2
      - the sensor FIFO was full, so a pixel or marker was lost
    * - 3

@@ -93,7 +93,7 @@ module regs_sdram (
         if (!rst_n) begin
             cfg_capture_enable <= 1'b0;
             cfg_fsync_period   <= 23'd4166667;
-            cfg_skew_limit     <= 16'd7407;
+            cfg_skew_limit     <= 16'd7412;
             cfg_frame_width    <= 11'd1920;
             cfg_frame_height   <= 11'd1080;
         end else if (access && write && in_setting)

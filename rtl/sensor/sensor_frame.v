@@ -132,7 +132,15 @@ module sensor_frame (
                         end
 
                     KIND_CODE:
-                        if (code == CODE_SOF) begin
+                        if (capture_entry[2]) begin
+                            // Drop the frame on a corrupt code group
+                            if (active) begin
+                                frame_active  <= 1'b0;
+                                in_line       <= 1'b0;
+                                error_pending <= 1'b1;
+                                error_code    <= ERROR_ALIGNMENT;
+                            end
+                        end else if (code == CODE_SOF) begin
                             // Start a frame only when no error entry waits
                             frame_active <= can_start;
                             in_line      <= can_start;

@@ -125,6 +125,7 @@ module sensor_rx #(
     reg         pixels_valid;
     reg         code_valid;
     reg  [1:0]  code;
+    reg         code_error;
     reg         sync_start;
 
     wire [11:0] code_word  = group_word[0];
@@ -139,17 +140,24 @@ module sensor_rx #(
             pixels_valid <= 1'b0;
             code_valid   <= 1'b0;
             code         <= CODE_SOF;
+            code_error   <= 1'b0;
             sync_start   <= 1'b0;
         end else begin
             pixels_valid <= 1'b0;
             code_valid   <= 1'b0;
+            code_error   <= 1'b0;
             sync_start   <= 1'b0;
             if (group_done) begin
                 pixels <= {group_word[0], group_word[1], group_word[2], group_word[3]};
                 if (&group_code) begin
                     code_valid <= code_agree && code_word[7:0] == 8'h00 &&
                                   code_word[11:10] == 2'b10;
+                    code_error <= !(code_agree && code_word[7:0] == 8'h00 &&
+                                    code_word[11:10] == 2'b10);
                     code       <= code_word[9:8];
+                end else if (|group_code) begin
+                    // A bit error in a sync leaves its lane's code unmarked
+                    code_error <= 1'b1;
                 end else if (sync_word) begin
                     sync_start <= 1'b1;
                 end else begin
@@ -211,6 +219,9 @@ module sensor_rx #(
             end else if (code_valid) begin
                 capture_push <= 1'b1;
                 capture_data <= {KIND_CODE, 22'd0, code};
+            end else if (code_error) begin
+                capture_push <= 1'b1;
+                capture_data <= {KIND_CODE, 21'd0, 1'b1, 2'b00};
             end else if (pixels_take) begin
                 capture_push   <= 1'b1;
                 capture_data   <= {KIND_PAIR, pixels[47:24]};

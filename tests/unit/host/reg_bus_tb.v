@@ -234,7 +234,7 @@ module reg_bus_tb;
         define(16, 16'h2010, DOMAIN_CORE, 32, 0);
         define(17, 16'h1000, DOMAIN_SDRAM, 1, 0);
         define(18, 16'h1001, DOMAIN_SDRAM, 23, 4166667);
-        define(19, 16'h1002, DOMAIN_SDRAM, 16, 7407);
+        define(19, 16'h1002, DOMAIN_SDRAM, 16, 7412);
         define(20, 16'h1003, DOMAIN_SDRAM, 11, 1920);
         define(21, 16'h1004, DOMAIN_SDRAM, 11, 1080);
         define(22, 16'h0002, DOMAIN_USB, 32, 0);
