@@ -88,8 +88,8 @@ SDRAM
 ~~~~~
 
 Every SDRAM output leaves from an I/O register on ``clk_sdram``, and
-``sdram_clk`` is forwarded from an output DDR cell, so it rises at the
-falling edge of ``clk_sdram``. Read data are captured on ``clk_sdram_io``.
+``sdram_clk`` is forwarded from an output DDR cell on ``clk_sdram_io``, so it
+rises 3.33 ns after ``clk_sdram``. Read data are captured on ``clk_sdram``.
 
 .. list-table:: SDRAM (banks 0 and 1, 3.3 V)
    :header-rows: 1
@@ -318,10 +318,10 @@ section SDRAM map. A pixel is
 stored as a 16-bit half word, two per 32-bit word with the even pixel in
 bits [11:0] and the odd one in bits [27:16], and the unused bits are zero.
 
-Read data are captured on ``clk_sdram_io``, which must lag ``clk_sdram`` by
-90 degrees (2 ns) for the I/O budget of the controller. In simulation with
-the behavioral SDRAM, reads are correct for a total output delay (clock to
-pad plus board flight) from 4.0 to 8.0 ns.
+``clk_sdram_io`` lags ``clk_sdram`` by 150 degrees (3.33 ns) for the I/O
+budget of the controller. In simulation with the behavioral SDRAM, reads are
+correct for a total output delay (clock to pad plus board flight) from 2.0 to
+6.5 ns.
 
 Host FIFO
 ---------
@@ -688,7 +688,7 @@ other.
      - RW
      - 1
      - 0
-     - frame sync runs and pairs are taken while set (open, see below)
+     - frame sync runs and pairs are taken while set
    * - ``0x1001``
      - ``FSYNC_PERIOD``
      - RW
@@ -802,10 +802,15 @@ other.
 
 The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
-from block 30,720 to block 65,535. Note that the bridge in the built RTL has
-no input for ``CAPTURE_ENABLE``. The frame sync runs and pairs are taken
-from the release of the SDRAM reset whatever the register holds, so this is
-open.
+from block 30,720 to block 65,535.
+
+While ``CAPTURE_ENABLE`` is 0 both frame sync pins stay low and no pair is
+formed. A pair that is already being written or replayed is finished. The
+first frame sync pulse starts in the clock after the register is set, so both
+sensors start their frames together. Because the register is cleared by an
+SDRAM-domain reset, you must set it again after that reset.
+``PAIRS_TAKEN`` counts the pairs whose two start-of-frame pulses were paired
+into a buffer, before any later drop.
 
 Core domain
 ~~~~~~~~~~~

@@ -93,11 +93,12 @@ pnr: synth
 	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF); \
 	fi
 
-# Run the committed seed and three others, at most three at once
+# Run the committed seed and three others side by side
 PNR_SEEDS ?= 1 2 3 4
+PNR_JOBS  ?= 4
 pnr-seeds: synth
 	@echo $(PNR_SEEDS) | tr ' ' '\n' | \
-	  xargs -P 3 -I{} $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED={} \
+	  xargs -P $(PNR_JOBS) -I{} $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED={} \
 	  > $(FLOW_DIR)/seeds.log 2>&1; \
 	grep -h "^seed .*: " $(FLOW_DIR)/seeds.log; \
 	for seed in $(PNR_SEEDS); do test -f $(FLOW_DIR)/seed$$seed/pnr.stamp || failed=1; done; \

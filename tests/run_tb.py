@@ -1034,11 +1034,14 @@ SELFTESTS = {
         ("stalls, gaps and clock offset", ["+host_script={scripts}/host_loopback.txt", "+host_stall=100",
                                            "+host_stall_max=40", "+host_gap=100", "+host_ppm=-300",
                                            "+host_tco=1.0"], True),
+        ("commands read late, time-out from the read", ["+host_script={scripts}/host_loopback.txt",
+                                                        "+fault=late_read", "+host_response_timeout=20000"], True),
         ("bad input: corrupted read data", ["+host_script={scripts}/host_loopback.txt", "+fault=corrupt"], False),
         ("bad input: RD# without OE#", ["+host_script={scripts}/host_loopback.txt", "+fault=oe"], False),
         ("bad input: unknown packet", ["+host_script={scripts}/host_loopback.txt", "+fault=header"], False),
         ("bad input: bus contention", ["+host_script={scripts}/host_loopback.txt", "+fault=contention"], False),
         ("bad input: wrong expectation", ["+host_script={scripts}/host_wrong_expect.txt"], False),
+        ("bad input: access never answered", ["+host_script={scripts}/host_loopback.txt", "+fault=silent"], False),
     ]),
 }
 

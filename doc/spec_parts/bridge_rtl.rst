@@ -78,8 +78,34 @@ sampled is still seen, since ``busy`` stays high until it is acknowledged.
 Note that entries in a FIFO when either side is reset are flushed.
 
 ``async_fifo`` has the ports of section `Streams between domains`_. Its read
-side uses the RAM output register as the head entry, so ``rd_level`` can
-reach ``2^ADDR_WIDTH + 1``. ``event_sync`` carries one toggle and also gives
+side holds two entries outside the RAM. The RAM output register holds the
+next entry and a fabric register holds the head, so ``rd_data`` comes from a
+flop and the pop never meets the RAM output in one path. A RAM slot is free
+for the writer once its entry has been fetched, so ``rd_level`` can reach
+``2^ADDR_WIDTH + 2``. An entry reaches the read port two read clocks after
+the synchronizer shows its write, one clock later than with the RAM output
+as the head.
+
+The levels are formed from pointers one clock older than the synchronizer
+output, which keeps the gray decode off the level paths.
+
+.. list-table:: ``async_fifo`` levels
+   :header-rows: 1
+
+   * - Level
+     - Counts
+     - Guarantee
+   * - ``wr_level``
+     - entries written less entries fetched, with the read pointer one write
+       clock older
+     - never below the true fill, so headroom checks stay safe
+   * - ``rd_level``
+     - entries written, with the write pointer one read clock older, less
+       entries popped
+     - with ``rd_valid`` high, a level of n allows n pops in consecutive
+       clocks
+
+``event_sync`` carries one toggle and also gives
 ``src_ready`` and ``dst_ready``, the open state of each side. Pulses must be
 at least three destination clocks apart. A pulse sent while the link is down
 is dropped, and one sent after the source has opened but before the
@@ -89,8 +115,9 @@ code never changes by more than one bit, and reads zero while the link is
 down.
 
 The flow finds the crossing nets by name. Every register that launches into a
-synchronizer ends in ``_sync0``, gray buses end in ``_gray_sync0``, and the
-read data of the SDRAM ends in ``_phase_cross``. The routed delay of a gray
+synchronizer ends in ``_sync0`` and gray buses end in ``_gray_sync0``. The
+SDRAM read data need no entry, because they are captured on ``clk_sdram``
+itself. The routed delay of a gray
 bus must stay below the shorter of its two clock periods (8 ns for every bus
 that touches the SDRAM domain).
 
@@ -144,10 +171,11 @@ the running SDRAM domain. The SDRAM side sees the core's ``busy`` through its
 synchronizer, blocks its port first, and only then clears its own pointers.
 Every pointer flop is changed only by its own domain.
 
-The SDRAM read data are captured on ``clk_sdram_io`` and taken into
-``clk_sdram`` at the next rising edge. This is a crossing between related
-clocks, and its margin is given in the I/O budget below rather than handled
-by a FIFO.
+The SDRAM read data are captured on ``clk_sdram`` in the input register of
+each pad, so no crossing follows the capture. An ECP5 I/O cell takes a single
+clock for its input and output registers, which rules out a capture clock of
+its own for the bidirectional data pins. The phase of the forwarded SDRAM
+clock sets the capture margin instead, as derived in the I/O budget below.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~
@@ -156,13 +184,21 @@ Each port requests one burst with ``*_req``, ``*_block`` (byte address bits
 [25:10]) and ``*_len`` (commands of eight words, 0 for 32), held until
 ``*_ack``. Bursts run in the order they are acknowledged, so a read taken
 after a write sees its data. A write port receives ``*_pull`` for every word
-and must present the word one clock later. Read data leave on ``rd_word``
+and must present the word one clock later, straight from a RAM output or a
+register, because the controller registers it without logic in front and
+selects the port behind that register. Read data leave on ``rd_word``
 with ``replay_valid`` or ``trace_rd_valid``. The byte address is mapped with
 bank ``A[11:10]``, column ``{A[12], A[9:2]}`` and row ``A[25:13]``.
 
 Views come first, taken in turn, then replay, trace writes and trace reads.
 A request whose bank differs from the running burst is preferred, so that
-its activate is issued between the running burst's column commands. Every
+its activate is issued between the running burst's column commands. The
+choice is registered and acknowledged a clock later, so a request is
+acknowledged at the earliest in the clock after it is raised. The bank
+preference is formed against the waiting burst when there is one, because
+that burst runs by the time the choice is taken. A port can drop its
+request before the acknowledge, and the controller checks the request again
+before it acknowledges. Every
 burst is a chain of 8-word column commands, the last with auto precharge, so
 all banks are idle between bursts. Refresh is owed every 975 clocks and
 issued between bursts. A write follows a read by at least 13 clocks so that
@@ -186,12 +222,13 @@ the bus is released first.
 
 The controller drives the pins through ``lib_ddr_out`` cells with both data
 inputs equal, which places every command, address, mask and data register in
-the I/O cell. The forwarded clock is a ``lib_ddr_out`` with data 0 and 1, so
-``sdram_clk`` rises at the falling edge of ``clk_sdram``. The controller gives
-``sdram_dq_out``, ``sdram_dq_oe`` and takes ``sdram_dq_in``, and the top level
-holds the tristate buffer. Read data are captured by ``lib_ddr_in`` on
-``clk_sdram_io``, whose PLL phase must be 90 degrees (2 ns late), and reach
-``rd_word`` ``READ_LATENCY`` = 10 clocks after the command is decided.
+the I/O cell. The forwarded clock is a ``lib_ddr_out`` on ``clk_sdram_io``
+with data 1 and 0, so ``sdram_clk`` rises with ``clk_sdram_io``, whose PLL
+phase is 150 degrees (3.33 ns late). The controller gives ``sdram_dq_out``,
+``sdram_dq_oe`` and takes ``sdram_dq_in``, and the top level holds the
+tristate buffer. Read data are captured by ``lib_ddr_in`` on the rising edge
+of ``clk_sdram`` and reach ``rd_word`` ``READ_LATENCY`` = 10 clocks after the
+command is decided.
 
 .. list-table:: I/O timing budget (ns)
    :header-rows: 1
@@ -210,23 +247,25 @@ holds the tristate buffer. Read data are captured by ``lib_ddr_in`` on
      - 5.4, 2.5 (assumed)
    * - input register setup, hold at the pad
      - 0.5, 0.5 (assumed)
-   * - command setup, hold at the SDRAM (half period less skew)
-     - 3.5, 3.5, margins 2.0 and 2.7
+   * - SDRAM clock edge at the SDRAM, after the launching edge of ``clk_sdram``
+     - 3.33 + 4.5 + 0.5 = 8.33
+   * - command setup, hold at the SDRAM (commands arrive at 5.0 and change
+       at 13.0, less skew)
+     - 2.83, 4.17, margins 1.33 and 3.37
    * - read data window at the pad, after the launching clock edge
-     - 30.9 to 36.0
-   * - capture edge of ``clk_sdram_io``
-     - 34.0, margins 2.6 (setup) and 1.5 (hold)
-   * - ``clk_sdram_io`` to ``clk_sdram`` transfer, time available
-     - 6.0, of which 4.0 for routing after 1.0 clock to out, 0.5 setup and
-       0.5 skew (assumed)
+       (8.33 + 16 + 5.4 + 0.5 to 8.33 + 24 + 2.5 + 0.5)
+     - 30.23 to 35.33
+   * - capture edge of ``clk_sdram``
+     - 32.0, margins 1.27 (setup) and 2.83 (hold)
 
 The command path does not depend on the clock-to-pad delay, because the
-clock leaves through the same kind of cell. The read path does. In simulation
-with the behavioral SDRAM, reads are correct for a total output delay (clock
-to pad plus flight) from 4.0 to 8.0 ns and fail at 3.0 ns. On the board you
-adjust the phase of ``clk_sdram_io`` if the measured delay falls outside this
-range. The flow must bound the routed delay of ``dq_capture_phase_cross``
-to 4.0 ns.
+clock leaves through the same kind of cell. The read path does, and the
+margins above hold for a clock-to-pad delay from 1.67 to 5.77 ns. In
+simulation with the behavioral SDRAM (``tOH`` 3.0 ns), reads are correct for
+a total output delay (clock to pad plus flight) from 2.0 to 6.5 ns and fail at
+1.5 and 7.0 ns. On the board you adjust the phase of ``clk_sdram_io`` if the
+measured delay falls outside this range. The earlier choice of forwarding the
+clock at the falling edge of ``clk_sdram`` left 0.6 ns of read setup margin.
 
 .. list-table:: Controller efficiency (``tests/unit/sdram_ctrl/run.sh``)
    :header-rows: 1
@@ -236,17 +275,17 @@ to 4.0 ns.
      - Bus use
    * - bridge, two views written and read at 130.6 MB/s, one frame of 1,080
        lines
-     - 97.3 %
+     - 97.1 %
      - 78.0 %
    * - the same with both views in phase
-     - 96.5 %
+     - 96.4 %
      - 77.9 %
    * - saturated, views and replay in a ratio of 1 to 1 to 1
      - 97.3 %
      - 97.3 %
    * - random bursts of 8 to 256 words on all five ports
-     - 97.5 to 97.9 %
-     - 97.5 to 97.9 %
+     - 97.6 to 97.9 %
+     - 97.6 to 97.9 %
 
 The bar is 85 %. In the frame run, at most 448 words (896 pixels) of a view
 waited to be written, against the 2,048 entries of the sensor FIFO.
@@ -263,9 +302,12 @@ clocks for the synchronizers and the clock offsets.
 A pairing window is armed at the frame sync of a take period. A pulse of the
 other view that comes after the limit but in the same frame period drops the
 pair as ``DROP_SKEW``, and no pulse at all as ``DROP_MISSING`` at the next
-frame sync. A start-of-frame entry is taken from a sensor FIFO three clocks
-after its pulse, when the pairing has acted on it. An entry that waits 4,096
-clocks without a pulse is discarded with its frame.
+frame sync. Each view pops its sensor FIFO into a queue of two registers
+whenever the second one is free and decides on the head of the queue, so
+the pop never waits for the decision and up to two entries have left the
+FIFO ahead of their use. A start-of-frame entry is taken from the head three
+clocks after its pulse at the earliest, when the pairing has acted on it. An
+entry that waits 4,096 clocks without a pulse is discarded with its frame.
 
 A formed pair whose view has not started writing by the next frame sync is
 dropped as ``DROP_MISSING``, so that it never takes the frame of a later
@@ -290,7 +332,9 @@ per word with the even pixel in bits [11:0] and the odd one in bits [27:16].
 A line of ``W`` pixels is written as bursts at ``+y * 4096 + b * 1024``, the
 last one rounded up to 8 words. The replay reads the same bursts into a
 second RAM and pushes them into the two replay FIFOs, one pixel per clock
-each.
+each. A replay FIFO is ready for the bridge only while it has three free
+entries, because the ready flag is registered and the push is registered
+again behind it.
 
 .. list-table:: Bridge trace events
    :header-rows: 1
@@ -334,7 +378,8 @@ clocks (1 ms) is padded with entries of type 0 and written, and padding is
 never sent to the host. Writes stop while the ring is full, so no entry is
 overwritten unread, and events that cannot be staged are counted and
 reported in-band as type 9. Complete blocks are read back into the USB FIFO
-whenever it has room for a block.
+whenever it has room for a block. The staging RAM is written a clock after an
+entry is chosen, and a half is marked full a clock after its last write.
 
 Registers
 ~~~~~~~~~
@@ -414,11 +459,51 @@ counted.
      - 256 entries
      - one block of 128 entries
 
-Synthesis with ``synth_ecp5 -nowidelut`` gives ``bridge_top`` 2,372 LUT4,
-494 CCU2C, 2,000 flip-flops and 11 DP16KD. ``speed_bridge`` alone takes 2
-DP16KD, ``trace_store`` 5 and the two replay FIFOs 4. With the two sensor
+Synthesis with ``synth_ecp5 -nowidelut`` gives ``bridge_top`` 2,523 LUT4,
+525 CCU2C, 2,406 flip-flops, 11 DP16KD and no DSP block. ``speed_bridge``
+alone takes 2 DP16KD, ``trace_store`` 5 and the two replay FIFOs 4. With the two sensor
 FIFOs (4 DP16KD) the SDRAM domain needs 10 EBRs against the 8 of the
 architecture's estimate.
+
+Timing out of context
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/bridge/ooc.sh`` places and routes ``bridge_top`` together with
+both sensor FIFOs (``sdram_ooc_top``) out of context, on three seeds side by
+side. nextpnr cannot place the I/O logic out of context, so the script reads
+the DDR cells from ``tests/unit/bridge/ooc_lib``, where they are fabric flops.
+Paths into the I/O registers therefore come out somewhat shorter than on the
+device. Every clock is constrained a third above its rate, ``clk_sdram`` at
+166.7 MHz, because the full device takes that margin back.
+
+A block RAM output without its output register arrives 4.26 ns after the
+clock, which leaves room for one LUT at most before a flop at 166.7 MHz.
+Every RAM read port of the domain meets this rule, the FIFO heads and the
+controller's word registers with no LUT at all.
+
+.. list-table:: ``clk_sdram`` out of context in MHz, target 166.7
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - RAM output as the FIFO head, arbiter and bridge decisions in one clock
+     - 76.8
+     - 77.8
+     - 81.4
+   * - registered FIFO read side, bridge queue, registered choice and flags
+     - 137.6
+     - 146.1
+     - 135.8
+
+The domain does not reach the target yet. On every seed the critical path
+now lies in the buffer table of ``speed_bridge``. It starts at the link state
+of a core toggle synchronizer or at a sensor state, runs through the
+presentation and drop decisions and ends at a buffer state flop after eight
+or nine LUT levels (7.3 ns). The table applies drops, completion,
+presentation, release and reclaim to indexed buffers in one clock, and it
+must be split into a decision clock and an update clock to gain the rest.
 
 Tests
 ~~~~~
@@ -449,6 +534,9 @@ Tests
        ``core_reset``, ``sdram_reset`` and ``slow_core`` (a pair lasting
        longer than two frame periods), checking every pixel of every pair,
        the order and spacing of the frames and the return of every buffer
+   * - ``tests/unit/bridge/ooc.sh``
+     - out-of-context place and route of the SDRAM domain on three seeds, as
+       described in section `Timing out of context`_
 
 Every script also plants faults in copies of the RTL and fails unless each is
 caught. Two faults of the crossing cells are listed as equivalent and not

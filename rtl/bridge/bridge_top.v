@@ -15,6 +15,7 @@ module bridge_top #(
     input  wire [10:0] cfg_height,
     input  wire [15:0] cfg_skew_limit,
     input  wire [22:0] cfg_fsync_period,
+    input  wire        cfg_capture_enable,
 
     // left sensor
     input  wire        clk_sen_l,
@@ -76,7 +77,10 @@ module bridge_top #(
     output wire [15:0] drop_link_count,
     output wire [15:0] drop_abort_count,
     output wire [15:0] protocol_errors,
+    output wire [31:0] pairs_taken,
     output wire [15:0] trace_ring_blocks,
+    output wire [15:0] trace_write_block,
+    output wire [15:0] trace_read_block,
     output wire [15:0] trace_lost_count,
 
     // SDRAM pins
@@ -112,6 +116,9 @@ module bridge_top #(
     wire [31:0] trace_wr_word;
     wire        trace_rd_req, trace_rd_ack, trace_rd_valid;
     wire [15:0] trace_rd_block;
+
+    assign trace_write_block = trace_wr_block;
+    assign trace_read_block  = trace_rd_block;
     wire [4:0]  trace_rd_len;
     wire [31:0] rd_word;
 
@@ -121,11 +128,21 @@ module bridge_top #(
     wire        left_ready, right_ready;
     wire [11:0] left_level, right_level;
 
-    // Keep one entry of headroom in each replay FIFO
-    // The bridge registers its push a clock after it sees the port ready, so
-    // a push decided with one entry left would land on a full FIFO and be lost.
-    wire        left_room  = left_ready && left_level < 12'd2047;
-    wire        right_room = right_ready && right_level < 12'd2047;
+    // Keep headroom in each replay FIFO
+    // The room flags are registered, and the bridge registers its push a
+    // clock after it sees them, so two pushes can still land after the level
+    // was read. A flag therefore asks for three free entries.
+    reg         left_room;
+    reg         right_room;
+
+    always @(posedge clk_sdram or negedge rst_sdram_n)
+        if (!rst_sdram_n) begin
+            left_room  <= 1'b0;
+            right_room <= 1'b0;
+        end else begin
+            left_room  <= left_ready && left_level < 12'd2046;
+            right_room <= right_ready && right_level < 12'd2046;
+        end
 
     // Bridge trace events
     wire        bridge_trace_valid;
@@ -138,6 +155,7 @@ module bridge_top #(
         .clk(clk_sdram), .rst_n(rst_sdram_n),
         .cfg_width(cfg_width), .cfg_height(cfg_height),
         .cfg_skew_limit(cfg_skew_limit), .cfg_fsync_period(cfg_fsync_period),
+        .cfg_capture_enable(cfg_capture_enable),
         .clk_sen_l(clk_sen_l), .rst_sen_l_n(rst_sen_l_n), .sen_l_sof(sen_l_sof),
         .sen_l_activity(sen_l_activity), .sen_l_locked(sen_l_locked),
         .sen_l_fsync(sen_l_fsync), .sen_l_hold(sen_l_hold),
@@ -161,7 +179,7 @@ module bridge_top #(
         .drop_skew_count(drop_skew_count), .drop_missing_count(drop_missing_count),
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
-        .drop_abort_count(drop_abort_count), .protocol_errors(protocol_errors),
+        .drop_abort_count(drop_abort_count), .protocol_errors(protocol_errors), .pairs_taken(pairs_taken),
         .trace_valid(bridge_trace_valid), .trace_type(bridge_trace_type),
         .trace_payload(bridge_trace_payload), .trace_ready(bridge_trace_ready),
         .trace_lost(bridge_trace_lost));

@@ -12,6 +12,7 @@ module speed_bridge #(
     input  wire [10:0] cfg_height,
     input  wire [15:0] cfg_skew_limit,
     input  wire [22:0] cfg_fsync_period,
+    input  wire        cfg_capture_enable,
 
     // sensor control
     input  wire        clk_sen_l,
@@ -82,6 +83,7 @@ module speed_bridge #(
     output wire [15:0] drop_link_count,
     output wire [15:0] drop_abort_count,
     output reg  [15:0] protocol_errors,
+    output reg  [31:0] pairs_taken,
 
     // trace events
     output wire        trace_valid,
@@ -208,7 +210,8 @@ module speed_bridge #(
 
     reg  [22:0] fsync_count;
     reg  [1:0]  periods;
-    wire        frame_tick = fsync_count == 23'd0;
+    reg         frame_count_zero;
+    wire        frame_tick   = frame_count_zero && cfg_capture_enable;
     wire [1:0]  periods_next = (periods == 2'd2) ? 2'd2 : periods + 1'b1;
     wire        take_tick  = frame_tick && periods_next == 2'd2 && both_up;
     wire        empty_tick = frame_tick && periods_next == 2'd2 && one_up;
@@ -216,14 +219,24 @@ module speed_bridge #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            fsync_count <= 23'd0;
-            sen_l_fsync <= 1'b0;
-            sen_r_fsync <= 1'b0;
-            periods     <= 2'd2;
+            fsync_count      <= 23'd0;
+            frame_count_zero <= 1'b1;
+            sen_l_fsync      <= 1'b0;
+            sen_r_fsync      <= 1'b0;
+            periods          <= 2'd2;
+        end else if (!cfg_capture_enable) begin
+            // Hold the frame sync so that it starts at once when capture is enabled
+            fsync_count      <= 23'd0;
+            frame_count_zero <= 1'b1;
+            sen_l_fsync      <= 1'b0;
+            sen_r_fsync      <= 1'b0;
+            periods          <= 2'd2;
         end else begin
-            fsync_count <= (fsync_count >= cfg_fsync_period - 1'b1) ? 23'd0 : fsync_count + 1'b1;
-            sen_l_fsync <= fsync_count < FSYNC_WIDTH;
-            sen_r_fsync <= fsync_count < FSYNC_WIDTH;
+            // Flag the clock in which the count is zero a clock ahead
+            frame_count_zero <= fsync_count >= cfg_fsync_period - 1'b1;
+            fsync_count      <= (fsync_count >= cfg_fsync_period - 1'b1) ? 23'd0 : fsync_count + 1'b1;
+            sen_l_fsync      <= fsync_count < FSYNC_WIDTH;
+            sen_r_fsync      <= fsync_count < FSYNC_WIDTH;
 
             if (came_up != 2'b00)
                 periods <= 2'd2;
@@ -262,6 +275,15 @@ module speed_bridge #(
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
         .drop_abort_count(drop_abort_count));
+
+    // Count pairs formed in a buffer
+    wire pair_taken = pair_formed && ((pair_open && free_exists) || (!pair_open && pair_phase == P_OPEN));
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pairs_taken <= 32'd0;
+        else if (pair_taken && pairs_taken != 32'hFFFFFFFF)
+            pairs_taken <= pairs_taken + 1'b1;
 
     // Core events
 
@@ -557,16 +579,25 @@ module speed_bridge #(
     reg         slot;
     reg  [13:0] head [0:1];
     reg  [1:0]  head_valid;
-    reg  [1:0]  pop;
+    reg  [1:0]  head_sof;
+    reg  [13:0] spare [0:1];
+    reg  [1:0]  spare_valid;
+    reg  [1:0]  spare_sof;
+    reg  [13:0] fifo_entry [0:1];
+    reg  [1:0]  consume;
     reg  [1:0]  sof_pending;
     reg  [10:0] write_line [0:1];
     reg  [10:0] write_x [0:1];
+    reg  [1:0]  x_open;
+    reg  [1:0]  x_last;
     reg  [1:0]  write_burst [0:1];
     reg  [8:0]  staged_words [0:1];
+    reg  [1:0]  staged_zero;
     reg  [11:0] low_pixel [0:1];
     reg  [1:0]  eof_seen;
     reg  [1:0]  stage_busy;
     reg  [11:0] sof_wait [0:1];
+    reg  [1:0]  sof_expired;
     reg  [1:0]  request_valid;
     reg  [15:0] request_block [0:1];
     reg  [4:0]  request_len [0:1];
@@ -582,19 +613,63 @@ module speed_bridge #(
     wire [1:0]  pulls = {view1_pull, view0_pull};
     wire [1:0]  entry_valid = {right_entry_valid, left_entry_valid};
 
+    // Input queue per view
+
+    // Entries enter a head and a spare register. The FIFO is popped whenever
+    // the spare is free, so the pop never waits for the decisions below, and
+    // the head still takes one entry per clock while they consume.
+    wire [1:0] pop = entry_valid & ~spare_valid;
+
     always @(*) begin
-        head[0] = left_entry;
-        head[1] = right_entry;
-        head_valid = entry_valid;
+        fifo_entry[0] = left_entry;
+        fifo_entry[1] = right_entry;
     end
 
-    // Decide what each view takes from its FIFO this clock
+    assign left_entry_pop  = pop[0];
+    assign right_entry_pop = pop[1];
+
+    function start_of_frame;
+        input [1:0]  kind;
+        input [10:0] line;
+        start_of_frame = kind == KIND_LINE && line == 11'd0;
+    endfunction
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            head_valid  <= 2'b00;
+            spare_valid <= 2'b00;
+        end else begin
+            for (v = 0; v < 2; v = v + 1)
+                if (spare_valid[v]) begin
+                    if (consume[v])
+                        spare_valid[v] <= 1'b0;
+                end else if (head_valid[v] && !consume[v]) begin
+                    spare_valid[v] <= pop[v];
+                end else begin
+                    head_valid[v] <= pop[v];
+                end
+        end
+
+    // Load the spare whenever it is free, so only the head waits for the decision
+    always @(posedge clk)
+        for (v = 0; v < 2; v = v + 1) begin
+            if (!spare_valid[v]) begin
+                spare[v]     <= fifo_entry[v];
+                spare_sof[v] <= start_of_frame(fifo_entry[v][13:12], fifo_entry[v][10:0]);
+            end
+            if (!head_valid[v] || consume[v]) begin
+                head[v]     <= spare_valid[v] ? spare[v] : fifo_entry[v];
+                head_sof[v] <= spare_valid[v] ? spare_sof[v]
+                                              : start_of_frame(fifo_entry[v][13:12], fifo_entry[v][10:0]);
+            end
+        end
+
+    // Decide what each view takes from its queue this clock
     reg [1:0] take_sof;
     reg [1:0] take_pixel;
     reg [1:0] take_line;
     reg [1:0] take_eof;
     reg [1:0] take_error;
-    reg [1:0] discard;
     reg [1:0] word_done;
     reg [1:0] marker_flush;
 
@@ -605,55 +680,63 @@ module speed_bridge #(
             take_line[v]  = 1'b0;
             take_eof[v]   = 1'b0;
             take_error[v] = 1'b0;
-            discard[v]    = 1'b0;
             word_done[v]  = 1'b0;
             marker_flush[v] = 1'b0;
             if (head_valid[v]) begin
-                if (head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0) begin
+                if (head_sof[v]) begin
                     // A start of frame waits for its pulse, or is discarded
                     // when none comes within two lines
-                    take_sof[v] = (sof_pending[v] || sof_wait[v] == 12'hfff) &&
+                    take_sof[v] = (sof_pending[v] || sof_expired[v]) &&
                                   (view_state[v] != V_WRITE || (!stage_busy[v] && !request_valid[v]));
                 end else if (view_state[v] == V_WRITE) begin
                     case (head[v][13:12])
                         KIND_PIXEL:
-                            if (!stage_busy[v] && write_x[v] < cfg_width) begin
+                            if (!stage_busy[v] && x_open[v]) begin
                                 take_pixel[v] = !write_x[v][0] || slot == v[0];
                                 word_done[v]  = write_x[v][0] && slot == v[0];
-                            end else if (write_x[v] >= cfg_width) begin
-                                discard[v] = 1'b1;
                             end
                         KIND_LINE: begin
-                            take_line[v]    = !stage_busy[v] && staged_words[v] == 9'd0;
-                            marker_flush[v] = !stage_busy[v] && staged_words[v] != 9'd0;
+                            take_line[v]    = !stage_busy[v] && staged_zero[v];
+                            marker_flush[v] = !stage_busy[v] && !staged_zero[v];
                         end
                         KIND_EOF: begin
-                            take_eof[v]     = !stage_busy[v] && staged_words[v] == 9'd0;
-                            marker_flush[v] = !stage_busy[v] && staged_words[v] != 9'd0;
+                            take_eof[v]     = !stage_busy[v] && staged_zero[v];
+                            marker_flush[v] = !stage_busy[v] && !staged_zero[v];
                         end
                         default:
                             take_error[v] = 1'b1;
                     endcase
-                end else begin
-                    discard[v] = 1'b1;
                 end
             end
-            pop[v] = take_sof[v] || take_pixel[v] || take_line[v] || take_eof[v] || take_error[v] || discard[v];
         end
     end
 
-    assign left_entry_pop  = pop[0];
-    assign right_entry_pop = pop[1];
+    // Whether the head leaves the queue this clock
+    // This is the OR of the decisions above, together with the entries that
+    // are discarded (pixels past the line and anything outside a written
+    // frame). It is written flat, because the queue control needs it
+    // earliest and the nested form maps to twice the depth.
+    always @(*)
+        for (v = 0; v < 2; v = v + 1)
+            consume[v] = head_valid[v] &&
+                         (head_sof[v] ? (sof_pending[v] || sof_expired[v]) &&
+                                        (view_state[v] != V_WRITE || (!stage_busy[v] && !request_valid[v])) :
+                          view_state[v] != V_WRITE || head[v][13:12] == 2'b11 ||
+                          (head[v][13:12] == KIND_PIXEL ? !x_open[v] || (!stage_busy[v] && (!write_x[v][0] || slot == v[0]))
+                                                        : !stage_busy[v] && staged_zero[v]));
 
     // Commands of eight words for the staged words, counting the word
     // written in this clock
+    // The increment is formed from the registered count alone and the word
+    // decision only selects it, to keep the decision off the carry chain.
     reg [5:0] burst_commands [0:1];
-    reg [8:0] words_after;
+    reg [5:0] commands_up [0:1];
 
     always @(*)
         for (v = 0; v < 2; v = v + 1) begin
-            words_after       = staged_words[v] + (word_done[v] ? 9'd1 : 9'd0);
-            burst_commands[v] = words_after[8:3] + (words_after[2:0] != 3'd0 ? 6'd1 : 6'd0);
+            commands_up[v]    = staged_words[v][8:3] + 6'd1;
+            burst_commands[v] = (word_done[v] || staged_words[v][2:0] != 3'd0) ? commands_up[v]
+                                                                               : staged_words[v][8:3];
         end
 
     always @(*) begin
@@ -673,12 +756,28 @@ module speed_bridge #(
     assign view0_word = stage_word;
     assign view1_word = stage_word;
 
+    // Buffer base in blocks of 1,024, 10,240 per buffer and 5,120 per view
+    // Written as a table, because yosys maps the product onto a DSP block
+    // whose delay does not fit the clock.
+    function [5:0] buffer_base;
+        input [1:0] buffer;
+        input       view;
+        case ({buffer, view})
+            3'b001:  buffer_base = 6'd5;
+            3'b010:  buffer_base = 6'd10;
+            3'b011:  buffer_base = 6'd15;
+            3'b100:  buffer_base = 6'd20;
+            3'b101:  buffer_base = 6'd25;
+            default: buffer_base = 6'd0;
+        endcase
+    endfunction
+
     function [15:0] view_block;
         input [1:0]  buffer;
         input        view;
         input [10:0] line;
         input [1:0]  burst;
-        view_block = buffer * 16'd10240 + (view ? 16'd5120 : 16'd0) + {3'd0, line, burst};
+        view_block = {buffer_base(buffer, view), 10'd0} + {3'd0, line, burst};
     endfunction
 
     // A pulse counts as seen only after the pairing has acted on it, three
@@ -708,6 +807,10 @@ module speed_bridge #(
             stage_busy     <= 2'b00;
             request_valid  <= 2'b00;
             request_last   <= 2'b00;
+            x_open         <= 2'b11;
+            staged_zero    <= 2'b11;
+            x_last         <= 2'b00;
+            sof_expired    <= 2'b00;
             for (v = 0; v < 2; v = v + 1) begin
                 view_state[v]    <= V_IDLE;
                 sof_wait[v]      <= 12'd0;
@@ -734,11 +837,13 @@ module speed_bridge #(
                 else if (take_sof[v] || !link_up[v])
                     sof_pending[v] <= 1'b0;
 
-                if (head_valid[v] && head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0 &&
-                    !sof_pending[v] && sof_wait[v] != 12'hfff)
-                    sof_wait[v] <= sof_wait[v] + 1'b1;
-                else if (!(head_valid[v] && head[v][13:12] == KIND_LINE && head[v][10:0] == 11'd0))
-                    sof_wait[v] <= 12'd0;
+                if (head_valid[v] && head_sof[v] && !sof_pending[v] && !sof_expired[v]) begin
+                    sof_wait[v]    <= sof_wait[v] + 1'b1;
+                    sof_expired[v] <= sof_wait[v] == 12'hffe;
+                end else if (!(head_valid[v] && head_sof[v])) begin
+                    sof_wait[v]    <= 12'd0;
+                    sof_expired[v] <= 1'b0;
+                end
 
                 // A new frame inside a frame being written is a link error
                 if (take_sof[v] && view_state[v] == V_WRITE)
@@ -747,8 +852,11 @@ module speed_bridge #(
                 if (take_sof[v]) begin
                     write_line[v]   <= 11'd0;
                     write_x[v]      <= 11'd0;
+                    x_open[v]       <= cfg_width != 11'd0;
+                    x_last[v]       <= cfg_width == 11'd1;
                     write_burst[v]  <= 2'd0;
                     staged_words[v] <= 9'd0;
+                    staged_zero[v]  <= 1'b1;
                     eof_seen[v]     <= 1'b0;
                     if (view_take[v] && pair_phase != P_NONE && view_state[v] == V_IDLE && sof_pending[v]) begin
                         view_state[v] <= V_WRITE;
@@ -758,18 +866,27 @@ module speed_bridge #(
                 end
 
                 // Pack pixels
+                // The position flags are kept a clock ahead from the
+                // registered count, to keep the comparisons out of the take
+                // decision.
                 if (take_pixel[v]) begin
                     write_x[v] <= write_x[v] + 1'b1;
+                    x_open[v]  <= {1'b0, write_x[v]} + 12'd1 < {1'b0, cfg_width};
+                    x_last[v]  <= {1'b0, write_x[v]} + 12'd2 == {1'b0, cfg_width};
                     if (!write_x[v][0])
                         low_pixel[v] <= head[v][11:0];
                 end
-                if (word_done[v])
+                if (word_done[v]) begin
                     staged_words[v] <= staged_words[v] + 1'b1;
+                    staged_zero[v]  <= 1'b0;
+                end
 
                 // Line and frame markers
                 if (take_line[v]) begin
                     write_line[v]  <= head[v][10:0];
                     write_x[v]     <= 11'd0;
+                    x_open[v]      <= cfg_width != 11'd0;
+                    x_last[v]      <= cfg_width == 11'd1;
                     write_burst[v] <= 2'd0;
                 end
                 if (take_eof[v])
@@ -782,13 +899,13 @@ module speed_bridge #(
                 // Request a burst when it is full, the line is complete or a
                 // marker ends a short line
                 if (view_state[v] == V_WRITE && !stage_busy[v] &&
-                    ((word_done[v] && (staged_words[v] == 9'd255 || write_x[v] + 1'b1 == cfg_width)) ||
+                    ((word_done[v] && (staged_words[v] == 9'd255 || x_last[v])) ||
                      marker_flush[v])) begin
                     stage_busy[v]    <= 1'b1;
                     request_valid[v] <= 1'b1;
                     request_block[v] <= view_block(write_buffer, v[0], write_line[v], write_burst[v]);
                     request_line[v]  <= write_line[v];
-                    request_last[v]  <= marker_flush[v] || write_x[v] + 1'b1 == cfg_width;
+                    request_last[v]  <= marker_flush[v] || x_last[v];
                     write_burst[v]   <= write_burst[v] + 1'b1;
                     request_len[v]   <= burst_commands[v][4:0];
                     pull_total[v]    <= {burst_commands[v], 3'b000};
@@ -808,6 +925,7 @@ module speed_bridge #(
                     if (pull_count[v] + 1'b1 == pull_total[v]) begin
                         stage_busy[v]   <= 1'b0;
                         staged_words[v] <= 9'd0;
+                        staged_zero[v]  <= 1'b1;
                     end
                 end
 
@@ -823,6 +941,7 @@ module speed_bridge #(
                         request_valid[v] <= 1'b0;
                         stage_busy[v]    <= 1'b0;
                         staged_words[v]  <= 9'd0;
+                        staged_zero[v]   <= 1'b1;
                     end
                 end
             end
@@ -850,7 +969,7 @@ module speed_bridge #(
     reg  [4:0]  read_len;
     reg  [1:0]  queue_count;
     reg         queue_view [0:1];
-    reg  [8:0]  queue_words [0:1];
+    reg  [8:0]  queue_last [0:1];
     reg  [8:0]  arrive_count;
     reg  [9:0]  push_total [0:1];
 
@@ -886,7 +1005,10 @@ module speed_bridge #(
     reg  [31:0] word [0:1];
     reg  [1:0]  high_half;
     reg  [9:0]  pushed [0:1];
+    reg  [1:0]  push_more;
+    reg  [1:0]  push_final;
     reg  [8:0]  fetch_index [0:1];
+    reg  [1:0]  fetch_more;
     reg  [1:0]  fetching;
     reg  [1:0]  next_valid;
     reg  [31:0] next_word [0:1];
@@ -899,18 +1021,22 @@ module speed_bridge #(
     always @(*) begin
         for (v = 0; v < 2; v = v + 1) begin
             push_pixel[v] = replay_state == R_DATA && stage_full[v] && have_word[v] && fifo_ready[v] &&
-                            pushed[v] != push_total[v];
-            word_used[v]  = push_pixel[v] && (high_half[v] || pushed[v] + 1'b1 == push_total[v]);
+                            push_more[v];
+            word_used[v]  = push_pixel[v] && (high_half[v] || push_final[v]);
             fetch[v]      = replay_state == R_DATA && stage_full[v] && slot == v[0] && !fetching[v] &&
-                            {fetch_index[v], 1'b0} < push_total[v] &&
+                            fetch_more[v] &&
                             ({1'b0, have_word[v]} + {1'b0, next_valid[v]} + {1'b0, fetching[v]} -
                              {1'b0, word_used[v]}) < 2'd2;
         end
     end
 
+    // Read the half of the view in its slot in every data clock. A pusher
+    // takes the word only in the clock after its own fetch, so the read port
+    // needs neither the fetch decision nor a hold.
     lib_ram_1r1w #(.WIDTH(32), .DEPTH(512), .ADDR_WIDTH(9)) replay_stage (
         .wr_clk(clk), .wr_en(replay_valid), .wr_addr({queue_view[0], arrive_count[7:0]}), .wr_data(rd_word),
-        .rd_clk(clk), .rd_en(fetch != 2'b00), .rd_addr(fetch[1] ? {1'b1, fetch_index[1][7:0]} : {1'b0, fetch_index[0][7:0]}),
+        .rd_clk(clk), .rd_en(replay_state == R_DATA && stage_full != 2'b00),
+        .rd_addr(slot ? {1'b1, fetch_index[1][7:0]} : {1'b0, fetch_index[0][7:0]}),
         .rd_data(replay_stage_word));
 
     wire line_ready = replay_slot == SLOT_BUFFER &&
@@ -920,10 +1046,19 @@ module speed_bridge #(
     wire write_finished = buffer_state[replay_buffer] == B_READ;
     assign line_pushed = view_line_done == 2'b11;
 
+    // Register the line checks and act on them from the second clock of a
+    // wait, when they already see the line number of that wait
+    reg line_ready_q;
+    reg last_line_q;
+    reg wait_settled;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             replay_state      <= R_IDLE;
             replay_line       <= 11'd0;
+            line_ready_q      <= 1'b0;
+            last_line_q       <= 1'b0;
+            wait_settled      <= 1'b0;
             replay_left_data  <= 16'd0;
             replay_left_push  <= 1'b0;
             replay_right_data <= 16'd0;
@@ -941,10 +1076,13 @@ module speed_bridge #(
             high_half         <= 2'b00;
             fetching          <= 2'b00;
             next_valid        <= 2'b00;
+            push_more         <= 2'b00;
+            push_final        <= 2'b00;
+            fetch_more        <= 2'b00;
             for (v = 0; v < 2; v = v + 1) begin
                 burst_next[v]  <= 3'd0;
                 queue_view[v]  <= 1'b0;
-                queue_words[v] <= 9'd0;
+                queue_last[v]  <= 9'd0;
                 push_total[v]  <= 10'd0;
                 word[v]        <= 32'd0;
                 next_word[v]   <= 32'd0;
@@ -954,6 +1092,9 @@ module speed_bridge #(
         end else begin
             replay_left_push  <= 1'b0;
             replay_right_push <= 1'b0;
+            line_ready_q      <= line_ready;
+            last_line_q       <= replay_line == cfg_height;
+            wait_settled      <= replay_state == R_WAIT;
 
             case (replay_state)
                 R_IDLE:
@@ -971,9 +1112,9 @@ module speed_bridge #(
                     end
 
                 R_WAIT:
-                    if (replay_abort || (replay_line == cfg_height && write_finished))
+                    if (replay_abort || (wait_settled && last_line_q && write_finished))
                         replay_state <= R_END;
-                    else if (replay_line != cfg_height && line_ready)
+                    else if (wait_settled && !last_line_q && line_ready_q)
                         replay_state <= R_MARK;
 
                 R_MARK:
@@ -1018,39 +1159,46 @@ module speed_bridge #(
             if (replay_ack) begin
                 request_on <= 1'b0;
                 queue_view[queue_count == 2'd0 ? 0 : 1]  <= request_view;
-                queue_words[queue_count == 2'd0 ? 0 : 1] <= (read_len == 5'd0) ? 9'd256 : {1'b0, read_len, 3'b000};
+                queue_last[queue_count == 2'd0 ? 0 : 1] <= {1'b0, read_len - 5'd1, 3'b111};
             end
 
             // Read data arriving in request order
             if (replay_valid) begin
                 arrive_count <= arrive_count + 1'b1;
-                if (arrive_count + 1'b1 == queue_words[0]) begin
+                if (arrive_count == queue_last[0]) begin
                     arrive_count <= 9'd0;
                     queue_view[0]  <= queue_view[1];
-                    queue_words[0] <= queue_words[1];
+                    queue_last[0] <= queue_last[1];
                     stage_reading[queue_view[0]] <= 1'b0;
                     if (replay_state == R_DATA) begin
                         stage_full[queue_view[0]]    <= 1'b1;
                         pushed[queue_view[0]]        <= 10'd0;
                         fetch_index[queue_view[0]]   <= 9'd0;
                         high_half[queue_view[0]]     <= 1'b0;
+                        push_more[queue_view[0]]     <= push_total[queue_view[0]] != 10'd0;
+                        push_final[queue_view[0]]    <= push_total[queue_view[0]] == 10'd1;
+                        fetch_more[queue_view[0]]    <= push_total[queue_view[0]] != 10'd0;
                     end
                 end
             end
-            if (replay_ack && !(replay_valid && arrive_count + 1'b1 == queue_words[0]))
+            if (replay_ack && !(replay_valid && arrive_count == queue_last[0]))
                 queue_count <= queue_count + 1'b1;
-            else if (!replay_ack && replay_valid && arrive_count + 1'b1 == queue_words[0])
+            else if (!replay_ack && replay_valid && arrive_count == queue_last[0])
                 queue_count <= queue_count - 1'b1;
-            if (replay_ack && replay_valid && arrive_count + 1'b1 == queue_words[0] && queue_count == 2'd1) begin
+            if (replay_ack && replay_valid && arrive_count == queue_last[0] && queue_count == 2'd1) begin
                 queue_view[0]  <= request_view;
-                queue_words[0] <= (read_len == 5'd0) ? 9'd256 : {1'b0, read_len, 3'b000};
+                queue_last[0] <= {1'b0, read_len - 5'd1, 3'b111};
             end
 
             // Pushers
             for (v = 0; v < 2; v = v + 1) begin
+                // The count flags are kept a clock ahead from the registered
+                // counts, to keep the comparisons out of the push and fetch
+                // decisions.
                 if (fetch[v]) begin
                     fetching[v]    <= 1'b1;
                     fetch_index[v] <= fetch_index[v] + 1'b1;
+                    fetch_more[v]  <= {fetch_index[v] + 9'd1, 1'b0} < push_total[v];
                 end else begin
                     fetching[v] <= 1'b0;
                 end
@@ -1074,8 +1222,10 @@ module speed_bridge #(
                 end
 
                 if (push_pixel[v]) begin
-                    pushed[v]    <= pushed[v] + 1'b1;
-                    high_half[v] <= ~high_half[v];
+                    pushed[v]     <= pushed[v] + 1'b1;
+                    push_more[v]  <= !push_final[v];
+                    push_final[v] <= pushed[v] + 10'd2 == push_total[v];
+                    high_half[v]  <= ~high_half[v];
                     if (v == 0) begin
                         replay_left_push <= 1'b1;
                         replay_left_data <= {4'b0000, high_half[0] ? word[0][27:16] : word[0][11:0]};
@@ -1083,7 +1233,7 @@ module speed_bridge #(
                         replay_right_push <= 1'b1;
                         replay_right_data <= {4'b0000, high_half[1] ? word[1][27:16] : word[1][11:0]};
                     end
-                    if (pushed[v] + 1'b1 == push_total[v]) begin
+                    if (push_final[v]) begin
                         stage_full[v] <= 1'b0;
                         have_word[v]  <= 1'b0;
                         next_valid[v] <= 1'b0;

@@ -94,19 +94,27 @@ module trace_store #(
     reg  [1:0]  half_full;
     reg         fill_half;
     reg  [6:0]  fill_index;
+    reg         fill_last;
+    reg         fill_nonzero;
     reg         drain_half;
     reg  [16:0] idle_clocks;
+    reg         idle_expired;
     reg         bridge_held;
     reg  [35:0] bridge_event;
     reg  [15:0] bridge_lost;
+    reg         bridge_lost_any;
 
     wire stage_room = !half_full[fill_half];
     wire take_bridge = stage_room && bridge_held;
-    wire take_lost   = stage_room && !bridge_held && bridge_lost != 16'd0;
-    wire take_core   = stage_room && !bridge_held && bridge_lost == 16'd0 && event_valid;
+    wire take_lost   = stage_room && !bridge_held && bridge_lost_any;
+    wire take_core   = stage_room && !bridge_held && !bridge_lost_any && event_valid;
     wire stage_write = take_bridge || take_lost || take_core;
-    wire flush       = stage_room && fill_index != 7'd0 && idle_clocks == FLUSH_IDLE[16:0] && !stage_write;
+    wire flush       = stage_room && fill_nonzero && idle_expired && !stage_write;
     wire stage_pad   = flush;
+
+    // The same as a write or a pad, written without the priority between them
+    wire stage_advance = stage_room && (bridge_held || bridge_lost_any || event_valid ||
+                                        (fill_nonzero && idle_expired));
 
     wire [35:0] stage_event = take_bridge ? bridge_event :
                               take_lost   ? {TYPE_LOST, 16'd0, bridge_lost} : event_data;
@@ -119,9 +127,10 @@ module trace_store #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            bridge_held  <= 1'b0;
-            bridge_event <= 36'd0;
-            bridge_lost  <= 16'd0;
+            bridge_held     <= 1'b0;
+            bridge_event    <= 36'd0;
+            bridge_lost     <= 16'd0;
+            bridge_lost_any <= 1'b0;
         end else begin
             if (bridge_trace_valid && !bridge_held) begin
                 bridge_held  <= 1'b1;
@@ -130,10 +139,14 @@ module trace_store #(
                 bridge_held <= 1'b0;
             end
 
-            if (bridge_trace_lost)
-                bridge_lost <= (bridge_lost == 16'hffff) ? bridge_lost : bridge_lost + 1'b1;
-            else if (take_lost)
-                bridge_lost <= 16'd0;
+            // Keep the non-zero test of the count in its own flop
+            if (bridge_trace_lost) begin
+                bridge_lost     <= (bridge_lost == 16'hffff) ? bridge_lost : bridge_lost + 1'b1;
+                bridge_lost_any <= 1'b1;
+            end else if (take_lost) begin
+                bridge_lost     <= 16'd0;
+                bridge_lost_any <= 1'b0;
+            end
         end
 
     // Fill, padding a part-filled half after a quiet spell
@@ -141,23 +154,53 @@ module trace_store #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            fill_half   <= 1'b0;
-            fill_index  <= 7'd0;
-            idle_clocks <= 17'd0;
-            wrote_half  <= 1'b0;
+            fill_half    <= 1'b0;
+            fill_index   <= 7'd0;
+            fill_last    <= 1'b0;
+            fill_nonzero <= 1'b0;
+            idle_clocks  <= 17'd0;
+            idle_expired <= 1'b0;
+            wrote_half   <= 1'b0;
         end else begin
             wrote_half <= 1'b0;
-            if (stage_write || stage_pad) begin
-                fill_index <= fill_index + 1'b1;
-                if (fill_index == 7'd127) begin
+            // Keep the index tests a clock ahead
+            if (stage_advance) begin
+                fill_index   <= fill_index + 1'b1;
+                fill_last    <= fill_index == 7'd126;
+                fill_nonzero <= fill_index != 7'd127;
+                if (fill_last) begin
                     fill_half  <= ~fill_half;
                     wrote_half <= 1'b1;
                 end
             end
-            if (stage_write || fill_index == 7'd0)
-                idle_clocks <= 17'd0;
-            else if (idle_clocks != FLUSH_IDLE[16:0])
-                idle_clocks <= idle_clocks + 1'b1;
+
+            // Flag the end of the quiet spell a clock ahead
+            if (stage_write || !fill_nonzero) begin
+                idle_clocks  <= 17'd0;
+                idle_expired <= 1'b0;
+            end else if (!idle_expired) begin
+                idle_clocks  <= idle_clocks + 1'b1;
+                idle_expired <= idle_clocks + 17'd1 == FLUSH_IDLE[16:0];
+            end
+        end
+
+    // Write the staging RAM a clock after the choice
+    // The choice and the entry multiplexer fill the clock, so the RAM write
+    // port takes registered inputs. A half is marked full a clock after its
+    // last write, before anything can read it.
+    reg         stage_write_q;
+    reg  [7:0]  stage_address_q;
+    reg  [63:0] stage_entry_q;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            stage_write_q   <= 1'b0;
+            stage_address_q <= 8'd0;
+            stage_entry_q   <= 64'd0;
+        end else begin
+            stage_write_q   <= stage_advance;
+            stage_address_q <= {fill_half, fill_index};
+            stage_entry_q   <= stage_entry;
         end
 
     reg  [7:0]  pull_index;
@@ -165,8 +208,8 @@ module trace_store #(
     wire [63:0] stage_read;
 
     lib_ram_1r1w #(.WIDTH(64), .DEPTH(256), .ADDR_WIDTH(8)) stage (
-        .wr_clk(clk), .wr_en(stage_write || stage_pad), .wr_addr({fill_half, fill_index}),
-        .wr_data(stage_entry),
+        .wr_clk(clk), .wr_en(stage_write_q), .wr_addr(stage_address_q),
+        .wr_data(stage_entry_q),
         .rd_clk(clk), .rd_en(sdram_wr_pull && !pull_index[0]), .rd_addr({drain_half, pull_index[7:1]}),
         .rd_data(stage_read));
 

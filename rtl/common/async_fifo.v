@@ -71,6 +71,7 @@ module async_fifo #(
             rd_settle <= rd_settle + 2'd1;
 
     wire                rd_fetch;
+    wire [WIDTH-1:0]    ram_data;
     reg  [ADDR_WIDTH:0] rd_ptr;
     reg  [ADDR_WIDTH:0] rd_ptr_gray_sync0;
 
@@ -81,6 +82,7 @@ module async_fifo #(
     // the far side has acknowledged that its port is blocked.
     reg  [ADDR_WIDTH:0] wr_ptr;
     reg  [ADDR_WIDTH:0] wr_ptr_gray_sync0;
+    reg  [ADDR_WIDTH:0] rd_ptr_seen;
     wire [ADDR_WIDTH:0] rd_ptr_gray_w;
     wire [ADDR_WIDTH:0] wr_ptr_next = wr_ptr + 1'b1;
     wire                wr_full;
@@ -90,9 +92,13 @@ module async_fifo #(
                       {~rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1], rd_ptr_gray_w[ADDR_WIDTH-2:0]};
     assign wr_ready = wr_open && !wr_full;
     assign wr_push  = wr_en && wr_ready;
-    assign wr_level = wr_open ? wr_ptr - from_gray(rd_ptr_gray_w) : {(ADDR_WIDTH + 1){1'b0}};
 
-    always @(posedge wr_clk)
+    // Take the level from a read pointer one clock older, which only
+    // overstates it, to keep the gray decode off the level path
+    assign wr_level = wr_open ? wr_ptr - rd_ptr_seen : {(ADDR_WIDTH + 1){1'b0}};
+
+    always @(posedge wr_clk) begin
+        rd_ptr_seen <= from_gray(rd_ptr_gray_w);
         if (wr_clear) begin
             wr_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
             wr_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
@@ -100,6 +106,7 @@ module async_fifo #(
             wr_ptr            <= wr_ptr_next;
             wr_ptr_gray_sync0 <= to_gray(wr_ptr_next);
         end
+    end
 
     lib_sync #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(0)) rd_ptr_gray_sync (
         .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ptr_gray_sync0), .q(rd_ptr_gray_w));
@@ -108,27 +115,41 @@ module async_fifo #(
 
     lib_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH), .ADDR_WIDTH(ADDR_WIDTH)) ram (
         .wr_clk(wr_clk), .wr_en(wr_push), .wr_addr(wr_ptr[ADDR_WIDTH-1:0]), .wr_data(wr_data),
-        .rd_clk(rd_clk), .rd_en(rd_fetch), .rd_addr(rd_ptr[ADDR_WIDTH-1:0]), .rd_data(rd_data));
+        .rd_clk(rd_clk), .rd_en(rd_fetch), .rd_addr(rd_ptr[ADDR_WIDTH-1:0]), .rd_data(ram_data));
 
     // Read side
 
-    // The RAM output register is the head entry. Its slot counts as free to
-    // the writer once fetched, because the register holds while rd_en is low.
+    // The RAM output register holds the next entry and a fabric register
+    // holds the head, so the consumer sees no block RAM delay. A RAM slot
+    // counts as free to the writer once fetched, because the RAM output
+    // holds while rd_en is low.
+    reg                 next_valid;
     reg                 head_valid;
+    reg  [WIDTH-1:0]    head_data;
+    reg  [ADDR_WIDTH:0] wr_ptr_seen;
     wire [ADDR_WIDTH:0] wr_ptr_gray_r;
     wire [ADDR_WIDTH:0] rd_ptr_next = rd_ptr + 1'b1;
     wire                rd_pop;
+    wire                head_load;
 
-    assign rd_valid = rd_open && head_valid;
-    assign rd_pop   = rd_en && rd_valid;
-    assign rd_fetch = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!head_valid || rd_pop);
-    assign rd_level = rd_open ? from_gray(wr_ptr_gray_r) - rd_ptr + {{ADDR_WIDTH{1'b0}}, head_valid}
+    assign rd_valid  = rd_open && head_valid;
+    assign rd_data   = head_data;
+    assign rd_pop    = rd_en && rd_valid;
+    assign head_load = next_valid && (!head_valid || rd_pop);
+    assign rd_fetch  = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!next_valid || head_load);
+
+    // Count only entries written a clock ago, which have had a chance to be
+    // fetched. A level of n with the head valid then promises n pops in
+    // consecutive clocks, as it did when the RAM output was the head.
+    assign rd_level = rd_open ? wr_ptr_seen - rd_ptr + {{ADDR_WIDTH{1'b0}}, next_valid}
+                                + {{ADDR_WIDTH{1'b0}}, head_valid}
                               : {(ADDR_WIDTH + 1){1'b0}};
 
     lib_sync #(.WIDTH(ADDR_WIDTH + 1), .RESET_VALUE(0)) wr_ptr_gray_sync (
         .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_ptr_gray_sync0), .q(wr_ptr_gray_r));
 
-    always @(posedge rd_clk)
+    always @(posedge rd_clk) begin
+        wr_ptr_seen <= from_gray(wr_ptr_gray_r);
         if (rd_clear) begin
             rd_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
             rd_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
@@ -136,15 +157,29 @@ module async_fifo #(
             rd_ptr            <= rd_ptr_next;
             rd_ptr_gray_sync0 <= to_gray(rd_ptr_next);
         end
+    end
 
     always @(posedge rd_clk or negedge rd_rst_n)
-        if (!rd_rst_n)
+        if (!rd_rst_n) begin
+            next_valid <= 1'b0;
             head_valid <= 1'b0;
-        else if (rd_clear)
+        end else if (rd_clear) begin
+            next_valid <= 1'b0;
             head_valid <= 1'b0;
-        else if (rd_fetch)
-            head_valid <= 1'b1;
-        else if (rd_pop)
-            head_valid <= 1'b0;
+        end else begin
+            if (rd_fetch)
+                next_valid <= 1'b1;
+            else if (head_load)
+                next_valid <= 1'b0;
+
+            if (head_load)
+                head_valid <= 1'b1;
+            else if (rd_pop)
+                head_valid <= 1'b0;
+        end
+
+    always @(posedge rd_clk)
+        if (head_load)
+            head_data <= ram_data;
 
 endmodule

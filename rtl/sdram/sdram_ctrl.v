@@ -246,11 +246,14 @@ module sdram_ctrl #(
     reg  [4:0]  order_mask;
     reg  [2:0]  pick;
     reg         pick_valid;
+    reg         choice_valid;
+    reg  [2:0]  choice;
     integer     p;
 
     // Rank ports, views first, then replay, trace writes and trace reads.
     // A request whose bank differs from the running burst goes first, so its
-    // activate can hide behind that burst.
+    // activate can hide behind that burst. The choice is registered and taken
+    // a clock later, when the waiting burst, if any, has become the running one.
     function [2:0] rank;
         input integer position;
         input         swap;
@@ -266,7 +269,8 @@ module sdram_ctrl #(
 
     always @(*) begin
         for (p = 0; p < 5; p = p + 1)
-            conflict_free[p] = !cur_valid || port_block[p][1:0] != cur_bank;
+            conflict_free[p] = next_valid ? port_block[p][1:0] != next_bank :
+                                            !cur_valid || port_block[p][1:0] != cur_bank;
         pick       = 3'd0;
         pick_valid = 1'b0;
         order_mask = port_req & conflict_free;
@@ -279,22 +283,36 @@ module sdram_ctrl #(
             end
     end
 
-    wire take_request = pick_valid && !next_valid && init_done && refresh_debt == 4'd0;
+    // A port may withdraw its request, so the choice is checked against it
+    wire take_request = choice_valid && port_req[choice] && !next_valid && init_done &&
+                        refresh_debt == 4'd0;
 
-    assign view0_ack    = take_request && pick == PORT_VIEW0;
-    assign view1_ack    = take_request && pick == PORT_VIEW1;
-    assign replay_ack   = take_request && pick == PORT_REPLAY;
-    assign trace_wr_ack = take_request && pick == PORT_TRACE_WR;
-    assign trace_rd_ack = take_request && pick == PORT_TRACE_RD;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            choice_valid <= 1'b0;
+            choice       <= 3'd0;
+        end else begin
+            choice_valid <= pick_valid && !take_request;
+            choice       <= pick;
+        end
+
+    assign view0_ack    = take_request && choice == PORT_VIEW0;
+    assign view1_ack    = take_request && choice == PORT_VIEW1;
+    assign replay_ack   = take_request && choice == PORT_REPLAY;
+    assign trace_wr_ack = take_request && choice == PORT_TRACE_WR;
+    assign trace_rd_ack = take_request && choice == PORT_TRACE_RD;
 
     // Command decision
 
     reg  [3:0] bank_timer [0:3];
+    reg  [3:0] bank_ready;
+    reg        gap_read_ok;
+    reg        gap_write_ok;
     reg  [1:0] rrd_timer;
     reg  [3:0] since_column;
     reg        last_column_write;
 
-    wire cur_gap_ok = since_column >= ((cur_write && !last_column_write) ? READ_TO_WRITE : BURST);
+    wire cur_gap_ok = (cur_write && !last_column_write) ? gap_write_ok : gap_read_ok;
     wire issue_column = init_done && cur_valid && cur_active && cur_rcd == 2'd0 && cur_gap_ok;
     wire last_column  = cur_left == 6'd1;
 
@@ -303,13 +321,12 @@ module sdram_ctrl #(
                          (!cur_valid || next_bank != cur_bank);
     wire [1:0] activate_bank = activate_cur ? cur_bank : next_bank;
     wire issue_activate = init_done && !issue_column && (activate_cur || activate_next) &&
-                          bank_timer[activate_bank] == 4'd0 && rrd_timer == 2'd0 &&
+                          bank_ready[activate_bank] && rrd_timer == 2'd0 &&
                           rfc_timer == 4'd0;
 
-    wire all_banks_idle = bank_timer[0] == 4'd0 && bank_timer[1] == 4'd0 &&
-                          bank_timer[2] == 4'd0 && bank_timer[3] == 4'd0;
+    wire all_banks_idle = bank_ready == 4'b1111;
     assign issue_refresh = init_done && refresh_debt != 4'd0 && !cur_valid && !next_valid &&
-                           all_banks_idle && rfc_timer == 4'd0 && since_column >= BURST;
+                           all_banks_idle && rfc_timer == 4'd0 && gap_read_ok;
 
     reg [3:0]  decide_cmd;
     reg [1:0]  decide_bank;
@@ -364,14 +381,19 @@ module sdram_ctrl #(
             rrd_timer         <= 2'd0;
             rfc_timer         <= 4'd0;
             since_column      <= 4'd15;
+            gap_read_ok       <= 1'b1;
+            gap_write_ok      <= 1'b1;
+            bank_ready        <= 4'b1111;
             last_column_write <= 1'b0;
             for (b = 0; b < 4; b = b + 1)
                 bank_timer[b] <= 4'd0;
         end else begin
             // Count down timers
             for (b = 0; b < 4; b = b + 1)
-                if (bank_timer[b] != 4'd0)
+                if (bank_timer[b] != 4'd0) begin
                     bank_timer[b] <= bank_timer[b] - 1'b1;
+                    bank_ready[b] <= bank_timer[b] == 4'd1;
+                end
             if (rrd_timer != 2'd0)
                 rrd_timer <= rrd_timer - 1'b1;
             if (rfc_timer != 4'd0)
@@ -380,8 +402,13 @@ module sdram_ctrl #(
                 cur_rcd <= cur_rcd - 1'b1;
             if (next_rcd != 2'd0)
                 next_rcd <= next_rcd - 1'b1;
-            if (since_column != 4'd15)
+
+            // The gap flags compare the count a clock ahead
+            if (since_column != 4'd15) begin
                 since_column <= since_column + 1'b1;
+                gap_read_ok  <= since_column + 4'd1 >= BURST;
+                gap_write_ok <= since_column + 4'd1 >= READ_TO_WRITE;
+            end
 
             // Activate
             if (issue_activate) begin
@@ -398,12 +425,15 @@ module sdram_ctrl #(
             // Column command
             if (issue_column) begin
                 since_column      <= 4'd1;
+                gap_read_ok       <= 1'b0;
+                gap_write_ok      <= 1'b0;
                 last_column_write <= cur_write;
                 cur_col           <= cur_col + BURST;
                 cur_left          <= cur_left - 1'b1;
                 if (last_column) begin
                     cur_valid <= 1'b0;
                     bank_timer[cur_bank] <= cur_write ? WRITE_RECOVERY : READ_RECOVERY;
+                    bank_ready[cur_bank] <= 1'b0;
                 end
             end
 
@@ -428,16 +458,16 @@ module sdram_ctrl #(
             // Accept a request
             if (take_request) begin
                 next_valid  <= 1'b1;
-                next_port   <= pick;
-                next_write  <= pick == PORT_VIEW0 || pick == PORT_VIEW1 || pick == PORT_TRACE_WR;
-                next_bank   <= port_block[pick][1:0];
-                next_row    <= port_block[pick][15:3];
-                next_col    <= {port_block[pick][2], 8'd0};
-                next_left   <= (port_len[pick] == 5'd0) ? 6'd32 : {1'b0, port_len[pick]};
+                next_port   <= choice;
+                next_write  <= choice == PORT_VIEW0 || choice == PORT_VIEW1 || choice == PORT_TRACE_WR;
+                next_bank   <= port_block[choice][1:0];
+                next_row    <= port_block[choice][15:3];
+                next_col    <= {port_block[choice][2], 8'd0};
+                next_left   <= (port_len[choice] == 5'd0) ? 6'd32 : {1'b0, port_len[choice]};
                 next_active <= 1'b0;
-                if (pick == PORT_VIEW0)
+                if (choice == PORT_VIEW0)
                     view1_first <= 1'b1;
-                else if (pick == PORT_VIEW1)
+                else if (choice == PORT_VIEW1)
                     view1_first <= 1'b0;
             end
         end
@@ -445,7 +475,8 @@ module sdram_ctrl #(
     // Command pipeline
 
     // Three register stages give the write client one clock from pull to
-    // word and the word its own register ahead of the I/O cell.
+    // word and the word its own register ahead of the port select and the
+    // I/O cell.
     reg [3:0]  cmd_stage   [0:2];
     reg [1:0]  bank_stage  [0:2];
     reg [12:0] addr_stage  [0:2];
@@ -471,22 +502,31 @@ module sdram_ctrl #(
 
     // Write data
 
+    // Each port's word is registered straight from the client's block RAM
+    // and the port is selected behind the registers, because the RAM output
+    // leaves no time for a multiplexer in the same clock.
     reg [3:0]  pull_left;
     reg [2:0]  pull_port;
     reg        word_due;
     reg [2:0]  word_port;
     reg        word_loaded;
-    reg [31:0] word_out;
+    reg [2:0]  word_source;
+    reg [31:0] view0_word_q;
+    reg [31:0] view1_word_q;
+    reg [31:0] trace_word_q;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            pull_left   <= 4'd0;
-            pull_port   <= 3'd0;
-            word_due    <= 1'b0;
-            word_port   <= 3'd0;
-            word_loaded <= 1'b0;
-            word_out    <= 32'd0;
-            sdram_dq_oe <= 1'b0;
+            pull_left    <= 4'd0;
+            pull_port    <= 3'd0;
+            word_due     <= 1'b0;
+            word_port    <= 3'd0;
+            word_loaded  <= 1'b0;
+            word_source  <= PORT_VIEW0;
+            view0_word_q <= 32'd0;
+            view1_word_q <= 32'd0;
+            trace_word_q <= 32'd0;
+            sdram_dq_oe  <= 1'b0;
         end else begin
             if (issue_column && cur_write) begin
                 pull_left <= BURST;
@@ -499,15 +539,18 @@ module sdram_ctrl #(
             word_port <= pull_port;
 
             word_loaded <= word_due;
-            if (word_due)
-                case (word_port)
-                    PORT_VIEW0: word_out <= view0_word;
-                    PORT_VIEW1: word_out <= view1_word;
-                    default:    word_out <= trace_wr_word;
-                endcase
+            if (word_due) begin
+                word_source  <= word_port;
+                view0_word_q <= view0_word;
+                view1_word_q <= view1_word;
+                trace_word_q <= trace_wr_word;
+            end
 
             sdram_dq_oe <= word_loaded;
         end
+
+    wire [31:0] word_out = (word_source == PORT_VIEW0) ? view0_word_q :
+                           (word_source == PORT_VIEW1) ? view1_word_q : trace_word_q;
 
     assign view0_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW0;
     assign view1_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW1;
@@ -564,8 +607,11 @@ module sdram_ctrl #(
 
     // I/O cells
 
+    // Forward the clock from clk_io, which lags clk by 150 degrees (3.33 ns),
+    // so that the command setup and the read capture on clk have about equal
+    // margins
     lib_ddr_out clock_out (
-        .clk(clk), .rst(1'b0), .d_rise(1'b0), .d_fall(1'b1), .pad(sdram_clk));
+        .clk(clk_io), .rst(1'b0), .d_rise(1'b1), .d_fall(1'b0), .pad(sdram_clk));
 
     lib_ddr_out cke_out (
         .clk(clk), .rst(1'b0), .d_rise(cke), .d_fall(cke), .pad(sdram_cke));

@@ -66,7 +66,7 @@ module detector_top #(
     wire clk_usb;
 
     lib_pll_core #(
-        .PHASE_DEGREES (90)
+        .PHASE_DEGREES (150)
     ) u_pll_core (
         .clk_ref_25   (osc_25m),
         .rst          (~button_reset_n),
@@ -124,22 +124,32 @@ module detector_top #(
     wire sen_r_hold;
 
     wire board_ready = button_reset_n & core_pll_locked;
-    wire sensor_l_ready = button_reset_n & sen_l_locked & ~sen_l_hold & ~sensor_left_soft_reset;
-    wire sensor_r_ready = button_reset_n & sen_r_locked & ~sen_r_hold & ~sensor_right_soft_reset;
+    wire capture_l_ready = button_reset_n & sen_l_locked & ~sen_l_hold;
+    wire capture_r_ready = button_reset_n & sen_r_locked & ~sen_r_hold;
+    wire sensor_l_ready  = capture_l_ready & ~sensor_left_soft_reset;
+    wire sensor_r_ready  = capture_r_ready & ~sensor_right_soft_reset;
 
     lib_reset_sync u_rst_sdram (.clk (clk_sdram), .rst_n_in (board_ready & ~sdram_soft_reset), .rst_n_out (rst_sdram_n));
     lib_reset_sync u_rst_core (.clk (clk_core), .rst_n_in (board_ready & ~core_soft_reset), .rst_n_out (rst_core_n));
     lib_reset_sync u_rst_usb (.clk (clk_usb), .rst_n_in (button_reset_n & usb_reset_n), .rst_n_out (rst_usb_n));
-    lib_reset_sync u_rst_cap_l (.clk (clk_cap_l), .rst_n_in (sensor_l_ready), .rst_n_out (rst_cap_l_n));
+    lib_reset_sync u_rst_cap_l (.clk (clk_cap_l), .rst_n_in (capture_l_ready), .rst_n_out (rst_cap_l_n));
     lib_reset_sync u_rst_sen_l (.clk (clk_sen_l), .rst_n_in (sensor_l_ready), .rst_n_out (rst_sen_l_n));
-    lib_reset_sync u_rst_cap_r (.clk (clk_cap_r), .rst_n_in (sensor_r_ready), .rst_n_out (rst_cap_r_n));
+    lib_reset_sync u_rst_cap_r (.clk (clk_cap_r), .rst_n_in (capture_r_ready), .rst_n_out (rst_cap_r_n));
     lib_reset_sync u_rst_sen_r (.clk (clk_sen_r), .rst_n_in (sensor_r_ready), .rst_n_out (rst_sen_r_n));
 
     // Sensor-domain settings from the SDRAM registers
-    // They change only while capture is stopped, so the sensor domains read
-    // them without synchronizers.
+    // Each bit is synchronized on its own. This is safe because the settings
+    // change only while capture is stopped, and it lets the crossing check
+    // see every path end in a synchronizer.
     wire [10:0] cfg_frame_width;
     wire [10:0] cfg_frame_height;
+    wire [21:0] sen_l_geometry;
+    wire [21:0] sen_r_geometry;
+
+    lib_sync #(.WIDTH(22)) u_geometry_l_sync (
+        .clk (clk_sen_l), .rst_n (rst_sen_l_n), .d ({cfg_frame_height, cfg_frame_width}), .q (sen_l_geometry));
+    lib_sync #(.WIDTH(22)) u_geometry_r_sync (
+        .clk (clk_sen_r), .rst_n (rst_sen_r_n), .d ({cfg_frame_height, cfg_frame_width}), .q (sen_r_geometry));
 
     // Receivers
     wire        sen_l_sof;
@@ -164,8 +174,8 @@ module detector_top #(
         .activity         (sen_l_activity),
         .rst_cap_n        (rst_cap_l_n),
         .rst_sen_n        (rst_sen_l_n),
-        .cfg_width        (cfg_frame_width),
-        .cfg_height       (cfg_frame_height),
+        .cfg_width        (sen_l_geometry[10:0]),
+        .cfg_height       (sen_l_geometry[21:11]),
         .sof              (sen_l_sof),
         .lane_locked      (sen_l_lanes),
         .frame_count      (sen_l_frames),
@@ -202,8 +212,8 @@ module detector_top #(
         .activity         (sen_r_activity),
         .rst_cap_n        (rst_cap_r_n),
         .rst_sen_n        (rst_sen_r_n),
-        .cfg_width        (cfg_frame_width),
-        .cfg_height       (cfg_frame_height),
+        .cfg_width        (sen_r_geometry[10:0]),
+        .cfg_height       (sen_r_geometry[21:11]),
         .sof              (sen_r_sof),
         .lane_locked      (sen_r_lanes),
         .frame_count      (sen_r_frames),
@@ -252,6 +262,9 @@ module detector_top #(
     wire [15:0] drop_abort;
     wire [15:0] protocol_errors;
     wire [15:0] trace_ring_blocks;
+    wire [31:0] pairs_taken;
+    wire [15:0] trace_write_block;
+    wire [15:0] trace_read_block;
     wire [15:0] trace_ring_lost;
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_oe;
@@ -268,6 +281,7 @@ module detector_top #(
         .cfg_height           (cfg_frame_height),
         .cfg_skew_limit       (cfg_skew_limit),
         .cfg_fsync_period     (cfg_fsync_period),
+        .cfg_capture_enable   (cfg_capture_enable),
         .clk_sen_l            (clk_sen_l),
         .rst_sen_l_n          (rst_sen_l_n),
         .sen_l_sof            (sen_l_sof),
@@ -319,7 +333,10 @@ module detector_top #(
         .drop_link_count      (drop_link),
         .drop_abort_count     (drop_abort),
         .protocol_errors      (protocol_errors),
+        .pairs_taken          (pairs_taken),
         .trace_ring_blocks    (trace_ring_blocks),
+        .trace_write_block    (trace_write_block),
+        .trace_read_block     (trace_read_block),
         .trace_lost_count     (trace_ring_lost),
         .sdram_clk            (sdram_clk),
         .sdram_cke            (sdram_cke),
@@ -819,10 +836,10 @@ module detector_top #(
         .drop_overflow      (drop_overflow),
         .drop_link          (drop_link),
         .drop_abort         (drop_abort),
-        .pairs_taken        (32'd0),
+        .pairs_taken        (pairs_taken),
         .protocol_errors    (protocol_errors),
-        .trace_write_block  (16'd0),
-        .trace_read_block   (16'd0),
+        .trace_write_block  (trace_write_block),
+        .trace_read_block   (trace_read_block),
         .trace_fill         (trace_ring_blocks),
         .trace_lost         (trace_ring_lost)
     );
@@ -875,7 +892,7 @@ module detector_top #(
 
     // Status kept for probes and later registers
     /* verilator lint_off UNUSEDSIGNAL */
-    wire status_unused = cfg_capture_enable | core_busy | (|core_trace_lost) | (|stream_errors) |
+    wire status_unused = core_busy | (|core_trace_lost) | (|stream_errors) |
                          (|sen_l_frames) | (|sen_r_frames) | (|sen_l_alignment_losses) |
                          (|sen_r_alignment_losses) | (|record_wr_level) | (|record_rd_level);
     /* verilator lint_on UNUSEDSIGNAL */

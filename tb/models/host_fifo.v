@@ -41,6 +41,8 @@ module host_fifo #(
     integer   expect_status [$];
     integer   expect_line   [$];
     real      expect_time   [$];
+    integer   expect_end    [$];
+    integer   bytes_queued, bytes_taken;
 
     // Packet parser
     integer   packet_length, packet_count;
@@ -183,6 +185,7 @@ module host_fifo #(
         wanted_status = expect_status.pop_front();
         line          = expect_line.pop_front();
         void'(expect_time.pop_front());
+        void'(expect_end.pop_front());
         if (wanted_status >= 0 && status != wanted_status)
             error($sformatf("script line %0d: status %0d, expected %0d", line, status, wanted_status));
         else if (status > 2)
@@ -223,8 +226,11 @@ module host_fifo #(
             oe_before = usb_oe_n;
 
             // Decide the flags for the next cycle
-            if (took)
+            if (took) begin
                 void'(tx_queue.pop_front());
+                bytes_taken = bytes_taken + 1;
+                mark_sent();
+            end
             if (stall_left > 0)
                 stall_left = stall_left - 1;
             else if (stall_rate > 0 && next_random(1000) < stall_rate)
@@ -265,7 +271,17 @@ module host_fifo #(
         expect_mask.push_back(mask);
         expect_status.push_back(status);
         expect_line.push_back(line_number);
-        expect_time.push_back($realtime);
+        bytes_queued = bytes_queued + (kind == KIND_WRITE ? 7 : 3);
+        expect_end.push_back(bytes_queued);
+        expect_time.push_back(-1.0);
+    endtask
+
+    // Start an access's response time-out when the device has read its last byte
+    task automatic mark_sent;
+        integer index;
+        for (index = 0; index < expect_end.size() && expect_end[index] <= bytes_taken; index = index + 1)
+            if (expect_time[index] < 0.0)
+                expect_time[index] = $realtime;
     endtask
 
     task automatic wait_responses;
@@ -277,7 +293,7 @@ module host_fifo #(
     initial begin
         forever begin
             #(1000.0);
-            if (expect_time.size() != 0 && $realtime - expect_time[0] > response_timeout) begin
+            if (expect_time.size() != 0 && expect_time[0] >= 0.0 && $realtime - expect_time[0] > response_timeout) begin
                 error($sformatf("script line %0d: no response within %0.0f ns", expect_line[0], response_timeout));
                 timeouts = timeouts + 1;
                 void'(expect_kind.pop_front());
@@ -286,6 +302,7 @@ module host_fifo #(
                 void'(expect_status.pop_front());
                 void'(expect_line.pop_front());
                 void'(expect_time.pop_front());
+                void'(expect_end.pop_front());
             end
         end
     end
@@ -302,6 +319,8 @@ module host_fifo #(
         traces_received    = 0;
         responses_received = 0;
         timeouts           = 0;
+        bytes_queued       = 0;
+        bytes_taken        = 0;
         write_while_full   = 0;
         partial_packets    = 0;
         packet_length      = 0;

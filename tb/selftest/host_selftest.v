@@ -62,6 +62,8 @@ module host_selftest;
         reg [31:0] data;
         address = {command[1], command[2]};
         data = {command[3], command[4], command[5], command[6]};
+        if (fault == "silent" && address == 16'h0003)
+            return;
         if (address >= 16'h0100)
             respond(8'd2, 32'h0);
         else if (address == 16'h00F0)
@@ -137,7 +139,7 @@ module host_selftest;
             end else begin
                 usb_wr_n = 1'b1;
                 device_drive = 1'b0;
-                if (usb_rxf_n == 1'b0) begin
+                if (usb_rxf_n == 1'b0 && !(fault == "late_read" && $realtime < 60000.0)) begin
                     usb_rd_n = (usb_oe_n == 1'b0 || fault == "oe") ? 1'b0 : 1'b1;
                     usb_oe_n = 1'b0;
                 end else begin

@@ -21,7 +21,7 @@ module bridge_tb;
     reg run_l = 1, run_r = 1;
 
     always #4 clk_sdram = ~clk_sdram;
-    initial begin #2.001; forever #4 clk_io = ~clk_io; end
+    initial begin #3.334; forever #4 clk_io = ~clk_io; end
     always #10.0007 clk_core = ~clk_core;
     always #8.3333 clk_usb = ~clk_usb;
     always #6.7340 if (run_l) clk_l = ~clk_l;
@@ -89,7 +89,7 @@ module bridge_tb;
     bridge_top #(.INIT_WAIT(200), .FLUSH_IDLE(4096)) dut (
         .clk_sdram(clk_sdram), .clk_sdram_io(clk_io), .rst_sdram_n(rst_sdram_n),
         .cfg_width(11'(W)), .cfg_height(11'(H)), .cfg_skew_limit(16'(SKEW_LIMIT)),
-        .cfg_fsync_period(23'(FSYNC_PERIOD)),
+        .cfg_fsync_period(23'(FSYNC_PERIOD)), .cfg_capture_enable(1'b1),
         .clk_sen_l(clk_l), .rst_sen_l_n(rst_l_n), .sen_l_sof(sof_l), .sen_l_activity(activity_l),
         .sen_l_locked(locked_l), .sen_l_fsync(fsync_l), .sen_l_hold(hold_l),
         .left_entry(head_l), .left_entry_valid(valid_l), .left_entry_pop(pop_l),

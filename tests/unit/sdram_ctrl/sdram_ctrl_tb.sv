@@ -18,7 +18,7 @@ module sdram_ctrl_tb;
         if (!$value$plusargs("mode=%s", mode)) mode = "random";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 200000;
-        if (!$value$plusargs("phase_ns=%f", phase_ns)) phase_ns = 2.0;
+        if (!$value$plusargs("phase_ns=%f", phase_ns)) phase_ns = 3.333;
         if (!$value$plusargs("out_delay_ns=%f", out_delay_ns)) out_delay_ns = 5.0;
         if (!$value$plusargs("flight_ns=%f", flight_ns)) flight_ns = 0.5;
     end
