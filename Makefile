@@ -16,7 +16,7 @@ include tools/figures.mk
 
 UNIT_JOBS ?= 4
 
-.PHONY: help test unit mutants full figures pack-check crossings tb-known
+.PHONY: help test unit mutants full figures pack-check crossings tb-known fourstate netlist
 
 help:
 	@echo "make test       CI: lint, unit tests, model tests, testbench on short frames, synthesis, packing, planted faults"
@@ -31,12 +31,21 @@ unit:
 mutants:
 	python3 tools/mutate.py run
 
+# Four-state run of the top level under Icarus: no unknown control output after reset
+fourstate:
+	bash tests/fourstate/run.sh
+
+# Smoke test of the synthesized netlist against the RTL
+netlist:
+	bash tests/netlist/synth.sh
+	NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh reset_access
+
 # Everything that CI runs
-test: lint test-lib cmodel-test unit tb-known synth pack-check mutants
+test: lint test-lib cmodel-test unit tb-known fourstate synth pack-check mutants
 	@echo "test: every CI stage passed"
 
 # Release runs outside CI
-full: cmodel pnr-seeds crossings figures
+full: cmodel pnr-seeds crossings figures netlist
 	python3 tests/run_tb.py --full --jobs 3
 
 # Pack the synthesized design for the device, without placement

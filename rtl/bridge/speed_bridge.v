@@ -276,15 +276,6 @@ module speed_bridge #(
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
         .drop_abort_count(drop_abort_count));
 
-    // Count pairs formed in a buffer
-    wire pair_taken = pair_formed && ((pair_open && free_exists) || (!pair_open && pair_phase == P_OPEN));
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            pairs_taken <= 32'd0;
-        else if (pair_taken && pairs_taken != 32'hFFFFFFFF)
-            pairs_taken <= pairs_taken + 1'b1;
-
     // Core events
 
     wire       done_pulse;
@@ -340,6 +331,15 @@ module speed_bridge #(
                              (buffer_state[1] == B_FREE) ? 2'd1 : 2'd2;
     wire       free_exists = buffer_state[0] == B_FREE || buffer_state[1] == B_FREE ||
                              buffer_state[2] == B_FREE;
+
+    // Count pairs formed in a buffer
+    wire pair_taken = pair_formed && ((pair_open && free_exists) || (!pair_open && pair_phase == P_OPEN));
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pairs_taken <= 32'd0;
+        else if (pair_taken && pairs_taken != 32'hFFFFFFFF)
+            pairs_taken <= pairs_taken + 1'b1;
 
     // Drop requests collected for frame_pair, one reason per clock
     reg  [7:2] drop_flags;

@@ -64,8 +64,10 @@ module sdram_board (
         to_fpga_on = 4'b0000;
     end
 
-    // Each change is launched as a process of its own, so that the delay is a
-    // transport delay in Icarus Verilog and in Verilator alike
+    // Launch each change as a process of its own, so that the delay is a
+    // transport delay under Verilator. Icarus shares the storage of forked
+    // copies of an automatic task, so the four-state run has a board model of
+    // its own.
     task automatic delay_clock(input reg value);
         fork begin #(out_delay_ns) mem_clk = value; end join_none
     endtask

@@ -1,0 +1,34 @@
+// LVDS input buffer with a filter on equal legs
+
+`timescale 1ns/1ps
+
+module lib_lvds_in (
+    input  wire pad_p,
+    input  wire pad_n,
+    output wire out
+);
+
+    // Shortest time with equal legs that gives X
+    // The sensor model moves its two legs in separate events, so the plain
+    // cell gives a zero-width X on every edge, which a four-state simulator
+    // takes as a second rising edge.
+    localparam real FILTER_NS = 0.05;
+
+    reg level;
+
+    initial level = 1'bx;
+
+    always @(pad_p or pad_n)
+        if (pad_p !== pad_n && !$isunknown({pad_p, pad_n}))
+            level = pad_p;
+
+    always @(pad_p or pad_n)
+        if (pad_p === pad_n || $isunknown({pad_p, pad_n})) begin
+            #(FILTER_NS);
+            if (pad_p === pad_n || $isunknown({pad_p, pad_n}))
+                level = 1'bx;
+        end
+
+    assign out = level;
+
+endmodule
