@@ -7,10 +7,8 @@ reading the plan and the requirements. Each finding below was worked through
 on the plan, fixed there or in this design, and is covered by the test or run
 named in the last column. Findings D1 to D12 are those of the first review,
 S1 to S5 the later cases, and W1 onwards were found while the specification
-was written. The top-level testbench cases named here are written but do not
-pass yet, so for those findings only the unit tests, the Murphi models and
-the runs named beside them have been run to a pass. The known issues of the
-README give the state of each case.
+was written. Every top-level testbench case named here passes with both
+library file lists (``runs/tb-01-top-level``).
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +35,14 @@ README give the state of each case.
      - Replay one line behind the write, take the first pairable frame after
        recovery whatever the phase, realign both sensors by frame sync. The
        first pair arrives after at most 48.4 ms.
-     - testbench case ``clock_loss``, specification section Sizes and margins
+     - testbench case ``clock_lost_right``, specification section Sizes and margins
    * - D3
      - While one clock is stopped no pair is formed, so no end-of-frame record
        carries the stereo-lost flag.
      - high
      - The bridge passes an empty pair for every second surviving frame, with
        the flag latched when the pair is formed.
-     - testbench case ``clock_loss``
+     - testbench case ``clock_lost_right``
    * - D4
      - Two-phase register toggles misfire when one side alone is reset: a
        pending read completes as good with reset data, or the core repeats a
@@ -52,21 +50,21 @@ README give the state of each case.
      - high
      - Four-phase request and acknowledge, both ends cleared while either
        domain is in reset, a pending access completes with status 1.
-     - testbench case ``register_reset``, unit test ``reg_bus``
+     - testbench cases ``reset_access``, ``reset_core`` and ``reset_usb``, unit test ``reg_bus``
    * - D5
      - An asynchronous FIFO pointer jumps when one side alone is reset, so the
        other side sees 3,072 entries and pops stale pixels.
      - high
      - Both pointers are cleared only after both sides have seen the reset
        (see S4).
-     - unit test ``async_fifo``, testbench case ``domain_resets``
+     - unit test ``async_fifo``, testbench cases ``reset_core``, ``reset_sdram``, ``reset_sensor_left`` and ``reset_capture_left``
    * - D6
      - With one complete cell row per slot, 128 scale-0 ROIs on one row need
        4,032 engine clocks per block row against 2,940.
      - high
      - Each slot keeps two complete cell rows and one accumulating row, so a
        block row stays for 11,760 clocks.
-     - unit test ``window_clf`` worst row, testbench case ``worst_row``
+     - unit test ``window_clf`` worst row, testbench case ``rois_128_row``
    * - D7
      - Two engines updating one open-window RAM lose a partial when both add
        into one window in the same clock.
@@ -100,13 +98,13 @@ README give the state of each case.
        occupancy, right at the two-line limit.
      - medium
      - Start-of-frame events cross in their own pulse synchronizers.
-     - testbench cases ``skew_two_lines`` and ``skew_over_limit``
+     - testbench cases ``skew_two_lines`` (exactly two lines and 2.05 lines) and ``skew_left_late``
    * - D12
      - The activity flag of a lost sensor sits in its own domain, which is
        held in reset, so the return of the clock is never seen.
      - medium
      - The activity divider is never reset (see S1 for its clock).
-     - testbench case ``clock_loss``
+     - testbench case ``clock_lost_right``
    * - S1
      - The left forwarded clock stops in mid-frame. A divider on the PLL
        output keeps toggling because the PLL oscillator runs on without a
@@ -116,7 +114,7 @@ README give the state of each case.
      - The activity divider is clocked by the forwarded clock pin ahead of
        the PLL. On loss the SDRAM domain holds the sensor PLL in reset and
        releases it once the pin clock has toggled for 1 us.
-     - testbench case ``clock_loss`` with a PLL model that keeps running
+     - unit test ``sensor_rx`` (a loss monitor that ignores lock), testbench case ``clock_lost_right``
    * - S2
      - A reset of one domain alone turns a buffer-release toggle back to 0,
        which the far side takes as a release that was never sent, or hides
@@ -125,7 +123,7 @@ README give the state of each case.
      - Both ends of every toggle and pulse synchronizer are cleared while
        either domain is in reset, edges are ignored until both are out, and
        the bridge reclaims the core's buffer on a core reset.
-     - Murphi model ``bridge_ownership``, testbench case ``domain_resets``
+     - Murphi model ``bridge_ownership``, testbench cases ``reset_core``, ``reset_sdram``, ``reset_sensor_left`` and ``reset_capture_left``
        at both parities
    * - S3
      - A gray-coded pointer can step every 8 ns, but the delay limit used
@@ -143,7 +141,7 @@ README give the state of each case.
      - The surviving domain synchronizes both edges of the other domain's
        reset, blocks its port first and clears its own pointer
        synchronously after that.
-     - unit test ``async_fifo``, testbench case ``domain_resets``
+     - unit test ``async_fifo``, testbench cases ``reset_core``, ``reset_sdram``, ``reset_sensor_left`` and ``reset_capture_left``
    * - S5
      - SDRAM read data captured on the shifted clock and used on the
        controller clock is a 32-bit crossing without a mechanism or a timing
@@ -170,7 +168,7 @@ README give the state of each case.
      - medium
      - ``core_input`` holds the start of the next pair until the ground
        plane is idle.
-     - testbench case ``clock_loss`` (abort during replay)
+     - testbench case ``bit_error`` (abort during replay)
    * - W3
      - The proposal trace entry gave the disparity 6 bits, which cannot hold
        70 levels.
@@ -203,7 +201,7 @@ README give the state of each case.
        than 55 m, so it scores nothing.
      - low
      - The full-width test crop is 160 rows high, which holds scales up to 6.
-     - testbench case on ``ci_06_wide_1920x160``
+     - testbench case ``wide_1920``, which sets every proposal to scale 0 so that 112 rows hold its ROIs
    * - W8
      - The pyramid band cannot take a fetch in every clock in every pattern,
        against the rule of one fetch per clock.
