@@ -44,16 +44,17 @@ The test command is:
     make test
 
 It lints both library file lists with `verilator -Wall`, runs the library,
-unit and model tests, the top-level testbench on short frames, synthesis of
-the whole design and `nextpnr-ecp5 --pack-only` for the device, and the
-planted-fault checks. `.ci/run` calls the same stages and runs synthesis and
-the planted faults beside the simulations. From a fresh clone with an empty
-home folder it took 28 minutes on this machine and passed, with the six
-testbench cases counted as listed known misses.
+unit and model tests, the top-level testbench on short frames, the four-state
+run of the top level under Icarus, synthesis of the whole design and
+`nextpnr-ecp5 --pack-only` for the device, and the planted-fault checks.
+`.ci/run` calls the same stages and runs the testbench beside the unit suites
+and synthesis, the four-state run and the planted faults beside both.
+From a fresh clone of commit `9e8e4e8` with no home folder it passed in 27
+minutes on this machine, while two place-and-route runs shared the machine.
 
 The release runs are outside CI:
 
-    make full       # place and route on four seeds, crossing check, full-length testbench, figures
+    make full       # place and route on four seeds, crossing check, full-size testbench, figures, netlist smoke test
     make model      # Murphi models of the bridge protocol and the open-window pipeline
     make figures    # agreement and detection figures on the full-size scenes
 
@@ -62,57 +63,66 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-The place-and-route figures come from the netlist of commit `3e0e0e5`. The
-RTL has changed since in the sensor capture reset, the FIFO port opening, the
-replay FIFO headroom and the reset synchronizers, and has not been placed and
-routed again. The other figures come from the run records named with each.
-"Met" means the figure was measured and meets its target, and everything else
-is in the known-issues list.
+The place-and-route figures come from the netlist of commit `3fd65d7`, with
+the pipelined SDRAM domain, on which only seed 3 of four finished routing
+(`runs/pnr-03-sdram-pipeline`), and from the netlist of commit `3e0e0e5`
+(`runs/pnr-02-full-design`). The RTL has changed since `3fd65d7` only in the
+order of declarations in the bridge.
+The other figures come from the run records named with each. "Met" means
+the figure was measured and meets its target, and everything else is in the
+known-issues list.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
 | Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 56,733 of 83,640 LUTs, 153 of 208 EBRs, 99 of 156 multipliers, `runs/pnr-02-full-design` |
-| Core clock 50 MHz in the full design | met on seeds 1, 2 and 3 | 60.4, 65.4 and 64.4 MHz, `runs/pnr-02-full-design` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met on seeds 1 and 2, capture missed on seed 3 | left capture 123.8, 128.4 and 109.1 MHz |
-| SDRAM clock 125 MHz | not met | 73.0, 74.1 and 68.6 MHz |
-| SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.3%, unit test `sdram_ctrl` |
+| Top-level testbench against the bit-exact model, zero record mismatches | met | 17 short-frame cases and the full-size case (two 1,920 by 1,080 pairs) pass with both library lists, which give identical records, commit `3fd65d7`, `runs/tb-01-top-level` |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 57,256 of 83,640 logic cells, 153 of 208 EBRs, 97 of 156 multipliers, commit `3fd65d7`, `runs/pnr-03-sdram-pipeline` |
+| Whole design placed and routed | done | seed 3 of `3fd65d7` routed in 2 hours 58 minutes; seeds 1, 2 and 4 did not finish; seeds 1 to 3 of `3e0e0e5` routed |
+| Core clock 50 MHz in the full design | met | 57.4 MHz on seed 3 of `3fd65d7`; 60.4, 65.4 and 64.4 MHz on `3e0e0e5` |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met on seed 3 | left capture 118.7, right capture 173.0, pixel 115.7 and 130.2, USB 124.9 MHz |
+| SDRAM clock 125 MHz | not met | 84.3 MHz on seed 3 of `3fd65d7`, up from 73.0, 74.1 and 68.6 MHz on `3e0e0e5` |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | met | 20 clock pairs, worst 5.72 ns against 12.47 ns, `flow/crossing_check.py` on seed 3 of `3fd65d7` |
+| SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, every domain reset once, commit `2a45538` |
+| Smoke test on the synthesized netlist | met for one case | `reset_access` on the `synth_ecp5` netlist, 682 host responses equal to the RTL's, commit `2a45538`, `make netlist` |
 | Murphi models pass within five minutes | met | 125 s and 11 s, `make model` |
 | Unit testbenches | pass | 10 suites, each against its own reference, with planted faults caught, `make unit` |
-| Top-level testbench against the bit-exact model | not met | 0 of 6 CI cases pass, `tests/known_misses.txt` |
 | Planted faults | met | M001, M003 and M005 caught, `make mutants` |
 | Unit timing alone a third above 50 MHz (66.7 MHz) | met for the core units | classifier 88.4, matcher 132.4, ground plane 74.0, pyramid 72.8, rectify 95.3, merge 105.2 MHz (worst seed) |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz) | not met | 137.6, 146.1 and 135.8 MHz, `tests/unit/bridge/ooc.sh` |
 
 ## Known issues
 
 Every missed target, failing test, unchecked sign-off item and unbuilt part
-is listed here with its reason. The failing testbench cases are also in
-`tests/known_misses.txt`, which CI reads.
+is listed here with its reason. No top-level testbench case fails, so
+`tests/known_misses.txt`, which CI reads, is empty.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | no top-level testbench case gives the model's records: the disparity map differs from the model from the first valid pixel (mostly 0 against 8), as if both views reached the matcher identical, and cases after a core reset or a lost clock carry no ROIs | the cause of the disparity fault is not found yet; the testbench found and the design now fixes three other faults (reset synchronizers that never saw a reset in simulation, replay FIFO pushes lost at the last entry, FIFO ports opening before the far pointer had crossed) |
-| 2 | under Verilator the PLL simulation model gives no capture-clock edges in the full testbench, so with the committed model no case leaves reset | the model schedules a dense train of delayed assignments per reference edge; a variant that schedules only output edges lets `reset_access` pass but breaks the receiver's unit test, so it is not committed |
-| 3 | `CAPTURE_ENABLE` does not gate capture, and the sensor soft reset also resets the capture domain while the register map says the pixel domain | found by the testbench; the bridge has no enable input yet |
-| 4 | `clk_sdram` reaches 73.0, 74.1 and 68.6 MHz against 125 MHz (seeds 1 to 3), and seed 3 misses the left capture clock by 2% | the sensor FIFO's unregistered first-word-fall-through read side feeds the bridge's pull logic in one path of 13.5 ns; the capture miss was a reset path into the DDR input registers, removed after the run but not yet placed and routed; both in `runs/pnr-02-full-design`; seed 4 did not finish routing in 100 minutes |
-| 5 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1; `make pnr` stops on a missed clock, and `ecppack` has only run during flow bring-up |
-| 6 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
-| 7 | `make crossings` fails on one clock pair (SDRAM to left sensor, two nets into a flop enable in the receiver's frame logic) | most likely the quasi-static `FRAME_WIDTH` and `FRAME_HEIGHT`, which synthesis renamed so the check cannot recognise them |
-| 8 | unit figures above the requirements' estimates: classifier 10,249 LUT4 and 33 EBRs (8,000 and 16), pyramid 10,759 LUT4 plus 1,639 carry cells and 46 EBRs (12,000 and 32, plan 38), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8), ground plane 4,802 LUTs after packing (4,000) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 9 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
-| 10 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection`; the first matching rule (window against the full figure box) cannot be met and a second rule is reported beside it |
-| 11 | `PAIRS_TAKEN` and the trace pointer registers read 0, `PROP_DROP_OVER_CAP` reads 0 | the bridge does not bring these values out; the cap of 128 cannot be reached at 1,920 pixels (design review W1) |
-| 12 | host, SDRAM and sensor I/O budgets rest on assumed figures; the feedback of the sensor PLL's capture clock tree is unverified | no board or datasheet figures are available here |
-| 13 | the bridge Murphi model runs at 2 lines per frame and a 1-line skew limit, without receiver error entries and with one domain reset at a time | the larger model ran past five minutes |
-| 14 | line coverage, the smoke test on the synthesized netlist, the four-state Icarus run of the top level and full-length Verilator runs are not done | not yet built |
-| 15 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
-| 16 | a USB reset flushes the record and trace read-back FIFOs, a core reset flushes pending records and core trace events, an SDRAM reset empties the trace ring, and these losses are not counted | found while writing the interface guide |
-| 17 | a partly received host command waits without a time-out, and a USB reset releases a sensor held in reset through its `reset_n` | found while writing the interface guide |
-| 18 | settings, remap-grid and weight writes act at once and are not shadowed; a remap-grid write during a pair can collide with a read | the interface guide states that the host writes them only between pairs |
-| 19 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 20 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
-| 21 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
-| 22 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
-| 23 | CI takes 28 minutes against the aim of 20 | the unit suites of the crossing cells, bridge and host take 5 to 9 minutes each, and each planted fault in the host RTL reruns the host suite |
+| 1 | `clk_sdram` reaches 84.3 MHz against 125 MHz (seed 3 of `3fd65d7`; 73.0, 74.1 and 68.6 MHz before the SDRAM domain was pipelined) | the critical path (11.86 ns, 18 steps) runs from the `FRAME_WIDTH` register through the replay reader's burst compare, its view choice and the chosen burst's pixel count into the staging pull address; the out-of-context wrapper drove the setting from a port, so the path did not show there; the fix is to compute the per-line burst figures into registers, since the setting changes only while capture is stopped |
+| 2 | routing takes about 3 hours, and three of four seeds of `3fd65d7` did not finish (router1 stalled with 5,800 to 166,000 arcs left, router2 did not converge) | congestion at 68% of the logic cells (`runs/pnr-03-sdram-pipeline`); in the previous run three of four seeds finished in 60 to 95 minutes |
+| 3 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1, because `make pnr` stops on a missed clock |
+| 4 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
+| 5 | the SDRAM domain alone reaches 135.8 to 146.1 MHz out of context against the 166.7 MHz that leaves a third for the full device | the bridge applies drops, completion, presentation, release and reclaim to its three buffer-state registers in one clock (8 LUT levels); splitting the table into a decision clock and an update clock changes the pair-buffer protocol's timing in corner cases and was not attempted |
+| 6 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8), from the hierarchical synthesis of `3fd65d7` | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
+| 7 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
+| 8 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection`; the first matching rule (window against the full figure box) cannot be met and a second rule is reported beside it |
+| 9 | `PROP_DROP_OVER_CAP` reads 0 | the cap of 128 proposals cannot be reached at 1,920 pixels (design review W1) |
+| 10 | host, SDRAM and sensor I/O budgets rest on assumed figures; the feedback of the sensor PLL's capture clock tree is unverified | no board or datasheet figures are available here |
+| 11 | the bridge Murphi model runs at 2 lines per frame and a 1-line skew limit, without receiver error entries and with one domain reset at a time | the larger model ran past five minutes |
+| 12 | line coverage is not measured, the netlist smoke test runs one case, and full-length runs that show the stated rates are not done | coverage is not built; block RAM contents are not loaded in the netlist simulation, so no case that reads the weights can run there yet |
+| 13 | in an ASIC the SDRAM output registers, CKE among them, are unknown until the first SDRAM clock after the core PLL locks | the `lib_ddr_out` cells of the controller take no reset; on the FPGA the global set and reset clears them; a reset into those I/O cells would add a 125 MHz path like the one that failed on the capture clock in `runs/pnr-02-full-design` |
+| 14 | an SDRAM-domain reset in the middle of a burst lowers CKE during the burst, which the SDRAM model reports as an error | found by the four-state run's first script; `reset_sdram` resets the domain outside a burst, so no case covers it |
+| 15 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge because the sensor model moves its legs in separate events; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation |
+| 16 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
+| 17 | a USB reset flushes the record and trace read-back FIFOs, a core reset flushes pending records and core trace events, an SDRAM reset empties the trace ring, and these losses are not counted | found while writing the interface guide |
+| 18 | a partly received host command waits without a time-out, and a USB reset releases a sensor held in reset through its `reset_n` | found while writing the interface guide |
+| 19 | settings, remap-grid and weight writes act at once and are not shadowed; a remap-grid write during a pair can collide with a read | the interface guide states that the host writes them only between pairs |
+| 20 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
+| 21 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
+| 22 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
+| 23 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
+| 24 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
+| 25 | CI takes 27 minutes against the aim of 20 | measured from a fresh clone while two place-and-route runs shared the machine; the host unit suite alone took 11 minutes under that load, and each planted fault in the host RTL reruns it |
