@@ -41,11 +41,11 @@ netlist:
 	NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh reset_access
 
 # Everything that CI runs
-test: lint test-lib cmodel-test unit tb-known fourstate synth pack-check mutants
+test: lint test-lib flow-test cmodel-test unit tb-known fourstate synth pack-check mutants
 	@echo "test: every CI stage passed"
 
 # Release runs outside CI
-full: cmodel pnr-seeds crossings figures netlist
+full: cmodel pnr-seeds crossings hold figures netlist
 	python3 tests/run_tb.py --full --jobs 3
 
 # Pack the synthesized design for the device, without placement
