@@ -104,20 +104,21 @@ pnr-seeds: synth
 	for seed in $(PNR_SEEDS); do test -f $(FLOW_DIR)/seed$$seed/pnr.stamp || failed=1; done; \
 	test -z "$$failed"
 
-# Hold check of the routed design on the committed seed
+# Hold check and pad delays of the routed design on the committed seed
 # nextpnr reports setup only, so the routed design is read back to write
 # its delays as SDF, and flow/hold_check.py walks the shortest paths.
 HOLD_SKEW ?= 0
 hold: pnr
 	@if python3 flow/stamp.py check $(SEED_DIR)/hold.stamp --key "$(HOLD_SKEW)" --output $(SEED_DIR)/hold.txt \
-	    $(SEED_DIR)/routed.json flow/hold_check.py; then \
+	    $(SEED_DIR)/routed.json flow/hold_check.py flow/io_timing.py; then \
 	  echo "hold: seed $(SEED) up to date"; cat $(SEED_DIR)/hold.txt; \
 	else \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SEED_DIR)/routed.json --lpf $(LPF) --no-pack --no-place --no-route \
 	    --sdf $(SEED_DIR)/routed.sdf --log $(SEED_DIR)/sdf.log > /dev/null 2>&1 || { echo "hold: SDF not written, see $(SEED_DIR)/sdf.log"; exit 1; }; \
 	  python3 flow/hold_check.py $(SEED_DIR)/routed.sdf --skew $(HOLD_SKEW) > $(SEED_DIR)/hold.txt; status=$$?; \
 	  cat $(SEED_DIR)/hold.txt; test $$status -eq 0 || exit 1; \
-	  python3 flow/stamp.py write $(SEED_DIR)/hold.stamp --key "$(HOLD_SKEW)" $(SEED_DIR)/routed.json flow/hold_check.py; \
+	  python3 flow/io_timing.py $(SEED_DIR)/routed.sdf > $(SEED_DIR)/io_timing.txt || exit 1; \
+	  python3 flow/stamp.py write $(SEED_DIR)/hold.stamp --key "$(HOLD_SKEW)" $(SEED_DIR)/routed.json flow/hold_check.py flow/io_timing.py; \
 	fi
 
 # Self-tests of the flow checks

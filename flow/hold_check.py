@@ -52,7 +52,8 @@ def read_sdf(path):
             if match:
                 pin_in = match.group(1) or match.group(2)
                 low = min(float(match.group(4)), float(match.group(7))) * scale
-                arcs.append((current_instance, pin_in, match.group(3), low))
+                high = max(float(match.group(6)), float(match.group(9))) * scale
+                arcs.append((current_instance, pin_in, match.group(3), low, high))
                 continue
             match = SETUPHOLD.match(line)
             if match:
@@ -115,7 +116,7 @@ def main():
     for (source, sink, low, _) in wires:
         fanout[source].append((sink, low))
     launches = defaultdict(list)
-    for (instance, pin_in, pin_out, low) in arcs:
+    for (instance, pin_in, pin_out, low, _) in arcs:
         if pin_in in CLOCK_PINS:
             if (instance, pin_in) in clock_of:
                 clock, arrival, _ = clock_of[(instance, pin_in)]

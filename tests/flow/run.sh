@@ -31,4 +31,21 @@ else
     echo "PASS hold_check stops on an unreadable line"
 fi
 
+# Expect the pad figures of a two-pin case
+echo "flow tests: io_timing on a pad-to-flop and a flop-to-pad path"
+if python3 "$ROOT/flow/io_timing.py" "$CASES/io_pad.sdf" > "$OUT/io_pad.txt" 2>&1 &&
+   grep -q "usb_rd_n .* out .* clk_usb .* 1.352   1.585" "$OUT/io_pad.txt" &&
+   grep -q "usb_rxf_n .* in .* clk_usb .* 1.037   1.172" "$OUT/io_pad.txt"; then
+    echo "PASS io_timing reports both pads"
+else
+    echo "FAIL io_timing figures"; cat "$OUT/io_pad.txt"; failed=1
+fi
+
+# Expect a failure when no pad matches
+if python3 "$ROOT/flow/io_timing.py" "$CASES/hold_pair.sdf" > "$OUT/io_none.txt" 2>&1; then
+    echo "FAIL io_timing passed without a pad"; failed=1
+else
+    echo "PASS io_timing fails without a pad"
+fi
+
 exit $failed
