@@ -265,9 +265,17 @@ between writes. The device adds no timing of its own, so the bit rate is set
 by the rate of your register accesses, and clock stretching by the sensor is
 seen as ``scl`` reading low while you have released it.
 
-After a USB-domain reset the three bits are clear, which releases both I2C
-pins and drives ``reset_n`` high. A sensor that you hold in reset through
-``reset_n`` is therefore released by a USB reset.
+The control registers and the flops that drive the three pins take only
+the board reset (``button_reset_n``). A USB-domain reset leaves them as they
+were, so a sensor that you hold in reset stays in reset and an I2C transfer
+can be continued after the reset. The pins do not change while the USB
+domain is in reset. After a board reset the three bits are clear, which
+releases both I2C pins and drives ``reset_n`` high.
+
+Note that a USB reset asserted in the same clock as a write to one of these
+registers can leave either the old or the new value in each bit, because
+the write strobe comes from logic that the USB reset clears. Read the
+register back after a USB reset if a write may have met it.
 
 SDRAM
 -----
@@ -393,8 +401,17 @@ A byte that starts no command is skipped and counted in
 ``COMMAND_ERRORS``. The device executes one command at a time, in the order
 received, and the response of a command is queued before the next command is
 parsed, so responses come back in command order. A command whose bytes stop
-arriving stays incomplete, with no time-out, until the rest arrives or the
-USB domain is reset.
+arriving is discarded after the command time-out, and the next byte starts a
+new command. The discarded command gets no response and is counted in
+``COMMAND_TIMEOUTS``. The time-out is
+1,048,576 USB clocks (17.5 ms) in which part of a command has been received,
+none of its bytes waits in the device, and ``usb_rxf_n`` is high. Clocks in
+which the host bridge holds bytes that the device has not yet read do not
+count, so a device that is busy sending never times out a command. The
+figure exceeds the default latency timer of the host bridge (16 ms). A host
+that writes every command in one write call, or that waits at most one
+latency-timer period between two parts of a command, never sees a time-out.
+If you set the latency timer above 16 ms, you must write each command whole.
 
 Priorities
 ~~~~~~~~~~
@@ -497,7 +514,9 @@ kept for scripts in ``rtl/host/regmap.csv``, where a table appears once as
      - settings, tables and counters
 
 Every counter is cleared by the reset of its own domain and saturates at
-its largest value.
+its largest value. The loss accounts of section `Losses at a domain reset`_
+are the exception. They take only the board reset, and the totals among
+them wrap at 2^32, so that a difference of two totals is exact modulo 2^32.
 
 USB domain
 ~~~~~~~~~~
@@ -622,6 +641,26 @@ only, not the capture domain.
      - 16
      - 0
      - bytes skipped because they start no command
+   * - ``0x0014``
+     - ``COMMAND_TIMEOUTS``
+     - RO
+     - 16
+     - 0
+     - partly received commands discarded after the command time-out
+   * - ``0x0015``
+     - ``RECORDS_DELIVERED``
+     - RO
+     - 32
+     - 0
+     - record packets whose last byte the host bridge has taken, kept
+       through a USB reset
+   * - ``0x0016``
+     - ``TRACE_DELIVERED``
+     - RO
+     - 32
+     - 0
+     - trace packets whose last byte the host bridge has taken, kept through
+       a USB reset
 
 Sensor domains
 ~~~~~~~~~~~~~~
@@ -799,6 +838,25 @@ other.
      - 16
      - 0
      - trace entries lost because the ring or a FIFO was full
+   * - ``0x1024``
+     - ``TRACE_CORE_TAKEN``
+     - RO
+     - 32
+     - 0
+     - entries taken from the core event FIFO, kept through an SDRAM reset
+   * - ``0x1025``
+     - ``TRACE_STORE_UNSENT``
+     - RO
+     - 32
+     - 0
+     - entries in the trace store or lost there, kept through an SDRAM reset
+   * - ``0x1026``
+     - ``TRACE_READ_BACK``
+     - RO
+     - 32
+     - 0
+     - entries written into the trace read-back FIFO, kept through an SDRAM
+       reset
 
 The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
@@ -1047,6 +1105,31 @@ file, which the build passes to the register file as parameters.
      - 16
      - 0
      - pairs that found both merge banks busy and left no records
+   * - ``0x2053``
+     - ``RECORDS_QUEUED``
+     - RO
+     - 32
+     - 0
+     - records written into the record FIFO, kept through a core reset
+   * - ``0x2054``
+     - ``PAIRS_UNSENT``
+     - RO
+     - 32
+     - 0
+     - pairs in the merge or lost there, kept through a core reset
+   * - ``0x2055``
+     - ``TRACE_HELD_UNSENT``
+     - RO
+     - 32
+     - 0
+     - core trace events in the event merge or lost there, kept through a
+       core reset
+   * - ``0x2056``
+     - ``TRACE_CORE_QUEUED``
+     - RO
+     - 32
+     - 0
+     - entries written into the core event FIFO, kept through a core reset
    * - ``0x2100``
      - ``SCALE_OF_D``
      - RW
@@ -1290,7 +1373,8 @@ Soft reset of one domain
 The effect on the pair-buffer protocol is given in the specification's
 section Reset of one domain. At the ports and registers you see the
 following. Every FIFO between two domains is flushed when either side is
-reset, so entries in it are lost.
+reset, so entries in it are lost, and every loss is counted in the accounts
+of section `Losses at a domain reset`_.
 
 .. list-table::
    :header-rows: 1
@@ -1301,14 +1385,16 @@ reset, so entries in it are lost.
      - The presented pair is dropped and counted in ``DROP_ABORT``, unless it
        was already aborted, and its buffer is freed. The pair being written
        and a waiting pair are kept. The core counters and settings return to
-       their reset values, and the records in the record FIFO and the trace
-       events in the core event FIFO are lost without a count. The next pair
-       after the reset starts with the default plane and no ROIs.
+       their reset values. The pairs in ``det_merge``, the records in the
+       record FIFO, the events held in the core event merge and the entries
+       in the core event FIFO are lost and counted. The next pair after the
+       reset starts with the default plane and no ROIs.
    * - SDRAM
      - Both frame sync pins stay low. Every pair buffer is freed and every
        pair dropped, and the drop counters, ``PAIRS_TAKEN`` and the trace ring
-       are cleared, so the trace entries not yet read back are lost without a
-       count. The core ends a pair in progress with ``pair_abort`` and sends
+       are cleared. The trace entries not yet written into the read-back
+       FIFO, those in it and those in the core event FIFO are lost and
+       counted. The core ends a pair in progress with ``pair_abort`` and sends
        its end-of-frame record with the aborted flag. After the reset the
        SDRAM is initialized again, and the first frame sync starts both
        sensors together.
@@ -1319,13 +1405,103 @@ reset, so entries in it are lost.
        ``BRIDGE_STATUS[6]`` is set. The other sensor keeps capturing. The
        sensor's registers answer with status 1.
    * - USB
-     - The command in progress gets no response, and the soft-reset and
-       control registers return to 0, which releases every domain held by a
-       soft reset and releases the sensors' ``reset_n`` and I2C pins. The
-       record FIFO and the trace read-back FIFO are flushed, so up to their
-       depth in records and trace entries are lost without a count. While the
-       record FIFO is closed, ``det_merge`` waits, and pairs can be skipped.
-       The other domains keep running.
+     - The command in progress gets no response, and the soft-reset registers
+       and ``TRACE_READ_ENABLE`` return to 0, which releases every domain held
+       by a soft reset. The sensor control registers and pins keep their
+       state. The packet being sent is cut off, and the record FIFO and the
+       trace read-back FIFO are flushed. These records and trace entries are
+       lost and counted. While the record FIFO is closed, ``det_merge`` waits,
+       and pairs can be skipped. The other domains keep running.
+
+Losses at a domain reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whatever a domain reset flushes is counted in registers that take only the
+board reset. Each account is a total or a balance kept in one clock domain,
+counted from a strobe of that domain, so no count crosses a clock domain.
+A loss is the difference of two totals, or the value of a balance, read once
+the design is idle. Idle means that capture is stopped, the last pair has
+sent its end-of-frame record, ``TRACE_READ_ENABLE`` is set, no trace event
+has been raised for 1 ms (so the part-filled staging block has been written
+to the ring) and you have read every record and trace entry.
+
+.. list-table:: Stores and their accounts
+   :header-rows: 1
+
+   * - Store
+     - Flushed by
+     - Lost once idle
+   * - pairs collected, merged or being sent by ``det_merge``
+     - core
+     - ``PAIRS_UNSENT``, in pairs whose end-of-frame record was never
+       queued
+   * - record FIFO and the record packet being sent
+     - core, USB
+     - ``RECORDS_QUEUED`` less ``RECORDS_DELIVERED``
+   * - held slots and output register of the core event merge
+     - core
+     - ``TRACE_HELD_UNSENT``
+   * - core event FIFO (512 entries)
+     - core, SDRAM
+     - ``TRACE_CORE_QUEUED`` less ``TRACE_CORE_TAKEN``
+   * - trace store: bridge event register, staging RAM, ring and the block
+       being read back
+     - SDRAM, and USB for entries read back while the read-back FIFO is
+       closed
+     - ``TRACE_STORE_UNSENT``
+   * - trace read-back FIFO (256 entries) and the trace packet being sent
+     - SDRAM, USB
+     - ``TRACE_READ_BACK`` less ``TRACE_DELIVERED``
+   * - capture FIFO and line FIFO of a sensor
+     - that sensor's capture or pixel domain, SDRAM
+     - the pair is dropped and counted in its ``DROP_*`` register
+
+A record or trace entry counts as delivered when the host bridge has taken
+the last byte of its packet. ``PAIRS_UNSENT`` rises when ``det_merge`` opens
+a bank for a pair and falls when the end-of-frame record of that pair is
+written into the record FIFO. A pair that a reset cuts off in the middle of
+its records counts as one pair in ``PAIRS_UNSENT``, and the records that it
+had already written into the record FIFO count as records, delivered or
+lost. ``TRACE_HELD_UNSENT`` rises for
+every core event taken into a held slot and falls when the event leaves the
+merge. ``TRACE_STORE_UNSENT`` rises for every core entry taken from the core
+event FIFO, every bridge event accepted and every loss entry made, and falls
+for every entry written into the read-back FIFO. Padding entries count
+neither way. While the design is not idle, the balances and differences also
+include the entries in flight.
+
+Without a reset every loss reads 0 once idle. A reset changes only the
+accounts of the stores that it flushes:
+
+.. list-table:: Accounts that a reset can raise
+   :header-rows: 1
+
+   * - Reset
+     - Accounts
+   * - core
+     - ``PAIRS_UNSENT``, ``TRACE_HELD_UNSENT``, records, core event FIFO
+   * - SDRAM
+     - core event FIFO, ``TRACE_STORE_UNSENT``, trace read-back
+   * - USB
+     - records, ``TRACE_STORE_UNSENT`` (entries read back while the
+       read-back FIFO was closed), trace read-back
+   * - left or right pixel, left or right capture
+     - none of these, only the drop counters
+
+``RECORDS_DELIVERED`` and ``TRACE_DELIVERED`` always equal the record and
+trace packets that you have received whole since the board reset, so you
+can compare them with your own counts at any time. The core and SDRAM
+accounts answer with status 1 while their domain is in reset, so read them
+after the reset has ended. Note that a reset asserted within the setup time
+of a clock edge at which an account changes can leave that account one off,
+because the strobe that moves it comes from logic that the reset clears
+asynchronously. In simulation the accounts are exact.
+
+Two losses are not counted. A count of core events dropped at a full core
+event FIFO that has not yet been sent in-band (type 9) is cleared by a core
+reset, and the same count for bridge events is cleared by an SDRAM reset.
+These events were already lost before the reset. A command that a USB reset
+cuts off gets no response, and you see it as a missing response.
 
 Sensor clock lost mid-line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,6 +45,9 @@ otherwise. Every pin output of the port comes from a flop.
    * - ``trace_read_enable``
      - in
      - ``TRACE_READ_ENABLE`` from the USB-domain registers
+   * - ``record_delivered``, ``trace_delivered``, ``command_timeout``
+     - out
+     - one-clock strobes to the USB-domain counters
 
 To read, the port pulls ``OE#`` low for one clock and then holds ``RD#`` low.
 A byte moves on every rising edge with ``OE#``, ``RD#`` and ``RXF#`` low.
@@ -61,14 +64,26 @@ through logic to a flop, and the host interface budget must cover it. When
 the direction changes, one clock passes with neither side driving the bus.
 
 The parser skips a byte that starts no command and counts it in
-``COMMAND_ERRORS``. It issues one access at a time and the next one only
-after the response of the previous one has been loaded for sending. Packets
-are sent whole. Between two packets the port reads waiting command bytes
-first and then loads the next packet: a response if one waits, otherwise a
-record, otherwise a trace entry while ``TRACE_READ_ENABLE`` is set. A record
-packet takes 9 clocks and two more pass before the next one, so the port
-sends up to 5.4 million records a second. A USB reset drops a packet that
-was being sent.
+``COMMAND_ERRORS``. A command that has started but stops arriving is dropped
+after ``COMMAND_TIMEOUT`` (1,048,576) consecutive clocks in which the parser
+waits for a body byte, the command FIFO is empty and the registered ``RXF#``
+is high. The parser then returns to the header state and raises
+``command_timeout`` for one clock. The timer is cleared by every byte taken
+and runs only while ``RXF#`` is high, so clocks in which the host bridge
+holds bytes that the port does not read (while it sends a packet) do not
+count. The figure is 17.5 ms at 60 MHz, longer than the host bridge's
+default latency timer of 16 ms, so a host that waits one latency-timer
+period between two parts of a command still completes it. The parser issues
+one access at a time and the next one only after the response of the
+previous one has been loaded for sending. Packets are sent whole. Between
+two packets the port reads waiting command bytes first and then loads the
+next packet: a response if one waits, otherwise a record, otherwise a trace
+entry while ``TRACE_READ_ENABLE`` is set. A record packet takes 9 clocks and
+two more pass before the next one, so the port sends up to 5.4 million
+records a second. A USB reset drops a packet that was being sent. The port
+raises ``record_delivered`` or ``trace_delivered`` in the clock after the
+host bridge has taken the last byte of a record or trace packet, and
+``regs_usb`` counts them in ``RECORDS_DELIVERED`` and ``TRACE_DELIVERED``.
 
 Register bus
 ~~~~~~~~~~~~
@@ -189,6 +204,85 @@ clear. A pair that starts while both banks are busy is not collected and
 sends no record. It is counted in ``PAIRS_SKIPPED``, which can only happen
 when the host has not read records for a whole pair period.
 
+Domain resets on the host side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every domain reset of section `Clocks and resets`_ is asserted
+asynchronously and released on its own clock, and no port accepts a
+transfer while the logic behind it is in reset. A USB reset alone clears
+``host_port``, ``reg_bus`` and the USB registers except those below. The
+other domains keep running, the links of their FIFOs and register targets
+close, and they open again after the reset exchange.
+
+Three more ``lib_reset_sync`` cells in ``detector_top`` release a board reset
+on the core, SDRAM and USB clocks (``rst_core_board_n``,
+``rst_sdram_board_n`` and ``rst_usb_board_n``). They follow ``button_reset_n``
+and, for the core and SDRAM clocks, the core PLL lock, and ignore the soft
+resets and ``usb_reset_n``. The following take only these resets:
+
+* ``SENSOR_LEFT_CONTROL`` and ``SENSOR_RIGHT_CONTROL`` in ``regs_usb``, and
+  the output and read-back flops of both ``sensor_control`` cells, so a USB
+  reset does not move ``reset_n``, ``scl`` or ``sda`` of either sensor,
+* the loss accounts below.
+
+A write to a control register is decoded from ``reg_bus`` outputs, which a
+USB reset clears asynchronously. A USB reset that meets such a write at a
+clock edge can therefore leave each bit with its old or its new value. No
+other path from USB-domain logic reaches the pins.
+
+Loss accounts
+~~~~~~~~~~~~~
+
+Every store that a domain reset can flush has an account that the flushing
+reset does not clear. An account is either a wrapping 32-bit total of one
+strobe or a 32-bit balance that rises when an item enters a store and falls
+when it leaves. Each account is counted in one clock domain from a strobe of
+that domain, and a lost item is the difference between two totals or the
+value of a balance once the design is idle. No count crosses a clock domain,
+so there is no synchronizer lag to correct. The register bus takes a
+snapshot of each account in its own clock.
+
+.. list-table:: Accounts
+   :header-rows: 1
+
+   * - Register
+     - Unit and clock
+     - Counts
+   * - ``RECORDS_QUEUED``
+     - ``det_merge``, core
+     - records written into the record FIFO (``rec_valid`` and ``rec_ready``)
+   * - ``PAIRS_UNSENT``
+     - ``det_merge``, core
+     - up when a pair opens a bank, down when its end-of-frame record is
+       written into the record FIFO
+   * - ``TRACE_HELD_UNSENT``
+     - ``trace_merge``, core
+     - up for every event taken into a held slot, down for every event on
+       the output
+   * - ``TRACE_CORE_QUEUED``
+     - ``trace_store``, core
+     - entries written into the core event FIFO, loss entries included
+   * - ``TRACE_CORE_TAKEN``
+     - ``trace_store``, SDRAM
+     - entries taken from the core event FIFO
+   * - ``TRACE_STORE_UNSENT``
+     - ``trace_store``, SDRAM
+     - up for every core entry taken, bridge event accepted and loss entry
+       made, down for every entry that the read-back FIFO accepts
+   * - ``TRACE_READ_BACK``
+     - ``trace_store``, SDRAM
+     - entries that the read-back FIFO accepts
+   * - ``RECORDS_DELIVERED``, ``TRACE_DELIVERED``
+     - ``regs_usb``, USB
+     - packets whose last byte the host bridge has taken
+
+An entry that the ring reader offers while the read-back FIFO is closed is
+dropped by the FIFO. It is counted out of ``TRACE_STORE_UNSENT`` only when
+the FIFO accepts it (``wr_ready``), so such an entry stays in the store's
+balance as a loss of the USB reset. ``trace_merge`` adds every event dropped
+at a full slot to its loss count, also when several sources drop one in the
+same clock.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -218,9 +312,37 @@ out-of-context place and route with ``tests/unit/host/ooc.sh``.
        strobe rules, bus contention, packet framing, response order and data,
        record and trace order, and the priority of responses, records and
        trace entries.
+   * - ``host_reset_tb``
+     - ``host_port``, ``regs_usb`` and one ``sensor_control`` with an FT245
+       host. A command split by a gap 16 clocks below the time-out completes,
+       a truncated command followed by a read after a gap 16 clocks above it
+       leaves ``COMMAND_TIMEOUTS`` at exactly 1 and the read answered. USB
+       resets in the middle of a record packet and of a trace packet leave
+       the sensor controls and pins unchanged in every clock, and
+       ``RECORDS_DELIVERED`` and ``TRACE_DELIVERED`` equal the packets that the
+       host received whole. A board reset clears the controls and accounts.
+   * - ``merge_loss_tb``
+     - ``det_merge`` with core resets while a pair is collected and while a
+       record waits for the FIFO, where ``PAIRS_UNSENT`` must equal the pairs
+       started less the end-of-frame records taken (2) and ``RECORDS_QUEUED``
+       the records taken. ``trace_merge`` with random events from three
+       sources and three core resets, where ``TRACE_HELD_UNSENT`` must equal
+       the events held at the resets and the events offered less those sent
+       and dropped.
+   * - ``trace_loss_tb``
+     - ``trace_store`` with a model of the controller's block ports and
+       every entry followed by its type and payload across the FIFO ports.
+       A core reset with the event FIFO backed up (514 entries lost), an
+       SDRAM reset with blocks in the ring, a USB reset with a full read-back
+       FIFO and a USB reset in the middle of a block read. After each, once
+       idle, every account must equal the entries that never left its store.
 
 Each bench must also catch the planted faults listed in ``run.sh``, and a
-fault that is not caught fails the run. Fault 7 (the target serves a request
+fault that is not caught fails the run. Faults 15 to 24 break the time-out,
+the board reset of the sensor controls and of each account, the point at
+which a packet counts as delivered, the point at which an event leaves the
+held account, the sum of drops in one clock and the entries dropped at a
+closed read-back FIFO. Fault 7 (the target serves a request
 before its link is open) is not caught and is listed as equivalent, because
 the link clear covers every state in which the master could raise a request
 before the target opens.

@@ -83,6 +83,14 @@ module bridge_top #(
     output wire [15:0] trace_read_block,
     output wire [15:0] trace_lost_count,
 
+    // trace loss accounts, kept through the domain resets
+    input  wire        rst_core_board_n,
+    input  wire        rst_sdram_board_n,
+    output wire [31:0] trace_core_queued,
+    output wire [31:0] trace_core_taken,
+    output wire [31:0] trace_store_unsent,
+    output wire [31:0] trace_read_back,
+
     // SDRAM pins
     output wire        sdram_clk,
     output wire        sdram_cke,
@@ -197,10 +205,10 @@ module bridge_top #(
         .rd_valid(replay_right_valid), .rd_level(replay_right_level));
 
     trace_store #(.FLUSH_IDLE(FLUSH_IDLE)) trace (
-        .clk_core(clk_core), .rst_core_n(rst_core_n),
+        .clk_core(clk_core), .rst_core_n(rst_core_n), .board_core_rst_n(rst_core_board_n),
         .core_trace_valid(core_trace_valid), .core_trace_type(core_trace_type),
         .core_trace_payload(core_trace_payload),
-        .clk(clk_sdram), .rst_n(rst_sdram_n),
+        .clk(clk_sdram), .rst_n(rst_sdram_n), .board_rst_n(rst_sdram_board_n),
         .bridge_trace_valid(bridge_trace_valid), .bridge_trace_type(bridge_trace_type),
         .bridge_trace_payload(bridge_trace_payload), .bridge_trace_ready(bridge_trace_ready),
         .bridge_trace_lost(bridge_trace_lost),
@@ -209,6 +217,8 @@ module bridge_top #(
         .sdram_rd_req(trace_rd_req), .sdram_rd_block(trace_rd_block), .sdram_rd_len(trace_rd_len),
         .sdram_rd_ack(trace_rd_ack), .sdram_rd_valid(trace_rd_valid), .sdram_rd_word(rd_word),
         .ring_blocks(trace_ring_blocks), .lost_count(trace_lost_count),
+        .core_queued(trace_core_queued), .core_taken(trace_core_taken),
+        .store_unsent(trace_store_unsent), .read_back(trace_read_back),
         .clk_usb(clk_usb), .rst_usb_n(rst_usb_n),
         .usb_entry(usb_trace_entry), .usb_entry_valid(usb_trace_valid), .usb_entry_pop(usb_trace_pop));
 

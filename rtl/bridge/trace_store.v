@@ -6,6 +6,7 @@ module trace_store #(
     // core domain events
     input  wire        clk_core,
     input  wire        rst_core_n,
+    input  wire        board_core_rst_n,
     input  wire        core_trace_valid,
     input  wire [3:0]  core_trace_type,
     input  wire [31:0] core_trace_payload,
@@ -13,6 +14,7 @@ module trace_store #(
     // SDRAM domain
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        board_rst_n,
     input  wire        bridge_trace_valid,
     input  wire [3:0]  bridge_trace_type,
     input  wire [31:0] bridge_trace_payload,
@@ -35,6 +37,12 @@ module trace_store #(
 
     output reg  [15:0] ring_blocks,
     output reg  [15:0] lost_count,
+
+    // loss accounts, kept through the domain resets
+    output reg  [31:0] core_queued,
+    output reg  [31:0] core_taken,
+    output reg  [31:0] store_unsent,
+    output reg  [31:0] read_back,
 
     // USB domain read-back
     input  wire        clk_usb,
@@ -340,5 +348,33 @@ module trace_store #(
         .wr_ready(usb_fifo_ready), .wr_level(usb_fifo_level),
         .rd_clk(clk_usb), .rd_rst_n(rst_usb_n), .rd_en(usb_entry_pop), .rd_data(usb_entry),
         .rd_valid(usb_entry_valid), .rd_level(unused_usb_level));
+
+    // Count entries into the core event FIFO, kept through a core reset
+    always @(posedge clk_core or negedge board_core_rst_n)
+        if (!board_core_rst_n)
+            core_queued <= 32'd0;
+        else if (core_push)
+            core_queued <= core_queued + 1'b1;
+
+    // Count entries through the SDRAM side, kept through an SDRAM reset
+    // An entry read from the ring while the USB side is closed is dropped by
+    // the FIFO, so an entry leaves the store only when the FIFO takes it.
+    wire        bridge_accept = bridge_trace_valid && !bridge_held;
+    wire        usb_written   = usb_push && usb_fifo_ready;
+    wire [1:0]  store_in      = {1'b0, bridge_accept} + {1'b0, take_core || take_lost};
+    wire [2:0]  store_change  = {1'b0, store_in} - {2'b00, usb_written};
+
+    always @(posedge clk or negedge board_rst_n)
+        if (!board_rst_n) begin
+            core_taken   <= 32'd0;
+            store_unsent <= 32'd0;
+            read_back    <= 32'd0;
+        end else begin
+            if (take_core)
+                core_taken <= core_taken + 1'b1;
+            if (usb_written)
+                read_back <= read_back + 1'b1;
+            store_unsent <= store_unsent + {{29{store_change[2]}}, store_change};
+        end
 
 endmodule

@@ -8,6 +8,7 @@ module core_top #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   board_rst_n,
 
     // settings
     input  wire [10:0]            cfg_width,
@@ -84,7 +85,12 @@ module core_top #(
     output wire [15:0]            pairs_skipped,
     output wire [31:0]            plane_a,
     output wire [31:0]            plane_b,
-    output wire [2:0]             stream_errors
+    output wire [2:0]             stream_errors,
+
+    // loss accounts, kept through a core reset
+    output wire [31:0]            records_queued,
+    output wire [31:0]            pairs_unsent,
+    output wire [31:0]            trace_held_unsent
 );
 
     // Divided clock for the matcher and the ground plane
@@ -516,7 +522,10 @@ module core_top #(
         .rois_placed         (rois_placed),
         .proposals_dropped   (proposals_dropped),
         .detection_overflows (detection_overflows),
-        .pairs_skipped       (pairs_skipped)
+        .pairs_skipped       (pairs_skipped),
+        .board_rst_n         (board_rst_n),
+        .records_queued      (records_queued),
+        .pairs_unsent        (pairs_unsent)
     );
 
     // Merge trace events
@@ -531,7 +540,9 @@ module core_top #(
         .trace_valid   (trace_valid),
         .trace_type    (trace_type),
         .trace_payload (trace_payload),
-        .lost_count    (trace_lost)
+        .lost_count    (trace_lost),
+        .board_rst_n   (board_rst_n),
+        .held_unsent   (trace_held_unsent)
     );
 
     assign stream_errors = {ground_overrun, stereo_error, |lane_overrun};

@@ -5,6 +5,7 @@ module det_merge #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        board_rst_n,
 
     input  wire        pair_start,
     input  wire [11:0] pair_sequence,
@@ -41,7 +42,10 @@ module det_merge #(
     output reg  [31:0] rois_placed,
     output reg  [31:0] proposals_dropped,
     output reg  [15:0] detection_overflows,
-    output reg  [15:0] pairs_skipped
+    output reg  [15:0] pairs_skipped,
+
+    output reg  [31:0] records_queued,
+    output reg  [31:0] pairs_unsent
 );
 
     localparam [1:0] BANK_FREE    = 2'd0;
@@ -464,6 +468,25 @@ module det_merge #(
                         detections_sent <= detections_sent + 1'b1;
                 end
             end
+        end
+
+    // Loss accounts, kept through a core reset
+    // A pair stays in pairs_unsent from the opening of its bank until its
+    // end-of-frame record is queued.
+    wire pair_opened = pair_start && start_bank_free;
+    wire pair_closed = record_sent && out_is_eof;
+
+    always @(posedge clk or negedge board_rst_n)
+        if (!board_rst_n) begin
+            records_queued <= 32'd0;
+            pairs_unsent   <= 32'd0;
+        end else begin
+            if (record_sent)
+                records_queued <= records_queued + 1'b1;
+            if (pair_opened && !pair_closed)
+                pairs_unsent <= pairs_unsent + 1'b1;
+            else if (pair_closed && !pair_opened)
+                pairs_unsent <= pairs_unsent - 1'b1;
         end
 
 endmodule

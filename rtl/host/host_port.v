@@ -1,7 +1,8 @@
 // Host FIFO port
 
 module host_port #(
-    parameter BURST_LIMIT = 16
+    parameter BURST_LIMIT     = 16,
+    parameter COMMAND_TIMEOUT = 1048576
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -38,7 +39,10 @@ module host_port #(
 
     output reg         record_sent,
     output reg         trace_sent,
-    output reg         command_error
+    output reg         record_delivered,
+    output reg         trace_delivered,
+    output reg         command_error,
+    output reg         command_timeout
 );
 
     localparam [7:0] COMMAND_WRITE   = 8'h57;
@@ -119,6 +123,24 @@ module host_port #(
 
     wire response_load;
 
+    // Time a partly received command
+    // The timer runs only while the host bridge has no byte for the port
+    // (RXF# high), so a port that is busy sending does not time out the host.
+    localparam integer TIMER_WIDTH = $clog2(COMMAND_TIMEOUT + 1);
+    localparam [TIMER_WIDTH-1:0] TIMER_LAST = COMMAND_TIMEOUT - 1;
+
+    reg  [TIMER_WIDTH-1:0] command_timer;
+    wire                   command_waiting = parse_state == PARSE_BODY && fifo_empty && rxf_n_q && !byte_taken;
+    wire                   command_expired = command_waiting && command_timer == TIMER_LAST;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            command_timer <= {TIMER_WIDTH{1'b0}};
+        else if (!command_waiting || command_expired)
+            command_timer <= {TIMER_WIDTH{1'b0}};
+        else
+            command_timer <= command_timer + 1'b1;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             parse_state      <= PARSE_HEADER;
@@ -129,8 +151,10 @@ module host_port #(
             response_status  <= 2'd0;
             response_data    <= 32'd0;
             command_error    <= 1'b0;
+            command_timeout  <= 1'b0;
         end else begin
-            command_error <= 1'b0;
+            command_error   <= 1'b0;
+            command_timeout <= command_expired;
             if (response_load)
                 response_pending <= 1'b0;
 
@@ -149,13 +173,15 @@ module host_port #(
                             command_error <= 1'b1;
                     end
 
+                // Drop a command whose bytes stopped arriving
                 PARSE_BODY:
                     if (fifo_pop) begin
                         command    <= {command[39:0], fifo_head};
                         parse_left <= parse_left - 1'b1;
                         if (parse_left == 3'd1)
                             parse_state <= PARSE_ISSUE;
-                    end
+                    end else if (command_expired)
+                        parse_state <= PARSE_HEADER;
 
                 PARSE_ISSUE:
                     if (cmd_valid && cmd_ready)
@@ -174,7 +200,10 @@ module host_port #(
     // Packet to send, loaded by priority
     reg  [71:0] packet;
     reg  [3:0]  packet_left;
+    reg         packet_record;
+    reg         packet_trace;
     wire        packet_free = packet_left == 4'd0;
+    wire        last_byte   = packet_left == 4'd1;
     wire        packet_taken;
 
     assign response_load = packet_free && response_pending;
@@ -185,22 +214,34 @@ module host_port #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            packet      <= 72'd0;
-            packet_left <= 4'd0;
-            record_sent <= 1'b0;
-            trace_sent  <= 1'b0;
+            packet           <= 72'd0;
+            packet_left      <= 4'd0;
+            packet_record    <= 1'b0;
+            packet_trace     <= 1'b0;
+            record_sent      <= 1'b0;
+            trace_sent       <= 1'b0;
+            record_delivered <= 1'b0;
+            trace_delivered  <= 1'b0;
         end else begin
-            record_sent <= record_pop;
-            trace_sent  <= trace_pop;
+            record_sent      <= record_pop;
+            trace_sent       <= trace_pop;
+            record_delivered <= packet_taken && last_byte && packet_record;
+            trace_delivered  <= packet_taken && last_byte && packet_trace;
             if (response_load) begin
-                packet      <= {HEADER_RESPONSE, 6'd0, response_status, response_data, 24'd0};
-                packet_left <= 4'd6;
+                packet        <= {HEADER_RESPONSE, 6'd0, response_status, response_data, 24'd0};
+                packet_left   <= 4'd6;
+                packet_record <= 1'b0;
+                packet_trace  <= 1'b0;
             end else if (record_pop) begin
-                packet      <= {HEADER_RECORD, record_data};
-                packet_left <= 4'd9;
+                packet        <= {HEADER_RECORD, record_data};
+                packet_left   <= 4'd9;
+                packet_record <= 1'b1;
+                packet_trace  <= 1'b0;
             end else if (trace_pop) begin
-                packet      <= {HEADER_TRACE, trace_data};
-                packet_left <= 4'd9;
+                packet        <= {HEADER_TRACE, trace_data};
+                packet_left   <= 4'd9;
+                packet_record <= 1'b0;
+                packet_trace  <= 1'b1;
             end else if (packet_taken) begin
                 packet      <= {packet[63:0], 8'd0};
                 packet_left <= packet_left - 1'b1;
@@ -222,7 +263,6 @@ module host_port #(
 
     wire want_read  = !rxf_n_q && room;
     wire want_write = !packet_free;
-    wire last_byte  = packet_left == 4'd1;
     wire stop_read  = !room || rxf_n_q || (want_write && burst >= BURST_LIMIT[4:0]);
 
     assign packet_taken = bus_state == BUS_WRITE && !usb_wr_n && !usb_txe_n;

@@ -68,7 +68,13 @@ module regs_core #(
     input  wire [15:0]            detection_overflows,
     input  wire [15:0]            pairs_skipped,
     input  wire [31:0]            plane_a,
-    input  wire [31:0]            plane_b
+    input  wire [31:0]            plane_b,
+
+    // loss accounts
+    input  wire [31:0]            records_queued,
+    input  wire [31:0]            pairs_unsent,
+    input  wire [31:0]            trace_held_unsent,
+    input  wire [31:0]            trace_core_queued
 );
 
     localparam [31:0] BIAS_RESET      = CLF_BIAS_RESET;
@@ -106,7 +112,9 @@ module regs_core #(
     wire        in_left     = address[15:10] == 6'b001001 && address[9:0] < 10'd576;
     wire        in_right    = address[15:10] == 6'b001010 && address[9:0] < 10'd576;
     wire        in_weights  = address[15:12] == 4'h3 && address[11:0] < 12'd3360;
-    wire        mapped      = in_settings || in_counters || in_scale || in_left || in_right || in_weights;
+    wire        in_losses   = address[15:8] == 8'h20 && address[7:0] >= 8'h53 && address[7:0] <= 8'h56;
+    wire        mapped      = in_settings || in_counters || in_scale || in_left || in_right || in_weights ||
+                              in_losses;
 
     // Scale table copy for read-back
     reg  [5*ND-1:0] scale_table;
@@ -161,6 +169,13 @@ module regs_core #(
             endcase
         else if (in_scale)
             read_value = {27'd0, scale_entry};
+        else if (in_losses)
+            case (address[2:0])
+                3'd3:    read_value = records_queued;
+                3'd4:    read_value = pairs_unsent;
+                3'd5:    read_value = trace_held_unsent;
+                default: read_value = trace_core_queued;
+            endcase
     end
 
     // Settings and the scale table copy

@@ -37,7 +37,12 @@ module regs_sdram (
     input  wire [15:0] trace_write_block,
     input  wire [15:0] trace_read_block,
     input  wire [15:0] trace_fill,
-    input  wire [15:0] trace_lost
+    input  wire [15:0] trace_lost,
+
+    // trace loss accounts
+    input  wire [31:0] trace_core_taken,
+    input  wire [31:0] trace_store_unsent,
+    input  wire [31:0] trace_read_back
 );
 
     wire in_bank    = address[15:8] == 8'h10;
@@ -45,7 +50,8 @@ module regs_sdram (
     wire in_status  = in_bank && address[7:0] == 8'h08;
     wire in_drops   = in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h18;
     wire in_trace   = in_bank && address[7:0] >= 8'h20 && address[7:0] <= 8'h23;
-    wire mapped     = in_setting || in_status || in_drops || in_trace;
+    wire in_losses  = in_bank && address[7:0] >= 8'h24 && address[7:0] <= 8'h26;
+    wire mapped     = in_setting || in_status || in_drops || in_trace || in_losses;
 
     wire stereo_lost = sensor_up != 2'b11;
 
@@ -85,6 +91,12 @@ module regs_sdram (
                 2'd1:    read_value = {16'd0, trace_read_block};
                 2'd2:    read_value = {16'd0, trace_fill};
                 default: read_value = {16'd0, trace_lost};
+            endcase
+        else if (in_losses)
+            case (address[1:0])
+                2'd0:    read_value = trace_core_taken;
+                2'd1:    read_value = trace_store_unsent;
+                default: read_value = trace_read_back;
             endcase
     end
 

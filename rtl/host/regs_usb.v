@@ -6,6 +6,7 @@ module regs_usb #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        board_rst_n,
 
     // local access from the bus master, answered in the same clock
     input  wire        access,
@@ -37,7 +38,10 @@ module regs_usb #(
     input  wire        record_sent,
     input  wire        trace_sent,
     input  wire        timeout_event,
-    input  wire        command_error
+    input  wire        command_error,
+    input  wire        command_timeout,
+    input  wire        record_delivered,
+    input  wire        trace_delivered
 );
 
     localparam [31:0] DEVICE_ID = 32'h50444554;
@@ -53,13 +57,8 @@ module regs_usb #(
     reg [31:0] traces_sent;
     reg [15:0] bus_timeouts;
     reg [15:0] command_errors;
-
-    assign sen_l_scl_drive_low   = sensor_left_control[0];
-    assign sen_l_sda_drive_low   = sensor_left_control[1];
-    assign sen_l_reset_drive_low = sensor_left_control[2];
-    assign sen_r_scl_drive_low   = sensor_right_control[0];
-    assign sen_r_sda_drive_low   = sensor_right_control[1];
-    assign sen_r_reset_drive_low = sensor_right_control[2];
+    reg [15:0] command_timeouts;
+    reg [31:0] records_delivered, traces_delivered;
 
     // Synchronize the I2C pins
     wire [3:0] pins_s;
@@ -68,7 +67,7 @@ module regs_usb #(
         .clk(clk), .rst_n(rst_n), .d({sen_r_sda, sen_r_scl, sen_l_sda, sen_l_scl}), .q(pins_s));
 
     // Read multiplexer
-    assign error = !((address <= 8'h0c) || (address >= 8'h10 && address <= 8'h13));
+    assign error = !((address <= 8'h0c) || (address >= 8'h10 && address <= 8'h16));
 
     always @(*)
         case (address)
@@ -89,6 +88,9 @@ module regs_usb #(
             8'h11:   rd_data = traces_sent;
             8'h12:   rd_data = {16'd0, bus_timeouts};
             8'h13:   rd_data = {16'd0, command_errors};
+            8'h14:   rd_data = {16'd0, command_timeouts};
+            8'h15:   rd_data = records_delivered;
+            8'h16:   rd_data = traces_delivered;
             default: rd_data = 32'd0;
         endcase
 
@@ -101,8 +103,6 @@ module regs_usb #(
             sensor_left_soft_reset  <= 1'b0;
             sensor_right_soft_reset <= 1'b0;
             trace_read_enable       <= 1'b0;
-            sensor_left_control     <= 3'd0;
-            sensor_right_control    <= 3'd0;
         end else if (access && write)
             case (address)
                 8'h02: scratch                 <= wr_data;
@@ -111,18 +111,38 @@ module regs_usb #(
                 8'h06: sensor_left_soft_reset  <= wr_data[0];
                 8'h07: sensor_right_soft_reset <= wr_data[0];
                 8'h08: trace_read_enable       <= wr_data[0];
-                8'h09: sensor_left_control     <= wr_data[2:0];
-                8'h0a: sensor_right_control    <= wr_data[2:0];
                 default: ;
             endcase
+
+    // Sensor pin controls
+    // These take the board reset only, so a sensor held in reset or an I2C
+    // transfer in progress is not released by a USB reset.
+    always @(posedge clk or negedge board_rst_n)
+        if (!board_rst_n) begin
+            sensor_left_control  <= 3'd0;
+            sensor_right_control <= 3'd0;
+        end else if (access && write) begin
+            if (address == 8'h09)
+                sensor_left_control <= wr_data[2:0];
+            if (address == 8'h0a)
+                sensor_right_control <= wr_data[2:0];
+        end
+
+    assign sen_l_scl_drive_low   = sensor_left_control[0];
+    assign sen_l_sda_drive_low   = sensor_left_control[1];
+    assign sen_l_reset_drive_low = sensor_left_control[2];
+    assign sen_r_scl_drive_low   = sensor_right_control[0];
+    assign sen_r_sda_drive_low   = sensor_right_control[1];
+    assign sen_r_reset_drive_low = sensor_right_control[2];
 
     // Event counters
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            records_sent   <= 32'd0;
-            traces_sent    <= 32'd0;
-            bus_timeouts   <= 16'd0;
-            command_errors <= 16'd0;
+            records_sent     <= 32'd0;
+            traces_sent      <= 32'd0;
+            bus_timeouts     <= 16'd0;
+            command_errors   <= 16'd0;
+            command_timeouts <= 16'd0;
         end else begin
             if (record_sent && records_sent != 32'hffffffff)
                 records_sent <= records_sent + 1'b1;
@@ -132,6 +152,22 @@ module regs_usb #(
                 bus_timeouts <= bus_timeouts + 1'b1;
             if (command_error && command_errors != 16'hffff)
                 command_errors <= command_errors + 1'b1;
+            if (command_timeout && command_timeouts != 16'hffff)
+                command_timeouts <= command_timeouts + 1'b1;
+        end
+
+    // Delivered packets, kept through a USB reset
+    // These wrap instead of saturating, so that the difference to the count
+    // of the sending domain stays exact.
+    always @(posedge clk or negedge board_rst_n)
+        if (!board_rst_n) begin
+            records_delivered <= 32'd0;
+            traces_delivered  <= 32'd0;
+        end else begin
+            if (record_delivered)
+                records_delivered <= records_delivered + 1'b1;
+            if (trace_delivered)
+                traces_delivered <= traces_delivered + 1'b1;
         end
 
 endmodule

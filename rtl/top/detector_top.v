@@ -137,6 +137,17 @@ module detector_top #(
     lib_reset_sync u_rst_cap_r (.clk (clk_cap_r), .rst_n_in (capture_r_ready), .rst_n_out (rst_cap_r_n));
     lib_reset_sync u_rst_sen_r (.clk (clk_sen_r), .rst_n_in (sensor_r_ready), .rst_n_out (rst_sen_r_n));
 
+    // Board resets for what must outlive a domain reset
+    // The loss accounts and the sensor pin controls take only these, so a
+    // soft reset or a USB reset leaves them as they were.
+    wire rst_core_board_n;
+    wire rst_sdram_board_n;
+    wire rst_usb_board_n;
+
+    lib_reset_sync u_rst_core_board (.clk (clk_core), .rst_n_in (board_ready), .rst_n_out (rst_core_board_n));
+    lib_reset_sync u_rst_sdram_board (.clk (clk_sdram), .rst_n_in (board_ready), .rst_n_out (rst_sdram_board_n));
+    lib_reset_sync u_rst_usb_board (.clk (clk_usb), .rst_n_in (button_reset_n), .rst_n_out (rst_usb_board_n));
+
     // Sensor-domain settings from the SDRAM registers
     // Each bit is synchronized on its own. This is safe because the settings
     // change only while capture is stopped, and it lets the crossing check
@@ -266,6 +277,10 @@ module detector_top #(
     wire [15:0] trace_write_block;
     wire [15:0] trace_read_block;
     wire [15:0] trace_ring_lost;
+    wire [31:0] trace_core_queued;
+    wire [31:0] trace_core_taken;
+    wire [31:0] trace_store_unsent;
+    wire [31:0] trace_read_back;
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_oe;
 
@@ -338,6 +353,12 @@ module detector_top #(
         .trace_write_block    (trace_write_block),
         .trace_read_block     (trace_read_block),
         .trace_lost_count     (trace_ring_lost),
+        .rst_core_board_n     (rst_core_board_n),
+        .rst_sdram_board_n    (rst_sdram_board_n),
+        .trace_core_queued    (trace_core_queued),
+        .trace_core_taken     (trace_core_taken),
+        .trace_store_unsent   (trace_store_unsent),
+        .trace_read_back      (trace_read_back),
         .sdram_clk            (sdram_clk),
         .sdram_cke            (sdram_cke),
         .sdram_cs_n           (sdram_cs_n),
@@ -408,6 +429,9 @@ module detector_top #(
     wire [31:0] plane_a;
     wire [31:0] plane_b;
     wire [2:0]  stream_errors;
+    wire [31:0] records_queued;
+    wire [31:0] pairs_unsent;
+    wire [31:0] trace_held_unsent;
 
     core_top #(
         .ND               (ND),
@@ -416,6 +440,7 @@ module detector_top #(
     ) u_core (
         .clk                    (clk_core),
         .rst_n                  (rst_core_n),
+        .board_rst_n            (rst_core_board_n),
         .cfg_width              (cfg_width),
         .cfg_height             (cfg_height),
         .cfg_line_period        (cfg_line_period),
@@ -480,7 +505,10 @@ module detector_top #(
         .pairs_skipped          (pairs_skipped),
         .plane_a                (plane_a),
         .plane_b                (plane_b),
-        .stream_errors          (stream_errors)
+        .stream_errors          (stream_errors),
+        .records_queued         (records_queued),
+        .pairs_unsent           (pairs_unsent),
+        .trace_held_unsent      (trace_held_unsent)
     );
 
     // Record FIFO to the host port
@@ -524,7 +552,10 @@ module detector_top #(
     wire        trace_read_enable;
     wire        record_sent;
     wire        trace_sent;
+    wire        record_delivered;
+    wire        trace_delivered;
     wire        command_error;
+    wire        command_timeout;
 
     host_port u_host (
         .clk               (clk_usb),
@@ -555,7 +586,10 @@ module detector_top #(
         .trace_read_enable (trace_read_enable),
         .record_sent       (record_sent),
         .trace_sent        (trace_sent),
-        .command_error     (command_error)
+        .record_delivered  (record_delivered),
+        .trace_delivered   (trace_delivered),
+        .command_error     (command_error),
+        .command_timeout   (command_timeout)
     );
 
     assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
@@ -673,6 +707,7 @@ module detector_top #(
     ) u_regs_usb (
         .clk                     (clk_usb),
         .rst_n                   (rst_usb_n),
+        .board_rst_n             (rst_usb_board_n),
         .access                  (usb_access),
         .write                   (usb_write),
         .address                 (usb_address),
@@ -698,12 +733,15 @@ module detector_top #(
         .record_sent             (record_sent),
         .trace_sent              (trace_sent),
         .timeout_event           (timeout_event),
-        .command_error           (command_error)
+        .command_error           (command_error),
+        .command_timeout         (command_timeout),
+        .record_delivered        (record_delivered),
+        .trace_delivered         (trace_delivered)
     );
 
     sensor_control u_control_left (
         .clk_usb       (clk_usb),
-        .rst_usb_n     (rst_usb_n),
+        .rst_usb_n     (rst_usb_board_n),
         .scl_drive     (sen_l_scl_drive_low),
         .sda_drive     (sen_l_sda_drive_low),
         .reset_drive   (sen_l_reset_drive_low),
@@ -720,7 +758,7 @@ module detector_top #(
 
     sensor_control u_control_right (
         .clk_usb       (clk_usb),
-        .rst_usb_n     (rst_usb_n),
+        .rst_usb_n     (rst_usb_board_n),
         .scl_drive     (sen_r_scl_drive_low),
         .sda_drive     (sen_r_sda_drive_low),
         .reset_drive   (sen_r_reset_drive_low),
@@ -795,7 +833,11 @@ module detector_top #(
         .detection_overflows    (detection_overflows),
         .pairs_skipped          (pairs_skipped),
         .plane_a                (plane_a),
-        .plane_b                (plane_b)
+        .plane_b                (plane_b),
+        .records_queued         (records_queued),
+        .pairs_unsent           (pairs_unsent),
+        .trace_held_unsent      (trace_held_unsent),
+        .trace_core_queued      (trace_core_queued)
     );
 
     // SDRAM-domain registers
@@ -841,7 +883,10 @@ module detector_top #(
         .trace_write_block  (trace_write_block),
         .trace_read_block   (trace_read_block),
         .trace_fill         (trace_ring_blocks),
-        .trace_lost         (trace_ring_lost)
+        .trace_lost         (trace_ring_lost),
+        .trace_core_taken   (trace_core_taken),
+        .trace_store_unsent (trace_store_unsent),
+        .trace_read_back    (trace_read_back)
     );
 
     // Sensor-domain registers

@@ -3,6 +3,7 @@
 module host_ooc_top (
     input  wire        usb_clk,
     input  wire        usb_rst_n,
+    input  wire        usb_board_rst_n,
     input  wire [7:0]  usb_data_in,
     output wire [7:0]  usb_data_out,
     output wire        usb_data_oe,
@@ -72,6 +73,7 @@ module host_ooc_top (
     wire [31:0] usb_wr_data, usb_rd_data;
     wire [3:0]  domain_open;
     wire        timeout_event, record_sent, trace_sent, command_error;
+    wire        record_delivered, trace_delivered, command_timeout;
 
     host_port port (
         .clk(usb_clk), .rst_n(usb_rst_n),
@@ -83,7 +85,8 @@ module host_ooc_top (
         .record_data(record_data), .record_valid(record_valid), .record_pop(record_pop),
         .trace_data(trace_data), .trace_valid(trace_valid), .trace_pop(trace_pop),
         .trace_read_enable(soft_resets[4]),
-        .record_sent(record_sent), .trace_sent(trace_sent), .command_error(command_error));
+        .record_sent(record_sent), .trace_sent(trace_sent), .record_delivered(record_delivered),
+        .trace_delivered(trace_delivered), .command_error(command_error), .command_timeout(command_timeout));
 
     reg_bus bus (
         .clk(usb_clk), .rst_n(usb_rst_n),
@@ -108,7 +111,7 @@ module host_ooc_top (
         .sensor_right_rd_data(right_rd_data), .sensor_right_error(right_error));
 
     regs_usb registers (
-        .clk(usb_clk), .rst_n(usb_rst_n),
+        .clk(usb_clk), .rst_n(usb_rst_n), .board_rst_n(usb_board_rst_n),
         .access(usb_access), .write(usb_write), .address(usb_address), .wr_data(usb_wr_data),
         .rd_data(usb_rd_data), .error(usb_error),
         .core_soft_reset(soft_resets[0]), .sdram_soft_reset(soft_resets[1]),
@@ -119,6 +122,7 @@ module host_ooc_top (
         .sen_r_sda_drive_low(pin_drive[4]), .sen_r_reset_drive_low(pin_drive[5]),
         .sen_l_scl(pins[0]), .sen_l_sda(pins[1]), .sen_r_scl(pins[2]), .sen_r_sda(pins[3]),
         .domain_open(domain_open), .record_sent(record_sent), .trace_sent(trace_sent),
-        .timeout_event(timeout_event), .command_error(command_error));
+        .timeout_event(timeout_event), .command_error(command_error), .command_timeout(command_timeout),
+        .record_delivered(record_delivered), .trace_delivered(trace_delivered));
 
 endmodule

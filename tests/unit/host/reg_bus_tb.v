@@ -107,8 +107,11 @@ module reg_bus_tb;
     wire core_soft, sdram_soft, left_soft, right_soft, trace_enable;
     wire [5:0] pin_drive;
 
+    reg board_n = 1'b0;
+    initial #20 board_n = 1'b1;
+
     regs_usb usb_regs (
-        .clk(usb_clk), .rst_n(usb_rst_n),
+        .clk(usb_clk), .rst_n(usb_rst_n), .board_rst_n(board_n),
         .access(usb_access), .write(usb_write), .address(usb_address), .wr_data(usb_wr_data),
         .rd_data(usb_rd_data), .error(usb_error),
         .core_soft_reset(core_soft), .sdram_soft_reset(sdram_soft), .sensor_left_soft_reset(left_soft),
@@ -117,7 +120,7 @@ module reg_bus_tb;
         .sen_r_scl_drive_low(pin_drive[3]), .sen_r_sda_drive_low(pin_drive[4]), .sen_r_reset_drive_low(pin_drive[5]),
         .sen_l_scl(!pin_drive[0]), .sen_l_sda(!pin_drive[1]), .sen_r_scl(!pin_drive[3]), .sen_r_sda(!pin_drive[4]),
         .domain_open(domain_open), .record_sent(1'b0), .trace_sent(1'b0), .timeout_event(timeout_event),
-        .command_error(1'b0));
+        .command_error(1'b0), .command_timeout(1'b0), .record_delivered(1'b0), .trace_delivered(1'b0));
 
     wire        sod_wr_en, grid_left_wr_en, grid_right_wr_en, weight_wr_en;
     wire [6:0]  sod_wr_index;
@@ -143,7 +146,8 @@ module reg_bus_tb;
         .drop_no_scale(16'd7), .drop_too_large(16'd8), .drop_no_lane(16'd9), .drop_over_cap(16'd10),
         .drop_duplicate(16'd11), .fit_failures(16'd12), .clf_overruns(16'd13), .clf_unfinished(16'd14),
         .replay_underruns(16'd15), .detection_overflows(16'd16), .pairs_skipped(16'd17),
-        .plane_a(32'h12345678), .plane_b(32'h9abcdef0));
+        .plane_a(32'h12345678), .plane_b(32'h9abcdef0),
+        .records_queued(32'd18), .pairs_unsent(32'd19), .trace_held_unsent(32'd20), .trace_core_queued(32'd21));
 
     regs_sdram sdram_regs (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
@@ -154,7 +158,8 @@ module reg_bus_tb;
         .drop_skew(16'd1), .drop_missing(16'd2), .drop_no_buffer(16'd3), .drop_core_busy(16'd4),
         .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .pairs_taken({sdram_count, ~sdram_count}),
         .protocol_errors(16'd9), .trace_write_block(16'd30720), .trace_read_block(16'd30721),
-        .trace_fill(16'd22), .trace_lost(16'd23));
+        .trace_fill(16'd22), .trace_lost(16'd23),
+        .trace_core_taken(32'd24), .trace_store_unsent(32'd25), .trace_read_back(32'd26));
 
     regs_sensor left_regs (
         .clk(left_clk), .rst_n(left_rst_n),
@@ -530,7 +535,15 @@ module reg_bus_tb;
         expect_read(16'h2052, 0, 32'd17);
         expect_read(16'h2100 + 10, 0, 32'd8);
         expect_read(16'h2100 + 63, 0, 32'd23);
-        expect_read(16'h0014, 2, 0);
+        expect_read(16'h0014, 0, 32'd0);
+        expect_read(16'h0016, 0, 32'd0);
+        expect_read(16'h0017, 2, 0);
+        expect_read(16'h1024, 0, 32'd24);
+        expect_read(16'h1026, 0, 32'd26);
+        expect_read(16'h1027, 2, 0);
+        expect_read(16'h2053, 0, 32'd18);
+        expect_read(16'h2056, 0, 32'd21);
+        expect_read(16'h2057, 2, 0);
         expect_read(16'h0104, 2, 0);
         expect_read(16'h1005, 2, 0);
         expect_read(16'h1100, 2, 0);

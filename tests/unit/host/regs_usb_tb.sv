@@ -25,6 +25,7 @@ module regs_usb_tb;
     regs_usb dut (
         .clk                     (clk),
         .rst_n                   (rst_n),
+        .board_rst_n             (rst_n),
         .access                  (access),
         .write                   (write),
         .address                 (address),
@@ -50,7 +51,10 @@ module regs_usb_tb;
         .record_sent             (1'b0),
         .trace_sent              (1'b0),
         .timeout_event           (1'b0),
-        .command_error           (1'b0)
+        .command_error           (1'b0),
+        .command_timeout         (1'b0),
+        .record_delivered        (1'b0),
+        .trace_delivered         (1'b0)
     );
 
     always #8.333 clk = ~clk;

@@ -11,6 +11,7 @@ failures=0
 lint_flags="--lint-only -Wall --timing --timescale 1ns/1ps"
 sim_flags="--binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
 host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
+loss_rtl="rtl/core/trace_merge.v rtl/common/async_fifo.v rtl/bridge/trace_store.v"
 
 for tool in verilator iverilog vvp; do
     command -v $tool > /dev/null || { echo "FAIL $tool is not installed"; exit 1; }
@@ -27,13 +28,13 @@ result() {
 
 # Lint every unit with both library lists
 echo "== lint"
-for top in host_port reg_bus regs_usb regs_core regs_sdram regs_sensor det_merge; do
-    verilator $lint_flags -f rtl/lib/asic.f $host_rtl rtl/core/det_merge.v --top-module $top \
+for top in host_port reg_bus regs_usb regs_core regs_sdram regs_sensor det_merge trace_merge trace_store; do
+    verilator $lint_flags -f rtl/lib/asic.f $host_rtl rtl/core/det_merge.v $loss_rtl --top-module $top \
         > "$out/lint_${top}_asic.log" 2>&1
     result $? "$top, ASIC library"
     # The ECP5 block RAM models warn on their own code, so only warnings in
     # the detector sources count there.
-    verilator $lint_flags -f rtl/lib/ecp5.f -f rtl/lib/ecp5_sim.f $host_rtl rtl/core/det_merge.v \
+    verilator $lint_flags -f rtl/lib/ecp5.f -f rtl/lib/ecp5_sim.f $host_rtl rtl/core/det_merge.v $loss_rtl \
         --top-module $top > "$out/lint_${top}_ecp5.log" 2>&1
     ! grep '^%' "$out/lint_${top}_ecp5.log" | grep -v 'ecp5/sim/ecp5_models.v' | grep -v '^%Error: Exiting' | grep -q .
     result $? "$top, ECP5 library"
@@ -108,6 +109,22 @@ build_verilator regs_usb_tb__plain rtl/lib/asic.f "$root/rtl/host/regs_usb.v" \
     "$root/tests/unit/host/regs_usb_tb.sv" && run_verilator regs_usb_tb__plain
 result $? "regs_usb: $(grep -h 'writes read back' "$out/regs_usb_tb__plain.log" | cut -d: -f2)"
 
+echo "== USB reset, command time-out and delivered packets"
+build_verilator host_reset_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" "$root/rtl/host/regs_usb.v" \
+    "$root/rtl/sensor/sensor_control.v" "$root/tests/unit/host/host_reset_tb.sv" && run_verilator host_reset_tb__plain
+result $? "host_port and regs_usb: $(grep -h 'received whole' "$out/host_reset_tb__plain.log" | cut -d: -f2)"
+
+echo "== merge and trace merge loss accounts through core resets"
+build_verilator merge_loss_tb__plain rtl/lib/asic.f "$root/rtl/core/det_merge.v" "$root/rtl/core/trace_merge.v" \
+    "$root/tests/unit/host/merge_loss_tb.sv" && run_verilator merge_loss_tb__plain
+result $? "det_merge and trace_merge: $(grep -h '^PASS\|^FAIL' "$out/merge_loss_tb__plain.log" | cut -d: -f2)"
+
+echo "== trace store loss accounts through core, SDRAM and USB resets"
+build_verilator trace_loss_tb__plain rtl/lib/asic.f "$root/rtl/common/async_fifo.v" "$root/rtl/common/domain_link.v" \
+    "$root/rtl/common/link_side.v" "$root/rtl/bridge/trace_store.v" "$root/tests/unit/host/trace_loss_tb.sv" &&
+    run_verilator trace_loss_tb__plain
+result $? "trace_store: $(grep -h 'entries read' "$out/trace_loss_tb__plain.log" | cut -d: -f2)"
+
 # Planted faults: file, sed expression, bench, what it breaks
 echo "== planted faults"
 mutant() {
@@ -121,7 +138,7 @@ mutant() {
         return
     fi
     local sources="" source
-    for source in $host_rtl rtl/core/det_merge.v; do
+    for source in $host_rtl rtl/core/det_merge.v $loss_rtl; do
         if [ "$source" = "$file" ]; then
             sources="$sources $root/$folder/$(basename "$file")"
         else
@@ -129,7 +146,22 @@ mutant() {
         fi
     done
     local caught=1
+    local listed
+    listed=$(echo $sources | tr ' ' '\n')
     case $bench in
+        host_reset)
+            local name=host_reset_tb__m$index
+            build_verilator $name rtl/lib/asic.f $(echo "$listed" | grep -e host_port -e regs_usb) \
+                "$root/rtl/sensor/sensor_control.v" "$root/tests/unit/host/host_reset_tb.sv" &&
+                run_verilator $name && caught=0 ;;
+        merge_loss)
+            local name=merge_loss_tb__m$index
+            build_verilator $name rtl/lib/asic.f $(echo "$listed" | grep -e det_merge -e trace_merge) \
+                "$root/tests/unit/host/merge_loss_tb.sv" && run_verilator $name && caught=0 ;;
+        trace_loss)
+            local name=trace_loss_tb__m$index
+            build_verilator $name rtl/lib/asic.f $(echo "$listed" | grep -e async_fifo -e domain_link -e link_side -e trace_store) \
+                "$root/tests/unit/host/trace_loss_tb.sv" && run_verilator $name && caught=0 ;;
         det_merge)
             local name=det_merge_tb__m$index
             build_verilator $name rtl/lib/asic.f $(echo $sources | tr ' ' '\n' | grep det_merge) \
@@ -185,6 +217,26 @@ mutant 12 rtl/host/host_port.v 's/assign record_pop    = packet_free \&\& !respo
     host_port "records ahead of responses"
 mutant 13 rtl/host/host_port.v 's/assign packet_taken = bus_state == BUS_WRITE \&\& !usb_wr_n \&\& !usb_txe_n;/assign packet_taken = bus_state == BUS_WRITE \&\& !usb_wr_n;/' \
     host_port "next byte chosen without TXE#"
+mutant 15 rtl/host/host_port.v 's/                    end else if (command_expired)$/                    end else if (1'"'"'b0)/' \
+    host_reset "a timed-out command is kept"
+mutant 16 rtl/host/regs_usb.v '0,/negedge board_rst_n)/s//negedge rst_n)/; 0,/(!board_rst_n)/s//(!rst_n)/' \
+    host_reset "sensor controls cleared by a USB reset"
+mutant 17 rtl/host/host_port.v 's/record_delivered <= packet_taken \&\& last_byte \&\& packet_record;/record_delivered <= record_pop;/' \
+    host_reset "a record counts as delivered when it is popped"
+mutant 18 rtl/host/regs_usb.v '/Delivered packets/,/end else begin/s/board_rst_n/rst_n/g' \
+    host_reset "delivered packets cleared by a USB reset"
+mutant 19 rtl/core/det_merge.v '/Loss accounts, kept through a core reset/,/end else begin/s/board_rst_n/rst_n/g' \
+    merge_loss "merge accounts cleared by a core reset"
+mutant 20 rtl/core/trace_merge.v 's/{{($clog2(SOURCES+1)){1'"'"'b0}}, trace_valid}/{{($clog2(SOURCES+1)){1'"'"'b0}}, found}/' \
+    merge_loss "an event leaves the held account before it reaches the output"
+mutant 21 rtl/core/trace_merge.v 's/{{(17-$clog2(SOURCES+1)){1'"'"'b0}}, dropped}/{16'"'"'d0, dropped != 0}/' \
+    merge_loss "one drop counted for several in the same clock"
+mutant 22 rtl/bridge/trace_store.v 's/wire        usb_written   = usb_push \&\& usb_fifo_ready;/wire        usb_written   = usb_push;/' \
+    trace_loss "an entry dropped by the closed read-back FIFO counts as read back"
+mutant 23 rtl/bridge/trace_store.v '/Count entries through the SDRAM side/,/end else begin/s/board_rst_n/rst_n/g' \
+    trace_loss "trace store accounts cleared by an SDRAM reset"
+mutant 24 rtl/bridge/trace_store.v 's/negedge board_core_rst_n)/negedge rst_core_n)/; s/if (!board_core_rst_n)/if (!rst_core_n)/' \
+    trace_loss "core event account cleared by a core reset"
 
 echo
 if [ $failures = 0 ]; then
