@@ -242,9 +242,9 @@ times after the rising edge, as the specification's section Frame sync
 states, because the pairing measures the skew between the two start-of-frame
 events and drops a pair whose skew exceeds ``SKEW_LIMIT``.
 
-A write to ``FSYNC_PERIOD`` takes effect at once. The period counter wraps
-when it reaches the new period less one, so a shorter period ends the
-current period in the next clock, and a longer one stretches it.
+``FSYNC_PERIOD`` is locked while capture runs (section `Settings lock`_),
+so you write it while the frame sync is held, and the new period starts with
+the first pulse after ``CAPTURE_ENABLE`` is set.
 
 Reset and I2C pins
 ~~~~~~~~~~~~~~~~~~
@@ -388,6 +388,9 @@ Records and trace. The data of a write response is zero.
        the access, or did not answer within the time-out
    * - 2
      - unmapped address, nothing done
+   * - 3
+     - refused: a write to a locked setting, nothing done, counted in
+       ``SETTINGS_REFUSED`` (section `Settings lock`_)
 
 A byte that starts no command is skipped and counted in
 ``COMMAND_ERRORS``. The device executes one command at a time, in the order
@@ -444,6 +447,10 @@ again. The usual bring-up order is:
    table and, if they differ from the built-in file, the weights,
 4. set ``CAPTURE_ENABLE``.
 
+To change settings later, you clear ``CAPTURE_ENABLE``, poll
+``SETTINGS_LOCKED`` until it reads 0, write the settings and set
+``CAPTURE_ENABLE`` again.
+
 The LEDs show the board state and are lit when high.
 
 .. list-table::
@@ -459,6 +466,102 @@ The LEDs show the board state and are lit when high.
      - heartbeat, toggling every 2^24 core clocks (about 0.34 s)
    * - ``led[3]``
      - the SDRAM is initialized
+
+Settings lock
+-------------
+
+Every setting and table that a frame or pair in flight reads is locked while
+capture runs and until the last frame and pair have finished. A write to a
+locked setting is refused. Nothing is written, the response has status 3 and
+``SETTINGS_REFUSED`` counts the write. Reads are never refused, and the
+registers that no frame or pair reads are never locked.
+
+.. list-table:: Settings and the lock
+   :header-rows: 1
+
+   * - Registers
+     - Locked
+     - Reason
+   * - ``CAPTURE_ENABLE``
+     - never
+     - starts and stops capture
+   * - ``FSYNC_PERIOD``
+     - yes
+     - moves the next frame sync, which closes the pairing window of a frame
+       in flight
+   * - ``SKEW_LIMIT``
+     - yes
+     - the pairing of a frame in flight compares its skew with it
+   * - ``FRAME_WIDTH``, ``FRAME_HEIGHT``
+     - yes
+     - the bridge writes and replays every line of a pair with them, and
+       each sensor domain checks the geometry of its frames against them
+   * - ``WIDTH``, ``HEIGHT``, ``LINE_PERIOD``, ``PAIR_LINES``
+     - yes
+     - set the core timeline of the pair
+   * - ``U_MARGIN``, ``FIT_FIRST_BIN``, ``FIT_LAST_BIN``, ``FIT_MIN_COUNT``,
+       ``FIT_MIN_POINTS``, ``DEFAULT_PLANE_A``, ``DEFAULT_PLANE_B``,
+       ``PROP_MIN_DISPARITY``, ``PROP_MIN_COUNT``
+     - yes
+     - read by the ground-plane unit for the fit and the proposals of the
+       pair
+   * - ``ROI_WIDTH``, ``ROI_HEIGHT``, ``SCALE_OF_D``
+     - yes
+     - read by the ROI placement and the pyramid lanes
+   * - ``CLF_BIAS``, ``CLF_THRESHOLD``, ``WEIGHTS``
+     - yes
+     - each window of the pair is scored with them when it closes
+   * - ``REMAP_LEFT``, ``REMAP_RIGHT``
+     - yes
+     - the rectify unit reads the grids on every line, and a write could meet
+       a read of the same node
+   * - every USB-domain register, every read-only register
+     - never
+     - no frame or pair reads them, and a write to a read-only register does
+       nothing
+
+The lock is decided in the domain that owns the register, in the clock in
+which the write is done, so a setting changes either before a pair starts
+or not at all. The two domains lock under these conditions.
+
+.. list-table:: Lock conditions
+   :header-rows: 1
+
+   * - Domain
+     - Locked while
+   * - core (core settings and tables)
+     - ``CAPTURE_ENABLE`` is set, a frame is open or pending in the SDRAM
+       domain, or a pair is in flight in the core
+   * - SDRAM (``FSYNC_PERIOD``, ``SKEW_LIMIT``, ``FRAME_WIDTH``,
+       ``FRAME_HEIGHT``)
+     - ``CAPTURE_ENABLE`` is set, a frame is open or pending, a pair is in
+       flight in the core or was in the last 256 SDRAM clocks (2.05 us), or
+       the core is in reset
+
+A frame sync leaves a frame pending on each sensor that is up, until its
+first line reaches the bridge or one ``FSYNC_PERIOD`` has passed. The frame
+is then open until its end or error entry has reached the bridge. A pair is
+in flight in the core from its start-of-pair entry until its buffer is
+released and, unless the pair was aborted, the ground-plane unit has
+finished its fit and placement. The SDRAM settings also stay locked while
+the core is in reset, because the bridge keeps a waiting pair for the core
+and replays it with ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` once the core is
+back.
+
+After you clear ``CAPTURE_ENABLE``, the lock therefore holds until the pair
+that the last frame sync started has been written, replayed and processed,
+and until a waiting pair has followed it. At full size this takes up to two
+pair periods (about 133 ms). ``SETTINGS_LOCKED`` shows both locks, and the
+lock reasons registers of each domain show why it holds. Once both bits read
+0, the settings stay unlocked until you set ``CAPTURE_ENABLE`` or reset the
+core.
+
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` reach each sensor domain as one 22-bit
+word through a four-phase handshake, so a sensor domain uses either the old
+or the new pair of values and never a mix. ``SENSOR_LEFT_GEOMETRY`` and
+``SENSOR_RIGHT_GEOMETRY`` read the word in force. After a reset of a sensor
+domain the word is 1,920 by 1,080 until the next handshake, which completes
+within about 20 sensor clocks.
 
 Register map
 ------------
@@ -622,6 +725,19 @@ only, not the capture domain.
      - 16
      - 0
      - bytes skipped because they start no command
+   * - ``0x001C``
+     - ``SETTINGS_LOCKED``
+     - RO
+     - 2
+     - none
+     - [0] core settings and tables locked, [1] SDRAM-domain settings
+       locked, each through a two-flop synchronizer
+   * - ``0x001D``
+     - ``SETTINGS_REFUSED``
+     - RO
+     - 16
+     - 0
+     - writes that completed with status 3
 
 Sensor domains
 ~~~~~~~~~~~~~~
@@ -665,6 +781,13 @@ answer with status 1.
      - 0
      - frames whose geometry differed from ``FRAME_WIDTH`` by
        ``FRAME_HEIGHT``
+   * - ``0x0104``
+     - ``SENSOR_LEFT_GEOMETRY``
+     - RO
+     - 22
+     - ``0x0021C780``
+     - frame geometry in force in the sensor domain, [10:0] width and
+       [21:11] height
 
 SDRAM domain
 ~~~~~~~~~~~~
@@ -799,6 +922,14 @@ other.
      - 16
      - 0
      - trace entries lost because the ring or a FIFO was full
+   * - ``0x1028``
+     - ``SDRAM_LOCK_REASONS``
+     - RO
+     - 6
+     - none
+     - SDRAM-domain lock held by [0] ``CAPTURE_ENABLE``, [1] left frame
+       open, [2] right frame open, [3] frame pending, [4] pair in flight in
+       the core or within the last 256 clocks, [5] core in reset
 
 The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
@@ -808,7 +939,9 @@ While ``CAPTURE_ENABLE`` is 0 both frame sync pins stay low and no pair is
 formed. A pair that is already being written or replayed is finished. The
 first frame sync pulse starts in the clock after the register is set, so both
 sensors start their frames together. Because the register is cleared by an
-SDRAM-domain reset, you must set it again after that reset.
+SDRAM-domain reset, you must set it again after that reset. A write of
+``CAPTURE_ENABLE`` is answered only when the core has taken the new value
+into its lock, or at once while the core is in reset.
 ``PAIRS_TAKEN`` counts the pairs whose two start-of-frame pulses were paired
 into a buffer, before any later drop.
 
@@ -816,9 +949,9 @@ Core domain
 ~~~~~~~~~~~
 
 The settings drive the ``cfg_<name>`` ports of the core units, and their
-meaning is given in the specification's section Configuration. You must
-write them only while the core is idle between pairs or before capture
-starts (section `Tables and settings`_). The reset values of
+meaning is given in the specification's section Configuration. They and the
+tables are locked while capture runs or a pair is in flight (section
+`Settings lock`_). The reset values of
 ``CLF_BIAS`` and ``CLF_THRESHOLD`` are the 12-bit values of the classifier
 file, which the build passes to the register file as parameters.
 
@@ -1047,6 +1180,13 @@ file, which the build passes to the register file as parameters.
      - 16
      - 0
      - pairs that found both merge banks busy and left no records
+   * - ``0x2058``
+     - ``CORE_LOCK_REASONS``
+     - RO
+     - 3
+     - none
+     - core lock held by [0] ``CAPTURE_ENABLE``, [1] a frame open or pending
+       in the SDRAM domain, [2] a pair in flight
    * - ``0x2100``
      - ``SCALE_OF_D``
      - RW
@@ -1099,8 +1239,8 @@ Access in each domain state
    * - State of the register's domain
      - Outcome
    * - running, port open
-     - the access is done in the domain's clock, status 0, or status 2 for
-       an unmapped address
+     - the access is done in the domain's clock, status 0, status 2 for an
+       unmapped address, or status 3 for a write to a locked setting
    * - in reset, as seen through the USB domain's synchronizer
      - status 1 at once, nothing done, ``BUS_TIMEOUTS`` unchanged
    * - out of reset, port not yet open
@@ -1161,44 +1301,43 @@ Sensor pins
 Tables and settings
 ~~~~~~~~~~~~~~~~~~~
 
-Settings written during a pair
-   The core settings drive the units directly and are not taken over at
-   ``pair_start``. A write while a pair is processed changes the setting at
-   once in the middle of the pair, and the outcome is open. A change of
-   ``WIDTH``, ``HEIGHT``, ``LINE_PERIOD`` or ``PAIR_LINES`` during a pair can
-   break the core timeline. ``CLF_BIAS`` and ``CLF_THRESHOLD`` are used when
-   a window closes, so the windows that close after such a write use the new
-   value and the order within the pair is free. To avoid mixed pairs, write
-   settings only while the core is idle between pairs, which you can only
-   ensure in the built RTL with capture stopped or the core held in reset.
+Setting or table written during a frame or pair
+   The write is refused with status 3, and the frame or pair uses the old
+   value throughout (section `Settings lock`_). This holds for every locked
+   register of both domains, the remap grids, the weights and
+   ``SCALE_OF_D`` included.
 
-SDRAM-domain settings during a frame
-   ``FSYNC_PERIOD`` acts as given in section `Frame sync`_, and
-   ``SKEW_LIMIT`` applies to the pairing window that is open. A write of
-   ``FRAME_WIDTH`` or ``FRAME_HEIGHT`` while a frame is written or replayed
-   is open.
+Setting written right after ``CAPTURE_ENABLE`` is set
+   Refused. The response to the ``CAPTURE_ENABLE`` write comes only after
+   the core has taken the new value, and the SDRAM domain decides on the
+   register itself, so no later command can pass the lock.
 
-Weight write during a pair
+Setting written right after ``CAPTURE_ENABLE`` is cleared
+   Refused while the pair of the last frame sync is still pending, being
+   taken, replayed or processed, or while a waiting pair is still to be
+   presented. The frame is pending from its frame sync, so a write between
+   the last frame sync and the frame's first line is refused too.
+
+Setting written between two pairs while capture is stopped
+   When the core is idle but the bridge still writes or keeps a pair, the
+   core settings stay locked through the SDRAM domain's frame state, and
+   the SDRAM settings through the hold after the core's last pair. A core
+   setting written once both are clear is in force for the whole of any
+   later pair.
+
+Weight write while the settings are unlocked
    A weight write is a read-modify-write of one 32-weight word that is
    written into both engine copies and stalls both engines for three core
-   clocks, so it is never lost or torn. Windows whose pairs with that word
-   issue after the write use the new weight, and the others the old one. The
-   order is free, so the scores of the pair being processed can mix both
-   weights. Register writes arrive far more than four core clocks apart, so
-   the classifier's minimum spacing of writes always holds.
+   clocks, so it is never lost or torn. Register writes arrive far more
+   than four core clocks apart, so the classifier's minimum spacing of
+   writes always holds.
 
-Remap grid write during a pair
-   The rectify unit reads the grid RAM during every line. A write of the
-   node being read in the same clock gives an unknown value in the ASIC RAM
-   model and the old or an unknown value on the FPGA. The RTL does not hold
-   the write back, so the outcome is open. Write the grids only while the
-   core is idle.
-
-SCALE_OF_D write during the placement
-   The ground-plane unit reads the scale of each proposal when it places it.
-   A write during the placement changes the scale of the proposals placed
-   after it, and the order is free. The write never corrupts the table, and
-   the read-back copy always holds the value last written.
+Sensor frame without a frame sync
+   A sensor must start frames only on a frame sync. A frame that a sensor
+   starts on its own after the lock has cleared is checked against whatever
+   geometry word is in force, and a pair that the bridge takes from it is
+   open, because the bridge does not report pairs it takes with capture
+   stopped.
 
 Pair buffers and the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1303,7 +1442,11 @@ reset, so entries in it are lost.
        and a waiting pair are kept. The core counters and settings return to
        their reset values, and the records in the record FIFO and the trace
        events in the core event FIFO are lost without a count. The next pair
-       after the reset starts with the default plane and no ROIs.
+       after the reset starts with the default plane and no ROIs. The core
+       settings stay locked while capture runs, so to load them again you
+       clear ``CAPTURE_ENABLE``, wait until ``SETTINGS_LOCKED`` reads 0 and
+       set ``CAPTURE_ENABLE`` after the writes. The SDRAM-domain settings are
+       locked while the core is in reset.
    * - SDRAM
      - Both frame sync pins stay low. Every pair buffer is freed and every
        pair dropped, and the drop counters, ``PAIRS_TAKEN`` and the trace ring
@@ -1325,7 +1468,9 @@ reset, so entries in it are lost.
        record FIFO and the trace read-back FIFO are flushed, so up to their
        depth in records and trace entries are lost without a count. While the
        record FIFO is closed, ``det_merge`` waits, and pairs can be skipped.
-       The other domains keep running.
+       The other domains keep running. ``SETTINGS_REFUSED`` is cleared, and
+       the settings lock, which is kept in the core and SDRAM domains, is not
+       changed.
 
 Sensor clock lost mid-line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

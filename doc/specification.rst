@@ -688,9 +688,16 @@ Configuration
 -------------
 
 Core units take their settings as input ports named ``cfg_<name>`` in
-lower case, driven from registers of the core domain that change only while
-the core is idle between pairs. The register map of the interface guide
-(section `Registers`_) gives their addresses.
+lower case, driven from registers of the core domain. The register map of
+the interface guide (section `Registers`_) gives their addresses. The
+settings, ``SCALE_OF_D``, the remap grids and the weights are locked while
+capture runs and while a frame or pair is in flight, and a write to them
+is then refused with status 3 (section `Settings lock`_). A unit therefore
+never sees a setting change during a pair, and it reads its settings
+directly without a copy taken at ``pair_start``. The SDRAM-domain settings
+``FSYNC_PERIOD``, ``SKEW_LIMIT``, ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` are
+locked in the same way, and ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` reach the
+sensor domains as one word.
 
 .. list-table:: Core settings
    :header-rows: 1
@@ -909,9 +916,9 @@ Boundary
      - the half-scale view ``Q``
 
 The unit takes the row number of every source pixel from ``line_index``, so
-``pix_y`` is not a port. The grid must be written only while the core is
-idle between pairs, because a write to the node being read gives an unknown
-value in the ASIC RAM model. ``pair_start`` and ``pair_abort`` stop the row
+``pix_y`` is not a port. A write to the node being read would give an
+unknown value in the ASIC RAM model, and the settings lock refuses every
+grid write while a pair is in flight, so the two never meet. ``pair_start`` and ``pair_abort`` stop the row
 in progress and clear every output.
 
 Timing

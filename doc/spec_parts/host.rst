@@ -74,9 +74,11 @@ Register bus
 ~~~~~~~~~~~~
 
 The master in the USB domain decodes the address range of section
-`Registers`_. It answers the USB-domain registers itself in the next clock,
-unmapped ranges with status 2, and passes every other access to the target
-of the core, SDRAM, left sensor or right sensor domain.
+`Registers`_. It answers the USB-domain registers in the next clock, with
+``SETTINGS_LOCKED`` and ``SETTINGS_REFUSED`` from its own flops and the rest
+from ``regs_usb``, unmapped ranges with status 2, and passes every other
+access to the target of the core, SDRAM, left sensor or right sensor
+domain.
 
 .. list-table:: Master to target
    :header-rows: 1
@@ -94,10 +96,13 @@ of the core, SDRAM, left sensor or right sensor domain.
    * - acknowledge
      - target, a level
      - ``lib_sync`` in the USB domain
-   * - answer data[31:0], answer error
+   * - answer data[31:0], answer error, answer refused
      - target
      - held from one clock before the acknowledge rises until the request
        falls
+   * - settings locked
+     - target, a level
+     - ``lib_sync`` in the USB domain, for ``SETTINGS_LOCKED`` only
    * - target in reset
      - target reset
      - ``lib_sync`` in the USB domain
@@ -149,12 +154,107 @@ that completed and not a cleared register.
    * - ``rd_data[31:0]``, ``error``
      - from the file
      - read value and unmapped address, valid with ``done``
+   * - ``refused``
+     - from the file
+     - the write was to a locked setting and was not done, valid with
+       ``done``
+   * - ``settings_locked``
+     - from the file
+     - the lock of the file's domain, for status only
 
-The register files answer in the clock after ``access``. ``regs_core``
+The master sends status 3 for an answer with ``refused`` set and counts it
+in ``SETTINGS_REFUSED``. The register files answer in the clock after
+``access``, except for a write of ``CAPTURE_ENABLE`` (section `Settings
+lock`_). ``regs_core``
 holds the ``SCALE_OF_D`` write strobe for two clocks, because the
 ground-plane unit takes it only in a clock where its phase is high. Two
 accesses to the core are at least eight core clocks apart, which covers the
 four clocks that ``window_clf`` needs for one weight write.
+
+Settings lock
+~~~~~~~~~~~~~
+
+The host-visible rules are given in the interface guide, section Settings
+lock. Each register file decides on a write from levels in its own clock
+domain, so the decision and the state it depends on cannot race.
+``regs_core`` refuses a write to a core setting or table while
+``capture_run_s``, ``sdram_draining_s`` or ``pair_in_flight`` is high.
+``regs_sdram`` refuses a write to ``FSYNC_PERIOD``, ``SKEW_LIMIT``,
+``FRAME_WIDTH`` or ``FRAME_HEIGHT`` while ``CAPTURE_ENABLE`` is set, a view
+is busy, the core's ``pair_in_flight`` has been low for fewer than
+``HOLD_CLOCKS`` (256) SDRAM clocks, or the core is in reset.
+
+.. list-table:: Lock signals
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Crossing
+     - Meaning
+   * - ``capture_run``
+     - ``regs_sdram``, ``regs_core``
+     - ``lib_sync`` reset to 1
+     - ``CAPTURE_ENABLE``
+   * - ``capture_run_seen``
+     - ``regs_core``, ``regs_sdram``
+     - ``lib_sync``
+     - the synchronized ``capture_run`` that the core lock uses
+   * - ``draining``
+     - ``regs_sdram``, ``regs_core``
+     - ``lib_sync`` reset to 1
+     - ``CAPTURE_ENABLE`` set or a view busy, registered
+   * - ``pair_in_flight``
+     - ``core_top``, ``regs_core`` and ``regs_sdram``
+     - none to ``regs_core``, ``lib_sync`` to ``regs_sdram``
+     - replay data at a FIFO head, or a pair from ``pair_start`` until its
+       buffer release and, unless it was aborted, until the ground plane is
+       idle. An aborted pair leaves the ground plane clearing its
+       histograms, which reads no setting.
+   * - ``core_rst_n``
+     - core reset, ``regs_sdram``
+     - ``lib_sync``
+     - the core is in reset
+
+A write of ``CAPTURE_ENABLE`` holds ``done`` until ``capture_run_seen``
+equals the new value, or while the core is in reset, which takes two to
+three core clocks and two SDRAM clocks. When the host sees the response,
+every stage of the core's synchronizer therefore holds the new value, and
+a later write to the core meets the lock. The reset value 1 of the core's
+synchronizers keeps the core locked in the first clocks after a core reset.
+An SDRAM-domain reset frees every pair buffer, so ``regs_sdram`` starts
+without the hold.
+
+``regs_sdram`` watches the bridge input. A view is busy while its sensor
+FIFO head is valid, while its frame is open (from the popped line-0 entry
+to the popped end or error entry) and while it is pending (from the rising
+edge of its frame sync request until its line-0 entry, one ``FSYNC_PERIOD``
+or the sensor going down). The pending state covers the two to three line
+times between the last frame sync and the first line of the frame it starts,
+because the bridge takes that frame even when capture has been stopped
+meanwhile.
+
+The bridge does not report a pair that waits in ``FULL``. After the core
+releases a buffer, the bridge presents the waiting pair within about 6 SDRAM
+clocks (release synchronizer and decision), and its start-of-pair entry
+reaches the core's FIFO head through the pointer synchronizer within about
+4 core clocks (10 SDRAM clocks). ``pair_in_flight`` then needs 2 to 3 more
+SDRAM clocks to reach ``regs_sdram``, about 20 SDRAM clocks in all. The hold
+of 256 SDRAM clocks covers this with a wide margin, and the unit bench
+checks it with a pair presented 2 to 30 SDRAM clocks after a release.
+
+``FRAME_WIDTH`` and ``FRAME_HEIGHT`` cross to each sensor domain as one
+22-bit word. ``regs_sdram`` loads the word only while its request and the
+synchronized acknowledge are both low and raises the request in the same
+clock. ``regs_sensor`` takes the word into its own register when the
+synchronized request is high and its acknowledge low, and drives
+``cfg_frame_width`` and ``cfg_frame_height`` of ``sensor_rx`` from it. The
+word is stable for at least one sensor clock before it is sampled, so the
+path needs no synchronizer and is checked as a held path, like the register
+bus. The loop repeats all the time, about every 12 SDRAM clocks, so a reset
+of either side is followed by a fresh word. The word register has no reset
+and is not loaded in the first 8 clocks after an SDRAM-domain reset, because
+a sensor domain can still sample it for two of its clocks after the request
+has dropped with that reset.
 
 Detection merge
 ~~~~~~~~~~~~~~~
@@ -192,7 +292,8 @@ when the host has not read records for a whole pair period.
 Verification
 ~~~~~~~~~~~~
 
-You run the unit tests with ``tests/unit/host/run.sh`` and the
+You run the unit tests with ``tests/unit/host/run.sh``, which calls
+``tests/unit/host/settings.sh`` for the settings lock, and the
 out-of-context place and route with ``tests/unit/host/ooc.sh``.
 
 .. list-table:: Unit tests
@@ -213,6 +314,20 @@ out-of-context place and route with ``tests/unit/host/ooc.sh``.
        USB reset during an access followed by an access in its first clock,
        torn counter reads and a time-out on a stopped clock. Runs with the
        plain and a late-resolving synchronizer at three clock sets.
+   * - ``settings_lock_tb``
+     - the register bus, all register files and a bench model of frames and
+       pairs, run with the plain synchronizer at one clock set and the
+       late-resolving one at three, one with a 25 MHz core clock: every
+       locked register written while stopped, while capture runs, during a
+       frame and a pair, after a stop in 100 random races, right after a
+       ``CAPTURE_ENABLE`` write in 150 rounds, with a waiting pair presented
+       2 to 30 SDRAM clocks after a release, and while the core is in reset.
+       It checks every status, the count of refused writes, that no setting
+       changes while the bench has a frame or pair in flight, that the
+       core's synchronizer holds the new ``CAPTURE_ENABLE`` when the
+       response arrives, that a write is taken after the stop, and that no
+       sensor domain takes a geometry word that the SDRAM registers never
+       held, with each bit of the word routed with its own delay.
    * - ``host_port_tb``
      - an FT245 host with command gaps and ``TXE#`` stalls, checking the
        strobe rules, bus contention, packet framing, response order and data,

@@ -65,6 +65,7 @@ module core_top #(
 
     // status
     output wire                   core_busy,
+    output wire                   pair_in_flight,
     output wire [15:0]            replay_underruns,
     output wire [15:0]            fit_failures,
     output wire [15:0]            drop_no_scale,
@@ -198,6 +199,40 @@ module core_top #(
     wire half_pair_start = pair_start | pair_start_held;
     wire half_pair_end   = pair_end | pair_end_held;
     wire half_pair_abort = pair_abort | pair_abort_held;
+
+    // Report a pair in flight to the settings lock
+    // A pair counts from its start-of-pair entry at the FIFO head until its
+    // buffer is released and the ground plane has committed its ROIs. After
+    // an abort the ground plane only clears its histograms, which can take
+    // far longer than a pair gap and reads no setting, so it is not waited
+    // for.
+    reg pair_held;
+    reg pair_active;
+    reg pair_aborted;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            pair_held    <= 1'b0;
+            pair_active  <= 1'b0;
+            pair_aborted <= 1'b0;
+        end else begin
+            if (!replay_link_up || replay_buffer_release)
+                pair_held <= 1'b0;
+            else if (pair_start)
+                pair_held <= 1'b1;
+
+            if (pair_start)
+                pair_aborted <= 1'b0;
+            else if (pair_abort)
+                pair_aborted <= 1'b1;
+
+            if (pair_start)
+                pair_active <= 1'b1;
+            else if (!pair_held && (!ground_busy || pair_aborted) && !half_pair_end && !half_pair_abort)
+                pair_active <= 1'b0;
+        end
+
+    assign pair_in_flight = replay_left_valid || replay_right_valid || pair_held || pair_active;
     wire half_sod_wr     = sod_wr_en | sod_wr_held;
     wire [6:0] half_sod_index = sod_wr_en ? sod_wr_index : sod_index_held;
     wire [4:0] half_sod_data  = sod_wr_en ? sod_wr_data : sod_data_held;

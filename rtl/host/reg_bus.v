@@ -36,6 +36,8 @@ module reg_bus #(
     input  wire        core_done,
     input  wire [31:0] core_rd_data,
     input  wire        core_error,
+    input  wire        core_refused,
+    input  wire        core_locked,
 
     // SDRAM domain
     input  wire        sdram_clk,
@@ -47,6 +49,8 @@ module reg_bus #(
     input  wire        sdram_done,
     input  wire [31:0] sdram_rd_data,
     input  wire        sdram_error,
+    input  wire        sdram_refused,
+    input  wire        sdram_locked,
 
     // left sensor domain
     input  wire        sensor_left_clk,
@@ -74,6 +78,7 @@ module reg_bus #(
     localparam [1:0] STATUS_OK      = 2'd0;
     localparam [1:0] STATUS_RESET   = 2'd1;
     localparam [1:0] STATUS_UNKNOWN = 2'd2;
+    localparam [1:0] STATUS_REFUSED = 2'd3;
 
     localparam [2:0] STATE_IDLE  = 3'd0;
     localparam [2:0] STATE_LOCAL = 3'd1;
@@ -97,6 +102,8 @@ module reg_bus #(
     wire [3:0]  open;
     wire [3:0]  in_reset;
     wire [3:0]  answer_error;
+    wire [3:0]  answer_refused;
+    wire [3:0]  locked;
     wire [31:0] answer_data [0:3];
 
     assign cmd_ready   = state == STATE_IDLE;
@@ -113,8 +120,16 @@ module reg_bus #(
                             is_sdram ? TARGET_SDRAM :
                             is_left  ? TARGET_LEFT  : TARGET_RIGHT;
 
+    // Settings lock status, answered here and not by regs_usb
+    wire is_lock_status = held_address[7:0] == 8'h1C || held_address[7:0] == 8'h1D;
+
+    reg  [15:0] settings_refused;
+
+    wire [31:0] lock_status = (held_address[7:0] == 8'h1C) ? {30'd0, locked[TARGET_SDRAM], locked[TARGET_CORE]}
+                                                           : {16'd0, settings_refused};
+
     // Local registers answer in the clock after the command
-    assign usb_access  = state == STATE_LOCAL;
+    assign usb_access  = state == STATE_LOCAL && !is_lock_status;
     assign usb_write   = held_write;
     assign usb_address = held_address[7:0];
     assign usb_wr_data = held_data;
@@ -123,17 +138,18 @@ module reg_bus #(
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            state         <= STATE_IDLE;
-            held_write    <= 1'b0;
-            held_address  <= 16'd0;
-            held_data     <= 32'd0;
-            target        <= 2'd0;
-            request       <= 4'd0;
-            timer         <= 12'd0;
-            rsp_valid     <= 1'b0;
-            rsp_status    <= STATUS_OK;
-            rsp_data      <= 32'd0;
-            timeout_event <= 1'b0;
+            state            <= STATE_IDLE;
+            held_write       <= 1'b0;
+            held_address     <= 16'd0;
+            held_data        <= 32'd0;
+            target           <= 2'd0;
+            request          <= 4'd0;
+            timer            <= 12'd0;
+            rsp_valid        <= 1'b0;
+            rsp_status       <= STATUS_OK;
+            rsp_data         <= 32'd0;
+            timeout_event    <= 1'b0;
+            settings_refused <= 16'd0;
         end else begin
             rsp_valid     <= 1'b0;
             timeout_event <= 1'b0;
@@ -158,10 +174,15 @@ module reg_bus #(
                     end
 
                 STATE_LOCAL: begin
-                    rsp_valid  <= 1'b1;
-                    rsp_status <= usb_error ? STATUS_UNKNOWN : STATUS_OK;
-                    rsp_data   <= (usb_error || held_write) ? 32'd0 : usb_rd_data;
-                    state      <= STATE_IDLE;
+                    rsp_valid <= 1'b1;
+                    state     <= STATE_IDLE;
+                    if (is_lock_status) begin
+                        rsp_status <= STATUS_OK;
+                        rsp_data   <= held_write ? 32'd0 : lock_status;
+                    end else begin
+                        rsp_status <= usb_error ? STATUS_UNKNOWN : STATUS_OK;
+                        rsp_data   <= (usb_error || held_write) ? 32'd0 : usb_rd_data;
+                    end
                 end
 
                 // Wait for the link and for the last acknowledge to drop
@@ -195,9 +216,13 @@ module reg_bus #(
                     end else if (acknowledge[target]) begin
                         request       <= 4'd0;
                         rsp_valid     <= 1'b1;
-                        rsp_status    <= answer_error[target] ? STATUS_UNKNOWN : STATUS_OK;
-                        rsp_data      <= answer_error[target] ? 32'd0 : answer_data[target];
+                        rsp_status    <= answer_error[target]   ? STATUS_UNKNOWN :
+                                         answer_refused[target] ? STATUS_REFUSED : STATUS_OK;
+                        rsp_data      <= (answer_error[target] || answer_refused[target]) ? 32'd0
+                                                                                       : answer_data[target];
                         state         <= STATE_IDLE;
+                        if (!answer_error[target] && answer_refused[target] && settings_refused != 16'hFFFF)
+                            settings_refused <= settings_refused + 1'b1;
                     end
                 end
 
@@ -207,46 +232,56 @@ module reg_bus #(
         end
 
     // Targets
+    wire [1:0] unused_sensor_locked = locked[TARGET_RIGHT:TARGET_LEFT];
+
     reg_target core_target (
         .usb_clk(clk), .usb_rst_n(rst_n),
         .usb_request(request[TARGET_CORE]), .usb_write(held_write), .usb_address(held_address),
         .usb_wr_data(held_data), .usb_acknowledge(acknowledge[TARGET_CORE]),
         .usb_rd_data(answer_data[TARGET_CORE]), .usb_error(answer_error[TARGET_CORE]),
+        .usb_refused(answer_refused[TARGET_CORE]), .usb_locked(locked[TARGET_CORE]),
         .usb_open(open[TARGET_CORE]), .usb_target_in_reset(in_reset[TARGET_CORE]),
         .clk(core_clk), .rst_n(core_rst_n),
         .access(core_access), .write(core_write), .address(core_address), .wr_data(core_wr_data),
-        .done(core_done), .rd_data(core_rd_data), .error(core_error));
+        .done(core_done), .rd_data(core_rd_data), .error(core_error),
+        .refused(core_refused), .locked(core_locked));
 
     reg_target sdram_target (
         .usb_clk(clk), .usb_rst_n(rst_n),
         .usb_request(request[TARGET_SDRAM]), .usb_write(held_write), .usb_address(held_address),
         .usb_wr_data(held_data), .usb_acknowledge(acknowledge[TARGET_SDRAM]),
         .usb_rd_data(answer_data[TARGET_SDRAM]), .usb_error(answer_error[TARGET_SDRAM]),
+        .usb_refused(answer_refused[TARGET_SDRAM]), .usb_locked(locked[TARGET_SDRAM]),
         .usb_open(open[TARGET_SDRAM]), .usb_target_in_reset(in_reset[TARGET_SDRAM]),
         .clk(sdram_clk), .rst_n(sdram_rst_n),
         .access(sdram_access), .write(sdram_write), .address(sdram_address), .wr_data(sdram_wr_data),
-        .done(sdram_done), .rd_data(sdram_rd_data), .error(sdram_error));
+        .done(sdram_done), .rd_data(sdram_rd_data), .error(sdram_error),
+        .refused(sdram_refused), .locked(sdram_locked));
 
     reg_target sensor_left_target (
         .usb_clk(clk), .usb_rst_n(rst_n),
         .usb_request(request[TARGET_LEFT]), .usb_write(held_write), .usb_address(held_address),
         .usb_wr_data(held_data), .usb_acknowledge(acknowledge[TARGET_LEFT]),
         .usb_rd_data(answer_data[TARGET_LEFT]), .usb_error(answer_error[TARGET_LEFT]),
+        .usb_refused(answer_refused[TARGET_LEFT]), .usb_locked(locked[TARGET_LEFT]),
         .usb_open(open[TARGET_LEFT]), .usb_target_in_reset(in_reset[TARGET_LEFT]),
         .clk(sensor_left_clk), .rst_n(sensor_left_rst_n),
         .access(sensor_left_access), .write(sensor_left_write), .address(sensor_left_address),
         .wr_data(sensor_left_wr_data),
-        .done(sensor_left_done), .rd_data(sensor_left_rd_data), .error(sensor_left_error));
+        .done(sensor_left_done), .rd_data(sensor_left_rd_data), .error(sensor_left_error),
+        .refused(1'b0), .locked(1'b0));
 
     reg_target sensor_right_target (
         .usb_clk(clk), .usb_rst_n(rst_n),
         .usb_request(request[TARGET_RIGHT]), .usb_write(held_write), .usb_address(held_address),
         .usb_wr_data(held_data), .usb_acknowledge(acknowledge[TARGET_RIGHT]),
         .usb_rd_data(answer_data[TARGET_RIGHT]), .usb_error(answer_error[TARGET_RIGHT]),
+        .usb_refused(answer_refused[TARGET_RIGHT]), .usb_locked(locked[TARGET_RIGHT]),
         .usb_open(open[TARGET_RIGHT]), .usb_target_in_reset(in_reset[TARGET_RIGHT]),
         .clk(sensor_right_clk), .rst_n(sensor_right_rst_n),
         .access(sensor_right_access), .write(sensor_right_write), .address(sensor_right_address),
         .wr_data(sensor_right_wr_data),
-        .done(sensor_right_done), .rd_data(sensor_right_rd_data), .error(sensor_right_error));
+        .done(sensor_right_done), .rd_data(sensor_right_rd_data), .error(sensor_right_error),
+        .refused(1'b0), .locked(1'b0));
 
 endmodule

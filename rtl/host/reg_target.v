@@ -11,6 +11,8 @@ module reg_target (
     output wire        usb_acknowledge,
     output wire [31:0] usb_rd_data,
     output wire        usb_error,
+    output wire        usb_refused,
+    output wire        usb_locked,
     output wire        usb_open,
     output wire        usb_target_in_reset,
 
@@ -23,7 +25,9 @@ module reg_target (
     output reg  [31:0] wr_data,
     input  wire        done,
     input  wire [31:0] rd_data,
-    input  wire        error
+    input  wire        error,
+    input  wire        refused,
+    input  wire        locked
 );
 
     localparam [1:0] STATE_IDLE   = 2'd0;
@@ -102,11 +106,13 @@ module reg_target (
     // answer of the completed access and not a cleared register.
     reg [31:0] answer_data;
     reg        answer_error;
+    reg        answer_refused;
 
     always @(posedge clk)
         if (state == STATE_ACCESS && done) begin
-            answer_data  <= write ? 32'd0 : rd_data;
-            answer_error <= error;
+            answer_data    <= write ? 32'd0 : rd_data;
+            answer_error   <= error;
+            answer_refused <= refused;
         end
 
     // Return the acknowledge and the reset level
@@ -118,7 +124,12 @@ module reg_target (
     lib_sync #(.WIDTH(1), .RESET_VALUE(0)) reset_sync (
         .clk(usb_clk), .rst_n(usb_rst_n), .d(in_reset), .q(usb_target_in_reset));
 
+    // Return the settings lock for status only
+    lib_sync #(.WIDTH(1), .RESET_VALUE(0)) locked_sync (
+        .clk(usb_clk), .rst_n(usb_rst_n), .d(locked), .q(usb_locked));
+
     assign usb_rd_data = answer_data;
     assign usb_error   = answer_error;
+    assign usb_refused = answer_refused;
 
 endmodule

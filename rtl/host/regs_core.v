@@ -17,6 +17,14 @@ module regs_core #(
     output reg                    done,
     output reg  [31:0]            rd_data,
     output reg                    error,
+    output reg                    refused,
+
+    // settings lock
+    input  wire                   capture_run,
+    input  wire                   sdram_draining,
+    input  wire                   pair_in_flight,
+    output wire                   capture_run_seen,
+    output wire                   settings_locked,
 
     // settings
     output reg  [10:0]            cfg_width,
@@ -106,7 +114,28 @@ module regs_core #(
     wire        in_left     = address[15:10] == 6'b001001 && address[9:0] < 10'd576;
     wire        in_right    = address[15:10] == 6'b001010 && address[9:0] < 10'd576;
     wire        in_weights  = address[15:12] == 4'h3 && address[11:0] < 12'd3360;
-    wire        mapped      = in_settings || in_counters || in_scale || in_left || in_right || in_weights;
+    wire        in_lock     = address == 16'h2058;
+    wire        mapped      = in_settings || in_counters || in_lock || in_scale || in_left || in_right ||
+                              in_weights;
+
+    // Lock settings and tables while capture runs or a pair is in flight
+    // Both synchronizers reset to 1, so the lock holds after a core reset
+    // until the SDRAM-domain levels have passed through them.
+    wire capture_run_s;
+    wire sdram_draining_s;
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(1)) run_sync (
+        .clk(clk), .rst_n(rst_n), .d(capture_run), .q(capture_run_s));
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(1)) draining_sync (
+        .clk(clk), .rst_n(rst_n), .d(sdram_draining), .q(sdram_draining_s));
+
+    assign capture_run_seen = capture_run_s;
+    assign settings_locked  = capture_run_s || sdram_draining_s || pair_in_flight;
+
+    wire locked_group = in_settings || in_scale || in_left || in_right || in_weights;
+    wire refuse       = access && write && locked_group && settings_locked;
+    wire take_write   = access && write && !refuse;
 
     // Scale table copy for read-back
     reg  [5*ND-1:0] scale_table;
@@ -161,6 +190,8 @@ module regs_core #(
             endcase
         else if (in_scale)
             read_value = {27'd0, scale_entry};
+        else if (in_lock)
+            read_value = {29'd0, pair_in_flight, sdram_draining_s, capture_run_s};
     end
 
     // Settings and the scale table copy
@@ -187,7 +218,7 @@ module regs_core #(
             cfg_clf_threshold      <= THRESHOLD_RESET;
             for (index = 0; index < ND; index = index + 1)
                 scale_table[5*index +: 5] <= default_scale(index);
-        end else if (access && write) begin
+        end else if (take_write) begin
             if (in_settings)
                 case (address[4:0])
                     5'h00: cfg_width              <= wr_data[10:0];
@@ -236,7 +267,7 @@ module regs_core #(
             grid_left_wr_en  <= 1'b0;
             grid_right_wr_en <= 1'b0;
             weight_wr_en     <= 1'b0;
-            if (access && write) begin
+            if (take_write) begin
                 if (in_scale) begin
                     sod_wr_en    <= 1'b1;
                     sod_hold     <= 1'b1;
@@ -263,10 +294,12 @@ module regs_core #(
             done    <= 1'b0;
             rd_data <= 32'd0;
             error   <= 1'b0;
+            refused <= 1'b0;
         end else begin
             done    <= access;
             rd_data <= read_value;
             error   <= access && !mapped;
+            refused <= refuse;
         end
 
 endmodule

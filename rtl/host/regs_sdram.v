@@ -1,6 +1,8 @@
 // SDRAM-domain registers
 
-module regs_sdram (
+module regs_sdram #(
+    parameter HOLD_CLOCKS = 256
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -12,6 +14,7 @@ module regs_sdram (
     output reg         done,
     output reg  [31:0] rd_data,
     output reg         error,
+    output reg         refused,
 
     // settings
     output reg         cfg_capture_enable,
@@ -19,6 +22,31 @@ module regs_sdram (
     output reg  [15:0] cfg_skew_limit,
     output reg  [10:0] cfg_frame_width,
     output reg  [10:0] cfg_frame_height,
+
+    // settings lock
+    input  wire        core_rst_n,
+    input  wire        core_run_seen,
+    input  wire        core_pair_in_flight,
+    output reg         draining,
+    output wire        settings_locked,
+
+    // frames at the bridge input
+    input  wire        fsync_left,
+    input  wire        fsync_right,
+    input  wire [13:0] left_entry,
+    input  wire        left_entry_valid,
+    input  wire        left_entry_pop,
+    input  wire [13:0] right_entry,
+    input  wire        right_entry_valid,
+    input  wire        right_entry_pop,
+
+    // frame geometry to the sensor domains
+    output reg         geometry_left_request,
+    output reg  [21:0] geometry_left_word,
+    input  wire        geometry_left_acknowledge,
+    output reg         geometry_right_request,
+    output reg  [21:0] geometry_right_word,
+    input  wire        geometry_right_acknowledge,
 
     // status and counters
     input  wire [1:0]  sensor_up,
@@ -45,7 +73,87 @@ module regs_sdram (
     wire in_status  = in_bank && address[7:0] == 8'h08;
     wire in_drops   = in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h18;
     wire in_trace   = in_bank && address[7:0] >= 8'h20 && address[7:0] <= 8'h23;
-    wire mapped     = in_setting || in_status || in_drops || in_trace;
+    wire in_lock    = in_bank && address[7:0] == 8'h28;
+    wire mapped     = in_setting || in_status || in_drops || in_trace || in_lock;
+
+    // Follow the core
+    wire core_reset_s;
+    wire core_run_s;
+    wire core_flight_s;
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(0)) core_reset_sync (
+        .clk(clk), .rst_n(rst_n), .d(!core_rst_n), .q(core_reset_s));
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(0)) core_run_sync (
+        .clk(clk), .rst_n(rst_n), .d(core_run_seen), .q(core_run_s));
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(0)) core_flight_sync (
+        .clk(clk), .rst_n(rst_n), .d(core_pair_in_flight), .q(core_flight_s));
+
+    // Hold the lock after the core goes idle
+    // The bridge does not report a waiting pair. It presents one within
+    // about 20 clocks of the buffer release, and the pair shows in the core
+    // as replay data some clocks later, so the core's idle level is trusted
+    // only after it has lasted HOLD_CLOCKS. A reset of this domain frees
+    // every buffer, so no hold follows it.
+    reg [8:0] core_quiet;
+    wire      core_hold = core_quiet != HOLD_CLOCKS[8:0];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            core_quiet <= HOLD_CLOCKS[8:0];
+        else if (core_reset_s || core_flight_s)
+            core_quiet <= 9'd0;
+        else if (core_hold)
+            core_quiet <= core_quiet + 1'b1;
+
+    // Track frames that a pair can still take
+    // A frame sync leaves a frame pending on each view until its first line
+    // reaches the bridge, the sensor goes down, or one frame period has
+    // passed. A frame is open from its first line to its end or error entry.
+    localparam [1:0] ENTRY_LINE = 2'b01;
+
+    reg  [1:0]  fsync_q;
+    reg  [1:0]  frame_pending;
+    reg  [1:0]  frame_open;
+    reg  [22:0] since_fsync;
+
+    wire [1:0]  fsync_rise  = {fsync_right, fsync_left} & ~fsync_q;
+    wire [1:0]  entry_taken = {right_entry_valid && right_entry_pop, left_entry_valid && left_entry_pop};
+    wire [1:0]  first_line  = entry_taken & {right_entry == {ENTRY_LINE, 12'd0}, left_entry == {ENTRY_LINE, 12'd0}};
+    wire [1:0]  frame_end   = entry_taken & {right_entry[13], left_entry[13]};
+    wire        period_over = since_fsync >= cfg_fsync_period;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fsync_q       <= 2'b00;
+            frame_pending <= 2'b00;
+            frame_open    <= 2'b00;
+            since_fsync   <= 23'd0;
+        end else begin
+            fsync_q <= {fsync_right, fsync_left};
+
+            if (fsync_rise != 2'b00)
+                since_fsync <= 23'd0;
+            else if (!period_over)
+                since_fsync <= since_fsync + 1'b1;
+
+            frame_pending <= (fsync_rise | (period_over ? 2'b00 : frame_pending)) & ~first_line & sensor_up;
+            frame_open    <= (frame_open | first_line) & ~frame_end & sensor_up;
+        end
+
+    wire [1:0] view_busy = frame_open | frame_pending | {right_entry_valid, left_entry_valid};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            draining <= 1'b0;
+        else
+            draining <= cfg_capture_enable || view_busy != 2'b00;
+
+    assign settings_locked = cfg_capture_enable || view_busy != 2'b00 || core_hold || core_reset_s;
+
+    wire lockable = in_setting && address[2:0] != 3'd0;
+    wire refuse   = access && write && lockable && settings_locked;
 
     wire stereo_lost = sensor_up != 2'b11;
 
@@ -86,6 +194,8 @@ module regs_sdram (
                 2'd2:    read_value = {16'd0, trace_fill};
                 default: read_value = {16'd0, trace_lost};
             endcase
+        else if (in_lock)
+            read_value = {26'd0, core_reset_s, core_hold, frame_pending != 2'b00, frame_open, cfg_capture_enable};
     end
 
     // Settings
@@ -96,7 +206,7 @@ module regs_sdram (
             cfg_skew_limit     <= 16'd7412;
             cfg_frame_width    <= 11'd1920;
             cfg_frame_height   <= 11'd1080;
-        end else if (access && write && in_setting)
+        end else if (access && write && in_setting && !refuse)
             case (address[2:0])
                 3'd0:    cfg_capture_enable <= wr_data[0];
                 3'd1:    cfg_fsync_period   <= wr_data[22:0];
@@ -106,15 +216,66 @@ module regs_sdram (
             endcase
 
     // Answer in the next clock
+    // A write of CAPTURE_ENABLE is answered only when the core has taken the
+    // new level into its own lock, or while the core is in reset, so that a
+    // later write to a core setting can never pass the lock.
+    reg  run_wait;
+    wire run_done = core_run_s == cfg_capture_enable || core_reset_s;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            done    <= 1'b0;
-            rd_data <= 32'd0;
-            error   <= 1'b0;
+            done     <= 1'b0;
+            rd_data  <= 32'd0;
+            error    <= 1'b0;
+            refused  <= 1'b0;
+            run_wait <= 1'b0;
         end else begin
-            done    <= access;
+            done    <= (access && !(write && in_setting && address[2:0] == 3'd0)) || (run_wait && run_done);
             rd_data <= read_value;
             error   <= access && !mapped;
+            refused <= refuse;
+            if (access && write && in_setting && address[2:0] == 3'd0)
+                run_wait <= 1'b1;
+            else if (run_done)
+                run_wait <= 1'b0;
+        end
+
+    // Send the frame geometry as a whole word
+    // Each sensor domain takes the word in a four-phase handshake, and the
+    // word changes only while its request and acknowledge are both low. The
+    // word has no reset, and it is loaded no earlier than 8 clocks after a
+    // reset of this domain, because a sensor domain can still sample it for
+    // two of its clocks after the request has dropped with the reset.
+    wire geometry_left_ack_s;
+    wire geometry_right_ack_s;
+
+    lib_sync #(.WIDTH(2), .RESET_VALUE(0)) geometry_ack_sync (
+        .clk(clk), .rst_n(rst_n), .d({geometry_right_acknowledge, geometry_left_acknowledge}),
+        .q({geometry_right_ack_s, geometry_left_ack_s}));
+
+    reg  [3:0] geometry_settle;
+    wire       geometry_ready = geometry_settle[3];
+    wire       load_left      = geometry_ready && !geometry_left_request && !geometry_left_ack_s;
+    wire       load_right     = geometry_ready && !geometry_right_request && !geometry_right_ack_s;
+
+    always @(posedge clk)
+        if (load_left)
+            geometry_left_word <= {cfg_frame_height, cfg_frame_width};
+
+    always @(posedge clk)
+        if (load_right)
+            geometry_right_word <= {cfg_frame_height, cfg_frame_width};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            geometry_settle        <= 4'd0;
+            geometry_left_request  <= 1'b0;
+            geometry_right_request <= 1'b0;
+        end else begin
+            if (!geometry_ready)
+                geometry_settle <= geometry_settle + 1'b1;
+            geometry_left_request  <= load_left || (geometry_left_request && !geometry_left_ack_s);
+            geometry_right_request <= load_right || (geometry_right_request && !geometry_right_ack_s);
         end
 
 endmodule

@@ -137,19 +137,17 @@ module detector_top #(
     lib_reset_sync u_rst_cap_r (.clk (clk_cap_r), .rst_n_in (capture_r_ready), .rst_n_out (rst_cap_r_n));
     lib_reset_sync u_rst_sen_r (.clk (clk_sen_r), .rst_n_in (sensor_r_ready), .rst_n_out (rst_sen_r_n));
 
-    // Sensor-domain settings from the SDRAM registers
-    // Each bit is synchronized on its own. This is safe because the settings
-    // change only while capture is stopped, and it lets the crossing check
-    // see every path end in a synchronizer.
+    // Frame geometry for the sensor domains
     wire [10:0] cfg_frame_width;
     wire [10:0] cfg_frame_height;
     wire [21:0] sen_l_geometry;
     wire [21:0] sen_r_geometry;
-
-    lib_sync #(.WIDTH(22)) u_geometry_l_sync (
-        .clk (clk_sen_l), .rst_n (rst_sen_l_n), .d ({cfg_frame_height, cfg_frame_width}), .q (sen_l_geometry));
-    lib_sync #(.WIDTH(22)) u_geometry_r_sync (
-        .clk (clk_sen_r), .rst_n (rst_sen_r_n), .d ({cfg_frame_height, cfg_frame_width}), .q (sen_r_geometry));
+    wire        geometry_l_request;
+    wire [21:0] geometry_l_word;
+    wire        geometry_l_acknowledge;
+    wire        geometry_r_request;
+    wire [21:0] geometry_r_word;
+    wire        geometry_r_acknowledge;
 
     // Receivers
     wire        sen_l_sof;
@@ -402,6 +400,7 @@ module detector_top #(
     wire [31:0] detections_sent;
     wire [15:0] detection_overflows;
     wire [15:0] core_trace_lost;
+    wire        pair_in_flight;
     wire [31:0] rois_placed;
     wire [31:0] proposals_dropped;
     wire [15:0] pairs_skipped;
@@ -461,6 +460,7 @@ module detector_top #(
         .trace_type             (core_trace_type),
         .trace_payload          (core_trace_payload),
         .core_busy              (core_busy),
+        .pair_in_flight         (pair_in_flight),
         .replay_underruns       (replay_underruns),
         .fit_failures           (fit_failures),
         .drop_no_scale          (drop_no_scale),
@@ -576,6 +576,8 @@ module detector_top #(
     wire        core_done;
     wire [31:0] core_rd_data;
     wire        core_error;
+    wire        core_refused;
+    wire        core_settings_locked;
     wire        sdram_access;
     wire        sdram_write;
     wire [15:0] sdram_address;
@@ -583,6 +585,10 @@ module detector_top #(
     wire        sdram_done;
     wire [31:0] sdram_rd_data;
     wire        sdram_error;
+    wire        sdram_refused;
+    wire        sdram_settings_locked;
+    wire        capture_run_seen;
+    wire        sdram_draining;
     wire        sensor_left_access;
     wire        sensor_left_write;
     wire [15:0] sensor_left_address;
@@ -626,6 +632,8 @@ module detector_top #(
         .core_done            (core_done),
         .core_rd_data         (core_rd_data),
         .core_error           (core_error),
+        .core_refused         (core_refused),
+        .core_locked          (core_settings_locked),
         .sdram_clk            (clk_sdram),
         .sdram_rst_n          (rst_sdram_n),
         .sdram_access         (sdram_access),
@@ -635,6 +643,8 @@ module detector_top #(
         .sdram_done           (sdram_done),
         .sdram_rd_data        (sdram_rd_data),
         .sdram_error          (sdram_error),
+        .sdram_refused        (sdram_refused),
+        .sdram_locked         (sdram_settings_locked),
         .sensor_left_clk      (clk_sen_l),
         .sensor_left_rst_n    (rst_sen_l_n),
         .sensor_left_access   (sensor_left_access),
@@ -750,6 +760,12 @@ module detector_top #(
         .done                   (core_done),
         .rd_data                (core_rd_data),
         .error                  (core_error),
+        .refused                (core_refused),
+        .capture_run            (cfg_capture_enable),
+        .sdram_draining         (sdram_draining),
+        .pair_in_flight         (pair_in_flight),
+        .capture_run_seen       (capture_run_seen),
+        .settings_locked        (core_settings_locked),
         .cfg_width              (cfg_width),
         .cfg_height             (cfg_height),
         .cfg_line_period        (cfg_line_period),
@@ -811,70 +827,100 @@ module detector_top #(
     );
 
     regs_sdram u_regs_sdram (
-        .clk                (clk_sdram),
-        .rst_n              (rst_sdram_n),
-        .access             (sdram_access),
-        .write              (sdram_write),
-        .address            (sdram_address),
-        .wr_data            (sdram_wr_data),
-        .done               (sdram_done),
-        .rd_data            (sdram_rd_data),
-        .error              (sdram_error),
-        .cfg_capture_enable (cfg_capture_enable),
-        .cfg_fsync_period   (cfg_fsync_period),
-        .cfg_skew_limit     (cfg_skew_limit),
-        .cfg_frame_width    (cfg_frame_width),
-        .cfg_frame_height   (cfg_frame_height),
-        .sensor_up          (sensor_up),
-        .sensor_locked      (sensor_flags[1:0]),
-        .sensor_active      (sensor_flags[3:2]),
-        .sdram_ready        (sdram_ready),
-        .drop_skew          (drop_skew),
-        .drop_missing       (drop_missing),
-        .drop_no_buffer     (drop_no_buffer),
-        .drop_core_busy     (drop_core_busy),
-        .drop_overflow      (drop_overflow),
-        .drop_link          (drop_link),
-        .drop_abort         (drop_abort),
-        .pairs_taken        (pairs_taken),
-        .protocol_errors    (protocol_errors),
-        .trace_write_block  (trace_write_block),
-        .trace_read_block   (trace_read_block),
-        .trace_fill         (trace_ring_blocks),
-        .trace_lost         (trace_ring_lost)
+        .clk                        (clk_sdram),
+        .rst_n                      (rst_sdram_n),
+        .access                     (sdram_access),
+        .write                      (sdram_write),
+        .address                    (sdram_address),
+        .wr_data                    (sdram_wr_data),
+        .done                       (sdram_done),
+        .rd_data                    (sdram_rd_data),
+        .error                      (sdram_error),
+        .refused                    (sdram_refused),
+        .cfg_capture_enable         (cfg_capture_enable),
+        .cfg_fsync_period           (cfg_fsync_period),
+        .cfg_skew_limit             (cfg_skew_limit),
+        .cfg_frame_width            (cfg_frame_width),
+        .cfg_frame_height           (cfg_frame_height),
+        .core_rst_n                 (rst_core_n),
+        .core_run_seen              (capture_run_seen),
+        .core_pair_in_flight        (pair_in_flight),
+        .draining                   (sdram_draining),
+        .settings_locked            (sdram_settings_locked),
+        .fsync_left                 (fsync_l_request),
+        .fsync_right                (fsync_r_request),
+        .left_entry                 (left_entry),
+        .left_entry_valid           (left_entry_valid),
+        .left_entry_pop             (left_entry_pop),
+        .right_entry                (right_entry),
+        .right_entry_valid          (right_entry_valid),
+        .right_entry_pop            (right_entry_pop),
+        .geometry_left_request      (geometry_l_request),
+        .geometry_left_word         (geometry_l_word),
+        .geometry_left_acknowledge  (geometry_l_acknowledge),
+        .geometry_right_request     (geometry_r_request),
+        .geometry_right_word        (geometry_r_word),
+        .geometry_right_acknowledge (geometry_r_acknowledge),
+        .sensor_up                  (sensor_up),
+        .sensor_locked              (sensor_flags[1:0]),
+        .sensor_active              (sensor_flags[3:2]),
+        .sdram_ready                (sdram_ready),
+        .drop_skew                  (drop_skew),
+        .drop_missing               (drop_missing),
+        .drop_no_buffer             (drop_no_buffer),
+        .drop_core_busy             (drop_core_busy),
+        .drop_overflow              (drop_overflow),
+        .drop_link                  (drop_link),
+        .drop_abort                 (drop_abort),
+        .pairs_taken                (pairs_taken),
+        .protocol_errors            (protocol_errors),
+        .trace_write_block          (trace_write_block),
+        .trace_read_block           (trace_read_block),
+        .trace_fill                 (trace_ring_blocks),
+        .trace_lost                 (trace_ring_lost)
     );
 
     // Sensor-domain registers
     regs_sensor u_regs_sensor_left (
-        .clk             (clk_sen_l),
-        .rst_n           (rst_sen_l_n),
-        .access          (sensor_left_access),
-        .write           (sensor_left_write),
-        .address         (sensor_left_address),
-        .wr_data         (sensor_left_wr_data),
-        .done            (sensor_left_done),
-        .rd_data         (sensor_left_rd_data),
-        .error           (sensor_left_error),
-        .lane_locked     (sen_l_lanes),
-        .frame_lines     (sen_l_lines),
-        .line_pixels     (sen_l_pixels),
-        .geometry_errors (sen_l_geometry_errors)
+        .clk                  (clk_sen_l),
+        .rst_n                (rst_sen_l_n),
+        .access               (sensor_left_access),
+        .write                (sensor_left_write),
+        .address              (sensor_left_address),
+        .wr_data              (sensor_left_wr_data),
+        .done                 (sensor_left_done),
+        .rd_data              (sensor_left_rd_data),
+        .error                (sensor_left_error),
+        .geometry_request     (geometry_l_request),
+        .geometry_word        (geometry_l_word),
+        .geometry_acknowledge (geometry_l_acknowledge),
+        .cfg_frame_width      (sen_l_geometry[10:0]),
+        .cfg_frame_height     (sen_l_geometry[21:11]),
+        .lane_locked          (sen_l_lanes),
+        .frame_lines          (sen_l_lines),
+        .line_pixels          (sen_l_pixels),
+        .geometry_errors      (sen_l_geometry_errors)
     );
 
     regs_sensor u_regs_sensor_right (
-        .clk             (clk_sen_r),
-        .rst_n           (rst_sen_r_n),
-        .access          (sensor_right_access),
-        .write           (sensor_right_write),
-        .address         (sensor_right_address),
-        .wr_data         (sensor_right_wr_data),
-        .done            (sensor_right_done),
-        .rd_data         (sensor_right_rd_data),
-        .error           (sensor_right_error),
-        .lane_locked     (sen_r_lanes),
-        .frame_lines     (sen_r_lines),
-        .line_pixels     (sen_r_pixels),
-        .geometry_errors (sen_r_geometry_errors)
+        .clk                  (clk_sen_r),
+        .rst_n                (rst_sen_r_n),
+        .access               (sensor_right_access),
+        .write                (sensor_right_write),
+        .address              (sensor_right_address),
+        .wr_data              (sensor_right_wr_data),
+        .done                 (sensor_right_done),
+        .rd_data              (sensor_right_rd_data),
+        .error                (sensor_right_error),
+        .geometry_request     (geometry_r_request),
+        .geometry_word        (geometry_r_word),
+        .geometry_acknowledge (geometry_r_acknowledge),
+        .cfg_frame_width      (sen_r_geometry[10:0]),
+        .cfg_frame_height     (sen_r_geometry[21:11]),
+        .lane_locked          (sen_r_lanes),
+        .frame_lines          (sen_r_lines),
+        .line_pixels          (sen_r_pixels),
+        .geometry_errors      (sen_r_geometry_errors)
     );
 
     // Board LEDs

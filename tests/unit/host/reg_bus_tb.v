@@ -84,6 +84,14 @@ module reg_bus_tb;
     wire [15:0] right_address;
     wire [31:0] right_wr_data, right_rd_data;
 
+    // The lock is tested in settings_lock_tb. Here capture stays off, no
+    // frame or pair is in flight, and the SDRAM lock does not follow core
+    // resets, so that every mapped access completes with status 0 or 1.
+    wire core_refused, core_locked, sdram_refused, sdram_locked;
+    wire capture_enable, capture_run_seen, sdram_draining;
+    wire geometry_left_request, geometry_left_acknowledge, geometry_right_request, geometry_right_acknowledge;
+    wire [21:0] geometry_left_word, geometry_right_word;
+
     reg_bus #(.TIMEOUT(TIMEOUT)) bus (
         .clk(usb_clk), .rst_n(usb_rst_n),
         .cmd_valid(cmd_valid), .cmd_write(cmd_write), .cmd_address(cmd_address), .cmd_data(cmd_data),
@@ -92,10 +100,12 @@ module reg_bus_tb;
         .usb_rd_data(usb_rd_data), .usb_error(usb_error), .domain_open(domain_open), .timeout_event(timeout_event),
         .core_clk(core_clk), .core_rst_n(core_rst_n), .core_access(core_access), .core_write(core_write),
         .core_address(core_address), .core_wr_data(core_wr_data), .core_done(core_done),
-        .core_rd_data(core_rd_data), .core_error(core_error),
+        .core_rd_data(core_rd_data), .core_error(core_error), .core_refused(core_refused),
+        .core_locked(core_locked),
         .sdram_clk(sdram_clk), .sdram_rst_n(sdram_rst_n), .sdram_access(sdram_access), .sdram_write(sdram_write),
         .sdram_address(sdram_address), .sdram_wr_data(sdram_wr_data), .sdram_done(sdram_done),
-        .sdram_rd_data(sdram_rd_data), .sdram_error(sdram_error),
+        .sdram_rd_data(sdram_rd_data), .sdram_error(sdram_error), .sdram_refused(sdram_refused),
+        .sdram_locked(sdram_locked),
         .sensor_left_clk(left_clk), .sensor_left_rst_n(left_rst_n), .sensor_left_access(left_access),
         .sensor_left_write(left_write), .sensor_left_address(left_address), .sensor_left_wr_data(left_wr_data),
         .sensor_left_done(left_done), .sensor_left_rd_data(left_rd_data), .sensor_left_error(left_error),
@@ -129,7 +139,9 @@ module reg_bus_tb;
     regs_core core_regs (
         .clk(core_clk), .rst_n(core_rst_n),
         .access(core_access), .write(core_write), .address(core_address), .wr_data(core_wr_data),
-        .done(core_done), .rd_data(core_rd_data), .error(core_error),
+        .done(core_done), .rd_data(core_rd_data), .error(core_error), .refused(core_refused),
+        .capture_run(capture_enable), .sdram_draining(sdram_draining), .pair_in_flight(1'b0),
+        .capture_run_seen(capture_run_seen), .settings_locked(core_locked),
         .cfg_width(), .cfg_height(), .cfg_line_period(), .cfg_pair_lines(), .cfg_u_margin(),
         .cfg_fit_first_bin(), .cfg_fit_last_bin(), .cfg_fit_min_count(), .cfg_fit_min_points(),
         .cfg_default_plane_a(), .cfg_default_plane_b(), .cfg_prop_min_disparity(), .cfg_prop_min_count(),
@@ -148,8 +160,18 @@ module reg_bus_tb;
     regs_sdram sdram_regs (
         .clk(sdram_clk), .rst_n(sdram_rst_n),
         .access(sdram_access), .write(sdram_write), .address(sdram_address), .wr_data(sdram_wr_data),
-        .done(sdram_done), .rd_data(sdram_rd_data), .error(sdram_error),
-        .cfg_capture_enable(), .cfg_fsync_period(), .cfg_skew_limit(), .cfg_frame_width(), .cfg_frame_height(),
+        .done(sdram_done), .rd_data(sdram_rd_data), .error(sdram_error), .refused(sdram_refused),
+        .cfg_capture_enable(capture_enable), .cfg_fsync_period(), .cfg_skew_limit(), .cfg_frame_width(),
+        .cfg_frame_height(),
+        .core_rst_n(1'b1), .core_run_seen(capture_run_seen), .core_pair_in_flight(1'b0),
+        .draining(sdram_draining), .settings_locked(sdram_locked),
+        .fsync_left(1'b0), .fsync_right(1'b0),
+        .left_entry(14'd0), .left_entry_valid(1'b0), .left_entry_pop(1'b0),
+        .right_entry(14'd0), .right_entry_valid(1'b0), .right_entry_pop(1'b0),
+        .geometry_left_request(geometry_left_request), .geometry_left_word(geometry_left_word),
+        .geometry_left_acknowledge(geometry_left_acknowledge),
+        .geometry_right_request(geometry_right_request), .geometry_right_word(geometry_right_word),
+        .geometry_right_acknowledge(geometry_right_acknowledge),
         .sensor_up(2'b01), .sensor_locked(2'b11), .sensor_active(2'b10), .sdram_ready(1'b1),
         .drop_skew(16'd1), .drop_missing(16'd2), .drop_no_buffer(16'd3), .drop_core_busy(16'd4),
         .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .pairs_taken({sdram_count, ~sdram_count}),
@@ -160,12 +182,16 @@ module reg_bus_tb;
         .clk(left_clk), .rst_n(left_rst_n),
         .access(left_access), .write(left_write), .address(left_address), .wr_data(left_wr_data),
         .done(left_done), .rd_data(left_rd_data), .error(left_error),
+        .geometry_request(geometry_left_request), .geometry_word(geometry_left_word),
+        .geometry_acknowledge(geometry_left_acknowledge), .cfg_frame_width(), .cfg_frame_height(),
         .lane_locked(4'b1010), .frame_lines(11'd160), .line_pixels(11'd640), .geometry_errors(16'd3));
 
     regs_sensor right_regs (
         .clk(right_clk), .rst_n(right_rst_n),
         .access(right_access), .write(right_write), .address(right_address), .wr_data(right_wr_data),
         .done(right_done), .rd_data(right_rd_data), .error(right_error),
+        .geometry_request(geometry_right_request), .geometry_word(geometry_right_word),
+        .geometry_acknowledge(geometry_right_acknowledge), .cfg_frame_width(), .cfg_frame_height(),
         .lane_locked(4'b0101), .frame_lines(11'd161), .line_pixels(11'd641), .geometry_errors(16'd4));
 
     // Table write strobes seen in the core domain
@@ -381,6 +407,11 @@ module reg_bus_tb;
         begin
             domain = reg_domain[id];
             value  = $random(seed);
+
+            // Keep capture off, so that the settings stay unlocked
+            if (reg_address[id] == 16'h1000)
+                value = 32'd0;
+
             if (write) begin
                 saved_count = allowed_count[id];
                 for (k = 0; k < 4; k = k + 1)
@@ -531,7 +562,7 @@ module reg_bus_tb;
         expect_read(16'h2100 + 10, 0, 32'd8);
         expect_read(16'h2100 + 63, 0, 32'd23);
         expect_read(16'h0014, 2, 0);
-        expect_read(16'h0104, 2, 0);
+        expect_read(16'h0105, 2, 0);
         expect_read(16'h1005, 2, 0);
         expect_read(16'h1100, 2, 0);
         expect_read(16'h2011, 2, 0);

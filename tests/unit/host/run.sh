@@ -108,6 +108,9 @@ build_verilator regs_usb_tb__plain rtl/lib/asic.f "$root/rtl/host/regs_usb.v" \
     "$root/tests/unit/host/regs_usb_tb.sv" && run_verilator regs_usb_tb__plain
 result $? "regs_usb: $(grep -h 'writes read back' "$out/regs_usb_tb__plain.log" | cut -d: -f2)"
 
+bash tests/unit/host/settings.sh
+result $? "settings lock bench and its planted faults"
+
 # Planted faults: file, sed expression, bench, what it breaks
 echo "== planted faults"
 mutant() {
