@@ -124,6 +124,8 @@ build_verilator trace_loss_tb__plain rtl/lib/asic.f "$root/rtl/common/async_fifo
     "$root/rtl/common/link_side.v" "$root/rtl/bridge/trace_store.v" "$root/tests/unit/host/trace_loss_tb.sv" &&
     run_verilator trace_loss_tb__plain
 result $? "trace_store: $(grep -h 'entries read' "$out/trace_loss_tb__plain.log" | cut -d: -f2)"
+bash tests/unit/host/settings.sh
+result $? "settings lock bench and its planted faults"
 
 # Planted faults: file, sed expression, bench, what it breaks
 echo "== planted faults"
