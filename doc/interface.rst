@@ -108,7 +108,8 @@ rises 3.33 ns after ``clk_sdram``. Read data are captured on ``clk_sdram``.
      - B4
      - out
      - LVCMOS33
-     - clock enable, low while the SDRAM domain is in reset
+     - clock enable, high from the second clock after power-up, also while
+       the SDRAM domain is in reset
    * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - A4, D5, C5, E6
      - out
@@ -128,7 +129,8 @@ rises 3.33 ns after ``clk_sdram``. Read data are captured on ``clk_sdram``.
      - C10, B10, A10, A11
      - out
      - LVCMOS33
-     - byte masks, high until the SDRAM is initialized, low afterwards
+     - byte masks, high in reset and until the SDRAM is initialized, low
+       afterwards
    * - ``sdram_dq[31:0]``
      - C11 to B19 in bit order, bits 6 to 31 in bank 1
      - inout
@@ -305,12 +307,17 @@ A burst is 1 KiB at most.
      - 13 at least
      - so that the SDRAM has released ``sdram_dq``
 
-After the SDRAM domain leaves reset, the controller raises ``sdram_cke``,
-waits ``INIT_WAIT`` clocks, precharges all banks, issues two refreshes and
-loads the mode register. ``BRIDGE_STATUS[7]`` is then set and ``sdram_dqm``
-goes low. A reset of the SDRAM domain drops ``sdram_cke`` without a
-self-refresh command, so you must treat the SDRAM contents as lost, which the
-bridge does (section `Soft reset of one domain`_).
+After every reset of the SDRAM domain, the power-up reset and
+``SDRAM_RESET`` alike, the controller waits ``INIT_WAIT`` clocks, precharges
+all banks, issues two refreshes and loads the mode register.
+``BRIDGE_STATUS[7]`` is set 12,528 clocks (100.2 us) after the reset ends,
+and ``sdram_dqm`` goes low a clock later. While the domain is in reset, the
+pins show ``NOP`` with ``sdram_cke`` high and ``sdram_dqm`` high, and
+``sdram_dq`` is released, from the first clock edge after the reset is
+asserted. A burst cut short by the reset writes no word after that edge. The
+SDRAM contents are not kept across the reset, and you must treat them as
+lost, which the bridge does (section `Soft reset of one domain`_). The
+specification's section Reset and recovery gives every step by clock.
 
 The regions (three pair buffers and the trace ring) and the mapping of a
 byte address to bank, row and column are given in the specification's

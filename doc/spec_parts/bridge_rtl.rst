@@ -290,6 +290,104 @@ clock at the falling edge of ``clk_sdram`` left 0.6 ns of read setup margin.
 The bar is 85 %. In the frame run, at most 448 words (896 pixels) of a view
 waited to be written, against the 2,048 entries of the sensor FIFO.
 
+Reset and recovery
+^^^^^^^^^^^^^^^^^^
+
+The controller has a single reset, ``rst_n`` of the SDRAM domain, and cannot
+tell a board reset from the SDRAM soft reset. Every reset therefore ends with
+the whole power-up sequence, mode register set included. The SDRAM contents
+are not kept across a reset. Nothing is lost by this, because a reset of the
+SDRAM domain frees every pair buffer and empties the trace ring (section
+`Reset of one domain`_).
+
+While the domain is in reset, the pins hold the values below from the first
+rising edge of ``clk_sdram`` after the reset is asserted. Requests are not
+acknowledged, no word is pulled, and no read data are delivered, so the
+words of a read burst that the SDRAM still returns are dropped.
+
+.. list-table:: SDRAM pins in reset
+   :header-rows: 1
+
+   * - Pin
+     - Value
+   * - ``sdram_clk``
+     - running
+   * - ``sdram_cke``
+     - high
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
+     - ``NOP`` (0, 1, 1, 1)
+   * - ``sdram_ba``, ``sdram_addr``
+     - 0
+   * - ``sdram_dqm``
+     - 1111
+   * - ``sdram_dq``
+     - released (``sdram_dq_oe`` low)
+
+A write burst that the reset cuts short writes the words launched before
+that edge and no more, because DQM masks every later word. A read burst goes
+on inside the SDRAM, whose output DQM turns off two clocks later. A refresh
+or row cycle in progress simply runs to its end.
+
+The pins change only on a rising edge of ``clk_sdram``, with the timing of
+any command. The pin registers in the I/O cells take no reset, and the
+registers that feed them are cleared asynchronously. An asynchronous preset
+in the I/O register would move a pin at any phase of the clock. A pin that
+changes 1.83 to 4.13 ns after a rising edge reaches the SDRAM inside its
+setup and hold window (from the budget above), so the SDRAM could take a
+corrupt command or write a word as DQM rises. For the same reason
+``sdram_dq_oe`` falls on the clock edge where DQM rises, not at once. On the
+ECP5 the output flops ``OFS1P3BX`` and ``OFS1P3DX`` offer an asynchronous
+preset and clear, and nextpnr packs them into the I/O logic of a pin (tried
+alone on the sites of ``sdram_cke`` and ``sdram_cs_n``). They are not used,
+for the reason above. Note that the first edge after an asynchronous reset
+assertion can still catch a register input as it changes. The
+initialization that follows puts the SDRAM into a known state again.
+
+After power-up, the pins of the ASIC are unknown until the first edge of
+``clk_sdram``. The SDRAM takes its inputs only on edges of ``sdram_clk``,
+and the whole power-up wait that follows runs with ``NOP``. ``sdram_cke`` is
+loaded from a register without reset that is set on every edge, so it rises
+one clock after the command registers hold ``NOP``. On the FPGA the global
+set and reset clears every register at configuration.
+
+When the reset ends, the controller runs the steps below. Clocks are counted
+from the first rising edge after the release (edge 1), and a pin changes on
+the edge given.
+
+.. list-table:: Recovery after a reset
+   :header-rows: 1
+
+   * - Step
+     - Pins
+     - Edge
+   * - wait, covering a cut refresh (``tRFC``), row cycle (``tRC``),
+       write recovery and read burst
+     - ``NOP``
+     - 1 to ``INIT_WAIT`` + 4
+   * - precharge all banks, closing a row left open by a cut burst
+     - ``PRECHARGE`` with A10 high
+     - ``INIT_WAIT`` + 5
+   * - two refreshes
+     - ``AUTO REFRESH``
+     - ``INIT_WAIT`` + 8 and + 18
+   * - mode register set, word 0x033
+     - ``LOAD MODE REGISTER``
+     - ``INIT_WAIT`` + 28
+   * - ``init_done`` and ``BRIDGE_STATUS[7]`` set, refresh schedule restarted
+       with nothing owed, requests taken
+     -
+     - ``INIT_WAIT`` + 28
+   * - DQM low
+     - ``sdram_dqm`` 0000
+     - ``INIT_WAIT`` + 29
+
+An ``INIT_WAIT`` of 16 clocks or more covers every cut operation, and the
+unit testbench runs with 200. A request raised in the first clock after the release is held and acknowledged
+once ``init_done`` is set. With ``INIT_WAIT`` at 12,500 (100 us), more than
+eight refreshes fall due in every recovery, so the SDRAM keeps no data, and a
+row left open by a cut burst stays open beyond ``tRAS`` (max). Both matter
+only for the contents, which the initialization does not rely on.
+
 Speed bridge
 ~~~~~~~~~~~~
 
@@ -524,8 +622,14 @@ Tests
        after each reset and in the first ready clock
    * - ``tests/unit/sdram_ctrl/run.sh``
      - traffic of the table above against a behavioral SDRAM with timing,
-       state, refresh and bus contention checks, and a sweep of the board
-       output delay
+       state, refresh, clock enable and bus contention checks, a sweep of the
+       board output delay, and 460 resets over five runs: inside read bursts,
+       write bursts and refreshes, at random points and under saturated
+       traffic, each followed by a read of the block it hit and a write,
+       both requested in the first clock after the release. Checks the pins
+       and ports in reset and recovery as in section `Reset and recovery`_,
+       every write word at the pins against its burst, the SDRAM contents
+       against the words launched unmasked, and every read after recovery
    * - ``tests/unit/bridge/run.sh``
      - ``frame_pair`` and ``core_input`` alone, then ``bridge_top`` with two
        sensor stand-ins, the SDRAM model and ``core_input`` in the cases

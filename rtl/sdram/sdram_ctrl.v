@@ -116,16 +116,16 @@ module sdram_ctrl #(
     reg        init_issue;
     reg [3:0]  init_cmd;
     reg [12:0] init_addr;
-    reg        cke;
 
+    // Every reset, the domain soft reset included, runs the whole sequence.
+    // The controller cannot tell a board reset from a soft one, and the wait
+    // also covers any refresh, row cycle or burst that the reset cut short.
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             init_state <= INIT_WAITING;
             init_timer <= INIT_WAIT[13:0];
             init_done  <= 1'b0;
-            cke        <= 1'b0;
         end else begin
-            cke <= 1'b1;
             if (init_timer != 14'd0)
                 init_timer <= init_timer - 1'b1;
             else
@@ -526,7 +526,6 @@ module sdram_ctrl #(
             view0_word_q <= 32'd0;
             view1_word_q <= 32'd0;
             trace_word_q <= 32'd0;
-            sdram_dq_oe  <= 1'b0;
         end else begin
             if (issue_column && cur_write) begin
                 pull_left <= BURST;
@@ -545,9 +544,13 @@ module sdram_ctrl #(
                 view1_word_q <= view1_word;
                 trace_word_q <= trace_wr_word;
             end
-
-            sdram_dq_oe <= word_loaded;
         end
+
+    // Release the data bus on a clock edge, together with the rise of DQM.
+    // An asynchronous clear would float the bus under a word the SDRAM is
+    // still about to write.
+    always @(posedge clk)
+        sdram_dq_oe <= word_loaded;
 
     wire [31:0] word_out = (word_source == PORT_VIEW0) ? view0_word_q :
                            (word_source == PORT_VIEW1) ? view1_word_q : trace_word_q;
@@ -607,14 +610,27 @@ module sdram_ctrl #(
 
     // I/O cells
 
+    // The pin registers take no reset. Their inputs reset asynchronously,
+    // so a reset reaches the pins on the next clock edge with the timing of
+    // any command, and never inside the setup and hold window of the SDRAM.
+
     // Forward the clock from clk_io, which lags clk by 150 degrees (3.33 ns),
     // so that the command setup and the read capture on clk have about equal
     // margins
     lib_ddr_out clock_out (
         .clk(clk_io), .rst(1'b0), .d_rise(1'b1), .d_fall(1'b0), .pad(sdram_clk));
 
+    // Keep CKE high through every reset, so that a burst cut short by a
+    // reset never sees clock suspend or power-down entry. The register takes
+    // no reset on purpose. After power-up it raises CKE one clock after the
+    // command registers have loaded NOP.
+    reg clock_enable;
+
+    always @(posedge clk)
+        clock_enable <= 1'b1;
+
     lib_ddr_out cke_out (
-        .clk(clk), .rst(1'b0), .d_rise(cke), .d_fall(cke), .pad(sdram_cke));
+        .clk(clk), .rst(1'b0), .d_rise(clock_enable), .d_fall(clock_enable), .pad(sdram_cke));
 
     lib_ddr_out command_out [3:0] (
         .clk(clk), .rst(1'b0), .d_rise(cmd_stage[2]), .d_fall(cmd_stage[2]),

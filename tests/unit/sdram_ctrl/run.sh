@@ -1,7 +1,5 @@
 #!/bin/bash
-# SDRAM controller tests against the behavioral SDRAM: random traffic, the
-# bridge traffic of a written frame with its efficiency, a saturated run,
-# a sweep of the board output delay, and planted faults that must be caught.
+# SDRAM controller unit tests
 
 set -u
 cd "$(dirname "$0")/../../.."
@@ -42,6 +40,29 @@ bridge_skew +mode=bridge +lines=200 +skew_lines=0.0
 saturate +mode=saturate +cycles=500000
 LIST
 
+# Resets inside bursts and refreshes and at random points, each followed by
+# requests in the first clock after the release
+echo "== resets"
+while read -r log args; do
+    if run tb "$log" $args; then result=pass; else result=FAIL; failures=$((failures + 1)); fi
+    echo "  $result  $log: $(grep -c 'sdram_ctrl_tb: reset [0-9]' "$out/$log.log") resets, $(grep -h 'differ from' "$out/$log.log" | cut -d: -f2)"
+    grep -h -m3 'ERROR' "$out/$log.log" | sed 's/^/       /'
+done <<'LIST'
+reset_read +mode=reset +kind=read +seed=11 +resets=60 +rate=40
+reset_write +mode=reset +kind=write +seed=12 +resets=60 +rate=40
+reset_refresh +mode=reset +kind=refresh +seed=13 +resets=60 +rate=40
+reset_random +mode=reset +kind=random +seed=14 +resets=200 +rate=40
+reset_mixed_busy +mode=reset +kind=mixed +seed=15 +resets=80 +rate=8
+LIST
+
+# A reset longer than eight refresh intervals must trip the refresh check
+if run tb reset_too_long +mode=reset +kind=random +seed=16 +resets=20 +rate=40 +hold_limit=20000; then
+    echo "  MISSED  resets of up to 20,000 clocks passed the refresh check"
+    failures=$((failures + 1))
+else
+    echo "  caught  resets of up to 20,000 clocks: $(grep -h -m1 'SDRAM ERROR' "$out/reset_too_long.log" | cut -d: -f2-)"
+fi
+
 # Output delay sweep at the default I/O clock phase
 echo "== board output delay"
 for delay in 3.0 4.0 5.0 6.0 7.0 8.0; do
@@ -54,30 +75,60 @@ done
 
 echo "== planted faults (each must fail)"
 mutate() {
-    local name=$1 from=$2 to=$3
+    local name=$1
+    shift
     cp rtl/sdram/sdram_ctrl.v "$out/mutants/$name.v"
-    python3 - "$out/mutants/$name.v" "$from" "$to" <<'PY' || return 1
+    python3 - "$out/mutants/$name.v" "$@" <<'PY' || { echo "  site missing: $name"; failures=$((failures + 1)); return; }
 import sys
-path, old, new = sys.argv[1:4]
+path, pairs = sys.argv[1], sys.argv[2:]
 text = open(path).read()
-if old not in text:
-    sys.exit("mutation site not found")
-open(path, "w").write(text.replace(old, new, 1))
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if old not in text:
+        sys.exit("mutation site not found")
+    text = text.replace(old, new, 1)
+open(path, "w").write(text)
 PY
     build "mut_$name" "$out/mutants/$name.v" || { echo "  build failed: $name"; failures=$((failures + 1)); return; }
-    if run "mut_$name" "mut_$name" +mode=random +seed=4 +cycles=100000 +rate=40 &&
-       run "mut_$name" "mut_${name}_one_port" +mode=random +seed=5 +cycles=100000 +port_mask=1; then
+    if [ "$traffic" = reset ]; then
+        run "mut_$name" "mut_$name" +mode=reset +kind=mixed +seed=21 +resets=60 +rate=40 &&
+        touch "$out/mut_${name}_one_port.log"
+    else
+        run "mut_$name" "mut_$name" +mode=random +seed=4 +cycles=100000 +rate=40 &&
+        run "mut_$name" "mut_${name}_one_port" +mode=random +seed=5 +cycles=100000 +port_mask=1
+    fi
+    if [ $? -eq 0 ]; then
         echo "  MISSED  $name"
         failures=$((failures + 1))
     else
-        echo "  caught  $name: $(grep -h -m1 -E 'ERROR' "$out/mut_$name.log" "$out/mut_${name}_one_port.log" 2>/dev/null | head -1)"
+        first=$(grep -h -m1 -E '^ERROR' "$out/mut_$name.log" "$out/mut_${name}_one_port.log" 2>/dev/null | head -1)
+        [ -n "$first" ] || first=$(grep -h -m1 -E 'ERROR' "$out/mut_$name.log" "$out/mut_${name}_one_port.log" 2>/dev/null | head -1)
+        echo "  caught  $name: $first"
     fi
 }
+traffic=random
 mutate write_recovery "WRITE_RECOVERY = 12" "WRITE_RECOVERY = 9"
 mutate turnaround "READ_TO_WRITE = 13" "READ_TO_WRITE = 10"
 mutate read_latency "READ_LATENCY     = 10" "READ_LATENCY     = 11"
 mutate same_bank_activate "(!cur_valid || next_bank != cur_bank)" "1'b1"
 mutate refresh_rate "refresh_debt <= refresh_debt + 1'b1;" "refresh_debt <= refresh_debt;"
+
+# Faults that only a reset shows, each run through resets of every kind
+traffic=reset
+mutate cke_low_in_reset ".d_rise(clock_enable), .d_fall(clock_enable)" \
+    ".d_rise(clock_enable & rst_n), .d_fall(clock_enable & rst_n)"
+# A flag that only the first initialization sees keeps these two faults out
+# of the power-up sequence, where the SDRAM model would catch them anyway
+first_init=$'reg [2:0]  init_state;\n    reg first_init = 1\'b1;\n    always @(posedge clk) if (init_done) first_init <= 1\'b0;'
+mutate precharge_bank_0_after_reset "reg [2:0]  init_state;" "$first_init" \
+    "init_addr  = 13'h0400;" "init_addr  = first_init ? 13'h0400 : 13'h0000;"
+mutate bus_released_at_once $'always @(posedge clk)\n        sdram_dq_oe <= word_loaded;' \
+    $'always @(posedge clk or negedge rst_n)\n        sdram_dq_oe <= rst_n && word_loaded;'
+mutate mask_low_in_reset ".d_rise({4{!init_done}}), .d_fall({4{!init_done}})" \
+    ".d_rise({4{!init_done && rst_n}}), .d_fall({4{!init_done && rst_n}})"
+mutate accept_before_init "!next_valid && init_done &&" "!next_valid &&"
+mutate read_after_reset "read_start        <= {READ_LATENCY{1'b0}};" ""
+mutate refresh_in_reset "reg [2:0]  init_state;" "$first_init" \
+    "cmd_stage[s]  <= CMD_NOP;" "cmd_stage[s]  <= first_init ? CMD_NOP : CMD_REFRESH;"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL sdram_ctrl: $failures failures"

@@ -121,6 +121,13 @@ module sdram_ctrl_tb;
         .we_n(board_we_n), .ba(board_ba), .addr(board_addr), .dqm(board_dqm),
         .dq_in(board_dq_fpga), .dq_out(model_dq_out), .dq_drive(model_drive));
 
+    // From a reset until the controller is initialized again
+    bit      reset_window = 0;
+    realtime reset_time = 0.0;
+
+    always @(reset_window)
+        model.masking_allowed = reset_window;
+
     // Bus contention at the SDRAM pins
     integer errors = 0;
     always @(posedge clk or negedge clk)
@@ -150,6 +157,8 @@ module sdram_ctrl_tb;
 
     // Write clients: data planned at acceptance, pulled in order
     typedef struct { logic [15:0] block; integer words; integer stamp; } burst_t;
+    typedef struct { logic [15:0] block; integer word; integer stamp; } column_t;
+    column_t column_queue [$];
     // Separate queues, because arrays of queues misbehave in Verilator
     burst_t write_queue_0 [$];
     burst_t write_queue_1 [$];
@@ -179,6 +188,8 @@ module sdram_ctrl_tb;
         entry.stamp = version++;
         for (int w = 0; w < entry.words; w++)
             shadow[word_index(block, w)] = pattern(block, w, entry.stamp);
+        for (int w = 0; w < entry.words; w += 8)
+            column_queue.push_back('{block, w, entry.stamp});
         case (client)
             0: write_queue_0.push_back(entry);
             1: write_queue_1.push_back(entry);
@@ -294,15 +305,20 @@ module sdram_ctrl_tb;
 
     integer rate;
     integer port_mask;
+    bit     traffic_stop = 0;
+    bit     traffic_pause = 0;
+    bit     hold_view0 = 0;
+    bit     hold_replay = 0;
 
     task automatic random_traffic(input integer cycles);
         for (int c = 0; c < cycles; c++) begin
             @(posedge clk);
-            if (view0_taken || !view0_req) begin view0_req <= port_mask[0] && ($urandom % (rate)) == 0; view0_block <= random_block(); view0_len <= random_len(); end
-            if (view1_taken || !view1_req) begin view1_req <= port_mask[1] && ($urandom % (rate)) == 0; view1_block <= random_block(); view1_len <= random_len(); end
-            if (trace_wr_taken || !trace_wr_req) begin trace_wr_req <= port_mask[3] && ($urandom % (2 * rate)) == 0; trace_wr_block <= random_block(); trace_wr_len <= random_len(); end
-            if (replay_taken || !replay_req) begin replay_req <= port_mask[2] && ($urandom % (rate)) == 0; replay_block <= random_block(); replay_len <= random_len(); end
-            if (trace_rd_taken || !trace_rd_req) begin trace_rd_req <= port_mask[4] && ($urandom % (2 * rate)) == 0; trace_rd_block <= random_block(); trace_rd_len <= random_len(); end
+            if (traffic_stop) break;
+            if (!hold_view0 && (view0_taken || !view0_req)) begin view0_req <= !traffic_pause && port_mask[0] && ($urandom % (rate)) == 0; view0_block <= random_block(); view0_len <= random_len(); end
+            if (view1_taken || !view1_req) begin view1_req <= !traffic_pause && port_mask[1] && ($urandom % (rate)) == 0; view1_block <= random_block(); view1_len <= random_len(); end
+            if (trace_wr_taken || !trace_wr_req) begin trace_wr_req <= !traffic_pause && port_mask[3] && ($urandom % (2 * rate)) == 0; trace_wr_block <= random_block(); trace_wr_len <= random_len(); end
+            if (!hold_replay && (replay_taken || !replay_req)) begin replay_req <= !traffic_pause && port_mask[2] && ($urandom % (rate)) == 0; replay_block <= random_block(); replay_len <= random_len(); end
+            if (trace_rd_taken || !trace_rd_req) begin trace_rd_req <= !traffic_pause && port_mask[4] && ($urandom % (2 * rate)) == 0; trace_rd_block <= random_block(); trace_rd_len <= random_len(); end
         end
     endtask
 
@@ -435,12 +451,273 @@ module sdram_ctrl_tb;
         trace_wr_req <= 0;
     endtask
 
+    // Pin monitor
+
+    // The pins are sampled in the middle of the clock, where they show what
+    // the last rising edge launched. The image holds what the SDRAM must
+    // contain after every word launched unmasked has been written.
+    logic [31:0] device_image [int unsigned];
+    integer  open_row [4];
+    integer  write_beats = 0;
+    column_t write_column;
+    integer  masked_beats = 0;
+    integer  interrupted_words = 0;
+    realtime last_rise = 0.0;
+    realtime monitor_time = 0.0;
+    bit      pins_started = 0;
+
+    localparam [3:0] PIN_NOP       = 4'b0111;
+    localparam [3:0] PIN_ACTIVE    = 4'b0011;
+    localparam [3:0] PIN_READ      = 4'b0101;
+    localparam [3:0] PIN_WRITE     = 4'b0100;
+    localparam [3:0] PIN_PRECHARGE = 4'b0010;
+    localparam [3:0] PIN_REFRESH   = 4'b0001;
+    localparam [3:0] PIN_MODE      = 4'b0000;
+
+    wire [3:0] pin_command = {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n};
+    logic [15:0] last_read_block = 16'd0;
+    event read_seen, write_seen, refresh_seen;
+
+    always @(posedge clk) last_rise = $realtime;
+
+    always @(negedge clk) begin
+        monitor_time = $realtime;
+        if (pins_started && pin_cke !== 1'b1)
+            fail($sformatf("CKE is %b", pin_cke));
+        if (pin_cke === 1'b1)
+            pins_started = 1;
+
+        // Check the pins and ports from the first edge after a reset
+        if (reset_window && last_rise > reset_time) begin
+            if (pin_dqm !== 4'hF)
+                fail($sformatf("DQM %b in a reset or its recovery", pin_dqm));
+            if (pin_dq_oe !== 1'b0)
+                fail("data bus driven in a reset or its recovery");
+            if (!rst_n && pin_command !== PIN_NOP)
+                fail($sformatf("command %b in a reset", pin_command));
+            if (rst_n && !(pin_command inside {PIN_NOP, PIN_PRECHARGE, PIN_REFRESH, PIN_MODE}))
+                fail($sformatf("command %b before the initialization ends", pin_command));
+            if (view0_ack || view1_ack || replay_ack || trace_wr_ack || trace_rd_ack)
+                fail("request acknowledged in a reset or its recovery");
+            if (view0_pull || view1_pull || trace_wr_pull)
+                fail("word pulled in a reset or its recovery");
+            if (replay_valid || trace_rd_valid)
+                fail("read data delivered in a reset or its recovery");
+        end
+
+        // Follow rows and write columns
+        if (pin_command == PIN_ACTIVE)
+            open_row[pin_ba] = pin_addr;
+        if (pin_command == PIN_READ) begin
+            last_read_block = {13'(open_row[pin_ba]), pin_addr[8], pin_ba};
+            -> read_seen;
+        end
+        if (pin_command == PIN_REFRESH)
+            -> refresh_seen;
+        if (pin_command == PIN_WRITE) begin
+            -> write_seen;
+            if (write_beats != 0)
+                fail("write command inside a write burst");
+            if (column_queue.size() == 0) begin
+                fail("write command with no column accepted");
+            end else begin
+                write_column = column_queue.pop_front();
+                write_beats = 8;
+                if ({13'(open_row[pin_ba]), pin_addr[8], pin_ba} !== write_column.block ||
+                    pin_addr[7:0] !== 8'(write_column.word))
+                    fail($sformatf("write to bank %0d row %0d column %0d, expected block %h word %0d",
+                                   pin_ba, open_row[pin_ba], pin_addr[8:0], write_column.block,
+                                   write_column.word));
+            end
+        end
+
+        // Record each write word as the SDRAM takes it
+        if (write_beats != 0) begin
+            integer word;
+            word = write_column.word + 8 - write_beats;
+            if (pin_dqm == 4'h0) begin
+                if (pin_dq_oe !== 1'b1)
+                    fail("write word on a released data bus");
+                if (pin_dq_out !== pattern(write_column.block, word, write_column.stamp))
+                    fail($sformatf("write word %h to block %h word %0d, expected %h", pin_dq_out,
+                                   write_column.block, word,
+                                   pattern(write_column.block, word, write_column.stamp)));
+                device_image[word_index(write_column.block, word)] = pin_dq_out;
+                if (reset_window)
+                    interrupted_words++;
+            end else if (pin_dqm == 4'hF) begin
+                if (!reset_window)
+                    fail("write word masked outside a reset");
+                masked_beats++;
+            end else begin
+                fail($sformatf("write word with DQM %b", pin_dqm));
+            end
+            write_beats--;
+        end
+    end
+
+    // The image must equal the SDRAM model's memory word for word
+    task automatic compare_image();
+        integer differences;
+        differences = 0;
+        foreach (model.memory[where])
+            if (!device_image.exists(where) || device_image[where] !== model.memory[where]) begin
+                differences++;
+                if (differences <= 5)
+                    fail($sformatf("SDRAM word %h holds %h, expected %s", where, model.memory[where],
+                                   device_image.exists(where) ? $sformatf("%h", device_image[where]) :
+                                   "no write"));
+            end
+        foreach (device_image[where])
+            if (!model.memory.exists(where)) begin
+                differences++;
+                if (differences <= 5)
+                    fail($sformatf("SDRAM word %h never written", where));
+            end
+        $display("sdram_ctrl_tb: %0d words in the SDRAM, %0d differ from the launched words",
+                 device_image.size(), differences);
+    endtask
+
+    // Resets
+
+    string  reset_kind;
+    integer reset_count;
+    integer hold_limit;
+    integer resets_done [string];
+    integer reset_number = 0;
+
+    // Drop every burst the reset ends and forget the words not yet launched.
+    // A write command launched before the reset and not yet sampled by the
+    // pin monitor keeps its column.
+    task automatic forget_bursts();
+        column_t launched;
+        bit      keep;
+        keep = pin_command == PIN_WRITE && last_rise > monitor_time && column_queue.size() != 0;
+        if (keep)
+            launched = column_queue[0];
+        write_queue_0.delete();
+        write_queue_1.delete();
+        write_queue_2.delete();
+        column_queue.delete();
+        if (keep)
+            column_queue.push_back(launched);
+        expect_queue_0.delete();
+        expect_queue_1.delete();
+        for (int i = 0; i < 3; i++)
+            write_word_done[i] = 0;
+    endtask
+
+    task automatic wait_command(input string kind);
+        bit seen;
+        seen = 0;
+        fork
+            begin
+                fork
+                    begin
+                        case (kind)
+                            "read":  @(read_seen);
+                            "write": @(write_seen);
+                            default: @(refresh_seen);
+                        endcase
+                        seen = 1;
+                    end
+                    repeat (50000) @(posedge clk);
+                join_any
+                disable fork;
+            end
+        join
+        if (!seen)
+            fail($sformatf("no %s command to reset into", kind));
+    endtask
+
+    task automatic one_reset(input string kind);
+        integer after;
+        integer hold;
+        real    phase;
+
+        // Place the reset after the command, inside its burst or refresh
+        if (kind == "random") begin
+            repeat ($urandom_range(1, 4) == 1 ? $urandom_range(1, 300) : $urandom_range(300, 4000))
+                @(posedge clk);
+            after = 0;
+        end else begin
+            repeat ($urandom_range(100, 2000)) @(posedge clk);
+            wait_command(kind);
+            after = kind == "refresh" ? $urandom_range(0, 8) : $urandom_range(0, 7);
+        end
+        repeat (after) @(posedge clk);
+        // Keep the assertion off the falling edge, where its order against
+        // the pin monitor is a race in simulation
+        phase = $urandom_range(1, 78) / 10.0;
+        if (phase >= 4.0)
+            phase += 0.1;
+
+        #(phase);
+
+        // Assert the reset
+        reset_number++;
+        $display("sdram_ctrl_tb: reset %0d (%s) at %0.1f ns, %0d clocks after the command",
+                 reset_number, kind, $realtime, after);
+        rst_n = 1'b0;
+        reset_time = $realtime;
+        reset_window = 1;
+        forget_bursts();
+        if (resets_done.exists(kind))
+            resets_done[kind]++;
+        else
+            resets_done[kind] = 1;
+
+        // Release it after a rising edge, as the reset synchronizer does
+        hold = $urandom_range(1, 3) == 1 ? $urandom_range(40, hold_limit) : $urandom_range(2, 40);
+        repeat (hold) @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        shadow = device_image;
+
+        // Request a read of the block the reset hit and a write, both in the
+        // first clock after the release
+        traffic_pause = 1;
+        hold_replay = 1;
+        hold_view0 = 1;
+        replay_req <= 1'b1;
+        replay_block <= kind == "write" ? write_column.block : kind == "read" ? last_read_block : random_block();
+        replay_len <= 5'd1;
+        view0_req <= 1'b1;
+        view0_block <= random_block();
+        view0_len <= random_len();
+
+        wait (init_done);
+        reset_window = 0;
+        fork
+            begin wait (replay_taken); @(posedge clk); hold_replay = 0; end
+            begin wait (view0_taken); @(posedge clk); hold_view0 = 0; end
+        join
+        traffic_pause = 0;
+    endtask
+
+    task automatic reset_traffic();
+        string kinds [4];
+        kinds = '{"read", "write", "refresh", "random"};
+        fork
+            random_traffic(1 << 30);
+        join_none
+        for (int n = 0; n < reset_count; n++)
+            one_reset(reset_kind == "mixed" ? kinds[n % 4] : reset_kind);
+        repeat (2000) @(posedge clk);
+        traffic_stop = 1;
+        @(posedge clk);
+        view0_req <= 0; view1_req <= 0; replay_req <= 0; trace_wr_req <= 0; trace_rd_req <= 0;
+    endtask
+
     // Sequence
     initial begin
         if (!$value$plusargs("lines=%d", lines)) lines = 64;
         if (!$value$plusargs("rate=%d", rate)) rate = 8;
         if (!$value$plusargs("port_mask=%d", port_mask)) port_mask = 31;
         if (!$value$plusargs("skew_lines=%f", skew_lines)) skew_lines = 1.3;
+        if (!$value$plusargs("kind=%s", reset_kind)) reset_kind = "mixed";
+        if (!$value$plusargs("resets=%d", reset_count)) reset_count = 40;
+        if (!$value$plusargs("hold_limit=%d", hold_limit)) hold_limit = 2000;
         void'($urandom(seed));
         $display("sdram_ctrl_tb: mode %s, I/O clock %0.2f ns late, outputs %0.2f ns, flight %0.2f ns",
                  mode, phase_ns, out_delay_ns, flight_ns);
@@ -454,6 +731,8 @@ module sdram_ctrl_tb;
             random_traffic(run_cycles);
             measuring = 0;
             view0_req <= 0; view1_req <= 0; replay_req <= 0; trace_wr_req <= 0; trace_rd_req <= 0;
+        end else if (mode == "reset") begin
+            reset_traffic();
         end else if (mode == "bridge") begin
             bridge_traffic(0);
         end else begin
@@ -477,6 +756,14 @@ module sdram_ctrl_tb;
         if (mode == "bridge")
             $display("sdram_ctrl_tb: most words waiting to be written %0d (view 0), %0d (view 1)",
                      worst_waiting[0], worst_waiting[1]);
+        if (mode == "reset") begin
+            compare_image();
+            foreach (resets_done[kind])
+                $display("sdram_ctrl_tb: %0d resets placed %s", resets_done[kind],
+                         kind == "random" ? "at random" : {"in a ", kind});
+            $display("sdram_ctrl_tb: %0d words of cut write bursts written before the reset, %0d masked",
+                     interrupted_words, masked_beats);
+        end
         errors += model.errors;
         if (pulled[0] + pulled[1] + received[0] == 0)
             fail("no traffic");

@@ -58,6 +58,17 @@ module sdram_model #(
     integer refresh_done_at;
     integer mode_done_at;
 
+    // Refresh allowance counted from the first mode register set, through
+    // every later initialization
+    integer first_ready_cycle;
+    integer refresh_credit;
+    integer overdue_reported;
+    bit     cke_was_high;
+    integer masked_words;
+
+    // Set by a testbench while it holds the controller in reset
+    bit     masking_allowed = 0;
+
     // Burst state
     bit     burst_write;
     bit     burst_active;
@@ -80,6 +91,11 @@ module sdram_model #(
         mode_done_at = -100;
         burst_active = 0;
         ready_cycle = -1;
+        first_ready_cycle = -1;
+        refresh_credit = 0;
+        overdue_reported = 0;
+        cke_was_high = 0;
+        masked_words = 0;
         dq_drive = 1'b0;
         dq_out = INVALID;
         for (int b = 0; b < 4; b++) begin
@@ -115,6 +131,25 @@ module sdram_model #(
         return (row << 11) | (((col >> 8) & 1) << 10) | (bank << 8) | (col & 255);
     endfunction
 
+    // Store a write word, byte lanes under DQM left as they were
+    task automatic store_word(input int unsigned where);
+        logic [31:0] value;
+        if (dqm != 4'b0000 && !masking_allowed)
+            violation("write data masked");
+        if (dqm != 4'b0000 && dqm != 4'b1111)
+            violation($sformatf("partial write mask %b", dqm));
+        if (dqm == 4'b1111) begin
+            masked_words++;
+            return;
+        end
+        value = memory.exists(where) ? memory[where] : 32'h0;
+        for (int lane = 0; lane < 4; lane++)
+            if (!dqm[lane])
+                value[8 * lane +: 8] = dq_in[8 * lane +: 8];
+        memory[where] = value;
+        data_words++;
+    endtask
+
     // Count down auto precharge
     task automatic start_precharge(input integer bank, input integer at);
         if (at - bank_activated[bank] < T_RAS)
@@ -138,12 +173,13 @@ module sdram_model #(
             end
 
         // Write data of a running burst
-        if (burst_active && burst_write && cycle < burst_start + 8) begin
-            if (dqm != 4'b0000)
-                violation("write data masked");
-            memory[word_address(burst_bank, burst_row, (burst_col & ~7) | ((burst_col + cycle - burst_start) & 7))] = dq_in;
-            data_words++;
-        end
+        if (cke_was_high && cke !== 1'b1)
+            violation("clock enable low");
+        if (cke === 1'b1)
+            cke_was_high = 1;
+
+        if (burst_active && burst_write && cycle < burst_start + 8)
+            store_word(word_address(burst_bank, burst_row, (burst_col & ~7) | ((burst_col + cycle - burst_start) & 7)));
         if (burst_active && cycle == burst_start + 7 && burst_auto_precharge && burst_write)
             start_precharge(burst_bank, cycle + 1 + T_WR);
 
@@ -189,10 +225,7 @@ module sdram_model #(
                     burst_col = addr[8:0];
                     burst_auto_precharge = addr[10];
                     if (burst_write) begin
-                        if (dqm != 4'b0000)
-                            violation("write data masked");
-                        memory[word_address(burst_bank, burst_row, burst_col)] = dq_in;
-                        data_words++;
+                        store_word(word_address(burst_bank, burst_row, burst_col));
                     end else begin
                         if (burst_auto_precharge)
                             start_precharge(ba, cycle + 8);
@@ -232,6 +265,9 @@ module sdram_model #(
                         refreshes++;
                     else
                         init_refreshes++;
+                    if (first_ready_cycle >= 0 &&
+                        refresh_credit < (cycle - first_ready_cycle) / REFRESH_CLOCKS + 8)
+                        refresh_credit++;
                 end
                 3'b000: begin
                     if (init_refreshes < 2)
@@ -243,6 +279,8 @@ module sdram_model #(
                     mode_set = 1;
                     mode_done_at = cycle;
                     ready_cycle = cycle;
+                    if (first_ready_cycle < 0)
+                        first_ready_cycle = cycle;
                 end
                 3'b110: violation("burst terminate not expected");
                 default: ;
@@ -255,6 +293,11 @@ module sdram_model #(
         // Refresh rate, eight may be postponed
         if (mode_set && cycle - ready_cycle == (refreshes + 9) * REFRESH_CLOCKS)
             violation("refresh starved");
+        if (first_ready_cycle >= 0 && overdue_reported == 0 &&
+            (cycle - first_ready_cycle) / REFRESH_CLOCKS - refresh_credit > 8) begin
+            violation("more than eight refreshes overdue since the first initialization");
+            overdue_reported = 1;
+        end
     end
 
     // Read data with output timing
