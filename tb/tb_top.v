@@ -322,6 +322,9 @@ module tb_top;
     initial $display("tb: probes off, intermediate streams are not compared");
 `endif
 
+    `include "pin_watch.vh"
+    `include "loss_tally.vh"
+
     // Finish on completion or time-out
     initial begin : finish
         real    timeout_ns, settle_ns, run_ns, progress_ns, next_progress;

@@ -143,7 +143,7 @@ class Case:
                     self.script.append((number, line.rstrip("\n")))
                     continue
                 text = line.strip()
-                if text.startswith("# Design review"):
+                if text.startswith(("# Design review", "# Requirement")):
                     self.review.append(text[2:])
                 words = text.split("#", 1)[0].split()
                 if not words:
@@ -207,7 +207,7 @@ class Case:
                 else:
                     raise CaseError(f"{where}: unknown directive '{key}'")
         if not self.review:
-            raise CaseError(f"{self.path}: no '# Design review' line names the finding covered")
+            raise CaseError(f"{self.path}: no '# Design review' or '# Requirement' line names what it covers")
         if self.scene is None:
             raise CaseError(f"{self.path}: no scene")
 
@@ -593,7 +593,8 @@ def build_testbench(library, probes, jobs):
                "-I" + TB] + (["+define+TB_PROBES"] if probes else []) + models + \
               [os.path.join(TB, "tb_top.v")] + sources
     digest = hashlib.sha256(" ".join(command).encode())
-    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + sources:
+    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh",
+                                                         "pin_watch.vh", "loss_tally.vh")] + sources:
         digest.update(open(path, "rb").read())
     stamp = os.path.join(folder, "stamp")
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
@@ -746,9 +747,72 @@ def run_checks(case, run_folder, line_map, settings, design):
                 else:
                     log(f"  check first pair reached the core {reached / 1e6:.3f} ms after the clock returned "
                         f"(limit {limit / 1e6:.3f} ms)")
+        elif kind in ("account", "sensor_pins"):
+            failures += account_checks(kind, where, args, responses, line_map, run_folder)
         else:
             failures.append(f"{where}: unknown check '{kind}'")
     return failures
+
+
+def account_checks(kind, where, args, responses, line_map, run_folder):
+    """Compare register reads with the testbench tallies, or the sensor pins with their levels"""
+    text = open(os.path.join(run_folder, "sim.log"), errors="replace").read()
+    if kind == "sensor_pins":
+        levels = re.search(r"tb: \S+ ns sensor pins at the USB reset: left reset_n (\d) scl (\d) sda (\d), "
+                           r"right reset_n (\d) scl (\d) sda (\d)", text)
+        watched = re.search(r"tb: sensor pins watched for (\d+) USB clocks from the first USB reset, (\d+) differences", text)
+        if not levels or not watched:
+            return [f"{where}: the sensor pins were not watched across a USB reset"]
+        wanted = args[1:]
+        if list(levels.groups()) != wanted:
+            return [f"{where}: sensor pins at the USB reset {' '.join(levels.groups())}, wanted {' '.join(wanted)}"]
+        if int(watched.group(2)) != 0 or int(watched.group(1)) == 0:
+            return [f"{where}: sensor pins differed {watched.group(2)} times in {watched.group(1)} USB clocks"]
+        log(f"  check sensor pins {' '.join(wanted)} held for {watched.group(1)} USB clocks")
+        return []
+
+    # Totals wrap at 2^32, so both sides are compared modulo 2^32
+    tallies = {name: int(value) for name, value in re.findall(r"^tb: tally (\w+) (\d+)$", text, re.M)}
+    records = read_timed(os.path.join(run_folder, "records.hex.time"))
+    tallies["ends_received"] = sum(1 for _, record in records if record >> 62 == 2)
+
+    def value(side):
+        total, sign, terms = 0, 1, []
+        for token in side:
+            if token in "+-":
+                sign = 1 if token == "+" else -1
+                continue
+            if re.fullmatch(r"\d+", token):
+                term = int(token)
+            elif token.isupper():
+                reads = [entry for entry in responses if entry["kind"] == "r" and entry["status"] == 0 and
+                         line_map.get(entry["line"], (None, None))[1] == token]
+                if not reads:
+                    raise CaseError(f"{where}: no successful read of {token}")
+                term = reads[-1]["data"]
+            elif token in tallies:
+                term = tallies[token]
+            else:
+                raise CaseError(f"{where}: the testbench reported no tally {token}")
+            if not re.fullmatch(r"\d+", token):
+                terms.append(f"{token} {term}")
+            total += sign * term
+        return total % (1 << 32), terms
+
+    operators = [index for index, word in enumerate(args) if word in ("==", "!=", ">=", "<=", ">", "<")]
+    if len(operators) != 1:
+        return [f"{where}: an account check needs one comparison"]
+    split = operators[0]
+    tokens = [re.findall(r"[A-Za-z_]\w*|\d+|[+-]", " ".join(part)) for part in (args[1:split], args[split + 1:])]
+    try:
+        (left, left_terms), (right, right_terms) = value(tokens[0]), value(tokens[1])
+    except CaseError as error:
+        return [str(error)]
+    shown = f"{' '.join(args[1:])} ({', '.join(left_terms + right_terms)})"
+    if not compare(left, args[split], right):
+        return [f"{where}: {shown} does not hold"]
+    log(f"  check {shown}")
+    return []
 
 
 EOF_FIELDS = {"lost": (61, 1), "empty": (60, 1), "aborted": (59, 1), "overflow": (58, 1), "sequence": (46, 0xFFF),

@@ -55,6 +55,7 @@ module host_fifo #(
     reg       host_drive;
     integer   stall_left, gap_left;
     integer   line_number;
+    integer   split_after, split_gap, rxf_high_run, hold_expect;
 
     assign usb_data = host_drive ? host_byte : 8'bz;
 
@@ -225,6 +226,18 @@ module host_fifo #(
                 write_while_full = write_while_full + 1;
             oe_before = usb_oe_n;
 
+            // Measure the RXF# gap that a hold asked for
+            if (usb_rxf_n === 1'b1)
+                rxf_high_run = rxf_high_run + 1;
+            else begin
+                if (hold_expect > 0 && rxf_high_run != hold_expect)
+                    error($sformatf("RXF# high for %0d clocks, the hold asked for %0d", rxf_high_run, hold_expect));
+                else if (hold_expect > 0)
+                    $display("%s: %0.1f ns: RXF# was high for %0d clocks", PREFIX, $realtime, rxf_high_run);
+                hold_expect = 0;
+                rxf_high_run = 0;
+            end
+
             // Decide the flags for the next cycle
             if (took) begin
                 void'(tx_queue.pop_front());
@@ -284,6 +297,36 @@ module host_fifo #(
                 expect_time[index] = $realtime;
     endtask
 
+    // Keep RXF# high for a number of clocks once every queued byte is taken
+    // Bytes queued after the return are offered at the clock that follows
+    // the last of these clocks, which the bus loop then checks.
+    task automatic hold_bus(input integer clocks);
+        forever begin
+            @(posedge usb_clkout);
+            #(clock_to_out + 0.5);
+            if (tx_queue.size() == 0 && usb_rxf_n === 1'b1)
+                break;
+        end
+        $display("%s: %0.1f ns: holding RXF# high for %0d clocks", PREFIX, $realtime, clocks);
+        repeat (clocks - 1)
+            @(posedge usb_clkout);
+        #(0.5);
+        hold_expect = clocks;
+    endtask
+
+    // Send the first bytes of the access just queued, and the rest after a hold
+    task automatic send_split(input integer length);
+        reg [7:0] rest [$];
+        if (split_after <= 0)
+            return;
+        while (rest.size() < length - split_after)
+            rest.push_front(tx_queue.pop_back());
+        split_after = 0;
+        hold_bus(split_gap);
+        while (rest.size() != 0)
+            tx_queue.push_back(rest.pop_front());
+    endtask
+
     task automatic wait_responses;
         while (expect_kind.size() != 0)
             @(responses_received or timeouts);
@@ -310,6 +353,7 @@ module host_fifo #(
     // Run the script
     initial begin : script
         integer    fd, count, status;
+        integer    index;
         string     text, word, arg1, arg2, arg3, arg4;
         reg [31:0] value1, value2, value3;
         real       deadline;
@@ -334,6 +378,10 @@ module host_fifo #(
         stall_left         = 0;
         gap_left           = 0;
         line_number        = 0;
+        split_after        = 0;
+        split_gap          = 0;
+        rxf_high_run       = 0;
+        hold_expect        = 0;
         last_status        = 8'h0;
         last_data          = 32'h0;
         if (!$value$plusargs({PREFIX, "_tco=%f"}, clock_to_out)) clock_to_out = 7.15;
@@ -384,11 +432,23 @@ module host_fifo #(
 
                     if (word == "w" && count == 3) begin
                         queue_access(KIND_WRITE, number(arg1), number(arg2), 32'h0, 0);
+                        send_split(7);
                     end else if (word == "r" && (count == 4 || count == 5)) begin
                         status = 0;
                         if (count == 5)
                             status = (arg4 == "*") ? -1 : number(arg4);
                         queue_access(KIND_READ, number(arg1), number(arg2), number(arg3), status);
+                        send_split(3);
+                    end else if (word == "send" && count >= 2) begin
+                        // Queue raw bytes that expect no response
+                        for (index = 1; index < count; index = index + 1)
+                            tx_queue.push_back(number(words[index]));
+                        bytes_queued = bytes_queued + count - 1;
+                    end else if (word == "hold" && count == 2) begin
+                        hold_bus(number(arg1));
+                    end else if (word == "split" && count == 3) begin
+                        split_after = number(arg1);
+                        split_gap   = number(arg2);
                     end else if (word == "wait" && count == 2) begin
                         #(number(arg1));
                     end else if (word == "at" && count == 2) begin
@@ -422,6 +482,25 @@ module host_fifo #(
                         wait_responses();
                         usb_reset_n = 1'b0;
                         #(number(arg1));
+                        if (packet_length != 0)
+                            partial_packets = partial_packets + 1;
+                        packet_length = 0;
+                        usb_reset_n = 1'b1;
+                    end else if (word == "usb_reset_in" && count == 4) begin
+                        // Reset when a packet with this header has this many bytes
+                        wait_responses();
+                        value1 = number(arg1);
+                        value2 = number(arg2);
+                        forever begin
+                            @(posedge usb_clkout);
+                            #(0.5);
+                            if (packet_length == value2 && packet[0] == value1[7:0])
+                                break;
+                        end
+                        $display("%s: %0.1f ns: USB reset after %0d bytes of a packet %02h",
+                                 PREFIX, $realtime, packet_length, value1[7:0]);
+                        usb_reset_n = 1'b0;
+                        #(number(arg3));
                         if (packet_length != 0)
                             partial_packets = partial_packets + 1;
                         packet_length = 0;
