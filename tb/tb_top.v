@@ -316,6 +316,16 @@ module tb_top;
         $display("tb: %0.1f ns right start of frame %0d", $realtime, sen_r_frames - 1);
     end
 
+    // Case hooks of the runner, which name RTL internals
+    integer edge_failures;
+    initial edge_failures = 0;
+
+`ifdef TB_HOOKS
+    `include "reset_edges.vh"
+    `include "pair_log.vh"
+    `include "trace_hooks.vh"
+`endif
+
 `ifdef TB_PROBES
     `include "probes.vh"
 `else
@@ -380,6 +390,10 @@ module tb_top;
         end
         if (probe_failures != 0) begin
             $display("tb: %0d probe mismatches", probe_failures);
+            passed = 0;
+        end
+        if (edge_failures != 0) begin
+            $display("tb: %0d edge accesses failed", edge_failures);
             passed = 0;
         end
         $display("%s %s", passed != 0 ? "PASS" : "FAIL", case_name);

@@ -143,7 +143,7 @@ class Case:
                     self.script.append((number, line.rstrip("\n")))
                     continue
                 text = line.strip()
-                if text.startswith("# Design review"):
+                if text.startswith(("# Design review", "# Requirement")):
                     self.review.append(text[2:])
                 words = text.split("#", 1)[0].split()
                 if not words:
@@ -207,7 +207,7 @@ class Case:
                 else:
                     raise CaseError(f"{where}: unknown directive '{key}'")
         if not self.review:
-            raise CaseError(f"{self.path}: no '# Design review' line names the finding covered")
+            raise CaseError(f"{self.path}: no '# Design review' or '# Requirement' line names what is covered")
         if self.scene is None:
             raise CaseError(f"{self.path}: no scene")
 
@@ -590,10 +590,10 @@ def build_testbench(library, probes, jobs):
                "-CFLAGS", "-O2",
                f"+define+LIB_PLL_LOCK_TIME_NS={PLL_LOCK_NS}",
                f'+define+TB_WEIGHT_FILE="{WEIGHT_WORDS}"',
-               "-I" + TB] + (["+define+TB_PROBES"] if probes else []) + models + \
+               "-I" + TB, "+define+TB_HOOKS"] + (["+define+TB_PROBES"] if probes else []) + models + \
               [os.path.join(TB, "tb_top.v")] + sources
     digest = hashlib.sha256(" ".join(command).encode())
-    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + sources:
+    for path in models + [os.path.join(TB, "tb_top.v")] + sorted(glob.glob(os.path.join(TB, "*.vh"))) + sources:
         digest.update(open(path, "rb").read())
     stamp = os.path.join(folder, "stamp")
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
@@ -641,7 +641,7 @@ def compare(value, operator, wanted):
             "<=": value <= wanted, ">": value > wanted, "<": value < wanted}[operator]
 
 
-def run_checks(case, run_folder, line_map, settings, design):
+def run_checks(case, run_folder, line_map, settings, design, model_folder=None):
     """Return a list of failures of the case's own checks"""
     failures = []
     responses = read_log(os.path.join(run_folder, "host.log"))
@@ -710,11 +710,39 @@ def run_checks(case, run_folder, line_map, settings, design):
                                 f"reset ended, wanted {operator} {wanted}")
             else:
                 log(f"  check earliest {domain} access {min(counts)} clocks after its reset ended")
+        elif kind == "drops":
+            # Sum of the last reads of every drop counter
+            operator, wanted = args[1], int(args[2])
+            total, missing = 0, []
+            for name in DROP_COUNTERS:
+                reads = [entry for entry in responses if entry["kind"] == "r" and entry["status"] == 0 and
+                         line_map.get(entry["line"], (None, None))[1] == name]
+                if reads:
+                    total += reads[-1]["data"]
+                else:
+                    missing.append(name)
+            if missing:
+                failures.append(f"{where}: no successful read of {', '.join(missing)}")
+            elif not compare(total, operator, wanted):
+                failures.append(f"{where}: {total} drops in all, wanted {operator} {wanted}")
+            else:
+                log(f"  check {total} drops in all ({operator} {wanted})")
         elif kind == "records":
             operator, wanted = args[1], int(args[2])
             if not compare(len(records), operator, wanted):
                 failures.append(f"{where}: {len(records)} records, wanted {operator} {wanted}")
         elif kind == "stereo_lost":
+            if args[1] == "both":
+                # No pair is formed while both clocks are away
+                stop_at, returned = clock_stop(run_folder, "both")
+                starts = [start for start in read_pair_starts(run_folder)
+                          if stop_at + frame_ns < start["time"] < returned]
+                if starts:
+                    failures.append(f"{where}: {len(starts)} pairs started while both clocks were away, "
+                                    f"the first at {starts[0]['time'] / 1e6:.3f} ms")
+                else:
+                    log(f"  check no pair started while both clocks were away")
+                continue
             # Lost end-of-frame records every two frame periods while the clock is away
             stop_at, returned = clock_stop(run_folder, args[1])
             stop_for = returned - stop_at
@@ -722,34 +750,95 @@ def run_checks(case, run_folder, line_map, settings, design):
             during = [time_ns for time_ns in lost if stop_at + 2 * frame_ns < time_ns < stop_at + stop_for]
             expected = int((stop_for - 2 * frame_ns) / (2 * frame_ns)) - 1
             gaps = [later - earlier for earlier, later in zip(during, during[1:])]
+            unflagged = [time_ns for time_ns, record in records if record >> 62 == 2 and not record >> 61 & 1
+                         and stop_at + 2 * frame_ns < time_ns < stop_at + stop_for]
             if len(during) < max(1, expected):
                 failures.append(f"{where}: {len(during)} lost end-of-frame records while the clock was away, "
                                 f"wanted at least {max(1, expected)}")
             elif any(abs(gap - 2 * frame_ns) > 0.1 * frame_ns for gap in gaps):
                 failures.append(f"{where}: lost records {', '.join(f'{gap / 1e6:.3f}' for gap in gaps)} ms apart, "
                                 f"wanted {2 * frame_ns / 1e6:.3f}")
+            elif unflagged:
+                failures.append(f"{where}: an end-of-frame record without stereo lost arrived at "
+                                f"{unflagged[0] / 1e6:.3f} ms while the clock was away")
             else:
                 log(f"  check {len(during)} lost end-of-frame records while the clock was away")
         elif kind == "recovery":
+            # First pair started in the core after the return, neither empty nor lost and not aborted
             frames = float(args[2])
             returned = clock_stop(run_folder, args[1])[1]
-            good = [time_ns for time_ns, record in records
-                    if time_ns > returned and record >> 62 == 2 and not record >> 59 & 7 and not record >> 61 & 1]
+            ends = {eof_field(record, "sequence"): record for _, record in records if record >> 62 == 2}
+            good = [start for start in read_pair_starts(run_folder)
+                    if start["time"] > returned and not start["empty"] and not start["lost"]
+                    and start["sequence"] in ends and not eof_field(ends[start["sequence"]], "aborted")]
             if not good:
-                failures.append(f"{where}: no unflagged pair after the clock returned")
+                failures.append(f"{where}: no pair started in the core after the clock returned")
             else:
-                reached = good[0] - pair_ns - returned
-                limit = frames * frame_ns
-                if reached > limit:
-                    failures.append(f"{where}: first pair reached the core {reached / 1e6:.3f} ms after the "
-                                    f"clock returned, limit {limit / 1e6:.3f} ms")
+                reached = good[0]["time"] - returned
+                measured = reached / frame_ns
+                if measured > frames:
+                    failures.append(f"{where}: first pair started in the core {reached / 1e6:.3f} ms "
+                                    f"({measured:.2f} frames) after the clock returned, limit {frames:g} frames")
                 else:
-                    log(f"  check first pair reached the core {reached / 1e6:.3f} ms after the clock returned "
-                        f"(limit {limit / 1e6:.3f} ms)")
+                    log(f"  check first pair started in the core {reached / 1e6:.3f} ms, {measured:.2f} frames, "
+                        f"after the clock returned (limit {frames:g} frames)")
+        elif kind == "edge_access":
+            # Every armed port of the domain took its forced access in the first clock after each reset
+            domain, operator, wanted = args[1], args[2], int(args[3])
+            text = open(os.path.join(run_folder, "sim.log"), errors="replace").read()
+            armed = re.findall(rf"^tb: edge port {domain} (\w+) armed$", text, re.M)
+            if not armed:
+                failures.append(f"{where}: no port of the {domain} domain was armed (+edge_domain={domain})")
+            for port in armed:
+                count = len(re.findall(rf"^tb: edge access {domain} {port} landed in clock 1 ", text, re.M))
+                if not compare(count, operator, wanted):
+                    failures.append(f"{where}: {count} accesses at {domain} {port} in the first clock after a "
+                                    f"reset, wanted {operator} {wanted}")
+                else:
+                    log(f"  check {count} accesses at {domain} {port} in the first clock after a reset")
+        elif kind == "trace_stream":
+            failures += check_trace_stream(where, trace, records, model_folder, frame_ns, settings,
+                                           [word.split("=") for word in args[1:]])
+        elif kind == "trace_accounting":
+            # Entries received and entries counted lost add up to the events raised
+            match = re.search(r"^tb: trace events raised (\d+) bridge (\d+) core$",
+                              open(os.path.join(run_folder, "sim.log"), errors="replace").read(), re.M)
+            reads = [entry for entry in responses if entry["kind"] == "r" and entry["status"] == 0 and
+                     line_map.get(entry["line"], (None, None))[1] == "TRACE_LOST"]
+            if not match:
+                failures.append(f"{where}: the testbench reported no count of trace events raised")
+            elif not reads:
+                failures.append(f"{where}: no successful read of TRACE_LOST")
+            else:
+                raised = int(match.group(1)) + int(match.group(2))
+                lost = reads[-1]["data"]
+                entries = sum(1 for _, entry in trace if entry >> 60 != 9)
+                reported = sum(entry & 0xFFFF for _, entry in trace if entry >> 60 == 9)
+                if entries + lost != raised:
+                    failures.append(f"{where}: {entries} entries received and {lost} counted lost, "
+                                    f"{raised} events raised")
+                elif reported != lost:
+                    failures.append(f"{where}: entries of type 9 report {reported} lost, TRACE_LOST reads {lost}")
+                else:
+                    log(f"  check {entries} entries received and {lost} lost ({reported} reported in-band) "
+                        f"of {raised} events raised")
+        elif kind == "trace_sent":
+            # Every trace packet that the device counted reached the host whole
+            reads = [entry for entry in responses if entry["kind"] == "r" and entry["status"] == 0 and
+                     line_map.get(entry["line"], (None, None))[1] == "TRACE_SENT"]
+            if not reads:
+                failures.append(f"{where}: no successful read of TRACE_SENT")
+            elif reads[-1]["data"] != len(trace):
+                failures.append(f"{where}: TRACE_SENT read {reads[-1]['data']}, the host received {len(trace)}")
+            else:
+                log(f"  check TRACE_SENT {reads[-1]['data']} equals the trace entries received")
         else:
             failures.append(f"{where}: unknown check '{kind}'")
     return failures
 
+
+DROP_COUNTERS = ["DROP_SKEW", "DROP_MISSING", "DROP_NO_BUFFER", "DROP_CORE_BUSY", "DROP_OVERFLOW", "DROP_LINK",
+                 "DROP_ABORT"]
 
 EOF_FIELDS = {"lost": (61, 1), "empty": (60, 1), "aborted": (59, 1), "overflow": (58, 1), "sequence": (46, 0xFFF),
               "detections": (37, 0x1FF), "rois": (29, 0xFF), "dropped": (21, 0xFF), "windows": (0, 0x1FFFFF)}
@@ -762,6 +851,9 @@ def eof_field(record, field):
 
 def clock_stop(run_folder, side):
     """Return the stop and return times of a sensor clock from the simulation log"""
+    if side == "both":
+        left, right = clock_stop(run_folder, "l"), clock_stop(run_folder, "r")
+        return max(left[0], right[0]), max(left[1], right[1])
     pattern = re.compile(rf"sen_{side}: clock stopped at ([0-9.]+) ns until ([0-9.]+) ns")
     for line in open(os.path.join(run_folder, "sim.log"), errors="replace"):
         match = pattern.search(line)
@@ -770,9 +862,189 @@ def clock_stop(run_folder, side):
     raise CaseError(f"the {side} sensor clock never stopped")
 
 
+def read_pair_starts(run_folder):
+    """Pair starts of the core timeline, from the simulation log"""
+    pattern = re.compile(r"^tb: ([0-9.]+) ns pair start sequence (\d+) empty (\d) lost (\d)$")
+    starts = []
+    for line in open(os.path.join(run_folder, "sim.log"), errors="replace"):
+        match = pattern.match(line)
+        if match:
+            starts.append({"time": float(match.group(1)), "sequence": int(match.group(2)),
+                           "empty": match.group(3) == "1", "lost": match.group(4) == "1"})
+    return starts
+
+
+TRACE_TICK_NS = 16 * SDRAM_PERIOD_NS
+
+
+def read_model_rois(path):
+    """Placed ROIs and dropped proposals of one model pair, as trace payload fields"""
+    placed, dropped = [], []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) == 7 and all(word.isdigit() for word in words):
+            lane, slot, _, _, scale, column, disparity = [int(word) for word in words]
+            placed.append((column, disparity, scale, lane, slot, 0))
+        elif len(words) == 4 and words[0] == "drop" and all(word.isdigit() for word in words[1:]):
+            reason, column, disparity = [int(word) for word in words[1:]]
+            dropped.append((column, disparity, reason))
+        elif words:
+            raise CaseError(f"{path}:{number}: cannot read '{line.strip()}'")
+    return placed, dropped
+
+
+def check_trace_stream(where, trace, records, model_folder, frame_ns, settings, expected_events):
+    """Check every trace entry against the records, the model and the events the case caused"""
+    failures = []
+    if not trace:
+        return [f"{where}: no trace entries received"]
+
+    # Types and timestamps
+    stamps = [entry >> 32 & 0xFFFFFFF for _, entry in trace]
+    types = [entry >> 60 for _, entry in trace]
+    unknown = [index for index, kind in enumerate(types) if kind not in TRACE_NAMES]
+    if unknown:
+        failures.append(f"{where}: trace entry {unknown[0]} has type {types[unknown[0]]}")
+    backwards = [index for index in range(1, len(stamps)) if stamps[index] < stamps[index - 1]]
+    if backwards:
+        index = backwards[0]
+        failures.append(f"{where}: trace entry {index} has timestamp {stamps[index]} after {stamps[index - 1]}")
+    late = [index for index, (arrived, _) in enumerate(trace) if stamps[index] * TRACE_TICK_NS > arrived]
+    if late:
+        failures.append(f"{where}: trace entry {late[0]} carries a timestamp after its arrival")
+
+    # Pairs taken: sequence in steps of one, a buffer or 3 for an empty pair
+    taken = [(index, entry & 0xFFFFFFFF) for index, (_, entry) in enumerate(trace) if entry >> 60 == 1]
+    ends = [(index, entry & 0xFFFFFFFF) for index, (_, entry) in enumerate(trace) if entry >> 60 == 7]
+    for (_, before), (_, after) in zip(taken, taken[1:]):
+        if (after & 0xFFF) != ((before & 0xFFF) + 1) % 4096:
+            failures.append(f"{where}: pair taken with sequence {after & 0xFFF} after {before & 0xFFF}")
+            break
+
+    # Spacing of the pair starts, two frame periods, or three after a drop, unless a sensor went down between
+    # The pair taken at the first take period after a resynchronization can wait for the core, so the two
+    # gaps around it are not timed
+    regained = [index for index, kind in enumerate(types) if kind in (3, 4)]
+    drops = [index for index, kind in enumerate(types) if kind == 2]
+    line_ns = frame_ns / (settings["HEIGHT"] + 45)
+    spacing = []
+    untimed = 0
+    for (first, _), (second, _) in zip(taken, taken[1:]):
+        if any(first < index < second for index in regained):
+            untimed = 2
+        if untimed:
+            untimed -= 1
+            continue
+        gap = (stamps[second] - stamps[first]) * TRACE_TICK_NS
+        periods = 3 if any(first < index < second for index in drops) else 2
+        spacing.append(gap / frame_ns)
+        if abs(gap - periods * frame_ns) > 4 * line_ns:
+            failures.append(f"{where}: pairs taken {gap / 1e6:.4f} ms apart, wanted {periods} frame periods "
+                            f"({periods * frame_ns / 1e6:.4f} ms) within 4 lines")
+            break
+    else:
+        log(f"  check {len(taken)} pairs taken, spaced {', '.join(f'{gap:.3f}' for gap in spacing)} frame periods")
+
+    # End-of-pair entries against the end-of-frame records
+    eof = [record for _, record in records if record >> 62 == 2]
+    if len(ends) != len(eof):
+        failures.append(f"{where}: {len(ends)} end-of-pair entries, {len(eof)} end-of-frame records")
+    for (_, payload), record in zip(ends, eof):
+        fields = (payload & 0xFFF, payload >> 12 & 1, payload >> 13 & 1, payload >> 14 & 1)
+        wanted = (eof_field(record, "sequence"), eof_field(record, "lost"), eof_field(record, "empty"),
+                  eof_field(record, "aborted"))
+        if fields != wanted:
+            failures.append(f"{where}: end-of-pair entry (sequence, lost, empty, aborted) {fields}, "
+                            f"record {wanted}")
+            break
+
+    # Detection entries against the detection records of each pair
+    got_groups, current = [], []
+    for _, entry in trace:
+        if entry >> 60 == 6:
+            payload = entry & 0xFFFFFFFF
+            current.append((payload >> 27 & 31, payload >> 15 & 0xFFF, payload >> 3 & 0xFFF))
+        elif entry >> 60 == 7:
+            got_groups.append(current)
+            current = []
+    record_groups, current = [], []
+    for _, record in records:
+        if record >> 62 == 0:
+            current.append((record >> 57 & 31, record >> 45 & 0xFFF, record >> 33 & 0xFFF))
+        elif record >> 62 == 2:
+            record_groups.append(current)
+            current = []
+    detections = sum(len(group) for group in record_groups)
+    for index, (got, wanted) in enumerate(zip(got_groups, record_groups)):
+        if got != wanted:
+            failures.append(f"{where}: pair {index} has detection entries {got[:4]}, records {wanted[:4]}")
+            break
+    else:
+        log(f"  check {sum(len(group) for group in got_groups)} detection entries equal {detections} "
+            f"detection records")
+
+    # Proposal entries of each pair against the model's ROIs and dropped proposals
+    proposals = {}
+    sequence = None
+    for _, entry in trace:
+        if entry >> 60 == 1:
+            sequence = entry & 0xFFF
+        elif entry >> 60 == 5:
+            if sequence is None:
+                failures.append(f"{where}: proposal entry before the first pair taken")
+                break
+            payload = entry & 0xFFFFFFFF
+            column, disparity, scale = payload & 0xFF, payload >> 8 & 0x7F, payload >> 15 & 31
+            lane, slot, reason = payload >> 20 & 3, payload >> 22 & 31, payload >> 27 & 7
+            group = proposals.setdefault(sequence, ([], []))
+            if reason == 0:
+                group[0].append((column, disparity, scale, lane, slot, 0))
+            else:
+                group[1].append((column, disparity, reason))
+    compared = 0
+    for _, payload in ends:
+        pair = payload & 0xFFF
+        if payload >> 13 & 3:
+            continue
+        path = os.path.join(model_folder, f"rois_{pair}.txt")
+        if not os.path.exists(path):
+            failures.append(f"{where}: the model has no pair {pair}")
+            break
+        placed, dropped = read_model_rois(path)
+        got = proposals.get(pair, ([], []))
+        if got[0] != placed or got[1] != dropped:
+            failures.append(f"{where}: pair {pair} proposals placed {got[0][:3]} dropped {got[1][:3]}, "
+                            f"model placed {placed[:3]} dropped {dropped[:3]}")
+            break
+        compared += len(placed) + len(dropped)
+    else:
+        log(f"  check {compared} proposal entries equal the model's proposals")
+
+    # Bridge events in the order the case caused them
+    names = {1: "taken", 2: "drop", 3: "lost", 4: "regained", 9: "entries_lost"}
+    events = []
+    for _, entry in trace:
+        kind, payload = entry >> 60, entry & 0xFFFFFFFF
+        if kind == 2:
+            events.append(f"drop:{payload & 15}")
+        elif kind == 3:
+            events.append(f"lost:{payload & 3}")
+        elif kind in names:
+            events.append(names[kind])
+    if expected_events:
+        wanted = [f"{name}:{value}" if value else name for name, *rest in expected_events
+                  for value in [rest[0] if rest else ""]]
+        got = [event for event in events if event != "taken" or "taken" in [name for name, *_ in expected_events]]
+        if got[:len(wanted)] != wanted or len(got) != len(wanted):
+            failures.append(f"{where}: bridge events {' '.join(got)}, wanted {' '.join(wanted)}")
+        else:
+            log(f"  check bridge events {' '.join(got)}")
+    return failures
+
+
 def resync_time(case, run_folder, frame_ns):
     if case.resync_ms.startswith("return_"):
-        return clock_stop(run_folder, case.resync_ms[-1])[1]
+        return clock_stop(run_folder, case.resync_ms[7:].replace("left", "l").replace("right", "r"))[1]
     if case.resync_ms.startswith("frames:"):
         return float(case.resync_ms[7:]) * frame_ns
     return float(case.resync_ms) * 1e6
@@ -907,6 +1179,19 @@ def prepare_case(case, registers):
             "expect_path": expect_path, "mask_path": mask_path}
 
 
+def plusarg_value(case, text, names):
+    """Replace each {expression} of a plusarg by its value in ns"""
+    def evaluate(match):
+        expression = match.group(1)
+        if not re.fullmatch(r"[0-9a-z_+\-*/(). ]+", expression):
+            raise CaseError(f"{case.path}: cannot evaluate {{{expression}}} in {text}")
+        try:
+            return f"{float(eval(expression, {'__builtins__': {}}, names)):.1f}"
+        except (NameError, SyntaxError, ZeroDivisionError) as error:
+            raise CaseError(f"{case.path}: cannot evaluate {{{expression}}} in {text}: {error}")
+    return re.sub(r"\{([^}]*)\}", evaluate, text)
+
+
 def simulate(case, prepared, library, binary):
     folder = os.path.join(prepared["folder"], library)
     shutil.rmtree(folder, ignore_errors=True)
@@ -934,7 +1219,8 @@ def simulate(case, prepared, library, binary):
         arguments.append(f"+run_ns={case.run_ms * 1e6:.0f}")
     if case.run_frames:
         arguments.append(f"+run_ns={case.run_frames * frame_ns:.0f}")
-    arguments += case.plusargs + EXTRA_PLUSARGS
+    arguments += [plusarg_value(case, text, {"frame_ns": frame_ns, "line_ns": geometry["line_total"] /
+                                             SENSOR_PIXEL_HZ * 1e9}) for text in case.plusargs] + EXTRA_PLUSARGS
     with open(os.path.join(folder, "command.txt"), "w") as handle:
         handle.write(" ".join(shlex.quote(word) for word in [binary] + arguments) + "\n")
     started = time.time()
@@ -983,7 +1269,8 @@ def run_case(case, registers, libraries, binaries, probes, ci):
                                          prepared["settings"]["LINE_PERIOD"] * CORE_PERIOD_NS)
                 if problem:
                     failures.append(problem)
-            failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"])
+            failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"],
+                                   os.path.join(prepared["folder"], "model"))
             if probes and case.expect == "model":
                 failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), len(case.pairs))
         except subprocess.TimeoutExpired as error:
