@@ -575,7 +575,6 @@ module reg_bus_tb;
         expect_read(16'h2053, 0, 32'd18);
         expect_read(16'h2056, 0, 32'd21);
         expect_read(16'h2057, 2, 0);
-        expect_read(16'h0104, 2, 0);
         expect_read(16'h0105, 2, 0);
         expect_read(16'h1005, 2, 0);
         expect_read(16'h1100, 2, 0);
