@@ -675,6 +675,28 @@ Drop reasons
      - pair aborted during replay
      - ``DROP_ABORT``
 
+Reasons 3 and 5 cannot be reached by any input of the design as built, and
+their counters are kept so that a fault shows.
+
+Reason 3 needs all three pair buffers busy when a pair is taken. Pairs are
+taken two frame periods apart, and a pair's write ends within one frame
+period, so at a take the buffers hold at most the pair being replayed and
+one complete pair waiting for the core. A pair that completes while the
+core has not started the one before is dropped with reason 4 and frees its
+buffer at once, and a core reset frees the buffer it held. The case
+``drop_core_busy`` keeps the core from starting pairs and reads
+``DROP_NO_BUFFER`` as 0.
+
+Reason 5 needs a view's sensor FIFO (2,048 entries, 27.6 us of pixels at
+74.25 MHz) to fill while its frame is written. The view being written stops
+emptying the FIFO only while its burst waits for the controller, which
+serves views before every other port, so the longest wait is about 11 us.
+A start of frame that waits for its frame sync pulse (at most 4,095 SDRAM
+clocks) stops the FIFO only in a frame that is not written, and an overflow
+there counts nothing. The case ``drop_overflow_nearest`` runs lines as short
+as the line format allows, with both views in phase, and reads
+``DROP_OVERFLOW`` as 0.
+
 Host port
 ---------
 
