@@ -336,6 +336,60 @@ each. A replay FIFO is ready for the bridge only while it has three free
 entries, because the ready flag is registered and the push is registered
 again behind it.
 
+The frame size is copied from ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` into
+registers of the buffer when a pair opens in it, and the write and the
+replay of that pair both use the copy. A write of either setting therefore
+takes effect with the next pair that opens, and a pair is never written with
+one size and replayed with another. When the pair is presented, the replay
+reader derives the bursts per line and the pixel count of the last burst
+from the copy into registers. Every burst has 512 pixels except burst
+``W / 512``, which has ``W mod 512`` pixels and is not read when ``W`` is a
+multiple of 512. Each view keeps flags for its next burst (another burst in
+the line, last burst), which are set when the burst number changes, and the
+block address of the line is formed a clock behind the line number, which
+has settled before the data state. The choice of the next read therefore
+depends on registers of the replay reader only.
+
+Signals that reach the buffer table from another unit or from a setting are
+registered first:
+
+* ``CAPTURE_ENABLE``, ``FSYNC_PERIOD`` less one and ``SKEW_LIMIT`` pass
+  through a local register, so a write takes effect a clock later. The frame
+  tick itself is a register, set a clock ahead.
+* The open state of the two core toggle links passes through one register
+  more than the synchronizers give.
+* ``frame_pair`` registers both start-of-frame pulses before the pairing
+  acts on them. The three clocks from a pulse to the earliest start-of-frame
+  entry count from the registered pulse, so the entry still follows the
+  pairing.
+* A pair completes in the clock after both views are done, from a flag
+  registered in the clock before. The flag is still set in the clock after
+  completion, when the pair state has already left ``P_PAIRED``.
+* The readiness of the replay side (idle, no pair presented, core link up,
+  both toggles seen, no read outstanding) is registered, and a pair is
+  presented a clock later. While the replay side is idle only a
+  presentation can end the readiness, apart from the core link, so the link
+  is checked again in the clock of the presentation and the register is
+  cleared in that clock.
+
+Each of these is equivalent to an event that arrives one clock later. The
+Murphi model of section `Pair-buffer protocol`_ already allows any order of
+such events, so it was not changed.
+
+The buffer table is written as a next state per buffer from one-hot roles
+(the buffer being written and the waiting, presented and held buffer), in
+the priority order of the pair state updates. The state of the buffer being
+written (``FILL`` or ``FILL_READ``) and whether the presented buffer is in
+``FILL_READ`` are kept in three flags that follow the same events, so the
+presentation, drop and reclaim decisions do not select from the table. The
+unit testbench compares the flags with the table in every clock.
+The pair being written is not presented in a clock in which it is dropped
+or completed, because the presentation would leave its buffer in
+``FILL_READ`` with no pair being written. A completed pair is then
+presented as the waiting pair a clock later. The Murphi model takes one
+event at a time, so it cannot show such a meeting of two events in one
+clock.
+
 .. list-table:: Bridge trace events
    :header-rows: 1
 
@@ -459,18 +513,21 @@ counted.
      - 256 entries
      - one block of 128 entries
 
-Synthesis with ``synth_ecp5 -nowidelut`` gives ``bridge_top`` 2,523 LUT4,
-525 CCU2C, 2,406 flip-flops, 11 DP16KD and no DSP block. ``speed_bridge``
-alone takes 2 DP16KD, ``trace_store`` 5 and the two replay FIFOs 4. With the two sensor
-FIFOs (4 DP16KD) the SDRAM domain needs 10 EBRs against the 8 of the
-architecture's estimate.
+Synthesis with ``synth_ecp5 -nowidelut`` gives ``bridge_top`` 2,636 LUT4,
+543 CCU2C, 2,636 flip-flops, 11 DP16KD and no DSP block. ``speed_bridge``
+alone takes 2 DP16KD, ``trace_store`` 5 and the two replay FIFOs 4. With the
+two sensor FIFOs (4 DP16KD) the SDRAM domain needs 15 EBRs against the 8 of
+the architecture's estimate.
 
 Timing out of context
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/unit/bridge/ooc.sh`` places and routes ``bridge_top`` together with
 both sensor FIFOs (``sdram_ooc_top``) out of context, on three seeds side by
-side. nextpnr cannot place the I/O logic out of context, so the script reads
+side. The wrapper passes every input and output through a register of its
+own clock, the settings and resets included, so a path that starts at the
+register block on the device starts at a flop here as well. nextpnr cannot
+place the I/O logic out of context, so the script reads
 the DDR cells from ``tests/unit/bridge/ooc_lib``, where they are fabric flops.
 Paths into the I/O registers therefore come out somewhat shorter than on the
 device. Every clock is constrained a third above its rate, ``clk_sdram`` at
@@ -488,22 +545,82 @@ controller's word registers with no LUT at all.
      - Seed 1
      - Seed 2
      - Seed 3
-   * - RAM output as the FIFO head, arbiter and bridge decisions in one clock
+   * - RAM output as the FIFO head, arbiter and bridge decisions in one
+       clock, settings from ports
      - 76.8
      - 77.8
      - 81.4
-   * - registered FIFO read side, bridge queue, registered choice and flags
+   * - registered FIFO read side, bridge queue, registered choice and flags,
+       settings from ports
      - 137.6
      - 146.1
      - 135.8
+   * - the same with every port of the wrapper registered
+     - 125.8
+     - 118.7
+     - 129.2
+   * - line figures of the replay reader in registers
+     - 155.2
+     - 138.3
+     - 141.8
+   * - buffer table from one-hot roles, core link state and
+       ``CAPTURE_ENABLE`` registered
+     - 146.6
+     - 141.5
+     - 135.0
+   * - start-of-frame pulses, ``SKEW_LIMIT``, ``FSYNC_PERIOD`` and
+       completion registered
+     - 143.9
+     - 144.9
+     - 144.6
+   * - line count of a burst formed at the request
+     - 135.7
+     - 151.6
+     - 151.5
+   * - presentation a clock after the readiness, flags of the buffer being
+       written
+     - 145.2
+     - 148.9
+     - 138.7
+   * - the same with the pair count and trace pointers at the wrapper ports
+     - 146.8
+     - 135.3
+     - 141.9
+   * - frame tick and the flag of the presented buffer in registers
+     - 148.3
+     - 144.8
+     - 146.9
 
-The domain does not reach the target yet. On every seed the critical path
-now lies in the buffer table of ``speed_bridge``. It starts at the link state
-of a core toggle synchronizer or at a sensor state, runs through the
-presentation and drop decisions and ends at a buffer state flop after eight
-or nine LUT levels (7.3 ns). The table applies drops, completion,
-presentation, release and reclaim to indexed buffers in one clock, and it
-must be split into a decision clock and an update clock to gain the rest.
+With the settings driven from ports, the path from the ``FRAME_WIDTH``
+register through the replay reader's view choice did not show out of
+context. With registered ports, it limited seed 2 at 118.7 MHz, as on the
+device. Up to the row before the last two, the wrapper left the pair count
+and the trace pointers of ``bridge_top`` open, so synthesis removed the
+logic behind them. The figures of one RTL vary by up to 16 MHz between
+seeds from the placement alone.
+
+The domain does not reach the target. In the last row seeds 1 and 2 are
+limited by a path from the sensor supervision through the empty-pair tick
+into the buffer table, and seed 3 by a path inside the write side of the
+bridge, each seven LUT levels long:
+
+.. code-block:: text
+
+   seed 2: clk_sdram: 144.76 MHz
+     6.91 ns, 1.66 ns logic, 7 logic levels
+     from rtl/bridge/speed_bridge.v:140.5-200.12
+     to   rtl/bridge/speed_bridge.v:521.5-527.51
+   seed 3: clk_sdram: 146.91 MHz
+     6.81 ns, 1.66 ns logic, 7 logic levels
+     from rtl/bridge/speed_bridge.v:951.5-1098.12
+     to   rtl/bridge/speed_bridge.v:951.5-1098.12
+
+Other rows were limited by ``trace_store``, in the choice of the next
+staged entry (6.72 to 7.21 ns) and in the read-back room check (7.37 ns),
+and by the controller's acknowledge into the replay reader (6.92 ns).
+nextpnr reports one path per clock, so the margin of the paths behind the
+worst one is not known, and these units need register stages of their own
+for the target.
 
 Tests
 ~~~~~
@@ -533,7 +650,8 @@ Tests
        lines), ``loss`` (a clock stopped inside a frame for five periods),
        ``core_reset``, ``sdram_reset`` and ``slow_core`` (a pair lasting
        longer than two frame periods), checking every pixel of every pair,
-       the order and spacing of the frames and the return of every buffer
+       the order and spacing of the frames, the return of every buffer and
+       the flags of the buffer table in every clock
    * - ``tests/unit/bridge/ooc.sh``
      - out-of-context place and route of the SDRAM domain on three seeds, as
        described in section `Timing out of context`_

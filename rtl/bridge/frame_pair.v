@@ -17,8 +17,8 @@ module frame_pair (
     input  wire        arm,
     input  wire        cancel,
 
-    output wire        sof_left,
-    output wire        sof_right,
+    output reg         sof_left,
+    output reg         sof_right,
     output wire        left_link_up,
     output wire        right_link_up,
     output reg         pair_open,
@@ -53,14 +53,31 @@ module frame_pair (
     // Start-of-frame crossings
     wire unused_left_ready;
     wire unused_right_ready;
+    wire left_pulse;
+    wire right_pulse;
 
     event_sync left_sof_sync (
         .src_clk(clk_sen_l), .src_rst_n(rst_sen_l_n), .src_pulse(sen_l_sof), .src_ready(unused_left_ready),
-        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(sof_left), .dst_ready(left_link_up));
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(left_pulse), .dst_ready(left_link_up));
 
     event_sync right_sof_sync (
         .src_clk(clk_sen_r), .src_rst_n(rst_sen_r_n), .src_pulse(sen_r_sof), .src_ready(unused_right_ready),
-        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(sof_right), .dst_ready(right_link_up));
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(right_pulse), .dst_ready(right_link_up));
+
+    // Register the pulses and the skew limit, to keep the link decode and the
+    // settings register off the pairing decisions
+    reg [15:0] skew_limit;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            sof_left   <= 1'b0;
+            sof_right  <= 1'b0;
+            skew_limit <= 16'd0;
+        end else begin
+            sof_left   <= left_pulse;
+            sof_right  <= right_pulse;
+            skew_limit <= cfg_skew_limit;
+        end
 
     // Pairing
 
@@ -138,7 +155,7 @@ module frame_pair (
                             pair_failed      <= 1'b1;
                             pair_drop        <= 1'b1;
                             pair_drop_reason <= REASON_MISSING;
-                        end else if (elapsed >= cfg_skew_limit) begin
+                        end else if (elapsed >= skew_limit) begin
                             state       <= LATE;
                             pair_failed <= 1'b1;
                         end

@@ -210,33 +210,46 @@ module speed_bridge #(
 
     reg  [22:0] fsync_count;
     reg  [1:0]  periods;
-    reg         frame_count_zero;
-    wire        frame_tick   = frame_count_zero && cfg_capture_enable;
+    reg         frame_tick;
+    reg         capture_enable;
+    reg  [22:0] fsync_last;
     wire [1:0]  periods_next = (periods == 2'd2) ? 2'd2 : periods + 1'b1;
     wire        take_tick  = frame_tick && periods_next == 2'd2 && both_up;
     wire        empty_tick = frame_tick && periods_next == 2'd2 && one_up;
     wire        pair_formed;
 
+    // Take the settings from local registers, because frame_tick feeds the buffer table
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            fsync_count      <= 23'd0;
-            frame_count_zero <= 1'b1;
-            sen_l_fsync      <= 1'b0;
-            sen_r_fsync      <= 1'b0;
-            periods          <= 2'd2;
-        end else if (!cfg_capture_enable) begin
+            capture_enable <= 1'b0;
+            fsync_last     <= 23'd0;
+        end else begin
+            capture_enable <= cfg_capture_enable;
+            fsync_last     <= cfg_fsync_period - 1'b1;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            fsync_count <= 23'd0;
+            frame_tick  <= 1'b0;
+            sen_l_fsync <= 1'b0;
+            sen_r_fsync <= 1'b0;
+            periods     <= 2'd2;
+        end else if (!capture_enable) begin
             // Hold the frame sync so that it starts at once when capture is enabled
-            fsync_count      <= 23'd0;
-            frame_count_zero <= 1'b1;
-            sen_l_fsync      <= 1'b0;
-            sen_r_fsync      <= 1'b0;
-            periods          <= 2'd2;
+            // The tick is formed with the enable that capture_enable will
+            // hold in the clock of the tick.
+            fsync_count <= 23'd0;
+            frame_tick  <= cfg_capture_enable;
+            sen_l_fsync <= 1'b0;
+            sen_r_fsync <= 1'b0;
+            periods     <= 2'd2;
         end else begin
             // Flag the clock in which the count is zero a clock ahead
-            frame_count_zero <= fsync_count >= cfg_fsync_period - 1'b1;
-            fsync_count      <= (fsync_count >= cfg_fsync_period - 1'b1) ? 23'd0 : fsync_count + 1'b1;
-            sen_l_fsync      <= fsync_count < FSYNC_WIDTH;
-            sen_r_fsync      <= fsync_count < FSYNC_WIDTH;
+            frame_tick  <= fsync_count >= fsync_last && cfg_capture_enable;
+            fsync_count <= (fsync_count >= fsync_last) ? 23'd0 : fsync_count + 1'b1;
+            sen_l_fsync <= fsync_count < FSYNC_WIDTH;
+            sen_r_fsync <= fsync_count < FSYNC_WIDTH;
 
             if (came_up != 2'b00)
                 periods <= 2'd2;
@@ -294,7 +307,16 @@ module speed_bridge #(
         .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(release_pulse), .dst_ready(release_link_up));
 
     assign core_link_up = core_done_ready && core_release_ready;
-    wire   core_up = done_link_up && release_link_up;
+
+    // Register the link state once more, as one more synchronizer stage, to
+    // keep the link decode off the buffer table
+    reg core_up;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            core_up <= 1'b0;
+        else
+            core_up <= done_link_up && release_link_up;
 
     // Buffer table and pair state
 
@@ -326,11 +348,35 @@ module speed_bridge #(
     reg         done_seen;
     reg         release_seen;
     reg  [11:0] pair_sequence;
+    integer     b;
 
-    wire [1:0] free_buffer = (buffer_state[0] == B_FREE) ? 2'd0 :
-                             (buffer_state[1] == B_FREE) ? 2'd1 : 2'd2;
-    wire       free_exists = buffer_state[0] == B_FREE || buffer_state[1] == B_FREE ||
-                             buffer_state[2] == B_FREE;
+    // Buffer roles and states as one-hot vectors
+    reg  [2:0] in_free;
+    reg  [2:0] in_fill;
+    reg  [2:0] in_fill_read;
+    reg  [2:0] write_role;
+    reg  [2:0] pending_role;
+    reg  [2:0] replay_role;
+    reg  [2:0] held_role;
+
+    always @(*)
+        for (b = 0; b < 3; b = b + 1) begin
+            in_free[b]      = buffer_state[b] == B_FREE;
+            in_fill[b]      = buffer_state[b] == B_FILL;
+            in_fill_read[b] = buffer_state[b] == B_FILL_READ;
+            write_role[b]   = write_buffer == b[1:0];
+            pending_role[b] = pending == SLOT_BUFFER && pending_buffer == b[1:0];
+            replay_role[b]  = replay_slot == SLOT_BUFFER && replay_buffer == b[1:0];
+            held_role[b]    = held_valid && held_buffer == b[1:0];
+        end
+
+    // States of the buffers being written and replayed, kept in flags of their own
+    reg  write_fill;
+    reg  write_fill_read;
+    reg  replay_fill_read;
+
+    wire [1:0] free_buffer = in_free[0] ? 2'd0 : in_free[1] ? 2'd1 : 2'd2;
+    wire       free_exists = in_free != 3'b000;
 
     // Count pairs formed in a buffer
     wire pair_taken = pair_formed && ((pair_open && free_exists) || (!pair_open && pair_phase == P_OPEN));
@@ -340,6 +386,27 @@ module speed_bridge #(
             pairs_taken <= 32'd0;
         else if (pair_taken && pairs_taken != 32'hFFFFFFFF)
             pairs_taken <= pairs_taken + 1'b1;
+
+    // Frame size per buffer
+    // Copy the size when a pair opens in the buffer, so that a write of the
+    // settings takes effect with the next pair and the write and replay of a
+    // pair always use the same size.
+    reg [10:0] buffer_width [0:2];
+    reg [10:0] buffer_height [0:2];
+    reg [10:0] write_width;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            write_width <= 11'd0;
+            for (b = 0; b < 3; b = b + 1) begin
+                buffer_width[b]  <= 11'd0;
+                buffer_height[b] <= 11'd0;
+            end
+        end else if (pair_open && free_exists) begin
+            write_width                <= cfg_width;
+            buffer_width[free_buffer]  <= cfg_width;
+            buffer_height[free_buffer] <= cfg_height;
+        end
 
     // Drop requests collected for frame_pair, one reason per clock
     reg  [7:2] drop_flags;
@@ -366,13 +433,38 @@ module speed_bridge #(
     wire        reads_idle;
 
     // Present the waiting pair first, so pairs reach the core in order
-    wire can_present = replay_state == R_IDLE && replay_slot == SLOT_NONE && core_up &&
-                       done_seen && release_seen && reads_idle;
-    wire present_pending = can_present && pending != SLOT_NONE;
-    wire present_writing = can_present && pending == SLOT_NONE && pair_phase == P_PAIRED &&
-                           buffer_state[write_buffer] == B_FILL;
+    // The readiness of the replay side is registered, and a pair is presented
+    // a clock later. While the replay side is idle only a presentation or the
+    // core link can end the readiness, so the link is checked again and the
+    // register is cleared when a pair is presented. The pair being written is
+    // not presented in the clock of its drop or completion, which would leave
+    // its buffer in FILL_READ with no pair behind it.
+    wire pair_done_now;
+    reg  present_ready;
+    wire can_present     = replay_state == R_IDLE && replay_slot == SLOT_NONE && core_up &&
+                           done_seen && release_seen && reads_idle;
+    wire present_pending = present_ready && core_up && pending != SLOT_NONE;
+    wire present_writing = present_ready && core_up && pending == SLOT_NONE && pair_phase == P_PAIRED &&
+                           write_fill && !pair_done_now;
 
-    wire pair_complete = pair_phase == P_PAIRED && view_state[0] == V_DONE && view_state[1] == V_DONE;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            present_ready <= 1'b0;
+        else
+            present_ready <= can_present && !present_pending && !present_writing;
+
+    // Take completion from a flag registered a clock after both views are
+    // done. The flag is still set in the clock after completion, when
+    // pair_phase has already left P_PAIRED.
+    reg  views_done;
+    wire pair_complete = pair_phase == P_PAIRED && views_done;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            views_done <= 1'b0;
+        else
+            views_done <= view_state[0] == V_DONE && view_state[1] == V_DONE;
+
     wire view_lost     = pair_phase != P_NONE && (went_down != 2'b00);
     wire view_error    = pair_phase != P_NONE && (write_error != 2'b00);
 
@@ -381,16 +473,94 @@ module speed_bridge #(
     wire view_stale    = frame_tick && pair_phase == P_PAIRED &&
                          (view_state[0] == V_IDLE || view_state[1] == V_IDLE);
     wire drop_pair     = pair_failed || view_lost || view_error || view_stale;
+    assign pair_done_now = drop_pair || views_done;
     wire core_lost     = !core_up && (replay_slot != SLOT_NONE || held_valid || !done_seen || !release_seen);
     wire sequence_push = replay_state == R_START && markers_ready;
     wire end_push      = replay_state == R_END && markers_ready;
 
-    integer b;
+    // Next state of each buffer, in the order of the pair state updates below
+    reg [2:0] buffer_next [0:2];
+
+    always @(*)
+        for (b = 0; b < 3; b = b + 1) begin
+            buffer_next[b] = buffer_state[b];
+
+            if (pair_open && free_exists && free_buffer == b[1:0])
+                buffer_next[b] = B_FILL;
+
+            if (drop_pair && !pair_open) begin
+                if (write_role[b] && in_fill[b])
+                    buffer_next[b] = B_FREE;
+                else if (write_role[b] && in_fill_read[b])
+                    buffer_next[b] = B_READ;
+            end else if (pair_complete) begin
+                if (write_role[b])
+                    buffer_next[b] = write_fill_read ? B_READ : B_FULL;
+                if (!write_fill_read && pending_role[b])
+                    buffer_next[b] = B_FREE;
+            end
+
+            if (empty_tick && pending_role[b])
+                buffer_next[b] = B_FREE;
+
+            if (present_pending && pending_role[b])
+                buffer_next[b] = B_READ;
+            else if (present_writing && write_role[b])
+                buffer_next[b] = B_FILL_READ;
+
+            if (end_push && replay_role[b])
+                buffer_next[b] = B_HELD;
+
+            if (release_pulse && held_role[b])
+                buffer_next[b] = B_FREE;
+
+            if (core_lost && (held_role[b] || replay_role[b]))
+                buffer_next[b] = B_FREE;
+        end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            for (b = 0; b < 3; b = b + 1)
+                buffer_state[b] <= B_FREE;
+        else
+            for (b = 0; b < 3; b = b + 1)
+                buffer_state[b] <= buffer_next[b];
+
+    // Follow the buffer being written through the same events as the table
+    // A buffer in FILL is never the waiting, presented or held one, and a
+    // buffer in FILL_READ is already read when its end-of-pair entry is
+    // pushed, so only the events below reach these flags. The unit
+    // testbench compares every flag with the table in every clock.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            write_fill      <= 1'b0;
+            write_fill_read <= 1'b0;
+        end else if (pair_open && free_exists) begin
+            write_fill      <= 1'b1;
+            write_fill_read <= 1'b0;
+        end else begin
+            if ((drop_pair && !pair_open) || pair_complete || present_writing)
+                write_fill <= 1'b0;
+            if (present_writing)
+                write_fill_read <= 1'b1;
+            else if ((drop_pair && !pair_open) || pair_complete || (core_lost && replay_fill_read))
+                write_fill_read <= 1'b0;
+        end
+
+    // Only the pair being written can be in FILL_READ, so a drop or completion
+    // of that pair ends the flag of the replayed buffer
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            replay_fill_read <= 1'b0;
+        else if (core_lost)
+            replay_fill_read <= 1'b0;
+        else if (present_writing)
+            replay_fill_read <= 1'b1;
+        else if (((drop_pair && !pair_open) || pair_complete) && write_fill_read)
+            replay_fill_read <= 1'b0;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            for (b = 0; b < 3; b = b + 1)
-                buffer_state[b] <= B_FREE;
             pair_phase      <= P_NONE;
             write_buffer    <= 2'd0;
             view_take       <= 2'b00;
@@ -415,10 +585,9 @@ module speed_bridge #(
             // Open a pair at the first start of frame of a take period
             if (pair_open) begin
                 if (free_exists) begin
-                    buffer_state[free_buffer] <= B_FILL;
-                    write_buffer              <= free_buffer;
-                    pair_phase                <= pair_formed ? P_PAIRED : P_OPEN;
-                    view_take                 <= pair_formed ? 2'b11 : (pair_open_view ? 2'b10 : 2'b01);
+                    write_buffer <= free_buffer;
+                    pair_phase   <= pair_formed ? P_PAIRED : P_OPEN;
+                    view_take    <= pair_formed ? 2'b11 : (pair_open_view ? 2'b10 : 2'b01);
                 end else begin
                     drop_set[REASON_NO_BUFFER] <= 1'b1;
                     pair_cancel                <= 1'b1;
@@ -434,29 +603,22 @@ module speed_bridge #(
                 view_take  <= 2'b00;
                 if (!pair_failed)
                     pair_cancel <= 1'b1;
-                if (buffer_state[write_buffer] == B_FILL) begin
-                    buffer_state[write_buffer] <= B_FREE;
+                if (write_fill) begin
                     if ((view_lost || view_stale) && !pair_failed)
                         drop_set[REASON_MISSING] <= 1'b1;
                     else if (view_error && !pair_failed)
                         drop_set[write_overflow != 2'b00 ? REASON_OVERFLOW : REASON_LINK] <= 1'b1;
-                end else if (buffer_state[write_buffer] == B_FILL_READ) begin
-                    buffer_state[write_buffer] <= B_READ;
-                    replay_abort               <= 1'b1;
-                    drop_set[REASON_ABORT]     <= 1'b1;
+                end else if (write_fill_read) begin
+                    replay_abort           <= 1'b1;
+                    drop_set[REASON_ABORT] <= 1'b1;
                 end
             end else if (pair_complete) begin
                 // A completed pair replaces an older waiting one
                 pair_phase <= P_NONE;
                 view_take  <= 2'b00;
-                if (buffer_state[write_buffer] == B_FILL_READ) begin
-                    buffer_state[write_buffer] <= B_READ;
-                end else begin
-                    buffer_state[write_buffer] <= B_FULL;
-                    pending                    <= SLOT_BUFFER;
-                    pending_buffer             <= write_buffer;
-                    if (pending == SLOT_BUFFER)
-                        buffer_state[pending_buffer] <= B_FREE;
+                if (!write_fill_read) begin
+                    pending        <= SLOT_BUFFER;
+                    pending_buffer <= write_buffer;
                     if (pending != SLOT_NONE)
                         drop_set[REASON_CORE_BUSY] <= 1'b1;
                 end
@@ -464,8 +626,6 @@ module speed_bridge #(
 
             // Empty pairs while one sensor is up
             if (empty_tick) begin
-                if (pending == SLOT_BUFFER)
-                    buffer_state[pending_buffer] <= B_FREE;
                 if (pending != SLOT_NONE)
                     drop_set[REASON_CORE_BUSY] <= 1'b1;
                 pending <= SLOT_EMPTY;
@@ -478,14 +638,11 @@ module speed_bridge #(
                 replay_lost   <= pending == SLOT_EMPTY;
                 replay_abort  <= 1'b0;
                 pending       <= SLOT_NONE;
-                if (pending == SLOT_BUFFER)
-                    buffer_state[pending_buffer] <= B_READ;
             end else if (present_writing) begin
-                replay_slot                <= SLOT_BUFFER;
-                replay_buffer              <= write_buffer;
-                replay_lost                <= 1'b0;
-                replay_abort               <= 1'b0;
-                buffer_state[write_buffer] <= B_FILL_READ;
+                replay_slot   <= SLOT_BUFFER;
+                replay_buffer <= write_buffer;
+                replay_lost   <= 1'b0;
+                replay_abort  <= 1'b0;
             end
 
             if (sequence_push) begin
@@ -498,9 +655,8 @@ module speed_bridge #(
             if (end_push) begin
                 replay_slot <= SLOT_NONE;
                 if (replay_slot == SLOT_BUFFER) begin
-                    buffer_state[replay_buffer] <= B_HELD;
-                    held_valid                  <= 1'b1;
-                    held_buffer                 <= replay_buffer;
+                    held_valid  <= 1'b1;
+                    held_buffer <= replay_buffer;
                 end
             end
 
@@ -514,10 +670,8 @@ module speed_bridge #(
                 if (release_seen)
                     protocol_errors <= protocol_errors + 1'b1;
                 release_seen <= 1'b1;
-                if (held_valid) begin
-                    buffer_state[held_buffer] <= B_FREE;
-                    held_valid                <= 1'b0;
-                end
+                if (held_valid)
+                    held_valid <= 1'b0;
             end
 
             // Reclaim the core's pair when the core port goes down
@@ -526,13 +680,10 @@ module speed_bridge #(
                 release_seen <= 1'b1;
                 replay_slot  <= SLOT_NONE;
                 held_valid   <= 1'b0;
-                if (held_valid)
-                    buffer_state[held_buffer] <= B_FREE;
                 if (replay_slot == SLOT_BUFFER) begin
-                    buffer_state[replay_buffer] <= B_FREE;
                     if (!replay_abort)
                         drop_set[REASON_ABORT] <= 1'b1;
-                    if (buffer_state[replay_buffer] == B_FILL_READ) begin
+                    if (replay_fill_read) begin
                         pair_phase <= P_NONE;
                         view_take  <= 2'b00;
                     end
@@ -601,7 +752,7 @@ module speed_bridge #(
     reg  [1:0]  request_valid;
     reg  [15:0] request_block [0:1];
     reg  [4:0]  request_len [0:1];
-    reg  [10:0] request_line [0:1];
+    reg  [10:0] request_lines [0:1];
     reg  [1:0]  request_last;
     reg  [8:0]  pull_count [0:1];
     reg  [8:0]  pull_total [0:1];
@@ -822,7 +973,7 @@ module speed_bridge #(
                 low_pixel[v]     <= 12'd0;
                 request_block[v] <= 16'd0;
                 request_len[v]   <= 5'd0;
-                request_line[v]  <= 11'd0;
+                request_lines[v] <= 11'd0;
                 pull_count[v]    <= 9'd0;
                 pull_total[v]    <= 9'd0;
             end
@@ -852,8 +1003,8 @@ module speed_bridge #(
                 if (take_sof[v]) begin
                     write_line[v]   <= 11'd0;
                     write_x[v]      <= 11'd0;
-                    x_open[v]       <= cfg_width != 11'd0;
-                    x_last[v]       <= cfg_width == 11'd1;
+                    x_open[v]       <= write_width != 11'd0;
+                    x_last[v]       <= write_width == 11'd1;
                     write_burst[v]  <= 2'd0;
                     staged_words[v] <= 9'd0;
                     staged_zero[v]  <= 1'b1;
@@ -871,8 +1022,8 @@ module speed_bridge #(
                 // decision.
                 if (take_pixel[v]) begin
                     write_x[v] <= write_x[v] + 1'b1;
-                    x_open[v]  <= {1'b0, write_x[v]} + 12'd1 < {1'b0, cfg_width};
-                    x_last[v]  <= {1'b0, write_x[v]} + 12'd2 == {1'b0, cfg_width};
+                    x_open[v]  <= {1'b0, write_x[v]} + 12'd1 < {1'b0, write_width};
+                    x_last[v]  <= {1'b0, write_x[v]} + 12'd2 == {1'b0, write_width};
                     if (!write_x[v][0])
                         low_pixel[v] <= head[v][11:0];
                 end
@@ -885,8 +1036,8 @@ module speed_bridge #(
                 if (take_line[v]) begin
                     write_line[v]  <= head[v][10:0];
                     write_x[v]     <= 11'd0;
-                    x_open[v]      <= cfg_width != 11'd0;
-                    x_last[v]      <= cfg_width == 11'd1;
+                    x_open[v]      <= write_width != 11'd0;
+                    x_last[v]      <= write_width == 11'd1;
                     write_burst[v] <= 2'd0;
                 end
                 if (take_eof[v])
@@ -904,7 +1055,7 @@ module speed_bridge #(
                     stage_busy[v]    <= 1'b1;
                     request_valid[v] <= 1'b1;
                     request_block[v] <= view_block(write_buffer, v[0], write_line[v], write_burst[v]);
-                    request_line[v]  <= write_line[v];
+                    request_lines[v] <= write_line[v] + 1'b1;
                     request_last[v]  <= marker_flush[v] || x_last[v];
                     write_burst[v]   <= write_burst[v] + 1'b1;
                     request_len[v]   <= burst_commands[v][4:0];
@@ -919,7 +1070,7 @@ module speed_bridge #(
                 if (pair_open)
                     lines_written[v] <= 11'd0;
                 else if (acks[v] && request_last[v] && view_state[v] == V_WRITE)
-                    lines_written[v] <= request_line[v] + 1'b1;
+                    lines_written[v] <= request_lines[v];
                 if (pulls[v]) begin
                     pull_count[v] <= pull_count[v] + 1'b1;
                     if (pull_count[v] + 1'b1 == pull_total[v]) begin
@@ -934,8 +1085,7 @@ module speed_bridge #(
                     view_state[v] <= V_DONE;
 
                 // Leave a dropped or finished pair
-                if ((drop_pair || pair_complete || (core_lost && buffer_state[replay_buffer] == B_FILL_READ &&
-                     replay_slot == SLOT_BUFFER)) && view_state[v] != V_IDLE) begin
+                if ((drop_pair || pair_complete || (core_lost && replay_fill_read)) && view_state[v] != V_IDLE) begin
                     view_state[v] <= V_IDLE;
                     if (!acks[v] && request_valid[v]) begin
                         request_valid[v] <= 1'b0;
@@ -973,28 +1123,55 @@ module speed_bridge #(
     reg  [8:0]  arrive_count;
     reg  [9:0]  push_total [0:1];
 
-    wire [2:0]  bursts_in_line = {1'b0, cfg_width[10:9]} + (cfg_width[8:0] != 9'd0 ? 3'd1 : 3'd0) - 1'b1;
+    // Line figures of the presented pair
+    // Every burst of a line has 512 pixels except burst W / 512, which has
+    // W mod 512. A line whose width is a multiple of 512 never reaches it.
+    reg  [10:0] replay_height;
+    reg  [2:0]  bursts_in_line;
+    reg  [1:0]  tail_burst;
+    reg  [9:0]  tail_pixels;
+    reg  [4:0]  tail_len;
+    reg  [15:0] line_block [0:1];
+    reg  [1:0]  burst_left;
+    reg  [1:0]  burst_tail;
+    wire [10:0] replay_width = buffer_width[replay_buffer];
 
-    function [9:0] burst_pixels;
-        input [10:0] width;
-        input [2:0]  burst;
-        reg   [12:0] remaining;
-        begin
-            remaining = {2'b00, width} - {1'b0, burst, 9'd0};
-            burst_pixels = (remaining >= 13'd512) ? 10'd512 : remaining[9:0];
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            replay_height  <= 11'd0;
+            bursts_in_line <= 3'd0;
+            tail_burst     <= 2'd0;
+            tail_pixels    <= 10'd0;
+            tail_len       <= 5'd0;
+            line_block[0]  <= 16'd0;
+            line_block[1]  <= 16'd0;
+        end else begin
+            if (replay_state == R_START) begin
+                replay_height  <= buffer_height[replay_buffer];
+                bursts_in_line <= {1'b0, replay_width[10:9]} + (replay_width[8:0] != 9'd0 ? 3'd1 : 3'd0) - 1'b1;
+                tail_burst     <= replay_width[10:9];
+                tail_pixels    <= {1'b0, replay_width[8:0]};
+                tail_len       <= replay_width[8:4] + (replay_width[3:0] != 4'd0 ? 5'd1 : 5'd0);
+            end
+
+            // Follow the line a clock behind, which is settled before the data state
+            line_block[0] <= view_block(replay_buffer, 1'b0, replay_line, 2'd0);
+            line_block[1] <= view_block(replay_buffer, 1'b1, replay_line, 2'd0);
         end
-    endfunction
 
     assign reads_idle = queue_count == 2'd0 && !request_on;
 
     // Choose the next read: a view whose half is free and has bursts left
     wire [1:0] wants_read;
     assign wants_read[0] = replay_state == R_DATA && !view_line_done[0] && !stage_full[0] && !stage_reading[0] &&
-                           burst_next[0] <= bursts_in_line;
+                           burst_left[0];
     assign wants_read[1] = replay_state == R_DATA && !view_line_done[1] && !stage_full[1] && !stage_reading[1] &&
-                           burst_next[1] <= bursts_in_line;
-    wire       pick_view = wants_read[0] ? (wants_read[1] ? burst_next[1] < burst_next[0] : 1'b0) : 1'b1;
-    wire [9:0] pick_pixels = burst_pixels(cfg_width, burst_next[pick_view]);
+                           burst_left[1];
+    wire       pick_view   = wants_read[0] ? (wants_read[1] ? burst_next[1] < burst_next[0] : 1'b0) : 1'b1;
+    wire [9:0] pick_pixels = burst_tail[pick_view] ? tail_pixels : 10'd512;
+    wire [2:0] burst_after [0:1];
+    assign burst_after[0] = burst_next[0] + 1'b1;
+    assign burst_after[1] = burst_next[1] + 1'b1;
 
     assign replay_req   = request_on;
     assign replay_block = read_block;
@@ -1081,6 +1258,8 @@ module speed_bridge #(
             fetch_more        <= 2'b00;
             for (v = 0; v < 2; v = v + 1) begin
                 burst_next[v]  <= 3'd0;
+                burst_left[v]  <= 1'b0;
+                burst_tail[v]  <= 1'b0;
                 queue_view[v]  <= 1'b0;
                 queue_last[v]  <= 9'd0;
                 push_total[v]  <= 10'd0;
@@ -1093,7 +1272,7 @@ module speed_bridge #(
             replay_left_push  <= 1'b0;
             replay_right_push <= 1'b0;
             line_ready_q      <= line_ready;
-            last_line_q       <= replay_line == cfg_height;
+            last_line_q       <= replay_line == replay_height;
             wait_settled      <= replay_state == R_WAIT;
 
             case (replay_state)
@@ -1126,6 +1305,9 @@ module speed_bridge #(
                         view_line_done    <= 2'b00;
                         burst_next[0]     <= 3'd0;
                         burst_next[1]     <= 3'd0;
+                        burst_left        <= 2'b11;
+                        burst_tail[0]     <= tail_burst == 2'd0;
+                        burst_tail[1]     <= tail_burst == 2'd0;
                         replay_state      <= R_DATA;
                     end
 
@@ -1149,12 +1331,13 @@ module speed_bridge #(
             if (!request_on && wants_read != 2'b00 && queue_count != 2'd2) begin
                 request_on   <= 1'b1;
                 request_view <= pick_view;
-                read_block   <= view_block(replay_buffer, pick_view, replay_line, burst_next[pick_view][1:0]);
-                read_len     <= pick_pixels == 10'd512 ? 5'd0 :
-                                pick_pixels[8:4] + (pick_pixels[3:0] != 4'd0 ? 5'd1 : 5'd0);
+                read_block   <= line_block[pick_view] | {14'd0, burst_next[pick_view][1:0]};
+                read_len     <= burst_tail[pick_view] ? tail_len : 5'd0;
                 stage_reading[pick_view] <= 1'b1;
                 push_total[pick_view]    <= pick_pixels;
-                burst_next[pick_view]    <= burst_next[pick_view] + 1'b1;
+                burst_next[pick_view]    <= burst_after[pick_view];
+                burst_left[pick_view]    <= burst_after[pick_view] <= bursts_in_line;
+                burst_tail[pick_view]    <= burst_after[pick_view] == {1'b0, tail_burst};
             end
             if (replay_ack) begin
                 request_on <= 1'b0;
@@ -1237,7 +1420,7 @@ module speed_bridge #(
                         stage_full[v] <= 1'b0;
                         have_word[v]  <= 1'b0;
                         next_valid[v] <= 1'b0;
-                        if (burst_next[v] > bursts_in_line)
+                        if (!burst_left[v])
                             view_line_done[v] <= 1'b1;
                     end
                 end

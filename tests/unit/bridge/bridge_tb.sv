@@ -260,6 +260,17 @@ module bridge_tb;
         if (dut.bridge.present_writing && dut.bridge.pending != 2'd0)
             fail("pair being written presented before the waiting pair");
 
+    // The flags of the buffers being written and replayed must agree with the table
+    always @(posedge clk_sdram) begin
+        if (dut.bridge.write_fill != (dut.bridge.buffer_state[dut.bridge.write_buffer] == 3'd1))
+            fail("write_fill differs from the state of the buffer being written");
+        if (dut.bridge.write_fill_read != (dut.bridge.buffer_state[dut.bridge.write_buffer] == 3'd2))
+            fail("write_fill_read differs from the state of the buffer being written");
+        if (dut.bridge.replay_fill_read != (dut.bridge.replay_slot == 2'd1 &&
+                                            dut.bridge.buffer_state[dut.bridge.replay_buffer] == 3'd2))
+            fail("replay_fill_read differs from the state of the presented buffer");
+    end
+
     // Buffer states must come back to free
     function automatic integer buffers_in_use();
         integer count = 0;

@@ -20,7 +20,8 @@ yosys -q -l synth.log -p "read_verilog $LIBRARY $UNITS $WRAPPER" \
     -p "synth_ecp5 -nowidelut -top sdram_ooc_top -json sdram_raw.json" -p "tee -q -o stat.txt stat" \
     > /dev/null 2>&1 || { echo "FAIL synthesis, see $OUT/synth.log"; exit 1; }
 python3 "$ROOT/flow/ram_init.py" sdram_raw.json sdram.json --root "$ROOT"
-grep -E '^ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C) ' stat.txt | tr -s ' ' | tr '\n' ',' | sed 's/,$/\n/'
+awk '$2 ~ /^(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$/ { printf "%s%s %s", separator, $2, $1; separator = ", " }
+    END { if (separator == "") exit 1; print "" }' stat.txt || { echo "FAIL no cell counts in $OUT/stat.txt"; exit 1; }
 
 # Every clock a third above its rate on the device
 cat > clocks.sdc <<'SDC'
@@ -45,7 +46,7 @@ for seed in $SEEDS; do
     tail -n 1 timing_$seed.txt
 done
 for seed in $SEEDS; do
-    python3 "$ROOT/tests/unit/bridge/ooc_path.py" report_$seed.json clk_sdram > path_$seed.txt
+    python3 "$ROOT/tests/unit/bridge/ooc_path.py" report_$seed.json clk_sdram --netlist sdram.json > path_$seed.txt || status=1
 done
 echo "== critical path of clk_sdram, seed $(echo $SEEDS | cut -d' ' -f1)"
 cat path_$(echo $SEEDS | cut -d' ' -f1).txt

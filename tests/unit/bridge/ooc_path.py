@@ -16,7 +16,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("clock")
+    parser.add_argument("--netlist", help="packed netlist, to name the source lines of the end flops")
     arguments = parser.parse_args()
+
+    # Flattened registers of arrays lose their names, so give their source lines instead
+    sources = {}
+    if arguments.netlist:
+        with open(arguments.netlist) as handle:
+            netlist = json.load(handle)
+        for module in netlist["modules"].values():
+            for name, cell in module.get("cells", {}).items():
+                text = cell.get("attributes", {}).get("src", "")
+                sources[name] = ",".join(part for part in text.split("|") if "share/yosys" not in part)
 
     with open(arguments.report) as handle:
         report = json.load(handle)
@@ -45,6 +56,13 @@ def main():
         print("  %6.2f %6.2f  %-9s %s.%s" % (total, step["delay"], step["type"],
                                             short(step["to"]["cell"]), step["to"]["port"]))
     print("  %.2f ns, %.2f ns logic, %d logic levels" % (total, logic, levels))
+    if arguments.netlist:
+        steps = paths[0]["path"]
+        for label, cell in (("from", steps[0]["from"]["cell"]), ("to", steps[-1]["to"]["cell"])):
+            if cell not in sources:
+                print("ooc_path: cell %s not in %s" % (cell, arguments.netlist), file=sys.stderr)
+                return 1
+            print("  %-4s %s" % (label, re.sub(r"^.*?/rtl/", "rtl/", sources[cell]) or "no source line"))
     return 0
 
 

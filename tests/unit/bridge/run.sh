@@ -77,15 +77,22 @@ PY
     failures=$((failures + 1))
 }
 
-mutate failed_pair_keeps_buffer speed_bridge.v "                if (buffer_state[write_buffer] == B_FILL) begin
-                    buffer_state[write_buffer] <= B_FREE;" "                if (buffer_state[write_buffer] == B_FILL) begin" "skew"
+mutate failed_pair_keeps_buffer speed_bridge.v "                if (write_role[b] && in_fill[b])
+                    buffer_next[b] = B_FREE;" "                if (write_role[b] && in_fill[b])
+                    buffer_next[b] = buffer_state[b];" "skew"
 mutate replay_one_view speed_bridge.v "(lines_written[0] > replay_line && lines_written[1] > replay_line &&" "(lines_written[0] > replay_line &&" "skew normal"
 mutate no_reclaim speed_bridge.v "    wire core_lost     = !core_up &&" "    wire core_lost     = 1'b0 && !core_up &&" "core_reset"
 mutate entry_before_pulse speed_bridge.v "                if (sof_delayed[v])" "                if ((v == 0 ? sof_left : sof_right))" "normal"
-mutate writing_pair_first speed_bridge.v "    wire present_pending = can_present && pending != SLOT_NONE;
-    wire present_writing = can_present && pending == SLOT_NONE && pair_phase == P_PAIRED &&" "    wire present_pending = can_present && pending != SLOT_NONE &&
-                           !(pair_phase == P_PAIRED && buffer_state[write_buffer] == B_FILL);
-    wire present_writing = can_present && pair_phase == P_PAIRED &&" "slow_core"
+mutate writing_pair_first speed_bridge.v "    wire present_pending = present_ready && core_up && pending != SLOT_NONE;
+    wire present_writing = present_ready && core_up && pending == SLOT_NONE && pair_phase == P_PAIRED &&" "    wire present_pending = present_ready && core_up && pending != SLOT_NONE &&
+                           !(pair_phase == P_PAIRED && write_fill);
+    wire present_writing = present_ready && core_up && pair_phase == P_PAIRED &&" "slow_core"
+mutate fill_flag_kept speed_bridge.v "            if ((drop_pair && !pair_open) || pair_complete || present_writing)
+                write_fill <= 1'b0;" "            if ((drop_pair && !pair_open) || pair_complete)
+                write_fill <= 1'b0;" "slow_core normal"
+mutate replay_flag_missed speed_bridge.v "        else if (present_writing)
+            replay_fill_read <= 1'b1;" "        else if (1'b0)
+            replay_fill_read <= 1'b1;" "normal slow_core"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL bridge: $failures failures"
