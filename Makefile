@@ -16,12 +16,14 @@ include tools/figures.mk
 
 UNIT_JOBS ?= 4
 
-.PHONY: help test unit mutants full figures pack-check crossings tb-known fourstate netlist
+.PHONY: help test unit mutants full figures pack-check crossings tb-known fourstate netlist coverage
 
 help:
 	@echo "make test       CI: lint, unit tests, model tests, testbench on short frames, synthesis, packing, planted faults"
 	@echo "make full       release runs: full-size testbench, place and route on four seeds, agreement and detection figures"
 	@echo "make model      Murphi models of the bridge protocol and the open-window pipeline (outside CI)"
+	@echo "make coverage   line coverage of the RTL from the unit suites and the top-level cases (outside CI)"
+	@echo "make netlist    top-level cases on the synthesized netlist against the RTL (outside CI)"
 
 # Unit testbenches of every block
 unit:
@@ -36,9 +38,16 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 # Smoke test of the synthesized netlist against the RTL
-netlist:
+NETLIST_CASES ?= reset_access normal_stream reset_core clock_lost_right
+
+netlist: cmodel
+	python3 tests/netlist/dp16kd_check.py
 	bash tests/netlist/synth.sh
-	NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh reset_access
+	NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh $(NETLIST_CASES)
+
+# Line coverage of the RTL, outside CI
+coverage: cmodel
+	bash tests/coverage/run.sh
 
 # Everything that CI runs
 test: lint test-lib cmodel-test unit tb-known fourstate synth pack-check mutants

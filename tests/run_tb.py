@@ -31,6 +31,7 @@ WEIGHT_WORDS = os.path.join(ROOT, "data", "classifier", "weights_q12_words.hex")
 LIBRARIES = {"asic": "rtl/lib/asic.f", "ecp5": "rtl/lib/ecp5.f"}
 RTL_LIST = None
 EXTRA_PLUSARGS = []
+COVERAGE_DIR = None
 
 # Start every register without a reset from a random value (0 zeros, 1 ones)
 INITIAL_STATE = 2
@@ -580,7 +581,7 @@ def build_testbench(library, probes, jobs):
     sources = library_sources(library) + rtl_sources()
     if not any("module detector_top" in open(path, errors="replace").read() for path in sources):
         raise CaseError("no RTL source defines detector_top")
-    folder = os.path.join(BUILD, "bin", library + ("_probes" if probes else ""))
+    folder = os.path.join(BUILD, "bin", library + ("_probes" if probes else "") + ("_coverage" if COVERAGE_DIR else ""))
     binary = os.path.join(folder, "tb_top")
     models = sorted(glob.glob(os.path.join(TB, "models", "*.v"))) + [os.path.join(TB, "access_probe.v")]
     command = ["verilator", "--binary", "--timing", "-O3", "--top-module", "tb_top", "-Mdir", folder,
@@ -591,7 +592,7 @@ def build_testbench(library, probes, jobs):
                f"+define+LIB_PLL_LOCK_TIME_NS={PLL_LOCK_NS}",
                f'+define+TB_WEIGHT_FILE="{WEIGHT_WORDS}"',
                "-I" + TB] + (["+define+TB_PROBES"] if probes else []) + models + \
-              [os.path.join(TB, "tb_top.v")] + sources
+              [os.path.join(TB, "tb_top.v")] + sources + (["--coverage-line"] if COVERAGE_DIR else [])
     digest = hashlib.sha256(" ".join(command).encode())
     for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + sources:
         digest.update(open(path, "rb").read())
@@ -944,6 +945,12 @@ def simulate(case, prepared, library, binary):
     elapsed = time.time() - started
     text = open(os.path.join(folder, "sim.log"), errors="replace").read()
     failures = []
+    if COVERAGE_DIR:
+        # Keep the line coverage of every run, which the generated main writes on $finish
+        if os.path.exists(os.path.join(folder, "coverage.dat")):
+            shutil.copy(os.path.join(folder, "coverage.dat"), os.path.join(COVERAGE_DIR, f"{case.name}_{library}.dat"))
+        else:
+            failures.append("no coverage.dat was written")
     if result.returncode != 0:
         failures.append(f"simulation exited with status {result.returncode}")
     if f"PASS {case.name}" not in text:
@@ -1097,7 +1104,7 @@ def run_selftests():
 # Main
 
 def main():
-    global RTL_LIST, EXTRA_PLUSARGS, INITIAL_STATE
+    global RTL_LIST, EXTRA_PLUSARGS, INITIAL_STATE, COVERAGE_DIR
     parser = argparse.ArgumentParser(description="Run the top-level testbench cases")
     parser.add_argument("cases", nargs="*", help="case names or files (default: every case)")
     parser.add_argument("--ci", action="store_true", help="run only the cases marked ci")
@@ -1115,7 +1122,13 @@ def main():
                         help="initial value of registers without a reset (default random)")
     parser.add_argument("--library-list", action="append", default=[], metavar="LIB=PATH",
                         help="build with another file list for a library")
+    parser.add_argument("--coverage", metavar="DIR",
+                        help="build with line coverage and copy the data of every run into DIR")
     options = parser.parse_args()
+
+    if options.coverage:
+        COVERAGE_DIR = os.path.abspath(options.coverage)
+        os.makedirs(COVERAGE_DIR, exist_ok=True)
 
     if options.selftest:
         passed, failed = run_selftests()

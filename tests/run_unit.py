@@ -19,6 +19,8 @@ VERDICT = re.compile(r"^(ALL PASS|PASS: all cases|PASS \w+( unit( tests)?| cells
 # The library cells have their own target (make test-lib)
 SKIPPED = {"lib"}
 
+COVERAGE_BIN = os.path.join(ROOT, "tests", "coverage", "bin")
+
 
 def find_suites(names):
     suites = []
@@ -32,7 +34,7 @@ def find_suites(names):
     return suites
 
 
-def run_suite(name, script, timeout):
+def run_suite(name, script, timeout, environment=None):
     log_path = os.path.join(LOGS, name + ".log")
     if script is None:
         return name, 0, 1, "no run script", 0.0
@@ -40,7 +42,7 @@ def run_suite(name, script, timeout):
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(["bash", script], cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+                                    timeout=timeout, env=environment)
             code = result.returncode
         except subprocess.TimeoutExpired:
             return name, 0, 1, f"timed out after {timeout} s", time.time() - started
@@ -62,8 +64,17 @@ def main():
     parser.add_argument("suites", nargs="*")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--coverage", metavar="DIR",
+                        help="build the Verilator benches with line coverage and write the data into DIR")
     arguments = parser.parse_args()
     os.makedirs(LOGS, exist_ok=True)
+
+    # Put the coverage wrapper of verilator first on the search path
+    environment = None
+    if arguments.coverage:
+        os.makedirs(arguments.coverage, exist_ok=True)
+        environment = dict(os.environ, COVERAGE_DIR=os.path.abspath(arguments.coverage),
+                           PATH=COVERAGE_BIN + os.pathsep + os.environ.get("PATH", ""))
 
     suites = find_suites(set(arguments.suites))
     if not suites:
@@ -73,7 +84,7 @@ def main():
 
     total_passed = total_failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_suite, name, script, arguments.timeout) for name, script in suites]
+        futures = [pool.submit(run_suite, name, script, arguments.timeout, environment) for name, script in suites]
         for future in concurrent.futures.as_completed(futures):
             name, passed, failed, note, elapsed = future.result()
             total_passed += passed

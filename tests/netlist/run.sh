@@ -6,12 +6,14 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=${NETLIST_SOURCE:-$(cd "$HERE/../.." && pwd)}
 OUT=${NETLIST_BUILD:-$ROOT/build/netlist}
 JOBS=${NETLIST_JOBS:-4}
-CASE=${1:-reset_access}
+CASES=${*:-reset_access}
 REFERENCE=${NETLIST_REFERENCE:-}
+# The netlist simulates 7 to 61 us per second, so a case of 15 ms needs more than the RTL limit
+WALL_LIMIT=${NETLIST_WALL_LIMIT:-7200}
 PLL_LOCK_NS=500000
 
 fail() {
-    echo "FAIL $CASE [netlist]: $*"
+    echo "FAIL netlist: $*"
     exit 1
 }
 
@@ -23,9 +25,9 @@ done
 grep -q '^module detector_netlist(' "$OUT/detector_netlist.v" || fail "the netlist module is not named detector_netlist"
 cd "$ROOT"
 
-# Take the logic cells from yosys and the RAM, I/O, PLL and multiplier cells from the project
-# The yosys DP16KD is a black box, and the project's TRELLIS_DPR16X4 leaves its
-# contents for the RTL wrapper to load, so each is dropped from the other file.
+# Take the logic cells from yosys, the I/O and PLL cells from the project, and the RAM and multiplier here
+# The yosys DP16KD is a black box, and the project's DP16KD and TRELLIS_DPR16X4 leave
+# their contents for the RTL wrappers to load, so each is dropped.
 CELLS=$(yosys-config --datdir)/ecp5
 awk '/^\(\* blackbox \*\)/ { held = $0; next }
      /^module DP16KD/ { skip = 1; held = ""; next }
@@ -33,25 +35,19 @@ awk '/^\(\* blackbox \*\)/ { held = $0; next }
      skip { next }
      held != "" { print held; held = "" }
      { print }' "$CELLS/cells_sim.v" > "$OUT/cells_sim.v"
-awk '/^module TRELLIS_DPR16X4/ { skip = 1; next }
+awk '/^module (TRELLIS_DPR16X4|DP16KD)/ { skip = 1; next }
      skip && /^endmodule/ { skip = 0; next }
      !skip { print }' rtl/lib/ecp5/sim/ecp5_models.v > "$OUT/ecp5_models.v"
-
-# Give the project DP16KD the INITVAL parameters of the netlist
-# The model does not load them, so every RAM starts unknown. The case must not
-# read a RAM before writing it, which holds for the register and reset cases.
-awk '{ print }
-     /^module DP16KD/ { in_ram = 1 }
-     in_ram && /parameter GSR/ {
-         for (row = 0; row < 64; row++)
-             printf "    parameter [319:0] INITVAL_%02X = 320%sh0;\n", row, "\047"
-         in_ram = 0
-     }' "$OUT/ecp5_models.v" > "$OUT/ecp5_models_initval.v"
-grep -q 'INITVAL_3F' "$OUT/ecp5_models_initval.v" || fail "could not add INITVAL parameters to the DP16KD model"
 awk '/^module \\\$_TBUF_ /, /^endmodule/' "$(yosys-config --datdir)/simcells.v" > "$OUT/simcells_tbuf.v"
 grep -q '^module' "$OUT/simcells_tbuf.v" || fail "no \$_TBUF_ model in the yosys cell library"
 grep -q '^module DP16KD' "$OUT/cells_sim.v" && fail "the DP16KD black box is still in the cell library"
-grep -q '^module TRELLIS_DPR16X4' "$OUT/ecp5_models.v" && fail "TRELLIS_DPR16X4 is still in the project models"
+grep -q '^module \(TRELLIS_DPR16X4\|DP16KD\)' "$OUT/ecp5_models.v" && fail "a RAM cell is still in the project models"
+
+# Count the block RAMs whose contents the netlist carries
+rams=$(grep -c '^  DP16KD ' "$OUT/detector_netlist.v")
+loaded=$(grep -o "\.INITVAL_[0-9A-F]*(320'[bh]0*[1-9a-f]" "$OUT/detector_netlist.v" | wc -l)
+echo "netlist: $rams block RAMs, $loaded INITVAL words not zero"
+[ "$loaded" -gt 0 ] || fail "no block RAM of the netlist has contents, check flow/ram_init.py"
 
 # Find the data bus enable of the controller in the flat netlist
 dq_oe=$(grep -o '^  wire \(\\u_bridge\.\)\?sdram_dq_oe\b' "$OUT/detector_netlist.v" | head -n 1 | sed 's/^  wire //')
@@ -74,7 +70,7 @@ else
         "+define+LIB_PLL_LOCK_TIME_NS=$PLL_LOCK_NS" \
         -I"$ROOT/tb" -I"$CELLS" -I"$OUT" \
         tb/models/*.v tb/tb_top.v "$HERE/detector_top_netlist.v" "$OUT/detector_netlist.v" \
-        "$OUT/cells_sim.v" "$OUT/ecp5_models_initval.v" "$OUT/simcells_tbuf.v" "$HERE/mult18x18d.v" \
+        "$OUT/cells_sim.v" "$OUT/ecp5_models.v" "$OUT/simcells_tbuf.v" "$HERE/mult18x18d.v" "$HERE/dp16kd.v" \
         rtl/lib/sim/lib_pll_vco.v > "$OUT/build.log" 2>&1
     status=$?
     grep '%Error' "$OUT/build.log" | head -n 10
@@ -82,6 +78,11 @@ else
     echo "build took $(( $(date +%s) - started )) s"
 fi
 
-# Run the case with the runner's plusargs
-python3 "$HERE/run_case.py" "$CASE" --binary "$binary" --build "$OUT" --source "$ROOT" --jobs "$JOBS" \
-    ${REFERENCE:+--reference "$REFERENCE"}
+# Run each case with the runner's plusargs
+failures=0
+for CASE in $CASES; do
+    python3 "$HERE/run_case.py" "$CASE" --binary "$binary" --build "$OUT" --source "$ROOT" --jobs "$JOBS" \
+        --wall-limit "$WALL_LIMIT" ${REFERENCE:+--reference "$REFERENCE"} || failures=$((failures + 1))
+done
+[ $failures = 0 ] || { echo "FAIL netlist: $failures of $(echo $CASES | wc -w) cases"; exit 1; }
+echo "PASS netlist: $(echo $CASES | wc -w) cases"

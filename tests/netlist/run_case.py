@@ -20,8 +20,17 @@ def responses(folder):
         return [line.split()[1:] for line in handle if len(line.split()) == 5]
 
 
+def lines_of(folder, name):
+    """Lines of a host output file, without the time at which the host read them"""
+    path = os.path.join(folder, name)
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return [line.split()[-1] for line in handle if line.strip()]
+
+
 def compare_reference(case, prepared, folder, options):
-    """Run the case on the RTL and compare its host responses with the netlist's"""
+    """Run the case on the RTL and compare its host responses, records and trace with the netlist's"""
     try:
         binary = run_tb.build_testbench(options.reference, False, options.jobs)
         reference, elapsed, failures = run_tb.simulate(case, prepared, options.reference, binary)
@@ -33,13 +42,26 @@ def compare_reference(case, prepared, folder, options):
     differences = [(index, a, b) for index, (a, b) in enumerate(zip(wanted, got)) if a != b]
     run_tb.log(f"  RTL reference [{options.reference}] passed in {elapsed:.0f} s, {len(wanted)} responses, "
                f"{len(differences)} differ from the netlist")
+    failures = []
     if len(wanted) != len(got):
-        return [f"{len(got)} responses on the netlist, {len(wanted)} on the RTL"]
+        failures.append(f"{len(got)} responses on the netlist, {len(wanted)} on the RTL")
     if differences:
         index, a, b = differences[0]
-        return [f"{len(differences)} responses differ from the RTL, first at script line {a[0]}: "
-                f"RTL {' '.join(a[1:])}, netlist {' '.join(b[1:])}"]
-    return []
+        failures.append(f"{len(differences)} responses differ from the RTL, first at script line {a[0]}: "
+                        f"RTL {' '.join(a[1:])}, netlist {' '.join(b[1:])}")
+
+    # Compare the detection records and the trace entries read by the host
+    # The read times can differ by host clocks when earlier traffic differs, so only the entries count.
+    for name in ("records.hex", "trace.txt"):
+        rtl, netlist = lines_of(reference, name), lines_of(folder, name)
+        if rtl is None and netlist is None:
+            continue
+        if rtl != netlist:
+            failures.append(f"{name}: {len(netlist or [])} lines on the netlist, {len(rtl or [])} on the RTL, "
+                            "not equal")
+        else:
+            run_tb.log(f"  {name}: {len(rtl)} lines, equal on the netlist and the RTL")
+    return failures
 
 
 def main():
