@@ -322,6 +322,8 @@ module tb_top;
     initial $display("tb: probes off, intermediate streams are not compared");
 `endif
 
+    `include "sdram_reset_probe.vh"
+
     // Finish on completion or time-out
     initial begin : finish
         real    timeout_ns, settle_ns, run_ns, progress_ns, next_progress;
@@ -357,6 +359,7 @@ module tb_top;
 
         host.report();
         sdram.report();
+        sdram_reset_report();
         $display("tb: frames sent %0d left, %0d right, fsync pulses ignored %0d left, %0d right",
                  sen_l_frames, sen_r_frames, sen_l_ignored, sen_r_ignored);
         passed = 1;

@@ -593,7 +593,9 @@ def build_testbench(library, probes, jobs):
                "-I" + TB] + (["+define+TB_PROBES"] if probes else []) + models + \
               [os.path.join(TB, "tb_top.v")] + sources
     digest = hashlib.sha256(" ".join(command).encode())
-    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + sources:
+    includes = sorted(glob.glob(os.path.join(TB, "*.vh")))
+    for path in models + [os.path.join(TB, name) for name in ("tb_top.v", "probes.vh", "dut_params.vh")] + \
+            includes + sources:
         digest.update(open(path, "rb").read())
     stamp = os.path.join(folder, "stamp")
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
@@ -746,9 +748,47 @@ def run_checks(case, run_folder, line_map, settings, design):
                 else:
                     log(f"  check first pair reached the core {reached / 1e6:.3f} ms after the clock returned "
                         f"(limit {limit / 1e6:.3f} ms)")
+        elif kind in ("sdram_reset", "model_pairs"):
+            problem = check_sdram_reset(run_folder) if kind == "sdram_reset" else \
+                check_model_pairs(records, run_folder, int(args[1]))
+            if problem:
+                failures.append(f"{where}: {problem}")
         else:
             failures.append(f"{where}: unknown check '{kind}'")
     return failures
+
+
+def check_sdram_reset(run_folder):
+    """Return a problem unless the SDRAM reset probe fired and passed"""
+    text = open(os.path.join(run_folder, "sim.log"), errors="replace").read()
+    hit = re.search(r"tb: sdram reset hits (.*)", text)
+    result = re.search(r"tb: sdram reset (passed|failed): (.*)", text)
+    if not hit or not result:
+        return "the SDRAM reset probe did not report a reset inside the chosen burst"
+    if result.group(1) != "passed":
+        return f"SDRAM reset probe: {result.group(2)}"
+    log(f"  check SDRAM reset hits {hit.group(1)}, {result.group(2)}")
+    return None
+
+
+def check_model_pairs(records, run_folder, count):
+    """Return a problem unless the first pairs received equal the model's first pairs"""
+    model_path = os.path.join(os.path.dirname(run_folder), "expected.hex")
+    model_pairs, _ = group_pairs(read_records(model_path))
+    got_pairs, _ = group_pairs([record for _, record in records])
+    if len(model_pairs) < count or len(got_pairs) < count:
+        return f"{len(got_pairs)} pairs received and {len(model_pairs)} in the model, {count} needed"
+    for index in range(count):
+        if got_pairs[index] != model_pairs[index]:
+            position = next((k for k, (a, b) in enumerate(zip(got_pairs[index], model_pairs[index])) if a != b),
+                            min(len(got_pairs[index]), len(model_pairs[index])))
+            got = got_pairs[index][position] if position < len(got_pairs[index]) else None
+            wanted = model_pairs[index][position] if position < len(model_pairs[index]) else None
+            return (f"pair {index} record {position} differs from the model: received "
+                    f"{describe(got) if got is not None else 'none'}, expected "
+                    f"{describe(wanted) if wanted is not None else 'none'}")
+    log(f"  check the first {count} pairs equal the model")
+    return None
 
 
 EOF_FIELDS = {"lost": (61, 1), "empty": (60, 1), "aborted": (59, 1), "overflow": (58, 1), "sequence": (46, 0xFFF),

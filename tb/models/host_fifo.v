@@ -188,8 +188,10 @@ module host_fifo #(
         void'(expect_end.pop_front());
         if (wanted_status >= 0 && status != wanted_status)
             error($sformatf("script line %0d: status %0d, expected %0d", line, status, wanted_status));
-        else if (status > 2)
+        else if (status > 3)
             error($sformatf("script line %0d: undefined status %0d", line, status));
+        else if (status == 3 && kind == KIND_READ)
+            error($sformatf("script line %0d: read refused with status 3", line));
         else if (kind == KIND_WRITE && data != 32'h0)
             error($sformatf("script line %0d: write response carries data %08h", line, data));
         else if (kind == KIND_READ && status == 0 && (data & mask) != (wanted & mask))
@@ -384,6 +386,10 @@ module host_fifo #(
 
                     if (word == "w" && count == 3) begin
                         queue_access(KIND_WRITE, number(arg1), number(arg2), 32'h0, 0);
+                    end else if (word == "w" && count == 4) begin
+                        // Take an expected status, 3 for a write to a locked setting
+                        status = (arg3 == "*") ? -1 : number(arg3);
+                        queue_access(KIND_WRITE, number(arg1), number(arg2), 32'h0, status);
                     end else if (word == "r" && (count == 4 || count == 5)) begin
                         status = 0;
                         if (count == 5)
