@@ -334,6 +334,7 @@ module tb_top;
 
     `include "pin_watch.vh"
     `include "loss_tally.vh"
+    `include "sdram_reset_probe.vh"
 
     // Finish on completion or time-out
     initial begin : finish
@@ -370,6 +371,7 @@ module tb_top;
 
         host.report();
         sdram.report();
+        sdram_reset_report();
         $display("tb: frames sent %0d left, %0d right, fsync pulses ignored %0d left, %0d right",
                  sen_l_frames, sen_r_frames, sen_l_ignored, sen_r_ignored);
         passed = 1;
