@@ -293,7 +293,9 @@ def render_scene(case):
         return folder
     log(f"  render {case.scene}")
     shutil.rmtree(folder, ignore_errors=True)
-    result = subprocess.run([sys.executable, SCENEGEN, source, folder], capture_output=True, text=True)
+    # The sensor model repeats one still, so a walking scene plays its first frame
+    result = subprocess.run([sys.executable, SCENEGEN, source, folder, "--frames", "1"],
+                            capture_output=True, text=True)
     if result.returncode != 0:
         raise CaseError(f"scenegen failed on {case.scene}: {result.stderr.strip()[-400:]}")
     for name in ("left.pgm", "right.pgm", "remap_left.hex", "remap_right.hex"):
