@@ -558,19 +558,21 @@ or not at all. The two domains lock under these conditions.
        domain, or a pair is in flight in the core
    * - SDRAM (``FSYNC_PERIOD``, ``SKEW_LIMIT``, ``FRAME_WIDTH``,
        ``FRAME_HEIGHT``)
-     - ``CAPTURE_ENABLE`` is set, a frame is open or pending, a pair is in
-       flight in the core or was in the last 256 SDRAM clocks (2.05 us), or
-       the core is in reset
+     - ``CAPTURE_ENABLE`` is set, a frame is open or pending, the bridge
+       holds a pair, a pair is in flight in the core or was in the last 256
+       SDRAM clocks (2.05 us), or the core is in reset
 
 A frame sync leaves a frame pending on each sensor that is up, until its
 first line reaches the bridge or one ``FSYNC_PERIOD`` has passed. The frame
 is then open until its end or error entry has reached the bridge. A pair is
 in flight in the core from its start-of-pair entry until its buffer is
 released and, unless the pair was aborted, the ground-plane unit has
-finished its fit and placement. The SDRAM settings also stay locked while
-the core is in reset, because the bridge keeps a waiting pair for the core
-and replays it with ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` once the core is
-back.
+finished its fit and placement. The bridge holds a pair from the start of
+frame that opens it until its buffer is released, so a waiting pair keeps
+the lock however long the core takes to ask for it. The SDRAM settings also
+stay locked while the core is in reset, because the bridge keeps a waiting
+pair for the core and replays it with ``FRAME_WIDTH`` and ``FRAME_HEIGHT``
+once the core is back.
 
 After you clear ``CAPTURE_ENABLE``, the lock therefore holds until the pair
 that the last frame sync started has been written, replayed and processed,
@@ -993,15 +995,18 @@ other.
      - 6
      - none
      - SDRAM-domain lock held by [0] ``CAPTURE_ENABLE``, [1] left frame
-       open, [2] right frame open, [3] frame pending, [4] pair in flight in
-       the core or within the last 256 clocks, [5] core in reset
+       open, [2] right frame open, [3] frame pending, [4] pair held in the
+       bridge or in flight in the core, or in flight within the last 256
+       clocks, [5] core in reset
 
 The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
 from block 30,720 to block 65,535.
 
 While ``CAPTURE_ENABLE`` is 0 both frame sync pins stay low and no pair is
-formed. A pair that is already being written or replayed is finished. The
+opened, even by a start of frame that a sensor sends without a frame sync.
+Clearing the register closes a pairing window that the last frame sync
+armed. A pair that has already opened in a buffer is written and replayed. The
 first frame sync pulse starts in the clock after the register is set, so both
 sensors start their frames together. Because the register is cleared by an
 SDRAM-domain reset, you must set it again after that reset. A write of
@@ -1411,9 +1416,9 @@ Setting written right after ``CAPTURE_ENABLE`` is cleared
 Setting written between two pairs while capture is stopped
    When the core is idle but the bridge still writes or keeps a pair, the
    core settings stay locked through the SDRAM domain's frame state, and
-   the SDRAM settings through the hold after the core's last pair. A core
-   setting written once both are clear is in force for the whole of any
-   later pair.
+   the SDRAM settings while the bridge holds a pair and for 256 clocks after
+   the core's last pair. A core setting written once both are clear is in
+   force for the whole of any later pair.
 
 Weight write while the settings are unlocked
    A weight write is a read-modify-write of one 32-weight word that is

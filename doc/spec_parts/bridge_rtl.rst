@@ -194,7 +194,9 @@ Views come first, taken in turn, then replay, trace writes and trace reads.
 A request whose bank differs from the running burst is preferred, so that
 its activate is issued between the running burst's column commands. The
 choice is registered and acknowledged a clock later, so a request is
-acknowledged at the earliest in the clock after it is raised. The bank
+acknowledged at the earliest in the clock after it is raised. The choice
+is also kept one-hot, and whether the refresh debt is zero is kept in a flop
+of its own, so each acknowledge is a single LUT from flops. The bank
 preference is formed against the waiting burst when there is one, because
 that burst runs by the time the choice is taken. A port can drop its
 request before the acknowledge, and the controller checks the request again
@@ -400,7 +402,12 @@ clocks for the synchronizers and the clock offsets.
 A pairing window is armed at the frame sync of a take period. A pulse of the
 other view that comes after the limit but in the same frame period drops the
 pair as ``DROP_SKEW``, and no pulse at all as ``DROP_MISSING`` at the next
-frame sync. Each view pops its sensor FIFO into a queue of two registers
+frame sync. An armed window is closed in the clock after the registered
+``CAPTURE_ENABLE`` reads 0, so no pair opens while capture is stopped, even on
+a start of frame that a sensor sends without a frame sync. A pair that has
+already opened in a buffer is written and replayed as usual.
+The ``frame_pair`` testbench stops capture with a window armed and checks
+that neither that start of frame nor the next one opens a pair. Each view pops its sensor FIFO into a queue of two registers
 whenever the second one is free and decides on the head of the queue, so
 the pop never waits for the decision and up to two entries have left the
 FIFO ahead of their use. A start-of-frame entry is taken from the head three
@@ -425,6 +432,16 @@ again once its lock is high and its link is open. The frame sync is a pulse
 of 64 clocks every ``FSYNC_PERIOD`` clocks. The pair sequence is given when a
 pair is presented.
 
+The bridge asserts ``bridge_idle`` while it holds no pair, that is no pair
+being written, no waiting pair (an empty one included), no presented pair
+and no buffer held for the core's release. The flag is registered. Every
+hand-over between these four roles happens in a single clock, so the flag
+never shows idle between two of them. ``regs_sdram`` keeps the SDRAM
+settings locked while the flag is low, as described in the interface
+guide, section Settings lock. The unit testbench checks in every clock that
+the flag is never set while a buffer is in use. ``pairs_taken`` counts a
+pair a clock after it is formed, from a registered copy of the event.
+
 Each view stages one burst (512 pixels) in its half of one RAM, two pixels
 per word with the even pixel in bits [11:0] and the odd one in bits [27:16].
 A line of ``W`` pixels is written as bursts at ``+y * 4096 + b * 1024``, the
@@ -439,8 +456,10 @@ registers of the buffer when a pair opens in it, and the write and the
 replay of that pair both use the copy. A write of either setting therefore
 takes effect with the next pair that opens, and a pair is never written with
 one size and replayed with another. When the pair is presented, the replay
-reader derives the bursts per line and the pixel count of the last burst
-from the copy into registers. Every burst has 512 pixels except burst
+reader copies the width of the presented buffer into a register and derives
+the bursts per line and the pixel count of the last burst from it a clock
+later. The figures are first used in the marker state of line 0, at least
+three clocks after the start-of-pair entry. Every burst has 512 pixels except burst
 ``W / 512``, which has ``W mod 512`` pixels and is not read when ``W`` is a
 multiple of 512. Each view keeps flags for its next burst (another burst in
 the line, last burst), which are set when the burst number changes, and the
@@ -456,6 +475,13 @@ registered first:
   tick itself is a register, set a clock ahead.
 * The open state of the two core toggle links passes through one register
   more than the synchronizers give.
+* The up state of each sensor is kept in a flag of its own, set and cleared
+  together with the supervision state, so the take and empty-pair ticks read
+  it from a flop. This changes no timing.
+* The replay reader's line check is registered in three parts (the pair is
+  written, both views have written past the line, the buffer being written
+  is the one replayed) and combined where it is used. The check was already
+  registered as a whole, so this changes no timing either.
 * ``frame_pair`` registers both start-of-frame pulses before the pairing
   acts on them. The three clocks from a pulse to the earliest start-of-frame
   entry count from the registered pulse, so the entry still follows the
@@ -530,8 +556,12 @@ clocks (1 ms) is padded with entries of type 0 and written, and padding is
 never sent to the host. Writes stop while the ring is full, so no entry is
 overwritten unread, and events that cannot be staged are counted and
 reported in-band as type 9. Complete blocks are read back into the USB FIFO
-whenever it has room for a block. The staging RAM is written a clock after an
+whenever it has room for a block. The room check is registered and asks for
+129 free entries instead of 128, because the level can rise by one entry in
+the clock before the request. The staging RAM is written a clock after an
 entry is chosen, and a half is marked full a clock after its last write.
+The loss accounts count their events a clock after the events, from
+registered copies, so a read of an account can lag the store by a clock.
 
 Registers
 ~~~~~~~~~
@@ -688,6 +718,31 @@ controller's word registers with no LUT at all.
      - 148.3
      - 144.8
      - 146.9
+   * - the same with the loss accounts of the trace store
+     - 146.4
+     - 160.3
+     - 148.5
+   * - sensor-up flags, trace room check and loss accounts registered,
+       ``bridge_idle``
+     - 147.6
+     - 140.5
+     - 151.2
+   * - one-hot acknowledge, line check of the replay reader in three parts
+     - 142.9
+     - 147.9
+     - 146.3
+   * - staged trace entry selected without the room test
+     - 139.9
+     - 142.2
+     - 151.4
+   * - replay line figures a clock after the start of the pair
+     - 149.4
+     - 150.5
+     - 147.8
+   * - pair count a clock after the pair is formed
+     - 148.0
+     - 158.4
+     - 141.4
 
 With the settings driven from ports, the path from the ``FRAME_WIDTH``
 register through the replay reader's view choice did not show out of
@@ -697,28 +752,39 @@ and the trace pointers of ``bridge_top`` open, so synthesis removed the
 logic behind them. The figures of one RTL vary by up to 16 MHz between
 seeds from the placement alone.
 
-The domain does not reach the target. In the last row seeds 1 and 2 are
-limited by a path from the sensor supervision through the empty-pair tick
-into the buffer table, and seed 3 by a path inside the write side of the
-bridge, each seven LUT levels long:
+The domain does not reach the target. Each of the last five rows removes
+a path that limited the row before it. The pair count, the trace loss
+accounts and the trace read-back request act a clock later than before, and
+every other change keeps the timing at the ports. The figures of one RTL
+still vary by up to 17 MHz between seeds, so a single row says little about
+one change. In the last row seeds 1 and 3 are limited by the
+write side of the bridge, from the take decision of one view through its
+queue into the head register and the staging RAM address, and seed 2 by a
+path from the presented buffer into the buffer table, each eight LUT
+levels long:
 
 .. code-block:: text
 
-   seed 2: clk_sdram: 144.76 MHz
-     6.91 ns, 1.66 ns logic, 7 logic levels
-     from rtl/bridge/speed_bridge.v:140.5-200.12
-     to   rtl/bridge/speed_bridge.v:521.5-527.51
-   seed 3: clk_sdram: 146.91 MHz
-     6.81 ns, 1.66 ns logic, 7 logic levels
-     from rtl/bridge/speed_bridge.v:951.5-1098.12
-     to   rtl/bridge/speed_bridge.v:951.5-1098.12
+   seed 1: clk_sdram: 147.99 MHz
+     6.76 ns, 1.84 ns logic, 8 logic levels
+     from rtl/bridge/speed_bridge.v:977.5-1124.12
+     to   rtl/bridge/speed_bridge.v:977.5-1124.12
+   seed 2: clk_sdram: 158.35 MHz
+     6.32 ns, 1.84 ns logic, 8 logic levels
+     from rtl/bridge/speed_bridge.v:577.5-707.12
+     to   buffer_next[2], a flop that yosys merged out of the table
+   seed 3: clk_sdram: 141.38 MHz
+     7.07 ns, 1.84 ns logic, 8 logic levels
+     from rtl/bridge/speed_bridge.v:977.5-1124.12
+     to   ram_write_addr, the staging RAM address
 
-Other rows were limited by ``trace_store``, in the choice of the next
-staged entry (6.72 to 7.21 ns) and in the read-back room check (7.37 ns),
-and by the controller's acknowledge into the replay reader (6.92 ns).
-nextpnr reports one path per clock, so the margin of the paths behind the
-worst one is not known, and these units need register stages of their own
-for the target.
+Other rows were limited by the controller's command decision into the first
+command register (6.64 and 6.76 ns), the staged-entry choice of the trace
+store and the write-side flags of the buffer table. The write side needs a
+register stage in its take decision, which moves the leave and drop timing
+of a view by a clock and must then be checked against the Murphi model. No
+such change has been made. nextpnr reports one path per clock, so the
+margin of the paths behind the worst one is not known.
 
 Tests
 ~~~~~
@@ -748,14 +814,15 @@ Tests
        every write word at the pins against its burst, the SDRAM contents
        against the words launched unmasked, and every read after recovery
    * - ``tests/unit/bridge/run.sh``
-     - ``frame_pair`` and ``core_input`` alone, then ``bridge_top`` with two
+     - ``frame_pair`` (capture stopped with a window armed included) and
+       ``core_input`` alone, then ``bridge_top`` with two
        sensor stand-ins, the SDRAM model and ``core_input`` in the cases
        ``normal`` (one pulse trailing its entry), ``skew`` (1.9 and 2.3
        lines), ``loss`` (a clock stopped inside a frame for five periods),
        ``core_reset``, ``sdram_reset`` and ``slow_core`` (a pair lasting
        longer than two frame periods), checking every pixel of every pair,
-       the order and spacing of the frames, the return of every buffer and
-       the flags of the buffer table in every clock
+       the order and spacing of the frames, the return of every buffer, and
+       the flags of the buffer table and ``bridge_idle`` in every clock
    * - ``tests/unit/bridge/ooc.sh``
      - out-of-context place and route of the SDRAM domain on three seeds, as
        described in section `Timing out of context`_

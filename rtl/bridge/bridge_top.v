@@ -78,6 +78,7 @@ module bridge_top #(
     output wire [15:0] drop_abort_count,
     output wire [15:0] protocol_errors,
     output wire [31:0] pairs_taken,
+    output wire        bridge_idle,
     output wire [15:0] trace_ring_blocks,
     output wire [15:0] trace_write_block,
     output wire [15:0] trace_read_block,
@@ -188,6 +189,7 @@ module bridge_top #(
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
         .drop_abort_count(drop_abort_count), .protocol_errors(protocol_errors), .pairs_taken(pairs_taken),
+        .bridge_idle(bridge_idle),
         .trace_valid(bridge_trace_valid), .trace_type(bridge_trace_type),
         .trace_payload(bridge_trace_payload), .trace_ready(bridge_trace_ready),
         .trace_lost(bridge_trace_lost));

@@ -15,6 +15,7 @@ module frame_pair (
     input  wire [15:0] cfg_skew_limit,
     input  wire        frame_tick,
     input  wire        arm,
+    input  wire        enable,
     input  wire        cancel,
 
     output reg         sof_left,
@@ -131,7 +132,9 @@ module frame_pair (
             end else
                 case (state)
                     ARMED:
-                        if (sof_left && sof_right) begin
+                        if (!enable) begin
+                            state <= IDLE;
+                        end else if (sof_left && sof_right) begin
                             state          <= IDLE;
                             pair_open      <= 1'b1;
                             pair_open_view <= 1'b0;

@@ -84,6 +84,7 @@ module speed_bridge #(
     output wire [15:0] drop_abort_count,
     output reg  [15:0] protocol_errors,
     output reg  [31:0] pairs_taken,
+    output reg         bridge_idle,
 
     // trace events
     output wire        trace_valid,
@@ -130,6 +131,7 @@ module speed_bridge #(
     reg  [1:0] return_edges [0:1];
     reg  [1:0] came_up;
     reg  [1:0] went_down;
+    reg  [1:0] up_flag;
     integer    v;
 
     lib_sync #(.WIDTH(2), .RESET_VALUE(0)) activity_sync (
@@ -142,6 +144,7 @@ module speed_bridge #(
             activity_q <= 2'b00;
             came_up    <= 2'b00;
             went_down  <= 2'b00;
+            up_flag    <= 2'b00;
             for (v = 0; v < 2; v = v + 1) begin
                 sensor_state[v]  <= S_WAIT;
                 quiet_clocks[v]  <= 10'd0;
@@ -167,6 +170,7 @@ module speed_bridge #(
                             return_edges[v]  <= 2'd0;
                         end else if (locked_s[v] && link_up[v]) begin
                             sensor_state[v] <= S_UP;
+                            up_flag[v]      <= 1'b1;
                             came_up[v]      <= 1'b1;
                         end
 
@@ -175,9 +179,11 @@ module speed_bridge #(
                             sensor_state[v]  <= S_LOST;
                             return_clocks[v] <= 10'd0;
                             return_edges[v]  <= 2'd0;
+                            up_flag[v]       <= 1'b0;
                             went_down[v]     <= 1'b1;
                         end else if (!link_up[v]) begin
                             sensor_state[v] <= S_WAIT;
+                            up_flag[v]      <= 1'b0;
                             went_down[v]    <= 1'b1;
                         end
 
@@ -199,7 +205,9 @@ module speed_bridge #(
             end
         end
 
-    assign sensor_up  = {sensor_state[1] == S_UP, sensor_state[0] == S_UP};
+    // Keep the up state in flags set and cleared with the state, because
+    // the frame ticks that feed the buffer table need it straight from a flop
+    assign sensor_up  = up_flag;
     assign sen_l_hold = sensor_state[0] == S_LOST;
     assign sen_r_hold = sensor_state[1] == S_LOST;
 
@@ -277,7 +285,7 @@ module speed_bridge #(
         .clk_sen_l(clk_sen_l), .rst_sen_l_n(rst_sen_l_n), .sen_l_sof(sen_l_sof),
         .clk_sen_r(clk_sen_r), .rst_sen_r_n(rst_sen_r_n), .sen_r_sof(sen_r_sof),
         .clk(clk), .rst_n(rst_n), .cfg_skew_limit(cfg_skew_limit),
-        .frame_tick(frame_tick), .arm(take_tick), .cancel(pair_cancel),
+        .frame_tick(frame_tick), .arm(take_tick), .enable(capture_enable), .cancel(pair_cancel),
         .sof_left(sof_left), .sof_right(sof_right),
         .left_link_up(link_up[0]), .right_link_up(link_up[1]),
         .pair_open(pair_open), .pair_open_view(pair_open_view), .pair_formed(pair_formed),
@@ -379,13 +387,20 @@ module speed_bridge #(
     wire       free_exists = in_free != 3'b000;
 
     // Count pairs formed in a buffer
+    // The event is registered and counted a clock later, to keep the buffer
+    // table off the enable of the 32-bit count.
     wire pair_taken = pair_formed && ((pair_open && free_exists) || (!pair_open && pair_phase == P_OPEN));
+    reg  pair_taken_q;
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            pairs_taken <= 32'd0;
-        else if (pair_taken && pairs_taken != 32'hFFFFFFFF)
-            pairs_taken <= pairs_taken + 1'b1;
+        if (!rst_n) begin
+            pair_taken_q <= 1'b0;
+            pairs_taken  <= 32'd0;
+        end else begin
+            pair_taken_q <= pair_taken;
+            if (pair_taken_q && pairs_taken != 32'hFFFFFFFF)
+                pairs_taken <= pairs_taken + 1'b1;
+        end
 
     // Frame size per buffer
     // Copy the size when a pair opens in the buffer, so that a write of the
@@ -690,6 +705,17 @@ module speed_bridge #(
                 end
             end
         end
+
+    // Report no pair in the bridge
+    // Every hand-over between the pair being written, the waiting pair, the
+    // presented pair and the held buffer happens in one clock, so the flag
+    // never shows idle between two of them.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            bridge_idle <= 1'b1;
+        else
+            bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE &&
+                           !held_valid;
 
     // Hand drop reasons to frame_pair one at a time
     wire [7:2] drop_waiting = drop_flags | drop_set;
@@ -1134,10 +1160,17 @@ module speed_bridge #(
     reg  [15:0] line_block [0:1];
     reg  [1:0]  burst_left;
     reg  [1:0]  burst_tail;
-    wire [10:0] replay_width = buffer_width[replay_buffer];
+    reg  [10:0] replay_width;
+    reg         start_seen;
 
+    // Derive the figures a clock after the start, from a registered copy of
+    // the width, so the buffer lookup and the arithmetic take a clock each.
+    // They are first used in the marker state, at least three clocks after
+    // the start.
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            replay_width   <= 11'd0;
+            start_seen     <= 1'b0;
             replay_height  <= 11'd0;
             bursts_in_line <= 3'd0;
             tail_burst     <= 2'd0;
@@ -1146,8 +1179,12 @@ module speed_bridge #(
             line_block[0]  <= 16'd0;
             line_block[1]  <= 16'd0;
         end else begin
+            start_seen <= replay_state == R_START;
             if (replay_state == R_START) begin
-                replay_height  <= buffer_height[replay_buffer];
+                replay_width  <= buffer_width[replay_buffer];
+                replay_height <= buffer_height[replay_buffer];
+            end
+            if (start_seen) begin
                 bursts_in_line <= {1'b0, replay_width[10:9]} + (replay_width[8:0] != 9'd0 ? 3'd1 : 3'd0) - 1'b1;
                 tail_burst     <= replay_width[10:9];
                 tail_pixels    <= {1'b0, replay_width[8:0]};
@@ -1216,24 +1253,29 @@ module speed_bridge #(
         .rd_addr(slot ? {1'b1, fetch_index[1][7:0]} : {1'b0, fetch_index[0][7:0]}),
         .rd_data(replay_stage_word));
 
-    wire line_ready = replay_slot == SLOT_BUFFER &&
-                      (buffer_state[replay_buffer] == B_READ ||
-                       (lines_written[0] > replay_line && lines_written[1] > replay_line &&
-                        pair_phase == P_PAIRED && write_buffer == replay_buffer));
     wire write_finished = buffer_state[replay_buffer] == B_READ;
     assign line_pushed = view_line_done == 2'b11;
 
     // Register the line checks and act on them from the second clock of a
     // wait, when they already see the line number of that wait
-    reg line_ready_q;
-    reg last_line_q;
-    reg wait_settled;
+    // The line is ready when the pair is written, or when both views have
+    // written past it into the buffer being replayed. The three parts are
+    // registered apart, because the two line comparisons and the table
+    // lookup do not fit one clock together.
+    reg  read_done_q;
+    reg  lines_ahead_q;
+    reg  write_same_q;
+    reg  last_line_q;
+    reg  wait_settled;
+    wire line_ready_q = read_done_q || (lines_ahead_q && write_same_q);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             replay_state      <= R_IDLE;
             replay_line       <= 11'd0;
-            line_ready_q      <= 1'b0;
+            read_done_q       <= 1'b0;
+            lines_ahead_q     <= 1'b0;
+            write_same_q      <= 1'b0;
             last_line_q       <= 1'b0;
             wait_settled      <= 1'b0;
             replay_left_data  <= 16'd0;
@@ -1271,7 +1313,9 @@ module speed_bridge #(
         end else begin
             replay_left_push  <= 1'b0;
             replay_right_push <= 1'b0;
-            line_ready_q      <= line_ready;
+            read_done_q       <= replay_slot == SLOT_BUFFER && write_finished;
+            lines_ahead_q     <= lines_written[0] > replay_line && lines_written[1] > replay_line;
+            write_same_q      <= replay_slot == SLOT_BUFFER && pair_phase == P_PAIRED && write_buffer == replay_buffer;
             last_line_q       <= replay_line == replay_height;
             wait_settled      <= replay_state == R_WAIT;
 

@@ -117,16 +117,19 @@ module trace_store #(
     wire take_lost   = stage_room && !bridge_held && bridge_lost_any;
     wire take_core   = stage_room && !bridge_held && !bridge_lost_any && event_valid;
     wire stage_write = take_bridge || take_lost || take_core;
-    wire flush       = stage_room && fill_nonzero && idle_expired && !stage_write;
-    wire stage_pad   = flush;
 
     // The same as a write or a pad, written without the priority between them
     wire stage_advance = stage_room && (bridge_held || bridge_lost_any || event_valid ||
                                         (fill_nonzero && idle_expired));
 
-    wire [35:0] stage_event = take_bridge ? bridge_event :
-                              take_lost   ? {TYPE_LOST, 16'd0, bridge_lost} : event_data;
-    wire [63:0] stage_entry = stage_pad ? 64'd0 : {stage_event[35:32], clock_count[31:4], stage_event[31:0]};
+    // Select the entry without the room test
+    // The entry register is written only in a clock of stage_advance, when
+    // this selection equals the one of the take signals, so the room test
+    // is left out to keep the half flags off the entry multiplexer.
+    wire        stage_any   = bridge_held || bridge_lost_any || event_valid;
+    wire [35:0] stage_event = bridge_held     ? bridge_event :
+                              bridge_lost_any ? {TYPE_LOST, 16'd0, bridge_lost} : event_data;
+    wire [63:0] stage_entry = stage_any ? {stage_event[35:32], clock_count[31:4], stage_event[31:0]} : 64'd0;
 
     assign event_pop = take_core;
 
@@ -248,6 +251,16 @@ module trace_store #(
     wire [8:0]  usb_fifo_level;
     reg         read_busy;
     reg  [8:0]  words_read;
+    reg         read_room;
+
+    // Register the room check for a block of 128 entries
+    // It asks for one entry more than the block needs, because the level
+    // can rise by one entry in the clock before the request is made.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            read_room <= 1'b0;
+        else
+            read_room <= usb_fifo_level <= 9'd127 && usb_fifo_ready;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -290,8 +303,7 @@ module trace_store #(
             end
 
             // Read back complete blocks while the USB FIFO has room for one
-            if (!read_busy && !sdram_rd_req && ring_blocks != 16'd0 && usb_fifo_level <= 9'd128 &&
-                usb_fifo_ready)
+            if (!read_busy && !sdram_rd_req && ring_blocks != 16'd0 && read_room)
                 sdram_rd_req <= 1'b1;
             if (sdram_rd_ack) begin
                 sdram_rd_req <= 1'b0;
@@ -359,20 +371,34 @@ module trace_store #(
     // Count entries through the SDRAM side, kept through an SDRAM reset
     // An entry read from the ring while the USB side is closed is dropped by
     // the FIFO, so an entry leaves the store only when the FIFO takes it.
+    // The events are registered first and counted a clock later, to keep
+    // the FIFO level and the staging choice off the 32-bit carry chains.
     wire        bridge_accept = bridge_trace_valid && !bridge_held;
     wire        usb_written   = usb_push && usb_fifo_ready;
-    wire [1:0]  store_in      = {1'b0, bridge_accept} + {1'b0, take_core || take_lost};
-    wire [2:0]  store_change  = {1'b0, store_in} - {2'b00, usb_written};
+    reg         bridge_accept_q;
+    reg         stage_taken_q;
+    reg         core_taken_q;
+    reg         usb_written_q;
+    wire [1:0]  store_in      = {1'b0, bridge_accept_q} + {1'b0, stage_taken_q};
+    wire [2:0]  store_change  = {1'b0, store_in} - {2'b00, usb_written_q};
 
     always @(posedge clk or negedge board_rst_n)
         if (!board_rst_n) begin
-            core_taken   <= 32'd0;
-            store_unsent <= 32'd0;
-            read_back    <= 32'd0;
+            bridge_accept_q <= 1'b0;
+            stage_taken_q   <= 1'b0;
+            core_taken_q    <= 1'b0;
+            usb_written_q   <= 1'b0;
+            core_taken      <= 32'd0;
+            store_unsent    <= 32'd0;
+            read_back       <= 32'd0;
         end else begin
-            if (take_core)
+            bridge_accept_q <= bridge_accept;
+            stage_taken_q   <= take_core || take_lost;
+            core_taken_q    <= take_core;
+            usb_written_q   <= usb_written;
+            if (core_taken_q)
                 core_taken <= core_taken + 1'b1;
-            if (usb_written)
+            if (usb_written_q)
                 read_back <= read_back + 1'b1;
             store_unsent <= store_unsent + {{29{store_change[2]}}, store_change};
         end

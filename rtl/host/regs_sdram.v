@@ -27,6 +27,7 @@ module regs_sdram #(
     input  wire        core_rst_n,
     input  wire        core_run_seen,
     input  wire        core_pair_in_flight,
+    input  wire        bridge_busy,
     output reg         draining,
     output wire        settings_locked,
 
@@ -97,11 +98,12 @@ module regs_sdram #(
         .clk(clk), .rst_n(rst_n), .d(core_pair_in_flight), .q(core_flight_s));
 
     // Hold the lock after the core goes idle
-    // The bridge does not report a waiting pair. It presents one within
-    // about 20 clocks of the buffer release, and the pair shows in the core
-    // as replay data some clocks later, so the core's idle level is trusted
-    // only after it has lasted HOLD_CLOCKS. A reset of this domain frees
-    // every buffer, so no hold follows it.
+    // The bridge flag below covers a pair from its opening to its buffer
+    // release, and the core covers it from its first replay entry, so the
+    // two overlap. The hold of HOLD_CLOCKS is kept beside them for the
+    // settings testbench, whose bench model of the bridge drives no flag and
+    // presents a waiting pair up to 30 clocks after a release. A reset of
+    // this domain frees every buffer, so no hold follows it.
     reg [8:0] core_quiet;
     wire      core_hold = core_quiet != HOLD_CLOCKS[8:0];
 
@@ -156,7 +158,20 @@ module regs_sdram #(
         else
             draining <= cfg_capture_enable || view_busy != 2'b00;
 
-    assign settings_locked = cfg_capture_enable || view_busy != 2'b00 || core_hold || core_reset_s;
+    // Follow the bridge
+    // The flag is taken in an if statement so that a testbench that leaves
+    // the port open sees the bridge as empty under a four-state simulator.
+    reg bridge_hold;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            bridge_hold <= 1'b0;
+        else if (bridge_busy)
+            bridge_hold <= 1'b1;
+        else
+            bridge_hold <= 1'b0;
+
+    assign settings_locked = cfg_capture_enable || view_busy != 2'b00 || core_hold || bridge_hold || core_reset_s;
 
     wire lockable = in_setting && address[2:0] != 3'd0;
     wire refuse   = access && write && lockable && settings_locked;
@@ -207,7 +222,8 @@ module regs_sdram #(
                 default: read_value = trace_read_back;
             endcase
         else if (in_lock)
-            read_value = {26'd0, core_reset_s, core_hold, frame_pending != 2'b00, frame_open, cfg_capture_enable};
+            read_value = {26'd0, core_reset_s, core_hold || bridge_hold, frame_pending != 2'b00, frame_open,
+                          cfg_capture_enable};
     end
 
     // Settings

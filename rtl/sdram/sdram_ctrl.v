@@ -185,6 +185,7 @@ module sdram_ctrl #(
 
     reg [9:0] refresh_timer;
     reg [3:0] refresh_debt;
+    reg       debt_clear;
     reg [3:0] rfc_timer;
     wire      issue_refresh;
 
@@ -192,16 +193,21 @@ module sdram_ctrl #(
         if (!rst_n) begin
             refresh_timer <= 10'd0;
             refresh_debt  <= 4'd0;
+            debt_clear    <= 1'b1;
         end else begin
             if (!init_done || refresh_timer == REFRESH_INTERVAL - 1)
                 refresh_timer <= 10'd0;
             else
                 refresh_timer <= refresh_timer + 1'b1;
 
-            if (init_done && refresh_timer == REFRESH_INTERVAL - 1 && !issue_refresh)
+            // Keep the zero test of the debt in its own flop for the acknowledge
+            if (init_done && refresh_timer == REFRESH_INTERVAL - 1 && !issue_refresh) begin
                 refresh_debt <= refresh_debt + 1'b1;
-            else if (issue_refresh && !(refresh_timer == REFRESH_INTERVAL - 1))
+                debt_clear   <= refresh_debt == 4'hf;
+            end else if (issue_refresh && !(refresh_timer == REFRESH_INTERVAL - 1)) begin
                 refresh_debt <= refresh_debt - 1'b1;
+                debt_clear   <= refresh_debt == 4'd1;
+            end
         end
 
     // Request selection
@@ -246,7 +252,7 @@ module sdram_ctrl #(
     reg  [4:0]  order_mask;
     reg  [2:0]  pick;
     reg         pick_valid;
-    reg         choice_valid;
+    reg  [4:0]  choice_port;
     reg  [2:0]  choice;
     integer     p;
 
@@ -284,23 +290,25 @@ module sdram_ctrl #(
     end
 
     // A port may withdraw its request, so the choice is checked against it
-    wire take_request = choice_valid && port_req[choice] && !next_valid && init_done &&
-                        refresh_debt == 4'd0;
+    // The choice is also kept one-hot, so that each acknowledge is one LUT
+    // from flops, because the bridge's replay reader acts on it in the same clock.
+    wire [4:0] port_ack     = choice_port & port_req & {5{!next_valid && init_done && debt_clear}};
+    wire       take_request = port_ack != 5'd0;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            choice_valid <= 1'b0;
-            choice       <= 3'd0;
+            choice_port <= 5'd0;
+            choice      <= 3'd0;
         end else begin
-            choice_valid <= pick_valid && !take_request;
-            choice       <= pick;
+            choice_port <= (pick_valid && !take_request) ? 5'd1 << pick : 5'd0;
+            choice      <= pick;
         end
 
-    assign view0_ack    = take_request && choice == PORT_VIEW0;
-    assign view1_ack    = take_request && choice == PORT_VIEW1;
-    assign replay_ack   = take_request && choice == PORT_REPLAY;
-    assign trace_wr_ack = take_request && choice == PORT_TRACE_WR;
-    assign trace_rd_ack = take_request && choice == PORT_TRACE_RD;
+    assign view0_ack    = port_ack[PORT_VIEW0];
+    assign view1_ack    = port_ack[PORT_VIEW1];
+    assign replay_ack   = port_ack[PORT_REPLAY];
+    assign trace_wr_ack = port_ack[PORT_TRACE_WR];
+    assign trace_rd_ack = port_ack[PORT_TRACE_RD];
 
     // Command decision
 

@@ -272,6 +272,7 @@ module detector_top #(
     wire [15:0] protocol_errors;
     wire [15:0] trace_ring_blocks;
     wire [31:0] pairs_taken;
+    wire        bridge_idle;
     wire [15:0] trace_write_block;
     wire [15:0] trace_read_block;
     wire [15:0] trace_ring_lost;
@@ -347,6 +348,7 @@ module detector_top #(
         .drop_abort_count     (drop_abort),
         .protocol_errors      (protocol_errors),
         .pairs_taken          (pairs_taken),
+        .bridge_idle          (bridge_idle),
         .trace_ring_blocks    (trace_ring_blocks),
         .trace_write_block    (trace_write_block),
         .trace_read_block     (trace_read_block),
@@ -887,6 +889,7 @@ module detector_top #(
         .core_rst_n                 (rst_core_n),
         .core_run_seen              (capture_run_seen),
         .core_pair_in_flight        (pair_in_flight),
+        .bridge_busy                (!bridge_idle),
         .draining                   (sdram_draining),
         .settings_locked            (sdram_settings_locked),
         .fsync_left                 (fsync_l_request),

@@ -271,6 +271,20 @@ module bridge_tb;
             fail("replay_fill_read differs from the state of the presented buffer");
     end
 
+    // The bridge reports idle only while every buffer is free
+    // The flag is registered, so it is compared with the table a clock late.
+    // A reset of the domain clears the table and sets the flag together.
+    integer buffers_before = 0;
+
+    always @(posedge clk_sdram or negedge rst_sdram_n)
+        if (!rst_sdram_n) begin
+            buffers_before <= 0;
+        end else begin
+            if (dut.bridge.bridge_idle && buffers_before != 0)
+                fail("bridge idle while a buffer is in use");
+            buffers_before <= buffers_in_use();
+        end
+
     // Buffer states must come back to free
     function automatic integer buffers_in_use();
         integer count = 0;

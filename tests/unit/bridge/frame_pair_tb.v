@@ -28,6 +28,7 @@ module frame_pair_tb;
     reg        cancel = 1'b0;
     reg        bridge_drop = 1'b0;
     reg  [2:0] bridge_drop_reason = 3'd0;
+    reg        enable = 1'b1;
 
     wire        sof_left, sof_right, pair_open, pair_open_view, pair_formed, pair_failed, drop_valid;
     wire        left_link_up, right_link_up;
@@ -40,7 +41,7 @@ module frame_pair_tb;
         .clk_sen_l(clk_l), .rst_sen_l_n(rst_l_n), .sen_l_sof(sof_l),
         .clk_sen_r(clk_r), .rst_sen_r_n(rst_r_n), .sen_r_sof(sof_r),
         .clk(clk), .rst_n(rst_n), .cfg_skew_limit(SKEW_LIMIT[15:0]),
-        .frame_tick(frame_tick), .arm(arm), .cancel(cancel),
+        .frame_tick(frame_tick), .arm(arm), .enable(enable), .cancel(cancel),
         .sof_left(sof_left), .sof_right(sof_right), .left_link_up(left_link_up), .right_link_up(right_link_up),
         .pair_open(pair_open), .pair_open_view(pair_open_view),
         .pair_formed(pair_formed), .pair_skew(pair_skew), .pair_failed(pair_failed),
@@ -143,6 +144,7 @@ module frame_pair_tb;
     endtask
 
     integer reason;
+    integer opened_before;
 
     initial begin
         $display("frame_pair_tb: skew limit %0d clocks, frame period %0d clocks", SKEW_LIMIT, PERIOD);
@@ -194,6 +196,24 @@ module frame_pair_tb;
         pulse_right;
         #(PERIOD * 4);
         expect_counts(3, 3, 1, 2, "cancelled");
+
+        // Capture stopped after the window was armed
+        $display("  capture stopped while armed");
+        opened_before = opened;
+        tick(1'b1);
+        @(posedge clk) enable <= 1'b0;
+        #(1000);
+        fork pulse_left; pulse_right; join
+        #(PERIOD * 4);
+        if (opened != opened_before)
+            fail("a pair opened after capture stopped");
+        @(posedge clk) enable <= 1'b1;
+        #(1000);
+        fork pulse_left; pulse_right; join
+        #(PERIOD * 4);
+        expect_counts(3, 3, 1, 2, "capture stopped");
+        if (opened != opened_before)
+            fail("a window stayed armed after capture stopped");
 
         // Bridge drops, one of them in the same clock as a pairing drop
         for (reason = 3; reason <= 7; reason = reason + 1) begin

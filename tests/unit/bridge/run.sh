@@ -80,7 +80,7 @@ PY
 mutate failed_pair_keeps_buffer speed_bridge.v "                if (write_role[b] && in_fill[b])
                     buffer_next[b] = B_FREE;" "                if (write_role[b] && in_fill[b])
                     buffer_next[b] = buffer_state[b];" "skew"
-mutate replay_one_view speed_bridge.v "(lines_written[0] > replay_line && lines_written[1] > replay_line &&" "(lines_written[0] > replay_line &&" "skew normal"
+mutate replay_one_view speed_bridge.v "lines_written[0] > replay_line && lines_written[1] > replay_line;" "lines_written[0] > replay_line;" "skew normal"
 mutate no_reclaim speed_bridge.v "    wire core_lost     = !core_up &&" "    wire core_lost     = 1'b0 && !core_up &&" "core_reset"
 mutate entry_before_pulse speed_bridge.v "                if (sof_delayed[v])" "                if ((v == 0 ? sof_left : sof_right))" "normal"
 mutate writing_pair_first speed_bridge.v "    wire present_pending = present_ready && core_up && pending != SLOT_NONE;
@@ -93,6 +93,8 @@ mutate fill_flag_kept speed_bridge.v "            if ((drop_pair && !pair_open) 
 mutate replay_flag_missed speed_bridge.v "        else if (present_writing)
             replay_fill_read <= 1'b1;" "        else if (1'b0)
             replay_fill_read <= 1'b1;" "normal slow_core"
+mutate idle_while_held speed_bridge.v "            bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE &&
+                           !held_valid;" "            bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE;" "normal"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL bridge: $failures failures"

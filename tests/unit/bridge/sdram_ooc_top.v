@@ -73,6 +73,7 @@ module sdram_ooc_top (
     output reg  [15:0] drop_abort_count,
     output reg  [15:0] protocol_errors,
     output reg  [31:0] pairs_taken,
+    output reg         bridge_idle,
     output reg  [15:0] trace_ring_blocks,
     output reg  [15:0] trace_lost_count,
     output reg  [15:0] trace_write_block,
@@ -195,6 +196,7 @@ module sdram_ooc_top (
     wire        trace_valid;
     wire        ready;
     wire [1:0]  up;
+    wire        idle;
     wire [15:0] skew_count;
     wire [15:0] missing_count;
     wire [15:0] no_buffer_count;
@@ -270,7 +272,7 @@ module sdram_ooc_top (
         .drop_skew_count(skew_count), .drop_missing_count(missing_count),
         .drop_no_buffer_count(no_buffer_count), .drop_core_busy_count(core_busy_count),
         .drop_overflow_count(overflow_count), .drop_link_count(link_count),
-        .drop_abort_count(abort_count), .protocol_errors(errors), .pairs_taken(pairs),
+        .drop_abort_count(abort_count), .protocol_errors(errors), .pairs_taken(pairs), .bridge_idle(idle),
         .trace_ring_blocks(ring_blocks), .trace_lost_count(lost_count),
         .trace_write_block(write_block), .trace_read_block(read_block),
         .sdram_clk(pin_clk), .sdram_cke(pin_cke), .sdram_cs_n(pin_cs_n),
@@ -320,6 +322,7 @@ module sdram_ooc_top (
         drop_abort_count     <= abort_count;
         protocol_errors      <= errors;
         pairs_taken          <= pairs;
+        bridge_idle          <= idle;
         trace_ring_blocks    <= ring_blocks;
         trace_lost_count     <= lost_count;
         trace_write_block    <= write_block;
