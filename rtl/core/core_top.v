@@ -94,28 +94,89 @@ module core_top #(
     output wire [31:0]            trace_held_unsent
 );
 
-    // Divided clock for the matcher and the ground plane
-    wire clk_half;
-    wire half_phase;
+    // Reset copies, one for each unit
+    // The core reset reaches thousands of flops across the device, so each
+    // unit gets its own synchronizer stage pair fed by the already
+    // synchronized reset. Every copy releases on the same edge, two clocks
+    // after rst_n, and an even delay keeps the divided phase in step.
+    wire rst_local_n;
+    wire rst_input_n;
+    wire rst_rectify_left_n;
+    wire rst_rectify_right_n;
+    wire rst_stereo_n;
+    wire rst_ground_n;
+    wire rst_pyramid_n;
+    wire rst_classifier_n;
+    wire rst_merge_n;
+    wire rst_trace_n;
 
+    lib_reset_sync u_rst_local (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_local_n));
+    lib_reset_sync u_rst_input (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_input_n));
+    lib_reset_sync u_rst_rectify_left (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_rectify_left_n));
+    lib_reset_sync u_rst_rectify_right (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_rectify_right_n));
+    lib_reset_sync u_rst_stereo (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_stereo_n));
+    lib_reset_sync u_rst_ground (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_ground_n));
+    lib_reset_sync u_rst_pyramid (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_pyramid_n));
+    lib_reset_sync u_rst_classifier (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_classifier_n));
+    lib_reset_sync u_rst_merge (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_merge_n));
+    lib_reset_sync u_rst_trace (.clk (clk), .rst_n_in (rst_n), .rst_n_out (rst_trace_n));
+
+    // Divided clock for the matcher and the ground plane
+    // The matcher and the ground plane each take the phase from a divider
+    // of their own, so the phase net stays inside each unit.
+    wire clk_half;
+    wire stereo_phase;
+    wire ground_phase;
+
+    /* verilator lint_off PINCONNECTEMPTY */
     lib_clock_div2 u_divider (
         .clk_in  (clk),
         .rst_n   (rst_n),
         .clk_out (clk_half),
-        .phase   (half_phase)
+        .phase   ()
     );
 
-    // Track the divided edge on the full-rate side
-    // This register toggles exactly like the divider's own phase flop, so it
-    // is high in every core cycle that ends in a divided rising edge, in the
-    // ASIC model as well, where the divider's phase output is tied high.
-    reg divided_edge;
+    lib_clock_div2 u_stereo_divider (
+        .clk_in  (clk),
+        .rst_n   (rst_stereo_n),
+        .clk_out (),
+        .phase   (stereo_phase)
+    );
 
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
+    lib_clock_div2 u_ground_divider (
+        .clk_in  (clk),
+        .rst_n   (rst_ground_n),
+        .clk_out (),
+        .phase   (ground_phase)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Track the divided edge on the full-rate side
+    // These registers toggle exactly like the divider's own phase flop, so
+    // each is high in every core cycle that ends in a divided rising edge, in
+    // the ASIC model as well, where the divider's phase output is tied high.
+    // Each consumer has its own copy, kept apart in synthesis.
+    (* keep = 1 *) reg divided_edge;
+    (* keep = 1 *) reg rectify_left_edge;
+    (* keep = 1 *) reg rectify_right_edge;
+
+    always @(posedge clk or negedge rst_local_n)
+        if (!rst_local_n)
             divided_edge <= 1'b0;
         else
             divided_edge <= ~divided_edge;
+
+    always @(posedge clk or negedge rst_rectify_left_n)
+        if (!rst_rectify_left_n)
+            rectify_left_edge <= 1'b0;
+        else
+            rectify_left_edge <= ~rectify_left_edge;
+
+    always @(posedge clk or negedge rst_rectify_right_n)
+        if (!rst_rectify_right_n)
+            rectify_right_edge <= 1'b0;
+        else
+            rectify_right_edge <= ~rectify_right_edge;
 
     // Replay timeline
     wire        pair_start;
@@ -138,7 +199,7 @@ module core_top #(
 
     core_input u_input (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (rst_input_n),
         .cfg_width        (cfg_width),
         .cfg_height       (cfg_height),
         .cfg_line_period  (cfg_line_period),
@@ -183,8 +244,8 @@ module core_top #(
     reg [6:0] sod_index_held;
     reg [4:0] sod_data_held;
 
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_local_n)
+        if (!rst_local_n) begin
             pair_start_held <= 1'b0;
             pair_end_held   <= 1'b0;
             pair_abort_held <= 1'b0;
@@ -216,8 +277,8 @@ module core_top #(
     reg pair_active;
     reg pair_aborted;
 
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_local_n)
+        if (!rst_local_n) begin
             pair_held    <= 1'b0;
             pair_active  <= 1'b0;
             pair_aborted <= 1'b0;
@@ -263,8 +324,8 @@ module core_top #(
 
     rectify u_rectify_left (
         .clk           (clk),
-        .rst_n         (rst_n),
-        .phase         (divided_edge),
+        .rst_n         (rst_rectify_left_n),
+        .phase         (rectify_left_edge),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .pair_start    (pair_start),
@@ -289,8 +350,8 @@ module core_top #(
 
     rectify u_rectify_right (
         .clk           (clk),
-        .rst_n         (rst_n),
-        .phase         (divided_edge),
+        .rst_n         (rst_rectify_right_n),
+        .phase         (rectify_right_edge),
         .cfg_width     (cfg_width),
         .cfg_height    (cfg_height),
         .pair_start    (pair_start),
@@ -325,8 +386,8 @@ module core_top #(
         .ND (ND)
     ) u_stereo (
         .clk_half         (clk_half),
-        .phase            (half_phase),
-        .rst_n            (rst_n),
+        .phase            (stereo_phase),
+        .rst_n            (rst_stereo_n),
         .cfg_width        (cfg_width),
         .cfg_height       (cfg_height),
         .pair_start       (half_pair_start),
@@ -366,8 +427,8 @@ module core_top #(
         .ND (ND)
     ) u_ground (
         .clk_half               (clk_half),
-        .phase                  (half_phase),
-        .rst_n                  (rst_n),
+        .phase                  (ground_phase),
+        .rst_n                  (rst_ground_n),
         .cfg_width              (cfg_width),
         .cfg_height             (cfg_height),
         .cfg_u_margin           (cfg_u_margin),
@@ -435,7 +496,7 @@ module core_top #(
 
     pyramid u_pyramid (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (rst_pyramid_n),
         .cfg_width      (cfg_width),
         .cfg_height     (cfg_height),
         .cfg_roi_width  (cfg_roi_width),
@@ -480,7 +541,7 @@ module core_top #(
         .WEIGHT_INIT_FILE (WEIGHT_INIT_FILE)
     ) u_classifier (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (rst_classifier_n),
         .pair_start        (pair_start),
         .pair_end          (pair_end),
         .pair_abort        (pair_abort),
@@ -526,7 +587,7 @@ module core_top #(
 
     det_merge u_merge (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (rst_merge_n),
         .pair_start          (pair_start),
         .pair_sequence       (pair_sequence),
         .pair_stereo_lost    (pair_stereo_lost),
@@ -568,7 +629,7 @@ module core_top #(
         .SOURCES (3)
     ) u_trace (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_trace_n),
         .event_valid   ({merge_trace_valid, ground_event, input_trace_valid}),
         .event_type    ({merge_trace_type, ground_trace_type, input_trace_type}),
         .event_payload ({merge_trace_payload, ground_trace_payload, input_trace_payload}),
