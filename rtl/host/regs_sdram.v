@@ -150,7 +150,23 @@ module regs_sdram #(
             frame_open    <= (frame_open | first_line) & ~frame_end & sensor_up;
         end
 
-    wire [1:0] view_busy = frame_open | frame_pending | {right_entry_valid, left_entry_valid};
+    // Count a waiting entry only shortly after capture stops
+    // Once the bridge has seen CAPTURE_ENABLE low it opens no pair, and a
+    // pair it opened in the clocks before holds the lock through
+    // bridge_busy. Entries that still arrive after that, such as the rest of
+    // a frame cut by a reset of this domain, are discarded and must not keep
+    // the lock, which would otherwise follow every line.
+    reg [7:0] capture_history;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            capture_history <= 8'd0;
+        else
+            capture_history <= {capture_history[6:0], cfg_capture_enable};
+
+    wire       capture_recent = cfg_capture_enable || capture_history != 8'd0;
+    wire [1:0] view_busy      = frame_open | frame_pending |
+                                ({right_entry_valid, left_entry_valid} & {2{capture_recent}});
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
