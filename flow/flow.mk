@@ -14,6 +14,10 @@ FLOW_DIR      ?= build/flow
 # Committed placement seed
 SEED ?= 1
 
+# Floorplan run before placement (empty for none) and placer threads per run
+FLOORPLAN   ?= constraints/floorplan.py
+PNR_THREADS ?= 1
+
 LIB_ECP5_FILES = $(shell cat $(LIB_ECP5))
 RTL_FILES      = $(shell cat $(RTL_LIST))
 DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
@@ -76,21 +80,21 @@ synth:
 pnr: synth
 	@mkdir -p $(SEED_DIR)
 	@if python3 flow/stamp.py check $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" \
-	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF); then \
+	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); then \
 	  echo "pnr: seed $(SEED) up to date"; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; \
 	else \
 	  echo "pnr: seed $(SEED)"; \
 	  rm -f $(SEED_DIR)/pnr.stamp $(SEED_DIR)/report.json; \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) $(PNR_OPTS) \
+	    --placer static --seed $(SEED) --threads $(PNR_THREADS) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(PNR_OPTS) \
 	    --textcfg $(SEED_DIR)/detector.config --write $(SEED_DIR)/routed.json \
 	    --report $(SEED_DIR)/report.json --log $(SEED_DIR)/pnr.log > /dev/null 2>&1; \
 	  status=$$?; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) " || status=1; \
 	  test $$status -eq 0 || { echo "pnr: seed $(SEED) failed, see $(SEED_DIR)/pnr.log"; exit 1; }; \
-	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png || exit 1; \
-	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF); \
+	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png --by-unit || exit 1; \
+	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); \
 	fi
 
 # Run the committed seed and three others side by side
