@@ -227,8 +227,9 @@ in order.
 Case files
 ~~~~~~~~~~
 
-A case file in ``tests/cases/tb`` starts with comment lines, one of which
-begins with ``# Design review`` and names the finding that the case covers.
+A case file in ``tests/cases/tb`` starts with comment lines, at least one of
+which begins with ``# Design review`` or ``# Requirement`` and names the
+finding or requirement that the case covers.
 Directives follow, and the host script comes after the line ``script``.
 
 .. list-table:: Case directives
@@ -300,8 +301,50 @@ Directives follow, and the host script comes after the line ``script``.
      - end-of-frame records with stereo lost arrive every two frame
        periods while the clock is stopped
    * - ``recovery l|r FRAMES``
-     - the first unflagged pair reaches the core within ``FRAMES`` frame
-       periods of the clock's return
+     - the first unflagged pair starts in the core within ``FRAMES`` frame
+       periods of the clock's return (the runner prints the figure)
+   * - ``drops OP N``
+     - the sum of the last reads of the seven drop counters compares
+   * - ``edge_access DOMAIN OP N``
+     - each port of the domain armed by ``+edge_domain`` took its forced
+       access in the first clock after a reset ``N`` times
+   * - ``account EXPR OP EXPR``
+     - sums and differences of register reads and testbench tallies
+       (``records_received``, ``pair_starts`` and the like) compare, modulo
+       2^32
+   * - ``sensor_pins L_RST L_SCL L_SDA R_RST R_SCL R_SDA``
+     - the six sensor pins had these levels at the first USB reset and never
+       changed from then on
+   * - ``trace_stream NAME=VALUE ...``
+     - every trace entry matches the model's proposals, the records and the
+       bridge events, with monotonic time stamps
+   * - ``trace_accounting``
+     - trace entries received plus ``TRACE_LOST`` equal the events raised,
+       and the in-band loss entries agree with ``TRACE_LOST``
+   * - ``trace_sent``
+     - ``TRACE_SENT`` equals the trace entries received
+   * - ``sdram_reset``
+     - the SDRAM reset probe fired inside the chosen burst and every pin,
+       status and power-up check passed
+   * - ``model_pairs N``
+     - the first ``N`` pairs received equal the model's first ``N`` pairs
+
+The host script takes ``w NAME VALUE [STATUS]``, ``r NAME VALUE MASK
+[STATUS]`` (``*`` for any status), ``poll NAME VALUE MASK NS``, ``at NS``,
+``wait NS``, ``sync``, ``wait_records N``, ``usb_reset NS``,
+``usb_reset_in HEADER BYTES NS`` (a USB reset once a packet with that header
+has that many bytes out), ``send BYTE ...`` (raw bytes with no response),
+``hold CLOCKS`` (``RXF#`` high for exactly that many clocks) and
+``split K CLOCKS`` (the next access pauses after ``K`` bytes). A write that
+expects status 3 names it, because a refused write is otherwise an error.
+
+Cases that need a force or a probe inside the design (a reset of one
+domain at a chosen clock, a forced access in the first clock after a reset,
+the SDRAM reset probe, the trace ring pointers) use the hooks in
+``tb/reset_edges.vh``, ``tb/pair_log.vh``, ``tb/trace_hooks.vh`` and
+``tb/sdram_reset_probe.vh``, which the runner builds in with ``TB_HOOKS`` and
+arms with plusargs. Each case names the signal it forces and the clock at
+which the force lands.
 
 In the script, ``configure`` waits until the core and SDRAM register ports
 are open (``DOMAIN_STATUS``), then writes every setting of the case, the
