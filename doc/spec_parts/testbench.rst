@@ -444,3 +444,64 @@ Most cases show the 320 by 96 pattern, which keeps a frame period at
      - two pairs of 1,920 by 1,080 at the product timing equal the model
      - 9
      -
+   * - ``full_01_open_road`` to ``full_09_empty``
+     - three pairs of each full-size scene at the product timing equal the
+       model, with no overflow, overrun or unfinished window, and print the
+       rate figures that ``tools/rate_report.py`` tabulates
+     - 6, 9
+     -
+   * - ``reset_edge_core``, ``reset_edge_sdram``, ``reset_edge_usb``,
+       ``reset_edge_sensor_left``, ``reset_edge_sensor_right``,
+       ``reset_edge_capture_left``, ``reset_edge_capture_right``
+     - a reset of each of the seven domains alone in mid-traffic, with an
+       access forced at the domain's ports in the first clock after the
+       reset ends, exact drop counts and normal operation afterwards
+     - 4, 5, S2, S4
+     - ECP5, ``reset_edge_usb`` only
+   * - ``clock_lost_left_frame``, ``clock_lost_left_replay``,
+       ``clock_lost_left_blanking``, the same three for the right,
+       ``clock_lost_both``, ``clock_lost_left_after_sync``
+     - a sensor clock, or both, stops inside a written frame, during the
+       replay of a pair or in vertical blanking. Stereo-lost records arrive
+       while a clock is away, and the first pair after the return starts
+       within two frame periods
+     - 2, 3, 12, S1
+     -
+   * - ``skew_left_over``, ``skew_right_over``
+     - frames just over two lines apart, either view late, drop with
+       ``DROP_SKEW`` counted exactly
+     - 1, 11
+     - ECP5, ``skew_left_over`` only
+   * - ``drop_link``, ``drop_missing``, ``drop_core_busy``,
+       ``drop_overflow_nearest``
+     - each reachable drop reason counted exactly, and reasons 3 and 5 held
+       at 0 under the nearest stimulus
+     - 5
+     - ASIC, ``drop_link`` only
+   * - ``trace_readback``, ``trace_ring_wrap``
+     - every trace entry of two scored pairs against the model, the records
+       and the bridge events, and a wrapped ring whose losses are counted
+       exactly
+     - 4
+     -
+   * - ``reset_usb_sensor_held``, ``command_timeout``, ``command_split``
+     - the sensor pins keep their state through a USB reset, and a partial
+       command is dropped only after the time-out
+     - W10, W11
+     - ECP5, ``reset_usb_sensor_held`` only
+   * - ``loss_baseline``, ``loss_reset_core``, ``loss_reset_sdram``,
+       ``loss_reset_usb``
+     - every loss account equals the testbench's own count
+     - W12
+     -
+   * - ``sdram_reset_read``, ``sdram_reset_write``, ``sdram_reset_refresh``
+     - an SDRAM-domain reset inside a read burst, a write burst and an auto
+       refresh, with idle pins through the reset, a status read in its first
+       clock and the power-up sequence at its exact clocks
+     - W9
+     -
+   * - ``settings_capture_running``, ``settings_locked_kinds``
+     - settings written while capture runs are refused with status 3 and
+       counted exactly, and are taken once capture has stopped
+     - W13
+     - ECP5, ``settings_locked_kinds`` only
