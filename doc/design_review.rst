@@ -35,14 +35,14 @@ library file lists (``runs/tb-01-top-level``).
      - Replay one line behind the write, take the first pairable frame after
        recovery whatever the phase, realign both sensors by frame sync. The
        first pair arrives after at most 48.4 ms.
-     - testbench case ``clock_lost_right``, specification section Sizes and margins
+     - testbench cases ``clock_lost_right``, ``clock_lost_left_frame``, ``clock_lost_left_replay``, ``clock_lost_left_blanking``, ``clock_lost_right_frame``, ``clock_lost_right_replay``, ``clock_lost_right_blanking``, ``clock_lost_both`` and ``clock_lost_left_after_sync``, specification section Sizes and margins
    * - D3
      - While one clock is stopped no pair is formed, so no end-of-frame record
        carries the stereo-lost flag.
      - high
      - The bridge passes an empty pair for every second surviving frame, with
        the flag latched when the pair is formed.
-     - testbench case ``clock_lost_right``
+     - testbench cases ``clock_lost_right``, ``clock_lost_left_frame``, ``clock_lost_right_frame`` and ``clock_lost_both``
    * - D4
      - Two-phase register toggles misfire when one side alone is reset: a
        pending read completes as good with reset data, or the core repeats a
@@ -50,14 +50,14 @@ library file lists (``runs/tb-01-top-level``).
      - high
      - Four-phase request and acknowledge, both ends cleared while either
        domain is in reset, a pending access completes with status 1.
-     - testbench cases ``reset_access``, ``reset_core`` and ``reset_usb``, unit test ``reg_bus``
+     - testbench cases ``reset_access``, ``reset_core``, ``reset_usb`` and the seven ``reset_edge_*`` cases, unit test ``reg_bus``
    * - D5
      - An asynchronous FIFO pointer jumps when one side alone is reset, so the
        other side sees 3,072 entries and pops stale pixels.
      - high
      - Both pointers are cleared only after both sides have seen the reset
        (see S4).
-     - unit test ``async_fifo``, testbench cases ``reset_core``, ``reset_sdram``, ``reset_sensor_left`` and ``reset_capture_left``
+     - unit test ``async_fifo``, testbench cases ``reset_core``, ``reset_sdram``, ``reset_sensor_left``, ``reset_capture_left`` and the seven ``reset_edge_*`` cases
    * - D6
      - With one complete cell row per slot, 128 scale-0 ROIs on one row need
        4,032 engine clocks per block row against 2,940.
@@ -98,7 +98,7 @@ library file lists (``runs/tb-01-top-level``).
        occupancy, right at the two-line limit.
      - medium
      - Start-of-frame events cross in their own pulse synchronizers.
-     - testbench cases ``skew_two_lines`` (exactly two lines and 2.05 lines) and ``skew_left_late``
+     - testbench cases ``skew_two_lines`` (exactly two lines and 2.05 lines), ``skew_left_late``, ``skew_left_over`` and ``skew_right_over``
    * - D12
      - The activity flag of a lost sensor sits in its own domain, which is
        held in reset, so the return of the clock is never seen.
