@@ -14,13 +14,17 @@ FLOW_DIR      ?= build/flow
 # Committed placement seed
 SEED ?= 1
 
+# Floorplan run before placement (empty for none) and placer threads per run
+FLOORPLAN   ?= constraints/floorplan.py
+PNR_THREADS ?= 1
+
 LIB_ECP5_FILES = $(shell cat $(LIB_ECP5))
 RTL_FILES      = $(shell cat $(RTL_LIST))
 DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
 LINT_FLAGS     = --lint-only -Wall --timing --timescale 1ns/1ps
 SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
 
-.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack ooc
+.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack ooc ooc-units ooc-unit
 
 # Lint the design with both library lists
 lint:
@@ -76,21 +80,21 @@ synth:
 pnr: synth
 	@mkdir -p $(SEED_DIR)
 	@if python3 flow/stamp.py check $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" \
-	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF); then \
+	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); then \
 	  echo "pnr: seed $(SEED) up to date"; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; \
 	else \
 	  echo "pnr: seed $(SEED)"; \
 	  rm -f $(SEED_DIR)/pnr.stamp $(SEED_DIR)/report.json; \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) $(PNR_OPTS) \
+	    --placer static --seed $(SEED) --threads $(PNR_THREADS) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(PNR_OPTS) \
 	    --textcfg $(SEED_DIR)/detector.config --write $(SEED_DIR)/routed.json \
 	    --report $(SEED_DIR)/report.json --log $(SEED_DIR)/pnr.log > /dev/null 2>&1; \
 	  status=$$?; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) " || status=1; \
 	  test $$status -eq 0 || { echo "pnr: seed $(SEED) failed, see $(SEED_DIR)/pnr.log"; exit 1; }; \
-	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png || exit 1; \
-	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF); \
+	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png --by-unit || exit 1; \
+	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); \
 	fi
 
 # Run the committed seed and three others side by side
@@ -146,3 +150,48 @@ ooc:
 	  python3 flow/timing_report.py $(OOC_DIR)/report$$seed.json --label "$(UNIT) seed $$seed " > $(OOC_DIR)/timing$$seed.txt 2>&1 || status=1; \
 	  tail -n 1 $(OOC_DIR)/timing$$seed.txt; \
 	done; exit $$status
+
+# Out-of-context timing of each unit behind registers on every port
+# The wrappers in flow/ooc come from flow/ooc/generate.sh, and each unit's
+# SDC file sets its clocks a third above their rates on the device.
+OOC_UNITS ?= window_clf stereo_match pyramid ground_plane rectify det_merge core_input sensor_rx
+OOC_JOBS  ?= 1
+ooc-units:
+	@status=0; for unit in $(OOC_UNITS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ooc-unit UNIT=$$unit || status=1; \
+	done; \
+	for unit in $(OOC_UNITS); do tail -n 2 $(FLOW_DIR)/ooc_units/$$unit/summary.txt; done; exit $$status
+
+# I/O cells cannot be placed out of context, so their fabric stand-ins in
+# flow/ooc replace them
+OOC_STANDINS_sensor_rx = lib_ddr_in
+
+WRAP_DIR  = $(FLOW_DIR)/ooc_units/$(UNIT)
+STANDINS  = $(foreach cell,$(OOC_STANDINS_$(UNIT)),flow/ooc/$(cell).v)
+WRAP_LIB  = $(filter-out $(foreach cell,$(OOC_STANDINS_$(UNIT)),%/$(cell).v),$(LIB_ECP5_FILES)) $(STANDINS)
+ooc-unit:
+	@test -f flow/ooc/$(UNIT)_ooc.v -a -f flow/ooc/$(UNIT).sdc || { echo "ooc-unit: no wrapper or SDC for '$(UNIT)'"; exit 1; }
+	@mkdir -p $(WRAP_DIR)
+	@if python3 flow/stamp.py check $(WRAP_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(WRAP_DIR)/unit.json flow/ooc/$(UNIT)_ooc.v $(STANDINS) flow/ram_init.py; then \
+	  echo "ooc-unit: $(UNIT) netlist up to date"; \
+	else \
+	  echo "ooc-unit: synthesizing $(UNIT)_ooc"; \
+	  yosys -q -l $(WRAP_DIR)/synth.log -p "read_verilog $(WRAP_LIB) $(RTL_FILES) flow/ooc/$(UNIT)_ooc.v" \
+	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(UNIT)_ooc -json $(WRAP_DIR)/unit_raw.json" \
+	    -p "tee -q -o $(WRAP_DIR)/utilisation.txt stat" > /dev/null 2>&1 \
+	    || { echo "ooc-unit: synthesis of $(UNIT) failed, see $(WRAP_DIR)/synth.log"; exit 1; }; \
+	  python3 flow/ram_init.py $(WRAP_DIR)/unit_raw.json $(WRAP_DIR)/unit.json --root . || exit 1; \
+	  python3 flow/stamp.py write $(WRAP_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) flow/ooc/$(UNIT)_ooc.v $(STANDINS) flow/ram_init.py; \
+	fi
+	@echo "ooc-unit: $(UNIT), seeds $(SEEDS), $(OOC_JOBS) at a time"
+	@echo $(SEEDS) | tr ' ' '\n' | xargs -P $(OOC_JOBS) -I{} sh -c '\
+	  rm -f $(WRAP_DIR)/report{}.json; \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(WRAP_DIR)/unit.json --sdc flow/ooc/$(UNIT).sdc \
+	    --placer static --seed {} --threads 1 $(PNR_OPTS) --report $(WRAP_DIR)/report{}.json \
+	    --log $(WRAP_DIR)/pnr{}.log > /dev/null 2>&1; \
+	  python3 flow/timing_report.py $(WRAP_DIR)/report{}.json --label "$(UNIT) seed {} " > $(WRAP_DIR)/timing{}.txt 2>&1; \
+	  tail -n 1 $(WRAP_DIR)/timing{}.txt'
+	@python3 flow/ooc_summary.py $(UNIT) $(foreach seed,$(SEEDS),$(WRAP_DIR)/report$(seed).json) > $(WRAP_DIR)/summary.txt; \
+	  status=$$?; cat $(WRAP_DIR)/summary.txt; exit $$status

@@ -2,17 +2,23 @@
 """Draw the placement of a routed nextpnr JSON netlist as a small PNG.
 
 Each device tile becomes a square whose colour shows the kind of cell placed
-there and whose brightness grows with the number of cells.
+there, or with --by-unit the top-level unit that owns most of its cells, and
+whose brightness grows with the number of cells.
 """
 
 import argparse
+import collections
 import json
+import os
 import re
 import struct
 import sys
 import zlib
 
 import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import units  # noqa: E402
 
 # Colours by cell type, RGB
 COLOURS = [
@@ -53,45 +59,59 @@ def main():
     parser.add_argument("routed_json")
     parser.add_argument("png")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
+    parser.add_argument("--by-unit", action="store_true", help="colour logic tiles by top-level unit")
     arguments = parser.parse_args()
 
     with open(arguments.routed_json) as handle:
         netlist = json.load(handle)
-    placed = []
-    for module in netlist["modules"].values():
-        for name, cell in module.get("cells", {}).items():
-            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
-            if not bel:
-                continue
-            match = re.match(r"^X(\d+)/Y(\d+)/", bel)
-            if not match:
-                print("placement_png: cannot read bel %r of %s" % (bel, name), file=sys.stderr)
-                return 1
-            placed.append((int(match.group(1)), int(match.group(2)), cell["type"]))
+    try:
+        cells, _ = units.load_cells(netlist)
+    except ValueError as error:
+        print("placement_png: %s" % error, file=sys.stderr)
+        return 1
+    placed = [(x, y, cell_type, unit) for cell_type, x, y, unit in cells.values() if x is not None]
     if not placed:
         print("placement_png: no placed cells in %s" % arguments.routed_json, file=sys.stderr)
         return 1
 
-    width = max(x for x, _, _ in placed) + 1
-    height = max(y for _, y, _ in placed) + 1
+    width = max(x for x, _, _, _ in placed) + 1
+    height = max(y for _, y, _, _ in placed) + 1
+
     # Count cells per tile and keep the most significant kind
     counts = numpy.zeros((height, width))
     colours = numpy.zeros((height, width, 3))
     rank = numpy.full((height, width), len(COLOURS) + 1)
-    for x, y, cell_type in placed:
+    owners = {}
+    for x, y, cell_type, unit in placed:
         counts[y, x] += 1
         order = next((index for index, (types, _) in enumerate(COLOURS) if cell_type in types), len(COLOURS))
         if order < rank[y, x] or order == len(COLOURS) and rank[y, x] > len(COLOURS):
             rank[y, x] = order
             colours[y, x] = colour_of(cell_type)
+        owners.setdefault((x, y), collections.Counter())[unit] += 1
+
+    # Colour each tile by its main unit, keeping I/O and clock cells in their own colours
+    if arguments.by_unit:
+        for (x, y), votes in owners.items():
+            if rank[y, x] < 3:
+                colours[y, x] = units.colour_of(votes.most_common(1)[0][0])
 
     # Scale brightness from a quarter for one cell up to full at the busiest tile
     level = numpy.where(counts > 0, 0.25 + 0.75 * numpy.log1p(counts) / numpy.log1p(counts.max()), 0.0)
+    if arguments.by_unit:
+        level = numpy.where(counts > 0, 0.55 + 0.45 * level, 0.0)
     tiles = numpy.where(counts[..., None] > 0, colours * level[..., None], numpy.array(BACKGROUND))
     image = numpy.kron(tiles, numpy.ones((arguments.scale, arguments.scale, 1)))
+    if arguments.by_unit:
+        image = numpy.concatenate([image, numpy.zeros((image.shape[0], 4 * arguments.scale, 3))], axis=1)
+        for index, (name, _, colour) in enumerate(units.UNITS):
+            top = index * 3 * arguments.scale
+            image[top:top + 2 * arguments.scale, -3 * arguments.scale:-arguments.scale] = colour
     write_png(arguments.png, numpy.clip(image, 0, 255))
     print("placement_png: %d cells on %d tiles, %dx%d pixels" % (len(placed), int((counts > 0).sum()),
                                                                image.shape[1], image.shape[0]))
+    if arguments.by_unit:
+        print("placement_png: legend top to bottom: %s" % ", ".join(name for name, _, _ in units.UNITS))
     return 0
 
 

@@ -1,0 +1,1 @@
+create_clock -period 15.0 [get_ports clk]

@@ -11,10 +11,12 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | `test-lib` | library testbenches on both lists, then the RAM mapping check | `build/platform/` |
 | `pinplan` | regenerates the LPF and `doc/pinplan.csv` from the Trellis database | none |
 | `synth` | flat `synth_ecp5 -nowidelut`, INITVAL fill, and a second unflattened run for the utilisation report | `detector.json`, `utilisation.txt`, `utilisation_flat.txt`, logs |
-| `pnr` | nextpnr on `SEED` with the static placer, timing summary, placement picture | `seedN/detector.config`, `report.json`, `routed.json`, `placement.png`, `pnr.log` |
+| `pnr` | nextpnr on `SEED` with the static placer and `FLOORPLAN`, timing summary, placement picture coloured by unit | `seedN/detector.config`, `report.json`, `routed.json`, `placement.png`, `pnr.log` |
 | `pnr-seeds` | `pnr` for every seed in `PNR_SEEDS`, three at a time, one summary line each | `seeds.log` |
 | `pack` | ecppack of the routed configuration | `seedN/detector.bit` |
 | `ooc UNIT=<module>` | synthesizes one unit alone and places it out of context on every seed in `SEEDS` side by side | `ooc/<module>/` |
+| `ooc-unit UNIT=<module>` | the same for the unit inside its wrapper from `flow/ooc`, which registers every port, with the clocks of `flow/ooc/<module>.sdc` | `ooc_units/<module>/` |
+| `ooc-units` | `ooc-unit` for every unit in `OOC_UNITS`, then one summary line per unit | `ooc_units/*/summary.txt` |
 
 | Variable | Default | Meaning |
 | --- | --- | --- |
@@ -25,6 +27,10 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | `SEEDS` | `1 2 3` | seeds for `ooc` |
 | `OOC_FREQ` | `66.7` | `ooc` target in MHz, a third above the 50 MHz core clock |
 | `SYNTH_OPTS`, `PNR_OPTS` | empty | extra yosys and nextpnr options, part of the stage key |
+| `FLOORPLAN` | `constraints/floorplan.py` | Python script run by nextpnr with `--pre-place`, empty for none, and its content is part of the stage key |
+| `PNR_THREADS` | `1` | placer threads per nextpnr run, one core each because the machine is shared |
+| `OOC_UNITS` | the seven core units and `sensor_rx` | units timed by `ooc-units` |
+| `OOC_JOBS` | `1` | `ooc-unit` seeds run side by side |
 
 nextpnr runs with neither `--lpf-allow-unconstrained` nor `--timing-allow-fail`. An unplaced port or a missed clock therefore stops `pnr`, and `flow/timing_report.py` still prints the per-clock table from the report so you can see which clock missed.
 
@@ -36,7 +42,7 @@ Each stage keeps a stamp with the sha256 of its inputs and settings next to its 
 
 `flow/timing_report.py <report.json>` reads the `fmax`, `critical_paths` and `utilization` sections of a nextpnr report. It prints achieved and required frequency per clock, then the clock-to-clock paths with their routed delay against the destination period, and ends with one summary line. It exits non-zero when a section is missing or unreadable, a clock has no constraint, or a clock misses. With `--check-crossings` a crossing longer than the destination period also fails it, which is how you bound the gray-coded buses.
 
-Note that this nextpnr version does not report hold slack, and that `set_false_path` has no effect in it. Clock crossings are not timed against any constraint, only listed.
+Note that this nextpnr version does not report hold slack, and that `set_false_path` has no effect in it. It does print hold violations where clock skew causes them, which happened out of context on the receiver, whose clocks run on fabric routing there (`runs/pnr-04-ooc-units`). Clock crossings are not timed against any constraint, only listed.
 
 ## Clocks
 
@@ -103,3 +109,33 @@ The flow test top stands in for `detector_top` until the full design exists. It 
 | `-dff` | 6,893 | 111.5 MHz | 122.2 MHz | 118.8 MHz |
 
 With `-dff`, yosys warns that the M inputs of some flops have no driver, and no equivalence check has been run on that netlist, so the flow keeps the default.
+
+## Floorplan
+
+`constraints/floorplan.py` fixes every block RAM and multiplier of the design on a chosen site before placement. `pnr` runs it by default, and `FLOORPLAN=` turns it off. Each unit gets a compact group of sites, so the static placer pulls that unit's logic towards its own blocks instead of spreading it along whole rows. The groups are listed below, with Y0 on the SDRAM side.
+
+| Unit | Block RAM sites | Multiplier sites |
+| --- | --- | --- |
+| rectify, left and right | row Y22, X4 to X64 | row Y10, X4 to X45 |
+| bridge | row Y22, X69 to X91 | |
+| sensor FIFOs, left and right | row Y82, X4 to X6 and X118 to X120 | |
+| classifier engine 0 | row Y46, X49 to X84 | rows Y34 and Y58, X49 to X83 |
+| classifier engine 1 | row Y46, X87 to X120 | rows Y34 and Y58, X87 to X119 |
+| pyramid | rows Y46 and Y70 from X4, then Y82 from X8 to X22 | row Y34, X4 to X45 |
+| matcher | row Y70, X49 to X60 | |
+| ground plane | row Y70, X69 to X111 | row Y58, X31 to X45 |
+| merge and record FIFO | row Y82, X100 to X111 | |
+
+The script stops with an error when a group has fewer free sites than cells, as happens when a unit grows. Region constraints on the logic cells (`ctx.createRectangularRegion` and `ctx.constrainCellToRegion`) are accepted by this nextpnr, but the static placer applies them only when it legalises. Every cell that the analytic step put outside its region is then searched for at growing radius, and on the full design that legalisation had not finished after 23 minutes, so the floorplan does not use regions.
+
+## Congestion and run progress
+
+`flow/congestion.py <placed or routed JSON>` reports, per top-level unit, the cells, the block RAMs and multipliers, where 90% of its logic sits and its mean distance from its centre. It then lists the nets with the most sinks, the number of nets between each pair of units, and for a routed netlist the routed wires per logic tile. `--heat` writes that wire count as a picture. `flow/units.py` holds the instance prefixes of each unit, and `flow/placement_png.py --by-unit` uses the same table to colour the placement, with a legend strip on the right in the order of the table.
+
+`flow/pnr_watch.py <run folders>` follows the `pnr.log` of each run. It appends each stage, and the arcs left at every poll (`--interval`, 120 s), to `progress.txt` in the run folder. When the lowest number of arcs left has not fallen for `--stall-minutes` (30), it stops that nextpnr process, found by its `--log` argument.
+
+## Out-of-context wrappers
+
+A unit timed alone must start and end its paths at registers, as it does in the full design, or a path from a setting or a neighbour's register will not show. `flow/ooc/generate.sh` writes `flow/ooc/<unit>_ooc.v` for each unit with `flow/ooc_wrap.py`. The wrapper registers every input and every output of the unit, settings and resets included, on the clock of that port. Only clocks and the LVDS data of the receiver, which come from pads, are wired straight through. Run the script again after a unit's ports change.
+
+The clocks of each wrapper are in `flow/ooc/<unit>.sdc`. The core units run at 15.0 ns (66.7 MHz, a third above 50 MHz), including the matcher and the ground plane on `clk_half`, because their half-rate paths are timed as single-cycle paths at the core clock. The receiver's pin clock runs at 6.734 ns (148.5 MHz), from which nextpnr derives the capture and pixel clocks of the sensor PLL, and its FIFO read side at 6.0 ns (166.7 MHz). `flow/ooc_summary.py` prints the worst figure over the seeds and the limiting path of that clock, and fails when a report is unreadable or a clock misses.
