@@ -1,15 +1,13 @@
 # Detector floorplan for nextpnr-ecp5 --pre-place
 
-# The block RAMs and multipliers of each unit are fixed in compact groups, and
-# the static placer then pulls each unit's logic towards its own blocks.
-# Region constraints on the logic were tried first. The static placer ignores
-# them until legalisation, which then crawls for every cell placed outside its
-# region, so only these anchors are used.
+# Fix the block RAMs and multipliers of each unit in compact groups, so the
+# static placer pulls the unit's logic towards them. Region constraints on the
+# logic are not used, because the static placer honours them only in its
+# legaliser, which then crawls for every cell the analytic step left outside.
 #
-# The LFE5U-85F has block RAM rows at Y22, Y46, Y70 and Y82 and multiplier rows
-# at Y10, Y34 and Y58, each with 52 sites between X4 and X120. Y0 is the SDRAM
-# side (banks 0 and 1), and the host FIFO (bank 4) and both sensor banks are
-# along Y95.
+# Block RAM rows are at Y22, Y46, Y70 and Y82, multiplier rows at Y10, Y34 and
+# Y58, each with 52 sites between X4 and X120. Y0 is the SDRAM side, the host
+# FIFO is along Y95, and the sensor banks are low on the left and right edges.
 
 # Sites as (row, first X, last X), filled in order
 ANCHORS = [

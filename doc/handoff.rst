@@ -1,0 +1,224 @@
+Hand-off
+========
+
+This document gathers what you need to take the detector onto a board: the
+pins and banks, the clocks and resets, the floorplan, the clock crossings,
+the I/O timing budgets, how hold is met and how to bring the board up. The
+register map and the outcome of every request are in ``doc/interface.rst``,
+and the known issues are in the README. Every figure names the run it comes
+from.
+
+Pins and banks
+--------------
+
+Every port has a site, bank and I/O standard in ``doc/pinplan.csv``, which
+``flow/pinplan.py`` generates together with ``constraints/detector.lpf``.
+``flow/check_constraints.py`` checks the LPF against the plan and the device
+database.
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - Bank
+     - VCCIO
+     - Ports
+   * - 0
+     - 3.3 V
+     - ``osc_25m``, the SDRAM clock, command and address pins, board reset
+       and LEDs
+   * - 1
+     - 3.3 V
+     - the rest of the SDRAM data bus and its masks
+   * - 3
+     - 2.5 V
+     - right sensor: LVDS clock, four LVDS lanes, frame sync, reset and I2C
+   * - 4
+     - 3.3 V
+     - host FIFO: ``usb_clkout``, data, strobes and flags
+   * - 6
+     - 2.5 V
+     - left sensor: LVDS clock, four LVDS lanes, frame sync, reset and I2C
+   * - 8
+     - 3.3 V
+     - ``usb_siwu_n`` and ``usb_reset_n``
+
+Each sensor's forwarded clock enters on the PLL input pin of its bank
+(``LLC_GPLL0T_IN`` on the left), so the PLL sees the pin clock without fabric
+routing. The sensor lanes are captured by IDDRX1F cells in their own pads,
+and every SDRAM command, address, mask and data register sits in its pad's
+I/O logic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate
+     - Source
+     - Loads
+   * - ``clk_sdram``
+     - 125 MHz
+     - core PLL ``CLKOP`` from ``osc_25m``
+     - SDRAM controller, bridge, trace store, SDRAM-domain registers
+   * - ``clk_sdram_io``
+     - 125 MHz, 150 degrees late
+     - core PLL ``CLKOS``
+     - the ``sdram_clk`` pad only
+   * - ``clk_core``
+     - 50 MHz, with a half-rate phase
+     - core PLL ``CLKOS2``
+     - rectify, matcher, ground plane, pyramid, classifier, merge, core
+       registers
+   * - ``clk_cap_l``, ``clk_cap_r``
+     - 111.375 MHz
+     - each sensor PLL from its forwarded clock
+     - IDDRX1F lanes, word alignment and the capture FIFO write side
+   * - ``clk_sen_l``, ``clk_sen_r``
+     - 74.25 MHz
+     - each sensor PLL
+     - line framing and the sensor FIFO write side
+   * - ``clk_usb``
+     - 60 MHz
+     - ``usb_clkout`` through a clock buffer
+     - host port, register bus master, USB-domain registers
+
+Every clock runs on its own primary clock network. No path inside one clock
+is a multicycle or false path, and nextpnr times every clock with its full
+period.
+
+Resets
+------
+
+``button_reset_n`` resets every domain. Each domain's reset is asserted
+asynchronously and released through a ``lib_reset_sync`` cell once its clock
+runs and its PLL is locked. A soft reset from the USB-domain registers holds
+one domain alone, and the hardware holds a sensor's domains while its clock
+is lost. Inside the core every unit takes its reset from a synchronizer of
+its own, fed by the core reset and released on the same clock edge.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Domain
+     - Inside the domain
+     - Seen from the other domains
+   * - core
+     - every unit cleared, the next pair starts with the default plane
+     - the bridge drops and frees the presented pair (``DROP_ABORT``), the
+       register port answers status 1, the loss accounts keep their counts
+   * - SDRAM
+     - all pair buffers freed, drop counters and trace ring cleared, the
+       SDRAM held idle with CKE high and then initialized again (about
+       100 us)
+     - the core ends a pair in progress with an abort, both sensors start
+       again on the next frame sync, the settings stay locked while the core
+       drains
+   * - one sensor (pixel and capture domains, or a lost clock)
+     - the frame in flight is dropped or aborted
+     - the bridge forms empty pairs with stereo lost while the sensor is
+       down, and the other sensor keeps capturing
+   * - USB
+     - the command in progress and the packet being sent are dropped, the
+       read-back FIFOs flushed and the losses counted
+     - the sensor control pins keep their state, the other domains run on
+
+Section Reset of one domain of the specification gives the protocol behind
+this table, and the interface guide's section Losses at a domain reset the
+accounts.
+
+Floorplan
+---------
+
+``constraints/floorplan.py`` runs before placement through nextpnr's
+``--pre-place`` hook. It fixes the block RAMs and multipliers of each unit on
+adjacent sites, and the static placer draws each unit's logic towards them.
+Region constraints on the logic were tried first and were not used, because
+this placer applies them only in its legaliser, which did not finish
+(``runs/pnr-04-floorplan``).
+
+.. list-table:: Block sites
+   :header-rows: 1
+
+   * - Unit
+     - Block RAM rows
+     - Multiplier rows
+   * - rectifiers and bridge
+     - Y22, next to the SDRAM banks
+     - Y10
+   * - classifier engines, side by side
+     - Y46
+     - Y34 and Y58
+   * - pyramid lanes
+     - Y46, Y70 and Y82 on the left
+     - Y34 on the left
+   * - matcher, ground plane, merge, record FIFO
+     - Y70 and Y82 on the right
+     - Y58 (ground plane)
+   * - sensor FIFOs
+     - Y82, in the corners next to their banks
+     -
+
+PLACEMENT_FIGURE
+
+Clock crossings
+---------------
+
+Every net from one clock to another ends in a synchronizer, and
+``flow/crossing_check.py`` bounds each by the shorter of the two periods less
+1 ns in the routed delays. The register bus holds its address and data
+stable by a four-phase handshake for at least two destination clocks, so
+those nets are bounded by two destination periods less 1 ns. The table comes
+from the routed design of CROSSING_RUN.
+
+CROSSING_TABLE
+
+I/O timing budgets
+------------------
+
+nextpnr models the routed fabric and I/O logic delays but not the pad
+buffers, the clock-to-output of an I/O register or the insertion delay of a
+primary clock network, so those figures stay assumed. ``flow/io_timing.py``
+reports the routed part from the design's SDF for every pad.
+
+IO_SECTION
+
+Hold
+----
+
+nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
+writes its delays as SDF and walks the shortest path from every launching
+clock pin to every hold check of the same clock (``flow/hold_check.py``).
+
+HOLD_SECTION
+
+Bring-up
+--------
+
+1. Power the board with the sensors held in reset, and check that
+   ``led[0]`` (core PLL locked) lights and ``led[2]`` blinks at about 3 Hz.
+2. Read ``ID`` (``0x50444554``) and ``VERSION`` over the host FIFO. A
+   response with status 1 means the target domain is still in reset.
+3. Wait until ``DOMAIN_STATUS`` reads ``0xF`` and ``BRIDGE_STATUS[7]`` is
+   set. ``led[3]`` shows the SDRAM initialized.
+4. Release each sensor's ``reset_n`` through ``SENSOR_LEFT_CONTROL`` and
+   ``SENSOR_RIGHT_CONTROL`` and configure it over I2C with the same
+   registers (bit-banged SCL and SDA).
+5. Check ``BRIDGE_STATUS`` for both PLLs locked and both clocks active, and
+   ``SENSOR_LEFT_STATUS`` and ``SENSOR_RIGHT_STATUS`` for four locked lanes.
+   ``SENSOR_*_LINES`` and ``SENSOR_*_PIXELS`` must read the frame size.
+6. With ``CAPTURE_ENABLE`` clear and ``SETTINGS_LOCKED`` reading 0, write the
+   SDRAM-domain settings, the core settings, the scale table, both remap
+   grids and, if they differ from the built-in file, the weights. A write
+   answered with status 3 was refused because a frame or pair was in
+   flight.
+7. Set ``CAPTURE_ENABLE`` and read records. ``PAIRS_TAKEN`` counts up by
+   one every two frame periods, and the drop counters stay at 0 on a steady
+   scene.
+
+If a lane does not lock or ``SENSOR_*_GEOMETRY_ERRORS`` counts, move the
+sensor sampling point with the receiver's ``CAPTURE_PHASE`` parameter in
+steps of 7.5 degrees and rebuild. If
+SDRAM reads fail, measure the clock-to-pad delay and move the phase of
+``clk_sdram_io`` as section SDRAM controller of the specification describes.
