@@ -210,3 +210,93 @@ library file lists (``runs/tb-01-top-level``).
        another must be the next block of its row, and two fetches in a row
        are followed by two idle clocks), which the classifier keeps.
      - unit tests ``pyramid`` and ``window_clf``
+   * - W9
+     - An SDRAM-domain reset in the middle of a burst lowered CKE during
+       the burst, and a cut write went on writing whatever the bus held.
+     - high
+     - While its domain is in reset the controller drives NOP with CKE and
+       DQM high and the bus released, and after every reset it runs the
+       whole power-up sequence before the first access.
+     - unit test ``sdram_ctrl`` (resets inside reads, writes, refreshes and at random points, an access in the first clock after each), testbench cases ``reset_sdram``, ``reset_edge_sdram``, ``sdram_reset_read``, ``sdram_reset_write`` and ``sdram_reset_refresh``
+   * - W10
+     - A USB reset cleared ``SENSOR_*_CONTROL`` and released a sensor that
+       the host held in reset through its ``reset_n`` pin.
+     - medium
+     - The sensor controls and their pin drivers take only the board reset.
+     - unit test ``host`` (``host_reset_tb``), testbench case ``reset_usb_sensor_held``
+   * - W11
+     - A host command cut short left the parser waiting for its last bytes
+       for ever, and the next command was read into it.
+     - medium
+     - A partly received command is dropped after 2^20 USB clocks (17.5 ms)
+       without a byte and counted in ``COMMAND_TIMEOUTS``.
+     - unit test ``host``, testbench cases ``command_timeout`` and ``command_split``
+   * - W12
+     - Records, trace entries and pairs flushed by a domain reset were lost
+       without a count.
+     - medium
+     - Each store is counted where entries enter and where they leave, in
+       registers that take only the board reset, so every loss is a
+       difference the host can read.
+     - unit test ``host`` (``merge_loss_tb``, ``trace_loss_tb``), testbench cases ``loss_baseline``, ``loss_reset_core``, ``loss_reset_sdram`` and ``loss_reset_usb``
+   * - W13
+     - A setting, remap-grid word or weight written while a pair is in
+       flight acts at once, so the pair sees part of the old and part of the
+       new value, and ``FRAME_WIDTH`` crossed into the sensor domains bit by
+       bit.
+     - high
+     - Every such setting is locked while capture runs or a frame or pair is
+       in flight, and a write to it is refused with status 3 and counted.
+       The frame geometry crosses to each sensor domain as one word through
+       a handshake.
+     - unit test ``host`` (settings lock bench), testbench cases ``reset_core``, ``settings_capture_running``, ``settings_locked_kinds`` and ``sdram_reset_write``
+   * - W14
+     - A reset of a capture domain alone cuts lines out of the frame in
+       flight, and the sensor domain ended the short frame normally, so the
+       core scored a corrupt pair.
+     - high
+     - SENSOR_FIX_1
+     - testbench cases ``reset_edge_capture_left`` and ``reset_edge_capture_right``
+   * - W15
+     - A sensor clock that returns just after a frame sync gave its first
+       pair 2.03 frame periods later, because the lanes cannot lock on the
+       first start-of-frame sync they see.
+     - high
+     - SENSOR_FIX_2
+     - testbench case ``clock_lost_left_after_sync``
+   * - W16
+     - A pair being written could be presented in the clock in which it was
+       dropped or completed, which left its buffer in ``FILL_READ`` with no
+       pair behind it.
+     - medium
+     - Presentation is blocked in that clock.
+     - unit test ``bridge`` (buffer-flag check every clock)
+
+Requirements shown at the top level
+-----------------------------------
+
+Some requirements have no finding of their own. The cases below show them at
+the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requirement
+     - Testbench cases
+   * - each domain reset alone, in mid-traffic, with an access in the first
+       cycle after it ends at that domain's ports
+     - ``reset_edge_core``, ``reset_edge_sdram``, ``reset_edge_usb``,
+       ``reset_edge_sensor_left``, ``reset_edge_sensor_right``,
+       ``reset_edge_capture_left``, ``reset_edge_capture_right``,
+       ``sdram_reset_read``, ``sdram_reset_write``, ``sdram_reset_refresh``
+   * - every frame-drop reason counted exactly
+     - ``skew_left_over``, ``skew_right_over``, ``drop_link``,
+       ``drop_missing``, ``drop_core_busy``, ``bit_error`` and
+       ``reset_edge_core`` (``DROP_ABORT``), ``drop_overflow_nearest`` and
+       ``drop_core_busy`` for the two reasons that no input can reach
+   * - the trace read back whole and checked entry by entry, and its
+       overflow counted
+     - ``trace_readback``, ``trace_ring_wrap``
+   * - the stated rate on every full-size scene
+     - ``full_01_open_road`` to ``full_09_empty`` (``runs/tb-02-full-size-rate``)
