@@ -3486,9 +3486,26 @@ in the band.
 Recovery after a clock returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With a PLL lock time assumed at 15 ms, the next frame sync comes at most one
-frame period (33.3 ms) later, and replay starts one line (29.6 us) after the
-start of frame, so the first pair reaches the core at most 48.4 ms after the
-clock returns, inside the requirements' limit of two frames (66.7 ms). The
-requirement counts from the clock's return and the 1 us activity filter of
-section `Clocks and resets`_ adds to it.
+The sensor comes up when its PLL has locked and its domains have left reset,
+which with a lock time assumed at 15 ms is about 15 ms after the clock
+returns. The 1 us activity filter of section `Clocks and resets`_ adds to
+this, because the requirement counts from the clock's return. The bridge
+sets its count of frame periods to 2 when the sensor comes up, so the next
+frame sync is a take period. That sync comes at most one frame period
+(33.3 ms) later, the frame starts 2 to 3 lines (at most 88.9 us) after it,
+and replay starts one line (29.6 us) after the start of frame. The first
+pair would therefore reach the core at most 48.5 ms after the clock returns,
+inside the requirements' limit of two frames (66.7 ms).
+
+The figure holds only if the receiver takes the first frame that starts
+after it leaves reset, and the receiver as built does not. A returning
+sensor sends nothing until a frame sync, so the SOF sync of that frame is
+the first sync that its lanes see, and a lane locks only on its second sync
+(section `Word alignment`_). The frame is dropped as ``DROP_MISSING`` and the
+first pair comes one frame period later. This happens when the clock returns
+just after a frame sync and the receiver comes up before the next one, and
+the first pair then starts up to two frame periods and four lines (66.8 ms)
+after the return, just over the limit. The testbench case
+``clock_lost_left_after_sync`` returns the clock half a line after a frame
+sync, and its first pair starts 2.03 frame periods after the return. The
+case is listed as a known miss.

@@ -95,6 +95,11 @@ first group that contains ``0xFFF``. A pixel group leaves as two pairs in
 consecutive clocks, pixels ``4m`` and ``4m + 1`` first. A lane that loses lock
 queues an alignment-lost entry behind the pairs already queued.
 
+After a reset of the capture domain, the first entry is a restart entry. It
+is written as soon as the capture FIFO port is open, and groups that arrive
+before that are dropped. The frame logic has no other view of a capture reset,
+because the capture FIFO only closes and opens again.
+
 .. list-table:: Capture FIFO entry (26 bits)
    :header-rows: 1
 
@@ -109,8 +114,11 @@ queues an alignment-lost entry behind the pairs already queued.
        code
      - sync code
    * - ``10``
-     - zero
+     - [0] clear, other bits zero
      - a lane lost alignment
+   * - ``10``
+     - [0] set, other bits zero
+     - restart, the capture domain left reset
    * - ``11``
      - zero
      - the capture FIFO refused an entry
@@ -118,8 +126,8 @@ queues an alignment-lost entry behind the pairs already queued.
 A line brings four pixels every six ``clk_cap`` periods, which are four
 ``clk_sen`` periods, and the sensor domain writes one pixel per clock. The
 rates are equal and come from one PLL. The code entry uses one clock in the
-group period before the first pixels, so it adds no backlog, and in the
-testbench the FIFO never held more than two entries.
+group period before the first pixels, so it adds no backlog. In the
+testbench the write side never counted more than three of the four entries.
 
 Sensor FIFO entries
 ^^^^^^^^^^^^^^^^^^^
@@ -139,18 +147,29 @@ start of frame.
    * - Code
      - Cause
    * - 1
-     - a lane lost alignment or a code group was corrupt inside the frame, in
-       a line or between lines
+     - a lane lost alignment, a code group was corrupt, or the capture domain
+       was reset inside the frame, in a line or between lines
    * - 2
      - the sensor FIFO was full, so a pixel or marker was lost
    * - 3
      - the capture FIFO refused an entry
 
 Code 2 is what the bridge counts as ``DROP_OVERFLOW``, and the others count as
-``DROP_LINK``. The error entry after an overflow waits until the FIFO has
+``DROP_LINK``. These reasons apply while the pair is still in ``FILL``. Once
+it is replayed (``FILL_READ``), any error entry makes the bridge abort the
+pair and count ``DROP_ABORT`` instead, as section `Drops while a pair is
+written`_ states. The error entry after an overflow waits until the FIFO has
 room. When the FIFO refuses a write because its port is closed by a reset of
 either side, no error entry is written, because the far side drops the frame
 itself.
+
+A reset of the capture domain alone leaves the sensor domain and its port up,
+so the frame logic ends the frame in flight with code 1 when the restart entry
+arrives. No input resets the capture domain alone at present, since the PLL
+lock and the loss hold reset both domains. Without the error entry, the lines
+lost during the reset would go unnoticed, the next SOL codes would be numbered
+on from the last line received, and the short frame would end with an EOF
+entry and reach the core as a good pair.
 
 Clock loss detection
 ^^^^^^^^^^^^^^^^^^^^
@@ -189,7 +208,8 @@ All status is held on ``clk_sen`` and cleared by the sensor reset.
      - frames received whose line count differed from ``H`` or in which a
        line differed from ``W``, saturating
    * - ``alignment_losses``
-     - times any lane lost lock, saturating
+     - times any lane lost lock, saturating (a reset of the capture domain is
+       not counted)
 
 Sensor control
 ^^^^^^^^^^^^^^
@@ -356,6 +376,8 @@ on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
    * - pin clock stops for 8 us inside a line
      - ``activity`` stops, ``pll_reset`` 4 us after the last edge, released
        1 us after the clock returns, later frames exact
+   * - capture domain alone reset for 1 us inside line 3
+     - error entry 1, no alignment loss counted, the next frame exact
 
 The bridge's loss rule is modelled in the testbench without the PLL lock, so
 the activity divider alone has to catch the stop. The simulation PLL drops

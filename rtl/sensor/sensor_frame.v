@@ -55,6 +55,8 @@ module sensor_frame (
     wire [1:0] kind = capture_entry[25:24];
     wire [1:0] code = capture_entry[1:0];
 
+    wire capture_restart = capture_entry[0];
+
     // End the frame on a refused push
     // The port refuses while full or while it is closed by a reset. Only the
     // full case leaves an error entry, because a closed port discards the
@@ -184,8 +186,8 @@ module sensor_frame (
                         end
 
                     default: begin
-                        // Drop the frame on a lost lane or a capture overrun
-                        if (kind == KIND_LOST && alignment_losses != 16'hFFFF)
+                        // Drop the frame on a lost lane, a capture reset or a capture overrun
+                        if (kind == KIND_LOST && !capture_restart && alignment_losses != 16'hFFFF)
                             alignment_losses <= alignment_losses + 1'b1;
                         if (active) begin
                             frame_active  <= 1'b0;

@@ -182,6 +182,7 @@ module sensor_rx #(
     reg         second_pending;
     reg  [23:0] second_pair;
     reg         lost_pending;
+    reg         restart_pending;
     reg         overrun_pending;
     reg         capture_push;
     reg  [25:0] capture_data;
@@ -198,6 +199,7 @@ module sensor_rx #(
             second_pending  <= 1'b0;
             second_pair     <= 24'd0;
             lost_pending    <= 1'b0;
+            restart_pending <= 1'b1;
             overrun_pending <= 1'b0;
             capture_push    <= 1'b0;
             capture_data    <= 26'd0;
@@ -216,6 +218,16 @@ module sensor_rx #(
                 capture_push    <= 1'b1;
                 capture_data    <= {KIND_OVERRUN, 24'd0};
                 overrun_pending <= 1'b0;
+            end else if (restart_pending) begin
+                // Send a restart entry first after a reset of this domain.
+                // The sensor domain cannot see a capture reset alone in any
+                // other way, and groups that come before it are dropped
+                // because the port may still be closed.
+                if (capture_ready) begin
+                    capture_push    <= 1'b1;
+                    capture_data    <= {KIND_LOST, 23'd0, 1'b1};
+                    restart_pending <= 1'b0;
+                end
             end else if (code_valid) begin
                 capture_push <= 1'b1;
                 capture_data <= {KIND_CODE, 22'd0, code};

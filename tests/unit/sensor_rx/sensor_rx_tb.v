@@ -13,6 +13,7 @@ module sensor_rx_tb;
     localparam real    BIT_NS      = 1000.0 / 111.375 / 2.0;
     localparam real    STOP_NS     = 8000.0;
     localparam real    STALL_NS    = 80000.0;
+    localparam real    CAPTURE_NS  = 1000.0;
 
     localparam [11:0] CODE_SOF = 12'h800;
     localparam [11:0] CODE_SOL = 12'h900;
@@ -65,6 +66,7 @@ module sensor_rx_tb;
     wire clk_cap, clk_sen, pll_locked, activity;
     wire rst_cap_n, rst_sen_n, rst_sdram_n;
     reg  hold = 1'b0;
+    reg  capture_reset = 1'b0;
 
     always #4.0 clk_sdram = !clk_sdram;
 
@@ -78,7 +80,7 @@ module sensor_rx_tb;
 
     wire domain_ok = power_up || (rst_pin_n && pll_locked && !hold);
 
-    lib_reset_sync cap_reset (.clk(clk_cap), .rst_n_in(domain_ok), .rst_n_out(rst_cap_n));
+    lib_reset_sync cap_reset (.clk(clk_cap), .rst_n_in(domain_ok && !capture_reset), .rst_n_out(rst_cap_n));
     lib_reset_sync sen_reset (.clk(clk_sen), .rst_n_in(domain_ok), .rst_n_out(rst_sen_n));
     lib_reset_sync sdram_reset (.clk(clk_sdram), .rst_n_in(rst_pin_n), .rst_n_out(rst_sdram_n));
 
@@ -183,6 +185,12 @@ module sensor_rx_tb;
             end
             if (send_frame == 15 && send_line == 4 && send_word == 12)
                 stop_request = 1'b1;
+            if (send_frame == 17 && send_line == 3 && send_word == 10) begin
+                $display("tb: %0.1f ns capture domain reset alone for %0.0f ns inside frame 17 line 3",
+                         $realtime, CAPTURE_NS);
+                capture_reset = 1'b1;
+                capture_reset <= #(CAPTURE_NS) 1'b0;
+            end
         end
     endtask
 
@@ -213,6 +221,7 @@ module sensor_rx_tb;
         frame_optional[15] = 1'b1;
         frame_cut[15]      = 1'b1;
         frame_optional[16] = 1'b1;
+        frame_errors[17]   = 4'b0010;
 
         send_frame = 0;
         send_line  = 0;
@@ -532,6 +541,9 @@ module sensor_rx_tb;
                      hold_start - last_edge_stopped, hold_end - restart_time);
         if (next_frame != LAST_FRAME + 1)
             fail($sformatf("last frame checked is %0d, expected %0d", next_frame - 1, LAST_FRAME));
+        if (error_seen[1] != 2)
+            fail($sformatf("%0d alignment error entries, expected 2 with the capture reset in frame 17",
+                           error_seen[1]));
         if (check_state != S_IDLE)
             fail("last frame incomplete");
         if (lane_locked !== 4'hF)
