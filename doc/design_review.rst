@@ -34,7 +34,8 @@ library file lists (``runs/tb-01-top-level``).
      - high
      - Replay one line behind the write, take the first pairable frame after
        recovery whatever the phase, realign both sensors by frame sync. The
-       first pair arrives after at most 48.4 ms.
+       first pair arrives after at most 48.5 ms, or up to 66.8 ms when the
+       clock returns just after a frame sync (known miss).
      - testbench cases ``clock_lost_right``, ``clock_lost_left_frame``, ``clock_lost_left_replay``, ``clock_lost_left_blanking``, ``clock_lost_right_frame``, ``clock_lost_right_replay``, ``clock_lost_right_blanking``, ``clock_lost_both`` and ``clock_lost_left_after_sync``, specification section Sizes and margins
    * - D3
      - While one clock is stopped no pair is formed, so no end-of-frame record

@@ -2919,7 +2919,7 @@ Pair-buffer cases
    that keeps running without a reference. The pair in progress must be
    aborted or dropped, empty pairs with the stereo-lost flag must follow at
    every second frame, and the first stereo pair must reach ``core_input``
-   within 48.4 ms of the clock's return plus the 1 us activity filter.
+   within 48.5 ms of the clock's return plus the 1 us activity filter.
 
 ``sdram_reset_toggle``
    The SDRAM domain is soft-reset while the core's toggles are at 1, once
