@@ -256,14 +256,19 @@ library file lists (``runs/tb-01-top-level``).
        flight, and the sensor domain ended the short frame normally, so the
        core scored a corrupt pair.
      - high
-     - SENSOR_FIX_1
-     - testbench cases ``reset_edge_capture_left`` and ``reset_edge_capture_right``
+     - After its reset the capture side writes a restart entry once its FIFO
+       port opens, and the pixel domain ends the frame in flight with error
+       code 1, so the pair is dropped (``DROP_LINK``) or aborted
+       (``DROP_ABORT``).
+     - unit test ``sensor_rx`` (capture-only reset inside a line), testbench cases ``reset_edge_capture_left`` and ``reset_edge_capture_right``
    * - W15
      - A sensor clock that returns just after a frame sync gave its first
        pair 2.03 frame periods later, because the lanes cannot lock on the
        first start-of-frame sync they see.
      - high
-     - SENSOR_FIX_2
+     - Not fixed. Locking on the first sync fixes the case but moves the
+       first frame taken after start-up, which every case timed by frame
+       number would have to follow. The case is a known miss.
      - testbench case ``clock_lost_left_after_sync``
    * - W16
      - A pair being written could be presented in the clock in which it was
