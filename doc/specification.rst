@@ -2424,6 +2424,12 @@ domains.
        pairs while the sensor is down, sets the count to 2 when it is back
      - receives an abort or empty pairs with the stereo-lost flag
      - the other sensor keeps capturing
+   * - one capture domain alone
+     - the pixel domain ends the frame in flight with error code 1 once the
+       capture side's restart entry arrives, so the pair is dropped with
+       ``DROP_LINK`` while it is written or ``DROP_ABORT`` once it is replayed
+     - receives an abort if the pair was being replayed
+     - the other sensor keeps capturing
 
 A sensor that is lost as section `Clocks and resets`_ states is held in
 reset by the SDRAM domain, which closes the sensor port by rule 2. Once the
