@@ -109,10 +109,12 @@ pnr-seeds: synth
 	test -z "$$failed"
 
 # Hold check and pad delays of the routed design on the committed seed
+# It reads whatever seed SEED routed last, even one that missed a clock.
 # nextpnr reports setup only, so the routed design is read back to write
 # its delays as SDF, and flow/hold_check.py walks the shortest paths.
 HOLD_SKEW ?= 0
-hold: pnr
+hold:
+	@test -f $(SEED_DIR)/routed.json || { echo "hold: no routed design in $(SEED_DIR), run make pnr first"; exit 1; }
 	@if python3 flow/stamp.py check $(SEED_DIR)/hold.stamp --key "$(HOLD_SKEW)" --output $(SEED_DIR)/hold.txt \
 	    $(SEED_DIR)/routed.json flow/hold_check.py flow/io_timing.py; then \
 	  echo "hold: seed $(SEED) up to date"; cat $(SEED_DIR)/hold.txt; \
