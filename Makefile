@@ -74,5 +74,4 @@ tb-known:
 # Clock crossings of the routed design on the committed seed
 crossings: pnr
 	python3 flow/crossing_check.py $(SEED_DIR)/report.json --list $(SEED_DIR)/crossings.txt \
-	  --table $(SEED_DIR)/crossings.rst \
-	  --static 'cfg_frame_(width|height)'
+	  --table $(SEED_DIR)/crossings.rst

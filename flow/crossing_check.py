@@ -18,6 +18,11 @@ SYNCHRONIZED = [r"sync\.stage1", r"_sync\b", r"_gray_sync0", r"u_rst_\w+\.stage[
 # four-phase handshake for at least two destination clocks before they are used
 HANDSHAKE = [r"u_reg_bus\.", r"u_regs_(core|sdram|usb|sensor_left|sensor_right)\."]
 
+# Nets held stable by a request and acknowledge handshake in the same way,
+# named by the net: the frame geometry word, loaded only while its request
+# and acknowledge are both low
+HANDSHAKE_NETS = [r"geometry_[lr]_word"]
+
 
 # Mechanism of a synchronized endpoint, by the name of its first stage
 MECHANISMS = [
@@ -100,7 +105,8 @@ def main():
         worst = max(items)
         synchronized = [item for item in items if any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)]
         handshake = [item for item in items if item not in synchronized
-                     and any(re.search(pattern, item[2]) for pattern in HANDSHAKE)]
+                     and (any(re.search(pattern, item[2]) for pattern in HANDSHAKE)
+                          or any(re.search(pattern, item[1]) for pattern in HANDSHAKE_NETS))]
         settings = [item for item in items if item not in synchronized and item not in handshake
                     and any(pattern.search(item[1]) or pattern.search(item[2]) for pattern in static)]
         unsynchronized = [item for item in items

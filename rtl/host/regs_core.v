@@ -24,7 +24,7 @@ module regs_core #(
     input  wire                   sdram_draining,
     input  wire                   pair_in_flight,
     output wire                   capture_run_seen,
-    output wire                   settings_locked,
+    output reg                    settings_locked,
 
     // settings
     output reg  [10:0]            cfg_width,
@@ -139,10 +139,18 @@ module regs_core #(
         .clk(clk), .rst_n(rst_n), .d(sdram_draining), .q(sdram_draining_s));
 
     assign capture_run_seen = capture_run_s;
-    assign settings_locked  = capture_run_s || sdram_draining_s || pair_in_flight;
+    wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;
+
+    // Register the lock for the USB side
+    // The level crosses into a synchronizer, so it must come from a flop.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            settings_locked <= 1'b1;
+        else
+            settings_locked <= locked_now;
 
     wire locked_group = in_settings || in_scale || in_left || in_right || in_weights;
-    wire refuse       = access && write && locked_group && settings_locked;
+    wire refuse       = access && write && locked_group && locked_now;
     wire take_write   = access && write && !refuse;
 
     // Scale table copy for read-back

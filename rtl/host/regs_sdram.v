@@ -29,7 +29,7 @@ module regs_sdram #(
     input  wire        core_pair_in_flight,
     input  wire        bridge_busy,
     output reg         draining,
-    output wire        settings_locked,
+    output reg         settings_locked,
 
     // frames at the bridge input
     input  wire        fsync_left,
@@ -187,10 +187,18 @@ module regs_sdram #(
         else
             bridge_hold <= 1'b0;
 
-    assign settings_locked = cfg_capture_enable || view_busy != 2'b00 || core_hold || bridge_hold || core_reset_s;
+    wire locked_now = cfg_capture_enable || view_busy != 2'b00 || core_hold || bridge_hold || core_reset_s;
+
+    // Register the lock for the USB side
+    // The level crosses into a synchronizer, so it must come from a flop.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            settings_locked <= 1'b0;
+        else
+            settings_locked <= locked_now;
 
     wire lockable = in_setting && address[2:0] != 3'd0;
-    wire refuse   = access && write && lockable && settings_locked;
+    wire refuse   = access && write && lockable && locked_now;
 
     wire stereo_lost = sensor_up != 2'b11;
 

@@ -85,11 +85,11 @@ mutant() {
     fi
 }
 
-mutant 1 rtl/host/regs_core.v 's/assign settings_locked  = capture_run_s || sdram_draining_s || pair_in_flight;/assign settings_locked  = pair_in_flight;/' \
+mutant 1 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = pair_in_flight;/' \
     "core lock ignores capture and the frames still in the SDRAM domain"
 mutant 2 rtl/host/regs_sdram.v 's/wire run_done = core_run_s == cfg_capture_enable || core_reset_s;/wire run_done = 1'"'"'b1;/' \
     "CAPTURE_ENABLE answered before the core has taken the new level"
-mutant 3 rtl/host/regs_core.v 's/assign settings_locked  = capture_run_s || sdram_draining_s || pair_in_flight;/assign settings_locked  = capture_run_s || sdram_draining_s;/' \
+mutant 3 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = capture_run_s || sdram_draining_s;/' \
     "core lock ignores the pair in flight"
 mutant 4 rtl/host/regs_sdram.v 's/wire      core_hold = core_quiet != HOLD_CLOCKS\[8:0\];/wire      core_hold = core_flight_s;/' \
     "SDRAM lock drops as soon as the core looks idle"
@@ -103,7 +103,7 @@ mutant 8 rtl/host/reg_bus.v 's/answer_refused\[target\] ? STATUS_REFUSED : STATU
     "refused write answered with status 0"
 mutant 9 rtl/host/regs_sensor.v 's/end else if (geometry_request_s \&\& !geometry_acknowledge) begin/end else if (geometry_request \&\& !geometry_acknowledge) begin/' \
     "sensor domain samples the word on the unsynchronized request"
-mutant 10 rtl/host/regs_core.v 's/assign settings_locked  = capture_run_s || sdram_draining_s || pair_in_flight;/assign settings_locked  = 1'"'"'b1;/' \
+mutant 10 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = 1'"'"'b1;/' \
     "core lock never clears"
 
 echo
