@@ -34,8 +34,13 @@
             if (!`TALLY_MERGE.start_bank_free)
                 tally_starts_without_bank = tally_starts_without_bank + 1;
         end
-        tally_held_taken = tally_held_taken + `TALLY_HELD.taken;
-        tally_held_sent  = tally_held_sent + `TALLY_HELD.trace_valid;
+        // Count only from the board reset on, as the account does, because
+        // the merge's take strobe is combinational and can read unknown
+        // state before the first reset clock
+        if (`TALLY_HELD.board_rst_n === 1'b1) begin
+            tally_held_taken = tally_held_taken + `TALLY_HELD.taken;
+            tally_held_sent  = tally_held_sent + `TALLY_HELD.trace_valid;
+        end
         if (`TALLY_STORE.core_events.wr_en && `TALLY_STORE.core_events.wr_ready)
             tally_core_queued = tally_core_queued + 1;
     end
