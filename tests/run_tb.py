@@ -595,7 +595,10 @@ def build_testbench(library, probes, jobs):
                f'+define+TB_WEIGHT_FILE="{WEIGHT_WORDS}"',
                "-I" + TB, "+define+TB_HOOKS"] + (["+define+TB_PROBES"] if probes else []) + models + \
               [os.path.join(TB, "tb_top.v")] + sources + (["--coverage-line"] if COVERAGE_DIR else [])
-    digest = hashlib.sha256(" ".join(command).encode())
+    # Leave the build parallelism out of the digest, so that --jobs does not force a rebuild
+    settings = [word for index, word in enumerate(command)
+                if word != "--build-jobs" and (index == 0 or command[index - 1] != "--build-jobs")]
+    digest = hashlib.sha256(" ".join(settings).encode())
     for path in models + [os.path.join(TB, "tb_top.v")] + sorted(glob.glob(os.path.join(TB, "*.vh"))) + sources:
         digest.update(open(path, "rb").read())
     stamp = os.path.join(folder, "stamp")
