@@ -160,7 +160,17 @@ this placer applies them only in its legaliser, which did not finish
      - Y82, in the corners next to their banks
      -
 
-PLACEMENT_FIGURE
+.. figure:: generated/placement_pnr05_seed3.png
+
+   Routed seed 3 of ``runs/pnr-05-floorplan-full``, logic coloured by unit
+   (legend top to bottom: receivers, SDRAM controller, bridge, rectify,
+   matcher, ground plane, pyramid, classifier, merge, host).
+
+With these anchors every seed of the full design routed in 40 to 44 minutes
+(``runs/pnr-05-floorplan-full``). The sensor FIFOs sit at their banks in this
+version, which puts the SDRAM-domain read side of the left FIFO across the
+device and sets the ``clk_sdram`` critical path. ``runs/pnr-06-free-fifo``
+leaves them to the placer.
 
 Clock crossings
 ---------------
@@ -170,9 +180,12 @@ Every net from one clock to another ends in a synchronizer, and
 1 ns in the routed delays. The register bus holds its address and data
 stable by a four-phase handshake for at least two destination clocks, so
 those nets are bounded by two destination periods less 1 ns. The table comes
-from the routed design of CROSSING_RUN.
+from the routed design of seed 3 of ``runs/pnr-05-floorplan-full`` (netlist of commit ``3243718``).
+One net fails there, the SDRAM-domain lock level into its USB synchronizer
+(9.3 ns against 7.0 ns), which came from a gate and is registered since commit
+``396acc6``.
 
-CROSSING_TABLE
+.. include:: generated/crossings_pnr05_seed3.rst
 
 I/O timing budgets
 ------------------
@@ -182,7 +195,73 @@ buffers, the clock-to-output of an I/O register or the insertion delay of a
 primary clock network, so those figures stay assumed. ``flow/io_timing.py``
 reports the routed part from the design's SDF for every pad.
 
-IO_SECTION
+The figures below are from seed 3 of ``runs/pnr-05-floorplan-full``. Items
+marked assumed are board or datasheet values that must be replaced by
+measured ones.
+
+.. list-table:: Routed delays at the pads (ns)
+   :header-rows: 1
+
+   * - Pads
+     - Register
+     - Routed delay
+   * - SDRAM command, address, mask and data out, ``sdram_clk``
+     - I/O logic of the pad (``clk_sdram``, ``clk_sdram_io``)
+     - 0.10 from the register to the pad
+   * - SDRAM data in
+     - input register of the pad (``clk_sdram``)
+     - 0.05
+   * - SDRAM data output enable
+     - fabric flop (``clk_sdram``)
+     - 1.59 to 3.68
+   * - sensor lanes
+     - IDDRX1F of the pad (``clk_cap_l``, ``clk_cap_r``)
+     - 0.05
+   * - host data in, ``usb_rxf_n``
+     - fabric flop (``clk_usb``)
+     - 0.88 to 1.59
+   * - ``usb_txe_n``
+     - fabric flops, through the choice of the next byte
+     - 2.74 to 4.69
+   * - host data out, strobes
+     - fabric flop (``clk_usb``)
+     - 1.56 to 2.58 from the clock pin of the flop
+   * - ``usb_clkout`` to its clock buffer
+     - 
+     - 1.87 to 2.00
+
+SDRAM. Every command, address, mask and data register sits in its pad, and
+``sdram_clk`` leaves through the same kind of cell on ``clk_sdram_io``, so
+the command setup and hold at the SDRAM (1.33 and 3.37 ns of margin with the
+assumed 1.5 and 0.8 ns ``tIS`` and ``tIH`` and 0.5 ns of pin skew) do not
+depend on the routing. Read data enter the pad's input register 0.05 ns
+after the pad, and the CL3 capture window of section SDRAM controller of the
+specification (1.27 ns setup and 2.83 ns hold margin at an assumed 4.5 ns
+clock to pad) holds for a clock to pad from 1.67 to 5.77 ns. The output
+enable of the data bus comes from a fabric flop 1.6 to 3.7 ns from the pads,
+which only shortens the turnaround of at least one clock that the controller
+leaves between a read and a write.
+
+Sensor lanes. Each lane is captured in its pad's IDDRX1F, 0.05 ns after the
+pad, on ``clk_cap`` from the sensor PLL. The PLL's feedback is taken from
+``CLKOP`` inside the PLL, so the insertion delay of the capture clock's
+primary network is not compensated, and nextpnr does not model it. The
+budget of section Capture timing budget of the specification (0.645 ns of
+margin on each side at 222.75 Mb/s) assumes a static phase error of 0.30 ns,
+which this insertion delay must stay within, or be taken out with
+``CAPTURE_PHASE``.
+
+Host FIFO. ``clk_usb`` reaches its clock buffer 1.87 to 2.00 ns after the
+``usb_clkout`` pad, and the primary network adds an insertion delay that
+nextpnr does not model (taken as 0 below). Data and ``RXF#`` must then be
+valid at the pads from 2.00 - 0.88 + 0.23 = 1.35 ns after the rising edge of
+``usb_clkout`` (hold) until 16.67 - 1.59 + 1.87 = 16.95 ns after it, and
+``TXE#`` until 16.67 - 4.69 + 1.87 = 13.85 ns after it. The host bridge's
+clock to output must therefore lie between 1.35 ns and 13.85 ns, less its
+own pad and board delays (assumed). The device's outputs change 1.87 + 1.56
+= 3.43 ns to 2.00 + 2.58 = 4.58 ns after the ``usb_clkout`` edge at the pads,
+plus the output buffer (assumed), which leaves 12.1 ns for the bridge's setup
+and 3.43 ns for its hold.
 
 Hold
 ----
@@ -191,7 +270,54 @@ nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
 writes its delays as SDF and walks the shortest path from every launching
 clock pin to every hold check of the same clock (``flow/hold_check.py``).
 
-HOLD_SECTION
+On seed 3 of ``runs/pnr-05-floorplan-full`` every same-clock path is at least
+0.317 ns above its hold need with no clock skew assumed:
+
+.. list-table:: Hold on the routed design
+   :header-rows: 1
+
+   * - Clock
+     - Checked endpoints
+     - Worst slack, ns
+   * - ``clk_core``
+     - 74,436
+     - 0.317
+   * - ``clk_sdram``
+     - 7,504
+     - 0.359
+   * - ``clk_cap_l``, ``clk_cap_r``
+     - 1,178 each
+     - 0.359
+   * - ``clk_sen_l``, ``clk_sen_r``
+     - 939 each
+     - 0.359
+   * - ``clk_usb``
+     - 2,560
+     - 0.359
+   * - left and right sensor pin clocks (activity counters)
+     - 8 each
+     - 0.317 and 0.422
+
+How hold is met on each kind of path:
+
+* Same-clock fabric paths on a primary clock. The shortest path is a
+  flop's clock to output (0.33 ns at least) plus one wire (0.1 ns at least)
+  against a hold need of at most 0.23 ns. nextpnr models the primary
+  networks with zero skew, so the check shows hold met for any skew below
+  0.317 ns. The skew of the ECP5 primary networks is not modelled here and
+  is not shown.
+* The activity counters on the sensor pin clocks run on fabric routing, and
+  their clock arrival is taken from the routed delays, so their figures
+  include the skew.
+* I/O registers. The SDRAM and sensor registers are in their pads, so hold
+  at the pads rests on the budgets above, with assumed figures.
+* Clock crossings. Each ends in a synchronizer, whose first flop may go
+  metastable, so hold at a crossing is not a correctness condition. The
+  crossing check bounds the delay instead.
+
+What remains unshown: the skew of the primary networks, the hold of the
+SDRAM, the host bridge and the sensors at their pins (assumed figures), and
+hold on the routed netlist of the final commit, which was not routed.
 
 Bring-up
 --------
