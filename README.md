@@ -63,66 +63,74 @@ is redone when the content of its inputs changes.
 
 ## Status
 
-The place-and-route figures come from the netlist of commit `3fd65d7`, with
-the pipelined SDRAM domain, on which only seed 3 of four finished routing
-(`runs/pnr-03-sdram-pipeline`), and from the netlist of commit `3e0e0e5`
-(`runs/pnr-02-full-design`). The RTL has changed since `3fd65d7` only in the
-order of declarations in the bridge.
-The other figures come from the run records named with each. "Met" means
-the figure was measured and meets its target, and everything else is in the
-known-issues list.
+The figures below come from the commits and run records named with each.
+The RTL changed after the place-and-route netlist of commit `3243718` in the
+receiver (a restart entry after a capture-domain reset), the settings lock
+(registered lock levels, discarded entries ignored) and the testbench.
+"Met" means the figure was measured and meets its target, and everything
+else is in the known-issues list.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
 | Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Top-level testbench against the bit-exact model, zero record mismatches | met | 17 short-frame cases and the full-size case (two 1,920 by 1,080 pairs) pass with both library lists, which give identical records, commit `3fd65d7`, `runs/tb-01-top-level` |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 57,256 of 83,640 logic cells, 153 of 208 EBRs, 97 of 156 multipliers, commit `3fd65d7`, `runs/pnr-03-sdram-pipeline` |
-| Whole design placed and routed | done | seed 3 of `3fd65d7` routed in 2 hours 58 minutes; seeds 1, 2 and 4 did not finish; seeds 1 to 3 of `3e0e0e5` routed |
-| Core clock 50 MHz in the full design | met | 57.4 MHz on seed 3 of `3fd65d7`; 60.4, 65.4 and 64.4 MHz on `3e0e0e5` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met on seed 3 | left capture 118.7, right capture 173.0, pixel 115.7 and 130.2, USB 124.9 MHz |
-| SDRAM clock 125 MHz | not met | 84.3 MHz on seed 3 of `3fd65d7`, up from 73.0, 74.1 and 68.6 MHz on `3e0e0e5` |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | met | 20 clock pairs, worst 5.72 ns against 12.47 ns, `flow/crossing_check.py` on seed 3 of `3fd65d7` |
+| Top-level testbench against the bit-exact model, zero record mismatches | met except one case | TB_ALL_FIGURE, `runs/tb-03-all-cases` |
+| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records equal the model with no overflow, overrun or unfinished window (ECP5 list, and the ASIC list on the two heaviest), commit `2445494`, `runs/tb-02-full-size-rate` |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-03-all-cases` |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,394 of 83,640 logic cells, 153 of 208 EBRs, 97 of 156 multipliers, commit `3243718`, `runs/pnr-05-floorplan-full` |
+| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds in 40 to 44 minutes with `constraints/floorplan.py`, commit `3243718`, `runs/pnr-05-floorplan-full` |
+| Core clock 50 MHz in the full design | met | 64.7 to 67.2 MHz on seeds 1 to 4, `runs/pnr-05-floorplan-full` |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 150.4 to 176.1, pixel 94.0 to 140.2, USB 103.6 to 124.9 MHz on seeds 1 to 4, `runs/pnr-05-floorplan-full` |
+| SDRAM clock 125 MHz | not met | PNR06_FIGURE |
+| Hold on every same-clock path | met on the routed design, skew not modelled | worst slack 0.317 ns with no assumed clock skew, seed 3, `make hold`, `runs/pnr-05-floorplan-full` |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | not met on the routed netlist | one net (the SDRAM-domain lock level, 9.3 ns against 7.0 ns) on seed 3 of `3243718`, registered since `396acc6` and not routed again, `runs/pnr-05-floorplan-full` |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, every domain reset once, commit `2a45538` |
-| Smoke test on the synthesized netlist | met for one case | `reset_access` on the `synth_ecp5` netlist, 682 host responses equal to the RTL's, commit `2a45538`, `make netlist` |
-| Murphi models pass within five minutes | met | 125 s and 11 s, `make model` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI_FIGURE_COMMIT |
+| Line coverage of at least 90% per unit | not met | 49 of 57 RTL files, 95.4% of all lines, commit `2445494`, `runs/cov-01-line-coverage` |
+| Smoke test on the synthesized netlist with block RAM contents | met for one case | `reset_access` equal to the RTL, the first 4 of 10 records of `normal_stream` equal, commit `2445494`, `runs/gl-01-netlist` |
+| Murphi models pass within five minutes | met | 151 s and 11 s, `make model` |
 | Unit testbenches | pass | 10 suites, each against its own reference, with planted faults caught, `make unit` |
 | Planted faults | met | M001, M003 and M005 caught, `make mutants` |
-| Unit timing alone a third above 50 MHz (66.7 MHz) | met for the core units | classifier 88.4, matcher 132.4, ground plane 74.0, pyramid 72.8, rectify 95.3, merge 105.2 MHz (worst seed) |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz) | not met | 137.6, 146.1 and 135.8 MHz, `tests/unit/bridge/ooc.sh` |
+| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met for the units timed | classifier 80.9, matcher 114.5, pyramid 75.1, ground plane 73.5 (one seed) MHz, receiver 164.0 MHz against 148.5, worst seed, `runs/pnr-04-ooc-units` |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 148.0, 158.4 and 141.4 MHz, `tests/unit/bridge/ooc.sh` |
 
 ## Known issues
 
 Every missed target, failing test, unchecked sign-off item and unbuilt part
-is listed here with its reason. No top-level testbench case fails, so
-`tests/known_misses.txt`, which CI reads, is empty.
+is listed here with its reason. `tests/known_misses.txt`, which CI reads,
+lists the one failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 84.3 MHz against 125 MHz (seed 3 of `3fd65d7`; 73.0, 74.1 and 68.6 MHz before the SDRAM domain was pipelined) | the critical path (11.86 ns, 18 steps) runs from the `FRAME_WIDTH` register through the replay reader's burst compare, its view choice and the chosen burst's pixel count into the staging pull address; the out-of-context wrapper drove the setting from a port, so the path did not show there; the fix is to compute the per-line burst figures into registers, since the setting changes only while capture is stopped |
-| 2 | routing takes about 3 hours, and three of four seeds of `3fd65d7` did not finish (router1 stalled with 5,800 to 166,000 arcs left, router2 did not converge) | congestion at 68% of the logic cells (`runs/pnr-03-sdram-pipeline`); in the previous run three of four seeds finished in 60 to 95 minutes |
-| 3 | no seed meets every clock, so no bitstream has been packed from a routed design | follows from 1, because `make pnr` stops on a missed clock |
-| 4 | hold timing is not reported | nextpnr-ecp5 0.11 reports setup only |
-| 5 | the SDRAM domain alone reaches 135.8 to 146.1 MHz out of context against the 166.7 MHz that leaves a third for the full device | the bridge applies drops, completion, presentation, release and reclaim to its three buffer-state registers in one clock (8 LUT levels); splitting the table into a decision clock and an update clock changes the pair-buffer protocol's timing in corner cases and was not attempted |
-| 6 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8), from the hierarchical synthesis of `3fd65d7` | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 7 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
-| 8 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection`; the first matching rule (window against the full figure box) cannot be met and a second rule is reported beside it |
-| 9 | `PROP_DROP_OVER_CAP` reads 0 | the cap of 128 proposals cannot be reached at 1,920 pixels (design review W1) |
-| 10 | host, SDRAM and sensor I/O budgets rest on assumed figures; the feedback of the sensor PLL's capture clock tree is unverified | no board or datasheet figures are available here |
-| 11 | the bridge Murphi model runs at 2 lines per frame and a 1-line skew limit, without receiver error entries and with one domain reset at a time | the larger model ran past five minutes |
-| 12 | line coverage is not measured, the netlist smoke test runs one case, and full-length runs that show the stated rates are not done | coverage is not built; block RAM contents are not loaded in the netlist simulation, so no case that reads the weights can run there yet |
-| 13 | in an ASIC the SDRAM output registers, CKE among them, are unknown until the first SDRAM clock after the core PLL locks | the `lib_ddr_out` cells of the controller take no reset; on the FPGA the global set and reset clears them; a reset into those I/O cells would add a 125 MHz path like the one that failed on the capture clock in `runs/pnr-02-full-design` |
-| 14 | an SDRAM-domain reset in the middle of a burst lowers CKE during the burst, which the SDRAM model reports as an error | found by the four-state run's first script; `reset_sdram` resets the domain outside a burst, so no case covers it |
-| 15 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge because the sensor model moves its legs in separate events; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation |
-| 16 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
-| 17 | a USB reset flushes the record and trace read-back FIFOs, a core reset flushes pending records and core trace events, an SDRAM reset empties the trace ring, and these losses are not counted | found while writing the interface guide |
-| 18 | a partly received host command waits without a time-out, and a USB reset releases a sensor held in reset through its `reset_n` | found while writing the interface guide |
-| 19 | settings, remap-grid and weight writes act at once and are not shadowed; a remap-grid write during a pair can collide with a read | the interface guide states that the host writes them only between pairs |
-| 20 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 21 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
-| 22 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
-| 23 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
-| 24 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
-| 25 | CI takes 27 minutes against the aim of 20 | measured from a fresh clone while two place-and-route runs shared the machine; the host unit suite alone took 11 minutes under that load, and each planted fault in the host RTL reruns it |
+| 1 | `clk_sdram` reaches 64.5 to 74.6 MHz against 125 MHz on the four routed seeds of `3243718` (`runs/pnr-05-floorplan-full`); PNR06_ISSUE | the left sensor FIFO's read side: the bridge's pop reaches the block RAM enable in the same clock, and the floorplan places the block RAM at the sensor bank, far from the bridge. The fix is a register slice between each sensor FIFO and the bridge, so that the pop that crosses the device comes from a flop; it was not built in this round |
+| 2 | the SDRAM domain alone reaches 148.0, 158.4 and 141.4 MHz out of context against 166.7 MHz | the write side's take decision in `speed_bridge.v` (8 LUT levels) and the presented buffer into the buffer table; a register stage in the take and leave logic moves a view's leave and drop by a clock and needs the Murphi model again, which was not done |
+| 3 | no bitstream has been packed from a routed design | follows from 1, because `make pnr` and `make pack` stop on a missed clock |
+| 4 | the crossing check fails on one net of the routed netlist of `3243718`: the SDRAM-domain lock level takes 9.3 ns into its USB synchronizer against 7.0 ns | the level came from a gate; it is registered since commit `396acc6`, which has not been routed |
+| 5 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` finds every same-clock path at least 0.317 ns above its hold need with zero clock skew; nextpnr gives the primary clock networks zero insertion and skew, so a skew above 0.317 ns on one network would need the check again with `HOLD_SKEW`; the I/O registers' hold at the pads rests on the assumed figures of the budgets |
+| 6 | `clock_lost_left_after_sync` fails: the first pair starts 2.03 frame periods after the clock returns, against two | a lane locks only on its second sync, so when the receiver leaves reset just before a frame the first frame is lost; locking on the first sync fixes the case but moves the first frame taken after start-up, which every case timed by frame number would have to follow (design review W15) |
+| 7 | line coverage is at least 90% in 49 of 57 RTL files (95.4% of all lines), measured on `2445494` before the cases of this round | `ground_plane` 89.8%, `window_clf` 89.4%, `regs_sdram` 88.5%, `sensor_frame` 82.2%, `sensor_rx` 86.2% and three library files with lines that cannot run; every uncovered line has its reason in `tests/coverage/exclusions.txt`; the run with the new cases takes several hours and was not repeated; three Icarus unit benches do not run under Verilator and give no counts |
+| 8 | the netlist simulation with block RAM contents has shown `reset_access` equal to the RTL and the first 4 of 10 records of `normal_stream`; `reset_core` and `clock_lost_right` were not run again with the corrected RAM model | the netlist simulates at 7 to 61 us per second, so a short case takes hours |
+| 9 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
+| 10 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
+| 11 | out of context with registered ports, `ground_plane` was timed on one seed (73.5 MHz) and `rectify`, `det_merge` and `core_input` were not finished | the runs were started late in the round (`make ooc-units`) |
+| 12 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
+| 13 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection` |
+| 14 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0 | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus |
+| 15 | the loss accounts are exact only once the design is idle, a reset within the setup time of a clock at which an account changes can leave it one off, and two losses are not counted (pending in-band loss counts cleared by their own domain's reset, and a command cut by a USB reset) | the accounts count strobes of logic that the reset clears asynchronously; the interface guide states both limits |
+| 16 | the SDRAM-domain settings lock keeps a 256-clock hold after the core goes idle beside the bridge's idle flag | the settings unit bench does not drive the flag yet and one of its planted faults targets the hold |
+| 17 | every SDRAM-domain reset runs the whole power-up sequence (about 100 us) and loses the SDRAM contents, and in an ASIC the SDRAM pins are unknown until the first SDRAM clock | the controller cannot tell a board reset from the soft reset; an asynchronous preset on the pin registers would move the pins at any phase of the clock, inside the SDRAM's setup and hold window; the contents are of no use after the reset, which frees every buffer |
+| 18 | the bridge's buffer flags rest on invariants checked only by the bridge testbench's assertion | no model covers the pipelined RTL; the Murphi model takes one event at a time |
+| 19 | a start-of-frame sync that arrives in the few clocks before a reopened capture FIFO port takes entries is dropped | found while fixing W14; no case places a sync there |
+| 20 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation, which also made the event-merge tally count one event from random initial state before it was gated by the board reset |
+| 21 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries |
+| 22 | `full_08_walkers` runs as a still | the sensor model plays one frame |
+| 23 | Yosys warns of drivers conflicting with a constant in `speed_bridge` | loop indices declared at module level are shared by several processes; no logic is built from them |
+| 24 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) and the matcher's census enables remain | the congestion record proposes copies per group of lanes (`runs/pnr-04-floorplan`); the core reset and divided phase copies were applied, the others were not |
+| 25 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
+| 26 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
+| 27 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
+| 28 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
+| 29 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
+| 30 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
+| 31 | CI_ISSUE | the host unit suite and its planted faults take most of the time |

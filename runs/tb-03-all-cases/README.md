@@ -62,7 +62,7 @@ python3 tests/run_tb.py --lib both --jobs 8 settings_capture_running settings_lo
 
 The other 40 cases were not run again on `1b38e77`. Between the two commits
 the RTL changed only in the lock level that the register files send to the
-USB side, now taken from a flop, and the six CI cases among them ran in the
+USB side, now taken from a flop, and the nine CI cases among them ran in the
 CI run of that commit.
 
 ## Not run
