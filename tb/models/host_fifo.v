@@ -317,16 +317,19 @@ module host_fifo #(
     endtask
 
     // Send the first bytes of the access just queued, and the rest after a hold
+    // Keep the held-back bytes in a module queue, because Icarus crashes on a
+    // queue declared inside an automatic task
+    reg [7:0] split_rest [$];
+
     task automatic send_split(input integer length);
-        reg [7:0] rest [$];
         if (split_after <= 0)
             return;
-        while (rest.size() < length - split_after)
-            rest.push_front(tx_queue.pop_back());
+        while (split_rest.size() < length - split_after)
+            split_rest.push_front(tx_queue.pop_back());
         split_after = 0;
         hold_bus(split_gap);
-        while (rest.size() != 0)
-            tx_queue.push_back(rest.pop_front());
+        while (split_rest.size() != 0)
+            tx_queue.push_back(split_rest.pop_front());
     endtask
 
     task automatic wait_responses;
