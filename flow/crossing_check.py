@@ -23,6 +23,10 @@ HANDSHAKE = [r"u_reg_bus\.", r"u_regs_(core|sdram|usb|sensor_left|sensor_right)\
 # and acknowledge are both low
 HANDSHAKE_NETS = [r"geometry_[lr]_word"]
 
+# Drivers whose outputs the register bus holds stable in the same way, since
+# synthesis can name a net after one of its loads
+HANDSHAKE_DRIVERS = [r"u_reg_bus\.held_"]
+
 
 # Mechanism of a synchronized endpoint, by the name of its first stage
 MECHANISMS = [
@@ -87,7 +91,7 @@ def main():
             if destination is None or destination == source:
                 continue
             delay = max(endpoint["delay"])
-            crossings[(source, destination)].append((delay, net["net"], endpoint["cell"]))
+            crossings[(source, destination)].append((delay, net["net"], endpoint["cell"], net.get("driver", "")))
             for clock in (source, destination):
                 if clock not in periods:
                     unknown.add(clock)
@@ -106,14 +110,15 @@ def main():
         synchronized = [item for item in items if any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)]
         handshake = [item for item in items if item not in synchronized
                      and (any(re.search(pattern, item[2]) for pattern in HANDSHAKE)
-                          or any(re.search(pattern, item[1]) for pattern in HANDSHAKE_NETS))]
+                          or any(re.search(pattern, item[1]) for pattern in HANDSHAKE_NETS)
+                          or any(re.search(pattern, item[3]) for pattern in HANDSHAKE_DRIVERS))]
         settings = [item for item in items if item not in synchronized and item not in handshake
                     and any(pattern.search(item[1]) or pattern.search(item[2]) for pattern in static)]
         unsynchronized = [item for item in items
                           if item not in synchronized and item not in handshake and item not in settings]
         for kind, group, limit in (("synchronized", synchronized, bound), ("held", handshake, held_bound),
                                    ("settings", settings, None)):
-            for delay, net, cell in group:
+            for delay, net, cell, _ in group:
                 entry = table[(short_clock(source), short_clock(destination), mechanism_of(cell, kind))]
                 entry[0] += 1
                 entry[1] = max(entry[1], delay)
@@ -125,10 +130,10 @@ def main():
         rows.append("%-28s %-28s %4d synchronized (worst %6.3f ns, bound %6.3f ns), %4d held, %3d settings, "
                     "%3d other  %s" % (source, destination, len(synchronized), worst_synchronized, bound,
                                        len(handshake), len(settings), len(unsynchronized), state))
-        for delay, net, cell in over:
+        for delay, net, cell, _ in over:
             failures.append("%s to %s: net %s to %s takes %.3f ns, over its bound" % (
                 source, destination, net, cell, delay))
-        for delay, net, cell in unsynchronized[:20]:
+        for delay, net, cell, _ in unsynchronized[:20]:
             failures.append("%s to %s: net %s ends at %s, which is not a synchronizer" % (
                 source, destination, net, cell))
 
@@ -138,7 +143,7 @@ def main():
     if arguments.list:
         with open(arguments.list, "w") as handle:
             for (source, destination), items in sorted(crossings.items()):
-                for delay, net, cell in sorted(items, reverse=True):
+                for delay, net, cell, _ in sorted(items, reverse=True):
                     handle.write("%s\t%s\t%.3f\t%s\t%s\n" % (source, destination, delay, net, cell))
     if arguments.table:
         with open(arguments.table, "w") as handle:
