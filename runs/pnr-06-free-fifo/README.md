@@ -55,8 +55,9 @@ decision reads registers only. Neither change was made in this round.
 
 `make hold FLOW_DIR=build/flow5 SEED=1` fails on seed 1. Every path on a
 primary clock meets its hold need (worst 0.317 ns with no assumed skew), but
-four flops of the left sensor's activity counter, which runs on the sensor's
-pin clock routed through the fabric, miss by up to 0.074 ns, because the
+two flops of the left sensor's activity counter, which runs on the sensor's
+pin clock routed through the fabric, miss by 0.074 ns and two more are
+within 0.1 ns, because the
 routed clock reaches them with more skew than the counter's short data
 paths. On seed 3 of `runs/pnr-05-floorplan-full` the same counter met with
 0.317 ns. Keeping the counter's flops together or driving its clock through
