@@ -8,7 +8,8 @@ on the plan, fixed there or in this design, and is covered by the test or run
 named in the last column. Findings D1 to D12 are those of the first review,
 S1 to S5 the later cases, and W1 onwards were found while the specification
 was written. Every top-level testbench case named here passes with both
-library file lists (``runs/tb-01-top-level``).
+library file lists (``runs/tb-03-all-cases``), except
+``clock_lost_left_after_sync``, which is a listed miss (W15).
 
 .. list-table::
    :header-rows: 1

@@ -74,16 +74,16 @@ else is in the known-issues list.
 | --- | --- | --- |
 | Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Top-level testbench against the bit-exact model, zero record mismatches | met except one case | TB_ALL_FIGURE, `runs/tb-03-all-cases` |
+| Top-level testbench against the bit-exact model, zero record mismatches | met except one case | 51 of 52 short-frame cases pass with both library lists, which give identical records (commit `58f2393`, and the 12 cases touched by later fixes again on `1b38e77`); `clock_lost_left_after_sync` is a listed miss, `runs/tb-03-all-cases` |
 | Stated rate on every full-size scene | met | all nine scenes, three pairs each, records equal the model with no overflow, overrun or unfinished window (ECP5 list, and the ASIC list on the two heaviest), commit `2445494`, `runs/tb-02-full-size-rate` |
 | Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-03-all-cases` |
 | Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,394 of 83,640 logic cells, 153 of 208 EBRs, 97 of 156 multipliers, commit `3243718`, `runs/pnr-05-floorplan-full` |
-| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds in 40 to 44 minutes with `constraints/floorplan.py`, commit `3243718`, `runs/pnr-05-floorplan-full` |
-| Core clock 50 MHz in the full design | met | 64.7 to 67.2 MHz on seeds 1 to 4, `runs/pnr-05-floorplan-full` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 150.4 to 176.1, pixel 94.0 to 140.2, USB 103.6 to 124.9 MHz on seeds 1 to 4, `runs/pnr-05-floorplan-full` |
-| SDRAM clock 125 MHz | not met | PNR06_FIGURE |
-| Hold on every same-clock path | met on the routed design, skew not modelled | worst slack 0.317 ns with no assumed clock skew, seed 3, `make hold`, `runs/pnr-05-floorplan-full` |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | not met on the routed netlist | one net (the SDRAM-domain lock level, 9.3 ns against 7.0 ns) on seed 3 of `3243718`, registered since `396acc6` and not routed again, `runs/pnr-05-floorplan-full` |
+| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds in 40 to 44 minutes with `constraints/floorplan.py` (commit `3243718`, `runs/pnr-05-floorplan-full`), and four of four in 44 to 48 minutes on a loaded machine with the sensor FIFOs free (commit `3b8ddf9`, `runs/pnr-06-free-fifo`) |
+| Core clock 50 MHz in the full design | met | 64.7 to 67.2 MHz (`runs/pnr-05-floorplan-full`) and 55.6 to 57.9 MHz (`runs/pnr-06-free-fifo`) on seeds 1 to 4 |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 132.0 to 176.1, pixel 94.0 to 142.0, USB 100.7 to 124.9 MHz on every seed of `runs/pnr-05-floorplan-full` and `runs/pnr-06-free-fifo` |
+| SDRAM clock 125 MHz | not met | 111.1, 105.7, 96.7 and 107.3 MHz on seeds 1 to 4 of `3b8ddf9` with the sensor FIFOs left to the placer (`runs/pnr-06-free-fifo`); 64.5 to 74.6 MHz with them at their banks (`runs/pnr-05-floorplan-full`) |
+| Hold on every same-clock path | not met | every path on a primary clock meets with at least 0.317 ns and no assumed skew on seed 3 of `runs/pnr-05-floorplan-full` and seed 1 of `runs/pnr-06-free-fifo`; on the latter two flops of the left activity counter, on the fabric-routed pin clock, miss by 0.074 ns (`make hold`) |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | met on seed 1 of `3b8ddf9` | every crossing within its bound on seed 1 of `runs/pnr-06-free-fifo`; on seed 3 of `runs/pnr-05-floorplan-full` the SDRAM-domain lock level took 9.3 ns against 7.0 ns, and it is registered since `396acc6` |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
 | No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI_FIGURE_COMMIT |
@@ -103,11 +103,11 @@ lists the one failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 64.5 to 74.6 MHz against 125 MHz on the four routed seeds of `3243718` (`runs/pnr-05-floorplan-full`); PNR06_ISSUE | the left sensor FIFO's read side: the bridge's pop reaches the block RAM enable in the same clock, and the floorplan places the block RAM at the sensor bank, far from the bridge. The fix is a register slice between each sensor FIFO and the bridge, so that the pop that crosses the device comes from a flop; it was not built in this round |
+| 1 | `clk_sdram` reaches 96.7 to 111.1 MHz against 125 MHz on the four routed seeds of `3b8ddf9` with the sensor FIFOs left to the placer (`runs/pnr-06-free-fifo`), and 64.5 to 74.6 MHz with them at their banks (`runs/pnr-05-floorplan-full`) | every limiting path starts at a sensor FIFO's read side: the bridge's pop reaches the block RAM enable in the same clock, and the settings lock reads the FIFO heads in the clock in which it refuses a write. The fix is a register slice between each sensor FIFO and the bridge, with the lock reading the bridge side of the slice; it was not built in this round |
 | 2 | the SDRAM domain alone reaches 148.0, 158.4 and 141.4 MHz out of context against 166.7 MHz | the write side's take decision in `speed_bridge.v` (8 LUT levels) and the presented buffer into the buffer table; a register stage in the take and leave logic moves a view's leave and drop by a clock and needs the Murphi model again, which was not done |
 | 3 | no bitstream has been packed from a routed design | follows from 1, because `make pnr` and `make pack` stop on a missed clock |
-| 4 | the crossing check fails on one net of the routed netlist of `3243718`: the SDRAM-domain lock level takes 9.3 ns into its USB synchronizer against 7.0 ns | the level came from a gate; it is registered since commit `396acc6`, which has not been routed |
-| 5 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` finds every same-clock path at least 0.317 ns above its hold need with zero clock skew; nextpnr gives the primary clock networks zero insertion and skew, so a skew above 0.317 ns on one network would need the check again with `HOLD_SKEW`; the I/O registers' hold at the pads rests on the assumed figures of the budgets |
+| 4 | the crossing check failed on one net of the routed netlist of `3243718`: the SDRAM-domain lock level took 9.3 ns into its USB synchronizer against 7.0 ns; it passes on seed 1 of `3b8ddf9` | the level came from a gate; it is registered since commit `396acc6`, which has not been routed; `flow/crossing_check.py` has no self-test with a planted crossing |
+| 5 | hold fails on seed 1 of `runs/pnr-06-free-fifo`: two flops of the left sensor's activity counter miss by 0.074 ns; elsewhere hold is shown only for the delays that nextpnr models | the counter runs on the pin clock routed through the fabric, whose skew exceeds its short data paths, and keeping its flops together or buffering the clock was not done; `flow/hold_check.py` finds every path on a primary clock at least 0.317 ns above its hold need with zero clock skew; nextpnr gives the primary clock networks zero insertion and skew, so a skew above 0.317 ns on one network would need the check again with `HOLD_SKEW`; the I/O registers' hold at the pads rests on the assumed figures of the budgets |
 | 6 | `clock_lost_left_after_sync` fails: the first pair starts 2.03 frame periods after the clock returns, against two | a lane locks only on its second sync, so when the receiver leaves reset just before a frame the first frame is lost; locking on the first sync fixes the case but moves the first frame taken after start-up, which every case timed by frame number would have to follow (design review W15) |
 | 7 | line coverage is at least 90% in 49 of 57 RTL files (95.4% of all lines), measured on `2445494` before the cases of this round | `ground_plane` 89.8%, `window_clf` 89.4%, `regs_sdram` 88.5%, `sensor_frame` 82.2%, `sensor_rx` 86.2% and three library files with lines that cannot run; every uncovered line has its reason in `tests/coverage/exclusions.txt`; the run with the new cases takes several hours and was not repeated; three Icarus unit benches do not run under Verilator and give no counts |
 | 8 | the netlist simulation with block RAM contents has shown `reset_access` equal to the RTL and the first 4 of 10 records of `normal_stream`; `reset_core` and `clock_lost_right` were not run again with the corrected RAM model | the netlist simulates at 7 to 61 us per second, so a short case takes hours |
