@@ -196,8 +196,13 @@ domain, so the decision and the state it depends on cannot race.
 ``capture_run_s``, ``sdram_draining_s`` or ``pair_in_flight`` is high.
 ``regs_sdram`` refuses a write to ``FSYNC_PERIOD``, ``SKEW_LIMIT``,
 ``FRAME_WIDTH`` or ``FRAME_HEIGHT`` while ``CAPTURE_ENABLE`` is set, a view
-is busy, the core's ``pair_in_flight`` has been low for fewer than
-``HOLD_CLOCKS`` (256) SDRAM clocks, or the core is in reset.
+is busy, the bridge reports a pair written, waiting, presented or held
+(``bridge_busy``, the inverse of the bridge's ``bridge_idle``), the core's
+``pair_in_flight`` has been low for fewer than ``HOLD_CLOCKS`` (256) SDRAM
+clocks, or the core is in reset. A waiting sensor FIFO entry counts as a busy
+view only up to eight clocks after ``CAPTURE_ENABLE`` falls, because the
+bridge opens no pair after that and discards the entries. Each register file
+sends its lock level to the USB side from a flop.
 
 .. list-table:: Lock signals
    :header-rows: 1
