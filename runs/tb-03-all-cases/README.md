@@ -60,6 +60,22 @@ python3 tests/run_tb.py --lib both --jobs 8 settings_capture_running settings_lo
 12 passed, 0 failed
 ```
 
+The CI run of `1b38e77` then failed its four-state stage: Icarus crashed on
+a queue declared inside an automatic task of the host model, which the split
+accesses of this round added. The queue moved to the module (commit
+`88ae6a6`), and the three cases that use the host model's new commands passed
+again with both lists:
+
+```
+python3 tests/run_tb.py --lib both --jobs 4 command_split command_timeout loss_reset_usb
+PASS command_split [asic] (252 s, 0 records)
+PASS command_split [ecp5] (292 s, 0 records)
+PASS command_timeout [asic] (264 s, 0 records)
+PASS command_timeout [ecp5] (293 s, 0 records)
+PASS loss_reset_usb [asic] (263 s, 3 records)
+PASS loss_reset_usb [ecp5] (299 s, 3 records)
+```
+
 The other 40 cases were not run again on `1b38e77`. Between the two commits
 the RTL changed only in the lock level that the register files send to the
 USB side, now taken from a flop, and the nine CI cases among them ran in the
