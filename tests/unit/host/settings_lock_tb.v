@@ -415,7 +415,7 @@ module settings_lock_tb;
         end
     endtask
 
-    // Frame and pair helpers in their own domains
+    // Frame and pair drivers in their own domains
     task sdram_frame_sync;
         begin
             @(posedge sdram_clk) fsync <= 1'b1;
