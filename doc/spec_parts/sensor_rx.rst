@@ -307,6 +307,11 @@ Resources and timing
      - 4
      - 1
 
+The table is from the receiver synthesized alone before the restart entry
+was added. In the hierarchical synthesis of the whole design at commit
+``3b8ddf9``, which has it, the left receiver takes 769 LUT4, 64 CCU2C and
+834 FF.
+
 ``sensor_control`` takes 16 LUT4, 4 CCU2C and 17 FF. The sensor FIFO takes
 two DP16KD because 2,048 entries of 14 bits exceed one
 18-kbit block. The two receivers therefore take 4 EBRs against 2 in the
