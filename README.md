@@ -50,8 +50,9 @@ the four-state run of the top level under Icarus, synthesis of the whole design 
 `nextpnr-ecp5 --pack-only` for the device, and the planted-fault checks.
 `.ci/run` calls the same stages and runs the testbench beside the unit suites
 and synthesis, the four-state run and the planted faults beside both.
-From a fresh clone of commit `9e8e4e8` with no home folder it passed in 27
-minutes on this machine, while two place-and-route runs shared the machine.
+From a fresh clone of commit `88ae6a6` with no home folder it passed in 70
+minutes on this machine; four place-and-route runs and the testbench shared
+the machine for its first 20 minutes.
 
 The release runs are outside CI:
 
@@ -88,7 +89,7 @@ else is in the known-issues list.
 | Every clock crossing ends in a synchronizer within its bound in the routed design | met on seed 1 of `3b8ddf9` | every crossing within its bound on seed 1 of `runs/pnr-06-free-fifo`; on seed 3 of `runs/pnr-05-floorplan-full` the SDRAM-domain lock level took 9.3 ns against 7.0 ns, and it is registered since `396acc6` |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI_FIGURE_COMMIT |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `88ae6a6` |
 | Line coverage of at least 90% per unit | not met | 49 of 57 RTL files, 95.4% of all lines, commit `2445494`, `runs/cov-01-line-coverage` |
 | Smoke test on the synthesized netlist with block RAM contents | met for one case | `reset_access` equal to the RTL, the first 4 of 10 records of `normal_stream` equal, commit `2445494`, `runs/gl-01-netlist` |
 | Murphi models pass within five minutes | met | 151 s and 11 s, `make model` |
@@ -135,4 +136,4 @@ lists the one failing testbench case.
 | 28 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
 | 29 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
 | 30 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
-| 31 | CI_ISSUE | the host unit suite and its planted faults take most of the time |
+| 31 | CI takes 70 minutes against the aim of 20 (fresh clone of `88ae6a6`) | the host unit suite runs its benches one after another and takes 15 to 30 minutes, and the planted-fault stage runs it three times more (its own baseline and faults M001 and M005); running the benches side by side and reusing the unit stage's baseline were not done |
