@@ -5,6 +5,7 @@ rtl/bridge/speed_bridge.v
 rtl/bridge/trace_store.v
 rtl/common/async_fifo.v
 rtl/common/domain_link.v
+rtl/common/entry_slice.v
 rtl/common/event_sync.v
 rtl/common/gray_counter_sync.v
 rtl/common/link_side.v

@@ -55,9 +55,16 @@ module sensor_rx #(
     // toggling while the PLL and both domains are held. The wrap is written as
     // the else branch because a simulator takes it on an unknown compare, which
     // clears the count at the first edge. Hardware may start anywhere.
+    //
+    // The pin clock reaches the divider through a clock buffer. Routed
+    // through the fabric, it reached the divider's flops with more skew than
+    // their short data paths, which then missed hold.
+    wire      activity_clk;
     reg [3:0] activity_count;
 
-    always @(posedge link_clk)
+    lib_clock_buffer activity_buffer (.clk_in(link_clk), .clk_out(activity_clk));
+
+    always @(posedge activity_clk)
         if (activity_count != 4'd15)
             activity_count <= activity_count + 1'b1;
         else

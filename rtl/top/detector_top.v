@@ -172,6 +172,9 @@ module detector_top #(
     wire [13:0] left_entry;
     wire        left_entry_valid;
     wire        left_entry_pop;
+    wire [13:0] left_fifo_entry;
+    wire        left_fifo_entry_valid;
+    wire        left_fifo_entry_pop;
 
     sensor_rx u_sensor_left (
         .link_clk         (link_l_clk),
@@ -194,9 +197,22 @@ module detector_top #(
         .alignment_losses (sen_l_alignment_losses),
         .clk_sdram        (clk_sdram),
         .rst_sdram_n      (rst_sdram_n),
-        .entry            (left_entry),
-        .entry_valid      (left_entry_valid),
-        .entry_pop        (left_entry_pop)
+        .entry            (left_fifo_entry),
+        .entry_valid      (left_fifo_entry_valid),
+        .entry_pop        (left_fifo_entry_pop)
+    );
+
+    // Register the sensor FIFO's read port for the bridge and the settings
+    // lock, which sit away from the FIFO's block RAM
+    entry_slice #(.WIDTH(14)) u_left_slice (
+        .clk       (clk_sdram),
+        .rst_n     (rst_sdram_n),
+        .in_data   (left_fifo_entry),
+        .in_valid  (left_fifo_entry_valid),
+        .in_pop    (left_fifo_entry_pop),
+        .out_data  (left_entry),
+        .out_valid (left_entry_valid),
+        .out_pop   (left_entry_pop)
     );
 
     wire        sen_r_sof;
@@ -210,6 +226,9 @@ module detector_top #(
     wire [13:0] right_entry;
     wire        right_entry_valid;
     wire        right_entry_pop;
+    wire [13:0] right_fifo_entry;
+    wire        right_fifo_entry_valid;
+    wire        right_fifo_entry_pop;
 
     sensor_rx u_sensor_right (
         .link_clk         (link_r_clk),
@@ -232,9 +251,22 @@ module detector_top #(
         .alignment_losses (sen_r_alignment_losses),
         .clk_sdram        (clk_sdram),
         .rst_sdram_n      (rst_sdram_n),
-        .entry            (right_entry),
-        .entry_valid      (right_entry_valid),
-        .entry_pop        (right_entry_pop)
+        .entry            (right_fifo_entry),
+        .entry_valid      (right_fifo_entry_valid),
+        .entry_pop        (right_fifo_entry_pop)
+    );
+
+    // Register the sensor FIFO's read port for the bridge and the settings
+    // lock, which sit away from the FIFO's block RAM
+    entry_slice #(.WIDTH(14)) u_right_slice (
+        .clk       (clk_sdram),
+        .rst_n     (rst_sdram_n),
+        .in_data   (right_fifo_entry),
+        .in_valid  (right_fifo_entry_valid),
+        .in_pop    (right_fifo_entry_pop),
+        .out_data  (right_entry),
+        .out_valid (right_entry_valid),
+        .out_pop   (right_entry_pop)
     );
 
     // SDRAM domain: pairing, bridge, controller and trace

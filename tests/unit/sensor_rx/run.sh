@@ -86,12 +86,12 @@ mutate lock_first_sync sensor_lane.v "                    locked    <= 1'b0;
                     candidate <= 1'b1;" && names+=(lock_first_sync)
 mutate no_restart_entry sensor_rx.v "            restart_pending <= 1'b1;" "            restart_pending <= 1'b0;" && names+=(no_restart_entry)
 mutate words_held_long sensor_rx.v "            held <= lane_word_valid;" "            held <= held | lane_word_valid;" && names+=(words_held_long)
-mutate divider_reset sensor_rx.v "    always @(posedge link_clk)
-        if (activity_count != 4'd15)" "    always @(posedge link_clk or negedge rst_cap_n)
+mutate divider_reset sensor_rx.v "    always @(posedge activity_clk)
+        if (activity_count != 4'd15)" "    always @(posedge activity_clk or negedge rst_cap_n)
         if (!rst_cap_n)
             activity_count <= 4'd0;
         else if (activity_count != 4'd15)" && names+=(divider_reset)
-mutate divider_after_pll sensor_rx.v "    always @(posedge link_clk)" "    always @(posedge clk_cap)" && names+=(divider_after_pll)
+mutate divider_after_pll sensor_rx.v "    always @(posedge activity_clk)" "    always @(posedge clk_cap)" && names+=(divider_after_pll)
 mutate no_error_entry sensor_frame.v "                            error_pending <= 1'b1;
                             error_code    <= (kind == KIND_LOST)" "                            error_pending <= 1'b0;
                             error_code    <= (kind == KIND_LOST)" && names+=(no_error_entry)
