@@ -204,6 +204,72 @@ module regs_sdram #(
 
     wire [8:0] unused_wr_data = wr_data[31:23];
 
+    // Take the status into local flops
+    // The counters sit in the bridge and the trace store, away from this file,
+    // so each is registered here before the read multiplexer. A read returns
+    // them one clock late.
+    reg [7:0]  status_q;
+    reg [5:0]  lock_reasons_q;
+    reg [15:0] drop_skew_q;
+    reg [15:0] drop_missing_q;
+    reg [15:0] drop_no_buffer_q;
+    reg [15:0] drop_core_busy_q;
+    reg [15:0] drop_overflow_q;
+    reg [15:0] drop_link_q;
+    reg [15:0] drop_abort_q;
+    reg [31:0] pairs_taken_q;
+    reg [15:0] protocol_errors_q;
+    reg [15:0] trace_write_block_q;
+    reg [15:0] trace_read_block_q;
+    reg [15:0] trace_fill_q;
+    reg [15:0] trace_lost_q;
+    reg [31:0] trace_core_taken_q;
+    reg [31:0] trace_store_unsent_q;
+    reg [31:0] trace_read_back_q;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            status_q             <= 8'd0;
+            lock_reasons_q       <= 6'd0;
+            drop_skew_q          <= 16'd0;
+            drop_missing_q       <= 16'd0;
+            drop_no_buffer_q     <= 16'd0;
+            drop_core_busy_q     <= 16'd0;
+            drop_overflow_q      <= 16'd0;
+            drop_link_q          <= 16'd0;
+            drop_abort_q         <= 16'd0;
+            pairs_taken_q        <= 32'd0;
+            protocol_errors_q    <= 16'd0;
+            trace_write_block_q  <= 16'd0;
+            trace_read_block_q   <= 16'd0;
+            trace_fill_q         <= 16'd0;
+            trace_lost_q         <= 16'd0;
+            trace_core_taken_q   <= 32'd0;
+            trace_store_unsent_q <= 32'd0;
+            trace_read_back_q    <= 32'd0;
+        end else begin
+            status_q             <= {sdram_ready, stereo_lost, sensor_active[1], sensor_active[0],
+                                     sensor_locked[1], sensor_locked[0], sensor_up[1], sensor_up[0]};
+            lock_reasons_q       <= {core_reset_s, core_hold || bridge_hold, frame_pending != 2'b00, frame_open,
+                                     cfg_capture_enable};
+            drop_skew_q          <= drop_skew;
+            drop_missing_q       <= drop_missing;
+            drop_no_buffer_q     <= drop_no_buffer;
+            drop_core_busy_q     <= drop_core_busy;
+            drop_overflow_q      <= drop_overflow;
+            drop_link_q          <= drop_link;
+            drop_abort_q         <= drop_abort;
+            pairs_taken_q        <= pairs_taken;
+            protocol_errors_q    <= protocol_errors;
+            trace_write_block_q  <= trace_write_block;
+            trace_read_block_q   <= trace_read_block;
+            trace_fill_q         <= trace_fill;
+            trace_lost_q         <= trace_lost;
+            trace_core_taken_q   <= trace_core_taken;
+            trace_store_unsent_q <= trace_store_unsent;
+            trace_read_back_q    <= trace_read_back;
+        end
+
     // Read multiplexer
     reg [31:0] read_value;
 
@@ -218,36 +284,34 @@ module regs_sdram #(
                 default: read_value = {21'd0, cfg_frame_height};
             endcase
         else if (in_status)
-            read_value = {24'd0, sdram_ready, stereo_lost, sensor_active[1], sensor_active[0],
-                          sensor_locked[1], sensor_locked[0], sensor_up[1], sensor_up[0]};
+            read_value = {24'd0, status_q};
         else if (in_drops)
             case (address[3:0])
-                4'h0:    read_value = {16'd0, drop_skew};
-                4'h1:    read_value = {16'd0, drop_missing};
-                4'h2:    read_value = {16'd0, drop_no_buffer};
-                4'h3:    read_value = {16'd0, drop_core_busy};
-                4'h4:    read_value = {16'd0, drop_overflow};
-                4'h5:    read_value = {16'd0, drop_link};
-                4'h6:    read_value = {16'd0, drop_abort};
-                4'h7:    read_value = pairs_taken;
-                default: read_value = {16'd0, protocol_errors};
+                4'h0:    read_value = {16'd0, drop_skew_q};
+                4'h1:    read_value = {16'd0, drop_missing_q};
+                4'h2:    read_value = {16'd0, drop_no_buffer_q};
+                4'h3:    read_value = {16'd0, drop_core_busy_q};
+                4'h4:    read_value = {16'd0, drop_overflow_q};
+                4'h5:    read_value = {16'd0, drop_link_q};
+                4'h6:    read_value = {16'd0, drop_abort_q};
+                4'h7:    read_value = pairs_taken_q;
+                default: read_value = {16'd0, protocol_errors_q};
             endcase
         else if (in_trace)
             case (address[1:0])
-                2'd0:    read_value = {16'd0, trace_write_block};
-                2'd1:    read_value = {16'd0, trace_read_block};
-                2'd2:    read_value = {16'd0, trace_fill};
-                default: read_value = {16'd0, trace_lost};
+                2'd0:    read_value = {16'd0, trace_write_block_q};
+                2'd1:    read_value = {16'd0, trace_read_block_q};
+                2'd2:    read_value = {16'd0, trace_fill_q};
+                default: read_value = {16'd0, trace_lost_q};
             endcase
         else if (in_losses)
             case (address[1:0])
-                2'd0:    read_value = trace_core_taken;
-                2'd1:    read_value = trace_store_unsent;
-                default: read_value = trace_read_back;
+                2'd0:    read_value = trace_core_taken_q;
+                2'd1:    read_value = trace_store_unsent_q;
+                default: read_value = trace_read_back_q;
             endcase
         else if (in_lock)
-            read_value = {26'd0, core_reset_s, core_hold || bridge_hold, frame_pending != 2'b00, frame_open,
-                          cfg_capture_enable};
+            read_value = {26'd0, lock_reasons_q};
     end
 
     // Settings

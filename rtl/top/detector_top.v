@@ -202,14 +202,31 @@ module detector_top #(
         .entry_pop        (left_fifo_entry_pop)
     );
 
-    // Register the sensor FIFO's read port for the bridge and the settings
-    // lock, which sit away from the FIFO's block RAM
-    entry_slice #(.WIDTH(14)) u_left_slice (
+    // Register the sensor FIFO's read port twice on its way to the bridge
+    // The FIFO's block RAM sits by the sensor bank and the bridge by the
+    // SDRAM pins, so the two slices split that distance, and the bridge and
+    // the settings lock see only flops.
+    wire [13:0] left_middle_entry;
+    wire        left_middle_entry_valid;
+    wire        left_middle_entry_pop;
+
+    entry_slice #(.WIDTH(14)) u_left_slice_fifo (
         .clk       (clk_sdram),
         .rst_n     (rst_sdram_n),
         .in_data   (left_fifo_entry),
         .in_valid  (left_fifo_entry_valid),
         .in_pop    (left_fifo_entry_pop),
+        .out_data  (left_middle_entry),
+        .out_valid (left_middle_entry_valid),
+        .out_pop   (left_middle_entry_pop)
+    );
+
+    entry_slice #(.WIDTH(14)) u_left_slice_bridge (
+        .clk       (clk_sdram),
+        .rst_n     (rst_sdram_n),
+        .in_data   (left_middle_entry),
+        .in_valid  (left_middle_entry_valid),
+        .in_pop    (left_middle_entry_pop),
         .out_data  (left_entry),
         .out_valid (left_entry_valid),
         .out_pop   (left_entry_pop)
@@ -256,14 +273,31 @@ module detector_top #(
         .entry_pop        (right_fifo_entry_pop)
     );
 
-    // Register the sensor FIFO's read port for the bridge and the settings
-    // lock, which sit away from the FIFO's block RAM
-    entry_slice #(.WIDTH(14)) u_right_slice (
+    // Register the sensor FIFO's read port twice on its way to the bridge
+    // The FIFO's block RAM sits by the sensor bank and the bridge by the
+    // SDRAM pins, so the two slices split that distance, and the bridge and
+    // the settings lock see only flops.
+    wire [13:0] right_middle_entry;
+    wire        right_middle_entry_valid;
+    wire        right_middle_entry_pop;
+
+    entry_slice #(.WIDTH(14)) u_right_slice_fifo (
         .clk       (clk_sdram),
         .rst_n     (rst_sdram_n),
         .in_data   (right_fifo_entry),
         .in_valid  (right_fifo_entry_valid),
         .in_pop    (right_fifo_entry_pop),
+        .out_data  (right_middle_entry),
+        .out_valid (right_middle_entry_valid),
+        .out_pop   (right_middle_entry_pop)
+    );
+
+    entry_slice #(.WIDTH(14)) u_right_slice_bridge (
+        .clk       (clk_sdram),
+        .rst_n     (rst_sdram_n),
+        .in_data   (right_middle_entry),
+        .in_valid  (right_middle_entry_valid),
+        .in_pop    (right_middle_entry_pop),
         .out_data  (right_entry),
         .out_valid (right_entry_valid),
         .out_pop   (right_entry_pop)
