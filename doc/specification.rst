@@ -1549,6 +1549,12 @@ reference is checked against the bit-exact model's functions in
        RAMs (uninitialized state is randomized)
    * - ``overrun``
      - a new pair during the work
+   * - ``interrupt``
+     - ``pair_abort`` in the pass, the fit and the placement, a new pair in
+       the fit, in the placement and after the work without ``pair_end``,
+       ``pair_end`` in the fit and in the placement, ``pair_end`` without
+       the last sample, and an aborted, an ended and an empty pair during
+       the clear that follows it
    * - ``full``
      - 1920 x 1080: the default plane, a carried plane, an abort after the
        last row and an empty pair

@@ -411,7 +411,9 @@ out-of-context place and route with ``tests/unit/host/ooc.sh``.
        domains are reset at random, a target reset at every USB clock of a
        pending access, an access at every USB clock after each reset ends, a
        USB reset during an access followed by an access in its first clock,
-       torn counter reads and a time-out on a stopped clock. Runs with the
+       torn counter reads, every counter of the SDRAM and core banks against
+       its input, writes to read-only registers (status 0, value unchanged)
+       and a time-out on a stopped clock. Runs with the
        plain and a late-resolving synchronizer at three clock sets.
    * - ``settings_lock_tb``
      - the register bus, all register files and a bench model of frames and

@@ -359,7 +359,7 @@ Verification
 runs the receiver and control testbenches with both lists and then checks
 that each planted fault fails the bench. The receiver testbench has its own
 serializer with lanes skewed by 0, 1 bit plus 0.6 ns, 0.3 ns and 1 bit plus
-1.2 ns. It sends 19 frames of 64 by 8 pixels, pops the sensor FIFO at random
+1.2 ns. It sends 24 frames of 64 by 8 pixels, pops the sensor FIFO at random
 on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
 2 us with ``LIB_PLL_LOCK_TIME_NS``.
 
@@ -383,6 +383,15 @@ on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
        1 us after the clock returns, later frames exact
    * - capture domain alone reset for 1 us inside line 3
      - error entry 1, no alignment loss counted, the next frame exact
+   * - lane 3 sends EOL in place of SOL at line 4
+     - error entry 1 (corrupt code), no alignment loss counted
+   * - one bit error in the sync of lane 0 before line 2
+     - error entry 1 (code marked on three lanes only)
+   * - SDRAM domain reset for 1 us inside line 2
+     - frame cut off without an error entry, the next frame exact
+   * - sensor domain alone reset for 1 us inside line 3
+     - frame cut off without an error entry, status cleared, no alignment
+       loss counted, the next frame exact
 
 The bridge's loss rule is modelled in the testbench without the PLL lock, so
 the activity divider alone has to catch the stop. The simulation PLL drops

@@ -85,11 +85,13 @@ if [[ " $STAGES " == *" icarus "* ]]; then
     echo "Icarus benches took $(( $(date +%s) - started )) s"
 fi
 
-# Run every short-frame top-level case with both library lists
+# Run the short-frame top-level cases
+# COVERAGE_TB_LIB (asic, ecp5 or both) and COVERAGE_CASES narrow the stage for a shorter run.
 if [[ " $STAGES " == *" tb "* ]]; then
     echo "== top-level cases"
     started=$(date +%s)
-    python3 tests/run_tb.py --jobs "$JOBS" --coverage "$OUT/data/tb" | tee "$OUT/tb.log"
+    python3 tests/run_tb.py --jobs "$JOBS" --lib "${COVERAGE_TB_LIB:-both}" --coverage "$OUT/data/tb" \
+        ${COVERAGE_CASES:-} | tee "$OUT/tb.log"
     [ "${PIPESTATUS[0]}" = 0 ] || failures=$((failures + 1))
     echo "top-level cases took $(( $(date +%s) - started )) s"
 fi

@@ -226,12 +226,15 @@ module frame_pair_tb;
         frame(0, 1, 0);
         fork
             tick(1'b0);
+            // Drive the bridge drop between clock edges, so that both
+            // simulators sample it in the clock of the pairing drop
             begin
                 wait (dut.pair_drop);
-                bridge_drop <= 1'b1;
-                bridge_drop_reason <= 3'd7;
-                @(posedge clk);
-                bridge_drop <= 1'b0;
+                @(negedge clk);
+                bridge_drop = 1'b1;
+                bridge_drop_reason = 3'd7;
+                @(negedge clk);
+                bridge_drop = 1'b0;
             end
         join
         repeat (10) @(posedge clk);

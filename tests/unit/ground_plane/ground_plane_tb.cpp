@@ -29,13 +29,13 @@ struct Options {
 [[noreturn]] void usage()
 {
     std::fprintf(stderr,
-                 "usage: ground_plane_tb [--scenario full|short|dense|reset|timing|overrun] [--seed N]\n"
+                 "usage: ground_plane_tb [--scenario full|short|dense|reset|timing|overrun|interrupt] [--seed N]\n"
                  "       [--pairs N] [--mutate foot|plane|order|bound]\n");
     std::exit(2);
 }
 
 // Pair shapes that the bench can present
-enum class Kind { normal, empty, abort_end, abort_mid, cut_short };
+enum class Kind { normal, empty, abort_end, abort_mid, cut_short, abort_work, start_held, end_mid };
 
 const char* kind_name(Kind kind)
 {
@@ -45,6 +45,9 @@ const char* kind_name(Kind kind)
     case Kind::abort_end: return "aborted after the last row";
     case Kind::abort_mid: return "aborted mid-pair";
     case Kind::cut_short: return "next pair before the work ends";
+    case Kind::abort_work: return "aborted during the work";
+    case Kind::start_held: return "next pair without pair_end after the work";
+    case Kind::end_mid: return "ended without the last sample";
     }
     return "?";
 }
@@ -97,6 +100,8 @@ struct PairPlan {
     std::vector<int> map;
     int abort_row = 0;
     bool early_end = false;  // pair_end right after the last sample
+    int interrupt_tick = 0;  // ticks after the last sample for the abort or the next pair_start
+    int end_tick = -1;       // ticks after the last sample for a late pair_end
 };
 
 struct Observed {
@@ -216,7 +221,7 @@ public:
 
         const int half_width = settings_.width / 2;
         const int half_height = settings_.height / 2;
-        const int rows = plan.kind == Kind::abort_mid ? plan.abort_row : half_height;
+        const int rows = (plan.kind == Kind::abort_mid || plan.kind == Kind::end_mid) ? plan.abort_row : half_height;
         for (int y = 0; y < rows; ++y) {
             for (int x = 0; x < half_width; ++x) {
                 const int value = plan.map[static_cast<size_t>(y) * half_width + x];
@@ -237,8 +242,30 @@ public:
             idle(blank_ticks);
             return observed_;
         }
+        if (plan.kind == Kind::end_mid) {
+            pulse(top_->pair_end);
+            idle(blank_ticks);
+            return observed_;
+        }
         if (plan.kind == Kind::cut_short) {
             pulse(top_->pair_end);
+            idle_after_last(plan.interrupt_tick);
+            return observed_;
+        }
+        if (plan.kind == Kind::start_held) {
+            idle_after_last(plan.interrupt_tick);
+            return observed_;
+        }
+        if (plan.kind == Kind::abort_work) {
+            idle_after_last(plan.interrupt_tick);
+            pulse(top_->pair_abort);
+            idle(blank_ticks);
+            return observed_;
+        }
+        if (plan.end_tick >= 0) {
+            idle_after_last(plan.end_tick);
+            pulse(top_->pair_end);
+            idle(blank_ticks);
             return observed_;
         }
         if (plan.early_end)
@@ -254,6 +281,13 @@ public:
 
     Vground_plane_tb& top() { return *top_; }
     int64_t ticks() const { return ticks_; }
+
+    // Idle up to the given tick after the last sample
+    void idle_after_last(int64_t offset)
+    {
+        while (ticks_ < observed_.last_sample_tick + offset)
+            tick();
+    }
 
 private:
     void clock()
@@ -425,10 +459,10 @@ public:
                 std::printf("\nFAIL: %s pair committed %d ROIs\n", kind_name(plan.kind), seen.count);
                 ++errors;
             }
-            errors += check_overrun(seen);
-            expect_overrun_ = plan.kind == Kind::cut_short;
-            expected_plane_ = default_plane();
             std::printf(", plane %" PRId64 " %" PRId64 ", no commit\n", seen.in_force.a, seen.in_force.b);
+            errors += check_overrun(seen, expect_overrun_ || plan.kind == Kind::end_mid);
+            expect_overrun_ = plan.kind == Kind::cut_short || plan.kind == Kind::start_held;
+            expected_plane_ = default_plane();
             return errors;
         }
 
@@ -461,7 +495,7 @@ public:
                         expected.placed, expected.dropped);
             ++errors;
         }
-        errors += check_overrun(seen);
+        errors += check_overrun(seen, expect_overrun_);
         expect_overrun_ = false;
 
         // Compare the writes
@@ -540,13 +574,13 @@ public:
 
 private:
     // The next pair_start after a cut-short pair finds the unit busy
-    int check_overrun(const Observed& seen) const
+    int check_overrun(const Observed& seen, bool expected) const
     {
-        if (expect_overrun_ && seen.overruns == 0) {
-            std::printf("FAIL: no overrun flagged at pair_start during the work\n");
+        if (expected && seen.overruns == 0) {
+            std::printf("FAIL: no overrun flagged at pair_start during the work or at an early pair_end\n");
             return 1;
         }
-        if (!expect_overrun_ && seen.overruns != 0) {
+        if (!expected && seen.overruns != 0) {
             std::printf("FAIL: %d overrun ticks\n", seen.overruns);
             return 1;
         }
@@ -790,6 +824,77 @@ int main(int argc, char** argv)
         }
         for (int n = 0; n < options.pairs; ++n)
             errors += runner.run(scene(), index++, blanking(settings), runner.max_clear_ticks());
+        errors += runner.check_counters();
+    } else if (options.scenario == "interrupt") {
+        // Abort, pair_start and a late pair_end in each step of the work, then pairs in the clear
+        settings.width = 640;
+        settings.height = 160;
+        settings.fit_first_bin = 18;
+        settings.fit_last_bin = 300;
+        std::printf("scenario interrupt: 640 x 160, ND %d, seed %u\n", LEVELS, options.seed);
+        Runner runner(settings, options, argc, argv);
+        const int half_width = settings.width / 2, half_height = settings.height / 2;
+        SceneShape shape;
+        shape.road_slope = 0.5;
+        shape.road_offset = -8.75;
+        shape.obstacles = random_obstacles(random, 20, half_width, half_height, 0.5, -8.75, 1);
+        const std::vector<int> map = render(shape, half_width, half_height, random);
+        const int blank = blanking(settings);
+        int index = 0;
+        auto plan_of = [&](Kind kind) {
+            PairPlan plan;
+            plan.kind = kind;
+            plan.map = map;
+            return plan;
+        };
+
+        // Measure the work under the default plane, then return to it
+        PairPlan first = plan_of(Kind::normal);
+        first.early_end = true;
+        errors += runner.run(first, index++, blank);
+        const int64_t work = runner.last_work_ticks();
+        errors += runner.run(plan_of(Kind::empty), index++, blank);
+
+        // Offsets in the pass, the fit and the placement
+        const int64_t pass = static_cast<int64_t>(std::max(settings.height / 4, settings.width / 8)) * LEVELS;
+        const int64_t in_pass = pass / 2, in_fit = pass + 16, in_place = work - 6;
+        std::printf("work %" PRId64 " ticks, pass %" PRId64 " ticks, events at %" PRId64 ", %" PRId64 " and %" PRId64
+                    " ticks after the last sample\n", work, pass, in_pass, in_fit, in_place);
+        if (work <= in_fit + 16) {
+            std::printf("FAIL: the work of %" PRId64 " ticks leaves no placement step to interrupt\n", work);
+            ++errors;
+        }
+        for (int64_t offset : {in_pass, in_fit, in_place}) {
+            PairPlan plan = plan_of(Kind::abort_work);
+            plan.interrupt_tick = static_cast<int>(offset);
+            errors += runner.run(plan, index++, blank);
+        }
+        for (int64_t offset : {in_fit, in_place}) {
+            PairPlan plan = plan_of(Kind::cut_short);
+            plan.interrupt_tick = static_cast<int>(offset);
+            errors += runner.run(plan, index++, blank);
+        }
+        PairPlan held = plan_of(Kind::start_held);
+        held.interrupt_tick = static_cast<int>(work + 20);
+        errors += runner.run(held, index++, blank);
+        for (int64_t offset : {in_fit, in_place}) {
+            PairPlan plan = plan_of(Kind::normal);
+            plan.end_tick = static_cast<int>(offset);
+            errors += runner.run(plan, index++, blank);
+            errors += runner.run(plan_of(Kind::empty), index++, blank);
+        }
+
+        // pair_end without the last sample starts a clear, and three pairs arrive during it
+        PairPlan cut = plan_of(Kind::end_mid);
+        cut.abort_row = half_height / 2;
+        errors += runner.run(cut, index++, 4);
+        PairPlan no_samples = plan_of(Kind::abort_mid);
+        no_samples.abort_row = 0;
+        errors += runner.run(no_samples, index++, 4, 4);
+        no_samples.kind = Kind::end_mid;
+        errors += runner.run(no_samples, index++, 4, 4);
+        errors += runner.run(plan_of(Kind::empty), index++, 4);
+        errors += runner.run(plan_of(Kind::normal), index++, blank, runner.max_clear_ticks());
         errors += runner.check_counters();
     } else
         usage();

@@ -61,6 +61,9 @@ run_case asic64 pass --scenario dense --pairs 6 --seed 4
 run_case asic64 pass --scenario reset --pairs 3 --seed 5
 run_case asic64 pass --scenario overrun --pairs 2 --seed 6
 
+# Abort, pair_start and a late pair_end in the pass, the fit and the placement, then pairs in a clear
+run_case asic64 pass --scenario interrupt --seed 22
+
 # Full frame: default plane, carried plane, abort and empty pairs
 run_case asic64 pass --scenario full --seed 7
 

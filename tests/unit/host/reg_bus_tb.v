@@ -332,13 +332,18 @@ module reg_bus_tb;
             for (d_index = 0; d_index < 5; d_index = d_index + 1)
                 events_at_issue[d_index] = reset_events[d_index];
             in_reset_at_issue = !raw_n[domain_of(address)];
-            cmd_valid   <= 1'b1;
-            cmd_write   <= write;
-            cmd_address <= address;
-            cmd_data    <= value;
-            @(posedge usb_clk);
-            cmd_valid <= 1'b0;
+
+            // Drive the command just after the edge. Verilator can sample a
+            // command driven at the edge in that same edge, one clock before
+            // Icarus does.
             #0.1;
+            cmd_valid   = 1'b1;
+            cmd_write   = write;
+            cmd_address = address;
+            cmd_data    = value;
+            @(posedge usb_clk);
+            #0.1;
+            cmd_valid = 1'b0;
             cycles = 0;
             while (!rsp_valid && usb_rst_n && cycles < TIMEOUT + 200) begin
                 @(posedge usb_clk);
@@ -477,6 +482,17 @@ module reg_bus_tb;
         end
     endtask
 
+    task expect_write(input [15:0] address, input [1:0] expect_status);
+        begin
+            access(1, address, 32'hffffffff);
+            if (lost || status !== expect_status) begin
+                errors = errors + 1;
+                $display("reg_bus_tb: ERROR write 0x%04h gave status %0d, expected %0d",
+                         address, status, expect_status);
+            end
+        end
+    endtask
+
     task fixed_read(input [15:0] address);
         integer domain;
         begin
@@ -584,6 +600,43 @@ module reg_bus_tb;
         expect_read(16'h3d20, 2, 0);
         expect_read(16'h4000, 2, 0);
         expect_read(16'h0300, 2, 0);
+
+        $display("reg_bus_tb: every counter of the SDRAM and core banks, sensor and lock status");
+        for (k = 0; k < 7; k = k + 1)
+            expect_read(16'h1010 + k, 0, k + 1);
+        expect_read(16'h1018, 0, 32'd9);
+        expect_read(16'h1020, 0, 32'd30720);
+        expect_read(16'h1022, 0, 32'd22);
+        expect_read(16'h1023, 0, 32'd23);
+        expect_read(16'h1025, 0, 32'd25);
+        expect_read(16'h0102, 0, 32'd640);
+        expect_read(16'h0202, 0, 32'd641);
+        expect_read(16'h0104, 0, 32'h0021c780);
+        expect_read(16'h0204, 0, 32'h0021c780);
+        expect_read(16'h001c, 0, 32'd0);
+        expect_read(16'h001d, 0, 32'd0);
+        expect_read(16'h1028, 0, 32'd0);
+        expect_read(16'h2058, 0, 32'd0);
+        for (k = 1; k < 16; k = k + 1)
+            expect_read(16'h2040 + k, 0, k + 1);
+        expect_read(16'h2051, 0, 32'h9abcdef0);
+        for (k = 3; k < 7; k = k + 1)
+            expect_read(16'h2050 + k, 0, k + 15);
+
+        $display("reg_bus_tb: writes to read-only registers");
+        expect_write(16'h0000, 0);
+        expect_read(16'h0000, 0, 32'h50444554);
+        expect_write(16'h0010, 0);
+        expect_read(16'h0010, 0, 32'd0);
+        expect_write(16'h1008, 0);
+        expect_read(16'h1008, 0, 32'h000000ed);
+        expect_write(16'h1022, 0);
+        expect_read(16'h1022, 0, 32'd22);
+        expect_write(16'h2045, 0);
+        expect_read(16'h2045, 0, 32'd6);
+        expect_write(16'h0017, 2);
+        expect_write(16'h1027, 2);
+
         access(1, 16'h2040, 32'hffffffff);
         expect_read(16'h2043, 0, 32'd4);
 

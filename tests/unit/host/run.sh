@@ -211,6 +211,12 @@ mutant 9 rtl/host/reg_bus.v 's/end else if (open\[target\] \&\& !acknowledge\[ta
     reg_bus "new request before the last acknowledge dropped"
 mutant 14 rtl/host/reg_target.v 's/if (!request_s) begin/if (1'"'"'b1) begin/' \
     reg_bus "acknowledge dropped before the request falls"
+mutant 25 rtl/host/regs_sdram.v 's/4'"'"'h2:    read_value = {16'"'"'d0, drop_no_buffer};/4'"'"'h2:    read_value = {16'"'"'d0, drop_core_busy};/' \
+    reg_bus "DROP_NO_BUFFER reads the core-busy count"
+mutant 26 rtl/host/regs_sdram.v 's/error   <= access \&\& !mapped;/error   <= access \&\& (!mapped || write \&\& in_status);/' \
+    reg_bus "a write to BRIDGE_STATUS is answered as unmapped"
+mutant 27 rtl/host/regs_sensor.v 's/8'"'"'h02:   read_value = {21'"'"'d0, line_pixels};/8'"'"'h02:   read_value = {21'"'"'d0, frame_lines};/' \
+    reg_bus "SENSOR_LEFT_PIXELS reads the line count"
 mutant 10 rtl/host/host_port.v 's/usb_rd_n  <= !room;/usb_rd_n  <= 1'"'"'b1;/; s/BUS_READ_OE;$/BUS_READ;/; s/usb_oe_n  <= 1'"'"'b0;/usb_oe_n <= 1'"'"'b0; usb_rd_n <= 1'"'"'b0;/' \
     host_port "RD# together with OE#"
 mutant 11 rtl/host/host_port.v 's/wire        room = fifo_count <= 4'"'"'d5;/wire        room = fifo_count <= 4'"'"'d7;/' \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Library cell tests: RAM and divider testbenches on both file lists."""
+"""Library cell tests: RAM, divider and DDR testbenches on both file lists."""
 
 import argparse
 import concurrent.futures
@@ -144,7 +144,29 @@ def self_test(jobs):
     passed, _ = verilator_case("planted_ram", "ram_tb", os.path.join(TESTS, "ram_tb.v"),
                                files, parameters)
     print("self-test: planted fault %s" % ("missed" if passed else "caught"), flush=True)
-    return not passed
+    caught = not passed
+
+    # Plant a swapped bit pair and a reset that sets, each in a copy of an ASIC DDR cell
+    for cell, old, new, text in (
+            ("lib_ddr_in", "q_rise <= rise_sample;\n            q_fall <= fall_sample;",
+             "q_rise <= fall_sample;\n            q_fall <= rise_sample;", "swapped bit pair"),
+            ("lib_ddr_out", "rise_hold <= 1'b0;", "rise_hold <= 1'b1;", "output cell reset to 1")):
+        print("self-test: %s planted in the ASIC %s" % (text, cell), flush=True)
+        source = "rtl/lib/asic/%s.v" % cell
+        with open(os.path.join(ROOT, source)) as handle:
+            text_in = handle.read()
+        broken = text_in.replace(old, new)
+        if broken == text_in:
+            print("self-test: could not plant the fault")
+            return False
+        path = os.path.join(planted, cell + ".v")
+        with open(path, "w") as handle:
+            handle.write(broken)
+        files = [f if not f.endswith(source) else path for f in file_list("asic")]
+        passed, _ = verilator_case("planted_" + cell, "ddr_tb", os.path.join(TESTS, "ddr_tb.v"), files, {})
+        print("self-test: planted fault %s" % ("missed" if passed else "caught"), flush=True)
+        caught = caught and not passed
+    return caught
 
 
 def main():
@@ -166,6 +188,8 @@ def main():
         for function, suffix in ((verilator_case, ""), (icarus_case, "_iv")):
             cases.append(("div2_%s%s" % (list_name, suffix), function, "div2_tb",
                           os.path.join(TESTS, "div2_tb.v"), file_list(list_name), {}))
+            cases.append(("ddr_%s%s" % (list_name, suffix), function, "ddr_tb",
+                          os.path.join(TESTS, "ddr_tb.v"), file_list(list_name), {}))
 
     print("running %d library cases" % len(cases), flush=True)
     results = run_cases(cases, arguments.jobs)

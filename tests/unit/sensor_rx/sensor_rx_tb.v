@@ -8,7 +8,7 @@ module sensor_rx_tb;
     localparam integer HEIGHT      = 8;
     localparam integer LINE_WORDS  = 32;
     localparam integer FRAME_LINES = 10;
-    localparam integer LAST_FRAME  = 18;
+    localparam integer LAST_FRAME  = 23;
     localparam integer MAX_FRAMES  = 32;
     localparam real    BIT_NS      = 1000.0 / 111.375 / 2.0;
     localparam real    STOP_NS     = 8000.0;
@@ -67,6 +67,8 @@ module sensor_rx_tb;
     wire rst_cap_n, rst_sen_n, rst_sdram_n;
     reg  hold = 1'b0;
     reg  capture_reset = 1'b0;
+    reg  sensor_reset = 1'b0;
+    reg  sdram_side_reset = 1'b0;
 
     always #4.0 clk_sdram = !clk_sdram;
 
@@ -81,8 +83,8 @@ module sensor_rx_tb;
     wire domain_ok = power_up || (rst_pin_n && pll_locked && !hold);
 
     lib_reset_sync cap_reset (.clk(clk_cap), .rst_n_in(domain_ok && !capture_reset), .rst_n_out(rst_cap_n));
-    lib_reset_sync sen_reset (.clk(clk_sen), .rst_n_in(domain_ok), .rst_n_out(rst_sen_n));
-    lib_reset_sync sdram_reset (.clk(clk_sdram), .rst_n_in(rst_pin_n), .rst_n_out(rst_sdram_n));
+    lib_reset_sync sen_reset (.clk(clk_sen), .rst_n_in(domain_ok && !sensor_reset), .rst_n_out(rst_sen_n));
+    lib_reset_sync sdram_reset (.clk(clk_sdram), .rst_n_in(rst_pin_n && !sdram_side_reset), .rst_n_out(rst_sdram_n));
 
     // Link pins
     reg       link_clk_level = 1'b0;
@@ -146,6 +148,10 @@ module sensor_rx_tb;
             if (y < HEIGHT && f <= LAST_FRAME) begin
                 if (w == 0 || w == words + 4)
                     word_of = 12'hFFF;
+                else if (w == 3 && f == 19 && y == 4 && j == 3)
+                    word_of = CODE_EOL;
+                else if (w == 1 && f == 20 && y == 2 && j == 0)
+                    word_of = 12'h001;
                 else if (w == 3)
                     word_of = (y == 0) ? CODE_SOF : CODE_SOL;
                 else if (w == words + 7)
@@ -172,7 +178,11 @@ module sensor_rx_tb;
                 if (send_frame == 8) begin
                     $display("tb: %0.1f ns SDRAM side stalls for %0.0f ns", $realtime, STALL_NS);
                     stall_active = 1;
-                    stall_active <= #(STALL_NS) 0;
+                    // End the stall in a process of its own. Verilator holds the
+                    // calling process for an intra-assignment delay.
+                    fork
+                        #(STALL_NS) stall_active = 0;
+                    join_none
                 end
             end
             if (send_frame == 4 && send_line == 3 && send_word == 10) begin
@@ -189,7 +199,28 @@ module sensor_rx_tb;
                 $display("tb: %0.1f ns capture domain reset alone for %0.0f ns inside frame 17 line 3",
                          $realtime, CAPTURE_NS);
                 capture_reset = 1'b1;
-                capture_reset <= #(CAPTURE_NS) 1'b0;
+                fork
+                    #(CAPTURE_NS) capture_reset = 1'b0;
+                join_none
+            end
+            if (send_frame == 19 && send_line == 4 && send_word == 0)
+                $display("tb: %0.1f ns lane 3 sends EOL for SOL in frame 19 line 4", $realtime);
+            if (send_frame == 20 && send_line == 2 && send_word == 0)
+                $display("tb: %0.1f ns bit error in the sync of lane 0 before frame 20 line 2", $realtime);
+            if (send_frame == 21 && send_line == 2 && send_word == 10) begin
+                $display("tb: %0.1f ns SDRAM side reset for %0.0f ns inside frame 21 line 2", $realtime, CAPTURE_NS);
+                sdram_side_reset = 1'b1;
+                fork
+                    #(CAPTURE_NS) sdram_side_reset = 1'b0;
+                join_none
+            end
+            if (send_frame == 22 && send_line == 3 && send_word == 10) begin
+                $display("tb: %0.1f ns sensor domain alone reset for %0.0f ns inside frame 22 line 3",
+                         $realtime, CAPTURE_NS);
+                sensor_reset = 1'b1;
+                fork
+                    #(CAPTURE_NS) sensor_reset = 1'b0;
+                join_none
             end
         end
     endtask
@@ -222,6 +253,10 @@ module sensor_rx_tb;
         frame_cut[15]      = 1'b1;
         frame_optional[16] = 1'b1;
         frame_errors[17]   = 4'b0010;
+        frame_errors[19]   = 4'b0010;
+        frame_errors[20]   = 4'b0010;
+        frame_cut[21]      = 1'b1;
+        frame_cut[22]      = 1'b1;
 
         send_frame = 0;
         send_line  = 0;
@@ -373,6 +408,12 @@ module sensor_rx_tb;
         for (k = 0; k < 4; k = k + 1)
             error_seen[k] = 0;
 
+    // Count frames again from the sensor-domain reset, which clears the status
+    integer eof_at_sensor_reset = 0;
+
+    always @(posedge sensor_reset)
+        eof_at_sensor_reset = eof_entries;
+
     task end_cut_frame;
         begin
             if (check_state == S_FRAME && !frame_cut[check_frame])
@@ -488,7 +529,7 @@ module sensor_rx_tb;
 
     // Scenario checks
     initial begin : scenario
-        integer edges_at_stop, eof_before;
+        integer edges_at_stop;
         real    last_edge_stopped;
 
         #1000;
@@ -512,7 +553,6 @@ module sensor_rx_tb;
             fail($sformatf("error entries: %0d alignment, %0d overflow", error_seen[1], error_seen[2]));
         $display("tb: before the stop: %0d frames, %0d geometry errors, %0d alignment losses, %0d overflow entries",
                  frame_count, geometry_errors, alignment_losses, error_seen[2]);
-        eof_before = eof_entries;
 
         #200;
         edges_at_stop = activity_edges;
@@ -541,16 +581,19 @@ module sensor_rx_tb;
                      hold_start - last_edge_stopped, hold_end - restart_time);
         if (next_frame != LAST_FRAME + 1)
             fail($sformatf("last frame checked is %0d, expected %0d", next_frame - 1, LAST_FRAME));
-        if (error_seen[1] != 2)
-            fail($sformatf("%0d alignment error entries, expected 2 with the capture reset in frame 17",
+        if (error_seen[1] != 4)
+            fail($sformatf("%0d alignment error entries, expected 4 with the capture reset and the two corrupt codes",
                            error_seen[1]));
+        if (error_seen[2] != 1 || error_seen[3] != 0)
+            fail($sformatf("%0d overflow and %0d capture overrun entries, expected 1 and 0", error_seen[2],
+                           error_seen[3]));
         if (check_state != S_IDLE)
             fail("last frame incomplete");
         if (lane_locked !== 4'hF)
             fail($sformatf("lanes not locked at the end: %b", lane_locked));
-        if (frame_count != eof_entries - eof_before || geometry_errors != 0 || alignment_losses != 0)
-            fail($sformatf("after the restart: %0d frames for %0d end-of-frame entries, %0d geometry errors, %0d losses",
-                           frame_count, eof_entries - eof_before, geometry_errors, alignment_losses));
+        if (frame_count != eof_entries - eof_at_sensor_reset || geometry_errors != 0 || alignment_losses != 0)
+            fail($sformatf("after the sensor reset: %0d frames for %0d end-of-frame entries, %0d geometry errors, %0d losses",
+                           frame_count, eof_entries - eof_at_sensor_reset, geometry_errors, alignment_losses));
         if (capture_refused != 0)
             fail($sformatf("capture FIFO refused %0d entries", capture_refused));
         $display("tb: capture FIFO held at most %0d of 4 entries", capture_level_max);

@@ -600,6 +600,34 @@ module tb_window_clf;
         end
     endtask
 
+    // One ROI per scale from 8 to 23, four scales on each lane
+    task automatic test_high_scales(string name);
+        int before_overruns = clf_overruns;
+        int before_unfinished = clf_unfinished;
+        int last_line = 0;
+        $display("test %s: scales 8 to 23, 8 x 16 cells, line period 2940", name);
+        line_period = 2940;
+        cfg_roi_width = 4'd8;
+        cfg_roi_height = 5'd16;
+        reset_bookkeeping();
+        clear_rois();
+        for (int lane = 0; lane < 4; lane++) begin
+            int x = 3 * lane;
+            for (int slot = 0; slot < 4; slot++) begin
+                int scale = 8 + lane + 4 * slot;
+                add_roi(lane, slot, x, 7 * slot + lane, scale, 8, 16);
+                x += (((4 * 8 + 1) * STEP[scale]) >>> 12) + 2;
+                if (roi_line[lane][slot] + 17 * roi_lines[lane][slot] > last_line)
+                    last_line = roi_line[lane][slot] + 17 * roi_lines[lane][slot];
+            end
+        end
+        commit_rois();
+        expect_windows(8, 16);
+        build_schedule(16);
+        run_pair(last_line + 8, -1);
+        check_pair(name, 8, 16, 0, before_overruns, before_unfinished);
+    endtask
+
     initial begin
         int before_overruns;
         int before_unfinished;
@@ -658,6 +686,7 @@ module tb_window_clf;
         // Starve the engines so rows are skipped
         test_worst_row("overrun", 600);
         test_random("after_overrun", 10, 18, 8, 2940);
+        test_high_scales("high_scales");
 
         $display("fetches between pairs %0d, fetch rule breaches %0d, bypassed pairs in all tests %0d",
                  idle_fetches, rule_errors, bypass_count);

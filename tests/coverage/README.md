@@ -23,14 +23,17 @@ into `build/coverage`:
 | `unit` | `tests/run_unit.py --coverage` on every suite that uses Verilator | `data/unit` |
 | `lib` | `tests/unit/lib/run_lib_tests.py` with the coverage wrapper | `data/lib` |
 | `icarus` | the benches that the suites run under Icarus, built with Verilator, one setting each | `data/icarus` |
-| `tb` | `tests/run_tb.py --coverage` on every short-frame case with both library lists | `data/tb` |
+| `tb` | `tests/run_tb.py --coverage` on the short-frame cases, by default every case with both library lists | `data/tb` |
 | `report` | merge of every file in `data`, then `report.py` | `merged.info`, `report.txt`, `uncovered.txt` |
 
-The stages took 46, 20, 5 and 62 minutes on this machine with 1, 1, 1 and 2
-jobs, while other jobs shared it. You can run some stages alone
+In `runs/cov-02-line-coverage` the stages took 35, 18, 7 and 83 minutes
+with 1, 1, 1 and 3 jobs, the last with the ECP5 list only, while other jobs
+shared the machine. You can run some stages alone
 (`COVERAGE_STAGES="tb report"`), set the number of parallel jobs
-(`COVERAGE_JOBS`, 3 by default) and choose the unit suites
-(`COVERAGE_SUITES`). A stage clears only its own data, so the report
+(`COVERAGE_JOBS`, 3 by default), choose the unit suites
+(`COVERAGE_SUITES`), and narrow the top-level stage to one library list
+(`COVERAGE_TB_LIB=ecp5`) or to some cases (`COVERAGE_CASES="reset_core
+drop_link"`). A stage clears only its own data, so the report
 always merges the latest run of every stage.
 
 The unit suites call `verilator` from their own scripts, so `run_unit.py
@@ -73,10 +76,18 @@ suites (`frame_pair_tb`, `core_input_tb`, `reg_bus_tb`) run under Icarus,
 which gives no Verilator coverage. The `icarus` stage builds these benches
 with Verilator and runs one setting of each, so their units are also counted
 from the benches written for them. The suites under Icarus remain the
-reference for the pass or fail of those units. At present `frame_pair_tb`,
-`reg_bus_tb` and `sensor_rx_tb` fail under Verilator (see
-`runs/cov-01-line-coverage`), so the stage fails, and `sensor_rx_tb` stops
-before it writes its counts.
+reference for the pass or fail of those units. `settings_lock_tb` of the
+`host` suite is not in the stage, because it still fails under Verilator
+(see `runs/cov-02-line-coverage`).
+
+A bench that has to run under both simulators must not drive an input at
+a clock edge of the design. Under Verilator, a value that a testbench
+process assigns at the edge, even with a nonblocking assignment, can be
+sampled by the design at that same edge, where Icarus gives it the old
+value. Drive such inputs a fraction of a nanosecond after the edge or on the
+other edge. An intra-assignment delay (`x <= #d v`) holds the calling process for
+`d` under Verilator, so put the delayed assignment in a `fork ... join_none`
+instead.
 
 ## Limits
 
