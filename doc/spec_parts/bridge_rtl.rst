@@ -4,7 +4,14 @@ Bridge and SDRAM RTL
 The SDRAM domain is built as ``bridge_top``, which holds the speed bridge
 with its frame pairing, the SDRAM controller, the trace store and both replay
 FIFOs. The sensor FIFOs stay with the receivers, and ``core_input`` sits in
-the core. ``bridge_top`` takes each receiver's start-of-frame pulse in the
+the core. Between each sensor FIFO and the bridge, ``detector_top`` places
+two register slices (``entry_slice``, each a register with one skid entry),
+so the FIFO's read enable and the bridge's view of the FIFO head both come
+from flops. The FIFO's block RAM sits by its sensor bank and the bridge by
+the SDRAM pins, and without the slices the bridge's pop reached the block
+RAM's enable in the same clock (``runs/pnr-06-free-fifo``). The slices add
+two clocks of latency and four entries of buffering, and a consumer that pops
+every clock still gets an entry every clock. ``bridge_top`` takes each receiver's start-of-frame pulse in the
 sensor clock and synchronizes it itself. All units are plain Verilog-2005 and use only the library cells and
 the crossing cells of ``rtl/common``.
 

@@ -199,10 +199,13 @@ domain, so the decision and the state it depends on cannot race.
 is busy, the bridge reports a pair written, waiting, presented or held
 (``bridge_busy``, the inverse of the bridge's ``bridge_idle``), the core's
 ``pair_in_flight`` has been low for fewer than ``HOLD_CLOCKS`` (256) SDRAM
-clocks, or the core is in reset. A waiting sensor FIFO entry counts as a busy
-view only up to eight clocks after ``CAPTURE_ENABLE`` falls, because the
+clocks, or the core is in reset. A sensor FIFO entry waiting at the bridge side of the register slices
+counts as a busy view only up to eight clocks after ``CAPTURE_ENABLE`` falls, because the
 bridge opens no pair after that and discards the entries. Each register file
-sends its lock level to the USB side from a flop.
+sends its lock level to the USB side from a flop. ``regs_sdram`` registers
+its status, counters and lock reasons beside its read multiplexer, because
+their sources lie across the device, so a read returns them as they were one
+SDRAM clock before the access.
 
 .. list-table:: Lock signals
    :header-rows: 1
