@@ -54,7 +54,7 @@ test: lint test-lib flow-test cmodel-test unit tb-known fourstate synth pack-che
 	@echo "test: every CI stage passed"
 
 # Release runs outside CI
-full: cmodel pnr-seeds crossings hold ooc-units figures netlist coverage
+full: cmodel pnr-seeds release ooc-units figures netlist coverage
 	python3 tests/run_tb.py --full --jobs 3
 
 # Pack the synthesized design for the device, without placement

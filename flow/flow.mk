@@ -24,7 +24,7 @@ DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
 LINT_FLAGS     = --lint-only -Wall --timing --timescale 1ns/1ps
 SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
 
-.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack ooc ooc-units ooc-unit hold flow-test
+.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack release ooc ooc-units ooc-unit hold flow-test
 
 # Lint the design with both library lists
 lint:
@@ -142,6 +142,18 @@ pack: pnr
 	  ls -l $(SEED_DIR)/detector.bit; \
 	fi
 
+# Release record of the committed seed
+# pack stops on a missed clock, and hold and crossings stop on a failed
+# check, so the record is written only for a design that passes all three.
+release: pack hold crossings
+	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow || echo ' with local changes')"; \
+	   echo "seed $(SEED), floorplan $(FLOORPLAN)"; \
+	   echo "netlist sha256 $$(sha256sum < $(FLOW_DIR)/detector.json | cut -d' ' -f1)"; \
+	   echo "bitstream sha256 $$(sha256sum < $(SEED_DIR)/detector.bit | cut -d' ' -f1)"; \
+	   echo "rebuild: make release SEED=$(SEED)"; \
+	   python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; } > $(SEED_DIR)/release.txt
+	@cat $(SEED_DIR)/release.txt
+
 # Out-of-context timing of one unit, seeds side by side
 # The default target is a third above the 50 MHz core clock.
 UNIT     ?=
@@ -189,6 +201,11 @@ ooc-units:
 # flow/ooc replace them
 OOC_STANDINS_sensor_rx = lib_ddr_in
 
+# The static placer does not converge on the ground plane's seeds 2 and 3
+# (its chain distance grows for over 18,000 iterations), so that unit takes
+# the analytic placer
+OOC_PLACER_ground_plane = heap
+
 WRAP_DIR  = $(FLOW_DIR)/ooc_units/$(UNIT)
 STANDINS  = $(foreach cell,$(OOC_STANDINS_$(UNIT)),flow/ooc/$(cell).v)
 WRAP_LIB  = $(filter-out $(foreach cell,$(OOC_STANDINS_$(UNIT)),%/$(cell).v),$(LIB_ECP5_FILES)) $(STANDINS)
@@ -212,7 +229,7 @@ ooc-unit:
 	@echo $(SEEDS) | tr ' ' '\n' | xargs -P $(OOC_JOBS) -I{} sh -c '\
 	  rm -f $(WRAP_DIR)/report{}.json; \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(WRAP_DIR)/unit.json --sdc flow/ooc/$(UNIT).sdc \
-	    --placer static --seed {} --threads 1 $(PNR_OPTS) --report $(WRAP_DIR)/report{}.json \
+	    --placer $(or $(OOC_PLACER_$(UNIT)),static) --seed {} --threads 1 $(PNR_OPTS) --report $(WRAP_DIR)/report{}.json \
 	    --log $(WRAP_DIR)/pnr{}.log > /dev/null 2>&1; \
 	  python3 flow/timing_report.py $(WRAP_DIR)/report{}.json --label "$(UNIT) seed {} " > $(WRAP_DIR)/timing{}.txt 2>&1; \
 	  tail -n 1 $(WRAP_DIR)/timing{}.txt'
