@@ -101,7 +101,8 @@ GROUPS = {
 SUITES = [
     ("rtl/core/stereo_", "stereo_match"), ("rtl/core/rectify", "rectify"), ("rtl/core/ground_", "ground_plane"),
     ("rtl/core/pyramid", "pyramid"), ("rtl/core/clf_", "window_clf"), ("rtl/core/window_clf", "window_clf"),
-    ("rtl/core/det_merge", "host"), ("rtl/host/", "host"), ("rtl/common/", "async_fifo"),
+    ("rtl/core/det_merge", "host"), ("rtl/host/", "host"), ("rtl/common/entry_slice", "entry_slice"),
+    ("rtl/common/", "async_fifo"),
     ("rtl/bridge/", "bridge"), ("rtl/sdram/", "sdram_ctrl"), ("rtl/sensor/", "sensor_rx"),
 ]
 

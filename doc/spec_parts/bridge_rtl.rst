@@ -803,6 +803,16 @@ Tests
        clock late at random. Checks order, no loss or duplication between
        resets, no entry accepted in a reset, and an access in the first clock
        after each reset and in the first ready clock
+   * - ``tests/unit/entry_slice/run.sh``
+     - ``entry_slice`` alone in a k-induction proof with 3-bit entries and
+       resets at any clock. Entries leave in the order they were taken, none
+       lost or doubled, under any pattern of offers and pops. The slice leaves
+       reset empty with ``in_pop`` asserted, and a source and sink at full
+       rate move one entry per clock. Then two slices in series as in
+       ``detector_top`` with 14-bit entries, random offers and pops, pops
+       while empty and a reset in traffic, every entry checked. A check on
+       the netlist that ``out_valid`` and ``out_data`` are flop outputs and
+       that ``in_pop`` reads flops only
    * - ``tests/unit/sdram_ctrl/run.sh``
      - traffic of the table above against a behavioral SDRAM with timing,
        state, refresh, clock enable and bus contention checks, a sweep of the
