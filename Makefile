@@ -14,7 +14,10 @@ include model/murphi/model.mk
 include tb/tb.mk
 include tools/figures.mk
 
-UNIT_JOBS ?= 4
+# Benches side by side, the cores present unless set
+JOBS        ?= $(shell nproc)
+UNIT_JOBS   ?= $(JOBS)
+MUTATE_JOBS ?= $(JOBS)
 
 .PHONY: help test unit mutants full figures pack-check crossings tb-known fourstate netlist coverage
 
@@ -31,7 +34,7 @@ unit:
 
 # Planted faults from the committed table
 mutants:
-	python3 tools/mutate.py run
+	python3 tools/mutate.py run --jobs $(MUTATE_JOBS)
 
 # Four-state run of the top level under Icarus: no unknown control output after reset
 fourstate:

@@ -38,8 +38,9 @@ lint-lib:
 	verilator $(LINT_FLAGS) -f $(LIB_ECP5) -f $(LIB_ECP5_SIM) tests/unit/lib/lib_lint_top.v --top-module lib_lint_top
 
 # Library testbenches and the RAM mapping check
+LIB_JOBS ?= $(shell nproc)
 test-lib: lint-lib
-	python3 tests/unit/lib/run_lib_tests.py --jobs 3
+	python3 tests/unit/lib/run_lib_tests.py --jobs $(LIB_JOBS)
 	python3 tests/unit/lib/ram_map_check.py
 
 # Regenerate the pin plan and the LPF

@@ -1353,42 +1353,59 @@ def simulate(case, prepared, library, binary):
     return folder, elapsed, failures
 
 
-def run_case(case, registers, libraries, binaries, probes, ci):
+def run_case(case, registers, libraries, binaries, probes, ci, slots):
     """Run one case with every library and return (passed, lines)"""
-    lines = []
     if ci:
         libraries = [name for name in libraries if name in case.ci_libraries]
     try:
-        prepared = prepare_case(case, registers)
+        with slots:
+            prepared = prepare_case(case, registers)
     except CaseError as error:
         return False, [f"FAIL {case.name}: {error}"]
+
+    # Run the libraries side by side, each simulation on its own slot
+    def run_library(library):
+        if isinstance(binaries.get(library), CaseError):
+            return [f"{binaries[library]}"], 0.0, None
+        received = None
+        with slots:
+            try:
+                folder, elapsed, failures = simulate(case, prepared, library, binaries[library])
+                received = read_records(os.path.join(folder, "records.hex")) if \
+                    os.path.exists(os.path.join(folder, "records.hex")) else []
+                if case.expect == "resync":
+                    problem = compare_resync(read_timed(os.path.join(folder, "records.hex.time")),
+                                             prepared["expected"],
+                                             resync_time(case, folder,
+                                                         prepared["design"]["FSYNC_PERIOD"] * SDRAM_PERIOD_NS),
+                                             prepared["settings"]["PAIR_LINES"] *
+                                             prepared["settings"]["LINE_PERIOD"] * CORE_PERIOD_NS)
+                    if problem:
+                        failures.append(problem)
+                failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"],
+                                       os.path.join(prepared["folder"], "model"))
+                if probes and case.expect == "model":
+                    failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), len(case.pairs))
+            except subprocess.TimeoutExpired as error:
+                failures, elapsed = [f"simulation stopped after {error.timeout:.0f} s of wall-clock time"], \
+                    error.timeout
+            except (CaseError, OSError) as error:
+                failures, elapsed = [str(error)], 0.0
+        return failures, elapsed, received
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(libraries))) as executor:
+        outcomes = list(executor.map(run_library, libraries))
+
+    lines = []
     records_by_library = {}
     passed = True
-    for library in libraries:
-        if isinstance(binaries.get(library), CaseError):
-            lines.append(f"FAIL {case.name} [{library}]: {binaries[library]}")
+    for library, (failures, elapsed, received) in zip(libraries, outcomes):
+        if received is None and isinstance(binaries.get(library), CaseError):
             passed = False
+            lines.append(f"FAIL {case.name} [{library}]: {failures[0]}")
             continue
-        try:
-            folder, elapsed, failures = simulate(case, prepared, library, binaries[library])
-            received = read_records(os.path.join(folder, "records.hex")) if \
-                os.path.exists(os.path.join(folder, "records.hex")) else []
+        if received is not None:
             records_by_library[library] = received
-            if case.expect == "resync":
-                problem = compare_resync(read_timed(os.path.join(folder, "records.hex.time")), prepared["expected"],
-                                         resync_time(case, folder, prepared["design"]["FSYNC_PERIOD"] * SDRAM_PERIOD_NS),
-                                         prepared["settings"]["PAIR_LINES"] *
-                                         prepared["settings"]["LINE_PERIOD"] * CORE_PERIOD_NS)
-                if problem:
-                    failures.append(problem)
-            failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"],
-                                   os.path.join(prepared["folder"], "model"))
-            if probes and case.expect == "model":
-                failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), len(case.pairs))
-        except subprocess.TimeoutExpired as error:
-            failures, elapsed = [f"simulation stopped after {error.timeout:.0f} s of wall-clock time"], error.timeout
-        except (CaseError, OSError) as error:
-            failures, elapsed = [str(error)], 0.0
         if failures:
             passed = False
             lines.append(f"FAIL {case.name} [{library}] ({elapsed:.0f} s): " + "; ".join(failures))
@@ -1502,7 +1519,7 @@ def main():
     parser.add_argument("--ci", action="store_true", help="run only the cases marked ci")
     parser.add_argument("--full", action="store_true", help="also run the full-size cases")
     parser.add_argument("--lib", choices=["asic", "ecp5", "both"], default="both")
-    parser.add_argument("--jobs", type=int, default=3, help="simulations side by side (default 3)")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations side by side, over cases and libraries (default 3)")
     parser.add_argument("--no-probes", action="store_true", help="build without the stream probes")
     parser.add_argument("--selftest", action="store_true", help="run the model self-tests only")
     parser.add_argument("--list", action="store_true", help="list the cases and the findings they cover")
@@ -1570,10 +1587,16 @@ def main():
     if options.ci:
         libraries = [name for name in libraries if any(name in case.ci_libraries for case in cases)]
     probes = not options.no_probes
+    # Build the testbench of each library side by side
+    # Each build keeps the compile jobs of a build on its own, because a
+    # single-job build of tb_top takes several minutes.
     binaries = {}
-    for library in libraries:
+    build_jobs = max(1, min(4, options.jobs))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(libraries))) as executor:
+        builds = {library: executor.submit(build_testbench, library, probes, build_jobs) for library in libraries}
+    for library, future in builds.items():
         try:
-            binaries[library] = build_testbench(library, probes, max(1, min(4, options.jobs)))
+            binaries[library] = future.result()
         except CaseError as error:
             log(f"FAIL build [{library}]: {error}")
             binaries[library] = error
@@ -1586,8 +1609,10 @@ def main():
         failed += 1
     log(f"running {len(cases)} cases with {', '.join(LIBRARIES[name] for name in libraries)}")
     started = time.time()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        futures = {pool.submit(run_case, case, registers, libraries, binaries, probes, options.ci): case
+    # Start every case, the slots bound the simulations that run at once
+    slots = threading.Semaphore(max(1, options.jobs))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(cases))) as pool:
+        futures = {pool.submit(run_case, case, registers, libraries, binaries, probes, options.ci, slots): case
                    for case in cases}
         for future in concurrent.futures.as_completed(futures):
             case_passed, lines = future.result()

@@ -2,17 +2,22 @@
 """Planted-fault checks"""
 
 import argparse
+import concurrent.futures
 import csv
 import hashlib
+import os
 import random
 import re
 import shutil
 import subprocess
 import sys
 import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tests"))
+from run_unit import Pool  # noqa: E402
 TABLE = ROOT / "tests" / "mutants" / "table.csv"
 FIELDS = ["id", "file", "line", "operator", "original", "check", "status"]
 
@@ -115,6 +120,7 @@ def check_for(relative):
     return None
 
 
+# A unit check names a suite (unit:host) or benches of it (unit:host:regs_usb)
 def check_command(check):
     if check == "constraints":
         return ["python3", "flow/check_constraints.py", "constraints/detector.lpf"]
@@ -183,27 +189,48 @@ def draw(group, count, seed):
     write_table(rows)
 
 
-def run_check(check, relative, number, mutated):
+def run_check(check, relative, number, mutated, pool, environment):
+    started = time.time()
     with tempfile.TemporaryDirectory(prefix="mutant_", dir="/tmp") as scratch:
         copy = Path(scratch) / "tree"
-        shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build"))
+        shutil.copytree(ROOT, copy, symlinks=True, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
         (copy / "build").mkdir()
         if relative is not None:
             lines = (ROOT / relative).read_text().splitlines(keepends=True)
             lines[number] = mutated + "\n"
             (copy / relative).write_text("".join(lines))
-        return subprocess.run(check_command(check), cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                              text=True)
+
+        # The unit runner takes its own slots from the pool
+        command = check_command(check)
+        held = not check.startswith("unit:")
+        if held and not pool.take():
+            return subprocess.CompletedProcess(command, 1, "mutate: the job pool closed\n"), 0.0
+        try:
+            result = subprocess.run(command, cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    env=environment, pass_fds=(pool.fd,))
+        finally:
+            if held:
+                pool.give()
+        return result, time.time() - started
 
 
-def run(selected):
-    baselines = {}
+def first_failure(text):
+    for line in text.splitlines():
+        if re.search(r"\b(FAIL|ERROR|MISSED)\b", line) and " passed, " not in line:
+            return line.strip()[:200]
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    return lines[-1][:200] if lines else "no output"
+
+
+def run(selected, jobs):
     rows = read_table()
     if not rows:
         sys.exit("mutate: the mutant table is empty")
     failures = 0
     caught = 0
-    ran = 0
+
+    # Check that each row still applies
+    planned = []
     for row in rows:
         if row["status"] != "active" or (selected and row["id"] not in selected):
             continue
@@ -223,30 +250,61 @@ def run(selected):
             print(f"mutate: {row['id']} FAIL operator {row['operator']} no longer applies")
             failures += 1
             continue
-        # Judge a mutant only against a check that passes on the design as it is
-        if row["check"] not in baselines:
-            baselines[row["check"]] = run_check(row["check"], None, None, None)
-            state = "passes" if baselines[row["check"]].returncode == 0 else "FAILS"
-            print(f"mutate: baseline of {row['check']} {state}", flush=True)
-        if baselines[row["check"]].returncode != 0:
-            print(f"mutate: {row['id']} FAIL the check {row['check']} fails on the unchanged design")
-            failures += 1
-            continue
-        print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}", flush=True)
-        result = run_check(row["check"], row["file"], number, mutated)
-        ran += 1
-        digest = hashlib.sha256(result.stdout.encode()).hexdigest()[:12]
-        if result.returncode == 0:
-            print(f"mutate: {row['id']} FAIL not caught (check passed on the mutant, log {digest})")
-            print(result.stdout[-3000:])
-            failures += 1
-        else:
-            print(f"mutate: {row['id']} caught")
-            caught += 1
+        planned.append((row, number, mutated))
+
+    # Run every mutant beside the unchanged design under each of its checks
+    # A mutant is judged only against a check that passes on the design as it is.
+    pool = Pool(jobs)
+    environment = dict(os.environ, JOBS_FD=str(pool.fd))
+    checks = sorted({row["check"] for row, _, _ in planned})
+    baselines = {}
+    results = {}
+    judged = set()
+    slots = f"{pool.size} jobs at a time" if pool.size else "on the calling runner's pool"
+    print(f"mutate: {len(planned)} mutants and {len(checks)} baselines, {slots}", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(checks) + len(planned))) as executor:
+        futures = {}
+        for check in checks:
+            futures[executor.submit(run_check, check, None, None, None, pool, environment)] = ("baseline", check)
+        for row, number, mutated in planned:
+            print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}",
+                  flush=True)
+            futures[executor.submit(run_check, row["check"], row["file"], number, mutated, pool,
+                                    environment)] = ("mutant", row["id"])
+        for future in concurrent.futures.as_completed(futures):
+            kind, key = futures[future]
+            result, elapsed = future.result()
+            if kind == "baseline":
+                baselines[key] = result
+                state = "passes" if result.returncode == 0 else "FAILS"
+                print(f"mutate: baseline of {key} {state} ({elapsed:.0f} s)", flush=True)
+                if result.returncode != 0:
+                    print(result.stdout[-3000:])
+            else:
+                results[key] = (result, elapsed)
+
+            # Judge each mutant once both its run and its baseline are in
+            for row, _, _ in planned:
+                if row["id"] in judged or row["id"] not in results or row["check"] not in baselines:
+                    continue
+                judged.add(row["id"])
+                result, elapsed = results[row["id"]]
+                if baselines[row["check"]].returncode != 0:
+                    print(f"mutate: {row['id']} FAIL the check {row['check']} fails on the unchanged design")
+                    failures += 1
+                elif result.returncode == 0:
+                    digest = hashlib.sha256(result.stdout.encode()).hexdigest()[:12]
+                    print(f"mutate: {row['id']} FAIL not caught (check passed on the mutant, log {digest})")
+                    print(result.stdout[-3000:])
+                    failures += 1
+                else:
+                    print(f"mutate: {row['id']} caught ({elapsed:.0f} s): {first_failure(result.stdout)}", flush=True)
+                    caught += 1
+
     print(f"mutants: {caught} passed, {failures} failed")
-    if ran == 0:
+    if not planned:
         sys.exit("mutate: no mutant ran")
-    sys.exit(1 if failures else 0)
+    sys.exit(1 if failures or len(judged) != len(planned) else 0)
 
 
 def main():
@@ -258,11 +316,15 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
+                            help="checks and benches side by side (default: the cores present)")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.group, arguments.count, arguments.seed)
     else:
-        run(arguments.ids)
+        if arguments.jobs < 1:
+            sys.exit(f"mutate: --jobs {arguments.jobs} is not a positive count")
+        run(arguments.ids, arguments.jobs)
 
 
 if __name__ == "__main__":

@@ -505,3 +505,94 @@ Most cases show the 320 by 96 pattern, which keeps a frame period at
        counted exactly, and are taken once capture has stopped
      - W13
      - ECP5, ``settings_locked_kinds`` only
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` installs the Debian packages it needs, builds the bit-exact model
+once and then starts every stage of ``make test`` at the same time, each with
+its own log in ``build/ci_<stage>.log``. It prints a line as each stage ends,
+then every log in a fixed order and a table of stage times, and it ends with
+``ci: every stage passed`` or ``ci: FAILED``. The stages share no build
+folder, except synthesis and packing, which run in one chain.
+
+The cores present (``nproc``, or ``CI_JOBS`` if set) are shared out as
+follows. When synthesis and the four-state run end, their three cores go to
+the pool of the other stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cores
+   * - ``synth``, ``pack-check``
+     - 2
+   * - ``fourstate``
+     - 1
+   * - ``tb-known``
+     - half of the others, rounded up, one per simulation (``TB_JOBS``)
+   * - ``test-lib``, ``unit``, ``mutants``
+     - the other half, drawn from one pool
+
+``tests/run_unit.py --jobs N`` opens a pool of ``N`` slots and hands it to
+the suite scripts through ``JOBS_FD``. A suite that sources ``tests/jobs.sh``
+(at present the host suite and its settings lock suite) takes one slot per
+bench and prints each bench's output whole when it ends, headed by
+``-- <bench>, <seconds> s``. Every other suite holds one slot while it runs,
+and the library cell runner takes one per case. A runner started by another
+one joins the caller's pool instead of opening its own, so the jobs setting
+of ``.ci/run`` or ``tools/mutate.py`` bounds everything below it.
+``UNIT_JOBS``, ``MUTATE_JOBS`` and ``LIB_JOBS`` default to the number of cores
+present.
+
+You run single benches of the host suite by name, or every bench that starts
+with a name and an underscore::
+
+    tests/unit/host/run.sh --list
+    tests/unit/host/run.sh regs_usb reg_bus
+    tests/run_unit.py host:regs_usb,fault_8
+
+Each row of ``tests/mutants/table.csv`` names the check that must fail on
+its planted fault, either a whole suite (``unit:host``) or benches of one
+(``unit:host:regs_usb``). ``tools/mutate.py run`` runs every fault and the
+unchanged design under each named check side by side, and a fault counts as
+caught only if the same check passes on the unchanged design. New rows are
+drawn with the whole suite, and you narrow a row to the bench that fails on
+it once that is known.
+
+From a fresh clone of commit ``efb1e97`` with the job pool and the parallel
+runners applied as uncommitted changes, ``env -u HOME CI=true CI_JOBS=8 bash
+.ci/run`` passed in 19 min 27 s. Other jobs shared the 15-core machine at a
+load average of 9 to 26. The stage times of that run are below, each from the
+start of the stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - ``lint``
+     - 27
+   * - ``test-lib``
+     - 932
+   * - ``flow-test``
+     - 2
+   * - ``cmodel-test``
+     - 5
+   * - ``unit``
+     - 1,163
+   * - ``tb-known``
+     - 1,067
+   * - ``synth``, ``pack-check``
+     - 875
+   * - ``fourstate``
+     - 161
+   * - ``mutants``
+     - 768
+
+Most of the ``test-lib`` and ``mutants`` times is waiting for a slot of the
+two-slot pool. CI of ``88ae6a6`` took 70 minutes on a fresh clone, because
+the planted-fault stage ran the whole host suite for its baseline and again
+for each of M001 and M005. The suite alone took 978 s (``bash
+tests/unit/host/run.sh`` on ``efb1e97``, one bench at a time). A run on all
+15 cores without ``CI_JOBS`` was not made.

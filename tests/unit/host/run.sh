@@ -7,11 +7,24 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 out=build/host/unit
 mkdir -p "$out/mutants"
-failures=0
 lint_flags="--lint-only -Wall --timing --timescale 1ns/1ps"
 sim_flags="--binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
 host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
 loss_rtl="rtl/core/trace_merge.v rtl/common/async_fifo.v rtl/bridge/trace_store.v"
+source tests/jobs.sh
+
+# Read the options and the benches asked for
+jobs=${HOST_JOBS:-$(nproc)}
+selected=()
+list_only=0
+while [ $# -gt 0 ]; do
+    case $1 in
+        --jobs) jobs=${2:-}; shift 2 || { echo "FAIL --jobs needs a count"; exit 1; } ;;
+        --list) list_only=1; shift ;;
+        -*) echo "usage: $0 [--jobs N] [--list] [bench ...]"; exit 1 ;;
+        *) selected+=("$1"); shift ;;
+    esac
+done
 
 for tool in verilator iverilog vvp; do
     command -v $tool > /dev/null || { echo "FAIL $tool is not installed"; exit 1; }
@@ -25,20 +38,6 @@ result() {
         failures=$((failures + 1))
     fi
 }
-
-# Lint every unit with both library lists
-echo "== lint"
-for top in host_port reg_bus regs_usb regs_core regs_sdram regs_sensor det_merge trace_merge trace_store; do
-    verilator $lint_flags -f rtl/lib/asic.f $host_rtl rtl/core/det_merge.v $loss_rtl --top-module $top \
-        > "$out/lint_${top}_asic.log" 2>&1
-    result $? "$top, ASIC library"
-    # The ECP5 block RAM models warn on their own code, so only warnings in
-    # the detector sources count there.
-    verilator $lint_flags -f rtl/lib/ecp5.f -f rtl/lib/ecp5_sim.f $host_rtl rtl/core/det_merge.v $loss_rtl \
-        --top-module $top > "$out/lint_${top}_ecp5.log" 2>&1
-    ! grep '^%' "$out/lint_${top}_ecp5.log" | grep -v 'ecp5/sim/ecp5_models.v' | grep -v '^%Error: Exiting' | grep -q .
-    result $? "$top, ECP5 library"
-done
 
 # Build a bench, $1 name, $2 library list, then sources
 build_verilator() {
@@ -62,75 +61,94 @@ build_icarus() {
     iverilog -g2012 -o "$out/$name.vvp" -s reg_bus_tb -f "$list" "$@" > "$out/build_$name.log" 2>&1
 }
 
+# Run an Icarus image, $1 image, $2 log, then plusargs
 run_icarus() {
-    local name=$1
-    shift
-    timeout 900 vvp -n "$out/$name.vvp" "$@" > "$out/$name.log" 2>&1
-    grep -q '^PASS' "$out/$name.log"
+    local name=$1 log=$2
+    shift 2
+    timeout 900 vvp -n "$out/$name.vvp" "$@" > "$log" 2>&1
+    grep -q '^PASS' "$log"
 }
 
-echo "== det_merge against the merge rule"
-for library in asic ecp5; do
-    list=rtl/lib/$library.f
-    extra=""
+# Lint every unit with both library lists
+bench_lint() {
+    local top
+    for top in host_port reg_bus regs_usb regs_core regs_sdram regs_sensor det_merge trace_merge trace_store; do
+        verilator $lint_flags -f rtl/lib/asic.f $host_rtl rtl/core/det_merge.v $loss_rtl --top-module $top \
+            > "$out/lint_${top}_asic.log" 2>&1
+        result $? "$top, ASIC library"
+        # The ECP5 block RAM models warn on their own code, so only warnings in
+        # the detector sources count there.
+        verilator $lint_flags -f rtl/lib/ecp5.f -f rtl/lib/ecp5_sim.f $host_rtl rtl/core/det_merge.v $loss_rtl \
+            --top-module $top > "$out/lint_${top}_ecp5.log" 2>&1
+        ! grep '^%' "$out/lint_${top}_ecp5.log" | grep -v 'ecp5/sim/ecp5_models.v' | grep -v '^%Error: Exiting' | grep -q .
+        result $? "$top, ECP5 library"
+    done
+}
+
+# Check det_merge against the merge rule with one library
+bench_det_merge() {
+    local library=$1 list=rtl/lib/$1.f extra=""
     if [ $library = ecp5 ]; then
         extra=$(sed "s|^|$root/|" rtl/lib/ecp5_sim.f)
     fi
-    name=det_merge_tb__$library
+    local name=det_merge_tb__$library
     build_verilator $name $list $extra "$root/rtl/core/det_merge.v" "$root/tests/unit/host/det_merge_tb.sv" &&
         run_verilator $name
     result $? "det_merge, $library library: $(grep -h 'detections kept' "$out/$name.log" | cut -d: -f2)"
-done
+}
 
-echo "== reg_bus with resets of every domain"
-grep -v 'lib_sync.v' rtl/lib/asic.f | sed "s|^|$root/|" > "$out/asic_jitter.f"
-sed "s|^|$root/|" rtl/lib/asic.f > "$out/asic.f"
-build_icarus reg_bus_plain "$out/asic.f" $host_rtl tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build"
-build_icarus reg_bus_jitter "$out/asic_jitter.f" tests/unit/async_fifo/lib_sync_jitter.v $host_rtl \
-    tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build with the jitter synchronizer"
-seed=1
-for clocks in "8.333 10.0 4.0 6.734 6.741" "8.4 8.3 4.0 6.9 6.6" "8.333 20.0 4.0 13.4 6.741"; do
+# Reset every domain of reg_bus at one clock set, $1 seed
+# Seeds 1 to 6 take the clock sets in pairs, the plain synchronizer first.
+reg_bus_clocks=("8.333 10.0 4.0 6.734 6.741" "8.4 8.3 4.0 6.9 6.6" "8.333 20.0 4.0 13.4 6.741")
+bench_reg_bus() {
+    local seed=$1 sync=plain
+    [ $((seed % 2)) = 0 ] && sync=jitter
+    local clocks=${reg_bus_clocks[$(((seed - 1) / 2))]}
     set -- $clocks
-    for sync in plain jitter; do
-        run_icarus reg_bus_$sync +seed=$seed +usb_half=$1 +core_half=$2 +sdram_half=$3 +left_half=$4 +right_half=$5
-        result $? "reg_bus, $sync synchronizer, half periods $clocks ns, seed $seed: $(grep -h 'responses with' "$out/reg_bus_$sync.log" | cut -d: -f2-)"
-        cp "$out/reg_bus_$sync.log" "$out/reg_bus_${sync}_seed$seed.log"
-        seed=$((seed + 1))
-    done
-done
+    local log="$out/reg_bus_${sync}_seed$seed.log"
+    run_icarus reg_bus_$sync "$log" +seed=$seed +usb_half=$1 +core_half=$2 +sdram_half=$3 +left_half=$4 +right_half=$5
+    result $? "reg_bus, $sync synchronizer, half periods $clocks ns, seed $seed: $(grep -h 'responses with' "$log" | cut -d: -f2-)"
+}
 
-echo "== host_port with an FT245 host"
-build_verilator host_port_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" \
-    "$root/tests/unit/host/host_port_tb.sv" && run_verilator host_port_tb__plain
-result $? "host_port: $(grep -h 'responses,' "$out/host_port_tb__plain.log" | cut -d: -f2)"
+bench_host_port() {
+    build_verilator host_port_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" \
+        "$root/tests/unit/host/host_port_tb.sv" && run_verilator host_port_tb__plain
+    result $? "host_port: $(grep -h 'responses,' "$out/host_port_tb__plain.log" | cut -d: -f2)"
+}
 
-echo "== regs_usb read-back"
-build_verilator regs_usb_tb__plain rtl/lib/asic.f "$root/rtl/host/regs_usb.v" \
-    "$root/tests/unit/host/regs_usb_tb.sv" && run_verilator regs_usb_tb__plain
-result $? "regs_usb: $(grep -h 'writes read back' "$out/regs_usb_tb__plain.log" | cut -d: -f2)"
+bench_regs_usb() {
+    build_verilator regs_usb_tb__plain rtl/lib/asic.f "$root/rtl/host/regs_usb.v" \
+        "$root/tests/unit/host/regs_usb_tb.sv" && run_verilator regs_usb_tb__plain
+    result $? "regs_usb: $(grep -h 'writes read back' "$out/regs_usb_tb__plain.log" | cut -d: -f2)"
+}
 
-echo "== USB reset, command time-out and delivered packets"
-build_verilator host_reset_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" "$root/rtl/host/regs_usb.v" \
-    "$root/rtl/sensor/sensor_control.v" "$root/tests/unit/host/host_reset_tb.sv" && run_verilator host_reset_tb__plain
-result $? "host_port and regs_usb: $(grep -h 'received whole' "$out/host_reset_tb__plain.log" | cut -d: -f2)"
+# Check the USB reset, the command time-out and the delivered packets
+bench_host_reset() {
+    build_verilator host_reset_tb__plain rtl/lib/asic.f "$root/rtl/host/host_port.v" "$root/rtl/host/regs_usb.v" \
+        "$root/rtl/sensor/sensor_control.v" "$root/tests/unit/host/host_reset_tb.sv" && run_verilator host_reset_tb__plain
+    result $? "host_port and regs_usb: $(grep -h 'received whole' "$out/host_reset_tb__plain.log" | cut -d: -f2)"
+}
 
-echo "== merge and trace merge loss accounts through core resets"
-build_verilator merge_loss_tb__plain rtl/lib/asic.f "$root/rtl/core/det_merge.v" "$root/rtl/core/trace_merge.v" \
-    "$root/tests/unit/host/merge_loss_tb.sv" && run_verilator merge_loss_tb__plain
-result $? "det_merge and trace_merge: $(grep -h '^PASS\|^FAIL' "$out/merge_loss_tb__plain.log" | cut -d: -f2)"
+# Check the merge and trace merge loss accounts through core resets
+bench_merge_loss() {
+    build_verilator merge_loss_tb__plain rtl/lib/asic.f "$root/rtl/core/det_merge.v" "$root/rtl/core/trace_merge.v" \
+        "$root/tests/unit/host/merge_loss_tb.sv" && run_verilator merge_loss_tb__plain
+    result $? "det_merge and trace_merge: $(grep -h '^PASS\|^FAIL' "$out/merge_loss_tb__plain.log" | cut -d: -f2)"
+}
 
-echo "== trace store loss accounts through core, SDRAM and USB resets"
-build_verilator trace_loss_tb__plain rtl/lib/asic.f "$root/rtl/common/async_fifo.v" "$root/rtl/common/domain_link.v" \
-    "$root/rtl/common/link_side.v" "$root/rtl/bridge/trace_store.v" "$root/tests/unit/host/trace_loss_tb.sv" &&
-    run_verilator trace_loss_tb__plain
-result $? "trace_store: $(grep -h 'entries read' "$out/trace_loss_tb__plain.log" | cut -d: -f2)"
-bash tests/unit/host/settings.sh
-result $? "settings lock bench and its planted faults"
+# Check the trace store loss accounts through core, SDRAM and USB resets
+bench_trace_loss() {
+    build_verilator trace_loss_tb__plain rtl/lib/asic.f "$root/rtl/common/async_fifo.v" "$root/rtl/common/domain_link.v" \
+        "$root/rtl/common/link_side.v" "$root/rtl/bridge/trace_store.v" "$root/tests/unit/host/trace_loss_tb.sv" &&
+        run_verilator trace_loss_tb__plain
+    result $? "trace_store: $(grep -h 'entries read' "$out/trace_loss_tb__plain.log" | cut -d: -f2)"
+}
 
-# Planted faults: file, sed expression, bench, what it breaks
-echo "== planted faults"
-mutant() {
-    local index=$1 file=$2 expression=$3 bench=$4 text=$5 known=${6:-}
+# Run one planted fault against the bench named for it
+bench_fault() {
+    local index=$1
+    local file=${fault_file[$index]} expression=${fault_expression[$index]} bench=${fault_bench[$index]}
+    local text=${fault_text[$index]} known=${fault_known[$index]}
     local folder="$out/mutants/m$index"
     mkdir -p "$folder"
     cp "$file" "$folder/$(basename "$file")"
@@ -177,7 +195,7 @@ mutant() {
             iverilog -g2012 -o "$out/$name.vvp" -s reg_bus_tb -f "$out/asic_jitter.f" \
                 tests/unit/async_fifo/lib_sync_jitter.v $(echo $sources | tr ' ' '\n' | grep -v det_merge) \
                 tests/unit/host/reg_bus_tb.v > "$out/build_$name.log" 2>&1 &&
-                run_icarus $name +seed=7 && caught=0 ;;
+                run_icarus $name "$out/$name.log" +seed=7 && caught=0 ;;
     esac
     if [ $caught = 1 ]; then
         echo "  pass  fault $index caught: $text"
@@ -187,6 +205,34 @@ mutant() {
         echo "  FAIL  fault $index not caught: $text"
         failures=$((failures + 1))
     fi
+}
+
+# Bench names and the function that runs each
+benches=(lint det_merge_asic det_merge_ecp5 reg_bus_seed1 reg_bus_seed2 reg_bus_seed3 reg_bus_seed4
+         reg_bus_seed5 reg_bus_seed6 host_port regs_usb host_reset merge_loss trace_loss)
+run_bench() {
+    case $1 in
+        det_merge_*) bench_det_merge "${1#det_merge_}" ;;
+        reg_bus_seed*) bench_reg_bus "${1#reg_bus_seed}" ;;
+        fault_*) bench_fault "${1#fault_}" ;;
+        *)
+            if declare -F "bench_$1" > /dev/null; then
+                "bench_$1"
+            else
+                result 1 "no host bench is named $1"
+            fi ;;
+    esac
+}
+
+# Planted faults: file, sed expression, bench, what it breaks
+declare -A fault_file fault_expression fault_bench fault_text fault_known
+mutant() {
+    fault_file[$1]=$2
+    fault_expression[$1]=$3
+    fault_bench[$1]=$4
+    fault_text[$1]=$5
+    fault_known[$1]=${6:-}
+    benches+=("fault_$1")
 }
 
 mutant 1 rtl/core/det_merge.v 's/{~entry_score\[31\], entry_score\[30:0\], ~entry_scale, ~entry_y, ~entry_x}/{~entry_score[31], entry_score[30:0], ~entry_scale, ~entry_x, ~entry_y}/' \
@@ -239,6 +285,66 @@ mutant 23 rtl/bridge/trace_store.v '/Count entries through the SDRAM side/,/end 
     trace_loss "trace store accounts cleared by an SDRAM reset"
 mutant 24 rtl/bridge/trace_store.v 's/negedge board_core_rst_n)/negedge rst_core_n)/; s/if (!board_core_rst_n)/if (!rst_core_n)/' \
     trace_loss "core event account cleared by a core reset"
+
+# Pick the benches asked for
+# A name picks the bench of that name, or every bench that starts with the
+# name and an underscore (reg_bus, det_merge, fault).
+benches+=(settings)
+if [ $list_only = 1 ]; then
+    printf '%s\n' "${benches[@]}"
+    exit 0
+fi
+chosen=("${benches[@]}")
+if [ ${#selected[@]} -gt 0 ]; then
+    chosen=()
+    for word in "${selected[@]}"; do
+        matched=0
+        for bench in "${benches[@]}"; do
+            if [ "$bench" = "$word" ] || [ "${bench#"${word}"_}" != "$bench" ]; then
+                [[ " ${chosen[*]} " = *" $bench "* ]] || chosen+=("$bench")
+                matched=1
+            fi
+        done
+        [ $matched = 1 ] || { echo "FAIL no host bench is named $word"; exit 1; }
+    done
+fi
+jobs_open "$jobs" || exit 1
+failures=0
+
+# Build the reg_bus images that several benches share
+grep -v 'lib_sync.v' rtl/lib/asic.f | sed "s|^|$root/|" > "$out/asic_jitter.f"
+sed "s|^|$root/|" rtl/lib/asic.f > "$out/asic.f"
+if [[ " ${chosen[*]} " = *" reg_bus_seed"* ]]; then
+    build_icarus reg_bus_plain "$out/asic.f" $host_rtl tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build"
+    build_icarus reg_bus_jitter "$out/asic_jitter.f" tests/unit/async_fifo/lib_sync_jitter.v $host_rtl \
+        tests/unit/host/reg_bus_tb.v || result 1 "reg_bus build with the jitter synchronizer"
+fi
+
+# Start the settings lock suite on the same pool
+settings_pid=""
+rm -f "$out/settings.txt"
+if [[ " ${chosen[*]} " = *" settings "* ]]; then
+    bash tests/unit/host/settings.sh > "$out/settings.txt" 2>&1 &
+    settings_pid=$!
+fi
+
+# Run the benches
+chosen_jobs=()
+for bench in "${chosen[@]}"; do
+    [ "$bench" = settings ] || chosen_jobs+=("$bench")
+done
+echo "== ${#chosen_jobs[@]} benches, $jobs_slots: ${chosen_jobs[*]}"
+if [ ${#chosen_jobs[@]} -gt 0 ]; then
+    jobs_run "$out/jobs" run_bench "${chosen_jobs[@]}"
+    failures=$((failures + jobs_failures))
+fi
+
+if [ -n "$settings_pid" ]; then
+    wait "$settings_pid"
+    status=$?
+    cat "$out/settings.txt"
+    result $status "settings lock bench and its planted faults"
+fi
 
 echo
 if [ $failures = 0 ]; then

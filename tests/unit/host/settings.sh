@@ -6,9 +6,20 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 out=build/host/settings
 mkdir -p "$out/mutants"
-failures=0
 host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v"
 bench=tests/unit/host/settings_lock_tb.v
+source tests/jobs.sh
+
+# Read the options and the benches asked for
+jobs=${HOST_JOBS:-$(nproc)}
+selected=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --jobs) jobs=${2:-}; shift 2 || { echo "FAIL --jobs needs a count"; exit 1; } ;;
+        -*) echo "usage: $0 [--jobs N] [bench ...]"; exit 1 ;;
+        *) selected+=("$1"); shift ;;
+    esac
+done
 
 for tool in iverilog vvp; do
     command -v $tool > /dev/null || { echo "FAIL $tool is not installed"; exit 1; }
@@ -37,28 +48,22 @@ run() {
     grep -q '^PASS' "$log"
 }
 
-grep -v 'lib_sync.v' rtl/lib/asic.f | sed "s|^|$root/|" > "$out/asic_jitter.f"
-sed "s|^|$root/|" rtl/lib/asic.f > "$out/asic.f"
-
-echo "== settings lock"
-build plain "$out/asic.f" $host_rtl $bench || result 1 "settings lock build"
-build jitter "$out/asic_jitter.f" tests/unit/async_fifo/lib_sync_jitter.v $host_rtl $bench ||
-    result 1 "settings lock build with the jitter synchronizer"
-seed=1
-for setting in "plain 8.333 10.0 4.0 6.734 6.741" "jitter 8.333 10.0 4.0 6.734 6.741" \
-               "jitter 8.333 40.0 4.0 6.9 6.6" "jitter 8.4 8.3 4.0 13.4 6.741"; do
-    set -- $setting
-    log="$out/${1}_seed$seed.log"
+# Run the bench at one clock set, $1 seed
+settings=("plain 8.333 10.0 4.0 6.734 6.741" "jitter 8.333 10.0 4.0 6.734 6.741"
+          "jitter 8.333 40.0 4.0 6.9 6.6" "jitter 8.4 8.3 4.0 13.4 6.741")
+bench_seed() {
+    local seed=$1
+    set -- ${settings[$((seed - 1))]}
+    local log="$out/${1}_seed$seed.log"
     echo "  run   $1 synchronizer, half periods $2 $3 $4 $5 $6 ns, seed $seed"
     run $1 "$log" +seed=$seed +usb_half=$2 +core_half=$3 +sdram_half=$4 +left_half=$5 +right_half=$6
     result $? "$1 synchronizer, seed $seed: $(grep -h ' checks, ' "$log" | cut -d: -f2-)"
-    seed=$((seed + 1))
-done
+}
 
-# Planted faults: file, sed expression, what it breaks
-echo "== planted faults"
-mutant() {
-    local index=$1 file=$2 expression=$3 text=$4
+# Run one planted fault, which must fail the bench
+bench_fault() {
+    local index=$1
+    local file=${fault_file[$index]} expression=${fault_expression[$index]} text=${fault_text[$index]}
     local folder="$out/mutants/s$index"
     mkdir -p "$folder"
     cp "$file" "$folder/$(basename "$file")"
@@ -85,6 +90,24 @@ mutant() {
     fi
 }
 
+benches=(seed1 seed2 seed3 seed4)
+run_bench() {
+    case $1 in
+        seed*) bench_seed "${1#seed}" ;;
+        fault_s*) bench_fault "${1#fault_s}" ;;
+        *) result 1 "no settings bench is named $1" ;;
+    esac
+}
+
+# Planted faults: file, sed expression, what it breaks
+declare -A fault_file fault_expression fault_text
+mutant() {
+    fault_file[$1]=$2
+    fault_expression[$1]=$3
+    fault_text[$1]=$4
+    benches+=("fault_s$1")
+}
+
 mutant 1 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = pair_in_flight;/' \
     "core lock ignores capture and the frames still in the SDRAM domain"
 mutant 2 rtl/host/regs_sdram.v 's/wire run_done = core_run_s == cfg_capture_enable || core_reset_s;/wire run_done = 1'"'"'b1;/' \
@@ -105,6 +128,29 @@ mutant 9 rtl/host/regs_sensor.v 's/end else if (geometry_request_s \&\& !geometr
     "sensor domain samples the word on the unsynchronized request"
 mutant 10 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = 1'"'"'b1;/' \
     "core lock never clears"
+
+# Pick the benches asked for, seedN or fault_sN
+chosen=("${benches[@]}")
+if [ ${#selected[@]} -gt 0 ]; then
+    chosen=()
+    for word in "${selected[@]}"; do
+        [[ " ${benches[*]} " = *" $word "* ]] || { echo "FAIL no settings bench is named $word"; exit 1; }
+        chosen+=("$word")
+    done
+fi
+jobs_open "$jobs" || exit 1
+failures=0
+
+# Build both images before the runs
+grep -v 'lib_sync.v' rtl/lib/asic.f | sed "s|^|$root/|" > "$out/asic_jitter.f"
+sed "s|^|$root/|" rtl/lib/asic.f > "$out/asic.f"
+echo "== settings lock"
+build plain "$out/asic.f" $host_rtl $bench || result 1 "settings lock build"
+build jitter "$out/asic_jitter.f" tests/unit/async_fifo/lib_sync_jitter.v $host_rtl $bench ||
+    result 1 "settings lock build with the jitter synchronizer"
+
+jobs_run "$out/jobs" run_bench "${chosen[@]}"
+failures=$((failures + jobs_failures))
 
 echo
 if [ $failures = 0 ]; then

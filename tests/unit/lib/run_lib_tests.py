@@ -11,6 +11,8 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+from run_unit import Pool  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "platform", "unit")
 TESTS = os.path.join(ROOT, "tests", "unit", "lib")
 
@@ -102,9 +104,20 @@ def ram_cases(lists, ram_source):
 
 
 def run_cases(cases, jobs):
+    # Take one slot per case, from the pool of a calling runner if there is one
+    slots = Pool(jobs)
+
+    def run_case(function, *arguments):
+        if not slots.take():
+            return False, "the job pool closed"
+        try:
+            return function(*arguments)
+        finally:
+            slots.give()
+
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {pool.submit(function, label, top, source, files, parameters): label
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(cases))) as pool:
+        futures = {pool.submit(run_case, function, label, top, source, files, parameters): label
                    for label, function, top, source, files, parameters in cases}
         for future in concurrent.futures.as_completed(futures):
             label = futures[future]
@@ -153,6 +166,10 @@ def main():
     parser.add_argument("--lists", default="asic,ecp5")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
+    if arguments.jobs < 1:
+        print("--jobs %d is not a positive count" % arguments.jobs)
+        print("0 passed, 1 failed")
+        return 1
     os.makedirs(BUILD, exist_ok=True)
 
     if arguments.self_test:
