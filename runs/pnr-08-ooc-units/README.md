@@ -39,7 +39,32 @@ placer.
 ## Not checked
 
 The classifier, matcher and pyramid were not run again; their RTL is
-unchanged since `runs/pnr-04-ooc-units`. The receiver was not run again
-either, although its RTL has changed since then (the restart entry after a
-capture-domain reset and the activity divider's clock buffer). Hold out of
-context is not checked.
+unchanged since `runs/pnr-04-ooc-units`. Hold out of context is not checked.
+
+## Receiver
+
+The receiver's RTL has changed since `runs/pnr-04-ooc-units` (the restart
+entry after a capture-domain reset and the activity divider's clock
+buffer), so `make ooc-unit UNIT=sensor_rx OOC_JOBS=3` was run again on commit
+`94c72c3`. Its first try stopped in router1 on all three seeds:
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: it->second.pip != PipId() (/.in/nextpnr/common/route/router1.cc:445)
+```
+
+The divider's DCCA takes its input from a port of the out-of-context
+netlist, which router1 cannot route to a global. A wire now stands in for
+the clock buffer out of context (`flow/ooc/lib_clock_buffer.v`), as fabric
+flops already stand in for the DDR input cells. The clocks are a third above
+their device rates.
+
+| Clock | Required MHz | Seed 1 | Seed 2 | Seed 3 |
+| --- | ---: | ---: | ---: | ---: |
+| `clk_cap` | 148.5 | 188.6 | 187.9 | 173.7 |
+| `clk_sen` | 99.0 | 154.9 | 149.7 | 148.2 |
+| `clk_sdram` | 166.7 | 186.6 | 193.8 | 185.5 |
+
+The unit takes 639 LUT4, 58 CCU2C, 947 flops and 2 EBR. The worst path,
+5.39 ns with 3.92 ns of routing in 6 steps, runs from the sensor FIFO's link
+state to the registered pop of the wrapper.
