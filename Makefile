@@ -38,12 +38,13 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 # Smoke test of the synthesized netlist against the RTL
-NETLIST_CASES ?= reset_access normal_stream reset_core clock_lost_right
+NETLIST_CASES ?= reset_access normal_stream reset_core reset_sdram clock_lost_right clock_lost_left_frame
+NETLIST_PARALLEL ?= 3
 
 netlist: cmodel
 	python3 tests/netlist/dp16kd_check.py
 	bash tests/netlist/synth.sh
-	NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh $(NETLIST_CASES)
+	NETLIST_PARALLEL=$(NETLIST_PARALLEL) NETLIST_REFERENCE=ecp5 bash tests/netlist/run.sh $(NETLIST_CASES)
 
 # Line coverage of the RTL, outside CI
 coverage: cmodel

@@ -11,8 +11,8 @@ the RAM model loads them.
 
 ## Running
 
-The release target checks the RAM model, synthesizes and runs four cases
-against the RTL:
+The release target checks the RAM model, synthesizes and runs six cases
+against the RTL, three at a time:
 
 ```
 make netlist
@@ -24,24 +24,44 @@ You can also run the steps alone. `run.sh` takes one or more case names
 ```
 python3 tests/netlist/dp16kd_check.py
 tests/netlist/synth.sh
-NETLIST_REFERENCE=ecp5 tests/netlist/run.sh reset_access normal_stream reset_core clock_lost_right
+NETLIST_PARALLEL=3 NETLIST_REFERENCE=ecp5 tests/netlist/run.sh reset_access normal_stream reset_core \
+    reset_sdram clock_lost_right clock_lost_left_frame
 ```
 
 Both scripts write into `build/netlist` (set `NETLIST_BUILD` to change it).
 `run.sh` prints the checks of each case and a `PASS` or `FAIL` line per case,
-ends with `PASS netlist: N cases`, and exits with status 1 on any failure. It
+each line led by the case name, ends with `PASS netlist: N cases`, and exits
+with status 1 on any failure. It runs up to `NETLIST_PARALLEL` cases at a time
+(1 by default), each on one core, with the RTL reference of a case after it in
+the same process. The RTL reference is built and the scenes are rendered once
+before the cases start, because parallel runs would write the same files. It
 builds with 4 jobs (`NETLIST_JOBS`) and skips the Verilator build when no
 input is newer than the binary. It stops before the build when no `DP16KD` of
-the netlist carries a non-zero `INITVAL`. The netlist simulates 7 to 61 us
-per second, so each case may take up to 7,200 s of wall-clock time
-(`NETLIST_WALL_LIMIT`).
+the netlist carries a non-zero `INITVAL`, and when the testbench does not lint
+against the ports and nets of the netlist (a few seconds, where the full build
+parses for about ten minutes before it reports the same error). The netlist
+simulates 7 to 61 us per second, so each case may take up to 7,200 s of
+wall-clock time (`NETLIST_WALL_LIMIT`).
 
 With `NETLIST_REFERENCE=ecp5` each case also runs on the RTL with the same
 library list. The host responses (status and read data), the detection
 records and the trace entries read by the host must then be equal on the
-netlist and the RTL. The times at which the host read the records and trace
-entries are not compared. Every case also makes its own checks, and a case with
-`expect model` compares its records with the bit-exact model as on the RTL.
+netlist and the RTL, and so must the pair starts in the core, with their
+times. The times at which the host read the records and trace entries are not
+compared. Every case also makes its own checks, and a case with `expect model`
+compares its records with the bit-exact model as on the RTL. The netlist runs
+with `+keep_going`, so a record that differs from the model does not stop it,
+and the comparison with the RTL is made even when a check of the case failed.
+The first line that differs is printed with both records decoded.
+
+The netlist flops start at their reset value and its RAMs at their `INITVAL`
+contents, while the RTL gives every register and memory without a reset a
+random start value (seed 7), as in `tests/run_tb.py`. A design whose timing
+hangs on such a value can therefore start a pair a clock apart on the two.
+`NETLIST_INITIAL=zero` (or `ones`) starts both runs from that value instead.
+
+Start one `run.sh` per build folder. Two at once rewrite the same library
+copies and lint files, so use `NETLIST_PARALLEL` for several cases.
 
 The RTL can change while you synthesize, so you can take the sources from an
 exported tree (`NETLIST_SOURCE`):
@@ -51,6 +71,24 @@ git archive HEAD rtl tb data/classifier/weights_q12_words.hex | tar -x -C /tmp/h
 NETLIST_SOURCE=/tmp/head tests/netlist/synth.sh
 NETLIST_SOURCE=/tmp/head NETLIST_REFERENCE=ecp5 tests/netlist/run.sh reset_access
 ```
+
+## Testbench hooks
+
+The netlist build defines `TB_HOOKS` as the RTL build does, and takes the
+headers of `tests/netlist/tb` ahead of those of `tb/`, because most hooks name
+RTL instances that the flat netlist does not have.
+
+| Header | On the netlist |
+|---|---|
+| `pair_log.vh` | logs every pair start from `clk_core` and the `u_core.u_input.pair_*` nets, which synthesis keeps under their RTL names |
+| `reset_edges.vh` | fails a case that sets `+edge_domain`, `+cap_l_reset_at` or `+cap_r_reset_at` |
+| `trace_hooks.vh` | fails a case that sets `+trace_ring_start` or `+trace_stall_at`, and reports no count of raised trace events |
+| `loss_tally.vh` | reports no tally, so every `account` check fails |
+| `sdram_reset_probe.vh` | fails a case that sets `+sdram_hit` |
+
+The `recovery` and `stereo_lost both` checks read the pair starts, so they run
+on the netlist. The `edge_access`, `trace_accounting`, `account` and SDRAM
+reset checks cannot, and they fail.
 
 ## Cell models
 
@@ -88,18 +126,19 @@ run must fail. The netlist uses widths 9, 18 and 36, all with `NOREG` and
 
 ## Status
 
-`runs/gl-01-netlist` holds the last run. `reset_access` matches the RTL.
-With the committed `dp16kd.v`, the first record of `normal_stream` matches
-too. `reset_core` and `clock_lost_right` were run only with an earlier
-revision of the model, whose collision check was too wide, and their records
-differed from the RTL's.
+`runs/gl-02-netlist` holds the last run. All six cases give the same host
+responses, records and trace entries as the RTL. In `clock_lost_right` the
+netlist starts the fifth pair one core clock earlier than the RTL with its
+random start state, and at the same time as the RTL started from zero. That
+case fails the pair-start comparison.
 
 | Step | Wall-clock time |
 |---|---|
-| `synth.sh`, yosys synthesis | 492 s |
-| `run.sh`, Verilator build with 2 jobs | 831 to 1,053 s |
-| `reset_access`, 0.62 ms simulated | 10 s |
-| `clock_lost_right`, 18.2 ms simulated | 2,309 s |
+| `synth.sh`, yosys synthesis | 435 s |
+| `run.sh`, Verilator build with 3 jobs | 691 s |
+| `reset_access`, 0.62 ms simulated | 8 s |
+| `normal_stream`, 22.6 ms simulated | 1,476 s |
+| the six cases, three at a time | 44 min |
 
 ## Limits
 
