@@ -7,9 +7,10 @@ reading the plan and the requirements. Each finding below was worked through
 on the plan, fixed there or in this design, and is covered by the test or run
 named in the last column. Findings D1 to D12 are those of the first review,
 S1 to S5 the later cases, and W1 onwards were found while the specification
-was written. Every top-level testbench case named here passes with both
-library file lists (``runs/tb-03-all-cases``), except
-``clock_lost_left_after_sync``, which is a listed miss (W15).
+was written. Every short-frame testbench case named here passes with each
+library file list (``runs/tb-04-first-sync-lock``). The full-size cases
+were last run in ``runs/tb-02-full-size-rate``, before the lanes locked at
+their first sync.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +265,18 @@ library file lists (``runs/tb-03-all-cases``), except
      - unit test ``sensor_rx`` (capture-only reset inside a line), testbench cases ``reset_edge_capture_left`` and ``reset_edge_capture_right``
    * - W15
      - A sensor clock that returns just after a frame sync gave its first
-       pair 2.03 frame periods later, because the lanes cannot lock on the
-       first start-of-frame sync they see.
+       pair 2.03 frame periods later, because the lanes could not lock on
+       the first start-of-frame sync they saw.
      - high
-     - Not fixed. Locking on the first sync fixes the case but moves the
-       first frame taken after start-up, which every case timed by frame
-       number would have to follow. The case is a known miss.
-     - testbench case ``clock_lost_left_after_sync``
+     - A lane locks at its first sync after a reset. The next sync must
+       land on the same boundary, or the lane unlocks and the frame in
+       flight ends with error code 1, so a false first sync cannot give a
+       good frame. The first frame taken after start-up is frame 0, and the
+       cases timed by frame number were moved by one frame.
+     - unit test ``sensor_rx`` (capture-only reset in the blanking followed
+       by a slip in line 0, clock return before a frame, planted faults
+       ``moved_boundary_locked`` and ``second_sync_lock``), testbench case
+       ``clock_lost_left_after_sync``
    * - W16
      - A pair being written could be presented in the clock in which it was
        dropped or completed, which left its buffer in ``FILL_READ`` with no

@@ -104,8 +104,9 @@ Receiver
 Each lane is captured with a DDR input cell on ``clk_cap`` (111.375 MHz),
 two bits per clock. The receiver finds the word boundary of every lane from
 the 36-bit pattern of twelve ones and twenty-four zeros of the sync sequence
-and locks a lane after two sync sequences in a row at the same bit offset.
-It loses lock after a sync sequence at another offset, and realigns. Four
+and locks a lane at the first sync sequence after a reset. Each later sync
+sequence must land on the same bit offset. One at another offset unlocks the
+lane, which locks again at the next sync sequence at the new offset. Four
 words, one per lane, form four pixels. Pixels leave the capture domain as
 pairs through a 4-entry asynchronous FIFO into the sensor pixel domain
 (``clk_sen``, 74.25 MHz). The receiver reports per lane lock, per frame the
@@ -3522,18 +3523,14 @@ sets its count of frame periods to 2 when the sensor comes up, so the next
 frame sync is a take period. That sync comes at most one frame period
 (33.3 ms) later, the frame starts 2 to 3 lines (at most 88.9 us) after it,
 and replay starts one line (29.6 us) after the start of frame. The first
-pair would therefore reach the core at most 48.5 ms after the clock returns,
+pair therefore reaches the core at most 48.5 ms after the clock returns,
 inside the requirements' limit of two frames (66.7 ms).
 
-The figure holds only if the receiver takes the first frame that starts
-after it leaves reset, and the receiver as built does not. A returning
-sensor sends nothing until a frame sync, so the SOF sync of that frame is
-the first sync that its lanes see, and a lane locks only on its second sync
-(section `Word alignment`_). The frame is dropped as ``DROP_MISSING`` and the
-first pair comes one frame period later. This happens when the clock returns
-just after a frame sync and the receiver comes up before the next one, and
-the first pair then starts up to two frame periods and four lines (66.8 ms)
-after the return, just over the limit. The testbench case
-``clock_lost_left_after_sync`` returns the clock half a line after a frame
-sync, and its first pair starts 2.03 frame periods after the return. The
-case is listed as a known miss.
+The figure holds because the receiver takes the first frame that starts
+after it leaves reset. A returning sensor sends nothing until a frame sync,
+so the SOF sync of that frame is the first sync that its lanes see, and a
+lane locks at its first sync after a reset (section `Word alignment`_). The
+testbench case ``clock_lost_left_after_sync`` returns the clock half a line
+after a frame sync, so that the receiver comes up before the next frame
+starts, and its first pair starts 1.03 frame periods after the return
+(``runs/tb-04-first-sync-lock``).

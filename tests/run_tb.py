@@ -478,6 +478,12 @@ def expand_script(case, registers, settings, design, scale_of_d, scene_folder, g
                     emit(f"w 0x{register_address(registers, f'{name}[{node}]'):04x} 0x{grid[node]:08x}",
                          (number, name, "w"))
 
+        # Wait for the SDRAM initialization before capture can be enabled
+        # A frame taken earlier can overflow a sensor FIFO while the controller
+        # still runs its power-up sequence.
+        emit(f"poll 0x{register_address(registers, 'BRIDGE_STATUS'):04x} 0x00000080 0x00000080 5000000",
+             (number, "BRIDGE_STATUS", "poll"))
+
     expand(case.script)
     return lines
 

@@ -64,18 +64,33 @@ A ``lib_ddr_in`` cell per lane delivers two bits per ``clk_cap``, and the
 aligner shifts them into a 37-bit history with the rising-edge bit first. In
 every clock it compares the 36-bit sync pattern at both bit positions. A sync
 ends on a word boundary, so a match gives the bit offset directly: the
-position (even or odd) and the clock within a six-clock word. A match at
-the stored offset locks the lane. A match at any other offset unlocks it and
-stores the new offset, and the next sync at that offset locks it again. A
-locked lane delivers one 12-bit word every six clocks and marks the word that
-follows a sync as a code word.
+position (even or odd) and the clock within a six-clock word. A locked lane
+delivers one 12-bit word every six clocks and marks the word that follows a
+sync as a code word.
 
-The pattern can only match at the real boundary, because 24 zeros always
-contain a whole word of zeros, which pixel data never holds.
+The lane locks as follows:
 
-Because a lane locks on its second sync, a frame is lost whenever alignment
-has to be found again in the vertical blanking. The SOF sync is then the
-first sync, and the frame is only picked up from its next start of frame.
+* After a reset, the first sync stores its offset and locks the lane at
+  once. This boundary is provisional.
+* A later sync at the stored offset confirms the boundary and keeps the lane
+  locked.
+* A sync at any other offset is an alignment error. It unlocks the lane and
+  stores the new offset, and the next sync at that offset locks the lane
+  again.
+
+A lane that leaves reset in the vertical blanking therefore receives the
+next frame from its SOF sync. This is what the recovery after a returning
+clock needs (section `Recovery after a clock returns`_). A lane that slips
+in the blanking still loses the next frame, because the SOF sync then moves
+the stored offset.
+
+The pattern can only match at the real boundary of a clean stream, because
+24 zeros always contain a whole word of zeros, which pixel data never holds.
+A bit error can still form a false sync. If the first sync after a reset is
+a false one, the next real sync lands at another offset and unlocks the lane.
+Every code word follows a sync, so a frame started on a provisional boundary
+cannot reach its end of frame without that check, and it ends with error code
+1 when the check fails.
 
 Gearbox and capture FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -359,7 +374,7 @@ Verification
 runs the receiver and control testbenches with both lists and then checks
 that each planted fault fails the bench. The receiver testbench has its own
 serializer with lanes skewed by 0, 1 bit plus 0.6 ns, 0.3 ns and 1 bit plus
-1.2 ns. It sends 19 frames of 64 by 8 pixels, pops the sensor FIFO at random
+1.2 ns. It sends 21 frames of 64 by 8 pixels, pops the sensor FIFO at random
 on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
 2 us with ``LIB_PLL_LOCK_TIME_NS``.
 
@@ -378,11 +393,17 @@ on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
      - one frame lost, the next frame exact
    * - SDRAM side stops popping for 80 us
      - error entry 2 in the frame that overflows, later frames exact
-   * - pin clock stops for 8 us inside a line
+   * - pin clock stops for 8 us inside a line, then one line of idle words
+       and the blanking
      - ``activity`` stops, ``pll_reset`` 4 us after the last edge, released
-       1 us after the clock returns, later frames exact
+       1 us after the clock returns, no lane locked when the next frame
+       starts, that frame and later frames exact
    * - capture domain alone reset for 1 us inside line 3
      - error entry 1, no alignment loss counted, the next frame exact
+   * - capture domain alone reset for 1 us in the blanking, then every lane
+       slips a bit inside line 0 of the next frame
+     - no lane locked when the frame starts, error entry 1 at line 0, one
+       alignment loss counted, the next frame exact
 
 The bridge's loss rule is modelled in the testbench without the PLL lock, so
 the activity divider alone has to catch the stop. The simulation PLL drops

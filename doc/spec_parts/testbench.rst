@@ -348,7 +348,10 @@ which the force lands.
 
 In the script, ``configure`` waits until the core and SDRAM register ports
 are open (``DOMAIN_STATUS``), then writes every setting of the case, the
-``SCALE_OF_D`` table and the remap grid nodes that the frame needs.
+``SCALE_OF_D`` table and the remap grid nodes that the frame needs, and
+waits until ``BRIDGE_STATUS[7]`` shows the SDRAM initialized, as the
+bring-up does. Without that wait a frame taken at once can overflow a
+sensor FIFO with the shortest lines.
 ``repeat N`` and ``end`` repeat the lines between them with ``{i}`` counting
 from 0, and ``{records}``, ``{pairs}``, ``{frame_ns}``, ``{line_ns}`` and
 ``{pair_ns}`` can be used in any line. Register names and addresses are

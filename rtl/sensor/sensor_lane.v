@@ -68,7 +68,12 @@ module sensor_lane (
                     code_next <= 1'b1;
                 end else begin
                     // Take this clock as the boundary of the new offset
-                    locked    <= 1'b0;
+                    // The first sync after a reset locks at once, so that a frame
+                    // whose start-of-frame sync comes first is received. A sync
+                    // that moves a stored boundary unlocks the lane, which ends the
+                    // frame in flight, and the next sync at the new boundary locks.
+                    locked    <= !candidate;
+                    code_next <= !candidate;
                     candidate <= 1'b1;
                     shift     <= sync_shift;
                     slot      <= 3'd1;

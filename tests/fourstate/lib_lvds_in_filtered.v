@@ -11,8 +11,14 @@ module lib_lvds_in (
     // Shortest time with equal legs that gives X
     // The sensor model moves its two legs in separate events, so the plain
     // cell gives a zero-width X on every edge, which a four-state simulator
-    // takes as a second rising edge.
+    // takes as a second rising edge. The filter is an inertial net delay,
+    // so it sees every change of the legs. A process that waited out the
+    // filter time missed the events inside that time and could set X after
+    // the legs had already parted again.
     localparam real FILTER_NS = 0.05;
+
+    wire equal = pad_p === pad_n || $isunknown({pad_p, pad_n});
+    wire #(FILTER_NS) equal_settled = equal;
 
     reg level;
 
@@ -22,13 +28,6 @@ module lib_lvds_in (
         if (pad_p !== pad_n && !$isunknown({pad_p, pad_n}))
             level = pad_p;
 
-    always @(pad_p or pad_n)
-        if (pad_p === pad_n || $isunknown({pad_p, pad_n})) begin
-            #(FILTER_NS);
-            if (pad_p === pad_n || $isunknown({pad_p, pad_n}))
-                level = 1'bx;
-        end
-
-    assign out = level;
+    assign out = equal && equal_settled ? 1'bx : level;
 
 endmodule

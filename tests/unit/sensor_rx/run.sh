@@ -81,9 +81,10 @@ PY
 }
 
 names=()
-mutate lock_first_sync sensor_lane.v "                    locked    <= 1'b0;
-                    candidate <= 1'b1;" "                    locked    <= 1'b1;
-                    candidate <= 1'b1;" && names+=(lock_first_sync)
+mutate moved_boundary_locked sensor_lane.v "                    locked    <= !candidate;
+                    code_next <= !candidate;" "                    locked    <= 1'b1;
+                    code_next <= 1'b1;" && names+=(moved_boundary_locked)
+mutate second_sync_lock sensor_lane.v "                    locked    <= !candidate;" "                    locked    <= 1'b0;" && names+=(second_sync_lock)
 mutate no_restart_entry sensor_rx.v "            restart_pending <= 1'b1;" "            restart_pending <= 1'b0;" && names+=(no_restart_entry)
 mutate words_held_long sensor_rx.v "            held <= lane_word_valid;" "            held <= held | lane_word_valid;" && names+=(words_held_long)
 mutate divider_reset sensor_rx.v "    always @(posedge activity_clk)
@@ -127,7 +128,7 @@ printf '%s\n' "${names[@]}" | xargs -P 3 -I{} bash -c 'run_mutant {}' > "$out/mu
 cat "$out/mutants.txt"
 caught=$(grep -c '^  caught' "$out/mutants.txt")
 echo "== $caught of ${#names[@]} planted faults caught"
-[ "$caught" -eq ${#names[@]} ] && [ ${#names[@]} -eq 9 ] || failures=$((failures + 1))
+[ "$caught" -eq ${#names[@]} ] && [ ${#names[@]} -eq 10 ] || failures=$((failures + 1))
 
 if [ $failures -ne 0 ]; then
     echo "FAIL sensor_rx unit: $failures failures"

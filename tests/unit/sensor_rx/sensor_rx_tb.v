@@ -8,12 +8,13 @@ module sensor_rx_tb;
     localparam integer HEIGHT      = 8;
     localparam integer LINE_WORDS  = 32;
     localparam integer FRAME_LINES = 10;
-    localparam integer LAST_FRAME  = 18;
+    localparam integer LAST_FRAME  = 20;
     localparam integer MAX_FRAMES  = 32;
     localparam real    BIT_NS      = 1000.0 / 111.375 / 2.0;
     localparam real    STOP_NS     = 8000.0;
     localparam real    STALL_NS    = 80000.0;
     localparam real    CAPTURE_NS  = 1000.0;
+    localparam integer RESTART_IDLE_WORDS = LINE_WORDS;
 
     localparam [11:0] CODE_SOF = 12'h800;
     localparam [11:0] CODE_SOL = 12'h900;
@@ -132,6 +133,7 @@ module sensor_rx_tb;
     real    stop_time = 0.0;
     real    restart_time = 0.0;
     reg     serializer_done = 1'b0;
+    integer idle_words = 0;
 
     // Line 5 of frame 13 is short
     function integer line_width(input integer f, input integer y);
@@ -158,8 +160,13 @@ module sensor_rx_tb;
 
     // Scripted events at the start of a word
     integer stall_active = 0;
+    real    capture_up_time = 0.0;
+
+    always @(posedge rst_cap_n)
+        capture_up_time = $realtime;
 
     task word_events;
+        integer j;
         begin
             if (send_line == 0 && send_word == 0 && send_frame <= LAST_FRAME) begin
                 frames_sent = send_frame + 1;
@@ -191,6 +198,26 @@ module sensor_rx_tb;
                 capture_reset = 1'b1;
                 capture_reset <= #(CAPTURE_NS) 1'b0;
             end
+            if (send_frame == 18 && send_line == HEIGHT && send_word == 2) begin
+                $display("tb: %0.1f ns capture domain reset alone for %0.0f ns in the blanking after frame 18",
+                         $realtime, CAPTURE_NS);
+                capture_reset = 1'b1;
+                capture_reset <= #(CAPTURE_NS) 1'b0;
+            end
+            if ((send_frame == 16 || send_frame == 19) && send_line == 0 && send_word == 0) begin
+                // Check that the start-of-frame sync is the first sync after a reset
+                if (rst_cap_n !== 1'b1 || dut.lane_locked_cap !== 4'h0)
+                    fail($sformatf("frame %0d starts with the capture reset at %b and lanes locked %b",
+                                   send_frame, rst_cap_n, dut.lane_locked_cap));
+                else
+                    $display("tb: %0.1f ns frame %0d starts, capture domain up %0.1f ns, no lane locked",
+                             $realtime, send_frame, $realtime - capture_up_time);
+            end
+            if (send_frame == 19 && send_line == 0 && send_word == 10) begin
+                $display("tb: %0.1f ns every lane slips by one bit inside frame 19 line 0", $realtime);
+                for (j = 0; j < 4; j = j + 1)
+                    lane_delay[j] = lane_delay[j] + 1;
+            end
         end
     endtask
 
@@ -220,8 +247,9 @@ module sensor_rx_tb;
         end
         frame_optional[15] = 1'b1;
         frame_cut[15]      = 1'b1;
-        frame_optional[16] = 1'b1;
         frame_errors[17]   = 4'b0010;
+        frame_garbage[19]  = 0;
+        frame_errors[19]   = 4'b0010;
 
         send_frame = 0;
         send_line  = 0;
@@ -235,7 +263,8 @@ module sensor_rx_tb;
         forever begin
             if (send_frame > LAST_FRAME)
                 serializer_done = 1'b1;
-            word_events;
+            if (idle_words == 0)
+                word_events;
 
             // Stop the clock and hold every lane
             if (stop_request) begin
@@ -246,13 +275,15 @@ module sensor_rx_tb;
                 #(STOP_NS);
                 restart_time = $realtime;
                 base = base + STOP_NS;
-                send_line = HEIGHT;
-                send_word = 0;
+                send_line  = HEIGHT;
+                send_word  = 0;
+                idle_words = RESTART_IDLE_WORDS;
                 $display("tb: %0.1f ns clock restarts in the blanking after frame 15", $realtime);
             end
 
+            // Send blanking while the sensor waits for its frame sync
             for (j = 0; j < 4; j = j + 1)
-                words[j] = word_of(send_frame, send_line, send_word, j);
+                words[j] = (idle_words > 0) ? 12'h000 : word_of(send_frame, send_line, send_word, j);
 
             for (bit_index = 11; bit_index >= 0; bit_index = bit_index - 1) begin
                 for (j = 0; j < 4; j = j + 1)
@@ -268,13 +299,17 @@ module sensor_rx_tb;
                 #(base + slot * BIT_NS - $realtime);
             end
 
-            send_word = send_word + 1;
-            if (send_word == LINE_WORDS) begin
-                send_word = 0;
-                send_line = send_line + 1;
-                if (send_line == FRAME_LINES) begin
-                    send_line  = 0;
-                    send_frame = send_frame + 1;
+            if (idle_words > 0) begin
+                idle_words = idle_words - 1;
+            end else begin
+                send_word = send_word + 1;
+                if (send_word == LINE_WORDS) begin
+                    send_word = 0;
+                    send_line = send_line + 1;
+                    if (send_line == FRAME_LINES) begin
+                        send_line  = 0;
+                        send_frame = send_frame + 1;
+                    end
                 end
             end
         end
@@ -408,7 +443,7 @@ module sensor_rx_tb;
                         next_frame  = f + 1;
                         expect_line = 0;
                         expect_x    = 1;
-                        garbage     = 0;
+                        garbage     = frame_garbage[f] == 0;
                         check_state = S_FRAME;
                     end
                 end else if (value[13:12] == 2'b11 && code == 2) begin
@@ -541,14 +576,14 @@ module sensor_rx_tb;
                      hold_start - last_edge_stopped, hold_end - restart_time);
         if (next_frame != LAST_FRAME + 1)
             fail($sformatf("last frame checked is %0d, expected %0d", next_frame - 1, LAST_FRAME));
-        if (error_seen[1] != 2)
-            fail($sformatf("%0d alignment error entries, expected 2 with the capture reset in frame 17",
+        if (error_seen[1] != 3)
+            fail($sformatf("%0d alignment error entries, expected 3 with the capture reset in frame 17 and the slip in frame 19",
                            error_seen[1]));
         if (check_state != S_IDLE)
             fail("last frame incomplete");
         if (lane_locked !== 4'hF)
             fail($sformatf("lanes not locked at the end: %b", lane_locked));
-        if (frame_count != eof_entries - eof_before || geometry_errors != 0 || alignment_losses != 0)
+        if (frame_count != eof_entries - eof_before || geometry_errors != 0 || alignment_losses != 1)
             fail($sformatf("after the restart: %0d frames for %0d end-of-frame entries, %0d geometry errors, %0d losses",
                            frame_count, eof_entries - eof_before, geometry_errors, alignment_losses));
         if (capture_refused != 0)
