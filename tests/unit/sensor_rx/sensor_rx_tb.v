@@ -8,12 +8,13 @@ module sensor_rx_tb;
     localparam integer HEIGHT      = 8;
     localparam integer LINE_WORDS  = 32;
     localparam integer FRAME_LINES = 10;
-    localparam integer LAST_FRAME  = 23;
+    localparam integer LAST_FRAME  = 25;
     localparam integer MAX_FRAMES  = 32;
     localparam real    BIT_NS      = 1000.0 / 111.375 / 2.0;
     localparam real    STOP_NS     = 8000.0;
     localparam real    STALL_NS    = 80000.0;
     localparam real    CAPTURE_NS  = 1000.0;
+    localparam integer RESTART_IDLE_WORDS = LINE_WORDS;
 
     localparam [11:0] CODE_SOF = 12'h800;
     localparam [11:0] CODE_SOL = 12'h900;
@@ -134,6 +135,7 @@ module sensor_rx_tb;
     real    stop_time = 0.0;
     real    restart_time = 0.0;
     reg     serializer_done = 1'b0;
+    integer idle_words = 0;
 
     // Line 5 of frame 13 is short
     function integer line_width(input integer f, input integer y);
@@ -148,9 +150,9 @@ module sensor_rx_tb;
             if (y < HEIGHT && f <= LAST_FRAME) begin
                 if (w == 0 || w == words + 4)
                     word_of = 12'hFFF;
-                else if (w == 3 && f == 19 && y == 4 && j == 3)
+                else if (w == 3 && f == 21 && y == 4 && j == 3)
                     word_of = CODE_EOL;
-                else if (w == 1 && f == 20 && y == 2 && j == 0)
+                else if (w == 1 && f == 22 && y == 2 && j == 0)
                     word_of = 12'h001;
                 else if (w == 3)
                     word_of = (y == 0) ? CODE_SOF : CODE_SOL;
@@ -164,8 +166,13 @@ module sensor_rx_tb;
 
     // Scripted events at the start of a word
     integer stall_active = 0;
+    real    capture_up_time = 0.0;
+
+    always @(posedge rst_cap_n)
+        capture_up_time = $realtime;
 
     task word_events;
+        integer j;
         begin
             if (send_line == 0 && send_word == 0 && send_frame <= LAST_FRAME) begin
                 frames_sent = send_frame + 1;
@@ -203,24 +210,44 @@ module sensor_rx_tb;
                     #(CAPTURE_NS) capture_reset = 1'b0;
                 join_none
             end
-            if (send_frame == 19 && send_line == 4 && send_word == 0)
-                $display("tb: %0.1f ns lane 3 sends EOL for SOL in frame 19 line 4", $realtime);
-            if (send_frame == 20 && send_line == 2 && send_word == 0)
-                $display("tb: %0.1f ns bit error in the sync of lane 0 before frame 20 line 2", $realtime);
-            if (send_frame == 21 && send_line == 2 && send_word == 10) begin
-                $display("tb: %0.1f ns SDRAM side reset for %0.0f ns inside frame 21 line 2", $realtime, CAPTURE_NS);
+            if (send_frame == 21 && send_line == 4 && send_word == 0)
+                $display("tb: %0.1f ns lane 3 sends EOL for SOL in frame 21 line 4", $realtime);
+            if (send_frame == 22 && send_line == 2 && send_word == 0)
+                $display("tb: %0.1f ns bit error in the sync of lane 0 before frame 22 line 2", $realtime);
+            if (send_frame == 23 && send_line == 2 && send_word == 10) begin
+                $display("tb: %0.1f ns SDRAM side reset for %0.0f ns inside frame 23 line 2", $realtime, CAPTURE_NS);
                 sdram_side_reset = 1'b1;
                 fork
                     #(CAPTURE_NS) sdram_side_reset = 1'b0;
                 join_none
             end
-            if (send_frame == 22 && send_line == 3 && send_word == 10) begin
-                $display("tb: %0.1f ns sensor domain alone reset for %0.0f ns inside frame 22 line 3",
+            if (send_frame == 24 && send_line == 3 && send_word == 10) begin
+                $display("tb: %0.1f ns sensor domain alone reset for %0.0f ns inside frame 24 line 3",
                          $realtime, CAPTURE_NS);
                 sensor_reset = 1'b1;
                 fork
                     #(CAPTURE_NS) sensor_reset = 1'b0;
                 join_none
+            end
+            if (send_frame == 18 && send_line == HEIGHT && send_word == 2) begin
+                $display("tb: %0.1f ns capture domain reset alone for %0.0f ns in the blanking after frame 18",
+                         $realtime, CAPTURE_NS);
+                capture_reset = 1'b1;
+                capture_reset <= #(CAPTURE_NS) 1'b0;
+            end
+            if ((send_frame == 16 || send_frame == 19) && send_line == 0 && send_word == 0) begin
+                // Check that the start-of-frame sync is the first sync after a reset
+                if (rst_cap_n !== 1'b1 || dut.lane_locked_cap !== 4'h0)
+                    fail($sformatf("frame %0d starts with the capture reset at %b and lanes locked %b",
+                                   send_frame, rst_cap_n, dut.lane_locked_cap));
+                else
+                    $display("tb: %0.1f ns frame %0d starts, capture domain up %0.1f ns, no lane locked",
+                             $realtime, send_frame, $realtime - capture_up_time);
+            end
+            if (send_frame == 19 && send_line == 0 && send_word == 10) begin
+                $display("tb: %0.1f ns every lane slips by one bit inside frame 19 line 0", $realtime);
+                for (j = 0; j < 4; j = j + 1)
+                    lane_delay[j] = lane_delay[j] + 1;
             end
         end
     endtask
@@ -251,12 +278,13 @@ module sensor_rx_tb;
         end
         frame_optional[15] = 1'b1;
         frame_cut[15]      = 1'b1;
-        frame_optional[16] = 1'b1;
         frame_errors[17]   = 4'b0010;
+        frame_garbage[19]  = 0;
         frame_errors[19]   = 4'b0010;
-        frame_errors[20]   = 4'b0010;
-        frame_cut[21]      = 1'b1;
-        frame_cut[22]      = 1'b1;
+        frame_errors[21]   = 4'b0010;
+        frame_errors[22]   = 4'b0010;
+        frame_cut[23]      = 1'b1;
+        frame_cut[24]      = 1'b1;
 
         send_frame = 0;
         send_line  = 0;
@@ -270,7 +298,8 @@ module sensor_rx_tb;
         forever begin
             if (send_frame > LAST_FRAME)
                 serializer_done = 1'b1;
-            word_events;
+            if (idle_words == 0)
+                word_events;
 
             // Stop the clock and hold every lane
             if (stop_request) begin
@@ -281,13 +310,15 @@ module sensor_rx_tb;
                 #(STOP_NS);
                 restart_time = $realtime;
                 base = base + STOP_NS;
-                send_line = HEIGHT;
-                send_word = 0;
+                send_line  = HEIGHT;
+                send_word  = 0;
+                idle_words = RESTART_IDLE_WORDS;
                 $display("tb: %0.1f ns clock restarts in the blanking after frame 15", $realtime);
             end
 
+            // Send blanking while the sensor waits for its frame sync
             for (j = 0; j < 4; j = j + 1)
-                words[j] = word_of(send_frame, send_line, send_word, j);
+                words[j] = (idle_words > 0) ? 12'h000 : word_of(send_frame, send_line, send_word, j);
 
             for (bit_index = 11; bit_index >= 0; bit_index = bit_index - 1) begin
                 for (j = 0; j < 4; j = j + 1)
@@ -303,13 +334,17 @@ module sensor_rx_tb;
                 #(base + slot * BIT_NS - $realtime);
             end
 
-            send_word = send_word + 1;
-            if (send_word == LINE_WORDS) begin
-                send_word = 0;
-                send_line = send_line + 1;
-                if (send_line == FRAME_LINES) begin
-                    send_line  = 0;
-                    send_frame = send_frame + 1;
+            if (idle_words > 0) begin
+                idle_words = idle_words - 1;
+            end else begin
+                send_word = send_word + 1;
+                if (send_word == LINE_WORDS) begin
+                    send_word = 0;
+                    send_line = send_line + 1;
+                    if (send_line == FRAME_LINES) begin
+                        send_line  = 0;
+                        send_frame = send_frame + 1;
+                    end
                 end
             end
         end
@@ -409,10 +444,15 @@ module sensor_rx_tb;
             error_seen[k] = 0;
 
     // Count frames again from the sensor-domain reset, which clears the status
-    integer eof_at_sensor_reset = 0;
+    integer eof_at_sensor_reset    = 0;
+    integer frames_at_sensor_reset = 0;
+    integer losses_at_sensor_reset = 0;
 
-    always @(posedge sensor_reset)
-        eof_at_sensor_reset = eof_entries;
+    always @(posedge sensor_reset) begin
+        eof_at_sensor_reset    = eof_entries;
+        frames_at_sensor_reset = frame_count;
+        losses_at_sensor_reset = alignment_losses;
+    end
 
     task end_cut_frame;
         begin
@@ -449,7 +489,7 @@ module sensor_rx_tb;
                         next_frame  = f + 1;
                         expect_line = 0;
                         expect_x    = 1;
-                        garbage     = 0;
+                        garbage     = frame_garbage[f] == 0;
                         check_state = S_FRAME;
                     end
                 end else if (value[13:12] == 2'b11 && code == 2) begin
@@ -529,7 +569,7 @@ module sensor_rx_tb;
 
     // Scenario checks
     initial begin : scenario
-        integer edges_at_stop;
+        integer edges_at_stop, eof_before;
         real    last_edge_stopped;
 
         #1000;
@@ -553,6 +593,7 @@ module sensor_rx_tb;
             fail($sformatf("error entries: %0d alignment, %0d overflow", error_seen[1], error_seen[2]));
         $display("tb: before the stop: %0d frames, %0d geometry errors, %0d alignment losses, %0d overflow entries",
                  frame_count, geometry_errors, alignment_losses, error_seen[2]);
+        eof_before = eof_entries;
 
         #200;
         edges_at_stop = activity_edges;
@@ -581,8 +622,8 @@ module sensor_rx_tb;
                      hold_start - last_edge_stopped, hold_end - restart_time);
         if (next_frame != LAST_FRAME + 1)
             fail($sformatf("last frame checked is %0d, expected %0d", next_frame - 1, LAST_FRAME));
-        if (error_seen[1] != 4)
-            fail($sformatf("%0d alignment error entries, expected 4 with the capture reset and the two corrupt codes",
+        if (error_seen[1] != 5)
+            fail($sformatf("%0d alignment error entries, expected 5 with the capture reset, the slip and the two corrupt codes",
                            error_seen[1]));
         if (error_seen[2] != 1 || error_seen[3] != 0)
             fail($sformatf("%0d overflow and %0d capture overrun entries, expected 1 and 0", error_seen[2],
@@ -591,6 +632,9 @@ module sensor_rx_tb;
             fail("last frame incomplete");
         if (lane_locked !== 4'hF)
             fail($sformatf("lanes not locked at the end: %b", lane_locked));
+        if (frames_at_sensor_reset != eof_at_sensor_reset - eof_before || losses_at_sensor_reset != 1)
+            fail($sformatf("from the restart to the sensor reset: %0d frames for %0d end-of-frame entries, %0d losses, expected 1 for the slip",
+                           frames_at_sensor_reset, eof_at_sensor_reset - eof_before, losses_at_sensor_reset));
         if (frame_count != eof_entries - eof_at_sensor_reset || geometry_errors != 0 || alignment_losses != 0)
             fail($sformatf("after the sensor reset: %0d frames for %0d end-of-frame entries, %0d geometry errors, %0d losses",
                            frame_count, eof_entries - eof_at_sensor_reset, geometry_errors, alignment_losses));
