@@ -87,7 +87,10 @@ the synchronizer shows its write, one clock later than with the RAM output
 as the head.
 
 The levels are formed from pointers one clock older than the synchronizer
-output, which keeps the gray decode off the level paths.
+output, which keeps the gray decode off the level paths. The decode is
+written as one parity per bit, so that synthesis maps a tree rather than a
+chain. Whether a port has settled after its link opened is kept in a flop,
+and the fetch and the head load are written with the pop term last.
 
 .. list-table:: ``async_fifo`` levels
    :header-rows: 1
@@ -186,7 +189,10 @@ Each port requests one burst with ``*_req``, ``*_block`` (byte address bits
 after a write sees its data. A write port receives ``*_pull`` for every word
 and must present the word one clock later, straight from a RAM output or a
 register, because the controller registers it without logic in front and
-selects the port behind that register. Read data leave on ``rd_word``
+selects the port behind that register. The trace writer presents its staged
+entry of two words (``trace_wr_pair``) and which of them the pull takes
+(``trace_wr_high``), and the controller selects that word behind the
+register as well. Read data leave on ``rd_word``
 with ``replay_valid`` or ``trace_rd_valid``. The byte address is mapped with
 bank ``A[11:10]``, column ``{A[12], A[9:2]}`` and row ``A[25:13]``.
 
@@ -198,13 +204,25 @@ acknowledged at the earliest in the clock after it is raised. The choice
 is also kept one-hot, and whether the refresh debt is zero is kept in a flop
 of its own, so each acknowledge is a single LUT from flops. The bank
 preference is formed against the waiting burst when there is one, because
-that burst runs by the time the choice is taken. A port can drop its
-request before the acknowledge, and the controller checks the request again
-before it acknowledges. Every
+that burst runs by the time the choice is taken. The bank to avoid is kept in
+registers of their own, set with the bursts. A choice made in the clock of an
+acknowledge is never used, because the waiting burst blocks the acknowledge
+in the next clock, so the choice register needs no term for it. A port can
+drop its request before the acknowledge, and the controller checks the
+request again before it acknowledges. Every
 burst is a chain of 8-word column commands, the last with auto precharge, so
 all banks are idle between bursts. Refresh is owed every 975 clocks and
 issued between bursts. A write follows a read by at least 13 clocks so that
 the bus is released first.
+
+The command decision is registered in the first of the three command stages
+as the kind of command and its fields, and the command is formed from them in
+the second, so the pins keep their timing. The tests that the decision needs
+are kept in flags a clock ahead: the gap before the running burst's next
+column, its row to column delay, the refresh timer and both timers of an
+activate at zero, and whether its next column is the last. A burst exists
+only after ``init_done`` and the refresh debt grows only after it, so the
+decision has no ``init_done`` term of its own.
 
 .. list-table:: SDRAM timing (assumed figures of a -7 part at 8 ns)
    :header-rows: 1
@@ -500,19 +518,56 @@ Each of these is equivalent to an event that arrives one clock later. The
 Murphi model of section `Pair-buffer protocol`_ already allows any order of
 such events, so it was not changed.
 
-The buffer table is written as a next state per buffer from one-hot roles
-(the buffer being written and the waiting, presented and held buffer), in
-the priority order of the pair state updates. The state of the buffer being
-written (``FILL`` or ``FILL_READ``) and whether the presented buffer is in
-``FILL_READ`` are kept in three flags that follow the same events, so the
+The buffer table keeps each buffer's state one-hot. A buffer moves only on
+the events of the roles that a buffer in its state holds: the buffer being
+written (``FILL``, ``FILL_READ``), the waiting one (``FULL``), the presented
+one (``FILL_READ``, ``READ``) and the held one (``HELD``), in the priority
+order of the pair state updates. The roles are one-hot registers of their
+own, set together with the slots that they decode. The state of the buffer
+being written (``FILL`` or ``FILL_READ``) and whether the presented buffer is
+in ``FILL_READ`` are kept in three flags that follow the same events, so the
 presentation, drop and reclaim decisions do not select from the table. The
-unit testbench compares the flags with the table in every clock.
+unit testbench compares the flags and the roles with the table and the slots
+in every clock, and checks that each role is held by exactly the buffers in
+its states.
 The pair being written is not presented in a clock in which it is dropped
 or completed, because the presentation would leave its buffer in
 ``FILL_READ`` with no pair being written. A completed pair is then
 presented as the waiting pair a clock later. The Murphi model takes one
 event at a time, so it cannot show such a meeting of two events in one
 clock.
+
+The remaining decisions of the bridge take their tests from flops as well.
+Each flop follows the registers that it tests and is set in the same clock
+from the values that they take, so none of the items below moves an event
+by a clock or changes the timing at a port.
+
+* Whether a sensor went down, whether a view took an error entry or a start
+  of frame inside its frame, and either of the two are flags set with the
+  pulses, so the drop decision is two LUTs from flops. The view states are
+  coded so that "started" and "writing" are single bits, and whether a
+  sensor has been quiet for the loss time and whether exactly one sensor is
+  up are flags a clock ahead.
+* The readiness of the replay side and the link check of the clock of the
+  presentation are one flop, and whether no pair waits is a flag of the
+  waiting slot. The table takes the presentation of the pair being written
+  without its drop and completion terms, which come first in the state of
+  that buffer anyway.
+* Where the loss of the core port acts on the presented or held buffer, the
+  port state alone is tested, because either buffer makes the core busy.
+  Whether the presented buffer is in ``READ`` comes from the flags instead of
+  the table.
+* The write side keeps the width figures that its position flags compare
+  against (any pixel, a single pixel, the index of the pixel before the
+  last), taken when the pair opens, and whether the next pull of a burst is
+  the last.
+* The replay reader keeps which view's next burst comes first and whether
+  the burst after the next one is in the line and is the last, set whenever
+  a burst number changes. It counts down the words left in the oldest burst
+  in flight, with a flag for the last one, and keeps whether a burst has any
+  pixel and exactly one. Each pusher keeps its current word and the one
+  fetched ahead in two slots and names the current one, so that a fetched
+  word goes from the RAM output into a slot with no multiplexer in front.
 
 .. list-table:: Bridge trace events
    :header-rows: 1
@@ -562,6 +617,8 @@ the clock before the request. The staging RAM is written a clock after an
 entry is chosen, and a half is marked full a clock after its last write.
 The loss accounts count their events a clock after the events, from
 registered copies, so a read of an account can lag the store by a clock.
+The core event FIFO is popped without its valid term, because the FIFO pops
+only a valid head.
 
 Registers
 ~~~~~~~~~
@@ -663,8 +720,9 @@ device. Every clock is constrained a third above its rate, ``clk_sdram`` at
 
 A block RAM output without its output register arrives 4.26 ns after the
 clock, which leaves room for one LUT at most before a flop at 166.7 MHz.
-Every RAM read port of the domain meets this rule, the FIFO heads and the
-controller's word registers with no LUT at all.
+Every RAM read port of the domain now ends in a flop with no LUT in front:
+the FIFO heads, the controller's word registers, which also take both words
+of a trace entry, and the two word slots of each replay pusher.
 
 .. list-table:: ``clk_sdram`` out of context in MHz, target 166.7
    :header-rows: 1
@@ -743,6 +801,44 @@ controller's word registers with no LUT at all.
      - 148.0
      - 158.4
      - 141.4
+   * - drop causes, buffer roles and the readiness of the replay side in flags,
+       buffer table one-hot by state, tests of the write side and the replay
+       reader in flags, controller decision registered in its first command
+       stage
+     - 169.8
+     - 171.4
+     - 166.8
+   * - the same with one flop for the room of both replay FIFOs (taken out
+       again)
+     - 159.2
+     - 150.6
+     - 153.9
+   * - sensor loss time, activate timers and the banks of an activate in flags
+     - 173.1
+     - 170.3
+     - 171.2
+   * - the same with comments reworded
+     - 169.4
+     - 168.4
+     - 163.0
+   * - every RAM read port into a flop with no LUT in front
+     - 165.0
+     - 157.9
+     - 152.7
+   * - bank flags of the activate taken out again, count comparisons without an
+       adder
+     - 162.6
+     - 169.4
+     - 171.9
+   * - room of the replay FIFOs tested without a second carry chain
+     - 170.8
+     - 168.4
+     - 157.3
+   * - gap and idle tests against constants (efb1e97 plus the changes of this
+       round)
+     - 168.1
+     - 172.3
+     - 168.3
 
 With the settings driven from ports, the path from the ``FRAME_WIDTH``
 register through the replay reader's view choice did not show out of
@@ -752,16 +848,16 @@ and the trace pointers of ``bridge_top`` open, so synthesis removed the
 logic behind them. The figures of one RTL vary by up to 16 MHz between
 seeds from the placement alone.
 
-The domain does not reach the target. Each of the last five rows removes
-a path that limited the row before it. The pair count, the trace loss
-accounts and the trace read-back request act a clock later than before, and
-every other change keeps the timing at the ports. The figures of one RTL
-still vary by up to 17 MHz between seeds, so a single row says little about
-one change. In the last row seeds 1 and 3 are limited by the
-write side of the bridge, from the take decision of one view through its
-queue into the head register and the staging RAM address, and seed 2 by a
-path from the presented buffer into the buffer table, each eight LUT
-levels long:
+The rows up to "pair count a clock after the pair is formed" end the rounds
+before this one, in which the pair count, the trace loss accounts and the
+trace read-back request came to act a clock later and every other change
+kept the timing at the ports. Run again on efb1e97,
+``sh tests/unit/bridge/ooc.sh`` gave the same three figures. In that row seeds 1 and 3 were limited by eight LUT
+levels from the drop causes of the pair being written through the drop
+decision, the views' leave and the cancel of a waiting write request into
+the staging counts, and seed 2 by eight levels from the presented buffer
+through the buffer table. None of these was the take decision of a view
+itself:
 
 .. code-block:: text
 
@@ -778,13 +874,48 @@ levels long:
      from rtl/bridge/speed_bridge.v:977.5-1124.12
      to   ram_write_addr, the staging RAM address
 
-Other rows were limited by the controller's command decision into the first
-command register (6.64 and 6.76 ns), the staged-entry choice of the trace
-store and the write-side flags of the buffer table. The write side needs a
-register stage in its take decision, which moves the leave and drop timing
-of a view by a clock and must then be checked against the Murphi model. No
-such change has been made. nextpnr reports one path per clock, so the
-margin of the paths behind the worst one is not known.
+The rows after it are this round, each from ``sh tests/unit/bridge/ooc.sh``
+on efb1e97 plus the changes of this round up to that row (the commit id is
+set when the round is merged). The changes are those of sections `Speed
+bridge`_, `SDRAM controller`_, `Crossing cells`_ and `Trace store`_ that keep
+their tests in flops. Each flop is set in the same clock as the registers that
+it follows, so no event moves by a clock and no port changes its timing, and
+the Murphi model did not change. In a check outside the suites, a copy of the
+previous bridge run beside the new one in all six cases of the unit
+testbench, and a copy of the previous controller run beside the new one
+under random traffic with resets, gave the same outputs in every clock.
+
+With the last row every seed meets the target:
+
+.. code-block:: text
+
+   seed 1: clk_sdram: 168.07 MHz
+     5.95 ns, 1.48 ns logic, 6 logic levels
+     from rtl/bridge/speed_bridge.v:1120.5-1270.12
+     to   rtl/bridge/speed_bridge.v:1120.5-1270.12
+   seed 2: clk_sdram: 172.32 MHz
+     5.80 ns, 1.48 ns logic, 6 logic levels
+     from rtl/bridge/speed_bridge.v:267.5-296.12
+     to   rtl/bridge/speed_bridge.v:620.5-626.52
+   seed 3: clk_sdram: 168.29 MHz
+     5.94 ns, 1.30 ns logic, 5 logic levels
+     from rtl/sdram/sdram_ctrl.v:126.5-161.12
+     to   rtl/sdram/sdram_ctrl.v:434.5-547.12
+
+Seed 1 is limited by a path within the write side of the bridge, through
+the take decisions of a view, seed 2 by the frame tick through the
+empty-pair tick into the buffer table, and seed 3 by the controller's
+``init_done`` through the acknowledge into the waiting burst's registers. The margins are 1.4 to
+5.6 MHz, and the rows of this round show how little they hold: the paths
+of the domain now end at five to seven LUT levels, and the routing of one
+level takes 0.5 to 1.8 ns, so which path limits a seed, and by how much,
+moves with any change of the netlist. The comments alone moved seed 3 from
+171.2 to 163.0 MHz (fourth row of this round). ``abc9`` maps every path up
+to its slowest one in its own delay model, in which the controller's
+request choice and activate come first (3.29 ns, about seven LUT levels on
+fast inputs), so paths that need four levels are mapped to five or six. A further round would shorten those, and with them
+every path that is mapped up to them. nextpnr reports one path per clock,
+so the margin of the paths behind the worst one is not known.
 
 Tests
 ~~~~~

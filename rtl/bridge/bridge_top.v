@@ -122,7 +122,8 @@ module bridge_top #(
     wire        trace_wr_req, trace_wr_ack, trace_wr_pull;
     wire [15:0] trace_wr_block;
     wire [4:0]  trace_wr_len;
-    wire [31:0] trace_wr_word;
+    wire [63:0] trace_wr_pair;
+    wire        trace_wr_high;
     wire        trace_rd_req, trace_rd_ack, trace_rd_valid;
     wire [15:0] trace_rd_block;
 
@@ -135,7 +136,7 @@ module bridge_top #(
     wire [15:0] push_left_data, push_right_data;
     wire        push_left, push_right;
     wire        left_ready, right_ready;
-    wire [11:0] left_level, right_level;
+    /* verilator lint_off UNUSEDSIGNAL */ wire [11:0] left_level, right_level; /* verilator lint_on UNUSEDSIGNAL */
 
     // Keep headroom in each replay FIFO
     // The room flags are registered, and the bridge registers its push a
@@ -149,8 +150,11 @@ module bridge_top #(
             left_room  <= 1'b0;
             right_room <= 1'b0;
         end else begin
-            left_room  <= left_ready && left_level < 12'd2046;
-            right_room <= right_ready && right_level < 12'd2046;
+            // A level below 2,046 is one below 2,048 whose bits [10:1] are
+            // not all set, tested without a second carry chain behind the
+            // level's subtraction
+            left_room  <= left_ready && !left_level[11] && left_level[10:1] != 10'h3ff;
+            right_room <= right_ready && !right_level[11] && right_level[10:1] != 10'h3ff;
         end
 
     // Bridge trace events
@@ -215,7 +219,8 @@ module bridge_top #(
         .bridge_trace_payload(bridge_trace_payload), .bridge_trace_ready(bridge_trace_ready),
         .bridge_trace_lost(bridge_trace_lost),
         .sdram_wr_req(trace_wr_req), .sdram_wr_block(trace_wr_block), .sdram_wr_len(trace_wr_len),
-        .sdram_wr_ack(trace_wr_ack), .sdram_wr_pull(trace_wr_pull), .sdram_wr_word(trace_wr_word),
+        .sdram_wr_ack(trace_wr_ack), .sdram_wr_pull(trace_wr_pull), .sdram_wr_pair(trace_wr_pair),
+        .sdram_wr_high(trace_wr_high),
         .sdram_rd_req(trace_rd_req), .sdram_rd_block(trace_rd_block), .sdram_rd_len(trace_rd_len),
         .sdram_rd_ack(trace_rd_ack), .sdram_rd_valid(trace_rd_valid), .sdram_rd_word(rd_word),
         .ring_blocks(trace_ring_blocks), .lost_count(trace_lost_count),
@@ -233,7 +238,8 @@ module bridge_top #(
         .replay_req(replay_req), .replay_block(replay_block), .replay_len(replay_len),
         .replay_ack(replay_ack), .replay_valid(replay_valid),
         .trace_wr_req(trace_wr_req), .trace_wr_block(trace_wr_block), .trace_wr_len(trace_wr_len),
-        .trace_wr_ack(trace_wr_ack), .trace_wr_pull(trace_wr_pull), .trace_wr_word(trace_wr_word),
+        .trace_wr_ack(trace_wr_ack), .trace_wr_pull(trace_wr_pull), .trace_wr_pair(trace_wr_pair),
+        .trace_wr_high(trace_wr_high),
         .trace_rd_req(trace_rd_req), .trace_rd_block(trace_rd_block), .trace_rd_len(trace_rd_len),
         .trace_rd_ack(trace_rd_ack), .trace_rd_valid(trace_rd_valid),
         .rd_word(rd_word),

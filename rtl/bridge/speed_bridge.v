@@ -127,10 +127,15 @@ module speed_bridge #(
     reg  [1:0] activity_q;
     reg  [1:0] sensor_state [0:1];
     reg  [9:0] quiet_clocks [0:1];
+    reg  [1:0] quiet_full;
     reg  [9:0] return_clocks [0:1];
     reg  [1:0] return_edges [0:1];
     reg  [1:0] came_up;
     reg  [1:0] went_down;
+    reg  [1:0] goes_down;
+    reg        lost_any;
+    reg        error_any;
+    reg        view_fault;
     reg  [1:0] up_flag;
     integer    v;
 
@@ -139,12 +144,19 @@ module speed_bridge #(
     lib_sync #(.WIDTH(2), .RESET_VALUE(0)) locked_sync (
         .clk(clk), .rst_n(rst_n), .d({sen_r_locked, sen_l_locked}), .q(locked_s));
 
+    // A sensor that is up goes down in this clock
+    always @(*)
+        for (v = 0; v < 2; v = v + 1)
+            goes_down[v] = sensor_state[v] == S_UP &&
+                           (quiet_full[v] || !locked_s[v] || !link_up[v]);
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             activity_q <= 2'b00;
             came_up    <= 2'b00;
             went_down  <= 2'b00;
             up_flag    <= 2'b00;
+            quiet_full <= {2{LOSS_CLOCKS[9:0] == 10'd0}};
             for (v = 0; v < 2; v = v + 1) begin
                 sensor_state[v]  <= S_WAIT;
                 quiet_clocks[v]  <= 10'd0;
@@ -154,17 +166,21 @@ module speed_bridge #(
         end else begin
             activity_q <= activity_s;
             came_up    <= 2'b00;
-            went_down  <= 2'b00;
+            went_down  <= goes_down;
             for (v = 0; v < 2; v = v + 1) begin
-                // Time since the last divider edge
-                if (activity_s[v] != activity_q[v])
+                // Time since the last divider edge, and whether it has
+                // reached the loss time, kept a clock ahead
+                if (activity_s[v] != activity_q[v]) begin
                     quiet_clocks[v] <= 10'd0;
-                else if (quiet_clocks[v] != LOSS_CLOCKS[9:0])
+                    quiet_full[v]   <= LOSS_CLOCKS[9:0] == 10'd0;
+                end else if (!quiet_full[v]) begin
                     quiet_clocks[v] <= quiet_clocks[v] + 1'b1;
+                    quiet_full[v]   <= quiet_clocks[v] == LOSS_CLOCKS[9:0] - 10'd1;
+                end
 
                 case (sensor_state[v])
                     S_WAIT:
-                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0]) begin
+                        if (quiet_full[v]) begin
                             sensor_state[v]  <= S_LOST;
                             return_clocks[v] <= 10'd0;
                             return_edges[v]  <= 2'd0;
@@ -175,21 +191,19 @@ module speed_bridge #(
                         end
 
                     S_UP:
-                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0] || !locked_s[v]) begin
+                        if (quiet_full[v] || !locked_s[v]) begin
                             sensor_state[v]  <= S_LOST;
                             return_clocks[v] <= 10'd0;
                             return_edges[v]  <= 2'd0;
                             up_flag[v]       <= 1'b0;
-                            went_down[v]     <= 1'b1;
                         end else if (!link_up[v]) begin
                             sensor_state[v] <= S_WAIT;
                             up_flag[v]      <= 1'b0;
-                            went_down[v]    <= 1'b1;
                         end
 
                     default: begin
                         // Release the hold after 1 us of toggling without a gap
-                        if (quiet_clocks[v] == LOSS_CLOCKS[9:0]) begin
+                        if (quiet_full[v]) begin
                             return_clocks[v] <= 10'd0;
                             return_edges[v]  <= 2'd0;
                         end else begin
@@ -212,7 +226,21 @@ module speed_bridge #(
     assign sen_r_hold = sensor_state[1] == S_LOST;
 
     wire both_up = &sensor_up;
-    wire one_up  = ^sensor_up;
+
+    // Exactly one sensor up, in a flop of its own for the empty-pair tick
+    reg  [1:0] comes_up;
+    reg        one_up;
+
+    always @(*)
+        for (v = 0; v < 2; v = v + 1)
+            comes_up[v] = sensor_state[v] == S_WAIT && !quiet_full[v] &&
+                          locked_s[v] && link_up[v];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            one_up <= 1'b0;
+        else
+            one_up <= ^((up_flag & ~goes_down) | comes_up);
 
     // Frame sync and frame periods
 
@@ -222,8 +250,8 @@ module speed_bridge #(
     reg         capture_enable;
     reg  [22:0] fsync_last;
     wire [1:0]  periods_next = (periods == 2'd2) ? 2'd2 : periods + 1'b1;
-    wire        take_tick  = frame_tick && periods_next == 2'd2 && both_up;
-    wire        empty_tick = frame_tick && periods_next == 2'd2 && one_up;
+    wire        take_tick  = frame_tick && periods != 2'd0 && both_up;
+    wire        empty_tick = frame_tick && periods != 2'd0 && one_up;
     wire        pair_formed;
 
     // Take the settings from local registers, because frame_tick feeds the buffer table
@@ -336,15 +364,30 @@ module speed_bridge #(
     localparam [1:0] SLOT_BUFFER = 2'd1;
     localparam [1:0] SLOT_EMPTY  = 2'd2;
 
-    localparam [1:0] V_IDLE  = 2'd0;
-    localparam [1:0] V_WRITE = 2'd1;
-    localparam [1:0] V_DONE  = 2'd2;
+    // Bit 1 of a view state is set once the view has started its frame, and
+    // bit 0 while it writes, so each test is a single flop (2'b01 is never used)
+    localparam [1:0] V_IDLE  = 2'b00;
+    localparam [1:0] V_WRITE = 2'b11;
+    localparam [1:0] V_DONE  = 2'b10;
 
+    // The table in the encoding of the specification, read by the unit testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [2:0]  buffer_state [0:2];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Bits of the one-hot buffer states
+    localparam S_FREE = 0, S_FILL = 1, S_FILL_READ = 2, S_FULL = 3, S_READ = 4, S_HELD = 5;
+    reg  [5:0]  buffer_onehot [0:2];
     reg  [1:0]  pair_phase;
+    // P_PAIRED is the only phase with bit 1 set, and 2'd3 is never used
+    wire        pair_live   = pair_phase != P_NONE;
+    wire        pair_paired = pair_phase[1];
     reg  [1:0]  write_buffer;
     reg  [1:0]  view_take;
     reg  [1:0]  view_state [0:1];
+    wire [1:0]  view_started = {view_state[1][1], view_state[0][1]};
+    wire [1:0]  view_writing = {view_state[1][0], view_state[0][0]};
+    wire [1:0]  view_done    = view_started & ~view_writing;
     reg  [1:0]  pending;
     reg  [1:0]  pending_buffer;
     reg  [1:0]  replay_slot;
@@ -352,30 +395,27 @@ module speed_bridge #(
     reg         replay_lost;
     reg         replay_abort;
     reg         held_valid;
-    reg  [1:0]  held_buffer;
     reg         done_seen;
     reg         release_seen;
     reg  [11:0] pair_sequence;
     integer     b;
 
-    // Buffer roles and states as one-hot vectors
+    // Buffer roles as one-hot vectors
+    // The roles (the buffer being written and the waiting, presented and
+    // held buffer) are kept in registers of their own, set with the slots
+    // that they decode (below), so that the table reads them from flops. The
+    // unit testbench compares them with the slots in every clock. Whether no
+    // pair waits is kept the same way.
     reg  [2:0] in_free;
-    reg  [2:0] in_fill;
-    reg  [2:0] in_fill_read;
     reg  [2:0] write_role;
     reg  [2:0] pending_role;
     reg  [2:0] replay_role;
     reg  [2:0] held_role;
+    reg        pending_none;
 
     always @(*)
         for (b = 0; b < 3; b = b + 1) begin
-            in_free[b]      = buffer_state[b] == B_FREE;
-            in_fill[b]      = buffer_state[b] == B_FILL;
-            in_fill_read[b] = buffer_state[b] == B_FILL_READ;
-            write_role[b]   = write_buffer == b[1:0];
-            pending_role[b] = pending == SLOT_BUFFER && pending_buffer == b[1:0];
-            replay_role[b]  = replay_slot == SLOT_BUFFER && replay_buffer == b[1:0];
-            held_role[b]    = held_valid && held_buffer == b[1:0];
+            in_free[b] = buffer_onehot[b][S_FREE];
         end
 
     // States of the buffers being written and replayed, kept in flags of their own
@@ -408,17 +448,26 @@ module speed_bridge #(
     // pair always use the same size.
     reg [10:0] buffer_width [0:2];
     reg [10:0] buffer_height [0:2];
-    reg [10:0] write_width;
+    // The write side keeps the figures of the width that its position
+    // flags compare against: any pixel, a single pixel, and the index of the
+    // pixel before the last.
+    reg        width_open;
+    reg        width_single;
+    reg [10:0] width_before_last;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            write_width <= 11'd0;
+            width_open        <= 1'b0;
+            width_single      <= 1'b0;
+            width_before_last <= 11'd0;
             for (b = 0; b < 3; b = b + 1) begin
                 buffer_width[b]  <= 11'd0;
                 buffer_height[b] <= 11'd0;
             end
         end else if (pair_open && free_exists) begin
-            write_width                <= cfg_width;
+            width_open                 <= cfg_width != 11'd0;
+            width_single               <= cfg_width == 11'd1;
+            width_before_last          <= cfg_width - 11'd2;
             buffer_width[free_buffer]  <= cfg_width;
             buffer_height[free_buffer] <= cfg_height;
         end
@@ -429,7 +478,6 @@ module speed_bridge #(
 
     // Write side per view
 
-    reg  [1:0]  write_error;
     reg  [1:0]  write_overflow;
     reg  [10:0] lines_written [0:1];
 
@@ -451,95 +499,139 @@ module speed_bridge #(
     // The readiness of the replay side is registered, and a pair is presented
     // a clock later. While the replay side is idle only a presentation or the
     // core link can end the readiness, so the link is checked again and the
-    // register is cleared when a pair is presented. The pair being written is
+    // register is cleared when a pair is presented. The readiness and that
+    // check share one flop, which takes the value that the registered link
+    // state takes in the clock of the presentation. The pair being written is
     // not presented in the clock of its drop or completion, which would leave
     // its buffer in FILL_READ with no pair behind it.
     wire pair_done_now;
-    reg  present_ready;
-    wire can_present     = replay_state == R_IDLE && replay_slot == SLOT_NONE && core_up &&
-                           done_seen && release_seen && reads_idle;
-    wire present_pending = present_ready && core_up && pending != SLOT_NONE;
-    wire present_writing = present_ready && core_up && pending == SLOT_NONE && pair_phase == P_PAIRED &&
-                           write_fill && !pair_done_now;
+    reg  present_go;
+    wire can_present         = replay_state == R_IDLE && replay_slot == SLOT_NONE && core_up &&
+                               done_seen && release_seen && reads_idle;
+    wire present_pending     = present_go && !pending_none;
+    wire writing_presentable = present_go && pending_none && pair_paired && write_fill;
+    wire present_writing     = writing_presentable && !pair_done_now;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            present_ready <= 1'b0;
+            present_go <= 1'b0;
         else
-            present_ready <= can_present && !present_pending && !present_writing;
+            present_go <= can_present && !present_pending && !present_writing &&
+                          done_link_up && release_link_up;
 
     // Take completion from a flag registered a clock after both views are
     // done. The flag is still set in the clock after completion, when
     // pair_phase has already left P_PAIRED.
     reg  views_done;
-    wire pair_complete = pair_phase == P_PAIRED && views_done;
+    wire pair_complete = pair_paired && views_done;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             views_done <= 1'b0;
         else
-            views_done <= view_state[0] == V_DONE && view_state[1] == V_DONE;
+            views_done <= view_done[0] && view_done[1];
 
-    wire view_lost     = pair_phase != P_NONE && (went_down != 2'b00);
-    wire view_error    = pair_phase != P_NONE && (write_error != 2'b00);
+    // A view lost or ended by an error drops the pair. Whether any sensor
+    // went down or any view took an error, and either of the two, are kept in
+    // flags set in the clock of the pulses, so that the drop is two LUTs from
+    // flops.
+    wire view_lost     = pair_live && lost_any;
+    wire view_error    = pair_live && error_any;
 
     // A formed pair whose view has not started by the next frame sync is
     // dropped, so that it never takes the frame of a later period
-    wire view_stale    = frame_tick && pair_phase == P_PAIRED &&
-                         (view_state[0] == V_IDLE || view_state[1] == V_IDLE);
-    wire drop_pair     = pair_failed || view_lost || view_error || view_stale;
+    wire view_stale    = frame_tick && pair_paired &&
+                         !(view_started[0] && view_started[1]);
+    wire drop_pair     = pair_failed || (pair_live && view_fault) || view_stale;
     assign pair_done_now = drop_pair || views_done;
     wire core_lost     = !core_up && (replay_slot != SLOT_NONE || held_valid || !done_seen || !release_seen);
+    // Where the loss of the core port acts on the presented or held buffer,
+    // the port state alone is enough, because either buffer makes the core
+    // busy. This keeps the wide busy test out of the table and the views.
+    wire core_down     = !core_up;
     wire sequence_push = replay_state == R_START && markers_ready;
     wire end_push      = replay_state == R_END && markers_ready;
 
-    // Next state of each buffer, in the order of the pair state updates below
-    reg [2:0] buffer_next [0:2];
+    // Next state of each buffer
+    // The table keeps each buffer's state one-hot, and each state moves only
+    // on the events of the roles that a buffer in that state has: the buffer
+    // being written (FILL, FILL_READ), the waiting one (FULL), the presented
+    // one (FILL_READ, READ) and the held one (HELD). Within a state the events
+    // keep the priority of the pair state updates below. The unit testbench
+    // checks in every clock that each role is held by exactly the buffers in
+    // its states. The presentation of the pair being written is taken without
+    // its drop and completion terms, which come first in its state anyway.
+    reg  [5:0] buffer_next [0:2];
+    reg  [2:0] open_here;
+    wire       drop_taken = drop_pair && !pair_open;
 
-    always @(*)
+    always @(*) begin
+        open_here[0] = pair_open && in_free[0];
+        open_here[1] = pair_open && !in_free[0] && in_free[1];
+        open_here[2] = pair_open && !in_free[0] && !in_free[1] && in_free[2];
         for (b = 0; b < 3; b = b + 1) begin
-            buffer_next[b] = buffer_state[b];
-
-            if (pair_open && free_exists && free_buffer == b[1:0])
-                buffer_next[b] = B_FILL;
-
-            if (drop_pair && !pair_open) begin
-                if (write_role[b] && in_fill[b])
-                    buffer_next[b] = B_FREE;
-                else if (write_role[b] && in_fill_read[b])
-                    buffer_next[b] = B_READ;
-            end else if (pair_complete) begin
-                if (write_role[b])
-                    buffer_next[b] = write_fill_read ? B_READ : B_FULL;
-                if (!write_fill_read && pending_role[b])
-                    buffer_next[b] = B_FREE;
+            buffer_next[b] = 6'd0;
+            if (buffer_onehot[b][S_FREE])
+                buffer_next[b][open_here[b] ? S_FILL : S_FREE] = 1'b1;
+            if (buffer_onehot[b][S_FILL]) begin
+                if (write_role[b] && drop_taken)
+                    buffer_next[b][S_FREE] = 1'b1;
+                else if (write_role[b] && pair_complete)
+                    buffer_next[b][write_fill_read ? S_READ : S_FULL] = 1'b1;
+                else if (write_role[b] && writing_presentable)
+                    buffer_next[b][S_FILL_READ] = 1'b1;
+                else
+                    buffer_next[b][S_FILL] = 1'b1;
             end
-
-            if (empty_tick && pending_role[b])
-                buffer_next[b] = B_FREE;
-
-            if (present_pending && pending_role[b])
-                buffer_next[b] = B_READ;
-            else if (present_writing && write_role[b])
-                buffer_next[b] = B_FILL_READ;
-
-            if (end_push && replay_role[b])
-                buffer_next[b] = B_HELD;
-
-            if (release_pulse && held_role[b])
-                buffer_next[b] = B_FREE;
-
-            if (core_lost && (held_role[b] || replay_role[b]))
-                buffer_next[b] = B_FREE;
+            if (buffer_onehot[b][S_FILL_READ]) begin
+                if (replay_role[b] && core_down)
+                    buffer_next[b][S_FREE] = 1'b1;
+                else if (replay_role[b] && end_push)
+                    buffer_next[b][S_HELD] = 1'b1;
+                else if (write_role[b] && drop_taken)
+                    buffer_next[b][S_READ] = 1'b1;
+                else if (write_role[b] && pair_complete)
+                    buffer_next[b][write_fill_read ? S_READ : S_FULL] = 1'b1;
+                else
+                    buffer_next[b][S_FILL_READ] = 1'b1;
+            end
+            if (buffer_onehot[b][S_FULL]) begin
+                if (pending_role[b] && present_pending)
+                    buffer_next[b][S_READ] = 1'b1;
+                else if (pending_role[b] && (empty_tick ||
+                                             (pair_complete && !drop_taken && !write_fill_read)))
+                    buffer_next[b][S_FREE] = 1'b1;
+                else
+                    buffer_next[b][S_FULL] = 1'b1;
+            end
+            if (buffer_onehot[b][S_READ]) begin
+                if (replay_role[b] && core_down)
+                    buffer_next[b][S_FREE] = 1'b1;
+                else if (replay_role[b] && end_push)
+                    buffer_next[b][S_HELD] = 1'b1;
+                else
+                    buffer_next[b][S_READ] = 1'b1;
+            end
+            if (buffer_onehot[b][S_HELD])
+                buffer_next[b][(held_role[b] && (core_down || release_pulse)) ? S_FREE : S_HELD] = 1'b1;
         end
+    end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             for (b = 0; b < 3; b = b + 1)
-                buffer_state[b] <= B_FREE;
+                buffer_onehot[b] <= 6'd1 << S_FREE;
         else
             for (b = 0; b < 3; b = b + 1)
-                buffer_state[b] <= buffer_next[b];
+                buffer_onehot[b] <= buffer_next[b];
+
+    always @(*)
+        for (b = 0; b < 3; b = b + 1)
+            buffer_state[b] = buffer_onehot[b][S_FILL]      ? B_FILL :
+                              buffer_onehot[b][S_FILL_READ] ? B_FILL_READ :
+                              buffer_onehot[b][S_FULL]      ? B_FULL :
+                              buffer_onehot[b][S_READ]      ? B_READ :
+                              buffer_onehot[b][S_HELD]      ? B_HELD : B_FREE;
 
     // Follow the buffer being written through the same events as the table
     // A buffer in FILL is never the waiting, presented or held one, and a
@@ -554,12 +646,45 @@ module speed_bridge #(
             write_fill      <= 1'b1;
             write_fill_read <= 1'b0;
         end else begin
-            if ((drop_pair && !pair_open) || pair_complete || present_writing)
+            if ((drop_pair && !pair_open) || pair_complete || writing_presentable)
                 write_fill <= 1'b0;
             if (present_writing)
                 write_fill_read <= 1'b1;
-            else if ((drop_pair && !pair_open) || pair_complete || (core_lost && replay_fill_read))
+            else if ((drop_pair && !pair_open) || pair_complete || (core_down && replay_fill_read))
                 write_fill_read <= 1'b0;
+        end
+
+    // Roles, following the slot updates of the pair state below
+    wire complete_taken = pair_complete && !(drop_pair && !pair_open) && !write_fill_read;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            write_role   <= 3'b001;
+            pending_role <= 3'b000;
+            replay_role  <= 3'b000;
+            held_role    <= 3'b000;
+            pending_none <= 1'b1;
+        end else begin
+            if (pair_open && free_exists)
+                write_role <= {free_buffer == 2'd2, free_buffer == 2'd1, free_buffer == 2'd0};
+
+            if (present_pending || empty_tick)
+                pending_role <= 3'b000;
+            else if (complete_taken)
+                pending_role <= write_role;
+            pending_none <= present_pending || (pending_none && !empty_tick && !complete_taken);
+
+            if (core_down || end_push)
+                replay_role <= 3'b000;
+            else if (present_pending)
+                replay_role <= pending_role;
+            else if (present_writing)
+                replay_role <= write_role;
+
+            if (core_down || (release_pulse && held_valid))
+                held_role <= 3'b000;
+            else if (end_push && replay_slot == SLOT_BUFFER)
+                held_role <= replay_role;
         end
 
     // Only the pair being written can be in FILL_READ, so a drop or completion
@@ -567,7 +692,7 @@ module speed_bridge #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             replay_fill_read <= 1'b0;
-        else if (core_lost)
+        else if (core_down)
             replay_fill_read <= 1'b0;
         else if (present_writing)
             replay_fill_read <= 1'b1;
@@ -586,7 +711,6 @@ module speed_bridge #(
             replay_lost     <= 1'b0;
             replay_abort    <= 1'b0;
             held_valid      <= 1'b0;
-            held_buffer     <= 2'd0;
             done_seen       <= 1'b1;
             release_seen    <= 1'b1;
             pair_sequence   <= 12'd0;
@@ -669,10 +793,8 @@ module speed_bridge #(
             // End of the presented pair
             if (end_push) begin
                 replay_slot <= SLOT_NONE;
-                if (replay_slot == SLOT_BUFFER) begin
-                    held_valid  <= 1'b1;
-                    held_buffer <= replay_buffer;
-                end
+                if (replay_slot == SLOT_BUFFER)
+                    held_valid <= 1'b1;
             end
 
             // Toggles from the core, in either order
@@ -782,6 +904,8 @@ module speed_bridge #(
     reg  [1:0]  request_last;
     reg  [8:0]  pull_count [0:1];
     reg  [8:0]  pull_total [0:1];
+    reg  [1:0]  pull_last;
+    reg  [8:0]  pull_due [0:1];
     reg  [1:0]  ram_write;
     reg  [8:0]  ram_write_addr;
     reg  [31:0] ram_write_data;
@@ -864,8 +988,8 @@ module speed_bridge #(
                     // A start of frame waits for its pulse, or is discarded
                     // when none comes within two lines
                     take_sof[v] = (sof_pending[v] || sof_expired[v]) &&
-                                  (view_state[v] != V_WRITE || (!stage_busy[v] && !request_valid[v]));
-                end else if (view_state[v] == V_WRITE) begin
+                                  (!view_writing[v] || (!stage_busy[v] && !request_valid[v]));
+                end else if (view_writing[v]) begin
                     case (head[v][13:12])
                         KIND_PIXEL:
                             if (!stage_busy[v] && x_open[v]) begin
@@ -888,6 +1012,25 @@ module speed_bridge #(
         end
     end
 
+    // Flags of the drop causes: a sensor went down, a view took an error
+    // entry or a new frame inside a frame being written (a link error)
+    reg [1:0] error_event;
+
+    always @(*)
+        for (v = 0; v < 2; v = v + 1)
+            error_event[v] = take_error[v] || (take_sof[v] && view_writing[v]);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            lost_any   <= 1'b0;
+            error_any  <= 1'b0;
+            view_fault <= 1'b0;
+        end else begin
+            lost_any   <= goes_down != 2'b00;
+            error_any  <= error_event != 2'b00;
+            view_fault <= goes_down != 2'b00 || error_event != 2'b00;
+        end
+
     // Whether the head leaves the queue this clock
     // This is the OR of the decisions above, together with the entries that
     // are discarded (pixels past the line and anything outside a written
@@ -897,8 +1040,8 @@ module speed_bridge #(
         for (v = 0; v < 2; v = v + 1)
             consume[v] = head_valid[v] &&
                          (head_sof[v] ? (sof_pending[v] || sof_expired[v]) &&
-                                        (view_state[v] != V_WRITE || (!stage_busy[v] && !request_valid[v])) :
-                          view_state[v] != V_WRITE || head[v][13:12] == 2'b11 ||
+                                        (!view_writing[v] || (!stage_busy[v] && !request_valid[v])) :
+                          !view_writing[v] || head[v][13:12] == 2'b11 ||
                           (head[v][13:12] == KIND_PIXEL ? !x_open[v] || (!stage_busy[v] && (!write_x[v][0] || slot == v[0]))
                                                         : !stage_busy[v] && staged_zero[v]));
 
@@ -979,7 +1122,6 @@ module speed_bridge #(
             slot           <= 1'b0;
             sof_pending    <= 2'b00;
             eof_seen       <= 2'b00;
-            write_error    <= 2'b00;
             write_overflow <= 2'b00;
             stage_busy     <= 2'b00;
             request_valid  <= 2'b00;
@@ -1002,10 +1144,11 @@ module speed_bridge #(
                 request_lines[v] <= 11'd0;
                 pull_count[v]    <= 9'd0;
                 pull_total[v]    <= 9'd0;
+                pull_last[v]     <= 1'b0;
+                pull_due[v]      <= 9'd0;
             end
         end else begin
             slot        <= ~slot;
-            write_error <= 2'b00;
 
             for (v = 0; v < 2; v = v + 1) begin
                 // Pulses and frames
@@ -1022,20 +1165,16 @@ module speed_bridge #(
                     sof_expired[v] <= 1'b0;
                 end
 
-                // A new frame inside a frame being written is a link error
-                if (take_sof[v] && view_state[v] == V_WRITE)
-                    write_error[v] <= 1'b1;
-
                 if (take_sof[v]) begin
                     write_line[v]   <= 11'd0;
                     write_x[v]      <= 11'd0;
-                    x_open[v]       <= write_width != 11'd0;
-                    x_last[v]       <= write_width == 11'd1;
+                    x_open[v]       <= width_open;
+                    x_last[v]       <= width_single;
                     write_burst[v]  <= 2'd0;
                     staged_words[v] <= 9'd0;
                     staged_zero[v]  <= 1'b1;
                     eof_seen[v]     <= 1'b0;
-                    if (view_take[v] && pair_phase != P_NONE && view_state[v] == V_IDLE && sof_pending[v]) begin
+                    if (view_take[v] && pair_live && !view_started[v] && sof_pending[v]) begin
                         view_state[v] <= V_WRITE;
                     end else begin
                         view_state[v] <= V_IDLE;
@@ -1048,8 +1187,12 @@ module speed_bridge #(
                 // decision.
                 if (take_pixel[v]) begin
                     write_x[v] <= write_x[v] + 1'b1;
-                    x_open[v]  <= {1'b0, write_x[v]} + 12'd1 < {1'b0, write_width};
-                    x_last[v]  <= {1'b0, write_x[v]} + 12'd2 == {1'b0, write_width};
+                    // A pixel is taken only while x_open, so the next one
+                    // exists unless this one is the last, and it is the last
+                    // when this one is the pixel before it. A width of 0 or
+                    // 1 never gets here with write_x equal to W - 2.
+                    x_open[v]  <= !x_last[v];
+                    x_last[v]  <= write_x[v] == width_before_last;
                     if (!write_x[v][0])
                         low_pixel[v] <= head[v][11:0];
                 end
@@ -1062,20 +1205,18 @@ module speed_bridge #(
                 if (take_line[v]) begin
                     write_line[v]  <= head[v][10:0];
                     write_x[v]     <= 11'd0;
-                    x_open[v]      <= write_width != 11'd0;
-                    x_last[v]      <= write_width == 11'd1;
+                    x_open[v]      <= width_open;
+                    x_last[v]      <= width_single;
                     write_burst[v] <= 2'd0;
                 end
                 if (take_eof[v])
                     eof_seen[v] <= 1'b1;
-                if (take_error[v]) begin
-                    write_error[v]    <= 1'b1;
+                if (take_error[v])
                     write_overflow[v] <= head[v][11:0] == ERROR_OVERFLOW;
-                end
 
                 // Request a burst when it is full, the line is complete or a
                 // marker ends a short line
-                if (view_state[v] == V_WRITE && !stage_busy[v] &&
+                if (view_writing[v] && !stage_busy[v] &&
                     ((word_done[v] && (staged_words[v] == 9'd255 || x_last[v])) ||
                      marker_flush[v])) begin
                     stage_busy[v]    <= 1'b1;
@@ -1092,14 +1233,19 @@ module speed_bridge #(
                 if (acks[v]) begin
                     request_valid[v] <= 1'b0;
                     pull_count[v]    <= 9'd0;
+                    pull_last[v]     <= pull_total[v] == 9'd1;
+                    pull_due[v]      <= pull_total[v] - 9'd2;
                 end
                 if (pair_open)
                     lines_written[v] <= 11'd0;
-                else if (acks[v] && request_last[v] && view_state[v] == V_WRITE)
+                else if (acks[v] && request_last[v] && view_writing[v])
                     lines_written[v] <= request_lines[v];
+                // Whether the next pull is the last is kept a clock ahead, from
+                // the count of the pull before the last, taken at the acknowledge
                 if (pulls[v]) begin
                     pull_count[v] <= pull_count[v] + 1'b1;
-                    if (pull_count[v] + 1'b1 == pull_total[v]) begin
+                    pull_last[v]  <= pull_count[v] == pull_due[v];
+                    if (pull_last[v]) begin
                         stage_busy[v]   <= 1'b0;
                         staged_words[v] <= 9'd0;
                         staged_zero[v]  <= 1'b1;
@@ -1107,11 +1253,11 @@ module speed_bridge #(
                 end
 
                 // Frame written
-                if (view_state[v] == V_WRITE && eof_seen[v] && !stage_busy[v] && !request_valid[v])
+                if (view_writing[v] && eof_seen[v] && !stage_busy[v] && !request_valid[v])
                     view_state[v] <= V_DONE;
 
                 // Leave a dropped or finished pair
-                if ((drop_pair || pair_complete || (core_lost && replay_fill_read)) && view_state[v] != V_IDLE) begin
+                if ((drop_pair || pair_complete || (core_down && replay_fill_read)) && view_started[v]) begin
                     view_state[v] <= V_IDLE;
                     if (!acks[v] && request_valid[v]) begin
                         request_valid[v] <= 1'b0;
@@ -1145,9 +1291,15 @@ module speed_bridge #(
     reg  [4:0]  read_len;
     reg  [1:0]  queue_count;
     reg         queue_view [0:1];
-    reg  [8:0]  queue_last [0:1];
+    reg  [8:0]  second_last;
+    reg  [8:0]  head_left;
+    reg         head_zero;
     reg  [8:0]  arrive_count;
     reg  [9:0]  push_total [0:1];
+    // The count of the pixel before the last of a burst
+    reg  [9:0]  push_due [0:1];
+    reg  [1:0]  total_more;
+    reg  [1:0]  total_one;
 
     // Line figures of the presented pair
     // Every burst of a line has 512 pixels except burst W / 512, which has
@@ -1156,10 +1308,16 @@ module speed_bridge #(
     reg  [2:0]  bursts_in_line;
     reg  [1:0]  tail_burst;
     reg  [9:0]  tail_pixels;
+    reg  [9:0]  tail_due;
     reg  [4:0]  tail_len;
     reg  [15:0] line_block [0:1];
     reg  [1:0]  burst_left;
     reg  [1:0]  burst_tail;
+    reg  [1:0]  left_after;
+    reg  [1:0]  tail_after;
+    reg         right_first;
+    reg         tail_more;
+    reg         tail_one;
     reg  [10:0] replay_width;
     reg         start_seen;
 
@@ -1175,6 +1333,9 @@ module speed_bridge #(
             bursts_in_line <= 3'd0;
             tail_burst     <= 2'd0;
             tail_pixels    <= 10'd0;
+            tail_due       <= 10'd0;
+            tail_more      <= 1'b0;
+            tail_one       <= 1'b0;
             tail_len       <= 5'd0;
             line_block[0]  <= 16'd0;
             line_block[1]  <= 16'd0;
@@ -1188,6 +1349,9 @@ module speed_bridge #(
                 bursts_in_line <= {1'b0, replay_width[10:9]} + (replay_width[8:0] != 9'd0 ? 3'd1 : 3'd0) - 1'b1;
                 tail_burst     <= replay_width[10:9];
                 tail_pixels    <= {1'b0, replay_width[8:0]};
+                tail_due       <= {1'b0, replay_width[8:0]} - 10'd2;
+                tail_more      <= replay_width[8:0] != 9'd0;
+                tail_one       <= replay_width[8:0] == 9'd1;
                 tail_len       <= replay_width[8:4] + (replay_width[3:0] != 4'd0 ? 5'd1 : 5'd0);
             end
 
@@ -1204,11 +1368,20 @@ module speed_bridge #(
                            burst_left[0];
     assign wants_read[1] = replay_state == R_DATA && !view_line_done[1] && !stage_full[1] && !stage_reading[1] &&
                            burst_left[1];
-    wire       pick_view   = wants_read[0] ? (wants_read[1] ? burst_next[1] < burst_next[0] : 1'b0) : 1'b1;
-    wire [9:0] pick_pixels = burst_tail[pick_view] ? tail_pixels : 10'd512;
+    // The burst comparisons are kept in flags a clock ahead, set whenever a
+    // burst number changes: the view whose next burst is earlier, and
+    // whether the burst after the next one is in the line and is the last.
+    wire       pick_view   = wants_read[0] ? (wants_read[1] ? right_first : 1'b0) : 1'b1;
+    wire       read_now    = !request_on && wants_read != 2'b00 && queue_count != 2'd2;
     wire [2:0] burst_after [0:1];
+    wire [3:0] burst_later [0:1];
     assign burst_after[0] = burst_next[0] + 1'b1;
     assign burst_after[1] = burst_next[1] + 1'b1;
+    assign burst_later[0] = {1'b0, burst_next[0]} + 4'd2;
+    assign burst_later[1] = {1'b0, burst_next[1]} + 4'd2;
+
+    // The last word of the oldest burst in flight arrives
+    wire burst_end = replay_valid && head_zero;
 
     assign replay_req   = request_on;
     assign replay_block = read_block;
@@ -1216,7 +1389,6 @@ module speed_bridge #(
 
     // Pushers
     reg  [1:0]  have_word;
-    reg  [31:0] word [0:1];
     reg  [1:0]  high_half;
     reg  [9:0]  pushed [0:1];
     reg  [1:0]  push_more;
@@ -1225,7 +1397,15 @@ module speed_bridge #(
     reg  [1:0]  fetch_more;
     reg  [1:0]  fetching;
     reg  [1:0]  next_valid;
-    reg  [31:0] next_word [0:1];
+    // Each view keeps its current word and the one fetched ahead in two
+    // slots, and head_slot names the current one. A fetched word goes into a
+    // slot straight from the RAM output, with no multiplexer in front.
+    reg  [1:0]  head_slot;
+    reg  [31:0] word_a [0:1];
+    reg  [31:0] word_b [0:1];
+    wire [31:0] word [0:1];
+    assign word[0] = head_slot[0] ? word_b[0] : word_a[0];
+    assign word[1] = head_slot[1] ? word_b[1] : word_a[1];
     wire [31:0] replay_stage_word;
     wire [1:0]  fifo_ready = {replay_right_ready, replay_left_ready};
     reg  [1:0]  push_pixel;
@@ -1253,7 +1433,9 @@ module speed_bridge #(
         .rd_addr(slot ? {1'b1, fetch_index[1][7:0]} : {1'b0, fetch_index[0][7:0]}),
         .rd_data(replay_stage_word));
 
-    wire write_finished = buffer_state[replay_buffer] == B_READ;
+    // The presented buffer is in READ exactly while a buffer is presented
+    // and is not the one being written, which the flags give without the table
+    wire write_finished = replay_slot == SLOT_BUFFER && !replay_fill_read;
     assign line_pushed = view_line_done == 2'b11;
 
     // Register the line checks and act on them from the second clock of a
@@ -1288,10 +1470,19 @@ module speed_bridge #(
             read_len          <= 5'd0;
             queue_count       <= 2'd0;
             arrive_count      <= 9'd0;
+            second_last       <= 9'd0;
+            head_left         <= 9'd0;
+            head_zero         <= 1'b0;
+            total_more        <= 2'b00;
+            total_one         <= 2'b00;
+            left_after        <= 2'b00;
+            tail_after        <= 2'b00;
+            right_first       <= 1'b0;
             stage_full        <= 2'b00;
             stage_reading     <= 2'b00;
             view_line_done    <= 2'b00;
             have_word         <= 2'b00;
+            head_slot         <= 2'b00;
             high_half         <= 2'b00;
             fetching          <= 2'b00;
             next_valid        <= 2'b00;
@@ -1303,10 +1494,10 @@ module speed_bridge #(
                 burst_left[v]  <= 1'b0;
                 burst_tail[v]  <= 1'b0;
                 queue_view[v]  <= 1'b0;
-                queue_last[v]  <= 9'd0;
                 push_total[v]  <= 10'd0;
-                word[v]        <= 32'd0;
-                next_word[v]   <= 32'd0;
+                push_due[v]    <= 10'd0;
+                word_a[v]      <= 32'd0;
+                word_b[v]      <= 32'd0;
                 pushed[v]      <= 10'd0;
                 fetch_index[v] <= 9'd0;
             end
@@ -1352,6 +1543,9 @@ module speed_bridge #(
                         burst_left        <= 2'b11;
                         burst_tail[0]     <= tail_burst == 2'd0;
                         burst_tail[1]     <= tail_burst == 2'd0;
+                        left_after        <= {2{bursts_in_line != 3'd0}};
+                        tail_after        <= {2{tail_burst == 2'd1}};
+                        right_first       <= 1'b0;
                         replay_state      <= R_DATA;
                     end
 
@@ -1372,49 +1566,75 @@ module speed_bridge #(
             endcase
 
             // Read requests, one at a time
-            if (!request_on && wants_read != 2'b00 && queue_count != 2'd2) begin
+            if (read_now) begin
                 request_on   <= 1'b1;
                 request_view <= pick_view;
                 read_block   <= line_block[pick_view] | {14'd0, burst_next[pick_view][1:0]};
                 read_len     <= burst_tail[pick_view] ? tail_len : 5'd0;
-                stage_reading[pick_view] <= 1'b1;
-                push_total[pick_view]    <= pick_pixels;
-                burst_next[pick_view]    <= burst_after[pick_view];
-                burst_left[pick_view]    <= burst_after[pick_view] <= bursts_in_line;
-                burst_tail[pick_view]    <= burst_after[pick_view] == {1'b0, tail_burst};
+                right_first  <= pick_view ? burst_after[1] < burst_next[0]
+                                          : burst_next[1] < burst_after[0];
+                // Each view's figures are formed apart and the choice only
+                // enables them
+                for (v = 0; v < 2; v = v + 1)
+                    if (pick_view == v[0]) begin
+                        stage_reading[v] <= 1'b1;
+                        push_total[v]    <= burst_tail[v] ? tail_pixels : 10'd512;
+                        push_due[v]      <= burst_tail[v] ? tail_due : 10'd510;
+                        total_more[v]    <= !burst_tail[v] || tail_more;
+                        total_one[v]     <= burst_tail[v] && tail_one;
+                        burst_next[v]    <= burst_after[v];
+                        burst_left[v]    <= left_after[v];
+                        burst_tail[v]    <= tail_after[v];
+                        left_after[v]    <= burst_later[v] <= {1'b0, bursts_in_line};
+                        tail_after[v]    <= burst_later[v] == {2'b00, tail_burst};
+                    end
             end
+
+            // Bursts in flight, oldest first. The words left in the oldest
+            // one are counted down, and whether none is left after the next
+            // word is kept in a flag a clock ahead. Every burst has at least
+            // eight words.
             if (replay_ack) begin
                 request_on <= 1'b0;
-                queue_view[queue_count == 2'd0 ? 0 : 1]  <= request_view;
-                queue_last[queue_count == 2'd0 ? 0 : 1] <= {1'b0, read_len - 5'd1, 3'b111};
+                queue_view[queue_count == 2'd0 ? 0 : 1] <= request_view;
+                if (queue_count == 2'd0) begin
+                    head_left <= {1'b0, read_len - 5'd1, 3'b111};
+                    head_zero <= 1'b0;
+                end else begin
+                    second_last <= {1'b0, read_len - 5'd1, 3'b111};
+                end
             end
 
             // Read data arriving in request order
             if (replay_valid) begin
                 arrive_count <= arrive_count + 1'b1;
-                if (arrive_count == queue_last[0]) begin
+                head_left    <= head_left - 1'b1;
+                head_zero    <= head_left == 9'd1;
+                if (head_zero) begin
                     arrive_count <= 9'd0;
-                    queue_view[0]  <= queue_view[1];
-                    queue_last[0] <= queue_last[1];
+                    head_left    <= second_last;
+                    head_zero    <= 1'b0;
+                    queue_view[0] <= queue_view[1];
                     stage_reading[queue_view[0]] <= 1'b0;
                     if (replay_state == R_DATA) begin
                         stage_full[queue_view[0]]    <= 1'b1;
                         pushed[queue_view[0]]        <= 10'd0;
                         fetch_index[queue_view[0]]   <= 9'd0;
                         high_half[queue_view[0]]     <= 1'b0;
-                        push_more[queue_view[0]]     <= push_total[queue_view[0]] != 10'd0;
-                        push_final[queue_view[0]]    <= push_total[queue_view[0]] == 10'd1;
-                        fetch_more[queue_view[0]]    <= push_total[queue_view[0]] != 10'd0;
+                        push_more[queue_view[0]]     <= total_more[queue_view[0]];
+                        push_final[queue_view[0]]    <= total_one[queue_view[0]];
+                        fetch_more[queue_view[0]]    <= total_more[queue_view[0]];
                     end
                 end
             end
-            if (replay_ack && !(replay_valid && arrive_count == queue_last[0]))
+            if (replay_ack && !burst_end)
                 queue_count <= queue_count + 1'b1;
-            else if (!replay_ack && replay_valid && arrive_count == queue_last[0])
+            else if (!replay_ack && burst_end)
                 queue_count <= queue_count - 1'b1;
-            if (replay_ack && replay_valid && arrive_count == queue_last[0] && queue_count == 2'd1) begin
-                queue_view[0]  <= request_view;
-                queue_last[0] <= {1'b0, read_len - 5'd1, 3'b111};
+            if (replay_ack && burst_end && queue_count == 2'd1) begin
+                queue_view[0] <= request_view;
+                head_left     <= {1'b0, read_len - 5'd1, 3'b111};
+                head_zero     <= 1'b0;
             end
 
             // Pushers
@@ -1430,28 +1650,35 @@ module speed_bridge #(
                     fetching[v] <= 1'b0;
                 end
 
-                // Words move in order: current, then the one fetched ahead
+                // Words move in order: current, then the one fetched ahead.
+                // The word fetched ahead becomes the current one by a switch
+                // of the slots, and a fetched word goes into the slot that is
+                // free after this clock: the current one's when it is used or
+                // empty, else the other one.
                 if (word_used[v] || !have_word[v]) begin
                     if (next_valid[v]) begin
-                        word[v]       <= next_word[v];
+                        head_slot[v]  <= ~head_slot[v];
                         have_word[v]  <= 1'b1;
                         next_valid[v] <= fetching[v];
-                        next_word[v]  <= replay_stage_word;
                     end else if (fetching[v]) begin
-                        word[v]      <= replay_stage_word;
                         have_word[v] <= 1'b1;
                     end else begin
                         have_word[v] <= 1'b0;
                     end
                 end else if (fetching[v]) begin
                     next_valid[v] <= 1'b1;
-                    next_word[v]  <= replay_stage_word;
+                end
+                if (fetching[v]) begin
+                    if (head_slot[v] == (word_used[v] || !have_word[v]))
+                        word_b[v] <= replay_stage_word;
+                    else
+                        word_a[v] <= replay_stage_word;
                 end
 
                 if (push_pixel[v]) begin
                     pushed[v]     <= pushed[v] + 1'b1;
                     push_more[v]  <= !push_final[v];
-                    push_final[v] <= pushed[v] + 10'd2 == push_total[v];
+                    push_final[v] <= pushed[v] == push_due[v];
                     high_half[v]  <= ~high_half[v];
                     if (v == 0) begin
                         replay_left_push <= 1'b1;

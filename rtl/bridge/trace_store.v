@@ -26,7 +26,8 @@ module trace_store #(
     output wire [4:0]  sdram_wr_len,
     input  wire        sdram_wr_ack,
     input  wire        sdram_wr_pull,
-    output wire [31:0] sdram_wr_word,
+    output wire [63:0] sdram_wr_pair,
+    output wire        sdram_wr_high,
 
     output reg         sdram_rd_req,
     output wire [15:0] sdram_rd_block,
@@ -131,7 +132,8 @@ module trace_store #(
                               bridge_lost_any ? {TYPE_LOST, 16'd0, bridge_lost} : event_data;
     wire [63:0] stage_entry = stage_any ? {stage_event[35:32], clock_count[31:4], stage_event[31:0]} : 64'd0;
 
-    assign event_pop = take_core;
+    // The FIFO pops only a valid head, so its pop leaves the valid term out
+    assign event_pop = stage_room && !bridge_held && !bridge_lost_any;
 
     // Bridge events wait in one register, and the bridge counts its own losses
     assign bridge_trace_ready = !bridge_held;
@@ -191,7 +193,7 @@ module trace_store #(
                 idle_expired <= 1'b0;
             end else if (!idle_expired) begin
                 idle_clocks  <= idle_clocks + 1'b1;
-                idle_expired <= idle_clocks + 17'd1 == FLUSH_IDLE[16:0];
+                idle_expired <= idle_clocks == FLUSH_IDLE[16:0] - 17'd1;
             end
         end
 
@@ -224,7 +226,10 @@ module trace_store #(
         .rd_clk(clk), .rd_en(sdram_wr_pull && !pull_index[0]), .rd_addr({drain_half, pull_index[7:1]}),
         .rd_data(stage_read));
 
-    assign sdram_wr_word = pull_high ? stage_read[63:32] : stage_read[31:0];
+    // The controller takes the whole entry from the RAM output and selects
+    // the word behind its register
+    assign sdram_wr_pair = stage_read;
+    assign sdram_wr_high = pull_high;
 
     // Ring
 

@@ -26,13 +26,14 @@ module async_fifo #(
         to_gray = value ^ (value >> 1);
     endfunction
 
+    // Each bit is the parity of the gray bits from it upwards, written as a
+    // reduction of its own so that synthesis maps a tree rather than a chain
     function [ADDR_WIDTH:0] from_gray;
         input [ADDR_WIDTH:0] value;
         integer i;
         begin
-            from_gray[ADDR_WIDTH] = value[ADDR_WIDTH];
-            for (i = ADDR_WIDTH - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ value[i];
+            for (i = ADDR_WIDTH; i >= 0; i = i - 1)
+                from_gray[i] = ^(value >> i);
         end
     endfunction
 
@@ -49,26 +50,38 @@ module async_fifo #(
     // A domain whose clock comes from a PLL has no clock edges during its
     // reset, so its pointer is cleared only when the link comes up, and the
     // far side's synchronizer needs two clocks to pass the cleared value on.
+    // Whether the count has reached three is kept in a flop of its own, so
+    // that the open test is one LUT.
     reg [1:0] wr_settle;
     reg [1:0] rd_settle;
-    wire      wr_open = wr_link_open && wr_settle == 2'd3;
-    wire      rd_open = rd_link_open && rd_settle == 2'd3;
+    reg       wr_settled;
+    reg       rd_settled;
+    wire      wr_open = wr_link_open && wr_settled;
+    wire      rd_open = rd_link_open && rd_settled;
 
     always @(posedge wr_clk or negedge wr_rst_n)
-        if (!wr_rst_n)
-            wr_settle <= 2'd0;
-        else if (!wr_link_open)
-            wr_settle <= 2'd0;
-        else if (wr_settle != 2'd3)
-            wr_settle <= wr_settle + 2'd1;
+        if (!wr_rst_n) begin
+            wr_settle  <= 2'd0;
+            wr_settled <= 1'b0;
+        end else if (!wr_link_open) begin
+            wr_settle  <= 2'd0;
+            wr_settled <= 1'b0;
+        end else if (wr_settle != 2'd3) begin
+            wr_settle  <= wr_settle + 2'd1;
+            wr_settled <= wr_settle == 2'd2;
+        end
 
     always @(posedge rd_clk or negedge rd_rst_n)
-        if (!rd_rst_n)
-            rd_settle <= 2'd0;
-        else if (!rd_link_open)
-            rd_settle <= 2'd0;
-        else if (rd_settle != 2'd3)
-            rd_settle <= rd_settle + 2'd1;
+        if (!rd_rst_n) begin
+            rd_settle  <= 2'd0;
+            rd_settled <= 1'b0;
+        end else if (!rd_link_open) begin
+            rd_settle  <= 2'd0;
+            rd_settled <= 1'b0;
+        end else if (rd_settle != 2'd3) begin
+            rd_settle  <= rd_settle + 2'd1;
+            rd_settled <= rd_settle == 2'd2;
+        end
 
     wire                rd_fetch;
     wire [WIDTH-1:0]    ram_data;
@@ -135,8 +148,11 @@ module async_fifo #(
     assign rd_valid  = rd_open && head_valid;
     assign rd_data   = head_data;
     assign rd_pop    = rd_en && rd_valid;
-    assign head_load = next_valid && (!head_valid || rd_pop);
-    assign rd_fetch  = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!next_valid || head_load);
+    // The same as next_valid && (!head_valid || rd_pop), and a fetch when the
+    // next entry is free or moves up, written flat so that the pop enters
+    // last
+    assign head_load = next_valid && (!head_valid || (rd_en && rd_open));
+    assign rd_fetch  = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!next_valid || !head_valid || rd_en);
 
     // Count only entries written a clock ago, which have had a chance to be
     // fetched. A level of n with the head valid then promises n pops in

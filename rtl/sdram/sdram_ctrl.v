@@ -42,7 +42,10 @@ module sdram_ctrl #(
     input  wire [4:0]  trace_wr_len,
     output wire        trace_wr_ack,
     output wire        trace_wr_pull,
-    input  wire [31:0] trace_wr_word,
+    // The trace writer presents its staged entry of two words and which of
+    // them the pull takes, and the word is selected behind the register
+    input  wire [63:0] trace_wr_pair,
+    input  wire        trace_wr_high,
 
     // trace reads
     input  wire        trace_rd_req,
@@ -248,6 +251,8 @@ module sdram_ctrl #(
     reg  [1:0]  next_rcd;
 
     reg         view1_first;
+    reg         avoid_valid;
+    reg  [1:0]  avoid_bank;
     reg  [4:0]  conflict_free;
     reg  [4:0]  order_mask;
     reg  [2:0]  pick;
@@ -273,10 +278,11 @@ module sdram_ctrl #(
         end
     endfunction
 
+    // The bank to avoid is the waiting burst's, or else the running one's.
+    // It is kept in registers of its own, set with the bursts (below).
     always @(*) begin
         for (p = 0; p < 5; p = p + 1)
-            conflict_free[p] = next_valid ? port_block[p][1:0] != next_bank :
-                                            !cur_valid || port_block[p][1:0] != cur_bank;
+            conflict_free[p] = !avoid_valid || port_block[p][1:0] != avoid_bank;
         pick       = 3'd0;
         pick_valid = 1'b0;
         order_mask = port_req & conflict_free;
@@ -292,6 +298,8 @@ module sdram_ctrl #(
     // A port may withdraw its request, so the choice is checked against it
     // The choice is also kept one-hot, so that each acknowledge is one LUT
     // from flops, because the bridge's replay reader acts on it in the same clock.
+    // A choice made in the clock of an acknowledge is never used, because the
+    // waiting burst blocks the acknowledge in the next clock.
     wire [4:0] port_ack     = choice_port & port_req & {5{!next_valid && init_done && debt_clear}};
     wire       take_request = port_ack != 5'd0;
 
@@ -300,7 +308,7 @@ module sdram_ctrl #(
             choice_port <= 5'd0;
             choice      <= 3'd0;
         end else begin
-            choice_port <= (pick_valid && !take_request) ? 5'd1 << pick : 5'd0;
+            choice_port <= pick_valid ? 5'd1 << pick : 5'd0;
             choice      <= pick;
         end
 
@@ -320,21 +328,79 @@ module sdram_ctrl #(
     reg  [3:0] since_column;
     reg        last_column_write;
 
-    wire cur_gap_ok = (cur_write && !last_column_write) ? gap_write_ok : gap_read_ok;
-    wire issue_column = init_done && cur_valid && cur_active && cur_rcd == 2'd0 && cur_gap_ok;
-    wire last_column  = cur_left == 6'd1;
+    // The tests that the decision needs are kept in flags a clock ahead
+    // (below): the gap before the running burst's next column, its row to
+    // column delay, the refresh timer and both activate timers at zero, and
+    // whether its next column is the last. A burst exists only after init_done, and
+    // the refresh debt grows only after it, so the decision needs no
+    // init_done term of its own.
+    reg  cur_gap_ok;
+    reg  cur_rcd_zero;
+    reg  rfc_zero;
+    reg  activate_ok;
+    reg  last_column;
+    reg  next_last;
+
+    wire issue_column = cur_valid && cur_active && cur_rcd_zero && cur_gap_ok;
 
     wire activate_cur  = cur_valid && !cur_active;
     wire activate_next = !activate_cur && next_valid && !next_active &&
                          (!cur_valid || next_bank != cur_bank);
     wire [1:0] activate_bank = activate_cur ? cur_bank : next_bank;
-    wire issue_activate = init_done && !issue_column && (activate_cur || activate_next) &&
-                          bank_ready[activate_bank] && rrd_timer == 2'd0 &&
-                          rfc_timer == 4'd0;
+    wire issue_activate = !issue_column && (activate_cur || activate_next) &&
+                          bank_ready[activate_bank] && activate_ok;
 
     wire all_banks_idle = bank_ready == 4'b1111;
-    assign issue_refresh = init_done && refresh_debt != 4'd0 && !cur_valid && !next_valid &&
-                           all_banks_idle && rfc_timer == 4'd0 && gap_read_ok;
+    assign issue_refresh = refresh_debt != 4'd0 && !cur_valid && !next_valid &&
+                           all_banks_idle && rfc_zero && gap_read_ok;
+
+    // The decision is registered in the first stage of the command pipeline
+    // as the kind of command and its fields, and the command is formed from
+    // them in the second stage (below), so the pins see the same clock.
+    // The four kinds never meet in one clock: the initialization commands
+    // come before init_done, a column or activate needs a burst and a
+    // refresh none, and an activate is never issued with a column.
+    reg        decided_init;
+    reg        decided_column;
+    reg        decided_activate;
+    reg        decided_refresh;
+    reg [3:0]  decided_init_cmd;
+    reg [12:0] decided_init_addr;
+    reg        decided_write;
+    reg [1:0]  decided_column_bank;
+    reg        decided_last;
+    reg [8:0]  decided_col;
+    reg [1:0]  decided_activate_bank;
+    reg [12:0] decided_row;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            decided_init          <= 1'b0;
+            decided_column        <= 1'b0;
+            decided_activate      <= 1'b0;
+            decided_refresh       <= 1'b0;
+            decided_init_cmd      <= CMD_NOP;
+            decided_init_addr     <= 13'd0;
+            decided_write         <= 1'b0;
+            decided_column_bank   <= 2'd0;
+            decided_last          <= 1'b0;
+            decided_col           <= 9'd0;
+            decided_activate_bank <= 2'd0;
+            decided_row           <= 13'd0;
+        end else begin
+            decided_init          <= init_issue;
+            decided_column        <= issue_column;
+            decided_activate      <= issue_activate;
+            decided_refresh       <= issue_refresh;
+            decided_init_cmd      <= init_cmd;
+            decided_init_addr     <= init_addr;
+            decided_write         <= cur_write;
+            decided_column_bank   <= cur_bank;
+            decided_last          <= last_column;
+            decided_col           <= cur_col;
+            decided_activate_bank <= activate_bank;
+            decided_row           <= activate_cur ? cur_row : next_row;
+        end
 
     reg [3:0]  decide_cmd;
     reg [1:0]  decide_bank;
@@ -344,18 +410,18 @@ module sdram_ctrl #(
         decide_cmd  = CMD_NOP;
         decide_bank = 2'd0;
         decide_addr = 13'd0;
-        if (init_issue) begin
-            decide_cmd  = init_cmd;
-            decide_addr = init_addr;
-        end else if (issue_column) begin
-            decide_cmd  = cur_write ? CMD_WRITE : CMD_READ;
-            decide_bank = cur_bank;
-            decide_addr = {2'b00, last_column, 1'b0, cur_col};
-        end else if (issue_activate) begin
+        if (decided_init) begin
+            decide_cmd  = decided_init_cmd;
+            decide_addr = decided_init_addr;
+        end else if (decided_column) begin
+            decide_cmd  = decided_write ? CMD_WRITE : CMD_READ;
+            decide_bank = decided_column_bank;
+            decide_addr = {2'b00, decided_last, 1'b0, decided_col};
+        end else if (decided_activate) begin
             decide_cmd  = CMD_ACTIVE;
-            decide_bank = activate_bank;
-            decide_addr = activate_cur ? cur_row : next_row;
-        end else if (issue_refresh) begin
+            decide_bank = decided_activate_bank;
+            decide_addr = decided_row;
+        end else if (decided_refresh) begin
             decide_cmd  = CMD_REFRESH;
         end
     end
@@ -414,8 +480,8 @@ module sdram_ctrl #(
             // The gap flags compare the count a clock ahead
             if (since_column != 4'd15) begin
                 since_column <= since_column + 1'b1;
-                gap_read_ok  <= since_column + 4'd1 >= BURST;
-                gap_write_ok <= since_column + 4'd1 >= READ_TO_WRITE;
+                gap_read_ok  <= since_column >= BURST - 1;
+                gap_write_ok <= since_column >= READ_TO_WRITE - 1;
             end
 
             // Activate
@@ -480,32 +546,87 @@ module sdram_ctrl #(
             end
         end
 
+    // Flags of the decision, each formed from the values that its registers
+    // take in this clock
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            cur_gap_ok      <= 1'b1;
+            cur_rcd_zero    <= 1'b1;
+            rfc_zero        <= 1'b1;
+            activate_ok     <= 1'b1;
+            last_column  <= 1'b0;
+            next_last    <= 1'b0;
+        end else begin
+            // A column after a read column waits for the read gap, and a
+            // write after a read waits for the longer one
+            if (issue_column)
+                cur_gap_ok <= 1'b0;
+            else if (since_column != 4'd15)
+                cur_gap_ok <= ((promote ? next_write : cur_write) && !last_column_write) ?
+                              since_column >= READ_TO_WRITE - 1 : since_column >= BURST - 1;
+            else
+                cur_gap_ok <= ((promote ? next_write : cur_write) && !last_column_write) ?
+                              gap_write_ok : gap_read_ok;
+
+            if (promote)
+                cur_rcd_zero <= !(issue_activate && activate_next) && next_rcd <= 2'd1;
+            else if (issue_activate && activate_cur)
+                cur_rcd_zero <= 1'b0;
+            else
+                cur_rcd_zero <= cur_rcd <= 2'd1;
+
+            rfc_zero    <= !issue_refresh && rfc_timer <= 4'd1;
+            activate_ok <= !issue_activate && rrd_timer <= 2'd1 && !issue_refresh && rfc_timer <= 4'd1;
+
+
+            if (promote)
+                last_column <= next_last;
+            else if (issue_column)
+                last_column <= cur_left == 6'd2;
+            if (take_request)
+                next_last <= port_len[choice] == 5'd1;
+        end
+
+    // Bank that a new request should avoid, set with the bursts above: the
+    // waiting burst's bank, or else the running burst's while there is one
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            avoid_valid <= 1'b0;
+            avoid_bank  <= 2'd0;
+        end else if (take_request) begin
+            avoid_valid <= 1'b1;
+            avoid_bank  <= port_block[choice][1:0];
+        end else if (promote) begin
+            avoid_valid <= 1'b1;
+            avoid_bank  <= next_bank;
+        end else begin
+            avoid_valid <= next_valid || (cur_valid && !(issue_column && last_column));
+        end
+
     // Command pipeline
 
     // Three register stages give the write client one clock from pull to
     // word and the word its own register ahead of the port select and the
-    // I/O cell.
-    reg [3:0]  cmd_stage   [0:2];
-    reg [1:0]  bank_stage  [0:2];
-    reg [12:0] addr_stage  [0:2];
-    integer s;
+    // I/O cell. The first stage is the decision above.
+    reg [3:0]  cmd_stage   [1:2];
+    reg [1:0]  bank_stage  [1:2];
+    reg [12:0] addr_stage  [1:2];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            for (s = 0; s < 3; s = s + 1) begin
-                cmd_stage[s]  <= CMD_NOP;
-                bank_stage[s] <= 2'd0;
-                addr_stage[s] <= 13'd0;
-            end
+            cmd_stage[1]  <= CMD_NOP;
+            bank_stage[1] <= 2'd0;
+            addr_stage[1] <= 13'd0;
+            cmd_stage[2]  <= CMD_NOP;
+            bank_stage[2] <= 2'd0;
+            addr_stage[2] <= 13'd0;
         end else begin
-            cmd_stage[0]  <= decide_cmd;
-            bank_stage[0] <= decide_bank;
-            addr_stage[0] <= decide_addr;
-            for (s = 1; s < 3; s = s + 1) begin
-                cmd_stage[s]  <= cmd_stage[s-1];
-                bank_stage[s] <= bank_stage[s-1];
-                addr_stage[s] <= addr_stage[s-1];
-            end
+            cmd_stage[1]  <= decide_cmd;
+            bank_stage[1] <= decide_bank;
+            addr_stage[1] <= decide_addr;
+            cmd_stage[2]  <= cmd_stage[1];
+            bank_stage[2] <= bank_stage[1];
+            addr_stage[2] <= addr_stage[1];
         end
 
     // Write data
@@ -521,7 +642,8 @@ module sdram_ctrl #(
     reg [2:0]  word_source;
     reg [31:0] view0_word_q;
     reg [31:0] view1_word_q;
-    reg [31:0] trace_word_q;
+    reg [63:0] trace_pair_q;
+    reg        trace_high_q;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -533,7 +655,8 @@ module sdram_ctrl #(
             word_source  <= PORT_VIEW0;
             view0_word_q <= 32'd0;
             view1_word_q <= 32'd0;
-            trace_word_q <= 32'd0;
+            trace_pair_q <= 64'd0;
+            trace_high_q <= 1'b0;
         end else begin
             if (issue_column && cur_write) begin
                 pull_left <= BURST;
@@ -550,7 +673,8 @@ module sdram_ctrl #(
                 word_source  <= word_port;
                 view0_word_q <= view0_word;
                 view1_word_q <= view1_word;
-                trace_word_q <= trace_wr_word;
+                trace_pair_q <= trace_wr_pair;
+                trace_high_q <= trace_wr_high;
             end
         end
 
@@ -561,7 +685,8 @@ module sdram_ctrl #(
         sdram_dq_oe <= word_loaded;
 
     wire [31:0] word_out = (word_source == PORT_VIEW0) ? view0_word_q :
-                           (word_source == PORT_VIEW1) ? view1_word_q : trace_word_q;
+                           (word_source == PORT_VIEW1) ? view1_word_q :
+                           trace_high_q ? trace_pair_q[63:32] : trace_pair_q[31:0];
 
     assign view0_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW0;
     assign view1_pull    = pull_left != 4'd0 && pull_port == PORT_VIEW1;

@@ -269,6 +269,31 @@ module bridge_tb;
         if (dut.bridge.replay_fill_read != (dut.bridge.replay_slot == 2'd1 &&
                                             dut.bridge.buffer_state[dut.bridge.replay_buffer] == 3'd2))
             fail("replay_fill_read differs from the state of the presented buffer");
+        if (dut.bridge.replay_slot == 2'd1 &&
+            dut.bridge.write_finished != (dut.bridge.buffer_state[dut.bridge.replay_buffer] == 3'd4))
+            fail("write_finished differs from the state of the presented buffer");
+        // The role registers are compared once the domain is out of reset
+        for (int r = 0; r < 3 && rst_sdram_n; r++) begin
+            if (dut.bridge.write_role[r] != (dut.bridge.write_buffer == 2'(r)))
+                fail("write_role differs from the buffer being written");
+            if (dut.bridge.pending_role[r] != (dut.bridge.pending == 2'd1 && dut.bridge.pending_buffer == 2'(r)))
+                fail("pending_role differs from the waiting slot");
+            if (dut.bridge.replay_role[r] != (dut.bridge.replay_slot == 2'd1 && dut.bridge.replay_buffer == 2'(r)))
+                fail("replay_role differs from the presented slot");
+            // Each role is held by exactly the buffers in its states
+            if (dut.bridge.pending_role[r] != (dut.bridge.buffer_state[r] == 3'd3))
+                fail("pending_role differs from the state of the waiting buffer");
+            if (dut.bridge.replay_role[r] != (dut.bridge.buffer_state[r] == 3'd2 ||
+                                              dut.bridge.buffer_state[r] == 3'd4))
+                fail("replay_role differs from the state of the presented buffer");
+            if (dut.bridge.held_role[r] != (dut.bridge.buffer_state[r] == 3'd5))
+                fail("held_role differs from the state of the held buffer");
+            if (dut.bridge.pair_phase != 2'd0 && dut.bridge.write_role[r] &&
+                dut.bridge.buffer_state[r] != 3'd1 && dut.bridge.buffer_state[r] != 3'd2)
+                fail("pair being written without a buffer in FILL or FILL_READ");
+        end
+        if (rst_sdram_n && dut.bridge.pending_none != (dut.bridge.pending == 2'd0))
+            fail("pending_none differs from the waiting slot");
     end
 
     // The bridge reports idle only while every buffer is free

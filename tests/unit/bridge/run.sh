@@ -77,17 +77,16 @@ PY
     failures=$((failures + 1))
 }
 
-mutate failed_pair_keeps_buffer speed_bridge.v "                if (write_role[b] && in_fill[b])
-                    buffer_next[b] = B_FREE;" "                if (write_role[b] && in_fill[b])
-                    buffer_next[b] = buffer_state[b];" "skew"
+mutate failed_pair_keeps_buffer speed_bridge.v "                if (write_role[b] && drop_taken)
+                    buffer_next[b][S_FREE] = 1'b1;" "                if (write_role[b] && drop_taken)
+                    buffer_next[b][S_FILL] = 1'b1;" "skew"
 mutate replay_one_view speed_bridge.v "lines_written[0] > replay_line && lines_written[1] > replay_line;" "lines_written[0] > replay_line;" "skew normal"
 mutate no_reclaim speed_bridge.v "    wire core_lost     = !core_up &&" "    wire core_lost     = 1'b0 && !core_up &&" "core_reset"
 mutate entry_before_pulse speed_bridge.v "                if (sof_delayed[v])" "                if ((v == 0 ? sof_left : sof_right))" "normal"
-mutate writing_pair_first speed_bridge.v "    wire present_pending = present_ready && core_up && pending != SLOT_NONE;
-    wire present_writing = present_ready && core_up && pending == SLOT_NONE && pair_phase == P_PAIRED &&" "    wire present_pending = present_ready && core_up && pending != SLOT_NONE &&
-                           !(pair_phase == P_PAIRED && write_fill);
-    wire present_writing = present_ready && core_up && pair_phase == P_PAIRED &&" "slow_core"
-mutate fill_flag_kept speed_bridge.v "            if ((drop_pair && !pair_open) || pair_complete || present_writing)
+mutate writing_pair_first speed_bridge.v "    wire present_pending     = present_go && !pending_none;
+    wire writing_presentable = present_go && pending_none && pair_paired && write_fill;" "    wire present_pending     = present_go && !pending_none && !(pair_paired && write_fill);
+    wire writing_presentable = present_go && pair_paired && write_fill;" "slow_core"
+mutate fill_flag_kept speed_bridge.v "            if ((drop_pair && !pair_open) || pair_complete || writing_presentable)
                 write_fill <= 1'b0;" "            if ((drop_pair && !pair_open) || pair_complete)
                 write_fill <= 1'b0;" "slow_core normal"
 mutate replay_flag_missed speed_bridge.v "        else if (present_writing)

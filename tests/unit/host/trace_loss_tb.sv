@@ -56,7 +56,9 @@ module trace_loss_tb;
     wire        sdram_wr_req, sdram_rd_req;
     wire [15:0] sdram_wr_block, sdram_rd_block;
     wire [4:0]  sdram_wr_len, sdram_rd_len;
-    wire [31:0] sdram_wr_word;
+    wire [63:0] sdram_wr_pair;
+    wire        sdram_wr_high;
+    wire [31:0] sdram_wr_word = sdram_wr_high ? sdram_wr_pair[63:32] : sdram_wr_pair[31:0];
     reg         sdram_wr_ack = 1'b0, sdram_rd_ack = 1'b0;
     reg         sdram_wr_pull = 1'b0;
     reg         sdram_rd_valid = 1'b0;
@@ -154,7 +156,8 @@ module trace_loss_tb;
         .bridge_trace_valid(bridge_valid), .bridge_trace_type(TYPE_BRIDGE),
         .bridge_trace_payload(bridge_payload), .bridge_trace_ready(bridge_ready), .bridge_trace_lost(1'b0),
         .sdram_wr_req(sdram_wr_req), .sdram_wr_block(sdram_wr_block), .sdram_wr_len(sdram_wr_len),
-        .sdram_wr_ack(sdram_wr_ack), .sdram_wr_pull(sdram_wr_pull), .sdram_wr_word(sdram_wr_word),
+        .sdram_wr_ack(sdram_wr_ack), .sdram_wr_pull(sdram_wr_pull), .sdram_wr_pair(sdram_wr_pair),
+        .sdram_wr_high(sdram_wr_high),
         .sdram_rd_req(sdram_rd_req), .sdram_rd_block(sdram_rd_block), .sdram_rd_len(sdram_rd_len),
         .sdram_rd_ack(sdram_rd_ack), .sdram_rd_valid(sdram_rd_valid), .sdram_rd_word(sdram_rd_word),
         .ring_blocks(ring_blocks), .lost_count(lost_count),

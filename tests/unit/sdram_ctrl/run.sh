@@ -128,7 +128,7 @@ mutate mask_low_in_reset ".d_rise({4{!init_done}}), .d_fall({4{!init_done}})" \
 mutate accept_before_init "!next_valid && init_done &&" "!next_valid &&"
 mutate read_after_reset "read_start        <= {READ_LATENCY{1'b0}};" ""
 mutate refresh_in_reset "reg [2:0]  init_state;" "$first_init" \
-    "cmd_stage[s]  <= CMD_NOP;" "cmd_stage[s]  <= first_init ? CMD_NOP : CMD_REFRESH;"
+    "cmd_stage[2]  <= CMD_NOP;" "cmd_stage[2]  <= first_init ? CMD_NOP : CMD_REFRESH;"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL sdram_ctrl: $failures failures"

@@ -44,7 +44,11 @@ module sdram_ctrl_tb;
     reg         view0_req = 0, view1_req = 0, replay_req = 0, trace_wr_req = 0, trace_rd_req = 0;
     reg  [15:0] view0_block = 0, view1_block = 0, replay_block = 0, trace_wr_block = 0, trace_rd_block = 0;
     reg  [4:0]  view0_len = 0, view1_len = 0, replay_len = 0, trace_wr_len = 0, trace_rd_len = 0;
-    reg  [31:0] view0_word = 0, view1_word = 0, trace_wr_word = 0;
+    reg  [31:0] view0_word = 0, view1_word = 0;
+    // The trace writer presents a pair of words and which one is pulled; the
+    // other word of the pair is filled with noise
+    reg  [63:0] trace_wr_pair = 0;
+    reg         trace_wr_high = 0;
 
     wire        pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n;
     wire [1:0]  pin_ba;
@@ -63,7 +67,8 @@ module sdram_ctrl_tb;
         .replay_req(replay_req), .replay_block(replay_block), .replay_len(replay_len),
         .replay_ack(replay_ack), .replay_valid(replay_valid),
         .trace_wr_req(trace_wr_req), .trace_wr_block(trace_wr_block), .trace_wr_len(trace_wr_len),
-        .trace_wr_ack(trace_wr_ack), .trace_wr_pull(trace_wr_pull), .trace_wr_word(trace_wr_word),
+        .trace_wr_ack(trace_wr_ack), .trace_wr_pull(trace_wr_pull), .trace_wr_pair(trace_wr_pair),
+        .trace_wr_high(trace_wr_high),
         .trace_rd_req(trace_rd_req), .trace_rd_block(trace_rd_block), .trace_rd_len(trace_rd_len),
         .trace_rd_ack(trace_rd_ack), .trace_rd_valid(trace_rd_valid),
         .rd_word(rd_word),
@@ -238,7 +243,12 @@ module sdram_ctrl_tb;
     always @(posedge clk) begin
         if (view0_pull) begin next_word(0, word_next); view0_word <= word_next; pulled[0]++; end
         if (view1_pull) begin next_word(1, word_next); view1_word <= word_next; pulled[1]++; end
-        if (trace_wr_pull) begin next_word(2, word_next); trace_wr_word <= word_next; pulled[2]++; end
+        if (trace_wr_pull) begin
+            next_word(2, word_next);
+            trace_wr_high <= pulled[2][0];
+            trace_wr_pair <= pulled[2][0] ? {word_next, $urandom} : {$urandom, word_next};
+            pulled[2]++;
+        end
         if (replay_valid) check_read(0);
         if (trace_rd_valid) check_read(1);
         if (replay_valid && trace_rd_valid)
