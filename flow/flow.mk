@@ -12,7 +12,10 @@ LPF           ?= constraints/detector.lpf
 FLOW_DIR      ?= build/flow
 
 # Committed placement seed
-SEED ?= 1
+# Seed 1 stopped routing with tens of thousands of arcs overused on the
+# netlists of efb1e97 and 1e0cd54 while seeds 2 to 4 routed, so seed 2 is
+# the committed one and seeds 3 to 5 are the others.
+SEED ?= 2
 
 # Floorplan run before placement (empty for none) and placer threads per run
 FLOORPLAN   ?= constraints/floorplan.py
@@ -99,7 +102,7 @@ pnr: synth
 	fi
 
 # Run the committed seed and three others side by side
-PNR_SEEDS ?= 1 2 3 4
+PNR_SEEDS ?= 2 3 4 5
 PNR_JOBS  ?= 4
 pnr-seeds: synth
 	@echo $(PNR_SEEDS) | tr ' ' '\n' | \
