@@ -74,14 +74,41 @@ module regs_sdram #(
     input  wire [31:0] trace_read_back
 );
 
-    wire in_bank    = address[15:8] == 8'h10;
-    wire in_setting = in_bank && address[7:0] <= 8'h04;
-    wire in_status  = in_bank && address[7:0] == 8'h08;
-    wire in_drops   = in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h18;
-    wire in_trace   = in_bank && address[7:0] >= 8'h20 && address[7:0] <= 8'h23;
-    wire in_losses  = in_bank && address[7:0] >= 8'h24 && address[7:0] <= 8'h26;
-    wire in_lock    = in_bank && address[7:0] == 8'h28;
-    wire mapped     = in_setting || in_status || in_drops || in_trace || in_lock || in_losses;
+    // Decode the address a clock after the access
+    // The register bus target loads the address with its access strobe and
+    // holds it until the next access, so the access is served one clock
+    // later from a registered decode. The decode and the lock then reach the
+    // read multiplexer and the write enables from flops.
+    reg access_q;
+    reg in_setting;
+    reg in_status;
+    reg in_drops;
+    reg in_trace;
+    reg in_losses;
+    reg in_lock;
+
+    wire in_bank = address[15:8] == 8'h10;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            access_q   <= 1'b0;
+            in_setting <= 1'b0;
+            in_status  <= 1'b0;
+            in_drops   <= 1'b0;
+            in_trace   <= 1'b0;
+            in_losses  <= 1'b0;
+            in_lock    <= 1'b0;
+        end else begin
+            access_q   <= access;
+            in_setting <= in_bank && address[7:0] <= 8'h04;
+            in_status  <= in_bank && address[7:0] == 8'h08;
+            in_drops   <= in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h18;
+            in_trace   <= in_bank && address[7:0] >= 8'h20 && address[7:0] <= 8'h23;
+            in_losses  <= in_bank && address[7:0] >= 8'h24 && address[7:0] <= 8'h26;
+            in_lock    <= in_bank && address[7:0] == 8'h28;
+        end
+
+    wire mapped = in_setting || in_status || in_drops || in_trace || in_lock || in_losses;
 
     // Follow the core
     wire core_reset_s;
@@ -198,7 +225,7 @@ module regs_sdram #(
             settings_locked <= locked_now;
 
     wire lockable = in_setting && address[2:0] != 3'd0;
-    wire refuse   = access && write && lockable && locked_now;
+    wire refuse   = access_q && write && lockable && locked_now;
 
     wire stereo_lost = sensor_up != 2'b11;
 
@@ -322,7 +349,7 @@ module regs_sdram #(
             cfg_skew_limit     <= 16'd7412;
             cfg_frame_width    <= 11'd1920;
             cfg_frame_height   <= 11'd1080;
-        end else if (access && write && in_setting && !refuse)
+        end else if (access_q && write && in_setting && !refuse)
             case (address[2:0])
                 3'd0:    cfg_capture_enable <= wr_data[0];
                 3'd1:    cfg_fsync_period   <= wr_data[22:0];
@@ -346,11 +373,11 @@ module regs_sdram #(
             refused  <= 1'b0;
             run_wait <= 1'b0;
         end else begin
-            done    <= (access && !(write && in_setting && address[2:0] == 3'd0)) || (run_wait && run_done);
+            done    <= (access_q && !(write && in_setting && address[2:0] == 3'd0)) || (run_wait && run_done);
             rd_data <= read_value;
-            error   <= access && !mapped;
+            error   <= access_q && !mapped;
             refused <= refuse;
-            if (access && write && in_setting && address[2:0] == 3'd0)
+            if (access_q && write && in_setting && address[2:0] == 3'd0)
                 run_wait <= 1'b1;
             else if (run_done)
                 run_wait <= 1'b0;

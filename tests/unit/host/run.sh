@@ -259,7 +259,7 @@ mutant 14 rtl/host/reg_target.v 's/if (!request_s) begin/if (1'"'"'b1) begin/' \
     reg_bus "acknowledge dropped before the request falls"
 mutant 25 rtl/host/regs_sdram.v 's/4'"'"'h2:    read_value = {16'"'"'d0, drop_no_buffer_q};/4'"'"'h2:    read_value = {16'"'"'d0, drop_core_busy_q};/' \
     reg_bus "DROP_NO_BUFFER reads the core-busy count"
-mutant 26 rtl/host/regs_sdram.v 's/error   <= access \&\& !mapped;/error   <= access \&\& (!mapped || write \&\& in_status);/' \
+mutant 26 rtl/host/regs_sdram.v 's/error   <= access_q \&\& !mapped;/error   <= access_q \&\& (!mapped || write \&\& in_status);/' \
     reg_bus "a write to BRIDGE_STATUS is answered as unmapped"
 mutant 27 rtl/host/regs_sensor.v 's/8'"'"'h02:   read_value = {21'"'"'d0, line_pixels};/8'"'"'h02:   read_value = {21'"'"'d0, frame_lines};/' \
     reg_bus "SENSOR_LEFT_PIXELS reads the line count"
