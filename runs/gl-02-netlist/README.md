@@ -22,10 +22,10 @@ NETLIST_PARALLEL=3 NETLIST_REFERENCE=ecp5 tests/netlist/run.sh normal_stream clo
 
 ```
 synth took 435 s
-netlist: /work/wt-gl/build/netlist/detector_netlist.v, 1228947 lines, written in 9 s
+netlist: build/netlist/detector_netlist.v, 1228947 lines, written in 9 s
 netlist: 153 block RAMs, 308 INITVAL words not zero
 lint: the testbench builds around the nets of the netlist
-build: /work/wt-gl/build/netlist/obj/tb_top is up to date
+build: build/netlist/obj/tb_top is up to date
 normal_stream:   RTL reference [ecp5] passed in 229 s, 556 responses, 0 differ from the netlist
 normal_stream:   records.hex: 10 lines, equal on the netlist and the RTL
 normal_stream:   pair starts: 4, equal in time and attributes on the netlist and the RTL
@@ -85,7 +85,7 @@ outside `TB_HOOKS`, and both name RTL instances:
 ```
 %Error: /work/wt-gl/tb/loss_tally.vh:26:26: Can't find definition of 'clk_core' in dotted variable/method: 'dut.clk_core'
 %Error: /work/wt-gl/tb/sdram_reset_probe.vh:89:26: Can't find definition of 'clk_sdram' in dotted variable/method: 'dut.clk_sdram'
-FAIL netlist: Verilator build failed, see /work/wt-gl/build/netlist/build.log
+FAIL netlist: Verilator build failed, see build/netlist/build.log
 ```
 
 With those two replaced, `clock_lost_right` gave records, trace and
