@@ -83,8 +83,8 @@ testbench now includes `tb/loss_tally.vh` and `tb/sdram_reset_probe.vh`
 outside `TB_HOOKS`, and both name RTL instances:
 
 ```
-%Error: /work/wt-gl/tb/loss_tally.vh:26:26: Can't find definition of 'clk_core' in dotted variable/method: 'dut.clk_core'
-%Error: /work/wt-gl/tb/sdram_reset_probe.vh:89:26: Can't find definition of 'clk_sdram' in dotted variable/method: 'dut.clk_sdram'
+%Error: tb/loss_tally.vh:26:26: Can't find definition of 'clk_core' in dotted variable/method: 'dut.clk_core'
+%Error: tb/sdram_reset_probe.vh:89:26: Can't find definition of 'clk_sdram' in dotted variable/method: 'dut.clk_sdram'
 FAIL netlist: Verilator build failed, see build/netlist/build.log
 ```
 

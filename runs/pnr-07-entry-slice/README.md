@@ -5,7 +5,7 @@ was run on the netlist of commit `efb1e97`, which adds one register slice
 (`rtl/common/entry_slice.v`) between each sensor FIFO and the bridge and
 drives the receivers' activity dividers through a DCCA. The options are those
 of `runs/pnr-06-free-fifo`, with no allow-fail option. The machine also ran
-six helper jobs and a testbench, so the load stayed near 20 on 15 cores.
+six other jobs and a testbench, so the load stayed near 20 on 15 cores.
 
 | Clock | Required MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | ---: | ---: | ---: | ---: | ---: |
