@@ -284,6 +284,18 @@ their first sync.
      - medium
      - Presentation is blocked in that clock.
      - unit test ``bridge`` (buffer-flag check every clock)
+   * - W17
+     - A pair that completed, or an empty pair formed, in the clock in which
+       the waiting pair was presented was cleared by the presentation. Its
+       buffer stayed in ``FULL`` with no slot naming it, and
+       ``DROP_CORE_BUSY`` counted a drop that did not happen.
+     - high
+     - The presentation clears the waiting slot ahead of the completion and
+       the empty-pair tick, and the drop is counted only when no pair is
+       presented in that clock.
+     - unit test ``bridge`` (cases ``coincide`` and ``coincide_empty``,
+       planted faults ``busy_drop_at_presentation``, ``empty_pair_cleared``
+       and ``role_cleared_at_presentation``)
 
 Requirements shown at the top level
 -----------------------------------

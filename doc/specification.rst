@@ -2306,7 +2306,9 @@ period takes the next pair.
 
 The pair is complete when both end-of-frame entries have been written. A pair
 that completes while an older complete pair is still waiting in ``FULL``
-replaces it, and the older pair is dropped with ``DROP_CORE_BUSY``. Every
+replaces it, and the older pair is dropped with ``DROP_CORE_BUSY``. A pair
+that completes in the clock in which the waiting pair is presented becomes
+the waiting pair, and nothing is dropped. Every
 pair in the bridge has been taken at a frame sync at least two periods after
 the one before, so at most one pair is written, one waits and one is held by
 the core.

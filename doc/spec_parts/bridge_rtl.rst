@@ -540,9 +540,12 @@ its states.
 The pair being written is not presented in a clock in which it is dropped
 or completed, because the presentation would leave its buffer in
 ``FILL_READ`` with no pair being written. A completed pair is then
-presented as the waiting pair a clock later. The Murphi model takes one
+presented as the waiting pair a clock later. A pair completed, or an empty
+pair formed, in the clock in which the waiting pair is presented takes the
+slot that the presentation clears, with no drop. The Murphi model takes one
 event at a time, so it cannot show such a meeting of two events in one
-clock.
+clock, and the unit testbench cases ``coincide`` and ``coincide_empty``
+time the core's buffer release to make both.
 
 The remaining decisions of the bridge take their tests from flops as well.
 Each flop follows the registers that it tests and is set in the same clock
@@ -846,6 +849,11 @@ of a trace entry, and the two word slots of each replay pusher.
      - 168.1
      - 172.3
      - 168.3
+   * - waiting slot cleared by a presentation ahead of a completion or an
+       empty pair in the same clock (75bbe42 plus that change)
+     - 169.7
+     - 160.7
+     - 151.5
 
 With the settings driven from ports, the path from the ``FRAME_WIDTH``
 register through the replay reader's view choice did not show out of
@@ -892,7 +900,7 @@ previous bridge run beside the new one in all six cases of the unit
 testbench, and a copy of the previous controller run beside the new one
 under random traffic with resets, gave the same outputs in every clock.
 
-With the last row every seed meets the target:
+With the row before the last every seed meets the target:
 
 .. code-block:: text
 
@@ -923,6 +931,40 @@ request choice and activate come first (3.29 ns, about seven LUT levels on
 fast inputs), so paths that need four levels are mapped to five or six. A further round would shorten those, and with them
 every path that is mapped up to them. nextpnr reports one path per clock,
 so the margin of the paths behind the worst one is not known.
+
+The last row is the fix of the waiting slot (design review W17), from
+``tests/unit/bridge/ooc.sh`` on 75bbe42 with that change, run with
+``SEEDS="1 2"``, ``SEEDS="3 4"`` and ``SEEDS="5"``. The fix takes two LUTs
+fewer (2,820 ``LUT4``, 3,817 ``TRELLIS_FF``), but seeds 2 and 3 miss the
+target, and seeds 4 and 5 gave 159.4 and 158.5 MHz. 75bbe42 itself, run the
+same way, gave the three figures of the row before again on seeds 1 to 3,
+and 169.9 and 169.8 MHz on seeds 4 and 5. None of the
+limiting paths passes through the waiting slot, its role flags or the
+drop causes:
+
+.. code-block:: text
+
+   seed 2: clk_sdram: 160.72 MHz
+     6.22 ns, 1.78 ns logic, 7 logic levels
+     from rtl/common/async_fifo.v:113.5-122.8, replay FIFO write side
+     to   rtl/lib/ecp5/lib_ecp5_ebr.v:64.7-181.6, its write enable
+   seed 3: clk_sdram: 151.49 MHz
+     6.60 ns, 1.78 ns logic, 7 logic levels
+     from rtl/lib/ecp5/lib_sync.v:21.5-28.12, replay FIFO read pointer
+     to   rtl/lib/ecp5/lib_ecp5_ebr.v:64.7-181.6, its write enable
+   seed 4: clk_sdram: 159.36 MHz
+     6.28 ns, 1.66 ns logic, 7 logic levels
+     from rtl/lib/ecp5/lib_sync.v:21.5-28.12, left sensor FIFO write pointer
+     to   rtl/common/async_fifo.v:178.5-195.12, its head register
+   seed 5: clk_sdram: 158.45 MHz
+     6.31 ns, 1.66 ns logic, 7 logic levels
+     from rtl/bridge/speed_bridge.v:1127.5-1277.12, take of a view
+     to   rtl/bridge/speed_bridge.v:945.5-959.12, CAPTURE_ENABLE register
+
+Routing takes more than 4.4 ns of each path, which points to the placement
+of the changed netlist rather than to logic added by the fix, but this was
+not shown. The loss is not recovered, and with this change the domain misses
+166.7 MHz out of context on four of five seeds.
 
 Tests
 ~~~~~
@@ -967,10 +1009,13 @@ Tests
        sensor stand-ins, the SDRAM model and ``core_input`` in the cases
        ``normal`` (one pulse trailing its entry), ``skew`` (1.9 and 2.3
        lines), ``loss`` (a clock stopped inside a frame for five periods),
-       ``core_reset``, ``sdram_reset`` and ``slow_core`` (a pair lasting
-       longer than two frame periods), checking every pixel of every pair,
-       the order and spacing of the frames, the return of every buffer, and
-       the flags of the buffer table and ``bridge_idle`` in every clock
+       ``core_reset``, ``sdram_reset``, ``slow_core`` (a pair lasting
+       longer than two frame periods), ``coincide`` and ``coincide_empty``
+       (a buffer release held back and sent so that the waiting pair is
+       presented in the clock in which the next pair completes or an empty
+       pair is formed), checking every pixel of every pair, the order and
+       spacing of the frames, the return of every buffer, and the flags of
+       the buffer table and ``bridge_idle`` in every clock
    * - ``tests/unit/bridge/ooc.sh``
      - out-of-context place and route of the SDRAM domain on three seeds, as
        described in section `Timing out of context`_

@@ -668,11 +668,13 @@ module speed_bridge #(
             if (pair_open && free_exists)
                 write_role <= {free_buffer == 2'd2, free_buffer == 2'd1, free_buffer == 2'd0};
 
-            if (present_pending || empty_tick)
+            if (empty_tick)
                 pending_role <= 3'b000;
             else if (complete_taken)
                 pending_role <= write_role;
-            pending_none <= present_pending || (pending_none && !empty_tick && !complete_taken);
+            else if (present_pending)
+                pending_role <= 3'b000;
+            pending_none <= !empty_tick && !complete_taken && (present_pending || pending_none);
 
             if (core_down || end_push)
                 replay_role <= 3'b000;
@@ -736,6 +738,12 @@ module speed_bridge #(
                 view_take  <= 2'b11;
             end
 
+            // Hand the waiting pair over
+            // A pair completed or formed in the same clock takes the slot
+            // below, and only a pair that is not presented is dropped.
+            if (present_pending)
+                pending <= SLOT_NONE;
+
             // Drop the pair being written
             if (drop_pair && !pair_open) begin
                 pair_phase <= P_NONE;
@@ -758,14 +766,14 @@ module speed_bridge #(
                 if (!write_fill_read) begin
                     pending        <= SLOT_BUFFER;
                     pending_buffer <= write_buffer;
-                    if (pending != SLOT_NONE)
+                    if (pending != SLOT_NONE && !present_go)
                         drop_set[REASON_CORE_BUSY] <= 1'b1;
                 end
             end
 
             // Empty pairs while one sensor is up
             if (empty_tick) begin
-                if (pending != SLOT_NONE)
+                if (pending != SLOT_NONE && !present_go)
                     drop_set[REASON_CORE_BUSY] <= 1'b1;
                 pending <= SLOT_EMPTY;
             end
@@ -776,7 +784,6 @@ module speed_bridge #(
                 replay_buffer <= pending_buffer;
                 replay_lost   <= pending == SLOT_EMPTY;
                 replay_abort  <= 1'b0;
-                pending       <= SLOT_NONE;
             end else if (present_writing) begin
                 replay_slot   <= SLOT_BUFFER;
                 replay_buffer <= write_buffer;

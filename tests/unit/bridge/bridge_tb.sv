@@ -22,7 +22,16 @@ module bridge_tb;
 
     always #4 clk_sdram = ~clk_sdram;
     initial begin #3.334; forever #4 clk_io = ~clk_io; end
-    always #10.0007 clk_core = ~clk_core;
+    realtime core_step = 0.0;
+
+    // Delay one edge of the core clock by core_step when it is set
+    always begin
+        #10.0007 clk_core = ~clk_core;
+        if (core_step != 0.0) begin
+            #(core_step);
+            core_step = 0.0;
+        end
+    end
     always #8.3333 clk_usb = ~clk_usb;
     always #6.7340 if (run_l) clk_l = ~clk_l;
     always #6.7343 if (run_r) clk_r = ~clk_r;
@@ -155,6 +164,30 @@ module bridge_tb;
     wire [10:0] line_index, pix_x, pix_y;
     wire        core_busy;
     wire [15:0] underruns;
+    wire        release_from_core;
+
+    // Buffer release, held back by the testbench in some cases
+    // A held release is counted and later sent as a one-clock pulse from a
+    // core-domain flop, like the timeline's own output.
+    bit     release_hold = 0;
+    reg     release_late = 0;
+    integer release_owed = 0;
+    longint release_sent_at = 0;
+    longint sdram_clock = 0;
+
+    assign buffer_release = release_hold ? release_late : release_from_core;
+
+    always @(posedge clk_core)
+        if (release_hold && release_from_core)
+            release_owed++;
+
+    task automatic send_release();
+        release_late <= 1'b1;
+        release_owed--;
+        release_sent_at = sdram_clock;
+        @(posedge clk_core);
+        release_late <= 1'b0;
+    endtask
 
     core_input timeline (
         .clk(clk_core), .rst_n(rst_core_n),
@@ -163,7 +196,7 @@ module bridge_tb;
         .hold(1'b0),
         .left_data(left_data), .left_valid(left_valid), .left_level(left_level), .left_pop(left_pop),
         .right_data(right_data), .right_valid(right_valid), .right_level(right_level), .right_pop(right_pop),
-        .link_up(link_up), .pair_done(pair_done), .buffer_release(buffer_release),
+        .link_up(link_up), .pair_done(pair_done), .buffer_release(release_from_core),
         .pair_start(pair_start), .pair_sequence(pair_sequence), .pair_stereo_lost(pair_stereo_lost),
         .pair_empty(pair_empty), .line_start(line_start), .line_index(line_index),
         .pix_valid(pix_valid), .pix_x(pix_x), .pix_y(pix_y), .pix_left(pix_left), .pix_right(pix_right),
@@ -294,6 +327,53 @@ module bridge_tb;
         end
         if (rst_sdram_n && dut.bridge.pending_none != (dut.bridge.pending == 2'd0))
             fail("pending_none differs from the waiting slot");
+    end
+
+    // Expected waiting pair
+    // A pair completed or an empty pair formed in the clock in which the
+    // waiting pair is presented becomes the waiting pair, and only a pair
+    // that still waits when the next one arrives is dropped as core busy.
+    longint open_clock = 0, complete_clock = 0, present_clock = 0, empty_clock = 0;
+    bit     model_waiting = 0;
+    integer model_slot = 0, model_buffer = 0;
+    integer expected_core_busy = 0, meet_complete = 0, meet_empty = 0;
+    wire    complete_taken = dut.bridge.complete_taken;
+    wire    empty_tick = dut.bridge.empty_tick;
+    wire    present_pending = dut.bridge.present_pending;
+
+    always @(posedge clk_sdram) begin
+        sdram_clock++;
+        if (dut.bridge.pair_open && dut.bridge.free_exists)
+            open_clock = sdram_clock;
+        if (complete_taken)
+            complete_clock = sdram_clock;
+        if (present_pending)
+            present_clock = sdram_clock;
+        if (empty_tick)
+            empty_clock = sdram_clock;
+        if (model_waiting && rst_sdram_n) begin
+            if (dut.bridge.pending != 2'(model_slot) || (model_slot == 1 && dut.bridge.pending_buffer != 2'(model_buffer)))
+                fail($sformatf("waiting slot %0d buffer %0d, expected slot %0d buffer %0d", dut.bridge.pending,
+                               dut.bridge.pending_buffer, model_slot, model_buffer));
+            if ((complete_taken || empty_tick) && model_slot != 0 && !present_pending)
+                expected_core_busy++;
+            if (complete_taken && present_pending) begin
+                meet_complete++;
+                $display("  %0.0f us: pair completes as the waiting pair is presented", $realtime / 1000.0);
+            end
+            if (empty_tick && present_pending) begin
+                meet_empty++;
+                $display("  %0.0f us: empty pair formed as the waiting pair is presented", $realtime / 1000.0);
+            end
+            if (present_pending)
+                model_slot = 0;
+            if (complete_taken) begin
+                model_slot = 1;
+                model_buffer = dut.bridge.write_buffer;
+            end
+            if (empty_tick)
+                model_slot = 2;
+        end
     end
 
     // The bridge reports idle only while every buffer is free
@@ -428,6 +508,117 @@ module bridge_tb;
                 fail("no pair replaced while waiting");
             if (full_pairs < 3)
                 fail("too few pairs");
+
+        end else if (test_case == "coincide" || test_case == "coincide_empty") begin
+            // Hold each buffer release until the next pair completes or the
+            // next empty pair is formed, and send it so that the waiting pair
+            // is presented in that clock
+            longint target, complete_offset, latency;
+            // The release leaves on a core clock, 2.5 SDRAM clocks apart, so
+            // the aim is swept and tried again.
+            integer offsets[16] = '{0, -1, -2, 1, 0, -1, -2, 1, 0, -1, -2, 1, 0, -1, -2, 1};
+            wait_periods(4);
+            model_slot = dut.bridge.pending;
+            model_buffer = dut.bridge.pending_buffer;
+            model_waiting = 1;
+            latency = 6;
+            if (test_case == "coincide") begin
+                release_hold = 1;
+                fork
+                    wait (complete_clock > open_clock);
+                    #(FSYNC_PERIOD * 8 * 4);
+                join_any
+                disable fork;
+                if (complete_clock <= open_clock)
+                    fail("no pair completed while the core was held");
+                complete_offset = complete_clock - open_clock;
+                for (int trial = 0; trial < 16 && meet_complete < 2; trial++) begin
+                    fork
+                        wait (dut.bridge.pending == 2'd1 && dut.bridge.pair_phase != 2'd0 && release_owed > 0);
+                        #(FSYNC_PERIOD * 8 * 6);
+                    join_any
+                    disable fork;
+                    if (!(dut.bridge.pending == 2'd1 && dut.bridge.pair_phase != 2'd0 && release_owed > 0)) begin
+                        fail("no waiting pair while a pair is written");
+                        break;
+                    end
+                    target = open_clock + complete_offset - latency + offsets[trial];
+                    $display("bridge_tb: trial %0d, release %0d clocks after the take, latency %0d, completion %0d",
+                             trial, target - open_clock, latency, complete_offset);
+                    while (sdram_clock < target)
+                        @(posedge clk_core);
+                    send_release();
+                    fork
+                        wait (present_clock > release_sent_at && complete_clock > open_clock);
+                        #(FSYNC_PERIOD * 8 * 4);
+                    join_any
+                    disable fork;
+                    if (present_clock <= release_sent_at || complete_clock <= open_clock) begin
+                        fail("no presentation or completion after the release");
+                        break;
+                    end
+                    latency = present_clock - release_sent_at;
+                    complete_offset = complete_clock - open_clock;
+                end
+                if (meet_complete == 0)
+                    fail("no pair completed in the clock of a presentation");
+
+            end else begin
+                // Form empty pairs with the right sensor stopped
+                run_r = 0;
+                wait_periods(3);
+                release_hold = 1;
+                for (int trial = 0; trial < 16 && meet_empty < 2; trial++) begin
+                    fork
+                        wait (dut.bridge.pending == 2'd2 && release_owed > 0);
+                        #(FSYNC_PERIOD * 8 * 6);
+                    join_any
+                    disable fork;
+                    if (!(dut.bridge.pending == 2'd2 && release_owed > 0)) begin
+                        fail("no empty pair waiting");
+                        break;
+                    end
+                    // Step the core clock, because its phase at a frame sync
+                    // repeats from one take to the next
+                    core_step = 1.3;
+                    target = empty_clock + 2 * FSYNC_PERIOD - latency + offsets[trial];
+                    $display("bridge_tb: empty trial %0d, release %0d clocks before the frame sync, latency %0d",
+                             trial, empty_clock + 2 * FSYNC_PERIOD - target, latency);
+                    while (sdram_clock < target)
+                        @(posedge clk_core);
+                    send_release();
+                    fork
+                        wait (present_clock > release_sent_at);
+                        #(FSYNC_PERIOD * 8 * 4);
+                    join_any
+                    disable fork;
+                    if (present_clock <= release_sent_at) begin
+                        fail("no presentation after the release");
+                        break;
+                    end
+                    latency = present_clock - release_sent_at;
+                end
+                if (meet_empty == 0)
+                    fail("no empty pair formed in the clock of a presentation");
+            end
+
+            // Stop both sensors and let every pair drain
+            @(posedge clk_core);
+            while (release_owed > 0)
+                send_release();
+            release_hold = 0;
+            run_l = 0;
+            #(FSYNC_PERIOD * 8 * 4);
+            if (buffers_in_use() != 0)
+                fail($sformatf("%0d buffers in use after the drain", buffers_in_use()));
+            if (dut.bridge.pending != 2'd0 || dut.bridge.replay_slot != 2'd0 || dut.bridge.held_valid)
+                fail("pair left in the bridge after the drain");
+            $display("bridge_tb: %0d completions and %0d empty pairs at a presentation, %0d core-busy drops expected",
+                     meet_complete, meet_empty, expected_core_busy);
+            if (drop_core_busy != 16'(expected_core_busy))
+                fail($sformatf("%0d core-busy drops counted, %0d expected", drop_core_busy, expected_core_busy));
+            if (drop_no_buffer != 0)
+                fail("no free buffer at a take");
 
         end else begin
             fail("unknown case");

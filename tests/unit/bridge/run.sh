@@ -38,7 +38,7 @@ build() {
         -Mdir "$out/$name" -o tb > "$out/$name.build.log" 2>&1
 }
 
-cases="normal skew loss core_reset sdram_reset slow_core"
+cases="normal skew loss core_reset sdram_reset slow_core coincide coincide_empty"
 
 echo "== subsystem"
 build bridge rtl/bridge || { echo "FAIL build, see $out/bridge.build.log"; exit 1; }
@@ -94,6 +94,17 @@ mutate replay_flag_missed speed_bridge.v "        else if (present_writing)
             replay_fill_read <= 1'b1;" "normal slow_core"
 mutate idle_while_held speed_bridge.v "            bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE &&
                            !held_valid;" "            bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE;" "normal"
+mutate busy_drop_at_presentation speed_bridge.v "                    if (pending != SLOT_NONE && !present_go)" "                    if (pending != SLOT_NONE)" "coincide"
+mutate empty_pair_cleared speed_bridge.v "                pending <= SLOT_EMPTY;" "                pending <= present_pending ? SLOT_NONE : SLOT_EMPTY;" "coincide_empty"
+mutate role_cleared_at_presentation speed_bridge.v "            if (empty_tick)
+                pending_role <= 3'b000;
+            else if (complete_taken)
+                pending_role <= write_role;
+            else if (present_pending)
+                pending_role <= 3'b000;" "            if (present_pending || empty_tick)
+                pending_role <= 3'b000;
+            else if (complete_taken)
+                pending_role <= write_role;" "coincide"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL bridge: $failures failures"
