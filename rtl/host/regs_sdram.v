@@ -298,48 +298,64 @@ module regs_sdram #(
         end
 
     // Read multiplexer
-    reg [31:0] read_value;
+    // Each group is chosen by the low address bits into registers of its
+    // own every clock, and the groups are combined as an AND-OR, because the
+    // decode flags never meet. The address is loaded with the access strobe
+    // and the groups and flags are both ready a clock later, so the answer
+    // keeps its timing. A priority chain over the groups mapped to ten LUT
+    // levels and limited clk_sdram in the routed design.
+    reg [31:0] setting_value;
+    reg [31:0] drops_value;
+    reg [15:0] trace_value;
+    reg [31:0] losses_value;
 
-    always @(*) begin
-        read_value = 32'd0;
-        if (in_setting)
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            setting_value <= 32'd0;
+            drops_value   <= 32'd0;
+            trace_value   <= 16'd0;
+            losses_value  <= 32'd0;
+        end else begin
             case (address[2:0])
-                3'd0:    read_value = {31'd0, cfg_capture_enable};
-                3'd1:    read_value = {9'd0, cfg_fsync_period};
-                3'd2:    read_value = {16'd0, cfg_skew_limit};
-                3'd3:    read_value = {21'd0, cfg_frame_width};
-                default: read_value = {21'd0, cfg_frame_height};
+                3'd0:    setting_value <= {31'd0, cfg_capture_enable};
+                3'd1:    setting_value <= {9'd0, cfg_fsync_period};
+                3'd2:    setting_value <= {16'd0, cfg_skew_limit};
+                3'd3:    setting_value <= {21'd0, cfg_frame_width};
+                default: setting_value <= {21'd0, cfg_frame_height};
             endcase
-        else if (in_status)
-            read_value = {24'd0, status_q};
-        else if (in_drops)
+
             case (address[3:0])
-                4'h0:    read_value = {16'd0, drop_skew_q};
-                4'h1:    read_value = {16'd0, drop_missing_q};
-                4'h2:    read_value = {16'd0, drop_no_buffer_q};
-                4'h3:    read_value = {16'd0, drop_core_busy_q};
-                4'h4:    read_value = {16'd0, drop_overflow_q};
-                4'h5:    read_value = {16'd0, drop_link_q};
-                4'h6:    read_value = {16'd0, drop_abort_q};
-                4'h7:    read_value = pairs_taken_q;
-                default: read_value = {16'd0, protocol_errors_q};
+                4'h0:    drops_value <= {16'd0, drop_skew_q};
+                4'h1:    drops_value <= {16'd0, drop_missing_q};
+                4'h2:    drops_value <= {16'd0, drop_no_buffer_q};
+                4'h3:    drops_value <= {16'd0, drop_core_busy_q};
+                4'h4:    drops_value <= {16'd0, drop_overflow_q};
+                4'h5:    drops_value <= {16'd0, drop_link_q};
+                4'h6:    drops_value <= {16'd0, drop_abort_q};
+                4'h7:    drops_value <= pairs_taken_q;
+                default: drops_value <= {16'd0, protocol_errors_q};
             endcase
-        else if (in_trace)
+
             case (address[1:0])
-                2'd0:    read_value = {16'd0, trace_write_block_q};
-                2'd1:    read_value = {16'd0, trace_read_block_q};
-                2'd2:    read_value = {16'd0, trace_fill_q};
-                default: read_value = {16'd0, trace_lost_q};
+                2'd0:    trace_value <= trace_write_block_q;
+                2'd1:    trace_value <= trace_read_block_q;
+                2'd2:    trace_value <= trace_fill_q;
+                default: trace_value <= trace_lost_q;
             endcase
-        else if (in_losses)
+
             case (address[1:0])
-                2'd0:    read_value = trace_core_taken_q;
-                2'd1:    read_value = trace_store_unsent_q;
-                default: read_value = trace_read_back_q;
+                2'd0:    losses_value <= trace_core_taken_q;
+                2'd1:    losses_value <= trace_store_unsent_q;
+                default: losses_value <= trace_read_back_q;
             endcase
-        else if (in_lock)
-            read_value = {26'd0, lock_reasons_q};
-    end
+        end
+
+    wire [31:0] read_value = ({32{in_setting}} & setting_value) |
+                             ({32{in_status}}  & {24'd0, status_q}) |
+                             ({32{in_drops}}   & drops_value) |
+                             ({32{in_trace}}   & {16'd0, trace_value}) |
+                             ({32{in_losses}}  & losses_value) |
+                             ({32{in_lock}}    & {26'd0, lock_reasons_q});
 
     // Settings
     always @(posedge clk or negedge rst_n)

@@ -257,7 +257,7 @@ mutant 9 rtl/host/reg_bus.v 's/end else if (open\[target\] \&\& !acknowledge\[ta
     reg_bus "new request before the last acknowledge dropped"
 mutant 14 rtl/host/reg_target.v 's/if (!request_s) begin/if (1'"'"'b1) begin/' \
     reg_bus "acknowledge dropped before the request falls"
-mutant 25 rtl/host/regs_sdram.v 's/4'"'"'h2:    read_value = {16'"'"'d0, drop_no_buffer_q};/4'"'"'h2:    read_value = {16'"'"'d0, drop_core_busy_q};/' \
+mutant 25 rtl/host/regs_sdram.v 's/4'"'"'h2:    drops_value <= {16'"'"'d0, drop_no_buffer_q};/4'"'"'h2:    drops_value <= {16'"'"'d0, drop_core_busy_q};/' \
     reg_bus "DROP_NO_BUFFER reads the core-busy count"
 mutant 26 rtl/host/regs_sdram.v 's/error   <= access_q \&\& !mapped;/error   <= access_q \&\& (!mapped || write \&\& in_status);/' \
     reg_bus "a write to BRIDGE_STATUS is answered as unmapped"
