@@ -682,9 +682,10 @@ their counters are kept so that a fault shows.
 Reason 3 needs all three pair buffers busy when a pair is taken. Pairs are
 taken two frame periods apart, and a pair's write ends within one frame
 period, so at a take the buffers hold at most the pair being replayed and
-one complete pair waiting for the core. A pair that completes while the
-core has not started the one before is dropped with reason 4 and frees its
-buffer at once, and a core reset frees the buffer it held. The case
+one complete pair waiting for the core. When a pair completes while the
+core has not started the one before, the older waiting pair is dropped with
+reason 4 and its buffer is freed at once, and a core reset frees the buffer
+it held. The case
 ``drop_core_busy`` keeps the core from starting pairs and reads
 ``DROP_NO_BUFFER`` as 0.
 
