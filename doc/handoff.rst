@@ -160,17 +160,21 @@ this placer applies them only in its legaliser, which did not finish
      - Y82, in the corners next to their banks
      -
 
-.. figure:: generated/placement_pnr05_seed3.png
+.. figure:: generated/placement_pnr09_seed2.png
 
-   Routed seed 3 of ``runs/pnr-05-floorplan-full``, logic coloured by unit
+   Routed seed 2 of ``runs/pnr-09-bank-fifo``, logic coloured by unit
    (legend top to bottom: receivers, SDRAM controller, bridge, rectify,
    matcher, ground plane, pyramid, classifier, merge, host).
 
-With these anchors every seed of the full design routed in 40 to 44 minutes
-(``runs/pnr-05-floorplan-full``). The sensor FIFOs sit at their banks in this
-version, which puts the SDRAM-domain read side of the left FIFO across the
-device and sets the ``clk_sdram`` critical path. ``runs/pnr-06-free-fifo``
-leaves them to the placer.
+With these anchors the full design routes in 28 to 45 minutes of router1
+on seeds 2 to 4 (``runs/pnr-09-bank-fifo``, ``runs/pnr-10-sdram-restructure``).
+Seed 1 did not finish routing on the last netlists, so seed 2 is the
+committed seed. The sensor FIFOs sit at their banks, so the capture and pixel
+logic stays by the pins. Their SDRAM-domain read side reaches the bridge
+through two register slices in series (``entry_slice`` in ``detector_top``),
+which split the distance across the device and leave the bridge and the
+settings lock reading flops only. Left to the placer, the FIFOs drew the
+left receiver's capture logic to the far corner (``runs/pnr-07-entry-slice``).
 
 Clock crossings
 ---------------
@@ -180,12 +184,10 @@ Every net from one clock to another ends in a synchronizer, and
 1 ns in the routed delays. The register bus holds its address and data
 stable by a four-phase handshake for at least two destination clocks, so
 those nets are bounded by two destination periods less 1 ns. The table comes
-from the routed design of seed 3 of ``runs/pnr-05-floorplan-full`` (netlist of commit ``3243718``).
-One net fails there, the SDRAM-domain lock level into its USB synchronizer
-(9.3 ns against 7.0 ns), which came from a gate and is registered since commit
-``396acc6``.
+from the routed design of seed 2 of ``runs/pnr-09-bank-fifo`` (netlist of
+commit ``1e0cd54``), where every crossing meets its bound.
 
-.. include:: generated/crossings_pnr05_seed3.rst
+.. include:: generated/crossings_pnr09_seed2.rst
 
 I/O timing budgets
 ------------------
@@ -195,7 +197,11 @@ buffers, the clock-to-output of an I/O register or the insertion delay of a
 primary clock network, so those figures stay assumed. ``flow/io_timing.py``
 reports the routed part from the design's SDF for every pad.
 
-The figures below are from seed 3 of ``runs/pnr-05-floorplan-full``. Items
+The figures below are from seed 3 of ``runs/pnr-05-floorplan-full`` and were
+not worked through again for the later netlists. On seed 2 of
+``runs/pnr-09-bank-fifo`` the SDRAM I/O-register delays are the same (0.10 ns
+to the output pads, 0.05 ns from the data pads), and the host FIFO figures
+were not compared. Items
 marked assumed are board or datasheet values that must be replaced by
 measured ones.
 
@@ -270,8 +276,9 @@ nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
 writes its delays as SDF and walks the shortest path from every launching
 clock pin to every hold check of the same clock (``flow/hold_check.py``).
 
-On seed 3 of ``runs/pnr-05-floorplan-full`` every same-clock path is at least
-0.317 ns above its hold need with no clock skew assumed:
+On seed 2 of ``runs/pnr-09-bank-fifo`` (netlist of commit ``1e0cd54``) every
+same-clock path is at least 0.317 ns above its hold need with no clock skew
+assumed:
 
 .. list-table:: Hold on the routed design
    :header-rows: 1
@@ -280,23 +287,23 @@ On seed 3 of ``runs/pnr-05-floorplan-full`` every same-clock path is at least
      - Checked endpoints
      - Worst slack, ns
    * - ``clk_core``
-     - 74,436
+     - 74,438
      - 0.317
    * - ``clk_sdram``
-     - 7,504
-     - 0.359
+     - 8,416
+     - 0.317
    * - ``clk_cap_l``, ``clk_cap_r``
-     - 1,178 each
+     - 1,181 each
      - 0.359
    * - ``clk_sen_l``, ``clk_sen_r``
      - 939 each
      - 0.359
    * - ``clk_usb``
      - 2,560
-     - 0.359
-   * - left and right sensor pin clocks (activity counters)
+     - 0.317
+   * - left and right activity dividers, on their DCCAs
      - 8 each
-     - 0.317 and 0.422
+     - 0.469
 
 How hold is met on each kind of path:
 
@@ -306,18 +313,18 @@ How hold is met on each kind of path:
   networks with zero skew, so the check shows hold met for any skew below
   0.317 ns. The skew of the ECP5 primary networks is not modelled here and
   is not shown.
-* The activity counters on the sensor pin clocks run on fabric routing, and
-  their clock arrival is taken from the routed delays, so their figures
-  include the skew.
+* The activity dividers run on the sensor pin clocks through a DCCA each.
+  Routed through the fabric, the pin clock reached two flops of the left
+  divider with more skew than their data paths, which missed hold by
+  0.074 ns on seed 1 of ``runs/pnr-06-free-fifo``.
 * I/O registers. The SDRAM and sensor registers are in their pads, so hold
   at the pads rests on the budgets above, with assumed figures.
 * Clock crossings. Each ends in a synchronizer, whose first flop may go
   metastable, so hold at a crossing is not a correctness condition. The
   crossing check bounds the delay instead.
 
-What remains unshown: the skew of the primary networks, the hold of the
-SDRAM, the host bridge and the sensors at their pins (assumed figures), and
-hold on the routed netlist of the final commit, which was not routed.
+What remains unshown: the skew of the primary networks, and the hold of the
+SDRAM, the host bridge and the sensors at their pins (assumed figures).
 
 Bring-up
 --------
