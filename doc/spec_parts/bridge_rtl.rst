@@ -89,9 +89,24 @@ side holds two entries outside the RAM. The RAM output register holds the
 next entry and a fabric register holds the head, so ``rd_data`` comes from a
 flop and the pop never meets the RAM output in one path. A RAM slot is free
 for the writer once its entry has been fetched, so ``rd_level`` can reach
-``2^ADDR_WIDTH + 2``. An entry reaches the read port two read clocks after
-the synchronizer shows its write, one clock later than with the RAM output
-as the head.
+``2^ADDR_WIDTH + 2``.
+
+The full flag of the write side and the flag of an unfetched entry on the
+read side are flops (parameter ``FLAG_STAGE``, 1 by default). Each flop
+takes, by the push or the fetch of its clock, one of two compares of flops:
+its own pointer as it stands, or the pointer after one more access, kept in
+gray code in a flop of its own, against the far pointer from the
+synchronizer. The far pointer is then one clock older in the clock in which
+the flag is used. That only overstates the fill on the write side and
+understates it on the read side, and it is the pointer that the levels
+count with, so the full flag is set exactly when ``wr_level`` reads the
+depth. No path runs from a pointer compare into the RAM enables. An entry
+reaches the read port three read clocks after the synchronizer shows its
+write, and a fetched slot reaches the writer a write clock later than with
+the flags compared in the clock of the access. The receiver's capture FIFO,
+four entries deep between a 111.375 MHz writer and a 74.25 MHz reader, keeps
+the compares in the clock of the access (``FLAG_STAGE`` 0), because its
+round trip would otherwise take about three of its four entries.
 
 The levels are formed from pointers one clock older than the synchronizer
 output, which keeps the gray decode off the level paths. The decode is
@@ -854,6 +869,11 @@ of a trace entry, and the two word slots of each replay pusher.
      - 169.7
      - 160.7
      - 151.5
+   * - full and unfetched-entry flags of the FIFOs in flops
+       (``FLAG_STAGE``)
+     - 164.3
+     - 159.1
+     - 177.1
 
 With the settings driven from ports, the path from the ``FRAME_WIDTH``
 register through the replay reader's view choice did not show out of
@@ -966,6 +986,19 @@ of the changed netlist rather than to logic added by the fix, but this was
 not shown. The loss is not recovered, and with this change the domain misses
 166.7 MHz out of context on four of five seeds.
 
+Three of those five paths run from a FIFO pointer, through the compare of
+the full or empty test, into the RAM enable or the head register. The last
+row puts both flags in flops (``FLAG_STAGE``, section `Crossing cells`_).
+Run with ``SEEDS="1 2 3 4 5"``, it gives 164.3, 159.1, 177.1, 161.1 and
+169.4 MHz: the worst seed rises from 151.5 to 159.1 MHz and two seeds of five
+meet the target. The logic grows to 3,065 ``LUT4`` and 3,963 ``TRELLIS_FF``.
+No limiting path passes through a FIFO flag any more. The remaining paths
+have six LUT levels and 4.6 to 4.8 ns of routing inside the bridge: the
+link state of the right sensor FIFO through the bridge's pop into the FIFO
+head (seed 1), the replay request through the view choice (seed 2), and
+``CAPTURE_ENABLE`` through the pair's drop reason and the take of a line end
+into the start-of-frame flag of the head (seed 4).
+
 Tests
 ~~~~~
 
@@ -975,14 +1008,17 @@ Tests
    * - Script
      - Contents
    * - ``tests/unit/async_fifo/run.sh``
-     - FIFO depths 4, 8 and 2,048, the pulse synchronizer and the counter
-       crossing, six clock pairs,
+     - FIFO depths 4, 8 and 2,048 with the flags in flops, and 4 with the
+       flags compared in the clock of the access, the pulse synchronizer and
+       the counter crossing, six clock pairs,
        random pushes and pops, over 300 resets of either side per run (some
        shorter than a clock, some inside the handshake of the one before),
        with the library synchronizer and with one that takes a changing bit a
        clock late at random. Checks order, no loss or duplication between
-       resets, no entry accepted in a reset, and an access in the first clock
-       after each reset and in the first ready clock
+       resets, no entry accepted in a reset, an access in the first clock
+       after each reset and in the first ready clock, and that an open write
+       port refuses a push only at a level of the depth and, with the flags
+       in flops, takes one at any lower level
    * - ``tests/unit/entry_slice/run.sh``
      - ``entry_slice`` alone in a k-induction proof with 3-bit entries and
        resets at any clock. Entries leave in the order they were taken, none

@@ -2,7 +2,12 @@
 
 module async_fifo #(
     parameter WIDTH      = 16,
-    parameter ADDR_WIDTH = 11
+    parameter ADDR_WIDTH = 11,
+    // 1: full and empty come from flops, formed from the far pointer one
+    // clock older (the one the levels use). 0: both are compared in the
+    // clock of the access, one clock sooner, for a FIFO too shallow to
+    // cover the longer round trip.
+    parameter FLAG_STAGE = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst_n,
@@ -101,10 +106,33 @@ module async_fifo #(
     wire                wr_full;
     wire                wr_push;
 
-    assign wr_full  = wr_ptr_gray_sync0 ==
-                      {~rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1], rd_ptr_gray_w[ADDR_WIDTH-2:0]};
+    // The gray code of the far pointer with the two top bits inverted is the
+    // write pointer of a full FIFO
+    wire [ADDR_WIDTH:0] full_pattern = {~rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1], rd_ptr_gray_w[ADDR_WIDTH-2:0]};
+
+    // With FLAG_STAGE, the flag of the next clock is chosen by the push from
+    // two compares of flops: the pointer as it stands and the pointer after
+    // one more push, kept in gray code in a flop of its own. The read
+    // pointer it is compared with is then one clock older in the clock in
+    // which the flag is used, which only overstates the fill, and is the
+    // pointer that wr_level counts with, so the flag is set exactly when
+    // wr_level reads the depth.
+    reg [ADDR_WIDTH:0] wr_ptr_gray_after;
+    reg                wr_full_q;
+
+    assign wr_full  = FLAG_STAGE ? wr_full_q : (wr_ptr_gray_sync0 == full_pattern);
     assign wr_ready = wr_open && !wr_full;
     assign wr_push  = wr_en && wr_ready;
+
+    always @(posedge wr_clk or negedge wr_rst_n)
+        if (!wr_rst_n)
+            wr_full_q <= 1'b1;
+        else if (wr_clear)
+            wr_full_q <= 1'b1;
+        else if (wr_push)
+            wr_full_q <= wr_ptr_gray_after == full_pattern;
+        else
+            wr_full_q <= wr_ptr_gray_sync0 == full_pattern;
 
     // Take the level from a read pointer one clock older, which only
     // overstates it, to keep the gray decode off the level path
@@ -115,9 +143,11 @@ module async_fifo #(
         if (wr_clear) begin
             wr_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
             wr_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
+            wr_ptr_gray_after <= to_gray({{ADDR_WIDTH{1'b0}}, 1'b1});
         end else if (wr_push) begin
             wr_ptr            <= wr_ptr_next;
             wr_ptr_gray_sync0 <= to_gray(wr_ptr_next);
+            wr_ptr_gray_after <= to_gray(wr_ptr_next + 1'b1);
         end
     end
 
@@ -145,6 +175,25 @@ module async_fifo #(
     wire                rd_pop;
     wire                head_load;
 
+    // With FLAG_STAGE, whether the RAM holds an unfetched entry comes from a
+    // flop, chosen by the fetch from two compares of flops as on the write
+    // side. The write pointer it is compared with is then the one that
+    // rd_level counts with, so the flag is set exactly when the RAM part of
+    // rd_level is not zero.
+    reg [ADDR_WIDTH:0] rd_ptr_gray_after;
+    reg                rd_any_q;
+    wire               rd_any = FLAG_STAGE ? rd_any_q : (rd_ptr_gray_sync0 != wr_ptr_gray_r);
+
+    always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+            rd_any_q <= 1'b0;
+        else if (rd_clear)
+            rd_any_q <= 1'b0;
+        else if (rd_fetch)
+            rd_any_q <= rd_ptr_gray_after != wr_ptr_gray_r;
+        else
+            rd_any_q <= rd_ptr_gray_sync0 != wr_ptr_gray_r;
+
     assign rd_valid  = rd_open && head_valid;
     assign rd_data   = head_data;
     assign rd_pop    = rd_en && rd_valid;
@@ -152,7 +201,7 @@ module async_fifo #(
     // next entry is free or moves up, written flat so that the pop enters
     // last
     assign head_load = next_valid && (!head_valid || (rd_en && rd_open));
-    assign rd_fetch  = rd_open && (rd_ptr_gray_sync0 != wr_ptr_gray_r) && (!next_valid || !head_valid || rd_en);
+    assign rd_fetch  = rd_open && rd_any && (!next_valid || !head_valid || rd_en);
 
     // Count only entries written a clock ago, which have had a chance to be
     // fetched. A level of n with the head valid then promises n pops in
@@ -169,9 +218,11 @@ module async_fifo #(
         if (rd_clear) begin
             rd_ptr            <= {(ADDR_WIDTH + 1){1'b0}};
             rd_ptr_gray_sync0 <= {(ADDR_WIDTH + 1){1'b0}};
+            rd_ptr_gray_after <= to_gray({{ADDR_WIDTH{1'b0}}, 1'b1});
         end else if (rd_fetch) begin
             rd_ptr            <= rd_ptr_next;
             rd_ptr_gray_sync0 <= to_gray(rd_ptr_next);
+            rd_ptr_gray_after <= to_gray(rd_ptr_next + 1'b1);
         end
     end
 

@@ -263,7 +263,7 @@ module sensor_rx #(
     wire        sensor_entry_pop;
     wire [2:0]  unused_sensor_level;
 
-    async_fifo #(.WIDTH(26), .ADDR_WIDTH(2)) capture_fifo (
+    async_fifo #(.WIDTH(26), .ADDR_WIDTH(2), .FLAG_STAGE(0)) capture_fifo (
         .wr_clk(clk_cap), .wr_rst_n(rst_cap_n), .wr_en(capture_push), .wr_data(capture_data),
         .wr_ready(capture_ready), .wr_level(unused_capture_level),
         .rd_clk(clk_sen), .rd_rst_n(rst_sen_n), .rd_en(sensor_entry_pop), .rd_data(sensor_entry),

@@ -6,6 +6,7 @@ module async_fifo_tb;
 
     parameter ADDR_WIDTH = 3;
     parameter WIDTH      = 32;
+    parameter FLAG_STAGE = 1;
     parameter MAX_ENTRIES = 200000;
     parameter MAX_RESETS  = 4096;
 
@@ -49,7 +50,7 @@ module async_fifo_tb;
     lib_reset_sync wr_reset_sync (.clk(wr_clk), .rst_n_in(wr_rst_raw_n), .rst_n_out(wr_rst_n));
     lib_reset_sync rd_reset_sync (.clk(rd_clk), .rst_n_in(rd_rst_raw_n), .rst_n_out(rd_rst_n));
 
-    async_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH)) dut (
+    async_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(ADDR_WIDTH), .FLAG_STAGE(FLAG_STAGE)) dut (
         .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_en(wr_en), .wr_data(wr_data),
         .wr_ready(wr_ready), .wr_level(wr_level),
         .rd_clk(rd_clk), .rd_rst_n(rd_rst_n), .rd_en(rd_en), .rd_data(rd_data),
@@ -125,6 +126,14 @@ module async_fifo_tb;
             accept_time[accepted] = $realtime;
             accepted = accepted + 1;
         end
+        // An open port refuses a push only at a level of the depth, and
+        // with the flag in a flop it takes one at any lower level
+        if (wr_level > (1 << ADDR_WIDTH))
+            fail("write level above the depth");
+        if (wr_level != 0 && !wr_ready && wr_level != (1 << ADDR_WIDTH))
+            fail("push refused below the depth");
+        if (FLAG_STAGE != 0 && wr_ready && wr_level == (1 << ADDR_WIDTH))
+            fail("push offered at the depth");
         wr_rst_n_q <= wr_rst_n;
         wr_ready_q <= wr_ready;
         wr_en <= !draining && (($random(seed) & 127) < wr_rate || !wr_rst_n_q || !wr_ready);

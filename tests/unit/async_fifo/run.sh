@@ -40,13 +40,17 @@ for sync in plain jitter; do
     for width in 2 3 11; do
         compile "fifo_${sync}_${width}" async_fifo_tb $sync rtl/common -Pasync_fifo_tb.ADDR_WIDTH=$width || exit 1
     done
+    # The receiver's capture FIFO: depth 4 with the flags compared in the
+    # clock of the access
+    compile "fifo_${sync}_2c" async_fifo_tb $sync rtl/common -Pasync_fifo_tb.ADDR_WIDTH=2 \
+        -Pasync_fifo_tb.FLAG_STAGE=0 || exit 1
     compile "event_${sync}" event_sync_tb $sync rtl/common || exit 1
     compile "counter_${sync}" gray_counter_sync_tb $sync rtl/common || exit 1
     seed=1
     for pair in $pairs; do
         wr=${pair%:*}
         rd=${pair#*:}
-        for width in 2 3 11; do
+        for width in 2 3 11 2c; do
             name="fifo_${sync}_${width}"
             for rates in "60 60" "120 20" "20 120"; do
                 set -- $rates
@@ -57,7 +61,9 @@ for sync in plain jitter; do
                     failures=$((failures + 1))
                     cp "$out/$name.log" "$out/${name}_seed$seed.log"
                 fi
-                echo "  $result  async_fifo depth $((1 << width)) $sync sync, half periods $wr/$rd ps, rates $1/$2, seed $seed: $(grep 'resets (' "$out/$name.log" | cut -d: -f2)"
+                flags=""
+                [ "$width" = 2c ] && flags=" (flags compared in the clock of the access)"
+                echo "  $result  async_fifo depth $((1 << ${width%c}))$flags $sync sync, half periods $wr/$rd ps, rates $1/$2, seed $seed: $(grep 'resets (' "$out/$name.log" | cut -d: -f2)"
                 seed=$((seed + 1))
             done
         done
@@ -136,6 +142,8 @@ mutate no_acknowledge link_side.v "                S_REQUEST:
                     if (far_ack_s)" "                S_REQUEST:
                     if (1'b1)" && try_mutant no_acknowledge async_fifo_tb
 mutate full_flag async_fifo.v "{~rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1]" "{rd_ptr_gray_w[ADDR_WIDTH:ADDR_WIDTH-1]" && try_mutant full_flag async_fifo_tb
+mutate stale_full_flag async_fifo.v "wr_full_q <= wr_ptr_gray_after == full_pattern;" "wr_full_q <= wr_ptr_gray_sync0 == full_pattern;" && try_mutant stale_full_flag async_fifo_tb
+mutate stale_empty_flag async_fifo.v "rd_any_q <= rd_ptr_gray_after != wr_ptr_gray_r;" "rd_any_q <= rd_ptr_gray_sync0 != wr_ptr_gray_r;" && try_mutant stale_empty_flag async_fifo_tb
 mutate open_in_far_reset link_side.v "(state == S_RUN) && !far_busy_s" "(state == S_RUN)" && try_mutant open_in_far_reset async_fifo_tb
 mutate no_far_clear link_side.v "(state == S_REQUEST && far_ack_s) || far_busy_s || ack_sync0" "(state == S_REQUEST && far_ack_s)" && try_mutant no_far_clear async_fifo_tb
 mutate toggle_reset event_sync.v "    always @(posedge src_clk)
