@@ -48,4 +48,48 @@ else
     echo "PASS io_timing fails without a pad"
 fi
 
+# Crossing check on a small report: one Gray pointer into its synchronizer
+# 2.0 ns against a bound of 10.0 - 1.0 ns, and one register bus net held
+echo "flow tests: crossing_check on a two-clock report"
+cat > "$OUT/crossing_good.json" <<'JSON'
+{"fmax": {"clk_a": {"achieved": 150.0, "constraint": 100.0},
+          "clk_b": {"achieved": 90.0, "constraint": 50.0}},
+ "detailed_net_timings": [
+  {"net": "u_detector.fifo.wr_ptr_gray_sync0", "driver": "u_detector.fifo.wr_ptr_gray_sync0_DFF", "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.fifo.wr_ptr_gray_sync.stage1", "event": "posedge clk_b", "delay": [1.5, 2.0]}]},
+  {"net": "u_detector.u_reg_bus.held_addr", "driver": "u_detector.u_reg_bus.held_addr_DFF", "event": "posedge clk_b",
+   "endpoints": [{"cell": "u_detector.u_regs_core.addr_q", "event": "posedge clk_a", "delay": [3.0, 12.0]}]},
+  {"net": "u_detector.local", "driver": "u_detector.local_DFF", "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.other", "event": "posedge clk_a", "delay": [0.5, 9.5]}]}
+ ]}
+JSON
+if python3 "$ROOT/flow/crossing_check.py" "$OUT/crossing_good.json" > "$OUT/crossing_good.txt" 2>&1 &&
+   grep -q "clk_a  *clk_b  *1 synchronized (worst  2.000 ns, bound  9.000 ns)" "$OUT/crossing_good.txt" &&
+   grep -q "clk_b  *clk_a  *0 synchronized .*  1 held" "$OUT/crossing_good.txt"; then
+    echo "PASS crossing_check passes a synchronized and a held crossing"
+else
+    echo "FAIL crossing_check on a good report"; cat "$OUT/crossing_good.txt"; failed=1
+fi
+
+# Expect a failure for a synchronizer input over its bound, a crossing into a
+# flop that is no synchronizer, a clock without a constraint and a report
+# without its net timings
+sed 's/"delay": \[1.5, 2.0\]/"delay": [1.5, 9.5]/' "$OUT/crossing_good.json" > "$OUT/crossing_slow.json"
+sed 's/wr_ptr_gray_sync.stage1/wr_ptr_plain/' "$OUT/crossing_good.json" > "$OUT/crossing_plain.json"
+sed 's/"clk_b": {"achieved": 90.0, "constraint": 50.0}/"clk_c": {"achieved": 90.0, "constraint": 50.0}/' \
+    "$OUT/crossing_good.json" > "$OUT/crossing_unconstrained.json"
+sed 's/detailed_net_timings/net_timings/' "$OUT/crossing_good.json" > "$OUT/crossing_nosection.json"
+for bad in slow:"over its bound" plain:"not a synchronizer" unconstrained:"without a constraint" \
+           nosection:"no detailed_net_timings"; do
+    name=${bad%%:*}
+    message=${bad#*:}
+    if python3 "$ROOT/flow/crossing_check.py" "$OUT/crossing_$name.json" > "$OUT/crossing_$name.txt" 2>&1; then
+        echo "FAIL crossing_check passed the $name report"; failed=1
+    elif grep -q "$message" "$OUT/crossing_$name.txt"; then
+        echo "PASS crossing_check fails the $name report ($message)"
+    else
+        echo "FAIL crossing_check failed the $name report without \"$message\""; cat "$OUT/crossing_$name.txt"; failed=1
+    fi
+done
+
 exit $failed
