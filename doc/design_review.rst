@@ -296,6 +296,17 @@ their first sync.
      - unit test ``bridge`` (cases ``coincide`` and ``coincide_empty``,
        planted faults ``busy_drop_at_presentation``, ``empty_pair_cleared``
        and ``role_cleared_at_presentation``)
+   * - W18
+     - ``BRIDGE_STATUS[4]`` and ``[5]`` (clock active) read the output of
+       the sensor's activity divider through a synchronizer, so a running
+       clock read as 0 or 1 by the phase of the divider at the read. Found
+       by the netlist smoke test, in which the divider starts from another
+       phase than in the RTL.
+     - medium
+     - Each flag comes from the bridge's loss monitor: set by an edge of the
+       divider and cleared once the loss time (4 us) passes without one.
+     - unit test ``bridge`` (case ``loss`` counts the flag changes, planted
+       faults ``active_from_divider`` and ``active_kept_on_loss``)
 
 Requirements shown at the top level
 -----------------------------------

@@ -890,8 +890,9 @@ other.
      - 8
      - 0
      - [0] left sensor up, [1] right sensor up, [2] left PLL locked, [3]
-       right PLL locked, [4] left clock active, [5] right clock active,
-       [6] stereo lost, [7] SDRAM initialized
+       right PLL locked, [4] left clock active, [5] right clock active
+       (set by an edge of the sensor's activity divider, clear once 4 us
+       pass without one), [6] stereo lost, [7] SDRAM initialized
    * - ``0x1010``
      - ``DROP_SKEW``
      - RO

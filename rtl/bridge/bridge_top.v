@@ -69,6 +69,7 @@ module bridge_top #(
     // status in the SDRAM domain
     output wire        sdram_ready,
     output wire [1:0]  sensor_up,
+    output wire [1:0]  clock_active,
     output wire [15:0] drop_skew_count,
     output wire [15:0] drop_missing_count,
     output wire [15:0] drop_no_buffer_count,
@@ -188,7 +189,7 @@ module bridge_top #(
         .clk_core(clk_core), .rst_core_n(rst_core_n),
         .core_pair_done(core_pair_done), .core_buffer_release(core_buffer_release),
         .core_link_up(core_link_up),
-        .sensor_up(sensor_up),
+        .sensor_up(sensor_up), .clock_active(clock_active),
         .drop_skew_count(drop_skew_count), .drop_missing_count(drop_missing_count),
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),

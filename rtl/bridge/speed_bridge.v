@@ -75,6 +75,7 @@ module speed_bridge #(
 
     // status
     output wire [1:0]  sensor_up,
+    output wire [1:0]  clock_active,
     output wire [15:0] drop_skew_count,
     output wire [15:0] drop_missing_count,
     output wire [15:0] drop_no_buffer_count,
@@ -128,6 +129,7 @@ module speed_bridge #(
     reg  [1:0] sensor_state [0:1];
     reg  [9:0] quiet_clocks [0:1];
     reg  [1:0] quiet_full;
+    reg  [1:0] clock_seen;
     reg  [9:0] return_clocks [0:1];
     reg  [1:0] return_edges [0:1];
     reg  [1:0] came_up;
@@ -157,6 +159,7 @@ module speed_bridge #(
             went_down  <= 2'b00;
             up_flag    <= 2'b00;
             quiet_full <= {2{LOSS_CLOCKS[9:0] == 10'd0}};
+            clock_seen <= 2'b00;
             for (v = 0; v < 2; v = v + 1) begin
                 sensor_state[v]  <= S_WAIT;
                 quiet_clocks[v]  <= 10'd0;
@@ -177,6 +180,13 @@ module speed_bridge #(
                     quiet_clocks[v] <= quiet_clocks[v] + 1'b1;
                     quiet_full[v]   <= quiet_clocks[v] == LOSS_CLOCKS[9:0] - 10'd1;
                 end
+
+                // The clock is active from a divider edge until the loss
+                // time passes without one
+                if (activity_s[v] != activity_q[v])
+                    clock_seen[v] <= 1'b1;
+                else if (quiet_full[v])
+                    clock_seen[v] <= 1'b0;
 
                 case (sensor_state[v])
                     S_WAIT:
@@ -222,6 +232,7 @@ module speed_bridge #(
     // Keep the up state in flags set and cleared with the state, because
     // the frame ticks that feed the buffer table need it straight from a flop
     assign sensor_up  = up_flag;
+    assign clock_active = clock_seen;
     assign sen_l_hold = sensor_state[0] == S_LOST;
     assign sen_r_hold = sensor_state[1] == S_LOST;
 

@@ -328,6 +328,7 @@ module detector_top #(
     wire        usb_trace_pop;
     wire        sdram_ready;
     wire [1:0]  sensor_up;
+    wire [1:0]  sensor_clock_active;
     wire [15:0] drop_skew;
     wire [15:0] drop_missing;
     wire [15:0] drop_no_buffer;
@@ -405,6 +406,7 @@ module detector_top #(
         .usb_trace_pop        (usb_trace_pop),
         .sdram_ready          (sdram_ready),
         .sensor_up            (sensor_up),
+        .clock_active         (sensor_clock_active),
         .drop_skew_count      (drop_skew),
         .drop_missing_count   (drop_missing),
         .drop_no_buffer_count (drop_no_buffer),
@@ -925,14 +927,16 @@ module detector_top #(
     );
 
     // SDRAM-domain registers
-    wire [3:0] sensor_flags;
+    // The clock-active flags come from the bridge's loss monitor, so they
+    // read as levels and not as the phase of the activity divider.
+    wire [1:0] sensor_flags;
 
     lib_sync #(
-        .WIDTH (4)
+        .WIDTH (2)
     ) u_sensor_flags (
         .clk   (clk_sdram),
         .rst_n (rst_sdram_n),
-        .d     ({sen_r_activity, sen_l_activity, sen_r_locked, sen_l_locked}),
+        .d     ({sen_r_locked, sen_l_locked}),
         .q     (sensor_flags)
     );
 
@@ -974,7 +978,7 @@ module detector_top #(
         .geometry_right_acknowledge (geometry_r_acknowledge),
         .sensor_up                  (sensor_up),
         .sensor_locked              (sensor_flags[1:0]),
-        .sensor_active              (sensor_flags[3:2]),
+        .sensor_active              (sensor_clock_active),
         .sdram_ready                (sdram_ready),
         .drop_skew                  (drop_skew),
         .drop_missing               (drop_missing),

@@ -84,6 +84,7 @@ module bridge_tb;
     wire        usb_valid;
     wire        sdram_ready;
     wire [1:0]  sensor_up;
+    wire [1:0]  clock_active;
     wire [15:0] drop_skew, drop_missing, drop_no_buffer, drop_core_busy, drop_overflow, drop_link, drop_abort;
     wire [15:0] protocol_errors, ring_blocks, trace_lost;
     wire        pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dq_oe;
@@ -115,7 +116,7 @@ module bridge_tb;
         .core_trace_payload(core_trace_payload),
         .clk_usb(clk_usb), .rst_usb_n(rst_usb_n), .usb_trace_entry(usb_entry), .usb_trace_valid(usb_valid),
         .usb_trace_pop(usb_valid),
-        .sdram_ready(sdram_ready), .sensor_up(sensor_up),
+        .sdram_ready(sdram_ready), .sensor_up(sensor_up), .clock_active(clock_active),
         .drop_skew_count(drop_skew), .drop_missing_count(drop_missing), .drop_no_buffer_count(drop_no_buffer),
         .drop_core_busy_count(drop_core_busy), .drop_overflow_count(drop_overflow),
         .drop_link_count(drop_link), .drop_abort_count(drop_abort), .protocol_errors(protocol_errors),
@@ -288,6 +289,21 @@ module bridge_tb;
         end
     end
 
+    // Changes of the clock-active flags of BRIDGE_STATUS, which must be
+    // levels: set while the clock runs, clear once it has stopped
+    integer active_changes [0:1];
+    reg [1:0] active_seen = 2'b00;
+    initial begin
+        active_changes[0] = 0;
+        active_changes[1] = 0;
+    end
+    always @(posedge clk_sdram) begin
+        for (int k = 0; k < 2; k++)
+            if (clock_active[k] !== active_seen[k])
+                active_changes[k] = active_changes[k] + 1;
+        active_seen <= clock_active;
+    end
+
     // A waiting pair always goes to the core before the pair being written
     always @(posedge clk_sdram)
         if (dut.bridge.present_writing && dut.bridge.pending != 2'd0)
@@ -421,6 +437,7 @@ module bridge_tb;
         end
 
     integer pairs_before;
+    integer changes_before [0:1];
     realtime returned_at = 0.0;
     realtime first_after_return = -1.0;
 
@@ -462,12 +479,24 @@ module bridge_tb;
             // Right clock stops inside a frame for five frame periods
             wait_periods(4);
             #(40000);
+            if (clock_active !== 2'b11)
+                fail("clock-active flags not both set with both clocks running");
+            changes_before[0] = active_changes[0];
+            changes_before[1] = active_changes[1];
             run_r = 0;
             pairs_before = full_pairs;
             wait_periods(5);
+            if (clock_active !== 2'b01)
+                fail("clock-active flags not 01 with the right clock stopped");
             run_r = 1;
             returned_at = $realtime;
             wait_periods(6);
+            if (clock_active !== 2'b11)
+                fail("clock-active flags not both set after the right clock returned");
+            $display("bridge_tb: clock-active flag changes while the right clock stopped and returned: left %0d, right %0d",
+                     active_changes[0] - changes_before[0], active_changes[1] - changes_before[1]);
+            if (active_changes[0] != changes_before[0] || active_changes[1] - changes_before[1] != 2)
+                fail("clock-active flags changed other than once down and once up");
             $display("bridge_tb: first stereo pair started %0.1f us after the clock returned, limit %0.1f us",
                      (first_after_return - returned_at) / 1000.0, 2.0 * FSYNC_PERIOD * 8 / 1000.0);
             if (first_after_return < returned_at || first_after_return - returned_at > 2.0 * FSYNC_PERIOD * 8)

@@ -105,6 +105,10 @@ mutate role_cleared_at_presentation speed_bridge.v "            if (empty_tick)
                 pending_role <= 3'b000;
             else if (complete_taken)
                 pending_role <= write_role;" "coincide"
+mutate active_from_divider speed_bridge.v "    assign clock_active = clock_seen;" "    assign clock_active = activity_s;" "loss"
+mutate active_kept_on_loss speed_bridge.v "                else if (quiet_full[v])
+                    clock_seen[v] <= 1'b0;" "                else if (1'b0)
+                    clock_seen[v] <= 1'b0;" "loss"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL bridge: $failures failures"

@@ -64,6 +64,7 @@ module sdram_ooc_top (
     // status
     output reg         sdram_ready,
     output reg  [1:0]  sensor_up,
+    output reg  [1:0]  clock_active,
     output reg  [15:0] drop_skew_count,
     output reg  [15:0] drop_missing_count,
     output reg  [15:0] drop_no_buffer_count,
@@ -196,6 +197,7 @@ module sdram_ooc_top (
     wire        trace_valid;
     wire        ready;
     wire [1:0]  up;
+    wire [1:0]  active;
     wire        idle;
     wire [15:0] skew_count;
     wire [15:0] missing_count;
@@ -268,7 +270,7 @@ module sdram_ooc_top (
         .core_trace_payload(core_trace_payload_q),
         .clk_usb(clk_usb), .rst_usb_n(usb_reset_q),
         .usb_trace_entry(trace_entry), .usb_trace_valid(trace_valid), .usb_trace_pop(usb_pop_q),
-        .sdram_ready(ready), .sensor_up(up),
+        .sdram_ready(ready), .sensor_up(up), .clock_active(active),
         .drop_skew_count(skew_count), .drop_missing_count(missing_count),
         .drop_no_buffer_count(no_buffer_count), .drop_core_busy_count(core_busy_count),
         .drop_overflow_count(overflow_count), .drop_link_count(link_count),
@@ -313,6 +315,7 @@ module sdram_ooc_top (
         sen_r_hold           <= right_hold;
         sdram_ready          <= ready;
         sensor_up            <= up;
+        clock_active         <= active;
         drop_skew_count      <= skew_count;
         drop_missing_count   <= missing_count;
         drop_no_buffer_count <= no_buffer_count;
