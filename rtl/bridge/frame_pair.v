@@ -56,14 +56,38 @@ module frame_pair (
     wire unused_right_ready;
     wire left_pulse;
     wire right_pulse;
+    wire left_ready;
+    wire right_ready;
 
     event_sync left_sof_sync (
         .src_clk(clk_sen_l), .src_rst_n(rst_sen_l_n), .src_pulse(sen_l_sof), .src_ready(unused_left_ready),
-        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(left_pulse), .dst_ready(left_link_up));
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(left_pulse), .dst_ready(left_ready));
 
     event_sync right_sof_sync (
         .src_clk(clk_sen_r), .src_rst_n(rst_sen_r_n), .src_pulse(sen_r_sof), .src_ready(unused_right_ready),
-        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(right_pulse), .dst_ready(right_link_up));
+        .dst_clk(clk), .dst_rst_n(rst_n), .dst_pulse(right_pulse), .dst_ready(right_ready));
+
+    // The SDRAM-domain side of each crossing sits by its sensor's FIFO, at
+    // the sensor's bank, and the bridge across the device. The pulses and
+    // the link states pass two registers each, so the distance can be split
+    // between them, and both keep their timing against each other.
+    reg [1:0] pulse_q;
+    reg [1:0] link_q1;
+    reg [1:0] link_q2;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            pulse_q <= 2'b00;
+            link_q1 <= 2'b00;
+            link_q2 <= 2'b00;
+        end else begin
+            pulse_q <= {right_pulse, left_pulse};
+            link_q1 <= {right_ready, left_ready};
+            link_q2 <= link_q1;
+        end
+
+    assign left_link_up  = link_q2[0];
+    assign right_link_up = link_q2[1];
 
     // Register the pulses and the skew limit, to keep the link decode and the
     // settings register off the pairing decisions
@@ -75,8 +99,8 @@ module frame_pair (
             sof_right  <= 1'b0;
             skew_limit <= 16'd0;
         end else begin
-            sof_left   <= left_pulse;
-            sof_right  <= right_pulse;
+            sof_left   <= pulse_q[0];
+            sof_right  <= pulse_q[1];
             skew_limit <= cfg_skew_limit;
         end
 
