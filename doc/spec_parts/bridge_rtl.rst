@@ -874,6 +874,16 @@ of a trace entry, and the two word slots of each replay pusher.
      - 164.3
      - 159.1
      - 177.1
+   * - start-of-frame pulses and link states through two registers,
+       clock-active flags (c91a4cc)
+     - 169.2
+     - 157.2
+     - 178.4
+   * - the same in a wrapper with the two entry slices of ``detector_top``
+       and the loss accounts registered
+     - 160.0
+     - 167.4
+     - 167.8
 
 With the settings driven from ports, the path from the ``FRAME_WIDTH``
 register through the replay reader's view choice did not show out of
@@ -998,6 +1008,14 @@ link state of the right sensor FIFO through the bridge's pop into the FIFO
 head (seed 1), the replay request through the view choice (seed 2), and
 ``CAPTURE_ENABLE`` through the pair's drop reason and the take of a line end
 into the start-of-frame flag of the head (seed 4).
+
+The wrapper read each sensor FIFO straight into the bridge, where the
+device has two entry slices between them, and left the board resets and the
+four loss accounts of the trace store open, so synthesis removed those
+counters. It now holds both, as the last row shows (seeds 4 and 5: 165.2 and
+172.0 MHz, ``runs/pnr-11-ooc-sdram-domain``). The domain then meets
+166.7 MHz on three seeds of five, and the two that miss are limited by six
+LUT levels in the bridge's buffer table and the controller's request choice.
 
 Tests
 ~~~~~

@@ -4,6 +4,8 @@ module sdram_ooc_top (
     input  wire        clk_sdram,
     input  wire        clk_sdram_io,
     input  wire        rst_sdram_n,
+    input  wire        rst_sdram_board_n,
+    input  wire        rst_core_board_n,
     input  wire [10:0] cfg_width,
     input  wire [10:0] cfg_height,
     input  wire [15:0] cfg_skew_limit,
@@ -79,6 +81,10 @@ module sdram_ooc_top (
     output reg  [15:0] trace_lost_count,
     output reg  [15:0] trace_write_block,
     output reg  [15:0] trace_read_block,
+    output reg  [31:0] trace_core_queued,
+    output reg  [31:0] trace_core_taken,
+    output reg  [31:0] trace_store_unsent,
+    output reg  [31:0] trace_read_back,
 
     // SDRAM pins
     output reg         sdram_clk,
@@ -100,6 +106,9 @@ module sdram_ooc_top (
 
     // SDRAM domain inputs
     reg        sdram_reset_q;
+    reg        sdram_board_reset_q;
+    reg        core_board_reset_q;
+    wire [31:0] core_queued, core_taken, store_unsent, read_back;
     reg [10:0] width_q;
     reg [10:0] height_q;
     reg [15:0] skew_limit_q;
@@ -109,6 +118,10 @@ module sdram_ooc_top (
 
     always @(posedge clk_sdram) begin
         sdram_reset_q    <= rst_sdram_n;
+        sdram_board_reset_q <= rst_sdram_board_n;
+        trace_store_unsent  <= store_unsent;
+        trace_read_back     <= read_back;
+        trace_core_taken    <= core_taken;
         width_q          <= cfg_width;
         height_q         <= cfg_height;
         skew_limit_q     <= cfg_skew_limit;
@@ -163,6 +176,8 @@ module sdram_ooc_top (
 
     always @(posedge clk_core) begin
         core_reset_q         <= rst_core_n;
+        core_board_reset_q   <= rst_core_board_n;
+        trace_core_queued    <= core_queued;
         left_pop_q           <= replay_left_pop;
         right_pop_q          <= replay_right_pop;
         pair_done_q          <= core_pair_done;
@@ -233,18 +248,37 @@ module sdram_ooc_top (
     wire        right_entry_pop;
     wire [11:0] unused_right_level;
 
-    // Sensor FIFOs as the receivers instantiate them
+    // Sensor FIFOs as the receivers instantiate them, and the slices of
+    // detector_top
+    wire [13:0] left_fifo_entry, left_middle_entry, right_fifo_entry, right_middle_entry;
+    wire        left_fifo_valid, left_fifo_pop, left_middle_valid, left_middle_pop;
+    wire        right_fifo_valid, right_fifo_pop, right_middle_valid, right_middle_pop;
+
     async_fifo #(.WIDTH(14), .ADDR_WIDTH(11)) left_fifo (
         .wr_clk(clk_sen_l), .wr_rst_n(left_reset_q), .wr_en(left_push_q), .wr_data(left_push_data_q),
         .wr_ready(left_push_ready), .wr_level(left_push_level),
-        .rd_clk(clk_sdram), .rd_rst_n(sdram_reset_q), .rd_en(left_entry_pop), .rd_data(left_entry),
-        .rd_valid(left_entry_valid), .rd_level(unused_left_level));
+        .rd_clk(clk_sdram), .rd_rst_n(sdram_reset_q), .rd_en(left_fifo_pop), .rd_data(left_fifo_entry),
+        .rd_valid(left_fifo_valid), .rd_level(unused_left_level));
 
     async_fifo #(.WIDTH(14), .ADDR_WIDTH(11)) right_fifo (
         .wr_clk(clk_sen_r), .wr_rst_n(right_reset_q), .wr_en(right_push_q), .wr_data(right_push_data_q),
         .wr_ready(right_push_ready), .wr_level(right_push_level),
-        .rd_clk(clk_sdram), .rd_rst_n(sdram_reset_q), .rd_en(right_entry_pop), .rd_data(right_entry),
-        .rd_valid(right_entry_valid), .rd_level(unused_right_level));
+        .rd_clk(clk_sdram), .rd_rst_n(sdram_reset_q), .rd_en(right_fifo_pop), .rd_data(right_fifo_entry),
+        .rd_valid(right_fifo_valid), .rd_level(unused_right_level));
+
+    // The two register slices of detector_top between each FIFO and the bridge
+    entry_slice #(.WIDTH(14)) left_slice_fifo (
+        .clk(clk_sdram), .rst_n(sdram_reset_q), .in_data(left_fifo_entry), .in_valid(left_fifo_valid),
+        .in_pop(left_fifo_pop), .out_data(left_middle_entry), .out_valid(left_middle_valid), .out_pop(left_middle_pop));
+    entry_slice #(.WIDTH(14)) left_slice_bridge (
+        .clk(clk_sdram), .rst_n(sdram_reset_q), .in_data(left_middle_entry), .in_valid(left_middle_valid),
+        .in_pop(left_middle_pop), .out_data(left_entry), .out_valid(left_entry_valid), .out_pop(left_entry_pop));
+    entry_slice #(.WIDTH(14)) right_slice_fifo (
+        .clk(clk_sdram), .rst_n(sdram_reset_q), .in_data(right_fifo_entry), .in_valid(right_fifo_valid),
+        .in_pop(right_fifo_pop), .out_data(right_middle_entry), .out_valid(right_middle_valid), .out_pop(right_middle_pop));
+    entry_slice #(.WIDTH(14)) right_slice_bridge (
+        .clk(clk_sdram), .rst_n(sdram_reset_q), .in_data(right_middle_entry), .in_valid(right_middle_valid),
+        .in_pop(right_middle_pop), .out_data(right_entry), .out_valid(right_entry_valid), .out_pop(right_entry_pop));
 
     bridge_top bridge (
         .clk_sdram(clk_sdram), .clk_sdram_io(clk_sdram_io), .rst_sdram_n(sdram_reset_q),
@@ -277,6 +311,9 @@ module sdram_ooc_top (
         .drop_abort_count(abort_count), .protocol_errors(errors), .pairs_taken(pairs), .bridge_idle(idle),
         .trace_ring_blocks(ring_blocks), .trace_lost_count(lost_count),
         .trace_write_block(write_block), .trace_read_block(read_block),
+        .rst_core_board_n(core_board_reset_q), .rst_sdram_board_n(sdram_board_reset_q),
+        .trace_core_queued(core_queued), .trace_core_taken(core_taken),
+        .trace_store_unsent(store_unsent), .trace_read_back(read_back),
         .sdram_clk(pin_clk), .sdram_cke(pin_cke), .sdram_cs_n(pin_cs_n),
         .sdram_ras_n(pin_ras_n), .sdram_cas_n(pin_cas_n), .sdram_we_n(pin_we_n),
         .sdram_ba(pin_ba), .sdram_addr(pin_addr), .sdram_dqm(pin_dqm),
