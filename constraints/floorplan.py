@@ -77,39 +77,3 @@ for (prefix, kind, spans), members in zip(ANCHORS, groups):
         taken.add(bel)
     print("floorplan: %-46s %-10s %3d fixed" % (prefix, kind, len(members)))
 print("floorplan: %d blocks left to the placer" % free)
-
-# Flops that feed the bridge from the sensor corners, fixed next to the
-# bridge's logic: the bridge-side entry slices, and the second register of
-# each start-of-frame pulse and link state of frame_pair. The slice and the
-# register before them stay free, so each long route runs from flop to flop.
-# Each flop takes a slice of its own, whose second flop is left to the
-# placer. Logic tiles between the bridge's block RAM row (Y22) and the
-# multiplier row above it (Y34), to the right of those block RAMs.
-import re  # noqa: E402
-
-NEAR_BRIDGE = re.compile(r"^u_detector\.u_(left|right)_slice_bridge\.")
-NEAR_BRIDGE_INPUTS = re.compile(r"^u_detector\.u_bridge\.bridge\.pairing\.(pulse_q|link_q1)\[[01]\]$")
-FLOP_TILES = [(x, y) for y in (28, 29, 30, 31) for x in range(94, 110)]
-
-flops = []
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF":
-        continue
-    # A flop takes its data on DI, or on M when no LUT is in front of it
-    inputs = [cell.ports[pin].net.name for pin in ("DI", "M") if pin in cell.ports and cell.ports[pin].net is not None]
-    if NEAR_BRIDGE.match(name) or any(NEAR_BRIDGE_INPUTS.match(net) for net in inputs):
-        flops.append(name)
-
-free_slices = []
-for x, y in FLOP_TILES:
-    for slice_name in "ABCD":
-        bel = "X%d/Y%d/SLICE%s.FF0" % (x, y, slice_name)
-        free_slices.append(bel)
-if len(flops) != 64:
-    raise RuntimeError("floorplan: %d flops found next to the bridge, 64 expected" % len(flops))
-if len(flops) > len(free_slices):
-    raise RuntimeError("floorplan: %d slices for %d flops" % (len(free_slices), len(flops)))
-for name, bel in zip(sorted(flops), free_slices):
-    ctx.cells[name].setAttr("BEL", bel)
-print("floorplan: %d flops fixed next to the bridge" % len(flops))
-
