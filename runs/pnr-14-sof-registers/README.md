@@ -58,10 +58,11 @@ Run on the routed seed 5 before its report was lost:
 
 ## Fix for the next run
 
-Commit `b6f9271` fixes the 64 flops of the two bridge-side slices and of the
+Commit `b6f9271` fixed the 64 flops of the two bridge-side slices and of the
 second pulse and link registers in slices of their own next to the bridge
-(`constraints/floorplan.py`), so that each long route runs from a free flop
-to a fixed one. The RTL is unchanged.
+(`constraints/floorplan.py`), so that each long route would run from a free
+flop to a fixed one, with the RTL unchanged. The placer did not get through
+that floorplan (`runs/pnr-15-bridge-flops`), and `9e696c4` takes it back.
 
 `placement_seed5.png` shows seed 5 coloured by unit (legend top to bottom:
 receivers, SDRAM controller, bridge, rectify, matcher, ground plane,
