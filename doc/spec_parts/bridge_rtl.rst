@@ -525,7 +525,11 @@ registered first:
 * ``frame_pair`` registers both start-of-frame pulses before the pairing
   acts on them. The three clocks from a pulse to the earliest start-of-frame
   entry count from the registered pulse, so the entry still follows the
-  pairing.
+  pairing. Since ``c91a4cc`` each pulse and each link state of the two
+  start-of-frame crossings pass two registers, the same delay for both, so
+  that the placer can split the distance from the synchronizer at the sensor
+  bank to the bridge; a pulse and its link state keep their timing against
+  each other, and the entries wait one clock longer for their pulse.
 * A pair completes in the clock after both views are done, from a flag
   registered in the clock before. The flag is still set in the clock after
   completion, when the pair state has already left ``P_PAIRED``.

@@ -37,8 +37,9 @@ The design is described in these documents:
 
 The tools are those of this machine: Yosys 0.69 (with `read_slang` built
 in), nextpnr-ecp5 0.11 with the Trellis database, Verilator 5.046, Icarus
-Verilog, g++ 12 and Python 3.11 with numpy. `.ci/run` installs the Debian
-packages it needs and checks that the others are present.
+Verilog 13, SymbiYosys with Yices, g++ 12 and Python 3.11 with numpy.
+`.ci/run` installs the Debian packages it needs and checks that the others
+are present. The Murphi models need Rumur (Debian package `rumur`).
 
 The test command is:
 
@@ -46,94 +47,109 @@ The test command is:
 
 It lints both library file lists with `verilator -Wall`, runs the library,
 flow-check, unit and model tests, the top-level testbench on short frames,
-the four-state run of the top level under Icarus, synthesis of the whole design and
-`nextpnr-ecp5 --pack-only` for the device, and the planted-fault checks.
-`.ci/run` calls the same stages and runs the testbench beside the unit suites
-and synthesis, the four-state run and the planted faults beside both.
-From a fresh clone of commit `88ae6a6` with no home folder it passed in 70
-minutes on this machine; four place-and-route runs and the testbench shared
-the machine for its first 20 minutes.
+the four-state run of the top level under Icarus, synthesis of the whole
+design and `nextpnr-ecp5 --pack-only` for the device, and the planted-fault
+checks. `.ci/run` calls the same stages side by side, with the unit benches,
+the library cells and the planted faults drawing on one job pool.
+From a fresh clone of commit `38d44e0` with no home folder and `CI_JOBS=8`
+it passed in 16 minutes 22 seconds on this machine, while two
+place-and-route runs and the coverage run shared it.
 
 The release runs are outside CI:
 
-    make full       # place and route on four seeds, crossing and hold checks, units out of context,
-                    # full-size testbench, figures, netlist smoke test, line coverage
+    make full       # place and route on four seeds, release record (bitstream, hold, crossings),
+                    # units out of context, figures, netlist smoke test, line coverage,
+                    # full-size testbench
     make model      # Murphi models of the bridge protocol and the open-window pipeline
     make figures    # agreement and detection figures on the full-size scenes
 
-`build/` is a scratch folder and starts empty in a fresh clone. Every stage
-is redone when the content of its inputs changes.
+`make release` packs the bitstream of the committed seed (`SEED`, 2 by
+default) and writes its record with the commit, the SHA-256 of the netlist
+and of the bitstream and the command that rebuilds it; it stops on a missed
+clock, a failed hold check or a failed crossing check. `build/` is a
+scratch folder and starts empty in a fresh clone. Every stage is redone when
+the content of its inputs changes.
 
 ## Status
 
+Release 1.0 is not made. In the full design `clk_sdram` reaches 123.6 MHz
+at best against its 125 MHz, so `make release` packs no bitstream; every
+other clock meets its rate with margin. The RTL of this state is commit
+`c91a4cc`, and the commits after it change tests, wrappers, the floorplan
+back and forth, records and documents. The known issues below say what is
+open.
+
 The figures below come from the commits and run records named with each.
-The RTL changed after the last place-and-route netlist (commit `3b8ddf9`,
-`runs/pnr-06-free-fifo`) only in the settings lock, whose levels to the USB
-side now come from flops (commit `396acc6`).
 "Met" means the figure was measured and meets its target, and everything
 else is in the known-issues list.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
-| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, `runs/agreement` |
+| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, bit-exact model, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Top-level testbench against the bit-exact model, zero record mismatches | met except one case | 51 of 52 short-frame cases pass with both library lists, which give identical records (commit `58f2393`, and the 12 cases touched by later fixes again on `1b38e77`); `clock_lost_left_after_sync` is a listed miss, `runs/tb-03-all-cases` |
-| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records equal the model with no overflow, overrun or unfinished window (ECP5 list, and the ASIC list on the two heaviest), commit `2445494`, `runs/tb-02-full-size-rate` |
-| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-03-all-cases` |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,394 of 83,640 logic cells, 153 of 208 EBRs, 97 of 156 multipliers, commit `3243718`, `runs/pnr-05-floorplan-full` |
-| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds in 40 to 44 minutes with `constraints/floorplan.py` (commit `3243718`, `runs/pnr-05-floorplan-full`), and four of four in 44 to 48 minutes on a loaded machine with the sensor FIFOs free (commit `3b8ddf9`, `runs/pnr-06-free-fifo`) |
-| Core clock 50 MHz in the full design | met | 64.7 to 67.2 MHz (`runs/pnr-05-floorplan-full`) and 55.6 to 57.9 MHz (`runs/pnr-06-free-fifo`) on seeds 1 to 4 |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 132.0 to 176.1, pixel 94.0 to 142.0, USB 100.7 to 124.9 MHz on every seed of `runs/pnr-05-floorplan-full` and `runs/pnr-06-free-fifo` |
-| SDRAM clock 125 MHz | not met | 111.1, 105.7, 96.7 and 107.3 MHz on seeds 1 to 4 of `3b8ddf9` with the sensor FIFOs left to the placer (`runs/pnr-06-free-fifo`); 64.5 to 74.6 MHz with them at their banks (`runs/pnr-05-floorplan-full`) |
-| Hold on every same-clock path | not met | every path on a primary clock meets with at least 0.317 ns and no assumed skew on seed 3 of `runs/pnr-05-floorplan-full` and seed 1 of `runs/pnr-06-free-fifo`; on the latter two flops of the left activity counter, on the fabric-routed pin clock, miss by 0.074 ns (`make hold`) |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | met on seed 1 of `3b8ddf9` | every crossing within its bound on seed 1 of `runs/pnr-06-free-fifo`; on seed 3 of `runs/pnr-05-floorplan-full` the SDRAM-domain lock level took 9.3 ns against 7.0 ns, and it is registered since `396acc6` |
+| Top-level testbench against the bit-exact model, zero record mismatches | met | 52 of 52 short-frame cases pass with both library lists, which give identical records, on commit `e68104b` (RTL of `c91a4cc`), `runs/tb-05-all-cases` |
+| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `a296650` (RTL of `c91a4cc`), `runs/tb-06-full-size-rate` |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-05-all-cases` |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 59,043 of 83,640 logic cells (70%), 39,690 flops, 153 of 208 EBRs, 97 of 156 multipliers after packing, commit `c91a4cc`, `runs/pnr-14-sof-registers` |
+| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds of the final netlist (`c91a4cc`) route, in 30 to 39 minutes of router1 and within an hour each (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); three of four on `1ee92a8` in 42 to 44 minutes, the fourth stopped (`runs/pnr-12-fifo-flags`) |
+| Core clock 50 MHz in the full design | met | 66.5, 65.3, 66.9 and 66.9 MHz on seeds 2 to 5 of `c91a4cc` (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`) |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 143.7 to 165.6, pixel 115.9 to 162.9, USB 115.5 to 125.2 MHz on seeds 2 to 5 of `c91a4cc`; the activity dividers at 375 MHz or more |
+| SDRAM clock 125 MHz in the full design | not met | 120.2, 118.9, 115.5 and 123.6 MHz on seeds 2 to 5 of `c91a4cc` (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); known issue 1 |
+| Bitstream packed from the routed design, release record | not met | no bitstream: `make release` stops on the missed `clk_sdram` (known issue 3) |
+| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.359 ns above its hold need with no assumed skew (activity dividers 0.469 ns), seed 5 of `runs/pnr-14-sof-registers` (netlist of `c91a4cc`, `make hold`); the skew of the primary networks and hold at the pins are not shown (known issue 4) |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | met | every crossing within its bound, worst synchronizer input 8.49 ns against 12.47 ns (`clk_usb` into `clk_sen_r`), seed 5 of `runs/pnr-14-sof-registers`; table in `doc/handoff.rst` |
+| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (seed 5 of `runs/pnr-14-sof-registers`) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `88ae6a6` |
-| Line coverage of at least 90% per unit | not met | 49 of 57 RTL files, 95.4% of all lines, commit `2445494`, `runs/cov-01-line-coverage` |
-| Smoke test on the synthesized netlist with block RAM contents | met for one case | `reset_access` equal to the RTL, the first 4 of 10 records of `normal_stream` equal, commit `2445494`, `runs/gl-01-netlist` |
-| Murphi models pass within five minutes | met | 151 s and 11 s, `make model` |
-| Unit testbenches | pass | 10 suites, each against its own reference, with planted faults caught, `make unit` |
-| Planted faults | met | M001, M003 and M005 caught, `make mutants` |
-| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met for the units timed | classifier 80.9, matcher 114.5, pyramid 75.1, ground plane 73.5 (one seed) MHz, receiver 164.0 MHz against 148.5, worst seed, `runs/pnr-04-ooc-units` |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 148.0, 158.4 and 141.4 MHz, `tests/unit/bridge/ooc.sh` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `38d44e0` |
+| Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `sensor_frame.v` 90.7%), 98.0% of all lines; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable); 16 receiver lines unlisted because the receiver bench stopped under Verilator, commit `b6f9271` (RTL of `c91a4cc`), `runs/cov-03-line-coverage` |
+| Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early, commit `e68104b` (RTL of `c91a4cc`), `runs/gl-03-netlist` |
+| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change this round) |
+| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, `make unit` (CI run of commit `38d44e0`) |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI run of commit `38d44e0`) |
+| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
+| Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 160.0, 167.4, 167.8, 165.2 and 172.0 MHz on seeds 1 to 5 (three of five met), commit `c91a4cc` with the wrapper of `e68104b`, `runs/pnr-11-ooc-sdram-domain` |
 
 ## Known issues
 
 Every missed target, failing test, unchecked sign-off item and unbuilt part
 is listed here with its reason. `tests/known_misses.txt`, which CI reads,
-lists the one failing testbench case.
+lists no failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 96.7 to 111.1 MHz against 125 MHz on the four routed seeds of `3b8ddf9` with the sensor FIFOs left to the placer (`runs/pnr-06-free-fifo`), and 64.5 to 74.6 MHz with them at their banks (`runs/pnr-05-floorplan-full`) | every limiting path starts at a sensor FIFO's read side: the bridge's pop reaches the block RAM enable in the same clock, and the settings lock reads the FIFO heads in the clock in which it refuses a write. The fix is a register slice between each sensor FIFO and the bridge, with the lock reading the bridge side of the slice; it was not built in this round |
-| 2 | the SDRAM domain alone reaches 148.0, 158.4 and 141.4 MHz out of context against 166.7 MHz | the write side's take decision in `speed_bridge.v` (8 LUT levels) and the presented buffer into the buffer table; a register stage in the take and leave logic moves a view's leave and drop by a clock and needs the Murphi model again, which was not done |
-| 3 | no bitstream has been packed from a routed design | follows from 1, because `make pnr` and `make pack` stop on a missed clock |
-| 4 | the crossing check failed on one net of the routed netlist of `3243718`: the SDRAM-domain lock level took 9.3 ns into its USB synchronizer against 7.0 ns; it passes on seed 1 of `3b8ddf9` | the level came from a gate; it is registered since commit `396acc6`, which has not been routed; `flow/crossing_check.py` has no self-test with a planted crossing |
-| 5 | hold fails on seed 1 of `runs/pnr-06-free-fifo`: two flops of the left sensor's activity counter miss by 0.074 ns; elsewhere hold is shown only for the delays that nextpnr models | the counter runs on the pin clock routed through the fabric, whose skew exceeds its short data paths, and keeping its flops together or buffering the clock was not done; `flow/hold_check.py` finds every path on a primary clock at least 0.317 ns above its hold need with zero clock skew; nextpnr gives the primary clock networks zero insertion and skew, so a skew above 0.317 ns on one network would need the check again with `HOLD_SKEW`; the I/O registers' hold at the pads rests on the assumed figures of the budgets |
-| 6 | `clock_lost_left_after_sync` fails: the first pair starts 2.03 frame periods after the clock returns, against two | a lane locks only on its second sync, so when the receiver leaves reset just before a frame the first frame is lost; locking on the first sync fixes the case but moves the first frame taken after start-up, which every case timed by frame number would have to follow (design review W15) |
-| 7 | line coverage is at least 90% in 49 of 57 RTL files (95.4% of all lines), measured on `2445494` before the cases of this round | `ground_plane` 89.8%, `window_clf` 89.4%, `regs_sdram` 88.5%, `sensor_frame` 82.2%, `sensor_rx` 86.2% and three library files with lines that cannot run; every uncovered line has its reason in `tests/coverage/exclusions.txt`; the run with the new cases takes several hours and was not repeated; three Icarus unit benches do not run under Verilator and give no counts |
-| 8 | the netlist simulation with block RAM contents has shown `reset_access` equal to the RTL and the first 4 of 10 records of `normal_stream`; `reset_core` and `clock_lost_right` were not run again with the corrected RAM model | the netlist simulates at 7 to 61 us per second, so a short case takes hours |
-| 9 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
-| 10 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 11 | out of context with registered ports, `ground_plane` was timed on one seed (73.5 MHz) and `rectify`, `det_merge` and `core_input` were not finished | the runs were started late in the round (`make ooc-units`) |
-| 12 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
-| 13 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection` |
-| 14 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0 | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus |
-| 15 | the loss accounts are exact only once the design is idle, a reset within the setup time of a clock at which an account changes can leave it one off, and two losses are not counted (pending in-band loss counts cleared by their own domain's reset, and a command cut by a USB reset) | the accounts count strobes of logic that the reset clears asynchronously; the interface guide states both limits |
-| 16 | the SDRAM-domain settings lock keeps a 256-clock hold after the core goes idle beside the bridge's idle flag | the settings unit bench does not drive the flag yet and one of its planted faults targets the hold |
-| 17 | every SDRAM-domain reset runs the whole power-up sequence (about 100 us) and loses the SDRAM contents, and in an ASIC the SDRAM pins are unknown until the first SDRAM clock | the controller cannot tell a board reset from the soft reset; an asynchronous preset on the pin registers would move the pins at any phase of the clock, inside the SDRAM's setup and hold window; the contents are of no use after the reset, which frees every buffer |
-| 18 | the bridge's buffer flags rest on invariants checked only by the bridge testbench's assertion | no model covers the pipelined RTL; the Murphi model takes one event at a time |
-| 19 | a start-of-frame sync that arrives in the few clocks before a reopened capture FIFO port takes entries is dropped | found while fixing W14; no case places a sync there |
-| 20 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation, which also made the event-merge tally count one event from random initial state before it was gated by the board reset |
-| 21 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries |
-| 22 | `full_08_walkers` runs as a still | the sensor model plays one frame |
-| 23 | Yosys warns of drivers conflicting with a constant in `speed_bridge` | loop indices declared at module level are shared by several processes; no logic is built from them |
-| 24 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) and the matcher's census enables remain | the congestion record proposes copies per group of lanes (`runs/pnr-04-floorplan`); the core reset and divided phase copies were applied, the others were not |
-| 25 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
-| 26 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 27 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
-| 28 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
-| 29 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
-| 30 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
-| 31 | CI takes 70 minutes against the aim of 20 (fresh clone of `88ae6a6`) | the host unit suite runs its benches one after another and takes 15 to 30 minutes, and the planted-fault stage runs it three times more (its own baseline and faults M001 and M005); running the benches side by side and reusing the unit stage's baseline were not done |
+| 1 | `clk_sdram` reaches 120.2, 118.9, 115.5 and 123.6 MHz against 125 MHz on seeds 2 to 5 of the final netlist (`c91a4cc`, `runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); best 123.6 MHz on seed 5 | every round removed the cause that its routed report named: the register slices between the sensor FIFOs and the bridge (`runs/pnr-07-entry-slice`, `runs/pnr-09-bank-fifo`: 107.7 to 114.1 MHz), the restructured SDRAM domain (`runs/pnr-10-sdram-restructure`, 103.1 to 113.3 MHz, then limited by `regs_sdram`), the registered read groups of `regs_sdram` and the FIFO flags in flops (`runs/pnr-12-fifo-flags`, 102.8 to 112.8 MHz, limited by the start-of-frame crossings), the start-of-frame pulses and link states through two registers (115.5 to 123.6 MHz), and flops fixed next to the bridge, which stopped the placer (`runs/pnr-15-bridge-flops`). The limiting paths now are a second start-of-frame register that the placer leaves by the sensor bank (seeds 3 and 4, 4.6 to 5.3 ns in one route), the bridge-side entry slice halfway into the settings lock of `regs_sdram` (seed 5), and six LUT levels of the bridge's pairing and write arbitration spread around its block RAM row (seed 2). Carrying the start of frame in the sensor FIFO's entries instead of a pulse crossing, and a settings lock that reads a registered slice state, are the next steps; neither was built |
+| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 160.0, 167.4, 167.8, 165.2 and 172.0 MHz (commit `c91a4cc` with the wrapper of `e68104b`, `runs/pnr-11-ooc-sdram-domain`) | each round removed the cause that the reports named: the restructured domain of `5ad6e82` (168.1 to 172.3 MHz on three seeds); the fix of the waiting slot in `d1a3c48`, a correctness fix (design review W17), after which the worst seed fell to 151.5 MHz; the FIFO flags in flops of `68f8c53` (worst 159.1 MHz); and a wrapper that holds the device's entry slices and the trace loss accounts. The two seeds that miss are limited by six LUT levels in the bridge's buffer table and the controller's request choice, with 4.6 to 4.8 ns of routing where 4.1 ns is left; splitting those decisions over two clocks was not done |
+| 3 | no bitstream is packed and no release record written | follows from 1, because `make pack` and `make release` stop on a missed clock |
+| 4 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets |
+| 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
+| 6 | the coverage report fails: `rtl/lib/ecp5/lib_ram_1r1w.v` is at 42.3%, and 16 uncovered lines of `sensor_frame.v` and `sensor_rx.v` have no listed reason (`runs/cov-03-line-coverage`) | the 30 uncovered lines of `lib_ram_1r1w.v` are constant functions run only during elaboration, which no bench can cover; the receiver's unit bench, built with Verilator for coverage, stopped at 327.8 us with "Missed a time slot" at a capture-domain reset, while it passes under Icarus and ran to its end under Verilator in `runs/cov-02-line-coverage`; the cause was not found. The top-level cases were run for coverage with the ECP5 list only |
+| 7 | `clock_lost_right` fails on the netlist: pair 6 starts one core clock (20 ns) earlier than in the RTL, while responses, records and trace entries are equal (`runs/gl-03-netlist`, RTL of `c91a4cc`; the same in `runs/gl-02-netlist`) | in `runs/gl-02-netlist` the RTL started from zero instead of random values reproduced the netlist run exactly, so the clock comes from storage without a reset, which the two simulations fill differently; which storage was not found |
+| 8 | seed 1 of the full design did not finish routing on the netlists of `efb1e97` and `1e0cd54` (stopped after 45 to 75 minutes with 30,000 to 85,000 arcs overused), so seed 2 is the default and seeds 2 to 5 are run | the congestion of that placement was not analysed |
+| 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
+| 10 | `make full` was not run as one command from a clean clone | its parts were run one by one on the commits named in this table (place and route in `runs/pnr-15-bridge-flops`, testbench, netlist, coverage and full-size runs in their records); a full run takes most of a day on this machine, and it stops at `make release` while a clock misses |
+| 11 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
+| 12 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection` |
+| 13 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0, and the capture overrun entry (error code 3 of `sensor_frame.v`) is never produced | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus; the capture FIFO refuses entries only while its port is closed |
+| 14 | the loss accounts are exact only once the design is idle, a reset within the setup time of a clock at which an account changes can leave it one off, and two losses are not counted (pending in-band loss counts cleared by their own domain's reset, and a command cut by a USB reset) | the accounts count strobes of logic that the reset clears asynchronously; the interface guide states both limits |
+| 15 | the SDRAM-domain settings lock keeps a 256-clock hold after the core goes idle beside the bridge's idle flag | the settings unit bench does not drive the flag yet and one of its planted faults targets the hold |
+| 16 | every SDRAM-domain reset runs the whole power-up sequence (about 100 us) and loses the SDRAM contents, and in an ASIC the SDRAM pins are unknown until the first SDRAM clock | the controller cannot tell a board reset from the soft reset; an asynchronous preset on the pin registers would move the pins at any phase of the clock, inside the SDRAM's setup and hold window; the contents are of no use after the reset, which frees every buffer |
+| 17 | the bridge's buffer flags rest on invariants checked only by the bridge testbench's assertion and its directed cases | no model covers the pipelined RTL; the Murphi model takes one event at a time. A fault of this kind (design review W17, a pair completed in the clock of a presentation) was found by directed cases, not by the model |
+| 18 | a start-of-frame sync that arrives in the few clocks before a reopened capture FIFO port takes entries is dropped | found while fixing W14; no case places a sync there |
+| 19 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge, which the copy filters as an inertial net delay; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation |
+| 20 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries |
+| 21 | `full_08_walkers` runs as a still | the sensor model plays one frame |
+| 22 | Yosys warns of drivers conflicting with a constant in `speed_bridge` | loop indices declared at module level are shared by several processes; no logic is built from them |
+| 23 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) and the matcher's census enables remain | the congestion record proposes copies per group of lanes (`runs/pnr-04-floorplan`); the core reset and divided phase copies were applied, the others were not |
+| 24 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
+| 25 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
+| 26 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
+| 27 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
+| 28 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
+| 29 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
+| 30 | `settings_lock_tb` of the `host` suite runs under Icarus only and gives no line counts | under Verilator it failed with 305 errors, and still with 128 once its command was driven after the clock edge, mostly from its checks that no setting changes while a frame or pair is in flight; this was not investigated further (`runs/cov-02-line-coverage`) |
+| 31 | `tests/unit/window_clf/mutants.sh` is called by no make target and not by CI | its five planted faults were run by hand (`runs/cov-02-line-coverage`) |
+| 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
+| 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
+| 34 | the probe comparison of `tests/run_tb.py` skips a pair for which the model wrote no disparity dump, and the window comparison when either window file is missing, instead of failing | found by reading the runner; in the full-size runs of `runs/tb-06-full-size-rate` both files were present for every pair of every scene, so nothing was skipped there; the short-frame cases were not checked for it |
