@@ -51,9 +51,11 @@ the four-state run of the top level under Icarus, synthesis of the whole
 design and `nextpnr-ecp5 --pack-only` for the device, and the planted-fault
 checks. `.ci/run` calls the same stages side by side, with the unit benches,
 the library cells and the planted faults drawing on one job pool.
-From a fresh clone of commit `38d44e0` with no home folder and `CI_JOBS=8`
-it passed in 16 minutes 22 seconds on this machine, while two
-place-and-route runs and the coverage run shared it.
+From a fresh clone with no home folder and `CI_JOBS=8` it passed on this
+machine in 16 minutes 22 seconds for commit `38d44e0`, while two
+place-and-route runs and the coverage run shared it, and in 21 minutes 15
+seconds for commit `1d50bd7`, whose unit stage took 1,270 s beside two
+full-size simulations; the commits after `1d50bd7` change documents only.
 
 The release runs are outside CI:
 
@@ -101,12 +103,12 @@ else is in the known-issues list.
 | I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (seed 5 of `runs/pnr-14-sof-registers`) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `38d44e0` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI runs of commits `38d44e0` and `1d50bd7` |
 | Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `sensor_frame.v` 90.7%), 98.0% of all lines; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable); 16 receiver lines unlisted because the receiver bench stopped under Verilator, commit `b6f9271` (RTL of `c91a4cc`), `runs/cov-03-line-coverage` |
 | Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early, commit `e68104b` (RTL of `c91a4cc`), `runs/gl-03-netlist` |
 | Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change this round) |
-| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, `make unit` (CI run of commit `38d44e0`) |
-| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI run of commit `38d44e0`) |
+| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, `make unit` (CI runs of commits `38d44e0` and `1d50bd7`) |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI runs of commits `38d44e0` and `1d50bd7`) |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
 | Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
 | SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 160.0, 167.4, 167.8, 165.2 and 172.0 MHz on seeds 1 to 5 (three of five met), commit `c91a4cc` with the wrapper of `e68104b`, `runs/pnr-11-ooc-sdram-domain` |
@@ -153,3 +155,4 @@ lists no failing testbench case.
 | 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
 | 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
 | 34 | the probe comparison of `tests/run_tb.py` skips a pair for which the model wrote no disparity dump, and the window comparison when either window file is missing, instead of failing | found by reading the runner; in the full-size runs of `runs/tb-06-full-size-rate` both files were present for every pair of every scene, so nothing was skipped there; the short-frame cases were not checked for it |
+| 35 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes, and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
