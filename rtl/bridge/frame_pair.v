@@ -121,8 +121,121 @@ module frame_pair (
     reg         pair_drop;
     reg  [2:0]  pair_drop_reason;
 
-    wire sof_first = first_view ? sof_right : sof_left;
-    wire sof_other = first_view ? sof_left : sof_right;
+    // The start-of-frame registers can sit far from this logic, so every
+    // register below takes them only in a four-way select at its input, and
+    // what each of the four cases loads is formed beforehand from local
+    // flops. The select is at most two LUT levels deep, and the case terms
+    // are kept as nets of their own so that synthesis cannot move the pulses
+    // deeper. The cases are, by {sof_right, sof_left}: none, left only, right
+    // only, and both. The behaviour is that of the state machine described
+    // above; tests/unit/bridge/equiv.sh proves it equal to the plain form.
+    wire run       = !cancel && !frame_tick;
+    wire armed     = run && state == ARMED && enable;
+    wire waits     = run && state == WAIT;
+    wire late      = run && state == LATE;
+    wire skew_over = elapsed >= skew_limit;
+    // A window waits for the right view after a left one, or the reverse
+    wire wait_right = waits && !first_view;
+    wire wait_left  = waits && first_view;
+    // A frame sync ends a waiting or late window
+    wire tick_open  = !cancel && frame_tick && (state == WAIT || state == LATE);
+    wire tick_wait  = !cancel && frame_tick && state == WAIT;
+
+    // Next state with no start of frame
+    reg [1:0] state_quiet;
+
+    always @(*)
+        if (cancel)
+            state_quiet = IDLE;
+        else if (frame_tick)
+            state_quiet = arm ? ARMED : IDLE;
+        else
+            case (state)
+                ARMED:   state_quiet = enable ? ARMED : IDLE;
+                WAIT:    state_quiet = skew_over ? LATE : WAIT;
+                default: state_quiet = state;
+            endcase
+
+    // One start of frame moves an armed window to WAIT and ends a waiting or
+    // late one; both together end every window
+    wire acting = armed || waits || late;
+
+    (* keep *) wire [1:0] state_one  = acting ? (armed ? WAIT : IDLE) : state_quiet;
+    (* keep *) wire [1:0] state_both = acting ? IDLE : state_quiet;
+
+    // The view that a window waits for forms the pair, the view that opened
+    // it again fails the pair, and in a late window either drops it
+    (* keep *) wire formed_left  = wait_left;
+    (* keep *) wire formed_right = wait_right;
+    (* keep *) wire formed_both  = armed || waits;
+
+    (* keep *) wire failed_none  = tick_wait || (waits && skew_over);
+    (* keep *) wire failed_left  = tick_wait || wait_right;
+    (* keep *) wire failed_right = tick_wait || wait_left;
+
+    (* keep *) wire drop_none  = tick_open;
+    (* keep *) wire drop_left  = tick_open || wait_right || late;
+    (* keep *) wire drop_right = tick_open || wait_left || late;
+    (* keep *) wire drop_both  = tick_open || late;
+
+    // Drop reason per case: a late window that sees the awaited view is a
+    // skew drop, every other drop a missing view; with no drop it holds
+    (* keep *) wire [2:0] reason_none  = tick_open ? REASON_MISSING : pair_drop_reason;
+    (* keep *) wire [2:0] reason_left  = drop_left ? ((late && first_view) ? REASON_SKEW : REASON_MISSING)
+                                                   : pair_drop_reason;
+    (* keep *) wire [2:0] reason_right = drop_right ? ((late && !first_view) ? REASON_SKEW : REASON_MISSING)
+                                                    : pair_drop_reason;
+    (* keep *) wire [2:0] reason_both  = drop_both ? (late ? REASON_SKEW : REASON_MISSING) : pair_drop_reason;
+
+    (* keep *) wire [15:0] elapsed_next = (elapsed != 16'hffff) ? elapsed + 1'b1 : elapsed;
+
+    function [1:0] pick2;
+        input       left;
+        input       right;
+        input [1:0] none;
+        input [1:0] left_only;
+        input [1:0] right_only;
+        input [1:0] both;
+        case ({right, left})
+            2'b00:   pick2 = none;
+            2'b01:   pick2 = left_only;
+            2'b10:   pick2 = right_only;
+            default: pick2 = both;
+        endcase
+    endfunction
+
+    function [2:0] pick3;
+        input       left;
+        input       right;
+        input [2:0] none;
+        input [2:0] left_only;
+        input [2:0] right_only;
+        input [2:0] both;
+        case ({right, left})
+            2'b00:   pick3 = none;
+            2'b01:   pick3 = left_only;
+            2'b10:   pick3 = right_only;
+            default: pick3 = both;
+        endcase
+    endfunction
+
+    function pick;
+        input left;
+        input right;
+        input none;
+        input left_only;
+        input right_only;
+        input both;
+        case ({right, left})
+            2'b00:   pick = none;
+            2'b01:   pick = left_only;
+            2'b10:   pick = right_only;
+            default: pick = both;
+        endcase
+    endfunction
+
+    wire one_view  = armed && (sof_left ^ sof_right);
+    wire two_views = armed && sof_left && sof_right;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -137,65 +250,29 @@ module frame_pair (
             pair_drop        <= 1'b0;
             pair_drop_reason <= 3'd0;
         end else begin
-            pair_open   <= 1'b0;
-            pair_formed <= 1'b0;
-            pair_failed <= 1'b0;
-            pair_drop   <= 1'b0;
-            if (elapsed != 16'hffff)
-                elapsed <= elapsed + 1'b1;
+            state <= pick2(sof_left, sof_right, state_quiet, state_one, state_one, state_both);
 
-            if (cancel) begin
-                state <= IDLE;
-            end else if (frame_tick) begin
-                if (state == WAIT || state == LATE) begin
-                    pair_failed      <= state == WAIT;
-                    pair_drop        <= 1'b1;
-                    pair_drop_reason <= REASON_MISSING;
-                end
-                state <= arm ? ARMED : IDLE;
-            end else
-                case (state)
-                    ARMED:
-                        if (!enable) begin
-                            state <= IDLE;
-                        end else if (sof_left && sof_right) begin
-                            state          <= IDLE;
-                            pair_open      <= 1'b1;
-                            pair_open_view <= 1'b0;
-                            pair_formed    <= 1'b1;
-                            pair_skew      <= 16'd0;
-                        end else if (sof_left || sof_right) begin
-                            state          <= WAIT;
-                            first_view     <= sof_right;
-                            elapsed        <= 16'd1;
-                            pair_open      <= 1'b1;
-                            pair_open_view <= sof_right;
-                        end
+            // One view opens the window and starts the skew count
+            if (one_view) begin
+                first_view     <= sof_right;
+                elapsed        <= 16'd1;
+                pair_open_view <= sof_right;
+            end else begin
+                elapsed <= elapsed_next;
+                if (two_views)
+                    pair_open_view <= 1'b0;
+            end
 
-                    WAIT:
-                        if (sof_other) begin
-                            state       <= IDLE;
-                            pair_formed <= 1'b1;
-                            pair_skew   <= elapsed;
-                        end else if (sof_first) begin
-                            state            <= IDLE;
-                            pair_failed      <= 1'b1;
-                            pair_drop        <= 1'b1;
-                            pair_drop_reason <= REASON_MISSING;
-                        end else if (elapsed >= skew_limit) begin
-                            state       <= LATE;
-                            pair_failed <= 1'b1;
-                        end
+            pair_open   <= armed && (sof_left || sof_right);
+            pair_formed <= pick(sof_left, sof_right, 1'b0, formed_left, formed_right, formed_both);
+            pair_failed <= pick(sof_left, sof_right, failed_none, failed_left, failed_right, tick_wait);
+            pair_drop   <= pick(sof_left, sof_right, drop_none, drop_left, drop_right, drop_both);
+            pair_drop_reason <= pick3(sof_left, sof_right, reason_none, reason_left, reason_right, reason_both);
 
-                    LATE:
-                        if (sof_other || sof_first) begin
-                            state            <= IDLE;
-                            pair_drop        <= 1'b1;
-                            pair_drop_reason <= sof_other ? REASON_SKEW : REASON_MISSING;
-                        end
-
-                    default: ;
-                endcase
+            if (two_views)
+                pair_skew <= 16'd0;
+            else if (pick(sof_left, sof_right, 1'b0, formed_left, formed_right, waits))
+                pair_skew <= elapsed;
         end
 
     // Drop events and counters

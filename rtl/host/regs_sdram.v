@@ -191,15 +191,19 @@ module regs_sdram #(
         else
             capture_history <= {capture_history[6:0], cfg_capture_enable};
 
-    wire       capture_recent = cfg_capture_enable || capture_history != 8'd0;
-    wire [1:0] view_busy      = frame_open | frame_pending |
-                                ({right_entry_valid, left_entry_valid} & {2{capture_recent}});
+    // The entry flags come from the bridge's input slices, which can sit far
+    // from this file, so they enter the lock last: every term from local
+    // flops is formed first and kept as a net of its own, and the entry flags
+    // meet it in one LUT before each flop or write enable.
+    (* keep *) wire capture_recent = cfg_capture_enable || capture_history != 8'd0;
+    (* keep *) wire busy_local     = cfg_capture_enable || frame_open != 2'b00 || frame_pending != 2'b00;
+    wire            entry_waits    = left_entry_valid || right_entry_valid;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             draining <= 1'b0;
         else
-            draining <= cfg_capture_enable || view_busy != 2'b00;
+            draining <= busy_local || (capture_recent && entry_waits);
 
     // Follow the bridge
     // The flag is taken in an if statement so that a testbench that leaves
@@ -214,7 +218,11 @@ module regs_sdram #(
         else
             bridge_hold <= 1'b0;
 
-    wire locked_now = cfg_capture_enable || view_busy != 2'b00 || core_hold || bridge_hold || core_reset_s;
+    // The lock: capture running, a frame pending or open at the bridge input,
+    // an entry waiting there shortly after capture stopped, the core busy or
+    // in reset, or a pair in the bridge
+    (* keep *) wire lock_local = busy_local || core_hold || bridge_hold || core_reset_s;
+    wire            locked_now = lock_local || (capture_recent && entry_waits);
 
     // Register the lock for the USB side
     // The level crosses into a synchronizer, so it must come from a flop.
@@ -224,8 +232,14 @@ module regs_sdram #(
         else
             settings_locked <= locked_now;
 
-    wire lockable = in_setting && address[2:0] != 3'd0;
-    wire refuse   = access_q && write && lockable && locked_now;
+    // A write to a setting other than CAPTURE_ENABLE is refused while locked
+    (* keep *) wire setting_write = access_q && write && in_setting;
+    (* keep *) wire lockable_write = setting_write && address[2:0] != 3'd0;
+    (* keep *) wire refuse_local   = lockable_write && lock_local;
+    (* keep *) wire refuse_entry   = lockable_write && capture_recent;
+    wire            refuse         = refuse_local || (refuse_entry && entry_waits);
+    (* keep *) wire write_local    = setting_write && !refuse_local;
+    wire            setting_we     = write_local && !(refuse_entry && entry_waits);
 
     wire stereo_lost = sensor_up != 2'b11;
 
@@ -365,7 +379,7 @@ module regs_sdram #(
             cfg_skew_limit     <= 16'd7412;
             cfg_frame_width    <= 11'd1920;
             cfg_frame_height   <= 11'd1080;
-        end else if (access_q && write && in_setting && !refuse)
+        end else if (setting_we)
             case (address[2:0])
                 3'd0:    cfg_capture_enable <= wr_data[0];
                 3'd1:    cfg_fsync_period   <= wr_data[22:0];

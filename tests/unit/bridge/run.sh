@@ -29,6 +29,14 @@ for top in frame_pair_tb core_input_tb; do
     fi
 done
 
+echo "== equivalence"
+if sh tests/unit/bridge/equiv.sh > "$out/equiv.log" 2>&1; then
+    echo "  pass  frame_pair equals its plain form"
+else
+    echo "  FAIL  frame_pair equivalence (see $out/equiv.log)"
+    failures=$((failures + 1))
+fi
+
 build() {
     local name=$1 dir=$2
     rm -rf "${out:?}/$name"
