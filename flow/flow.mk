@@ -27,7 +27,7 @@ DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
 LINT_FLAGS     = --lint-only -Wall --timing --timescale 1ns/1ps
 SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
 
-.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack release ooc ooc-units ooc-unit hold flow-test
+.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack release ooc ooc-units ooc-unit hold paths flow-test
 
 # Lint the design with both library lists
 lint:
@@ -130,6 +130,15 @@ hold:
 	  python3 flow/io_timing.py $(SEED_DIR)/routed.sdf > $(SEED_DIR)/io_timing.txt || exit 1; \
 	  python3 flow/stamp.py write $(SEED_DIR)/hold.stamp --key "$(HOLD_SKEW)" $(SEED_DIR)/routed.json flow/hold_check.py flow/io_timing.py; \
 	fi
+
+# Near-critical setup paths of one clock, from the SDF that make hold writes
+# nextpnr's report names only the worst path of each clock.
+PATHS_CLOCK  ?= clk_sdram
+PATHS_PERIOD ?= 8.0
+paths:
+	@test -f $(SEED_DIR)/routed.sdf || { echo "paths: no SDF in $(SEED_DIR), run make hold first"; exit 1; }
+	python3 flow/setup_paths.py $(SEED_DIR)/routed.sdf --clock $(PATHS_CLOCK) --period $(PATHS_PERIOD) \
+	  --netlist $(SEED_DIR)/routed.json
 
 # Self-tests of the flow checks
 flow-test:

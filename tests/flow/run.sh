@@ -31,6 +31,31 @@ else
     echo "PASS hold_check stops on an unreadable line"
 fi
 
+# Longest path: 0.395 + 0.140 + 0.170 + 0.118 = 0.823 ns to a flop with no setup time
+echo "flow tests: setup_paths on a two-flop path"
+if python3 "$ROOT/flow/setup_paths.py" "$CASES/hold_pair.sdf" --clock clk_core --period 1.0 > "$OUT/setup_pass.txt" 2>&1 &&
+   grep -q "worst slack 0.177 ns, 0 below 0" "$OUT/setup_pass.txt"; then
+    echo "PASS setup_paths gives 0.177 ns at a 1.0 ns period"
+else
+    echo "FAIL setup_paths figure"; cat "$OUT/setup_pass.txt"; failed=1
+fi
+if python3 "$ROOT/flow/setup_paths.py" "$CASES/hold_pair.sdf" --clock clk_core --period 0.8 > "$OUT/setup_short.txt" 2>&1 &&
+   grep -q "worst slack -0.023 ns, 1 below 0" "$OUT/setup_short.txt"; then
+    echo "PASS setup_paths gives -0.023 ns at a 0.8 ns period"
+else
+    echo "FAIL setup_paths figure at 0.8 ns"; cat "$OUT/setup_short.txt"; failed=1
+fi
+if python3 "$ROOT/flow/setup_paths.py" "$CASES/hold_pair.sdf" --clock clk_other --period 1.0 > "$OUT/setup_clock.txt" 2>&1; then
+    echo "FAIL setup_paths accepted a clock the SDF does not have"; failed=1
+else
+    echo "PASS setup_paths stops on an unknown clock"
+fi
+if python3 "$ROOT/flow/setup_paths.py" "$OUT/hold_bad.sdf" --clock clk_core --period 1.0 > "$OUT/setup_bad.txt" 2>&1; then
+    echo "FAIL setup_paths read a broken SDF"; failed=1
+else
+    echo "PASS setup_paths stops on an unreadable line"
+fi
+
 # Expect the pad figures of a two-pin case
 echo "flow tests: io_timing on a pad-to-flop and a flop-to-pad path"
 if python3 "$ROOT/flow/io_timing.py" "$CASES/io_pad.sdf" > "$OUT/io_pad.txt" 2>&1 &&

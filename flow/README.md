@@ -12,8 +12,11 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | `pinplan` | regenerates the LPF and `doc/pinplan.csv` from the Trellis database | none |
 | `synth` | flat `synth_ecp5 -nowidelut`, INITVAL fill, and a second unflattened run for the utilisation report | `detector.json`, `utilisation.txt`, `utilisation_flat.txt`, logs |
 | `pnr` | nextpnr on `SEED` with the static placer and `FLOORPLAN`, timing summary, placement picture coloured by unit | `seedN/detector.config`, `report.json`, `routed.json`, `placement.png`, `pnr.log` |
-| `pnr-seeds` | `pnr` for every seed in `PNR_SEEDS`, three at a time, one summary line each | `seeds.log` |
+| `pnr-seeds` | `pnr` for every seed in `PNR_SEEDS`, `PNR_JOBS` at a time, one summary line each | `seeds.log` |
 | `pack` | ecppack of the routed configuration | `seedN/detector.bit` |
+| `hold` | writes the routed design's SDF and checks hold on every same-clock path (`flow/hold_check.py`), then the pad delays (`flow/io_timing.py`) | `seedN/routed.sdf`, `hold.txt`, `io_timing.txt` |
+| `paths` | every endpoint of `PATHS_CLOCK` within half a nanosecond of `PATHS_PERIOD`, grouped by unit, and the worst paths in full, from the SDF of `hold` (`flow/setup_paths.py`) | standard output |
+| `release` | `pack`, `hold` and the crossing check on `SEED`, then the release record | `seedN/release.txt` |
 | `ooc UNIT=<module>` | synthesizes one unit alone and places it out of context on every seed in `SEEDS` side by side | `ooc/<module>/` |
 | `ooc-unit UNIT=<module>` | the same for the unit inside its wrapper from `flow/ooc`, which registers every port, with the clocks of `flow/ooc/<module>.sdc` | `ooc_units/<module>/` |
 | `ooc-units` | `ooc-unit` for every unit in `OOC_UNITS`, then one summary line per unit | `ooc_units/*/summary.txt` |
@@ -22,11 +25,11 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | --- | --- | --- |
 | `RTL_LIST` | `rtl/rtl.f` | file list of the detector RTL, one path per line |
 | `TOP` | `detector_top` | top for `lint` |
-| `SEED` | `1` | committed placement seed |
-| `PNR_SEEDS` | `1 2 3 4` | the committed seed and three others |
+| `SEED` | `2` | committed placement seed |
+| `PNR_SEEDS` | `2 3 4 5` | the committed seed and three others |
 | `SEEDS` | `1 2 3` | seeds for `ooc` |
 | `OOC_FREQ` | `66.7` | `ooc` target in MHz, a third above the 50 MHz core clock |
-| `SYNTH_OPTS`, `PNR_OPTS` | empty | extra yosys and nextpnr options, part of the stage key |
+| `SYNTH_OPTS`, `PNR_OPTS` | empty; the top Makefile sets `PNR_OPTS` to `--detailed-timing-report`, which the crossing check reads | extra yosys and nextpnr options, part of the stage key |
 | `FLOORPLAN` | `constraints/floorplan.py` | Python script run by nextpnr with `--pre-place`, empty for none, and its content is part of the stage key |
 | `PNR_THREADS` | `1` | placer threads per nextpnr run, one core each because the machine is shared |
 | `OOC_UNITS` | the seven core units and `sensor_rx` | units timed by `ooc-units` |
