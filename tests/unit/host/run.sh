@@ -352,6 +352,10 @@ if [ -n "$settings_pid" ]; then
     result $status "settings lock bench and its planted faults"
 fi
 
+# The late form of the settings lock against its plain form
+sh tests/unit/host/equiv.sh > "$out/equiv.txt" 2>&1
+result $? "regs_sdram equals its plain form (tests/unit/host/equiv.sh)"
+
 echo
 if [ $failures = 0 ]; then
     echo "PASS host unit tests"
