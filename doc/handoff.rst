@@ -160,29 +160,32 @@ this placer applies them only in its legaliser, which did not finish
      - Y82, in the corners next to their banks
      -
 
-.. figure:: generated/placement_pnr14_seed5.png
+.. figure:: generated/placement_release_seed2.png
 
-   Routed seed 5 of ``runs/pnr-14-sof-registers`` (netlist of commit
-   ``c91a4cc``), logic coloured by unit
-   (legend top to bottom: receivers, SDRAM controller, bridge, rectify,
-   matcher, ground plane, pyramid, classifier, merge, host).
+   Routed seed 2 of ``runs/pnr-16-late-select``, the release seed (netlist of
+   commit ``2e73f42``), logic coloured by unit (legend top to bottom:
+   receivers, SDRAM controller, bridge, rectify, matcher, ground plane,
+   pyramid, classifier, merge, host).
 
-With these anchors the full design routes in 24 to 28 minutes of router1
-on seeds 2 to 4 of the netlist of ``1ee92a8`` (``runs/pnr-12-fifo-flags``),
-and in 31 minutes on seeds 3 and 5 of the final netlist
-(``runs/pnr-14-sof-registers``). Seed 1 did not finish routing on the
-netlists of ``efb1e97`` and ``1e0cd54``, so seed 2 is the default seed and
-seeds 2 to 5 are run. The sensor FIFOs sit at their banks, so the capture
-and pixel logic stays by the pins. Their SDRAM-domain read side reaches the
-bridge through two register slices in series (``entry_slice`` in
+With these anchors the netlist of ``2e73f42`` routes on seeds 2, 3 and 4 in
+26 to 29 minutes of router1, each within 35 minutes of wall time, and every
+clock meets its rate on seeds 2 and 4; seed 5 did not finish routing
+(``runs/pnr-16-late-select``). Seed 1 did not finish routing on the netlists
+of ``efb1e97`` and ``1e0cd54``, so seed 2 is the default seed and seeds 2 to
+5 are run. The sensor FIFOs sit at their banks, so the capture and pixel
+logic stays by the pins. Their SDRAM-domain read side reaches the bridge
+through two register slices in series (``entry_slice`` in
 ``detector_top``), and the start-of-frame pulses and link states of
-``frame_pair`` through two registers each, so that the placer can split the
-distance across the device. On seed 3 of the final netlist it kept both
-start-of-frame registers by the left bank, and on seed 5 it put the
-bridge-side slice halfway, which leaves ``clk_sdram`` short of 125 MHz (see
-the README). Fixing those flops next to the bridge stopped the placer's
-annealing refinement (``runs/pnr-15-bridge-flops``), so the floorplan
-anchors block RAMs and multipliers only.
+``frame_pair`` through two registers each. The placer does not always split
+the distance between the two: on some seeds it leaves the second register by
+the sensor bank. The pairing state machine and the settings lock of
+``regs_sdram`` therefore take those far registers last, at most two LUT
+levels before a flop, so that a long route from them still fits the clock.
+Fixing those flops next to the bridge instead stopped the placer's annealing
+refinement (``runs/pnr-15-bridge-flops``), and a floorplan with the sensor
+FIFOs beside the bridge raised ``clk_sdram`` but drew the left lane aligners
+after the FIFO and missed ``clk_cap_l`` (``runs/pnr-16-late-select``), so
+the floorplan anchors block RAMs and multipliers only, as in the table.
 
 Clock crossings
 ---------------
@@ -192,12 +195,11 @@ Every net from one clock to another ends in a synchronizer, and
 1 ns in the routed delays. The register bus holds its address and data
 stable by a four-phase handshake for at least two destination clocks, so
 those nets are bounded by two destination periods less 1 ns. The table comes
-from the routed design of seed 5 of ``runs/pnr-14-sof-registers`` (netlist
-of commit ``c91a4cc``, which misses ``clk_sdram`` by 1.1%), where every
-crossing meets its bound. ``flow/crossing_check.py`` is checked on a small
+from the routed design of the release, seed 2 of ``runs/pnr-16-late-select``
+(netlist of commit ``2e73f42``), where every crossing meets its bound. ``flow/crossing_check.py`` is checked on a small
 report with planted faults by ``make flow-test``.
 
-.. include:: generated/crossings_pnr14_seed5.rst
+.. include:: generated/crossings_release_seed2.rst
 
 I/O timing budgets
 ------------------
@@ -207,8 +209,9 @@ buffers, the clock-to-output of an I/O register or the insertion delay of a
 primary clock network, so those figures stay assumed. ``flow/io_timing.py``
 reports the routed part from the design's SDF for every pad.
 
-The figures below are from seed 5 of ``runs/pnr-14-sof-registers`` (netlist
-of commit ``c91a4cc``, ``make hold``, which writes ``io_timing.txt``). Items
+The figures below are from the release, seed 2 of
+``runs/pnr-16-late-select`` (netlist of commit ``2e73f42``, ``make hold``,
+which writes ``io_timing.txt``). Items
 marked assumed are board or datasheet values that must be replaced by
 measured ones.
 
@@ -226,22 +229,22 @@ measured ones.
      - 0.05
    * - SDRAM data output enable
      - fabric flop (``clk_sdram``)
-     - 1.64 to 3.46
+     - 1.68 to 3.77
    * - sensor lanes
      - IDDRX1F of the pad (``clk_cap_l``, ``clk_cap_r``)
      - 0.05
    * - host data in, ``usb_rxf_n``
      - fabric flop (``clk_usb``)
-     - 0.84 to 2.11
+     - 1.25 to 2.03
    * - ``usb_txe_n``
      - fabric flops, through the choice of the next byte
-     - 2.58 to 4.09
+     - 2.85 to 4.35
    * - host data out, strobes
      - fabric flop (``clk_usb``)
-     - 1.57 to 2.63 from the clock pin of the flop
+     - 1.96 to 3.11 from the clock pin of the flop
    * - host data output enable
      - fabric flop (``clk_usb``)
-     - 2.33 to 3.12
+     - 2.11 to 3.16
    * - ``usb_clkout`` to its clock buffer
      -
      - 1.87 to 2.00
@@ -254,7 +257,7 @@ depend on the routing. Read data enter the pad's input register 0.05 ns
 after the pad, and the CL3 capture window of section SDRAM controller of the
 specification (1.27 ns setup and 2.83 ns hold margin at an assumed 4.5 ns
 clock to pad) holds for a clock to pad from 1.67 to 5.77 ns. The output
-enable of the data bus comes from a fabric flop 1.6 to 3.5 ns from the pads,
+enable of the data bus comes from a fabric flop 1.7 to 3.8 ns from the pads,
 which only shortens the turnaround of at least one clock that the controller
 leaves between a read and a write.
 
@@ -270,14 +273,14 @@ which this insertion delay must stay within, or be taken out with
 Host FIFO. ``clk_usb`` reaches its clock buffer 1.87 to 2.00 ns after the
 ``usb_clkout`` pad, and the primary network adds an insertion delay that
 nextpnr does not model (taken as 0 below). Data and ``RXF#`` must then be
-valid at the pads from 2.00 - 0.84 + 0.23 = 1.39 ns after the rising edge of
-``usb_clkout`` (hold) until 16.67 - 2.11 + 1.87 = 16.43 ns after it, and
-``TXE#`` until 16.67 - 4.09 + 1.87 = 14.45 ns after it. The host bridge's
-clock to output must therefore lie between 1.39 ns and 14.45 ns, less its
-own pad and board delays (assumed). The device's outputs change 1.87 + 1.57
-= 3.44 ns to 2.00 + 2.63 = 4.63 ns after the ``usb_clkout`` edge at the pads,
-plus the output buffer (assumed), which leaves 12.04 ns for the bridge's
-setup and 3.44 ns for its hold.
+valid at the pads from 2.00 - 1.25 + 0.23 = 0.98 ns after the rising edge of
+``usb_clkout`` (hold) until 16.67 - 2.03 + 1.87 = 16.51 ns after it, and
+``TXE#`` until 16.67 - 4.35 + 1.87 = 14.19 ns after it. The host bridge's
+clock to output must therefore lie between 0.98 ns and 14.19 ns, less its
+own pad and board delays (assumed). The device's outputs change 1.87 + 1.96
+= 3.83 ns to 2.00 + 3.11 = 5.11 ns after the ``usb_clkout`` edge at the pads,
+plus the output buffer (assumed), which leaves 11.56 ns for the bridge's
+setup and 3.83 ns for its hold.
 
 Hold
 ----
@@ -286,9 +289,9 @@ nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
 writes its delays as SDF and walks the shortest path from every launching
 clock pin to every hold check of the same clock (``flow/hold_check.py``).
 
-On seed 5 of ``runs/pnr-14-sof-registers`` (netlist of commit ``c91a4cc``)
-every same-clock path is at least 0.359 ns above its hold need with no clock
-skew assumed:
+On the release, seed 2 of ``runs/pnr-16-late-select`` (netlist of commit
+``2e73f42``), every same-clock path is at least 0.317 ns above its hold need
+with no clock skew assumed:
 
 .. list-table:: Hold on the routed design
    :header-rows: 1
@@ -298,9 +301,9 @@ skew assumed:
      - Worst slack, ns
    * - ``clk_core``
      - 74,590
-     - 0.359
+     - 0.317
    * - ``clk_sdram``
-     - 9,276
+     - 9,296
      - 0.359
    * - ``clk_cap_l``, ``clk_cap_r``
      - 1,188 each
@@ -321,7 +324,7 @@ How hold is met on each kind of path:
   flop's clock to output (0.33 ns at least) plus one wire (0.1 ns at least)
   against a hold need of at most 0.23 ns. nextpnr models the primary
   networks with zero skew, so the check shows hold met for any skew below
-  0.359 ns. The skew of the ECP5 primary networks is not modelled here and
+  0.317 ns. The skew of the ECP5 primary networks is not modelled here and
   is not shown.
 * The activity dividers run on the sensor pin clocks through a DCCA each,
   and meet hold by 0.469 ns in the table above. Before the DCCA, the pin

@@ -529,7 +529,14 @@ registered first:
   start-of-frame crossings pass two registers, the same delay for both, so
   that the placer can split the distance from the synchronizer at the sensor
   bank to the bridge; a pulse and its link state keep their timing against
-  each other, and the entries wait one clock longer for their pulse.
+  each other, and the entries wait one clock longer for their pulse. The
+  placer does not always split that distance, so since ``2e73f42`` every
+  register of the pairing state machine takes the two registered pulses in a
+  four-way select at its input, whose four case terms are formed beforehand
+  from local flops; the pulses then reach a flop through at most two LUT
+  levels after their route. This changes no timing:
+  ``tests/unit/bridge/equiv.sh`` proves the state machine equal to its plain
+  form (``tests/unit/bridge/frame_pair_plain.v``).
 * A pair completes in the clock after both views are done, from a flag
   registered in the clock before. The flag is still set in the clock after
   completion, when the pair state has already left ``P_PAIRED``.
@@ -1020,6 +1027,11 @@ counters. It now holds both, as the last row shows (seeds 4 and 5: 165.2 and
 172.0 MHz, ``runs/pnr-11-ooc-sdram-domain``). The domain then meets
 166.7 MHz on three seeds of five, and the two that miss are limited by six
 LUT levels in the bridge's buffer table and the controller's request choice.
+With the pairing of ``2e73f42`` it gives 170.4, 168.9, 169.3, 165.0 and
+155.9 MHz on seeds 1 to 5, again three of five; seed 4 is limited by a link
+state of the start-of-frame crossing through four LUT levels of the write
+side's take of a frame end, and seed 5 by six LUT levels inside the
+controller's bank choice.
 
 Tests
 ~~~~~
