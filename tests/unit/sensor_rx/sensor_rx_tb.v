@@ -233,7 +233,9 @@ module sensor_rx_tb;
                 $display("tb: %0.1f ns capture domain reset alone for %0.0f ns in the blanking after frame 18",
                          $realtime, CAPTURE_NS);
                 capture_reset = 1'b1;
-                capture_reset <= #(CAPTURE_NS) 1'b0;
+                fork
+                    #(CAPTURE_NS) capture_reset = 1'b0;
+                join_none
             end
             if ((send_frame == 16 || send_frame == 19) && send_line == 0 && send_word == 0) begin
                 // Check that the start-of-frame sync is the first sync after a reset
