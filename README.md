@@ -68,18 +68,20 @@ The release runs are outside CI:
 `make release` packs the bitstream of the committed seed (`SEED`, 2 by
 default) and writes its record with the commit, the SHA-256 of the netlist
 and of the bitstream and the command that rebuilds it; it stops on a missed
-clock, a failed hold check or a failed crossing check. `build/` is a
+clock, a failed hold check or a failed crossing check. `make paths` lists
+every endpoint of a clock near its period from the routed SDF that `make
+hold` writes, since nextpnr's report names one path per clock. `build/` is a
 scratch folder and starts empty in a fresh clone. Every stage is redone when
 the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not made. In the full design `clk_sdram` reaches 123.6 MHz
-at best against its 125 MHz, so `make release` packs no bitstream; every
-other clock meets its rate with margin. The RTL of this state is commit
-`c91a4cc`, and the commits after it change tests, wrappers, the floorplan
-back and forth, records and documents. The known issues below say what is
-open.
+Release 1.0 is made. Its bitstream is that of seed 2, built by `make
+release SEED=2` from commit `d0d915e` (RTL of `2e73f42`), and its record,
+with the SHA-256 of the netlist and of the bitstream, is
+`runs/release-1.0`. Every clock meets its rate on seed 2 and on seed 4 with
+no allow-fail option. The commits after `d0d915e` change tests, records
+and documents only. The known issues below say what is open.
 
 The figures below come from the commits and run records named with each.
 "Met" means the figure was measured and meets its target, and everything
@@ -89,29 +91,29 @@ else is in the known-issues list.
 | --- | --- | --- |
 | Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, bit-exact model, `runs/agreement` |
 | Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Top-level testbench against the bit-exact model, zero record mismatches | met | 52 of 52 short-frame cases pass with both library lists, which give identical records, on commit `e68104b` (RTL of `c91a4cc`), `runs/tb-05-all-cases` |
-| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `a296650` (RTL of `c91a4cc`), `runs/tb-06-full-size-rate` |
-| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-05-all-cases` |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 59,043 of 83,640 logic cells (70%), 39,690 flops, 153 of 208 EBRs, 97 of 156 multipliers after packing, commit `c91a4cc`, `runs/pnr-14-sof-registers` |
-| Whole design routes on at least three of four seeds within about an hour | met | four of four seeds of the final netlist (`c91a4cc`) route, in 30 to 39 minutes of router1 and within an hour each (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); three of four on `1ee92a8` in 42 to 44 minutes, the fourth stopped (`runs/pnr-12-fifo-flags`) |
-| Core clock 50 MHz in the full design | met | 66.5, 65.3, 66.9 and 66.9 MHz on seeds 2 to 5 of `c91a4cc` (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`) |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 143.7 to 165.6, pixel 115.9 to 162.9, USB 115.5 to 125.2 MHz on seeds 2 to 5 of `c91a4cc`; the activity dividers at 375 MHz or more |
-| SDRAM clock 125 MHz in the full design | not met | 120.2, 118.9, 115.5 and 123.6 MHz on seeds 2 to 5 of `c91a4cc` (`runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); known issue 1 |
-| Bitstream packed from the routed design, release record | not met | no bitstream: `make release` stops on the missed `clk_sdram` (known issue 3) |
-| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.359 ns above its hold need with no assumed skew (activity dividers 0.469 ns), seed 5 of `runs/pnr-14-sof-registers` (netlist of `c91a4cc`, `make hold`); the skew of the primary networks and hold at the pins are not shown (known issue 4) |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | met | every crossing within its bound, worst synchronizer input 8.49 ns against 12.47 ns (`clk_usb` into `clk_sen_r`), seed 5 of `runs/pnr-14-sof-registers`; table in `doc/handoff.rst` |
-| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (seed 5 of `runs/pnr-14-sof-registers`) |
+| Top-level testbench against the bit-exact model, zero record mismatches | met | 52 of 52 short-frame cases pass with both library lists, which give identical records, on commit `2e73f42` (the release RTL), `runs/tb-07-all-cases` |
+| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `d0d915e` (the release RTL), `runs/tb-08-full-size-rate` |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-07-all-cases` |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,985 of 83,640 logic cells (71%), 39,692 flops, 153 of 208 EBRs, 97 of 156 multipliers after packing, commit `2e73f42`, `runs/pnr-16-late-select` |
+| Whole design routes on at least three of four seeds within about an hour | met | seeds 2, 3 and 4 of the release netlist (`2e73f42`) route in 26 to 29 minutes of router1, each within 35 minutes of wall time; seed 5 was stopped after 51 minutes of router1 with 171,754 arcs overused (known issue 8), `runs/pnr-16-late-select` |
+| Core clock 50 MHz in the full design | met | 64.6, 67.2 and 67.0 MHz on seeds 2 to 4 of `2e73f42`, `runs/pnr-16-late-select` |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 140.9 to 181.2, pixel 97.9 to 155.0, USB 114.3 to 124.8 MHz on seeds 2 to 4 of `2e73f42`; the activity dividers at 410 MHz or more, `runs/pnr-16-late-select` |
+| SDRAM clock 125 MHz in the full design | met on the committed seed and one other | 130.2 MHz on seed 2 (committed) and 126.1 MHz on seed 4 of `2e73f42`; seed 3 reaches 121.9 MHz (known issue 1), `runs/pnr-16-late-select` |
+| Bitstream packed from the routed design, release record | met | seed 2, bitstream SHA-256 `3e7d4a88...76e9b`, netlist SHA-256 `9880b667...3d3`, commit `d0d915e`; `make release SEED=2` in a clean clone rebuilt both with the same SHA-256, `runs/release-1.0` |
+| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.317 ns above its hold need with no assumed skew (activity dividers 0.469 ns), release seed 2, `make hold` in `runs/release-1.0`; the skew of the primary networks and hold at the pins are not shown (known issue 4) |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | met | every crossing within its bound, worst synchronizer input 5.52 ns against 12.47 ns (`clk_usb` into `clk_sen_r`), release seed 2, `runs/release-1.0`; table in `doc/handoff.rst` |
+| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of the release seed with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
 | No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI runs of commits `38d44e0` and `1d50bd7` |
 | Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `sensor_frame.v` 90.7%), 98.0% of all lines; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable); 16 receiver lines unlisted because the receiver bench stopped under Verilator, commit `b6f9271` (RTL of `c91a4cc`), `runs/cov-03-line-coverage` |
-| Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early, commit `e68104b` (RTL of `c91a4cc`), `runs/gl-03-netlist` |
-| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change this round) |
+| Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early (known issue 7), commit `2e73f42`, `runs/gl-04-netlist` |
+| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; neither the models nor the protocol's timing changed since, as the RTL changes of `2e73f42` are proven equal to their previous forms) |
 | Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, `make unit` (CI runs of commits `38d44e0` and `1d50bd7`) |
 | Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI runs of commits `38d44e0` and `1d50bd7`) |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
 | Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 160.0, 167.4, 167.8, 165.2 and 172.0 MHz on seeds 1 to 5 (three of five met), commit `c91a4cc` with the wrapper of `e68104b`, `runs/pnr-11-ooc-sdram-domain` |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 170.4, 168.9, 169.3, 165.0 and 155.9 MHz on seeds 1 to 5 (three of five met), commit `2e73f42`, `runs/pnr-16-late-select`; known issue 2 |
 
 ## Known issues
 
@@ -121,16 +123,16 @@ lists no failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` reaches 120.2, 118.9, 115.5 and 123.6 MHz against 125 MHz on seeds 2 to 5 of the final netlist (`c91a4cc`, `runs/pnr-14-sof-registers`, `runs/pnr-15-bridge-flops`); best 123.6 MHz on seed 5 | every round removed the cause that its routed report named: the register slices between the sensor FIFOs and the bridge (`runs/pnr-07-entry-slice`, `runs/pnr-09-bank-fifo`: 107.7 to 114.1 MHz), the restructured SDRAM domain (`runs/pnr-10-sdram-restructure`, 103.1 to 113.3 MHz, then limited by `regs_sdram`), the registered read groups of `regs_sdram` and the FIFO flags in flops (`runs/pnr-12-fifo-flags`, 102.8 to 112.8 MHz, limited by the start-of-frame crossings), the start-of-frame pulses and link states through two registers (115.5 to 123.6 MHz), and flops fixed next to the bridge, which stopped the placer (`runs/pnr-15-bridge-flops`). The limiting paths now are a second start-of-frame register that the placer leaves by the sensor bank (seeds 3 and 4, 4.6 to 5.3 ns in one route), the bridge-side entry slice halfway into the settings lock of `regs_sdram` (seed 5), and six LUT levels of the bridge's pairing and write arbitration spread around its block RAM row (seed 2). Carrying the start of frame in the sensor FIFO's entries instead of a pulse crossing, and a settings lock that reads a registered slice state, are the next steps; neither was built |
-| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 160.0, 167.4, 167.8, 165.2 and 172.0 MHz (commit `c91a4cc` with the wrapper of `e68104b`, `runs/pnr-11-ooc-sdram-domain`) | each round removed the cause that the reports named: the restructured domain of `5ad6e82` (168.1 to 172.3 MHz on three seeds); the fix of the waiting slot in `d1a3c48`, a correctness fix (design review W17), after which the worst seed fell to 151.5 MHz; the FIFO flags in flops of `68f8c53` (worst 159.1 MHz); and a wrapper that holds the device's entry slices and the trace loss accounts. The two seeds that miss are limited by six LUT levels in the bridge's buffer table and the controller's request choice, with 4.6 to 4.8 ns of routing where 4.1 ns is left; splitting those decisions over two clocks was not done |
-| 3 | no bitstream is packed and no release record written | follows from 1, because `make pack` and `make release` stop on a missed clock |
+| 1 | `clk_sdram` meets 125 MHz on seeds 2 and 4 only: seed 3 of the release netlist reaches 121.9 MHz, and seed 5 does not route (known issue 8) (`2e73f42`, `runs/pnr-16-late-select`) | seed 3 (and seed 4 with 0.071 ns to spare) is limited by eight LUT levels inside `regs_sdram`: the 9-bit compare of the core hold counter, the local lock terms, the refusal and a setting's write enable, with 0.5 to 1.0 ns routes between them. Synthesis formed the write enables through the refusal, where the RTL keeps them apart. Keeping the hold flag in a flop a clock ahead and the enables apart from the refusal would remove four levels; not built, since the committed seed and one other meet. The causes of the earlier rounds are in `runs/pnr-07-entry-slice` to `runs/pnr-16-late-select` |
+| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 170.4, 168.9, 169.3, 165.0 and 155.9 MHz (commit `2e73f42`, `runs/pnr-16-late-select`) | each round removed the cause that the reports named (the restructured domain of `5ad6e82`, the FIFO flags in flops of `68f8c53`, a wrapper with the device's entry slices and loss accounts, the pairing's far registers taken last). The two seeds that miss are limited by a start-of-frame link state through four LUT levels of the write side's take of a frame end (seed 4) and by six LUT levels inside the controller's bank choice (seed 5); splitting those decisions over two clocks was not done |
+| 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it |
 | 4 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets |
 | 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
 | 6 | the coverage report fails: `rtl/lib/ecp5/lib_ram_1r1w.v` is at 42.3%, and 16 uncovered lines of `sensor_frame.v` and `sensor_rx.v` have no listed reason (`runs/cov-03-line-coverage`) | the 30 uncovered lines of `lib_ram_1r1w.v` are constant functions run only during elaboration, which no bench can cover; the receiver's unit bench, built with Verilator for coverage, stopped at 327.8 us with "Missed a time slot" at a capture-domain reset, while it passes under Icarus and ran to its end under Verilator in `runs/cov-02-line-coverage`; the cause was not found. The top-level cases were run for coverage with the ECP5 list only |
-| 7 | `clock_lost_right` fails on the netlist: pair 6 starts one core clock (20 ns) earlier than in the RTL, while responses, records and trace entries are equal (`runs/gl-03-netlist`, RTL of `c91a4cc`; the same in `runs/gl-02-netlist`) | in `runs/gl-02-netlist` the RTL started from zero instead of random values reproduced the netlist run exactly, so the clock comes from storage without a reset, which the two simulations fill differently; which storage was not found |
-| 8 | seed 1 of the full design did not finish routing on the netlists of `efb1e97` and `1e0cd54` (stopped after 45 to 75 minutes with 30,000 to 85,000 arcs overused), so seed 2 is the default and seeds 2 to 5 are run | the congestion of that placement was not analysed |
+| 7 | `clock_lost_right` fails on the netlist: pair 6 starts one core clock (20 ns) earlier than in the RTL, while responses, records and trace entries are equal (`runs/gl-04-netlist`, release RTL; the same in `runs/gl-03-netlist` and `runs/gl-02-netlist`) | in `runs/gl-02-netlist` the RTL started from zero instead of random values reproduced the netlist run exactly, so the clock comes from storage without a reset, which the two simulations fill differently; which storage was not found |
+| 8 | seed 5 of the release netlist did not finish routing (stopped after 3,034 s of router1 with 171,754 arcs overused, `runs/pnr-16-late-select`), and seed 1 did not on the netlists of `efb1e97` and `1e0cd54`, so seed 2 is the default and seeds 2 to 5 are run | the congestion of those placements was not analysed |
 | 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 10 | `make full` was not run as one command from a clean clone | its parts were run one by one on the commits named in this table (place and route in `runs/pnr-15-bridge-flops`, testbench, netlist, coverage and full-size runs in their records); a full run takes most of a day on this machine, and it stops at `make release` while a clock misses |
+| 10 | `make full` was not run as one command from a clean clone | its parts were run one by one on the release RTL: place and route on seeds 2 to 5 (`runs/pnr-16-late-select`), the release itself from a clean clone with an empty build folder, which gave the same netlist and bitstream SHA-256 (`runs/release-1.0`), the testbench, netlist, coverage and full-size runs in their records; the units out of context and the figures were not run again, since their RTL and model did not change. A whole `make full` takes most of a day on this machine |
 | 11 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
 | 12 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection` |
 | 13 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0, and the capture overrun entry (error code 3 of `sensor_frame.v`) is never produced | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus; the capture FIFO refuses entries only while its port is closed |

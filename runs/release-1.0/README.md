@@ -41,3 +41,13 @@ with `constraints/floorplan.py`, packing, hold and crossing checks).
   by that script on this run.
 - `flow/io_timing.py` gave the pad delays of `doc/handoff.rst`, section I/O
   timing budgets.
+
+## Rebuilt from a clean clone
+
+`make release SEED=2` was run again in a fresh clone of commit `d0d915e`
+with an empty build folder and no home folder (`env -u HOME`). It
+synthesized, placed and routed seed 2, packed, and passed the hold and
+crossing checks in 62 minutes on a machine shared with eleven full-size
+simulations and the coverage run, and wrote the same record: the netlist
+SHA-256 `9880b667...3d3` and the bitstream SHA-256 `3e7d4a88...76e9b` are
+identical to those above, as is every clock figure.
