@@ -168,7 +168,7 @@ this placer applies them only in its legaliser, which did not finish
    pyramid, classifier, merge, host).
 
 With these anchors the netlist of ``2e73f42`` routes on seeds 2, 3 and 4 in
-26 to 29 minutes of router1, each within 35 minutes of wall time, and every
+26 to 29 minutes of router1, each within 45 minutes of wall time, and every
 clock meets its rate on seeds 2 and 4; seed 5 did not finish routing
 (``runs/pnr-16-late-select``). Seed 1 did not finish routing on the netlists
 of ``efb1e97`` and ``1e0cd54``, so seed 2 is the default seed and seeds 2 to

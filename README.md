@@ -52,10 +52,11 @@ design and `nextpnr-ecp5 --pack-only` for the device, and the planted-fault
 checks. `.ci/run` calls the same stages side by side, with the unit benches,
 the library cells and the planted faults drawing on one job pool.
 From a fresh clone with no home folder and `CI_JOBS=8` it passed on this
-machine in 16 minutes 22 seconds for commit `38d44e0`, while two
-place-and-route runs and the coverage run shared it, and in 21 minutes 15
-seconds for commit `1d50bd7`, whose unit stage took 1,270 s beside two
-full-size simulations; the commits after `1d50bd7` change documents only.
+machine in 18 minutes 35 seconds for commit `2d73f12` (the release RTL and
+its tests), while the coverage run shared it; its unit stage took 1,110 s.
+Earlier runs took 16 minutes 22 seconds (`38d44e0`) and 21 minutes 15
+seconds (`1d50bd7`, beside two full-size simulations). The commits after
+`2d73f12` change records and documents only.
 
 The release runs are outside CI:
 
@@ -95,7 +96,7 @@ else is in the known-issues list.
 | Stated rate on every full-size scene | met | all nine scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `d0d915e` (the release RTL), `runs/tb-08-full-size-rate` |
 | Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-07-all-cases` |
 | Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,985 of 83,640 logic cells (71%), 39,692 flops, 153 of 208 EBRs, 97 of 156 multipliers after packing, commit `2e73f42`, `runs/pnr-16-late-select` |
-| Whole design routes on at least three of four seeds within about an hour | met | seeds 2, 3 and 4 of the release netlist (`2e73f42`) route in 26 to 29 minutes of router1, each within 35 minutes of wall time; seed 5 was stopped after 51 minutes of router1 with 171,754 arcs overused (known issue 8), `runs/pnr-16-late-select` |
+| Whole design routes on at least three of four seeds within about an hour | met | seeds 2, 3 and 4 of the release netlist (`2e73f42`) route in 26 to 29 minutes of router1, each within 45 minutes of wall time; seed 5 was stopped after 51 minutes of router1 with 171,754 arcs overused (known issue 8), `runs/pnr-16-late-select` |
 | Core clock 50 MHz in the full design | met | 64.6, 67.2 and 67.0 MHz on seeds 2 to 4 of `2e73f42`, `runs/pnr-16-late-select` |
 | Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 140.9 to 181.2, pixel 97.9 to 155.0, USB 114.3 to 124.8 MHz on seeds 2 to 4 of `2e73f42`; the activity dividers at 410 MHz or more, `runs/pnr-16-late-select` |
 | SDRAM clock 125 MHz in the full design | met on the committed seed and one other | 130.2 MHz on seed 2 (committed) and 126.1 MHz on seed 4 of `2e73f42`; seed 3 reaches 121.9 MHz (known issue 1), `runs/pnr-16-late-select` |
@@ -105,12 +106,12 @@ else is in the known-issues list.
 | I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of the release seed with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI runs of commits `38d44e0` and `1d50bd7` |
-| Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `sensor_frame.v` 90.7%), 98.0% of all lines; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable); 16 receiver lines unlisted because the receiver bench stopped under Verilator, commit `b6f9271` (RTL of `c91a4cc`), `runs/cov-03-line-coverage` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `2d73f12` |
+| Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `ground_fit.v` 93.3%), 98.3% of all lines, every uncovered line listed with its reason; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable; known issue 6), release RTL, `runs/cov-04-line-coverage` |
 | Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early (known issue 7), commit `2e73f42`, `runs/gl-04-netlist` |
 | Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; neither the models nor the protocol's timing changed since, as the RTL changes of `2e73f42` are proven equal to their previous forms) |
-| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, `make unit` (CI runs of commits `38d44e0` and `1d50bd7`) |
-| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI runs of commits `38d44e0` and `1d50bd7`) |
+| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, and the equivalence proofs of the pairing and the settings lock, `make unit` (CI run of commit `2d73f12`) |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI run of commit `2d73f12`) |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
 | Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
 | SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 170.4, 168.9, 169.3, 165.0 and 155.9 MHz on seeds 1 to 5 (three of five met), commit `2e73f42`, `runs/pnr-16-late-select`; known issue 2 |
@@ -128,7 +129,7 @@ lists no failing testbench case.
 | 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it |
 | 4 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets |
 | 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
-| 6 | the coverage report fails: `rtl/lib/ecp5/lib_ram_1r1w.v` is at 42.3%, and 16 uncovered lines of `sensor_frame.v` and `sensor_rx.v` have no listed reason (`runs/cov-03-line-coverage`) | the 30 uncovered lines of `lib_ram_1r1w.v` are constant functions run only during elaboration, which no bench can cover; the receiver's unit bench, built with Verilator for coverage, stopped at 327.8 us with "Missed a time slot" at a capture-domain reset, while it passes under Icarus and ran to its end under Verilator in `runs/cov-02-line-coverage`; the cause was not found. The top-level cases were run for coverage with the ECP5 list only |
+| 6 | the coverage report fails: `rtl/lib/ecp5/lib_ram_1r1w.v` is at 42.3% (`runs/cov-04-line-coverage`) | its 30 uncovered lines are constant functions run only during elaboration, which no bench can cover; they are listed as unreachable, but the target counts all lines. The top-level cases were run for coverage with the ECP5 list only |
 | 7 | `clock_lost_right` fails on the netlist: pair 6 starts one core clock (20 ns) earlier than in the RTL, while responses, records and trace entries are equal (`runs/gl-04-netlist`, release RTL; the same in `runs/gl-03-netlist` and `runs/gl-02-netlist`) | in `runs/gl-02-netlist` the RTL started from zero instead of random values reproduced the netlist run exactly, so the clock comes from storage without a reset, which the two simulations fill differently; which storage was not found |
 | 8 | seed 5 of the release netlist did not finish routing (stopped after 3,034 s of router1 with 171,754 arcs overused, `runs/pnr-16-late-select`), and seed 1 did not on the netlists of `efb1e97` and `1e0cd54`, so seed 2 is the default and seeds 2 to 5 are run | the congestion of those placements was not analysed |
 | 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
@@ -157,4 +158,4 @@ lists no failing testbench case.
 | 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
 | 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
 | 34 | the probe comparison of `tests/run_tb.py` skips a pair for which the model wrote no disparity dump, and the window comparison when either window file is missing, instead of failing | found by reading the runner; in the full-size runs of `runs/tb-06-full-size-rate` both files were present for every pair of every scene, so nothing was skipped there; the short-frame cases were not checked for it |
-| 35 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes, and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
+| 35 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |

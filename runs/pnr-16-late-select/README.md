@@ -27,8 +27,9 @@ SHA-256 is in the release record).
 | Router1 time, s | | 1,708 | 1,579 | 1,666 | stopped |
 
 Every clock meets its rate on seed 2, the committed seed, and on seed 4,
-with no allow-fail option. Seeds 2 to 4 each routed within 35 minutes of
-wall time. Seed 5 still had 171,754 arcs overused after 3,034 s of router1,
+with no allow-fail option. Seeds 2 to 4 each finished 42 to 44 minutes after
+the start, with eight place-and-route runs and the testbench sharing the
+machine. Seed 5 still had 171,754 arcs overused after 3,034 s of router1,
 down only from 181,399 at 1,650 s, and it was stopped.
 Utilisation after packing: 58,985 of 83,640 logic cells (71%),
 39,692 flops, 153 of 208 EBRs and 97 of 156 multipliers.
