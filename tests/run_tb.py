@@ -1224,6 +1224,7 @@ def compare_probes(run_folder, model_folder, expected_pairs):
         pair = dumps.index(path)
         wanted_path = os.path.join(model_folder, f"disparity_{pair}.txt")
         if not os.path.exists(wanted_path):
+            failures.append(f"disparity of sequence {sequence}: the model wrote no dump for pair {pair}")
             continue
         got = [line.split() for line in open(path)]
         wanted = [line.split() for line in open(wanted_path)]
@@ -1238,7 +1239,10 @@ def compare_probes(run_folder, model_folder, expected_pairs):
                 break
         windows_path = os.path.join(run_folder, f"windows_s{sequence}.txt")
         wanted_path = os.path.join(model_folder, f"windows_{pair}.txt")
-        if os.path.exists(windows_path) and os.path.exists(wanted_path):
+        missing = [path for path in (windows_path, wanted_path) if not os.path.exists(path)]
+        if missing:
+            failures.append(f"windows of sequence {sequence}: no file {', '.join(missing)}")
+        else:
             def key(line):
                 values = [int(word) for word in line.split()]
                 return (values[0], values[2], values[1], values[3])
@@ -1513,6 +1517,38 @@ def run_selftests():
                 failed += 1
                 log(f"FAIL {model}: {title}")
                 log("\n".join(line for line in output.splitlines() if "FAIL" in line or "ERROR" in line)[:2000])
+    # The probe comparison passes equal dumps and fails on a difference or a
+    # missing dump of either side
+    probe_folder = os.path.join(folder, "probes")
+    for title, remove, change, should_fail in (
+            ("equal dumps pass", None, None, False),
+            ("a differing disparity fails", None, "disparity_1.txt", True),
+            ("a missing model disparity fails", "model/disparity_1.txt", None, True),
+            ("a missing model window list fails", "model/windows_0.txt", None, True),
+            ("a missing probed window list fails", "run/windows_s5.txt", None, True)):
+        shutil.rmtree(probe_folder, ignore_errors=True)
+        os.makedirs(os.path.join(probe_folder, "run"))
+        os.makedirs(os.path.join(probe_folder, "model"))
+        for pair, sequence in enumerate((4, 5)):
+            for name, text in ((f"disparity_s{sequence}.txt", "1 2 3\n4 5 6\n"),
+                               (f"windows_s{sequence}.txt", "1 2 3 4 5\n")):
+                with open(os.path.join(probe_folder, "run", name), "w") as handle:
+                    handle.write(text)
+            for name, text in ((f"disparity_{pair}.txt", "1 2 3\n4 5 6\n"), (f"windows_{pair}.txt", "1 2 3 4 5\n")):
+                with open(os.path.join(probe_folder, "model", name), "w") as handle:
+                    handle.write(text)
+        if remove:
+            os.remove(os.path.join(probe_folder, remove))
+        if change:
+            with open(os.path.join(probe_folder, "model", change), "w") as handle:
+                handle.write("1 2 3\n4 5 7\n")
+        problems = compare_probes(os.path.join(probe_folder, "run"), os.path.join(probe_folder, "model"), 2)
+        if bool(problems) == should_fail:
+            passed += 1
+            log(f"PASS probes: {title}")
+        else:
+            failed += 1
+            log(f"FAIL probes: {title}: {problems}")
     return passed, failed
 
 

@@ -157,5 +157,4 @@ lists no failing testbench case.
 | 31 | `tests/unit/window_clf/mutants.sh` is called by no make target and not by CI | its five planted faults were run by hand (`runs/cov-02-line-coverage`) |
 | 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
 | 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
-| 34 | the probe comparison of `tests/run_tb.py` skips a pair for which the model wrote no disparity dump, and the window comparison when either window file is missing, instead of failing | found by reading the runner; in the full-size runs of `runs/tb-06-full-size-rate` both files were present for every pair of every scene, so nothing was skipped there; the short-frame cases were not checked for it |
-| 35 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
+| 34 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
