@@ -60,7 +60,7 @@ seconds (`1d50bd7`, beside two full-size simulations). The commits after
 
 The release runs are outside CI:
 
-    make full       # place and route on four seeds, release record (bitstream, hold, crossings),
+    make full       # place and route on seeds 2 and 4, release record (bitstream, hold, crossings),
                     # units out of context, figures, netlist smoke test, line coverage,
                     # full-size testbench
     make model      # Murphi models of the bridge protocol and the open-window pipeline
