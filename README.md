@@ -52,11 +52,12 @@ design and `nextpnr-ecp5 --pack-only` for the device, and the planted-fault
 checks. `.ci/run` calls the same stages side by side, with the unit benches,
 the library cells and the planted faults drawing on one job pool.
 From a fresh clone with no home folder and `CI_JOBS=8` it passed on this
-machine in 18 minutes 35 seconds for commit `2d73f12` (the release RTL and
-its tests), while the coverage run shared it; its unit stage took 1,110 s.
-Earlier runs took 16 minutes 22 seconds (`38d44e0`) and 21 minutes 15
-seconds (`1d50bd7`, beside two full-size simulations). The commits after
-`2d73f12` change records and documents only.
+machine in 17 minutes 8 seconds for commit `be1f5e0` (the release RTL and
+its tests, with the stricter probe comparison), and in 18 minutes 35
+seconds for `2d73f12` while the coverage run shared the machine. Earlier
+runs took 16 minutes 22 seconds (`38d44e0`) and 21 minutes 15 seconds
+(`1d50bd7`, beside two full-size simulations). The commits after `be1f5e0`
+change the seeds of `make full`, records and documents only.
 
 The release runs are outside CI:
 
@@ -106,12 +107,12 @@ else is in the known-issues list.
 | I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of the release seed with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI run of commit `2d73f12` |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI runs of commits `2d73f12` and `be1f5e0` |
 | Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `ground_fit.v` 93.3%), 98.3% of all lines, every uncovered line listed with its reason; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable; known issue 6), release RTL, `runs/cov-04-line-coverage` |
 | Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early (known issue 7), commit `2e73f42`, `runs/gl-04-netlist` |
 | Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; neither the models nor the protocol's timing changed since, as the RTL changes of `2e73f42` are proven equal to their previous forms) |
-| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, and the equivalence proofs of the pairing and the settings lock, `make unit` (CI run of commit `2d73f12`) |
-| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI run of commit `2d73f12`) |
+| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, and the equivalence proofs of the pairing and the settings lock, `make unit` (CI runs of commits `2d73f12` and `be1f5e0`) |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI runs of commits `2d73f12` and `be1f5e0`) |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
 | Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
 | SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 170.4, 168.9, 169.3, 165.0 and 155.9 MHz on seeds 1 to 5 (three of five met), commit `2e73f42`, `runs/pnr-16-late-select`; known issue 2 |
@@ -157,4 +158,4 @@ lists no failing testbench case.
 | 31 | `tests/unit/window_clf/mutants.sh` is called by no make target and not by CI | its five planted faults were run by hand (`runs/cov-02-line-coverage`) |
 | 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
 | 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
-| 34 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
+| 34 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 17 minutes 8 seconds for `be1f5e0`, 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |

@@ -40,10 +40,10 @@ Seeds 2 and 3 of `c91a4cc` were run again (`build/flow20`) and gave the
 figures of `runs/pnr-14-sof-registers` and `runs/pnr-15-bridge-flops`
 (120.2 and 118.9 MHz). `flow/setup_paths.py` (`make paths`), new in
 `d0d915e`, lists every endpoint near the limit instead of only the worst. On
-seed 3 all 19 endpoints over 8 ns started at the second start-of-frame
+seed 3 all 18 endpoints over 8 ns started at the second start-of-frame
 register of `frame_pair`, whose route from the left bank took 5.27 ns,
 followed by three or four LUT levels of the pairing state machine into its
-skew counter and outcome flops. On seed 2 the three endpoints over 8 ns
+skew counter and outcome flops. On seed 2 the two endpoints over 8 ns
 started at the frame sync's flops and passed the pair drop, the leave
 decision of the write side and the controller's acknowledge in six LUT
 levels with 1.4 to 1.9 ns routes between them. Seed 5 of `c91a4cc` had been
