@@ -657,9 +657,9 @@ only, not the capture domain.
      - ``VERSION``
      - RO
      - 32
-     - ``0x01000C40``
+     - ``0x01010C46``
      - [31:24] major and [23:16] minor release, [15:8] weight width,
-       [7:0] ``ND``
+       [7:0] ``ND`` (release 1.1, 12-bit weights, 70 levels)
    * - ``0x0002``
      - ``SCRATCH``
      - RW
@@ -1062,7 +1062,7 @@ file, which the build passes to the register file as parameters.
    * - ``0x2004``
      - ``U_MARGIN``
      - RW
-     - 6
+     - 7
      - 2
      - disparity margin above the road
    * - ``0x2005``
@@ -1104,7 +1104,7 @@ file, which the build passes to the register file as parameters.
    * - ``0x200B``
      - ``PROP_MIN_DISPARITY``
      - RW
-     - 6
+     - 7
      - 4
      - least disparity of a proposal
    * - ``0x200C``
@@ -1288,7 +1288,7 @@ file, which the build passes to the register file as parameters.
      - RW
      - 5
      - default table
-     - ``ND`` entries, entry ``d`` at ``0x2100 + d``
+     - 70 entries, entry ``d`` at ``0x2100 + d`` (``0x2100`` to ``0x2145``)
    * - ``0x2400``
      - ``REMAP_LEFT``
      - WO

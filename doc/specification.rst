@@ -33,9 +33,18 @@ minus infinity. ``/`` is C division, which truncates toward zero.
 ``(x, y)`` with ``x`` the column and ``y`` the row, counted from the top left
 at zero. ``W`` and ``H`` are the active width and height of the sensor frame
 (1920 and 1080 at full size, smaller in short test frames). Half-scale images
-are ``W2 = W/2`` by ``H2 = H/2``. ``ND`` is the number of disparity levels,
-a synthesis parameter that is 64 in this release. ``W`` must be a multiple of
-8 and ``H`` a multiple of 4.
+are ``W2 = W/2`` by ``H2 = H/2``. ``W`` must be a multiple of 8 and ``H`` a
+multiple of 4.
+
+``ND`` is the number of disparity levels, a synthesis parameter set at the
+board top. It is 70 from release 1.1 and was 64 in release 1.0, and the
+64-level build remains a parameter value. A disparity, and every setting,
+port and field that holds one, is ``DB = ceil(log2(ND))`` bits wide (7 at
+70 levels, 6 at 64). The largest level is ``ND - 1``, so with the camera of
+section `Scene model`_, where a half-scale disparity is ``300 / Z`` for a
+range ``Z`` in metres, the search reaches ``300 / (ND - 1)`` m, which is
+4.35 m at 70 levels and 4.76 m at 64. Anything nearer takes a wrong
+minimum.
 
 Tie rules are part of every argmin and argmax here: the smallest index wins
 unless stated otherwise.
@@ -336,7 +345,7 @@ below, so ``Q[y][x]`` means ``Q[clamp(y, 0, H2 - 1)][clamp(x, 0, W2 - 1)]``.
    ``x >= ND - 1`` and ``|DL(x) - DR(x - DL(x))| <= 1``.
 
 The disparity stream carries ``disp_valid``, ``disp_x[9:0]``,
-``disp_y[9:0]``, ``disp_value`` (``DL``, 6 bits for 64 levels) and
+``disp_y[9:0]``, ``disp_value`` (``DL``, ``DB`` bits) and
 ``disp_ok`` (the check passed) for every half-scale pixel, one sample every
 second clock at most.
 
@@ -394,10 +403,13 @@ scale ``k = SCALE_OF_D[du]`` from a host-loaded table of ``ND`` 5-bit
 entries. The value 31 means no scale, and the proposal is dropped. Scale
 ``k`` shrinks the image by ``2^(-k/6)``, and ``STEP[k] = round(4096 *
 2^(k/6))`` is the distance between scaled pixels in 1/4096 pixel (table
-below). An ROI is ``RW`` cells wide and ``RH`` cells high (``ROI_WIDTH``,
-``ROI_HEIGHT``, 10 and 18 by default, at most 15 and 18), and it is sampled
-with a border of one scaled pixel, so ``4 * RW + 2`` by ``4 * RH + 2`` scaled
-pixels are taken. With ``st = STEP[k]``::
+below). An ROI is ``RW`` cells wide and ``RH`` cells high. ``RW`` is
+``ROI_WIDTH`` and ``RH`` is ``ROI_HEIGHT`` (10 and 18 by default, at most 15
+and 18) at scales 0 to 23, and ``min(ROI_HEIGHT, 16)`` from scale 24 up, so
+that the ROI of scale 24 holds one row of windows and spans 1,041 rows, which
+fits the 1,080 of the frame where 18 cells would span 1,169. The ROI is
+sampled with a border of one scaled pixel, so ``4 * RW + 2`` by ``4 * RH +
+2`` scaled pixels are taken. With ``st = STEP[k]``::
 
     span_x = (((4 * RW + 1) * st) >> 12) + 1
     span_y = (((4 * RH + 1) * st) >> 12) + 1
@@ -439,16 +451,21 @@ lane is dropped.
      - 6 to 11
      - 12 to 17
      - 18 to 23
+     - 24 to 30
    * - STEP
      - 4096 4598 5161 5793 6502 7298
      - 8192 9195 10321 11585 13004 14596
      - 16384 18390 20643 23170 26008 29193
      - 32768 36781 41285 46341 52016 58386
+     - 65536 73562 82570 92682 104032 116772 131072
 
-The default ``SCALE_OF_D[d]`` is 31 for ``d < 4`` and
-``min(23, round(6 * log2(d / 4)))`` otherwise, so that a figure of 1.8 m
-fills about three quarters of the window height for the camera of section
-`Scene model`_.
+The default ``SCALE_OF_D[d]`` is 31 for ``d < 4``, ``min(23, round(6 *
+log2(d / 4)))`` for ``d`` from 4 to 63 and 24 for ``d`` from 64 to 69, so
+that a figure of 1.8 m fills about three quarters of the window height for
+the camera of section `Scene model`_ (75% to 81% at scale 24). Scales 25 to
+30 are accepted in the table, and at full size their ROIs are dropped as too
+large. From ``d = 68`` the feet of a standing figure leave the bottom of the
+frame, and the clamp of ``Y0`` places the ROI against the bottom edge.
 
 Pyramid lanes
 ~~~~~~~~~~~~~
@@ -747,7 +764,7 @@ sensor domains as one word.
      - 1125
      - line periods per pair
    * - ``U_MARGIN``
-     - 6
+     - ``DB``
      - 2
      - disparity margin above the road
    * - ``FIT_FIRST_BIN``
@@ -772,7 +789,7 @@ sensor domains as one word.
      - 32768, -4423680
      - default plane (``road(b) = b / 2 - 67.5``)
    * - ``PROP_MIN_DISPARITY``
-     - 6
+     - ``DB``
      - 4
      - least disparity of a proposal
    * - ``PROP_MIN_COUNT``
@@ -2494,7 +2511,7 @@ list that names it.
    * - ``scale_of_d``
      - ``ND`` values from 0 to 31, default as in section `ROI placement and lane packing`_
    * - ``disparity_levels``
-     - ``ND``, default 64
+     - ``ND``, 64 or 70, default 70
    * - ``weight_bits``
      - weight width, default 12
    * - ``weights_float``

@@ -1,0 +1,5 @@
+// Release build settings
+
+`define DETECTOR_ND            70
+`define DETECTOR_RELEASE_MAJOR 1
+`define DETECTOR_RELEASE_MINOR 1
