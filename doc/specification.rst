@@ -2635,10 +2635,9 @@ take the same one or the testbench will report a difference.
        ``roi_count`` and ``roi_dropped`` (the contents of ``rois_N.txt``).
        Empty and aborted pairs report zero.
    * - ROI placement and lane packing
-     - ``SCALE_OF_D`` may hold 24 to 30, for which the ``STEP`` table has no
-       entry.
-     - ``STEP[k] = round(4096 * 2^(k/6))`` is used for every ``k`` below 31,
-       so such an ROI is normally dropped as too large.
+     - Which ROI height do scales 25 to 30 take?
+     - ``min(ROI_HEIGHT, 16)``, as scale 24 does, so at full size such an
+       ROI is dropped as too large.
    * - ROI placement and lane packing
      - Does a footprint that only touches another one intersect it?
      - Yes. Both rectangles include their last row and column.
@@ -3240,9 +3239,14 @@ and the largest grid offsets of each camera.
 Test scenes
 ~~~~~~~~~~~
 
-The cases are in ``tests/cases/scenes``. The full-size scenes hold 47 figures
-at 5 to 70 m, of which 40 are spread evenly over the range and the rest stand
-beside them in groups. Five figures are 31 to 42% hidden.
+The cases are in ``tests/cases/scenes``. The first nine full-size scenes
+hold 47 figures at 5 to 70 m, of which 40 are spread evenly over the range
+and the rest stand beside them in groups. Five figures are 31 to 42% hidden.
+The near scenes ``full_11`` to ``full_14`` place eight figures and two
+obstacles between 4.35 and 4.76 m (half-scale disparity 63 to 69), where
+only 70 levels find their disparity, with a figure at 4.9 m and one at
+4.0 m on either side of that band and a few far figures behind them. The
+road of every full-size scene reaches the bottom row at ``d = 67.4``.
 
 .. list-table::
    :header-rows: 1
@@ -3287,6 +3291,22 @@ beside them in groups. Five figures are 31 to 42% hidden.
      - 1920x1080
      - none
      - poles, posts, boards and cars, for the false-detection count
+   * - ``full_11_near_row``
+     - 1920x1080
+     - 5 at 4.45 to 41 m
+     - three side by side at 4.45, 4.6 and 4.72 m across the frame
+   * - ``full_12_near_occluded``
+     - 1920x1080
+     - 3 at 4.5 to 30 m
+     - a figure at 4.5 m 34% hidden by a plate at 4.38 m, a low box at 4.45 m
+   * - ``full_13_near_edges``
+     - 1920x1080
+     - 4 at 4.37 to 16 m
+     - sky background, figures at the ends of the band (``d`` 68.7 and 63.2) and at 4.9 m
+   * - ``full_14_beyond_search``
+     - 1920x1080
+     - 3 at 4.0 to 12 m
+     - a figure at 4.0 m (``d = 75``) beyond the search, one at 4.55 m
    * - ``ci_01_far_640x160``
      - 640x160 at (640, 470)
      - 2 at 36 and 39 m
@@ -3361,7 +3381,12 @@ truth file of every frame, and checks that:
 * every figure inside the crop with at most 20% hidden has a median torso
   disparity within 1 of ``300 / Z``.
 
-.. list-table:: Checks of the committed cases
+The matcher runs at the ``DETECTOR_ND`` levels of ``rtl/top/release.vh``
+unless you give ``--levels N``. Road rows whose expected disparity lies above
+``ND - 2`` are left out, and a figure nearer than the search reaches is
+reported as not checked.
+
+.. list-table:: Checks of the committed cases at 70 levels
    :header-rows: 1
 
    * - Cases
@@ -3371,18 +3396,18 @@ truth file of every frame, and checks that:
      - Result
    * - full-size, wall background
      - 0.019 to 0.027 px
-     - 87 to 90%
-     - 36 of 36
+     - 81 to 90%
+     - 45 of 45, and the figure at 4.0 m reported beyond the search
      - PASS
-   * - ``full_04_sky``
-     - 0.027 px
-     - 63%
-     - 6 of 6
+   * - ``full_04_sky``, ``full_13_near_edges``
+     - 0.027 to 0.033 px
+     - 62 to 64%
+     - 10 of 10
      - PASS
    * - CI crops
-     - 0.025 to 0.067 px
-     - 52 to 84%
-     - 9 of 9
+     - 0.025 to 0.088 px
+     - 50 to 86%
+     - 15 of 15, counting each of the four frames of ``ci_05_walk_640x160``
      - PASS
 
 Training the classifier

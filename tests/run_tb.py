@@ -19,6 +19,9 @@ import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+import release  # noqa: E402
+
 BUILD = os.path.join(ROOT, "build", "tb")
 CASES = os.path.join(ROOT, "tests", "cases", "tb")
 SCENES = os.path.join(ROOT, "tests", "cases", "scenes")
@@ -67,11 +70,13 @@ class CaseError(Exception):
     """A case that cannot be prepared or run"""
 
 
-def default_scale_of_d():
-    table = []
-    for d in range(64):
-        table.append(31 if d < 4 else min(23, int(math.floor(6 * math.log2(d / 4) + 0.5))))
-    return table
+def release_levels():
+    """Read the number of disparity levels of the release build"""
+    path = os.path.join(ROOT, "rtl", "top", "release.vh")
+    try:
+        return release.disparity_levels(path)
+    except (OSError, ValueError) as error:
+        raise CaseError(str(error))
 
 
 # Register map
@@ -352,7 +357,8 @@ def case_settings(case):
     line_ns = line_total / SENSOR_PIXEL_HZ * 1e9
     design = {"FRAME_WIDTH": width, "FRAME_HEIGHT": height, "FSYNC_PERIOD": fsync_period,
               "SKEW_LIMIT": math.ceil(2 * line_ns / SDRAM_PERIOD_NS) + 4}
-    scale_of_d = default_scale_of_d()
+    levels = release_levels()
+    scale_of_d = release.default_scale_of_d(levels)
     names = {"line_ns": line_ns, "frame_ns": fsync_period * SDRAM_PERIOD_NS,
              "sdram_ns": SDRAM_PERIOD_NS}
     for name, value in case.settings.items():
@@ -362,19 +368,20 @@ def case_settings(case):
                 raise CaseError(f"{case.path}: cannot evaluate {value}")
             value = str(int(round(eval(expression, {"__builtins__": {}}, names))))
         if name == "SCALE_OF_D":
-            # Accept value*count runs, for example 31*4 0*60
+            # Accept value*count runs, for example 31*4 0*66
             values = []
             for word in value.split():
                 entry, _, count = word.partition("*")
                 values += [int(entry, 0)] * int(count or 1)
-            if len(values) != 64:
-                raise CaseError(f"{case.path}: SCALE_OF_D needs 64 values, got {len(values)}")
+            if len(values) != levels:
+                raise CaseError(f"{case.path}: SCALE_OF_D needs {levels} values (DETECTOR_ND), got {len(values)}")
             scale_of_d = values
         elif name in settings:
             settings[name] = int(value, 0)
         else:
             design[name] = int(value, 0)
-    geometry = {"width": width, "height": height, "line_total": line_total, "frame_lines": frame_lines}
+    geometry = {"width": width, "height": height, "line_total": line_total, "frame_lines": frame_lines,
+                "levels": levels}
     return settings, design, scale_of_d, geometry
 
 
@@ -463,6 +470,15 @@ def expand_script(case, registers, settings, design, scale_of_d, scene_folder, g
             emit(f"w 0x{register_address(registers, name):04x} 0x{value & 0xFFFFFFFF:08x}", (number, name, "w"))
         for name, value in design.items():
             emit(f"w 0x{register_address(registers, name):04x} 0x{value & 0xFFFFFFFF:08x}", (number, name, "w"))
+
+        # Check that the design is the build of the model's level count
+        # The table must fill every entry, since an entry left out keeps its reset value in the RTL.
+        levels = geometry["levels"]
+        if registers.get("SCALE_OF_D", {}).get("count") != levels:
+            raise CaseError(f"the register map gives {registers.get('SCALE_OF_D', {}).get('count')} SCALE_OF_D "
+                            f"entries, DETECTOR_ND is {levels}")
+        emit(f"r 0x{register_address(registers, 'VERSION'):04x} 0x{levels:08x} 0x000000ff",
+             (number, "VERSION", "r"))
         for index, value in enumerate(scale_of_d):
             emit(f"w 0x{register_address(registers, f'SCALE_OF_D[{index}]'):04x} 0x{value:08x}",
                  (number, "SCALE_OF_D", "w"))
@@ -490,7 +506,7 @@ def expand_script(case, registers, settings, design, scale_of_d, scene_folder, g
 
 # Model
 
-def run_model(case, folder, settings, scale_of_d, scene_folder):
+def run_model(case, folder, settings, scale_of_d, scene_folder, levels):
     if not os.path.exists(MODEL):
         raise CaseError("build/model/detector_model does not exist")
     if not os.path.exists(WEIGHTS):
@@ -501,6 +517,7 @@ def run_model(case, folder, settings, scale_of_d, scene_folder):
     with open(settings_path, "w") as handle:
         for name, value in settings.items():
             handle.write(f"{name} {value}\n")
+        handle.write(f"disparity_levels {levels}\n")
         handle.write("scale_of_d " + " ".join(str(value) for value in scale_of_d) + "\n")
         handle.write(f"remap_left {os.path.join(scene_folder, 'remap_left.hex')}\n")
         handle.write(f"remap_right {os.path.join(scene_folder, 'remap_right.hex')}\n")
@@ -1263,7 +1280,8 @@ def prepare_case(case, registers):
     os.makedirs(folder, exist_ok=True)
     scene_folder = prepare_scene(case)
     settings, design, scale_of_d, geometry = case_settings(case)
-    expected = run_model(case, folder, settings, scale_of_d, scene_folder) if case.expect != "none" else []
+    expected = run_model(case, folder, settings, scale_of_d, scene_folder, geometry["levels"]) \
+        if case.expect != "none" else []
     variables = {"records": len(expected), "pairs": len(case.pairs),
                  "frame_ns": design["FSYNC_PERIOD"] * SDRAM_PERIOD_NS,
                  "line_ns": geometry["line_total"] / SENSOR_PIXEL_HZ * 1e9,

@@ -100,12 +100,10 @@ def read_log(path):
 def model_work(case_name, pair_count, runs=BUILD):
     """ROIs of each engine and expected issue clocks of every pair, from the bit-exact model's output"""
     folder = os.path.join(runs, case_name, "model")
-    width, height = run_tb.CORE_DEFAULTS["ROI_WIDTH"], run_tb.CORE_DEFAULTS["ROI_HEIGHT"]
-    windows_per_roi = (width - 7) * (height - 15)
-    clocks_per_roi = (width - 1) * (height - 1) + 105 * windows_per_roi
+    width = run_tb.CORE_DEFAULTS["ROI_WIDTH"]
     work = []
     for pair in range(pair_count):
-        rois, dropped, windows = [0, 0], 0, 0
+        rois, dropped, windows, expected, issue = [0, 0], 0, 0, 0, [0, 0]
         if pair > 0:
             path = os.path.join(folder, f"rois_{pair - 1}.txt")
             if not os.path.exists(path):
@@ -115,17 +113,25 @@ def model_work(case_name, pair_count, runs=BUILD):
                 if words and words[0] == "drop":
                     dropped += 1
                 elif len(words) == 7:
-                    rois[int(words[0]) // 2] += 1
+                    # Take the ROI height of the scale, 16 cells from scale 24 up
+                    height = run_tb.CORE_DEFAULTS["ROI_HEIGHT"]
+                    if int(words[4]) >= 24:
+                        height = min(height, 16)
+                    count = (width - 7) * (height - 15)
+                    engine = int(words[0]) // 2
+                    rois[engine] += 1
+                    expected += count
+                    issue[engine] += (width - 1) * (height - 1) + 105 * count
                 elif words:
                     raise ReportError(f"{path}: cannot read '{line.strip()}'")
         path = os.path.join(folder, f"windows_{pair}.txt")
         if not os.path.exists(path):
             raise ReportError(f"{path} does not exist")
         windows = sum(1 for line in open(path) if line.strip())
-        if windows != windows_per_roi * sum(rois):
-            raise ReportError(f"{case_name} pair {pair}: the model scores {windows} windows for {sum(rois)} ROIs")
-        work.append({"rois": rois, "proposals": sum(rois) + dropped, "windows": windows,
-                     "issue": [clocks_per_roi * count for count in rois]})
+        if windows != expected:
+            raise ReportError(f"{case_name} pair {pair}: the model scores {windows} windows for {sum(rois)} ROIs, "
+                              f"expected {expected}")
+        work.append({"rois": rois, "proposals": sum(rois) + dropped, "windows": windows, "issue": issue})
     return work
 
 

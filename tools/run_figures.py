@@ -5,13 +5,15 @@ import argparse
 import concurrent.futures
 import glob
 import json
-import math
 import os
 import re
 import subprocess
 import sys
 import threading
 import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import release  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCENE_FOLDER = os.path.join(ROOT, "tests", "cases", "scenes")
@@ -20,8 +22,10 @@ MODEL = os.path.join(ROOT, "build", "model", "detector_model")
 SCENEGEN = os.path.join(ROOT, "tools", "scenegen.py")
 AGREEMENT = os.path.join(ROOT, "tools", "agreement.py")
 CLASSIFIER = os.path.join(ROOT, "data", "classifier")
-AGREEMENT_RECORD = os.path.join(ROOT, "runs", "agreement")
-DETECTION_RECORD = os.path.join(ROOT, "runs", "detection")
+LEVELS = release.disparity_levels()
+FORMER_LEVELS = 64
+AGREEMENT_RECORD = os.path.join(ROOT, "runs", "agreement-%d" % LEVELS)
+DETECTION_RECORD = os.path.join(ROOT, "runs", "detection-%d" % LEVELS)
 
 AGREEMENT_LIMIT = 0.97
 PAIR_COUNT = 3
@@ -30,12 +34,21 @@ FRAME_STRIDE = 2
 IOU_LIMIT = 0.5
 OCCLUDED_LIMIT = 0.2
 STANDARD_ASPECT = 0.41
-RANGE_BANDS = [(5, 10), (10, 20), (20, 30), (30, 40), (40, 50), (50, 60), (60, 70)]
+RANGE_BANDS = [(0, 4.35), (4.35, 5), (5, 10), (10, 20), (20, 30), (30, 40), (40, 50), (50, 60), (60, 70)]
+NEAR_SCALE = 24
 
 WIDTHS = [("q12", 12, "weights_q12.hex"), ("q9", 9, "weights_q9.hex")]
 
+# Model runs: folder, weight width, weight file, disparity levels, floating-point reference
+RUNS = [("q12", 12, "weights_q12.hex", LEVELS, True), ("q9", 9, "weights_q9.hex", LEVELS, True)]
+if FORMER_LEVELS != LEVELS:
+    RUNS.append(("q12_%d" % FORMER_LEVELS, 12, "weights_q12.hex", FORMER_LEVELS, False))
+DETECTION_RUNS = [(levels, tag) for tag, bits, _, levels, _ in RUNS if bits == 12]
+DETECTION_RUNS.sort()
+
 STEP = [4096, 4598, 5161, 5793, 6502, 7298, 8192, 9195, 10321, 11585, 13004, 14596,
-        16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341, 52016, 58386]
+        16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341, 52016, 58386,
+        65536, 73562, 82570, 92682, 104032, 116772, 131072]
 
 DROP_REASONS = {1: "no scale", 2: "too large", 3: "no lane", 4: "over the cap", 5: "duplicate"}
 
@@ -46,7 +59,6 @@ CORE_DEFAULTS = [
     ("FIT_MIN_POINTS", 8), ("DEFAULT_PLANE_A", 32768), ("DEFAULT_PLANE_B", -4423680),
     ("PROP_MIN_DISPARITY", 4), ("PROP_MIN_COUNT", 24), ("ROI_WIDTH", 10), ("ROI_HEIGHT", 18),
 ]
-DISPARITY_LEVELS = 64
 
 print_lock = threading.Lock()
 
@@ -69,16 +81,6 @@ def run_logged(command, log_path):
     return result.returncode
 
 
-def default_scale_of_d():
-    table = []
-    for disparity in range(DISPARITY_LEVELS):
-        if disparity < 4:
-            table.append(31)
-        else:
-            table.append(min(23, int(math.floor(6.0 * math.log2(disparity / 4.0) + 0.5))))
-    return table
-
-
 def short_commit():
     result = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
     if result.returncode != 0:
@@ -87,8 +89,8 @@ def short_commit():
 
 
 def modified_inputs():
-    paths = ["tools/scenegen.py", "tools/agreement.py", "tools/run_figures.py", "model/src", "model/include",
-             "data/classifier", "tests/cases/scenes"]
+    paths = ["tools/scenegen.py", "tools/agreement.py", "tools/run_figures.py", "tools/release.py", "model/src",
+             "model/include", "data/classifier", "tests/cases/scenes"]
     result = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--"] + paths,
                             capture_output=True, text=True)
     if result.returncode != 0:
@@ -137,7 +139,7 @@ def render(scene_path, folder, fresh):
 
 # Model runs
 
-def write_settings(path, scene_folder, truth, classifier, tag, bits, weights):
+def write_settings(path, scene_folder, truth, classifier, tag, bits, weights, levels):
     plane = truth.get("road_plane")
     if not plane or any(key not in plane for key in ("plane_a", "plane_b", "fit_first_bin")):
         raise Failure("%s: road_plane settings missing from truth" % scene_folder)
@@ -149,9 +151,10 @@ def write_settings(path, scene_folder, truth, classifier, tag, bits, weights):
     values["DEFAULT_PLANE_B"] = int(plane["plane_b"])
     values["FIT_FIRST_BIN"] = int(plane["fit_first_bin"])
 
-    lines = ["# %s, %d-bit weights" % (truth["scene"], bits)]
+    lines = ["# %s, %d-bit weights, %d levels" % (truth["scene"], bits, levels)]
     lines += ["%s %d" % (name, values[name]) for name, _ in CORE_DEFAULTS]
-    lines.append("scale_of_d " + " ".join(str(value) for value in default_scale_of_d()))
+    lines.append("disparity_levels %d" % levels)
+    lines.append("scale_of_d " + " ".join(str(value) for value in release.default_scale_of_d(levels)))
     lines.append("CLF_BIAS %d" % classifier[tag]["bias"])
     lines.append("CLF_THRESHOLD %d" % classifier[tag]["threshold"])
     lines.append("clf_bias_float %.17g" % classifier["float"]["bias"])
@@ -185,20 +188,22 @@ def process_scene(name, classifier, fresh):
     with open(pair_list, "w") as handle:
         for left, right, _ in files:
             handle.write("%s %s\n" % (os.path.join(scene_folder, left), os.path.join(scene_folder, right)))
-    for tag, bits, weights in WIDTHS:
+    for tag, bits, weights, levels, with_float in RUNS:
         settings = os.path.join(folder, "settings_%s.txt" % tag)
-        write_settings(settings, scene_folder, truths[0], classifier, tag, bits, weights)
+        write_settings(settings, scene_folder, truths[0], classifier, tag.split("_")[0], bits, weights, levels)
         out = os.path.join(folder, "run_" + tag)
         os.makedirs(out, exist_ok=True)
         for stale in glob.glob(os.path.join(out, "*")):
             os.remove(stale)
         started = time.time()
-        command = [MODEL, "--settings", settings, "--pairs", pair_list, "--out", out, "--float", "--quiet"]
+        command = [MODEL, "--settings", settings, "--pairs", pair_list, "--out", out, "--quiet"]
+        if with_float:
+            command.append("--float")
         status = run_logged(command, os.path.join(folder, "model_%s.log" % tag))
         if status != 0:
-            raise Failure("%s: detector_model failed with %d-bit weights (status %d, see %s/model_%s.log)"
-                          % (name, bits, status, folder, tag))
-        log("%s: model run with %d-bit weights in %.0f s" % (name, bits, time.time() - started))
+            raise Failure("%s: detector_model failed with %d-bit weights at %d levels (status %d, see %s/model_%s.log)"
+                          % (name, bits, levels, status, folder, tag))
+        log("%s: model run with %d-bit weights at %d levels in %.0f s" % (name, bits, levels, time.time() - started))
     return truths
 
 
@@ -375,14 +380,27 @@ def overlap_standard(item, figure):
 
 # Detection figures
 
+def band_label(low, high):
+    if low == 0:
+        return "under %g m" % high
+    return "%g-%g m" % (low, high)
+
+
 def band_of(depth):
     for low, high in RANGE_BANDS:
         if low <= depth < high or (high == RANGE_BANDS[-1][1] and depth == high):
-            return "%d-%d m" % (low, high)
-    return "outside 5-70 m"
+            return band_label(low, high)
+    return "beyond 70 m"
 
 
-def miss_reason(figure, windows, detections, placed, dropped, overflow):
+def miss_reason(figure, windows, detections, placed, dropped, overflow, levels):
+    cause = cause_of_miss(figure, windows, detections, placed, dropped, overflow)
+    if figure["disparity"] > levels - 0.5:
+        return "beyond the search (disparity %.1f, largest level %d): %s" % (figure["disparity"], levels - 1, cause)
+    return cause
+
+
+def cause_of_miss(figure, windows, detections, placed, dropped, overflow):
     matching = [item for item in windows if overlap_standard(item, figure) >= IOU_LIMIT]
     detected = [item for item in matching if item["detect"]]
     if detected:
@@ -423,12 +441,13 @@ def miss_reason(figure, windows, detections, placed, dropped, overflow):
     return "no proposal at its column"
 
 
-def evaluate_scene(name, truths, run_folder):
+def evaluate_scene(name, truths, run_folder, levels):
     records = read_records(os.path.join(run_folder, "records.hex"), PAIR_COUNT)
     if read_windows(os.path.join(run_folder, "windows_0.txt")):
         raise Failure("%s: the first pair scored windows, but it has no ROIs" % run_folder)
     instances = []
     pair_results = []
+    near_windows = []
     for pair in SCORED_PAIRS:
         figures = truths[pair]["figures"]
         detections = records[pair]["detections"]
@@ -450,14 +469,33 @@ def evaluate_scene(name, truths, run_folder):
             best_standard = max([overlap_standard(item, figure) for item in detections], default=0.0)
             found = best_standard >= IOU_LIMIT
             instance = {"scene": name, "pair": pair, "id": figure["id"], "z": figure["z"],
+                        "disparity": figure["disparity"],
                         "height": figure["height"], "occluded": figure["occluded"],
                         "found_standard": found, "found_window": best_window >= IOU_LIMIT,
                         "best_window": best_window, "best_standard": best_standard, "reason": ""}
             if not found:
                 instance["reason"] = miss_reason(figure, windows, detections, placed, dropped,
-                                                 records[pair]["overflow"])
+                                                 records[pair]["overflow"], levels)
             instances.append(instance)
-    return instances, pair_results
+
+        # Note where each scale-24 window holds the figure it overlaps most
+        for item in windows:
+            if item["scale"] != NEAR_SCALE:
+                continue
+            figure = max(figures, key=lambda entry: overlap_standard(item, entry), default=None)
+            near = {"scene": name, "pair": pair, "x": item["x"], "y": item["y"], "score": item["score"],
+                    "detect": item["detect"], "kept": any(kept["scale"] == item["scale"] and kept["x"] == item["x"]
+                                                          and kept["y"] == item["y"] for kept in detections),
+                    "figure": None}
+            if figure is not None and overlap_standard(item, figure) > 0.0:
+                height = (64 * STEP[NEAR_SCALE]) >> 12
+                rows = 64.0 / height
+                near.update({"figure": figure["id"], "z": figure["z"], "overlap": overlap_standard(item, figure),
+                             "head": (figure["bbox_full"][1] - item["y"]) * rows,
+                             "feet": (figure["bbox_full"][3] + 1 - item["y"]) * rows,
+                             "centre": ((figure["bbox_full"][0] + figure["bbox_full"][2] + 1) / 2.0 - item["x"]) * rows})
+            near_windows.append(near)
+    return instances, pair_results, near_windows
 
 
 # Run records
@@ -478,16 +516,13 @@ def write_agreement_record(commit, modified, names, agreement, classifier, cause
     lines = ["# Fixed-point against floating-point agreement", ""]
     lines.append(
         "The bit-exact model (`build/model/detector_model --float`) scores every window twice, once in fixed "
-        "point and once with the floating-point reference. The run covers the nine full-size scenes of "
-        "`tests/cases/scenes`, each given as three pairs, and compares the detect decisions of the second "
-        "and third pairs, which are scored with the plane and proposals of the pair before. Static scenes "
-        "repeat the same pair. The `full_08_walkers` sequence takes frames 0, 2 and 4, as the bridge takes "
-        "every second pair.")
+        "point and once with the floating-point reference, at %d disparity levels. The run covers the %d "
+        "full-size scenes of `tests/cases/scenes`, each given as three pairs, and compares the detect decisions "
+        "of the second and third pairs, which are scored with the plane and proposals of the pair before. "
+        "Static scenes repeat the same pair. The `full_08_walkers` sequence takes frames 0, 2 and 4, as the "
+        "bridge takes every second pair." % (LEVELS, len(names)))
     lines.append("")
-    lines.append(
-        "You reproduce it with `make -f tools/figures.mk figures` from commit `%s`. %s" % (
-            commit, "The inputs matched that commit." if not modified else
-            "These inputs differed from that commit: %s." % ", ".join("`%s`" % path for path in modified)))
+    lines.append(source_sentence(commit, modified))
     lines.append("")
     lines.append(
         "The thresholds are those of `data/classifier/classifier.json` (12-bit bias %d, 9-bit bias %d, "
@@ -538,25 +573,37 @@ def write_agreement_record(commit, modified, names, agreement, classifier, cause
         lines.append("## Where the decisions differ")
         lines.append("")
         lines += cause_lines
-    lines += kept_section(os.path.join(AGREEMENT_RECORD, "README.md"), CAUSE_HEADING)
+    lines += kept_sections(os.path.join(AGREEMENT_RECORD, "README.md"))
     with open(os.path.join(AGREEMENT_RECORD, "README.md"), "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write("\n".join(lines).rstrip("\n") + "\n")
 
 
-CAUSE_HEADING = "## Cause of the differences"
+KEPT_HEADINGS = ["## Cause of the differences", "## Commands", "## Findings", "## Not run"]
 
 
-def kept_section(path, heading):
-    # Carry a written analysis over from the previous record, because the figures above it are regenerated
+def source_sentence(commit, modified):
+    if not modified:
+        return "You reproduce it with `make figures` from commit `%s`. The inputs matched that commit." % commit
+    return ("You reproduce it with `make figures` from the working tree on %s, whose inputs differed from that "
+            "commit in %s." % (commit, ", ".join("`%s`" % path for path in modified)))
+
+
+def kept_sections(path):
+    # Carry the written analysis over from the previous record, because the figures above it are regenerated
     if not os.path.exists(path):
         return []
     with open(path) as handle:
         text = handle.read().splitlines()
-    if heading not in text:
-        return []
-    start = text.index(heading)
-    end = next((n for n in range(start + 1, len(text)) if text[n].startswith("## ")), len(text))
-    return text[start:end] + [""]
+    lines = []
+    for heading in KEPT_HEADINGS:
+        if heading not in text:
+            continue
+        start = text.index(heading)
+        end = next((n for n in range(start + 1, len(text)) if text[n].startswith("## ")), len(text))
+        lines += text[start:end]
+        if lines[-1] != "":
+            lines.append("")
+    return lines
 
 
 def describe_misses(agreement, names, classifier):
@@ -588,104 +635,164 @@ def describe_misses(agreement, names, classifier):
     return lines
 
 
-def write_detection_record(commit, modified, instances, pair_results, names):
+def level_rows(instances, test):
+    cells = []
+    for levels, _ in DETECTION_RUNS:
+        chosen = [item for item in instances[levels] if test(item)]
+        cells.append((len(chosen), sum(1 for item in chosen if item["found_standard"]),
+                      sum(1 for item in chosen if item["found_window"])))
+    return cells
+
+
+def write_detection_record(commit, modified, instances, pair_results, near_windows, names):
     os.makedirs(DETECTION_RECORD, exist_ok=True)
-    scored_pairs = sum(len(pair_results[name]) for name in names)
-    lines = ["# Detection figures on the full-size scenes", ""]
+    counts = [levels for levels, _ in DETECTION_RUNS]
+    scored_pairs = sum(len(pair_results[LEVELS][name]) for name in names)
+    lines = ["# Detection figures on the full-size scenes at %s levels" % " and ".join(map(str, counts)), ""]
     lines.append(
         "The detections are the kept detection records (`records.hex`) of the bit-exact model with 12-bit "
-        "weights, from the same runs as the agreement figures. Every full-size scene is given as three "
-        "pairs and the second and third pairs are scored, so each figure counts once per scored pair. "
-        "Static scenes repeat one pair, and `full_08_walkers` takes frames 0, 2 and 4 with the truth of "
-        "each frame. You reproduce it with `make -f tools/figures.mk figures` from commit `%s`. %s" % (
-            commit, "The inputs matched that commit." if not modified else
-            "These inputs differed from that commit: %s." % ", ".join("`%s`" % path for path in modified)))
+        "weights, once at %s disparity levels with the default `SCALE_OF_D` of each level count, from "
+        "the same renderings as the agreement figures. Every full-size scene is given as three pairs and the "
+        "second and third pairs are scored, so each figure counts once per scored pair. Static scenes repeat "
+        "one pair, and `full_08_walkers` takes frames 0, 2 and 4 with the truth of each frame. %s" % (
+            " and once at ".join(map(str, counts)), source_sentence(commit, modified)))
     lines.append("")
     lines.append("## Matching rule")
     lines.append("")
     lines.append(
-        "A window covers the pixels `x` to `x + width - 1` and `y` to `y + height - 1`, and a figure's full "
-        "box covers `bbox_full` inclusive. The rule set for these figures finds a figure when a kept "
-        "detection's window overlaps its full box by an intersection over union of at least %.1f. That rule "
-        "cannot be met, because the window is a third wider and a third taller than the figure that it "
-        "holds. A 1.8 m figure 0.5 m wide, placed exactly as in training, covers 48 of 64 window rows and "
-        "about 13 of 32 columns, an overlap of about 0.3, and arms or a wide stance raise it only a little." % IOU_LIMIT)
-    lines.append("")
-    lines.append(
-        "The figures below therefore use a second rule as well, in the manner of pedestrian benchmarks. "
-        "The detection is reduced to the figure box that the window expects (rows 12 to 60 of 64, as in "
-        "training, centred), the truth box keeps its height and centre, and both boxes get the width %.2f "
-        "times their height. A figure is found when these boxes overlap by at least %.1f. A detection that "
-        "matches no figure is false. Figures more than %d%% hidden are counted apart from the range bands." % (
+        "A figure is found when a kept detection matches it under the rule of `runs/detection`: the detection "
+        "is reduced to the figure box that the window expects (rows 12 to 60 of 64, centred), the truth box "
+        "keeps its height and centre, both boxes get the width %.2f times their height, and they must overlap "
+        "by an intersection over union of at least %.1f. The last columns apply the unreduced window against "
+        "the full box, which no detection can meet. Figures more than %d%% hidden are counted apart from the "
+        "range bands, and figures whose feet leave the frame keep their full box." % (
             STANDARD_ASPECT, IOU_LIMIT, round(OCCLUDED_LIMIT * 100)))
     lines.append("")
 
     # Range table
     lines.append("## Figures found by range")
     lines.append("")
-    lines.append("| Range | Figures | Found | Missed | Found, window against full box |")
-    lines.append("|---|---:|---:|---:|---:|")
-    rows = [("%d-%d m" % band, lambda item, band="%d-%d m" % band:
+    head = "| Range | Figures | " + " | ".join("Found at %d" % levels for levels in counts) + " | " + \
+        " | ".join("Window rule at %d" % levels for levels in counts) + " |"
+    lines.append(head)
+    lines.append("|---|---:|" + "---:|" * (2 * len(counts)))
+    rows = [(band_label(*band), lambda item, band=band_label(*band):
              band_of(item["z"]) == band and item["occluded"] <= OCCLUDED_LIMIT) for band in RANGE_BANDS]
-    rows.append(("outside 5-70 m", lambda item: band_of(item["z"]) == "outside 5-70 m"
-                 and item["occluded"] <= OCCLUDED_LIMIT))
     rows.append(("partly occluded", lambda item: item["occluded"] > OCCLUDED_LIMIT))
     rows.append(("all", lambda item: True))
     for label, test in rows:
-        chosen = [item for item in instances if test(item)]
-        if not chosen and label == "outside 5-70 m":
+        cells = level_rows(instances, test)
+        if cells[0][0] == 0:
             continue
-        found = sum(1 for item in chosen if item["found_standard"])
-        found_window = sum(1 for item in chosen if item["found_window"])
-        lines.append("| %s | %d | %d | %d | %d |" % (label, len(chosen), found, len(chosen) - found, found_window))
-    lines.append("")
-    best = max((item["best_window"] for item in instances), default=0.0)
-    lines.append("The best overlap of any detection window with a full box is %.3f in these runs." % best)
+        lines.append("| %s | %d | %s | %s |" % (label, cells[0][0], " | ".join(str(cell[1]) for cell in cells),
+                                                 " | ".join(str(cell[2]) for cell in cells)))
     lines.append("")
 
-    # False detections
-    lines.append("## False detections")
+    # Scenes
+    lines.append("## Figures and false detections by scene")
     lines.append("")
-    lines.append("| Scene | Scored pairs | Detections | False | False per pair | False, window against full box |")
-    lines.append("|---|---:|---:|---:|---:|---:|")
-    totals = [0, 0, 0, 0]
+    lines.append("| Scene | Figure instances | " + " | ".join("Found at %d | False at %d" % (levels, levels)
+                                                          for levels in counts) + " |")
+    lines.append("|---|---:|" + "---:|---:|" * len(counts))
+    totals = {levels: [0, 0] for levels in counts}
     for name in names:
-        results = pair_results[name]
-        detections = sum(item["detections"] for item in results)
-        false = sum(item["false_standard"] for item in results)
-        false_window = sum(item["false_window"] for item in results)
-        totals = [totals[0] + len(results), totals[1] + detections, totals[2] + false, totals[3] + false_window]
-        lines.append("| %s | %d | %d | %d | %.1f | %d |" % (name, len(results), detections, false,
-                                                          false / len(results), false_window))
-    lines.append("| all | %d | %d | %d | **%.2f** | %d |" % (totals[0], totals[1], totals[2],
-                                                            totals[2] / max(totals[0], 1), totals[3]))
+        cells = []
+        for levels in counts:
+            chosen = [item for item in instances[levels] if item["scene"] == name]
+            found = sum(1 for item in chosen if item["found_standard"])
+            false = sum(item["false_standard"] for item in pair_results[levels][name])
+            totals[levels][0] += found
+            totals[levels][1] += false
+            cells.append("%d | %d" % (found, false))
+        figures = sum(1 for item in instances[LEVELS] if item["scene"] == name)
+        lines.append("| %s | %d | %s |" % (name, figures, " | ".join(cells)))
+    lines.append("| all | %d | %s |" % (len(instances[LEVELS]), " | ".join(
+        "%d | %d" % tuple(totals[levels]) for levels in counts)))
     lines.append("")
-    lines.append("Over %d scored pairs the detector keeps %d detections, of which %d match no figure." % (
-        scored_pairs, totals[1], totals[2]))
+    for levels in counts:
+        detections = sum(item["detections"] for name in names for item in pair_results[levels][name])
+        lines.append("At %d levels the detector keeps %d detections over %d scored pairs, of which %d match no "
+                     "figure (%.2f per pair)." % (levels, detections, scored_pairs, totals[levels][1],
+                                                  totals[levels][1] / max(scored_pairs, 1)))
+        lines.append("")
+
+    # Gains and losses
+    if len(counts) > 1:
+        lines.append("## Changes between %d and %d levels" % (counts[0], counts[-1]))
+        lines.append("")
+        key = lambda item: (item["scene"], item["pair"], item["id"])
+        former = {key(item): item for item in instances[counts[0]]}
+        changed = [(former[key(item)], item) for item in instances[counts[-1]]
+                   if key(item) in former and former[key(item)]["found_standard"] != item["found_standard"]]
+        if changed:
+            lines.append("| Scene | Pair | Figure | Range (m) | Disparity | At %d | At %d |" % (counts[0], counts[-1]))
+            lines.append("|---|---:|---:|---:|---:|---|---|")
+            for old, new in changed:
+                lines.append("| %s | %d | %d | %.2f | %.1f | %s | %s |" % (
+                    new["scene"], new["pair"], new["id"], new["z"], new["disparity"],
+                    "found" if old["found_standard"] else old["reason"],
+                    "found" if new["found_standard"] else new["reason"]))
+        else:
+            lines.append("No figure instance changes between found and missed.")
+        lines.append("")
+        false_changes = [(name, sum(item["false_standard"] for item in pair_results[counts[0]][name]),
+                          sum(item["false_standard"] for item in pair_results[counts[-1]][name])) for name in names]
+        false_changes = [entry for entry in false_changes if entry[1] != entry[2]]
+        if false_changes:
+            lines.append("False detections change on %s." % ", ".join(
+                "`%s` (%d to %d)" % entry for entry in false_changes))
+        else:
+            lines.append("The false detections are the same scene by scene.")
+        lines.append("")
+
+    # Scale-24 windows
+    lines.append("## Windows of scale %d" % NEAR_SCALE)
+    lines.append("")
+    if near_windows:
+        lines.append(
+            "Every window of scale %d scored at %d levels is listed with the figure that it overlaps most. The "
+            "figure's rows are given in the 64 rows of the window, where training puts the head at row 12 and "
+            "the feet at row 60, and its centre in the 32 columns, where training puts it at 15.5." % (
+                NEAR_SCALE, LEVELS))
+        lines.append("")
+        lines.append("| Scene | Pair | x | y | Score | Detect | Kept | Figure | Range (m) | Head row | Feet row | "
+                     "Centre column | Overlap |")
+        lines.append("|---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|---:|")
+        for item in near_windows:
+            if item["figure"] is None:
+                lines.append("| %s | %d | %d | %d | %d | %s | %s | none | | | | | |" % (
+                    item["scene"], item["pair"], item["x"], item["y"], item["score"],
+                    "yes" if item["detect"] else "no", "yes" if item["kept"] else "no"))
+            else:
+                lines.append("| %s | %d | %d | %d | %d | %s | %s | %d | %.2f | %.1f | %.1f | %.1f | %.2f |" % (
+                    item["scene"], item["pair"], item["x"], item["y"], item["score"],
+                    "yes" if item["detect"] else "no", "yes" if item["kept"] else "no", item["figure"],
+                    item["z"], item["head"], item["feet"], item["centre"], item["overlap"]))
+    else:
+        lines.append("No window of scale %d was scored." % NEAR_SCALE)
     lines.append("")
 
-    # Miss list
-    lines.append("## Missed figures")
-    lines.append("")
-    misses = [item for item in instances if not item["found_standard"]]
-    if misses:
-        lines.append(
-            "The reason is read from the model's dumps of the pair. A window of the ROIs that matches the "
-            "figure but scores below the threshold gives its best score, and a matching detection that was "
-            "not kept was suppressed by merge. Without a matching window, the proposals of the figure's "
-            "u-disparity columns in `rois_N.txt` of the pair before tell whether an ROI was placed, dropped "
-            "or never proposed.")
+    # Miss lists
+    for levels in reversed(counts):
+        lines.append("## Missed figures at %d levels" % levels)
         lines.append("")
-        lines.append("| Scene | Pair | Figure | Range (m) | Hidden | Reason |")
-        lines.append("|---|---:|---:|---:|---:|---|")
-        for item in misses:
-            lines.append("| %s | %d | %d | %.1f | %.0f%% | %s |" % (
-                item["scene"], item["pair"], item["id"], item["z"], 100 * item["occluded"], item["reason"]))
-    else:
-        lines.append("No figure was missed.")
-    lines.append("")
+        misses = [item for item in instances[levels] if not item["found_standard"]]
+        if misses:
+            lines.append(
+                "The reason is read from the model's dumps of the pair, as in `runs/detection`. A figure "
+                "nearer than the largest level reaches is marked as beyond the search first.")
+            lines.append("")
+            lines.append("| Scene | Pair | Figure | Range (m) | Hidden | Reason |")
+            lines.append("|---|---:|---:|---:|---:|---|")
+            for item in misses:
+                lines.append("| %s | %d | %d | %.2f | %.0f%% | %s |" % (
+                    item["scene"], item["pair"], item["id"], item["z"], 100 * item["occluded"], item["reason"]))
+        else:
+            lines.append("No figure was missed.")
+        lines.append("")
+    lines += kept_sections(os.path.join(DETECTION_RECORD, "README.md"))
     with open(os.path.join(DETECTION_RECORD, "README.md"), "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write("\n".join(lines).rstrip("\n") + "\n")
 
 
 def main():
@@ -709,7 +816,7 @@ def main():
         classifier = json.load(handle)
     commit = short_commit()
     modified = modified_inputs()
-    log("commit %s, %d scenes, %d jobs%s" % (commit, len(names), jobs,
+    log("commit %s, %d levels against %d, %d scenes, %d jobs%s" % (commit, LEVELS, FORMER_LEVELS, len(names), jobs,
                                               ", modified inputs: " + " ".join(modified) if modified else ""))
 
     # Render and run every scene
@@ -763,25 +870,30 @@ def main():
                                describe_misses(agreement, complete, classifier))
         log("wrote %s" % os.path.relpath(AGREEMENT_RECORD, ROOT))
 
-    # Score the detections against the truth
-    instances = []
-    pair_results = {}
+    # Score the detections against the truth at every level count
+    instances = {levels: [] for levels, _ in DETECTION_RUNS}
+    pair_results = {levels: {} for levels, _ in DETECTION_RUNS}
+    near_windows = []
     for name in done:
-        try:
-            scene_instances, results = evaluate_scene(name, truths[name], os.path.join(BUILD_FOLDER, name, "run_q12"))
-        except (Failure, KeyError, TypeError) as error:
-            failures.append("%s: %s" % (name, error))
-            log("%s: FAILED: %s" % (name, error))
-            continue
-        instances += scene_instances
-        pair_results[name] = results
-        found = sum(1 for item in scene_instances if item["found_standard"])
-        false = sum(item["false_standard"] for item in results)
-        log("%s: %d of %d figures found, %d false detections in %d pairs" % (
-            name, found, len(scene_instances), false, len(results)))
-    scored = [name for name in names if name in pair_results]
+        for levels, tag in DETECTION_RUNS:
+            try:
+                scene_instances, results, near = evaluate_scene(
+                    name, truths[name], os.path.join(BUILD_FOLDER, name, "run_" + tag), levels)
+            except (Failure, KeyError, TypeError) as error:
+                failures.append("%s at %d levels: %s" % (name, levels, error))
+                log("%s: FAILED at %d levels: %s" % (name, levels, error))
+                continue
+            instances[levels] += scene_instances
+            pair_results[levels][name] = results
+            if levels == LEVELS:
+                near_windows += near
+            found = sum(1 for item in scene_instances if item["found_standard"])
+            false = sum(item["false_standard"] for item in results)
+            log("%s: %d levels, %d of %d figures found, %d false detections in %d pairs, %d windows of scale %d" % (
+                name, levels, found, len(scene_instances), false, len(results), len(near), NEAR_SCALE))
+    scored = [name for name in names if all(name in pair_results[levels] for levels, _ in DETECTION_RUNS)]
     if scored:
-        write_detection_record(commit, modified, instances, pair_results, scored)
+        write_detection_record(commit, modified, instances, pair_results, near_windows, scored)
         log("wrote %s" % os.path.relpath(DETECTION_RECORD, ROOT))
 
     if failures or len(scored) != len(names) or len(complete) != len(names):

@@ -10,9 +10,16 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import release  # noqa: E402
 import scenegen  # noqa: E402
 
-DISPARITY_LEVELS = 64
+DISPARITY_LEVELS = release.disparity_levels()
+
+
+def set_levels(levels):
+    global DISPARITY_LEVELS
+    DISPARITY_LEVELS = levels
+    log("matching at %d disparity levels" % levels)
 
 
 def log(message):
@@ -212,6 +219,10 @@ def check_frame(folder, suffix, arguments):
         patch = disparity[int(top):int(bottom) + 1, int(left):int(right) + 1]
         values = patch[patch >= 0]
         expected = figure["disparity"]
+        if expected > DISPARITY_LEVELS - 1 + 0.5:
+            log("figure %d at %.2f m: expected disparity %.2f lies beyond the %d levels of the search, not checked"
+                % (figure["id"], figure["z"], expected, DISPARITY_LEVELS))
+            continue
         if values.size == 0:
             log("figure %d: no valid disparity on the torso (expected %.2f)" % (figure["id"], expected))
             failures.append("figure %d has no valid torso disparity" % figure["id"])
@@ -230,7 +241,10 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--shift-limit", type=float, default=0.1,
                         help="90th percentile of the tile shifts in pixels of the rectified raw view against the ideal view")
+    parser.add_argument("--levels", type=int, default=DISPARITY_LEVELS,
+                        help="disparity levels of the matcher (default DETECTOR_ND, %d)" % DISPARITY_LEVELS)
     arguments = parser.parse_args()
+    set_levels(arguments.levels)
 
     truths = sorted(glob.glob(os.path.join(arguments.folder, "truth*.json")))
     if not truths:

@@ -39,6 +39,9 @@ import time
 
 import numpy as np
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import release  # noqa: E402
+
 FOCAL = 2000.0
 CENTER_X = 960.0
 CENTER_Y = 540.0
@@ -56,6 +59,10 @@ WINDOW_FIGURE_HEIGHT = 48.0
 SCALE_COUNT = 24
 NO_SCALE = 31
 
+# Disparities from 64 up share the 16-cell scale
+NEAR_SCALE = 24
+NEAR_LEVELS = release.disparity_levels()
+
 # Fade texture components between these image frequencies (rad/px) to avoid aliasing
 FADE_START = math.pi / 3.0
 FADE_END = 2.0 * math.pi / 3.0
@@ -72,8 +79,10 @@ def log(message):
 
 def scale_of_disparity(disparity):
     """Default SCALE_OF_D entry of the detector for an integer disparity."""
-    if disparity < 4:
+    if disparity < 4 or disparity >= NEAR_LEVELS:
         return NO_SCALE
+    if disparity >= 64:
+        return NEAR_SCALE
     return min(SCALE_COUNT - 1, int(math.floor(6.0 * math.log2(disparity / 4.0) + 0.5)))
 
 

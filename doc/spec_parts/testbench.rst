@@ -347,11 +347,20 @@ arms with plusargs. Each case names the signal it forces and the clock at
 which the force lands.
 
 In the script, ``configure`` waits until the core and SDRAM register ports
-are open (``DOMAIN_STATUS``), then writes every setting of the case, the
-``SCALE_OF_D`` table and the remap grid nodes that the frame needs, and
-waits until ``BRIDGE_STATUS[7]`` shows the SDRAM initialized, as the
-bring-up does. Without that wait a frame taken at once can overflow a
-sensor FIFO with the shortest lines.
+are open (``DOMAIN_STATUS``), then writes every setting of the case, reads
+``VERSION``, writes the ``SCALE_OF_D`` table and the remap grid nodes that
+the frame needs, and waits until ``BRIDGE_STATUS[7]`` shows the SDRAM
+initialized, as the bring-up does. Without that wait a frame taken at once
+can overflow a sensor FIFO with the shortest lines.
+
+The number of levels ``ND`` is read from ``DETECTOR_ND`` in
+``rtl/top/release.vh``. The runner gives it to the model as
+``disparity_levels``, and the read of ``VERSION`` expects it in bits [7:0],
+so a testbench built at another level count fails at ``configure``. The
+table has ``ND`` entries, the default of section `ROI placement and lane
+packing`_ unless the case sets ``SCALE_OF_D`` (``31*4 0*66`` at 70 levels),
+and a case or register map with another number of entries is an error,
+because an entry left out keeps its reset value in the RTL.
 ``repeat N`` and ``end`` repeat the lines between them with ``{i}`` counting
 from 0, and ``{records}``, ``{pairs}``, ``{frame_ns}``, ``{line_ns}`` and
 ``{pair_ns}`` can be used in any line. Register names and addresses are

@@ -72,7 +72,7 @@ struct Settings {
     bool have_clf_bias = false;
     bool have_clf_threshold = false;
 
-    int disparity_levels = 64;
+    int disparity_levels = 70;
     int weight_bits = 12;
     std::vector<int> scale_of_d;
     bool have_scale_of_d = false;
@@ -89,6 +89,7 @@ struct Settings {
 };
 
 std::vector<int> default_scale_of_d(int levels);
+int disparity_bits(int levels);
 
 // Pair list
 
@@ -174,6 +175,8 @@ constexpr int LANES = 4;
 constexpr int LANE_SLOTS = 32;
 constexpr int PROPOSAL_CAP = 128;
 constexpr int NO_SCALE = 31;
+constexpr int SHORT_ROI_SCALE = 24;
+constexpr int SHORT_ROI_HEIGHT = 16;
 
 enum DropReason { DROP_NO_SCALE = 1, DROP_TOO_LARGE = 2, DROP_NO_LANE = 3, DROP_OVER_CAP = 4, DROP_DUPLICATE = 5 };
 
@@ -194,6 +197,7 @@ struct DroppedProposal {
 };
 
 int64_t pyramid_step(int scale);
+int roi_rows(const Settings& settings, int scale);
 void place_rois(const std::vector<Proposal>& proposals, const Plane& plane, const Settings& settings,
                 std::vector<Roi>& rois, std::vector<DroppedProposal>& dropped);
 

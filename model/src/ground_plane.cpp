@@ -110,10 +110,15 @@ int64_t pyramid_step(int scale) {
     return std::llround(4096.0 * std::pow(2.0, scale / 6.0));
 }
 
+int roi_rows(const Settings& settings, int scale) {
+    int rows = int(settings.roi_height);
+    return scale >= SHORT_ROI_SCALE ? std::min(rows, SHORT_ROI_HEIGHT) : rows;
+}
+
 void place_rois(const std::vector<Proposal>& proposals, const Plane& plane, const Settings& settings,
                 std::vector<Roi>& rois, std::vector<DroppedProposal>& dropped) {
     const int64_t w = settings.width, h = settings.height;
-    const int64_t rw = settings.roi_width, rh = settings.roi_height;
+    const int64_t rw = settings.roi_width;
     const int bins = int(h / 4);
 
     struct Footprint {
@@ -137,6 +142,7 @@ void place_rois(const std::vector<Proposal>& proposals, const Plane& plane, cons
         }
 
         // Size the ROI at its scale
+        const int64_t rh = roi_rows(settings, scale);
         int64_t step = pyramid_step(scale);
         int64_t span_x = (((4 * rw + 1) * step) >> 12) + 1;
         int64_t span_y = (((4 * rh + 1) * step) >> 12) + 1;

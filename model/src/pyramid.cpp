@@ -204,10 +204,11 @@ int64_t wrap_int32(int64_t value) {
 
 std::vector<WindowResult> score_rois(const Image& rectified, const std::vector<Roi>& rois,
                                      const Settings& settings, const std::vector<int>& weights) {
-    const int rw = int(settings.roi_width), rh = int(settings.roi_height);
+    const int rw = int(settings.roi_width);
     std::vector<WindowResult> windows;
     for (size_t r = 0; r < rois.size(); r++) {
         const Roi& roi = rois[r];
+        const int rh = roi_rows(settings, roi.scale);
         const int64_t step = pyramid_step(roi.scale);
         CellGrid cells = roi_cells(rectified, roi.x0, roi.y0, roi.scale, rw, rh);
 
@@ -255,13 +256,14 @@ std::vector<WindowResult> score_rois(const Image& rectified, const std::vector<R
 void score_rois_float(const ImageFloat& rectified, const std::vector<Roi>& rois, const Settings& settings,
                       const std::vector<double>& weights, double bias, double threshold,
                       std::vector<WindowResult>& windows) {
-    const int rw = int(settings.roi_width), rh = int(settings.roi_height);
+    const int rw = int(settings.roi_width);
     std::vector<CellGridFloat> cells(rois.size());
     std::vector<bool> ready(rois.size(), false);
     for (WindowResult& window : windows) {
         const Roi& roi = rois[window.roi];
         if (!ready[window.roi]) {
-            cells[window.roi] = roi_cells_float(rectified, roi.x0, roi.y0, roi.scale, rw, rh);
+            cells[window.roi] =
+                roi_cells_float(rectified, roi.x0, roi.y0, roi.scale, rw, roi_rows(settings, roi.scale));
             ready[window.roi] = true;
         }
         std::vector<double> features = window_features_float(cells[window.roi], window.i, window.j);

@@ -289,9 +289,22 @@ std::vector<double> read_weights_float(const std::string& path, bool& have_bias,
 
 std::vector<int> default_scale_of_d(int levels) {
     std::vector<int> table(levels);
-    for (int d = 0; d < levels; d++)
-        table[d] = d < 4 ? NO_SCALE : std::min(23, int(std::lround(6.0 * std::log2(d / 4.0))));
+    for (int d = 0; d < levels; d++) {
+        if (d < 4)
+            table[d] = NO_SCALE;
+        else if (d < 64)
+            table[d] = std::min(23, int(std::lround(6.0 * std::log2(d / 4.0))));
+        else
+            table[d] = SHORT_ROI_SCALE;
+    }
     return table;
+}
+
+int disparity_bits(int levels) {
+    int bits = 0;
+    while ((1 << bits) < levels)
+        bits++;
+    return bits;
 }
 
 Settings read_settings(const std::string& path) {
@@ -308,14 +321,14 @@ Settings read_settings(const std::string& path) {
         {"height", &Settings::height, 4, 2047, nullptr},
         {"line_period", &Settings::line_period, 0, 4095, nullptr},
         {"pair_lines", &Settings::pair_lines, 0, 2047, nullptr},
-        {"u_margin", &Settings::u_margin, 0, 63, nullptr},
+        {"u_margin", &Settings::u_margin, 0, 127, nullptr},
         {"fit_first_bin", &Settings::fit_first_bin, 0, 511, nullptr},
         {"fit_last_bin", &Settings::fit_last_bin, 0, 511, nullptr},
         {"fit_min_count", &Settings::fit_min_count, 0, 511, nullptr},
         {"fit_min_points", &Settings::fit_min_points, 0, 511, nullptr},
         {"default_plane_a", &Settings::default_plane_a, int32_low, int32_high, nullptr},
         {"default_plane_b", &Settings::default_plane_b, int32_low, int32_high, nullptr},
-        {"prop_min_disparity", &Settings::prop_min_disparity, 0, 63, nullptr},
+        {"prop_min_disparity", &Settings::prop_min_disparity, 0, 127, nullptr},
         {"prop_min_count", &Settings::prop_min_count, 0, 511, nullptr},
         {"roi_width", &Settings::roi_width, 8, 15, nullptr},
         {"roi_height", &Settings::roi_height, 16, 18, nullptr},
@@ -378,8 +391,8 @@ Settings read_settings(const std::string& path) {
             if (words.size() != 2 || !parse_integer(words[1], value))
                 throw ModelError(prefix + "expected '" + name + " INTEGER'");
             if (name == "disparity_levels") {
-                if (value < 2 || value > 128)
-                    throw ModelError(prefix + "disparity_levels out of range 2 to 128");
+                if (value != 64 && value != 70)
+                    throw ModelError(prefix + "disparity_levels must be 64 or 70");
                 settings.disparity_levels = int(value);
             } else {
                 if (value < 2 || value > 12)
@@ -413,6 +426,13 @@ Settings read_settings(const std::string& path) {
     } else {
         settings.scale_of_d = default_scale_of_d(settings.disparity_levels);
     }
+
+    // Check the disparity settings against their width of ceil(log2(ND)) bits
+    const int64_t disparity_limit = (int64_t(1) << disparity_bits(settings.disparity_levels)) - 1;
+    if (settings.u_margin > disparity_limit)
+        throw ModelError(path + ": U_MARGIN out of range 0 to " + std::to_string(disparity_limit));
+    if (settings.prop_min_disparity > disparity_limit)
+        throw ModelError(path + ": PROP_MIN_DISPARITY out of range 0 to " + std::to_string(disparity_limit));
     if (settings.prop_min_disparity >= settings.disparity_levels)
         throw ModelError(path + ": PROP_MIN_DISPARITY must be below the number of disparity levels");
     return settings;

@@ -11,11 +11,22 @@ DEFAULTS = {
     "width": 1920, "height": 1080, "u_margin": 2, "fit_first_bin": 135, "fit_last_bin": 259, "fit_min_count": 20,
     "fit_min_points": 8, "default_plane_a": 32768, "default_plane_b": -4423680,
     "prop_min_disparity": 4, "prop_min_count": 24, "roi_width": 10, "roi_height": 18,
-    "disparity_levels": 64, "weight_bits": 12,
+    "disparity_levels": 70, "weight_bits": 12,
 }
 ATAN = [512, 302, 160, 81, 41, 20, 10, 5]
 STEP = [4096, 4598, 5161, 5793, 6502, 7298, 8192, 9195, 10321, 11585, 13004, 14596,
-        16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341, 52016, 58386]
+        16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341, 52016, 58386,
+        65536, 73562, 82570, 92682, 104032, 116772, 131072]
+
+
+def default_scale(d):
+    if d < 4:
+        return 31
+    return 24 if d >= 64 else min(23, int(np.floor(6 * np.log2(d / 4) + 0.5)))
+
+
+def roi_rows(settings, scale):
+    return min(settings["roi_height"], 16) if scale >= 24 else settings["roi_height"]
 
 
 def c_divide(numerator, denominator):
@@ -45,8 +56,7 @@ def read_settings(path):
         else:
             settings[name] = int(words[1], 0)
     if "scale_of_d" not in settings:
-        settings["scale_of_d"] = [31 if d < 4 else min(23, int(np.floor(6 * np.log2(d / 4) + 0.5)))
-                                  for d in range(settings["disparity_levels"])]
+        settings["scale_of_d"] = [default_scale(d) for d in range(settings["disparity_levels"])]
     return settings
 
 
@@ -218,7 +228,7 @@ def propose(u, settings):
 
 def place(proposals, plane, settings):
     width, height = settings["width"], settings["height"]
-    rw, rh = settings["roi_width"], settings["roi_height"]
+    rw = settings["roi_width"]
     lanes = [[] for _ in range(4)]
     rois, dropped = [], []
     for n, (column, d) in enumerate(proposals):
@@ -229,7 +239,7 @@ def place(proposals, plane, settings):
         if scale == 31:
             dropped.append((1, column, d))
             continue
-        step = STEP[scale]
+        step, rh = STEP[scale], roi_rows(settings, scale)
         span_x = (((4 * rw + 1) * step) >> 12) + 1
         span_y = (((4 * rh + 1) * step) >> 12) + 1
         if span_x > width - 1 or span_y > height - 1:
@@ -264,8 +274,8 @@ def cordic(gx, gy):
 
 
 def roi_windows(rectified, roi, settings, weights):
-    rw, rh = settings["roi_width"], settings["roi_height"]
     x0, y0, scale = roi[2], roi[3], roi[4]
+    rw, rh = settings["roi_width"], roi_rows(settings, scale)
     step = STEP[scale]
     u = np.arange(4 * rw + 2, dtype=np.int64) * step
     v = np.arange(4 * rh + 2, dtype=np.int64) * step

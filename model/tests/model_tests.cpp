@@ -1,6 +1,7 @@
 // Detector model unit tests
 #include "detector.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <filesystem>
@@ -86,10 +87,82 @@ Settings small_settings() {
 
 // Pyramid steps against the table typed from the specification
 void test_step_table() {
-    const int64_t table[24] = {4096,  4598,  5161,  5793,  6502,  7298,  8192,  9195,  10321, 11585, 13004, 14596,
-                               16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341, 52016, 58386};
-    for (int k = 0; k < 24; k++)
+    const int64_t table[31] = {4096,  4598,  5161,  5793,  6502,  7298,  8192,  9195,  10321, 11585, 13004,
+                               14596, 16384, 18390, 20643, 23170, 26008, 29193, 32768, 36781, 41285, 46341,
+                               52016, 58386, 65536, 73562, 82570, 92682, 104032, 116772, 131072};
+    for (int k = 0; k < 31; k++)
         CHECK_EQUAL(pyramid_step(k), table[k]);
+}
+
+// Default scale table at both level counts
+void test_scale_table() {
+    std::vector<int> table = default_scale_of_d(70);
+    CHECK_EQUAL(table.size(), 70);
+    for (int d = 0; d < 4; d++)
+        CHECK_EQUAL(table[d], NO_SCALE);
+    CHECK_EQUAL(table[4], 0);
+    CHECK_EQUAL(table[8], 6);
+    CHECK_EQUAL(table[16], 12);
+    CHECK_EQUAL(table[32], 18);
+    CHECK_EQUAL(table[55], 23);
+
+    // Rounding alone would give 24 from d = 61, the table keeps 23 up to 63
+    for (int d = 56; d < 64; d++)
+        CHECK_EQUAL(table[d], 23);
+    CHECK_EQUAL(std::lround(6.0 * std::log2(61 / 4.0)), 24);
+    for (int d = 64; d < 70; d++)
+        CHECK_EQUAL(table[d], 24);
+
+    std::vector<int> short_table = default_scale_of_d(64);
+    CHECK_EQUAL(short_table.size(), 64);
+    CHECK(std::equal(short_table.begin(), short_table.end(), table.begin()));
+}
+
+// Level count and disparity setting widths from the settings file
+void test_level_settings() {
+    auto settings_from = [](const std::string& text) {
+        write_text(work_file("levels.txt"), text);
+        return read_settings(work_file("levels.txt"));
+    };
+    auto refused = [&](const std::string& text) {
+        try {
+            settings_from(text);
+        } catch (const ModelError&) {
+            return true;
+        }
+        return false;
+    };
+
+    Settings settings = settings_from("WIDTH 640\n");
+    CHECK_EQUAL(settings.disparity_levels, 70);
+    CHECK_EQUAL(settings.scale_of_d.size(), 70);
+    CHECK_EQUAL(settings.scale_of_d[66], 24);
+    settings = settings_from("disparity_levels 64\n");
+    CHECK_EQUAL(settings.disparity_levels, 64);
+    CHECK_EQUAL(settings.scale_of_d.size(), 64);
+    CHECK_EQUAL(disparity_bits(70), 7);
+    CHECK_EQUAL(disparity_bits(64), 6);
+
+    CHECK(refused("disparity_levels 65\n"));
+    CHECK(refused("disparity_levels 128\n"));
+
+    // A table of 64 entries is too short at 70 levels
+    std::string short_table = "scale_of_d";
+    for (int d = 0; d < 64; d++)
+        short_table += d < 4 ? " 31" : " 0";
+    CHECK(refused(short_table + "\n"));
+    CHECK(!refused("disparity_levels 64\n" + short_table + "\n"));
+    CHECK(!refused(short_table + " 0 0 0 0 0 0\n"));
+
+    // Disparity settings are 7 bits wide at 70 levels and 6 at 64
+    settings = settings_from("PROP_MIN_DISPARITY 66\nU_MARGIN 100\n");
+    CHECK_EQUAL(settings.prop_min_disparity, 66);
+    CHECK_EQUAL(settings.u_margin, 100);
+    CHECK(refused("disparity_levels 64\nPROP_MIN_DISPARITY 66\n"));
+    CHECK(refused("disparity_levels 64\nU_MARGIN 64\n"));
+    CHECK(!refused("disparity_levels 64\nU_MARGIN 63\n"));
+    CHECK(refused("U_MARGIN 128\n"));
+    CHECK(refused("PROP_MIN_DISPARITY 70\n"));
 }
 
 // CORDIC results worked by hand through the eight iterations
@@ -182,6 +255,37 @@ void test_matcher_shift() {
             wrong += disparity[size_t(y) * width + x] != 5;
     }
     CHECK_EQUAL(wrong, 0);
+}
+
+// Matcher at 70 levels on a view shifted by 66 pixels
+void test_matcher_near() {
+    const int width = 200, height = 10, shift = 66;
+    Image left(width, height), right(width, height);
+    uint32_t state = 11;
+    for (int32_t& value : left.data)
+        value = int32_t(pseudo_random(state) % 4000);
+    for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++)
+            right.at(x, y) = left.at(std::min(x + shift, width - 1), y);
+
+    // Every pixel from the end of the invalid band finds the shift
+    std::vector<int> disparity = stereo_match(left, right, 70);
+    int wrong = 0, invalid = 0;
+    for (int y = 0; y < height; y++) {
+        for (int x = 0; x < 69; x++)
+            invalid += disparity[size_t(y) * width + x] == -1;
+        for (int x = 69; x < width - 3; x++)
+            wrong += disparity[size_t(y) * width + x] != shift;
+    }
+    CHECK_EQUAL(invalid, 69 * height);
+    CHECK_EQUAL(wrong, 0);
+
+    // At 64 levels the shift lies beyond the search
+    disparity = stereo_match(left, right, 64);
+    int found = 0;
+    for (int value : disparity)
+        found += value == shift || value == shift - 1;
+    CHECK_EQUAL(found, 0);
 }
 
 // Block normalization of known blocks
@@ -346,6 +450,85 @@ void test_placement() {
     }
 }
 
+// ROIs of scale 24 are 16 cells high and sit against the bottom edge
+void test_placement_near() {
+    Settings settings = small_settings();
+    Plane plane = {32768, -4423680};
+    std::vector<Roi> rois;
+    std::vector<DroppedProposal> dropped;
+    CHECK_EQUAL(roi_rows(settings, 23), 18);
+    CHECK_EQUAL(roi_rows(settings, 24), 16);
+    settings.roi_height = 17;
+    CHECK_EQUAL(roi_rows(settings, 24), 16);
+    settings.roi_height = 16;
+    CHECK_EQUAL(roi_rows(settings, 24), 16);
+    CHECK_EQUAL(roi_rows(settings, 0), 16);
+    settings.roi_height = 18;
+
+    // Foot bin 267 gives Y0 = 1070 - 976 = 94, clamped to 1079 - 1041 = 38
+    place_rois({{75, 66}, {150, 63}, {200, 69}}, plane, settings, rois, dropped);
+    CHECK_EQUAL(rois.size(), 3);
+    CHECK_EQUAL(dropped.size(), 0);
+    if (rois.size() == 3) {
+        CHECK_EQUAL(rois[0].scale, 24);
+        CHECK_EQUAL(rois[0].x0, 276);
+        CHECK_EQUAL(rois[0].y0, 38);
+        CHECK_EQUAL(rois[1].scale, 23);
+        CHECK_EQUAL(rois[1].y0, 38);
+        CHECK_EQUAL(rois[1].x0, 912);
+        CHECK_EQUAL(rois[1].lane, 1);
+        CHECK_EQUAL(rois[2].scale, 24);
+        CHECK_EQUAL(rois[2].x0, 1262);
+        CHECK_EQUAL(rois[2].lane, 0);
+        CHECK_EQUAL(rois[2].slot, 1);
+    }
+
+    // The 18-cell ROI of scale 24 and the ROI of scale 25 do not fit
+    settings.scale_of_d[66] = 25;
+    place_rois({{75, 66}}, plane, settings, rois, dropped);
+    CHECK_EQUAL(rois.size(), 0);
+    CHECK_EQUAL(dropped.size(), 1);
+    if (dropped.size() == 1)
+        CHECK_EQUAL(dropped[0].reason, DROP_TOO_LARGE);
+}
+
+// One window row at scale 24, its position and size worked by hand
+void test_windows_near() {
+    Settings settings = small_settings();
+    Image rectified(1920, 1080);
+    uint32_t state = 5;
+    for (int32_t& value : rectified.data)
+        value = int32_t(pseudo_random(state) % 4096);
+    std::vector<int> weights(WINDOW_FEATURES, 1);
+    Roi roi;
+    roi.x0 = 600;
+    roi.y0 = 38;
+    roi.scale = 24;
+    std::vector<WindowResult> windows = score_rois(rectified, {roi}, settings, weights);
+    CHECK_EQUAL(windows.size(), 3);
+    if (windows.size() == 3) {
+        CHECK_EQUAL(windows[2].x, 744);
+        CHECK_EQUAL(windows[2].y, 54);
+        CHECK_EQUAL(windows[2].width, 512);
+        CHECK_EQUAL(windows[2].height, 1024);
+        CHECK_EQUAL(windows[2].j, 0);
+    }
+
+    // The floating-point reference reads the same 16-cell ROI
+    ImageFloat rectified_float(1920, 1080);
+    for (size_t i = 0; i < rectified.data.size(); i++)
+        rectified_float.data[i] = rectified.data[i];
+    std::vector<double> weights_float(WINDOW_FEATURES, 1.0);
+    score_rois_float(rectified_float, {roi}, settings, weights_float, 0.0, 0.0, windows);
+    for (const WindowResult& window : windows)
+        CHECK(std::fabs(window.score_float - double(window.score)) < 0.1 * double(window.score));
+
+    // The ROI of scale 23 at the same place still has three window rows
+    roi.scale = 23;
+    windows = score_rois(rectified, {roi}, settings, weights);
+    CHECK_EQUAL(windows.size(), 9);
+}
+
 // Overlap test and greedy suppression
 void test_merge() {
     Detection first = {0, 0, 0, 32, 64, 100};
@@ -443,7 +626,8 @@ void test_determinism() {
     write_text(work_file("settings.txt"),
                "WIDTH 320\nHEIGHT 80\nFIT_FIRST_BIN 0\nFIT_MIN_POINTS 2\nPROP_MIN_COUNT 10\nROI_WIDTH 8\n"
                "ROI_HEIGHT 16\nCLF_BIAS 0\nCLF_THRESHOLD 0\nscale_of_d 31 31 31 31 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 "
-               "0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0\n"
+               "0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 "
+               "0 0 0 0 0 0\n"
                "remap_left grid.hex\nremap_right grid.hex\nweights weights.hex\n");
     write_text(work_file("pairs.txt"), "left.pgm right.pgm\nleft.pgm right.pgm lost\nempty\nleft.pgm right.pgm\n");
 
@@ -478,16 +662,21 @@ int main(int argc, char** argv) {
     std::filesystem::create_directories(work_folder);
 
     run("step table", test_step_table);
+    run("default scale table", test_scale_table);
+    run("level settings", test_level_settings);
     run("cordic by hand", test_cordic_hand);
     run("cordic over the gradient range", test_cordic_range);
     run("half scale", test_half_scale);
     run("census codes", test_census);
     run("matcher on a shifted view", test_matcher_shift);
+    run("matcher at 70 levels", test_matcher_near);
     run("block features", test_features);
     run("rectify", test_rectify);
     run("plane fit", test_plane);
     run("proposals", test_proposals);
     run("roi placement", test_placement);
+    run("roi placement at scale 24", test_placement_near);
+    run("windows at scale 24", test_windows_near);
     run("merge", test_merge);
     run("records", test_records);
     run("readers", test_readers);
