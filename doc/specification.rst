@@ -3270,6 +3270,11 @@ beside them in groups. Five figures are 31 to 42% hidden.
      - 1920x1080
      - none
      - poles, posts, boards and cars, for the false-detection count
+   * - ``full_10_crowd_row``
+     - 1920x1080
+     - 112 at 75 m
+     - side by side before a colonnade, a proposal in every second column
+       bin, for the classifier's load
    * - ``ci_01_far_640x160``
      - 640x160 at (640, 470)
      - 2 at 36 and 39 m

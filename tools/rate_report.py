@@ -106,16 +106,22 @@ def model_work(case_name, pair_count, runs=BUILD):
     work = []
     for pair in range(pair_count):
         rois, dropped, windows = [0, 0], 0, 0
+        lanes, reasons, row_pairs = [0] * 4, {}, {}
         if pair > 0:
             path = os.path.join(folder, f"rois_{pair - 1}.txt")
             if not os.path.exists(path):
                 raise ReportError(f"{path} does not exist")
             for line in open(path):
                 words = line.split()
-                if words and words[0] == "drop":
+                if words and words[0] == "drop" and len(words) == 4:
                     dropped += 1
+                    reasons[int(words[1])] = reasons.get(int(words[1]), 0) + 1
                 elif len(words) == 7:
-                    rois[int(words[0]) // 2] += 1
+                    lane, top, scale = int(words[0]), int(words[3]), int(words[4])
+                    rois[lane // 2] += 1
+                    lanes[lane] += 1
+                    for key, count in block_rows(top, scale, width, height):
+                        row_pairs.setdefault(key, [0, 0])[lane // 2] += count
                 elif words:
                     raise ReportError(f"{path}: cannot read '{line.strip()}'")
         path = os.path.join(folder, f"windows_{pair}.txt")
@@ -124,9 +130,22 @@ def model_work(case_name, pair_count, runs=BUILD):
         windows = sum(1 for line in open(path) if line.strip())
         if windows != windows_per_roi * sum(rois):
             raise ReportError(f"{case_name} pair {pair}: the model scores {windows} windows for {sum(rois)} ROIs")
+        busiest_row = [max((pairs[engine] for pairs in row_pairs.values()), default=0) for engine in range(2)]
         work.append({"rois": rois, "proposals": sum(rois) + dropped, "windows": windows,
-                     "issue": [clocks_per_roi * count for count in rois]})
+                     "issue": [clocks_per_roi * count for count in rois], "lanes": lanes, "reasons": reasons,
+                     "row_pairs": busiest_row})
     return work
+
+
+def block_rows(top, scale, width, height):
+    """(block, window) pairs of each block row of one ROI, keyed by the source row that queues the row's job"""
+    step = round(4096 * 2 ** (scale / 6))
+    columns = [min(width - 8, block) - max(0, block - 6) + 1 for block in range(width - 1)]
+    for row in range(height - 1):
+        # Key block row r by the source row that completes cell row r + 1
+        key = top + (((4 * row + 9) * step) >> 12) + 1
+        windows = min(height - 16, row) - max(0, row - 14) + 1
+        yield key, sum(columns) * windows
 
 
 def percent(part, whole):
@@ -225,17 +244,20 @@ def print_table(header, rows):
         print("| " + " | ".join(row) + " |")
 
 
-def rank(case_names):
-    """Run the model on every case and order the scenes by classifier work"""
+def rank(case_names, runs=BUILD, rerun=True):
+    """Order the scenes by the model's classifier work, running the model first unless told not to"""
     registers = run_tb.load_regmap(os.path.join(ROOT, "rtl", "host", "regmap.csv"))
     scenes = []
     for name in case_names:
         case = run_tb.Case(os.path.join(run_tb.CASES, name + ".case"))
-        print(f"model {name}", flush=True)
 
         # Preparing rewrites the case folder, so never rank a case that is running
-        run_tb.prepare_case(case, registers)
-        work = model_work(name, len(case.pairs))
+        if rerun:
+            print(f"model {name}", flush=True)
+            run_tb.prepare_case(case, registers)
+        else:
+            print(f"read {os.path.join(runs, name, 'model')}", flush=True)
+        work = model_work(name, len(case.pairs), runs)
         busiest = max(work, key=lambda item: (max(item["issue"]), item["proposals"]))
         scenes.append((max(busiest["issue"]), busiest["proposals"], name, work))
     print()
@@ -245,20 +267,36 @@ def rank(case_names):
                   ", ".join("{} + {}".format(*item["rois"]) for item in work),
                   ", ".join(str(item["windows"]) for item in work), f"{issue:,}"]
                  for issue, _, name, work in sorted(scenes, reverse=True)])
+
+    # List the placement of every pair that has ROIs
+    print()
+    rows = []
+    for _, _, name, work in sorted(scenes, reverse=True):
+        for index, item in enumerate(work):
+            if item["proposals"] == 0:
+                continue
+            drops = ", ".join(f"{count} of reason {reason}" for reason, count in sorted(item["reasons"].items()))
+            rows.append([name, str(index), str(item["proposals"]), " / ".join(str(count) for count in item["lanes"]),
+                         drops or "none", "{:,} + {:,}".format(*item["row_pairs"])])
+    print_table(["Scene", "Pair", "Proposals", "ROIs of lanes 0 / 1 / 2 / 3", "Drops",
+                 "Busiest block row of engine 0 + 1, pairs"], rows)
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Rate figures of top-level testbench runs")
-    parser.add_argument("command", choices=["rank", "table"],
-                        help="rank: order the scenes by the model's classifier work; table: read the probes")
+    parser.add_argument("command", choices=["rank", "proposals", "table"],
+                        help="rank: run the model and order the scenes by classifier work; proposals: the same "
+                             "from the model output of earlier runs; table: read the probes")
     parser.add_argument("cases", nargs="+", help="case names")
     parser.add_argument("--lib", choices=["asic", "ecp5"], default="ecp5")
     parser.add_argument("--runs", default=BUILD, help="folder of the case run folders (default build/tb)")
     options = parser.parse_args()
     try:
-        if options.command == "rank":
-            return rank(options.cases)
+        if options.command == "rank" and os.path.abspath(options.runs) != BUILD:
+            raise ReportError("rank runs the model into build/tb, so it takes no --runs")
+        if options.command in ("rank", "proposals"):
+            return rank(options.cases, options.runs, options.command == "rank")
         problems = table(options.cases, options.lib, options.runs)
     except (ReportError, run_tb.CaseError, OSError) as error:
         print(f"FAIL {error}", flush=True)
