@@ -3291,6 +3291,11 @@ road of every full-size scene reaches the bottom row at ``d = 67.4``.
      - 1920x1080
      - none
      - poles, posts, boards and cars, for the false-detection count
+   * - ``full_10_crowd_row``
+     - 1920x1080
+     - 112 at 75 m
+     - side by side before a colonnade, a proposal in every second column
+       bin, for the classifier's load
    * - ``full_11_near_row``
      - 1920x1080
      - 5 at 4.45 to 41 m
