@@ -627,8 +627,10 @@ kept for scripts in ``rtl/host/regmap.csv``, where a table appears once as
 
 Every counter is cleared by the reset of its own domain and saturates at
 its largest value. The loss accounts of section `Losses at a domain reset`_
-are the exception. They take only the board reset, and the totals among
-them wrap at 2^32, so that a difference of two totals is exact modulo 2^32.
+and ``DROP_RESET`` are the exception. They take only the board reset (the
+reset pin or a loss of the core PLL's lock), and the totals among the
+accounts wrap at 2^32, so that a difference of two totals is exact modulo
+2^32. ``DROP_RESET`` saturates.
 
 USB domain
 ~~~~~~~~~~
@@ -947,6 +949,13 @@ other.
      - 16
      - 0
      - events that the bridge did not expect in its state
+   * - ``0x1019``
+     - ``DROP_RESET``
+     - RO
+     - 16
+     - 0
+     - pairs lost with an SDRAM-domain reset (drop reason 8), kept through
+       that reset
    * - ``0x1020``
      - ``TRACE_WRITE_POINTER``
      - RO
@@ -1535,7 +1544,9 @@ of section `Losses at a domain reset`_.
      - Outcome
    * - core
      - The presented pair is dropped and counted in ``DROP_ABORT``, unless it
-       was already aborted, and its buffer is freed. The pair being written
+       was already aborted, and its buffer is freed. This includes a pair
+       whose lines have all been replayed but whose pair done the bridge has
+       not yet seen. The pair being written
        and a waiting pair are kept. The core counters and settings return to
        their reset values. The pairs in ``det_merge``, the records in the
        record FIFO, the events held in the core event merge and the entries
@@ -1548,7 +1559,8 @@ of section `Losses at a domain reset`_.
    * - SDRAM
      - Both frame sync pins stay low. Every pair buffer is freed and every
        pair dropped, and the drop counters, ``PAIRS_TAKEN`` and the trace ring
-       are cleared. The trace entries not yet written into the read-back
+       are cleared. The pairs that the bridge held are counted in
+       ``DROP_RESET``. The trace entries not yet written into the read-back
        FIFO, those in it and those in the core event FIFO are lost and
        counted. The core ends a pair in progress with ``pair_abort`` and sends
        its end-of-frame record with the aborted flag. After the reset the
@@ -1612,7 +1624,8 @@ to the ring) and you have read every record and trace entry.
      - ``TRACE_READ_BACK`` less ``TRACE_DELIVERED``
    * - capture FIFO and line FIFO of a sensor
      - that sensor's capture or pixel domain, SDRAM
-     - the pair is dropped and counted in its ``DROP_*`` register
+     - the pair is dropped and counted as section `Drop counters at a domain
+       reset`_ states
 
 A record or trace entry counts as delivered when the host bridge has taken
 the last byte of its packet. ``PAIRS_UNSENT`` rises when ``det_merge`` opens
@@ -1644,7 +1657,8 @@ accounts of the stores that it flushes:
      - records, ``TRACE_STORE_UNSENT`` (entries read back while the
        read-back FIFO was closed), trace read-back
    * - left or right pixel, left or right capture
-     - none of these, only the drop counters
+     - none of these, only the drop counters of section `Drop counters at a
+       domain reset`_
 
 ``RECORDS_DELIVERED`` and ``TRACE_DELIVERED`` always equal the record and
 trace packets that you have received whole since the board reset, so you
@@ -1660,6 +1674,99 @@ event FIFO that has not yet been sent in-band (type 9) is cleared by a core
 reset, and the same count for bridge events is cleared by an SDRAM reset.
 These events were already lost before the reset. A command that a USB reset
 cuts off gets no response, and you see it as a missing response.
+
+Drop counters at a domain reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pair of frames that a domain reset takes from the bridge is counted
+once. The bridge holds a pair from the first start of frame of its take
+period, when the pair opens in a buffer, until the pair is dropped and
+counted or the bridge sees the core's pair done for it. An empty pair holds
+no frame and is never counted. A reset in a frame period in which no pair
+has opened loses no pair and counts nothing, and the frames of the periods
+that are not taken are never counted.
+
+Note that the ``DROP_*`` counters of reasons 1 to 7 are cleared by an SDRAM
+reset, so you should read them before you reset that domain.
+``DROP_RESET`` counts the pairs that the bridge held when the SDRAM domain
+entered reset, at most one of each of the following:
+
+* the pair being written, in ``FILL`` or ``FILL_READ``,
+* a pair whose pairing window passed ``SKEW_LIMIT`` before the second
+  start of frame and whose ``DROP_SKEW`` or ``DROP_MISSING`` was still
+  waiting for the other view or the end of the frame period,
+* the waiting pair (``FULL``),
+* the presented pair, unless it was already aborted, from its presentation
+  until the bridge sees its pair done.
+
+One SDRAM reset therefore adds 0 to 3. The pair that the core was running
+is also ended with ``pair_abort``, so it gives an end-of-frame record with
+the aborted flag as well. ``DROP_RESET`` rises 3 SDRAM clocks after the
+reset is asserted and, like every SDRAM-domain register, answers with status
+1 while the domain is in reset, so read it after the reset has ended. Only
+the board reset clears it, and a board reset is not counted. No trace entry
+is written for reason 8, because the same reset clears the trace store.
+
+.. list-table:: Drop counters across a reset of each domain
+   :header-rows: 1
+
+   * - Counter
+     - Left or right capture or pixel domain, or the sensor lost
+     - SDRAM
+     - Core
+     - USB
+   * - ``DROP_SKEW``
+     - not raised by the reset
+     - cleared
+     - kept
+     - kept
+   * - ``DROP_MISSING``
+     - plus 1 when the pair of the current frame period has opened (one or
+       both views started) and is neither complete nor presented; for a
+       capture reset alone, only when the view of that sensor had not
+       started
+     - cleared
+     - kept
+     - kept
+   * - ``DROP_NO_BUFFER``, ``DROP_OVERFLOW``
+     - not raised, always 0
+     - cleared
+     - kept
+     - kept
+   * - ``DROP_CORE_BUSY``
+     - not raised by the reset; an empty pair formed while the sensor is
+       down replaces a waiting pair as usual
+     - cleared
+     - kept
+     - kept
+   * - ``DROP_LINK``
+     - plus 1 for a capture reset alone while the pair of the current frame
+       period is written and not presented; a lost clock can count here
+       instead of ``DROP_MISSING`` (section `Sensor clock lost mid-line`_)
+     - cleared
+     - kept
+     - kept
+   * - ``DROP_ABORT``
+     - plus 1 when the pair being written is already presented
+       (``FILL_READ``)
+     - cleared
+     - plus 1 when a presented pair has not been aborted and its pair done
+       has not been seen
+     - kept
+   * - ``DROP_RESET``
+     - not changed
+     - plus the pairs held, 0 to 3, kept through the reset
+     - not changed
+     - not changed
+
+A USB reset loses no frame, only records and trace entries, which the
+accounts above count. A pair is counted in exactly one register, with two
+limits. A pair whose pair done is still in its synchronizer when the SDRAM
+reset is asserted, less than about 50 ns after the core ended it, is counted
+in ``DROP_RESET`` although its end-of-frame record was sent without the
+aborted flag. The same holds for ``DROP_ABORT`` at a core reset. As for the
+accounts, a reset asserted within the setup time of a clock edge at which
+the bridge state changes can leave ``DROP_RESET`` one off.
 
 Sensor clock lost mid-line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1680,3 +1787,12 @@ both sensors are up again and takes the first pairable frame whatever the
 phase of the every-second rule. The first pair reaches the core within the
 recovery time of the specification's section Recovery after a clock
 returns.
+
+The receiver drops a start-of-frame sync that it sees before its capture
+FIFO port is open: within 24 capture clocks (about 200 ns) after its
+capture and pixel domains leave reset, and while its pixel domain is held
+in reset by ``SENSOR_LEFT_RESET``, by a loss or by the reset pin. The frame
+of such a sync is never taken, because the bridge takes only a frame whose
+frame sync came after the sensor was up, and the frame starts at least two
+lines after its sync. The first pair after a reset or a returning clock is
+therefore not delayed by the dropped sync.

@@ -620,7 +620,7 @@ entry reaches the trace writer, and bits [31:0] the payload.
      - [11:0] pair sequence, [13:12] buffer, [14] stereo lost
    * - 2
      - pair dropped
-     - [3:0] reason (table `Drop reasons`_)
+     - [3:0] reason, 1 to 7 (table `Drop reasons`_)
    * - 3
      - stereo lost
      - [0] left lost, [1] right lost
@@ -675,6 +675,18 @@ Drop reasons
    * - 7
      - pair aborted during replay
      - ``DROP_ABORT``
+   * - 8
+     - pair held by the bridge when the SDRAM domain is reset
+     - ``DROP_RESET``
+
+A pair is dropped with exactly one reason. Reason 8 has no trace entry,
+because the reset that causes it also clears the trace store, so the
+payload of a type 2 entry holds a reason from 1 to 7. ``DROP_RESET`` takes
+only the board reset and counts the pairs held at the reset: the pair being
+written, a pair whose skew drop is not yet counted, the waiting pair and the
+presented pair until its pair done is seen, as section `Reset of one
+domain`_ states. The interface guide gives what each counter reads across a
+reset of each domain.
 
 Reasons 3 and 5 cannot be reached by any input of the design as built, and
 their counters are kept so that a fault shows.
@@ -2387,6 +2399,19 @@ Counters
      - 0 to ``H``
      - start of pair
      - each line pushed to the replay FIFOs
+   * - pairs held, copy kept through an SDRAM reset
+     - 0 to 3
+     - board reset, and once added to ``DROP_RESET``
+     - follows the bridge in every SDRAM clock while the domain runs
+
+A pair is held from its first start of frame until it is dropped with a
+counted reason or the bridge sees its pair done. The pair being written
+(``FILL`` or ``FILL_READ``), a failed pairing window whose drop is counted
+at its end, the waiting pair and the presented pair are counted, and a pair
+in ``FILL_READ``, which is both written and presented, is counted once. The
+copy stops following the bridge in the first clock in which the SDRAM reset
+is asserted, and it is added to ``DROP_RESET`` once the reset has passed a
+two-flop synchronizer.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -2419,12 +2444,15 @@ domains.
    * - core
      - blocks the replay port, drops the presented pair and frees its
        buffer (a pair in ``FILL_READ`` is no longer written), treats the core
-       as ready, keeps the pair being written and the waiting pair
+       as ready, keeps the pair being written and the waiting pair; counts
+       ``DROP_ABORT`` for a presented pair that was not aborted and whose
+       pair done it has not seen, even when all its lines were replayed
      - clears its timeline, presents nothing until a start of pair
      - not affected
    * - SDRAM
      - all buffers ``FREE``, every pair dropped, no frame sync, the drop
-       counters cleared, the count of frame periods is 2 after the reset
+       counters cleared, the count of frame periods is 2 after the reset;
+       the pairs held are added to ``DROP_RESET``
      - blocks its port, ends a pair in progress with ``pair_abort`` and
        sends neither toggle for it
      - ports blocked, the frames in progress are discarded, both sensors start
@@ -3543,3 +3571,21 @@ testbench case ``clock_lost_left_after_sync`` returns the clock half a line
 after a frame sync, so that the receiver comes up before the next frame
 starts, and its first pair starts 1.03 frame periods after the return
 (``runs/tb-04-first-sync-lock``).
+
+A sync that the receiver classifies while its capture FIFO port is closed
+is dropped. After a capture-domain reset the receiver drops every code and
+pixel group until it has pushed its restart entry, the clock of that push
+included. After a reset of the pixel domain alone, it drops the groups that
+arrive while the port is closed, and after a refused push it drops groups
+until the overrun entry has been pushed. With both domains released
+together, the capture port opens 23 capture clocks (189 to 197 ns) after
+the release, and the SDRAM side of the start-of-frame crossing opens after
+142 to 163 ns, so the bridge can see the sensor up a few tens of
+nanoseconds before the capture port opens. Every source of a capture reset
+also resets the pixel domain, so this is the only time at which the bridge
+sees the sensor up with the port closed. A take period needs a frame sync
+seen with the sensor up, and the sensor starts that frame at least two
+lines (59.3 us at full size) after the sync, long after the port has
+opened. A start of frame lost in the window therefore belongs to a frame
+whose sync came before the sensor was up, and that frame is never taken, so
+the first pair keeps the limit above.

@@ -462,7 +462,12 @@ An error entry drops it as ``DROP_OVERFLOW`` when its code is 2 and as
 ``DROP_LINK`` otherwise, so the receiver must use code 2 for an overflow of
 its FIFO. A new start of frame inside a frame being written counts as a link
 error. A presented pair that a core reset takes away is counted as
-``DROP_ABORT`` unless it was already aborted.
+``DROP_ABORT`` unless it was already aborted, and so is a pair whose end of
+pair was pushed but whose pair done has not been seen, because the core
+loses it as well. The presented pair is open until its pair done is seen,
+and until its start of pair is pushed the done flag still belongs to the
+pair before, so the bridge tests the slot and the replay state in that
+interval instead.
 
 A sensor is down while its start-of-frame link is closed or it is lost. It is
 lost after 500 clocks (4 us) without an edge of its activity divider, or when
@@ -690,6 +695,10 @@ Registers
      - 16 each
      - SDRAM
      - drops by reason, saturating
+   * - ``DROP_RESET``
+     - 16
+     - SDRAM, board reset only
+     - pairs held when the SDRAM domain was reset, saturating
    * - ``BRIDGE_PROTOCOL_ERRORS``
      - 16
      - SDRAM
@@ -708,8 +717,12 @@ Registers
      - pairs aborted by an underrun, saturating
 
 The counters live in the SDRAM and core domains and are cleared by their
-domain's reset, so frames dropped while the SDRAM domain is in reset are not
-counted.
+domain's reset, except ``DROP_RESET``. ``speed_bridge`` gives the number of
+pairs that it holds (``pairs_held``, section `Counters`_), and
+``bridge_top`` keeps a copy of it in a register that takes only the board
+reset. A flag cleared asynchronously by the domain reset stops the copy in
+the first clock of the reset, and the reset, passed through a ``lib_sync``
+on the board reset, then adds the copy to ``DROP_RESET`` and clears it.
 
 .. list-table:: Buffers against service gaps
    :header-rows: 1

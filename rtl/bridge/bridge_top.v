@@ -77,6 +77,7 @@ module bridge_top #(
     output wire [15:0] drop_overflow_count,
     output wire [15:0] drop_link_count,
     output wire [15:0] drop_abort_count,
+    output reg  [15:0] drop_reset_count,
     output wire [15:0] protocol_errors,
     output wire [31:0] pairs_taken,
     output wire        bridge_idle,
@@ -165,6 +166,8 @@ module bridge_top #(
     wire        bridge_trace_ready;
     wire        bridge_trace_lost;
 
+    wire [2:0]  pairs_held;
+
     speed_bridge #(.LOSS_CLOCKS(LOSS_CLOCKS), .RETURN_CLOCKS(RETURN_CLOCKS)) bridge (
         .clk(clk_sdram), .rst_n(rst_sdram_n),
         .cfg_width(cfg_width), .cfg_height(cfg_height),
@@ -193,11 +196,42 @@ module bridge_top #(
         .drop_skew_count(drop_skew_count), .drop_missing_count(drop_missing_count),
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
-        .drop_abort_count(drop_abort_count), .protocol_errors(protocol_errors), .pairs_taken(pairs_taken),
+        .drop_abort_count(drop_abort_count), .pairs_held(pairs_held),
+        .protocol_errors(protocol_errors), .pairs_taken(pairs_taken),
         .bridge_idle(bridge_idle),
         .trace_valid(bridge_trace_valid), .trace_type(bridge_trace_type),
         .trace_payload(bridge_trace_payload), .trace_ready(bridge_trace_ready),
         .trace_lost(bridge_trace_lost));
+
+    // Count pairs lost with a reset of this domain
+    // The copy and the count take only the board reset. The domain reset
+    // clears the bridge and the running flag at once, so the copy stops
+    // following the bridge in the same clock, and the synchronized reset
+    // then moves the copy into the count.
+    reg        domain_running;
+    wire       domain_reset;
+    reg  [2:0] held_copy;
+    wire [16:0] reset_sum = {1'b0, drop_reset_count} + {14'd0, held_copy};
+
+    always @(posedge clk_sdram or negedge rst_sdram_n)
+        if (!rst_sdram_n)
+            domain_running <= 1'b0;
+        else
+            domain_running <= 1'b1;
+
+    lib_sync #(.WIDTH(1), .RESET_VALUE(1)) domain_reset_sync (
+        .clk(clk_sdram), .rst_n(rst_sdram_board_n), .d(!domain_running), .q(domain_reset));
+
+    always @(posedge clk_sdram or negedge rst_sdram_board_n)
+        if (!rst_sdram_board_n) begin
+            held_copy        <= 3'd0;
+            drop_reset_count <= 16'd0;
+        end else if (domain_reset) begin
+            held_copy        <= 3'd0;
+            drop_reset_count <= reset_sum[16] ? 16'hffff : reset_sum[15:0];
+        end else if (domain_running) begin
+            held_copy <= pairs_held;
+        end
 
     async_fifo #(.WIDTH(16), .ADDR_WIDTH(11)) replay_left (
         .wr_clk(clk_sdram), .wr_rst_n(rst_sdram_n), .wr_en(push_left), .wr_data(push_left_data),

@@ -40,7 +40,10 @@ module frame_pair (
     output reg  [15:0] drop_core_busy_count,
     output reg  [15:0] drop_overflow_count,
     output reg  [15:0] drop_link_count,
-    output reg  [15:0] drop_abort_count
+    output reg  [15:0] drop_abort_count,
+
+    // a failed pair whose drop waits for the end of its window
+    output wire        window_late
 );
 
     localparam [2:0] REASON_SKEW      = 3'd1;
@@ -233,6 +236,10 @@ module frame_pair (
             default: pick = both;
         endcase
     endfunction
+
+    // The pair fails in the clock in which the window turns late, and the
+    // bridge holds it as the pair being written for that one clock
+    assign window_late = state == LATE && !pair_failed;
 
     wire one_view  = armed && (sof_left ^ sof_right);
     wire two_views = armed && sof_left && sof_right;

@@ -83,6 +83,7 @@ module speed_bridge #(
     output wire [15:0] drop_overflow_count,
     output wire [15:0] drop_link_count,
     output wire [15:0] drop_abort_count,
+    output wire [2:0]  pairs_held,
     output reg  [15:0] protocol_errors,
     output reg  [31:0] pairs_taken,
     output reg         bridge_idle,
@@ -319,6 +320,7 @@ module speed_bridge #(
     reg  [2:0]  bridge_drop_reason;
     wire        drop_valid;
     wire [2:0]  drop_reason;
+    wire        window_late;
 
     frame_pair pairing (
         .clk_sen_l(clk_sen_l), .rst_sen_l_n(rst_sen_l_n), .sen_l_sof(sen_l_sof),
@@ -334,7 +336,7 @@ module speed_bridge #(
         .drop_skew_count(drop_skew_count), .drop_missing_count(drop_missing_count),
         .drop_no_buffer_count(drop_no_buffer_count), .drop_core_busy_count(drop_core_busy_count),
         .drop_overflow_count(drop_overflow_count), .drop_link_count(drop_link_count),
-        .drop_abort_count(drop_abort_count));
+        .drop_abort_count(drop_abort_count), .window_late(window_late));
 
     // Core events
 
@@ -556,6 +558,11 @@ module speed_bridge #(
     wire drop_pair     = pair_failed || (pair_live && view_fault) || view_stale;
     assign pair_done_now = drop_pair || views_done;
     wire core_lost     = !core_up && (replay_slot != SLOT_NONE || held_valid || !done_seen || !release_seen);
+    // A presented pair is open until its pair done is seen. Until its start
+    // of pair is pushed, done_seen still belongs to the pair before.
+    wire presented_open = !replay_lost && !replay_abort &&
+                          (!done_seen || (replay_slot == SLOT_BUFFER &&
+                                          (replay_state == R_IDLE || replay_state == R_START)));
     // Where the loss of the core port acts on the presented or held buffer,
     // the port state alone is enough, because either buffer makes the core
     // busy. This keeps the wide busy test out of the table and the views.
@@ -835,9 +842,11 @@ module speed_bridge #(
                 release_seen <= 1'b1;
                 replay_slot  <= SLOT_NONE;
                 held_valid   <= 1'b0;
+                // Count also a pair whose lines are all replayed but whose
+                // pair done is not yet seen, because the core loses it
+                if ((replay_slot == SLOT_BUFFER && !replay_abort) || presented_open)
+                    drop_set[REASON_ABORT] <= 1'b1;
                 if (replay_slot == SLOT_BUFFER) begin
-                    if (!replay_abort)
-                        drop_set[REASON_ABORT] <= 1'b1;
                     if (replay_fill_read) begin
                         pair_phase <= P_NONE;
                         view_take  <= 2'b00;
@@ -856,6 +865,12 @@ module speed_bridge #(
         else
             bridge_idle <= pair_phase == P_NONE && pending == SLOT_NONE && replay_slot == SLOT_NONE &&
                            !held_valid;
+
+    // Count the pairs that a reset of this domain would lose
+    // A pair in FILL_READ is counted as the presented pair, and a window
+    // that missed the skew limit holds a pair whose drop is not yet counted.
+    assign pairs_held = {2'b00, write_fill} + {2'b00, pending == SLOT_BUFFER} + {2'b00, presented_open} +
+                        {2'b00, window_late};
 
     // Hand drop reasons to frame_pair one at a time
     wire [7:2] drop_waiting = drop_flags | drop_set;

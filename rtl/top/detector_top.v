@@ -336,6 +336,7 @@ module detector_top #(
     wire [15:0] drop_overflow;
     wire [15:0] drop_link;
     wire [15:0] drop_abort;
+    wire [15:0] drop_reset;
     wire [15:0] protocol_errors;
     wire [15:0] trace_ring_blocks;
     wire [31:0] pairs_taken;
@@ -414,6 +415,7 @@ module detector_top #(
         .drop_overflow_count  (drop_overflow),
         .drop_link_count      (drop_link),
         .drop_abort_count     (drop_abort),
+        .drop_reset_count     (drop_reset),
         .protocol_errors      (protocol_errors),
         .pairs_taken          (pairs_taken),
         .bridge_idle          (bridge_idle),
@@ -987,6 +989,7 @@ module detector_top #(
         .drop_overflow              (drop_overflow),
         .drop_link                  (drop_link),
         .drop_abort                 (drop_abort),
+        .drop_reset                 (drop_reset),
         .pairs_taken                (pairs_taken),
         .protocol_errors            (protocol_errors),
         .trace_write_block          (trace_write_block),

@@ -43,7 +43,8 @@ module frame_pair_plain (
     output reg  [15:0] drop_core_busy_count,
     output reg  [15:0] drop_overflow_count,
     output reg  [15:0] drop_link_count,
-    output reg  [15:0] drop_abort_count
+    output reg  [15:0] drop_abort_count,
+    output wire        window_late
 );
 
     localparam [2:0] REASON_SKEW      = 3'd1;
@@ -123,6 +124,8 @@ module frame_pair_plain (
     reg  [15:0] elapsed;
     reg         pair_drop;
     reg  [2:0]  pair_drop_reason;
+
+    assign window_late = state == LATE && !pair_failed;
 
     wire sof_first = first_view ? sof_right : sof_left;
     wire sof_other = first_view ? sof_left : sof_right;

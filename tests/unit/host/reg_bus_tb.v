@@ -178,7 +178,8 @@ module reg_bus_tb;
         .geometry_right_acknowledge(geometry_right_acknowledge),
         .sensor_up(2'b01), .sensor_locked(2'b11), .sensor_active(2'b10), .sdram_ready(1'b1),
         .drop_skew(16'd1), .drop_missing(16'd2), .drop_no_buffer(16'd3), .drop_core_busy(16'd4),
-        .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .pairs_taken({sdram_count, ~sdram_count}),
+        .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .drop_reset(16'd10),
+        .pairs_taken({sdram_count, ~sdram_count}),
         .protocol_errors(16'd9), .trace_write_block(16'd30720), .trace_read_block(16'd30721),
         .trace_fill(16'd22), .trace_lost(16'd23),
         .trace_core_taken(32'd24), .trace_store_unsent(32'd25), .trace_read_back(32'd26));
@@ -605,6 +606,8 @@ module reg_bus_tb;
         for (k = 0; k < 7; k = k + 1)
             expect_read(16'h1010 + k, 0, k + 1);
         expect_read(16'h1018, 0, 32'd9);
+        expect_read(16'h1019, 0, 32'd10);
+        expect_read(16'h101a, 2, 0);
         expect_read(16'h1020, 0, 32'd30720);
         expect_read(16'h1022, 0, 32'd22);
         expect_read(16'h1023, 0, 32'd23);

@@ -64,6 +64,7 @@ module regs_sdram_plain #(
     input  wire [15:0] drop_overflow,
     input  wire [15:0] drop_link,
     input  wire [15:0] drop_abort,
+    input  wire [15:0] drop_reset,
     input  wire [31:0] pairs_taken,
     input  wire [15:0] protocol_errors,
     input  wire [15:0] trace_write_block,
@@ -105,7 +106,7 @@ module regs_sdram_plain #(
             access_q   <= access;
             in_setting <= in_bank && address[7:0] <= 8'h04;
             in_status  <= in_bank && address[7:0] == 8'h08;
-            in_drops   <= in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h18;
+            in_drops   <= in_bank && address[7:0] >= 8'h10 && address[7:0] <= 8'h19;
             in_trace   <= in_bank && address[7:0] >= 8'h20 && address[7:0] <= 8'h23;
             in_losses  <= in_bank && address[7:0] >= 8'h24 && address[7:0] <= 8'h26;
             in_lock    <= in_bank && address[7:0] == 8'h28;
@@ -247,6 +248,7 @@ module regs_sdram_plain #(
     reg [15:0] drop_overflow_q;
     reg [15:0] drop_link_q;
     reg [15:0] drop_abort_q;
+    reg [15:0] drop_reset_q;
     reg [31:0] pairs_taken_q;
     reg [15:0] protocol_errors_q;
     reg [15:0] trace_write_block_q;
@@ -268,6 +270,7 @@ module regs_sdram_plain #(
             drop_overflow_q      <= 16'd0;
             drop_link_q          <= 16'd0;
             drop_abort_q         <= 16'd0;
+            drop_reset_q         <= 16'd0;
             pairs_taken_q        <= 32'd0;
             protocol_errors_q    <= 16'd0;
             trace_write_block_q  <= 16'd0;
@@ -289,6 +292,7 @@ module regs_sdram_plain #(
             drop_overflow_q      <= drop_overflow;
             drop_link_q          <= drop_link;
             drop_abort_q         <= drop_abort;
+            drop_reset_q         <= drop_reset;
             pairs_taken_q        <= pairs_taken;
             protocol_errors_q    <= protocol_errors;
             trace_write_block_q  <= trace_write_block;
@@ -336,7 +340,8 @@ module regs_sdram_plain #(
                 4'h5:    drops_value <= {16'd0, drop_link_q};
                 4'h6:    drops_value <= {16'd0, drop_abort_q};
                 4'h7:    drops_value <= pairs_taken_q;
-                default: drops_value <= {16'd0, protocol_errors_q};
+                4'h8:    drops_value <= {16'd0, protocol_errors_q};
+                default: drops_value <= {16'd0, drop_reset_q};
             endcase
 
             case (address[1:0])

@@ -194,7 +194,7 @@ module settings_lock_tb;
         .geometry_right_acknowledge(geometry_right_acknowledge),
         .sensor_up(2'b11), .sensor_locked(2'b11), .sensor_active(2'b11), .sdram_ready(1'b1),
         .drop_skew(16'd1), .drop_missing(16'd2), .drop_no_buffer(16'd3), .drop_core_busy(16'd4),
-        .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .pairs_taken(32'd8),
+        .drop_overflow(16'd5), .drop_link(16'd6), .drop_abort(16'd7), .drop_reset(16'd10), .pairs_taken(32'd8),
         .protocol_errors(16'd9), .trace_write_block(16'd10), .trace_read_block(16'd11),
         .trace_fill(16'd12), .trace_lost(16'd13));
 
