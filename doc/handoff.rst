@@ -88,6 +88,15 @@ Every clock runs on its own primary clock network. No path inside one clock
 is a multicycle or false path, and nextpnr times every clock with its full
 period.
 
+Each sensor PLL returns its unshifted output ``CLKOP`` to its feedback input
+through a DCCA and a primary network of its own (``FEEDBK_PATH`` set to
+``USERCLOCK``), and ``clk_cap`` comes from ``CLKOS``, whose phase the
+registers ``CAPTURE_PHASE_LEFT`` and ``CAPTURE_PHASE_RIGHT`` step at run time.
+The feedback cannot be ``clk_cap`` itself, because the loop would undo every
+step. nextpnr cannot derive the output frequencies of a PLL with this
+feedback, so the LPF gives ``clk_cap`` and ``clk_sen`` of both sensors as
+``FREQUENCY NET`` constraints. The two feedback networks carry no logic.
+
 Resets
 ------
 
@@ -197,7 +206,11 @@ stable by a four-phase handshake for at least two destination clocks, so
 those nets are bounded by two destination periods less 1 ns. The table comes
 from the routed design of the release, seed 2 of ``runs/pnr-16-late-select``
 (netlist of commit ``2e73f42``), where every crossing meets its bound. ``flow/crossing_check.py`` is checked on a small
-report with planted faults by ``make flow-test``.
+report with planted faults by ``make flow-test``. That netlist has no
+capture phase stepping. Its request and acknowledge cross between
+``clk_usb`` and each ``clk_sen`` through ``lib_sync`` cells, which the check
+lists as the capture phase step handshake, and they are not yet in the table
+because the design has not been routed since.
 
 .. include:: generated/crossings_release_seed2.rst
 
@@ -262,13 +275,68 @@ which only shortens the turnaround of at least one clock that the controller
 leaves between a read and a write.
 
 Sensor lanes. Each lane is captured in its pad's IDDRX1F, 0.05 ns after the
-pad, on ``clk_cap`` from the sensor PLL. The PLL's feedback is taken from
-``CLKOP`` inside the PLL, so the insertion delay of the capture clock's
-primary network is not compensated, and nextpnr does not model it. The
-budget of section Capture timing budget of the specification (0.645 ns of
-margin on each side at 222.75 Mb/s) assumes a static phase error of 0.30 ns,
-which this insertion delay must stay within, or be taken out with
-``CAPTURE_PHASE``.
+pad, on ``clk_cap`` from the sensor PLL. The PLL feedback passes through a
+primary network, so the PLL takes out the insertion delay of such a network.
+It does not take out the difference between that network's tap at the PLL
+and the capture network's taps at the lanes, nor the input buffers, and
+nextpnr models neither. You remove what is left by moving the sampling
+point with the capture phase registers (section Bring-up). The budget below
+is taken on each side of the sampling point after that scan, with
+``CAPTURE_PHASE`` 0 as the built-in phase. Every figure marked assumed must
+be replaced by a datasheet or board value.
+
+.. list-table:: Capture budget on each side of the sampling point (ns)
+   :header-rows: 1
+
+   * - Item
+     - Built-in phase
+     - After the scan
+   * - half a bit at 222.75 Mb/s
+     - 2.245
+     - 2.245
+   * - sensor clock-to-data skew (assumed)
+     - 0.45
+     - 0.45
+   * - board skew between data and clock after length matching (assumed)
+     - 0.05
+     - 0.05
+   * - input buffer mismatch between the clock and data pads (assumed)
+     - 0.10
+     - 0.10
+   * - static phase error of ``clk_cap`` at the lanes: skew between the
+       feedback and capture networks and their taps, and the PLL's phase
+       offset (assumed)
+     - 0.25
+     -
+   * - half a phase step (187 ps steps)
+     -
+     - 0.094
+   * - drift of the static terms after the scan, with temperature and
+       supply (assumed)
+     -
+     - 0.10
+   * - PLL output jitter, peak (assumed)
+     - 0.10
+     - 0.10
+   * - skew of ``clk_cap`` between the four IDDRX1F cells (assumed)
+     - 0.10
+     - 0.10
+   * - IDDRX1F setup, and the same for hold (assumed)
+     - 0.50
+     - 0.50
+   * - margin
+     - 0.695
+     - 0.751
+
+The static phase error was 0.30 ns with the feedback taken inside the PLL,
+and no figure bounded it. With the feedback through a primary network the
+0.25 ns that remains is still assumed, but the scan measures the eye
+directly, which takes out every static term, including the static parts of
+the sensor and board skews that the table keeps at their full value. The
+sensor skew and the board and buffer terms are kept whole after the scan
+because they also differ between lanes, and all four lanes share one phase.
+The same figures give an error-free window of 4.489 - 2 x (0.45 + 0.05 +
+0.10 + 0.10 + 0.10 + 0.50) = 1.89 ns, about 10 steps, for the scan to find.
 
 Host FIFO. ``clk_usb`` reaches its clock buffer 1.87 to 2.00 ns after the
 ``usb_clkout`` pad, and the primary network adds an insertion delay that
@@ -338,7 +406,9 @@ How hold is met on each kind of path:
   crossing check bounds the delay instead.
 
 What remains unshown: the skew of the primary networks, and the hold of the
-SDRAM, the host bridge and the sensors at their pins (assumed figures).
+SDRAM, the host bridge and the sensors at their pins (assumed figures). At
+the sensor pins the capture phase scan measures the hold margin on the board
+together with the setup margin.
 
 Bring-up
 --------
@@ -363,9 +433,47 @@ Bring-up
 7. Set ``CAPTURE_ENABLE`` and read records. ``PAIRS_TAKEN`` counts up by
    one every two frame periods, and the drop counters stay at 0 on a steady
    scene.
+8. Centre the sampling point of each sensor with the capture phase scan
+   below, and write the position found again after every loss of a sensor
+   clock.
 
-If a lane does not lock or ``SENSOR_*_GEOMETRY_ERRORS`` counts, move the
-sensor sampling point with the receiver's ``CAPTURE_PHASE`` parameter in
-steps of 7.5 degrees and rebuild. If
-SDRAM reads fail, measure the clock-to-pad delay and move the phase of
+If SDRAM reads fail, measure the clock-to-pad delay and move the phase of
 ``clk_sdram_io`` as section SDRAM controller of the specification describes.
+
+Capture phase scan
+~~~~~~~~~~~~~~~~~~
+
+Run the scan once per sensor after step 7, with the sensor streaming and
+``CAPTURE_ENABLE`` set, and again after every loss of the sensor clock,
+since the phase then returns to the built-in one. The scan visits all 48
+positions of ``CAPTURE_PHASE_LEFT`` (fields in the interface guide's section
+Capture phase) and marks each one good or bad from the receiver status:
+
+1. Read ``CAPTURE_PHASE_LEFT`` and check that bits [5:0] read 0 and bit 24
+   reads 0.
+2. Read ``SENSOR_LEFT_ALIGNMENT_LOSSES``, ``SENSOR_LEFT_GEOMETRY_ERRORS``
+   and ``SENSOR_LEFT_FRAMES``.
+3. Wait two frame periods (67 ms at 30 frames per second).
+4. Read the three counters and ``SENSOR_LEFT_STATUS`` again. The position
+   is good if neither error counter changed, ``SENSOR_LEFT_FRAMES`` rose by
+   at least 2 and ``SENSOR_LEFT_STATUS`` reads ``0xF``. An access that
+   returns status 1 means that the sensor clock was lost, and the scan must
+   start again.
+5. Write ``0x101`` (one step later) and read until bit 24 reads 0. Repeat
+   from step 2 until 48 positions have been visited, which brings the
+   position back to 0.
+
+Take the positions as a circle and find the longest run of good ones. Each
+``clk_cap`` period holds two bits, so you normally find two runs about 24
+steps apart, and either serves, because the word alignment takes any bit
+offset. Write the number of steps from 0 to the middle of the run (rounded
+down) with bit 8 set, and read until bit 24 reads 0. The run must be at
+least 3 steps (0.56 ns) long, which covers half a step and the assumed drift
+on each side. The assumed figures of section I/O timing budgets give a run
+of about 10 steps, and a shorter run on a board is a budget item to be
+measured. The scan takes about 3.3 s per sensor.
+
+Record the chosen position with the board. A wrong capture point no longer
+needs a new bitstream. If a scan finds no good position, check the lane
+wiring, the sensor's LVDS settings and the ``IO_TYPE`` and termination in
+``constraints/detector.lpf``.

@@ -279,6 +279,139 @@ registers can leave either the old or the new value in each bit, because
 the write strobe comes from logic that the USB reset clears. Read the
 register back after a USB reset if a write may have met it.
 
+Capture phase
+~~~~~~~~~~~~~
+
+Each receiver samples its four lanes on ``clk_cap``, which the sensor PLL
+derives from the forwarded clock. The built-in sampling point is the pin
+clock edge (``CAPTURE_PHASE`` 0 in ``sensor_rx``), and you move it at run
+time with ``CAPTURE_PHASE_LEFT`` or ``CAPTURE_PHASE_RIGHT``. One step moves
+``clk_cap`` by an eighth of a VCO cycle of the PLL, which is 7.5 degrees of
+``clk_cap`` or 187 ps at 111.375 MHz. A bit of a lane lasts 24 steps
+(4.489 ns), and 48 steps are a whole ``clk_cap`` period, after which the
+position wraps. All four lanes of a sensor move together.
+
+.. list-table:: ``CAPTURE_PHASE_LEFT`` and ``CAPTURE_PHASE_RIGHT``
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - [5:0]
+     - number of steps, 0 to 47
+     - position, in steps later than the built-in phase, 0 to 47
+   * - [8]
+     - direction: 1 later, 0 earlier
+     - direction of the last accepted write
+   * - [21:16]
+     -
+     - steps not yet taken
+   * - [24]
+     -
+     - busy, set from an accepted write until its last step is taken
+   * - [25]
+     -
+     - the last write was refused
+
+A write is accepted when the register is not busy and the sensor PLL is
+locked. The steps are then taken one at a time, and each is counted in the
+position when the PLL has taken it. The USB domain hands every step to the
+sensor domain through a request and an acknowledge, each through a two-flop
+synchronizer, and the sensor domain pulses the PLL's phase step input. A
+step takes about 0.27 us. Each step moves ``clk_cap`` at the next forwarded
+clock edge after the pulse, and one ``clk_cap`` period is 187 ps longer or
+shorter than the others. The capture logic is not reset, and the pixel
+clock does not move.
+
+A write of 0 steps is accepted and does nothing. A write of 48 steps or
+more is refused. To move by more than 47 steps, or both ways, you write
+again once bit 24 reads 0.
+
+.. list-table:: Outcome of a write
+   :header-rows: 1
+
+   * - State when the write arrives
+     - Outcome
+   * - not busy, PLL locked
+     - accepted, bit 25 cleared, the steps are taken
+   * - busy (steps of an earlier write not yet taken)
+     - refused and bit 25 set, and the earlier steps go on
+   * - sensor domain held by ``SENSOR_LEFT_RESET``, PLL locked
+     - accepted, and the steps wait with bit 24 set and are taken once the
+       domain is released
+   * - PLL unlocked (forwarded clock lost, PLL reset by the bridge, board
+       reset)
+     - refused and bit 25 set
+   * - USB domain in reset
+     - no response (section `Access in each domain state`_)
+
+When the sensor PLL loses lock, for any reason, the steps not yet taken are
+dropped and the position returns to 0, because the PLL starts again at its
+built-in phase when it locks. You must therefore set the phase again after
+every loss of a sensor clock or of its PLL lock (``BRIDGE_STATUS`` bits 2 to
+5). The
+register side takes only the board reset, like the sensor pin controls, so
+a USB-domain reset keeps the position and the steps in progress.
+
+Note that a sensor soft reset that starts in the 0.1 us during which the
+sensor domain drives a step can let the PLL take that step twice, once
+before and once after the reset. The position then differs from the phase
+of ``clk_cap`` by one step.
+Write the soft reset only while bit 24 reads 0.
+
+The receiver status shows where the sampling point lies. Inside the eye
+every lane stays locked, ``SENSOR_LEFT_FRAMES`` counts every frame, and
+``SENSOR_LEFT_ALIGNMENT_LOSSES`` and ``SENSOR_LEFT_GEOMETRY_ERRORS`` do not
+count. Near a bit transition the lanes take bit errors. A sync sampled a bit
+early or late lands at a new offset and unlocks its lane until the next sync
+at one offset, a corrupted code or a false ``0xFFF`` in the pixels ends the
+frame in flight with a link error, and the frame is not counted in
+``SENSOR_LEFT_FRAMES``. ``SENSOR_LEFT_ALIGNMENT_LOSSES`` counts each time
+the four lanes stop being all locked, so lanes that unlock together count
+once, and a lane that unlocks while another is already unlocked is not
+counted. A frame that belongs to a taken pair is counted by the bridge in
+``DROP_LINK``, or in ``DROP_ABORT`` once the pair is replayed.
+``SENSOR_LEFT_STATUS`` shows the lock at the time of the read and can miss
+a loss that ends within a line, so the counters are the reliable sign. The
+handoff document gives the scan that finds the centre of the eye on a board.
+
+In simulation the sensor model drives clean edges and the capture cells
+have no setup or hold window, so the eye is the whole bit. The lanes lose
+lock only when the sampling point crosses a bit transition, 12 steps from
+the built-in phase in either direction for lanes without fractional skew.
+The following was seen with both steps written on the left sensor of the
+short-frame scene ``pattern:320:96``, in the ECP5 view:
+
+.. list-table:: A whole bit later and back, clean sensor model
+   :header-rows: 1
+
+   * - Write
+     - During the steps
+     - After the steps
+   * - ``0x118`` (24 steps later)
+     - ``CAPTURE_PHASE_LEFT`` reads ``0x01180100`` at once, 24 steps take
+       6.4 us, ``SENSOR_LEFT_STATUS`` reads 0 from the first sync after
+       the crossing (here at position 20)
+     - position 24, ``SENSOR_LEFT_STATUS`` ``0xF`` again from the next sync,
+       within one line, ``SENSOR_LEFT_ALIGNMENT_LOSSES`` up by 1, the frame
+       in flight lost (here ``DROP_ABORT`` up by 1)
+   * - ``0x018`` (24 steps earlier), then at once ``0x001``
+     - the second write is refused, ``CAPTURE_PHASE_LEFT`` reads
+       ``0x03170017`` after it, ``SENSOR_LEFT_STATUS`` reads 0 near position
+       3
+     - position 0, bit 25 still set, ``SENSOR_LEFT_STATUS`` ``0xF`` again
+       within one line, ``SENSOR_LEFT_ALIGNMENT_LOSSES`` up by 1 more
+
+The loss is not seen at the step that crosses the transition but at the
+next sync, up to one line later, so a step of fewer than 12 steps shows no
+effect and a case must allow a line after the steps end before it reads the
+counters. To give the simulation an eye of finite width, the sensor model's
+``jitter`` option (for example ``sensor left jitter 1000``) displaces every
+lane edge at random by up to the given number of picoseconds. With 1000 ps
+the eye is about 2.5 ns wide, positions 0 to 6 and 18 to 24 stayed clean
+over 10 lines each, and positions 9, 12 and 15 gave alignment losses and
+unlocked lanes.
+
 SDRAM
 -----
 
@@ -728,6 +861,18 @@ only, not the capture domain.
      - 2
      - none
      - levels on the right I2C pins: [0] SCL, [1] SDA
+   * - ``0x000D``
+     - ``CAPTURE_PHASE_LEFT``
+     - RW
+     - 26
+     - 0
+     - left capture phase, fields in section `Capture phase`_
+   * - ``0x000E``
+     - ``CAPTURE_PHASE_RIGHT``
+     - RW
+     - 26
+     - 0
+     - right capture phase, fields as ``CAPTURE_PHASE_LEFT``
    * - ``0x0010``
      - ``RECORDS_SENT``
      - RO
@@ -836,6 +981,19 @@ answer with status 1.
      - ``0x0021C780``
      - frame geometry in force in the sensor domain, [10:0] width and
        [21:11] height
+   * - ``0x0105``
+     - ``SENSOR_LEFT_ALIGNMENT_LOSSES``
+     - RO
+     - 16
+     - 0
+     - times any lane lost lock (a reset of the capture domain is not
+       counted)
+   * - ``0x0106``
+     - ``SENSOR_LEFT_FRAMES``
+     - RO
+     - 16
+     - 0
+     - frames received up to their end of frame
 
 SDRAM domain
 ~~~~~~~~~~~~
@@ -1387,6 +1545,13 @@ Counter read while it counts
    shows in the next read. No counter crosses a clock domain, so a value is
    never torn. Two counters are read in two accesses and can differ by the
    events between them.
+
+Capture phase writes
+   A write of ``CAPTURE_PHASE_LEFT`` while steps are in progress, while the
+   sensor PLL is unlocked or with 48 steps or more is refused and sets bit
+   25, and the steps in progress go on. Steps written while only
+   ``SENSOR_LEFT_RESET`` holds the sensor domain wait for its release.
+   Section `Capture phase`_ gives every case.
 
 Sensor pins
    ``SENSOR_LEFT_PINS`` returns the pin levels two USB clocks old, so a read

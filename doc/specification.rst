@@ -111,7 +111,10 @@ words, one per lane, form four pixels. Pixels leave the capture domain as
 pairs through a 4-entry asynchronous FIFO into the sensor pixel domain
 (``clk_sen``, 74.25 MHz). The receiver reports per lane lock, per frame the
 number of lines and pixels per line that it saw, and a count of frames whose
-geometry differed from ``W`` by ``H``.
+geometry differed from ``W`` by ``H``. The phase of ``clk_cap`` against the
+pin clock can be stepped at run time from the USB-domain registers in steps
+of an eighth of a VCO cycle (7.5 degrees, 187 ps), so that the sampling point
+is centred on the eye of a board without a new bitstream.
 
 Streams between domains
 -----------------------
@@ -2192,7 +2195,9 @@ Sensor loss is detected in the SDRAM domain from an activity divider that is
 clocked by the forwarded clock pin itself, ahead of the PLL, and never reset.
 When its output stops toggling for more than 4 us, or the sensor PLL drops
 lock, the sensor is lost: its PLL and its domains are held in reset until the
-pin clock has toggled again for 1 us. The pair-buffer protocol, the reset of
+pin clock has toggled again for 1 us. The PLL then starts again at its
+built-in capture phase, and the stepping logic drops its position. The
+pair-buffer protocol, the reset of
 each domain alone and what it does to the others are in section
 `Pair-buffer protocol`_.
 

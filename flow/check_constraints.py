@@ -12,16 +12,18 @@ import pinplan  # noqa: E402
 LOCATE = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;')
 IOBUF = re.compile(r'^IOBUF\s+PORT\s+"([^"]+)"\s+(.*);')
 FREQUENCY = re.compile(r'^FREQUENCY\s+PORT\s+"([^"]+)"\s+([\d.]+)\s+MHZ\s*;', re.IGNORECASE)
+NET_FREQUENCY = re.compile(r'^FREQUENCY\s+NET\s+"([^"]+)"\s+([\d.]+)\s+MHZ\s*;', re.IGNORECASE)
 
 
 def parse(path):
-    sites, buffers, clocks, errors = {}, {}, {}, []
+    sites, buffers, clocks, net_clocks, errors = {}, {}, {}, {}, []
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.split("#", 1)[0].strip()
             if not line:
                 continue
-            for pattern, table in ((LOCATE, sites), (IOBUF, buffers), (FREQUENCY, clocks)):
+            for pattern, table in ((LOCATE, sites), (IOBUF, buffers), (FREQUENCY, clocks),
+                                   (NET_FREQUENCY, net_clocks)):
                 match = pattern.match(line)
                 if match:
                     if match.group(1) in table:
@@ -30,7 +32,7 @@ def parse(path):
                     break
             else:
                 errors.append("line %d: not understood: %s" % (number, line))
-    return sites, buffers, clocks, errors
+    return sites, buffers, clocks, net_clocks, errors
 
 
 def main():
@@ -40,7 +42,7 @@ def main():
     arguments = parser.parse_args()
 
     print("check_constraints: reading %s" % arguments.lpf)
-    sites, buffers, clocks, errors = parse(arguments.lpf)
+    sites, buffers, clocks, net_clocks, errors = parse(arguments.lpf)
     pins = pinplan.load_pins(arguments.database)
 
     # Rebuild the plan rows from the file and apply the pin-plan rules
@@ -76,6 +78,16 @@ def main():
         if port not in pinplan.CLOCKS_MHZ:
             errors.append("%s: FREQUENCY on a port that is not a clock input" % port)
 
+    # Check the sensor PLL outputs, which nextpnr cannot derive
+    for net, frequency in pinplan.NET_CLOCKS_MHZ.items():
+        if net not in net_clocks:
+            errors.append("%s: no FREQUENCY NET constraint" % net)
+        elif abs(float(net_clocks[net]) - frequency) > 1e-6:
+            errors.append("%s: FREQUENCY NET %s MHz, expected %g" % (net, net_clocks[net], frequency))
+    for net in net_clocks:
+        if net not in pinplan.NET_CLOCKS_MHZ:
+            errors.append("%s: FREQUENCY NET on a net that is not a sensor PLL output" % net)
+
     # Compare with what the generator writes today
     regenerated = pinplan.lpf_text(_regenerate(pins))
     with open(arguments.lpf) as handle:
@@ -87,7 +99,7 @@ def main():
         for error in errors:
             print("  " + error)
         return 1
-    print("check_constraints: %d ports, %d clocks, all rules hold" % (len(sites), len(clocks)))
+    print("check_constraints: %d ports, %d clocks, %d clock nets, all rules hold" % (len(sites), len(clocks), len(net_clocks)))
     return 0
 
 

@@ -34,6 +34,7 @@ MECHANISMS = [
     (r"link\.side_[ab]\.\w+_sync", "domain_link handshake"),
     (r"u_rst_\w+\.stage|reset_sync\.stage", "reset synchronizer"),
     (r"toggle|event", "event toggle"),
+    (r"phase_(request|status)_sync", "capture phase step handshake"),
     (r"gray|count", "Gray counter"),
     (r".", "lib_sync level"),
 ]

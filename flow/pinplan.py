@@ -30,6 +30,14 @@ CLOCKS_MHZ = {
     "usb_clkout": 60.0,
 }
 
+# Sensor PLL outputs, which nextpnr cannot derive with USERCLOCK feedback
+NET_CLOCKS_MHZ = {
+    "u_detector.clk_cap_l": 111.375,
+    "u_detector.clk_cap_r": 111.375,
+    "u_detector.clk_sen_l": 74.25,
+    "u_detector.clk_sen_r": 74.25,
+}
+
 
 class PlanError(Exception):
     pass
@@ -257,6 +265,8 @@ def lpf_text(plan):
     out.write("# Clocks\n")
     for port, frequency in CLOCKS_MHZ.items():
         out.write('FREQUENCY PORT "%s" %s MHZ;\n' % (port, ("%g" % frequency)))
+    for net, frequency in NET_CLOCKS_MHZ.items():
+        out.write('FREQUENCY NET "%s" %s MHZ;\n' % (net, ("%g" % frequency)))
     out.write("\n")
 
     groups = [

@@ -38,6 +38,7 @@ rtl/host/regs_sdram.v
 rtl/host/regs_sensor.v
 rtl/host/regs_usb.v
 rtl/sdram/sdram_ctrl.v
+rtl/sensor/capture_phase.v
 rtl/sensor/sensor_control.v
 rtl/sensor/sensor_frame.v
 rtl/sensor/sensor_lane.v

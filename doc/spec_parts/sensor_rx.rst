@@ -23,6 +23,10 @@ Boundary
    * - ``pll_reset``
      - in
      - holds the sensor PLL in reset (the bridge's ``sen_*_hold``)
+   * - ``phase_step``, ``phase_later``
+     - in
+     - capture phase step, on ``clk_sen`` from ``capture_phase``, see
+       `Capture phase`_
    * - ``pll_locked``, ``activity``
      - out
      - PLL lock and activity divider output, not synchronized
@@ -259,47 +263,38 @@ Sensor control
 ``fsync`` rises one SDRAM clock after a rising ``fsync_request`` and stays high
 for at least ``FSYNC_CLOCKS`` (128, 1.024 us) and for as long as the request.
 
-Capture timing budget
-^^^^^^^^^^^^^^^^^^^^^
+Capture phase
+^^^^^^^^^^^^^
 
 A bit lasts 4.489 ns at 222.75 Mb/s. The sensor places the clock edges in the
 middle of the eyes, so the receiver samples at the pin clock edges and sets
 ``CAPTURE_PHASE`` to 0 degrees (the library default of 90 degrees would sample
-on the bit transitions). The budget below is taken on each side of the
-sampling point. Every figure except the bit time is assumed and must be
-replaced by datasheet and board values.
+on the bit transitions). This is the built-in phase, which the PLL takes
+after every reset.
 
-.. list-table::
-   :header-rows: 1
+``capture_phase`` moves ``clk_cap`` from there at run time. Its register side
+runs on ``clk_usb`` and serves ``CAPTURE_PHASE_LEFT`` or
+``CAPTURE_PHASE_RIGHT`` through two ports of ``regs_usb``, and its PLL side
+runs on ``clk_sen`` of its sensor, whose PLL keeps that clock still while
+``clk_cap`` moves. Each step is a four-phase handshake. The register side
+loads the direction with the step count and raises the request a clock
+later, and both cross in one ``lib_sync``. The PLL side sets ``phase_later``,
+drives ``phase_step`` high for four clocks and low for three, then raises
+its acknowledge, which crosses back through a ``lib_sync`` together with
+the PLL lock. The register side counts the step in the position when the
+acknowledge arrives, drops the request and waits for the acknowledge to fall
+before the next step. A low PLL lock clears the count and the position.
 
-   * - Item
-     - Each side
-   * - half a bit
-     - 2.245 ns
-   * - sensor clock-to-data skew (assumed)
-     - 0.45 ns
-   * - board skew between data and clock after length matching (assumed)
-     - 0.05 ns
-   * - input buffer mismatch between the clock and data pads (assumed)
-     - 0.10 ns
-   * - static phase error of ``clk_cap`` against the pin clock (assumed)
-     - 0.30 ns
-   * - PLL output jitter, peak (assumed)
-     - 0.10 ns
-   * - skew of ``clk_cap`` between the four IDDRX1F cells (assumed)
-     - 0.10 ns
-   * - IDDRX1F setup, and the same for hold (assumed)
-     - 0.50 ns
-   * - margin
-     - 0.645 ns
-
-All lanes are sampled with one phase, so a fractional skew between lanes uses
-up this margin. The per-lane alignment adds whole bits of tolerance only on
-top of a fractional skew within about 0.6 ns. The budget assumes that the
-PLL feedback compensates the delay of the ``clk_cap`` network. If a board
-measurement shows a residual offset, you move the sampling point with
-``CAPTURE_PHASE`` in steps of 7.5 degrees (0.187 ns, an eighth of a VCO
-period).
+``lib_pll_sensor`` moves ``clk_cap`` by one eighth of a VCO cycle on each
+rising edge of ``phase_step``, later while ``phase_later`` is high. The ECP5
+wrapper drives the EHXPLLL dynamic phase ports for ``CLKOS`` (``PHASESEL``
+00, ``PHASESTEP`` inverted, ``PHASEDIR`` low for later) and takes the
+feedback from ``CLKOP`` through a DCCA. That ``PHASEDIR`` low moves the
+output later, and that a reset of the PLL returns the output to its static
+phase, are taken from the PLL usage guide and have not been checked on a
+device. The simulation models move ``clk_cap`` by exactly one step from the
+next reference edge on. The capture timing budget, before and after the
+phase scan, is in the handoff document (section I/O timing budgets).
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^

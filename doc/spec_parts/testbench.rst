@@ -104,6 +104,10 @@ frame is being sent. Its settings are plusargs with the prefix ``sen_l_`` or
    * - ``skew0`` to ``skew3``
      - 0
      - delay of a lane in ps, up to three bit times
+   * - ``jitter``
+     - 0
+     - peak random displacement of every lane edge in ps, uniform and at
+       most 0.4 bit times, which narrows the eye by twice its value
    * - ``latency``
      - 2.5
      - line times from ``fsync`` to the start of frame

@@ -24,11 +24,13 @@ module regs_sensor (
     input  wire [3:0]  lane_locked,
     input  wire [10:0] frame_lines,
     input  wire [10:0] line_pixels,
-    input  wire [15:0] geometry_errors
+    input  wire [15:0] geometry_errors,
+    input  wire [15:0] alignment_losses,
+    input  wire [15:0] frame_count
 );
 
     // Both sensors decode only the low byte, the bus has chosen the domain
-    wire mapped = address[7:0] <= 8'h04;
+    wire mapped = address[7:0] <= 8'h06;
 
     wire unused_write = write;
     wire [39:0] unused_bits = {address[15:8], wr_data};
@@ -67,6 +69,8 @@ module regs_sensor (
             8'h02:   read_value = {21'd0, line_pixels};
             8'h03:   read_value = {16'd0, geometry_errors};
             8'h04:   read_value = {10'd0, geometry};
+            8'h05:   read_value = {16'd0, alignment_losses};
+            8'h06:   read_value = {16'd0, frame_count};
             default: read_value = 32'd0;
         endcase
 

@@ -28,6 +28,10 @@ module regs_usb #(
     output wire        sen_r_scl_drive_low,
     output wire        sen_r_sda_drive_low,
     output wire        sen_r_reset_drive_low,
+    output wire        capture_phase_left_write,
+    output wire        capture_phase_right_write,
+    input  wire [31:0] capture_phase_left,
+    input  wire [31:0] capture_phase_right,
 
     // pins and status
     input  wire        sen_l_scl,
@@ -67,7 +71,7 @@ module regs_usb #(
         .clk(clk), .rst_n(rst_n), .d({sen_r_sda, sen_r_scl, sen_l_sda, sen_l_scl}), .q(pins_s));
 
     // Read multiplexer
-    assign error = !((address <= 8'h0c) || (address >= 8'h10 && address <= 8'h16));
+    assign error = !((address <= 8'h0e) || (address >= 8'h10 && address <= 8'h16));
 
     always @(*)
         case (address)
@@ -84,6 +88,8 @@ module regs_usb #(
             8'h0a:   rd_data = {29'd0, sensor_right_control};
             8'h0b:   rd_data = {30'd0, pins_s[1:0]};
             8'h0c:   rd_data = {30'd0, pins_s[3:2]};
+            8'h0d:   rd_data = capture_phase_left;
+            8'h0e:   rd_data = capture_phase_right;
             8'h10:   rd_data = records_sent;
             8'h11:   rd_data = traces_sent;
             8'h12:   rd_data = {16'd0, bus_timeouts};
@@ -134,6 +140,10 @@ module regs_usb #(
     assign sen_r_scl_drive_low   = sensor_right_control[0];
     assign sen_r_sda_drive_low   = sensor_right_control[1];
     assign sen_r_reset_drive_low = sensor_right_control[2];
+
+    // Capture phase requests, served by capture_phase
+    assign capture_phase_left_write  = access && write && address == 8'h0d;
+    assign capture_phase_right_write = access && write && address == 8'h0e;
 
     // Event counters
     always @(posedge clk or negedge rst_n)

@@ -9,6 +9,8 @@ module sensor_rx #(
 
     // sensor PLL
     input  wire        pll_reset,
+    input  wire        phase_step,
+    input  wire        phase_later,
     output wire        pll_locked,
     output wire        clk_cap,
     output wire        clk_sen,
@@ -47,7 +49,7 @@ module sensor_rx #(
 
     // Lock both domain clocks to the pin clock
     lib_pll_sensor #(.PHASE_DEGREES(CAPTURE_PHASE)) pll (
-        .clk_fwd(link_clk), .rst(pll_reset),
+        .clk_fwd(link_clk), .rst(pll_reset), .phase_step(phase_step), .phase_later(phase_later),
         .clk_cap(clk_cap), .clk_pixel(clk_sen), .locked(pll_locked));
 
     // Divide the pin clock for the activity flag

@@ -169,6 +169,8 @@ module detector_top #(
     wire [10:0] sen_l_pixels;
     wire [15:0] sen_l_geometry_errors;
     wire [15:0] sen_l_alignment_losses;
+    wire        sen_l_phase_step;
+    wire        sen_l_phase_later;
     wire [13:0] left_entry;
     wire        left_entry_valid;
     wire        left_entry_pop;
@@ -180,6 +182,8 @@ module detector_top #(
         .link_clk         (link_l_clk),
         .link_data        (link_l_data),
         .pll_reset        (sen_l_hold | ~button_reset_n),
+        .phase_step       (sen_l_phase_step),
+        .phase_later      (sen_l_phase_later),
         .pll_locked       (sen_l_locked),
         .clk_cap          (clk_cap_l),
         .clk_sen          (clk_sen_l),
@@ -240,6 +244,8 @@ module detector_top #(
     wire [10:0] sen_r_pixels;
     wire [15:0] sen_r_geometry_errors;
     wire [15:0] sen_r_alignment_losses;
+    wire        sen_r_phase_step;
+    wire        sen_r_phase_later;
     wire [13:0] right_entry;
     wire        right_entry_valid;
     wire        right_entry_pop;
@@ -251,6 +257,8 @@ module detector_top #(
         .link_clk         (link_r_clk),
         .link_data        (link_r_data),
         .pll_reset        (sen_r_hold | ~button_reset_n),
+        .phase_step       (sen_r_phase_step),
+        .phase_later      (sen_r_phase_later),
         .pll_locked       (sen_r_locked),
         .clk_cap          (clk_cap_r),
         .clk_sen          (clk_sen_r),
@@ -780,6 +788,10 @@ module detector_top #(
     wire sen_l_sda_level;
     wire sen_r_scl_level;
     wire sen_r_sda_level;
+    wire        capture_phase_l_write;
+    wire        capture_phase_r_write;
+    wire [31:0] capture_phase_l_state;
+    wire [31:0] capture_phase_r_state;
 
     regs_usb #(
         .ND          (ND),
@@ -805,6 +817,10 @@ module detector_top #(
         .sen_r_scl_drive_low     (sen_r_scl_drive_low),
         .sen_r_sda_drive_low     (sen_r_sda_drive_low),
         .sen_r_reset_drive_low   (sen_r_reset_drive_low),
+        .capture_phase_left_write  (capture_phase_l_write),
+        .capture_phase_right_write (capture_phase_r_write),
+        .capture_phase_left        (capture_phase_l_state),
+        .capture_phase_right       (capture_phase_r_state),
         .sen_l_scl               (sen_l_scl_level),
         .sen_l_sda               (sen_l_sda_level),
         .sen_r_scl               (sen_r_scl_level),
@@ -817,6 +833,35 @@ module detector_top #(
         .command_timeout         (command_timeout),
         .record_delivered        (record_delivered),
         .trace_delivered         (trace_delivered)
+    );
+
+    // Step each sensor's capture phase from the USB-domain registers
+    // The register side takes the board reset only, like the sensor pins, so
+    // the position it reports survives a USB reset as the PLL phase does.
+    capture_phase u_phase_left (
+        .clk_usb     (clk_usb),
+        .rst_usb_n   (rst_usb_board_n),
+        .write       (capture_phase_l_write),
+        .wr_data     (usb_wr_data),
+        .state       (capture_phase_l_state),
+        .pll_locked  (sen_l_locked),
+        .phase_step  (sen_l_phase_step),
+        .phase_later (sen_l_phase_later),
+        .clk_sen     (clk_sen_l),
+        .rst_sen_n   (rst_sen_l_n)
+    );
+
+    capture_phase u_phase_right (
+        .clk_usb     (clk_usb),
+        .rst_usb_n   (rst_usb_board_n),
+        .write       (capture_phase_r_write),
+        .wr_data     (usb_wr_data),
+        .state       (capture_phase_r_state),
+        .pll_locked  (sen_r_locked),
+        .phase_step  (sen_r_phase_step),
+        .phase_later (sen_r_phase_later),
+        .clk_sen     (clk_sen_r),
+        .rst_sen_n   (rst_sen_r_n)
     );
 
     sensor_control u_control_left (
@@ -1017,7 +1062,9 @@ module detector_top #(
         .lane_locked          (sen_l_lanes),
         .frame_lines          (sen_l_lines),
         .line_pixels          (sen_l_pixels),
-        .geometry_errors      (sen_l_geometry_errors)
+        .geometry_errors      (sen_l_geometry_errors),
+        .alignment_losses     (sen_l_alignment_losses),
+        .frame_count          (sen_l_frames)
     );
 
     regs_sensor u_regs_sensor_right (
@@ -1038,7 +1085,9 @@ module detector_top #(
         .lane_locked          (sen_r_lanes),
         .frame_lines          (sen_r_lines),
         .line_pixels          (sen_r_pixels),
-        .geometry_errors      (sen_r_geometry_errors)
+        .geometry_errors      (sen_r_geometry_errors),
+        .alignment_losses     (sen_r_alignment_losses),
+        .frame_count          (sen_r_frames)
     );
 
     // Board LEDs

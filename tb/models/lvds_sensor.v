@@ -51,6 +51,7 @@ module lvds_sensor #(
     integer restart_resume, free_run, pattern;
     integer latency_words;
     real    lane_skew [0:3];
+    real    jitter;
     integer lane_whole_bits [0:3];
     real    lane_fraction [0:3];
     string  pgm_path;
@@ -246,6 +247,13 @@ module lvds_sensor #(
                 lane_fraction[lane] = 0.95 * BIT_NS;
         end
 
+        // Peak random displacement of every lane edge, which closes the eye
+        jitter = real_arg("jitter", 0.0) / 1000.0;
+        if (jitter < 0.0)
+            jitter = 0.0;
+        if (jitter > 0.4 * BIT_NS)
+            jitter = 0.4 * BIT_NS;
+
         error_count = 0;
         for (lane = 0; lane < 4; lane = lane + 1)
             if ($value$plusargs({arg_name($sformatf("biterr%0d", lane)), "=%s"}, text)) begin
@@ -368,6 +376,7 @@ module lvds_sensor #(
         integer slot, lane, order_index, pick, swap;
         integer event_lane [0:4];
         real    event_offset [0:4];
+        real    event_time [0:4];
         real    slot_start, bit_ns, stop_end, offset_swap;
         reg     restarted;
 
@@ -432,12 +441,32 @@ module lvds_sensor #(
 
             ppm_now = drift_ppm(slot_start);
             bit_ns  = BIT_NS / (1.0 + ppm_now * 1.0e-6);
+            // Displace the lane edges at random and keep the events in time order
+            for (order_index = 0; order_index < 5; order_index = order_index + 1) begin
+                event_time[order_index] = event_offset[order_index];
+                if (jitter > 0.0 && event_lane[order_index] != 4)
+                    event_time[order_index] = event_offset[order_index] +
+                                              jitter * ($itor($urandom_range(2000)) - 1000.0) / 1000.0;
+            end
+            for (order_index = 1; order_index < 5; order_index = order_index + 1)
+                for (pick = order_index; pick > 0 && event_time[pick] < event_time[pick - 1]; pick = pick - 1) begin
+                    swap = event_lane[pick];
+                    event_lane[pick] = event_lane[pick - 1];
+                    event_lane[pick - 1] = swap;
+                    offset_swap = event_time[pick];
+                    event_time[pick] = event_time[pick - 1];
+                    event_time[pick - 1] = offset_swap;
+                    offset_swap = event_offset[pick];
+                    event_offset[pick] = event_offset[pick - 1];
+                    event_offset[pick - 1] = offset_swap;
+                end
+
             // Wait only for edges that change a level
             for (order_index = 0; order_index < 5; order_index = order_index + 1) begin
                 lane = event_lane[order_index];
                 if (lane == 4 || lane_level[lane] != lane_history[lane][lane_whole_bits[lane]]) begin
-                    if (slot_start + event_offset[order_index] > $realtime)
-                        #(slot_start + event_offset[order_index] - $realtime);
+                    if (slot_start + event_time[order_index] > $realtime)
+                        #(slot_start + event_time[order_index] - $realtime);
                     if (lane == 4)
                         clock_level = (slot % 2 == 0);
                     else

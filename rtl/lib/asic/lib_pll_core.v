@@ -29,6 +29,7 @@ module lib_pll_core #(
     ) u_vco (
         .ref_clk (clk_ref_25),
         .rst     (rst),
+        .shift1  (8'd0),
         .out0    (clk_sdram),
         .out1    (clk_sdram_io),
         .out2    (clk_core),

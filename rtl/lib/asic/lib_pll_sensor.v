@@ -7,6 +7,8 @@ module lib_pll_sensor #(
 ) (
     input  wire clk_fwd,
     input  wire rst,
+    input  wire phase_step,
+    input  wire phase_later,
     output wire clk_cap,
     output wire clk_pixel,
     output wire locked
@@ -16,23 +18,42 @@ module lib_pll_sensor #(
     localparam integer CAP_DIV       = 6;
     localparam integer PIXEL_DIV     = 9;
     localparam integer PHASE_EIGHTHS = (PHASE_DEGREES * CAP_DIV * 8 + 180) / 360;
+    localparam integer PHASE_STEPS   = 8 * CAP_DIV;
 
-    wire unused_out;
+    // Count phase steps, one per rising edge of phase_step
+    // A reset of the PLL returns clk_cap to its built-in phase.
+    integer shift;
+
+    initial begin
+        shift = 0;
+        forever begin
+            @(posedge phase_step or posedge rst);
+            if (rst)
+                shift = 0;
+            else if (phase_later)
+                shift = (shift + 1) % PHASE_STEPS;
+            else
+                shift = (shift + PHASE_STEPS - 1) % PHASE_STEPS;
+        end
+    end
+
+    wire unused_feedback;
 
     lib_pll_vco #(
         .VCO_PER_REF (6),
         .DIV0        (CAP_DIV),
-        .PHASE0      (PHASE_EIGHTHS),
-        .DIV1        (PIXEL_DIV),
-        .PHASE1      (0),
-        .DIV2        (CAP_DIV),
+        .PHASE0      (0),
+        .DIV1        (CAP_DIV),
+        .PHASE1      (PHASE_EIGHTHS),
+        .DIV2        (PIXEL_DIV),
         .PHASE2      (0)
     ) u_vco (
         .ref_clk (clk_fwd),
         .rst     (rst),
-        .out0    (clk_cap),
-        .out1    (clk_pixel),
-        .out2    (unused_out),
+        .shift1  (shift[7:0]),
+        .out0    (unused_feedback),
+        .out1    (clk_cap),
+        .out2    (clk_pixel),
         .locked  (locked)
     );
 

@@ -5,6 +5,8 @@ module lib_pll_sensor #(
 ) (
     input  wire clk_fwd,
     input  wire rst,
+    input  wire phase_step,
+    input  wire phase_later,
     output wire clk_cap,
     output wire clk_pixel,
     output wire locked
@@ -12,12 +14,16 @@ module lib_pll_sensor #(
 
     // VCO at 668.25 MHz (111.375 MHz x 6)
     // CLKOP is the unshifted feedback, clk_cap comes from CLKOS with the phase.
+    // The feedback returns through a primary clock network of its own, so the
+    // PLL takes out the insertion delay of such a network. clk_cap cannot be
+    // the feedback itself, because the loop would undo every step of its phase.
     localparam integer CAP_DIV       = 6;
     localparam integer PIXEL_DIV     = 9;
     localparam integer BASE_CPHASE   = (CAP_DIV - 1) / 2;
     localparam integer PHASE_EIGHTHS = (PHASE_DEGREES * CAP_DIV * 8 + 180) / 360;
 
     wire clk_feedback;
+    wire clk_feedback_network;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused_clkos3;
@@ -34,14 +40,14 @@ module lib_pll_sensor #(
         .PLLRST_ENA      ("ENABLED"),
         .INTFB_WAKE      ("DISABLED"),
         .STDBY_ENABLE    ("DISABLED"),
-        .DPHASE_SOURCE   ("DISABLED"),
+        .DPHASE_SOURCE   ("ENABLED"),
         .OUTDIVIDER_MUXA ("DIVA"),
         .OUTDIVIDER_MUXB ("DIVB"),
         .OUTDIVIDER_MUXC ("DIVC"),
         .OUTDIVIDER_MUXD ("DIVD"),
         .CLKI_DIV        (1),
         .CLKFB_DIV       (1),
-        .FEEDBK_PATH     ("CLKOP"),
+        .FEEDBK_PATH     ("USERCLOCK"),
         .CLKOP_ENABLE    ("ENABLED"),
         .CLKOP_DIV       (CAP_DIV),
         .CLKOP_CPHASE    (BASE_CPHASE),
@@ -56,11 +62,11 @@ module lib_pll_sensor #(
         .CLKOS2_FPHASE   (0)
     ) u_pll (
         .CLKI         (clk_fwd),
-        .CLKFB        (clk_feedback),
+        .CLKFB        (clk_feedback_network),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
-        .PHASEDIR     (1'b1),
-        .PHASESTEP    (1'b1),
+        .PHASEDIR     (~phase_later),
+        .PHASESTEP    (~phase_step),
         .PHASELOADREG (1'b1),
         .STDBY        (1'b0),
         .PLLWAKESYNC  (1'b0),
@@ -77,6 +83,13 @@ module lib_pll_sensor #(
         .INTLOCK      (unused_intlock),
         .REFCLK       (unused_refclk),
         .CLKINTFB     (unused_clkintfb)
+    );
+
+    // Return the feedback through a primary network
+    DCCA u_feedback_buffer (
+        .CLKI (clk_feedback),
+        .CE   (1'b1),
+        .CLKO (clk_feedback_network)
     );
 
 endmodule

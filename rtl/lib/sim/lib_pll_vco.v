@@ -29,6 +29,7 @@ module lib_pll_vco #(
 ) (
     input  wire ref_clk,
     input  wire rst,
+    input  wire [7:0] shift1,
     output wire out0,
     output wire out1,
     output wire out2,
@@ -135,20 +136,26 @@ module lib_pll_vco #(
         end
     end
 
+    // Output 1 takes a run-time shift in steps, sampled once per period.
+    // The search starts one step early, so that an edge moved one step
+    // earlier across the period boundary is given at once and not lost. An
+    // edge given twice sets the same level, so it adds no transition.
     realtime wait1, done1, step_time1;
-    integer  edge1, start1;
+    integer  edge1, start1, phase1_now;
     initial forever begin
         @(ref_tick);
         start1     = first_step;
         step_time1 = period / STEPS_PER_REF;
         done1      = 0.0;
-        for (edge1 = first_edge(start1, DIV1, PHASE1); edge1 < start1 + STEPS_PER_REF;
+        phase1_now = PHASE1 + {24'd0, shift1};
+        for (edge1 = first_edge(start1 - 1, DIV1, phase1_now); edge1 < start1 + STEPS_PER_REF;
              edge1 = edge1 + 4 * DIV1) begin
             wait1 = (edge1 - start1) * step_time1 - done1;
-            if (wait1 > 0.0)
+            if (wait1 > 0.0) begin
                 #(wait1);
-            done1 = (edge1 - start1) * step_time1;
-            raw1  = output_level(edge1, DIV1, PHASE1);
+                done1 = (edge1 - start1) * step_time1;
+            end
+            raw1 = output_level(edge1, DIV1, phase1_now);
         end
     end
 

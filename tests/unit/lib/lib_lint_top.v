@@ -59,7 +59,8 @@ module lib_lint_top (
     // PLLs
     lib_pll_core u_pll_core (.clk_ref_25(clk), .rst(~rst_n), .clk_sdram(clk_sdram),
         .clk_sdram_io(clk_sdram_io), .clk_core(clk_core), .locked(core_locked));
-    lib_pll_sensor u_pll_sensor (.clk_fwd(lvds_out), .rst(~rst_n), .clk_cap(clk_cap),
+    lib_pll_sensor u_pll_sensor (.clk_fwd(lvds_out), .rst(~rst_n), .phase_step(data[7]),
+        .phase_later(data[6]), .clk_cap(clk_cap),
         .clk_pixel(clk_pixel), .locked(sensor_locked));
 
     assign observe = {block_data, lutram_data, single_data, sync_data, gated_clk, half_phase, sync_rst_n,

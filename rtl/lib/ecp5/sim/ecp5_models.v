@@ -349,17 +349,49 @@ module EHXPLLL (
     parameter         INTFB_WAKE      = "DISABLED";
 
     // Reject the settings this model does not cover
+    // USERCLOCK feedback is taken to come from CLKOP through a clock network
+    // with no delay, so it locks CLKOP to CLKI as the CLKOP path does.
+    /* verilator lint_off WIDTHEXPAND */
+    localparam FEEDBACK_KNOWN = FEEDBK_PATH == "CLKOP" || FEEDBK_PATH == "USERCLOCK";
+    /* verilator lint_on WIDTHEXPAND */
+
     initial
-        if (FEEDBK_PATH != "CLKOP" || (CLKFB_DIV * CLKOP_DIV) % CLKI_DIV != 0 ||
-            CLKOS3_ENABLE != "DISABLED" || DPHASE_SOURCE != "DISABLED") begin
+        if (!FEEDBACK_KNOWN ||
+            (CLKFB_DIV * CLKOP_DIV) % CLKI_DIV != 0 || CLKOS3_ENABLE != "DISABLED") begin
             $display("EHXPLLL model: unsupported configuration in %m");
             $finish;
         end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = CLKFB | PHASESEL1 | PHASESEL0 | PHASEDIR | PHASESTEP | PHASELOADREG |
-                  STDBY | PLLWAKESYNC | ENCLKOP | ENCLKOS | ENCLKOS2 | ENCLKOS3;
+    wire unused = CLKFB | PHASELOADREG | STDBY | PLLWAKESYNC | ENCLKOP | ENCLKOS | ENCLKOS2 | ENCLKOS3;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Step the phase of CLKOS on each falling edge of PHASESTEP
+    // One step is an eighth of a VCO cycle, later when PHASEDIR is low.
+    // Only CLKOS (PHASESEL 00) is modelled, and a PLL reset returns it to its
+    // static phase.
+    localparam integer OS_STEPS = 8 * CLKOS_DIV;
+
+    integer os_shift;
+
+    initial begin
+        os_shift = 0;
+        forever begin
+            @(negedge PHASESTEP or posedge RST);
+            if (RST)
+                os_shift = 0;
+            else if (DPHASE_SOURCE == "ENABLED") begin
+                if ({PHASESEL1, PHASESEL0} != 2'b00) begin
+                    $display("EHXPLLL model: dynamic phase of an output other than CLKOS in %m");
+                    $finish;
+                end
+                if (!PHASEDIR)
+                    os_shift = (os_shift + 1) % OS_STEPS;
+                else
+                    os_shift = (os_shift + OS_STEPS - 1) % OS_STEPS;
+            end
+        end
+    end
 
     // Phases in eighths of a VCO cycle, relative to CLKOP
     localparam integer OS_PHASE  = (CLKOS_CPHASE - CLKOP_CPHASE) * 8 + CLKOS_FPHASE - CLKOP_FPHASE;
@@ -380,6 +412,7 @@ module EHXPLLL (
     ) u_vco (
         .ref_clk (CLKI),
         .rst     (RST && PLLRST_ENA == "ENABLED"),
+        .shift1  (os_shift[7:0]),
         .out0    (clkop_raw),
         .out1    (clkos_raw),
         .out2    (clkos2_raw),

@@ -25,7 +25,7 @@ The PLL models and the primitive models carry `` `timescale 1ns / 1ps ``, so the
 | `lib_ddr_out` | `clk`, `rst`, `d_rise`, `d_fall`, `pad` | both bits captured on the rising edge, driven in the high and low halves | ODDRX1F |
 | `lib_lvds_in` | `pad_p`, `pad_n`, `out` | `pad_p`, or X when both legs are equal | `pad_p`, N leg placed by the I/O standard |
 | `lib_pll_core` | `clk_ref_25`, `rst`, `clk_sdram`, `clk_sdram_io`, `clk_core`, `locked` | behavioral PLL | EHXPLLL |
-| `lib_pll_sensor` | `clk_fwd`, `rst`, `clk_cap`, `clk_pixel`, `locked` | behavioral PLL | EHXPLLL |
+| `lib_pll_sensor` | `clk_fwd`, `rst`, `phase_step`, `phase_later`, `clk_cap`, `clk_pixel`, `locked` | behavioral PLL with a phase step counter | EHXPLLL with dynamic phase on CLKOS, feedback through a DCCA |
 
 `rst` is active high on the DDR cells and the PLLs, as on the primitives. Every other reset is active low.
 
@@ -86,7 +86,7 @@ On the FPGA only the P leg of a pair is a port. nextpnr expands a port with `IO_
 
 ### PLLs
 
-Both PLLs take feedback from CLKOP. The phase step is one eighth of a VCO cycle, and `PHASE_DEGREES` is rounded to the nearest step.
+Both PLLs take feedback from CLKOP. The core PLL takes it inside the PLL, and the sensor PLL through a DCCA and a primary network of its own (`FEEDBK_PATH` `USERCLOCK`), so that the insertion delay of such a network is compensated. nextpnr cannot derive the output frequencies of a PLL with this feedback, so the LPF constrains the sensor PLL outputs by net. The phase step is one eighth of a VCO cycle, and `PHASE_DEGREES` is rounded to the nearest step.
 
 | Cell | Reference | VCO | CLKOP | CLKOS | CLKOS2 | Phase step |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -94,6 +94,8 @@ Both PLLs take feedback from CLKOP. The phase step is one eighth of a VCO cycle,
 | `lib_pll_sensor` | 111.375 MHz | 668.25 MHz (CLKFB_DIV 1) | feedback, /6 | `clk_cap`, /6, `PHASE_DEGREES` (default 90) | `clk_pixel`, /9, 74.25 MHz | 7.5 degrees |
 
 ecppll only solves for its primary output. It chooses the same reference and feedback dividers (1 and 5 for the core PLL, 1 and 1 for the sensor PLL) with a 625 MHz or 556.875 MHz VCO, where the 50 MHz and 74.25 MHz outputs are not exact. The VCO was therefore raised to the multiple that serves all three outputs. nextpnr derives 125.0, 125.0, 50.0, 111.4 and 74.3 MHz from these settings.
+
+`lib_pll_sensor` moves `clk_cap` by one step on every rising edge of `phase_step`, later while `phase_later` is high and earlier while it is low, and 48 steps make a whole period. `phase_later` must be stable from before the rising edge until after the falling edge, and each level of `phase_step` must last at least four `clk_pixel` periods. A reset of the PLL returns `clk_cap` to `PHASE_DEGREES`. The ECP5 wrapper drives `PHASESEL` 00 (CLKOS), `PHASESTEP` as the inverse of `phase_step` and `PHASEDIR` as the inverse of `phase_later`. The direction and the reset behaviour are taken from the PLL usage guide and have not been checked on a device. Both views' simulation models take the step at the same instant and move the output from the next reference edge on, by exactly one step (187 ps at 111.375 MHz). Only CLKOS is stepped in the EHXPLLL model, which stops on any other `PHASESEL`.
 
 The behavioral models lock `LOCK_TIME_NS` after the reference starts or `rst` falls. The default is 15 ms, and you can shorten it for a testbench with `+define+LIB_PLL_LOCK_TIME_NS=<ns>`, which both views honour. The outputs stop low and `locked` drops when the reference has been quiet for four periods. The output edges are scheduled from the measured reference period, so a drifting forwarded clock keeps `clk_cap` phase-locked and `clk_pixel` at exactly two thirds of it.
 
