@@ -38,7 +38,9 @@ multiple of 4.
 
 ``ND`` is the number of disparity levels, a synthesis parameter set at the
 board top. It is 70 from release 1.1 and was 64 in release 1.0, and the
-64-level build remains a parameter value. A disparity, and every setting,
+64-level build remains a parameter value. The board top, the testbench, the
+out-of-context wrappers and the netlist flow take it and the release number
+from ``rtl/top/release.vh``. A disparity, and every setting,
 port and field that holds one, is ``DB = ceil(log2(ND))`` bits wide (7 at
 70 levels, 6 at 64). The largest level is ``ND - 1``, so with the camera of
 section `Scene model`_, where a half-scale disparity is ``300 / Z`` for a
@@ -1197,7 +1199,10 @@ reads all ``ND`` entries in each step.
 The figures below come from ``yosys`` ``synth_ecp5 -nowidelut`` of
 ``stereo_match`` with the ECP5 library cells, and from ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 8 --out-of-context --freq 66.7`` on three seeds
-side by side. LUTs count a CCU2C as two.
+side by side. The 70-level row is of the unit inside its wrapper from
+``flow/ooc``, which registers every port (``make ooc-unit``,
+``runs/pnr-19-ooc-70-levels``), so its flip-flops include 122 port
+registers. LUTs count a CCU2C as two.
 
 .. list-table:: Resources and timing
    :header-rows: 1
@@ -1219,18 +1224,21 @@ side by side. LUTs count a CCU2C as two.
      - 6
      - 132.4, 132.9, 132.5 MHz
    * - 70
-     - 7,252
+     - 7,605
      - 1,692
-     - 10,636
-     - 12,568
-     - 9,925
+     - 10,989
+     - 12,921
+     - 10,045
      - 6
-     - 131.5, 127.7, 128.4 MHz
+     - 109.1, 109.5, 114.4 MHz
 
 The budget is 14,000 LUTs and 20 EBRs. Every path is closed as a
 single-cycle path at 66.7 MHz, so the matcher does not rely on the two-clock
-spacing of its steps. The slowest path runs from the line buffer output
-through the write-back multiplexer into the line buffer input.
+spacing of its steps. At 64 levels the slowest path runs from the line
+buffer output through the write-back multiplexer into the line buffer
+input. At 70 levels it is 9.17 ns, 8.05 ns of it routing, from the column
+register of the cost stage to the aggregation window of level 69, which
+lies at the far end of the widened cost array.
 
 Verification
 ^^^^^^^^^^^^
@@ -1293,11 +1301,11 @@ steps:
    ``PROP_MIN_DISPARITY``, the stored proposals are scanned in column order,
    so they leave by descending ``du`` and then ascending ``c``.
 5. Placement. For each proposal the unit looks up the scale, forms the three
-   spans with one multiplier, checks the size, clamps the origin and then
-   compares the footprint with every ROI placed so far, one per tick. That
-   scan gives the duplicate flag and the overlap flag of each lane. The ROI
-   goes to the first lane with room and no overlap. Every proposal gives one
-   trace event of type 5.
+   spans with one multiplier and the ROI height of that scale, checks the
+   size, clamps the origin and then compares the footprint with every ROI
+   placed so far, one per tick. That scan gives the duplicate flag and the
+   overlap flag of each lane. The ROI goes to the first lane with room and
+   no overlap. Every proposal gives one trace event of type 5.
 6. Commit. ``roi_commit`` with ``roi_count`` and ``roi_dropped`` follows
    ``pair_end`` by one tick, or the end of placement when ``pair_end`` came
    first. The fit result becomes the plane for the next pair and the pair's
@@ -1422,7 +1430,8 @@ Memories
      - 0, 0
    * - scale table
      - ``ND`` entries of 5 bits
-     - registers with the default as reset value
+     - ``scale_table`` registers with the default as reset value, the cell
+       that also holds the register file's read-back copy
      - 0, 0
 
 Clocks after the last row
@@ -1490,7 +1499,10 @@ Resources and timing
 
 You run the out-of-context flow with ``tests/unit/ground_plane/ooc.sh``
 (``LEVELS=70`` for seventy levels). It runs ``synth_ecp5 -nowidelut`` and
-three nextpnr seeds at 66.7 MHz.
+three nextpnr seeds at 66.7 MHz. The ND 70 column is of the unit inside its
+wrapper from ``flow/ooc``, which registers every port (``make ooc-unit``
+with the analytic placer, ``runs/pnr-19-ooc-70-levels``), so its flip-flops
+include 437 port registers.
 
 .. list-table::
    :header-rows: 1
@@ -1501,19 +1513,19 @@ three nextpnr seeds at 66.7 MHz.
      - Budget
    * - LUT4 (yosys)
      - 3,050
-     - 3,221
+     - 3,218
      - 4,000
    * - CCU2C carry cells (two LUTs each)
      - 662
-     - 682
+     - 692
      -
    * - TRELLIS_COMB (nextpnr)
      - 4,802
-     - 5,043
+     - 5,068
      -
    * - flip-flops
      - 1,984
-     - 2,045
+     - 2,477
      -
    * - EBR
      - 20
@@ -1525,23 +1537,28 @@ three nextpnr seeds at 66.7 MHz.
      - 6
    * - Fmax at 66.7 MHz
      - 76.2, 79.4, 74.0 MHz (seeds 1, 2, 3)
-     - 75.7 MHz (seed 1)
+     - 72.2, 69.5, 77.6 MHz (seeds 1, 2, 3)
      -
 
 The LUT budget is met by the LUT4 count but not when every carry cell is
-counted as two LUTs (4,374) or by the nextpnr figure. The fit engine is the
-largest part (995 LUT4 and 194 carry cells), and sharing one shift register
-between its product and its quotient is the first saving to make. The
+counted as two LUTs (4,602 at 70 levels) or by the nextpnr figure. The fit
+engine is the largest part (995 LUT4 and 194 carry cells), and sharing one
+shift register between its product and its quotient is the first saving to
+make. The
 critical path runs from the V-disparity EBR output through the peak compare
 and the saturating increment to the EBR write data, 13.5 ns on the slowest
-seed.
+seed at 64 levels and 14.38 ns (8.12 ns of routing) at 70 levels, where the
+V-disparity RAM spans ten tiles and the path runs from the seventh tile
+row to the first. That leaves 4% of margin at 66.7 MHz.
 
 Verification
 ^^^^^^^^^^^^
 
 ``tests/unit/ground_plane/run_tests.sh`` builds the Verilator bench for the
 ASIC cells at 64 and 70 levels and for the ECP5 wrappers with their
-primitive models, and ends with ``N passed, N failed``. The bench feeds
+primitive models, and ends with ``N passed, N failed``. At 70 levels it runs
+the ``short``, ``dense`` and ``full`` scenarios, and the full frame places
+ROIs at scale 24 with their 16-cell height. The bench feeds
 synthetic disparity maps (road line, obstacle columns, invalid pixels and
 random disparities) at one sample per tick. For every pair it compares the
 plane in force, the ROI writes, the commit counts, the proposal trace and
@@ -1741,7 +1758,10 @@ Every lane has two ROI tables of 32 entries (``X0``, ``Y0``, scale), used
 as section `ROI list`_ states, and ``roi_write`` sets the lane's pending
 count to ``roi_slot + 1``. ``pair_abort`` does not withdraw a commit. A write held for two clocks writes the same entry twice, which is
 harmless. The step of scale ``k`` is ``round(4096 * 2^(k/6))`` for every
-``k`` up to 30. ``pair_start`` and ``pair_abort`` clear the lane's schedule,
+``k`` up to 30, held in an 18-bit table. The row scan takes the ROI height
+from the scale of each slot as it reads the slot's entry, so a slot at scale
+24 or above stops after 16 cell rows (66 scaled rows) when ``ROI_HEIGHT`` is
+larger. ``pair_start`` and ``pair_abort`` clear the lane's schedule,
 pipelines and events, and no event leaves for a slot at or above its lane's
 count.
 
@@ -1832,7 +1852,10 @@ ROIs whose footprints are one pixel apart, the same ROI in two lanes, 128
 scale-0 ROIs on one row of a 1,920-pixel frame, 32 nearly touching ROIs in
 every lane, ROI sizes 8 x 18, 10 x 18 and 15 x 16 cells, writes held for two
 clocks, an aborted pair, a pair without a commit, a line period of ``W +
-34``, one full-size pair up to scale 23, and the ECP5 RAM wrappers. The
+34``, one full-size pair up to scale 23, one full-size pair up to scale 24
+whose scale-24 ROIs are 16 cells high, and the ECP5 RAM wrappers. The
+testbench takes each ROI's height from its scale, so it expects 16 cell rows
+from every scale-24 slot. The
 fetch patterns are bursts of two with random gaps, bursts of two with gaps
 of exactly two, whole rows in consecutive clocks, and the last block of a
 row fetched in the clock of the start that ends it. A small program checks
@@ -1939,6 +1962,9 @@ Engine sizes
    * - last ``cellrow_start`` of each slot, per engine
      - 64 slots of 6 bits
      - registers
+   * - 16-cell flag of each slot (scale 24 or above), shared
+     - two banks of 128 bits, like the ROI table
+     - registers
    * - block and feature buffers, per engine
      - two of each, 32 x 12 and 32 x 8 bits
      - registers
@@ -1967,9 +1993,12 @@ the index of its last ``cellrow_start``, tagged with the pair, so that
 of one lane, then of the other when both queues hold jobs, and runs one job
 at a time. Jobs are taken only between ``pair_start`` and ``pair_end`` or
 ``pair_abort``, and both events empty the queues. Events for a slot at or
-above its lane's count, and ``cellrow_done`` indexes at or above ``RH``, are
-ignored. A lane must not pulse ``cellrow_done[n]`` and ``cellrow_start[n]``
-in the same clock, because both use the same fields.
+above its lane's count, and ``cellrow_done`` indexes at or above the slot's
+``RH``, are ignored. ``RH`` is that of the slot's scale (16 from scale 24
+up), which the classifier keeps as one flag per slot, written with
+``roi_write`` and swapped in with the ROI table. A lane must not pulse
+``cellrow_done[n]`` and ``cellrow_start[n]`` in the same clock, because both
+use the same fields.
 
 A job fetches the blocks ``bx = 0`` to ``RW - 2`` of its row in that order,
 one fetch per block and never twice. Every block of a row belongs to at
@@ -2130,7 +2159,10 @@ active ROI table at ``{lane, slot}`` and computes in four clocks::
     win_width  = st >> 7
     win_height = st >> 6
 
-with ``st = STEP[scale]``. ``win_score`` is the score with the bias, and
+with ``st = STEP[scale]`` from an 18-bit table of scales 0 to 30, so that
+scale 24 (65,536) and the scales above it are held. ``win_width`` and
+``win_height`` are bits ``[17:7]`` and ``[17:6]`` of the step, 512 and
+1,024 at scale 24. ``win_score`` is the score with the bias, and
 ``win_detect`` is set when it is at least ``cfg_clf_threshold``.
 
 The ROI table has two banks, used as section `ROI list`_ states, and
@@ -2168,6 +2200,19 @@ clocks left before the ``cellrow_start`` that ends it, and no overrun.
 An engine fetches at most two blocks in consecutive clocks, both of one
 row, and then waits for a block buffer, which takes more than ten clocks.
 The fetch port rules of the lanes therefore hold.
+
+Verification
+^^^^^^^^^^^^
+
+The unit testbench ``tests/unit/window_clf/run.sh`` drives the cell-row
+events and answers the fetches from random cells, and compares every closed
+window (position, size, scale, score and decision) with windows computed
+from section `Block features and window score`_. Its cases are the worst
+row, random ROIs of 8 to 15 by 16 to 18 cells, host weight writes during a
+pair, an abort, stray events, a pair without a commit, a starved engine, one
+ROI at each scale from 8 to 23, and scale-24 ROIs of 16 cells beside
+18-cell ROIs of scales 20 and 23 in both engines, whose windows must lie at
+``X0 + (((4 * i + 1) * 65536) >> 12)`` with a size of 512 by 1,024.
 
 .. include:: spec_parts/sensor_rx.rst
 

@@ -11,6 +11,15 @@ LIB_ECP5_SIM  := rtl/lib/ecp5_sim.f
 LPF           ?= constraints/detector.lpf
 FLOW_DIR      ?= build/flow
 
+# Release settings, included by the board top and the out-of-context wrappers
+RELEASE_DIR    := rtl/top
+RELEASE_HEADER := $(RELEASE_DIR)/release.vh
+release_value   = $(shell sed -n 's/^`define $(1)  *\([0-9][0-9]*\).*/\1/p' $(RELEASE_HEADER))
+DETECTOR_ND    := $(call release_value,DETECTOR_ND)
+RELEASE_MAJOR  := $(call release_value,DETECTOR_RELEASE_MAJOR)
+RELEASE_MINOR  := $(call release_value,DETECTOR_RELEASE_MINOR)
+RELEASE_PARAMS  = -GND=$(DETECTOR_ND) -GRELEASE_MAJOR=$(RELEASE_MAJOR) -GRELEASE_MINOR=$(RELEASE_MINOR)
+
 # Committed placement seed
 # Seed 1 stopped routing with tens of thousands of arcs overused on the
 # netlists of efb1e97 and 1e0cd54 while seeds 2 to 4 routed, so seed 2 is
@@ -29,11 +38,13 @@ SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
 
 .PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack release ooc ooc-units ooc-unit hold paths flow-test
 
-# Lint the design with both library lists
+# Lint the design with both library lists, at the release settings
 lint:
 	@test -f $(RTL_LIST) || { echo "lint: no file list $(RTL_LIST)"; exit 1; }
-	verilator $(LINT_FLAGS) -f $(LIB_ASIC) -f $(RTL_LIST) --top-module $(TOP)
-	verilator $(LINT_FLAGS) -f $(LIB_ECP5) -f $(LIB_ECP5_SIM) -f $(RTL_LIST) --top-module $(TOP)
+	@test -n "$(DETECTOR_ND)" -a -n "$(RELEASE_MAJOR)" -a -n "$(RELEASE_MINOR)" || \
+	  { echo "lint: no release settings in $(RELEASE_HEADER)"; exit 1; }
+	verilator $(LINT_FLAGS) $(RELEASE_PARAMS) -f $(LIB_ASIC) -f $(RTL_LIST) --top-module $(TOP)
+	verilator $(LINT_FLAGS) $(RELEASE_PARAMS) -f $(LIB_ECP5) -f $(LIB_ECP5_SIM) -f $(RTL_LIST) --top-module $(TOP)
 
 # Lint the library cells alone
 lint-lib:
@@ -51,31 +62,35 @@ pinplan:
 	python3 flow/pinplan.py
 
 # Synthesis, skipped when no input changed
-# The hierarchical run only feeds the utilisation report, so it goes in
-# parallel with the flat run that produces the netlist.
+# The hierarchical run feeds the utilisation report and the check of the
+# build settings, so it goes in parallel with the flat run that produces the
+# netlist.
 synth:
 	@mkdir -p $(FLOW_DIR)
 	@test -f $(RTL_LIST) || { echo "synth: no file list $(RTL_LIST)"; exit 1; }
 	@if python3 flow/stamp.py check $(FLOW_DIR)/synth.stamp --key "$(FPGA_TOP) $(SYNTH_OPTS)" \
 	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(FLOW_DIR)/detector.json \
-	    $(FPGA_TOP_FILE) flow/ram_init.py flow/utilisation.py; then \
+	    $(FPGA_TOP_FILE) $(RELEASE_HEADER) flow/ram_init.py flow/utilisation.py flow/netlist_settings.py; then \
 	  echo "synth: up to date"; \
+	  python3 flow/netlist_settings.py $(FLOW_DIR)/detector_hier.json --release $(RELEASE_HEADER) || exit 1; \
 	else \
 	  echo "synth: $(FPGA_TOP)"; \
 	  yosys -q -l $(FLOW_DIR)/synth_hier.log \
-	    -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
+	    -p "read_verilog -I$(RELEASE_DIR) $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
 	    -p "synth_ecp5 -nowidelut -noflatten $(SYNTH_OPTS) -top $(FPGA_TOP) -json $(FLOW_DIR)/detector_hier.json" & \
 	  hier=$$!; \
 	  yosys -q -l $(FLOW_DIR)/synth.log \
-	    -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
+	    -p "read_verilog -I$(RELEASE_DIR) $(LIB_ECP5_FILES) $(RTL_FILES) $(FPGA_TOP_FILE)" \
 	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(FPGA_TOP) -json $(FLOW_DIR)/detector_raw.json" \
 	    -p "tee -q -o $(FLOW_DIR)/utilisation_flat.txt stat" || exit 1; \
 	  wait $$hier || exit 1; \
 	  python3 flow/ram_init.py $(FLOW_DIR)/detector_raw.json $(FLOW_DIR)/detector.json --root . || exit 1; \
 	  python3 flow/utilisation.py $(FLOW_DIR)/detector_hier.json --top $(FPGA_TOP) > $(FLOW_DIR)/utilisation.txt || exit 1; \
 	  cat $(FLOW_DIR)/utilisation.txt; \
+	  python3 flow/netlist_settings.py $(FLOW_DIR)/detector_hier.json --release $(RELEASE_HEADER) || exit 1; \
 	  python3 flow/stamp.py write $(FLOW_DIR)/synth.stamp --key "$(FPGA_TOP) $(SYNTH_OPTS)" \
-	    --list $(LIB_ECP5) --list $(RTL_LIST) $(FPGA_TOP_FILE) flow/ram_init.py flow/utilisation.py; \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) $(FPGA_TOP_FILE) $(RELEASE_HEADER) flow/ram_init.py flow/utilisation.py \
+	    flow/netlist_settings.py; \
 	fi
 
 # Place and route on one seed
@@ -171,21 +186,23 @@ release: pack hold crossings
 # The default target is a third above the 50 MHz core clock.
 UNIT     ?=
 OOC_FREQ ?= 66.7
+ND_UNITS := stereo_match stereo_cost stereo_winner stereo_check ground_plane ground_place core_top
 SEEDS    ?= 1 2 3
 OOC_DIR   = $(FLOW_DIR)/ooc/$(UNIT)
 ooc:
 	@test -n "$(UNIT)" || { echo "ooc: set UNIT=<module>"; exit 1; }
 	@mkdir -p $(OOC_DIR)
 	@if python3 flow/stamp.py check $(OOC_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
-	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(OOC_DIR)/unit.json flow/ram_init.py; then \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(OOC_DIR)/unit.json $(RELEASE_HEADER) flow/ram_init.py; then \
 	  echo "ooc: $(UNIT) netlist up to date"; \
 	else \
 	  yosys -q -l $(OOC_DIR)/synth.log -p "read_verilog $(LIB_ECP5_FILES) $(RTL_FILES)" \
+	    $(if $(filter $(UNIT),$(ND_UNITS)),-p "chparam -set ND $(DETECTOR_ND) $(UNIT)") \
 	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(UNIT) -json $(OOC_DIR)/unit_raw.json" \
 	    -p "tee -q -o $(OOC_DIR)/utilisation.txt stat" || exit 1; \
 	  python3 flow/ram_init.py $(OOC_DIR)/unit_raw.json $(OOC_DIR)/unit.json --root . || exit 1; \
 	  python3 flow/stamp.py write $(OOC_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
-	    --list $(LIB_ECP5) --list $(RTL_LIST) flow/ram_init.py; \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) $(RELEASE_HEADER) flow/ram_init.py; \
 	fi
 	@echo "ooc: $(UNIT) at $(OOC_FREQ) MHz, seeds $(SEEDS)"
 	@for seed in $(SEEDS); do \
@@ -226,17 +243,18 @@ ooc-unit:
 	@test -f flow/ooc/$(UNIT)_ooc.v -a -f flow/ooc/$(UNIT).sdc || { echo "ooc-unit: no wrapper or SDC for '$(UNIT)'"; exit 1; }
 	@mkdir -p $(WRAP_DIR)
 	@if python3 flow/stamp.py check $(WRAP_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
-	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(WRAP_DIR)/unit.json flow/ooc/$(UNIT)_ooc.v $(STANDINS) flow/ram_init.py; then \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) --output $(WRAP_DIR)/unit.json flow/ooc/$(UNIT)_ooc.v $(STANDINS) \
+	    $(RELEASE_HEADER) flow/ram_init.py; then \
 	  echo "ooc-unit: $(UNIT) netlist up to date"; \
 	else \
 	  echo "ooc-unit: synthesizing $(UNIT)_ooc"; \
-	  yosys -q -l $(WRAP_DIR)/synth.log -p "read_verilog $(WRAP_LIB) $(RTL_FILES) flow/ooc/$(UNIT)_ooc.v" \
+	  yosys -q -l $(WRAP_DIR)/synth.log -p "read_verilog -I$(RELEASE_DIR) $(WRAP_LIB) $(RTL_FILES) flow/ooc/$(UNIT)_ooc.v" \
 	    -p "synth_ecp5 -nowidelut $(SYNTH_OPTS) -top $(UNIT)_ooc -json $(WRAP_DIR)/unit_raw.json" \
 	    -p "tee -q -o $(WRAP_DIR)/utilisation.txt stat" > /dev/null 2>&1 \
 	    || { echo "ooc-unit: synthesis of $(UNIT) failed, see $(WRAP_DIR)/synth.log"; exit 1; }; \
 	  python3 flow/ram_init.py $(WRAP_DIR)/unit_raw.json $(WRAP_DIR)/unit.json --root . || exit 1; \
 	  python3 flow/stamp.py write $(WRAP_DIR)/synth.stamp --key "$(UNIT) $(SYNTH_OPTS)" \
-	    --list $(LIB_ECP5) --list $(RTL_LIST) flow/ooc/$(UNIT)_ooc.v $(STANDINS) flow/ram_init.py; \
+	    --list $(LIB_ECP5) --list $(RTL_LIST) flow/ooc/$(UNIT)_ooc.v $(STANDINS) $(RELEASE_HEADER) flow/ram_init.py; \
 	fi
 	@echo "ooc-unit: $(UNIT), seeds $(SEEDS), $(OOC_JOBS) at a time"
 	@echo $(SEEDS) | tr ' ' '\n' | xargs -P $(OOC_JOBS) -I{} sh -c '\

@@ -23,6 +23,7 @@ rtl/core/pyramid_cordic.v
 rtl/core/pyramid_lane.v
 rtl/core/rectify.v
 rtl/core/rectify_grid.v
+rtl/core/scale_table.v
 rtl/core/stereo_census.v
 rtl/core/stereo_check.v
 rtl/core/stereo_cost.v

@@ -15,6 +15,7 @@ module clf_engine #(
     input  wire [31:0]               cfg_clf_bias,
     input  wire [31:0]               cfg_clf_threshold,
     input  wire [11:0]               lane_count,
+    input  wire [63:0]               slot_short,
 
     input  wire [1:0]                cellrow_done,
     input  wire [1:0]                cellrow_start,
@@ -142,6 +143,7 @@ module clf_engine #(
         .cfg_roi_width  (cfg_roi_width),
         .cfg_roi_height (cfg_roi_height),
         .lane_count     (lane_count),
+        .slot_short     (slot_short),
         .cellrow_done   (cellrow_done),
         .cellrow_start  (cellrow_start),
         .cellrow_slot   (cellrow_slot),
@@ -158,7 +160,8 @@ module clf_engine #(
     // Window ranges of the fetched block
     // Only the low four bits of the block row are kept, which is enough for q.
     wire [3:0] width_margin  = cfg_roi_width - 4'd8;
-    wire [4:0] height_margin = cfg_roi_height - 5'd16;
+    wire       job_short     = slot_short[{job_lane, job_slot}];
+    wire [4:0] height_margin = job_short ? 5'd0 : cfg_roi_height - 5'd16;
     wire [2:0] i_low  = (job_column > 4'd6) ? job_column[2:0] - 3'd6 : 3'd0;
     wire [2:0] i_high = (job_column < width_margin) ? job_column[2:0] : width_margin[2:0];
     wire [1:0] j_low  = (job_row > 5'd14) ? job_row[1:0] - 2'd2 : 2'd0;

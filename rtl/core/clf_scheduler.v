@@ -9,6 +9,7 @@ module clf_scheduler (
     input  wire [3:0]  cfg_roi_width,
     input  wire [4:0]  cfg_roi_height,
     input  wire [11:0] lane_count,
+    input  wire [63:0] slot_short,
 
     input  wire [1:0]  cellrow_done,
     input  wire [1:0]  cellrow_start,
@@ -51,14 +52,16 @@ module clf_scheduler (
     genvar lane;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_event
-            wire [5:0] count = lane_count[6*lane +: 6];
-            wire       known = {1'b0, event_slot[lane]} < count;
+            wire [5:0] count     = lane_count[6*lane +: 6];
+            wire       known     = {1'b0, event_slot[lane]} < count;
+            wire       short_roi = slot_short[32*lane + event_slot[lane]];
+            wire [4:0] height    = short_roi ? 5'd16 : cfg_roi_height;
             assign event_slot[lane]  = cellrow_slot[5*lane +: 5];
             assign event_index[lane] = cellrow_index[5*lane +: 5];
             assign done_ok[lane]     = cellrow_done[lane] && known && !pair_start;
             assign start_ok[lane]    = cellrow_start[lane] && known && !pair_start;
             assign queue_push[lane]  = done_ok[lane] && (event_index[lane] != 5'd0)
-                                       && (event_index[lane] < cfg_roi_height);
+                                       && (event_index[lane] < height);
         end
     endgenerate
 

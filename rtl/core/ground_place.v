@@ -12,7 +12,7 @@ module ground_place #(
     input  wire [10:0]               cfg_height,
     input  wire [3:0]                cfg_roi_width,
     input  wire [4:0]                cfg_roi_height,
-    input  wire [5:0]                cfg_prop_min_disparity,
+    input  wire [DISPARITY_BITS-1:0] cfg_prop_min_disparity,
 
     input  wire                      sod_wr_en,
     input  wire [6:0]                sod_wr_index,
@@ -74,25 +74,6 @@ module ground_place #(
 
     localparam [4:0] NO_SCALE = 5'd31;
 
-    // Smallest disparity of each default scale 1 to 23
-    localparam [183:0] SCALE_THRESHOLDS = {
-        8'd54, 8'd48, 8'd43, 8'd39, 8'd34, 8'd31, 8'd27, 8'd24, 8'd22, 8'd20, 8'd17, 8'd16,
-        8'd14, 8'd12, 8'd11, 8'd10, 8'd9,  8'd8,  8'd7,  8'd6,  8'd6,  8'd5,  8'd5
-    };
-
-    function [4:0] default_scale;
-        input integer disparity;
-        integer k;
-        begin
-            default_scale = 5'd0;
-            for (k = 0; k < 23; k = k + 1)
-                if (disparity >= SCALE_THRESHOLDS[8*k +: 8])
-                    default_scale = default_scale + 5'd1;
-            if (disparity < 4)
-                default_scale = NO_SCALE;
-        end
-    endfunction
-
     function [17:0] pyramid_step;
         input [4:0] scale;
         case (scale)
@@ -133,19 +114,19 @@ module ground_place #(
     assign trace_type = 4'd5;
 
     // Scale table
-    // Registers with the default table as reset value, so that a core reset
-    // leaves a usable table without a host load.
-    reg [5*ND-1:0] scale_table;
-    integer        table_index;
+    wire [5*ND-1:0] scale_entries;
 
-    always @(posedge clk_half or negedge rst_n)
-        if (!rst_n) begin
-            for (table_index = 0; table_index < ND; table_index = table_index + 1)
-                scale_table[5*table_index +: 5] <= default_scale(table_index);
-        end else if (phase) begin
-            if (sod_wr_en && {25'd0, sod_wr_index} < ND)
-                scale_table[5*sod_wr_index +: 5] <= sod_wr_data;
-        end
+    scale_table #(
+        .ND (ND)
+    ) u_scale_table (
+        .clk      (clk_half),
+        .enable   (phase),
+        .rst_n    (rst_n),
+        .wr_en    (sod_wr_en),
+        .wr_index (sod_wr_index),
+        .wr_data  (sod_wr_data),
+        .entries  (scale_entries)
+    );
 
     // Geometry
     wire [8:0]  bin_total         = cfg_height[10:2];
@@ -242,11 +223,15 @@ module ground_place #(
     wire [24:0] span_product = step * span_factor;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Limit the ROI to 16 cells from scale 24 up
+    wire       short_roi  = scale >= 5'd24 && cfg_roi_height > 5'd16;
+    wire [4:0] roi_height = short_roi ? 5'd16 : cfg_roi_height;
+
     always @* begin
         case (state)
             STATE_SPAN_X: span_factor = {1'b0, cfg_roi_width, 2'b01};
-            STATE_SPAN_Y: span_factor = {cfg_roi_height, 2'b01};
-            default:      span_factor = {cfg_roi_height - 5'd1, 2'b01};
+            STATE_SPAN_Y: span_factor = {roi_height, 2'b01};
+            default:      span_factor = {roi_height - 5'd1, 2'b01};
         endcase
     end
 
@@ -429,7 +414,7 @@ module ground_place #(
                         scan_valid <= 1'b0;
                         state      <= STATE_LOOKUP;
                     end else if (!scan_valid && !scan_read) begin
-                        if (level <= {{(LEVEL_BITS-6){1'b0}}, cfg_prop_min_disparity} || level == 0) begin
+                        if (level <= {{(LEVEL_BITS-DISPARITY_BITS){1'b0}}, cfg_prop_min_disparity} || level == 0) begin
                             done  <= 1'b1;
                             state <= STATE_IDLE;
                         end else begin
@@ -440,7 +425,7 @@ module ground_place #(
                 end
 
                 STATE_LOOKUP: begin
-                    scale <= scale_table[5*disparity +: 5];
+                    scale <= scale_entries[5*disparity +: 5];
                     state <= STATE_STEP;
                 end
 

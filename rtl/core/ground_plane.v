@@ -15,14 +15,14 @@ module ground_plane #(
     input  wire [10:0]               cfg_width,
     input  wire [10:0]               cfg_height,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [5:0]                cfg_u_margin,
+    input  wire [DISPARITY_BITS-1:0] cfg_u_margin,
     input  wire [8:0]                cfg_fit_first_bin,
     input  wire [8:0]                cfg_fit_last_bin,
     input  wire [8:0]                cfg_fit_min_count,
     input  wire [8:0]                cfg_fit_min_points,
     input  wire [31:0]               cfg_default_plane_a,
     input  wire [31:0]               cfg_default_plane_b,
-    input  wire [5:0]                cfg_prop_min_disparity,
+    input  wire [DISPARITY_BITS-1:0] cfg_prop_min_disparity,
     input  wire [8:0]                cfg_prop_min_count,
     input  wire [3:0]                cfg_roi_width,
     input  wire [4:0]                cfg_roi_height,
@@ -294,7 +294,7 @@ module ground_plane #(
     reg [8:0]                u_best;
     reg [DISPARITY_BITS-1:0] u_best_level;
 
-    wire [7:0] min_level  = {2'b00, cfg_prop_min_disparity};
+    wire [7:0] min_level  = {{(8-DISPARITY_BITS){1'b0}}, cfg_prop_min_disparity};
     wire [7:0] read_level_wide = {{(8-DISPARITY_BITS){1'b0}}, read_level};
     wire v_take = read_level == 1 || (read_level > 1 && v_read_data > v_best);
     wire u_take = read_level_wide == min_level || (read_level_wide > min_level && u_read_data > u_best);
@@ -561,17 +561,19 @@ module ground_plane #(
         end
     endfunction
 
+    wire [41:0] margin_offset = {{(26-DISPARITY_BITS){1'b0}}, cfg_u_margin, 16'd0};
+
     task select_plane;
         input use_default_plane;
         begin
             if (use_default_plane) begin
                 plane_a            <= cfg_default_plane_a;
                 plane_b            <= cfg_default_plane_b;
-                plane_limit_offset <= {{10{cfg_default_plane_b[31]}}, cfg_default_plane_b} + {20'd0, cfg_u_margin, 16'd0};
+                plane_limit_offset <= {{10{cfg_default_plane_b[31]}}, cfg_default_plane_b} + margin_offset;
             end else begin
                 plane_a            <= plane_next_a;
                 plane_b            <= plane_next_b;
-                plane_limit_offset <= {{10{plane_next_b[31]}}, plane_next_b} + {20'd0, cfg_u_margin, 16'd0};
+                plane_limit_offset <= {{10{plane_next_b[31]}}, plane_next_b} + margin_offset;
             end
         end
     endtask

@@ -93,7 +93,6 @@ module pyramid_lane (
 
     wire       clear    = pair_start || pair_abort;
     wire [5:0] last_col = {cfg_roi_width, 2'b01};
-    wire [6:0] last_row = {cfg_roi_height, 2'b01};
     wire [4:0] last_slot = roi_count[4:0] - 5'd1;
 
     wire [10:0] roi_x0    = roi_read_data[10:0];
@@ -289,6 +288,11 @@ module pyramid_lane (
     // Scan every slot for a scaled row on the target row
     // One step table serves the scan and the loader, which never overlap
     wire [17:0] roi_step = scale_step(roi_scale);
+
+    // Limit the ROI to 16 cells from scale 24 up
+    wire       short_roi  = roi_scale >= 5'd24 && cfg_roi_height > 5'd16;
+    wire [4:0] roi_height = short_roi ? 5'd16 : cfg_roi_height;
+    wire [6:0] last_row   = {roi_height, 2'b01};
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [24:0] scan_product = {18'd0, rows_value} * {7'd0, roi_step};

@@ -2,7 +2,7 @@
 
 module stereo_check #(
     parameter ND = 64,
-    parameter DISPARITY_BITS = 6
+    parameter DISPARITY_BITS = $clog2(ND)
 ) (
     input  wire            clk_half,
     input  wire            rst_n,
@@ -94,7 +94,9 @@ module stereo_check #(
         end
 
     // Select DR(x - DL(x)) in two steps, by the low three bits first
+    // Pad the history to whole groups, so that no select runs past its end
     wire [DISPARITY_BITS-1:0] left = left_history[(ND - 1)*DISPARITY_BITS +: DISPARITY_BITS];
+    wire [GROUPS*8*DISPARITY_BITS-1:0] right_groups = {{((GROUPS*8 - ND)*DISPARITY_BITS){1'b0}}, right_history};
     reg  [GROUPS*DISPARITY_BITS-1:0] candidate;
     integer              group;
     integer              member;
@@ -104,7 +106,7 @@ module stereo_check #(
         for (group = 0; group < GROUPS; group = group + 1)
             for (member = 0; member < 8; member = member + 1)
                 if (group*8 + member < ND && left[2:0] == member[2:0])
-                    candidate[group*DISPARITY_BITS +: DISPARITY_BITS] = right_history[(group*8 + member)*DISPARITY_BITS +: DISPARITY_BITS];
+                    candidate[group*DISPARITY_BITS +: DISPARITY_BITS] = right_groups[(group*8 + member)*DISPARITY_BITS +: DISPARITY_BITS];
     end
 
     reg                 select_valid;

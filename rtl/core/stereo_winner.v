@@ -2,7 +2,7 @@
 
 module stereo_winner #(
     parameter ND = 64,
-    parameter DISPARITY_BITS = 6
+    parameter DISPARITY_BITS = $clog2(ND)
 ) (
     input  wire            clk_half,
     input  wire            rst_n,

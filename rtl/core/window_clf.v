@@ -58,6 +58,21 @@ module window_clf #(
     reg [23:0] active_count;
     reg [23:0] pending_count;
 
+    // Slots whose ROI is 16 cells high, bit {lane, slot}
+    reg [127:0] active_short;
+    reg [127:0] pending_short;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            active_short  <= 128'd0;
+            pending_short <= 128'd0;
+        end else begin
+            if (pair_start && committed)
+                active_short <= pending_short;
+            if (roi_write)
+                pending_short[{roi_lane, roi_slot}] <= roi_scale >= 5'd24;
+        end
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             active_bank   <= 1'b0;
@@ -161,6 +176,7 @@ module window_clf #(
                 .cfg_clf_bias      (cfg_clf_bias),
                 .cfg_clf_threshold (cfg_clf_threshold),
                 .lane_count        (active_count[12*engine +: 12]),
+                .slot_short        (active_short[64*engine +: 64]),
                 .cellrow_done      (cellrow_done[2*engine +: 2]),
                 .cellrow_start     (cellrow_start[2*engine +: 2]),
                 .cellrow_slot      (cellrow_slot[10*engine +: 10]),
@@ -280,33 +296,41 @@ module window_clf #(
     );
 
     // Pyramid step of each scale
-    function [15:0] scale_step;
+    function [17:0] scale_step;
         input [4:0] scale;
         case (scale)
-            5'd0:    scale_step = 16'd4096;
-            5'd1:    scale_step = 16'd4598;
-            5'd2:    scale_step = 16'd5161;
-            5'd3:    scale_step = 16'd5793;
-            5'd4:    scale_step = 16'd6502;
-            5'd5:    scale_step = 16'd7298;
-            5'd6:    scale_step = 16'd8192;
-            5'd7:    scale_step = 16'd9195;
-            5'd8:    scale_step = 16'd10321;
-            5'd9:    scale_step = 16'd11585;
-            5'd10:   scale_step = 16'd13004;
-            5'd11:   scale_step = 16'd14596;
-            5'd12:   scale_step = 16'd16384;
-            5'd13:   scale_step = 16'd18390;
-            5'd14:   scale_step = 16'd20643;
-            5'd15:   scale_step = 16'd23170;
-            5'd16:   scale_step = 16'd26008;
-            5'd17:   scale_step = 16'd29193;
-            5'd18:   scale_step = 16'd32768;
-            5'd19:   scale_step = 16'd36781;
-            5'd20:   scale_step = 16'd41285;
-            5'd21:   scale_step = 16'd46341;
-            5'd22:   scale_step = 16'd52016;
-            default: scale_step = 16'd58386;
+            5'd0:    scale_step = 18'd4096;
+            5'd1:    scale_step = 18'd4598;
+            5'd2:    scale_step = 18'd5161;
+            5'd3:    scale_step = 18'd5793;
+            5'd4:    scale_step = 18'd6502;
+            5'd5:    scale_step = 18'd7298;
+            5'd6:    scale_step = 18'd8192;
+            5'd7:    scale_step = 18'd9195;
+            5'd8:    scale_step = 18'd10321;
+            5'd9:    scale_step = 18'd11585;
+            5'd10:   scale_step = 18'd13004;
+            5'd11:   scale_step = 18'd14596;
+            5'd12:   scale_step = 18'd16384;
+            5'd13:   scale_step = 18'd18390;
+            5'd14:   scale_step = 18'd20643;
+            5'd15:   scale_step = 18'd23170;
+            5'd16:   scale_step = 18'd26008;
+            5'd17:   scale_step = 18'd29193;
+            5'd18:   scale_step = 18'd32768;
+            5'd19:   scale_step = 18'd36781;
+            5'd20:   scale_step = 18'd41285;
+            5'd21:   scale_step = 18'd46341;
+            5'd22:   scale_step = 18'd52016;
+            5'd23:   scale_step = 18'd58386;
+            5'd24:   scale_step = 18'd65536;
+            5'd25:   scale_step = 18'd73562;
+            5'd26:   scale_step = 18'd82570;
+            5'd27:   scale_step = 18'd92682;
+            5'd28:   scale_step = 18'd104032;
+            5'd29:   scale_step = 18'd116772;
+            5'd30:   scale_step = 18'd131072;
+            default: scale_step = 18'd4096;
         endcase
     endfunction
 
@@ -324,27 +348,27 @@ module window_clf #(
     reg [10:0] place2_x0;
     reg [10:0] place2_y0;
     reg [4:0]  place2_scale;
-    reg [15:0] place2_step;
+    reg [17:0] place2_step;
     reg        place3_valid;
     reg [31:0] place3_score;
     reg        place3_detect;
     reg [10:0] place3_x0;
     reg [10:0] place3_y0;
     reg [4:0]  place3_scale;
-    reg [15:6] place3_step;
-    reg [8:0]  place3_x_offset;
-    reg [7:0]  place3_y_offset;
+    reg [17:6] place3_step;
+    reg [9:0]  place3_x_offset;
+    reg [8:0]  place3_y_offset;
 
     // Form (4 * i + 1) * st and (4 * j + 1) * st by shifts
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] step_wide = {5'd0, place2_step};
-    wire [20:0] x_product = step_wide
-                          + (place2_i[0] ? {step_wide[18:0], 2'b00} : 21'd0)
-                          + (place2_i[1] ? {step_wide[17:0], 3'b000} : 21'd0)
-                          + (place2_i[2] ? {step_wide[16:0], 4'b0000} : 21'd0);
-    wire [19:0] y_product = step_wide[19:0]
-                          + (place2_j[0] ? {step_wide[17:0], 2'b00} : 20'd0)
-                          + (place2_j[1] ? {step_wide[16:0], 3'b000} : 20'd0);
+    wire [21:0] step_wide = {4'd0, place2_step};
+    wire [21:0] x_product = step_wide
+                          + (place2_i[0] ? {step_wide[19:0], 2'b00} : 22'd0)
+                          + (place2_i[1] ? {step_wide[18:0], 3'b000} : 22'd0)
+                          + (place2_i[2] ? {step_wide[17:0], 4'b0000} : 22'd0);
+    wire [20:0] y_product = step_wide[20:0]
+                          + (place2_j[0] ? {step_wide[18:0], 2'b00} : 21'd0)
+                          + (place2_j[1] ? {step_wide[17:0], 3'b000} : 21'd0);
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk or negedge rst_n)
@@ -375,19 +399,19 @@ module window_clf #(
         place2_scale  <= roi_entry[26:22];
         place2_step   <= scale_step(roi_entry[26:22]);
 
-        place3_x_offset <= x_product[20:12];
-        place3_y_offset <= y_product[19:12];
+        place3_x_offset <= x_product[21:12];
+        place3_y_offset <= y_product[20:12];
         place3_score  <= place2_score;
         place3_detect <= place2_detect;
         place3_x0     <= place2_x0;
         place3_y0     <= place2_y0;
         place3_scale  <= place2_scale;
-        place3_step   <= place2_step[15:6];
+        place3_step   <= place2_step[17:6];
 
-        win_x      <= {1'b0, place3_x0} + {3'd0, place3_x_offset};
-        win_y      <= {1'b0, place3_y0} + {4'd0, place3_y_offset};
-        win_width  <= {3'd0, place3_step[15:7]};
-        win_height <= {2'd0, place3_step[15:6]};
+        win_x      <= {1'b0, place3_x0} + {2'd0, place3_x_offset};
+        win_y      <= {1'b0, place3_y0} + {3'd0, place3_y_offset};
+        win_width  <= {1'b0, place3_step[17:7]};
+        win_height <= place3_step[17:6];
         win_scale  <= place3_scale;
         win_score  <= place3_score;
         win_detect <= place3_detect;

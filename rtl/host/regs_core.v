@@ -2,6 +2,7 @@
 
 module regs_core #(
     parameter ND                  = 64,
+    parameter DISPARITY_BITS      = $clog2(ND),
     parameter WEIGHT_BITS         = 12,
     parameter CLF_BIAS_RESET      = -1305744,
     parameter CLF_THRESHOLD_RESET = 0
@@ -31,14 +32,14 @@ module regs_core #(
     output reg  [10:0]            cfg_height,
     output reg  [11:0]            cfg_line_period,
     output reg  [10:0]            cfg_pair_lines,
-    output reg  [5:0]             cfg_u_margin,
+    output reg  [DISPARITY_BITS-1:0] cfg_u_margin,
     output reg  [8:0]             cfg_fit_first_bin,
     output reg  [8:0]             cfg_fit_last_bin,
     output reg  [8:0]             cfg_fit_min_count,
     output reg  [8:0]             cfg_fit_min_points,
     output reg  [31:0]            cfg_default_plane_a,
     output reg  [31:0]            cfg_default_plane_b,
-    output reg  [5:0]             cfg_prop_min_disparity,
+    output reg  [DISPARITY_BITS-1:0] cfg_prop_min_disparity,
     output reg  [8:0]             cfg_prop_min_count,
     output reg  [3:0]             cfg_roi_width,
     output reg  [4:0]             cfg_roi_height,
@@ -88,30 +89,8 @@ module regs_core #(
     localparam [31:0] BIAS_RESET      = CLF_BIAS_RESET;
     localparam [31:0] THRESHOLD_RESET = CLF_THRESHOLD_RESET;
 
-    // Default scale of a disparity, 31 below 4
-    function [4:0] default_scale;
-        input integer disparity;
-        begin
-            if (disparity < 4)       default_scale = 5'd31;
-            else if (disparity < 5)  default_scale = 5'd0;
-            else if (disparity < 6)  default_scale = 5'd2;
-            else if (disparity < 12) default_scale = disparity[4:0] - 5'd2;
-            else if (disparity < 14) default_scale = 5'd10;
-            else if (disparity < 16) default_scale = 5'd11;
-            else if (disparity < 17) default_scale = 5'd12;
-            else if (disparity < 20) default_scale = 5'd13;
-            else if (disparity < 22) default_scale = 5'd14;
-            else if (disparity < 24) default_scale = 5'd15;
-            else if (disparity < 27) default_scale = 5'd16;
-            else if (disparity < 31) default_scale = 5'd17;
-            else if (disparity < 34) default_scale = 5'd18;
-            else if (disparity < 39) default_scale = 5'd19;
-            else if (disparity < 43) default_scale = 5'd20;
-            else if (disparity < 48) default_scale = 5'd21;
-            else if (disparity < 54) default_scale = 5'd22;
-            else                     default_scale = 5'd23;
-        end
-    endfunction
+    localparam [DISPARITY_BITS-1:0] U_MARGIN_RESET = 2;
+    localparam [DISPARITY_BITS-1:0] PROP_MIN_RESET = 4;
 
     // Address groups
     wire        in_settings = address[15:8] == 8'h20 && address[7:0] <= 8'h10;
@@ -154,8 +133,20 @@ module regs_core #(
     wire take_write   = access && write && !refuse;
 
     // Scale table copy for read-back
-    reg  [5*ND-1:0] scale_table;
-    wire [4:0]      scale_entry = scale_table[5*address[6:0] +: 5];
+    wire [5*ND-1:0] scale_entries;
+    wire [4:0]      scale_entry = scale_entries[5*address[6:0] +: 5];
+
+    scale_table #(
+        .ND (ND)
+    ) u_scale_table (
+        .clk      (clk),
+        .enable   (1'b1),
+        .rst_n    (rst_n),
+        .wr_en    (take_write && in_scale),
+        .wr_index (address[6:0]),
+        .wr_data  (wr_data[4:0]),
+        .entries  (scale_entries)
+    );
 
     // Read multiplexer
     reg [31:0] read_value;
@@ -168,14 +159,14 @@ module regs_core #(
                 5'h01: read_value = {21'd0, cfg_height};
                 5'h02: read_value = {20'd0, cfg_line_period};
                 5'h03: read_value = {21'd0, cfg_pair_lines};
-                5'h04: read_value = {26'd0, cfg_u_margin};
+                5'h04: read_value = {{(32-DISPARITY_BITS){1'b0}}, cfg_u_margin};
                 5'h05: read_value = {23'd0, cfg_fit_first_bin};
                 5'h06: read_value = {23'd0, cfg_fit_last_bin};
                 5'h07: read_value = {23'd0, cfg_fit_min_count};
                 5'h08: read_value = {23'd0, cfg_fit_min_points};
                 5'h09: read_value = cfg_default_plane_a;
                 5'h0a: read_value = cfg_default_plane_b;
-                5'h0b: read_value = {26'd0, cfg_prop_min_disparity};
+                5'h0b: read_value = {{(32-DISPARITY_BITS){1'b0}}, cfg_prop_min_disparity};
                 5'h0c: read_value = {23'd0, cfg_prop_min_count};
                 5'h0d: read_value = {28'd0, cfg_roi_width};
                 5'h0e: read_value = {27'd0, cfg_roi_height};
@@ -217,30 +208,26 @@ module regs_core #(
             read_value = {29'd0, pair_in_flight, sdram_draining_s, capture_run_s};
     end
 
-    // Settings and the scale table copy
-    integer index;
-
+    // Settings
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             cfg_width              <= 11'd1920;
             cfg_height             <= 11'd1080;
             cfg_line_period        <= 12'd2940;
             cfg_pair_lines         <= 11'd1125;
-            cfg_u_margin           <= 6'd2;
+            cfg_u_margin           <= U_MARGIN_RESET;
             cfg_fit_first_bin      <= 9'd135;
             cfg_fit_last_bin       <= 9'd259;
             cfg_fit_min_count      <= 9'd20;
             cfg_fit_min_points     <= 9'd8;
             cfg_default_plane_a    <= 32'd32768;
             cfg_default_plane_b    <= 32'hffbc8000;
-            cfg_prop_min_disparity <= 6'd4;
+            cfg_prop_min_disparity <= PROP_MIN_RESET;
             cfg_prop_min_count     <= 9'd24;
             cfg_roi_width          <= 4'd10;
             cfg_roi_height         <= 5'd18;
             cfg_clf_bias           <= BIAS_RESET;
             cfg_clf_threshold      <= THRESHOLD_RESET;
-            for (index = 0; index < ND; index = index + 1)
-                scale_table[5*index +: 5] <= default_scale(index);
         end else if (take_write) begin
             if (in_settings)
                 case (address[4:0])
@@ -248,22 +235,20 @@ module regs_core #(
                     5'h01: cfg_height             <= wr_data[10:0];
                     5'h02: cfg_line_period        <= wr_data[11:0];
                     5'h03: cfg_pair_lines         <= wr_data[10:0];
-                    5'h04: cfg_u_margin           <= wr_data[5:0];
+                    5'h04: cfg_u_margin           <= wr_data[DISPARITY_BITS-1:0];
                     5'h05: cfg_fit_first_bin      <= wr_data[8:0];
                     5'h06: cfg_fit_last_bin       <= wr_data[8:0];
                     5'h07: cfg_fit_min_count      <= wr_data[8:0];
                     5'h08: cfg_fit_min_points     <= wr_data[8:0];
                     5'h09: cfg_default_plane_a    <= wr_data;
                     5'h0a: cfg_default_plane_b    <= wr_data;
-                    5'h0b: cfg_prop_min_disparity <= wr_data[5:0];
+                    5'h0b: cfg_prop_min_disparity <= wr_data[DISPARITY_BITS-1:0];
                     5'h0c: cfg_prop_min_count     <= wr_data[8:0];
                     5'h0d: cfg_roi_width          <= wr_data[3:0];
                     5'h0e: cfg_roi_height         <= wr_data[4:0];
                     5'h0f: cfg_clf_bias           <= wr_data;
                     default: cfg_clf_threshold    <= wr_data;
                 endcase
-            if (in_scale)
-                scale_table[5*address[6:0] +: 5] <= wr_data[4:0];
         end
 
     // Table write strobes

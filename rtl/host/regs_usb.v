@@ -1,8 +1,10 @@
 // USB-domain registers
 
 module regs_usb #(
-    parameter ND          = 64,
-    parameter WEIGHT_BITS = 12
+    parameter       ND            = 64,
+    parameter       WEIGHT_BITS   = 12,
+    parameter [7:0] RELEASE_MAJOR = 8'd1,
+    parameter [7:0] RELEASE_MINOR = 8'd0
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -45,9 +47,7 @@ module regs_usb #(
 );
 
     localparam [31:0] DEVICE_ID = 32'h50444554;
-    localparam [7:0]  MAJOR     = 8'd1;
-    localparam [7:0]  MINOR     = 8'd0;
-    localparam [7:0]  ND_BYTE   = ND;
+    localparam [7:0]  ND_BYTE   = ND[7:0];
     localparam [7:0]  WEIGHT_BYTE = WEIGHT_BITS;
 
     reg [31:0] scratch;
@@ -72,7 +72,7 @@ module regs_usb #(
     always @(*)
         case (address)
             8'h00:   rd_data = DEVICE_ID;
-            8'h01:   rd_data = {MAJOR, MINOR, WEIGHT_BYTE, ND_BYTE};
+            8'h01:   rd_data = {RELEASE_MAJOR, RELEASE_MINOR, WEIGHT_BYTE, ND_BYTE};
             8'h02:   rd_data = scratch;
             8'h03:   rd_data = {28'd0, domain_open};
             8'h04:   rd_data = {31'd0, core_soft_reset};

@@ -2,6 +2,8 @@
 
 module detector_top #(
     parameter ND               = 64,
+    parameter RELEASE_MAJOR    = 1,
+    parameter RELEASE_MINOR    = 0,
     parameter WEIGHT_BITS      = 12,
     parameter WEIGHT_INIT_FILE = "data/classifier/weights_q12_words.hex",
     parameter CLF_BIAS_RESET   = -1305744,
@@ -444,18 +446,20 @@ module detector_top #(
     assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
 
     // Core settings and tables
+    localparam DISPARITY_BITS = $clog2(ND);
+
     wire [10:0]            cfg_width;
     wire [10:0]            cfg_height;
     wire [11:0]            cfg_line_period;
     wire [10:0]            cfg_pair_lines;
-    wire [5:0]             cfg_u_margin;
+    wire [DISPARITY_BITS-1:0] cfg_u_margin;
     wire [8:0]             cfg_fit_first_bin;
     wire [8:0]             cfg_fit_last_bin;
     wire [8:0]             cfg_fit_min_count;
     wire [8:0]             cfg_fit_min_points;
     wire [31:0]            cfg_default_plane_a;
     wire [31:0]            cfg_default_plane_b;
-    wire [5:0]             cfg_prop_min_disparity;
+    wire [DISPARITY_BITS-1:0] cfg_prop_min_disparity;
     wire [8:0]             cfg_prop_min_count;
     wire [3:0]             cfg_roi_width;
     wire [4:0]             cfg_roi_height;
@@ -782,8 +786,10 @@ module detector_top #(
     wire sen_r_sda_level;
 
     regs_usb #(
-        .ND          (ND),
-        .WEIGHT_BITS (WEIGHT_BITS)
+        .ND            (ND),
+        .WEIGHT_BITS   (WEIGHT_BITS),
+        .RELEASE_MAJOR (RELEASE_MAJOR),
+        .RELEASE_MINOR (RELEASE_MINOR)
     ) u_regs_usb (
         .clk                     (clk_usb),
         .rst_n                   (rst_usb_n),

@@ -69,7 +69,7 @@ if [[ " $STAGES " == *" icarus "* ]]; then
     started=$(date +%s)
     asic=$(grep -v '^#' rtl/lib/asic.f | tr '\n' ' ')
     link="rtl/common/domain_link.v rtl/common/link_side.v"
-    host="$link rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
+    host="$link rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/core/scale_table.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
     sensor="rtl/common/async_fifo.v $link rtl/sensor/sensor_lane.v rtl/sensor/sensor_frame.v rtl/sensor/sensor_rx.v"
     icarus_bench frame_pair frame_pair_tb "$asic rtl/common/*.v rtl/bridge/frame_pair.v tests/unit/bridge/frame_pair_tb.v"
     icarus_bench core_input core_input_tb "$asic rtl/common/*.v rtl/bridge/core_input.v tests/unit/bridge/core_input_tb.v"

@@ -117,4 +117,53 @@ for bad in slow:"over its bound" plain:"not a synchronizer" unconstrained:"witho
     fi
 done
 
+# Register map against its generator
+echo "flow tests: the register map against tools/regmap.py"
+if python3 "$ROOT/tools/regmap.py" --check > "$OUT/regmap.txt" 2>&1; then
+    echo "PASS rtl/host/regmap.csv matches the generator"
+else
+    echo "FAIL rtl/host/regmap.csv differs from the generator"; cat "$OUT/regmap.txt"; failed=1
+fi
+
+# Expect a failure for a map with the table of 64 levels
+stale=build/flow_test/regmap_stale.csv
+mkdir -p "$ROOT/build/flow_test"
+sed 's/SCALE_OF_D\[[0-9]*\]/SCALE_OF_D[64]/' "$ROOT/rtl/host/regmap.csv" > "$ROOT/$stale"
+if python3 "$ROOT/tools/regmap.py" --check --output "$stale" > "$OUT/regmap_stale.txt" 2>&1; then
+    echo "FAIL regmap check passed a map with 64 scale entries"; failed=1
+elif grep -q "differs from the generator" "$OUT/regmap_stale.txt"; then
+    echo "PASS regmap check fails a map with 64 scale entries"
+else
+    echo "FAIL regmap check failed the stale map for another reason"; cat "$OUT/regmap_stale.txt"; failed=1
+fi
+
+# Build settings of a netlist against the release header
+echo "flow tests: netlist_settings on a detector_top of 64 and of the release levels"
+nd=$(sed -n 's/^`define DETECTOR_ND  *\([0-9][0-9]*\).*/\1/p' "$ROOT/rtl/top/release.vh")
+major=$(sed -n 's/^`define DETECTOR_RELEASE_MAJOR  *\([0-9][0-9]*\).*/\1/p' "$ROOT/rtl/top/release.vh")
+minor=$(sed -n 's/^`define DETECTOR_RELEASE_MINOR  *\([0-9][0-9]*\).*/\1/p' "$ROOT/rtl/top/release.vh")
+settings_netlist() {
+    python3 -c 'import json, sys
+bits = lambda value, width: format(int(value), "0%db" % width)
+nd, major, minor = sys.argv[1:4]
+print(json.dumps({"modules": {"$paramod$0\\detector_top": {"parameter_default_values":
+    {"ND": bits(nd, 32), "RELEASE_MAJOR": bits(major, 32), "RELEASE_MINOR": bits(minor, 32), "WEIGHT_BITS": bits(12, 32)}}}}))' "$@"
+}
+settings_netlist "$nd" "$major" "$minor" > "$OUT/settings_release.json"
+settings_netlist 64 1 0 > "$OUT/settings_64.json"
+if python3 "$ROOT/flow/netlist_settings.py" "$OUT/settings_release.json" --release "$ROOT/rtl/top/release.vh" \
+       > "$OUT/settings_release.txt" 2>&1 && grep -q "ND $nd, release $major.$minor" "$OUT/settings_release.txt"; then
+    echo "PASS netlist_settings accepts a netlist of $nd levels, release $major.$minor"
+else
+    echo "FAIL netlist_settings on a netlist of the release settings"; cat "$OUT/settings_release.txt"; failed=1
+fi
+if [ "$nd" != 64 ] && python3 "$ROOT/flow/netlist_settings.py" "$OUT/settings_64.json" \
+       --release "$ROOT/rtl/top/release.vh" > "$OUT/settings_64.txt" 2>&1; then
+    echo "FAIL netlist_settings passed a netlist of 64 levels"; failed=1
+elif grep -q "ND 64 against $nd" "$OUT/settings_64.txt"; then
+    echo "PASS netlist_settings fails a netlist of 64 levels"
+else
+    echo "FAIL netlist_settings failed the 64-level netlist for another reason"; cat "$OUT/settings_64.txt"; failed=1
+fi
+
 exit $failed

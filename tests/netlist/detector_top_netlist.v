@@ -1,6 +1,9 @@
 // Netlist in place of detector_top
 
 module detector_top #(
+    parameter ND               = 64,
+    parameter RELEASE_MAJOR    = 1,
+    parameter RELEASE_MINOR    = 0,
     parameter WEIGHT_INIT_FILE = ""
 ) (
     input  wire        sen_l_clk_p,
@@ -43,9 +46,11 @@ module detector_top #(
     output wire [3:0]  led
 );
 
-    // The RAM contents come from the netlist, so the file name is not used
+    // The RAM contents and the build settings come from the netlist, so the
+    // parameters are not used
     /* verilator lint_off UNUSEDPARAM */
-    localparam UNUSED_FILE = WEIGHT_INIT_FILE;
+    localparam UNUSED_FILE     = WEIGHT_INIT_FILE;
+    localparam UNUSED_SETTINGS = {ND, RELEASE_MAJOR, RELEASE_MINOR};
     /* verilator lint_on UNUSEDPARAM */
 
     detector_netlist u_netlist (.*);

@@ -1,5 +1,7 @@
 // FPGA board top
 
+`include "release.vh"
+
 module detector_fpga (
     // Left sensor
     input  wire        sen_l_clk_p,
@@ -49,7 +51,11 @@ module detector_fpga (
     // Tie the N legs of the LVDS pairs
     // nextpnr places the N pad of each LVDS pair itself and rejects a second
     // port on it, so only the P sides are ports here. lib_lvds_in ignores N.
-    detector_top u_detector (
+    detector_top #(
+        .ND            (`DETECTOR_ND),
+        .RELEASE_MAJOR (`DETECTOR_RELEASE_MAJOR),
+        .RELEASE_MINOR (`DETECTOR_RELEASE_MINOR)
+    ) u_detector (
         .sen_l_clk_p    (sen_l_clk_p),
         .sen_l_clk_n    (1'b0),
         .sen_l_data_p   (sen_l_data_p),

@@ -58,7 +58,7 @@ inline std::vector<int> default_scales(int levels)
 {
     std::vector<int> table(levels);
     for (int d = 0; d < levels; ++d)
-        table[d] = d < 4 ? 31 : std::min(23, static_cast<int>(std::lround(6.0 * std::log2(d / 4.0))));
+        table[d] = d < 4 ? 31 : d >= 64 ? 24 : std::min(23, static_cast<int>(std::lround(6.0 * std::log2(d / 4.0))));
     return table;
 }
 
@@ -216,8 +216,9 @@ inline Result process(const std::vector<int>& map, const Settings& settings, con
             continue;
         }
         const int64_t st = step_of(decision.scale);
+        const int rh = decision.scale >= 24 ? std::min(settings.roi_height, 16) : settings.roi_height;
         const int64_t span_x = (((4 * settings.roi_width + 1) * st) >> 12) + 1;
-        const int64_t span_y = (((4 * settings.roi_height + 1) * st) >> 12) + 1;
+        const int64_t span_y = (((4 * rh + 1) * st) >> 12) + 1;
         if (span_x > w - 1 || span_y > h - 1) {
             drop(2);
             continue;
@@ -229,7 +230,7 @@ inline Result process(const std::vector<int>& map, const Settings& settings, con
                 break;
             }
         const int64_t x0 = clamp64(8 * decision.column + 4 - (span_x >> 1), 0, w - 1 - span_x);
-        const int64_t y0 = clamp64(4 * foot + 2 - (((4 * (settings.roi_height - 1) + 1) * st) >> 12), 0,
+        const int64_t y0 = clamp64(4 * foot + 2 - (((4 * (rh - 1) + 1) * st) >> 12), 0,
                                    h - 1 - span_y);
         const Box box = {x0, y0, x0 + span_x, y0 + span_y, decision.scale};
         decision.x0 = static_cast<int>(x0);

@@ -11,7 +11,7 @@ cd "$OUT"
 
 echo "== synthesis, ND $LEVELS"
 LIBRARY=$(sed "s|^|$ROOT/|" "$ROOT/rtl/lib/ecp5.f" | tr '\n' ' ')
-yosys -l synth.log -p "read_verilog $LIBRARY $ROOT/rtl/core/ground_fit.v $ROOT/rtl/core/ground_place.v $ROOT/rtl/core/ground_plane.v; chparam -set ND $LEVELS ground_plane; synth_ecp5 -nowidelut -top ground_plane -json ground_plane.json; tee -o stat.txt stat" > /dev/null
+yosys -l synth.log -p "read_verilog $LIBRARY $ROOT/rtl/core/scale_table.v $ROOT/rtl/core/ground_fit.v $ROOT/rtl/core/ground_place.v $ROOT/rtl/core/ground_plane.v; chparam -set ND $LEVELS ground_plane; synth_ecp5 -nowidelut -top ground_plane -json ground_plane.json; tee -o stat.txt stat" > /dev/null
 grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_DPR16X4|CCU2C|\\\$mem" stat.txt | tail -12
 
 echo "== place and route, seeds $SEEDS at $FREQ MHz"

@@ -18,7 +18,7 @@ build_model() {
         -CFLAGS "-O2 -std=c++17 -DLEVELS=$levels -I$PWD/model/include -I$PWD/tests/unit/ground_plane" \
         -Mdir "$build/$name" -o ground_plane_tb \
         $(for list in "$@"; do sed 's#^#'"$PWD"'/#' "rtl/lib/$list.f"; done) \
-        rtl/core/ground_fit.v rtl/core/ground_place.v rtl/core/ground_plane.v \
+        rtl/core/scale_table.v rtl/core/ground_fit.v rtl/core/ground_place.v rtl/core/ground_plane.v \
         tests/unit/ground_plane/ground_plane_tb.v \
         "$PWD/tests/unit/ground_plane/ground_plane_tb.cpp" "$PWD/model/src/ground_plane.cpp" \
         > "$build/$name.log" 2>&1 \
@@ -70,6 +70,7 @@ run_case asic64 pass --scenario full --seed 7
 # Seventy levels and the ECP5 RAM wrappers
 run_case asic70 pass --scenario short --pairs 8 --seed 8
 run_case asic70 pass --scenario dense --pairs 3 --seed 9
+run_case asic70 pass --scenario full --seed 13
 run_case ecp5_64 pass --scenario short --pairs 6 --seed 10
 run_case ecp5_64 pass --scenario dense --pairs 3 --seed 11
 

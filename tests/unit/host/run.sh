@@ -9,7 +9,7 @@ out=build/host/unit
 mkdir -p "$out/mutants"
 lint_flags="--lint-only -Wall --timing --timescale 1ns/1ps"
 sim_flags="--binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD"
-host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
+host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/core/scale_table.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v rtl/host/host_port.v"
 loss_rtl="rtl/core/trace_merge.v rtl/common/async_fifo.v rtl/bridge/trace_store.v"
 source tests/jobs.sh
 
@@ -95,6 +95,23 @@ bench_det_merge() {
     build_verilator $name $list $extra "$root/rtl/core/det_merge.v" "$root/tests/unit/host/det_merge_tb.sv" &&
         run_verilator $name
     result $? "det_merge, $library library: $(grep -h 'detections kept' "$out/$name.log" | cut -d: -f2)"
+}
+
+# Scale table and disparity settings at 70 and 64 levels, and a wrong default rule that must fail
+bench_scale_table() {
+    local levels status=0
+    for levels in 70 64; do
+        iverilog -g2012 -P scale_table_tb.ND=$levels -o "$out/scale_table_$levels.vvp" -s scale_table_tb \
+            -f "$out/asic.f" rtl/host/regs_core.v rtl/core/scale_table.v tests/unit/host/scale_table_tb.v \
+            > "$out/build_scale_table_$levels.log" 2>&1 &&
+            run_icarus scale_table_$levels "$out/scale_table_$levels.log"
+        result $? "scale table at $levels levels: $(grep -h 'scale_table_tb: [0-9]* checks\|checks at' "$out/scale_table_$levels.log" | cut -d: -f2-)"
+    done
+    if run_icarus scale_table_70 "$out/scale_table_round.log" +round_to_24; then
+        result 1 "scale table bench passed the rule that rounds d = 61 to 63 up to scale 24"
+    else
+        result 0 "scale table bench fails the rule that rounds d = 61 to 63 up to scale 24"
+    fi
 }
 
 # Reset every domain of reg_bus at one clock set, $1 seed
@@ -209,7 +226,7 @@ bench_fault() {
 
 # Bench names and the function that runs each
 benches=(lint det_merge_asic det_merge_ecp5 reg_bus_seed1 reg_bus_seed2 reg_bus_seed3 reg_bus_seed4
-         reg_bus_seed5 reg_bus_seed6 host_port regs_usb host_reset merge_loss trace_loss)
+         reg_bus_seed5 reg_bus_seed6 host_port regs_usb host_reset merge_loss trace_loss scale_table)
 run_bench() {
     case $1 in
         det_merge_*) bench_det_merge "${1#det_merge_}" ;;

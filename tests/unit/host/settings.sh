@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 out=build/host/settings
 mkdir -p "$out/mutants"
-host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v"
+host_rtl="rtl/common/domain_link.v rtl/common/link_side.v rtl/host/reg_bus.v rtl/host/reg_target.v rtl/host/regs_usb.v rtl/host/regs_core.v rtl/core/scale_table.v rtl/host/regs_sdram.v rtl/host/regs_sensor.v"
 bench=tests/unit/host/settings_lock_tb.v
 source tests/jobs.sh
 

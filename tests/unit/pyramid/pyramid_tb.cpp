@@ -109,6 +109,7 @@ static Options parse(int argc, char** argv)
 // One ROI of a lane with its expected cells
 struct PlacedRoi {
     RoiEntry roi;
+    int rh = 0;
     int span_x = 0;
     int span_y = 0;
     std::vector<int> cells;
@@ -137,8 +138,9 @@ public:
         placed.roi.x0 = x0;
         placed.roi.y0 = y0;
         placed.roi.scale = scale;
+        placed.rh = scale >= 24 ? std::min(options_.roi_height, 16) : options_.roi_height;
         placed.span_x = int(roi_span(options_.roi_width, scale));
-        placed.span_y = int(roi_span(options_.roi_height, scale));
+        placed.span_y = int(roi_span(placed.rh, scale));
         return placed;
     }
 
@@ -319,7 +321,7 @@ int main(int argc, char** argv)
         int count = 0;
         for (int lane = 0; lane < 4; lane++)
             for (PlacedRoi& placed : plan.lanes[lane]) {
-                placed.cells = reference_cells(plan.image, width, placed.roi, rw, rh, options.fault);
+                placed.cells = reference_cells(plan.image, width, placed.roi, rw, placed.rh, options.fault);
                 count++;
             }
         std::printf("pair %d: %d ROIs (%zu %zu %zu %zu per lane)%s%s\n", pair, count, plan.lanes[0].size(),
@@ -580,7 +582,8 @@ int main(int argc, char** argv)
                     } else if (job_running[lane]) {
                         Job& current = job[lane];
                         bool last = current.column == rw - 2;
-                        if (options.fetch == "edge" && last && current.row + 3 < rh) {
+                        const int slot_rh = plan.lanes[lane][size_t(current.slot)].rh;
+                        if (options.fetch == "edge" && last && current.row + 3 < slot_rh) {
                             deferred[lane].push_back({current.slot, current.row, current.column});
                             job_running[lane] = false;
                         } else {
@@ -705,8 +708,9 @@ int main(int argc, char** argv)
             for (size_t slot = 0; slot < plan.lanes[lane].size(); slot++) {
                 const std::vector<int>& slot_starts = starts[{lane, int(slot)}];
                 const std::vector<int>& slot_dones = dones[{lane, int(slot)}];
-                bool good = int(slot_starts.size()) == rh && int(slot_dones.size()) == rh;
-                for (int j = 0; good && j < rh; j++)
+                const int slot_rh = plan.lanes[lane][slot].rh;
+                bool good = int(slot_starts.size()) == slot_rh && int(slot_dones.size()) == slot_rh;
+                for (int j = 0; good && j < slot_rh; j++)
                     good = slot_starts[j] == j && slot_dones[j] == j;
                 if (!good) {
                     if (pair_protocol < 5)

@@ -85,8 +85,9 @@ run_case asic --pairs 4 --seed 10 --abort-pair 1 --skip-commit 3 --hold-writes
 # Short blanking
 run_case asic --pairs 2 --seed 11 --line-period 674
 
-# One full-size pair up to scale 23
+# One full-size pair up to scale 23, and one up to scale 24 with its 16-cell ROIs
 run_case asic --width 1920 --height 1080 --line-period 2940 --blank-lines 45 --pairs 1 --max-scale 23 --seed 12
+run_case asic --width 1920 --height 1080 --line-period 2940 --blank-lines 45 --pairs 1 --max-scale 24 --seed 15
 
 # ECP5 RAM wrappers with their primitive models
 run_case ecp5 --pairs 2 --seed 13

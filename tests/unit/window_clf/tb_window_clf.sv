@@ -58,7 +58,7 @@ module tb_window_clf;
     logic [11:0] weight_mem [0:3359];
     logic [11:0] hist [4][SLOTS][MAX_ROWS][MAX_COLUMNS][8];
     bit          roi_used [4][SLOTS];
-    int          roi_x [4][SLOTS], roi_y [4][SLOTS], roi_k [4][SLOTS];
+    int          roi_x [4][SLOTS], roi_y [4][SLOTS], roi_k [4][SLOTS], roi_rh [4][SLOTS];
     int          roi_line [4][SLOTS], roi_clock [4][SLOTS], roi_span [4][SLOTS], roi_lines [4][SLOTS];
     longint      done_time [4][SLOTS][MAX_ROWS];
     longint      start_time [4][SLOTS][MAX_ROWS];
@@ -73,9 +73,10 @@ module tb_window_clf;
     longint      pair_begin;
     int          line_period = 2940;
 
-    localparam int STEP [24] = '{4096, 4598, 5161, 5793, 6502, 7298, 8192, 9195, 10321, 11585,
+    localparam int STEP [31] = '{4096, 4598, 5161, 5793, 6502, 7298, 8192, 9195, 10321, 11585,
                                  13004, 14596, 16384, 18390, 20643, 23170, 26008, 29193, 32768,
-                                 36781, 41285, 46341, 52016, 58386};
+                                 36781, 41285, 46341, 52016, 58386, 65536, 73562, 82570, 92682,
+                                 104032, 116772, 131072};
 
     function automatic longint weight_of(int q, int k);
         logic [11:0] raw = weight_mem[q * 32 + k];
@@ -108,10 +109,12 @@ module tb_window_clf;
     endfunction
 
     // Expected windows of every ROI
-    task automatic expect_windows(int rw, int rh);
+    // Each ROI has its own height, 16 cells at most from scale 24 up.
+    task automatic expect_windows(int rw);
         int f [MAX_ROWS][MAX_COLUMNS][32];
         for (int lane = 0; lane < 4; lane++)
             for (int slot = 0; slot < SLOTS; slot++) begin
+                int rh = roi_rh[lane][slot];
                 if (!roi_used[lane][slot])
                     continue;
                 for (int by = 0; by <= rh - 2; by++)
@@ -267,13 +270,13 @@ module tb_window_clf;
     endfunction
 
     // Cell row c accumulates over lines roi_line + c * lines to the next row
-    task automatic build_schedule(int rh);
+    task automatic build_schedule();
         event_list.delete();
         for (int lane = 0; lane < 4; lane++)
             for (int slot = 0; slot < SLOTS; slot++) begin
                 if (!roi_used[lane][slot])
                     continue;
-                for (int c = 0; c < rh; c++) begin
+                for (int c = 0; c < roi_rh[lane][slot]; c++) begin
                     longint line_start = roi_line[lane][slot] + c * roi_lines[lane][slot];
                     longint line_done  = line_start + roi_lines[lane][slot];
                     longint at_start = line_start * line_period + 8 + roi_clock[lane][slot];
@@ -372,6 +375,7 @@ module tb_window_clf;
         roi_x[lane][slot]     = x0;
         roi_y[lane][slot]     = y0;
         roi_k[lane][slot]     = scale;
+        roi_rh[lane][slot]    = (scale >= 24 && rh > 16) ? 16 : rh;
         roi_line[lane][slot]  = y0 + 4 + ((6 * st) >>> 12);
         roi_clock[lane][slot] = x0;
         roi_span[lane][slot]  = (((4 * rw + 1) * st) >>> 12) + 1;
@@ -417,7 +421,7 @@ module tb_window_clf;
     endtask
 
     // Check the pair that has just ended
-    task automatic check_pair(string name, int rw, int rh, bit expect_overruns,
+    task automatic check_pair(string name, int rw, bit expect_overruns,
                               int overruns_before, int unfinished_before);
         int missing = 0;
         int repeated = 0;
@@ -434,7 +438,7 @@ module tb_window_clf;
         for (int lane = 0; lane < 4; lane++)
             for (int slot = 0; slot < SLOTS; slot++)
                 if (roi_used[lane][slot])
-                    for (int by = 0; by <= rh - 2; by++)
+                    for (int by = 0; by <= roi_rh[lane][slot] - 2; by++)
                         for (int bx = 0; bx <= rw - 2; bx++) begin
                             if (fetch_count[lane][slot][by][bx] > 1)
                                 repeated++;
@@ -542,8 +546,8 @@ module tb_window_clf;
             for (int slot = 0; slot < SLOTS; slot++)
                 add_roi(lane, slot, 4 + 43 * slot + 10 * lane, 8, 0, 10, 18);
         commit_rois();
-        expect_windows(10, 18);
-        build_schedule(18);
+        expect_windows(10);
+        build_schedule();
         run_pair(roi_line[0][0] + 18 * 4 + 8, -1);
         report_slack(name, 18);
         // A 10 x 18 ROI has 945 pairs and 153 blocks, 63 pairs in a middle block row
@@ -557,7 +561,7 @@ module tb_window_clf;
                 $display("FAIL %s: operation count", name);
             end
         end
-        check_pair(name, 10, 18, period < 1000, before_overruns, before_unfinished);
+        check_pair(name, 10, period < 1000, before_overruns, before_unfinished);
     endtask
 
     // Random ROIs at random scales
@@ -587,12 +591,12 @@ module tb_window_clf;
             end
         end
         commit_rois();
-        expect_windows(rw, rh);
-        build_schedule(rh);
+        expect_windows(rw);
+        build_schedule();
         rewrite_enable = rewrites;
         run_pair(last_line + 8, -1);
         rewrite_enable = 0;
-        check_pair(name, rw, rh, period < 1000, before_overruns, before_unfinished);
+        check_pair(name, rw, period < 1000, before_overruns, before_unfinished);
         $display("  bypassed pairs %0d", bypass_count - before_bypass);
         if (rewrites && bypass_count == before_bypass) begin
             errors++;
@@ -622,10 +626,37 @@ module tb_window_clf;
             end
         end
         commit_rois();
-        expect_windows(8, 16);
-        build_schedule(16);
+        expect_windows(8);
+        build_schedule();
         run_pair(last_line + 8, -1);
-        check_pair(name, 8, 16, 0, before_overruns, before_unfinished);
+        check_pair(name, 8, 0, before_overruns, before_unfinished);
+    endtask
+
+    // Scale 24 with its 16-cell ROI beside 18-cell ROIs of lower scales
+    task automatic test_scale_24(string name);
+        int before_overruns = clf_overruns;
+        int before_unfinished = clf_unfinished;
+        int last_line = 0;
+        $display("test %s: scale 24 beside scales 20 and 23, 10 x 18 cells, line period 2940", name);
+        line_period = 2940;
+        cfg_roi_width = 4'd10;
+        cfg_roi_height = 5'd18;
+        reset_bookkeeping();
+        clear_rois();
+        add_roi(0, 0, 600, 38, 24, 10, 18);
+        add_roi(1, 0, 20, 30, 23, 10, 18);
+        add_roi(2, 0, 1250, 38, 24, 10, 18);
+        add_roi(2, 1, 40, 5, 20, 10, 18);
+        add_roi(3, 0, 100, 12, 20, 10, 18);
+        for (int lane = 0; lane < 4; lane++)
+            for (int slot = 0; slot < 2; slot++)
+                if (roi_used[lane][slot] && roi_line[lane][slot] + (roi_rh[lane][slot] + 1) * roi_lines[lane][slot] > last_line)
+                    last_line = roi_line[lane][slot] + (roi_rh[lane][slot] + 1) * roi_lines[lane][slot];
+        commit_rois();
+        expect_windows(10);
+        build_schedule();
+        run_pair(last_line + 8, -1);
+        check_pair(name, 10, 0, before_overruns, before_unfinished);
     endtask
 
     initial begin
@@ -660,7 +691,7 @@ module tb_window_clf;
         for (int slot = 0; slot < 4; slot++)
             add_roi(0, slot, 50 * slot, 20, 0, 10, 18);
         commit_rois();
-        build_schedule(18);
+        build_schedule();
         run_pair(200, 40 * 2940);
         $display("  %0d windows closed, %0d counted unfinished", windows_seen, clf_unfinished - before_unfinished);
         if (clf_unfinished != before_unfinished || windows_seen != 0 || band_errors != 0) begin
@@ -678,15 +709,16 @@ module tb_window_clf;
         clear_rois();
         for (int slot = 0; slot < 4; slot++)
             add_roi(1, slot, 50 * slot, 0, 0, 10, 18);
-        build_schedule(18);
+        build_schedule();
         clear_rois();
         run_pair(90, -1);
-        check_pair("no_commit", 10, 18, 0, clf_overruns, clf_unfinished);
+        check_pair("no_commit", 10, 0, clf_overruns, clf_unfinished);
 
         // Starve the engines so rows are skipped
         test_worst_row("overrun", 600);
         test_random("after_overrun", 10, 18, 8, 2940);
         test_high_scales("high_scales");
+        test_scale_24("scale_24");
 
         $display("fetches between pairs %0d, fetch rule breaches %0d, bypassed pairs in all tests %0d",
                  idle_fetches, rule_errors, bypass_count);

@@ -139,6 +139,6 @@ The script stops with an error when a group has fewer free sites than cells, as 
 
 ## Out-of-context wrappers
 
-A unit timed alone must start and end its paths at registers, as it does in the full design, or a path from a setting or a neighbour's register will not show. `flow/ooc/generate.sh` writes `flow/ooc/<unit>_ooc.v` for each unit with `flow/ooc_wrap.py`. The wrapper registers every input and every output of the unit, settings and resets included, on the clock of that port. Only clocks and the LVDS data of the receiver, which come from pads, are wired straight through. Run the script again after a unit's ports change.
+A unit timed alone must start and end its paths at registers, as it does in the full design, or a path from a setting or a neighbour's register will not show. `flow/ooc/generate.sh` writes `flow/ooc/<unit>_ooc.v` for each unit with `flow/ooc_wrap.py`. The wrapper registers every input and every output of the unit, settings and resets included, on the clock of that port. Only clocks and the LVDS data of the receiver, which come from pads, are wired straight through. Run the script again after a unit's ports change. The matcher and the ground plane take `ND` from `rtl/top/release.vh`: the script reads their ports at that value, and their wrappers include the header and pass `` `DETECTOR_ND `` down, so the wrappers must be regenerated when the release value changes. The flow reads the header with `-Irtl/top`, as it does for the board top.
 
 The clocks of each wrapper are in `flow/ooc/<unit>.sdc`. The core units run at 15.0 ns (66.7 MHz, a third above 50 MHz), including the matcher and the ground plane on `clk_half`, because their half-rate paths are timed as single-cycle paths at the core clock. The receiver's pin clock runs at 6.734 ns (148.5 MHz), from which nextpnr derives the capture and pixel clocks of the sensor PLL, and its FIFO read side at 6.0 ns (166.7 MHz). `flow/ooc_summary.py` prints the worst figure over the seeds and the limiting path of that clock, and fails when a report is unreadable or a clock misses.
