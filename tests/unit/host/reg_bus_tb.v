@@ -130,7 +130,9 @@ module reg_bus_tb;
         .sen_r_scl_drive_low(pin_drive[3]), .sen_r_sda_drive_low(pin_drive[4]), .sen_r_reset_drive_low(pin_drive[5]),
         .sen_l_scl(!pin_drive[0]), .sen_l_sda(!pin_drive[1]), .sen_r_scl(!pin_drive[3]), .sen_r_sda(!pin_drive[4]),
         .domain_open(domain_open), .record_sent(1'b0), .trace_sent(1'b0), .timeout_event(timeout_event),
-        .command_error(1'b0), .command_timeout(1'b0), .record_delivered(1'b0), .trace_delivered(1'b0));
+        .command_error(1'b0), .command_timeout(1'b0), .record_delivered(1'b0), .trace_delivered(1'b0),
+        .capture_phase_left_write(), .capture_phase_right_write(),
+        .capture_phase_left(32'h01180005), .capture_phase_right(32'h02000017));
 
     wire        sod_wr_en, grid_left_wr_en, grid_right_wr_en, weight_wr_en;
     wire [6:0]  sod_wr_index;
@@ -190,7 +192,8 @@ module reg_bus_tb;
         .done(left_done), .rd_data(left_rd_data), .error(left_error),
         .geometry_request(geometry_left_request), .geometry_word(geometry_left_word),
         .geometry_acknowledge(geometry_left_acknowledge), .cfg_frame_width(), .cfg_frame_height(),
-        .lane_locked(4'b1010), .frame_lines(11'd160), .line_pixels(11'd640), .geometry_errors(16'd3));
+        .lane_locked(4'b1010), .frame_lines(11'd160), .line_pixels(11'd640), .geometry_errors(16'd3),
+        .alignment_losses(16'd11), .frame_count(16'd12));
 
     regs_sensor right_regs (
         .clk(right_clk), .rst_n(right_rst_n),
@@ -198,7 +201,8 @@ module reg_bus_tb;
         .done(right_done), .rd_data(right_rd_data), .error(right_error),
         .geometry_request(geometry_right_request), .geometry_word(geometry_right_word),
         .geometry_acknowledge(geometry_right_acknowledge), .cfg_frame_width(), .cfg_frame_height(),
-        .lane_locked(4'b0101), .frame_lines(11'd161), .line_pixels(11'd641), .geometry_errors(16'd4));
+        .lane_locked(4'b0101), .frame_lines(11'd161), .line_pixels(11'd641), .geometry_errors(16'd4),
+        .alignment_losses(16'd13), .frame_count(16'd14));
 
     // Table write strobes seen in the core domain
     integer sod_cycles = 0, grid_left_writes = 0, grid_right_writes = 0, weight_writes = 0;
@@ -592,7 +596,13 @@ module reg_bus_tb;
         expect_read(16'h2053, 0, 32'd18);
         expect_read(16'h2056, 0, 32'd21);
         expect_read(16'h2057, 2, 0);
-        expect_read(16'h0105, 2, 0);
+        expect_read(16'h0107, 2, 0);
+        expect_read(16'h000D, 0, 32'h01180005);
+        expect_read(16'h000E, 0, 32'h02000017);
+        expect_read(16'h0105, 0, 32'd11);
+        expect_read(16'h0106, 0, 32'd12);
+        expect_read(16'h0205, 0, 32'd13);
+        expect_read(16'h0206, 0, 32'd14);
         expect_read(16'h1005, 2, 0);
         expect_read(16'h1100, 2, 0);
         expect_read(16'h2011, 2, 0);
