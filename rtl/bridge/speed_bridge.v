@@ -139,7 +139,6 @@ module speed_bridge #(
     reg        error_any;
     reg        view_fault;
     reg  [1:0] up_flag;
-    integer    v;
 
     lib_sync #(.WIDTH(2), .RESET_VALUE(0)) activity_sync (
         .clk(clk), .rst_n(rst_n), .d({sen_r_activity, sen_l_activity}), .q(activity_s));
@@ -147,12 +146,15 @@ module speed_bridge #(
         .clk(clk), .rst_n(rst_n), .d({sen_r_locked, sen_l_locked}), .q(locked_s));
 
     // A sensor that is up goes down in this clock
-    always @(*)
+    always @(*) begin : sensor_loss
+        integer v;
         for (v = 0; v < 2; v = v + 1)
             goes_down[v] = sensor_state[v] == S_UP &&
                            (quiet_full[v] || !locked_s[v] || !link_up[v]);
+    end
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : sensor_watch
+        integer v;
         if (!rst_n) begin
             activity_q <= 2'b00;
             came_up    <= 2'b00;
@@ -228,6 +230,7 @@ module speed_bridge #(
                 endcase
             end
         end
+    end
 
     // Keep the up state in flags set and cleared with the state, because
     // the frame ticks that feed the buffer table need it straight from a flop
@@ -242,10 +245,12 @@ module speed_bridge #(
     reg  [1:0] comes_up;
     reg        one_up;
 
-    always @(*)
+    always @(*) begin : sensor_return
+        integer v;
         for (v = 0; v < 2; v = v + 1)
             comes_up[v] = sensor_state[v] == S_WAIT && !quiet_full[v] &&
                           locked_s[v] && link_up[v];
+    end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -409,7 +414,6 @@ module speed_bridge #(
     reg         done_seen;
     reg         release_seen;
     reg  [11:0] pair_sequence;
-    integer     b;
 
     // Buffer roles as one-hot vectors
     // The roles (the buffer being written and the waiting, presented and
@@ -424,10 +428,12 @@ module speed_bridge #(
     reg  [2:0] held_role;
     reg        pending_none;
 
-    always @(*)
+    always @(*) begin : free_flags
+        integer b;
         for (b = 0; b < 3; b = b + 1) begin
             in_free[b] = buffer_onehot[b][S_FREE];
         end
+    end
 
     // States of the buffers being written and replayed, kept in flags of their own
     reg  write_fill;
@@ -466,7 +472,8 @@ module speed_bridge #(
     reg        width_single;
     reg [10:0] width_before_last;
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : buffer_geometry
+        integer b;
         if (!rst_n) begin
             width_open        <= 1'b0;
             width_single      <= 1'b0;
@@ -482,6 +489,7 @@ module speed_bridge #(
             buffer_width[free_buffer]  <= cfg_width;
             buffer_height[free_buffer] <= cfg_height;
         end
+    end
 
     // Drop requests collected for frame_pair, one reason per clock
     reg  [7:2] drop_flags;
@@ -576,7 +584,8 @@ module speed_bridge #(
     reg  [2:0] open_here;
     wire       drop_taken = drop_pair && !pair_open;
 
-    always @(*) begin
+    always @(*) begin : buffer_table
+        integer b;
         open_here[0] = pair_open && in_free[0];
         open_here[1] = pair_open && !in_free[0] && in_free[1];
         open_here[2] = pair_open && !in_free[0] && !in_free[1] && in_free[2];
@@ -628,21 +637,25 @@ module speed_bridge #(
         end
     end
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : buffer_update
+        integer b;
         if (!rst_n)
             for (b = 0; b < 3; b = b + 1)
                 buffer_onehot[b] <= 6'd1 << S_FREE;
         else
             for (b = 0; b < 3; b = b + 1)
                 buffer_onehot[b] <= buffer_next[b];
+    end
 
-    always @(*)
+    always @(*) begin : buffer_codes
+        integer b;
         for (b = 0; b < 3; b = b + 1)
             buffer_state[b] = buffer_onehot[b][S_FILL]      ? B_FILL :
                               buffer_onehot[b][S_FILL_READ] ? B_FILL_READ :
                               buffer_onehot[b][S_FULL]      ? B_FULL :
                               buffer_onehot[b][S_READ]      ? B_READ :
                               buffer_onehot[b][S_HELD]      ? B_HELD : B_FREE;
+    end
 
     // Follow the buffer being written through the same events as the table
     // A buffer in FILL is never the waiting, presented or held one, and a
@@ -953,7 +966,8 @@ module speed_bridge #(
         start_of_frame = kind == KIND_LINE && line == 11'd0;
     endfunction
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : queue_fill
+        integer v;
         if (!rst_n) begin
             head_valid  <= 2'b00;
             spare_valid <= 2'b00;
@@ -968,9 +982,11 @@ module speed_bridge #(
                     head_valid[v] <= pop[v];
                 end
         end
+    end
 
     // Load the spare whenever it is free, so only the head waits for the decision
-    always @(posedge clk)
+    always @(posedge clk) begin : queue_load
+        integer v;
         for (v = 0; v < 2; v = v + 1) begin
             if (!spare_valid[v]) begin
                 spare[v]     <= fifo_entry[v];
@@ -982,6 +998,7 @@ module speed_bridge #(
                                               : start_of_frame(fifo_entry[v][13:12], fifo_entry[v][10:0]);
             end
         end
+    end
 
     // Decide what each view takes from its queue this clock
     reg [1:0] take_sof;
@@ -992,7 +1009,8 @@ module speed_bridge #(
     reg [1:0] word_done;
     reg [1:0] marker_flush;
 
-    always @(*) begin
+    always @(*) begin : take_decision
+        integer v;
         for (v = 0; v < 2; v = v + 1) begin
             take_sof[v]   = 1'b0;
             take_pixel[v] = 1'b0;
@@ -1034,9 +1052,11 @@ module speed_bridge #(
     // entry or a new frame inside a frame being written (a link error)
     reg [1:0] error_event;
 
-    always @(*)
+    always @(*) begin : error_flags
+        integer v;
         for (v = 0; v < 2; v = v + 1)
             error_event[v] = take_error[v] || (take_sof[v] && view_writing[v]);
+    end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -1054,7 +1074,8 @@ module speed_bridge #(
     // are discarded (pixels past the line and anything outside a written
     // frame). It is written flat, because the queue control needs it
     // earliest and the nested form maps to twice the depth.
-    always @(*)
+    always @(*) begin : consume_flags
+        integer v;
         for (v = 0; v < 2; v = v + 1)
             consume[v] = head_valid[v] &&
                          (head_sof[v] ? (sof_pending[v] || sof_expired[v]) &&
@@ -1062,6 +1083,7 @@ module speed_bridge #(
                           !view_writing[v] || head[v][13:12] == 2'b11 ||
                           (head[v][13:12] == KIND_PIXEL ? !x_open[v] || (!stage_busy[v] && (!write_x[v][0] || slot == v[0]))
                                                         : !stage_busy[v] && staged_zero[v]));
+    end
 
     // Commands of eight words for the staged words, counting the word
     // written in this clock
@@ -1070,12 +1092,14 @@ module speed_bridge #(
     reg [5:0] burst_commands [0:1];
     reg [5:0] commands_up [0:1];
 
-    always @(*)
+    always @(*) begin : command_count
+        integer v;
         for (v = 0; v < 2; v = v + 1) begin
             commands_up[v]    = staged_words[v][8:3] + 6'd1;
             burst_commands[v] = (word_done[v] || staged_words[v][2:0] != 3'd0) ? commands_up[v]
                                                                                : staged_words[v][8:3];
         end
+    end
 
     always @(*) begin
         ram_write      = word_done;
@@ -1118,6 +1142,14 @@ module speed_bridge #(
         view_block = {buffer_base(buffer, view), 10'd0} + {3'd0, line, burst};
     endfunction
 
+    // Take a frame end with the start-of-frame flags last
+    // The pending flag of a start of frame follows the link of the sync
+    // crossing, and once it met the frame end's head terms in the take
+    // decision it reached the flag through four LUT levels. The head terms
+    // of a start of frame are formed apart and the two flags enter last.
+    (* keep *) wire [1:0] sof_ready = head_valid & head_sof & (~view_writing | (~stage_busy & ~request_valid));
+    wire [1:0]            eof_clear = sof_ready & (sof_pending | sof_expired);
+
     // A pulse counts as seen only after the pairing has acted on it, three
     // clocks later, so the start-of-frame entry is never taken first
     reg  [1:0] sof_delay_1;
@@ -1135,7 +1167,8 @@ module speed_bridge #(
             sof_delayed <= sof_delay_2;
         end
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : write_side
+        integer v;
         if (!rst_n) begin
             slot           <= 1'b0;
             sof_pending    <= 2'b00;
@@ -1191,7 +1224,6 @@ module speed_bridge #(
                     write_burst[v]  <= 2'd0;
                     staged_words[v] <= 9'd0;
                     staged_zero[v]  <= 1'b1;
-                    eof_seen[v]     <= 1'b0;
                     if (view_take[v] && pair_live && !view_started[v] && sof_pending[v]) begin
                         view_state[v] <= V_WRITE;
                     end else begin
@@ -1227,8 +1259,8 @@ module speed_bridge #(
                     x_last[v]      <= width_single;
                     write_burst[v] <= 2'd0;
                 end
-                if (take_eof[v])
-                    eof_seen[v] <= 1'b1;
+                if (take_eof[v] || eof_clear[v])
+                    eof_seen[v] <= take_eof[v];
                 if (take_error[v])
                     write_overflow[v] <= head[v][11:0] == ERROR_OVERFLOW;
 
@@ -1286,6 +1318,7 @@ module speed_bridge #(
                 end
             end
         end
+    end
 
     assign view0_req   = request_valid[0];
     assign view1_req   = request_valid[1];
@@ -1430,7 +1463,8 @@ module speed_bridge #(
     reg  [1:0]  word_used;
     reg  [1:0]  fetch;
 
-    always @(*) begin
+    always @(*) begin : fetch_decision
+        integer v;
         for (v = 0; v < 2; v = v + 1) begin
             push_pixel[v] = replay_state == R_DATA && stage_full[v] && have_word[v] && fifo_ready[v] &&
                             push_more[v];
@@ -1469,7 +1503,8 @@ module speed_bridge #(
     reg  wait_settled;
     wire line_ready_q = read_done_q || (lines_ahead_q && write_same_q);
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : replay_side
+        integer v;
         if (!rst_n) begin
             replay_state      <= R_IDLE;
             replay_line       <= 11'd0;
@@ -1728,6 +1763,7 @@ module speed_bridge #(
                 end
             end
         end
+    end
 
     // Trace events
 
@@ -1758,7 +1794,8 @@ module speed_bridge #(
     assign trace_type    = {2'b00, event_pick} + 4'd1;
     assign trace_payload = event_payload[event_pick];
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : trace_events
+        integer v;
         if (!rst_n) begin
             event_pending   <= 4'd0;
             trace_lost      <= 1'b0;
@@ -1783,6 +1820,7 @@ module speed_bridge #(
                 end
             end
         end
+    end
 
     wire unused_pair_skew_bits = ^unused_pair_skew;
 

@@ -131,16 +131,21 @@ module regs_sdram #(
     // settings testbench, whose bench model of the bridge drives no flag and
     // presents a waiting pair up to 30 clocks after a release. A reset of
     // this domain frees every buffer, so no hold follows it.
-    reg [8:0] core_quiet;
-    wire      core_hold = core_quiet != HOLD_CLOCKS[8:0];
+    // The flag is a flop set from the count's next value, so it changes in the
+    // clock that the compare did and the 9-bit compare stays off the enables.
+    reg  [8:0] core_quiet;
+    reg        core_hold;
+    wire [8:0] core_quiet_next = (core_reset_s || core_flight_s) ? 9'd0 :
+                                 core_hold ? core_quiet + 1'b1 : core_quiet;
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
+        if (!rst_n) begin
             core_quiet <= HOLD_CLOCKS[8:0];
-        else if (core_reset_s || core_flight_s)
-            core_quiet <= 9'd0;
-        else if (core_hold)
-            core_quiet <= core_quiet + 1'b1;
+            core_hold  <= 1'b0;
+        end else begin
+            core_quiet <= core_quiet_next;
+            core_hold  <= core_quiet_next != HOLD_CLOCKS[8:0];
+        end
 
     // Track frames that a pair can still take
     // A frame sync leaves a frame pending on each view until its first line
@@ -233,13 +238,22 @@ module regs_sdram #(
             settings_locked <= locked_now;
 
     // A write to a setting other than CAPTURE_ENABLE is refused while locked
-    (* keep *) wire setting_write = access_q && write && in_setting;
+    (* keep *) wire setting_write  = access_q && write && in_setting;
     (* keep *) wire lockable_write = setting_write && address[2:0] != 3'd0;
     (* keep *) wire refuse_local   = lockable_write && lock_local;
     (* keep *) wire refuse_entry   = lockable_write && capture_recent;
     wire            refuse         = refuse_local || (refuse_entry && entry_waits);
-    (* keep *) wire write_local    = setting_write && !refuse_local;
-    wire            setting_we     = write_local && !(refuse_entry && entry_waits);
+
+    // Enable each setting apart from the refusal
+    // Each enable takes the decoded write and the lock terms itself, with
+    // the entry flags last. Shared with the refusal, the enables mapped
+    // through its LUTs and limited clk_sdram in the routed design.
+    (* keep *) wire [4:0] setting_select = {5{setting_write}} & {address[2],
+                                           address[2:0] == 3'd3, address[2:0] == 3'd2,
+                                           address[2:0] == 3'd1, address[2:0] == 3'd0};
+    (* keep *) wire [4:0] write_local    = setting_select & {{4{!lock_local}}, 1'b1};
+    wire                  entry_lock     = capture_recent && entry_waits;
+    wire [4:0]            setting_we     = write_local & {{4{!entry_lock}}, 1'b1};
 
     wire stereo_lost = sensor_up != 2'b11;
 
@@ -379,14 +393,18 @@ module regs_sdram #(
             cfg_skew_limit     <= 16'd7412;
             cfg_frame_width    <= 11'd1920;
             cfg_frame_height   <= 11'd1080;
-        end else if (setting_we)
-            case (address[2:0])
-                3'd0:    cfg_capture_enable <= wr_data[0];
-                3'd1:    cfg_fsync_period   <= wr_data[22:0];
-                3'd2:    cfg_skew_limit     <= wr_data[15:0];
-                3'd3:    cfg_frame_width    <= wr_data[10:0];
-                default: cfg_frame_height   <= wr_data[10:0];
-            endcase
+        end else begin
+            if (setting_we[0])
+                cfg_capture_enable <= wr_data[0];
+            if (setting_we[1])
+                cfg_fsync_period <= wr_data[22:0];
+            if (setting_we[2])
+                cfg_skew_limit <= wr_data[15:0];
+            if (setting_we[3])
+                cfg_frame_width <= wr_data[10:0];
+            if (setting_we[4])
+                cfg_frame_height <= wr_data[10:0];
+        end
 
     // Answer in the next clock
     // A write of CAPTURE_ENABLE is answered only when the core has taken the

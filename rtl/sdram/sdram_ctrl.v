@@ -301,7 +301,14 @@ module sdram_ctrl #(
     // A choice made in the clock of an acknowledge is never used, because the
     // waiting burst blocks the acknowledge in the next clock.
     wire [4:0] port_ack     = choice_port & port_req & {5{!next_valid && init_done && debt_clear}};
-    wire       take_request = port_ack != 5'd0;
+
+    // Form the take of a request apart from the acknowledges
+    // The acknowledges join the clients' logic, and a take formed from them
+    // was routed into the bridge and back, five LUT levels into the
+    // waiting burst's enables.
+    (* keep *) wire accept_open  = !next_valid && init_done && debt_clear;
+    (* keep *) wire choice_asked = (choice_port & port_req) != 5'd0;
+    wire            take_request = choice_asked && accept_open;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -344,11 +351,20 @@ module sdram_ctrl #(
     wire issue_column = cur_valid && cur_active && cur_rcd_zero && cur_gap_ok;
 
     wire activate_cur  = cur_valid && !cur_active;
-    wire activate_next = !activate_cur && next_valid && !next_active &&
-                         (!cur_valid || next_bank != cur_bank);
     wire [1:0] activate_bank = activate_cur ? cur_bank : next_bank;
-    wire issue_activate = !issue_column && (activate_cur || activate_next) &&
-                          bank_ready[activate_bank] && activate_ok;
+
+    // Decide the activate of each burst with its own bank's flag
+    // The waiting burst may open its row while no burst runs, or while the
+    // running one is open in another bank and issues no column. Selecting
+    // the bank first and its flag after it mapped to six LUT levels and
+    // limited clk_sdram out of context.
+    (* keep *) wire cur_bank_ready  = bank_ready[cur_bank];
+    (* keep *) wire next_bank_ready = bank_ready[next_bank];
+    (* keep *) wire next_may_open   = !cur_valid ||
+                                      (cur_active && !(cur_rcd_zero && cur_gap_ok) && next_bank != cur_bank);
+    wire activate_cur_now  = activate_cur && cur_bank_ready && activate_ok;
+    wire activate_next_now = next_valid && !next_active && next_may_open && next_bank_ready && activate_ok;
+    wire issue_activate    = activate_cur_now || activate_next_now;
 
     wire all_banks_idle = bank_ready == 4'b1111;
     assign issue_refresh = refresh_debt != 4'd0 && !cur_valid && !next_valid &&
@@ -485,15 +501,15 @@ module sdram_ctrl #(
             end
 
             // Activate
-            if (issue_activate) begin
+            if (issue_activate)
                 rrd_timer <= T_RRD - 1;
-                if (activate_cur) begin
-                    cur_active <= 1'b1;
-                    cur_rcd    <= T_RCD - 1;
-                end else begin
-                    next_active <= 1'b1;
-                    next_rcd    <= T_RCD - 1;
-                end
+            if (activate_cur_now) begin
+                cur_active <= 1'b1;
+                cur_rcd    <= T_RCD - 1;
+            end
+            if (activate_next_now) begin
+                next_active <= 1'b1;
+                next_rcd    <= T_RCD - 1;
             end
 
             // Column command
@@ -523,8 +539,8 @@ module sdram_ctrl #(
                 cur_row    <= next_row;
                 cur_col    <= next_col;
                 cur_left   <= next_left;
-                cur_active <= next_active || (issue_activate && activate_next);
-                cur_rcd    <= (issue_activate && activate_next) ? T_RCD - 1 :
+                cur_active <= next_active || activate_next_now;
+                cur_rcd    <= activate_next_now ? T_RCD - 1 :
                               (next_rcd != 2'd0) ? next_rcd - 1'b1 : 2'd0;
                 next_valid <= 1'b0;
             end
@@ -569,8 +585,8 @@ module sdram_ctrl #(
                               gap_write_ok : gap_read_ok;
 
             if (promote)
-                cur_rcd_zero <= !(issue_activate && activate_next) && next_rcd <= 2'd1;
-            else if (issue_activate && activate_cur)
+                cur_rcd_zero <= !activate_next_now && next_rcd <= 2'd1;
+            else if (activate_cur_now)
                 cur_rcd_zero <= 1'b0;
             else
                 cur_rcd_zero <= cur_rcd <= 2'd1;

@@ -356,6 +356,24 @@ fi
 sh tests/unit/host/equiv.sh > "$out/equiv.txt" 2>&1
 result $? "regs_sdram equals its plain form (tests/unit/host/equiv.sh)"
 
+# Compare the hold flag on the count's present value, a clock late, which
+# the proof must reject
+sed 's/core_hold  <= core_quiet_next != HOLD_CLOCKS\[8:0\];/core_hold  <= core_quiet != HOLD_CLOCKS[8:0];/' \
+    rtl/host/regs_sdram.v > "$out/regs_sdram_hold_late.v"
+if cmp -s rtl/host/regs_sdram.v "$out/regs_sdram_hold_late.v"; then
+    result 1 "planted fault hold_late does not apply"
+elif OUT="$out/equiv_fault" REGS_SDRAM="$out/regs_sdram_hold_late.v" sh tests/unit/host/equiv.sh > "$out/equiv_fault.txt" 2>&1; then
+    result 1 "equivalence proof passed the hold flag a clock late"
+else
+    result 0 "equivalence proof rejects the hold flag a clock late"
+fi
+
+# The settings write enables in the synthesized netlist
+python3 tests/unit/host/enable_cone.py --out "$out/enable_cone" > "$out/enable_cone.txt" 2>&1
+status=$?
+grep -h -E "^ +ok|^FAIL" "$out/enable_cone.txt"
+result $status "settings write enables apart from the refusal and the hold counter (tests/unit/host/enable_cone.py)"
+
 echo
 if [ $failures = 0 ]; then
     echo "PASS host unit tests"

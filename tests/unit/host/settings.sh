@@ -114,7 +114,7 @@ mutant 2 rtl/host/regs_sdram.v 's/wire run_done = core_run_s == cfg_capture_enab
     "CAPTURE_ENABLE answered before the core has taken the new level"
 mutant 3 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = capture_run_s || sdram_draining_s;/' \
     "core lock ignores the pair in flight"
-mutant 4 rtl/host/regs_sdram.v 's/wire      core_hold = core_quiet != HOLD_CLOCKS\[8:0\];/wire      core_hold = core_flight_s;/' \
+mutant 4 rtl/host/regs_sdram.v 's/core_hold  <= core_quiet_next != HOLD_CLOCKS\[8:0\];/core_hold  <= core_flight_s;/' \
     "SDRAM lock drops as soon as the core looks idle"
 mutant 5 rtl/host/regs_sdram.v 's/frame_pending <= (fsync_rise | (period_over ? 2'"'"'b00 : frame_pending)) \& ~first_line \& sensor_up;/frame_pending <= 2'"'"'b00;/' \
     "a frame sync leaves no frame pending"

@@ -73,6 +73,29 @@ for delay in 3.0 4.0 5.0 6.0 7.0 8.0; do
     fi
 done
 
+# The activate decision against its plain form, then a planted fault that
+# lets the waiting burst open its row in a clock of a column command, which
+# the proof must reject
+echo "== equivalence"
+if sh tests/unit/sdram_ctrl/equiv.sh > "$out/equiv.log" 2>&1; then
+    echo "  pass  equal to the plain form, $(sed -n 's/.*Of those cells \([0-9]*\) are proven.*/\1/p' "$out/equiv.log") cells proven"
+else
+    echo "  FAIL  not proven equal to the plain form (see $out/equiv.log)"
+    failures=$((failures + 1))
+fi
+sed 's/(cur_active \&\& !(cur_rcd_zero \&\& cur_gap_ok) \&\& next_bank != cur_bank)/(cur_active \&\& next_bank != cur_bank)/' \
+    rtl/sdram/sdram_ctrl.v > "$out/mutants/activate_in_column.v"
+if cmp -s rtl/sdram/sdram_ctrl.v "$out/mutants/activate_in_column.v"; then
+    echo "  FAIL  planted fault activate_in_column does not apply"
+    failures=$((failures + 1))
+elif OUT="$out/equiv_fault" SDRAM_CTRL="$out/mutants/activate_in_column.v" \
+        sh tests/unit/sdram_ctrl/equiv.sh > "$out/equiv_fault.log" 2>&1; then
+    echo "  MISSED  activate_in_column passed the equivalence proof"
+    failures=$((failures + 1))
+else
+    echo "  caught  activate_in_column: $(grep -h -m1 'Unproven' "$out/equiv_fault.log" | sed 's/.*: //')"
+fi
+
 echo "== planted faults (each must fail)"
 mutate() {
     local name=$1
@@ -109,7 +132,7 @@ traffic=random
 mutate write_recovery "WRITE_RECOVERY = 12" "WRITE_RECOVERY = 9"
 mutate turnaround "READ_TO_WRITE = 13" "READ_TO_WRITE = 10"
 mutate read_latency "READ_LATENCY     = 10" "READ_LATENCY     = 11"
-mutate same_bank_activate "(!cur_valid || next_bank != cur_bank)" "1'b1"
+mutate same_bank_activate " && next_bank != cur_bank);" ");"
 mutate refresh_rate "refresh_debt <= refresh_debt + 1'b1;" "refresh_debt <= refresh_debt;"
 
 # Faults that only a reset shows, each run through resets of every kind

@@ -146,7 +146,7 @@ lists no failing testbench case.
 | 19 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge, which the copy filters as an inertial net delay; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation |
 | 20 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries |
 | 21 | `full_08_walkers` runs as a still | the sensor model plays one frame |
-| 22 | Yosys warns of drivers conflicting with a constant in `speed_bridge` | loop indices declared at module level are shared by several processes; no logic is built from them |
+| 22 | none left: Yosys no longer warns of drivers conflicting with a constant in `speed_bridge` (`runs/pnr-17-sdram-depth`) | each process declares its own loop indices in a named block |
 | 23 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) and the matcher's census enables remain | the congestion record proposes copies per group of lanes (`runs/pnr-04-floorplan`); the core reset and divided phase copies were applied, the others were not |
 | 24 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
 | 25 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
