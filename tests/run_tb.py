@@ -35,6 +35,7 @@ COVERAGE_DIR = None
 
 # Start every register without a reset from a random value (0 zeros, 1 ones)
 INITIAL_STATE = 2
+INITIAL_SEED = 7
 
 # Wall-clock limit of one simulation in seconds, at least 30 s per simulated ms
 WALL_LIMIT = 1800
@@ -1317,7 +1318,7 @@ def simulate(case, prepared, library, binary):
     run_ns = case.run_ms * 1e6 if case.run_ms else (case.run_frames or 0) * frame_ns
     timeout_ms = case.timeout_ms or (max(2 * frame_ns * (len(case.pairs) + 4), run_ns) + 2e6) / 1e6
     arguments = [f"+case={case.name}", f"+out_dir={folder}", f"+timeout_ns={timeout_ms * 1e6:.0f}",
-                 f"+verilator+rand+reset+{INITIAL_STATE}", "+verilator+seed+7",
+                 f"+verilator+rand+reset+{INITIAL_STATE}", f"+verilator+seed+{INITIAL_SEED}",
                  f"+width={geometry['width']}", f"+height={geometry['height']}",
                  f"+line_total={geometry['line_total']}", f"+frame_lines={geometry['frame_lines']}",
                  f"+sen_l_pgm={os.path.join(prepared['scene'], 'left.pgm')}",
@@ -1555,7 +1556,7 @@ def run_selftests():
 # Main
 
 def main():
-    global RTL_LIST, EXTRA_PLUSARGS, INITIAL_STATE, COVERAGE_DIR
+    global RTL_LIST, EXTRA_PLUSARGS, INITIAL_STATE, INITIAL_SEED, COVERAGE_DIR
     parser = argparse.ArgumentParser(description="Run the top-level testbench cases")
     parser.add_argument("cases", nargs="*", help="case names or files (default: every case)")
     parser.add_argument("--ci", action="store_true", help="run only the cases marked ci")
@@ -1571,6 +1572,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulation plusarg")
     parser.add_argument("--initial", choices=["random", "zero", "ones"], default="random",
                         help="initial value of registers without a reset (default random)")
+    parser.add_argument("--seed", type=int, default=7,
+                        help="seed of the random initial values (default 7)")
     parser.add_argument("--library-list", action="append", default=[], metavar="LIB=PATH",
                         help="build with another file list for a library")
     parser.add_argument("--coverage", metavar="DIR",
@@ -1611,6 +1614,10 @@ def main():
 
     RTL_LIST, EXTRA_PLUSARGS = options.rtl, options.plusarg
     INITIAL_STATE = {"zero": 0, "ones": 1, "random": 2}[options.initial]
+    INITIAL_SEED = options.seed
+    if options.seed < 1:
+        log(f"FAIL --seed {options.seed}: give a positive seed")
+        return 1
     try:
         registers = load_regmap(options.regmap)
     except (CaseError, OSError, ValueError) as error:

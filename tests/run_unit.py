@@ -24,10 +24,16 @@ SKIPPED = {"lib"}
 
 COVERAGE_BIN = os.path.join(ROOT, "tests", "coverage", "bin")
 
-FAILURE = re.compile(r"^\s*(FAIL|MISSED|ERROR)\b")
+FAILURE = re.compile(r"^\s*(FAIL|MISSED|ERROR)\b|^mutant \S+: (?!caught\b)")
 
 # Suites whose scripts take their benches from the shared pool of tests/jobs.sh
 POOL_MARK = "source tests/jobs.sh"
+
+# Planted-fault scripts that a suite's run script does not call, each run as a suite of its own
+# Their closing lines name each fault, so the runner counts them itself.
+FAULT_SCRIPTS = {"window_clf_mutants": "window_clf/mutants.sh"}
+FAULT_CAUGHT = re.compile(r"^mutant \S+: caught\b", re.MULTILINE)
+FAULT_MISSED = re.compile(r"^mutant \S+: (?!caught\b).*", re.MULTILINE)
 
 
 def find_suites(names):
@@ -39,6 +45,9 @@ def find_suites(names):
         scripts = [path for path in (os.path.join(folder, "run.sh"), os.path.join(folder, "run_tests.sh"))
                    if os.path.exists(path)]
         suites.append((name, scripts[0] if scripts else None))
+    for name, script in sorted(FAULT_SCRIPTS.items()):
+        if names is None or name in names:
+            suites.append((name, os.path.join(ROOT, "tests", "unit", script)))
     return suites
 
 
@@ -109,8 +118,15 @@ def run_suite(name, script, benches, timeout, pool, environment):
         if not pooled:
             pool.give()
     text = open(log_path).read()
-    counts = SUMMARY.findall(text)
     elapsed = time.time() - started
+    if name in FAULT_SCRIPTS:
+        caught, missed = len(FAULT_CAUGHT.findall(text)), len(FAULT_MISSED.findall(text))
+        if code != 0 and missed == 0:
+            return name, caught, 1, f"exit {code} with no fault named", elapsed
+        if caught + missed == 0:
+            return name, 0, 1, "no planted fault ran", elapsed
+        return name, caught, missed, "planted faults, each must be caught", elapsed
+    counts = SUMMARY.findall(text)
     if not counts:
         if code == 0 and VERDICT.search(text):
             return name, 1, 0, "one verdict", elapsed

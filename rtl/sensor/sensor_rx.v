@@ -51,22 +51,26 @@ module sensor_rx #(
         .clk_cap(clk_cap), .clk_pixel(clk_sen), .locked(pll_locked));
 
     // Divide the pin clock for the activity flag
-    // The divider runs on the pin clock and has no reset, so that it keeps
-    // toggling while the PLL and both domains are held. The wrap is written as
-    // the else branch because a simulator takes it on an unknown compare, which
-    // clears the count at the first edge. Hardware may start anywhere.
+    // The divider takes only the SDRAM-domain reset, synchronized to the pin
+    // clock, so that it keeps toggling while the PLL and both sensor domains
+    // are held. Its start value would otherwise set the clock at which the
+    // bridge sees a returning clock. The wrap is written as the else branch
+    // because a simulator takes it on an unknown compare, which clears the
+    // count at the first edge.
     //
     // The pin clock reaches the divider through a clock buffer. Routed
     // through the fabric, it reached the divider's flops with more skew than
     // their short data paths, which then missed hold.
     wire      activity_clk;
+    wire      activity_rst_n;
     reg [3:0] activity_count;
 
     lib_clock_buffer activity_buffer (.clk_in(link_clk), .clk_out(activity_clk));
+    lib_reset_sync activity_reset_sync (.clk(activity_clk), .rst_n_in(rst_sdram_n), .rst_n_out(activity_rst_n));
 
     always @(posedge activity_clk)
         if (activity_count != 4'd15)
-            activity_count <= activity_count + 1'b1;
+            activity_count <= activity_rst_n ? activity_count + 1'b1 : 4'd0;
         else
             activity_count <= 4'd0;
 

@@ -13,6 +13,9 @@ CATEGORIES = ("unreachable", "reset-only", "debug", "stimulus")
 FILE_LISTS = ("rtl/rtl.f", "rtl/lib/asic.f", "rtl/lib/ecp5.f")
 MODELS = ("rtl/lib/sim/", "rtl/lib/ecp5/sim/")
 
+# Lines that the simulator leaves out of line coverage, with the reason in the comment line above
+PRAGMA = re.compile(r"(?://\s*|/\*\s*)verilator\s+coverage_(off|on)\s*(?:\*/)?")
+
 
 def unit_files(root):
     files = []
@@ -71,6 +74,40 @@ def read_exclusions(path):
     return entries
 
 
+def read_pragmas(path):
+    """Ranges between coverage_off and coverage_on pragmas, each with the comment above it as the reason"""
+    ranges, problems = [], []
+    start = reason = None
+    with open(path, errors="replace") as handle:
+        source = handle.read().splitlines()
+    for number, line in enumerate(source, 1):
+        text = line.strip()
+        match = PRAGMA.fullmatch(text)
+        if not match and "coverage_o" in text and "verilator" in text:
+            problems.append(f"{path}:{number}: cannot read the pragma '{text}'")
+            continue
+        if not match:
+            continue
+        if match.group(1) == "off":
+            if start is not None:
+                problems.append(f"{path}:{number}: coverage_off inside the range opened at line {start}")
+                continue
+            start = number
+            above = source[number - 2].strip() if number > 1 else ""
+            reason = above[2:].strip() if above.startswith("//") and not PRAGMA.fullmatch(above) else ""
+            if not reason:
+                problems.append(f"{path}:{number}: coverage_off without a reason in the comment line above it")
+        else:
+            if start is None:
+                problems.append(f"{path}:{number}: coverage_on without a coverage_off")
+                continue
+            ranges.append({"first": start, "last": number, "reason": reason})
+            start = None
+    if start is not None:
+        problems.append(f"{path}:{start}: coverage_off is never closed by coverage_on")
+    return ranges, problems
+
+
 def procedural(path):
     """Whether a file has an always or initial block, which line coverage counts"""
     with open(path, errors="replace") as handle:
@@ -95,8 +132,22 @@ def main():
     problems = []
     rows = []
     listing = []
+    pragmas = []
     for unit in unit_files(options.root):
+        try:
+            ranges, pragma_problems = read_pragmas(os.path.join(options.root, unit))
+        except OSError as error:
+            print(f"FAIL coverage report: {error}")
+            return 1
+        problems += [problem.replace(os.path.join(options.root, unit), unit, 1) for problem in pragma_problems]
         lines = counts.get(unit)
+
+        # Drop the lines that a pragma excludes, in case older data still counts them
+        for entry in ranges:
+            counted = [line for line in (lines or {}) if entry["first"] <= line <= entry["last"]]
+            for line in counted:
+                del lines[line]
+            pragmas.append((unit, entry, len(counted)))
         if not lines:
             # A file of instances and continuous assignments has no line points
             whole = [entry for entry in entries if entry["file"] == unit and entry["first"] == 0]
@@ -159,6 +210,12 @@ def main():
         print(f"{unit:36s} {found:6d} {covered:8d} {percent:7.1f}% {reachable:9.1f}%  {result}")
     if total_lines:
         print(f"{'all files':36s} {total_lines:6d} {total_covered:8d} {100.0 * total_covered / total_lines:7.1f}%")
+
+    # List every line range that a pragma takes out of the count
+    print(f"{len(pragmas)} ranges excluded by coverage pragmas")
+    for unit, entry, counted in pragmas:
+        note = f" ({counted} counted lines dropped)" if counted else ""
+        print(f"  {unit}:{entry['first']}-{entry['last']} {entry['reason']}{note}")
 
     if options.uncovered:
         with open(options.uncovered, "w") as handle:

@@ -80,6 +80,7 @@ if [[ " $STAGES " == *" icarus "* ]]; then
     icarus_bench gray_counter_sync gray_counter_sync_tb "$asic rtl/common/*.v tests/unit/async_fifo/gray_counter_sync_tb.v" \
         +src_half_ps=10000 +dst_half_ps=4000 +seed=3
     icarus_bench reg_bus reg_bus_tb "$asic $host tests/unit/host/reg_bus_tb.v" +seed=1
+    icarus_bench settings_lock settings_lock_tb "$asic $host tests/unit/host/settings_lock_tb.v" +seed=1
     icarus_bench sensor_rx sensor_rx_tb "+define+LIB_PLL_LOCK_TIME_NS=2000 $asic $sensor tests/unit/sensor_rx/sensor_rx_tb.v"
     icarus_bench sensor_control sensor_control_tb "$asic rtl/sensor/sensor_control.v tests/unit/sensor_rx/sensor_control_tb.v"
     echo "Icarus benches took $(( $(date +%s) - started )) s"
@@ -99,6 +100,10 @@ fi
 # Merge every run and report each RTL file
 if [[ " $STAGES " == *" report "* ]]; then
     echo "== report"
+
+    # Check the report on planted inputs first
+    python3 tests/coverage/report_selftest.py || { echo "FAIL coverage: the report self-test failed"; exit 1; }
+
     mapfile -t runs < <(find "$OUT/data" -name '*.dat' | sort)
     [ ${#runs[@]} -gt 0 ] || { echo "FAIL coverage: no coverage data in $OUT/data"; exit 1; }
     echo "merging ${#runs[@]} runs"

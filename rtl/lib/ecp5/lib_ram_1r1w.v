@@ -16,6 +16,8 @@ module lib_ram_1r1w #(
     output wire [WIDTH-1:0]      rd_data
 );
 
+    // The tile-shape functions below are called only from localparams during elaboration
+    // verilator coverage_off
     function integer mode_width;
         input integer mode_select;
         case (mode_select)
@@ -61,6 +63,7 @@ module lib_ram_1r1w #(
                 clog2 = clog2 + 1;
         end
     endfunction
+    // verilator coverage_on
 
     // Tiling
     // Below 1 kbit the RAM goes to TRELLIS_DPR16X4 cells with a fabric

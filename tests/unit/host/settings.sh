@@ -1,5 +1,5 @@
 #!/bin/bash
-# Settings lock bench at three clock sets, then against planted faults
+# Settings lock bench at four clock sets and once under Verilator, then against planted faults
 
 set -u
 cd "$(dirname "$0")/../../.."
@@ -21,7 +21,7 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-for tool in iverilog vvp; do
+for tool in iverilog vvp verilator; do
     command -v $tool > /dev/null || { echo "FAIL $tool is not installed"; exit 1; }
 done
 
@@ -46,6 +46,25 @@ run() {
     shift 2
     timeout 900 vvp -n "$out/$name.vvp" "$@" > "$log" 2>&1
     grep -q '^PASS' "$log"
+}
+
+# Build and run the bench under Verilator at the first clock set
+# The coverage run builds it the same way, so this keeps it free of races
+# between the two simulators.
+bench_verilator() {
+    local folder="$out/verilator"
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    echo "  run   plain synchronizer under Verilator, seed 1"
+    if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+            --top-module settings_lock_tb -Mdir "$folder/obj" -o bench $(cat "$out/asic.f") $host_rtl $bench \
+            > "$folder/build.log" 2>&1; then
+        result 1 "settings lock build under Verilator, see $folder/build.log"
+        return
+    fi
+    timeout 900 "$folder/obj/bench" +seed=1 > "$folder/run.log" 2>&1
+    grep -q '^PASS' "$folder/run.log"
+    result $? "plain synchronizer under Verilator, seed 1: $(grep -h ' checks, ' "$folder/run.log" | cut -d: -f2-)"
 }
 
 # Run the bench at one clock set, $1 seed
@@ -90,10 +109,11 @@ bench_fault() {
     fi
 }
 
-benches=(seed1 seed2 seed3 seed4)
+benches=(seed1 seed2 seed3 seed4 verilator)
 run_bench() {
     case $1 in
         seed*) bench_seed "${1#seed}" ;;
+        verilator) bench_verilator ;;
         fault_s*) bench_fault "${1#fault_s}" ;;
         *) result 1 "no settings bench is named $1" ;;
     esac
@@ -129,7 +149,7 @@ mutant 9 rtl/host/regs_sensor.v 's/end else if (geometry_request_s \&\& !geometr
 mutant 10 rtl/host/regs_core.v 's/wire locked_now = capture_run_s || sdram_draining_s || pair_in_flight;/wire locked_now = 1'"'"'b1;/' \
     "core lock never clears"
 
-# Pick the benches asked for, seedN or fault_sN
+# Pick the benches asked for, seedN, verilator or fault_sN
 chosen=("${benches[@]}")
 if [ ${#selected[@]} -gt 0 ]; then
     chosen=()

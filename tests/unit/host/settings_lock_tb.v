@@ -7,6 +7,11 @@ module settings_lock_tb;
     localparam integer DOMAIN_CORE = 0, DOMAIN_SDRAM = 1, DOMAIN_LEFT = 2, DOMAIN_RIGHT = 3, DOMAIN_USB = 4;
     localparam [1:0] STATUS_OK = 2'd0, STATUS_REFUSED = 2'd3;
 
+    // Drive every input this long after the clock edge that it follows
+    // Under Verilator the design can sample a value driven at its own edge,
+    // where Icarus gives it the old one, so nothing is driven at an edge.
+    localparam real DRIVE = 0.1;
+
     localparam [15:0] CAPTURE_ENABLE = 16'h1000, FSYNC_PERIOD = 16'h1001, SKEW_LIMIT = 16'h1002;
     localparam [15:0] FRAME_WIDTH = 16'h1003, FRAME_HEIGHT = 16'h1004, SDRAM_LOCK_REASONS = 16'h1028;
     localparam [15:0] WIDTH = 16'h2000, CLF_BIAS = 16'h200F, CLF_THRESHOLD = 16'h2010;
@@ -216,10 +221,25 @@ module settings_lock_tb;
     generate
         for (g = 0; g < 22; g = g + 1) begin : route
             reg left_bit = 0, right_bit = 0;
-            always @(geometry_left_word[g])
-                left_bit <= #(bit_delay[g]) geometry_left_word[g];
-            always @(geometry_right_word[g])
-                right_bit <= #(bit_delay[22 + g]) geometry_right_word[g];
+            reg left_next, right_next;
+
+            // Copy each change after its delay, and fail on a second change inside it
+            // An intra-assignment delay holds the whole process under Verilator,
+            // so the copy waits in the process instead.
+            always @(geometry_left_word[g]) begin
+                left_next = geometry_left_word[g];
+                #(bit_delay[g]);
+                if (geometry_left_word[g] !== left_next)
+                    fail("a geometry bit changed twice within its routing delay");
+                left_bit = left_next;
+            end
+            always @(geometry_right_word[g]) begin
+                right_next = geometry_right_word[g];
+                #(bit_delay[22 + g]);
+                if (geometry_right_word[g] !== right_next)
+                    fail("a geometry bit changed twice within its routing delay");
+                right_bit = right_next;
+            end
             assign left_word_routed[g]  = left_bit;
             assign right_word_routed[g] = right_bit;
         end
@@ -340,19 +360,23 @@ module settings_lock_tb;
     task access(input write, input [15:0] address, input [31:0] value);
         integer cycles;
         begin
-            while (!usb_rst_n || !cmd_ready)
+            @(posedge usb_clk);
+            #(DRIVE);
+            while (!usb_rst_n || !cmd_ready) begin
                 @(posedge usb_clk);
+                #(DRIVE);
+            end
             cmd_valid   <= 1'b1;
             cmd_write   <= write;
             cmd_address <= address;
             cmd_data    <= value;
             @(posedge usb_clk);
+            #(DRIVE);
             cmd_valid <= 1'b0;
-            #0.1;
             cycles = 0;
             while (!rsp_valid && cycles < TIMEOUT + 200) begin
                 @(posedge usb_clk);
-                #0.1;
+                #(DRIVE);
                 cycles = cycles + 1;
             end
             if (!rsp_valid)
@@ -368,7 +392,6 @@ module settings_lock_tb;
                 fail("CAPTURE_ENABLE answered before the core had taken the new value");
             if (write && address == CAPTURE_ENABLE && status == STATUS_OK)
                 host_capture = value[0];
-            @(posedge usb_clk);
         end
     endtask
 
@@ -418,9 +441,12 @@ module settings_lock_tb;
     // Frame and pair drivers in their own domains
     task sdram_frame_sync;
         begin
-            @(posedge sdram_clk) fsync <= 1'b1;
+            @(posedge sdram_clk);
+            #(DRIVE);
+            fsync <= 1'b1;
             frame_truth = 1;
             repeat (8) @(posedge sdram_clk);
+            #(DRIVE);
             fsync <= 1'b0;
         end
     endtask
@@ -428,11 +454,13 @@ module settings_lock_tb;
     task sdram_entry(input [13:0] entry);
         begin
             @(posedge sdram_clk);
+            #(DRIVE);
             left_entry  <= entry;
             right_entry <= entry;
             left_valid  <= 1'b1;
             right_valid <= 1'b1;
             @(posedge sdram_clk);
+            #(DRIVE);
             left_valid  <= 1'b0;
             right_valid <= 1'b0;
         end
@@ -441,8 +469,11 @@ module settings_lock_tb;
     // A pair in the core from its start to its release
     task core_pair(input integer length);
         begin
-            @(posedge core_clk) pair_in_flight <= 1'b1;
+            @(posedge core_clk);
+            #(DRIVE);
+            pair_in_flight <= 1'b1;
             repeat (length) @(posedge core_clk);
+            #(DRIVE);
             pair_in_flight <= 1'b0;
         end
     endtask
@@ -464,11 +495,14 @@ module settings_lock_tb;
                 end
                 if (taken) begin
                     repeat (random_range(8, 30)) @(posedge sdram_clk);
-                    @(posedge core_clk) pair_in_flight <= 1'b1;
+                    @(posedge core_clk);
+                    #(DRIVE);
+                    pair_in_flight <= 1'b1;
                 end
             join
             if (taken) begin
                 repeat (tail) @(posedge core_clk);
+                #(DRIVE);
                 pair_in_flight <= 1'b0;
                 replay_truth = 0;
             end
@@ -566,6 +600,7 @@ module settings_lock_tb;
                 begin
                     core_pair(random_range(20, 200));
                     repeat (random_range(2, 30)) @(posedge sdram_clk);
+                    #(DRIVE);
                     replay_truth = 1;
                     repeat (random_range(8, 20)) @(posedge sdram_clk);
                     core_pair(random_range(20, 100));

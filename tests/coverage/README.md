@@ -61,6 +61,26 @@ text`), with one of these reasons:
 | `debug` | the line serves a debug or trace path that no bench reads |
 | `stimulus` | the line is reachable, and the entry names the stimulus that would cover it |
 
+Code that runs only during elaboration, such as a constant function called
+from a `localparam`, can never be covered. Put it between the pragmas
+`// verilator coverage_off` and `// verilator coverage_on`, each on a line of
+its own, and write the reason in the comment line directly above
+`coverage_off`:
+
+```
+    // The tile-shape functions below are called only from localparams during elaboration
+    // verilator coverage_off
+    function integer mode_width;
+    ...
+    // verilator coverage_on
+```
+
+Verilator then leaves those lines out, and the report lists every such range
+with its file, lines and reason. It fails on a `coverage_off` without a
+reason, on a range that is not closed and on a pragma it cannot read. Lines
+of older data that fall inside a range are dropped from the figure and
+counted in the listing.
+
 A file that no bench simulates takes an entry `file:all` instead. A file
 without `always` or `initial` blocks has no line points and is shown as
 such. The report fails when any other unit has no data, when an uncovered
@@ -68,6 +88,11 @@ line has no entry, when an entry names no uncovered line (so that the list follo
 RTL), when a unit is below 90%, and when any bench of a stage fails.
 `build/coverage/uncovered.txt` lists every uncovered line with its reason and
 source text.
+
+The `report` stage first runs `report_selftest.py`, which gives the report
+planted units and checks that it passes a unit at 90% and a listed pragma
+range, and fails a unit at 80%, an unlisted line, a pragma without a reason
+and a range that is not closed. The stage stops when the self-test fails.
 
 ## Icarus benches
 
@@ -77,8 +102,8 @@ which gives no Verilator coverage. The `icarus` stage builds these benches
 with Verilator and runs one setting of each, so their units are also counted
 from the benches written for them. The suites under Icarus remain the
 reference for the pass or fail of those units. `settings_lock_tb` of the
-`host` suite is not in the stage, because it still fails under Verilator
-(see `runs/cov-02-line-coverage`).
+`host` suite is in the stage as well, and its suite also runs it once under
+Verilator.
 
 A bench that has to run under both simulators must not drive an input at
 a clock edge of the design. Under Verilator, a value that a testbench

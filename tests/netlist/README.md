@@ -60,6 +60,14 @@ random start value (seed 7), as in `tests/run_tb.py`. A design whose timing
 hangs on such a value can therefore start a pair a clock apart on the two.
 `NETLIST_INITIAL=zero` (or `ones`) starts both runs from that value instead.
 
+You can check a case for such a register on the RTL alone. Run it with a
+few start seeds (`tests/run_tb.py --seed N`, 7 by default) and compare the
+pair starts that `tb/pair_log.vh` prints. Each register draws its start value
+from its own name and the seed, so pair starts that move with the seed hang
+on a register without a reset. Note that seeds 1 and 3 stop at 5 ns, because
+the SDRAM command pins hold their random start value until the first SDRAM
+clock and the SDRAM model rejects that command.
+
 Start one `run.sh` per build folder. Two at once rewrite the same library
 copies and lint files, so use `NETLIST_PARALLEL` for several cases.
 
@@ -126,19 +134,46 @@ run must fail. The netlist uses widths 9, 18 and 36, all with `NOREG` and
 
 ## Status
 
-`runs/gl-02-netlist` holds the last run. All six cases give the same host
-responses, records and trace entries as the RTL. In `clock_lost_right` the
-netlist starts the fifth pair one core clock earlier than the RTL with its
-random start state, and at the same time as the RTL started from zero. That
-case fails the pair-start comparison.
+`runs/gl-04-netlist` holds the last run of all six cases. Each gives the
+same host responses, records and trace entries as the RTL, and five pass.
+`clock_lost_right` failed there because the netlist started its sixth pair one
+core clock before the RTL. The cause was the activity divider of
+`sensor_rx.v`, which had no reset. Its random start value in the RTL set the
+pin clock at which the bridge saw the right clock return, while the netlist
+divider started from zero. Zeroing that one register in the RTL gave the
+netlist's start of that pair. The divider now takes the SDRAM-domain reset through a
+reset synchronizer on the pin clock, so it still runs while the PLL and the
+sensor domains are held.
+
+| Pair 6 of `clock_lost_right` starts at | Before | With the divider reset |
+|---|---|---|
+| RTL, seed 7 | 12,030,067.0 ns | 12,030,067.0 ns |
+| RTL, seeds 2 and 8 | 12,030,047.0 ns | 12,030,067.0 ns |
+| RTL, seed 7 with only the divider zeroed | 12,030,047.0 ns | |
+| netlist | 12,030,047.0 ns | 12,030,067.0 ns |
+
+With the reset, the RTL runs with seeds 2, 7 and 8 wrote identical
+`host.log` files, read times included, and the case passes on the netlist:
+
+```
+NETLIST_PARALLEL=1 NETLIST_REFERENCE=ecp5 NETLIST_JOBS=3 tests/netlist/run.sh clock_lost_right
+clock_lost_right:   pair starts: 8, equal in time and attributes on the netlist and the RTL
+clock_lost_right: PASS clock_lost_right [netlist] (1422 s)
+PASS netlist: 1 cases
+```
+
+The other five cases were not run again with the reset.
 
 | Step | Wall-clock time |
 |---|---|
-| `synth.sh`, yosys synthesis | 435 s |
-| `run.sh`, Verilator build with 3 jobs | 691 s |
+| `synth.sh`, yosys synthesis | 775 s |
+| `run.sh`, Verilator build with 3 jobs | 821 s |
 | `reset_access`, 0.62 ms simulated | 8 s |
 | `normal_stream`, 22.6 ms simulated | 1,476 s |
 | the six cases, three at a time | 44 min |
+
+The first two times come from a machine shared with other jobs at a load
+average of 15 to 29, and the others from `runs/gl-02-netlist`.
 
 ## Limits
 
