@@ -336,3 +336,10 @@ the top level.
      - ``trace_readback``, ``trace_ring_wrap``
    * - the stated rate on every full-size scene
      - ``full_01_open_road`` to ``full_09_empty`` (``runs/tb-02-full-size-rate``)
+   * - the capture phase of each sensor set at run time, with the lane lock,
+       the alignment-loss and frame counters and the drops showing the
+       capture point, and the outcome of a phase write while busy, with 48
+       steps, with the PLL unlocked and with the sensor domain held
+     - ``capture_phase_left``, ``capture_phase_right``, and
+       ``capture_phase_scan`` for the scan of the bring-up on a sensor with
+       edge jitter
