@@ -51,6 +51,6 @@ run_mutant early_close "s/wire        closing     = entry_old\[38:32\] == 7'd104
 run_mutant no_buffer_wait 's/\.buffer_free    (!buffer_busy\[alloc_pointer\]),/.buffer_free    (1'"'"'b1),/'
 
 # Wrong pyramid step at scale 17
-run_mutant scale_17_step "s/5'd17:   scale_step = 16'd29193;/5'd17:   scale_step = 16'd29139;/" window_clf.v
+run_mutant scale_17_step "s/5'd17:   scale_step = 18'd29193;/5'd17:   scale_step = 18'd29139;/" window_clf.v
 
 exit $status
