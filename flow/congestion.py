@@ -130,11 +130,62 @@ def wire_use(module, cells, width, height):
     return use
 
 
+def demand_map(sinks, drivers, cells, net_names, width, height, fanout_limit):
+    """Return the wire demand per tile that the net boxes predict, before routing.
+
+    Each net spreads its half perimeter evenly over its bounding box. Nets on
+    the clock network and nets above fanout_limit sinks, which a router takes
+    along the long wires, are left out.
+    """
+    demand = numpy.zeros((height, width))
+    for bit, members in sinks.items():
+        if len(members) > fanout_limit or net_names.get(bit, "").startswith("$glbnet$"):
+            continue
+        ends = members + ([drivers[bit]] if bit in drivers else [])
+        places = [(cells[m][1], cells[m][2]) for m in ends if cells[m][1] is not None]
+        if len(places) < 2:
+            continue
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
+        area = (x1 - x0 + 1) * (y1 - y0 + 1)
+        demand[y0:y1 + 1, x0:x1 + 1] += (x1 - x0 + y1 - y0 + 1) / area
+    return demand
+
+
+def demand_table(demand, cells, window, top):
+    total = demand.sum()
+    height, width = demand.shape
+    print("\npredicted wire demand per tile: mean %.1f, 99%% %.1f, max %.1f" % (
+        demand[demand > 0].mean(), numpy.percentile(demand[demand > 0], 99), demand.max()))
+    regions = []
+    for y in range(0, height, window):
+        for x in range(0, width, window):
+            regions.append((demand[y:y + window, x:x + window].mean(), x, y))
+    regions.sort(reverse=True)
+    print("%-20s %12s" % ("region x, y", "mean demand"))
+    for value, x, y in regions[:top]:
+        print("X%-3d-%3d Y%-3d-%3d %12.1f" % (x, x + window - 1, y, y + window - 1, value))
+    votes = collections.defaultdict(collections.Counter)
+    for cell_type, x, y, unit in cells.values():
+        if x is not None and cell_type in LOGIC:
+            votes[(x, y)][unit] += 1
+    by_unit = collections.defaultdict(list)
+    for (x, y), count in votes.items():
+        by_unit[count.most_common(1)[0][0] or units.OTHER].append(demand[y, x])
+    print("%-11s %6s %12s %12s" % ("unit", "tiles", "mean demand", "99% demand"))
+    for unit, values in sorted(by_unit.items(), key=lambda item: -numpy.mean(item[1])):
+        print("%-11s %6d %12.1f %12.1f" % (unit, len(values), numpy.mean(values), numpy.percentile(values, 99)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="placed or routed JSON from nextpnr")
     parser.add_argument("--top", type=int, default=25, help="rows of the net tables")
     parser.add_argument("--heat", help="write the routed wire use per tile as a PNG")
+    parser.add_argument("--demand", help="write the wire demand that the net boxes predict as a PNG")
+    parser.add_argument("--fanout-limit", type=int, default=64, help="largest net in the predicted demand")
+    parser.add_argument("--window", type=int, default=8, help="side of the regions in tiles")
     arguments = parser.parse_args()
 
     print("congestion: reading %s" % arguments.netlist, flush=True)
@@ -152,6 +203,19 @@ def main():
     unit_table(cells)
     sinks, drivers = net_table(module, cells, arguments.top)
     crossing_table(sinks, drivers, cells, arguments.top)
+    net_names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                net_names.setdefault(bit, name)
+    demand = demand_map(sinks, drivers, cells, net_names, width, height, arguments.fanout_limit)
+    demand_table(demand, cells, arguments.window, arguments.top)
+    if arguments.demand:
+        import placement_png
+        level = numpy.clip(demand / numpy.percentile(demand[demand > 0], 99.5), 0, 1)
+        tiles = numpy.stack([255 * level, 255 * numpy.sqrt(level) * (1 - level), 60 * (1 - level)], axis=-1)
+        placement_png.write_png(arguments.demand, numpy.kron(tiles, numpy.ones((3, 3, 1))))
+        print("congestion: wrote %s" % arguments.demand)
     use = wire_use(module, cells, width, height)
     if arguments.heat:
         if use is None:

@@ -17,8 +17,10 @@ FLOW_DIR      ?= build/flow
 # the committed one and seeds 3 to 5 are the others.
 SEED ?= 2
 
-# Floorplan run before placement (empty for none) and placer threads per run
+# Floorplan run before placement, broadcast nets moved onto spare globals
+# before packing (empty for none), and placer threads per run
 FLOORPLAN   ?= constraints/floorplan.py
+BROADCAST   ?= flow/broadcast_globals.py
 PNR_THREADS ?= 1
 
 LIB_ECP5_FILES = $(shell cat $(LIB_ECP5))
@@ -27,7 +29,7 @@ DEVICE_FLAGS   = --85k --package CABGA554 --speed 8
 LINT_FLAGS     = --lint-only -Wall --timing --timescale 1ns/1ps
 SEED_DIR       = $(FLOW_DIR)/seed$(SEED)
 
-.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds pack release ooc ooc-units ooc-unit hold paths flow-test
+.PHONY: lint lint-lib test-lib pinplan synth pnr pnr-seeds seed-check pack release ooc ooc-units ooc-unit hold paths flow-test
 
 # Lint the design with both library lists
 lint:
@@ -80,25 +82,36 @@ synth:
 
 # Place and route on one seed
 # nextpnr exits non-zero on a missed clock, and the report is still read so
-# the miss shows per clock.
+# the miss shows per clock. A run that has not finished within
+# PNR_TIME_LIMIT seconds is stopped, because router1 never gives up on a
+# congested placement. The placement is written to placed.json before
+# routing, so a stopped run can still be drawn.
+PNR_TIME_LIMIT ?= 7200
 pnr: synth
 	@mkdir -p $(SEED_DIR)
 	@if python3 flow/stamp.py check $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" \
-	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); then \
+	    --output $(SEED_DIR)/detector.config $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN) $(BROADCAST); then \
 	  echo "pnr: seed $(SEED) up to date"; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; \
 	else \
 	  echo "pnr: seed $(SEED)"; \
-	  rm -f $(SEED_DIR)/pnr.stamp $(SEED_DIR)/report.json; \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) --threads $(PNR_THREADS) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(PNR_OPTS) \
+	  rm -f $(SEED_DIR)/pnr.stamp $(SEED_DIR)/pnr.status $(SEED_DIR)/report.json $(SEED_DIR)/placed.json $(SEED_DIR)/routed.json \
+	    $(SEED_DIR)/hold.txt $(SEED_DIR)/crossing_check.txt; \
+	  start=$$(date +%s); \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_DIR)/detector.json --lpf $(LPF) \
+	    --placer static --seed $(SEED) --threads $(PNR_THREADS) $(if $(BROADCAST),--pre-pack $(BROADCAST)) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route flow/placed_snapshot.py $(PNR_OPTS) \
 	    --textcfg $(SEED_DIR)/detector.config --write $(SEED_DIR)/routed.json \
 	    --report $(SEED_DIR)/report.json --log $(SEED_DIR)/pnr.log > /dev/null 2>&1; \
 	  status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s, limit $(PNR_TIME_LIMIT) s" > $(SEED_DIR)/pnr.status; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "pnr: seed $(SEED) unrouted, stopped after $(PNR_TIME_LIMIT) s, see $(SEED_DIR)/pnr.log"; exit 1; \
+	  fi; \
 	  python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) " || status=1; \
 	  test $$status -eq 0 || { echo "pnr: seed $(SEED) failed, see $(SEED_DIR)/pnr.log"; exit 1; }; \
 	  python3 flow/placement_png.py $(SEED_DIR)/routed.json $(SEED_DIR)/placement.png --by-unit || exit 1; \
-	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN); \
+	  python3 flow/stamp.py write $(SEED_DIR)/pnr.stamp --key "$(SEED) $(PNR_OPTS)" $(FLOW_DIR)/detector.json $(LPF) $(FLOORPLAN) $(BROADCAST); \
 	fi
 
 # Run the committed seed and three others side by side
@@ -111,6 +124,20 @@ pnr-seeds: synth
 	grep -h "^seed .*: " $(FLOW_DIR)/seeds.log; \
 	for seed in $(PNR_SEEDS); do test -f $(FLOW_DIR)/seed$$seed/pnr.stamp || failed=1; done; \
 	test -z "$$failed"
+
+# Place and route one seed, then check hold and crossings on whatever routed
+# A seed that misses a clock is still checked, so its record shows all three.
+seed-check:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr SEED=$(SEED) || status=1; \
+	if [ -f $(SEED_DIR)/routed.json ]; then \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold SEED=$(SEED) || status=1; \
+	  python3 flow/crossing_check.py $(SEED_DIR)/report.json > $(SEED_DIR)/crossing_check.txt || status=1; \
+	  tail -n 1 $(SEED_DIR)/crossing_check.txt; \
+	else \
+	  echo "seed-check: seed $(SEED) has no routed design, hold and crossings not checked"; status=1; \
+	fi; \
+	exit $$status
 
 # Hold check and pad delays of the routed design on the committed seed
 # It reads whatever seed SEED routed last, even one that missed a clock.

@@ -117,4 +117,138 @@ for bad in slow:"over its bound" plain:"not a synchronizer" unconstrained:"witho
     fi
 done
 
+# Release record over four seeds: 2 and 4 pass, 3 misses clk_sdram, 5 is stopped
+echo "flow tests: full_summary on four seeds"
+seed_folder() {
+    folder=$OUT/summary/$1/seed$2
+    mkdir -p "$folder"
+    echo "exit $3 after 2400 s, limit 7200 s" > "$folder/pnr.status"
+    [ "$3" = 124 ] && return
+    cat > "$folder/report.json" <<JSON
+{"fmax": {"\$glbnet\$u_detector.clk_core": {"achieved": 64.6, "constraint": 50.0},
+          "\$glbnet\$u_detector.clk_sdram": {"achieved": $4, "constraint": 125.0}},
+ "critical_paths": [], "utilization": {}}
+JSON
+    echo "Info: Router1 time 1708.00s" > "$folder/pnr.log"
+    cat > "$folder/hold.txt" <<TEXT
+hold_check: reading build/flow/seed$2/routed.sdf
+hold_check: 120 cells, 300 cell arcs, 400 wires, 90 timing checks
+hold_check: assumed skew 0.000 ns; 4 checks on unclocked pins skipped (constant or unused clock inputs)
+clock                    endpoints worst slack ns under 0.1 ns
+clk_core                        74          0.317            0
+       0.317 ns  DP16KD u_detector.u_core.ram/ADA5
+clk_sdram                       92          0.359            0
+hold_check: every same-clock path meets its hold need
+TEXT
+    cat > "$folder/crossing_check.txt" <<TEXT
+crossing_check: 1 clock pairs
+  clk_usb                      clk_sen_r                       4 synchronized (worst  5.519 ns, bound 12.467 ns),    0 held,   0 settings,   0 other  ok
+crossing_check: every crossing ends in a synchronizer and meets its bound
+TEXT
+}
+summary_case() {
+    rm -rf "$OUT/summary/$1"
+    seed_folder "$1" 2 "${2:-0}" "${3:-130.2}"
+    seed_folder "$1" 3 1 121.9
+    seed_folder "$1" 4 0 126.1
+    seed_folder "$1" 5 124
+}
+summary_run() {
+    python3 "$ROOT/flow/full_summary.py" --flow "$OUT/summary/$1" --seeds "2 3 4 5" --committed 2 \
+        > "$OUT/summary_$1.txt" 2>&1
+}
+summary_case good
+if summary_run good && grep -q "| 3 | misses clk_sdram | pass, worst 0.317 ns |" "$OUT/summary_good.txt" &&
+   grep -q "| 5 | unrouted, stopped after 7200 s |" "$OUT/summary_good.txt" &&
+   grep -q "| 2 (committed) | pass, routed | .* | 64.6 | 130.2 |" "$OUT/summary_good.txt" &&
+   grep -q "Seeds: pass, the committed seed 2 and seed 4 meet" "$OUT/summary_good.txt"; then
+    echo "PASS full_summary passes seeds 2 and 4, with 3 missing and 5 unrouted"
+else
+    echo "FAIL full_summary on four good reports"; cat "$OUT/summary_good.txt"; failed=1
+fi
+
+# Expect a failure on a missing report, an unread line and a seed that misses
+summary_case noreport
+rm "$OUT/summary/noreport/seed4/report.json"
+summary_case nostatus
+rm "$OUT/summary/nostatus/seed3/pnr.status"
+summary_case badline
+sed -i 's/^clk_sdram .*/clk_sdram  92  fast  0/' "$OUT/summary/badline/seed4/hold.txt"
+summary_case committed 1 121.3
+summary_case alone
+sed -i 's/126.1/118.0/' "$OUT/summary/alone/seed4/report.json"
+summary_case holdfail
+sed -i 's/every same-clock path meets its hold need/FAIL, a same-clock path is shorter than its hold need/' \
+    "$OUT/summary/holdfail/seed4/hold.txt"
+for bad in noreport:"seed 4: cannot read" nostatus:"seed 3: no place-and-route status" \
+           badline:"line 7 not understood" committed:"committed seed 2 does not pass (misses clk_sdram)" \
+           alone:"no seed besides 2 passes" holdfail:"no seed besides 2 passes"; do
+    name=${bad%%:*}
+    message=${bad#*:}
+    if summary_run "$name"; then
+        echo "FAIL full_summary passed the $name case"; failed=1
+    elif grep -qF "$message" "$OUT/summary_$name.txt"; then
+        echo "PASS full_summary fails the $name case ($message)"
+    else
+        echo "FAIL full_summary failed the $name case without \"$message\""; cat "$OUT/summary_$name.txt"; failed=1
+    fi
+done
+
+# Expect a failure on a failed or missing stage
+mkdir -p "$OUT/summary/stages"
+echo "stage synth: pass in 480 s" > "$OUT/summary/stages/synth.result"
+echo "stage netlist: FAIL (exit 2) in 4100 s" > "$OUT/summary/stages/netlist.result"
+for bad in "netlist:Stages: FAIL, netlist." "netlist coverage:stage coverage has no result"; do
+    stages=${bad%%:*}
+    message=${bad#*:}
+    if python3 "$ROOT/flow/full_summary.py" --flow "$OUT/summary/good" --seeds "2 3 4 5" --committed 2 \
+           --stages "$OUT/summary/stages" --expect "synth $stages" > "$OUT/summary_stages.txt" 2>&1; then
+        echo "FAIL full_summary passed with stages $stages"; failed=1
+    elif grep -qF "$message" "$OUT/summary_stages.txt"; then
+        echo "PASS full_summary fails with stages $stages ($message)"
+    else
+        echo "FAIL full_summary failed with stages $stages without \"$message\""; cat "$OUT/summary_stages.txt"; failed=1
+    fi
+done
+if python3 "$ROOT/flow/full_summary.py" --flow "$OUT/summary/good" --seeds "2 3 4 5" --committed 2 \
+       --stages "$OUT/summary/stages" --expect "synth" --total 17000 > "$OUT/summary_stages.txt" 2>&1 &&
+   grep -q "| synth | pass | 8 min 00 s |" "$OUT/summary_stages.txt" &&
+   grep -q "Every stage ended 4 h 43 min after the start." "$OUT/summary_stages.txt"; then
+    echo "PASS full_summary records stage results and times"
+else
+    echo "FAIL full_summary stage table"; cat "$OUT/summary_stages.txt"; failed=1
+fi
+
+# Whole make full with every stage replaced by a stand-in, on the seed folders above
+echo "flow tests: make full with stand-ins"
+full_run() {
+    rm -rf "$OUT/full_$1"
+    STANDIN_FAIL=$2 make -C "$ROOT" --no-print-directory full FULL_DIR="$OUT/full_$1" FLOW_DIR="$OUT/summary/good" \
+        STAGE_MAKE="sh tests/flow/standin.sh" > "$OUT/full_$1.txt" 2>&1
+}
+if full_run good "" && grep -q "Stages: every stage passed." "$OUT/full_good/summary.md" &&
+   [ "$(cat "$OUT"/full_good/*.result | grep -c ": pass in")" = 12 ]; then
+    echo "PASS make full passes with 12 stages passing"
+else
+    echo "FAIL make full with stand-ins"; cat "$OUT/full_good.txt"; failed=1
+fi
+
+# Expect the other stages to finish and make full to fail at the end
+if full_run netlist netlist; then
+    echo "FAIL make full passed with the netlist stage failing"; failed=1
+elif grep -q "| netlist | FAIL (exit 2) |" "$OUT/full_netlist/summary.md" &&
+     grep -q ": pass in" "$OUT/full_netlist/coverage.result" "$OUT/full_netlist/tb-full.result"; then
+    echo "PASS make full fails at the end on a failed netlist stage, after the others ran"
+else
+    echo "FAIL make full with a failing netlist stage"; cat "$OUT/full_netlist.txt"; failed=1
+fi
+if full_run seed seed-check; then
+    echo "FAIL make full passed with every seed stage failing"; failed=1
+elif grep -q "| release | FAIL (seed 2 did not pass) |" "$OUT/full_seed/summary.md" &&
+     grep -q "Stages: FAIL, release." "$OUT/full_seed/summary.md"; then
+    echo "PASS make full skips the release of a committed seed that failed"
+else
+    echo "FAIL make full with failing seeds"; cat "$OUT/full_seed.txt"; failed=1
+fi
+
 exit $failed

@@ -61,11 +61,24 @@ change the seeds of `make full`, records and documents only.
 
 The release runs are outside CI:
 
-    make full       # place and route on seeds 2 and 4, release record (bitstream, hold, crossings),
+    make full       # place and route on seeds 2 to 5, release record (bitstream, hold, crossings),
                     # units out of context, figures, netlist smoke test, line coverage,
                     # full-size testbench
     make model      # Murphi models of the bridge protocol and the open-window pipeline
     make figures    # agreement and detection figures on the full-size scenes
+
+`make full` runs its stages side by side from one command, each with its
+log in `build/full`. Seeds 2 to 5 are placed and routed at once, and each
+seed is then checked for hold and crossings. A seed that has not finished
+after `PNR_TIME_LIMIT` seconds (7,200 by default) is stopped and recorded as
+unrouted. The units out of context and the figures start once the seeds
+have ended, and coverage once the netlist smoke test has. A failed stage
+does not stop the others. At the end, `flow/full_summary.py` writes
+`build/full/summary.md` with the commit, the result and wall time of every
+stage and the clock figures, hold and crossing results of every seed, and
+`make full` fails unless every stage passed and the committed seed and at
+least one other meet every clock with hold and crossings checked. The
+record can be copied into `runs/` as it stands.
 
 `make release` packs the bitstream of the committed seed (`SEED`, 2 by
 default) and writes its record with the commit, the SHA-256 of the netlist
