@@ -105,9 +105,22 @@ def main():
     if not arcs or not wires or not checks:
         sys.exit("hold_check: the SDF has no arcs, wires or checks")
 
+    # Find clock buffers that feed no clock pin
+    # flow/broadcast_globals.py puts resets and enables on a global through a
+    # DCCA, and its CLKI to CLKO arc is then a data arc, so the paths through
+    # it are checked as data paths.
+    drives_clock = defaultdict(bool)
+    for (source, sink, _, _) in wires:
+        if cell_type.get(source[0]) == "DCCA":
+            drives_clock[source[0]] |= sink[1] in CLOCK_PINS
+    data_buffers = {instance for instance, kind in cell_type.items()
+                    if kind == "DCCA" and not drives_clock[instance]}
+
     # Clock of every clock pin, with its earliest and latest arrival
     clock_of = {}
     for (source, sink, low, high) in wires:
+        if sink[0] in data_buffers or source[0] in data_buffers:
+            continue
         if sink[1] in CLOCK_PINS or source[0].startswith("$gbuf$"):
             clock_of[sink] = (clock_name(*source), low, high)
 
@@ -117,7 +130,7 @@ def main():
         fanout[source].append((sink, low))
     launches = defaultdict(list)
     for (instance, pin_in, pin_out, low, _) in arcs:
-        if pin_in in CLOCK_PINS:
+        if pin_in in CLOCK_PINS and instance not in data_buffers:
             if (instance, pin_in) in clock_of:
                 clock, arrival, _ = clock_of[(instance, pin_in)]
                 launches[clock].append(((instance, pin_out), arrival + low))
@@ -135,6 +148,7 @@ def main():
         needs[clock].append(((instance, data), latest + hold + options.skew, instance))
 
     failed = False
+    print(f"hold_check: {len(data_buffers)} clock buffers that drive no clock pin checked as data buffers")
     print(f"hold_check: assumed skew {options.skew:.3f} ns; {unclocked} checks on unclocked pins skipped "
           "(constant or unused clock inputs)")
     print(f"{'clock':<24} {'endpoints':>9} {'worst slack ns':>14} {'under 0.1 ns':>12}")

@@ -23,6 +23,15 @@ else
     echo "PASS hold_check fails with 0.5 ns of skew"
 fi
 
+# Expect a failure through a broadcast buffer: 0.329 + 0.040 + 0.141 + 0.030 ns against 0.640 ns
+if python3 "$ROOT/flow/hold_check.py" "$CASES/hold_broadcast.sdf" > "$OUT/hold_broadcast.txt" 2>&1; then
+    echo "FAIL hold_check passed a short path through a broadcast buffer"; cat "$OUT/hold_broadcast.txt"; failed=1
+elif grep -q "clk_core .* -0.100 " "$OUT/hold_broadcast.txt"; then
+    echo "PASS hold_check follows a broadcast buffer and fails a -0.100 ns slack"
+else
+    echo "FAIL hold_check on a broadcast buffer for another reason"; cat "$OUT/hold_broadcast.txt"; failed=1
+fi
+
 # Expect a failure on a line it cannot read
 sed 's/(IOPATH A F/(IOPATHX A F/' "$CASES/hold_pair.sdf" > "$OUT/hold_bad.sdf"
 if python3 "$ROOT/flow/hold_check.py" "$OUT/hold_bad.sdf" > "$OUT/hold_bad.txt" 2>&1; then

@@ -155,6 +155,30 @@ on these runs:
 
 Seeds: pass, the committed seed 2 and seeds 3, 4 meet every clock with hold and crossings checked.
 
+## Follow-up in the committed flow
+
+Two changes were made after these runs, so the committed flow differs from
+the one measured above.
+
+- `flow/broadcast_globals.py` moves a net only when every flop behind it
+  runs on `clk_core`. nextpnr gives a global no delay, so a data path
+  through one is timed without the insertion delay of the primary network,
+  and only the 50 MHz core clock, whose worst path leaves about 4.8 ns, has
+  room for it. The SDRAM-domain reset (2,947 LSR pins at 125 MHz) stays in
+  the fabric, where its route is timed. On the 70-level netlist the script
+  moves the core reset, the core reset of the register bus, the matcher's
+  phase enable and its two census enables.
+- `flow/hold_check.py` treats a DCCA that drives no clock pin as a data
+  buffer, so the paths through the moved nets are checked for hold. Run
+  again on the seed 5 SDF above, it checks 74,590 `clk_core` and 9,296
+  `clk_sdram` endpoints, the counts of `runs/pnr-16-late-select`, with the
+  same worst slacks (0.263 and 0.359 ns). The flow self-test
+  `hold_broadcast.sdf` fails a short path through such a buffer, which the
+  earlier check passed without looking at it.
+
+The routed figures of the committed flow on the 70-level design are in the
+release 1.1 closure record.
+
 ## What failed or was not checked
 
 - Hold is not checked on the 14,842 LSR and CE pins behind the five
