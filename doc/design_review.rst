@@ -330,7 +330,11 @@ the top level.
      - ``skew_left_over``, ``skew_right_over``, ``drop_link``,
        ``drop_missing``, ``drop_core_busy``, ``bit_error`` and
        ``reset_edge_core`` (``DROP_ABORT``), ``drop_overflow_nearest`` and
-       ``drop_core_busy`` for the two reasons that no input can reach
+       ``drop_core_busy`` for the two reasons that no input can reach, and
+       across a reset of each domain ``drop_reset_presented``,
+       ``drop_reset_waiting``, ``drop_reset_skew_window`` (``DROP_RESET``),
+       ``drop_abort_core_reset``, ``drop_sensor_reset``, ``drop_usb_reset``,
+       ``clock_return_before_sof`` and ``sensor_reset_before_sof``
    * - the trace read back whole and checked entry by entry, and its
        overflow counted
      - ``trace_readback``, ``trace_ring_wrap``

@@ -481,6 +481,32 @@ Most cases show the 320 by 96 pattern, which keeps a frame period at
        at 0 under the nearest stimulus
      - 5
      - ASIC, ``drop_link`` only
+   * - ``drop_reset_presented``, ``drop_reset_waiting``,
+       ``drop_reset_skew_window``
+     - SDRAM-domain resets that hold no pair, the presented pair, a pair
+       written and replayed, a waiting and a presented pair, all three kinds
+       at once, and a failed pairing window. ``DROP_RESET`` counts 0 to 3
+       for each and keeps its sum through later resets, the other drop
+       counters stay 0, and no trace entry carries reason 8
+     - 5
+     -
+   * - ``drop_abort_core_reset``, ``drop_sensor_reset``, ``drop_usb_reset``
+     - core resets after the end marker of a pair and inside its replay
+       count ``DROP_ABORT`` with reason 7, a left pixel reset counts
+       ``DROP_ABORT`` or ``DROP_MISSING`` by the state of the pair and
+       nothing without an open pair, and a USB reset moves no counter.
+       ``DROP_RESET`` stays 0
+     - 5
+     -
+   * - ``clock_return_before_sof``, ``sensor_reset_before_sof``
+     - the left receiver loses a start-of-frame sync, once because its
+       capture domain leaves reset inside the sync sequence after a clock
+       returns, and once because the sync arrives just before its capture
+       port reopens after ``SENSOR_LEFT_RESET``. That frame is not taken,
+       and the next pair reaches the core within two frame periods with no
+       drop
+     - 2
+     -
    * - ``trace_readback``, ``trace_ring_wrap``
      - every trace entry of two scored pairs against the model, the records
        and the bridge events, and a wrapped ring whose losses are counted
