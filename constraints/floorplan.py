@@ -32,7 +32,7 @@ ANCHORS = [
 
     # Matcher, ground plane, merge and host in the lower right
     ("u_detector.u_core.u_stereo.", "DP16KD", [(70, 49, 60)]),
-    ("u_detector.u_core.u_ground.", "DP16KD", [(70, 69, 111)]),
+    ("u_detector.u_core.u_ground.", "DP16KD", [(70, 69, 120)]),
     ("u_detector.u_core.u_ground.", "MULT18X18D", [(58, 31, 45)]),
     ("u_detector.u_core.u_merge.", "DP16KD", [(82, 100, 105)]),
     ("u_detector.u_record_fifo.", "DP16KD", [(82, 107, 111)]),
