@@ -521,6 +521,26 @@ Most cases show the 320 by 96 pattern, which keeps a frame period at
        counted exactly, and are taken once capture has stopped
      - W13
      - ECP5, ``settings_locked_kinds`` only
+   * - ``near_band``, ``near_no_scale``
+     - the lower 320 rows of a near scene reach disparities 64 to 69 and
+       the band at the left edge where no disparity is valid. Every
+       proposal entry of the trace equals the model's, and the proposals at
+       64 to 69 are dropped as too large with the default table, or for no
+       scale with entries 64 to 69 set to 31
+     - W3
+     -
+   * - ``near_scale_24``
+     - a crop of 672 by 1,044, the least height that holds a scale-24 ROI,
+       places the proposals at 64 to 69 at scale 24 and scores their windows
+     - W3
+     -
+   * - ``registers_70_levels``
+     - ``VERSION`` and the 70 ``SCALE_OF_D`` entries after reset, a pattern
+       read back from every entry, writes from ``0x2146`` up that complete
+       with status 2 and change no entry, and ``PROP_MIN_DISPARITY`` 66,
+       with which only disparities of 66 or more are proposed
+     - W3
+     -
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
