@@ -120,8 +120,10 @@ full-netlist: full-cmodel
 full-coverage: full-cmodel | full-netlist
 	@$(STAGE) coverage $(STAGE_MAKE) coverage
 
+# The short cases run with both lists in the coverage stage, so this stage
+# runs the full-size scenes only
 full-tb-full: full-cmodel
-	@$(STAGE) tb-full $(STAGE_MAKE) tb-full TB_JOBS=$(FULL_TB_JOBS)
+	@$(STAGE) tb-full $(STAGE_MAKE) tb-full-size TB_JOBS=$(FULL_TB_JOBS)
 
 # Pack the synthesized design for the device, without placement
 pack-check: synth
