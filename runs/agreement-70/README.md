@@ -1,8 +1,8 @@
 # Fixed-point against floating-point agreement
 
-The bit-exact model (`build/model/detector_model --float`) scores every window twice, once in fixed point and once with the floating-point reference, at 70 disparity levels. The run covers the 13 full-size scenes of `tests/cases/scenes`, each given as three pairs, and compares the detect decisions of the second and third pairs, which are scored with the plane and proposals of the pair before. Static scenes repeat the same pair. The `full_08_walkers` sequence takes frames 0, 2 and 4, as the bridge takes every second pair.
+The bit-exact model (`build/model/detector_model --float`) scores every window twice, once in fixed point and once with the floating-point reference, at 70 disparity levels. The run covers the 14 full-size scenes of `tests/cases/scenes`, each given as three pairs, and compares the detect decisions of the second and third pairs, which are scored with the plane and proposals of the pair before. Static scenes repeat the same pair. The `full_08_walkers` sequence takes frames 0, 2 and 4, as the bridge takes every second pair.
 
-You reproduce it with `make figures` from the working tree on 598d034, whose inputs differed from that commit in `model/include/detector.h`, `model/src/ground_plane.cpp`, `model/src/pyramid.cpp`, `model/src/readers.cpp`, `tools/run_figures.py`, `tools/scenegen.py`, `tests/cases/scenes/full_11_near_row.json`, `tests/cases/scenes/full_12_near_occluded.json`, `tests/cases/scenes/full_13_near_edges.json`, `tests/cases/scenes/full_14_beyond_search.json`, `tools/release.py`.
+You reproduce it with `make figures` from commit `fe72be5`. The inputs matched that commit.
 
 The thresholds are those of `data/classifier/classifier.json` (12-bit bias -1305744, 9-bit bias -162693, floating-point bias -4.998549, every threshold 0). A window agrees when both decisions are equal, and the requirement is at least 97% of the scored windows.
 
@@ -19,25 +19,26 @@ The thresholds are those of `data/classifier/classifier.json` (12-bit bias -1305
 | full_07_bright | 216 | 214 | 0.9907 | 214 | 0.9907 |
 | full_08_walkers | 144 | 141 | 0.9792 | 141 | 0.9792 |
 | full_09_empty | 270 | 266 | 0.9852 | 266 | 0.9852 |
+| full_10_crowd_row | 1818 | 1796 | 0.9879 | 1796 | 0.9879 |
 | full_11_near_row | 66 | 66 | 1.0000 | 66 | 1.0000 |
 | full_12_near_occluded | 84 | 84 | 1.0000 | 84 | 1.0000 |
 | full_13_near_edges | 111 | 107 | 0.9640 (below) | 107 | 0.9640 (below) |
 | full_14_beyond_search | 78 | 78 | 1.0000 | 78 | 1.0000 |
-| all | 2445 | 2414 | **0.9873** | 2414 | **0.9873** |
+| all | 4263 | 4210 | **0.9876** | 4210 | **0.9876** |
 
 These scenes are below the bar on their own, although the requirement counts the scored windows of all scenes together: `full_02_group` (12-bit), `full_02_group` (9-bit), `full_13_near_edges` (12-bit), `full_13_near_edges` (9-bit).
 
-With 12-bit weights 31 of 2445 windows differ, and the overall share of 0.9873 is above the bar of 0.97. Every differing window is listed in `misses_q12.txt` with its scene, pair, scale, position, fixed-point score and floating-point score.
+With 12-bit weights 53 of 4263 windows differ, and the overall share of 0.9876 is above the bar of 0.97. Every differing window is listed in `misses_q12.txt` with its scene, pair, scale, position, fixed-point score and floating-point score.
 
-With 9-bit weights 31 of 2445 windows differ, and the overall share of 0.9873 is above the bar of 0.97. Every differing window is listed in `misses_q9.txt` with its scene, pair, scale, position, fixed-point score and floating-point score.
+With 9-bit weights 53 of 4263 windows differ, and the overall share of 0.9876 is above the bar of 0.97. Every differing window is listed in `misses_q9.txt` with its scene, pair, scale, position, fixed-point score and floating-point score.
 
 ## Where the decisions differ
 
-The same 31 windows differ with both weight widths.
+The same 53 windows differ with both weight widths.
 
-With 12-bit weights the fixed-point score, divided by the weight scale of 258429, lies within 1.247 of the floating-point score on every differing window, and 25 of the 31 differing windows have a floating-point score within 0.5 of the threshold (the largest is 0.626).
+With 12-bit weights the fixed-point score, divided by the weight scale of 258429, lies within 1.247 of the floating-point score on every differing window, and 45 of the 53 differing windows have a floating-point score within 0.5 of the threshold (the largest is 0.626).
 
-With 9-bit weights the fixed-point score, divided by the weight scale of 32193, lies within 1.237 of the floating-point score on every differing window, and 25 of the 31 differing windows have a floating-point score within 0.5 of the threshold (the largest is 0.626).
+With 9-bit weights the fixed-point score, divided by the weight scale of 32193, lies within 1.237 of the floating-point score on every differing window, and 45 of the 53 differing windows have a floating-point score within 0.5 of the threshold (the largest is 0.626).
 
 ## Commands
 
@@ -54,7 +55,7 @@ With 9-bit weights the fixed-point score, divided by the weight scale of 32193, 
 
 ## Findings
 
-At 70 levels 2,414 of the 2,445 scored windows agree with both weight widths (98.73%), against 2,135 of 2,160 (98.84%) at 64 levels in `runs/agreement`. The nine scenes of release 1.0 agree on 2,079 of 2,106 windows (98.72%) and the four near scenes on 335 of 339 (98.82%). The same windows differ with 12-bit and 9-bit weights.
+At 70 levels 4,210 of the 4,263 scored windows agree with both weight widths (98.76%), against 2,135 of 2,160 (98.84%) at 64 levels in `runs/agreement`. The nine scenes of release 1.0 agree on 2,079 of 2,106 windows (98.72%), the crowd row of `full_10_crowd_row` on 1,796 of 1,818 (98.79%) and the four near scenes on 335 of 339 (98.82%). The same windows differ with 12-bit and 9-bit weights.
 
 Only `full_04_sky` changes among the release 1.0 scenes, from 468 windows to 414. At 64 levels two of its columns in the sky collect 24 and 28 u-disparity counts at `d = 51` and `d = 48`, just at `PROP_MIN_COUNT`, and their two ROIs of scale 22 are placed. At 70 levels the right winner searches six more levels, a few of those untextured sky pixels fail the left-right check, and both columns fall under the count. The lanes that this frees take the ROI of figure 5 (scale 4), and one of its windows, at (1226, 478), is a new difference. Its fixed-point score is -1.205 in floating-point units against +0.042, a gap of 1.247, where the largest gap in `runs/agreement` is 0.854. That window was not split by step, so the cause of its gap is not shown.
 
@@ -76,4 +77,4 @@ The numpy implementation of the bit-exact path, `model/tests/crosscheck.py`, rep
 
 ## Not run
 
-The RTL did not score these windows. The testbench of this tree builds 64 levels, and the top-level cases `full_11_near_row` to `full_14_beyond_search` were written but not run. The 64-level runs of `runs/detection-70` carry no floating-point reference, so the near scenes have no agreement figure at 64 levels. The crosscheck was run on two of the four near scenes only.
+The RTL scores the same windows in the full-size testbench runs of `runs/tb-11-full-size-70`, which compare its window lists with the model's; this record is of the model alone. The 64-level runs of `runs/detection-70` carry no floating-point reference, so the near scenes have no agreement figure at 64 levels. The crosscheck was run on two of the four near scenes only.

@@ -1,6 +1,6 @@
 # Detection figures on the full-size scenes at 64 and 70 levels
 
-The detections are the kept detection records (`records.hex`) of the bit-exact model with 12-bit weights, once at 64 and once at 70 disparity levels with the default `SCALE_OF_D` of each level count, from the same renderings as the agreement figures. Every full-size scene is given as three pairs and the second and third pairs are scored, so each figure counts once per scored pair. Static scenes repeat one pair, and `full_08_walkers` takes frames 0, 2 and 4 with the truth of each frame. You reproduce it with `make figures` from the working tree on 598d034, whose inputs differed from that commit in `model/include/detector.h`, `model/src/ground_plane.cpp`, `model/src/pyramid.cpp`, `model/src/readers.cpp`, `tools/run_figures.py`, `tools/scenegen.py`, `tests/cases/scenes/full_11_near_row.json`, `tests/cases/scenes/full_12_near_occluded.json`, `tests/cases/scenes/full_13_near_edges.json`, `tests/cases/scenes/full_14_beyond_search.json`, `tools/release.py`.
+The detections are the kept detection records (`records.hex`) of the bit-exact model with 12-bit weights, once at 64 and once at 70 disparity levels with the default `SCALE_OF_D` of each level count, from the same renderings as the agreement figures. Every full-size scene is given as three pairs and the second and third pairs are scored, so each figure counts once per scored pair. Static scenes repeat one pair, and `full_08_walkers` takes frames 0, 2 and 4 with the truth of each frame. You reproduce it with `make figures` from commit `fe72be5`. The inputs matched that commit.
 
 ## Matching rule
 
@@ -20,7 +20,7 @@ A figure is found when a kept detection matches it under the rule of `runs/detec
 | 50-60 m | 10 | 8 | 10 | 0 | 0 |
 | 60-70 m | 14 | 14 | 14 | 0 | 0 |
 | partly occluded | 12 | 2 | 2 | 0 | 0 |
-| all | 124 | 97 | 107 | 6 | 2 |
+| all | 348 | 247 | 261 | 6 | 2 |
 
 ## Figures and false detections by scene
 
@@ -35,15 +35,16 @@ A figure is found when a kept detection matches it under the rule of `runs/detec
 | full_07_bright | 14 | 14 | 0 | 14 | 0 |
 | full_08_walkers | 10 | 10 | 0 | 10 | 0 |
 | full_09_empty | 0 | 0 | 8 | 0 | 8 |
+| full_10_crowd_row | 224 | 150 | 0 | 154 | 0 |
 | full_11_near_row | 10 | 4 | 2 | 10 | 0 |
 | full_12_near_occluded | 6 | 4 | 0 | 4 | 0 |
 | full_13_near_edges | 8 | 7 | 0 | 7 | 0 |
 | full_14_beyond_search | 6 | 0 | 6 | 2 | 2 |
-| all | 124 | 97 | 18 | 107 | 12 |
+| all | 348 | 247 | 18 | 261 | 12 |
 
-At 64 levels the detector keeps 115 detections over 26 scored pairs, of which 18 match no figure (0.69 per pair).
+At 64 levels the detector keeps 265 detections over 28 scored pairs, of which 18 match no figure (0.64 per pair).
 
-At 70 levels the detector keeps 119 detections over 26 scored pairs, of which 12 match no figure (0.46 per pair).
+At 70 levels the detector keeps 273 detections over 28 scored pairs, of which 12 match no figure (0.43 per pair).
 
 ## Changes between 64 and 70 levels
 
@@ -51,6 +52,22 @@ At 70 levels the detector keeps 119 detections over 26 scored pairs, of which 12
 |---|---:|---:|---:|---:|---|---|
 | full_04_sky | 1 | 5 | 50.00 | 6.0 | ROI dropped (no lane at disparity 6) | found |
 | full_04_sky | 2 | 5 | 50.00 | 6.0 | ROI dropped (no lane at disparity 6) | found |
+| full_10_crowd_row | 1 | 1 | 75.00 | 4.0 | found | no proposal at its column |
+| full_10_crowd_row | 1 | 98 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 1 | 101 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 1 | 103 | 75.00 | 4.0 | found | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 104 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 1 | 107 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 1 | 109 | 75.00 | 4.0 | found | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 110 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 2 | 1 | 75.00 | 4.0 | found | no proposal at its column |
+| full_10_crowd_row | 2 | 98 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 2 | 101 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 2 | 103 | 75.00 | 4.0 | found | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 104 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 2 | 107 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
+| full_10_crowd_row | 2 | 109 | 75.00 | 4.0 | found | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 110 | 75.00 | 4.0 | ROI dropped (no lane at disparity 4) | found |
 | full_11_near_row | 1 | 1 | 4.45 | 67.4 | beyond the search (disparity 67.4, largest level 63): no window of its ROIs matches (ROI scale 20, disparity 41, best overlap 0.358) | found |
 | full_11_near_row | 1 | 4 | 22.00 | 13.6 | ROI dropped (no lane at disparity 14) | found |
 | full_11_near_row | 1 | 5 | 41.00 | 7.3 | ROI dropped (no lane at disparity 7) | found |
@@ -172,6 +189,76 @@ The reason is read from the model's dumps of the pair, as in `runs/detection`. A
 | full_06_dusk | 1 | 3 | 40.00 | 0% | ROI dropped (no lane at disparity 8) |
 | full_06_dusk | 2 | 1 | 13.30 | 31% | no window of its ROIs matches (ROI scale 17, disparity 30, best overlap 0.497) |
 | full_06_dusk | 2 | 3 | 40.00 | 0% | ROI dropped (no lane at disparity 8) |
+| full_10_crowd_row | 1 | 1 | 75.00 | 0% | no proposal at its column |
+| full_10_crowd_row | 1 | 6 | 75.00 | 0% | window scored below threshold (best score -1083218, scale 0 at 196,510) |
+| full_10_crowd_row | 1 | 8 | 75.00 | 0% | window scored below threshold (best score -458337, scale 0 at 228,510) |
+| full_10_crowd_row | 1 | 14 | 75.00 | 0% | window scored below threshold (best score -264121, scale 0 at 328,510) |
+| full_10_crowd_row | 1 | 19 | 75.00 | 0% | window scored below threshold (best score -560006, scale 0 at 404,510) |
+| full_10_crowd_row | 1 | 21 | 75.00 | 0% | window scored below threshold (best score -279832, scale 0 at 436,510) |
+| full_10_crowd_row | 1 | 22 | 75.00 | 0% | window scored below threshold (best score -223105, scale 0 at 452,510) |
+| full_10_crowd_row | 1 | 25 | 75.00 | 0% | window scored below threshold (best score -19607, scale 0 at 500,510) |
+| full_10_crowd_row | 1 | 27 | 75.00 | 0% | window scored below threshold (best score -337117, scale 0 at 532,510) |
+| full_10_crowd_row | 1 | 30 | 75.00 | 0% | window scored below threshold (best score -855405, scale 0 at 580,510) |
+| full_10_crowd_row | 1 | 34 | 75.00 | 0% | window scored below threshold (best score -785449, scale 0 at 644,510) |
+| full_10_crowd_row | 1 | 40 | 75.00 | 0% | window scored below threshold (best score -174273, scale 0 at 740,510) |
+| full_10_crowd_row | 1 | 56 | 75.00 | 0% | window scored below threshold (best score -341173, scale 0 at 996,510) |
+| full_10_crowd_row | 1 | 58 | 75.00 | 0% | window scored below threshold (best score -1229602, scale 0 at 1028,510) |
+| full_10_crowd_row | 1 | 60 | 75.00 | 0% | window scored below threshold (best score -15197, scale 0 at 1060,510) |
+| full_10_crowd_row | 1 | 66 | 75.00 | 0% | window scored below threshold (best score -178981, scale 0 at 1156,510) |
+| full_10_crowd_row | 1 | 68 | 75.00 | 0% | window scored below threshold (best score -50902, scale 0 at 1188,510) |
+| full_10_crowd_row | 1 | 70 | 75.00 | 0% | window scored below threshold (best score -674587, scale 0 at 1220,510) |
+| full_10_crowd_row | 1 | 72 | 75.00 | 0% | window scored below threshold (best score -648101, scale 0 at 1252,510) |
+| full_10_crowd_row | 1 | 74 | 75.00 | 0% | window scored below threshold (best score -1114242, scale 0 at 1284,510) |
+| full_10_crowd_row | 1 | 78 | 75.00 | 0% | window scored below threshold (best score -100508, scale 0 at 1348,510) |
+| full_10_crowd_row | 1 | 82 | 75.00 | 0% | window scored below threshold (best score -401384, scale 0 at 1412,510) |
+| full_10_crowd_row | 1 | 84 | 75.00 | 0% | window scored below threshold (best score -889694, scale 0 at 1444,510) |
+| full_10_crowd_row | 1 | 90 | 75.00 | 0% | window scored below threshold (best score -116306, scale 0 at 1540,510) |
+| full_10_crowd_row | 1 | 95 | 75.00 | 0% | window scored below threshold (best score -386091, scale 0 at 1620,510) |
+| full_10_crowd_row | 1 | 99 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 100 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 102 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 103 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 105 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 106 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 108 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 109 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 111 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 112 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 1 | 75.00 | 0% | no proposal at its column |
+| full_10_crowd_row | 2 | 6 | 75.00 | 0% | window scored below threshold (best score -1083218, scale 0 at 196,510) |
+| full_10_crowd_row | 2 | 8 | 75.00 | 0% | window scored below threshold (best score -458337, scale 0 at 228,510) |
+| full_10_crowd_row | 2 | 14 | 75.00 | 0% | window scored below threshold (best score -264121, scale 0 at 328,510) |
+| full_10_crowd_row | 2 | 19 | 75.00 | 0% | window scored below threshold (best score -560006, scale 0 at 404,510) |
+| full_10_crowd_row | 2 | 21 | 75.00 | 0% | window scored below threshold (best score -279832, scale 0 at 436,510) |
+| full_10_crowd_row | 2 | 22 | 75.00 | 0% | window scored below threshold (best score -223105, scale 0 at 452,510) |
+| full_10_crowd_row | 2 | 25 | 75.00 | 0% | window scored below threshold (best score -19607, scale 0 at 500,510) |
+| full_10_crowd_row | 2 | 27 | 75.00 | 0% | window scored below threshold (best score -337117, scale 0 at 532,510) |
+| full_10_crowd_row | 2 | 30 | 75.00 | 0% | window scored below threshold (best score -855405, scale 0 at 580,510) |
+| full_10_crowd_row | 2 | 34 | 75.00 | 0% | window scored below threshold (best score -785449, scale 0 at 644,510) |
+| full_10_crowd_row | 2 | 40 | 75.00 | 0% | window scored below threshold (best score -174273, scale 0 at 740,510) |
+| full_10_crowd_row | 2 | 56 | 75.00 | 0% | window scored below threshold (best score -341173, scale 0 at 996,510) |
+| full_10_crowd_row | 2 | 58 | 75.00 | 0% | window scored below threshold (best score -1229602, scale 0 at 1028,510) |
+| full_10_crowd_row | 2 | 60 | 75.00 | 0% | window scored below threshold (best score -15197, scale 0 at 1060,510) |
+| full_10_crowd_row | 2 | 66 | 75.00 | 0% | window scored below threshold (best score -178981, scale 0 at 1156,510) |
+| full_10_crowd_row | 2 | 68 | 75.00 | 0% | window scored below threshold (best score -50902, scale 0 at 1188,510) |
+| full_10_crowd_row | 2 | 70 | 75.00 | 0% | window scored below threshold (best score -674587, scale 0 at 1220,510) |
+| full_10_crowd_row | 2 | 72 | 75.00 | 0% | window scored below threshold (best score -648101, scale 0 at 1252,510) |
+| full_10_crowd_row | 2 | 74 | 75.00 | 0% | window scored below threshold (best score -1114242, scale 0 at 1284,510) |
+| full_10_crowd_row | 2 | 78 | 75.00 | 0% | window scored below threshold (best score -100508, scale 0 at 1348,510) |
+| full_10_crowd_row | 2 | 82 | 75.00 | 0% | window scored below threshold (best score -401384, scale 0 at 1412,510) |
+| full_10_crowd_row | 2 | 84 | 75.00 | 0% | window scored below threshold (best score -889694, scale 0 at 1444,510) |
+| full_10_crowd_row | 2 | 90 | 75.00 | 0% | window scored below threshold (best score -116306, scale 0 at 1540,510) |
+| full_10_crowd_row | 2 | 95 | 75.00 | 0% | window scored below threshold (best score -386091, scale 0 at 1620,510) |
+| full_10_crowd_row | 2 | 99 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 100 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 102 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 103 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 105 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 106 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 108 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 109 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 111 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 112 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
 | full_12_near_occluded | 1 | 1 | 4.50 | 34% | window scored below threshold (best score -287082, scale 24 at 144,54) |
 | full_12_near_occluded | 2 | 1 | 4.50 | 34% | window scored below threshold (best score -287082, scale 24 at 144,54) |
 | full_13_near_edges | 2 | 4 | 16.00 | 0% | ROI dropped (no lane at disparity 19) |
@@ -198,6 +285,80 @@ The reason is read from the model's dumps of the pair, as in `runs/detection`. A
 | full_06_dusk | 1 | 3 | 40.00 | 0% | ROI dropped (no lane at disparity 8) |
 | full_06_dusk | 2 | 1 | 13.30 | 31% | no window of its ROIs matches (ROI scale 17, disparity 30, best overlap 0.497) |
 | full_06_dusk | 2 | 3 | 40.00 | 0% | ROI dropped (no lane at disparity 8) |
+| full_10_crowd_row | 1 | 6 | 75.00 | 0% | window scored below threshold (best score -1083218, scale 0 at 196,510) |
+| full_10_crowd_row | 1 | 8 | 75.00 | 0% | window scored below threshold (best score -458337, scale 0 at 228,510) |
+| full_10_crowd_row | 1 | 14 | 75.00 | 0% | window scored below threshold (best score -264121, scale 0 at 328,510) |
+| full_10_crowd_row | 1 | 19 | 75.00 | 0% | window scored below threshold (best score -560006, scale 0 at 404,510) |
+| full_10_crowd_row | 1 | 21 | 75.00 | 0% | window scored below threshold (best score -279832, scale 0 at 436,510) |
+| full_10_crowd_row | 1 | 22 | 75.00 | 0% | window scored below threshold (best score -223105, scale 0 at 452,510) |
+| full_10_crowd_row | 1 | 25 | 75.00 | 0% | window scored below threshold (best score -19607, scale 0 at 500,510) |
+| full_10_crowd_row | 1 | 27 | 75.00 | 0% | window scored below threshold (best score -337117, scale 0 at 532,510) |
+| full_10_crowd_row | 1 | 30 | 75.00 | 0% | window scored below threshold (best score -855405, scale 0 at 580,510) |
+| full_10_crowd_row | 1 | 34 | 75.00 | 0% | window scored below threshold (best score -785449, scale 0 at 644,510) |
+| full_10_crowd_row | 1 | 40 | 75.00 | 0% | window scored below threshold (best score -174273, scale 0 at 740,510) |
+| full_10_crowd_row | 1 | 56 | 75.00 | 0% | window scored below threshold (best score -341173, scale 0 at 996,510) |
+| full_10_crowd_row | 1 | 58 | 75.00 | 0% | window scored below threshold (best score -1229602, scale 0 at 1028,510) |
+| full_10_crowd_row | 1 | 60 | 75.00 | 0% | window scored below threshold (best score -15197, scale 0 at 1060,510) |
+| full_10_crowd_row | 1 | 66 | 75.00 | 0% | window scored below threshold (best score -178981, scale 0 at 1156,510) |
+| full_10_crowd_row | 1 | 68 | 75.00 | 0% | window scored below threshold (best score -50902, scale 0 at 1188,510) |
+| full_10_crowd_row | 1 | 70 | 75.00 | 0% | window scored below threshold (best score -674587, scale 0 at 1220,510) |
+| full_10_crowd_row | 1 | 72 | 75.00 | 0% | window scored below threshold (best score -648101, scale 0 at 1252,510) |
+| full_10_crowd_row | 1 | 74 | 75.00 | 0% | window scored below threshold (best score -1114242, scale 0 at 1284,510) |
+| full_10_crowd_row | 1 | 78 | 75.00 | 0% | window scored below threshold (best score -100508, scale 0 at 1348,510) |
+| full_10_crowd_row | 1 | 82 | 75.00 | 0% | window scored below threshold (best score -401384, scale 0 at 1412,510) |
+| full_10_crowd_row | 1 | 84 | 75.00 | 0% | window scored below threshold (best score -889694, scale 0 at 1444,510) |
+| full_10_crowd_row | 1 | 90 | 75.00 | 0% | window scored below threshold (best score -116306, scale 0 at 1540,510) |
+| full_10_crowd_row | 1 | 95 | 75.00 | 0% | window scored below threshold (best score -386091, scale 0 at 1620,510) |
+| full_10_crowd_row | 1 | 98 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 99 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 100 | 75.00 | 0% | window scored below threshold (best score -971758, scale 0 at 1700,510) |
+| full_10_crowd_row | 1 | 101 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 102 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 104 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 105 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 106 | 75.00 | 0% | window scored below threshold (best score -89908, scale 0 at 1796,510) |
+| full_10_crowd_row | 1 | 107 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 108 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 110 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 111 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 1 | 112 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 6 | 75.00 | 0% | window scored below threshold (best score -1083218, scale 0 at 196,510) |
+| full_10_crowd_row | 2 | 8 | 75.00 | 0% | window scored below threshold (best score -458337, scale 0 at 228,510) |
+| full_10_crowd_row | 2 | 14 | 75.00 | 0% | window scored below threshold (best score -264121, scale 0 at 328,510) |
+| full_10_crowd_row | 2 | 19 | 75.00 | 0% | window scored below threshold (best score -560006, scale 0 at 404,510) |
+| full_10_crowd_row | 2 | 21 | 75.00 | 0% | window scored below threshold (best score -279832, scale 0 at 436,510) |
+| full_10_crowd_row | 2 | 22 | 75.00 | 0% | window scored below threshold (best score -223105, scale 0 at 452,510) |
+| full_10_crowd_row | 2 | 25 | 75.00 | 0% | window scored below threshold (best score -19607, scale 0 at 500,510) |
+| full_10_crowd_row | 2 | 27 | 75.00 | 0% | window scored below threshold (best score -337117, scale 0 at 532,510) |
+| full_10_crowd_row | 2 | 30 | 75.00 | 0% | window scored below threshold (best score -855405, scale 0 at 580,510) |
+| full_10_crowd_row | 2 | 34 | 75.00 | 0% | window scored below threshold (best score -785449, scale 0 at 644,510) |
+| full_10_crowd_row | 2 | 40 | 75.00 | 0% | window scored below threshold (best score -174273, scale 0 at 740,510) |
+| full_10_crowd_row | 2 | 56 | 75.00 | 0% | window scored below threshold (best score -341173, scale 0 at 996,510) |
+| full_10_crowd_row | 2 | 58 | 75.00 | 0% | window scored below threshold (best score -1229602, scale 0 at 1028,510) |
+| full_10_crowd_row | 2 | 60 | 75.00 | 0% | window scored below threshold (best score -15197, scale 0 at 1060,510) |
+| full_10_crowd_row | 2 | 66 | 75.00 | 0% | window scored below threshold (best score -178981, scale 0 at 1156,510) |
+| full_10_crowd_row | 2 | 68 | 75.00 | 0% | window scored below threshold (best score -50902, scale 0 at 1188,510) |
+| full_10_crowd_row | 2 | 70 | 75.00 | 0% | window scored below threshold (best score -674587, scale 0 at 1220,510) |
+| full_10_crowd_row | 2 | 72 | 75.00 | 0% | window scored below threshold (best score -648101, scale 0 at 1252,510) |
+| full_10_crowd_row | 2 | 74 | 75.00 | 0% | window scored below threshold (best score -1114242, scale 0 at 1284,510) |
+| full_10_crowd_row | 2 | 78 | 75.00 | 0% | window scored below threshold (best score -100508, scale 0 at 1348,510) |
+| full_10_crowd_row | 2 | 82 | 75.00 | 0% | window scored below threshold (best score -401384, scale 0 at 1412,510) |
+| full_10_crowd_row | 2 | 84 | 75.00 | 0% | window scored below threshold (best score -889694, scale 0 at 1444,510) |
+| full_10_crowd_row | 2 | 90 | 75.00 | 0% | window scored below threshold (best score -116306, scale 0 at 1540,510) |
+| full_10_crowd_row | 2 | 95 | 75.00 | 0% | window scored below threshold (best score -386091, scale 0 at 1620,510) |
+| full_10_crowd_row | 2 | 98 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 99 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 100 | 75.00 | 0% | window scored below threshold (best score -971758, scale 0 at 1700,510) |
+| full_10_crowd_row | 2 | 101 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 102 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 104 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 105 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 106 | 75.00 | 0% | window scored below threshold (best score -89908, scale 0 at 1796,510) |
+| full_10_crowd_row | 2 | 107 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 108 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 110 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 111 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
+| full_10_crowd_row | 2 | 112 | 75.00 | 0% | ROI dropped (no lane at disparity 4) |
 | full_11_near_row | 1 | 1 | 4.45 | 0% | beyond the search (disparity 67.4, largest level 63): no window of its ROIs matches (ROI scale 20, disparity 41, best overlap 0.358) |
 | full_11_near_row | 1 | 4 | 22.00 | 0% | ROI dropped (no lane at disparity 14) |
 | full_11_near_row | 1 | 5 | 41.00 | 0% | ROI dropped (no lane at disparity 7) |
@@ -235,7 +396,7 @@ A first version of `full_12_near_occluded` with a box 2 m deep and 1.1 m high at
 
 ## Findings
 
-At 70 levels 107 of the 124 figure instances are found with 12 false detections in 26 scored pairs (0.46 per pair), against 97 with 18 false detections (0.69 per pair) at 64 levels. No instance that 64 levels find is missed at 70. The nine scenes of release 1.0 give 82 of 94 at 64 levels, the figure of `runs/detection`, and 84 of 94 at 70, with the same 10 false detections.
+At 70 levels 261 of the 348 figure instances are found with 12 false detections in 28 scored pairs, against 247 with 18 false detections at 64 levels. Without the crowd row of `full_10_crowd_row` (224 instances of figures at 75 m, 150 found at 64 levels and 154 at 70, whose misses are ROIs lost for no lane, since the lanes take 101 of its 112 proposals), 107 of the 124 instances are found with 12 false detections in 26 scored pairs (0.46 per pair), against 97 with 18 false detections (0.69 per pair) at 64 levels. No instance outside the crowd row that 64 levels find is missed at 70, and in the crowd row the lane packing moves with the proposal list, so some figures are found at one level count and others at the other. The nine scenes of release 1.0 give 82 of 94 at 64 levels, the figure of `runs/detection`, and 84 of 94 at 70, with the same 10 false detections.
 
 The gain lies where the plan puts it. In the band from 4.35 to 5 m all 16 unoccluded instances are found at 70 levels and 12 at 64. At 64 levels the figures of `full_11_near_row` and `full_14_beyond_search` at 4.45 and 4.55 m take wrong minima, and their columns place ROIs of scale 13 to 23 at disparities 17 to 63. In `full_11_near_row` ten such ROIs fill the lanes across the frame, so the figures at 22 and 41 m lose their ROIs for no lane. At 70 levels the three near figures give five ROIs of scale 24 and both far figures are found. The gain of figure 5 of `full_04_sky` is incidental, because two columns of sky pixels fall just under `PROP_MIN_COUNT` at 70 levels (see `runs/agreement-70`).
 
@@ -258,4 +419,4 @@ The same windows score +2.66, +0.44, +3.52 and +2.85 in the floating-point refer
 
 ## Not run
 
-The RTL was not run on the near scenes, and the top-level cases that render them were written but not run. Figures of 4.35 to 4.76 m are placed at three column groups only, and no near figure stands among a group or in the lower part of a crowd of ROIs. Scales 25 to 30 were not placed. The 9-bit weights were not used for detection.
+This record is of the bit-exact model; the RTL runs of the same scenes are in `runs/tb-11-full-size-70`. Figures of 4.35 to 4.76 m are placed at three column groups only, and no near figure stands among a group or in the lower part of a crowd of ROIs. Scales 25 to 30 were not placed. The 9-bit weights were not used for detection.
