@@ -1766,11 +1766,14 @@ module speed_bridge #(
             end
 
             // Drop the presented pair when the core port goes down
+            // Clear a fetch in flight as well, because it would load a word
+            // of the dropped pair ahead of line 0 of the next one.
             if (core_lost) begin
                 replay_state   <= R_IDLE;
                 stage_full     <= 2'b00;
                 have_word      <= 2'b00;
                 next_valid     <= 2'b00;
+                fetching       <= 2'b00;
                 view_line_done <= 2'b00;
                 if (request_on && !replay_ack) begin
                     request_on                  <= 1'b0;
