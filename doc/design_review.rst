@@ -7,10 +7,11 @@ reading the plan and the requirements. Each finding below was worked through
 on the plan, fixed there or in this design, and is covered by the test or run
 named in the last column. Findings D1 to D12 are those of the first review,
 S1 to S5 the later cases, and W1 onwards were found while the specification
-was written. Every short-frame testbench case named here passes with each
-library file list (``runs/tb-04-first-sync-lock``). The full-size cases
-were last run in ``runs/tb-02-full-size-rate``, before the lanes locked at
-their first sync.
+was written and the design tested. P1 to P10 were found by reading release 1.0 and its records,
+and the change to 70 disparity levels was reviewed on its own before its
+RTL was written (C1 to C5 in the plan, N1 to N5 in a second pass of the
+same review). The runs that show the release 1.1 RTL are named in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,9 @@ their first sync.
      - high
      - Replay one line behind the write, take the first pairable frame after
        recovery whatever the phase, realign both sensors by frame sync. The
-       first pair arrives after at most 48.5 ms, or up to 66.8 ms when the
-       clock returns just after a frame sync (known miss).
+       first pair arrives at most 48.5 ms after the clock returns, because
+       a lane locks at its first sync after a reset (specification, section
+       Recovery after a clock returns).
      - testbench cases ``clock_lost_right``, ``clock_lost_left_frame``, ``clock_lost_left_replay``, ``clock_lost_left_blanking``, ``clock_lost_right_frame``, ``clock_lost_right_replay``, ``clock_lost_right_blanking``, ``clock_lost_both`` and ``clock_lost_left_after_sync``, specification section Sizes and margins
    * - D3
      - While one clock is stopped no pair is formed, so no end-of-frame record
@@ -307,6 +309,209 @@ their first sync.
        divider and cleared once the loss time (4 us) passes without one.
      - unit test ``bridge`` (case ``loss`` counts the flag changes, planted
        faults ``active_from_divider`` and ``active_kept_on_loss``)
+   * - W19
+     - A core reset that came while a replay pusher fetched a word from its
+       staging RAM cleared the word slots, but the fetch still landed one
+       clock later. The stale word was pushed ahead of line 0 of the next
+       pair, so that view's line 0 was shifted by two pixels. Release 1.0
+       has this fault.
+     - high
+     - The reclaim at a core reset also clears the fetch in flight.
+     - testbench case ``drop_abort_core_reset`` (third reset, in
+       ``FILL_READ``)
+
+Findings on release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``clk_sdram`` met 125 MHz on two of three routed seeds. The worst
+       paths ran through eight LUT levels of the settings lock of
+       ``regs_sdram`` (the hold-counter compare, the local lock, the
+       refusal and a setting's write enable), six of the controller's bank
+       choice and four of the write side's take of a frame end.
+     - medium
+     - The hold flag is a flop set from the counter's next value, each write
+       enable stays apart from the refusal, each bank's activate takes its
+       own ready flag, and the frame-end take is formed from the
+       start-of-frame terms. Every change is proven equal to its previous
+       form.
+     - ``tests/unit/host/equiv.sh``, ``tests/unit/sdram_ctrl/equiv.sh``,
+       ``tests/unit/host/enable_cone.py`` on the synthesized netlist,
+       ``runs/pnr-17-sdram-depth``
+   * - P2
+     - Seed 5 of the release netlist never finished routing. The core reset,
+       the matcher's phase enable and its census enables reach up to 5,118
+       LSR and CE pins each through the fabric and held the most overused
+       wires.
+     - medium
+     - ``flow/broadcast_globals.py`` carries the core-clock broadcasts on
+       spare primary networks, and the hold check follows them.
+     - ``runs/pnr-18-seed5-congestion``, flow self-test ``hold_broadcast.sdf``
+   * - P3
+     - The capture phase was fixed in the bitstream and the sensor PLL's
+       feedback bypassed the capture network, so a wrong capture point on
+       a board needed a new bitstream.
+     - medium
+     - ``CAPTURE_PHASE_LEFT`` and ``CAPTURE_PHASE_RIGHT`` step the PLL's
+       dynamic phase at run time, and the feedback runs through a primary
+       network (hand-off, section Board bring-up).
+     - ``capture_phase_left``, ``capture_phase_right``,
+       ``capture_phase_scan``
+   * - P4
+     - An SDRAM-domain reset cleared the drop counters together with the
+       pairs it lost, and a core reset after a pair's last line and before
+       its pair done lost the pair uncounted.
+     - medium
+     - ``DROP_RESET`` counts the pairs held at an SDRAM reset and takes only
+       the board reset. The late core reset counts ``DROP_ABORT``.
+     - ``drop_reset_presented``, ``drop_reset_waiting``,
+       ``drop_reset_skew_window``, ``drop_abort_core_reset`` (fails, see
+       the README's known issues), ``drop_sensor_reset``, ``drop_usb_reset``
+   * - P5
+     - ``clock_lost_right`` started a pair one core clock early on the
+       netlist. The sensor's activity divider had no reset, so its start
+       phase moved the instant at which the bridge saw the clock return.
+     - low
+     - The divider takes the SDRAM reset through a synchronizer on the pin
+       clock.
+     - ``clock_lost_right`` with several initial-value seeds
+       (``tests/run_tb.py --seed``) and on the netlist
+   * - P6
+     - ``settings_lock_tb`` failed under Verilator. It drove its inputs at
+       the design's clock edge.
+     - low
+     - The bench drives its inputs after the edge and runs under both
+       simulators.
+     - unit test ``host``
+   * - P7
+     - A frame sync that arrives while a reopened capture FIFO port is still
+       closed is dropped.
+     - low
+     - None needed. That sync belongs to a frame that is never taken,
+       because a pair is taken only from a frame sync seen with the sensor
+       up (specification, section Recovery after a clock returns).
+     - ``sensor_reset_before_sof``, ``clock_return_before_sof``
+   * - P8
+     - The coverage report failed on the elaboration-only functions of the
+       ECP5 RAM wrapper.
+     - low
+     - The functions carry a coverage pragma with a written reason, and the
+       report lists every pragma range.
+     - ``tests/coverage/report_selftest.py``
+   * - P9
+     - No full-size scene loaded the classifier beyond 0.50% of its pair
+       timeline, while the classifier's fetch is what limits the rate.
+     - medium
+     - ``full_10_crowd_row`` gives 112 proposals a pair and the
+       specification's worst row of 4,032 (block, window) pairs on one
+       engine.
+     - ``runs/tb-09-classifier-bound``
+   * - P10
+     - Yosys warned of drivers conflicting with a constant in
+       ``speed_bridge``, whose processes shared loop indices.
+     - low
+     - Every process declares its own index.
+     - synthesis log of ``make synth``
+
+Review of the 70-level change
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The default table gives scale 24 at ``d = 64``, whose 18-cell ROI
+       spans 1,169 rows and is dropped, and a clamp to scale 23 fills 84% to
+       91% of the window, which the weights were not trained for.
+     - high
+     - Scale 24 (``STEP`` 65,536) with an ROI 16 cells high, one window
+       row, 1,041 rows, and the default table maps 64 to 69 to it.
+     - unit tests ``pyramid`` and ``ground_plane`` at scale 24, model tests,
+       ``near_band``, ``near_scale_24``, ``near_no_scale``,
+       ``runs/detection-70``
+   * - C2
+     - 70 levels reach 300 / 69 = 4.35 m, not 4.29 m, so a scene at 4.30 m
+       lies beyond the search.
+     - medium
+     - The reach is ``300 / (ND - 1)``. The near scenes lie between 4.35 and
+       4.76 m, and ``full_14_beyond_search`` shows a figure at 4.0 m.
+     - ``full_11_near_row`` to ``full_14_beyond_search``,
+       ``runs/detection-70``
+   * - C3
+     - ``PROP_MIN_DISPARITY`` kept 6 bits, so 66 was stored as 2.
+     - medium
+     - Every disparity-valued setting and port is ``ceil(log2(ND))`` bits.
+     - unit test ``host`` (``scale_table``), ``registers_70_levels``
+   * - C4
+     - The register map file listed 64 scale entries, and ``VERSION`` named
+       release 1.0 and 64 levels.
+     - medium
+     - ``tools/regmap.py`` generates the map from ``ND`` and the release,
+       and ``VERSION`` is derived from them.
+     - ``make flow-test`` (map against the generator), the ``VERSION`` read
+       of every testbench run, ``registers_70_levels``
+   * - C5
+     - The board top passed no ``ND``, so a closure run would have built 64
+       levels.
+     - medium
+     - ``rtl/top/release.vh`` sets ``ND`` and the release for the board top
+       and the testbench, and synthesis checks the netlist's settings.
+     - ``flow/netlist_settings.py`` in ``make synth`` and ``make
+       flow-test``
+   * - N1
+     - ``window_clf`` had its own 16-bit step table ending at scale 23, so a
+       scale-24 window came out 16 pixels left and 11% small.
+     - high
+     - An 18-bit step table to scale 30, width and height from its upper
+       bits.
+     - unit test ``window_clf`` (case ``scale_24``)
+   * - N2
+     - One ``ROI_HEIGHT`` served every scale, so a scale-24 ROI of 18 cells
+       was dropped as too large.
+     - high
+     - The ROI height is ``min(ROI_HEIGHT, 16)`` from scale 24 up in the
+       placement, the lanes, the scheduler, the engines and both models.
+     - unit tests ``pyramid``, ``window_clf`` and ``ground_plane``, model
+       tests
+   * - N3
+     - The default ``SCALE_OF_D`` stopped at scale 23 in five copies, which
+       agreed with each other, so no test would have shown it.
+     - medium
+     - One ``scale_table`` cell serves the placement and the register
+       read-back, and the scripts take the table from ``tools/release.py``.
+     - unit test ``host`` (``scale_table`` reads all 70 and 64 defaults,
+       and fails the rule that rounds 61 to 63 up to 24)
+   * - N4
+     - The testbench runner ran the model at 64 levels whatever the build,
+       and 45 cases wrote 64 ``SCALE_OF_D`` entries.
+     - medium
+     - The runner takes ``ND`` from ``rtl/top/release.vh``, sizes the table
+       from it and reads ``VERSION`` at configuration.
+     - every top-level case
+   * - N5
+     - The single window row of scale 24 sits 0.6 to 1.2 cells below the
+       position that training gives a figure, because the ROI is held
+       against the bottom edge.
+     - medium
+     - None made. On the near scenes every unoccluded figure from 4.35 to
+       5 m is found at 70 levels, and a window moved to the trained
+       position did not score higher.
+     - ``runs/detection-70``, ``runs/agreement-70``
 
 Requirements shown at the top level
 -----------------------------------
@@ -339,7 +544,7 @@ the top level.
        overflow counted
      - ``trace_readback``, ``trace_ring_wrap``
    * - the stated rate on every full-size scene
-     - ``full_01_open_road`` to ``full_09_empty`` (``runs/tb-02-full-size-rate``)
+     - ``full_01_open_road`` to ``full_14_beyond_search`` (``runs/tb-11-full-size-70``)
    * - the capture phase of each sensor set at run time, with the lane lock,
        the alignment-loss and frame counters and the drops showing the
        capture point, and the outcome of a phase write while busy, with 48
