@@ -3410,6 +3410,19 @@ road of every full-size scene reaches the bottom row at ``d = 67.4``.
      - 640x160 at (960, 470), 4 frames
      - 1 at 37 m
      - sky background, figure crossing
+   * - ``ci_06_wide_1920x160``
+     - 1920x160 at (0, 470)
+     - 3 at 38 to 52 m
+     - the full line width, a plate
+   * - ``ci_07_near_800x320``
+     - 800x320 at (560, 760)
+     - 2 at 4.36 and 4.55 m
+     - the near band (``d`` 64 to 69) down to the bottom row and the
+       69-column band at the left edge, a low post and a plate
+   * - ``ci_08_near_672x1044``
+     - 672x1044 at (624, 36)
+     - 2 at 4.38 and 4.5 m
+     - tall enough for the ROI of scale 24 (1,041 rows), a post
 
 A crop must be tall enough for the ROI of its figures. The ROI spans
 ``((73 * STEP[k]) >> 12) + 1`` rows, which must not exceed ``H - 1``.
@@ -3432,6 +3445,9 @@ A crop must be tall enough for the ROI of its figures. The ROI spans
    * - 528
      - 17 (521 rows)
      - about 10 m
+   * - 1044
+     - 24 (1,041 rows, 16 cells high)
+     - about 4.35 m
 
 The figures of ``ci_02_wide_1920x112`` are therefore proposed but their ROIs
 are dropped as too large. That case covers the full line width and the drop
