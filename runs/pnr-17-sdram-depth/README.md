@@ -1,6 +1,6 @@
 # SDRAM domain logic depth: the named paths removed, 162.2 to 172.7 MHz out of context, target met on two of five seeds
 
-The working tree on 9e25c55 shortens the three decisions that the reports
+Commit `687cb17` (on top of `9e25c55`) shortens the three decisions that the reports
 of `runs/pnr-16-late-select` name as the limits of `clk_sdram`, and gives
 each process of `speed_bridge` its own loop indices. Each change is proven
 equal to the previous form, so no decision moves at a port. The SDRAM

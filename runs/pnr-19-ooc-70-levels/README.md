@@ -2,7 +2,7 @@
 
 The matcher, the ground plane, the pyramid and the window classifier were
 placed and routed alone inside their wrappers from `flow/ooc`, which
-register every input and output, on the working tree on 598d034 with the
+register every input and output, on commit `176d229` with the
 RTL at 70 levels. The matcher and the ground plane take `ND` from
 `rtl/top/release.vh` (70), the pyramid has the scale-dependent ROI height
 and the classifier the 18-bit step table and the per-slot ROI height. The

@@ -16,7 +16,7 @@ The scene file is written by `tools/scenes/crowd_row.py`, and the case
 `tests/cases/tb/full_10_crowd_row.case` runs it like the other full-size
 cases (three pairs, product line and frame timing, `DROP_OVERFLOW`,
 `CLF_OVERRUNS` and `CLF_UNFINISHED` read and checked for 0). The run used
-the working tree on `9e25c55`, with the ECP5 list in one worktree and the
+commit `8b73b1d` (the RTL of `9e25c55`), with the ECP5 list in one worktree and the
 ASIC list in a second worktree with a build folder of its own.
 
 ```
