@@ -91,44 +91,46 @@ the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is made. Its bitstream is that of seed 2, built by `make
-release SEED=2` from commit `d0d915e` (RTL of `2e73f42`), and its record,
-with the SHA-256 of the netlist and of the bitstream, is
-`runs/release-1.0`. Every clock meets its rate on seed 2 and on seed 4 with
-no allow-fail option. The commits after `d0d915e` change tests, records
-and documents only. The known issues below say what is open.
+Release 1.1 widens the disparity search to 70 levels and carries the fixes
+found on release 1.0. Its RTL is that of commit `a73632f`, and the commits
+after it change tests, flow checks, records and documents only. «RELEASE»
+The known issues below say what is open.
 
 The figures below come from the commits and run records named with each.
 "Met" means the figure was measured and meets its target, and everything
-else is in the known-issues list.
+else is in the known-issues list. Release 1.0 (commit `d0d915e`,
+`runs/release-1.0`) is the 64-level design; its figures are in the records
+named there.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
-| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.84% (2,135 of 2,160), 12-bit and 9-bit weights, bit-exact model, `runs/agreement` |
-| Detection figures on the full-size scenes | measured | 82 of 94 figure instances found, 0.56 false detections per pair, `runs/detection` |
-| Top-level testbench against the bit-exact model, zero record mismatches | met | 52 of 52 short-frame cases pass with both library lists, which give identical records, on commit `2e73f42` (the release RTL), `runs/tb-07-all-cases` |
-| Stated rate on every full-size scene | met | all nine scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `d0d915e` (the release RTL), `runs/tb-08-full-size-rate` |
-| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh, `runs/tb-07-all-cases` |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554 | met | 58,985 of 83,640 logic cells (71%), 39,692 flops, 153 of 208 EBRs, 97 of 156 multipliers after packing, commit `2e73f42`, `runs/pnr-16-late-select` |
-| Whole design routes on at least three of four seeds within about an hour | met | seeds 2, 3 and 4 of the release netlist (`2e73f42`) route in 26 to 29 minutes of router1, each within 45 minutes of wall time; seed 5 was stopped after 51 minutes of router1 with 171,754 arcs overused (known issue 8), `runs/pnr-16-late-select` |
-| Core clock 50 MHz in the full design | met | 64.6, 67.2 and 67.0 MHz on seeds 2 to 4 of `2e73f42`, `runs/pnr-16-late-select` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 140.9 to 181.2, pixel 97.9 to 155.0, USB 114.3 to 124.8 MHz on seeds 2 to 4 of `2e73f42`; the activity dividers at 410 MHz or more, `runs/pnr-16-late-select` |
-| SDRAM clock 125 MHz in the full design | met on the committed seed and one other | 130.2 MHz on seed 2 (committed) and 126.1 MHz on seed 4 of `2e73f42`; seed 3 reaches 121.9 MHz (known issue 1), `runs/pnr-16-late-select` |
-| Bitstream packed from the routed design, release record | met | seed 2, bitstream SHA-256 `3e7d4a88...76e9b`, netlist SHA-256 `9880b667...3d3`, commit `d0d915e`; `make release SEED=2` in a clean clone rebuilt both with the same SHA-256, `runs/release-1.0` |
-| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.317 ns above its hold need with no assumed skew (activity dividers 0.469 ns), release seed 2, `make hold` in `runs/release-1.0`; the skew of the primary networks and hold at the pins are not shown (known issue 4) |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | met | every crossing within its bound, worst synchronizer input 5.52 ns against 12.47 ns (`clk_usb` into `clk_sen_r`), release seed 2, `runs/release-1.0`; table in `doc/handoff.rst` |
-| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of the release seed with assumed pad, board and datasheet figures marked, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
+| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.76% (4,210 of 4,263) at 70 levels over all 14 full-size scenes, 12-bit and 9-bit weights, every miss listed, bit-exact model of commit `fe72be5`, `runs/agreement-70`; 98.84% at 64 levels on the nine scenes of release 1.0, `runs/agreement` |
+| Detection figures on the full-size scenes | measured | 107 of 124 figure instances found at 70 levels and 97 at 64, 0.46 and 0.69 false detections per pair, without the 224 instances of the crowd row; in the band of 4.35 to 5 m 16 of 16 at 70 levels and 12 at 64, and no instance found at 64 levels lost at 70 (crowd row aside), `runs/detection-70` |
+| Top-level testbench against the bit-exact model, zero record mismatches, at 70 levels | «SHORT» |
+| Stated rate on every full-size scene at 70 levels | «FULL» |
+| Classifier at its bound at full size | met | `full_10_crowd_row`: 112 proposals a pair, 4,032 (block, window) pairs in engine 0's busiest block row (the specification's worst row), issue share 2.12%, least slack 9,821 clocks, `CLF_OVERRUNS` and `CLF_UNFINISHED` 0, records equal the model with both library lists at 64 levels (`runs/tb-09-classifier-bound`), and at 70 levels with both lists in «FULLREF» |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met at 64 levels, «RESETS» | seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh |
+| Every dropped frame counted | met in the cases | pairs lost to an SDRAM-domain reset count `DROP_RESET`, which only the board reset clears, and a pair cut by a late core reset counts `DROP_ABORT`: `drop_reset_presented`, `drop_reset_waiting`, `drop_reset_skew_window`, `drop_abort_core_reset`, `drop_sensor_reset`, `drop_usb_reset`; the limits are in known issue 14 |
+| Capture point set at run time | met in simulation | `CAPTURE_PHASE_LEFT` and `CAPTURE_PHASE_RIGHT` step the sensor PLL by 187 ps; `capture_phase_left`, `capture_phase_right` and `capture_phase_scan` show the lanes lose and regain lock with the counters; the device's dynamic-phase behaviour is assumed (known issue 5) |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554, at 70 levels | met | «SYNTH» |
+| Every seed of four routes | «ROUTE» |
+| Core clock 50 MHz in the full design | «CORE» |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | «IO» |
+| SDRAM clock 125 MHz in the full design, on the committed seed and one other, aim three of four | «SDRAM» |
+| Bitstream packed from the routed design, release record | «BIT» |
+| Hold on every same-clock path | «HOLD» |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | «CROSS» |
+| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of release 1.0 with assumed pad, board and datasheet figures marked, and the capture budget redone for the run-time phase scan, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, CI runs of commits `2d73f12` and `be1f5e0` |
-| Line coverage of at least 90% per unit | met in every RTL file; the report fails | every file of `rtl/rtl.f` at 90% or more (lowest `ground_fit.v` 93.3%), 98.3% of all lines, every uncovered line listed with its reason; `rtl/lib/ecp5/lib_ram_1r1w.v` 42.3% (elaboration-only functions, listed unreachable; known issue 6), release RTL, `runs/cov-04-line-coverage` |
-| Smoke test on the synthesized netlist with block RAM contents | not met, one case listed | responses, records and trace entries equal the RTL in all six cases; `reset_access`, `normal_stream`, `reset_core`, `reset_sdram` and `clock_lost_left_frame` pass, and `clock_lost_right` starts one pair 20 ns early (known issue 7), commit `2e73f42`, `runs/gl-04-netlist` |
-| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; neither the models nor the protocol's timing changed since, as the RTL changes of `2e73f42` are proven equal to their previous forms) |
-| Unit testbenches | pass | 11 suites, each against its own reference, with planted faults caught, and the equivalence proofs of the pairing and the settings lock, `make unit` (CI runs of commits `2d73f12` and `be1f5e0`) |
-| Planted faults | met | M001, M003 and M005 caught, `make mutants` (CI runs of commits `2d73f12` and `be1f5e0`) |
-| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered | met | classifier 80.9, matcher 114.5, pyramid 75.1 MHz (commit `2445494`, `runs/pnr-04-ooc-units`; their RTL is unchanged since), rectify 78.1, merge 106.5, core input 130.4, ground plane 72.9 MHz (`efb1e97`, `runs/pnr-08-ooc-units`), worst seed of three each |
-| Receiver alone a third above its clocks, every port registered | met | `clk_cap` 185.5 against 148.5, `clk_sen` 157.5 against 99.0, `clk_sdram` 187.6 against 166.7 MHz, worst of three seeds, commit `e68104b`, `runs/pnr-13-ooc-receiver` |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 170.4, 168.9, 169.3, 165.0 and 155.9 MHz on seeds 1 to 5 (three of five met), commit `2e73f42`, `runs/pnr-16-late-select`; known issue 2 |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, on the 70-level RTL («CI») |
+| Line coverage of at least 90% per unit | «COV» |
+| Smoke test on the synthesized netlist with block RAM contents | «NET» |
+| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change since, and every later change to the protocol's RTL is proven equal to its previous form or lies below the model's events: the drop accounting and the clearing of a fetch at a core reset) |
+| Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the 70-level RTL («CI») |
+| Planted faults | met | M001, M003 and M005 caught, `make mutants` («CI») |
+| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered, at 70 levels | met | matcher 109.1, ground plane 69.5, pyramid 75.3, classifier 85.4 MHz, worst of three seeds (commit `176d229`, `runs/pnr-19-ooc-70-levels`) «OOC» |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | «SDOOC» |
 
 ## Known issues
 
@@ -138,37 +140,37 @@ lists no failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` meets 125 MHz on seeds 2 and 4 only: seed 3 of the release netlist reaches 121.9 MHz, and seed 5 does not route (known issue 8) (`2e73f42`, `runs/pnr-16-late-select`) | seed 3 (and seed 4 with 0.071 ns to spare) is limited by eight LUT levels inside `regs_sdram`: the 9-bit compare of the core hold counter, the local lock terms, the refusal and a setting's write enable, with 0.5 to 1.0 ns routes between them. Synthesis formed the write enables through the refusal, where the RTL keeps them apart. Keeping the hold flag in a flop a clock ahead and the enables apart from the refusal would remove four levels; not built, since the committed seed and one other meet. The causes of the earlier rounds are in `runs/pnr-07-entry-slice` to `runs/pnr-16-late-select` |
-| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 170.4, 168.9, 169.3, 165.0 and 155.9 MHz (commit `2e73f42`, `runs/pnr-16-late-select`) | each round removed the cause that the reports named (the restructured domain of `5ad6e82`, the FIFO flags in flops of `68f8c53`, a wrapper with the device's entry slices and loss accounts, the pairing's far registers taken last). The two seeds that miss are limited by a start-of-frame link state through four LUT levels of the write side's take of a frame end (seed 4) and by six LUT levels inside the controller's bank choice (seed 5); splitting those decisions over two clocks was not done |
-| 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it |
-| 4 | hold is shown only for the delays that nextpnr models | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets |
-| 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the sensor PLL's feedback does not pass through the capture clock network | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`); the PLL feedback is taken from `CLKOP` |
-| 6 | the coverage report fails: `rtl/lib/ecp5/lib_ram_1r1w.v` is at 42.3% (`runs/cov-04-line-coverage`) | its 30 uncovered lines are constant functions run only during elaboration, which no bench can cover; they are listed as unreachable, but the target counts all lines. The top-level cases were run for coverage with the ECP5 list only |
-| 7 | `clock_lost_right` fails on the netlist: pair 6 starts one core clock (20 ns) earlier than in the RTL, while responses, records and trace entries are equal (`runs/gl-04-netlist`, release RTL; the same in `runs/gl-03-netlist` and `runs/gl-02-netlist`) | in `runs/gl-02-netlist` the RTL started from zero instead of random values reproduced the netlist run exactly, so the clock comes from storage without a reset, which the two simulations fill differently; which storage was not found |
-| 8 | seed 5 of the release netlist did not finish routing (stopped after 3,034 s of router1 with 171,754 arcs overused, `runs/pnr-16-late-select`), and seed 1 did not on the netlists of `efb1e97` and `1e0cd54`, so seed 2 is the default and seeds 2 to 5 are run | the congestion of those placements was not analysed |
-| 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane about 4,380 LUTs (4,000), rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 10 | `make full` was not run as one command from a clean clone | its parts were run one by one on the release RTL: place and route on seeds 2 to 5 (`runs/pnr-16-late-select`), the release itself from a clean clone with an empty build folder, which gave the same netlist and bitstream SHA-256 (`runs/release-1.0`), the testbench, netlist, coverage and full-size runs in their records; the units out of context and the figures were not run again, since their RTL and model did not change. A whole `make full` takes most of a day on this machine |
-| 11 | `full_02_group` alone agrees on 96.67% of its windows | three windows near the threshold in 90; the requirement counts all scored windows, which agree on 98.84% |
-| 12 | 12 of 94 figure instances are missed, two unoccluded figures lose their ROI to lane packing | listed with causes in `runs/detection` |
-| 13 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0, and the capture overrun entry (error code 3 of `sensor_frame.v`) is never produced | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus; the capture FIFO refuses entries only while its port is closed |
-| 14 | the loss accounts are exact only once the design is idle, a reset within the setup time of a clock at which an account changes can leave it one off, and two losses are not counted (pending in-band loss counts cleared by their own domain's reset, and a command cut by a USB reset) | the accounts count strobes of logic that the reset clears asynchronously; the interface guide states both limits |
-| 15 | the SDRAM-domain settings lock keeps a 256-clock hold after the core goes idle beside the bridge's idle flag | the settings unit bench does not drive the flag yet and one of its planted faults targets the hold |
-| 16 | every SDRAM-domain reset runs the whole power-up sequence (about 100 us) and loses the SDRAM contents, and in an ASIC the SDRAM pins are unknown until the first SDRAM clock | the controller cannot tell a board reset from the soft reset; an asynchronous preset on the pin registers would move the pins at any phase of the clock, inside the SDRAM's setup and hold window; the contents are of no use after the reset, which frees every buffer |
-| 17 | the bridge's buffer flags rest on invariants checked only by the bridge testbench's assertion and its directed cases | no model covers the pipelined RTL; the Murphi model takes one event at a time. A fault of this kind (design review W17, a pair completed in the clock of a presentation) was found by directed cases, not by the model |
-| 18 | a start-of-frame sync that arrives in the few clocks before a reopened capture FIFO port takes entries is dropped | found while fixing W14; no case places a sync there |
-| 19 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge, which the copy filters as an inertial net delay; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation |
-| 20 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries |
-| 21 | `full_08_walkers` runs as a still | the sensor model plays one frame |
-| 22 | none left: Yosys no longer warns of drivers conflicting with a constant in `speed_bridge` (`runs/pnr-17-sdram-depth`) | each process declares its own loop indices in a named block |
-| 23 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) and the matcher's census enables remain | the congestion record proposes copies per group of lanes (`runs/pnr-04-floorplan`); the core reset and divided phase copies were applied, the others were not |
-| 24 | widening the disparity search to 70 levels | planned after the first release; the matcher, ground plane and model take `ND` as a parameter and the matcher was timed at 70 levels |
-| 25 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 26 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
-| 27 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
-| 28 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
-| 29 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
-| 30 | `settings_lock_tb` of the `host` suite runs under Icarus only and gives no line counts | under Verilator it failed with 305 errors, and still with 128 once its command was driven after the clock edge, mostly from its checks that no setting changes while a frame or pair is in flight; this was not investigated further (`runs/cov-02-line-coverage`) |
-| 31 | `tests/unit/window_clf/mutants.sh` is called by no make target and not by CI | its five planted faults were run by hand (`runs/cov-02-line-coverage`) |
-| 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
-| 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
-| 34 | CI took 21 minutes 15 seconds for commit `1d50bd7` against the aim of 20 minutes; 17 minutes 8 seconds for `be1f5e0`, 18 minutes 35 seconds for `2d73f12` and 16 minutes 22 seconds for `38d44e0` | the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8` and slows when other work shares the machine; the suite was not shortened |
+| 1 | `clk_sdram` «K1» | «K1R» |
+| 2 | the SDRAM domain alone meets 166.7 MHz out of context on «K2» | the rounds of `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` each removed the cause that the reports named: the restructured domain, the FIFO flags in flops, the entry slices and loss accounts, the pairing's far registers taken last, and in `runs/pnr-17-sdram-depth` the settings-lock hold flag a clock ahead, the bank-local activate and the frame-end take from the start-of-frame terms. The seeds that miss are now limited by the bridge's buffer table (`buffer_next`) and the drop reason of `frame_pair`, and the seeds of one netlist differ by up to 21 MHz; splitting those decisions over two clocks was not done |
+| 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it | |
+| 4 | hold is shown only for the delays that nextpnr models, and the resets and enables that `flow/broadcast_globals.py` moves onto primary networks are timed without the insertion delay of those networks | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets. Only nets whose flops all run on the 50 MHz core clock are moved, because its worst path leaves about 4.8 ns, more than a primary network's insertion delay is assumed to be; that delay is not modelled |
+| 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the run-time capture phase rests on the assumed behaviour of the PLL's dynamic phase ports | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`). The sense of `PHASEDIR`, the edge of `PHASESTEP` that acts, its least pulse width and the return to the static phase at a PLL reset are taken as the hand-off states them and marked assumed; no device was at hand. The four lanes of a sensor share one phase, so lane skew is not corrected, and a sensor soft reset during the 0.1 us step pulse can take the step twice (stated in the interface guide). The PLL feedback now runs through a primary network of its own (`USERCLOCK`) |
+| 6 | «K6» |
+| 7 | «K7» |
+| 8 | «K8» |
+| 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane 22 EBRs at 70 levels, rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
+| 10 | «K10» |
+| 11 | `full_02_group` (96.67%) and `full_13_near_edges` (96.40%) agree on fewer than 97% of their own windows at 70 levels, and one window of `full_04_sky` differs by 1.247 in floating-point units, where the largest gap at 64 levels was 0.854 | windows near the threshold; the requirement counts all scored windows, which agree on 98.76% (`runs/agreement-70`). The cause of the larger gap was not found |
+| 12 | 17 of 124 figure instances are missed at 70 levels (crowd row aside), and 70 of 224 in the crowd row | listed with causes in `runs/detection-70`: lane packing, occlusion, the road fit of `full_13_near_edges` pulled flat by a near figure near the horizon (the fit has no outlier rejection), and a figure beyond the search in `full_14_beyond_search`, which fills four lanes and leaves a false detection in every pair |
+| 13 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0, and error code 3 of `sensor_frame.v` is never produced | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus. No 1,920-pixel frame can reach the cap of 128 proposals, since neighbouring column bins are never both proposed (`runs/tb-09-classifier-bound`) |
+| 14 | the loss accounts are exact only once the design is idle, a reset within the setup time of a clock at which an account changes can leave it one off, and two trace losses are not counted (pending in-band trace loss counts cleared by their own domain's reset, and a command cut by a USB reset); `DROP_RESET` counts a pair whose pair done is still in its synchronizer (about 50 ns) when the SDRAM reset comes, as `DROP_ABORT` does at a core reset, and a drop decided less than about three clocks before an SDRAM reset reaches neither its counter nor `DROP_RESET` | the accounts count strobes of logic that the reset clears asynchronously; the interface guide states these limits, and no case places a reset in those windows |
+| 15 | the SDRAM-domain settings lock keeps a 256-clock hold after the core goes idle beside the bridge's idle flag | the settings unit bench does not drive the flag yet and one of its planted faults targets the hold | |
+| 16 | every SDRAM-domain reset runs the whole power-up sequence (about 100 us) and loses the SDRAM contents, and in an ASIC the SDRAM pins are unknown until the first SDRAM clock | the controller cannot tell a board reset from the soft reset; an asynchronous preset on the pin registers would move the pins at any phase of the clock, inside the SDRAM's setup and hold window; the contents are of no use after the reset, which frees every buffer | |
+| 17 | the bridge's buffer flags rest on invariants checked only by the bridge testbench's assertion and its directed cases | no model covers the pipelined RTL; the Murphi model takes one event at a time. A fault of this kind (design review W17, a pair completed in the clock of a presentation) was found by directed cases, not by the model | |
+| 18 | the test-case language cannot take the difference of two reads, filters trace reasons on payload bits [3:0] only (a proposal entry keeps its reason in [29:27]), checks recovery only from a clock stop, and `trace_stream` does not compare the scale of a dropped proposal | found while writing the 70-level, drop and capture-phase cases; they use counters, resets and the model's trace instead, and the scan case clears its counters with a sensor reset at each position |
+| 19 | the four-state run uses a filtered copy of the LVDS input model, and registers with an asynchronous reset read x until their clock starts | the ASIC model of `lib_lvds_in` gives a zero-width x on every edge, which the copy filters as an inertial net delay; a reset synchronizer whose input is already low at time 0 gives its registers no edge in simulation | |
+| 20 | two loss tallies of the testbench read signals of the design (`trace_merge.taken`, `trace_store.take_lost`), and the trace ring is wrapped by forcing its pointers near the end | counting those events independently needs a model of the merge; filling the real ring needs 4,456,448 unread entries | |
+| 21 | `full_08_walkers` runs as a still | the sensor model plays one frame | |
+| 22 | no short frame can score windows at scale 24, and `near_scale_24` runs a 672 by 1,044 crop for 13 to 20 minutes | the ROI of scale 24 spans 1,041 rows; no case of that length is in CI, which runs `registers_70_levels` |
+| 23 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) remain in the fabric | the core reset, the register bus's core reset, the matcher's phase enable and its census enables are carried on primary networks (`runs/pnr-18-seed5-congestion`); the classifier's nets drive data pins, which a primary network does not serve |
+| 24 | the window of scale 24 sits 0.25 to 1.2 cells below the position that training gives a figure, because its ROI is held against the bottom edge | every unoccluded figure of 4.35 to 5 m is found at 70 levels, with best windows at +0.95 to +4.01, two within 1 of the threshold; a window moved to the trained position did not score higher on four figures (`runs/detection-70`); the classifier was not retrained |
+| 25 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic | |
+| 26 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` | |
+| 27 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong | |
+| 28 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` | |
+| 29 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs | |
+| 30 | `detector_top` and the units default to 64 levels and release 1.0, and the out-of-context wrappers hold numeric port widths | every entry point (board top, testbench, netlist, lint, wrappers) takes `ND` from `rtl/top/release.vh` and `make synth` checks the netlist's settings, but a new top that overrides nothing would build 64 levels; after a change of `release.vh` the wrappers must be generated again with `flow/ooc/generate.sh`. `flow/ooc/det_merge_ooc.v` is older than its unit's ports |
+| 31 | `scene_check.py`'s road test covers no row of `full_10_crowd_row`, whose figures span the whole width, and it does not leave out occluder columns | its check passes on zero rows; the crowd row's road disparity was checked by hand on the model (229 rows, none off by more than 1) |
+| 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run | |
+| 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof | |
+| 34 | «K34» |

@@ -154,3 +154,20 @@ coverage was not run again, and the excluded lines of `speed_bridge` were
 only renumbered. `regs_sdram` placed and routed alone reached 220 to
 235 MHz in both forms, limited by the frame period counter, so that run
 does not show the lock path.
+
+## On the release 1.1 RTL
+
+The same command on commit `a73632f`, which adds the drop accounting of
+`DROP_RESET`, the clearing of a replay fetch at a core reset and the
+70-level core to the tree above, gave:
+
+| Seed | 1 | 2 | 3 | 4 | 5 |
+| --- | ---: | ---: | ---: | ---: | ---: |
+| `clk_sdram`, MHz | 174.7 | 177.7 | 163.7 (fail) | 164.2 (fail) | 170.6 |
+
+Three of five seeds meet 166.7 MHz. Seed 1 is limited by the buffer table
+(`capture_enable_q` through `pair_taken` into `buffer_next` and
+`free_buffer`, six LUT levels, 5.72 ns), seed 3 by the controller's bank
+choice (`next_bank` into `pick`) and seed 4 by the replay state machine
+(`replay_line` into `replay_lost`). The other clocks of the wrapper meet
+with at least 160 MHz.
