@@ -256,7 +256,7 @@ ooc-units:
 
 # I/O cells cannot be placed out of context, so their fabric stand-ins in
 # flow/ooc replace them
-OOC_STANDINS_sensor_rx = lib_ddr_in lib_clock_buffer
+OOC_STANDINS_sensor_rx = lib_ddr_in lib_clock_buffer lib_pll_sensor
 
 # The static placer does not converge on the ground plane's seeds 2 and 3
 # (its chain distance grows for over 18,000 iterations), so that unit takes
