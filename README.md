@@ -130,7 +130,7 @@ named there.
 | Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the 70-level RTL («CI») |
 | Planted faults | met | M001, M003 and M005 caught, `make mutants` («CI») |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered, at 70 levels | met | matcher 109.1, ground plane 69.5, pyramid 75.3, classifier 85.4 MHz, worst of three seeds (commit `176d229`, `runs/pnr-19-ooc-70-levels`) «OOC» |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | «SDOOC» |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 174.7, 177.7, 163.7, 164.2 and 170.6 MHz on seeds 1 to 5 (three of five met), commit `a73632f`, `runs/pnr-17-sdram-depth`; known issue 2 |
 
 ## Known issues
 
@@ -141,7 +141,7 @@ lists no failing testbench case.
 | # | Issue | Reason or cause |
 | --- | --- | --- |
 | 1 | `clk_sdram` «K1» | «K1R» |
-| 2 | the SDRAM domain alone meets 166.7 MHz out of context on «K2» | the rounds of `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` each removed the cause that the reports named: the restructured domain, the FIFO flags in flops, the entry slices and loss accounts, the pairing's far registers taken last, and in `runs/pnr-17-sdram-depth` the settings-lock hold flag a clock ahead, the bank-local activate and the frame-end take from the start-of-frame terms. The seeds that miss are now limited by the bridge's buffer table (`buffer_next`) and the drop reason of `frame_pair`, and the seeds of one netlist differ by up to 21 MHz; splitting those decisions over two clocks was not done |
+| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 174.7, 177.7, 163.7, 164.2 and 170.6 MHz (commit `a73632f`, `runs/pnr-17-sdram-depth`) | the rounds of `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` each removed the cause that the reports named: the restructured domain, the FIFO flags in flops, the entry slices and loss accounts, the pairing's far registers taken last, and in `runs/pnr-17-sdram-depth` the settings-lock hold flag a clock ahead, the bank-local activate and the frame-end take from the start-of-frame terms. The seeds that miss are now limited by the bridge's buffer table (`buffer_next`) and the drop reason of `frame_pair`, and the seeds of one netlist differ by up to 21 MHz; splitting those decisions over two clocks was not done |
 | 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it | |
 | 4 | hold is shown only for the delays that nextpnr models, and the resets and enables that `flow/broadcast_globals.py` moves onto primary networks are timed without the insertion delay of those networks | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets. Only nets whose flops all run on the 50 MHz core clock are moved, because its worst path leaves about 4.8 ns, more than a primary network's insertion delay is assumed to be; that delay is not modelled |
 | 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the run-time capture phase rests on the assumed behaviour of the PLL's dynamic phase ports | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`). The sense of `PHASEDIR`, the edge of `PHASESTEP` that acts, its least pulse width and the return to the static phase at a PLL reset are taken as the hand-off states them and marked assumed; no device was at hand. The four lanes of a sensor share one phase, so lane skew is not corrected, and a sensor soft reset during the 0.1 us step pulse can take the step twice (stated in the interface guide). The PLL feedback now runs through a primary network of its own (`USERCLOCK`) |

@@ -58,10 +58,32 @@ pyramid: 13.28 ns, 4.08 ns routing, 25 logic steps, from unit.row_buffer.g_row[0
 window_clf: 11.72 ns, 6.37 ns routing, 5 logic steps, from unit.g_engine[0].u_engine.u_bank.g_row[0].g_col[3].g_ebr.u_tile.u_ebr to unit.g_engine[0].u_engine.u_bank.g_row[0].g_col[3].g_ebr.u_tile.u_ebr
 ```
 
+## Every unit in the first `make full` run
+
+The `ooc-units` stage of `make full` on commit `fe72be5` (the same core RTL)
+gave the figures above for the four units again, seed for seed, and these
+for the units that do not depend on `ND`:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Clock |
+| --- | ---: | ---: | ---: | --- |
+| `rectify` | 78.1 | 79.2 | 79.8 | `clk` against 66.7 |
+| `det_merge` | 108.4 | 107.7 | 106.5 | `clk` against 66.7 |
+| `core_input` | 130.4 | 147.1 | 135.5 | `clk` against 66.7 |
+| `sensor_rx` | 180.9 | 159.1 | 172.5 | `clk_cap` against 148.5 |
+
+The stage failed on `sensor_rx`: out of context nextpnr stops in router1 on
+the assertion `it->second.pip != PipId()` for the primary network that
+returns the sensor PLL's feedback to `CLKFB`, and router2 reports that it
+cannot route that arc. The whole design routes the same network. The
+wrapper now takes `flow/ooc/lib_pll_sensor.v`, a copy of the PLL cell with
+the feedback inside, and the `sensor_rx` row comes from `make ooc-unit
+UNIT=sensor_rx` with it on commit `e029022` (the RTL of `a73632f`). Its
+other clocks meet with `clk_sdram` at 196.5 MHz or more against 166.7 and
+`clk_sen` at 147.0 MHz or more against 99.0.
+
 ## Not checked
 
 The 64-level build was not placed again on this tree, so the before column
-is from older RTL. `rectify`, `det_merge`, `core_input` and `sensor_rx` do
-not depend on `ND` and were not run. Hold is not checked out of context,
+is from older RTL. Hold is not checked out of context,
 and the whole design was synthesized and packed but not placed and routed
 at 70 levels.
