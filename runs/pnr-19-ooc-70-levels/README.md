@@ -84,6 +84,5 @@ other clocks meet with `clk_sdram` at 196.5 MHz or more against 166.7 and
 ## Not checked
 
 The 64-level build was not placed again on this tree, so the before column
-is from older RTL. Hold is not checked out of context,
-and the whole design was synthesized and packed but not placed and routed
-at 70 levels.
+is from older RTL. Hold is not checked out of context. The whole design at
+70 levels is placed and routed in `runs/pnr-20-release-1.1`.
