@@ -204,6 +204,7 @@ release: pack hold crossings
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow || echo ' with local changes')"; \
 	   echo "seed $(SEED), floorplan $(FLOORPLAN)"; \
 	   echo "netlist sha256 $$(sha256sum < $(FLOW_DIR)/detector.json | cut -d' ' -f1)"; \
+	   python3 flow/netlist_settings.py $(FLOW_DIR)/detector_hier.json --release $(RELEASE_HEADER); \
 	   echo "bitstream sha256 $$(sha256sum < $(SEED_DIR)/detector.bit | cut -d' ' -f1)"; \
 	   echo "rebuild: make release SEED=$(SEED)"; \
 	   python3 flow/timing_report.py $(SEED_DIR)/report.json --label "seed $(SEED) "; } > $(SEED_DIR)/release.txt
