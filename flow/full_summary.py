@@ -22,6 +22,7 @@ ROUTER_LINE = re.compile(r"Router[12] time ([\d.]+)s")
 HOLD_LINES = [
     (re.compile(r"^hold_check: reading \S+$"), None),
     (re.compile(r"^hold_check: \d+ cells, \d+ cell arcs, \d+ wires, \d+ timing checks$"), None),
+    (re.compile(r"^hold_check: \d+ clock buffers that drive no clock pin checked as data buffers$"), None),
     (re.compile(r"^hold_check: assumed skew [\d.]+ ns; \d+ checks on unclocked pins skipped .*$"), None),
     (re.compile(r"^clock\s+endpoints\s+worst slack ns\s+under 0\.1 ns$"), None),
     (re.compile(r"^(\S+)\s+(\d+)\s+(-?\d+\.\d+)\s+(\d+)$"), "row"),
