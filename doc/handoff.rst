@@ -1,12 +1,13 @@
 Hand-off
 ========
 
-This document gathers what you need to take the detector onto a board: the
-pins and banks, the clocks and resets, the floorplan, the clock crossings,
-the I/O timing budgets, how hold is met and how to bring the board up. The
-register map and the outcome of every request are in ``doc/interface.rst``,
-and the known issues are in the README. Every figure names the run it comes
-from.
+The detector goes onto the board as release 1.1 (``VERSION``
+``0x01010C46``, 70 disparity levels) in an LFE5U-85F-8BG554. Its netlist is
+synthesized from the RTL of commit ``a73632f`` (netlist SHA-256
+``5cdc2e93...8d18``), and every routed figure below comes from seeds 2 to 5
+of that netlist in ``runs/pnr-20-release-1.1``, where seed 2 is the release
+seed. The register map and the outcome of every request are in
+``doc/interface.rst``, and the known issues are in the README.
 
 Pins and banks
 --------------
@@ -84,8 +85,17 @@ Clocks
      - ``usb_clkout`` through a clock buffer
      - host port, register bus master, USB-domain registers
 
-Every clock runs on its own primary clock network. No path inside one clock
-is a multicycle or false path, and nextpnr times every clock with its full
+The device has 16 primary clock networks, and release 1.1 uses every one:
+the clocks of the table other than ``clk_sdram_io``, the two sensor activity
+dividers, the feedback networks of the two sensor PLLs and the five
+broadcast nets of section Floorplan. nextpnr gives a primary network to
+every net that a DCCA already drives and fills the rest with the clocks of
+most clock pins, so ``clk_sdram_io``, with its single load, is left out
+(``Promoting globals`` in the ``pnr.log`` of every seed). It reaches the
+``sdram_clk`` output register through fabric routing, where in release 1.0
+it had a primary network of its own, and section I/O timing budgets gives
+what that route does to the SDRAM margins. No path inside one clock is a
+multicycle or false path, and nextpnr times every clock with its full
 period.
 
 Each sensor PLL returns its unshifted output ``CLKOP`` to its feedback input
@@ -96,6 +106,10 @@ The feedback cannot be ``clk_cap`` itself, because the loop would undo every
 step. nextpnr cannot derive the output frequencies of a PLL with this
 feedback, so the LPF gives ``clk_cap`` and ``clk_sen`` of both sensors as
 ``FREQUENCY NET`` constraints. The two feedback networks carry no logic.
+Out of context nextpnr cannot route a primary network back to ``CLKFB``, so
+the receiver's wrapper takes ``flow/ooc/lib_pll_sensor.v``, a copy of the PLL
+cell with the feedback inside the PLL, and its out-of-context figures leave
+the feedback network out (``runs/pnr-19-ooc-70-levels``).
 
 Resets
 ------
@@ -137,6 +151,159 @@ Section Reset of one domain of the specification gives the protocol behind
 this table, and the interface guide's section Losses at a domain reset the
 accounts.
 
+Resources
+---------
+
+The packed design is the same on every seed. The figures below are nextpnr's
+device utilisation after packing, from the ``pnr.log`` of seeds 2 to 5 in
+``runs/pnr-20-release-1.1``.
+
+.. list-table:: Device use after packing
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Available
+     - Share
+   * - logic cells (``TRELLIS_COMB``)
+     - 61,382
+     - 83,640
+     - 73%
+   * - flops (``TRELLIS_FF``)
+     - 41,186
+     - 83,640
+     - 49%
+   * - distributed RAM write cells (``TRELLIS_RAMW``)
+     - 265
+     - 10,455
+     - 2%
+   * - block RAMs (``DP16KD``)
+     - 155
+     - 208
+     - 74%
+   * - multipliers (``MULT18X18D``)
+     - 97
+     - 156
+     - 62%
+   * - PLLs (``EHXPLLL``)
+     - 3
+     - 4
+     - 75%
+   * - clock buffers (``DCCA``)
+     - 16
+     - 56
+     - 28%
+   * - primary clock networks
+     - 16
+     - 16
+     - 100%
+   * - I/O pads (``TRELLIS_IO``)
+     - 97
+     - 365
+     - 26%
+   * - I/O logic (``SIOLOGIC``, ``IOLOGIC``)
+     - 57, 8
+     - 141, 224
+     - 40%, 3%
+
+Before packing nextpnr counts 56,250 LUT4s (67%), of which 40,936 are logic,
+13,724 carry, 1,060 distributed RAM and 530 RAM write LUTs.
+
+The share of each unit comes from the hierarchical synthesis run of ``make
+synth`` (``build/flow/utilisation.txt``, written by ``flow/utilisation.py``),
+which keeps the unit boundaries. Its totals differ a little from the flat
+netlist that is placed (41,833 against 41,186 flops, 93 against 97
+multipliers).
+
+.. list-table:: Resources by unit (hierarchical synthesis)
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - Flops
+     - Block RAMs
+     - Multipliers
+     - ``DPR16X4``
+   * - sensor receivers, pin controls and capture phase, both sensors
+     - 1,795
+     - 178
+     - 1,830
+     - 4
+     - 0
+     - 14
+   * - bridge, SDRAM controller, trace store, SDRAM-domain registers and
+       entry slices
+     - 3,819
+     - 686
+     - 3,950
+     - 11
+     - 0
+     - 0
+   * - rectify, both views
+     - 1,228
+     - 446
+     - 1,554
+     - 28
+     - 8
+     - 0
+   * - matcher (``stereo_match``)
+     - 7,988
+     - 1,692
+     - 9,925
+     - 6
+     - 0
+     - 0
+   * - ground plane
+     - 3,183
+     - 687
+     - 2,046
+     - 22
+     - 5
+     - 15
+   * - pyramid
+     - 10,659
+     - 1,635
+     - 6,927
+     - 46
+     - 16
+     - 176
+   * - classifier (``window_clf``)
+     - 8,180
+     - 1,171
+     - 11,848
+     - 33
+     - 64
+     - 60
+   * - merge (``det_merge``)
+     - 1,935
+     - 322
+     - 1,143
+     - 3
+     - 0
+     - 0
+   * - core input, trace merge, reset synchronizers and dividers
+     - 401
+     - 118
+     - 424
+     - 0
+     - 0
+     - 0
+   * - host port, register bus, USB, core and sensor registers, record FIFO
+     - 3,013
+     - 178
+     - 2,186
+     - 2
+     - 0
+     - 0
+   * - total
+     - 42,201
+     - 7,113
+     - 41,833
+     - 155
+     - 93
+     - 265
+
 Floorplan
 ---------
 
@@ -162,39 +329,205 @@ this placer applies them only in its legaliser, which did not finish
    * - pyramid lanes
      - Y46, Y70 and Y82 on the left
      - Y34 on the left
-   * - matcher, ground plane, merge, record FIFO
-     - Y70 and Y82 on the right
-     - Y58 (ground plane)
+   * - matcher
+     - Y70, X49 to X60
+     -
+   * - ground plane
+     - Y70, X69 to X120
+     - Y58
+   * - merge and record FIFO
+     - Y82 on the right
+     -
    * - sensor FIFOs
      - Y82, in the corners next to their banks
      -
 
+The ground plane's V- and U-disparity RAMs take 22 block RAMs at 70 levels,
+two more than at 64, so its anchor spans the right part of row Y70 up to
+X120. The script stops nextpnr before placement when a group has fewer sites
+than blocks, as the span of 20 sites kept from release 1.0 did on every
+seed of the first 70-level run.
+
+Broadcast nets
+~~~~~~~~~~~~~~
+
+nextpnr promotes clocks only, so a reset or enable that reaches thousands of
+flops goes through fabric routing. On the netlist of release 1.0 these nets
+held the most overused wires of a congested placement, and router1 did not
+finish seed 5 (``runs/pnr-18-seed5-congestion``). ``flow/broadcast_globals.py``
+therefore runs before packing (``--pre-pack``, variable ``BROADCAST`` of
+``flow/flow.mk``). It puts a DCCA in front of the flop LSR or CE pins of
+every net that drives more than 1,000 of them, and nextpnr then gives the
+buffered net a primary network. Other pins, such as LUT inputs, stay on the
+original net. On release 1.1 it moves these five nets (pins counted in the
+placed design of seed 2):
+
+.. list-table:: Nets on primary networks through ``flow/broadcast_globals.py``
+   :header-rows: 1
+
+   * - Net
+     - Pins moved
+   * - core reset (``u_rst_classifier.stage2``, through a LUT)
+     - 5,409 LSR
+   * - matcher phase enable (``stereo_phase``)
+     - 3,926 CE
+   * - the matcher's two census step enables
+     - 1,773 and 1,750 CE
+   * - core reset of the register bus (``core_target.in_reset``)
+     - 1,015 LSR
+
+A net is moved only when every flop behind it runs on ``clk_core``. nextpnr
+gives a primary network no delay, so a path through one is timed without the
+network's insertion delay, and only the 50 MHz core clock has room for that
+delay. Its worst path leaves 4.2 to 4.8 ns of the period on the four seeds
+of section Routed timing. The SDRAM-domain reset (``sdram_target.in_reset``,
+2,969 LSR pins at 125 MHz) therefore stays in the fabric, where its route is
+timed. ``flow/hold_check.py`` follows such a DCCA as a data buffer, so the
+paths through the moved nets are checked for hold (section Hold).
+
 .. figure:: generated/placement_release_seed2.png
 
-   Routed seed 2 of ``runs/pnr-16-late-select``, the release seed (netlist of
-   commit ``2e73f42``), logic coloured by unit (legend top to bottom:
+   Routed seed 2 of ``runs/pnr-20-release-1.1``, the release seed (netlist
+   of commit ``a73632f``), logic coloured by unit (legend top to bottom:
    receivers, SDRAM controller, bridge, rectify, matcher, ground plane,
    pyramid, classifier, merge, host).
 
-With these anchors the netlist of ``2e73f42`` routes on seeds 2, 3 and 4 in
-26 to 29 minutes of router1, each within 45 minutes of wall time, and every
-clock meets its rate on seeds 2 and 4; seed 5 did not finish routing
-(``runs/pnr-16-late-select``). Seed 1 did not finish routing on the netlists
-of ``efb1e97`` and ``1e0cd54``, so seed 2 is the default seed and seeds 2 to
-5 are run. The sensor FIFOs sit at their banks, so the capture and pixel
-logic stays by the pins. Their SDRAM-domain read side reaches the bridge
-through two register slices in series (``entry_slice`` in
-``detector_top``), and the start-of-frame pulses and link states of
-``frame_pair`` through two registers each. The placer does not always split
-the distance between the two: on some seeds it leaves the second register by
-the sensor bank. The pairing state machine and the settings lock of
-``regs_sdram`` therefore take those far registers last, at most two LUT
-levels before a flop, so that a long route from them still fits the clock.
-Fixing those flops next to the bridge instead stopped the placer's annealing
-refinement (``runs/pnr-15-bridge-flops``), and a floorplan with the sensor
-FIFOs beside the bridge raised ``clk_sdram`` but drew the left lane aligners
-after the FIFO and missed ``clk_cap_l`` (``runs/pnr-16-late-select``), so
-the floorplan anchors block RAMs and multipliers only, as in the table.
+Seed 1 did not finish routing on the netlists of ``efb1e97`` and
+``1e0cd54``, so seed 2 is the default seed and seeds 2 to 5 are run. The
+sensor FIFOs sit at their banks, so the capture and pixel logic stays by the
+pins. Their SDRAM-domain read side reaches the bridge through two register
+slices in series (``entry_slice`` in ``detector_top``), and the
+start-of-frame pulses and link states of ``frame_pair`` through two
+registers each. The placer does not always split the distance between the
+two: on some seeds it leaves the second register by the sensor bank. The
+pairing state machine and the settings lock of ``regs_sdram`` therefore take
+those far registers last, at most two LUT levels before a flop, so that a
+long route from them still fits the clock. Fixing those flops next to the
+bridge instead stopped the placer's annealing refinement
+(``runs/pnr-15-bridge-flops``), and a floorplan with the sensor FIFOs beside
+the bridge raised ``clk_sdram`` but drew the left lane aligners after the
+FIFO and missed ``clk_cap_l`` (``runs/pnr-16-late-select``), so the
+floorplan anchors block RAMs and multipliers only, as in the table.
+
+Routed timing
+-------------
+
+Seeds 2 to 5 of the release 1.1 netlist were placed and routed side by side
+by ``make seed-check`` in ``runs/pnr-20-release-1.1``, each followed by the
+hold and crossing checks. Every seed routes. Seeds 2 and 5 meet every clock,
+and seeds 3 and 4 miss ``clk_sdram``. The table gives the routed MHz of each
+clock from the seed's ``report.json`` (``flow/timing_report.py``), and the
+router and wall times from ``pnr.log`` and ``pnr.status``.
+
+.. list-table:: Routed clocks per seed (MHz)
+   :header-rows: 1
+
+   * - Clock
+     - Required
+     - Seed 2 (release)
+     - Seed 3
+     - Seed 4
+     - Seed 5
+   * - ``clk_core``
+     - 50.0
+     - 64.4
+     - 63.4
+     - 65.8
+     - 65.9
+   * - ``clk_sdram``
+     - 125.0
+     - 125.4
+     - 113.4 (missed)
+     - 124.0 (missed)
+     - 127.3
+   * - ``clk_cap_l``
+     - 111.4
+     - 147.9
+     - 150.4
+     - 153.2
+     - 143.2
+   * - ``clk_cap_r``
+     - 111.4
+     - 156.2
+     - 152.9
+     - 162.7
+     - 154.9
+   * - ``clk_sen_l``
+     - 74.3
+     - 115.4
+     - 124.7
+     - 112.7
+     - 119.6
+   * - ``clk_sen_r``
+     - 74.3
+     - 157.4
+     - 151.6
+     - 157.4
+     - 148.4
+   * - ``clk_usb``
+     - 60.0
+     - 115.6
+     - 111.8
+     - 117.7
+     - 99.2
+   * - left activity divider
+     - 111.4
+     - 551.0
+     - 452.9
+     - 551.0
+     - 559.6
+   * - right activity divider
+     - 111.4
+     - 378.4
+     - 353.7
+     - 314.3
+     - 271.8
+   * - router1 time, s
+     -
+     - 1,930
+     - 2,725
+     - 1,879
+     - 2,145
+   * - place and route wall time, s
+     -
+     - 3,623
+     - 3,973
+     - 3,346
+     - 3,782
+   * - worst hold slack, ns
+     -
+     - 0.317
+     - 0.359
+     - 0.317
+     - 0.263
+   * - crossing check
+     -
+     - pass
+     - pass
+     - pass
+     - pass
+
+``clk_sdram`` is the tight clock. On seed 2 it meets its rate by 0.03 ns,
+and its worst path, like the one that misses on seed 4 (8.06 ns, 6.23 ns of
+it routing), runs from a flop of the replay stage's read address logic
+through eight LUT levels to the bridge's buffer table (``buffer_next``),
+the path of known issue 2:
+
+.. code-block:: text
+
+   seed 2: clk_sdram 125.42 MHz, 7.97 ns, 1.84 ns logic, 6.14 ns routing,
+           replay_stage ... rd_addr -> bridge.buffer_next[1]
+   seed 4: clk_sdram 124.02 MHz, 8.06 ns, 1.84 ns logic, 6.23 ns routing,
+           same start and end
+
+Seed 3 misses by more, at 113.4 MHz. Its worst path (8.82 ns, 7.53 ns of it
+routing, five LUT levels) starts at the right entry slice's pop flag in
+``detector_top`` and crosses the bridge twice, through the left slice's
+advance logic and ``ram_write``, to a clock enable of the bridge's read
+logic (``read_now``). Seed 2, the release seed, and seed 5 meet every
+clock with hold and crossings checked, so the release condition of ``make
+full`` (the committed seed and one other) holds.
+
 
 Clock crossings
 ---------------
@@ -203,14 +536,18 @@ Every net from one clock to another ends in a synchronizer, and
 ``flow/crossing_check.py`` bounds each by the shorter of the two periods less
 1 ns in the routed delays. The register bus holds its address and data
 stable by a four-phase handshake for at least two destination clocks, so
-those nets are bounded by two destination periods less 1 ns. The table comes
-from the routed design of the release, seed 2 of ``runs/pnr-16-late-select``
-(netlist of commit ``2e73f42``), where every crossing meets its bound. ``flow/crossing_check.py`` is checked on a small
-report with planted faults by ``make flow-test``. That netlist has no
-capture phase stepping. Its request and acknowledge cross between
-``clk_usb`` and each ``clk_sen`` through ``lib_sync`` cells, which the check
-lists as the capture phase step handshake, and they are not yet in the table
-because the design has not been routed since.
+those nets are bounded by two destination periods less 1 ns. The capture
+phase registers hand each step from ``clk_usb`` to ``clk_sen`` of their
+sensor through a request and an acknowledge in ``lib_sync`` cells, which the
+table lists as the capture phase step handshake. ``make flow-test`` checks
+``flow/crossing_check.py`` on a small report with planted faults.
+
+The table comes from the release seed, seed 2 of
+``runs/pnr-20-release-1.1`` (netlist of commit ``a73632f``), where every
+crossing ends in a synchronizer and meets its bound. The closest to its
+bound is the SDRAM-domain reset (``sdram_target.in_reset``, which stays in
+the fabric), reaching the reset synchronizer of the left activity divider in
+6.57 ns against 7.00 ns.
 
 .. include:: generated/crossings_release_seed2.rst
 
@@ -222,11 +559,10 @@ buffers, the clock-to-output of an I/O register or the insertion delay of a
 primary clock network, so those figures stay assumed. ``flow/io_timing.py``
 reports the routed part from the design's SDF for every pad.
 
-The figures below are from the release, seed 2 of
-``runs/pnr-16-late-select`` (netlist of commit ``2e73f42``, ``make hold``,
-which writes ``io_timing.txt``). Items
-marked assumed are board or datasheet values that must be replaced by
-measured ones.
+The figures below are from the release seed, seed 2 of
+``runs/pnr-20-release-1.1`` (netlist of commit ``a73632f``), as ``make
+hold`` wrote them to ``io_timing.txt``. Items marked assumed are board or
+datasheet values that must be replaced by measured ones.
 
 .. list-table:: Routed delays at the pads (ns)
    :header-rows: 1
@@ -242,37 +578,69 @@ measured ones.
      - 0.05
    * - SDRAM data output enable
      - fabric flop (``clk_sdram``)
-     - 1.68 to 3.77
+     - 1.98 to 3.64
    * - sensor lanes
      - IDDRX1F of the pad (``clk_cap_l``, ``clk_cap_r``)
      - 0.05
    * - host data in, ``usb_rxf_n``
      - fabric flop (``clk_usb``)
-     - 1.25 to 2.03
+     - 1.42 to 2.08
    * - ``usb_txe_n``
      - fabric flops, through the choice of the next byte
-     - 2.85 to 4.35
+     - 2.72 to 4.54
    * - host data out, strobes
      - fabric flop (``clk_usb``)
-     - 1.96 to 3.11 from the clock pin of the flop
+     - 1.61 to 2.82 from the clock pin of the flop
    * - host data output enable
      - fabric flop (``clk_usb``)
-     - 2.11 to 3.16
+     - 2.30 to 3.56
    * - ``usb_clkout`` to its clock buffer
      -
      - 1.87 to 2.00
+   * - ``clk_sdram_io`` from the core PLL to the ``sdram_clk`` register
+     - fabric route
+     - 0.77 to 0.89, against 0.15 for ``clk_sdram`` to its DCCA
 
 SDRAM. Every command, address, mask and data register sits in its pad, and
 ``sdram_clk`` leaves through the same kind of cell on ``clk_sdram_io``, so
-the command setup and hold at the SDRAM (1.33 and 3.37 ns of margin with the
-assumed 1.5 and 0.8 ns ``tIS`` and ``tIH`` and 0.5 ns of pin skew) do not
-depend on the routing. Read data enter the pad's input register 0.05 ns
-after the pad, and the CL3 capture window of section SDRAM controller of the
-specification (1.27 ns setup and 2.83 ns hold margin at an assumed 4.5 ns
-clock to pad) holds for a clock to pad from 1.67 to 5.77 ns. The output
-enable of the data bus comes from a fabric flop 1.7 to 3.8 ns from the pads,
-which only shortens the turnaround of at least one clock that the controller
-leaves between a read and a write.
+the clock-to-pad delay of the I/O register drops out of the command path.
+The clock route does not, because ``clk_sdram_io`` runs in the fabric
+(section Clocks). From the routed delays in the table, ``sdram_clk`` leaves
+0.62 to 0.74 ns later than the command registers switch, with the insertion
+delay of the ``clk_sdram`` network, which nextpnr does not model, taken as 0.
+The route differs a little from seed to seed (0.67 to 0.94 ns from the PLL
+on seeds 2 to 5). The budget of section SDRAM controller of the
+specification then becomes, on seed 2:
+
+.. list-table:: SDRAM margins with the routed ``clk_sdram_io`` (ns)
+   :header-rows: 1
+
+   * - Margin
+     - Specification (no clock route)
+     - Seed 2
+   * - command setup at the SDRAM (``tIS`` 1.5, assumed)
+     - 1.33
+     - 1.95
+   * - command hold at the SDRAM (``tIH`` 0.8, assumed)
+     - 3.37
+     - 2.63
+   * - read data setup at the pad's input register
+     - 1.27
+     - 0.53
+   * - read data hold at the pad's input register
+     - 2.83
+     - 3.45
+   * - clock-to-pad delay for which the read margins hold
+     - 1.67 to 5.77
+     - 1.05 to 5.03
+
+The shift takes 0.74 ns from the read setup margin, which leaves 0.53 ns at
+the assumed clock-to-pad delay of 4.5 ns. Any insertion delay of the
+``clk_sdram`` network gives part of it back, and section Bring-up says what
+to do if reads fail. Read data enter the pad's input register 0.05 ns
+after the pad. The output enable of the data bus comes from a fabric flop
+2.0 to 3.6 ns from the pads, which only shortens the turnaround of at least
+one clock that the controller leaves between a read and a write.
 
 Sensor lanes. Each lane is captured in its pad's IDDRX1F, 0.05 ns after the
 pad, on ``clk_cap`` from the sensor PLL. The PLL feedback passes through a
@@ -341,14 +709,14 @@ The same figures give an error-free window of 4.489 - 2 x (0.45 + 0.05 +
 Host FIFO. ``clk_usb`` reaches its clock buffer 1.87 to 2.00 ns after the
 ``usb_clkout`` pad, and the primary network adds an insertion delay that
 nextpnr does not model (taken as 0 below). Data and ``RXF#`` must then be
-valid at the pads from 2.00 - 1.25 + 0.23 = 0.98 ns after the rising edge of
-``usb_clkout`` (hold) until 16.67 - 2.03 + 1.87 = 16.51 ns after it, and
-``TXE#`` until 16.67 - 4.35 + 1.87 = 14.19 ns after it. The host bridge's
-clock to output must therefore lie between 0.98 ns and 14.19 ns, less its
-own pad and board delays (assumed). The device's outputs change 1.87 + 1.96
-= 3.83 ns to 2.00 + 3.11 = 5.11 ns after the ``usb_clkout`` edge at the pads,
-plus the output buffer (assumed), which leaves 11.56 ns for the bridge's
-setup and 3.83 ns for its hold.
+valid at the pads from 2.00 - 1.42 + 0.23 = 0.81 ns after the rising edge of
+``usb_clkout`` (hold) until 16.67 - 2.08 + 1.87 = 16.46 ns after it, and
+``TXE#`` until 16.67 - 4.54 + 1.87 = 14.00 ns after it. The host bridge's
+clock to output must therefore lie between 0.81 ns and 14.00 ns, less its
+own pad and board delays (assumed). The device's outputs change 1.87 + 1.61
+= 3.48 ns to 2.00 + 2.82 = 4.82 ns after the ``usb_clkout`` edge at the
+pads, plus the output buffer (assumed), which leaves 11.85 ns for the
+bridge's setup and 3.48 ns for its hold.
 
 Hold
 ----
@@ -357,9 +725,9 @@ nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
 writes its delays as SDF and walks the shortest path from every launching
 clock pin to every hold check of the same clock (``flow/hold_check.py``).
 
-On the release, seed 2 of ``runs/pnr-16-late-select`` (netlist of commit
-``2e73f42``), every same-clock path is at least 0.317 ns above its hold need
-with no clock skew assumed:
+On the release seed, seed 2 of ``runs/pnr-20-release-1.1`` (netlist of
+commit ``a73632f``, ``hold.txt``), every same-clock path is at least
+0.317 ns above its hold need with no clock skew assumed:
 
 .. list-table:: Hold on the routed design
    :header-rows: 1
@@ -368,23 +736,27 @@ with no clock skew assumed:
      - Checked endpoints
      - Worst slack, ns
    * - ``clk_core``
-     - 74,590
+     - 77,820
      - 0.317
    * - ``clk_sdram``
-     - 9,296
+     - 9,387
      - 0.359
    * - ``clk_cap_l``, ``clk_cap_r``
      - 1,188 each
      - 0.359
    * - ``clk_sen_l``, ``clk_sen_r``
-     - 983 each
+     - 1,105 each
      - 0.359
    * - ``clk_usb``
-     - 2,627
+     - 2,729
      - 0.359
    * - left and right activity dividers, on their DCCAs
-     - 8 each
+     - 9 each
      - 0.469
+
+``clk_sdram_io`` has no same-clock path. The ``clk_core`` endpoints include
+the LSR and CE pins behind the five broadcast DCCAs, which the check follows
+as data buffers.
 
 How hold is met on each kind of path:
 
@@ -394,6 +766,11 @@ How hold is met on each kind of path:
   networks with zero skew, so the check shows hold met for any skew below
   0.317 ns. The skew of the ECP5 primary networks is not modelled here and
   is not shown.
+* Broadcast nets. A path through one of the five broadcast DCCAs runs from
+  a flop through a LUT and the buffer onto its primary network, and the
+  check times it like any fabric path. nextpnr gives that network no
+  insertion delay, as it gives none to the clock of the same flops, so
+  neither delay is shown.
 * The activity dividers run on the sensor pin clocks through a DCCA each,
   and meet hold by 0.469 ns in the table above. Before the DCCA, the pin
   clock was routed through the fabric and reached two flops of the left
@@ -413,15 +790,18 @@ together with the setup margin.
 Bring-up
 --------
 
-1. Power the board with the sensors held in reset, and check that
-   ``led[0]`` (core PLL locked) lights and ``led[2]`` blinks at about 3 Hz.
-2. Read ``ID`` (``0x50444554``) and ``VERSION`` over the host FIFO. A
-   response with status 1 means the target domain is still in reset.
+1. Power the board, and check that ``led[0]`` (core PLL locked) lights and
+   ``led[2]`` blinks with a period of about 0.67 s. After a board reset the
+   device drives each sensor's ``reset_n`` high and releases its I2C pins.
+2. Read ``ID`` (``0x50444554``) and ``VERSION`` (``0x01010C46``) over the
+   host FIFO. A response with status 1 means the target domain is still in
+   reset.
 3. Wait until ``DOMAIN_STATUS`` reads ``0xF`` and ``BRIDGE_STATUS[7]`` is
    set. ``led[3]`` shows the SDRAM initialized.
-4. Release each sensor's ``reset_n`` through ``SENSOR_LEFT_CONTROL`` and
-   ``SENSOR_RIGHT_CONTROL`` and configure it over I2C with the same
-   registers (bit-banged SCL and SDA).
+4. Reset each sensor if it needs it with bit 2 of ``SENSOR_LEFT_CONTROL``
+   and ``SENSOR_RIGHT_CONTROL``, and configure it over I2C with bits 0 and 1
+   of the same registers, reading the pins back in ``SENSOR_LEFT_PINS`` and
+   ``SENSOR_RIGHT_PINS``.
 5. Check ``BRIDGE_STATUS`` for both PLLs locked and both clocks active, and
    ``SENSOR_LEFT_STATUS`` and ``SENSOR_RIGHT_STATUS`` for four locked lanes.
    ``SENSOR_*_LINES`` and ``SENSOR_*_PIXELS`` must read the frame size.
@@ -435,7 +815,7 @@ Bring-up
    scene.
 8. Centre the sampling point of each sensor with the capture phase scan
    below, and write the position found again after every loss of a sensor
-   clock.
+   clock or of its PLL lock (``BRIDGE_STATUS`` bits 2 to 5).
 
 If SDRAM reads fail, measure the clock-to-pad delay and move the phase of
 ``clk_sdram_io`` as section SDRAM controller of the specification describes.
@@ -444,10 +824,11 @@ Capture phase scan
 ~~~~~~~~~~~~~~~~~~
 
 Run the scan once per sensor after step 7, with the sensor streaming and
-``CAPTURE_ENABLE`` set, and again after every loss of the sensor clock,
-since the phase then returns to the built-in one. The scan visits all 48
-positions of ``CAPTURE_PHASE_LEFT`` (fields in the interface guide's section
-Capture phase) and marks each one good or bad from the receiver status:
+``CAPTURE_ENABLE`` set, and again after every loss of the sensor clock or of
+its PLL lock, since the phase then returns to the built-in one. The scan
+visits all 48 positions of ``CAPTURE_PHASE_LEFT`` (fields in the interface
+guide's section Capture phase) and marks each one good or bad from the
+receiver status:
 
 1. Read ``CAPTURE_PHASE_LEFT`` and check that bits [5:0] read 0 and bit 24
    reads 0.
@@ -459,9 +840,10 @@ Capture phase) and marks each one good or bad from the receiver status:
    at least 2 and ``SENSOR_LEFT_STATUS`` reads ``0xF``. An access that
    returns status 1 means that the sensor clock was lost, and the scan must
    start again.
-5. Write ``0x101`` (one step later) and read until bit 24 reads 0. Repeat
-   from step 2 until 48 positions have been visited, which brings the
-   position back to 0.
+5. Write ``0x101`` (one step later) and read until bit 24 reads 0. Bit 25
+   set means the write was refused because the PLL had lost lock, and the
+   scan must start again. Repeat from step 2 until 48 positions have been
+   visited, which brings the position back to 0.
 
 Take the positions as a circle and find the longest run of good ones. Each
 ``clk_cap`` period holds two bits, so you normally find two runs about 24
@@ -471,7 +853,9 @@ down) with bit 8 set, and read until bit 24 reads 0. The run must be at
 least 3 steps (0.56 ns) long, which covers half a step and the assumed drift
 on each side. The assumed figures of section I/O timing budgets give a run
 of about 10 steps, and a shorter run on a board is a budget item to be
-measured. The scan takes about 3.3 s per sensor.
+measured. The scan takes about 3.3 s per sensor. The bad positions cost
+frames, which the bridge counts in ``DROP_LINK`` or ``DROP_ABORT``, so take
+the drop counters after the scan as the baseline for step 7.
 
 Record the chosen position with the board. A wrong capture point no longer
 needs a new bitstream. If a scan finds no good position, check the lane
