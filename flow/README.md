@@ -13,6 +13,7 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | `synth` | flat `synth_ecp5 -nowidelut`, INITVAL fill, and a second unflattened run for the utilisation report | `detector.json`, `utilisation.txt`, `utilisation_flat.txt`, logs |
 | `pnr` | nextpnr on `SEED` with the static placer and `FLOORPLAN`, timing summary, placement picture coloured by unit | `seedN/detector.config`, `report.json`, `routed.json`, `placement.png`, `pnr.log` |
 | `pnr-seeds` | `pnr` for every seed in `PNR_SEEDS`, `PNR_JOBS` at a time, one summary line each | `seeds.log` |
+| `seed-check` | `pnr` on `SEED`, then `hold` and the crossing check on whatever routed, so a seed that misses a clock still shows all three | `seedN/pnr.status`, `hold.txt`, `crossing_check.txt` |
 | `pack` | ecppack of the routed configuration | `seedN/detector.bit` |
 | `hold` | writes the routed design's SDF and checks hold on every same-clock path (`flow/hold_check.py`), then the pad delays (`flow/io_timing.py`) | `seedN/routed.sdf`, `hold.txt`, `io_timing.txt` |
 | `paths` | every endpoint of `PATHS_CLOCK` within half a nanosecond of `PATHS_PERIOD`, grouped by unit, and the worst paths in full, from the SDF of `hold` (`flow/setup_paths.py`) | standard output |
@@ -31,6 +32,8 @@ The flow takes the detector RTL through yosys, nextpnr-ecp5 and ecppack onto the
 | `OOC_FREQ` | `66.7` | `ooc` target in MHz, a third above the 50 MHz core clock |
 | `SYNTH_OPTS`, `PNR_OPTS` | empty; the top Makefile sets `PNR_OPTS` to `--detailed-timing-report`, which the crossing check reads | extra yosys and nextpnr options, part of the stage key |
 | `FLOORPLAN` | `constraints/floorplan.py` | Python script run by nextpnr with `--pre-place`, empty for none, and its content is part of the stage key |
+| `BROADCAST` | `flow/broadcast_globals.py` | Python script run by nextpnr with `--pre-pack`, which puts a DCCA in front of the LSR and CE pins of every core-clock net with more than 1,000 of them so that the net takes a spare primary network (`runs/pnr-18-seed5-congestion`); empty for none, and part of the stage key |
+| `PNR_TIME_LIMIT` | `7200` | seconds after which nextpnr is stopped and the seed recorded as unrouted; `flow/placed_snapshot.py` writes the placement before routing, so a stopped seed can still be drawn |
 | `PNR_THREADS` | `1` | placer threads per nextpnr run, one core each because the machine is shared |
 | `OOC_UNITS` | the seven core units and `sensor_rx` | units timed by `ooc-units` |
 | `OOC_JOBS` | `1` | `ooc-unit` seeds run side by side |
@@ -39,7 +42,7 @@ nextpnr runs with neither `--lpf-allow-unconstrained` nor `--timing-allow-fail`.
 
 ## Rebuilds
 
-Each stage keeps a stamp with the sha256 of its inputs and settings next to its outputs. `flow/stamp.py` compares it before the stage runs, so touching a file does nothing and any change of content reruns the stage. The synthesis stamp covers every file in `rtl/lib/ecp5.f` and `RTL_LIST`, the board top and the flow scripts it calls. The place-and-route stamp covers the netlist, the LPF, the seed and `PNR_OPTS`. A netlist that comes out of yosys unchanged, for example after a comment edit, does not rerun place and route. A stage that fails leaves no stamp, so it is rerun next time.
+Each stage keeps a stamp with the sha256 of its inputs and settings next to its outputs. `flow/stamp.py` compares it before the stage runs, so touching a file does nothing and any change of content reruns the stage. The synthesis stamp covers every file in `rtl/lib/ecp5.f` and `RTL_LIST`, the board top, `rtl/top/release.vh` and the flow scripts it calls, and `flow/netlist_settings.py` then checks that the netlist has the level count and release of `rtl/top/release.vh`. The place-and-route stamp covers the netlist, the LPF, the seed and `PNR_OPTS`. A netlist that comes out of yosys unchanged, for example after a comment edit, does not rerun place and route. A stage that fails leaves no stamp, so it is rerun next time.
 
 ## Timing report
 
