@@ -31,9 +31,15 @@ not kept in the repository. `make release SEED=2` rebuilds it (synthesis,
 place and route of seed 2 with `constraints/floorplan.py` and
 `flow/broadcast_globals.py`, packing, hold and crossing checks).
 
+## Clean clone
+
+The same command in a clean clone of `5fec77d` with an empty build folder
+and no home folder (`env -u HOME make release SEED=2`) rebuilt the netlist
+and the bitstream with the same SHA-256 (`5cdc2e93...8d18` and
+`07a8f05d...eeb8d`), and seed 2 met every clock with the same figures.
+
 ## Not run
 
-The release was not rebuilt in a clean clone, and `make full` was not run
-again as one command on this commit (`runs/full-01-first-run`), so the
-SHA-256 figures above have not been reproduced. The bitstream has not been
-loaded into a device.
+`make full` was not run again as one command on this commit
+(`runs/full-01-first-run`). The bitstream has not been loaded into a
+device.
