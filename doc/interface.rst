@@ -999,7 +999,8 @@ answer with status 1.
      - RO
      - 16
      - 0
-     - frames received up to their end of frame
+     - frames received up to their end of frame with every entry before it
+       taken by the sensor FIFO
 
 SDRAM domain
 ~~~~~~~~~~~~
@@ -1122,13 +1123,13 @@ other.
      - ``TRACE_WRITE_POINTER``
      - RO
      - 16
-     - 0
+     - 30,720
      - 1 KiB block of the trace ring that the writer fills next
    * - ``0x1021``
      - ``TRACE_READ_POINTER``
      - RO
      - 16
-     - 0
+     - 30,720
      - 1 KiB block of the trace ring that is read back next
    * - ``0x1022``
      - ``TRACE_FILL``
@@ -1175,8 +1176,9 @@ The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
 from block 30,720 to block 65,535.
 
-While ``CAPTURE_ENABLE`` is 0 both frame sync pins stay low and no pair is
-opened, even by a start of frame that a sensor sends without a frame sync.
+While ``CAPTURE_ENABLE`` is 0 no frame sync pulse starts, and a pulse in
+progress when the register is cleared runs to its end. No pair is opened,
+even by a start of frame that a sensor sends without a frame sync.
 Clearing the register closes a pairing window that the last frame sync
 armed. A pair that has already opened in a buffer is written and replayed. The
 first frame sync pulse starts in the clock after the register is set, so both
@@ -1733,8 +1735,8 @@ of section `Losses at a domain reset`_.
        FIFO, those in it and those in the core event FIFO are lost and
        counted. The core ends a pair in progress with ``pair_abort`` and sends
        its end-of-frame record with the aborted flag. After the reset the
-       SDRAM is initialized again, and the first frame sync starts both
-       sensors together.
+       SDRAM is initialized again, the pair sequence starts again at 0, and
+       the first frame sync starts both sensors together.
    * - one sensor
      - The pair of the current frame period is dropped (reason 2, or 7 when
        it was already replayed). While the sensor is down, every second

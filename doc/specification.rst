@@ -270,7 +270,10 @@ Every unit of the core derives its own schedule from this timeline. A unit
 may need line periods after line ``H - 1`` to flush, and the blanking
 ``PAIR_LINES - H`` must cover the longest flush plus the ground-plane and
 packing work of section `Ground plane and proposals`_. The minimum blanking
-for a given geometry is derived in section `Sizes and margins`_.
+for a given geometry follows from section `Clocks after the last row`_, with
+the matcher's flush from section `Timing in line periods`_. ``core_input``
+holds the next ``pair_start`` while the ground plane is still busy with the
+previous pair, so no gap is needed after ``pair_end``.
 
 Image streams inside the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,8 +641,9 @@ entry reaches the trace writer, and bits [31:0] the payload.
      - Event
      - Payload
    * - 1
-     - pair taken
-     - [11:0] pair sequence, [13:12] buffer, [14] stereo lost
+     - pair presented to the core, empty pairs included
+     - [11:0] pair sequence, [13:12] buffer (3 for an empty pair), [14]
+       stereo lost
    * - 2
      - pair dropped
      - [3:0] reason, 1 to 7 (table `Drop reasons`_)
@@ -695,7 +699,8 @@ Drop reasons
      - receiver alignment lost inside the frame
      - ``DROP_LINK``
    * - 7
-     - pair aborted during replay
+     - pair dropped by the bridge while it is replayed (a replay underrun
+       counts in ``REPLAY_UNDERRUNS`` only)
      - ``DROP_ABORT``
    * - 8
      - pair held by the bridge when the SDRAM domain is reset
@@ -2356,7 +2361,9 @@ Each frame sync starts a frame period. The bridge counts frame periods since
 the last pair that it paired, saturating at 2. A period is a take period when
 both sensors are up and the count is 2. The count is set to 2 when the SDRAM
 domain leaves reset and when a lost or reset sensor comes back up, so the
-first pairable frame after either is taken whatever the phase was.
+first pairable frame after either is taken whatever the phase was. It is
+also held at 2 while ``CAPTURE_ENABLE`` is 0, so with both sensors up the
+first frame sync after the register is set starts a take period.
 
 At the first start-of-frame pulse of a take period, the bridge moves the
 lowest free buffer to ``FILL`` and starts the skew timer, which counts SDRAM
@@ -2457,7 +2464,8 @@ Counters
    * - frame periods since the last pair
      - 0 to 2
      - successful pairing, empty pair formed
-     - every frame sync, set to 2 on recovery and SDRAM reset
+     - every frame sync, set to 2 on recovery and SDRAM reset and while
+       ``CAPTURE_ENABLE`` is 0
    * - lines written, per view
      - 0 to ``H``
      - start-of-frame entry
@@ -2518,8 +2526,9 @@ domains.
      - not affected
    * - SDRAM
      - all buffers ``FREE``, every pair dropped, no frame sync, the drop
-       counters cleared, the count of frame periods is 2 after the reset;
-       the pairs held are added to ``DROP_RESET``
+       counters cleared, the count of frame periods is 2 after the reset and
+       the pair sequence starts again at 0; the pairs held are added to
+       ``DROP_RESET``
      - blocks its port, ends a pair in progress with ``pair_abort`` and
        sends neither toggle for it
      - ports blocked, the frames in progress are discarded, both sensors start

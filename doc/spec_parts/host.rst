@@ -253,8 +253,8 @@ to the popped end or error entry) and while it is pending (from the rising
 edge of its frame sync request until its line-0 entry, one ``FSYNC_PERIOD``
 or the sensor going down). The pending state covers the two to three line
 times between the last frame sync and the first line of the frame it starts,
-because the bridge takes that frame even when capture has been stopped
-meanwhile.
+because the bridge can open a pair on that frame unless capture is stopped
+first.
 
 The bridge does not report a pair that waits in ``FULL``. After the core
 releases a buffer, the bridge presents the waiting pair within about 6 SDRAM

@@ -220,7 +220,7 @@ All status is held on ``clk_sen`` and cleared by the sensor reset.
    * - ``lane_locked``
      - lock of each lane, through a synchronizer
    * - ``frame_count``
-     - frames received up to their end of frame, saturating
+     - frames received up to their end of frame with every entry before it taken by the sensor FIFO, saturating
    * - ``frame_lines``, ``frame_pixels``
      - lines and pixels of the last line of the last such frame
    * - ``geometry_errors``
