@@ -10,29 +10,36 @@ from collections import defaultdict
 # Allowance for clock-to-out and setup at the two ends of a crossing (assumed)
 END_ALLOWANCE_NS = 1.0
 
-# Endpoint cells that are the first stage of a synchronizer, including reset
-# synchronizers, whose reset is asserted asynchronously by design
-SYNCHRONIZED = [r"sync\.stage1", r"_sync\b", r"_gray_sync0", r"u_rst_\w+\.stage[12]", r"reset_sync\.stage[12]"]
+# Flop of a named register as a cell of nextpnr's report: the register itself,
+# one bit of it, or the cell that synthesis names after its output
+FLOP = r"(\[\d+\]|_TRELLIS_FF_Q(_\d+)?)?$"
 
-# Endpoints of the register bus, whose address and data are held stable by the
-# four-phase handshake for at least two destination clocks before they are used
-HANDSHAKE = [r"u_reg_bus\.", r"u_regs_(core|sdram|usb|sensor_left|sensor_right)\."]
+# Instances of lib_reset_sync. The reset is asserted into both of their
+# stages at once, so the second stage is a crossing endpoint too.
+RESET_SYNCHRONIZERS = r"(^|\.)(u_rst_\w+|activity_reset_sync)\."
 
-# Nets held stable by a request and acknowledge handshake in the same way,
-# named by the net: the frame geometry word, loaded only while its request
-# and acknowledge are both low
-HANDSHAKE_NETS = [r"geometry_[lr]_word"]
+# First stages of lib_sync and lib_reset_sync, second stages of lib_reset_sync
+SYNCHRONIZED = [r"\.stage1" + FLOP, RESET_SYNCHRONIZERS + r"stage2" + FLOP]
 
-# Drivers whose outputs the register bus holds stable in the same way, since
-# synthesis can name a net after one of its loads
-HANDSHAKE_DRIVERS = [r"u_reg_bus\.held_"]
+# Registers held stable by a four-phase handshake for at least two
+# destination clocks before they are used: the register bus's address, write
+# data and write strobe at each target, its response and refused count at the
+# USB side, and the frame geometry word at each sensor
+HANDSHAKE = [
+    (r"(^|\.)u_reg_bus\.(core|sdram|sensor_left|sensor_right)_target\.(address|wr_data|write)" + FLOP,
+     "register bus, held by the four-phase handshake"),
+    (r"(^|\.)u_reg_bus\.(rsp_data|rsp_status|settings_refused)" + FLOP,
+     "register bus, held by the four-phase handshake"),
+    (r"(^|\.)u_regs_sensor_(left|right)\.geometry" + FLOP,
+     "frame geometry word, held by its request and acknowledge"),
+]
 
 
 # Mechanism of a synchronized endpoint, by the name of its first stage
 MECHANISMS = [
     (r"_ptr_gray_sync", "Gray pointer of an async_fifo"),
     (r"link\.side_[ab]\.\w+_sync", "domain_link handshake"),
-    (r"u_rst_\w+\.stage|reset_sync\.stage", "reset synchronizer"),
+    (RESET_SYNCHRONIZERS, "reset synchronizer"),
     (r"toggle|event", "event toggle"),
     (r"phase_(request|status)_sync", "capture phase step handshake"),
     (r"gray|count", "Gray counter"),
@@ -41,10 +48,9 @@ MECHANISMS = [
 
 
 def mechanism_of(cell, kind):
-    if kind != "synchronized":
-        return {"held": "register bus, held by the four-phase handshake",
-                "settings": "setting held stable while it is used"}[kind]
-    for pattern, name in MECHANISMS:
+    if kind == "settings":
+        return "setting held stable while it is used"
+    for pattern, name in MECHANISMS if kind == "synchronized" else HANDSHAKE:
         if re.search(pattern, cell):
             return name
     return "other"
@@ -92,7 +98,7 @@ def main():
             if destination is None or destination == source:
                 continue
             delay = max(endpoint["delay"])
-            crossings[(source, destination)].append((delay, net["net"], endpoint["cell"], net.get("driver", "")))
+            crossings[(source, destination)].append((delay, net["net"], endpoint["cell"]))
             for clock in (source, destination):
                 if clock not in periods:
                     unknown.add(clock)
@@ -110,16 +116,14 @@ def main():
         worst = max(items)
         synchronized = [item for item in items if any(re.search(pattern, item[2]) for pattern in SYNCHRONIZED)]
         handshake = [item for item in items if item not in synchronized
-                     and (any(re.search(pattern, item[2]) for pattern in HANDSHAKE)
-                          or any(re.search(pattern, item[1]) for pattern in HANDSHAKE_NETS)
-                          or any(re.search(pattern, item[3]) for pattern in HANDSHAKE_DRIVERS))]
+                     and any(re.search(pattern, item[2]) for pattern, _ in HANDSHAKE)]
         settings = [item for item in items if item not in synchronized and item not in handshake
                     and any(pattern.search(item[1]) or pattern.search(item[2]) for pattern in static)]
         unsynchronized = [item for item in items
                           if item not in synchronized and item not in handshake and item not in settings]
         for kind, group, limit in (("synchronized", synchronized, bound), ("held", handshake, held_bound),
                                    ("settings", settings, None)):
-            for delay, net, cell, _ in group:
+            for delay, net, cell in group:
                 entry = table[(short_clock(source), short_clock(destination), mechanism_of(cell, kind))]
                 entry[0] += 1
                 entry[1] = max(entry[1], delay)
@@ -131,10 +135,10 @@ def main():
         rows.append("%-28s %-28s %4d synchronized (worst %6.3f ns, bound %6.3f ns), %4d held, %3d settings, "
                     "%3d other  %s" % (source, destination, len(synchronized), worst_synchronized, bound,
                                        len(handshake), len(settings), len(unsynchronized), state))
-        for delay, net, cell, _ in over:
+        for delay, net, cell in over:
             failures.append("%s to %s: net %s to %s takes %.3f ns, over its bound" % (
                 source, destination, net, cell, delay))
-        for delay, net, cell, _ in unsynchronized[:20]:
+        for delay, net, cell in unsynchronized[:20]:
             failures.append("%s to %s: net %s ends at %s, which is not a synchronizer" % (
                 source, destination, net, cell))
 
@@ -144,7 +148,7 @@ def main():
     if arguments.list:
         with open(arguments.list, "w") as handle:
             for (source, destination), items in sorted(crossings.items()):
-                for delay, net, cell, _ in sorted(items, reverse=True):
+                for delay, net, cell in sorted(items, reverse=True):
                     handle.write("%s\t%s\t%.3f\t%s\t%s\n" % (source, destination, delay, net, cell))
     if arguments.table:
         with open(arguments.table, "w") as handle:

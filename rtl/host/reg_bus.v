@@ -13,8 +13,11 @@ module reg_bus #(
     input  wire [31:0] cmd_data,
     output wire        cmd_ready,
     output reg         rsp_valid,
-    output reg  [1:0]  rsp_status,
-    output reg  [31:0] rsp_data,
+    // The response and the refused count keep their names through
+    // synthesis, because the crossing check of the routed design accepts
+    // them by name.
+    (* keep *) output reg  [1:0]  rsp_status,
+    (* keep *) output reg  [31:0] rsp_data,
 
     // USB-domain registers
     output wire        usb_access,
@@ -123,7 +126,7 @@ module reg_bus #(
     // Settings lock status, answered here and not by regs_usb
     wire is_lock_status = held_address[7:0] == 8'h1C || held_address[7:0] == 8'h1D;
 
-    reg  [15:0] settings_refused;
+    (* keep *) reg [15:0] settings_refused;
 
     wire [31:0] lock_status = (held_address[7:0] == 8'h1C) ? {30'd0, locked[TARGET_SDRAM], locked[TARGET_CORE]}
                                                            : {16'd0, settings_refused};

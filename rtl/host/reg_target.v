@@ -20,9 +20,11 @@ module reg_target (
     input  wire        clk,
     input  wire        rst_n,
     output reg         access,
-    output reg         write,
-    output reg  [15:0] address,
-    output reg  [31:0] wr_data,
+    // The held registers keep their names through synthesis, because the
+    // crossing check of the routed design accepts them by name.
+    (* keep *) output reg         write,
+    (* keep *) output reg  [15:0] address,
+    (* keep *) output reg  [31:0] wr_data,
     input  wire        done,
     input  wire [31:0] rd_data,
     input  wire        error,

@@ -38,9 +38,10 @@ module regs_sensor (
     // Take the geometry word in a four-phase handshake
     // The word is held by the SDRAM domain from before the request rises
     // until the acknowledge has been seen, so it is sampled without a
-    // synchronizer and always as a whole.
+    // synchronizer and always as a whole. The register keeps its name
+    // through synthesis, because the crossing check accepts it by name.
     wire       geometry_request_s;
-    reg [21:0] geometry;
+    (* keep *) reg [21:0] geometry;
 
     lib_sync #(.WIDTH(1), .RESET_VALUE(0)) geometry_request_sync (
         .clk(clk), .rst_n(rst_n), .d(geometry_request), .q(geometry_request_s));

@@ -91,8 +91,8 @@ cat > "$OUT/crossing_good.json" <<'JSON'
  "detailed_net_timings": [
   {"net": "u_detector.fifo.wr_ptr_gray_sync0", "driver": "u_detector.fifo.wr_ptr_gray_sync0_DFF", "event": "posedge clk_a",
    "endpoints": [{"cell": "u_detector.fifo.wr_ptr_gray_sync.stage1", "event": "posedge clk_b", "delay": [1.5, 2.0]}]},
-  {"net": "u_detector.u_reg_bus.held_addr", "driver": "u_detector.u_reg_bus.held_addr_DFF", "event": "posedge clk_b",
-   "endpoints": [{"cell": "u_detector.u_regs_core.addr_q", "event": "posedge clk_a", "delay": [3.0, 12.0]}]},
+  {"net": "u_detector.u_reg_bus.held_address[3]", "driver": "u_detector.u_reg_bus.held_address_TRELLIS_FF_Q_3", "event": "posedge clk_b",
+   "endpoints": [{"cell": "u_detector.u_reg_bus.core_target.address_TRELLIS_FF_Q_3", "event": "posedge clk_a", "delay": [3.0, 12.0]}]},
   {"net": "u_detector.local", "driver": "u_detector.local_DFF", "event": "posedge clk_a",
    "endpoints": [{"cell": "u_detector.other", "event": "posedge clk_a", "delay": [0.5, 9.5]}]}
  ]}
@@ -104,6 +104,63 @@ if python3 "$ROOT/flow/crossing_check.py" "$OUT/crossing_good.json" > "$OUT/cros
 else
     echo "FAIL crossing_check on a good report"; cat "$OUT/crossing_good.txt"; failed=1
 fi
+
+# Expect every kind of endpoint of the design to pass under its synthesized name
+cat > "$OUT/crossing_names.json" <<'JSON'
+{"fmax": {"clk_a": {"achieved": 150.0, "constraint": 100.0},
+          "clk_b": {"achieved": 90.0, "constraint": 50.0}},
+ "detailed_net_timings": [
+  {"net": "u_detector.u_bridge.bridge.done_sync.toggle_sync0", "driver": "u_detector.u_bridge.bridge.done_sync.toggle_sync0_TRELLIS_FF_Q",
+   "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.u_bridge.bridge.done_sync.toggle_sync.stage1_TRELLIS_FF_Q", "event": "posedge clk_b", "delay": [1.0, 1.2]}]},
+  {"net": "u_detector.sdram_target.in_reset", "driver": "u_detector.sdram_target.in_reset_LUT4_Z", "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.u_rst_sen_l.stage1_TRELLIS_FF_Q", "event": "posedge clk_b", "delay": [5.0, 5.8]},
+                 {"cell": "u_detector.u_rst_sen_l.stage2_TRELLIS_FF_Q", "event": "posedge clk_b", "delay": [5.0, 5.9]}]},
+  {"net": "u_detector.u_reg_bus.sdram_target.answer_refused", "driver": "u_detector.u_reg_bus.sdram_target.answer_refused_TRELLIS_FF_Q",
+   "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.u_reg_bus.settings_refused_TRELLIS_FF_Q_7", "event": "posedge clk_b", "delay": [2.0, 8.3]},
+                 {"cell": "u_detector.u_reg_bus.rsp_status[1]", "event": "posedge clk_b", "delay": [2.0, 8.1]}]},
+  {"net": "u_detector.geometry_l_word[12]", "driver": "u_detector.u_regs_sdram.geometry_left_word_TRELLIS_FF_Q_12", "event": "posedge clk_a",
+   "endpoints": [{"cell": "u_detector.u_regs_sensor_left.geometry_TRELLIS_FF_Q_12", "event": "posedge clk_b", "delay": [1.0, 1.4]}]},
+  {"net": "u_detector.u_reg_bus.held_write", "driver": "u_detector.u_reg_bus.held_write_TRELLIS_FF_Q", "event": "posedge clk_b",
+   "endpoints": [{"cell": "u_detector.u_reg_bus.sdram_target.write_TRELLIS_FF_Q", "event": "posedge clk_a", "delay": [1.0, 1.4]}]}
+ ]}
+JSON
+if python3 "$ROOT/flow/crossing_check.py" "$OUT/crossing_names.json" > "$OUT/crossing_names.txt" 2>&1 &&
+   grep -q "clk_a  *clk_b  *3 synchronized .*  3 held,   0 settings,   0 other  ok" "$OUT/crossing_names.txt" &&
+   grep -q "clk_b  *clk_a  *0 synchronized .*  1 held,   0 settings,   0 other  ok" "$OUT/crossing_names.txt"; then
+    echo "PASS crossing_check passes first stages, reset synchronizers and held registers by their cell names"
+else
+    echo "FAIL crossing_check on the cell names of the design"; cat "$OUT/crossing_names.txt"; failed=1
+fi
+
+# Expect a failure for a crossing into a plain flop whose name lies inside a
+# register file, a register bus target or a synchronizer instance, or whose
+# name synthesis took from a synchronizer stage
+crossing_into() {
+    cat > "$OUT/crossing_$1.json" <<JSON
+{"fmax": {"clk_core": {"achieved": 60.0, "constraint": 50.0},
+          "clk_sdram": {"achieved": 130.0, "constraint": 125.0}},
+ "detailed_net_timings": [
+  {"net": "u_detector.u_bridge.bridge.done_sync.toggle_sync0", "driver": "u_detector.u_bridge.bridge.done_sync.toggle_sync0_TRELLIS_FF_Q",
+   "event": "posedge clk_core",
+   "endpoints": [{"cell": "u_detector.u_bridge.bridge.done_sync.toggle_sync.stage1_TRELLIS_FF_Q", "event": "posedge clk_sdram", "delay": [0.9, 1.1]}]},
+  {"net": "u_detector.core_busy", "driver": "u_detector.core_busy_TRELLIS_FF_Q", "event": "posedge clk_core",
+   "endpoints": [{"cell": "$2", "event": "posedge clk_sdram", "delay": [$3, $3]}]}
+ ]}
+JSON
+    if python3 "$ROOT/flow/crossing_check.py" "$OUT/crossing_$1.json" > "$OUT/crossing_$1.txt" 2>&1; then
+        echo "FAIL crossing_check passed a crossing into $2"; cat "$OUT/crossing_$1.txt"; failed=1
+    elif grep -qF "ends at $2, which is not a synchronizer" "$OUT/crossing_$1.txt"; then
+        echo "PASS crossing_check fails a crossing into $2"
+    else
+        echo "FAIL crossing_check failed the crossing into $2 for another reason"; cat "$OUT/crossing_$1.txt"; failed=1
+    fi
+}
+crossing_into register_file "u_detector.u_regs_sdram.drop_core_busy_q[3]" 7.5
+crossing_into event_instance "u_detector.u_bridge.bridge.done_sync.state[0]" 2.0
+crossing_into target_state "u_detector.u_reg_bus.core_target.state_TRELLIS_FF_Q" 2.0
+crossing_into stage_name "u_detector.u_reg_bus.sdram_target.locked_sync.stage2_LUT4_A_B_TRELLIS_FF_Q" 2.0
 
 # Expect a failure for a synchronizer input over its bound, a crossing into a
 # flop that is no synchronizer, a clock without a constraint and a report
