@@ -32,8 +32,9 @@ help:
 unit:
 	python3 tests/run_unit.py --jobs $(UNIT_JOBS)
 
-# Planted faults from the committed table
+# Planted faults from the committed table, after the tool's own self-test
 mutants:
+	python3 tests/mutants/selftest.py
 	python3 tools/mutate.py run --jobs $(MUTATE_JOBS)
 
 # Four-state run of the top level under Icarus: no unknown control output after reset

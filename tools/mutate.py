@@ -139,6 +139,12 @@ def is_code(text, suffix):
     return not stripped.startswith("#")
 
 
+# Lines that hold a row's text, nearest the stored line first
+def find_line(lines, stored, original):
+    matches = [index for index, text in enumerate(lines) if text.strip() == original]
+    return sorted(matches, key=lambda index: (abs(index - stored), index))
+
+
 def read_table():
     if not TABLE.exists():
         return []
@@ -180,7 +186,8 @@ def draw(group, count, seed):
         check = check_for(relative)
         if check is None:
             continue
-        if any(row["file"] == relative and int(row["line"]) == number + 1 for row in rows):
+        # Skip a line that a row already holds, wherever it has moved to
+        if any(row["file"] == relative and row["original"] == text.strip() for row in rows):
             continue
         identifier = f"M{len(rows) + 1:03d}"
         rows.append({"id": identifier, "file": relative, "line": number + 1, "operator": operator,
@@ -241,11 +248,26 @@ def run(selected, jobs):
             failures += 1
             continue
         lines = path.read_text().splitlines(keepends=True)
-        number = int(row["line"]) - 1
-        if number >= len(lines) or lines[number].strip() != row["original"]:
-            print(f"mutate: {row['id']} FAIL line {row['file']}:{row['line']} changed (mark the row removed and draw another)")
+        stored = int(row["line"]) - 1
+        found = find_line(lines, stored, row["original"])
+        if not found:
+            print(f"mutate: {row['id']} FAIL the text of {row['file']}:{row['line']} is gone from the file "
+                  f"(mark the row removed and draw another)")
             failures += 1
             continue
+
+        # Refuse to guess between copies of a moved line
+        # The copy nearest the stored number need not be the line that was
+        # drawn, so the row's line must be set by hand.
+        if stored not in found and len(found) > 1:
+            places = ", ".join(str(index + 1) for index in found)
+            print(f"mutate: {row['id']} FAIL {row['file']}:{row['line']} has moved and its text is at lines {places} "
+                  f"(set the row's line to the one that was drawn)")
+            failures += 1
+            continue
+        number = found[0]
+        if number != stored:
+            print(f"mutate: {row['id']} {row['file']}:{row['line']} has moved to line {number + 1}")
         mutated = OPERATORS[row["operator"]](lines[number].rstrip("\n"))
         if mutated is None:
             print(f"mutate: {row['id']} FAIL operator {row['operator']} no longer applies")
@@ -268,7 +290,7 @@ def run(selected, jobs):
         for check in checks:
             futures[executor.submit(run_check, check, None, None, None, pool, environment)] = ("baseline", check)
         for row, number, mutated in planned:
-            print(f"mutate: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}",
+            print(f"mutate: {row['id']} {row['file']}:{number + 1} {row['operator']}: running {row['check']}",
                   flush=True)
             futures[executor.submit(run_check, row["check"], row["file"], number, mutated, pool,
                                     environment)] = ("mutant", row["id"])

@@ -69,6 +69,15 @@ def main():
         # Two uncovered lines with reasons, 80%
         ("file below 90%", UNIT, counts({17, 19}), "rtl/planted.v:17-19 stimulus counts of five and six\n", False,
          "1 files below 90%"),
+        # Two ranges of one file, each used, 70%
+        ("several ranges of one file", UNIT, counts({15, 17, 18}),
+         "rtl/planted.v:15 stimulus a count of four\nrtl/planted.v:17-18 stimulus a count of five\n", False,
+         "1 files below 90%, 0 problems"),
+        # A row without its colon, and a row with an unknown reason
+        ("malformed row", UNIT, counts({19}), "rtl/planted.v 19 stimulus a count of six\n", False,
+         "exclusions.txt:1: expected 'file:first[-last] category reason'"),
+        ("unknown reason", UNIT, counts({19}), "rtl/planted.v:19 untested a count of six\n", False,
+         "exclusions.txt:1: expected 'file:first[-last] category reason'"),
         # An uncovered line without a reason
         ("uncovered line not listed", UNIT, counts({19}), "", False, "uncovered and not listed"),
         # The reason comment taken away from the pragma

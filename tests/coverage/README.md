@@ -52,7 +52,8 @@ A unit meets the target when at least 90% of its instrumented lines are
 executed. The report also gives the share of the lines that are not listed
 as unreachable. Every line that is not executed must be listed in
 `exclusions.txt`, one line or range per entry (`file:first-last reason
-text`), with one of these reasons:
+text`). A file can have several entries, so that each entry covers only the
+lines its reason names. Every entry gives one of these reasons:
 
 | Reason | Meaning |
 | --- | --- |
@@ -91,8 +92,10 @@ source text.
 
 The `report` stage first runs `report_selftest.py`, which gives the report
 planted units and checks that it passes a unit at 90% and a listed pragma
-range, and fails a unit at 80%, an unlisted line, a pragma without a reason
-and a range that is not closed. The stage stops when the self-test fails.
+range, uses two entries of one file, and fails a unit at 80%, an unlisted
+line, an entry it cannot read, an entry with an unknown reason, a pragma
+without a reason and a range that is not closed. The stage stops when the
+self-test fails.
 
 ## Icarus benches
 
