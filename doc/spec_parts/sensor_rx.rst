@@ -110,7 +110,9 @@ valid codes, and a group in which only some words are marked as codes, are
 queued as a corrupt code. The second case is a single bit error in one lane's
 sync, which leaves that lane locked at its offset but misses its code, so the
 line would otherwise be lost without a trace. Groups after SOF or SOL are pixels until the
-first group that contains ``0xFFF``. A pixel group leaves as two pairs in
+first group that contains ``0xFFF``. That group must be followed by two groups
+of ``0x000`` and a code group, and the first group out of this order is
+queued as a corrupt code. A pixel group leaves as two pairs in
 consecutive clocks, pixels ``4m`` and ``4m + 1`` first. A lane that loses lock
 queues an alignment-lost entry behind the pairs already queued.
 
@@ -369,7 +371,7 @@ Verification
 runs the receiver and control testbenches with both lists and then checks
 that each planted fault fails the bench. The receiver testbench has its own
 serializer with lanes skewed by 0, 1 bit plus 0.6 ns, 0.3 ns and 1 bit plus
-1.2 ns. It sends 26 frames of 64 by 8 pixels, pops the sensor FIFO at random
+1.2 ns. It sends 33 frames of 64 by 8 pixels, pops the sensor FIFO at random
 on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
 2 us with ``LIB_PLL_LOCK_TIME_NS``.
 
@@ -401,13 +403,25 @@ on a 125 MHz clock and checks every entry. The PLL lock time is shortened to
        alignment loss counted, the next frame exact
    * - lane 3 sends EOL in place of SOL at line 4
      - error entry 1 (corrupt code), no alignment loss counted
-   * - one bit error in the sync of lane 0 before line 2
-     - error entry 1 (code marked on three lanes only)
+   * - one bit error in a ``0x000`` word of the sync of lane 0 before line 2
+     - error entry 1
    * - SDRAM domain reset for 1 us inside line 2
      - frame cut off without an error entry, the next frame exact
    * - sensor domain alone reset for 1 us inside line 3
      - frame cut off without an error entry, status cleared, no alignment
        loss counted, the next frame exact
+   * - ``0xFFF`` on lane 2 inside line 3, on lanes 0 and 3 in the last pixel
+       group of line 5, or on lane 1 just ahead of the sync of line 3
+     - error entry 1, no geometry error and no frame counted
+   * - ``0xFFF`` on every lane inside a line, followed by one ``0x000``, or
+       by two ``0x000`` and ``0xC00``
+     - error entry 1, no geometry error and no frame counted
+   * - ``0xFFF`` on lane 2 in the vertical blanking and on lane 0 just ahead
+       of the next SOF sync
+     - the next frame exact
+   * - one bit error in the ``0xFFF`` word of the sync of lane 0 before
+       line 2
+     - error entry 1 (code marked on three lanes only)
 
 The bridge's loss rule is modelled in the testbench without the PLL lock, so
 the activity divider alone has to catch the stop. The simulation PLL drops

@@ -140,6 +140,8 @@ module sensor_rx #(
     reg  [1:0]  code;
     reg         code_error;
     reg         sync_start;
+    reg         group_taken;
+    reg         group_marked;
 
     wire [11:0] code_word  = group_word[0];
     wire        code_agree = group_word[1] == code_word && group_word[2] == code_word &&
@@ -155,13 +157,17 @@ module sensor_rx #(
             code         <= CODE_SOF;
             code_error   <= 1'b0;
             sync_start   <= 1'b0;
+            group_taken  <= 1'b0;
+            group_marked <= 1'b0;
         end else begin
             pixels_valid <= 1'b0;
             code_valid   <= 1'b0;
             code_error   <= 1'b0;
             sync_start   <= 1'b0;
+            group_taken  <= group_done;
             if (group_done) begin
-                pixels <= {group_word[0], group_word[1], group_word[2], group_word[3]};
+                pixels       <= {group_word[0], group_word[1], group_word[2], group_word[3]};
+                group_marked <= |group_code;
                 if (&group_code) begin
                     code_valid <= code_agree && code_word[7:0] == 8'h00 &&
                                   code_word[11:10] == 2'b10;
@@ -176,6 +182,40 @@ module sensor_rx #(
                 end else begin
                     pixels_valid <= 1'b1;
                 end
+            end
+        end
+
+    // Check that a group holding 0xFFF starts a whole sync
+    // Two zero groups and a code group must follow it, and any other group is
+    // queued as a corrupt code. The check runs a clock after the group is
+    // classified, on the registered group, to keep it off the gearbox path. A
+    // code group with no 0xFFF group ahead of it is still decoded, because it
+    // is the first group after the lanes lock.
+    reg [1:0] sync_stage;
+    reg       sync_error;
+
+    wire taken_zero  = pixels == 48'd0;
+    wire taken_sync  = !group_marked && (pixels[47:36] == 12'hFFF || pixels[35:24] == 12'hFFF ||
+                                         pixels[23:12] == 12'hFFF || pixels[11:0] == 12'hFFF);
+    wire sync_broken = ((sync_stage == 2'd1 || sync_stage == 2'd2) && (group_marked || !taken_zero)) ||
+                       (sync_stage == 2'd3 && !group_marked);
+
+    always @(posedge clk_cap or negedge rst_cap_n)
+        if (!rst_cap_n) begin
+            sync_stage <= 2'd0;
+            sync_error <= 1'b0;
+        end else begin
+            sync_error <= 1'b0;
+            if (!all_locked) begin
+                sync_stage <= 2'd0;
+            end else if (group_taken) begin
+                sync_error <= sync_broken;
+                if (taken_sync)
+                    sync_stage <= 2'd1;
+                else if ((sync_stage == 2'd1 || sync_stage == 2'd2) && !sync_broken)
+                    sync_stage <= sync_stage + 1'b1;
+                else
+                    sync_stage <= 2'd0;
             end
         end
 
@@ -244,7 +284,7 @@ module sensor_rx #(
             end else if (code_valid) begin
                 capture_push <= 1'b1;
                 capture_data <= {KIND_CODE, 22'd0, code};
-            end else if (code_error) begin
+            end else if (code_error || sync_error) begin
                 capture_push <= 1'b1;
                 capture_data <= {KIND_CODE, 21'd0, 1'b1, 2'b00};
             end else if (pixels_take) begin

@@ -99,9 +99,12 @@ mutate no_error_entry sensor_frame.v "                            error_pending 
 mutate pair_order sensor_rx.v "{KIND_PAIR, pixels[47:24]}" "{KIND_PAIR, pixels[23:12], pixels[35:24]}" && names+=(pair_order)
 mutate overflow_code sensor_frame.v "ERROR_OVERFLOW  = 2'd2" "ERROR_OVERFLOW  = 2'd3" && names+=(overflow_code)
 mutate closed_port_error sensor_frame.v "    wire port_full    = push_level != 12'd0;" "    wire port_full    = 1'b1;" && names+=(closed_port_error)
-mutate partial_code_passed sensor_rx.v "                    code_error <= 1'b1;" "                    code_error <= 1'b0;" && names+=(partial_code_passed)
+mutate partial_code_passed sensor_rx.v "unmarked
+                    code_error <= 1'b1;" "unmarked
+                    code_error <= 1'b0;" && names+=(partial_code_passed)
 mutate width_unchecked sensor_frame.v "                                if (line_short)
                                     frame_bad <= 1'b1;" "" && names+=(width_unchecked)
+mutate sync_unchecked sensor_rx.v "                sync_error <= sync_broken;" "                sync_error <= 1'b0;" && names+=(sync_unchecked)
 
 echo "== planted faults, three at a time"
 mutate fsync_unstretched sensor_control.v "fsync <= fsync_request || remaining" "fsync <= fsync_request || 1'b0 && remaining"
@@ -130,7 +133,7 @@ printf '%s\n' "${names[@]}" | xargs -P 3 -I{} bash -c 'run_mutant {}' > "$out/mu
 cat "$out/mutants.txt"
 caught=$(grep -c '^  caught' "$out/mutants.txt")
 echo "== $caught of ${#names[@]} planted faults caught"
-[ "$caught" -eq ${#names[@]} ] && [ ${#names[@]} -eq 12 ] || failures=$((failures + 1))
+[ "$caught" -eq ${#names[@]} ] && [ ${#names[@]} -eq 13 ] || failures=$((failures + 1))
 
 if [ $failures -ne 0 ]; then
     echo "FAIL sensor_rx unit: $failures failures"

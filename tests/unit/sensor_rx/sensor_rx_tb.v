@@ -8,8 +8,8 @@ module sensor_rx_tb;
     localparam integer HEIGHT      = 8;
     localparam integer LINE_WORDS  = 32;
     localparam integer FRAME_LINES = 10;
-    localparam integer LAST_FRAME  = 25;
-    localparam integer MAX_FRAMES  = 32;
+    localparam integer LAST_FRAME  = 32;
+    localparam integer MAX_FRAMES  = 40;
     localparam real    BIT_NS      = 1000.0 / 111.375 / 2.0;
     localparam real    STOP_NS     = 8000.0;
     localparam real    STALL_NS    = 80000.0;
@@ -161,6 +161,26 @@ module sensor_rx_tb;
                 else if (w >= 4 && w < words + 4)
                     word_of = pixel(f, 4 * (w - 4) + j, y);
             end
+
+            // Place false 0xFFF words and broken syncs
+            if (f == 26 && y == 3 && w == 12 && j == 2)
+                word_of = 12'hFFF;
+            if (f == 27 && y == 5 && w == words + 3 && (j == 0 || j == 3))
+                word_of = 12'hFFF;
+            if (f == 28 && y == 2 && w == LINE_WORDS - 1 && j == 1)
+                word_of = 12'hFFF;
+            if (f == 29 && y == 4 && w == 10)
+                word_of = 12'hFFF;
+            if (f == 29 && y == 4 && w == 11)
+                word_of = 12'h000;
+            if (f == 30 && y == 6 && w >= 10 && w <= 13)
+                word_of = (w == 10) ? 12'hFFF : (w == 13) ? 12'hC00 : 12'h000;
+            if (f == 30 && y == HEIGHT && w == 5 && j == 2)
+                word_of = 12'hFFF;
+            if (f == 30 && y == FRAME_LINES - 1 && w == LINE_WORDS - 1 && j == 0)
+                word_of = 12'hFFF;
+            if (f == 32 && y == 2 && w == 0 && j == 0)
+                word_of = 12'hFFE;
         end
     endfunction
 
@@ -246,6 +266,22 @@ module sensor_rx_tb;
                     $display("tb: %0.1f ns frame %0d starts, capture domain up %0.1f ns, no lane locked",
                              $realtime, send_frame, $realtime - capture_up_time);
             end
+            if (send_frame == 26 && send_line == 3 && send_word == 12)
+                $display("tb: %0.1f ns lane 2 sends 0xFFF inside frame 26 line 3", $realtime);
+            if (send_frame == 27 && send_line == 5 && send_word == line_width(27, 5) / 4 + 3)
+                $display("tb: %0.1f ns lanes 0 and 3 send 0xFFF in the last pixel group of frame 27 line 5", $realtime);
+            if (send_frame == 28 && send_line == 2 && send_word == LINE_WORDS - 1)
+                $display("tb: %0.1f ns lane 1 sends 0xFFF just ahead of the sync of frame 28 line 3", $realtime);
+            if (send_frame == 29 && send_line == 4 && send_word == 10)
+                $display("tb: %0.1f ns every lane sends 0xFFF and one 0x000 inside frame 29 line 4", $realtime);
+            if (send_frame == 30 && send_line == 6 && send_word == 10)
+                $display("tb: %0.1f ns every lane sends 0xFFF, two 0x000 and 0xC00 inside frame 30 line 6", $realtime);
+            if (send_frame == 30 && send_line == HEIGHT && send_word == 5)
+                $display("tb: %0.1f ns lane 2 sends 0xFFF in the blanking after frame 30", $realtime);
+            if (send_frame == 30 && send_line == FRAME_LINES - 1 && send_word == LINE_WORDS - 1)
+                $display("tb: %0.1f ns lane 0 sends 0xFFF just ahead of the sync of frame 31", $realtime);
+            if (send_frame == 32 && send_line == 2 && send_word == 0)
+                $display("tb: %0.1f ns lane 0 sends 0xFFE for the 0xFFF of the sync before frame 32 line 2", $realtime);
             if (send_frame == 19 && send_line == 0 && send_word == 10) begin
                 $display("tb: %0.1f ns every lane slips by one bit inside frame 19 line 0", $realtime);
                 for (j = 0; j < 4; j = j + 1)
@@ -287,6 +323,9 @@ module sensor_rx_tb;
         frame_errors[22]   = 4'b0010;
         frame_cut[23]      = 1'b1;
         frame_cut[24]      = 1'b1;
+        for (j = 26; j <= 30; j = j + 1)
+            frame_errors[j] = 4'b0010;
+        frame_errors[32]   = 4'b0010;
 
         send_frame = 0;
         send_line  = 0;
@@ -624,8 +663,8 @@ module sensor_rx_tb;
                      hold_start - last_edge_stopped, hold_end - restart_time);
         if (next_frame != LAST_FRAME + 1)
             fail($sformatf("last frame checked is %0d, expected %0d", next_frame - 1, LAST_FRAME));
-        if (error_seen[1] != 5)
-            fail($sformatf("%0d alignment error entries, expected 5 with the capture reset, the slip and the two corrupt codes",
+        if (error_seen[1] != 11)
+            fail($sformatf("%0d alignment error entries, expected 11 with the capture reset, the slip, the three corrupt codes and the five broken syncs",
                            error_seen[1]));
         if (error_seen[2] != 1 || error_seen[3] != 0)
             fail($sformatf("%0d overflow and %0d capture overrun entries, expected 1 and 0", error_seen[2],
