@@ -796,7 +796,7 @@ only, not the capture domain.
      - ``VERSION``
      - RO
      - 32
-     - ``0x01010C46``
+     - ``0x01020C46``
      - [31:24] major and [23:16] minor release, [15:8] weight width,
        [7:0] ``ND`` (release 1.1, 12-bit weights, 70 levels)
    * - ``0x0002``

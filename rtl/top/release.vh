@@ -5,6 +5,6 @@
 
 `define DETECTOR_ND            70
 `define DETECTOR_RELEASE_MAJOR 1
-`define DETECTOR_RELEASE_MINOR 1
+`define DETECTOR_RELEASE_MINOR 2
 
 `endif
