@@ -1230,16 +1230,27 @@ def compare_resync(received, expected, resync_ns, pair_ns):
     return first_problem
 
 
-def compare_probes(run_folder, model_folder, expected_pairs):
+def compare_probes(run_folder, model_folder, pairs):
     """Compare the probed disparity and window dumps with the model dumps"""
     failures = []
     dumps = sorted(glob.glob(os.path.join(run_folder, "disparity_s*.txt")),
                    key=lambda path: int(re.search(r"_s(\d+)", path).group(1)))
     if not dumps:
         return ["probes wrote no disparity dump"]
-    for path in dumps[:expected_pairs]:
+    for path in dumps[:len(pairs)]:
         sequence = int(re.search(r"_s(\d+)", path).group(1))
         pair = dumps.index(path)
+
+        # Skip an aborted pair, which the RTL can stop at any line
+        if "abort" in pairs[pair].split(":")[1:]:
+            continue
+
+        # Check that an empty pair produced no disparity
+        if pairs[pair].split(":")[0] == "empty":
+            values = [word for line in open(path) for word in line.split() if word != "-2"]
+            if values:
+                failures.append(f"disparity of sequence {sequence}: the empty pair produced {len(values)} values")
+            continue
         wanted_path = os.path.join(model_folder, f"disparity_{pair}.txt")
         if not os.path.exists(wanted_path):
             failures.append(f"disparity of sequence {sequence}: the model wrote no dump for pair {pair}")
@@ -1414,7 +1425,7 @@ def run_case(case, registers, libraries, binaries, probes, ci, slots):
                 failures += run_checks(case, folder, prepared["line_map"], prepared["settings"], prepared["design"],
                                        os.path.join(prepared["folder"], "model"))
                 if probes and case.expect == "model":
-                    failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), len(case.pairs))
+                    failures += compare_probes(folder, os.path.join(prepared["folder"], "model"), case.pairs)
             except subprocess.TimeoutExpired as error:
                 failures, elapsed = [f"simulation stopped after {error.timeout:.0f} s of wall-clock time"], \
                     error.timeout
@@ -1458,10 +1469,14 @@ SELFTESTS = {
         ("image with clipping", ["+sen_pgm={pgm}", "+expect_hex={hex}"], True),
         ("bit error where announced", ["+sen_pgm={pgm}", "+expect_hex={hex}", "+sen_biterr0=1,7,10,2,11",
                                        "+expect_biterr=1,7,10,2,11"], True),
+        ("word replaced where announced", ["+sen_pgm={pgm}", "+expect_hex={hex}", "+sen_replace0=1,7,10,2,fff",
+                                           "+expect_replace=1,7,10,2,fff"], True),
         ("clock stop and restart", ["+frames=3", "+sen_stop_at=2500000", "+sen_stop_for=300000",
                                     "+expect_frames=3", "+expect_ignored=2"], True),
         ("bad input: unannounced bit error", ["+sen_pgm={pgm}", "+expect_hex={hex}",
                                               "+sen_biterr0=1,7,10,2,11"], False),
+        ("bad input: unannounced replaced word", ["+sen_pgm={pgm}", "+expect_hex={hex}",
+                                                  "+sen_replace0=1,7,10,2,fff"], False),
         ("bad input: wrong frequency", ["+sen_ppm=40", "+expect_ppm=0"], False),
         ("bad input: wrong skew", ["+sen_skew2=2000", "+expect_skew2=1.0"], False),
     ]),
@@ -1539,12 +1554,15 @@ def run_selftests():
     # The probe comparison passes equal dumps and fails on a difference or a
     # missing dump of either side
     probe_folder = os.path.join(folder, "probes")
-    for title, remove, change, should_fail in (
-            ("equal dumps pass", None, None, False),
-            ("a differing disparity fails", None, "disparity_1.txt", True),
-            ("a missing model disparity fails", "model/disparity_1.txt", None, True),
-            ("a missing model window list fails", "model/windows_0.txt", None, True),
-            ("a missing probed window list fails", "run/windows_s5.txt", None, True)):
+    for title, remove, change, pairs, should_fail in (
+            ("equal dumps pass", None, None, ["pair", "pair"], False),
+            ("a differing disparity fails", None, "disparity_1.txt", ["pair", "pair"], True),
+            ("a missing model disparity fails", "model/disparity_1.txt", None, ["pair", "pair"], True),
+            ("a missing model window list fails", "model/windows_0.txt", None, ["pair", "pair"], True),
+            ("a missing probed window list fails", "run/windows_s5.txt", None, ["pair", "pair"], True),
+            ("an aborted pair is not compared", None, "disparity_1.txt", ["pair", "pair:abort"], False),
+            ("an empty pair with a disparity fails", None, None, ["pair", "empty:lost"], True),
+            ("an empty pair without a disparity passes", "empty", None, ["pair", "empty:lost"], False)):
         shutil.rmtree(probe_folder, ignore_errors=True)
         os.makedirs(os.path.join(probe_folder, "run"))
         os.makedirs(os.path.join(probe_folder, "model"))
@@ -1556,12 +1574,15 @@ def run_selftests():
             for name, text in ((f"disparity_{pair}.txt", "1 2 3\n4 5 6\n"), (f"windows_{pair}.txt", "1 2 3 4 5\n")):
                 with open(os.path.join(probe_folder, "model", name), "w") as handle:
                     handle.write(text)
-        if remove:
+        if remove == "empty":
+            with open(os.path.join(probe_folder, "run", "disparity_s5.txt"), "w") as handle:
+                handle.write("-2 -2 -2\n-2 -2 -2\n")
+        elif remove:
             os.remove(os.path.join(probe_folder, remove))
         if change:
             with open(os.path.join(probe_folder, "model", change), "w") as handle:
                 handle.write("1 2 3\n4 5 7\n")
-        problems = compare_probes(os.path.join(probe_folder, "run"), os.path.join(probe_folder, "model"), 2)
+        problems = compare_probes(os.path.join(probe_folder, "run"), os.path.join(probe_folder, "model"), pairs)
         if bool(problems) == should_fail:
             passed += 1
             log(f"PASS probes: {title}")

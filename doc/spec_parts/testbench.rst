@@ -127,6 +127,10 @@ frame is being sent. Its settings are plusargs with the prefix ``sen_l_`` or
      - none
      - invert one bit, given as ``frame,line,word,lane,bit`` with word 0 the
        first word of the start sync sequence
+   * - ``replace0`` to ``replace7``
+     - none
+     - replace one word, given as ``frame,line,word,lane,value`` with the
+       value in hex and lane 4 for all four lanes, counted as for ``biterr``
    * - ``free_run``
      - 0
      - send a frame every ``frame_lines`` lines without ``fsync``
@@ -388,7 +392,9 @@ The testbench is built with the probes of ``tb/probes.vh``, which dump the
 disparity stream and the closed windows of every pair. For a case that
 expects the model's records in order, the runner compares the dumps of the
 ``N``-th pair with ``disparity_N.txt`` and ``windows_N.txt`` of the model
-and reports the first difference. A probe whose signal does not exist stops
+and reports the first difference. The dump of an empty pair must hold no
+disparity, and an aborted pair is not compared, because the RTL can stop it
+at any line. A probe whose signal does not exist stops
 the build. ``--no-probes`` builds without them and the run says so, and
 ``+probes_off`` turns them off in a built testbench.
 
@@ -511,6 +517,23 @@ Most cases show the 320 by 96 pattern, which keeps a frame period at
        ``DROP_RESET`` stays 0
      - 5
      -
+   * - ``link_false_fff``, ``drop_abort_line0``
+     - a pixel of ``0xFFF`` in a taken and in a skipped left frame ends
+       both frames with a link error that no frame or geometry counter
+       sees, and the taken pair is aborted once. A corrupt SOL code of line
+       1 aborts a pair that is presented but has not replayed line 0. The
+       aborted pair sends one aborted record, the pairs after it equal the
+       model, and the settings lock is released when capture stops
+     - 5
+     - ECP5
+   * - ``empty_pair_plane``
+     - five recoveries of ``SENSOR_LEFT_RESET`` held across a take period,
+       each forming an empty pair at another phase of the ground plane's
+       half-rate clock. The pair after each empty pair is placed with the
+       default plane, which proposes nothing in this scene, and every record
+       equals the model
+     -
+     - ECP5
    * - ``clock_return_before_sof``, ``sensor_reset_before_sof``
      - the left receiver loses a start-of-frame sync, once because its
        capture domain leaves reset inside the sync sequence after a clock

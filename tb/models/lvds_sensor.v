@@ -69,6 +69,14 @@ module lvds_sensor #(
     integer error_lane  [0:3];
     integer error_bit   [0:3];
 
+    // Replaced words as frame, line, word, lane (4 for every lane), value
+    integer    replace_count;
+    integer    replace_frame [0:7];
+    integer    replace_line  [0:7];
+    integer    replace_word  [0:7];
+    integer    replace_lane  [0:7];
+    reg [11:0] replace_value [0:7];
+
     reg [11:0] image [0:MAX_PIXELS-1];
     integer    image_loaded;
 
@@ -266,6 +274,18 @@ module lvds_sensor #(
                 error_count = error_count + 1;
             end
 
+        replace_count = 0;
+        for (index = 0; index < 8; index = index + 1)
+            if ($value$plusargs({arg_name($sformatf("replace%0d", index)), "=%s"}, text)) begin
+                count = $sscanf(text, "%d,%d,%d,%d,%h", replace_frame[replace_count], replace_line[replace_count],
+                                replace_word[replace_count], replace_lane[replace_count], replace_value[replace_count]);
+                if (count != 5 || replace_lane[replace_count] < 0 || replace_lane[replace_count] > 4) begin
+                    $display("%s: FATAL replaced word '%s' needs frame,line,word,lane,value", PREFIX, text);
+                    $fatal(1);
+                end
+                replace_count = replace_count + 1;
+            end
+
         image_loaded = 0;
         if ($value$plusargs({arg_name("pgm"), "=%s"}, pgm_path))
             load_pgm(pgm_path);
@@ -354,6 +374,17 @@ module lvds_sensor #(
 
         for (lane = 0; lane < 4; lane = lane + 1)
             lane_word[lane] = word_content(lane);
+
+        // Replace requested words
+        if (state == STATE_ACTIVE)
+            for (index = 0; index < replace_count; index = index + 1)
+                if (replace_frame[index] == frame_index && replace_line[index] == line && replace_word[index] == word) begin
+                    for (lane = 0; lane < 4; lane = lane + 1)
+                        if (replace_lane[index] == 4 || replace_lane[index] == lane)
+                            lane_word[lane] = replace_value[index];
+                    $display("%s: word replaced at %0.1f ns, frame %0d line %0d word %0d lane %0d value %03h",
+                             PREFIX, $realtime, frame_index, line, word, replace_lane[index], replace_value[index]);
+                end
 
         // Flip requested bits
         if (state == STATE_ACTIVE)

@@ -12,6 +12,8 @@ module sensor_selftest;
     integer expect_loaded;
     reg [11:0] expected [0:1920 * 1080 - 1];
     integer error_frame, error_line, error_word, error_lane, error_bit;
+    integer replace_frame, replace_line, replace_word, replace_lane;
+    reg [11:0] replace_value;
     real    stop_at, stop_for;
     integer failures;
 
@@ -64,6 +66,9 @@ module sensor_selftest;
         error_frame = -1;
         if ($value$plusargs("expect_biterr=%s", text))
             void'($sscanf(text, "%d,%d,%d,%d,%d", error_frame, error_line, error_word, error_lane, error_bit));
+        replace_frame = -1;
+        if ($value$plusargs("expect_replace=%s", text))
+            void'($sscanf(text, "%d,%d,%d,%d,%h", replace_frame, replace_line, replace_word, replace_lane, replace_value));
         if (!$value$plusargs("sen_stop_at=%f", stop_at)) stop_at = -1.0;
         if (!$value$plusargs("sen_stop_for=%f", stop_for)) stop_for = 0.0;
     end
@@ -217,6 +222,7 @@ module sensor_selftest;
 
     task got_word(input integer lane, input reg [11:0] value, input integer position);
         integer pixel, x, y;
+        reg     announced;
         reg [11:0] wanted;
         if (position == 0) begin
             word_of_lane[lane] = 3;
@@ -246,10 +252,14 @@ module sensor_selftest;
                     wanted = value;
                 if (frame_of_lane[lane] == error_frame && y == error_line && word_of_lane[lane] == error_word && lane == error_lane)
                     wanted[error_bit] = ~wanted[error_bit];
+                announced = frame_of_lane[lane] == replace_frame && y == replace_line &&
+                            word_of_lane[lane] == replace_word && (lane == replace_lane || replace_lane == 4);
+                if (announced)
+                    wanted = replace_value;
                 if (value != wanted)
                     fail($sformatf("frame %0d lane %0d pixel (%0d, %0d) is %03h, expected %03h",
                                    frame_of_lane[lane], lane, x, y, value, wanted));
-                if (value == 12'h000 || value == 12'hFFF)
+                if (!announced && (value == 12'h000 || value == 12'hFFF))
                     fail($sformatf("lane %0d pixel (%0d, %0d) carries reserved value %03h", lane, x, y, value));
                 pixels_checked = pixels_checked + 1;
             end else if (pixel == width / 4) begin
