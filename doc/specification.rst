@@ -227,19 +227,29 @@ Core timeline
 ~~~~~~~~~~~~~
 
 The replay unit ``core_input`` turns the two FIFOs into one deterministic
-timeline in the core domain. After a start-of-pair marker reaches the head of
-both FIFOs, it asserts ``pair_start`` for one clock and then runs
-``PAIR_LINES`` line periods of ``LINE_PERIOD`` clocks each (1,125 and 2,940 at
-full size). Line period ``k`` begins with ``line_start`` for one clock. In
-each of the first ``H`` line periods, ``pix_valid`` is high for exactly ``W``
-consecutive clocks beginning 8 clocks after ``line_start``, with one pixel of
-each view per clock. The unit starts line ``k`` only when both FIFOs hold
-its line marker and ``W`` pixels, or it aborts the pair (counted as a replay
-underrun). One clock after the last line period, it asserts ``pair_end``, or
-``pair_abort`` when the bridge marked the pair aborted. Nothing is presented
-between ``pair_end`` and the next ``pair_start``. For an empty pair,
-``pair_start`` is followed by ``pair_end`` after one clock with no line
-periods.
+timeline in the core domain. It takes a start-of-pair marker from the head of
+both FIFOs and looks at the entries behind it. When these are line 0, it
+waits until both FIFOs hold the line marker and ``W`` pixels, asserts
+``pair_start`` for one clock and then runs ``PAIR_LINES`` line periods of
+``LINE_PERIOD`` clocks each (1,125 and 2,940 at full size). Line period ``k``
+begins with ``line_start`` for one clock. In each of the first ``H`` line
+periods, ``pix_valid`` is high for exactly ``W`` consecutive clocks beginning
+8 clocks after ``line_start``, with one pixel of each view per clock. The
+unit starts line ``k`` only when both FIFOs hold its line marker and ``W``
+pixels, or it aborts the pair (counted as a replay underrun). One clock after
+the last line period, it asserts ``pair_end``, or ``pair_abort`` when the
+bridge marked the pair aborted. Nothing is presented between ``pair_end`` and
+the next ``pair_start``. When the end-of-pair entry follows the start-of-pair
+marker directly, as for an empty pair or a pair that the bridge aborts before
+it replays line 0, ``pair_start`` is followed two clocks later by
+``pair_end``, or by ``pair_abort`` when the entry carries the abort bit, with
+no line periods.
+
+Any two of the pulses ``pair_start``, ``pair_end`` and ``pair_abort`` are at
+least two clocks apart, because the units on the half-rate phase see each
+pulse stretched over two clocks and must see it in a tick of its own. An
+abort that falls in the clock after ``pair_start`` (the replay port going
+down, or an underrun at line 0) is asserted one clock later.
 
 .. list-table:: Core timeline signals (driven by ``core_input``)
    :header-rows: 1

@@ -53,6 +53,23 @@
         end
     end
 
+    // Fail timeline pulses closer than the half-rate units can take apart
+    // The matcher and the ground plane see pair_start, pair_end and
+    // pair_abort stretched over two clocks, so every two pulses must be at
+    // least two clocks apart.
+    reg timeline_pulse_before;
+    initial timeline_pulse_before = 1'b0;
+    always @(posedge `PROBE_TIMELINE.clk) begin : timeline_spacing
+        integer pulses;
+        pulses = (`PROBE_TIMELINE.pair_start === 1'b1) + (`PROBE_TIMELINE.pair_end === 1'b1) +
+                 (`PROBE_TIMELINE.pair_abort === 1'b1);
+        if (probes_on != 0 && (pulses > 1 || (pulses == 1 && timeline_pulse_before))) begin
+            $display("tb: ERROR %0.1f ns timeline pulse less than two clocks after another", $realtime);
+            probe_failures = probe_failures + 1;
+        end
+        timeline_pulse_before = pulses != 0;
+    end
+
     // Record the disparity stream on its half-rate phase
     always @(posedge `PROBE_STEREO.clk_half) begin
         if (probes_on != 0 && `PROBE_STEREO.phase && `PROBE_STEREO.disp_valid) begin

@@ -55,11 +55,12 @@ module core_input (
     localparam [1:0] KIND_START = 2'b10;
     localparam [1:0] KIND_END   = 2'b11;
 
-    localparam [2:0] S_IDLE      = 3'd0;
-    localparam [2:0] S_EMPTY_END = 3'd1;
-    localparam [2:0] S_LINES     = 3'd2;
-    localparam [2:0] S_FINISH    = 3'd3;
-    localparam [2:0] S_DRAIN     = 3'd4;
+    localparam [2:0] S_IDLE   = 3'd0;
+    localparam [2:0] S_END    = 3'd1;
+    localparam [2:0] S_LINES  = 3'd2;
+    localparam [2:0] S_FINISH = 3'd3;
+    localparam [2:0] S_DRAIN  = 3'd4;
+    localparam [2:0] S_OPEN   = 3'd5;
 
     wire [1:0] left_kind  = left_data[15:14];
     wire [1:0] right_kind = right_data[15:14];
@@ -74,6 +75,10 @@ module core_input (
     reg  [10:0] pixel_count;
     reg         left_drained;
     reg         right_drained;
+    reg  [11:0] open_sequence;
+    reg         open_stereo_lost;
+    reg         open_empty;
+    reg         abort_due;
 
     wire last_clock   = line_clock == cfg_line_period - 1'b1;
     wire line_check   = state == S_LINES && line_clock == 12'd0 && lines_done < cfg_height;
@@ -85,12 +90,23 @@ module core_input (
                         left_kind == KIND_PIXEL && right_kind == KIND_PIXEL;
     wire pixel_break  = state == S_LINES && pixels_on && !pixel_pop;
 
-    // A pair starts only when its first line is complete in both FIFOs,
-    // because line 0 begins one clock after pair_start
-    wire start_empty  = both_start && left_data[12] && left_level >= 12'd2 && right_level >= 12'd2;
-    wire start_full   = both_start && !left_data[12] &&
-                        left_level > {1'b0, cfg_width} + 12'd1 && right_level > {1'b0, cfg_width} + 12'd1;
-    wire start        = state == S_IDLE && link_up && !hold && (start_empty || start_full);
+    // Keep timeline pulses two clocks apart
+    // The half-rate units see each pulse stretched over two clocks, so two
+    // pulses in adjacent clocks would meet in one of their ticks. A pulse is
+    // set only in a clock with no pulse and no abort owed, and an abort that
+    // falls in the clock after pair_start is owed for one more clock.
+    wire quiet        = !(pair_start || pair_end || pair_abort || abort_due);
+
+    // Take the start-of-pair entries, then start on the entries behind them
+    // Line 0 begins one clock after pair_start, so a pair whose line 0 follows
+    // starts only when that line is complete in both FIFOs. Any other entry,
+    // such as the end-of-pair entry of an empty pair or of a pair aborted
+    // before line 0, starts the pair at once.
+    wire line_zero    = both_valid && left_kind == KIND_LINE && right_kind == KIND_LINE &&
+                        left_data[10:0] == 11'd0 && right_data[10:0] == 11'd0;
+    wire take_start   = state == S_IDLE && link_up && !hold && both_start;
+    wire open_ready   = state == S_OPEN && !hold && quiet && both_valid && (line_ready || !line_zero);
+    wire end_ready    = state == S_END && both_end && quiet;
     wire underrun     = (line_check && !line_ready && !bridge_abort) || pixel_break;
 
     // Drain up to the end-of-pair entries
@@ -101,14 +117,21 @@ module core_input (
     wire drain_stuck  = (left_valid && left_kind == KIND_START && !left_drained) ||
                         (right_valid && right_kind == KIND_START && !right_drained);
 
-    wire pop_both = link_up && (start ||
-                    (state == S_EMPTY_END && both_end) ||
+    wire pop_both = link_up && (take_start || end_ready ||
                     (line_check && (line_ready || bridge_abort)) ||
                     pixel_pop ||
                     (state == S_FINISH && both_end));
 
     assign left_pop  = pop_both || (link_up && left_drain);
     assign right_pop = pop_both || (link_up && right_drain);
+
+    // Raise pair_abort, a clock late in the clock after pair_start
+    task raise_abort;
+        begin
+            pair_abort <= !pair_start;
+            abort_due  <= pair_start;
+        end
+    endtask
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -119,6 +142,10 @@ module core_input (
             pixel_count      <= 11'd0;
             left_drained     <= 1'b0;
             right_drained    <= 1'b0;
+            open_sequence    <= 12'd0;
+            open_stereo_lost <= 1'b0;
+            open_empty       <= 1'b0;
+            abort_due        <= 1'b0;
             pair_done        <= 1'b0;
             buffer_release   <= 1'b0;
             pair_start       <= 1'b0;
@@ -142,37 +169,46 @@ module core_input (
             line_start     <= 1'b0;
             pix_valid      <= 1'b0;
             pair_end       <= 1'b0;
-            pair_abort     <= 1'b0;
+            pair_abort     <= abort_due;
+            abort_due      <= 1'b0;
             pair_done      <= 1'b0;
             buffer_release <= 1'b0;
             trace_valid    <= 1'b0;
 
             if (!link_up) begin
-                // The bridge went down: end any pair, send no toggles
-                if (state != S_IDLE && state != S_DRAIN)
-                    pair_abort <= 1'b1;
+                // The bridge went down: end any started pair, send no toggles
+                if (state != S_IDLE && state != S_OPEN && state != S_DRAIN)
+                    raise_abort;
                 state     <= S_IDLE;
                 busy      <= 1'b0;
                 pixels_on <= 1'b0;
             end else
                 case (state)
                     S_IDLE:
-                        if (start) begin
-                            pair_start       <= 1'b1;
-                            pair_sequence    <= left_data[11:0];
-                            pair_stereo_lost <= left_data[13];
-                            pair_empty       <= left_data[12];
+                        if (take_start) begin
+                            open_sequence    <= left_data[11:0];
+                            open_stereo_lost <= left_data[13];
+                            open_empty       <= left_data[12];
                             busy             <= 1'b1;
                             lines_done       <= 11'd0;
+                            state            <= S_OPEN;
+                        end
+
+                    S_OPEN:
+                        if (open_ready) begin
+                            pair_start       <= 1'b1;
+                            pair_sequence    <= open_sequence;
+                            pair_stereo_lost <= open_stereo_lost;
+                            pair_empty       <= open_empty;
                             line_clock       <= 12'd0;
                             pixels_on        <= 1'b0;
                             left_drained     <= 1'b0;
                             right_drained    <= 1'b0;
-                            state            <= start_empty ? S_EMPTY_END : S_LINES;
+                            state            <= both_end ? S_END : S_LINES;
                         end
 
-                    S_EMPTY_END:
-                        if (both_end) begin
+                    S_END:
+                        if (end_ready) begin
                             pair_end       <= !left_data[0];
                             pair_abort     <= left_data[0];
                             pair_done      <= 1'b1;
@@ -213,14 +249,14 @@ module core_input (
 
                         // End the pair at once on an abort entry or an underrun
                         if (line_check && bridge_abort) begin
-                            pair_abort     <= 1'b1;
+                            raise_abort;
                             pair_done      <= 1'b1;
                             buffer_release <= 1'b1;
                             busy           <= 1'b0;
                             pixels_on      <= 1'b0;
                             state          <= S_IDLE;
                         end else if (underrun) begin
-                            pair_abort     <= 1'b1;
+                            raise_abort;
                             pair_done      <= 1'b1;
                             busy           <= 1'b0;
                             pixels_on      <= 1'b0;

@@ -268,7 +268,8 @@ module core_top #(
     wire half_pair_abort = pair_abort | pair_abort_held;
 
     // Report a pair in flight to the settings lock
-    // A pair counts from its start-of-pair entry at the FIFO head until its
+    // A pair counts from its start-of-pair entry at the FIFO head, which
+    // core_input takes before pair_start and then reports as busy, until its
     // buffer is released and the ground plane has committed its ROIs. After
     // an abort the ground plane only clears its histograms, which can take
     // far longer than a pair gap and reads no setting, so it is not waited
@@ -299,7 +300,7 @@ module core_top #(
                 pair_active <= 1'b0;
         end
 
-    assign pair_in_flight = replay_left_valid || replay_right_valid || pair_held || pair_active;
+    assign pair_in_flight = replay_left_valid || replay_right_valid || core_busy || pair_held || pair_active;
     wire half_sod_wr     = sod_wr_en | sod_wr_held;
     wire [6:0] half_sod_index = sod_wr_en ? sod_wr_index : sod_index_held;
     wire [4:0] half_sod_data  = sod_wr_en ? sod_wr_data : sod_data_held;

@@ -143,6 +143,7 @@ module core_input_tb;
     integer current_pair;
     reg     in_pair = 1'b0;
     reg     pair_is_empty;
+    reg     pulse_before = 1'b0;
 
     initial begin
         pairs_ended = 0;
@@ -157,6 +158,11 @@ module core_input_tb;
             releases = releases + 1;
         if (line_start && !in_pair)
             fail("line start after the pair ended");
+        if (pair_start + pair_end + pair_abort > 1)
+            fail("two timeline pulses in one clock");
+        if (pulse_before && (pair_start || pair_end || pair_abort))
+            fail("timeline pulse in the clock after another");
+        pulse_before = pair_start || pair_end || pair_abort;
         if (pair_start) begin
             if (in_pair)
                 fail("pair start inside a pair");
@@ -196,8 +202,8 @@ module core_input_tb;
         if (pair_end || pair_abort) begin
             if (!in_pair)
                 fail("pair end outside a pair");
-            if (pair_is_empty && clock != start_clock + 1)
-                fail("empty pair end not one clock after start");
+            if ((pair_is_empty || lines_seen == 0) && clock != start_clock + 2)
+                fail("pair without lines not ended two clocks after start");
             if (!pair_is_empty && pair_end && clock != start_clock + PL * LP + 1)
                 fail("pair end not one clock after the last period");
             if (!pair_is_empty && pair_end && lines_seen != PL)
@@ -228,15 +234,25 @@ module core_input_tb;
         send_pair(6, 1, 1, H, -1, 0);
         send_pair(7, 0, 0, H, -1, 0);
         wait (pairs_ended == 7);
+        @(negedge clk_sdram);
+
+        // Aborted before line 0 with nothing behind it, then back to back
+        send_pair(8, 0, 0, 0, -1, 0);
+        wait (pairs_ended == 8);
+        @(negedge clk_sdram);
+        send_pair(9, 0, 0, 0, -1, 0);
+        send_pair(10, 0, 1, H, -1, 0);
+        send_pair(11, 0, 0, H, -1, 0);
+        wait (pairs_ended == 11);
         repeat (50) @(posedge clk_core);
 
-        if (pairs_aborted != 2)
-            fail("expected two aborted pairs");
+        if (pairs_aborted != 4)
+            fail("expected four aborted pairs");
         if (underrun_count != 1)
             fail("expected one replay underrun");
         if (left_valid || right_valid)
             fail("entries left in the FIFOs");
-        if (dones != 7 || releases != 7)
+        if (dones != 11 || releases != 11)
             fail("pair done or buffer release count wrong");
         $display("core_input_tb: %0d pairs, %0d aborted, %0d underruns, %0d pair done, %0d releases",
                  pairs_ended, pairs_aborted, underrun_count, dones, releases);
