@@ -3,8 +3,8 @@
 module regs_usb #(
     parameter       ND            = 64,
     parameter       WEIGHT_BITS   = 12,
-    parameter [7:0] RELEASE_MAJOR = 8'd1,
-    parameter [7:0] RELEASE_MINOR = 8'd0
+    parameter       RELEASE_MAJOR = 1,
+    parameter       RELEASE_MINOR = 0
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -52,6 +52,8 @@ module regs_usb #(
 
     localparam [31:0] DEVICE_ID = 32'h50444554;
     localparam [7:0]  ND_BYTE   = ND[7:0];
+    localparam [7:0]  MAJOR_BYTE = RELEASE_MAJOR[7:0];
+    localparam [7:0]  MINOR_BYTE = RELEASE_MINOR[7:0];
     localparam [7:0]  WEIGHT_BYTE = WEIGHT_BITS;
 
     reg [31:0] scratch;
@@ -76,7 +78,7 @@ module regs_usb #(
     always @(*)
         case (address)
             8'h00:   rd_data = DEVICE_ID;
-            8'h01:   rd_data = {RELEASE_MAJOR, RELEASE_MINOR, WEIGHT_BYTE, ND_BYTE};
+            8'h01:   rd_data = {MAJOR_BYTE, MINOR_BYTE, WEIGHT_BYTE, ND_BYTE};
             8'h02:   rd_data = scratch;
             8'h03:   rd_data = {28'd0, domain_open};
             8'h04:   rd_data = {31'd0, core_soft_reset};
