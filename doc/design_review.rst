@@ -10,8 +10,8 @@ S1 to S5 the later cases, and W1 onwards were found while the specification
 was written and the design tested. P1 to P10 were found by reading release 1.0 and its records,
 and the change to 70 disparity levels was reviewed on its own before its
 RTL was written (C1 to C5 in the plan, N1 to N5 in a second pass of the
-same review). The runs that show the release 1.1 RTL are named in the
-README.
+same review). R1 to R5 were found on release 1.1 and are fixed in release
+1.2, whose runs are named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +513,71 @@ Review of the 70-level change
        position did not score higher.
      - ``runs/detection-70``, ``runs/agreement-70``
 
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ground plane and the matcher see ``pair_start``, ``pair_end`` and
+       ``pair_abort`` stretched over two core clocks. An empty pair's
+       ``pair_end`` came one clock after its ``pair_start``, so on one phase
+       of the divided clock both met in one tick and the end was not taken.
+       The pair after a lost or reset sensor was then placed with the fitted
+       plane instead of the default plane, and an abort one clock behind a
+       start was lost in the same way.
+     - high
+     - ``core_input`` keeps any two of the three pulses at least two clocks
+       apart, so every half-rate unit sees each pulse in a tick of its own.
+     - testbench case ``empty_pair_plane`` (five empty pairs on every phase
+       of the tick), the spacing assertion of the testbench probes and of
+       the ``core_input`` unit bench
+   * - R2
+     - A lane word of 0xFFF inside a line ended the line at the receiver.
+       The frame was counted with a short line and a geometry error, and a
+       taken pair was written with the stale rest of that line and not
+       dropped.
+     - high
+     - The receiver checks that a group holding 0xFFF is followed by two
+       zero groups and a code group, and queues a corrupt code otherwise.
+     - testbench case ``link_false_fff``, frames 26 to 32 of the receiver's
+       unit bench
+   * - R3
+     - When the bridge dropped a pair in ``FILL_READ`` before line 0 was
+       replayed, the abort entry followed the start-of-pair entry directly.
+       ``core_input`` waited for a complete line 0 before ``pair_start``, so
+       the pair never started or ended, its buffer was never released and
+       every later pair was dropped as ``DROP_CORE_BUSY`` until a reset.
+     - high
+     - ``core_input`` takes the start-of-pair entries first and ends a pair
+       whose end-of-pair entry follows at once as an empty or aborted pair.
+     - testbench case ``drop_abort_line0``, the ``core_input`` unit bench
+   * - R4
+     - The crossing check of the routed design took any flop inside an
+       instance whose name ends in ``_sync``, and every flop of the
+       register bus and the register files, as a synchronized or held
+       endpoint, so a crossing into a plain flop there passed.
+     - medium
+     - First stages are matched by the ``stage1`` cells of ``lib_sync`` and
+       ``lib_reset_sync`` (and the second stage of a reset synchronizer),
+       and held endpoints by the register names of the bus's address, write
+       data, strobe, response, status and refused count and the sensors'
+       geometry word, which keep their names through synthesis.
+     - ``make flow-test`` (two crossings into plain flops that must fail)
+   * - R5
+     - ``tools/mutate.py`` found a planted fault's line by its stored number
+       only, so a line added above it took the row out of the table.
+     - low
+     - A row's line is found by its text, nearest the stored number first.
+     - ``tests/mutants/selftest.py``
+
 Requirements shown at the top level
 -----------------------------------
 
@@ -534,7 +599,8 @@ the top level.
    * - every frame-drop reason counted exactly
      - ``skew_left_over``, ``skew_right_over``, ``drop_link``,
        ``drop_missing``, ``drop_core_busy``, ``bit_error`` and
-       ``reset_edge_core`` (``DROP_ABORT``), ``drop_overflow_nearest`` and
+       ``reset_edge_core``, ``link_false_fff`` and ``drop_abort_line0``
+       (``DROP_ABORT``), ``drop_overflow_nearest`` and
        ``drop_core_busy`` for the two reasons that no input can reach, and
        across a reset of each domain ``drop_reset_presented``,
        ``drop_reset_waiting``, ``drop_reset_skew_window`` (``DROP_RESET``),

@@ -2418,8 +2418,8 @@ when the replay port is up, no pair is presented, and it has seen both the
 buffer release and the pair done of the pair before. A waiting pair in
 ``FULL`` is always presented before the pair being written, so pairs reach the
 core in capture order. A pair being written is presented once it is paired
-and both views have written line 0 (``FILL`` to ``FILL_READ``), so that line 0
-can follow the start-of-pair entry at once.
+(``FILL`` to ``FILL_READ``), and its line 0 follows the start-of-pair entry
+once both views have written it.
 
 The bridge replays line ``k`` of a pair being written only when both views
 have written line ``k``. Replay normally starts one sensor line after the
