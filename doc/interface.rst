@@ -233,9 +233,9 @@ Frame sync
 ~~~~~~~~~~
 
 The SDRAM domain drives the same pulse on ``sen_l_fsync`` and
-``sen_r_fsync``. A pulse starts every ``FSYNC_PERIOD`` SDRAM clocks, the
-first one in the first clock after the SDRAM domain leaves reset, and both
-pins stay low while the domain is in reset. The bridge makes the pulse 64
+``sen_r_fsync``. A pulse starts every ``FSYNC_PERIOD`` SDRAM clocks while
+``CAPTURE_ENABLE`` is 1, and both pins stay low while the domain is in
+reset. The bridge makes the pulse 64
 SDRAM clocks (512 ns) long, and the pin driver ``sensor_control`` stretches
 a pulse to at least 128 clocks. Which of the two reaches the pin depends on
 ``detector_top``, so the width is open, and the sensor must trigger on the
@@ -1176,13 +1176,15 @@ The drop reasons are those of the specification's section Drop reasons.
 The trace pointers count 1 KiB blocks of the whole SDRAM, so the ring runs
 from block 30,720 to block 65,535.
 
-While ``CAPTURE_ENABLE`` is 0 no frame sync pulse starts, and a pulse in
+While ``CAPTURE_ENABLE`` is 0 no frame sync pulse starts, except one that
+falls due in the SDRAM clock in which the register is cleared, and a pulse in
 progress when the register is cleared runs to its end. No pair is opened,
 even by a start of frame that a sensor sends without a frame sync.
 Clearing the register closes a pairing window that the last frame sync
 armed. A pair that has already opened in a buffer is written and replayed. The
-first frame sync pulse starts in the clock after the register is set, so both
-sensors start their frames together. Because the register is cleared by an
+first frame sync pulse reaches both pins in the same clock, three SDRAM
+clocks after the register is set, so both sensors start their frames
+together. Because the register is cleared by an
 SDRAM-domain reset, you must set it again after that reset. A write of
 ``CAPTURE_ENABLE`` is answered only when the core has taken the new value
 into its lock, or at once while the core is in reset.
