@@ -1,11 +1,11 @@
 Hand-off
 ========
 
-The detector goes onto the board as release 1.1 (``VERSION``
-``0x01010C46``, 70 disparity levels) in an LFE5U-85F-8BG554. Its netlist is
-synthesized from the RTL of commit ``a73632f`` (netlist SHA-256
-``5cdc2e93...8d18``), and every routed figure below comes from seeds 2 to 5
-of that netlist in ``runs/pnr-20-release-1.1``, where seed 2 is the release
+The detector goes onto the board as release 1.2 (``VERSION``
+``0x01020C46``, 70 disparity levels) in an LFE5U-85F-8BG554. Its netlist is
+synthesized from the RTL of commit ``64e5ff3`` (netlist SHA-256
+``148b020b...34cb``), and every routed figure below comes from seeds 2 to 5
+of that netlist in ``runs/pnr-21-release-1.2``, where seed 2 is the release
 seed. The register map and the outcome of every request are in
 ``doc/interface.rst``, and the known issues are in the README.
 
@@ -85,7 +85,7 @@ Clocks
      - ``usb_clkout`` through a clock buffer
      - host port, register bus master, USB-domain registers
 
-The device has 16 primary clock networks, and release 1.1 uses every one:
+The device has 16 primary clock networks, and release 1.2 uses every one:
 the clocks of the table other than ``clk_sdram_io``, the two sensor activity
 dividers, the feedback networks of the two sensor PLLs and the five
 broadcast nets of section Floorplan. nextpnr gives a primary network to
@@ -156,7 +156,7 @@ Resources
 
 The packed design is the same on every seed. The figures below are nextpnr's
 device utilisation after packing, from the ``pnr.log`` of seeds 2 to 5 in
-``runs/pnr-20-release-1.1``.
+``runs/pnr-21-release-1.2``.
 
 .. list-table:: Device use after packing
    :header-rows: 1
@@ -166,11 +166,11 @@ device utilisation after packing, from the ``pnr.log`` of seeds 2 to 5 in
      - Available
      - Share
    * - logic cells (``TRELLIS_COMB``)
-     - 61,382
+     - 61,439
      - 83,640
      - 73%
    * - flops (``TRELLIS_FF``)
-     - 41,186
+     - 41,301
      - 83,640
      - 49%
    * - distributed RAM write cells (``TRELLIS_RAMW``)
@@ -206,13 +206,13 @@ device utilisation after packing, from the ``pnr.log`` of seeds 2 to 5 in
      - 141, 224
      - 40%, 3%
 
-Before packing nextpnr counts 56,250 LUT4s (67%), of which 40,936 are logic,
-13,724 carry, 1,060 distributed RAM and 530 RAM write LUTs.
+Before packing nextpnr counts 56,319 LUT4s (67%), of which 41,033 are logic,
+13,696 carry, 1,060 distributed RAM and 530 RAM write LUTs.
 
 The share of each unit comes from the hierarchical synthesis run of ``make
 synth`` (``build/flow/utilisation.txt``, written by ``flow/utilisation.py``),
 which keeps the unit boundaries. Its totals differ a little from the flat
-netlist that is placed (41,833 against 41,186 flops, 93 against 97
+netlist that is placed (41,858 against 41,301 flops, 93 against 97
 multipliers).
 
 .. list-table:: Resources by unit (hierarchical synthesis)
@@ -226,9 +226,9 @@ multipliers).
      - Multipliers
      - ``DPR16X4``
    * - sensor receivers, pin controls and capture phase, both sensors
-     - 1,795
+     - 1,889
      - 178
-     - 1,830
+     - 1,840
      - 4
      - 0
      - 14
@@ -255,7 +255,7 @@ multipliers).
      - 0
      - 0
    * - ground plane
-     - 3,183
+     - 3,192
      - 687
      - 2,046
      - 22
@@ -283,23 +283,23 @@ multipliers).
      - 0
      - 0
    * - core input, trace merge, reset synchronizers and dividers
-     - 401
-     - 118
-     - 424
+     - 415
+     - 100
+     - 439
      - 0
      - 0
      - 0
    * - host port, register bus, USB, core and sensor registers, record FIFO
-     - 3,013
+     - 3,023
      - 178
      - 2,186
      - 2
      - 0
      - 0
    * - total
-     - 42,201
-     - 7,113
-     - 41,833
+     - 42,328
+     - 7,095
+     - 41,858
      - 155
      - 93
      - 265
@@ -359,7 +359,7 @@ therefore runs before packing (``--pre-pack``, variable ``BROADCAST`` of
 ``flow/flow.mk``). It puts a DCCA in front of the flop LSR or CE pins of
 every net that drives more than 1,000 of them, and nextpnr then gives the
 buffered net a primary network. Other pins, such as LUT inputs, stay on the
-original net. On release 1.1 it moves these five nets (pins counted in the
+original net. On release 1.2 it moves these five nets (pins counted in the
 placed design of seed 2):
 
 .. list-table:: Nets on primary networks through ``flow/broadcast_globals.py``
@@ -368,7 +368,7 @@ placed design of seed 2):
    * - Net
      - Pins moved
    * - core reset (``u_rst_classifier.stage2``, through a LUT)
-     - 5,409 LSR
+     - 5,425 LSR
    * - matcher phase enable (``stereo_phase``)
      - 3,926 CE
    * - the matcher's two census step enables
@@ -379,16 +379,17 @@ placed design of seed 2):
 A net is moved only when every flop behind it runs on ``clk_core``. nextpnr
 gives a primary network no delay, so a path through one is timed without the
 network's insertion delay, and only the 50 MHz core clock has room for that
-delay. Its worst path leaves 4.2 to 4.8 ns of the period on the four seeds
+delay. Its worst path leaves 4.9 to 5.0 ns of the period on the four seeds
 of section Routed timing. The SDRAM-domain reset (``sdram_target.in_reset``,
-2,969 LSR pins at 125 MHz) therefore stays in the fabric, where its route is
-timed. ``flow/hold_check.py`` follows such a DCCA as a data buffer, so the
-paths through the moved nets are checked for hold (section Hold).
+2,978 LSR pins at 125 MHz) therefore stays in the fabric, where its route is
+timed, and on seeds 3 to 5 that route is the worst path of ``clk_sdram``.
+``flow/hold_check.py`` follows such a DCCA as a data buffer, so the paths
+through the moved nets are checked for hold (section Hold).
 
 .. figure:: generated/placement_release_seed2.png
 
-   Routed seed 2 of ``runs/pnr-20-release-1.1``, the release seed (netlist
-   of commit ``a73632f``), logic coloured by unit (legend top to bottom:
+   Routed seed 2 of ``runs/pnr-21-release-1.2``, the release seed (netlist
+   of commit ``64e5ff3``), logic coloured by unit (legend top to bottom:
    receivers, SDRAM controller, bridge, rectify, matcher, ground plane,
    pyramid, classifier, merge, host).
 
@@ -412,12 +413,12 @@ floorplan anchors block RAMs and multipliers only, as in the table.
 Routed timing
 -------------
 
-Seeds 2 to 5 of the release 1.1 netlist were placed and routed side by side
-by ``make seed-check`` in ``runs/pnr-20-release-1.1``, each followed by the
-hold and crossing checks. Every seed routes. Seeds 2 and 5 meet every clock,
-and seeds 3 and 4 miss ``clk_sdram``. The table gives the routed MHz of each
-clock from the seed's ``report.json`` (``flow/timing_report.py``), and the
-router and wall times from ``pnr.log`` and ``pnr.status``.
+Seeds 2 to 5 of the release 1.2 netlist were placed and routed side by side
+by ``make full`` in ``runs/pnr-21-release-1.2``, each followed by the hold
+and crossing checks. Every seed routes and meets every clock. The table gives
+the routed MHz of each clock from the seed's ``report.json``
+(``flow/timing_report.py``), and the router and wall times from ``pnr.log``
+and ``pnr.status``.
 
 .. list-table:: Routed clocks per seed (MHz)
    :header-rows: 1
@@ -430,76 +431,76 @@ router and wall times from ``pnr.log`` and ``pnr.status``.
      - Seed 5
    * - ``clk_core``
      - 50.0
-     - 64.4
-     - 63.4
-     - 65.8
-     - 65.9
+     - 66.6
+     - 66.2
+     - 66.2
+     - 66.5
    * - ``clk_sdram``
      - 125.0
-     - 125.4
-     - 113.4 (missed)
-     - 124.0 (missed)
-     - 127.3
+     - 137.7
+     - 135.4
+     - 139.9
+     - 128.9
    * - ``clk_cap_l``
      - 111.4
-     - 147.9
-     - 150.4
-     - 153.2
-     - 143.2
+     - 157.1
+     - 137.7
+     - 140.5
+     - 154.9
    * - ``clk_cap_r``
      - 111.4
-     - 156.2
-     - 152.9
-     - 162.7
-     - 154.9
+     - 180.6
+     - 175.3
+     - 183.1
+     - 163.8
    * - ``clk_sen_l``
      - 74.3
-     - 115.4
-     - 124.7
-     - 112.7
-     - 119.6
+     - 114.7
+     - 105.8
+     - 108.0
+     - 107.9
    * - ``clk_sen_r``
      - 74.3
-     - 157.4
-     - 151.6
-     - 157.4
-     - 148.4
+     - 157.5
+     - 152.9
+     - 157.0
+     - 148.3
    * - ``clk_usb``
      - 60.0
      - 115.6
-     - 111.8
-     - 117.7
-     - 99.2
+     - 113.7
+     - 104.2
+     - 111.3
    * - left activity divider
      - 111.4
-     - 551.0
-     - 452.9
-     - 551.0
-     - 559.6
+     - 448.2
+     - 554.3
+     - 481.9
+     - 450.9
    * - right activity divider
      - 111.4
-     - 378.4
-     - 353.7
-     - 314.3
-     - 271.8
+     - 339.4
+     - 344.2
+     - 389.7
+     - 389.0
    * - router1 time, s
      -
-     - 1,930
-     - 2,725
-     - 1,879
-     - 2,145
+     - 742
+     - 789
+     - 782
+     - 732
    * - place and route wall time, s
      -
-     - 3,623
-     - 3,973
-     - 3,346
-     - 3,782
+     - 1,361
+     - 1,336
+     - 1,378
+     - 1,327
    * - worst hold slack, ns
      -
      - 0.317
+     - 0.263
      - 0.359
      - 0.317
-     - 0.263
    * - crossing check
      -
      - pass
@@ -507,26 +508,33 @@ router and wall times from ``pnr.log`` and ``pnr.status``.
      - pass
      - pass
 
-``clk_sdram`` is the tight clock. On seed 2 it meets its rate by 0.03 ns,
-and its worst path, like the one that misses on seed 4 (8.06 ns, 6.23 ns of
-it routing), runs from a flop of the replay stage's read address logic
-through eight LUT levels to the bridge's buffer table (``buffer_next``),
-the path of known issue 2:
+``clk_sdram`` is the tight clock, with 10% of margin on seed 2 and 3% on
+seed 5. On seed 2 its worst path runs from a flop of the replay stage's read
+address logic through eight LUT levels, by way of ``replay_lost``, to the
+bridge's buffer table (``buffer_next``), the path of known issue 2. On seeds
+3 to 5 it is the SDRAM-domain reset, which leaves ``u_rst_sdram`` through
+one LUT onto ``sdram_target.in_reset`` and crosses the device in the fabric
+to the LSR of a distant flop (section Broadcast nets):
 
 .. code-block:: text
 
-   seed 2: clk_sdram 125.42 MHz, 7.97 ns, 1.84 ns logic, 6.14 ns routing,
-           replay_stage ... rd_addr -> bridge.buffer_next[1]
-   seed 4: clk_sdram 124.02 MHz, 8.06 ns, 1.84 ns logic, 6.23 ns routing,
-           same start and end
+   seed 2: clk_sdram 137.68 MHz, 7.26 ns, 1.84 ns logic, 5.43 ns routing,
+           replay_stage ... rd_addr -> replay_lost -> bridge.buffer_next[2]
+   seed 3: clk_sdram 135.39 MHz, 7.39 ns, 0.86 ns logic, 6.52 ns routing,
+           u_rst_sdram.stage2 -> sdram_target.in_reset
+           -> u_sensor_left.sensor_fifo.wr_ptr_gray_sync LSR
+   seed 4: clk_sdram 139.90 MHz, 7.15 ns, 0.86 ns logic, 6.29 ns routing,
+           same start -> bridge.activity_sync LSR
+   seed 5: clk_sdram 128.88 MHz, 7.76 ns, 0.86 ns logic, 6.90 ns routing,
+           same start -> u_sensor_left.sensor_fifo.wr_ptr_gray_sync LSR
 
-Seed 3 misses by more, at 113.4 MHz. Its worst path (8.82 ns, 7.53 ns of it
-routing, five LUT levels) starts at the right entry slice's pop flag in
-``detector_top`` and crosses the bridge twice, through the left slice's
-advance logic and ``ram_write``, to a clock enable of the bridge's read
-logic (``read_now``). Seed 2, the release seed, and seed 5 meet every
-clock with hold and crossings checked, so the release condition of ``make
-full`` (the committed seed and one other) holds.
+For comparison, the same seeds of release 1.1 reached 125.4, 113.4, 124.0
+and 127.3 MHz on ``clk_sdram`` (``runs/pnr-20-release-1.1``). No change of
+release 1.2 targets either path. The gain comes from the placement of an
+almost equal netlist, and the seeds of one netlist spread by 11 MHz, so a
+later netlist can lose the margin again. With hold and crossings checked on
+every seed, the release condition of ``make full`` (the committed seed and
+one other) holds, and so does the aim of three seeds of four.
 
 
 Clock crossings
@@ -535,19 +543,22 @@ Clock crossings
 Every net from one clock to another ends in a synchronizer, and
 ``flow/crossing_check.py`` bounds each by the shorter of the two periods less
 1 ns in the routed delays. The register bus holds its address and data
-stable by a four-phase handshake for at least two destination clocks, so
-those nets are bounded by two destination periods less 1 ns. The capture
-phase registers hand each step from ``clk_usb`` to ``clk_sen`` of their
-sensor through a request and an acknowledge in ``lib_sync`` cells, which the
-table lists as the capture phase step handshake. ``make flow-test`` checks
+stable by a four-phase handshake for at least two destination clocks, and
+each sensor's frame geometry word is held in the same way by its request and
+acknowledge, so those nets are bounded by two destination periods less 1 ns.
+The check accepts a synchronizer stage or a held register by the name of its
+own cell, which synthesis keeps. The capture phase registers hand each step
+from ``clk_usb`` to ``clk_sen`` of their sensor through a request and an
+acknowledge in ``lib_sync`` cells, which the table lists as the capture
+phase step handshake. ``make flow-test`` checks
 ``flow/crossing_check.py`` on a small report with planted faults.
 
 The table comes from the release seed, seed 2 of
-``runs/pnr-20-release-1.1`` (netlist of commit ``a73632f``), where every
-crossing ends in a synchronizer and meets its bound. The closest to its
-bound is the SDRAM-domain reset (``sdram_target.in_reset``, which stays in
-the fabric), reaching the reset synchronizer of the left activity divider in
-6.57 ns against 7.00 ns.
+``runs/pnr-21-release-1.2`` (netlist of commit ``64e5ff3``), where every
+crossing ends in a synchronizer or a held register and meets its bound. The
+closest to its bound is the SDRAM-domain reset (``sdram_target.in_reset``,
+which stays in the fabric), reaching the reset synchronizer of the left
+activity divider in 5.92 ns against 7.00 ns.
 
 .. include:: generated/crossings_release_seed2.rst
 
@@ -560,7 +571,7 @@ primary clock network, so those figures stay assumed. ``flow/io_timing.py``
 reports the routed part from the design's SDF for every pad.
 
 The figures below are from the release seed, seed 2 of
-``runs/pnr-20-release-1.1`` (netlist of commit ``a73632f``), as ``make
+``runs/pnr-21-release-1.2`` (netlist of commit ``64e5ff3``), as ``make
 hold`` wrote them to ``io_timing.txt``. Items marked assumed are board or
 datasheet values that must be replaced by measured ones.
 
@@ -578,39 +589,39 @@ datasheet values that must be replaced by measured ones.
      - 0.05
    * - SDRAM data output enable
      - fabric flop (``clk_sdram``)
-     - 1.98 to 3.64
+     - 1.62 to 4.13
    * - sensor lanes
      - IDDRX1F of the pad (``clk_cap_l``, ``clk_cap_r``)
      - 0.05
    * - host data in, ``usb_rxf_n``
      - fabric flop (``clk_usb``)
-     - 1.42 to 2.08
+     - 1.36 to 2.35
    * - ``usb_txe_n``
      - fabric flops, through the choice of the next byte
-     - 2.72 to 4.54
+     - 2.79 to 4.71
    * - host data out, strobes
      - fabric flop (``clk_usb``)
-     - 1.61 to 2.82 from the clock pin of the flop
+     - 1.68 to 3.14 from the clock pin of the flop
    * - host data output enable
      - fabric flop (``clk_usb``)
-     - 2.30 to 3.56
+     - 2.44 to 3.82
    * - ``usb_clkout`` to its clock buffer
      -
-     - 1.87 to 2.00
+     - 1.92 to 2.05
    * - ``clk_sdram_io`` from the core PLL to the ``sdram_clk`` register
      - fabric route
-     - 0.77 to 0.89, against 0.15 for ``clk_sdram`` to its DCCA
+     - 0.73 to 0.82, against 0.15 for ``clk_sdram`` to its DCCA
 
 SDRAM. Every command, address, mask and data register sits in its pad, and
 ``sdram_clk`` leaves through the same kind of cell on ``clk_sdram_io``, so
 the clock-to-pad delay of the I/O register drops out of the command path.
 The clock route does not, because ``clk_sdram_io`` runs in the fabric
 (section Clocks). From the routed delays in the table, ``sdram_clk`` leaves
-0.62 to 0.74 ns later than the command registers switch, with the insertion
+0.58 to 0.67 ns later than the command registers switch, with the insertion
 delay of the ``clk_sdram`` network, which nextpnr does not model, taken as 0.
-The route differs a little from seed to seed (0.67 to 0.94 ns from the PLL
-on seeds 2 to 5). The budget of section SDRAM controller of the
-specification then becomes, on seed 2:
+The route differs from seed to seed (0.52 to 0.94 ns from the PLL on seeds
+2 to 5). The budget of section SDRAM controller of the specification then
+becomes, on seed 2:
 
 .. list-table:: SDRAM margins with the routed ``clk_sdram_io`` (ns)
    :header-rows: 1
@@ -620,26 +631,26 @@ specification then becomes, on seed 2:
      - Seed 2
    * - command setup at the SDRAM (``tIS`` 1.5, assumed)
      - 1.33
-     - 1.95
+     - 1.91
    * - command hold at the SDRAM (``tIH`` 0.8, assumed)
      - 3.37
-     - 2.63
+     - 2.70
    * - read data setup at the pad's input register
      - 1.27
-     - 0.53
+     - 0.60
    * - read data hold at the pad's input register
      - 2.83
-     - 3.45
+     - 3.41
    * - clock-to-pad delay for which the read margins hold
      - 1.67 to 5.77
-     - 1.05 to 5.03
+     - 1.09 to 5.10
 
-The shift takes 0.74 ns from the read setup margin, which leaves 0.53 ns at
+The shift takes 0.67 ns from the read setup margin, which leaves 0.60 ns at
 the assumed clock-to-pad delay of 4.5 ns. Any insertion delay of the
 ``clk_sdram`` network gives part of it back, and section Bring-up says what
 to do if reads fail. Read data enter the pad's input register 0.05 ns
 after the pad. The output enable of the data bus comes from a fabric flop
-2.0 to 3.6 ns from the pads, which only shortens the turnaround of at least
+1.6 to 4.1 ns from the pads, which only shortens the turnaround of at least
 one clock that the controller leaves between a read and a write.
 
 Sensor lanes. Each lane is captured in its pad's IDDRX1F, 0.05 ns after the
@@ -706,17 +717,17 @@ because they also differ between lanes, and all four lanes share one phase.
 The same figures give an error-free window of 4.489 - 2 x (0.45 + 0.05 +
 0.10 + 0.10 + 0.10 + 0.50) = 1.89 ns, about 10 steps, for the scan to find.
 
-Host FIFO. ``clk_usb`` reaches its clock buffer 1.87 to 2.00 ns after the
+Host FIFO. ``clk_usb`` reaches its clock buffer 1.92 to 2.05 ns after the
 ``usb_clkout`` pad, and the primary network adds an insertion delay that
 nextpnr does not model (taken as 0 below). Data and ``RXF#`` must then be
-valid at the pads from 2.00 - 1.42 + 0.23 = 0.81 ns after the rising edge of
-``usb_clkout`` (hold) until 16.67 - 2.08 + 1.87 = 16.46 ns after it, and
-``TXE#`` until 16.67 - 4.54 + 1.87 = 14.00 ns after it. The host bridge's
-clock to output must therefore lie between 0.81 ns and 14.00 ns, less its
-own pad and board delays (assumed). The device's outputs change 1.87 + 1.61
-= 3.48 ns to 2.00 + 2.82 = 4.82 ns after the ``usb_clkout`` edge at the
-pads, plus the output buffer (assumed), which leaves 11.85 ns for the
-bridge's setup and 3.48 ns for its hold.
+valid at the pads from 2.05 - 1.36 + 0.23 = 0.92 ns after the rising edge of
+``usb_clkout`` (hold) until 16.67 - 2.35 + 1.92 = 16.24 ns after it, and
+``TXE#`` until 16.67 - 4.71 + 1.92 = 13.88 ns after it. The host bridge's
+clock to output must therefore lie between 0.92 ns and 13.88 ns, less its
+own pad and board delays (assumed). The device's outputs change 1.92 + 1.68
+= 3.60 ns to 2.05 + 3.14 = 5.19 ns after the ``usb_clkout`` edge at the
+pads, plus the output buffer (assumed), which leaves 11.48 ns for the
+bridge's setup and 3.60 ns for its hold.
 
 Hold
 ----
@@ -725,8 +736,8 @@ nextpnr-ecp5 reports setup only. ``make hold`` reads the routed design back,
 writes its delays as SDF and walks the shortest path from every launching
 clock pin to every hold check of the same clock (``flow/hold_check.py``).
 
-On the release seed, seed 2 of ``runs/pnr-20-release-1.1`` (netlist of
-commit ``a73632f``, ``hold.txt``), every same-clock path is at least
+On the release seed, seed 2 of ``runs/pnr-21-release-1.2`` (netlist of
+commit ``64e5ff3``, ``hold.txt``), every same-clock path is at least
 0.317 ns above its hold need with no clock skew assumed:
 
 .. list-table:: Hold on the routed design
@@ -736,23 +747,23 @@ commit ``a73632f``, ``hold.txt``), every same-clock path is at least
      - Checked endpoints
      - Worst slack, ns
    * - ``clk_core``
-     - 77,820
-     - 0.317
-   * - ``clk_sdram``
-     - 9,387
+     - 77,867
      - 0.359
+   * - ``clk_sdram``
+     - 9,405
+     - 0.317
    * - ``clk_cap_l``, ``clk_cap_r``
-     - 1,188 each
+     - 1,201 each
      - 0.359
    * - ``clk_sen_l``, ``clk_sen_r``
-     - 1,105 each
+     - 1,185 each
      - 0.359
    * - ``clk_usb``
      - 2,729
      - 0.359
    * - left and right activity dividers, on their DCCAs
      - 9 each
-     - 0.469
+     - 0.469 and 0.361
 
 ``clk_sdram_io`` has no same-clock path. The ``clk_core`` endpoints include
 the LSR and CE pins behind the five broadcast DCCAs, which the check follows
@@ -762,19 +773,21 @@ How hold is met on each kind of path:
 
 * Same-clock fabric paths on a primary clock. The shortest path is a
   flop's clock to output (0.33 ns at least) plus one wire (0.1 ns at least)
-  against a hold need of at most 0.23 ns. nextpnr models the primary
-  networks with zero skew, so the check shows hold met for any skew below
-  0.317 ns. The skew of the ECP5 primary networks is not modelled here and
-  is not shown.
+  against a hold need of at most 0.23 ns at a flop. The worst path on seed
+  2 runs from a read pointer flop of the right sensor FIFO to a block RAM
+  address pin over a 0.07 ns wire, against a hold need of 0.09 ns, and
+  leaves 0.317 ns. nextpnr models the primary networks with zero skew, so
+  the check shows hold met for any skew below 0.317 ns. The skew of the ECP5
+  primary networks is not modelled here and is not shown.
 * Broadcast nets. A path through one of the five broadcast DCCAs runs from
   a flop through a LUT and the buffer onto its primary network, and the
   check times it like any fabric path. nextpnr gives that network no
   insertion delay, as it gives none to the clock of the same flops, so
   neither delay is shown.
 * The activity dividers run on the sensor pin clocks through a DCCA each,
-  and meet hold by 0.469 ns in the table above. Before the DCCA, the pin
-  clock was routed through the fabric and reached two flops of the left
-  divider with more skew than their data paths, which missed hold by
+  and meet hold by at least 0.361 ns in the table above. Before the DCCA,
+  the pin clock was routed through the fabric and reached two flops of the
+  left divider with more skew than their data paths, which missed hold by
   0.074 ns on seed 1 of ``runs/pnr-06-free-fifo``.
 * I/O registers. The SDRAM and sensor registers are in their pads, so hold
   at the pads rests on the budgets above, with assumed figures.
@@ -793,7 +806,7 @@ Bring-up
 1. Power the board, and check that ``led[0]`` (core PLL locked) lights and
    ``led[2]`` blinks with a period of about 0.67 s. After a board reset the
    device drives each sensor's ``reset_n`` high and releases its I2C pins.
-2. Read ``ID`` (``0x50444554``) and ``VERSION`` (``0x01010C46``) over the
+2. Read ``ID`` (``0x50444554``) and ``VERSION`` (``0x01020C46``) over the
    host FIFO. A response with status 1 means the target domain is still in
    reset.
 3. Wait until ``DOMAIN_STATUS`` reads ``0xF`` and ``BRIDGE_STATUS[7]`` is
