@@ -798,7 +798,7 @@ only, not the capture domain.
      - 32
      - ``0x01020C46``
      - [31:24] major and [23:16] minor release, [15:8] weight width,
-       [7:0] ``ND`` (release 1.1, 12-bit weights, 70 levels)
+       [7:0] ``ND`` (release 1.2, 12-bit weights, 70 levels)
    * - ``0x0002``
      - ``SCRATCH``
      - RW

@@ -139,12 +139,14 @@ destination has is held and delivered when the destination opens.
 code never changes by more than one bit, and reads zero while the link is
 down.
 
-The flow finds the crossing nets by name. Every register that launches into a
-synchronizer ends in ``_sync0`` and gray buses end in ``_gray_sync0``. The
-SDRAM read data need no entry, because they are captured on ``clk_sdram``
-itself. The routed delay of a gray
-bus must stay below the shorter of its two clock periods (8 ns for every bus
-that touches the SDRAM domain).
+The crossing check of the routed design (``flow/crossing_check.py``) accepts
+a crossing endpoint only by its own cell name: the ``stage1`` flop of a
+``lib_sync`` or ``lib_reset_sync``, the ``stage2`` flop of a reset
+synchronizer, or one of the registers held by a handshake. The SDRAM read
+data need no entry, because they are captured on ``clk_sdram`` itself. The
+routed delay into a synchronizer, gray buses included, must stay below the
+shorter of its two clock periods less 1 ns (7 ns for every crossing that
+touches the SDRAM domain).
 
 .. list-table:: Crossings of the SDRAM domain
    :header-rows: 1

@@ -10,7 +10,7 @@ seed followed by the hold and crossing checks (`runs/full-02-release-1.2`).
 12-bit weights, VERSION 0x01020C46`. The machine was shared with the
 netlist smoke test and the full-size simulations.
 
-| Seed | Outcome | Hold, worst | Closest crossing | Router, s | Wall time | `clk_cap_l` | `clk_cap_r` | `clk_core` | `clk_sdram` | `clk_sen_l` | `clk_sen_r` | `clk_usb` | `u_sensor_left.activity_clk` | `u_sensor_right.activity_clk` |
+| Seed | Outcome | Hold, worst | Closest crossing | Router, s | Stage time (place, route, checks) | `clk_cap_l` | `clk_cap_r` | `clk_core` | `clk_sdram` | `clk_sen_l` | `clk_sen_r` | `clk_usb` | `u_sensor_left.activity_clk` | `u_sensor_right.activity_clk` |
 | --- | --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: | ---: |
 | 2 (committed) | pass, routed | 0.317 ns | 5.920 of 7.000 ns | 742 | 24 min 11 s | 157.1 | 180.6 | 66.6 | 137.7 | 114.7 | 157.5 | 115.6 | 448.2 | 339.4 |
 | 3 | pass, routed | 0.263 ns | 6.613 of 7.000 ns | 789 | 23 min 33 s | 137.7 | 175.3 | 66.2 | 135.4 | 105.8 | 152.9 | 113.7 | 554.3 | 344.2 |
