@@ -24,17 +24,16 @@ module lib_pll_sensor #(
     // A reset of the PLL returns clk_cap to its built-in phase.
     integer shift;
 
-    initial begin
-        shift = 0;
-        forever begin
-            @(posedge phase_step or posedge rst);
-            if (rst)
-                shift = 0;
-            else if (phase_later)
-                shift = (shift + 1) % PHASE_STEPS;
-            else
-                shift = (shift + PHASE_STEPS - 1) % PHASE_STEPS;
-        end
+    initial shift = 0;
+
+    initial forever begin
+        @(posedge phase_step or posedge rst);
+        if (rst)
+            shift = 0;
+        else if (phase_later)
+            shift = (shift + 1) % PHASE_STEPS;
+        else
+            shift = (shift + PHASE_STEPS - 1) % PHASE_STEPS;
     end
 
     wire unused_feedback;
