@@ -610,7 +610,7 @@ the top level.
        overflow counted
      - ``trace_readback``, ``trace_ring_wrap``
    * - the stated rate on every full-size scene
-     - ``full_01_open_road`` to ``full_14_beyond_search`` (``runs/tb-11-full-size-70``)
+     - ``full_01_open_road`` to ``full_14_beyond_search`` (``runs/tb-12-release-1.2``)
    * - the capture phase of each sensor set at run time, with the lane lock,
        the alignment-loss and frame counters and the drops showing the
        capture point, and the outcome of a phase write while busy, with 48

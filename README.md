@@ -50,16 +50,21 @@ flow-check, unit and model tests, the top-level testbench on short frames,
 the four-state run of the top level under Icarus, synthesis of the whole
 design and `nextpnr-ecp5 --pack-only` for the device, and the planted-fault
 checks. `.ci/run` calls the same stages side by side, with the unit benches,
-the library cells and the planted faults drawing on one job pool.
-From a fresh clone with no home folder and `CI_JOBS=8` it passed on this
-machine in 25 minutes 30 seconds for commit `6e2a0d0` (the release 1.1 RTL
-and its tests), while four full-size simulations and the short cases of
-both library lists shared the machine. The run before it, on `5fec77d`,
-took 26 minutes 15 seconds and failed only its planted-fault stage, whose
-rows M001 and M003 had lost their lines. On an unshared machine CI took
-16 to 18 minutes for release 1.0 (`be1f5e0`, `2d73f12`, `38d44e0`). The
-commits after `6e2a0d0` change records, flow documents and the summary
-script of `make full` only.
+the library cells and the planted faults drawing on one job pool. The
+planted-fault stage (`make mutants`) first runs the self-test of
+`tools/mutate.py` and then every active row of `tests/mutants/table.csv`.
+A row's line is found by its text, nearest its stored line number first,
+and a line that has moved is reported with its new number. A row fails
+when its text is gone from the file, or when its line has moved and the
+text occurs more than once, in which case you set the row's line number to
+the line that was drawn.
+From a fresh clone of commit `3601552` (the release 1.2 RTL and its tests)
+with no home folder and `CI_JOBS=6`, `.ci/run` passed every stage on this
+machine in 18 minutes 16 seconds, against the aim of 20 minutes. The
+coverage stage and the full-size simulations of `make full` shared the
+machine. The longest stages were the unit benches (1,093 s), the planted
+faults (962 s) and the 15 CI cases (956 s). The commits after `3601552`
+change records and documents only.
 
 The release runs are outside CI:
 
@@ -96,74 +101,75 @@ the content of its inputs changes.
 
 ## Status
 
-Release 1.1 widens the disparity search to 70 levels and carries the fixes
-found on release 1.0. Its RTL is that of commit `a73632f`, and the commits
-after it change tests, flow checks, records and documents only. Release 1.1 is made. Its bitstream is that of seed 2, built by `make
-release SEED=2` from commit `5fec77d`, and its record, with the SHA-256 of
-the netlist and of the bitstream and the netlist's level count, is
-`runs/release-1.1`. Every clock meets its rate on seed 2 and on seed 5 with
-no allow-fail option, and every seed of four routes; seeds 3 and 4 miss
-`clk_sdram` (known issue 1). `make full` was run once as one command from a
-clean clone and failed on causes that were then fixed; it was not run again
-(known issue 10). Release 1.0 contains the fault of design review W19 (a
-stale word after a core reset in the middle of a write), which release 1.1
-fixes.
+Release 1.2 is release 1.1 with three faults of the RTL fixed (design
+review R1 to R3: the plane after an empty pair, a false 0xFFF in the
+pixels, a pair dropped before line 0 is replayed) and the crossing check
+narrowed to the cells it names (R4). Its FPGA RTL is that of commit
+`64e5ff3`. Commit `4de9d2c` changes the ASIC simulation model of the sensor
+PLL, which the FPGA build does not use, and the coverage exclusions, and
+the later commits change records and documents only. Release 1.2 is made.
+`make full` ran as one command from a clean clone of `64e5ff3` with no
+home folder (`runs/full-02-release-1.2`). Every seed of four meets every
+clock with hold and crossings checked, and the bitstream of seed 2, with
+the SHA-256 of the netlist and of the bitstream and the netlist's level
+count, is `runs/release-1.2`. The run failed only its coverage stage, on
+causes that were then fixed (known issue 10). Releases 1.0 and 1.1 contain
+the faults R1 to R3, and release 1.0 also that of W19.
 The known issues below say what is open.
 
 The figures below come from the commits and run records named with each.
 "Met" means the figure was measured and meets its target, and everything
 else is in the known-issues list. Release 1.0 (commit `d0d915e`,
-`runs/release-1.0`) is the 64-level design; its figures are in the records
-named there.
+`runs/release-1.0`) is the 64-level design, and release 1.1 (RTL of
+`a73632f`, `runs/release-1.1`) the first at 70 levels; their figures are in
+the records named there.
 
 | Target | Status | Figure and record |
 | --- | --- | --- |
-| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.76% (4,210 of 4,263) at 70 levels over all 14 full-size scenes, 12-bit and 9-bit weights, every miss listed, bit-exact model of commit `fe72be5`, `runs/agreement-70`; 98.84% at 64 levels on the nine scenes of release 1.0, `runs/agreement` |
-| Detection figures on the full-size scenes | measured | 107 of 124 figure instances found at 70 levels and 97 at 64, 0.46 and 0.69 false detections per pair, without the 224 instances of the crowd row; in the band of 4.35 to 5 m 16 of 16 at 70 levels and 12 at 64, and no instance found at 64 levels lost at 70 (crowd row aside), `runs/detection-70` |
-| Top-level testbench against the bit-exact model, zero record mismatches, at 70 levels | met | all 67 short-frame cases pass with both library lists, commit `6e2a0d0` (the release 1.1 RTL), `runs/tb-10-all-cases-70` |
-| Stated rate on every full-size scene at 70 levels | met | all fourteen scenes, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, ECP5 list, and the ASIC list on the two heaviest scenes, commit `d3fb1f1` (before the one-line fix of W19, which no full-size scene reaches), `runs/tb-11-full-size-70` |
-| Classifier at its bound at full size | met | `full_10_crowd_row`: 112 proposals a pair, 4,032 (block, window) pairs in engine 0's busiest block row (the specification's worst row), issue share 2.12%, least slack 9,821 clocks, `CLF_OVERRUNS` and `CLF_UNFINISHED` 0, records equal the model with both library lists at 64 levels (`runs/tb-09-classifier-bound`), and at 70 levels with both lists in `runs/tb-11-full-size-70` |
-| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | at 70 levels with both library lists (`runs/tb-10-all-cases-70`): seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh |
-| Every dropped frame counted | met in the cases | pairs lost to an SDRAM-domain reset count `DROP_RESET`, which only the board reset clears, and a pair cut by a late core reset counts `DROP_ABORT`: `drop_reset_presented`, `drop_reset_waiting`, `drop_reset_skew_window`, `drop_abort_core_reset`, `drop_sensor_reset`, `drop_usb_reset`; the limits are in known issue 14 |
+| Fixed-point decisions agree with the floating-point reference on at least 97% of scored windows | met | 98.76% (4,210 of 4,263) at 70 levels over all 14 full-size scenes, 12-bit and 9-bit weights, every miss listed, bit-exact model of commit `fe72be5`, `runs/agreement-70`, reproduced unchanged by `make full` on `64e5ff3`; 98.84% at 64 levels on the nine scenes of release 1.0, `runs/agreement` |
+| Detection figures on the full-size scenes | measured | 107 of 124 figure instances found at 70 levels and 97 at 64, 0.46 and 0.69 false detections per pair, without the 224 instances of the crowd row; in the band of 4.35 to 5 m 16 of 16 at 70 levels and 12 at 64, and no instance found at 64 levels lost at 70 (crowd row aside), `runs/detection-70`, reproduced unchanged by `make full` on `64e5ff3` |
+| Top-level testbench against the bit-exact model, zero record mismatches, at 70 levels | met | all 70 short-frame cases pass with both library lists, the cases of design review R1 to R3 included, on commit `64e5ff3` and again on `4de9d2c` (coverage builds), `runs/tb-12-release-1.2`, `runs/cov-05-line-coverage` |
+| Stated rate on every full-size scene at 70 levels | met | all fifteen full-size cases, three pairs each, records, disparity maps and window lists equal the model with no overflow, overrun or unfinished window, with both library lists, commit `64e5ff3`, `runs/tb-12-release-1.2` |
+| Classifier at its bound at full size | met | `full_10_crowd_row`: 112 proposals a pair, 4,032 (block, window) pairs in engine 0's busiest block row (the specification's worst row), issue share 2.12%, least slack 9,821 clocks, `CLF_OVERRUNS` and `CLF_UNFINISHED` 0, records equal the model with both library lists on release 1.2 (`runs/tb-12-release-1.2`), as at 64 levels (`runs/tb-09-classifier-bound`) |
+| Each domain reset alone, in mid-traffic, with an access in the first cycle after it | met | on release 1.2 with both library lists (`runs/tb-12-release-1.2`): seven `reset_edge_*` cases and three SDRAM resets inside a read, a write and a refresh |
+| Every dropped frame counted | met in the cases | pairs lost to an SDRAM-domain reset count `DROP_RESET`, which only the board reset clears, and a pair cut by a late core reset counts `DROP_ABORT`: `drop_reset_presented`, `drop_reset_waiting`, `drop_reset_skew_window`, `drop_abort_core_reset`, `drop_sensor_reset`, `drop_usb_reset`, and a pair dropped before its line 0 is replayed (`drop_abort_line0`) or for a false 0xFFF in its pixels (`link_false_fff`) counts `DROP_ABORT` once and the next pair follows without a reset; the limits are in known issue 14 |
 | Capture point set at run time | met in simulation | `CAPTURE_PHASE_LEFT` and `CAPTURE_PHASE_RIGHT` step the sensor PLL by 187 ps; `capture_phase_left`, `capture_phase_right` and `capture_phase_scan` show the lanes lose and regain lock with the counters; the device's dynamic-phase behaviour is assumed (known issue 5) |
-| Whole design synthesized, packed for the LFE5U-85F CABGA554, at 70 levels | met | 61,382 of 83,640 logic cells (73%), 41,186 flops, 155 of 208 EBRs, 97 of 156 multipliers after packing, `netlist_settings: detector_top ND 70, release 1.1`, commit `a73632f`, `runs/pnr-20-release-1.1` |
-| Whole design routes on every seed of four | met | seeds 2 to 5 of `a73632f` route in 1,879 to 2,725 s of router1, each within 67 minutes of wall time on a shared machine, seed 5 included, which did not route on release 1.0, `runs/pnr-20-release-1.1` (the broadcast networks of `runs/pnr-18-seed5-congestion`) |
-| Core clock 50 MHz in the full design | met | 64.4, 63.4, 65.8 and 65.9 MHz on seeds 2 to 5 of `a73632f`, `runs/pnr-20-release-1.1` |
-| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 143.2 to 162.7, pixel 112.7 to 157.4, USB 99.2 to 117.6 MHz on seeds 2 to 5; the activity dividers at 271.8 MHz or more, `runs/pnr-20-release-1.1` |
-| SDRAM clock 125 MHz in the full design, on the committed seed and one other, aim three of four | met on the committed seed and one other, aim not met | 125.4 MHz on seed 2 (committed) and 127.3 MHz on seed 5; seeds 3 and 4 reach 113.4 and 124.0 MHz (known issue 1), `runs/pnr-20-release-1.1` |
-| Bitstream packed from the routed design, release record | met | seed 2, bitstream SHA-256 `07a8f05d...eeb8d`, netlist SHA-256 `5cdc2e93...8d18`, commit `5fec77d` (RTL of `a73632f`), `runs/release-1.1`; `make release SEED=2` in a clean clone with no home folder rebuilt both with the same SHA-256 |
-| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.317 ns above its hold need with no assumed skew on seed 2 (0.263 ns on seed 5), the paths through the broadcast buffers included, `runs/pnr-20-release-1.1`; the skew of the primary networks, their insertion on the broadcast nets and hold at the pins are not shown (known issue 4) |
-| Every clock crossing ends in a synchronizer within its bound in the routed design | met | on all four seeds; on seed 2 the closest is the SDRAM-domain reset into the left activity divider's reset synchronizer, 6.574 ns against 7.000 ns, and the capture phase handshake is in the table, `runs/pnr-20-release-1.1`, `doc/handoff.rst` |
-| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of release 1.0 with assumed pad, board and datasheet figures marked, and the capture budget redone for the run-time phase scan, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
+| Whole design synthesized, packed for the LFE5U-85F CABGA554, at 70 levels | met | 61,439 of 83,640 logic cells (73%), 41,301 flops, 155 of 208 EBRs, 97 of 156 multipliers after packing, `netlist_settings: detector_top ND 70, release 1.2`, commit `64e5ff3`, `runs/pnr-21-release-1.2` |
+| Whole design routes on every seed of four | met | seeds 2 to 5 of `64e5ff3` route in 732 to 789 s of router1, each within 25 minutes of place, route and checks, `runs/pnr-21-release-1.2` |
+| Core clock 50 MHz in the full design | met | 66.6, 66.2, 66.2 and 66.5 MHz on seeds 2 to 5 of `64e5ff3`, `runs/pnr-21-release-1.2` |
+| Sensor capture 111.375 MHz and pixel 74.25 MHz, USB 60 MHz | met | capture 137.7 to 183.1, pixel 105.8 to 157.5, USB 104.2 to 115.6 MHz on seeds 2 to 5; the activity dividers at 339.4 MHz or more, `runs/pnr-21-release-1.2` |
+| SDRAM clock 125 MHz in the full design, on the committed seed and one other, aim three of four | met, aim met | 137.7 MHz on seed 2 (committed), 135.4, 139.9 and 128.9 MHz on seeds 3 to 5, commit `64e5ff3`, `runs/pnr-21-release-1.2` |
+| Bitstream packed from the routed design, release record | met | seed 2, bitstream SHA-256 `e432f0a3...edb47`, netlist SHA-256 `148b020b...34cb`, commit `64e5ff3`, built by `make full` (stage `release`, `make release SEED=2`) in a clean clone with no home folder, `runs/release-1.2` |
+| Hold on every same-clock path | met for the modelled delays | every same-clock path at least 0.317 ns above its hold need with no assumed skew on seed 2, and at least 0.263 ns on seeds 3 to 5, the paths through the broadcast buffers included, `runs/pnr-21-release-1.2`; the skew of the primary networks, their insertion on the broadcast nets and hold at the pins are not shown (known issue 4) |
+| Every clock crossing ends in a synchronizer within its bound in the routed design | met | on all four seeds, with the check accepting only the first stages of the synchronizers and the held registers by their own cell names (design review R4); on seed 2 the closest is the SDRAM-domain reset into the left activity divider's reset synchronizer, 5.920 ns against 7.000 ns (6.839 ns on seed 4), `runs/pnr-21-release-1.2`, `doc/handoff.rst` |
+| I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of seed 2 of release 1.2 with assumed pad, board and datasheet figures marked, and the capture budget redone for the run-time phase scan, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, on the 70-level RTL (CI run of `6e2a0d0`) |
-| Line coverage of at least 90% per unit | not measured on release 1.1 | the last full measurement is of the release 1.0 RTL: every RTL file at 90% or more, 98.3% of all lines (`runs/cov-04-line-coverage`); on the 70-level RTL the coverage run's unit (8 suites), library and Icarus stages passed and its top-level stage was stopped (known issue 6) |
-| Smoke test on the synthesized netlist with block RAM contents | met | six of six cases at 70 levels, `clock_lost_right` included, equal the RTL in responses, records, trace entries and pair starts, commit `fe72be5` (before the one-line fix of W19), `runs/gl-05-netlist` |
-| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change since, and every later change to the protocol's RTL is proven equal to its previous form or lies below the model's events: the drop accounting and the clearing of a fetch at a core reset) |
-| Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the 70-level RTL (CI run of `6e2a0d0`) |
-| Planted faults | met | M005, M006 and M007 caught, `make mutants` (CI run of `6e2a0d0`) |
-| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered, at 70 levels | met | matcher 109.1, ground plane 69.5, pyramid 75.3, classifier 85.4 MHz, worst of three seeds (commit `176d229`), rectify 78.1, merge 106.5, core input 130.4 MHz (commit `fe72be5`), receiver `clk_cap` 159.1 against 148.5 MHz with the PLL copy (`e029022`), `runs/pnr-19-ooc-70-levels` |
-| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 174.7, 177.7, 163.7, 164.2 and 170.6 MHz on seeds 1 to 5 (three of five met), commit `a73632f`, `runs/pnr-17-sdram-depth`; known issue 2 |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, on the release 1.2 RTL (CI run of `3601552`) |
+| Line coverage of at least 90% per unit | met | every RTL file at 90% or more (lowest `ground_fit.v` 93.3%), 98.9% of all lines, every uncovered line listed with its reason, unit suites, library cells, Icarus benches and the 70 short cases with both library lists, commit `4de9d2c`, `runs/cov-05-line-coverage` |
+| Smoke test on the synthesized netlist with block RAM contents | met | six of six cases at 70 levels equal the RTL in responses, records, trace entries and pair starts, commit `64e5ff3`, `runs/gl-06-netlist` |
+| Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change since, and every later change to the protocol's RTL is proven equal to its previous form or lies below the model's events: the drop accounting, the clearing of a fetch at a core reset, and in release 1.2 the start of a pair on the entry behind its start-of-pair entry, which the model's core already did, since it takes each entry alone) |
+| Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the release 1.2 RTL (CI run of `3601552`); the receiver's bench adds frames with false 0xFFF words and the `core_input` bench a pair aborted before line 0 and the spacing of the timeline pulses |
+| Planted faults | met | M001, M003, M005, M006 and M007 caught, after the self-test of `tools/mutate.py` (4 of 4), `make mutants` (CI run of `3601552`) |
+| Unit timing alone a third above 50 MHz (66.7 MHz), every port registered, at 70 levels | met | worst of three seeds on commit `64e5ff3` (`make full`, stage `ooc-units`): classifier 85.4, matcher 109.1, pyramid 75.3, ground plane 69.5, rectify 78.1, merge 106.5, core input 138.3 MHz, receiver `clk_cap` 173.9 against 148.5 MHz, `runs/full-02-release-1.2`; the earlier rounds are in `runs/pnr-19-ooc-70-levels` |
+| SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 174.7, 177.7, 163.7, 164.2 and 170.6 MHz on seeds 1 to 5 (three of five met), commit `a73632f` (`runs/pnr-17-sdram-depth`), and the same figures on the release 1.2 RTL of `64e5ff3` (`SEEDS="1 2 3 4 5" sh tests/unit/bridge/ooc.sh`, 3,192 LUT4, 4,360 flops); known issue 2 |
 
 ## Known issues
 
 Every missed target, failing test, unchecked sign-off item and unbuilt part
-is listed here with its reason. `tests/known_misses.txt`, which CI reads,
+is listed here with its reason. An issue keeps its number when it is
+closed, so that the run records can cite it. `tests/known_misses.txt`, which CI reads,
 lists no failing testbench case.
 
 | # | Issue | Reason or cause |
 | --- | --- | --- |
-| 1 | `clk_sdram` meets 125 MHz on seeds 2 and 5 only: seed 3 reaches 113.4 MHz and seed 4 124.0 MHz, so the aim of three seeds of four is not met; seed 2, the committed one, meets by 0.03 ns (`a73632f`, `runs/pnr-20-release-1.1`) | seeds 2, 4 and 5 are limited by the bridge's buffer table taking the replay's loss of a view (`replay_stage` read address through `replay_lost` into `buffer_next`, eight LUT levels, about 6.1 of 8.0 ns routing), and seed 3 by routing between the sensor FIFOs' entry slices and the bridge's write side (7.52 of 8.82 ns). The settings-lock path of release 1.0 no longer appears. Keeping the loss of a view in a flop a clock ahead of the buffer table was not done. Earlier rounds are in `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` |
-| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 174.7, 177.7, 163.7, 164.2 and 170.6 MHz (commit `a73632f`, `runs/pnr-17-sdram-depth`) | the rounds of `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` each removed the cause that the reports named: the restructured domain, the FIFO flags in flops, the entry slices and loss accounts, the pairing's far registers taken last, and in `runs/pnr-17-sdram-depth` the settings-lock hold flag a clock ahead, the bank-local activate and the frame-end take from the start-of-frame terms. The seeds that miss are now limited by the bridge's buffer table (`buffer_next`) and the drop reason of `frame_pair`, and the seeds of one netlist differ by up to 21 MHz; splitting those decisions over two clocks was not done |
+| 2 | the SDRAM domain alone meets 166.7 MHz out of context on three of five seeds: 174.7, 177.7, 163.7, 164.2 and 170.6 MHz (commit `a73632f`, `runs/pnr-17-sdram-depth`, and the same on `64e5ff3`) | the rounds of `runs/pnr-07-entry-slice` to `runs/pnr-17-sdram-depth` each removed the cause that the reports named: the restructured domain, the FIFO flags in flops, the entry slices and loss accounts, the pairing's far registers taken last, and in `runs/pnr-17-sdram-depth` the settings-lock hold flag a clock ahead, the bank-local activate and the frame-end take from the start-of-frame terms. The seeds that miss are now limited by the bridge's buffer table (`buffer_next`) and the drop reason of `frame_pair`, and the seeds of one netlist differ by up to 21 MHz; splitting those decisions over two clocks was not done |
 | 3 | the release bitstream has not been loaded into a device or run on a board | no board is at hand; every figure of this README comes from simulation, synthesis, place and route and the checks named with it |
 | 4 | hold is shown only for the delays that nextpnr models, and the resets and enables that `flow/broadcast_globals.py` moves onto primary networks are timed without the insertion delay of those networks | `flow/hold_check.py` walks the routed SDF with zero clock skew, since nextpnr gives the primary clock networks zero insertion and skew; a skew above the worst slack on one network would need `make hold HOLD_SKEW=...` again; hold at the SDRAM, sensor and host pins rests on the assumed figures of the budgets. Only nets whose flops all run on the 50 MHz core clock are moved, because its worst path leaves about 4.8 ns, more than a primary network's insertion delay is assumed to be; that delay is not modelled |
 | 5 | I/O budgets rest on assumed pad, board and datasheet figures, and the run-time capture phase rests on the assumed behaviour of the PLL's dynamic phase ports | nextpnr models neither pad buffers nor the clock-to-output of an I/O register nor clock insertion (`flow/io_timing.py` reports what it does model, `doc/handoff.rst`). The sense of `PHASEDIR`, the edge of `PHASESTEP` that acts, its least pulse width and the return to the static phase at a PLL reset are taken as the hand-off states them and marked assumed; no device was at hand. The four lanes of a sensor share one phase, so lane skew is not corrected, and a sensor soft reset during the 0.1 us step pulse can take the step twice (stated in the interface guide). The PLL feedback now runs through a primary network of its own (`USERCLOCK`) |
-| 6 | line coverage was not measured on the release 1.1 RTL | the coverage run's top-level stage, 67 cases with coverage at three jobs on a shared machine, could not end in the time left and was stopped twice (`runs/full-01-first-run`); the new RTL (`capture_phase.v`, `scale_table.v`, the drop accounting) therefore has no line figure, and the coverage pragma of the ECP5 RAM wrapper is checked by the report's self-test only. The last full figures are of release 1.0 (`runs/cov-04-line-coverage`) |
-| 7 | the netlist smoke test ran on `fe72be5`, before the one-line fix of design review W19 | none of its six cases places a core reset on a replay fetch; the netlist of `a73632f` was not simulated (`runs/gl-05-netlist`) |
-| 8 | `clk_sdram_io` has no primary network in the routed release: the ten clocks, the two PLL feedback networks and the five broadcast nets take all 16, so it runs through the fabric, 0.77 to 0.89 ns from the PLL on seed 2, and the SDRAM read setup margin of the budget falls from 1.27 to 0.53 ns | `flow/broadcast_globals.py` assumes six spare networks, written before the feedback networks existed; moving four nets instead would return one to `clk_sdram_io`, which needs another place-and-route run that was not made (`doc/handoff.rst`, Clocks and I/O timing budgets) |
+| 8 | `clk_sdram_io` has no primary network in the routed release: the ten clocks, the two PLL feedback networks and the five broadcast nets take all 16, so it runs through the fabric, 0.73 to 0.82 ns from the PLL on seed 2 of release 1.2, and the SDRAM read setup margin of the budget falls from 1.27 to 0.60 ns (`doc/handoff.rst`) | `flow/broadcast_globals.py` assumes six spare networks, written before the feedback networks existed; moving four nets instead would return one to `clk_sdram_io`, which needs another place-and-route run that was not made (`doc/handoff.rst`, Clocks and I/O timing budgets) |
 | 9 | unit figures above the requirements' estimates, counting a carry cell as two LUTs: classifier about 10,080 LUTs and 33 EBRs (8,000 and 16), pyramid about 14,040 LUTs and 46 EBRs (12,000 and 32, plan 38), ground plane 22 EBRs at 70 levels, rectify 28 EBRs (24), SDRAM domain 11 EBRs (8) | the memory contents and the 96-bit cell words need more block RAM than the estimates; the device totals fit |
-| 10 | `make full` has not passed as one command: its one run, from a clean clone of `fe72be5`, failed on the floorplan at 70 levels, on a `tb-full` stage that ran every case with both lists and on the receiver out of context, and its coverage stage was stopped (`runs/full-01-first-run`) | each cause was fixed after it, and its parts were then run one by one on the release 1.1 RTL, as the rows above name them; a whole second run did not fit in the time left |
+| 10 | `make full` has not passed as one command: its run from a clean clone of `64e5ff3` passed every stage but coverage in 2 h 11 min, and the coverage report failed on exclusions that still named the lines of release 1.0 and on a line count of the ASIC PLL model (`runs/full-02-release-1.2`) | both causes were fixed in `4de9d2c` and the coverage run was repeated alone (`runs/cov-05-line-coverage`); a whole second run of `make full` did not fit in the time left |
 | 11 | `full_02_group` (96.67%) and `full_13_near_edges` (96.40%) agree on fewer than 97% of their own windows at 70 levels, and one window of `full_04_sky` differs by 1.247 in floating-point units, where the largest gap at 64 levels was 0.854 | windows near the threshold; the requirement counts all scored windows, which agree on 98.76% (`runs/agreement-70`). The cause of the larger gap was not found |
 | 12 | 17 of 124 figure instances are missed at 70 levels (crowd row aside), and 70 of 224 in the crowd row | listed with causes in `runs/detection-70`: lane packing, occlusion, the road fit of `full_13_near_edges` pulled flat by a near figure near the horizon (the fit has no outlier rejection), and a figure beyond the search in `full_14_beyond_search`, which fills four lanes and leaves a false detection in every pair |
 | 13 | `PROP_DROP_OVER_CAP`, `DROP_NO_BUFFER` and `DROP_OVERFLOW` read 0, and error code 3 of `sensor_frame.v` is never produced | no input can reach them; the specification shows why (design review W1, section Drop reasons), and `drop_core_busy` and `drop_overflow_nearest` try the nearest stimulus. No 1,920-pixel frame can reach the cap of 128 proposals, since neighbouring column bins are never both proposed (`runs/tb-09-classifier-bound`) |
@@ -179,7 +185,7 @@ lists no failing testbench case.
 | 23 | the broadcast nets of the classifier (`op_buffer`, `stage2_feat`, `return_lane`) remain in the fabric | the core reset, the register bus's core reset, the matcher's phase enable and its census enables are carried on primary networks (`runs/pnr-18-seed5-congestion`); the classifier's nets drive data pins, which a primary network does not serve |
 | 24 | the window of scale 24 sits 0.25 to 1.2 cells below the position that training gives a figure, because its ROI is held against the bottom edge | every unoccluded figure of 4.35 to 5 m is found at 70 levels, with best windows at +0.95 to +4.01, two within 1 of the threshold; a window moved to the trained position did not score higher on four figures (`runs/detection-70`); the classifier was not retrained |
 | 25 | the classifier's read-modify-write bypass is reached only with forced stalls in its unit test | the divider is slower than pair issue in normal traffic |
-| 26 | planted fault M002 is equivalent, M004 was withdrawn before it ran, and M001 and M003 were removed when their lines changed, with M006 and M007 drawn in their place | reasons in `tests/mutants/table.csv` |
+| 26 | planted fault M002 is equivalent and M004 was withdrawn before it ran | reasons in `tests/mutants/table.csv` |
 | 27 | the CORDIC bin test of the model was first written with a 0.5 degree margin and failed on four gradients; the margin is 1.0 degree | eight iterations with truncating shifts give about one degree, so the first margin was wrong |
 | 28 | scene rendering is checked for determinism on this machine only | textures use float32 `sin` |
 | 29 | a skew between two lines and two lines plus 60 ns may pair or drop | `SKEW_LIMIT` adds 4 clocks to two lines for the start-of-frame synchronizers and clock offsets, so that exactly two lines always pairs |
@@ -187,4 +193,10 @@ lists no failing testbench case.
 | 31 | `scene_check.py`'s road test covers no row of `full_10_crowd_row`, whose figures span the whole width, and it does not leave out occluder columns | its check passes on zero rows; the crowd row's road disparity was checked by hand on the model (229 rows, none off by more than 1) |
 | 32 | the time-out of `tests/run_unit.py` for a suite whose benches share the job pool counts from the start of the suite, including the time its benches wait for a slot | on a loaded machine such a suite can time out with its benches unfinished; the default of 1,800 s was enough in every recorded run |
 | 33 | the entry slice is proven by k-induction with 3-bit entries and as one slice; its 14-bit entries and the two slices in series of `detector_top` are shown by simulation only | the control logic that the proof covers does not depend on the entry width, which is argued and not proven; the chain of two was not put under proof |
-| 34 | CI took 25 minutes 30 seconds for commit `6e2a0d0` against the aim of 20 minutes | the machine was shared with four full-size simulations and the short cases of both lists; the unit stage, the longest, runs its benches from a pool of two jobs at `CI_JOBS=8`, and the classifier's planted faults and the new benches of the settings lock and the SDRAM controller were added to it; the suite was not shortened |
+| 35 | when `core_input` holds back an abort that falls in the clock after `pair_start` (an underrun at line 0, which needs the replay FIFO cleared between the two), pair done is sent one clock before `pair_abort` | pair done crosses as a toggle and the bridge only frees the buffer, so nothing is lost, but the order differs from every other aborted pair; no case places an underrun there |
+| 36 | the spacing of the timeline pulses is asserted by the testbench probes and the `core_input` unit bench only, so the netlist smoke test, which has no probes, does not check it, and that `empty_pair_plane` meets both phases of the half-rate tick is read from the pair-start times in its log, not checked by the runner | the assertion is a probe of the RTL build |
+| 37 | `drop_abort_line0` places the drop at one skew, the right frame 100 words behind the left, of the range of 71 to 130 words in which the release 1.1 RTL stalled in this testbench's timing | each case runs for one to two minutes; the timing of the drop against the replay of line 0 is argued in the case's comment |
+| 38 | the receiver ends a frame on a 0xFFF that is not followed by a whole sync even between lines, where no pixel is lost, and its new corrupt-code entry relies on groups coming at least five capture clocks apart so that it never meets the next group's entry | the first follows the rule that a sensor never sends 0xFFF outside a sync; the spacing is that of the lane gearbox and is not asserted |
+| 39 | the crossing check takes the launch clock of a net from nextpnr, which gives a net one clock, so a crossing that passes through the logic of a second clock is not seen; the frame geometry word is accepted as a held register by name beside the register bus | the check reads nextpnr's report only; the geometry word is loaded under its own request and acknowledge (`doc/handoff.rst`, Clock crossings) |
+| 40 | a coverage exclusion is reported unused only when none of its lines is uncovered, so a range wider than its reason is caught by reading only | `tests/coverage/report.py` checks each range, not each line against its reason |
+| 41 | the planted faults of the LPF (M003, M007) are caught by the whole-file comparison with `flow/pinplan.py`, ahead of the rule checks of `flow/check_constraints.py` | the comparison runs first and stops the stage |
