@@ -63,8 +63,9 @@ with no home folder and `CI_JOBS=6`, `.ci/run` passed every stage on this
 machine in 18 minutes 16 seconds, against the aim of 20 minutes. The
 coverage stage and the full-size simulations of `make full` shared the
 machine. The longest stages were the unit benches (1,093 s), the planted
-faults (962 s) and the 15 CI cases (956 s). The commits after `3601552`
-change records and documents only.
+faults (962 s) and the 15 CI cases (956 s). Of the commits after
+`3601552`, `4de9d2c` changes the ASIC model of the sensor PLL and the
+coverage exclusions, and the others change records and documents only.
 
 The release runs are outside CI:
 
