@@ -58,14 +58,14 @@ and a line that has moved is reported with its new number. A row fails
 when its text is gone from the file, or when its line has moved and the
 text occurs more than once, in which case you set the row's line number to
 the line that was drawn.
-From a fresh clone of commit `3601552` (the release 1.2 RTL and its tests)
-with no home folder and `CI_JOBS=6`, `.ci/run` passed every stage on this
-machine in 18 minutes 16 seconds, against the aim of 20 minutes. The
-coverage stage and the full-size simulations of `make full` shared the
-machine. The longest stages were the unit benches (1,093 s), the planted
-faults (962 s) and the 15 CI cases (956 s). Of the commits after
-`3601552`, `4de9d2c` changes the ASIC model of the sensor PLL and the
-coverage exclusions, and the others change records and documents only.
+From a fresh clone of commit `ac3f1f6` (the release 1.2 RTL and its tests)
+with no home folder and `CI_JOBS=8`, `.ci/run` passed every stage on this
+machine in 14 minutes 15 seconds, against the aim of 20 minutes, with the
+machine otherwise idle. The longest stages were the unit benches (853 s),
+the planted faults (777 s) and the 15 CI cases (583 s). A run on
+`3601552`, before the ASIC model of the sensor PLL changed, passed in 18
+minutes 16 seconds with `CI_JOBS=6` on a shared machine. The commits after
+`ac3f1f6` change records and documents only.
 
 The release runs are outside CI:
 
@@ -146,12 +146,12 @@ the records named there.
 | I/O budgets of the sensor lanes, the SDRAM and the host FIFO | open | figures from the routed I/O cells of seed 2 of release 1.2 with assumed pad, board and datasheet figures marked, and the capture budget redone for the run-time phase scan, `doc/handoff.rst` section I/O timing budgets (known issue 5) |
 | SDRAM controller efficiency on the bridge traffic of at least 85% | met in simulation | 97.1% of busy clocks, unit test `sdram_ctrl` |
 | Every port has its pin and I/O standard in the planned banks | met | `flow/check_constraints.py`, `doc/pinplan.csv` |
-| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, on the release 1.2 RTL (CI run of `3601552`) |
+| No unknown control output after reset in a short four-state run | met | `make fourstate`, Icarus, on the release 1.2 RTL (CI run of `ac3f1f6`) |
 | Line coverage of at least 90% per unit | met | every RTL file at 90% or more (lowest `ground_fit.v` 93.3%), 98.9% of all lines, every uncovered line listed with its reason, unit suites, library cells, Icarus benches and the 70 short cases with both library lists, commit `4de9d2c`, `runs/cov-05-line-coverage` |
 | Smoke test on the synthesized netlist with block RAM contents | met | six of six cases at 70 levels equal the RTL in responses, records, trace entries and pair starts, commit `64e5ff3`, `runs/gl-06-netlist` |
 | Murphi models pass within five minutes | met | `bridge_ownership` 12,519,775 states in 138 s, `window_rmw` 5,386,939 states in 11 s, and all 14 planted faults of `model/murphi/mutants.txt` caught (`make model model-mutants` on commit `e68104b`; the models did not change since, and every later change to the protocol's RTL is proven equal to its previous form or lies below the model's events: the drop accounting, the clearing of a fetch at a core reset, and in release 1.2 the start of a pair on the entry behind its start-of-pair entry, which the model's core already did, since it takes each entry alone) |
-| Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the release 1.2 RTL (CI run of `3601552`); the receiver's bench adds frames with false 0xFFF words and the `core_input` bench a pair aborted before line 0 and the spacing of the timeline pulses |
-| Planted faults | met | M001, M003, M005, M006 and M007 caught, after the self-test of `tools/mutate.py` (4 of 4), `make mutants` (CI run of `3601552`) |
+| Unit testbenches | pass | 12 suites and the classifier's planted faults, each against its own reference, with planted faults caught, the equivalence proofs of the pairing, the settings lock and the SDRAM controller, and the write-enable cone check of the settings lock, on the release 1.2 RTL (CI run of `ac3f1f6`); the receiver's bench adds frames with false 0xFFF words and the `core_input` bench a pair aborted before line 0 and the spacing of the timeline pulses |
+| Planted faults | met | M001, M003, M005, M006 and M007 caught, after the self-test of `tools/mutate.py` (4 of 4), `make mutants` (CI run of `ac3f1f6`) |
 | Unit timing alone a third above 50 MHz (66.7 MHz), every port registered, at 70 levels | met | worst of three seeds on commit `64e5ff3` (`make full`, stage `ooc-units`): classifier 85.4, matcher 109.1, pyramid 75.3, ground plane 69.5, rectify 78.1, merge 106.5, core input 138.3 MHz, receiver `clk_cap` 173.9 against 148.5 MHz, `runs/full-02-release-1.2`; the earlier rounds are in `runs/pnr-19-ooc-70-levels` |
 | SDRAM domain alone a third above 125 MHz (166.7 MHz), every port registered | not met | 174.7, 177.7, 163.7, 164.2 and 170.6 MHz on seeds 1 to 5 (three of five met), commit `a73632f` (`runs/pnr-17-sdram-depth`), and the same figures on the release 1.2 RTL of `64e5ff3` (`SEEDS="1 2 3 4 5" sh tests/unit/bridge/ooc.sh`, 3,192 LUT4, 4,360 flops); known issue 2 |
 
